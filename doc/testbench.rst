@@ -1,0 +1,78 @@
+=============================
+Top-Level Testbench and Files
+=============================
+
+1 Flow
+======
+
+A session file describes the stimulus of one run. The testbench drives it
+on the device pins and writes a trace file. The checker reads both files,
+runs the reference model and compares every published snapshot record with
+the model's book at the record's sequence points. A run passes only when
+the checker finds no mismatch, no missing final state and no sequence point
+that goes backwards.
+
+2 Session File
+==============
+
+A session file is text with one event per line in time order. Times are in
+nanoseconds from the release of the reset pin, and ``#`` starts a comment.
+Hexadecimal fields have no prefix.
+
+.. list-table:: Session events
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``clock <name> <ppm>``
+     - frequency offset of ``rx0`` to ``rx3``, ``ref`` (the 25 MHz
+       oscillator) or ``usb``, before the first frame
+   * - ``config <addr> <data>``
+     - register write through the bridge before traffic, in file order
+   * - ``frame <line> <t> <bytes>``
+     - Ethernet frame from the destination address to the frame check
+       sequence, sent on the line from time t with preamble and SFD
+   * - ``clock_stop <line> <t>``, ``clock_start <line> <t>``
+     - receive clock of the line stops or restarts
+   * - ``write <t> <addr> <data>``
+     - register write through the bridge at time t
+   * - ``read <t> <addr> <data|->``
+     - register read; the value must match unless ``-``
+   * - ``reset <domain> <t> <ns>``
+     - soft reset of ``book``, ``sram``, ``tx``, ``rx0`` to ``rx3`` or
+       ``usb`` for the duration
+   * - ``end <t>``
+     - the run stops at time t
+
+3 Trace File
+============
+
+The testbench writes one line per event. Times are in picoseconds.
+
+.. list-table:: Trace events
+   :header-rows: 1
+
+   * - Event
+     - Meaning
+   * - ``pub <t> <bytes>``
+     - UDP payload of a published datagram whose Ethernet, IPv4 and UDP
+       headers and frame check sequence the testbench accepted
+   * - ``badpub <t> <reason>``
+     - a publish frame the testbench rejected
+   * - ``msg <line> <seq> <t>``
+     - ``trace_msg`` of a receive line
+   * - ``cmd <engine> <op> <seq_valid> <seq> <slot> <cycles> <t>``
+     - ``trace_cmd`` of an engine, ``op`` as in ``eng_op_t``; a command
+       with ``seq_valid`` 0 gives the applied sequence number in ``seq``
+   * - ``commit <engine> <slot> <seq> <t>``
+     - ``trace_commit`` of an engine
+   * - ``clear <engine> <applied_seq> <t>``
+     - ``clear_all`` of an engine
+   * - ``rsp <t> <status> <data>``
+     - bridge response to a ``write`` or ``read``
+   * - ``end <t>``
+     - the run reached its end time
+
+The checker positions a clear that a reset caused, and a table commit, at
+the applied sequence number that the trace gives. Every other decision,
+including each gap, is computed by the reference model from the session.

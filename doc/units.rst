@@ -1,0 +1,268 @@
+==========================================
+Unit Interfaces of the Depth-of-Book Design
+==========================================
+
+1 Hierarchy
+===========
+
+The top level ``lob_top`` instantiates the units below. Instance names are
+fixed because the testbench probes them.
+
+.. list-table:: Units and instances
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Files
+   * - ``u_clocks``
+     - ``clocks_resets``
+     - all
+     - ``rtl/top/``
+   * - ``u_rx[0..3]``
+     - ``rx_line`` (RGMII receive, MAC, UDP filter, parser)
+     - ``rx_clk[n]``
+     - ``rtl/rx/``
+   * - ``u_fifo[0..3]``
+     - ``line_fifo``
+     - ``rx_clk[n]`` to ``book_clk``
+     - ``rtl/rx/``
+   * - ``u_arb[0..1]``
+     - ``ab_arbiter``
+     - ``book_clk``
+     - ``rtl/arb/``
+   * - ``u_dec[0..1]``
+     - ``decoder``
+     - ``book_clk``
+     - ``rtl/dec/``
+   * - ``u_eng[0..3]``
+     - ``ladder_engine`` (index = segment * 2 + side)
+     - ``book_clk``
+     - ``rtl/eng/``
+   * - ``u_sram``
+     - ``sram_ctrl``
+     - ``book_clk`` to ``sram_clk``
+     - ``rtl/sram/``
+   * - ``u_pub``
+     - ``publisher`` (record stores, reader, packetizer, MAC, RGMII transmit)
+     - ``book_clk`` to ``tx_clk``
+     - ``rtl/pub/``
+   * - ``u_bridge``
+     - ``usb_bridge`` (FIFO protocol and register bus master)
+     - ``usb_clk``
+     - ``rtl/bus/``
+   * - ``u_mon``
+     - ``latency_monitor``
+     - ``book_clk``
+     - ``rtl/bus/``
+
+Line n belongs to segment n / 2, line A is the even line and line B the odd
+one. Engine e serves segment e / 2 and side e % 2 (0 bid, 1 ask). The
+instrument count per segment is the parameter ``SLOTS`` (24, later 26) of
+every module that holds per-slot state. Widths and records are in
+``rtl/lob_pkg.sv``.
+
+2 Streams
+=========
+
+Every stream inside ``book_clk`` is valid and ready. A transfer happens in
+a cycle where both are high, and ``valid`` with its data holds until it does.
+
+2.1 Line FIFO entry
+-------------------
+
+The receive parser writes one 144-bit entry for each datagram header and one
+for each message. A datagram with a bad frame check sequence, a failed
+filter, a wrong version or segment, or a length that does not match its
+count writes nothing. A datagram with count 0 writes its header entry, which
+proves the line alive.
+
+.. list-table:: Header entry (``line_header_t``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 143
+     - ``header`` = 1
+   * - 142:79
+     - ``seq``, sequence number of the first message
+   * - 78:73
+     - ``count``, 0 to 45
+   * - 72:0
+     - zero
+
+.. list-table:: Message entry (``line_message_t``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 143
+     - ``header`` = 0
+   * - 142:140
+     - ``mtype``: 1 add, 2 reduce, 3 level refresh, 4 heartbeat, 0 any
+       other type byte or a side byte above 1
+   * - 139
+     - ``side``
+   * - 138:137
+     - ``flags``: bit 0 refresh begin, bit 1 refresh end
+   * - 136:105
+     - ``instrument``
+   * - 104:41
+     - ``price``, two's complement
+   * - 40:9
+     - ``qty``
+   * - 8:0
+     - ``stamp``, low bits of the gray-coded book-clock time seen in
+       ``rx_clk`` when the entry is written
+
+The line FIFO holds 256 entries in two EBRs. Its read side is show-ahead
+(``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
+``level`` in ``book_clk``. A reset of either side flushes both sides, and
+``rd_valid`` stays low until both sides are out of reset.
+
+2.2 Segment stream
+------------------
+
+The arbiter sends ``seg_msg_t`` to its decoder, one item per sequence
+number in order, with every message copied from the winning line. A gap
+marker (``gap`` = 1) goes before the first message after a hole that is
+declared a gap, and carries in ``seq`` the last missing sequence number.
+
+2.3 Engine command
+------------------
+
+The decoder sends one ``eng_cmd_t`` per segment item to both engines of its
+segment at once, and the transfer needs both ``ready`` inputs. An engine
+acts on ``OP_ADD``, ``OP_REDUCE``, ``OP_SET`` and the refresh flags only
+when ``side`` equals its own side. ``OP_GAP`` and ``OP_CLEAR`` act on both.
+
+.. list-table:: Decoder results
+   :header-rows: 1
+
+   * - Segment item
+     - Command
+   * - gap marker
+     - ``OP_GAP``, ``seq`` of the marker
+   * - add, reduce, level refresh with a valid price
+     - ``OP_ADD``, ``OP_REDUCE``, ``OP_SET`` with ``slot`` and ``tick``
+   * - add, reduce, level refresh of a known instrument with an off-band or
+       off-tick price
+     - ``OP_NONE`` with ``slot_valid`` = 1 and the refresh flags kept
+   * - unknown instrument, heartbeat, invalid type
+     - ``OP_NONE`` with ``slot_valid`` = 0
+   * - table commit of slot k (host write, taken between two items)
+     - ``OP_CLEAR`` with ``slot`` = k and ``seq_valid`` = 0
+
+Every command with ``seq_valid`` = 1 advances the engine's applied
+sequence number, in order.
+
+2.4 SRAM requests
+-----------------
+
+The SRAM controller has two request ports and two response ports for each
+engine, all in ``book_clk``. The controller forms the word address
+``{segment, side, slot, tick}`` from the engine index and the 17-bit
+``{slot, tick}`` of the request.
+
+.. list-table:: SRAM ports per engine
+   :header-rows: 1
+
+   * - Port
+     - Signals
+     - Rule
+   * - message request
+     - ``m_valid``, ``m_ready``, ``m_write``, ``m_addr[16:0]``,
+       ``m_wdata[31:0]``, ``m_tag[15:0]``
+     - reads and posted writes, performed in order
+   * - message response
+     - ``m_rsp_valid``, ``m_rsp_data[31:0]``, ``m_rsp_tag[15:0]``,
+       ``m_rsp_parity_error``
+     - one for each read, in order, never stalled
+   * - fill request
+     - ``f_valid``, ``f_ready``, ``f_addr[16:0]``, ``f_tag[15:0]``
+     - reads only, lowest priority, issued only after every message write
+       that this engine's port accepted before the fill
+   * - fill response
+     - ``f_rsp_valid``, ``f_rsp_data[31:0]``, ``f_rsp_tag[15:0]``
+     - one for each fill read, in order, never stalled
+
+A read returns the data of the latest write to its address that was
+accepted before it on either port of the same engine. An ``sram_clk`` reset
+gives the one-cycle pulse ``sram_lost`` in ``book_clk`` to every engine.
+
+2.5 Engine to publisher
+-----------------------
+
+.. list-table:: Engine outputs to the publisher
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``commit_valid``, ``commit_slot``, ``commit_record``
+     - the side record of one slot, latched in one cycle
+   * - ``applied_seq[63:0]``
+     - last applied sequence number; it changes only in the cycle of a
+       commit or at the end of a command that changes no record
+   * - ``stale[SLOTS-1:0]``
+     - stale flag of each slot
+   * - ``dirty_set[SLOTS-1:0]``
+     - one-cycle pulse per slot whose published state changed
+   * - ``clear_all``
+     - one-cycle pulse after every ladder was cleared by a reset
+
+The publisher writes each commit into the engine's record store in four
+cycles and never lets its reader take a slot whose commit is still being
+written. After ``clear_all`` or its own reset it writes an empty record for
+every slot and sets every dirty flag before the reader restarts.
+
+2.6 Register target port
+------------------------
+
+Each domain has one target port that ``regbus_cdc`` drives from the bridge.
+The strobe lasts one cycle, and ``reg_rdata`` must be valid in the cycle
+after it.
+
+.. list-table:: Target port
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``reg_stb``
+     - in
+     - one-cycle access strobe
+   * - ``reg_we``
+     - in
+     - write
+   * - ``reg_addr[11:0]``
+     - in
+     - word address inside the domain
+   * - ``reg_wdata[31:0]``
+     - in
+     - write data
+   * - ``reg_rdata[31:0]``
+     - out
+     - read data, registered
+
+3 Probe Points
+==============
+
+The testbench measures service time and latency from these outputs, which
+the top level leaves unconnected.
+
+.. list-table:: Probe outputs
+   :header-rows: 1
+
+   * - Unit
+     - Signals
+     - Meaning
+   * - ``rx_line``
+     - ``trace_msg``, ``trace_seq[63:0]``
+     - pulse in ``rx_clk`` when the last byte of a message leaves the MAC
+   * - ``ladder_engine``
+     - ``trace_cmd``, ``trace_seq[63:0]``, ``trace_cycles[7:0]``
+     - pulse when a command finishes, with its service time in cycles
+   * - ``ladder_engine``
+     - ``trace_commit``, ``trace_commit_seq[63:0]``
+     - pulse with ``commit_valid``, with the sequence number of the command
+       whose effect the record holds
