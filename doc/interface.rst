@@ -179,7 +179,9 @@ register. Counters are 32 bits, wrap, and are cleared by any write.
    * - 0x003
      - ``SOFT_RESET``
      - RW
-     - the same bit positions; a domain is held in reset while its bit is 1
+     - the same bit positions; a domain is held in reset while its bit is
+       1. Bit 3 resets the bridge itself for 16 cycles and clears itself,
+       and the write that sets it gets no response
    * - 0x004
      - ``BUS_ERRORS``
      - R
@@ -305,6 +307,30 @@ register. Counters are 32 bits, wrap, and are cleared by any write.
      - ``STALE``
      - R
      - stale flag of each slot
+
+.. list-table:: Book common registers, offsets from 0x3000
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x000
+     - ``LATENCY_MAX``
+     - R
+     - largest message latency in book cycles, from the stamp to the commit
+   * - 0x001
+     - ``LATENCY_COUNT``
+     - R
+     - messages measured
+   * - 0x002
+     - ``DIRTY_PENDING``
+     - R
+     - instruments waiting to be published
+   * - 0x100 + bin
+     - ``LATENCY_HISTOGRAM``
+     - R
+     - 64 bins of one book cycle, the last one holding every larger value
 
 .. list-table:: Receive line registers, offsets from 0x4000 + n * 0x1000
    :header-rows: 1

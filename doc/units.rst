@@ -220,7 +220,8 @@ every slot and sets every dirty flag before the reader restarts.
 
 Each domain has one target port that ``regbus_cdc`` drives from the bridge.
 The strobe lasts one cycle, and ``reg_rdata`` must be valid in the cycle
-after it.
+after it. Where several units share a domain, each decodes its own
+addresses and drives zero otherwise, and the top level ORs their read data.
 
 .. list-table:: Target port
    :header-rows: 1
@@ -244,7 +245,67 @@ after it.
      - out
      - read data, registered
 
-3 Probe Points
+2.7 Book time
+-------------
+
+``u_mon`` counts ``book_clk`` cycles in a 9-bit gray-coded counter,
+``book_time_gray``. Each ``rx_line`` synchronizes it with two flip-flops and
+writes its binary value into the ``stamp`` of every message entry. The
+monitor takes the latency of a message as the book time of its commit minus
+its stamp, modulo 512.
+
+3 Top-Level Ports
+=================
+
+The ports of ``lob_top`` are listed below. Pins and I/O standards are in
+the LPF.
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Interface
+   * - ``clk_25m``, ``reset_n``
+     - in
+     - board oscillator and reset pin
+   * - ``feed_rxc[3:0]``, ``feed_rx_ctl[3:0]``, ``feed_rxd[15:0]``
+     - in
+     - RGMII receive of lines 0 to 3, line n on ``feed_rxd[4n+3:4n]``
+   * - ``feed_phy_reset_n[3:0]``, ``feed_mdc``
+     - out
+     - PHY resets and management clock
+   * - ``feed_mdio``
+     - inout
+     - management data, held released
+   * - ``pub_txc``, ``pub_tx_ctl``, ``pub_txd[3:0]``
+     - out
+     - RGMII transmit of the publish port
+   * - ``pub_phy_reset_n``, ``pub_mdc``
+     - out
+     -
+   * - ``pub_mdio``
+     - inout
+     -
+   * - ``sram_clk``, ``sram_a[18:0]``, ``sram_ce_n``, ``sram_we_n``,
+       ``sram_adv_ld_n``, ``sram_oe_n``, ``sram_bw_n[3:0]``, ``sram_zz``
+     - out
+     - synchronous SRAM control
+   * - ``sram_dq[35:0]``
+     - inout
+     - SRAM data, byte b on ``sram_dq[9b+8:9b]`` with its parity bit at
+       ``9b+8``
+   * - ``usb_clkout``, ``usb_rxf_n``, ``usb_txe_n``
+     - in
+     - USB FIFO bridge clock and flags
+   * - ``usb_d[7:0]``
+     - inout
+     - USB FIFO data
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``
+     - out
+     - USB FIFO strobes
+
+4 Probe Points
 ==============
 
 The testbench measures service time and latency from these outputs, which
@@ -260,9 +321,16 @@ the top level leaves unconnected.
      - ``trace_msg``, ``trace_seq[63:0]``
      - pulse in ``rx_clk`` when the last byte of a message leaves the MAC
    * - ``ladder_engine``
-     - ``trace_cmd``, ``trace_seq[63:0]``, ``trace_cycles[7:0]``
-     - pulse when a command finishes, with its service time in cycles
+     - ``trace_cmd``, ``trace_op[2:0]``, ``trace_seq_valid``,
+       ``trace_seq[63:0]``, ``trace_slot[4:0]``, ``trace_cycles[7:0]``,
+       ``trace_stamp[8:0]``
+     - pulse when a command finishes, with its service time in cycles;
+       a command with ``seq_valid`` 0 gives the applied sequence number
    * - ``ladder_engine``
-     - ``trace_commit``, ``trace_commit_seq[63:0]``
-     - pulse with ``commit_valid``, with the sequence number of the command
-       whose effect the record holds
+     - ``trace_commit``, ``trace_commit_seq[63:0]``,
+       ``trace_commit_stamp[8:0]``
+     - pulse with ``commit_valid``, with the sequence number and stamp of
+       the command whose effect the record holds
+   * - ``ladder_engine``
+     - ``clear_all`` with ``applied_seq``
+     - every ladder cleared by a reset
