@@ -1,0 +1,114 @@
+# ============================================================================
+# Makefile : lint, simulation, synthesis, place and route
+# ============================================================================
+
+BUILD    ?= build
+GRADE    ?= 8
+SEED     ?= 1
+SLOTS    ?= 24
+JOBS     ?= 4
+PYTHON   ?= python3
+TRELLIS_DB ?= /usr/local/share/trellis/database
+
+RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
+LPF       := constraints/lob_top.lpf
+
+.PHONY: all test lint reftest sim sim-long icarus synth pack pnr release model variants \
+        mutants ooc pins-check clean FORCE
+
+all: test
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+test: lint pins-check reftest sim icarus pack mutants
+
+# ============================================================================
+# Lint
+# ============================================================================
+lint:
+	verilator --lint-only -Wall -Wno-fatal --timing -DLOB_BEHAVIOURAL \
+	    -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    -f rtl/files.f --top-module lob_top 2> $(BUILD)/lint.log || { cat $(BUILD)/lint.log; exit 1; }
+	$(PYTHON) flow/lint_gate.py $(BUILD)/lint.log
+
+# ============================================================================
+# Reference model and top-level testbench
+# ============================================================================
+reftest:
+	PYTHONPATH=ref $(PYTHON) -m pytest -q ref/tests
+
+sim:
+	$(PYTHON) tb/run_session.py -j $(JOBS)
+
+sim-long:
+	$(PYTHON) tb/run_session.py --long -j $(JOBS)
+
+icarus:
+	$(PYTHON) tb/run_session.py --icarus
+
+# ============================================================================
+# Pin plan
+# ============================================================================
+pins-check:
+	@mkdir -p $(BUILD)/pins
+	$(PYTHON) flow/pinplan.py --database $(TRELLIS_DB) --lpf $(BUILD)/pins/lob_top.lpf \
+	    --table $(BUILD)/pins/pins.csv
+	cmp $(BUILD)/pins/lob_top.lpf $(LPF)
+	cmp $(BUILD)/pins/pins.csv doc/pins.csv
+
+# ============================================================================
+# Synthesis and packing
+# ============================================================================
+SYNTH_DIR := $(BUILD)/synth/g$(GRADE)_s$(SLOTS)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_FILES) flow/synth.tcl rtl/files.f | sha256sum > $@.new
+	@echo "GRADE=$(GRADE) SLOTS=$(SLOTS)" >> $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(SYNTH_DIR)/lob_top.json: $(SYNTH_DIR)/inputs.sha
+	GRADE=$(GRADE) SLOTS=$(SLOTS) OUT=$(SYNTH_DIR) \
+	    yosys -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl > /dev/null
+
+synth: $(SYNTH_DIR)/lob_top.json
+
+pack: $(SYNTH_DIR)/lob_top.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
+	    --pack-only --log $(SYNTH_DIR)/pack.log > /dev/null 2>&1 || { tail -30 $(SYNTH_DIR)/pack.log; exit 1; }
+	$(PYTHON) flow/report.py pack $(SYNTH_DIR)/pack.log
+
+# ============================================================================
+# Place and route
+# ============================================================================
+PNR_DIR := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)
+
+pnr: $(SYNTH_DIR)/lob_top.json
+	@mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
+	    --placer static --seed $(SEED) --pre-pack flow/clocks_g$(GRADE).py \
+	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
+	    --placed-svg $(PNR_DIR)/placed.svg \
+	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; exit 1; }
+	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
+	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json
+
+release:
+	$(PYTHON) flow/release.py --jobs $(JOBS)
+
+# ============================================================================
+# Model checking and planted faults
+# ============================================================================
+model:
+	$(MAKE) -C model model
+
+variants:
+	$(MAKE) -C model variants
+
+mutants:
+	$(PYTHON) flow/mutants.py --table tests/mutants.csv --jobs $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/*

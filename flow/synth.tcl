@@ -1,0 +1,32 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis of lob_top for the ECP5
+# ============================================================================
+
+yosys -import
+
+set grade $::env(GRADE)
+set slots $::env(SLOTS)
+set out   $::env(OUT)
+
+set verilog {}
+set sources {}
+set list [open rtl/files.f]
+foreach line [split [read $list] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[file extension $line] eq ".v"} {
+        lappend verilog $line
+    } else {
+        lappend sources $line
+    }
+}
+close $list
+
+# generated PLL wrappers use the native frontend, which knows EHXPLLL's parameters
+read_verilog -lib +/ecp5/cells_bb.v
+foreach file $verilog { read_verilog $file }
+read_slang {*}$sources --top lob_top -G GRADE=$grade -G SLOTS=$slots
+hierarchy -top lob_top
+
+synth_ecp5 -nowidelut -top lob_top -json $out/lob_top.json
+tee -o $out/utilization.txt stat
