@@ -117,8 +117,9 @@ proves the line alive.
 
 The line FIFO holds 256 entries in two EBRs. Its read side is show-ahead
 (``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
-``level`` in ``book_clk``. A reset of either side flushes both sides, and
-``rd_valid`` stays low until both sides are out of reset.
+``level`` in ``book_clk``. A reset of either side flushes both sides,
+``rd_valid`` stays low until both sides are out of reset, and the FIFO
+reports full to the writer meanwhile.
 
 2.2 Segment stream
 ------------------
@@ -257,8 +258,8 @@ its stamp, modulo 512.
 3 Top-Level Ports
 =================
 
-The ports of ``lob_top`` are listed below. Pins and I/O standards are in
-the LPF.
+The ports of ``lob_top`` are listed below. Their I/O standards are given in
+the interface specification, and their pins in the LPF.
 
 .. list-table:: Top-level ports
    :header-rows: 1

@@ -1,0 +1,183 @@
+=============
+Design Review
+=============
+
+1 Method
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Concrete cases were
+worked through it step by step, covering rates, buffer depths, clock
+crossings, resources and pins, and its budgets were recomputed. Only faults
+that could be shown with a failing case were reported. The plan was then
+fixed for every finding, and no requirement was eased.
+
+The findings of the architecture review are numbered A1 to A12. A second
+review of the fixed plan found the cases numbered B1 to B5, each of which is
+now a rule of "Depth-of-Book Appliance Specification". Later work that
+changes the architecture gets the same review and adds rows to this table.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix
+and the test or run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A one-sided flood of SRAM-path reduces on grade 7 needs 18 cycles of
+       service and a 4-cycle commit per message against one message every
+       20 cycles. The backlog grows, latency passes 600 ns within a
+       datagram and the line FIFO overflows into a false gap.
+     - critical
+     - The commit latches the record in one cycle and is written while the
+       next message is served, so service stays at 18 cycles.
+     - ``flood_sram_path`` on both grades, with the maximum service cycles
+       and the latency maximum in ``runs/``
+   * - A2
+     - A side record of ten levels is about 450 bits. Six shared EBRs cannot
+       take four engines' commits at 144 bits a cycle, and a one-EBR store
+       needs 15 cycles a commit, 618 ns on grade 7.
+     - major
+     - Each engine writes its own record store four EBRs wide. The plan
+       carries 160 EBRs, 176 with 26 instruments.
+     - the utilization report in ``runs/`` and the latency histogram
+   * - A3
+     - After a recenter a tick is queued for a fill, a message then writes
+       the tick, and the fill's older value lands afterwards with a
+       matching tag. A later reduce empties a level that should hold a
+       quantity.
+     - critical
+     - Fills carry the ladder's epoch and are applied through the window
+       write port only while the epoch is unchanged and the tag differs
+       from the tick. A fill read waits for its engine's earlier writes.
+     - engine model variants without the epoch and tag check and without
+       the fill barrier, and ``engine_fill_race_*``
+   * - A4
+     - A refill fetching level 190 is in flight when a message adds level
+       194 between the last entry (197) and the target. Level 194 never
+       enters the cache. Variants install a level emptied in flight or one
+       of a cleared book.
+     - critical
+     - A refill in flight reserves the cache tail and is corrected,
+       retargeted or cancelled by every message at or beyond the last
+       cached tick, every spare shift and every clear. An empty target is
+       never installed.
+     - engine model variant without refill correction, and
+       ``engine_refill_race_*``
+   * - A5
+     - With line B down, line A loses a datagram. The gap makes 24 sides
+       stale in each engine at 96 cycles a commit, and the first message
+       after it lands at about 1.4 µs on grade 8.
+     - critical
+     - The gap marker sets a stale vector and a dirty vector in one cycle,
+       and the reader adds the stale flag when it copies a side.
+     - ``gap_flood_line_down``
+   * - A6
+     - A record taken from the dirty set is lost with the FIFO in a
+       ``tx_clk`` reset, and a quiet instrument is never published again.
+     - major
+     - Every dirty flag is set when the ``tx_clk`` reset is released.
+     - ``tx_reset_quiet``
+   * - A7
+     - Refresh begin and two levels arrive, an ``sram_clk`` reset clears
+       every ladder, and refresh end marks the side fresh with one level of
+       four.
+     - critical
+     - A clear that a refresh begin did not cause cancels every refresh in
+       progress.
+     - ``refresh_straddle_reset``
+   * - A8
+     - The host reads a receive counter when that clock is lost. The access
+       either waits forever or returns garbage, and a phantom access runs
+       when the clock returns. A ``usb_clk`` reset does the same in reverse.
+     - major
+     - A four-phase handshake that returns to zero, gated by a synchronized
+       domain-up status, with status 1 for a down domain and a timeout with
+       status 2.
+     - ``regbus_dead_clock``
+   * - A9
+     - The normalizer restarts its numbering at 1 while 10,000,000 is
+       expected. Every copy is dropped as a duplicate and all instruments
+       freeze while shown as fresh.
+     - major
+     - When both live lines deliver only numbers below the expected one for
+       longer than the line timeout, a resequence is counted, a gap marker
+       sent and the new head taken.
+     - arbiter model variant without resequence, and
+       ``normalizer_restart``
+   * - A10
+     - A one-EBR line FIFO holds about 128 messages, 34 µs. At 40 µs skew a
+       loss on line A becomes a gap although line B delivers the datagram.
+     - major
+     - Two EBRs per line FIFO, a supported skew of 60 µs, and a counted gap
+       beyond it.
+     - ``skew_50us_hole`` and ``skew_80us_gap``
+   * - A11
+     - The last cached bid is at bit 40 of group 15 and the next level is in
+       group 10, so two dependent group reads are needed.
+     - minor
+     - The refill budget allows two dependent group reads.
+     - ``two_group_refill`` and the engine's out-of-context timing
+   * - A12
+     - At 3 µs skew with a loss on line A, about 50 messages that never
+       waited exceed 600 ns on grade 7 while the engine drains the backlog,
+       and they are counted in the main histogram.
+     - major
+     - The recovery histogram also takes every message queued while such a
+       backlog remains, and the specification records the arithmetic.
+     - ``skew_backlog_recovery``
+   * - B1
+     - A healthy side gets refresh begin and is cleared, but stays marked
+       fresh, so a partly rebuilt book is published as valid until refresh
+       end.
+     - critical
+     - Refresh begin sets the stale flag in the same step as the clear.
+       Refresh end clears it only with no gap and no other clear between
+       them.
+     - ``refresh_healthy_side``
+   * - B2
+     - The numbering jumps back by fewer numbers than arrive within one
+       line timeout. Messages of the new numbering are dropped as duplicates
+       until they pass the old expected number, then taken with no gap, so
+       the book is silently wrong.
+     - critical
+     - A datagram whose first number falls below the end of its line's
+       previous datagram latches a restart for the line. A gap marker goes
+       out before the next accepted message and the resequence is counted.
+     - ``short_backward_jump`` and the arbiter model variant without the
+       restart latch
+   * - B3
+     - A table entry rewritten one register at a time while its messages
+       flow decodes some messages with a mix of old and new fields, and the
+       old instrument's levels stay in the ladder under the new code.
+     - major
+     - Entries load through shadow registers and a ``COMMIT`` write, taken
+       between two messages. It sends an in-order clear to both sides of
+       the slot, cancels their refreshes and sets their stale and dirty
+       flags.
+     - ``table_reload_live``
+   * - B4
+     - A refresh begin or end on a message with an off-band or off-tick
+       price is dropped with the message, so the side is never cleared or
+       never repaired.
+     - major
+     - Only the level update is counted and suppressed. The refresh flags
+       still reach the engine in sequence.
+     - ``refresh_flags_bad_price``
+   * - B5
+     - After a ``book_clk`` or ``sram_clk`` reset, a quiet instrument keeps
+       its last published book, shown as valid, because nothing marks it
+       dirty.
+     - critical
+     - An empty record is written for every side and every dirty flag is
+       set before the snapshot reader restarts.
+     - ``reset_publishes_stale``

@@ -1,0 +1,1132 @@
+=====================================
+Depth-of-Book Appliance Specification
+=====================================
+
+1 Design
+========
+
+The appliance rebuilds the ten best price levels of each side of 48 futures
+instruments and publishes them as a conflated top-10 snapshot stream on a
+fifth gigabit port. The instruments belong to two market segments, and each
+segment arrives on redundant lines A and B as UDP datagrams in the
+normalizer's own format. The device is an LFE5U-85F in CABGA554, closed
+first at speed grade 8 and then at grade 7 with the same pins, rates and
+latency. Control and statistics go through a USB FIFO bridge.
+
+A message passes through five stages: the receive MAC and UDP filter of its
+line, the A/B arbiter of its segment, the decoder of its segment, the ladder
+engine of its side and the conflation store. Each engine owns one side of
+the instruments of one segment, and there are four engines. For every ladder
+an engine keeps a 512-tick window of quantities in block RAM, an occupancy
+bitmap of the whole ladder of up to 4,096 ticks and a small sorted cache of
+the best levels. The external 512K x 36 SRAM holds the complete copy of
+every quantity.
+
+The fixed-tick ladder and the best-level cache follow "Exploring the
+Potential of Reconfigurable Platforms for Order Book Update", Sections III
+and IV. A level's tick is its price's offset above the limit-down price
+divided by the tick size, and a level holds one aggregate quantity. Unlike
+that design, the full ladders cannot stay on chip. The 96 ladders of 4,096
+ticks at 36 bits need 14.2 Mbit against 3.8 Mbit in all 208 EBRs. Only a window
+of each ladder is therefore held on chip, and the rest lives in the SRAM.
+
+2 Units and Resources
+=====================
+
+The units are listed below with their estimated size. The utilization report
+of each build is recorded as measured and is never adjusted to match this
+table.
+
+.. list-table:: Units and estimated resources
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Clock
+     - LUTs each
+     - EBRs each, estimate
+     - EBRs each, plan
+     - Multipliers each
+   * - Feed MAC and UDP filter
+     - 4
+     - ``rx_clk[n]``
+     - 2,000
+     - 1
+     - 1
+     - 0
+   * - A/B arbiter, gap and refresh
+     - 2
+     - ``book_clk``
+     - 1,200
+     - 2
+     - 4
+     - 0
+   * - Decoder, instrument map, price to tick
+     - 2
+     - ``book_clk``
+     - 1,500
+     - 1
+     - 1
+     - 4
+   * - Ladder engine (one side, 24 instruments)
+     - 4
+     - ``book_clk``
+     - 6,500
+     - 30
+     - 30
+     - 0
+   * - SRAM controller and recenter arbiter
+     - 1
+     - ``sram_clk``
+     - 2,500
+     - 4
+     - 4
+     - 0
+   * - Conflation, packetizer, publish MAC
+     - 1
+     - ``book_clk``, ``tx_clk``
+     - 4,000
+     - 6
+     - 18
+     - 0
+   * - USB bridge, register bus, counters
+     - 1
+     - ``usb_clk``
+     - 1,800
+     - 2
+     - 2
+     - 0
+   * - Latency and rate monitor
+     - 1
+     - ``book_clk``
+     - 1,200
+     - 2
+     - 2
+     - 0
+   * - Total
+     -
+     -
+     - 48,900
+     - 144
+     - 160
+     - 8
+
+The LUT estimate is 48,900 of 83,640 (58 %) and the multipliers are 8 of
+156. The plan needs more block RAM than the estimate in two units. Each line
+FIFO holds 256 entries of 144 bits, which is 1,024 words of 36 bits in two
+EBRs. An arbiter owns the FIFOs of both lines of its segment and takes 4
+EBRs. Each engine writes its own side-record store four EBRs (144 bits)
+wide so that a commit takes four cycles, which gives 16 EBRs of record
+stores and 2 for the rest of the conflation unit, 18 in all.
+
+The instrument count per segment is one top-level parameter (``SLOTS``, 24
+and later 26). Every per-slot store follows it. An engine needs one window
+EBR per ladder and a bitmap of 64 words of 64 bits per ladder, stored two
+EBRs wide (512 x 72).
+
+.. list-table:: Block RAM against the instrument count
+   :header-rows: 1
+
+   * - Instruments per segment
+     - Window EBRs per engine
+     - Bitmap words per engine
+     - Bitmap EBRs per engine
+     - Engine EBRs
+     - Device total
+   * - 24
+     - 24
+     - 1,536
+     - 6
+     - 30
+     - 160 of 208 (77 %)
+   * - 26
+     - 26
+     - 1,664
+     - 8
+     - 34
+     - 176 of 208 (85 %)
+
+Because each engine spans 30 to 34 EBRs, it is placed in a region around its
+EBR rows next to the decoder of its segment.
+
+3 Message Rates
+===============
+
+A full feed frame carries 45 messages. Its length on the wire is derived
+below.
+
+.. list-table:: Feed frame on the wire
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - Preamble and SFD
+     - 8
+   * - Ethernet header
+     - 14
+   * - IPv4 header
+     - 20
+   * - UDP header
+     - 8
+   * - Datagram header
+     - 16
+   * - 45 messages of 32 bytes
+     - 1,440
+   * - Frame check sequence
+     - 4
+   * - Inter-frame gap
+     - 12
+   * - Total
+     - 1,522
+
+At 1 Gb/s a full frame takes 12,176 ns, which gives 45 / 12.176 µs = 3.696
+million messages a second sustained on one line. The specification's figure
+of 3.69 million is this rate rounded down. Inside a datagram a message takes
+32 bytes, 256 ns, which is 3.906 million messages a second. All of a
+segment's traffic may land on one side of one instrument, and every engine
+must then take the full rate of its segment.
+
+The book-clock cycles available per message follow from these rates.
+
+.. list-table:: Cycle budget per message
+   :header-rows: 1
+
+   * - Grade
+     - Book clock
+     - Cycles per message in a datagram
+     - Cycles per message sustained
+     - Engine service
+     - Spare in a datagram
+   * - 8
+     - 93.75 MHz
+     - 24
+     - 25.4
+     - 18
+     - 6
+   * - 7
+     - 78.125 MHz
+     - 20
+     - 21.1
+     - 18
+     - 2
+
+The 82 bytes between the messages of two frames take 656 ns, which is 61
+book cycles on grade 8 and 51 on grade 7.
+
+The publish port carries snapshot records of 200 bytes, seven to a datagram.
+A full publish frame is 1,416 bytes of payload and 66 bytes of headers,
+preamble, check sequence and gap, 11,856 ns in all. The port therefore
+carries about 590,000 records a second. When all 48 instruments are dirty,
+they are published in seven datagrams, 83 µs. The feed brings up to 7.8
+million messages a second, and the output relies on conflation.
+
+4 Clocks
+========
+
+A 25 MHz board oscillator feeds two PLLs. PLL A drives ``book_clk`` and
+``sram_clk`` from one VCO, and PLL B drives ``tx_clk``. The clock domains
+are listed below.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Contents
+   * - ``rx_clk[0..3]``
+     - 125 MHz ±100 ppm
+     - PHY RXC on a PCLK pin
+     - RGMII receive, MAC, UDP filter, message parser, write side of the
+       line FIFO
+   * - ``book_clk``
+     - 93.75 MHz on grade 8, 78.125 MHz on grade 7
+     - PLL A, VCO 750 MHz / 8 on grade 8, 625 MHz / 8 on grade 7
+     - arbiters, decoders, engines, record stores and reader, monitor
+   * - ``sram_clk``
+     - 125 MHz
+     - PLL A, VCO / 6 on grade 8, / 5 on grade 7, and a phase-shifted copy
+       for read capture
+     - SRAM controller and recenter loader
+   * - ``tx_clk``
+     - 125 MHz and a 90° copy for TXC
+     - PLL B
+     - packetizer, publish MAC, RGMII transmit
+   * - ``usb_clk``
+     - 60 MHz
+     - bridge CLKOUT on a PCLK pin
+     - bridge protocol and register bus master
+
+On grade 8 the book clock is 750 MHz / 8 = 93.75 MHz, which gives 24 cycles
+for each 256 ns message inside a datagram. Grade 7 cannot keep that clock,
+so its book clock is derived from the engine's worst case. The engine
+serves a message in at most 18 cycles, and a message can arrive up to 2
+cycles later than its slot in the datagram because of the crossing from
+``rx_clk``. The engine therefore needs 20 cycles in every 256 ns, which is
+78.125 MHz, exactly 625 MHz / 8. The same VCO divided by 5 gives the
+125 MHz ``sram_clk``.
+
+Every crossing between domains is asynchronous, including the one between
+``book_clk`` and ``sram_clk`` that share a VCO. The crossings are listed
+below. Each path of a gray-coded pointer or a synchronized bus is bounded in
+the routed design to one period of the faster clock to avoid a pointer
+being seen with two bits in transition.
+
+.. list-table:: Clock crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - ``rx_clk[n]``
+     - ``book_clk``
+     - line FIFO
+     - gray-coded pointers
+   * - ``book_clk``
+     - ``rx_clk[n]``
+     - ``book_time_gray``
+     - two-flop synchronizer on a gray count
+   * - ``rx_clk[n]``
+     - ``book_clk``
+     - clock-loss monitor
+     - two-flop synchronizer
+   * - ``book_clk``
+     - ``sram_clk``
+     - request queues
+     - gray-coded pointers
+   * - ``sram_clk``
+     - ``book_clk``
+     - response queues, ``sram_lost``
+     - gray-coded pointers, two-flop synchronizer
+   * - ``book_clk``
+     - ``tx_clk``
+     - record FIFO
+     - gray-coded pointers
+   * - ``tx_clk``
+     - ``book_clk``
+     - reset release
+     - two-flop synchronizer
+   * - ``usb_clk``
+     - every other domain
+     - register bus
+     - four-phase request and acknowledge, each through two flops
+   * - every other domain
+     - ``usb_clk``
+     - domain-up status
+     - two-flop synchronizer
+
+5 Data Formats
+==============
+
+The byte layouts of the feed datagram, the publish datagram, the snapshot
+record and the registers are given in "Depth-of-Book Appliance Interface
+Specification". The line FIFO entry, the segment stream and the engine
+command are given in "Unit Interfaces of the Depth-of-Book Design",
+Section 2.
+
+The SRAM word address is formed as listed below. The slot field has room for
+32 slots, of which 24 or 26 are used.
+
+.. list-table:: SRAM word address (19 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 18
+     - segment
+   * - 17
+     - side, 0 bid and 1 ask
+   * - 16:12
+     - slot
+   * - 11:0
+     - tick
+
+With 24 instruments per segment 2 x 2 x 24 x 4,096 = 393,216 of the 524,288
+words are used, and with 26 instruments 425,984.
+
+A word holds a 32-bit quantity and four even-parity bits, one per byte. Byte
+b of the quantity (bits 8b+7 to 8b) is placed on ``DQ[9b+7:9b]`` and its
+parity bit on ``DQ[9b+8]``. Each group of nine bits holds an even number of
+ones. Every write stores the whole word. A word is read only for a level
+that is occupied, and every occupied level was written after the last clear
+of its side. The SRAM therefore needs no initialization.
+
+6 Decoder
+=========
+
+6.1 Instrument Table
+--------------------
+
+The decoder of a segment maps the feed instrument code to a slot through a
+table of ``SLOTS`` entries. An entry holds the instrument code, the
+limit-down price, the tick size, the ladder length, the tick-size reciprocal
+and an enable bit. The host loads an entry through shadow registers and
+then writes the slot number to ``COMMIT``. The registers are listed in
+"Depth-of-Book Appliance Interface Specification", Section 3.
+
+The commit is taken at the next boundary between two segment items, or at
+once when the segment is idle. Every message decoded before it uses the old
+entry and every message after it the new one. The decoder then sends
+``OP_CLEAR`` for that slot to both engines, in order with the messages. The
+clear empties both sides of the slot, cancels their refreshes and sets their
+stale and dirty flags. Commits are taken in the order they were written. A
+commit of a slot number at or above ``SLOTS`` is ignored. If two enabled
+entries hold the same code, the lower slot is used.
+
+6.2 Price to Tick
+-----------------
+
+For a price p of an instrument with limit-down price L, tick size s and
+ladder length n, the decoder computes the tick as follows.
+
+::
+
+    diff        = p - L                    65 bits signed, no price wraps
+    off band    when diff < 0 or diff > (n - 1) * s
+    tick        = (diff * R) >> 28         R = ceil(2^28 / s), from the host
+    off tick    when tick * s != diff
+
+The tick size is 1 to 65,535 and the length is 1 to 4,096. An on-band
+difference is at most 4,095 x 65,535 = 268,365,825, below 2^28. The
+reciprocal is at most 2^28 and needs 29 bits.
+
+For an on-tick price the result is exact. Write R = 2^28 / s + e with
+0 <= e < 1 and diff = t * s with 0 <= t <= 4,095.
+
+::
+
+    diff * R = t * 2^28 + t * s * e
+    0 <= t * s * e < t * s = diff < 2^28
+    (diff * R) >> 28 = t
+
+The error term t * s * e / 2^28 is below one, and the shift discards it.
+An off-tick price has diff = t * s + r with 0 < r < s. Such a difference is
+not a multiple of s. Then tick * s differs from diff for every tick, and
+the multiply-back check rejects it. Because every accepted price satisfies
+tick * s = diff exactly, a wrong reciprocal from the host can only cause
+off-tick drops and never places a level at a wrong tick.
+
+6.3 Results
+-----------
+
+The decoder checks a message in the order of the table below and counts it
+once, by the first check it fails. Every item advances the sequence, whether
+or not it changes a book.
+
+.. list-table:: Decoder checks
+   :header-rows: 1
+
+   * - Message
+     - Command
+     - Counter
+   * - type byte outside 1 to 4, or side byte above 1
+     - ``OP_NONE``, no slot
+     - ``INVALID_TYPE``
+   * - heartbeat
+     - ``OP_NONE``, no slot
+     -
+   * - unknown or disabled instrument code
+     - ``OP_NONE``, no slot
+     - ``UNKNOWN_INSTRUMENT``
+   * - known instrument, off-band price
+     - ``OP_NONE`` with the slot and the refresh flags
+     - ``OFF_BAND``
+   * - known instrument, off-tick price
+     - ``OP_NONE`` with the slot and the refresh flags
+     - ``OFF_TICK``
+   * - add, reduce or level refresh with a valid price
+     - ``OP_ADD``, ``OP_REDUCE`` or ``OP_SET`` with the slot and tick
+     -
+
+Only the level update of an off-band or off-tick message is suppressed. Its
+refresh begin and refresh end flags still reach the engine in sequence, so
+a refresh whose first or last message carries a bad price still clears and
+repairs the side.
+
+7 Ladder Engine
+===============
+
+7.1 Operation
+-------------
+
+An engine takes its commands one at a time in arrival order and finishes the
+work of one before starting the next, in at most 18 book cycles on both
+grades. Posted SRAM writes, spare refills, window fills and the side-record
+commit complete in the background. The commit latches the side record in
+one cycle and is written into the record store while the next command is
+served. Background work uses only the RAM ports that the message path
+leaves free. Fills use the window write port, refills the bitmap read port
+and commits the record store.
+
+Each ladder holds the state listed below.
+
+.. list-table:: Ladder state
+   :header-rows: 1
+
+   * - State
+     - Storage
+     - Organization
+   * - Window quantities
+     - 1 EBR, 512 x 36
+     - slot = tick[8:0], word = 32-bit quantity and 3-bit tag tick[11:9]
+   * - Occupancy bitmap
+     - 64 group words of 64 bits in the engine's shared bitmap EBRs, and a
+       64-bit summary word in distributed RAM
+     - bit g of the summary is set while group g holds an occupied level
+   * - Best-level cache
+     - distributed RAM
+     - ten published entries and two spares of tick and quantity, best
+       first
+   * - Window base, epoch, stale and refresh state
+     - registers
+     -
+
+A level is occupied exactly when its bitmap bit is set. A group word is
+valid only while its summary bit is set, and a clear of a side clears its
+summary word alone. A stored quantity of an empty level is never used, so
+an add to an empty level needs no read.
+
+7.2 Window
+----------
+
+The window is a direct-mapped, tagged, write-through cache of the SRAM. Any
+512 consecutive ticks map to distinct slots. A slot holds tick t when its tag
+equals t[11:9], and then its quantity equals the SRAM copy of t. Every
+change of a quantity is written to the SRAM, and also to the slot when the
+slot holds that tick or the tick lies inside the window. A write to the slot
+sets its tag.
+
+The window base of a bid ladder places the best level 383 ticks above the
+base, and that of an ask ladder 128 ticks above it. Levels better than the
+best are empty. Only 128 ticks are kept on the better side for drift, and
+383 on the side where the book extends. A recenter is triggered when the
+best level moves more than 64 ticks from its anchor. Between recenters a
+bid's best stays within ticks 319 to 447 of the window and an ask's within
+64 to 192. The recenter sets the new base, increments the ladder's epoch and
+queues a prefetch of the occupied levels in the newly covered range. Until
+a slot is loaded its tick takes the SRAM path. A recenter therefore holds its
+own ladder only for the base update, inside the service of the command that
+caused it, and never holds another ladder.
+
+The recenter loader reads the prefetch from the SRAM at the lowest priority.
+A fill carries its tick and the ladder's epoch. It is applied through the
+window write port in order with message writes, and only while the epoch is
+unchanged and the slot's tag still differs from the tick. Every message
+write to a tick inside the window sets that slot's tag, and a fill that
+arrives after any such write is dropped.
+
+7.3 SRAM Path
+-------------
+
+A quantity is read from the SRAM only for an occupied level that is neither
+in the best-level cache nor held by its slot. A command therefore needs at
+most one SRAM round trip, and the 18-cycle service includes it.
+
+The SRAM controller keeps one in-order queue per engine for message reads
+and writes, and a separate queue for fill reads. A fill read is issued only
+after every write that its engine posted before the fill was requested. A
+read returns the data of the latest write to its address accepted before it
+from the same engine, forwarded inside the controller where the SRAM has
+not yet stored it. A parity error on a read is counted
+(``PARITY_ERRORS``), and the side is set stale until its next refresh
+because its quantity cannot be trusted.
+
+7.4 Best-Level Cache and Refill
+-------------------------------
+
+The cache holds the ten published levels and two spares. A removal from the
+ten published entries promotes the first spare at once. A refill then
+searches the bitmap for the next occupied tick beyond the last entry. It
+reads the summary word and at most two group words (the last entry's own
+group, then the next occupied group), and takes the quantity from the window
+or the SRAM. Refills run behind the following commands. A refill read
+carries a generation number, and the response of a refill that was since
+retargeted or cancelled is discarded.
+
+A refill in flight is a reservation of the cache tail. It is corrected,
+retargeted or cancelled by every command that changes the ladder at or
+beyond the last cached tick, by every insertion that shifts the spares and
+by every clear. A target found empty when its quantity arrives is never
+installed, and the search starts again. A message that sets the target's
+quantity while its read is in flight installs the message's quantity
+instead. The number of times a refill can be restarted is bounded, and the
+ten published entries are complete whenever the ladder holds ten levels.
+The exact conditions are those of Section 16.
+
+8 Book Update Rules
+===================
+
+The engine of the message's side applies the rules below to the level at
+the message's tick. Every one of them advances the engine's applied
+sequence number.
+
+.. list-table:: Level updates
+   :header-rows: 1
+
+   * - Command
+     - Level before
+     - Result
+     - Counter
+   * - add q
+     - empty, q > 0
+     - occupied with q
+     -
+   * - add q
+     - empty, q = 0
+     - stays empty
+     -
+   * - add q
+     - occupied with v
+     - v + q, saturating at 0xFFFFFFFF
+     - ``QTY_OVERFLOW`` when it saturates
+   * - reduce q
+     - occupied with v, q < v
+     - v − q
+     -
+   * - reduce q
+     - occupied with v, q = v
+     - empty
+     -
+   * - reduce q
+     - occupied with v, q > v
+     - empty
+     - ``REDUCE_BELOW_ZERO``
+   * - reduce q
+     - empty
+     - unchanged
+     - ``REDUCE_EMPTY``
+   * - level refresh q
+     - any, q > 0
+     - occupied with q
+     -
+   * - level refresh q
+     - any, q = 0
+     - empty
+     -
+
+A message with the refresh begin flag clears its side before its level is
+applied, and one with the refresh end flag ends the refresh after its level
+is applied. The messages dropped by the decoder (Section 6.3) change no
+level but are still counted and still advance the sequence.
+
+9 A/B Arbiter
+=============
+
+9.1 Sequence Rules
+------------------
+
+Each line's entries cross into ``book_clk`` through its line FIFO. The
+arbiter of a segment keeps the expected sequence number E and forwards every
+sequence number once, in order, to its decoder. Message i of a datagram
+carries the header's number plus i, and heartbeats consume a number. A loss
+is therefore found to the message. A count-0 datagram only proves its line
+alive.
+
+The arbiter decides on the heads of its two line FIFOs as listed below.
+
+.. list-table:: Arbiter decisions
+   :header-rows: 1
+
+   * - Condition
+     - Action
+     - Counters
+   * - a head is below E
+     - the copy is dropped
+     - ``DUPLICATES``
+   * - a head equals E
+     - the first copy to arrive is forwarded and E advances, with line A's
+       copy taken when both arrive in the same cycle
+     - ``FORWARDED``
+   * - one head is beyond E and the other line is live with nothing beyond
+       E
+     - the line waits, which leaves a hole
+     -
+   * - both heads are beyond E
+     - a gap marker goes out and E takes the lower head
+     - ``GAPS``
+   * - a head is beyond E and the other line is down
+     - a gap marker goes out and E takes that head
+     - ``GAPS``
+   * - the waiting line's FIFO is full
+     - a gap marker goes out and E takes the lower head
+     - ``GAPS``, ``SKEW_GAPS``
+
+A gap marker carries the last missing sequence number and goes out before
+the first message after the hole. A line is down while its clock is lost,
+while its domain is in reset, or after ``LINE_TIMEOUT`` book cycles without
+a valid datagram. It is up again from its next valid datagram. After
+power-up or a ``book_clk`` reset, E is taken from the first message that
+either line delivers.
+
+If one line dies mid-datagram, its receive MAC never releases the partial
+frame, because a frame is released only after its check sequence is
+verified. The other line then supplies that datagram with no gap.
+
+9.2 Resequence
+--------------
+
+A backward jump of the numbering (a normalizer restart) is found on each
+line separately. When a datagram's first sequence number on a line falls
+below the end of that line's previous datagram (its first number plus its
+count), a restart is latched for that line. E is taken from that datagram's
+first number, a gap marker goes out before the next accepted message,
+whether or not the line timeout has expired, and a resequence is counted
+(``RESEQUENCES``).
+
+The other line is then held. Its messages are dropped and counted as
+duplicates until it shows its own backward step, which ends the hold and
+latches no second restart. A line that goes down forgets its numbering and
+its hold. Without the hold, a lagging line's old numbers would lie beyond
+the new E and be taken as a hole.
+
+A jump that neither line shows inside its own stream, for example after
+both lines were reset, is caught by a backstop. When a head stays below E
+for longer than the line timeout while the other line is down, held, empty
+or also below E, the arbiter takes a restart from that head with the same
+gap marker and count.
+
+The latch needs the jump back to exceed the numbers sent within one skew of
+the restart, about 222 at the supported skew, so that each line meets the
+new numbering with a step. A shorter jump on a line that also lost the
+first datagrams of the new numbering is not recognized. The exact rules are
+those of Section 16.
+
+9.3 Supported Skew
+------------------
+
+The line FIFO is also the skew buffer between lines A and B. A hole that the
+lagging line fills holds the leading line's later messages in its FIFO for
+as long as the skew. The FIFO's capacity in time is derived below.
+
+::
+
+    entries per full datagram     1 + 45            = 46
+    256 entries                   5 * 46 + 1 + 25   = 5 datagrams, header, 25
+    messages held                 5 * 45 + 25       = 250
+    time to arrive at 3.696 M/s   250 / 3.696 M/s   = 67.6 us
+
+The supported skew is 60 µs. Over 60 µs the leading
+line delivers 222 messages in 227 entries, and 29 entries (7.6 µs) remain.
+Beyond about 67 µs the waiting line's FIFO fills, the hole becomes a gap,
+and the gap is counted in ``SKEW_GAPS``. Both MACs store a whole frame
+before releasing it, which delays both lines equally and does not change
+the skew.
+
+10 Stale Flags and Refresh
+==========================
+
+Every side of every slot has a stale flag and a refresh state. A stale side
+is published with its stale bit set until a complete refresh repairs it.
+Stale changes travel in sequence with book updates, so every snapshot shows
+each side at one sequence point. The events below change the flags.
+
+.. list-table:: Stale and refresh events
+   :header-rows: 1
+
+   * - Event
+     - Sides
+     - Book
+     - Stale
+     - Refresh in progress
+   * - refresh begin
+     - the message's side
+     - cleared
+     - set, in the same step as the clear
+     - started
+   * - refresh end with a refresh in progress
+     - the message's side
+     - level applied first
+     - cleared
+     - ended
+   * - refresh end with no refresh in progress
+     - the message's side
+     - level applied
+     - unchanged
+     - none
+   * - gap marker
+     - every side of the segment
+     - unchanged
+     - set
+     - cancelled
+   * - table commit of a slot
+     - both sides of the slot
+     - cleared
+     - set
+     - cancelled
+   * - ``book_clk`` or ``sram_clk`` reset
+     - every side of both segments
+     - cleared
+     - set
+     - cancelled
+   * - SRAM parity error
+     - the side of the read
+     - unchanged
+     - set
+     - cancelled
+
+The rule behind the table is that a refresh end clears the stale flag only
+when it follows a refresh begin of the same side with no gap and no other
+clear between them. A clear that a refresh begin did not cause cancels every
+refresh in progress on the sides it touches. A message with both flags is a
+complete refresh of one level. A second refresh begin restarts the refresh.
+Setting the stale flag at the refresh begin keeps a healthy side from being
+published as valid while it is only partly rebuilt. Every side is stale
+after power-up and after a ``book_clk`` or ``sram_clk`` reset until its
+first complete refresh.
+
+Each event in the table also sets the dirty flag of every instrument it
+touches. A gap marker sets the stale and dirty vectors of all the engine's
+ladders in one cycle, and the record reader adds the stale flag when it
+copies a side. A gap costs no side-record commits.
+
+11 Conflation and Publishing
+============================
+
+Each engine commits a side record and sets the instrument's dirty flag
+after every command that changes the published state of that side. A
+reader in ``book_clk`` copies one dirty instrument at a time into an
+asynchronous FIFO toward ``tx_clk``. It takes each side record between two
+commits of that side, adds the side's stale flag and stamps the side with
+the engine's applied sequence number, which is the side's sequence point
+because the side has not changed since its last commit. The packetizer
+builds datagrams of up to seven records, and the publish MAC adds the frame
+check sequence and drives RGMII. Because conflation follows from the dirty
+flags, a record always shows the latest committed state of its sides. The
+order in which dirty instruments are published is free.
+
+After a ``book_clk`` or ``sram_clk`` reset, an empty record is written for
+every side and every dirty flag is set before the reader restarts, so every
+consumer sees the cleared, stale state. After a ``tx_clk`` reset every dirty
+flag is set when the reset is released, because records already taken from
+the dirty set were lost with the FIFO.
+
+12 Latency
+==========
+
+12.1 Definition and Budget
+--------------------------
+
+The latency of a message runs from its last byte leaving the receive MAC to
+the commit of the side record that holds its effect. The MAC releases a
+frame only after its frame check sequence is verified, and then releases its
+bytes at line rate. A message that changes no side record has no latency
+sample. The specification's limit is 600 ns on both grades.
+
+The budget for the worst-case path, an SRAM read, is listed below.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Grade 8 (ns)
+     - Grade 7 (ns)
+   * - Message parse and FIFO write
+     - 2 ``rx_clk``
+     - 16.0
+     - 16.0
+   * - Line FIFO crossing
+     - 4
+     - 42.7
+     - 51.2
+   * - Arbiter
+     - 2
+     - 21.3
+     - 25.6
+   * - Decoder
+     - 6
+     - 64.0
+     - 76.8
+   * - Arrival jitter at the engine
+     - 2
+     - 21.3
+     - 25.6
+   * - Engine service, SRAM path
+     - 18
+     - 192.0
+     - 230.4
+   * - Side-record commit
+     - 4
+     - 42.7
+     - 51.2
+   * - Total
+     - 36 book
+     - 400.0
+     - 476.8
+   * - Margin to 600 ns
+     -
+     - 200.0
+     - 123.2
+
+12.2 Recovery After a Hole
+--------------------------
+
+A message that waited in a line FIFO for the other line to fill a hole
+cannot be applied before the message that precedes it. It is delayed by the
+skew as well. When the hole fills, the waiting messages reach the engine
+together, and the engine drains that backlog at the spare cycles of each
+following message, 24 − 18 = 6 cycles on grade 8 and 20 − 18 = 2 on
+grade 7. With k messages released at once and a message period of P cycles
+(24 or 20), the delay of the j-th following message inside one datagram is
+derived below.
+
+::
+
+    arrival of following message j    j * P                  after the release
+    start of following message j      (k - 1 + j) * 18       after the release
+    delay of following message j      18 * (k - 1) - (P - 18) * j, while > 0
+
+A backlog of k messages therefore delays fewer than 3(k − 1) following
+messages on grade 8 and fewer than 9(k − 1) on grade 7. Each datagram
+boundary in between removes another 61 or 51 cycles. A skew of 3 µs with a
+single-line loss leaves about ten messages waiting. The table below gives
+the result when the datagram boundary falls 35 messages after the release.
+
+.. list-table:: Backlog of ten messages after a 3 µs hole
+   :header-rows: 1
+
+   * - Grade
+     - Drain per message
+     - Following messages delayed
+     - Backlog gone after
+     - Above 600 ns if every message takes the SRAM path
+   * - 8
+     - 6 cycles
+     - 26
+     - 6.7 µs
+     - 23
+   * - 7
+     - 2 cycles
+     - 55
+     - 14.7 µs
+     - 50
+
+Such messages are reported in a recovery histogram beside the main one. A
+message belongs to the recovery histogram when a lower sequence number of
+its segment left a MAC after it, or was declared a gap after it had left its
+own MAC. It also belongs there when its command started in the cycle that
+the previous command of its engine finished and that command belongs to the
+recovery histogram. Every
+other message is in the main histogram, whose maximum must stay below
+600 ns. Both histograms come from the testbench trace. The on-chip monitor
+counts the main histogram only, in 64 bins of one book cycle.
+
+13 SRAM Budget
+==============
+
+The SRAM is a 512K x 36 pipelined, no-turnaround (ZBT-type) synchronous
+SRAM at 3.3 V with two cycles of read latency, clocked at 125 MHz. The
+controller issues one access per ``sram_clk`` cycle and turns the data bus
+around with no idle cycle, as the device allows. The datasheet figures used
+for the interface budget are listed below. They are assumed values for a
+200 MHz speed bin and must be replaced by those of the fitted part.
+
+.. list-table:: SRAM timing, assumed
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Clock to output valid
+     - 3.1 ns, assumed
+   * - Output hold from clock
+     - 1.0 ns, assumed
+   * - Clock to output low-Z and high-Z
+     - 1.0 ns and 3.0 ns, assumed
+   * - Address, control and data setup
+     - 1.4 ns, assumed
+   * - Address, control and data hold
+     - 0.4 ns, assumed
+   * - Output enable to output valid
+     - 3.1 ns, assumed
+   * - Output disable to high-Z
+     - 3.0 ns, assumed
+
+In an 8 ns cycle the device needs a 1.8 ns window of stable inputs, which
+leaves 6.2 ns for the skew of the FPGA's output registers, the forwarded
+clock and the board. Read data is valid at the device from 3.1 ns to 9.0 ns
+after its clock, a window of 5.9 ns, and the phase of the capture clock is
+placed inside it after the I/O delays of the routed design and the board are
+added.
+
+The message load is derived from the worst case, all traffic of both
+segments on two sides at the rate inside a datagram. Each message causes at
+most one read and one write. The load is therefore at most 7.8 million reads
+and 7.8 million writes a second, 15.6 million accesses of 125 million, or
+12.5 %. Refill reads are not included. Even if every message also started a
+refill read from the SRAM, the load would be 18.75 %. The recenter loader
+takes the rest at the lowest priority, at least 109 million accesses a
+second under the full message load. A whole window of 512 occupied levels
+loads in 4.7 µs. A slow load delays only the on-chip hits of its own ladder.
+The address space holds 524,288 words, of which 393,216 are used with 24
+instruments per segment and 425,984 with 26.
+
+14 Resets
+=========
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously by two flops in the domain. The sources are listed below.
+
+.. list-table:: Reset sources
+   :header-rows: 1
+
+   * - Source
+     - Domains
+   * - power-up, until both PLLs lock
+     - every domain
+   * - reset pin ``reset_n``
+     - every domain
+   * - loss of lock of PLL A or PLL B
+     - ``book_clk`` and ``sram_clk``, or ``tx_clk``
+   * - a bit of ``SOFT_RESET``
+     - the domain of that bit, held while the bit is 1
+   * - loss of ``rx_clk[n]``, found by a monitor in ``book_clk``
+     - ``rx_clk[n]``, held until the clock returns
+
+No port accepts a transfer while the logic behind it is in reset, and a FIFO
+whose one side is in reset is flushed on both sides before it is used again.
+A reset of one domain alone has the effect listed below.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - ``rx_clk[n]``
+     - Line n is down and its FIFO is flushed. The other line of the segment
+       continues with no gap.
+   * - ``book_clk``
+     - Every ladder is cleared and every side is stale until refreshed. An
+       empty record is written for every side and every dirty flag is set
+       before the reader restarts. The arbiters take the expected number
+       from the next message.
+   * - ``sram_clk``
+     - Pending SRAM requests are lost, so the SRAM copy is no longer
+       trusted. Every ladder of both segments is cleared and every side is
+       stale until refreshed. An empty record is written for every side and
+       every dirty flag is set before the reader restarts.
+   * - ``tx_clk``
+     - The publish MAC restarts at a frame boundary. The records in the FIFO
+       are lost, so every dirty flag is set when the reset is released and
+       every instrument is published again.
+   * - ``usb_clk``
+     - The bridge restarts. Register contents in other domains are kept.
+
+A clear that a refresh begin did not cause cancels every refresh in
+progress (Section 10), so a refresh end that arrives after a reset leaves
+its side stale.
+
+The register bus uses a four-phase request and acknowledge that returns to
+zero. The bridge sees a synchronized status of each domain, up when out of
+reset with its clock running. An access to a domain that is in reset or
+whose clock has stopped completes at once with status 1. An access with no
+acknowledge within 1,024 ``usb_clk`` cycles (17 µs) completes with status
+2. A dead clock never stalls the bus. The bridge resets itself through
+bit 3 of ``SOFT_RESET``, which holds its domain in reset for 16 cycles and
+then clears itself. What the host and the ports see is given in
+"Depth-of-Book Appliance Interface Specification", Section 6.
+
+15 Verification
+===============
+
+A seeded generator writes session files in the form given in "Top-Level
+Testbench and Files". The sessions include recentering price walks,
+limit-band hits, one-sided floods, line loss, gaps, refreshes, table
+reloads, resets of each domain and drifting clocks. A bit-exact reference
+model computes every side's book after every sequence number, and the
+checker compares every published snapshot record with the model's book at
+the record's sequence points. The self-checking top-level testbench drives
+the device pins, with an SRAM model on the SRAM pins and a bridge model for
+configuration.
+
+The sessions are listed below with their seeds in ``tests/cases/sessions.txt``.
+The two long ones run outside CI. Each counterexample of the Murphi models is
+also kept as a directed session (``engine_fill_race_*`` for fills and
+``engine_refill_race_*`` for refills).
+
+.. list-table:: Sessions
+   :header-rows: 1
+
+   * - Session
+     - Case
+   * - ``mixed_short``
+     - both segments, every message type, small skews
+   * - ``price_walk``
+     - best levels walking 1,200 ticks and back, recentering every
+       ladder
+   * - ``limit_band``
+     - levels at tick 0 and at the top of short ladders, prices just
+       off the band
+   * - ``flood_sram_path``
+     - one-sided flood at line rate on occupied levels outside the
+       window and cache
+   * - ``sparse_refill``
+     - sparse books whose refills land outside the window
+   * - ``two_group_refill``
+     - refills whose next level lies in another bitmap group
+   * - ``line_loss_mid_datagram``
+     - one line's clock stopping mid-frame while the other continues
+   * - ``skew_50us_hole``
+     - line B 50 µs late and a datagram lost on line A, with no gap
+   * - ``skew_80us_gap``
+     - line B 80 µs late and a datagram lost on line A, with a counted
+       skew gap
+   * - ``gap_flood_line_down``
+     - losses under a one-sided flood with line B stopped, silent, back
+       and timed out
+   * - ``skew_backlog_recovery``
+     - line B 3 µs late and a datagram lost on line A at line rate
+   * - ``refresh_healthy_side``
+     - a refresh of a fresh side, a one-message refresh and a restarted
+       refresh
+   * - ``refresh_gap_interrupt``
+     - a gap between refresh begin and end
+   * - ``refresh_straddle_reset``
+     - ``book_clk`` and ``sram_clk`` resets between refresh begin and
+       end
+   * - ``normalizer_restart``
+     - a long backward jump of the numbering
+   * - ``short_backward_jump``
+     - a restart at 0 with 3,000 expected
+   * - ``table_reload_live``
+     - a new limit-down price committed for a live instrument
+   * - ``refresh_flags_bad_price``
+     - refresh begin and end carried by off-tick and off-band prices
+   * - ``reset_publishes_stale``
+     - ``book_clk`` and ``sram_clk`` resets with quiet instruments
+   * - ``tx_reset_quiet``
+     - a ``tx_clk`` reset in mid-traffic followed by a quiet period
+   * - ``bad_messages``
+     - every decoder and receive-filter drop, with the counters read
+       back
+   * - ``regbus_dead_clock``
+     - accesses to a stopped receive domain and a bridge reset in
+       mid-access
+   * - ``resets_each_domain``
+     - each domain reset alone in traffic, with an access right after
+       each
+   * - ``flood_sram_path_long``
+     - both segments flooded at line rate with a 3 µs skewed loss,
+       outside CI
+   * - ``mixed_long``
+     - both segments at line rate with mixed traffic and a 3 µs skewed
+       loss, outside CI
+
+CI runs the short sessions, which include stalls, errors, resets and
+drifting clocks. Full line-rate runs in
+Verilator give the rates, the maximum service time and both latency
+histograms on both grades, and they run outside CI. A short four-state run
+in Icarus shows that no control output is unknown after reset.
+
+16 Model Checking
+=================
+
+The ordering rules of the engine and the arbiter are model-checked in
+Murphi before their RTL is written. One model covers one engine's ladder
+with its window, best-level cache, refill, loader, SRAM queues and clock
+crossings, with two ticks that alias in one slot. The other covers the A/B
+arbiter with two lines, loss, line death, skew and a backward jump. The
+rules that the models fixed, and what each model leaves out, are listed in
+"Model Checking of the Engine and Arbiter Protocols". Sections 7.2, 7.3,
+7.4 and 9.2 depend on them. The models run under ``make model``, outside
+CI.
