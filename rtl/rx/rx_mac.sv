@@ -1,0 +1,274 @@
+// ============================================================================
+// rx_mac.sv : receive MAC with store-and-forward datagram ring
+// ============================================================================
+
+module rx_mac #(
+  parameter int SEGMENT = 0
+) (
+  input  logic        rx_clk,
+  input  logic        rst,
+  input  logic        rx_dv,
+  input  logic        rx_er,
+  input  logic [7:0]  rx_data,
+  input  logic [15:0] udp_port,
+
+  output logic        out_valid,
+  output logic [7:0]  out_data,
+  output logic        out_header,
+  output logic [4:0]  out_position,
+  output logic        out_header_last,
+  output logic        out_message_last,
+
+  output logic        frame_event,
+  output logic        fcs_error_event,
+  output logic        filtered_event,
+  output logic        bad_datagram_event,
+  output logic        overrun_event
+);
+
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+  localparam int          MAX_FRAME   = 1522;
+
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 8; i++)
+      value = (value[0] ^ data[i]) ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+    return value;
+  endfunction
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREAMBLE,
+    FRAME,
+    DISCARD
+  } state_t;
+
+  state_t      state;
+  logic        start;
+  logic [10:0] index;
+  logic [31:0] crc;
+  logic        line_error;
+  logic        too_long;
+  logic        in_payload;
+  logic [10:0] stored;
+  logic        ring_overflow;
+  logic        frame_end;
+  logic        verdict_fcs;
+  logic        verdict_filter;
+  logic        verdict_datagram;
+  logic        verdict_overflow;
+
+  logic        pass_filter;
+  logic        pass_datagram;
+  logic [10:0] payload_length;
+
+  logic [7:0]  ring [0:2047];
+  logic [11:0] write_pointer;
+  logic [11:0] commit_pointer;
+  logic [11:0] read_pointer;
+  logic        ring_full;
+  logic        write_enable;
+
+  logic        issue;
+  logic        issue_header;
+  logic [4:0]  issue_position;
+  logic [5:0]  issue_remaining;
+  logic [5:0]  count;
+  logic [7:0]  ring_data;
+  logic        ring_valid;
+  logic        ring_header;
+  logic [4:0]  ring_position;
+  logic        ring_header_last;
+  logic        ring_message_last;
+
+  // ==========================================================================
+  // Preamble and SFD
+  // ==========================================================================
+  assign start = rx_dv && !rx_er && rx_data == 8'hD5 && (state == IDLE || state == PREAMBLE);
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)
+      state <= IDLE;
+    else if (!rx_dv)
+      state <= IDLE;
+    else if (start)
+      state <= FRAME;
+    else if (state == IDLE || state == PREAMBLE) begin
+      if (!rx_er && rx_data == 8'h55) state <= PREAMBLE;
+      else                            state <= DISCARD;
+    end
+
+  // ==========================================================================
+  // Frame body
+  // ==========================================================================
+  assign ring_full    = write_pointer[10:0] == read_pointer[10:0] &&
+                        write_pointer[11] != read_pointer[11];
+  assign write_enable = state == FRAME && rx_dv && in_payload && stored != payload_length &&
+                        !ring_overflow && !ring_full;
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      index         <= '0;
+      crc           <= '1;
+      line_error    <= 1'b0;
+      too_long      <= 1'b0;
+      in_payload    <= 1'b0;
+      stored        <= '0;
+      ring_overflow <= 1'b0;
+    end else if (start) begin
+      index         <= '0;
+      crc           <= '1;
+      line_error    <= 1'b0;
+      too_long      <= 1'b0;
+      in_payload    <= 1'b0;
+      stored        <= '0;
+      ring_overflow <= 1'b0;
+    end else if (state == FRAME && rx_dv) begin
+      crc <= crc_step(crc, rx_data);
+      if (rx_er) line_error <= 1'b1;
+      if (index != '1) index <= index + 11'd1;
+      if (index >= 11'(MAX_FRAME)) too_long <= 1'b1;
+      if (index == 11'd41) in_payload <= 1'b1;
+      if (write_enable) stored <= stored + 11'd1;
+      if (in_payload && stored != payload_length && ring_full) ring_overflow <= 1'b1;
+    end
+
+  rx_filter #(
+    .SEGMENT (SEGMENT)
+  ) u_filter (
+    .rx_clk         (rx_clk),
+    .rst            (rst),
+    .start          (start),
+    .byte_valid     (state == FRAME && rx_dv),
+    .data           (rx_data),
+    .index          (index),
+    .udp_port       (udp_port),
+    .pass_filter    (pass_filter),
+    .pass_datagram  (pass_datagram),
+    .payload_length (payload_length)
+  );
+
+  // ==========================================================================
+  // Frame verdict
+  // ==========================================================================
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      frame_end        <= 1'b0;
+      verdict_fcs      <= 1'b0;
+      verdict_filter   <= 1'b0;
+      verdict_datagram <= 1'b0;
+      verdict_overflow <= 1'b0;
+    end else begin
+      frame_end        <= state == FRAME && !rx_dv;
+      verdict_fcs      <= line_error || too_long || crc != CRC_RESIDUE;
+      verdict_filter   <= !pass_filter;
+      verdict_datagram <= !pass_datagram;
+      verdict_overflow <= ring_overflow;
+    end
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      frame_event        <= 1'b0;
+      fcs_error_event    <= 1'b0;
+      filtered_event     <= 1'b0;
+      bad_datagram_event <= 1'b0;
+      overrun_event      <= 1'b0;
+    end else begin
+      frame_event        <= frame_end;
+      fcs_error_event    <= frame_end && verdict_fcs;
+      filtered_event     <= frame_end && !verdict_fcs && verdict_filter;
+      bad_datagram_event <= frame_end && !verdict_fcs && !verdict_filter && verdict_datagram;
+      overrun_event      <= frame_end && !verdict_fcs && !verdict_filter && !verdict_datagram &&
+                            verdict_overflow;
+    end
+
+  // ==========================================================================
+  // Datagram ring
+  // ==========================================================================
+  // Only the UDP payload of a frame that passed every check is kept, and it
+  // is exactly 16 + 32 * count bytes long, so the read side finds the
+  // datagram boundaries from the count field alone.
+  always_ff @(posedge rx_clk)
+    if (write_enable)
+      ring[write_pointer[10:0]] <= rx_data;
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+    end else if (frame_end) begin
+      if (!verdict_fcs && !verdict_filter && !verdict_datagram && !verdict_overflow)
+        commit_pointer <= write_pointer;
+      else
+        write_pointer <= commit_pointer;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer + 12'd1;
+    end
+
+  // ==========================================================================
+  // Release at line rate
+  // ==========================================================================
+  assign issue = read_pointer != commit_pointer;
+
+  always_ff @(posedge rx_clk)
+    if (issue)
+      ring_data <= ring[read_pointer[10:0]];
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      read_pointer    <= '0;
+      issue_header    <= 1'b1;
+      issue_position  <= '0;
+      issue_remaining <= '0;
+    end else if (issue) begin
+      read_pointer   <= read_pointer + 12'd1;
+      issue_position <= issue_position + 5'd1;
+      if (issue_header && issue_position == 5'd15) begin
+        issue_position  <= '0;
+        issue_header    <= count == 6'd0;
+        issue_remaining <= count;
+      end
+      if (!issue_header && issue_position == 5'd31) begin
+        issue_remaining <= issue_remaining - 6'd1;
+        if (issue_remaining == 6'd1) issue_header <= 1'b1;
+      end
+    end
+
+  // The ring output is registered once more in the fabric because the EBR
+  // clock-to-output delay leaves too little of the cycle for the parser.
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      ring_valid        <= 1'b0;
+      ring_header       <= 1'b0;
+      ring_position     <= '0;
+      ring_header_last  <= 1'b0;
+      ring_message_last <= 1'b0;
+      out_valid         <= 1'b0;
+      out_data          <= '0;
+      out_header        <= 1'b0;
+      out_position      <= '0;
+      out_header_last   <= 1'b0;
+      out_message_last  <= 1'b0;
+    end else begin
+      ring_valid        <= issue;
+      ring_header       <= issue_header;
+      ring_position     <= issue_position;
+      ring_header_last  <= issue && issue_header && issue_position == 5'd15;
+      ring_message_last <= issue && !issue_header && issue_position == 5'd31;
+      out_valid         <= ring_valid;
+      out_data          <= ring_data;
+      out_header        <= ring_header;
+      out_position      <= ring_position;
+      out_header_last   <= ring_header_last;
+      out_message_last  <= ring_message_last;
+    end
+
+  // Message count for the issue side, read back from the released header
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)
+      count <= '0;
+    else if (out_valid && out_header && out_position == 5'd3)
+      count <= out_data[5:0];
+
+endmodule
