@@ -187,8 +187,10 @@ engine, all in ``book_clk``. The controller forms the word address
      - ``f_rsp_valid``, ``f_rsp_data[31:0]``, ``f_rsp_tag[15:0]``
      - one for each fill read, in order, never stalled
 
-A read returns the data of the latest write to its address that was
-accepted before it on either port of the same engine. An ``sram_clk`` reset
+A message read returns the data of the latest write to its address that
+was accepted before it. A fill read returns the data of the latest write
+accepted before it or of a later one, because fills have the lowest
+priority. An ``sram_clk`` reset
 gives the one-cycle pulse ``sram_lost`` in ``book_clk`` to every engine.
 
 2.5 Engine to publisher
