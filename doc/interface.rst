@@ -258,7 +258,9 @@ shadow registers and copied into the live table by ``COMMIT``.
    * - 0x200
      - ``LINE_TIMEOUT``
      - RW
-     - book cycles without a valid datagram before a line is down
+     - book cycles without a valid datagram before a line is down, also the
+       resequence and hold time; reset value 10,000, and it must be set
+       above the supported skew of 60 µs
    * - 0x201
      - ``LINE_STATUS``
      - R

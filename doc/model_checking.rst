@@ -409,3 +409,380 @@ The effect of each message on an outstanding refill is listed below.
      - none
    * - clear
      - the refill is cancelled and the read is abandoned
+
+2 A/B Arbiter Model
+===================
+
+The model ``model/arbiter.m`` describes the A/B arbiter of one segment with
+its two lines, their line FIFOs and the normalizer that feeds both. It is
+written in Murphi and checked with rumur before the arbiter RTL is written.
+The arbiter RTL follows the rules in 2.6. ``make model`` in ``model/`` runs
+the check and ``make variants`` runs the failing variants of 2.7.
+
+2.1 Modelled Design
+-------------------
+
+The normalizer sends datagrams of one or two messages. Message i of a
+datagram carries the datagram's first number plus i. Both lines carry the
+same datagrams in the same order, and each line may lose any datagram. A
+datagram reaches a line FIFO whole or not at all, because the receive MAC
+releases only frames whose check sequence is correct. A datagram that meets
+a full FIFO is lost on that line. One line may lead the other by up to two
+datagrams, which is the skew.
+
+A line can die at any time and return later. Its FIFO is flushed when it
+dies, so a datagram that the arbiter has opened is lost on that line. The
+line timeout is an event that can occur whenever a live line's FIFO is
+empty. The normalizer restarts exactly once per run, at any point after
+both lines have delivered a datagram, and numbers the following datagrams
+from 0 again.
+
+Sequence numbers are absolute and bounded. Each numbering runs from 0 to 3,
+so both numberings share the same values and a short backward jump can
+reach the old expected number. Every datagram carries a hidden numbering
+index (0 or 1) that only the checks read. Unused FIFO slots, history slots
+and the message index of an unopened datagram are undefined.
+
+The arbiter examines a header in one step and compares one head message
+with E in one step. Line A and line B are served in any order, which covers
+every fixed priority. The restart hold timeout is an event that can occur
+once no datagram of the old numbering is left in the held line's FIFO or
+still to come on it. The backstop of rule 6 can occur only when the head
+belongs to the new numbering, because a copy of the followed numbering
+never stays below E for a line timeout within the supported skew.
+
+The sizes of the checked model are listed below.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Lines
+     - 2 (A and B of one segment)
+   * - Messages per datagram
+     - 1 or 2
+   * - Line FIFO
+     - 2 datagrams per line
+   * - Skew between the lines
+     - 2 datagrams
+   * - Sequence numbers
+     - 0 to 3 in each numbering, E from 0 to 4
+   * - Normalizer restarts
+     - 1 per run, back to 0
+   * - State
+     - 108 bits
+
+2.2 Properties
+--------------
+
+The checked properties are listed below. Deadlock detection is set to
+stuck. A run that has sent its last datagram and drained both FIFOs may
+stop only when the arbiter follows the new numbering, or when no datagram
+of it ever reached the arbiter.
+
+.. list-table:: Properties
+   :header-rows: 1
+
+   * - Property
+     - Meaning
+   * - message repeated or out of order
+     - within one numbering, each number is forwarded at most once and in
+       increasing order
+   * - numbers skipped without a gap marker
+     - a forwarded number above the next one in order needs a gap marker
+       since the last message
+   * - message of a new numbering without a gap marker
+     - the first message of the new numbering needs a gap marker since the
+       last message
+   * - message of the old numbering after the restart
+     - once the restart is taken, no message of the old numbering is
+       forwarded
+   * - restart taken without a new numbering
+     - a restart is latched only when the normalizer has really restarted
+   * - gap while a line holds the message
+     - a gap that both heads being beyond E caused skips only numbers that
+       neither line holds in its FIFO or will still deliver, and one that a
+       down line caused skips only numbers that the waiting line lacks
+   * - held line dropped a message of the new numbering
+     - a held line never drops a message at or above E of the followed
+       numbering
+   * - deadlock
+     - no state other than the finished run above is without an enabled
+       rule
+
+A gap that a full FIFO caused is exempt from the gap check, because it
+stands for a skew beyond the supported one. With the two skipped-number
+checks, the gap check states that every message both lines deliver while
+both are up and within the FIFO depth is forwarded.
+
+2.3 Assumptions and Omissions
+-----------------------------
+
+The model rests on the following assumptions.
+
+* The backward jump is longer than the numbers that the normalizer sends
+  within one skew of the restart. At the supported skew of 60 µs that is
+  about 222 messages. Each line then meets the new numbering with a
+  backward step. The model discards every state in which a line's first
+  datagram of the new numbering starts at or above the end of its last
+  datagram of the old numbering (``assume``). A shorter jump on a line that
+  also lost the first datagrams of the new numbering is not recognized by
+  the latch, and the backstop of rule 6 catches it only when the condition
+  lasts a line timeout.
+* Both lines have delivered a datagram since the arbiter synchronized when
+  the normalizer restarts.
+* ``LINE_TIMEOUT`` exceeds the supported skew, so no datagram of the old
+  numbering reaches a line after the restart hold has ended.
+
+The model leaves the following out.
+
+* A run has one restart. Two restarts within one line timeout are not
+  checked.
+* The backstop of rule 6 is never enabled in the design model, because the
+  first assumption lets the latch take every restart. It is exercised only
+  by the testbench.
+* The counters, the 64-bit wrap of sequence numbers, count-0 datagrams and
+  the ``book_clk`` reset are not modelled. The arbiter starts unsynchronized
+  and takes E from the first header it examines.
+* Time is not modelled. The line timeout, the restart hold and the backstop
+  timeout are events with the guards stated in 2.1.
+* The segment stream is never stalled, and a gap marker is sent in the step
+  that decides it.
+
+2.4 Results
+-----------
+
+The runs below were made with rumur 2025.02.02, compiled with
+``-O2 -mcx16``. The design model runs on two threads, and each variant on
+one thread so that its trace is the shortest one.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Verifier time
+     - Result
+   * - design
+     - 7,741,377
+     - 45,986,133
+     - 67 s
+     - no error
+   * - ``arbiter_no_resequence``
+     - 88,718
+     - 367,380
+     - below 1 s
+     - deadlock
+   * - ``arbiter_no_latch``
+     - 44,986
+     - 175,934
+     - below 1 s
+     - message of a new numbering without a gap marker
+   * - ``arbiter_no_hold``
+     - 27,977
+     - 105,867
+     - below 1 s
+     - message of the old numbering after the restart
+
+The design run reports the cover points below, which show that each case of
+the rules was reached.
+
+.. list-table:: Cover points of the design run
+   :header-rows: 1
+
+   * - Cover point
+     - Hits
+   * - line dies inside a datagram
+     - 3,231,398
+   * - restart latched on a step
+     - 2,729,648
+   * - held line drops a datagram
+     - 875,916
+   * - held line meets its own step
+     - 377,700
+   * - restart hold ends
+     - 590,008
+   * - new numbering forwarded
+     - 418,722
+   * - gap, both lines beyond
+     - 47,070
+   * - gap, other line down
+     - 63,764
+   * - gap, waiting line full
+     - 370,350
+
+A first run with numbers 0 to 4 also ended with no error, after
+56,400,557 states and 833 s on one thread. It exceeds the five-minute limit
+and is not part of ``make model``.
+
+2.5 Decisions
+-------------
+
+The model fixed the following points that the architecture leaves open.
+
+* The restart latch replaces the wait for a line timeout as the normal way
+  to take a restart. The backstop of the architecture remains for jumps that
+  no line shows as a step.
+* After a restart the other line is held, because its FIFO can still hold
+  datagrams of the old numbering. They lie at or above the new E and would
+  otherwise be forwarded as new messages or be taken as a hole.
+* A held line leaves the hold at its own backward step, which latches no
+  second restart. It also leaves the hold one line timeout after the
+  restart, and its last end is then cleared. Without the clear, a copy of
+  the first datagram of the new numbering that arrives after the hold
+  would show a step and latch a false restart.
+* A line that goes down keeps its last end and its hold. A line that
+  returns after missing the restart then shows its step at once, and a held
+  line that returns within the skew cannot deliver old datagrams as new
+  ones.
+* A held line that is up counts as neither down nor beyond E, so a hole on
+  the other line waits for its step, for the line to go down or for the
+  waiting FIFO to fill.
+
+2.6 Arbiter Rules
+-----------------
+
+The arbiter of each segment keeps E and a synchronized flag, and for each
+line a last end (64 bits), a hold flag and a timed-out flag. It has a
+silence counter per line, one restart hold counter and one backstop
+counter. The rules below are those of the design model, and the arbiter RTL
+implements them. Each decision needs one header or head compare per line
+per cycle.
+
+#. **Line down and up.** A line is down while its receive clock is lost or
+   its ``rx_clk`` domain is in reset, and its FIFO is flushed. It is also
+   down once its FIFO has stayed empty for ``LINE_TIMEOUT`` book cycles,
+   and it is up again as soon as its FIFO is not empty. Going down changes
+   neither the line's last end nor its hold.
+#. **Header.** When the header of a datagram with first number f and count
+   c is at the head of line L, f is compared with the last end of L.
+
+   a. If the arbiter is not synchronized, E takes f and the arbiter is
+      synchronized. No gap marker is sent.
+   b. If f is below the last end and L is held, the hold of L ends.
+   c. If f is below the last end and L is not held, a restart is taken.
+      E takes f, a gap marker is sent, ``RESEQUENCES`` and ``GAPS`` count
+      it, the other line is held, and the restart hold counter starts.
+   d. The last end of L then takes f + c. If L is still held, the header
+      and its c messages are dropped and counted in ``DUPLICATES``.
+
+#. **Head compare.** The head number n of a line that is not held is
+   compared with E. A copy below E is dropped and counted in
+   ``DUPLICATES``. A head equal to E is forwarded, counted in
+   ``FORWARDED``, and E advances by one. When both lines hold E in the same
+   cycle, line A's copy is forwarded and line B's copy becomes a copy. A
+   head beyond E waits.
+#. **Hole.** A line waits at a head n beyond E while the other line cannot
+   supply E, because its head is not E, it is held or its FIFO is empty. A
+   gap is declared when one of the following holds, and E takes the resume
+   number. A gap marker carrying the resume number minus one goes out and
+   ``GAPS`` counts it.
+
+   a. The other line is up, not held, and its head is also beyond E. The
+      resume number is the lower head.
+   b. The other line is down. The resume number is n.
+   c. The waiting line's FIFO is full. The resume number is the lower head
+      beyond E, and ``SKEW_GAPS`` counts the gap as well.
+
+#. **Hold end.** The hold of a line ends at its own backward step (rule
+   2b) or ``LINE_TIMEOUT`` book cycles after the restart, whichever comes
+   first. At the timeout the last end of the line is cleared to zero, so
+   its next datagram cannot show a step. ``LINE_TIMEOUT`` must exceed the
+   supported skew of 60 µs.
+#. **Backstop.** When the head of an up line that is not held has stayed
+   below E for ``LINE_TIMEOUT`` book cycles with nothing forwarded, while
+   the other line is down, held, empty or also below E, a restart is taken
+   as in rule 2c with E taken from that head.
+#. **Gap marker.** A marker is sent in the cycle of its decision, ahead of
+   every later item, and the arbiter makes no other decision until the
+   decoder takes it. A restart marker carries the new E minus one, modulo
+   2^64.
+#. **Reset.** A ``book_clk`` reset clears the synchronized flag, both last
+   ends, both holds and every counter of the arbiter. An ``rx_clk`` reset of
+   a line flushes that line's FIFO and changes no arbiter state.
+
+2.7 Failing Variants
+--------------------
+
+Each variant changes one or more switches of the model, and
+``make variants`` passes only when each one stops on the expected property
+with a counterexample. Every counterexample is kept in
+``build/model/<case>.log`` and is a testbench case in
+``tests/cases/arbiter_model_cases.txt``.
+
+.. list-table:: Variants
+   :header-rows: 1
+
+   * - Case
+     - Switches
+     - Property failed
+     - Trace steps
+   * - ``arbiter_no_resequence``
+     - no latch, no backstop, long jump
+     - deadlock (the arbiter froze)
+     - 13
+   * - ``arbiter_no_latch``
+     - no latch
+     - message of a new numbering without a gap marker
+     - 12
+   * - ``arbiter_no_hold``
+     - no hold of the other line
+     - message of the old numbering after the restart
+     - 11
+
+``arbiter_no_resequence`` is the arbiter before the resequence of the
+architecture. Its long jump keeps the new numbering below the old E, as
+when the normalizer restarts at 1 while 10,000,000 is expected.
+``arbiter_no_latch`` keeps the backstop, which cannot fire within the
+short jump.
+
+2.8 Counterexamples
+-------------------
+
+The traces are given in model numbers. A datagram is written as its first
+number and count, such as 0+1.
+
+``arbiter_no_resequence``:
+
+#. The normalizer sends 0+1, and both lines deliver it.
+#. The arbiter examines line A's copy and takes E = 0. Line A dies, and its
+   copy is flushed.
+#. Line B's copy of 0 is forwarded, and E = 1.
+#. The normalizer restarts. The new numbering holds only 0.
+#. Line B delivers the new 0+1. Its header is examined, and 0 is below E,
+   so it is a copy by its number.
+#. Line B dies and line A loses the datagram. The run ends with the arbiter
+   at E = 1 in the old numbering, and no gap marker was sent.
+
+``arbiter_no_latch``:
+
+#. The normalizer sends 0+1, and both lines deliver it.
+#. The arbiter examines line A's copy and takes E = 0. Line A dies and
+   returns, and its copy is flushed.
+#. Line B's copy of 0 is examined but not yet forwarded.
+#. The normalizer restarts and sends the new 0+1, which line A delivers.
+#. Line A's new 0 equals E and is forwarded as if it were the old 0, with
+   no gap marker.
+
+``arbiter_no_hold``:
+
+#. The normalizer sends 0+1, and both lines deliver it. Both headers are
+   examined.
+#. The normalizer restarts and sends the new 0+1, which line A delivers
+   behind its old copy.
+#. Line A forwards the old 0, and E = 1.
+#. Line A's new 0+1 starts below its last end of 1, so a restart is taken,
+   a gap marker is sent and E = 0.
+#. Line B's old copy of 0, still queued, equals E and is forwarded as the
+   new 0.
+
+The full-size cases scale each trace to the formats and rates of the
+appliance. A full datagram of 45 messages occupies a gigabit line for
+12.176 µs, preamble and interframe gap included, so a line delivers
+3.696 million messages a second. ``arbiter_no_resequence`` restarts at 1
+while 10,000,000 is expected, and ``arbiter_no_latch`` restarts at 0 while
+3,000 is expected and sends 0 to 2,999 within 0.82 ms, below the line
+timeout of 1 ms. ``arbiter_no_hold`` lets line B lag by 40 µs, so three of
+its old datagrams are still to come when line A shows the restart.

@@ -672,12 +672,15 @@ below the end of that line's previous datagram (its first number plus its
 count), a restart is latched for that line. E is taken from that datagram's
 first number, a gap marker goes out before the next accepted message,
 whether or not the line timeout has expired, and a resequence is counted
-(``RESEQUENCES``).
+(``RESEQUENCES``) as well as a gap (``GAPS``). The restart marker carries the
+new E − 1 modulo 2^64. ``LINE_TIMEOUT`` must be set above the supported
+skew of 60 µs (5,625 book cycles on grade 8).
 
 The other line is then held. Its messages are dropped and counted as
 duplicates until it shows its own backward step, which ends the hold and
-latches no second restart. A line that goes down forgets its numbering and
-its hold. Without the hold, a lagging line's old numbers would lie beyond
+latches no second restart. The hold also ends one line timeout after the
+restart, which clears that line's last end. A line that goes down keeps its
+last end and its hold. Without the hold, a lagging line's old numbers would lie beyond
 the new E and be taken as a hole.
 
 A jump that neither line shows inside its own stream, for example after

@@ -10,7 +10,8 @@ on the device pins and writes a trace file. The checker reads both files,
 runs the reference model and compares every published snapshot record with
 the model's book at the record's sequence points. A run passes only when
 the checker finds no mismatch, no missing final state and no sequence point
-that goes backwards.
+that goes backwards, except across a restart marker or a reset that clears
+the books.
 
 2 Session File
 ==============
