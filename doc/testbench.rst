@@ -17,8 +17,10 @@ the books.
 ==============
 
 A session file is text with one event per line in time order. Times are in
-nanoseconds from the release of the reset pin, and ``#`` starts a comment.
-Hexadecimal fields have no prefix.
+nanoseconds from the release of the reset pin, which is 500 ns into the
+simulation, and ``#`` starts a comment. Hexadecimal fields have no prefix.
+Frames due while a receive clock is stopped are not sent, and a frame in
+flight when the clock stops is cut off.
 
 .. list-table:: Session events
    :header-rows: 1
@@ -48,7 +50,10 @@ Hexadecimal fields have no prefix.
 3 Trace File
 ============
 
-The testbench writes one line per event. Times are in picoseconds.
+The testbench writes one line per event. Times are in picoseconds, integers
+are decimal, and ``rsp`` data and ``pub`` bytes are hexadecimal. A probe
+line is written one clock after its event, so probe lines can be out of
+time order by less than one cycle.
 
 .. list-table:: Trace events
    :header-rows: 1

@@ -1,0 +1,137 @@
+// ============================================================================
+// zbt_sram.sv : 512K x 36 pipelined no-bus-latency synchronous SRAM
+// ============================================================================
+
+module zbt_sram (
+  input  logic        clk,
+  input  logic [18:0] a,
+  input  logic        ce_n,
+  input  logic        we_n,
+  input  logic        adv_ld_n,
+  input  logic        oe_n,
+  input  logic [3:0]  bw_n,
+  input  logic        zz,
+  inout  wire  [35:0] dq,
+  output logic        probe_zero,
+  output logic        probe_pull
+);
+  timeunit 1ps;
+  timeprecision 1fs;
+  import tb_pkg::*;
+
+  // Assumed figures of a 200 MHz pipelined part: clock to data valid 3.0 ns,
+  // data hold after clock 1.3 ns. BW_n is taken with the address, and OE_n
+  // acts without delay.
+  localparam real T_CD_PS  = 3000.0;
+  localparam real T_DOH_PS = 1300.0;
+
+  logic [35:0] mem [0:(1 << 19) - 1];
+
+  // ==========================================================================
+  // Data bus driver
+  // ==========================================================================
+  // The contention probe replaces the model's own drive for two femtoseconds,
+  // first with a strong zero and then with a weak one. Both probe drivers sit
+  // in tb_top, because strengths are resolved by Verilator only between
+  // drivers in one module. Any bit that is not 0 in the first case, or not 1
+  // in the second, is driven by the controller. This works in four-state and
+  // in two-state simulation.
+  logic [35:0] dq_out   = '0;
+  logic        dq_drive = 1'b0;
+
+  initial begin
+    probe_zero = 1'b0;
+    probe_pull = 1'b0;
+  end
+
+  assign dq = (dq_drive && !oe_n && !probe_zero && !probe_pull) ? dq_out : 36'hz_zzzz_zzzz;
+
+  // ==========================================================================
+  // Address and data pipeline
+  // ==========================================================================
+  bit          started  = 0;
+  bit          accessed = 0;
+  bit          s1_read  = 0, s1_write = 0;
+  bit          s2_read  = 0, s2_write = 0;
+  logic [18:0] s1_addr, s2_addr;
+  logic [3:0]  s1_bw,   s2_bw;
+
+  function automatic bit parity_ok(input logic [35:0] word, input logic [3:0] byte_n);
+    for (int b = 0; b < 4; b++)
+      if (!byte_n[b] && word[9 * b + 8] !== ^word[9 * b +: 8]) return 0;
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin : cycle
+    // checks from the first cycle with CE_n driven
+    if (!started && (ce_n === 1'b0 || ce_n === 1'b1)) started = 1;
+    if (started) begin
+      if (unknown(64'({ce_n, we_n, adv_ld_n, oe_n, bw_n, zz})))
+        tb_fatal($realtime, $sformatf("sram: control pin unknown: CE_n %b WE_n %b ADV/LD_n %b %s",
+                                      ce_n, we_n, adv_ld_n,
+                                      $sformatf("OE_n %b BW_n %b ZZ %b", oe_n, bw_n, zz)));
+      if (zz) tb_fatal($realtime, "sram: ZZ asserted");
+    end
+
+    // data phase of the access two edges back
+    if (s2_write) begin
+      if (unknown(64'(dq)))
+        tb_fatal($realtime, $sformatf("sram: write data unknown at %05x: %h", s2_addr, dq));
+      if (!parity_ok(dq, s2_bw))
+        tb_fatal($realtime, $sformatf("sram: parity error in write data at %05x: %h", s2_addr, dq));
+      for (int b = 0; b < 4; b++)
+        if (!s2_bw[b]) mem[s2_addr][9 * b +: 9] = dq[9 * b +: 9];
+    end
+    if (s2_read) begin
+      dq_out   <= #(T_CD_PS) mem[s2_addr];
+      dq_drive <= #(T_CD_PS) 1'b1;
+    end else if (dq_drive)
+      dq_drive <= #(T_DOH_PS) 1'b0;
+
+    // address phase
+    s2_read  = s1_read;
+    s2_write = s1_write;
+    s2_addr  = s1_addr;
+    s2_bw    = s1_bw;
+    s1_read  = 0;
+    s1_write = 0;
+    if (started) begin
+      if (adv_ld_n) begin
+        if (accessed) tb_fatal($realtime, "sram: burst cycle after an access, bursts are not used");
+      end else if (ce_n)
+        accessed = 0;
+      else begin
+        if (unknown(64'(a))) tb_fatal($realtime, $sformatf("sram: address unknown: %h", a));
+        s1_read  = we_n;
+        s1_write = !we_n;
+        s1_addr  = a;
+        s1_bw    = bw_n;
+        accessed = 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Contention
+  // ==========================================================================
+  always @(negedge clk) begin : contention
+    logic [35:0] seen_zero, seen_pull, driven;
+
+    if (dq_drive && oe_n === 1'b0) begin
+      probe_zero = 1'b1;
+      #(0.001);
+      seen_zero  = dq;
+      probe_zero = 1'b0;
+      probe_pull = 1'b1;
+      #(0.001);
+      seen_pull  = dq;
+      probe_pull = 1'b0;
+      for (int i = 0; i < 36; i++)
+        driven[i] = seen_zero[i] !== 1'b0 || seen_pull[i] !== 1'b1;
+      if (driven != '0)
+        tb_fatal($realtime, $sformatf("sram: DQ driven by the controller during a read data cycle, bits %h",
+                                      driven));
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// ============================================================================
+// tb_probes.sv : trace lines from probe outputs inside lob_top
+// ============================================================================
+
+module tb_probes;
+  timeunit 1ps;
+  timeprecision 1fs;
+  import tb_pkg::*;
+
+  // Each probe is sampled on the clock of its pulse, so a pulse observed at
+  // one edge was asserted at the edge before, whose time is traced.
+
+  // ==========================================================================
+  // Receive lines
+  // ==========================================================================
+  for (genvar n = 0; n < 4; n++) begin : g_msg
+    real last_edge = 0.0;
+
+    always @(posedge tb_top.feed_rxc[n]) begin
+      if (tb_top.dut.g_rx[n].u_rx.trace_msg === 1'b1)
+        trace_line($sformatf("msg %0d %0d %0d", n, tb_top.dut.g_rx[n].u_rx.trace_seq,
+                             trace_time(last_edge)));
+      last_edge = $realtime;
+    end
+  end
+
+  // ==========================================================================
+  // Ladder engines
+  // ==========================================================================
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    real last_edge = 0.0;
+
+    always @(posedge tb_top.dut.book_clk) begin
+      if (tb_top.dut.g_eng[e].u_eng.clear_all === 1'b1)
+        trace_line($sformatf("clear %0d %0d %0d", e, tb_top.dut.g_eng[e].u_eng.applied_seq,
+                             trace_time(last_edge)));
+      if (tb_top.dut.g_eng[e].u_eng.trace_cmd === 1'b1)
+        trace_line($sformatf("cmd %0d %0d %0d %0d %0d %0d %0d", e,
+                             tb_top.dut.g_eng[e].u_eng.trace_op,
+                             tb_top.dut.g_eng[e].u_eng.trace_seq_valid,
+                             tb_top.dut.g_eng[e].u_eng.trace_seq,
+                             tb_top.dut.g_eng[e].u_eng.trace_slot,
+                             tb_top.dut.g_eng[e].u_eng.trace_cycles,
+                             trace_time(last_edge)));
+      if (tb_top.dut.g_eng[e].u_eng.trace_commit === 1'b1)
+        trace_line($sformatf("commit %0d %0d %0d %0d", e,
+                             tb_top.dut.g_eng[e].u_eng.commit_slot,
+                             tb_top.dut.g_eng[e].u_eng.trace_commit_seq,
+                             trace_time(last_edge)));
+      last_edge = $realtime;
+    end
+  end
+
+endmodule
