@@ -655,7 +655,10 @@ The arbiter decides on the heads of its two line FIFOs as listed below.
 A gap marker carries the last missing sequence number and goes out before
 the first message after the hole. A line is down while its clock is lost,
 while its domain is in reset, or after ``LINE_TIMEOUT`` book cycles without
-a valid datagram. It is up again from its next valid datagram. After
+a valid datagram, which is taken as its FIFO staying empty that long. It is
+up again as soon as its FIFO is not empty. ``LINE_TIMEOUT`` must exceed the
+largest skew plus one frame, or the backstop of 9.2 can fire on a lagging
+line. After
 power-up or a ``book_clk`` reset, E is taken from the first message that
 either line delivers.
 

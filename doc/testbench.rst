@@ -79,6 +79,9 @@ time order by less than one cycle.
    * - ``end <t>``
      - the run reached its end time
 
-The checker positions a clear that a reset caused, and a table commit, at
-the applied sequence number that the trace gives. Every other decision,
+The checker positions a table commit at the applied sequence number that
+the trace gives. A clear after a ``book_clk`` reset is placed by its time,
+because the reset flushes the queues and the arbiter resynchronizes, and its
+applied sequence number serves only as the sequence point of the empty
+stale records that follow. Every other decision,
 including each gap, is computed by the reference model from the session.

@@ -1,0 +1,636 @@
+# ============================================================================
+# check.py : trace checker against the reference model
+# ============================================================================
+
+import sys
+from bisect import bisect_left, bisect_right
+
+from . import formats as F
+from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, Insert, Model)
+from .session import InputError, parse_session, parse_trace
+
+CHECK_MARGIN_NS = 1000.0
+RESET_CLEAR_WINDOW_NS = 200000.0
+MSG_WINDOW_NS = 400000.0
+COMMIT_WINDOW_NS = 5000.0
+RESPONSE_LIMIT_NS = 50000.0
+HISTOGRAM_BIN_NS = 10
+LATENCY_LIMIT_NS = 600
+CUT_FRAME_NS = 2000.0
+
+
+class Unusable(Exception):
+    pass
+
+
+class Result:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+        self.messages = []
+        self.notes = []
+
+    def ok(self):
+        self.passed += 1
+
+    def fail(self, text):
+        self.failed += 1
+        self.messages.append(text)
+
+
+def fmt_state(state):
+    stale, count, levels = state
+    pairs = []
+    for index in range(count):
+        tick = int.from_bytes(levels[index * 8:index * 8 + 4], "big")
+        qty = int.from_bytes(levels[index * 8 + 4:index * 8 + 8], "big")
+        pairs.append("%d:%d" % (tick, qty))
+    return "%s n=%d [%s]" % ("stale" if stale else "fresh", count, " ".join(pairs))
+
+
+# ============================================================================
+# Command alignment
+# ============================================================================
+
+class Alignment:
+    def __init__(self):
+        self.matched = {}
+        self.commits = []
+        self.cmd_times = []
+        self.cmd_items = []
+
+
+def align_engine(engine, items, cmds, result):
+    """Match one engine's cmd lines with the model's segment stream."""
+    alignment = Alignment()
+    stream = [index for index, item in enumerate(items) if item.kind in ("msg", "gap")]
+    pointer = 0
+    last_item = -1
+    for cmd in cmds:
+        _, op, seq_valid, seq, slot, cycles, time = cmd
+        if op == F.OP_CLEAR:
+            alignment.commits.append((last_item, time, seq, slot))
+            alignment.cmd_times.append(time)
+            alignment.cmd_items.append(("commit", last_item, cmd))
+            continue
+        if not seq_valid:
+            result.fail("engine %d: command op %d without a sequence number at %d ps"
+                        % (engine, op, time))
+            continue
+        found = None
+        for ahead in range(pointer, min(len(stream), pointer + 20000)):
+            if items[stream[ahead]].seq == seq:
+                found = ahead
+                break
+        if found is None:
+            result.fail("engine %d: command for seq %d at %d ps is not in the model's stream"
+                        % (engine, seq, time))
+            continue
+        for skipped in range(pointer, found):
+            result.fail("engine %d: no command for seq %d" % (engine, items[stream[skipped]].seq))
+        index = stream[found]
+        alignment.matched[index] = cmd
+        alignment.cmd_times.append(time)
+        alignment.cmd_items.append(("item", index, cmd))
+        last_item = index
+        pointer = found + 1
+    for skipped in range(pointer, len(stream)):
+        result.fail("engine %d: no command for seq %d" % (engine, items[stream[skipped]].seq))
+    return alignment
+
+
+def expected_op(item, command):
+    if item.kind == "gap":
+        return F.OP_GAP
+    return command.op
+
+
+# ============================================================================
+# Checker
+# ============================================================================
+
+class Checker:
+    def __init__(self, session, trace, slots, book_mhz, margin_ns=CHECK_MARGIN_NS):
+        self.session = session
+        self.trace = trace
+        self.slots = slots
+        self.book_mhz = book_mhz
+        self.period_ps = 1e6 / book_mhz
+        self.result = Result()
+        self.model = Model(session, slots, book_mhz)
+        problems = self.model.ambiguities(margin_ns)
+        if problems:
+            text = ["timing decisions closer than %.0f ns to their thresholds:" % margin_ns]
+            for segment, shift, mhz, service, detail in problems[:10]:
+                text.append("  segment %d, shift %s ns, book %.3f MHz, service %.0f ns: %s"
+                            % (segment, list(shift), mhz, service, detail))
+            raise Unusable("\n".join(text))
+
+    # ------------------------------------------------------------------------
+    # Positions from the trace
+    # ------------------------------------------------------------------------
+
+    def place(self):
+        model, trace, result = self.model, self.trace, self.result
+        cmds = [[] for _ in range(4)]
+        for cmd in trace.cmds:
+            cmds[cmd[0]].append(cmd)
+        if not trace.cmds and any(model.items):
+            raise Unusable("trace has no cmd lines")
+        self.alignments = [align_engine(engine, model.items[engine // 2], cmds[engine], result)
+                           for engine in range(4)]
+
+        # table commits, placed by the bid engine and confirmed by the ask engine
+        commits = [[], []]
+        for segment in range(2):
+            bid, ask = self.alignments[2 * segment].commits, self.alignments[2 * segment + 1].commits
+            if [(after, slot) for after, _, _, slot in bid] != [(after, slot) for after, _, _, slot in ask]:
+                result.fail("segment %d: bid and ask engines place table commits differently" % segment)
+            written = model.timeline.commits[segment]
+            if len(bid) != len(written):
+                result.fail("segment %d: %d table commits written, %d OP_CLEAR commands traced"
+                            % (segment, len(written), len(bid)))
+            for (after, time, label, slot), commit in zip(bid, written):
+                if slot != commit.slot:
+                    result.fail("segment %d: OP_CLEAR of slot %d where slot %d was committed"
+                                % (segment, slot, commit.slot))
+                commits[segment].append(Insert(after, time / 1000.0, "commit", commit, label))
+
+        # clears caused by resets
+        book = self.model.timeline.resets["book"]
+        sram = self.model.timeline.resets["sram"]
+        first_traffic = min((frame.start for frame in self.session.frames), default=0.0)
+        clears = [[] for _ in range(4)]
+        reset_labels = [[None] * len(book) for _ in range(4)]
+        sram_seen = [[False] * len(sram) for _ in range(4)]
+        resets = sorted([(low, high, "book", k) for k, (low, high) in enumerate(book)] +
+                        [(low, high, "sram", k) for k, (low, high) in enumerate(sram)])
+        for engine, applied, time in trace.clears:
+            when = time / 1000.0
+            owner = [reset for reset in resets if reset[0] <= when <= reset[1] + RESET_CLEAR_WINDOW_NS]
+            owner = owner[-1:] if owner else []
+            book_hit = [reset[3] for reset in owner if reset[2] == "book"]
+            sram_hit = [reset[3] for reset in owner if reset[2] == "sram"]
+            if book_hit:
+                k = book_hit[-1]
+                if reset_labels[engine][k] is None:
+                    reset_labels[engine][k] = applied
+            elif sram_hit:
+                k = sram_hit[-1]
+                sram_seen[engine][k] = True
+                alignment = self.alignments[engine]
+                done = bisect_right(alignment.cmd_times, time) - 1
+                after = -1
+                for back in range(done, -1, -1):
+                    kind, index, _ = alignment.cmd_items[back]
+                    if kind == "item":
+                        after = index
+                        break
+                items = model.items[engine // 2]
+                while after + 1 < len(items) and items[after + 1].kind == "reset" \
+                        and items[after + 1].fwd <= when:
+                    after += 1
+                if after >= 0 and items[after].kind != "reset" and items[after].seq != applied:
+                    result.fail("engine %d: clear at %d ps gives applied seq %d, the model has %d"
+                                % (engine, time, applied, model.items[engine // 2][after].seq))
+                clears[engine].append(Insert(after, when, "clear", label=applied))
+            elif when < first_traffic:
+                continue
+            else:
+                result.fail("engine %d: clear at %d ps with no book or SRAM reset" % (engine, time))
+        for engine in range(4):
+            for k, seen in enumerate(sram_seen[engine]):
+                if not seen:
+                    result.fail("engine %d: no clear for the SRAM reset at %.0f ns"
+                                % (engine, sram[k][0]))
+                    fwd = [item.fwd for item in model.items[engine // 2]]
+                    clears[engine].append(Insert(bisect_right(fwd, sram[k][0]) - 1,
+                                                 sram[k][0], "clear"))
+            for k, label in enumerate(reset_labels[engine]):
+                if label is None:
+                    result.fail("engine %d: no clear for the book reset at %.0f ns"
+                                % (engine, book[k][0]))
+        return commits, clears, reset_labels
+
+    # ------------------------------------------------------------------------
+    # Commands against the model
+    # ------------------------------------------------------------------------
+
+    def check_commands(self):
+        model, result = self.model, self.result
+        for engine in range(4):
+            segment = engine // 2
+            items = model.items[segment]
+            decoded = model.decoded[segment]
+            bad = 0
+            for index, cmd in self.alignments[engine].matched.items():
+                want = expected_op(items[index], decoded[index])
+                if cmd[1] != want:
+                    bad += 1
+                    if bad <= 5:
+                        result.fail("engine %d: seq %d traced op %d, the model decodes op %d"
+                                    % (engine, items[index].seq, cmd[1], want))
+                    else:
+                        result.failed += 1
+
+    # ------------------------------------------------------------------------
+    # Published records
+    # ------------------------------------------------------------------------
+
+    def match_side(self, log, slot, seq, state, cursor):
+        positions = log.positions_for(seq)
+        start = bisect_left(positions, cursor)
+        for position in positions[start:]:
+            if log.state_at(slot, position)[0] == state:
+                return position, None
+        for position in positions[:start]:
+            if log.state_at(slot, position)[0] == state:
+                return None, "sequence point %d went backwards" % seq
+        if not positions:
+            return None, "sequence point %d never applied" % seq
+        reference = positions[start] if start < len(positions) else positions[-1]
+        return None, "model at seq %d: %s" % (seq, fmt_state(log.state_at(slot, reference)[0]))
+
+    def check_pubs(self):
+        result = self.result
+        tx_windows = self.model.timeline.resets["tx"]
+        cursors = {}
+        self.last_record = {}
+        previous_seq = None
+        previous_time = None
+        records = 0
+        for time, payload, line_number in self.trace.pubs:
+            where = "pub at %d ps (trace line %d)" % (time, line_number)
+            if len(payload) < F.PUB_HEADER_BYTES:
+                result.fail("%s: payload of %d bytes" % (where, len(payload)))
+                continue
+            version, count, zeros, pub_seq = F.unpack_pub_header(payload)
+            header_ok = True
+            if version != 1 or not 1 <= count <= F.RECORDS_PER_DATAGRAM or any(zeros) \
+                    or len(payload) != F.PUB_HEADER_BYTES + F.RECORD_BYTES * count:
+                result.fail("%s: bad publish header (version %d, count %d, %d bytes)"
+                            % (where, version, count, len(payload)))
+                header_ok = False
+
+            # publish sequence
+            when = time / 1000.0
+            restarted = previous_time is not None and any(previous_time < high <= when
+                                                          for _, high in tx_windows)
+            if previous_seq is None:
+                if pub_seq != 0:
+                    result.fail("%s: first publish sequence %d, not 0" % (where, pub_seq))
+            elif restarted:
+                if pub_seq != 0:
+                    result.fail("%s: publish sequence %d after a tx reset, not 0" % (where, pub_seq))
+            elif pub_seq != (previous_seq + 1) & F.SEQ_MASK:
+                result.fail("%s: publish sequence %d after %d" % (where, pub_seq, previous_seq))
+            previous_seq, previous_time = pub_seq, when
+            if not header_ok:
+                continue
+
+            for number in range(count):
+                raw = payload[F.PUB_HEADER_BYTES + F.RECORD_BYTES * number:
+                              F.PUB_HEADER_BYTES + F.RECORD_BYTES * (number + 1)]
+                records += 1
+                problem = self.check_record(F.unpack_record(raw), cursors)
+                label = "%s record %d" % (where, number)
+                if problem:
+                    result.fail("%s: %s" % (label, problem))
+                else:
+                    result.ok()
+        self.records = records
+
+    def check_record(self, record, cursors):
+        logs = self.model.logs
+        segment, slot = record["segment"], record["slot"]
+        if segment > 1 or slot >= self.slots:
+            return "segment %d slot %d out of range" % (segment, slot)
+        self.last_record[(segment, slot)] = record
+        if record["zero"] or record["stale"] & ~3:
+            return "reserved bits set"
+        problems = []
+        positions = []
+        for side, name in ((0, "bid"), (1, "ask")):
+            log = logs[2 * segment + side]
+            state = (bool(record["stale"] >> side & 1), record[name + "_count"],
+                     record[name + "_levels"])
+            key = (segment, slot, side)
+            position, problem = self.match_side(log, slot, record[name + "_seq"], state,
+                                                cursors.get(key, 0))
+            if problem:
+                problems.append("%s %s, record %s" % (name, problem, fmt_state(state)))
+            else:
+                cursors[key] = position
+            positions.append(position)
+
+        # table fields in force at either side's point, or the next commit
+        allowed = []
+        for side, position in enumerate(positions):
+            if position is not None:
+                entry, following = logs[2 * segment + side].table_at(slot, position)
+                allowed.append(entry)
+                if following is not None:
+                    allowed.append(following)
+        fields = (record["code"], record["limit_down"], record["tick_size"])
+        if allowed and fields not in [(entry.code, entry.limit_down, entry.tick_size)
+                                      for entry in allowed]:
+            entry = allowed[0]
+            problems.append("table fields %s, model %s" % (fields, (entry.code, entry.limit_down,
+                                                                      entry.tick_size)))
+        return "; ".join(problems)
+
+    def check_final(self):
+        result, logs = self.result, self.model.logs
+        for segment in range(2):
+            for slot in range(self.slots):
+                entry = logs[2 * segment].tables[slot][-1][1]
+                if not entry.enable & 1:
+                    continue
+                record = self.last_record.get((segment, slot))
+                name = "final state of segment %d slot %d (code %d)" % (segment, slot, entry.code)
+                if record is None:
+                    result.fail("%s: never published" % name)
+                    continue
+                problems = []
+                for side, side_name in ((0, "bid"), (1, "ask")):
+                    want = logs[2 * segment + side].final(slot)
+                    got = (bool(record["stale"] >> side & 1), record[side_name + "_count"],
+                           record[side_name + "_levels"])
+                    if got != want:
+                        problems.append("%s %s, model %s" % (side_name, fmt_state(got), fmt_state(want)))
+                if (record["code"], record["limit_down"], record["tick_size"]) != \
+                        (entry.code, entry.limit_down, entry.tick_size):
+                    problems.append("table fields differ from the final table")
+                if problems:
+                    result.fail("%s: %s" % (name, "; ".join(problems)))
+                else:
+                    result.ok()
+
+    # ------------------------------------------------------------------------
+    # Latency
+    # ------------------------------------------------------------------------
+
+    def latency(self):
+        # A message is in the recovery histogram when a lower sequence number
+        # of its segment left a MAC after it (trace times), when the model
+        # declared a gap ahead of it later than the message reached the
+        # arbiter, or when its command started in the cycle that the previous
+        # command of its engine finished and that command was in recovery.
+        model, trace, result = self.model, self.trace, self.result
+        msg_times = [{}, {}]
+        for line, seq, time in trace.msgs:
+            msg_times[line // 2].setdefault(seq, []).append(time)
+        for table in msg_times:
+            for times in table.values():
+                times.sort()
+        commit_times = {}
+        for engine, slot, seq, time in trace.commits:
+            commit_times.setdefault((engine, seq), []).append(time)
+        for times in commit_times.values():
+            times.sort()
+        self.service_max = [max((cmd[5] for cmd in trace.cmds if cmd[0] == engine), default=0)
+                            for engine in range(4)]
+        main, recovery = {}, {}
+        missing = 0
+        self.latency_max = [0, 0]
+        self.latency_count = [0, 0]
+        self.over_limit = 0
+        self.slow = []
+        window = MSG_WINDOW_NS * 1000.0
+        for segment in range(2):
+            items = model.items[segment]
+            decoded = model.decoded[segment]
+            alignments = self.alignments[2 * segment:2 * segment + 2]
+
+            # recovery flags of every command on each engine
+            resets = [index for index, item in enumerate(items) if item.kind == "reset"]
+            flags = [{}, {}]
+            for side in (0, 1):
+                previous_end = None
+                previous_recovery = False
+                previous_index = -1
+                seen_mac = float("-inf")
+                seen_gap = float("-inf")
+                for kind, index, cmd in alignments[side].cmd_items:
+                    waited = False
+                    if bisect_right(resets, index) != bisect_right(resets, previous_index):
+                        seen_mac = seen_gap = float("-inf")
+                    previous_index = max(previous_index, index)
+                    if kind == "item":
+                        item = items[index]
+                        if item.kind == "msg":
+                            first = self.msg_time(msg_times[segment], item.seq, cmd[6], window)
+                            if first is not None:
+                                waited = seen_mac > first
+                                seen_mac = max(seen_mac, first)
+                            waited = waited or seen_gap > item.avail
+                        elif item.kind == "gap":
+                            seen_gap = max(seen_gap, item.fwd)
+                    start = cmd[6] - cmd[5] * self.period_ps
+                    chained = previous_end is not None and start <= previous_end + self.period_ps / 2
+                    flag = waited or (chained and previous_recovery)
+                    if kind == "item":
+                        flags[side][index] = flag
+                    previous_end, previous_recovery = cmd[6], flag
+
+            for index, item in enumerate(items):
+                if item.kind != "msg":
+                    continue
+                command = decoded[index]
+                side = command.side if command.slot is not None else item.message[1]
+                cmd = alignments[side].matched.get(index)
+                if cmd is None:
+                    continue
+                first = self.msg_time(msg_times[segment], item.seq, cmd[6], window)
+                if first is None:
+                    missing += 1
+                    continue
+                end = cmd[6]
+                commits = commit_times.get((2 * segment + side, item.seq), [])
+                at = bisect_left(commits, cmd[6] - COMMIT_WINDOW_NS * 1000.0)
+                if at < len(commits) and commits[at] <= cmd[6] + COMMIT_WINDOW_NS * 1000.0:
+                    end = commits[at]
+                latency_ns = (end - first) / 1000.0
+                is_recovery = flags[side].get(index, False)
+                histogram = recovery if is_recovery else main
+                bucket = int(latency_ns // HISTOGRAM_BIN_NS)
+                histogram[bucket] = histogram.get(bucket, 0) + 1
+                slot = 1 if is_recovery else 0
+                self.latency_max[slot] = max(self.latency_max[slot], latency_ns)
+                self.latency_count[slot] += 1
+                if not is_recovery and latency_ns > LATENCY_LIMIT_NS:
+                    self.over_limit += 1
+                    if len(self.slow) < 20:
+                        self.slow.append("segment %d seq %d latency %.1f ns" % (segment, item.seq,
+                                                                                latency_ns))
+        if missing:
+            result.fail("%d forwarded messages have no msg line to time them from" % missing)
+        self.histograms = (main, recovery)
+
+    @staticmethod
+    def msg_time(table, seq, before, window):
+        times = table.get(seq)
+        if not times:
+            return None
+        at = bisect_left(times, before - window)
+        if at < len(times) and times[at] <= before:
+            return times[at]
+        return None
+
+    # ------------------------------------------------------------------------
+    # Register responses
+    # ------------------------------------------------------------------------
+
+    def check_responses(self):
+        session, result, timeline = self.session, self.result, self.model.timeline
+        rsps = self.trace.rsps
+        first_timed = min([access.time for access in session.accesses] +
+                          [frame.start for frame in session.frames] + [session.end])
+        early = sum(1 for rsp in rsps if rsp[0] / 1000.0 < first_timed)
+        if early == len(session.config):
+            accesses = list(session.config) + list(session.accesses)
+        elif early == 0:
+            accesses = list(session.accesses)
+        else:
+            result.fail("%d responses before traffic for %d config writes" % (early, len(session.config)))
+            accesses = list(session.config) + list(session.accesses)
+        usb = timeline.resets["usb"]
+        pointer = 0
+        for number, access in enumerate(accesses):
+            name = "%s %04x at %.0f ns" % ("write" if access.write else "read", access.address,
+                                           access.time)
+            if access.config:
+                allowed = {0}
+                optional = False
+            else:
+                state = timeline.domain_state(access.address, access.time)
+                allowed = {"up": {0}, "down": {1, 2}, "before": {0, 1, 2}, "after": {0, 1}}[state]
+                optional = any(low - ACCESS_EDGE_NS <= access.time <= high + ACCESS_EDGE_NS
+                               for low, high in usb)
+                if access.write and access.address == F.REG_SOFT_RESET and access.data & 8:
+                    optional = True
+            following = accesses[number + 1].time if number + 1 < len(accesses) else None
+            if pointer >= len(rsps):
+                if not optional:
+                    result.fail("%s: no response" % name)
+                continue
+            time, status, data = rsps[pointer]
+            if optional and following is not None and time / 1000.0 >= following \
+                    and not accesses[number + 1].config:
+                continue
+            pointer += 1
+            problems = []
+            if time / 1000.0 < access.time:
+                problems.append("response at %d ps precedes the access" % time)
+            if not access.config and time / 1000.0 - access.time > RESPONSE_LIMIT_NS:
+                problems.append("response after %.0f ns, the bus stalled" % (time / 1000.0 - access.time))
+            if not optional and status not in allowed:
+                problems.append("status %d, expected %s" % (status, sorted(allowed)))
+            if status != 0 or access.write:
+                if data != 0:
+                    problems.append("data %08x with status %d" % (data, status))
+            elif access.data is not None and data != access.data:
+                problems.append("read %08x, expected %08x" % (data, access.data))
+            if problems:
+                result.fail("%s: %s" % (name, "; ".join(problems)))
+            else:
+                result.ok()
+        if pointer < len(rsps):
+            result.fail("%d responses with no access" % (len(rsps) - pointer))
+
+    # ------------------------------------------------------------------------
+    # Run
+    # ------------------------------------------------------------------------
+
+    def run(self):
+        commits, clears, reset_labels = self.place()
+        self.model.run_books(commits, clears, reset_labels)
+        self.check_commands()
+        # A tx_clk reset cuts the frame in progress, so its check sequence fails.
+        tx_windows = self.model.timeline.resets["tx"]
+        for time, reason, line in self.trace.badpubs:
+            when = time / 1000.0
+            if any(low <= when <= high + CUT_FRAME_NS for low, high in tx_windows):
+                continue
+            self.result.fail("publish frame rejected at %d ps: %s" % (time, reason))
+        self.check_pubs()
+        self.check_final()
+        self.latency()
+        self.check_responses()
+        return self.result
+
+
+def histogram_lines(histogram):
+    lines = []
+    for bucket in sorted(histogram):
+        lines.append("  %5d-%-5d ns %8d" % (bucket * HISTOGRAM_BIN_NS,
+                                           (bucket + 1) * HISTOGRAM_BIN_NS - 1, histogram[bucket]))
+    return lines
+
+
+def summary(checker):
+    result = checker.result
+    lines = []
+    lines.append("records checked     %d" % checker.records)
+    for segment in range(2):
+        arbiter = checker.model.arbiters[segment]
+        lines.append("segment %d           %d items, %d gaps, %d resequences, %d skew gaps"
+                     % (segment, len(arbiter.items), len(arbiter.counts["gaps"]),
+                        len(arbiter.counts["resequences"]), len(arbiter.counts["skew_gaps"])))
+    lines.append("max service cycles  %s" % " ".join(str(value) for value in checker.service_max))
+    lines.append("latency main        %d messages, max %.1f ns, %d above %d ns"
+                 % (checker.latency_count[0], checker.latency_max[0], checker.over_limit,
+                    LATENCY_LIMIT_NS))
+    lines.append("latency recovery    %d messages, max %.1f ns"
+                 % (checker.latency_count[1], checker.latency_max[1]))
+    for text in result.messages[:40]:
+        lines.append("FAIL " + text)
+    if len(result.messages) > 40:
+        lines.append("FAIL ... %d more" % (len(result.messages) - 40))
+    return lines
+
+
+def report_lines(checker, lines):
+    out = list(lines[:-1]) if lines else []
+    out.append("")
+    out.append("main latency histogram")
+    out += histogram_lines(checker.histograms[0])
+    out.append("recovery latency histogram")
+    out += histogram_lines(checker.histograms[1])
+    if checker.slow:
+        out.append("")
+        out.append("main histogram above %d ns" % LATENCY_LIMIT_NS)
+        out += ["  " + text for text in checker.slow]
+    out.append("")
+    out += ["FAIL " + text for text in checker.result.messages]
+    out.append(lines[-1])
+    return out
+
+
+def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
+         book_mhz=BOOK_MHZ_GRADE8, latency_limit=False, out=sys.stdout):
+    try:
+        with open(session_path) as handle:
+            session = parse_session(handle.read(), session_path)
+        with open(trace_path) as handle:
+            trace = parse_trace(handle.read(), trace_path)
+        checker = Checker(session, trace, slots, book_mhz)
+        result = checker.run()
+    except (OSError, InputError, Unusable) as error:
+        text = "error: %s" % error
+        print(text, file=out)
+        if report_path:
+            with open(report_path, "w") as handle:
+                handle.write(text + "\n")
+        return 2
+    if latency_limit and checker.over_limit:
+        result.fail("%d messages above %d ns in the main histogram" % (checker.over_limit,
+                                                                    LATENCY_LIMIT_NS))
+    lines = summary(checker)
+    lines.append("%d passed, %d failed" % (result.passed, result.failed))
+    for line in lines:
+        print(line, file=out)
+    if report_path:
+        with open(report_path, "w") as handle:
+            handle.write("\n".join(report_lines(checker, lines)) + "\n")
+    return 1 if result.failed else 0
