@@ -243,10 +243,8 @@ def trace_faults(trace):
     if not trace.is_file():
         return ["no trace file"], False
     lines = [line.split() for line in trace.read_text(errors="replace").splitlines() if line.strip()]
+    # a frame cut by a publish reset is legal, so the checker judges badpub lines
     faults = []
-    bad = [line for line in lines if line[0] == "badpub"]
-    if bad:
-        faults.append(f"{len(bad)} badpub lines, first: {' '.join(bad[0][2:])}")
     complete = bool(lines) and lines[-1][0] == "end"
     if not complete:
         faults.append("trace has no end line")

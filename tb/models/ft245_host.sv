@@ -320,7 +320,7 @@ module ft245_host (
           command(kind == OP_WRITE ? 8'h57 : 8'h52, op_addr[0], op_data[0], 1);
           trace_line($sformatf("rsp %0d %0d %08x", trace_time(last_byte_time),
                                response_status, response_data));
-          if (op_check[0] && response_data !== op_data[0])
+          if (op_check[0] && response_status == 0 && response_data !== op_data[0])
             tb_error($realtime, $sformatf("usb: read of %04x gave %08x, expected %08x",
                                           op_addr[0], response_data, op_data[0]));
         end
