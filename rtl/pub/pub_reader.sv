@@ -1,0 +1,442 @@
+// ============================================================================
+// pub_reader.sv : dirty flags and snapshot record reader
+// ============================================================================
+
+module pub_reader #(
+  parameter int SLOTS = 24
+) (
+  input  logic                                      clk,
+  input  logic                                      rst,
+
+  // --------------------------------------------------------------------------
+  // Engines
+  // --------------------------------------------------------------------------
+  input  logic [3:0]                                commit_valid,
+  input  logic [3:0][lob_pkg::SLOT_W-1:0]           commit_slot,
+  input  logic [3:0][lob_pkg::SEQ_W-1:0]            applied_seq,
+  input  logic [3:0][SLOTS-1:0]                     stale,
+  input  logic [3:0][SLOTS-1:0]                     dirty_set,
+  input  logic [3:0]                                clear_all,
+
+  // --------------------------------------------------------------------------
+  // Decoder tables
+  // --------------------------------------------------------------------------
+  input  logic [1:0][SLOTS-1:0][31:0]               table_code,
+  input  logic [1:0][SLOTS-1:0][lob_pkg::PRICE_W-1:0] table_limit_down,
+  input  logic [1:0][SLOTS-1:0][15:0]               table_tick_size,
+
+  // --------------------------------------------------------------------------
+  // Record stores
+  // --------------------------------------------------------------------------
+  input  logic [3:0][SLOTS-1:0]                     store_empty,
+  output logic [3:0]                                read_select,
+  output logic [lob_pkg::SLOT_W+1:0]                read_addr,
+  input  logic [3:0][143:0]                         read_data,
+
+  // --------------------------------------------------------------------------
+  // Record FIFO
+  // --------------------------------------------------------------------------
+  output logic                                      fifo_write,
+  output logic [4:0]                                fifo_word,
+  output logic [63:0]                               fifo_data,
+  output logic                                      fifo_commit,
+  input  logic                                      fifo_space,
+  input  logic                                      flush,
+  input  logic                                      release_pulse,
+
+  output logic [6:0]                                dirty_pending
+);
+
+  // Instruments are numbered segment * 32 + slot, as in the record.
+  localparam int INSTRUMENTS = 64;
+
+  function automatic logic [INSTRUMENTS-1:0] slot_mask();
+    logic [INSTRUMENTS-1:0] mask;
+    mask = '0;
+    for (int seg = 0; seg < 2; seg++)
+      for (int s = 0; s < SLOTS; s++)
+        mask[seg*32+s] = 1'b1;
+    return mask;
+  endfunction
+
+  localparam logic [INSTRUMENTS-1:0] VALID_MASK = slot_mask();
+
+  // Flat copies, because Icarus cannot index the packed arrays by loop
+  // variables.
+  logic [4*SLOTS-1:0]                   dirty_set_bits;
+  logic [2*SLOTS*32-1:0]                code_bits;
+  logic [2*SLOTS*lob_pkg::PRICE_W-1:0]  limit_down_bits;
+  logic [2*SLOTS*16-1:0]                tick_size_bits;
+
+  assign dirty_set_bits  = dirty_set;
+  assign code_bits       = table_code;
+  assign limit_down_bits = table_limit_down;
+  assign tick_size_bits  = table_tick_size;
+
+  // ==========================================================================
+  // Dirty flags
+  // ==========================================================================
+  logic [INSTRUMENTS-1:0] dirty;
+  logic [INSTRUMENTS-1:0] dirty_raise;
+  logic [INSTRUMENTS-1:0] dirty_drop;
+  logic                   take;
+
+  always_comb begin
+    dirty_raise = '0;
+    for (int seg = 0; seg < 2; seg++)
+      for (int side = 0; side < 2; side++)
+        for (int s = 0; s < SLOTS; s++)
+          if (dirty_set_bits[(seg*2+side)*SLOTS+s] || clear_all[seg*2+side] ||
+              (commit_valid[seg*2+side] && commit_slot[seg*2+side] == 5'(s)))
+            dirty_raise[seg*32+s] = 1'b1;
+  end
+
+  // A raise in the cycle of the take wins over the drop.
+  always_ff @(posedge clk) begin
+    if (rst || release_pulse)
+      dirty <= VALID_MASK;
+    else
+      dirty <= (dirty & ~dirty_drop) | dirty_raise;
+  end
+
+  // --------------------------------------------------------------------------
+  // Round-robin pick
+  // --------------------------------------------------------------------------
+  // The pick takes three cycles. It may lag the flags, which is safe because
+  // only the reader clears a flag and it never takes twice within that time.
+  logic [INSTRUMENTS-1:0] above;
+  logic [INSTRUMENTS-1:0] request;
+  logic [INSTRUMENTS-1:0] chosen;
+  logic [INSTRUMENTS-1:0] pick_onehot;
+  logic [5:0]             pick_index;
+  logic                   pick_valid;
+  logic                   chosen_valid;
+
+  always_ff @(posedge clk) begin
+    request      <= (|(dirty & above)) ? (dirty & above) : dirty;
+    chosen       <= request & (~request + 1'b1);
+    chosen_valid <= |request;
+    pick_onehot  <= chosen;
+    pick_valid   <= chosen_valid;
+    for (int b = 0; b < 6; b++) begin
+      pick_index[b] <= 1'b0;
+      for (int i = 0; i < INSTRUMENTS; i++)
+        if (i[b] && chosen[i])
+          pick_index[b] <= 1'b1;
+    end
+  end
+
+  assign dirty_drop = take ? pick_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      above <= '0;
+    else if (take)
+      for (int i = 0; i < INSTRUMENTS; i++)
+        above[i] <= i > pick_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending count
+  // --------------------------------------------------------------------------
+  logic [7:0][3:0] group_count;
+  logic [7:0][3:0] group_sum;
+  logic [6:0]      total_sum;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_sum[g] = '0;
+      for (int i = 0; i < 8; i++)
+        group_sum[g] = group_sum[g] + 4'(dirty[g*8+i]);
+    end
+    total_sum = '0;
+    for (int g = 0; g < 8; g++)
+      total_sum = total_sum + 7'(group_count[g]);
+  end
+
+  always_ff @(posedge clk) begin
+    group_count   <= group_sum;
+    dirty_pending <= total_sum;
+  end
+
+  // ==========================================================================
+  // Reader
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_SETTLE,
+    S_ISSUE,
+    S_READ,
+    S_LOAD,
+    S_LEVELS,
+    S_HEADER,
+    S_DONE
+  } state_t;
+
+  state_t                     state;
+  logic [3:0]                 step;
+  logic                       side;
+  logic                       segment;
+  logic [lob_pkg::SLOT_W-1:0] slot;
+  logic [INSTRUMENTS-1:0]     selected;
+  logic [1:0]                 engine;
+  logic                       conflict;
+  logic                       sample;
+
+  assign engine = {segment, side};
+  assign take   = state == S_IDLE && pick_valid && fifo_space && !flush;
+
+  // A commit of this slot in this cycle or the three before it delays the
+  // first read, because its store is still writing words 1 to 3. The history
+  // is kept here for the reader's own slot, and S_SETTLE lets it fill after a
+  // take. A later commit writes each word after the reader has read it.
+  logic [3:0]      commit_hit;
+  logic [11:0]     commit_history;
+  logic [3:0]      engine_conflict;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      commit_hit[e]      = commit_valid[e] && commit_slot[e] == slot;
+      engine_conflict[e] = commit_hit[e] || (|commit_history[e*3 +: 3]) || clear_all[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      commit_history <= '0;
+    else
+      for (int e = 0; e < 4; e++)
+        commit_history[e*3 +: 3] <= {commit_history[e*3 +: 2], commit_hit[e]};
+  end
+
+  assign conflict = engine_conflict[engine];
+  assign sample   = state == S_ISSUE && !conflict;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      state <= S_IDLE;
+      step  <= '0;
+      side  <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (take) begin
+            state <= S_SETTLE;
+            step  <= '0;
+            side  <= 1'b0;
+          end
+        end
+        S_SETTLE: begin
+          step <= step + 4'd1;
+          if (step == 4'd2)
+            state <= S_ISSUE;
+        end
+        S_ISSUE: begin
+          if (sample) begin
+            state <= S_READ;
+            step  <= 4'd1;
+          end
+        end
+        S_READ: begin
+          step <= step + 4'd1;
+          if (step == 4'd3)
+            state <= S_LOAD;
+        end
+        S_LOAD: begin
+          state <= S_LEVELS;
+          step  <= '0;
+        end
+        S_LEVELS: begin
+          step <= step + 4'd1;
+          if (step == 4'd9) begin
+            step <= '0;
+            if (side) begin
+              state <= S_HEADER;
+            end else begin
+              state <= S_ISSUE;
+              side  <= 1'b1;
+            end
+          end
+        end
+        S_HEADER: begin
+          step <= step + 4'd1;
+          if (step == 4'd4)
+            state <= S_DONE;
+        end
+        S_DONE: begin
+          state <= S_IDLE;
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      segment  <= pick_index[5];
+      slot     <= pick_index[4:0];
+      selected <= pick_onehot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store reads
+  // --------------------------------------------------------------------------
+  // Words 0 to 3 are read in four consecutive cycles from the sample cycle.
+  logic         capture;
+  logic [1:0]   capture_word;
+  logic [143:0] merged;
+  logic [443:0] side_bits;
+
+  always_comb begin
+    read_addr   = {slot, (state == S_READ) ? step[1:0] : 2'd0};
+    read_select = '0;
+    if (state == S_ISSUE || state == S_READ)
+      read_select[engine] = 1'b1;
+    merged = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+  end
+
+  always_ff @(posedge clk) begin
+    capture      <= sample || state == S_READ;
+    capture_word <= read_addr[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      case (capture_word)
+        2'd0: side_bits[143:0]   <= merged;
+        2'd1: side_bits[287:144] <= merged;
+        2'd2: side_bits[431:288] <= merged;
+        2'd3: side_bits[443:432] <= merged[11:0];
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence point of each side
+  // --------------------------------------------------------------------------
+  logic [lob_pkg::SEQ_W-1:0] bid_seq;
+  logic [lob_pkg::SEQ_W-1:0] ask_seq;
+  logic                      bid_stale;
+  logic                      ask_stale;
+  logic                      side_empty;
+  logic                      slot_stale;
+  logic                      slot_empty;
+
+  logic [SLOTS-1:0]          stale_row;
+  logic [SLOTS-1:0]          empty_row;
+
+  assign stale_row  = stale[engine];
+  assign empty_row  = store_empty[engine];
+  assign slot_stale = stale_row[slot];
+  assign slot_empty = empty_row[slot];
+
+  // Loaded in every issue cycle, so the last load is the sample cycle. This
+  // keeps the late conflict decision off the enables.
+  logic [lob_pkg::SEQ_W-1:0] side_seq;
+  logic                      side_stale;
+
+  always_ff @(posedge clk) begin
+    if (state == S_ISSUE) begin
+      side_seq   <= applied_seq[engine];
+      side_stale <= slot_stale;
+      side_empty <= slot_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_LOAD) begin
+      if (side) begin
+        ask_seq   <= side_seq;
+        ask_stale <= side_stale;
+      end else begin
+        bid_seq   <= side_seq;
+        bid_stale <= side_stale;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Instrument table entry
+  // --------------------------------------------------------------------------
+  logic [31:0]                  entry_code;
+  logic [lob_pkg::PRICE_W-1:0]  entry_limit_down;
+  logic [15:0]                  entry_tick_size;
+  logic [31:0]                  table_code_sel;
+  logic [lob_pkg::PRICE_W-1:0]  table_limit_down_sel;
+  logic [15:0]                  table_tick_size_sel;
+
+  always_comb begin
+    table_code_sel       = '0;
+    table_limit_down_sel = '0;
+    table_tick_size_sel  = '0;
+    for (int seg = 0; seg < 2; seg++)
+      for (int s = 0; s < SLOTS; s++)
+        if (selected[seg*32+s]) begin
+          table_code_sel       |= code_bits[(seg*SLOTS+s)*32 +: 32];
+          table_limit_down_sel |= limit_down_bits[(seg*SLOTS+s)*lob_pkg::PRICE_W +: lob_pkg::PRICE_W];
+          table_tick_size_sel  |= tick_size_bits[(seg*SLOTS+s)*16 +: 16];
+        end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_code       <= table_code_sel;
+    entry_limit_down <= table_limit_down_sel;
+    entry_tick_size  <= table_tick_size_sel;
+  end
+
+  // --------------------------------------------------------------------------
+  // Record words
+  // --------------------------------------------------------------------------
+  logic [3:0]  count;
+  logic [3:0]  bid_count;
+  logic [3:0]  ask_count;
+  logic [43:0] level;
+
+  assign count = side_empty ? 4'd0 : side_bits[443:440];
+  always_comb begin
+    level = '0;
+    for (int i = 0; i < lob_pkg::LEVELS; i++)
+      if (step == 4'(i))
+        level = side_bits[i*44 +: 44];
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_LEVELS && step == 4'd0) begin
+      if (side)
+        ask_count <= count;
+      else
+        bid_count <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      fifo_write <= 1'b0;
+    end else begin
+      fifo_write <= state == S_LEVELS || state == S_HEADER;
+    end
+    fifo_word <= (state == S_LEVELS) ? 5'(step) + (side ? 5'd15 : 5'd5) : 5'(step);
+    fifo_data <= '0;
+    if (state == S_LEVELS) begin
+      if (step < count)
+        fifo_data <= {20'd0, level};
+    end else begin
+      case (step[2:0])
+        3'd0: fifo_data <= {entry_code, 6'd0, ask_stale, bid_stale,
+                            4'd0, bid_count, 4'd0, ask_count,
+                            2'd0, segment, slot};
+        3'd1: fifo_data <= bid_seq;
+        3'd2: fifo_data <= ask_seq;
+        3'd3: fifo_data <= entry_limit_down;
+        3'd4: fifo_data <= {16'd0, entry_tick_size, 32'd0};
+        default: fifo_data <= '0;
+      endcase
+    end
+  end
+
+  assign fifo_commit = state == S_DONE;
+
+endmodule
