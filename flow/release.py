@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ============================================================================
+# release.py : both grades on four seeds, side by side
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SEEDS = [1, 2, 3, 4]
+COMMITTED_SEED = 1
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode
+
+
+def pnr(grade, seed, slots):
+    log = ROOT / "build" / f"release_g{grade}_s{slots}_seed{seed}.log"
+    code = run(["make", "pnr", f"GRADE={grade}", f"SEED={seed}", f"SLOTS={slots}"], log)
+    return grade, seed, code, log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--grades", type=int, nargs="+", default=[8, 7])
+    parser.add_argument("--slots", type=int, default=24)
+    args = parser.parse_args()
+
+    (ROOT / "build").mkdir(exist_ok=True)
+
+    # synthesis once per grade, then the seeds side by side
+    for grade in args.grades:
+        code = run(["make", "synth", f"GRADE={grade}", f"SLOTS={args.slots}"],
+                   ROOT / "build" / f"release_synth_g{grade}.log")
+        if code:
+            print(f"synthesis of grade {grade} failed")
+            return 1
+
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(pnr, grade, seed, args.slots)
+                   for grade in args.grades for seed in SEEDS]
+        for future in concurrent.futures.as_completed(futures):
+            results.append(future.result())
+
+    failed = 0
+    for grade in args.grades:
+        met = [seed for g, seed, code, _ in results if g == grade and code == 0]
+        for g, seed, code, log in sorted(r for r in results if r[0] == grade):
+            print(f"grade {g} seed {seed}: {'met' if code == 0 else 'not met'} ({log.name})")
+        closed = COMMITTED_SEED in met and len(met) >= 2
+        print(f"grade {grade}: {'closed' if closed else 'not closed'} "
+              f"(committed seed and at least one other must meet every clock)")
+        failed += not closed
+
+    code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
+               ROOT / "build" / "release_long_sessions.log")
+    print(f"long sessions: {'pass' if code == 0 else 'fail'}")
+    failed += code != 0
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
