@@ -16,6 +16,9 @@ The findings of the architecture review are numbered A1 to A12. A second
 review of the fixed plan found the cases numbered B1 to B5, each of which is
 now a rule of "Depth-of-Book Appliance Specification". Later work that
 changes the architecture gets the same review and adds rows to this table.
+Row C1 was found while the arbiter was built and changes the line FIFO
+size. Its review by engineers outside that work is open and listed among
+the known issues.
 
 2 Findings
 ==========
@@ -181,3 +184,18 @@ and the test or run that covers it.
      - An empty record is written for every side and every dirty flag is
        set before the snapshot reader restarts.
      - ``reset_publishes_stale``
+   * - C1
+     - Line B lags by 50 µs and line A loses a datagram. The receive parser
+       admits only whole datagrams, so a 256-entry line FIFO holds five
+       full datagrams (60.9 µs), and the hole is filled only when B's copy
+       has been released at line rate, about 6 µs after the skew. The
+       waiting FIFO fills at about 52 µs of skew and the hole becomes a
+       false gap.
+     - major
+     - The line FIFO holds 512 entries in four EBRs, and ``full`` is a
+       skew limit above 271 entries (72 µs of waiting), which a 60 µs skew
+       leaves about 5 µs short of. The plan carries 168 EBRs, 184 with 26
+       instruments.
+     - ``skew_50us_hole`` and ``skew_80us_gap``, generated only when the
+       outcome holds for lines shifted by 5 µs
+

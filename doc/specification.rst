@@ -59,7 +59,7 @@ table.
      - ``book_clk``
      - 1,200
      - 2
-     - 4
+     - 8
      - 0
    * - Decoder, instrument map, price to tick
      - 2
@@ -108,14 +108,14 @@ table.
      -
      - 48,900
      - 144
-     - 160
+     - 168
      - 8
 
 The LUT estimate is 48,900 of 83,640 (58 %) and the multipliers are 8 of
 156. The plan needs more block RAM than the estimate in two units. Each line
-FIFO holds 256 entries of 144 bits, which is 1,024 words of 36 bits in two
-EBRs. An arbiter owns the FIFOs of both lines of its segment and takes 4
-EBRs. Each engine writes its own side-record store four EBRs (144 bits)
+FIFO holds 512 entries of 144 bits, which is 1,024 words of 72 bits in four
+EBRs (Section 9.3 gives the reason). An arbiter owns the FIFOs of both lines
+of its segment and takes 8 EBRs. Each engine writes its own side-record store four EBRs (144 bits)
 wide so that a commit takes four cycles, which gives 16 EBRs of record
 stores and 2 for the rest of the conflation unit, 18 in all.
 
@@ -138,13 +138,13 @@ EBRs wide (512 x 72).
      - 1,536
      - 6
      - 30
-     - 160 of 208 (77 %)
+     - 168 of 208 (81 %)
    * - 26
      - 26
      - 1,664
      - 8
      - 34
-     - 176 of 208 (85 %)
+     - 184 of 208 (88 %)
 
 Because each engine spans 30 to 34 EBRs, it is placed in a region around its
 EBR rows next to the decoder of its segment.
@@ -702,22 +702,29 @@ those of Section 16.
 ------------------
 
 The line FIFO is also the skew buffer between lines A and B. A hole that the
-lagging line fills holds the leading line's later messages in its FIFO for
-as long as the skew. The FIFO's capacity in time is derived below.
+lagging line fills holds the leading line's later messages in its FIFO until
+the lagging copy has been released, which is the skew plus the release of
+that copy at line rate (up to 11.5 µs for 45 messages). The receive parser
+admits a datagram only when all its entries fit, so a FIFO of 256 entries
+takes at most five full datagrams (229 entries once the waiting head's
+header is taken), 60.9 µs of waiting. That leaves about 50 µs of skew, below
+the 60 µs supported, so the line FIFO holds 512 entries in four EBRs and
+``full`` is a skew limit set below its depth.
 
 ::
 
-    entries per full datagram     1 + 45            = 46
-    256 entries                   5 * 46 + 1 + 25   = 5 datagrams, header, 25
-    messages held                 5 * 45 + 25       = 250
-    time to arrive at 3.696 M/s   250 / 3.696 M/s   = 67.6 us
+    entries per full datagram     1 + 45                  = 46
+    arrival of entries            46 / 12.176 us          = 3.78 per us
+    full above 271 entries        272 / 3.78 per us       = 72.0 us of waiting
+    waiting for a 60 us skew      60 + release of up to 11.5 us, less the
+                                  leading copy's own release offset
 
-The supported skew is 60 µs. Over 60 µs the leading
-line delivers 222 messages in 227 entries, and 29 entries (7.6 µs) remain.
-Beyond about 67 µs the waiting line's FIFO fills, the hole becomes a gap,
-and the gap is counted in ``SKEW_GAPS``. Both MACs store a whole frame
-before releasing it, which delays both lines equally and does not change
-the skew.
+A waiting line reaches the limit no sooner than 72 µs after the hole. In the
+generated sessions the waiting time is the skew plus about 6 µs, so a skew
+of 60 µs gives no gap with 6 µs to spare. Beyond about 66 µs of skew with
+full datagrams the hole becomes a gap, counted in ``SKEW_GAPS``, and at 80 µs it always
+does. Both MACs store a whole frame before releasing it, which delays both
+lines equally.
 
 10 Stale Flags and Refresh
 ==========================

@@ -115,9 +115,11 @@ proves the line alive.
      - ``stamp``, low bits of the gray-coded book-clock time seen in
        ``rx_clk`` when the entry is written
 
-The line FIFO holds 256 entries in two EBRs. Its read side is show-ahead
+The line FIFO holds 512 entries in four EBRs. Its read side is show-ahead
 (``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
-``level`` in ``book_clk``. A reset of either side flushes both sides,
+``level`` in ``book_clk``. ``full`` is asserted while the level is above
+271, which a line waiting on a hole reaches no sooner than 72 µs after it.
+A reset of either side flushes both sides,
 ``rd_valid`` stays low until both sides are out of reset, and the FIFO
 reports full to the writer meanwhile.
 

@@ -4,7 +4,7 @@
 
 from collections import deque
 
-from .formats import FIFO_ENTRIES, SEQ_MASK
+from .formats import FIFO_ENTRIES, FIFO_FULL_LEVEL, SEQ_MASK
 
 HEADER = 0
 MESSAGE = 1
@@ -100,6 +100,7 @@ class SegmentArbiter:
         self.wake = None
         self.in_reset = False
         self.overfull = []
+        self.full_level = min(FIFO_FULL_LEVEL, fifo_entries - 1)
 
     # ------------------------------------------------------------------------
     # Rule 1, line down and up
@@ -248,7 +249,7 @@ class SegmentArbiter:
             other = self.other(waiting)
             both = other in beyond
             down = not self.up(other, now)
-            full = any(len(line.queue) >= self.fifo_entries for line in beyond)
+            full = any(len(line.queue) > self.full_level for line in beyond)
             if not (both or down or full):
                 if not other.hard_down and not other.queue:
                     self.set_wake(other.empty_since + self.timeout_at(now) + 1e-3)

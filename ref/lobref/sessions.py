@@ -771,4 +771,5 @@ def generate(name, seed=None, slots=F.SLOTS_DEFAULT, catalogue=CATALOGUE):
     function, options = SESSIONS[name]
     builder = Builder(name, seed, options, slots)
     function(builder)
-    return builder.finish(), builder
+    margin = float(options.get("margin_ns", 5000.0))
+    return builder.finish(margin_ns=margin), builder

@@ -9,7 +9,7 @@ module line_fifo
   input  logic        rst_wr,
   input  logic        wr_valid,
   input  line_entry_t wr_entry,
-  output logic [8:0]  free,
+  output logic [9:0]  free,
   output logic        wr_up,
 
   input  logic        book_clk,
@@ -18,10 +18,11 @@ module line_fifo
   output line_entry_t rd_entry,
   input  logic        rd_ready,
   output logic        full,
-  output logic [8:0]  level
+  output logic [9:0]  level
 );
 
-  localparam logic [8:0] DEPTH = 9'd256;
+  localparam logic [9:0] DEPTH      = 10'd512;
+  localparam logic [9:0] FULL_LEVEL = 10'd271;
 
   typedef enum logic [1:0] {
     FETCH_IDLE,
@@ -34,49 +35,49 @@ module line_fifo
   logic        wr_reset;
   logic        rd_reset;
 
-  logic [71:0] memory [0:511];
+  logic [71:0] memory [0:1023];
   logic        ram_we;
-  logic [8:0]  ram_waddr;
+  logic [9:0]  ram_waddr;
   logic [71:0] ram_wdata;
   logic        ram_re;
-  logic [8:0]  ram_raddr;
+  logic [9:0]  ram_raddr;
   logic [71:0] ram_q;
 
-  logic [8:0]  write_pointer;
-  logic [8:0]  write_gray;
+  logic [9:0]  write_pointer;
+  logic [9:0]  write_gray;
   logic        second_pending;
   logic [71:0] second_word;
-  logic [8:0]  second_addr;
-  logic [8:0]  consumed_meta;
-  logic [8:0]  consumed_sync;
-  logic [8:0]  consumed_in_rx;
-  logic [8:0]  used;
+  logic [9:0]  second_addr;
+  logic [9:0]  consumed_meta;
+  logic [9:0]  consumed_sync;
+  logic [9:0]  consumed_in_rx;
+  logic [9:0]  used;
   logic        read_up_meta;
   logic        accept;
 
   fetch_t      fetch;
   logic        read_up;
-  logic [8:0]  write_meta;
-  logic [8:0]  write_sync;
-  logic [8:0]  write_in_book;
-  logic [8:0]  read_pointer;
-  logic [8:0]  read_gray;
-  logic [8:0]  next_gray;
-  logic [8:0]  consumed;
-  logic [8:0]  consumed_gray;
+  logic [9:0]  write_meta;
+  logic [9:0]  write_sync;
+  logic [9:0]  write_in_book;
+  logic [9:0]  read_pointer;
+  logic [9:0]  read_gray;
+  logic [9:0]  next_gray;
+  logic [9:0]  consumed;
+  logic [9:0]  consumed_gray;
   logic [71:0] high_word;
   logic        load;
   logic        begin_fetch;
   logic        take;
 
-  function automatic logic [8:0] binary_to_gray(input logic [8:0] value);
+  function automatic logic [9:0] binary_to_gray(input logic [9:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
-    logic [8:0] value;
-    value[8] = gray[8];
-    for (int i = 7; i >= 0; i--)
+  function automatic logic [9:0] gray_to_binary(input logic [9:0] gray);
+    logic [9:0] value;
+    value[9] = gray[9];
+    for (int i = 8; i >= 0; i--)
       value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
@@ -118,7 +119,7 @@ module line_fifo
   assign accept = wr_valid && wr_up && !second_pending && used != DEPTH;
 
   assign ram_we    = accept || second_pending;
-  assign ram_waddr = second_pending ? second_addr : {write_pointer[7:0], 1'b0};
+  assign ram_waddr = second_pending ? second_addr : {write_pointer[8:0], 1'b0};
   assign ram_wdata = second_pending ? second_word : wr_entry[143:72];
 
   // The pointer seen by the read side moves only after the second word is
@@ -133,9 +134,9 @@ module line_fifo
     end else begin
       second_pending <= accept;
       if (accept) begin
-        write_pointer <= write_pointer + 9'd1;
+        write_pointer <= write_pointer + 10'd1;
         second_word   <= wr_entry[71:0];
-        second_addr   <= {write_pointer[7:0], 1'b1};
+        second_addr   <= {write_pointer[8:0], 1'b1};
       end
       if (second_pending)
         write_gray <= binary_to_gray(write_pointer);
@@ -157,7 +158,7 @@ module line_fifo
       read_up_meta   <= read_up;
       wr_up          <= read_up_meta;
       used           <= write_pointer - consumed_in_rx;
-      free           <= wr_up ? DEPTH - used - {8'd0, wr_valid || second_pending} : 9'd0;
+      free           <= wr_up ? DEPTH - used - {9'd0, wr_valid || second_pending} : 10'd0;
     end
 
   // ==========================================================================
@@ -169,9 +170,9 @@ module line_fifo
                        (load && next_gray != write_sync);
 
   assign ram_re    = begin_fetch || fetch == FETCH_HIGH;
-  assign ram_raddr = fetch == FETCH_HIGH ? {read_pointer[7:0], 1'b1} :
-                     fetch == FETCH_LOW  ? {read_pointer[7:0] + 8'd1, 1'b0} :
-                                           {read_pointer[7:0], 1'b0};
+  assign ram_raddr = fetch == FETCH_HIGH ? {read_pointer[8:0], 1'b1} :
+                     fetch == FETCH_LOW  ? {read_pointer[8:0] + 9'd1, 1'b0} :
+                                           {read_pointer[8:0], 1'b0};
 
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
@@ -189,7 +190,7 @@ module line_fifo
       fetch        <= FETCH_IDLE;
       read_pointer <= '0;
       read_gray    <= '0;
-      next_gray    <= binary_to_gray(9'd1);
+      next_gray    <= binary_to_gray(10'd1);
       high_word    <= '0;
       rd_valid     <= 1'b0;
       rd_entry     <= '0;
@@ -207,9 +208,9 @@ module line_fifo
 
       if (load) begin
         rd_entry     <= {high_word, ram_q};
-        read_pointer <= read_pointer + 9'd1;
+        read_pointer <= read_pointer + 10'd1;
         read_gray    <= next_gray;
-        next_gray    <= binary_to_gray(read_pointer + 9'd2);
+        next_gray    <= binary_to_gray(read_pointer + 10'd2);
       end
 
       if (load)      rd_valid <= 1'b1;
@@ -219,6 +220,9 @@ module line_fifo
   // ==========================================================================
   // Fill level
   // ==========================================================================
+  // Full is a skew limit, well below the depth. A line that waits on a hole
+  // fills at 46 entries per 12.176 us, so 272 entries take 72 us, which
+  // covers the supported skew of 60 us plus the lagging copy's release.
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
       consumed      <= '0;
@@ -228,12 +232,12 @@ module line_fifo
       full          <= 1'b0;
     end else begin
       if (take) begin
-        consumed      <= consumed + 9'd1;
-        consumed_gray <= binary_to_gray(consumed + 9'd1);
+        consumed      <= consumed + 10'd1;
+        consumed_gray <= binary_to_gray(consumed + 10'd1);
       end
       write_in_book <= gray_to_binary(write_sync);
-      level         <= write_in_book - consumed - {8'd0, take};
-      full          <= write_in_book - consumed - {8'd0, take} == DEPTH;
+      level         <= write_in_book - consumed - {9'd0, take};
+      full          <= write_in_book - consumed - {9'd0, take} > FULL_LEVEL;
     end
 
 endmodule

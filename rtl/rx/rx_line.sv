@@ -16,7 +16,7 @@ module rx_line
 
   output logic               fifo_wr_valid,
   output line_entry_t        fifo_wr_entry,
-  input  logic [8:0]         fifo_free,
+  input  logic [9:0]         fifo_free,
   input  logic               fifo_wr_up,
 
   input  logic               reg_stb,

@@ -18,7 +18,7 @@ module rx_parser
 
   output logic               fifo_wr_valid,
   output line_entry_t        fifo_wr_entry,
-  input  logic [8:0]         fifo_free,
+  input  logic [9:0]         fifo_free,
   input  logic               fifo_wr_up,
 
   output logic [SEQ_W-1:0]   trace_seq,
@@ -108,7 +108,7 @@ module rx_parser
       datagram_event <= 1'b0;
       overrun_event  <= 1'b0;
     end else begin
-      room           <= fifo_wr_up && fifo_free >= {3'd0, count} + 9'd1;
+      room           <= fifo_wr_up && fifo_free >= {4'd0, count} + 10'd1;
       datagram_event <= out_header_last && room;
       overrun_event  <= out_header_last && !room;
       if (out_header_last)  accepted <= room;

@@ -144,13 +144,13 @@ module lob_top
   logic [8:0]             book_time_gray;
   logic [3:0]             fifo_wr_valid;
   line_entry_t [3:0]      fifo_wr_entry;
-  logic [3:0][8:0]        fifo_free;
+  logic [3:0][9:0]        fifo_free;
   logic [3:0]             fifo_wr_up;
   logic [3:0]             line_valid;
   line_entry_t [3:0]      line_entry;
   logic [3:0]             line_ready;
   logic [3:0]             line_full;
-  logic [3:0][8:0]        line_level;
+  logic [3:0][9:0]        line_level;
 
   for (genvar line = 0; line < 4; line++) begin : g_rx
     logic        trace_msg;
