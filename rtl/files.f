@@ -29,4 +29,11 @@ rtl/pub/publisher.sv
 rtl/bus/regbus_cdc.sv
 rtl/bus/usb_bridge.sv
 rtl/bus/latency_monitor.sv
+rtl/eng/eng_lutram.sv
+rtl/eng/eng_lowest.sv
+rtl/eng/eng_bitmap.sv
+rtl/eng/eng_window.sv
+rtl/eng/eng_refill.sv
+rtl/eng/eng_loader.sv
+rtl/eng/ladder_engine.sv
 rtl/top/lob_top.sv

@@ -86,15 +86,17 @@ module line_fifo
   // Resets of both sides
   // ==========================================================================
   // Each side is held in reset while the other one is, so a reset of either
-  // flushes both pointers. Assertion is asynchronous, release is synchronous
-  // to the side's own clock.
+  // flushes both pointers. The write side may take the read side's reset
+  // asynchronously. The read side feeds the running arbiter, so the write
+  // side's reset reaches it through a synchronizer and clears rd_valid,
+  // rd_entry and full only at a book_clk edge.
   always_ff @(posedge rx_clk or posedge rst_rd)
     if (rst_rd) read_reset_in_rx <= 2'b11;
     else        read_reset_in_rx <= {read_reset_in_rx[0], 1'b0};
 
-  always_ff @(posedge book_clk or posedge rst_wr)
-    if (rst_wr) write_reset_in_book <= 2'b11;
-    else        write_reset_in_book <= {write_reset_in_book[0], 1'b0};
+  always_ff @(posedge book_clk or posedge rst_rd)
+    if (rst_rd) write_reset_in_book <= 2'b11;
+    else        write_reset_in_book <= {write_reset_in_book[0], rst_wr};
 
   assign wr_reset = rst_wr || read_reset_in_rx[1];
   assign rd_reset = rst_rd || write_reset_in_book[1];

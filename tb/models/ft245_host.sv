@@ -268,6 +268,18 @@ module ft245_host (
     wait (prefix_done);
     wait_until(RESET_RELEASE_PS);
 
+    // wait for every domain, as a host driver does after power-up
+    begin : domains
+      int polls = 0;
+      do begin
+        command(8'h52, 16'h0002, 32'd0, 1);
+        polls++;
+        if (polls > 2000)
+          tb_error($realtime, $sformatf("usb: domains still down: %02x", response_data[7:0]));
+      end while (!(response_status == 0 && response_data[7:0] == 8'hFF) && polls <= 2000);
+      tb_note($realtime, $sformatf("domains up after %0d polls", polls));
+    end
+
     // configuration
     while (config_addr.size() > 0) begin
       command(8'h57, config_addr[0], config_data[0], 1);

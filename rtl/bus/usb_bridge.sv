@@ -1,0 +1,315 @@
+// ============================================================================
+// usb_bridge.sv : USB FIFO command bridge and register bus master
+// ============================================================================
+
+module usb_bridge
+  import lob_pkg::*;
+(
+  input  logic                   usb_clk,
+  input  logic                   usb_rst,
+
+  input  logic [7:0]             usb_d_in,
+  output logic [7:0]             usb_d_out,
+  output logic                   usb_d_oe,
+  input  logic                   usb_rxf_n,
+  input  logic                   usb_txe_n,
+  output logic                   usb_rd_n,
+  output logic                   usb_wr_n,
+  output logic                   usb_oe_n,
+  output logic                   usb_siwu_n,
+
+  input  logic [7:0]             domain_up,
+  output logic [7:0]             soft_reset,
+
+  input  logic [8:0]             target_clk,
+  input  logic [8:0]             target_rst,
+  output logic [8:0]             reg_stb,
+  output logic [8:0]             reg_we,
+  output logic [8:0][REG_AW-1:0] reg_addr,
+  output logic [8:0][31:0]       reg_wdata,
+  input  logic [8:0][31:0]       reg_rdata
+);
+
+  localparam logic [31:0] BRIDGE_ID = 32'h4C4F_4231;
+  localparam logic [7:0]  OP_WRITE  = 8'h57;
+  localparam logic [7:0]  OP_READ   = 8'h52;
+
+  localparam logic [7:0]  STATUS_DONE = 8'd0;
+  localparam logic [7:0]  STATUS_BAD  = 8'd3;
+
+  // ==========================================================================
+  // Self reset
+  // ==========================================================================
+  // The pulse counter has no reset, so the 16 cycles run to the end even when
+  // the clocks unit feeds soft_reset[3] back into usb_rst.
+  logic [4:0] self_count;
+  logic       self_start;
+  logic       rst;
+
+  initial
+    self_count = '0;
+
+  always_ff @(posedge usb_clk)
+    if (self_start)
+      self_count <= 5'd16;
+    else if (self_count != '0)
+      self_count <= self_count - 5'd1;
+
+  assign rst = usb_rst || self_count != '0;
+
+  // ==========================================================================
+  // Domain status
+  // ==========================================================================
+  logic [7:0] up_meta;
+  logic [7:0] up_sync;
+  logic [8:0] target_up;
+
+  initial begin
+    up_meta = '0;
+    up_sync = '0;
+  end
+
+  always_ff @(posedge usb_clk) begin
+    up_meta <= domain_up;
+    up_sync <= up_meta;
+  end
+
+  always_comb begin
+    target_up[0] = up_sync[0];
+    target_up[1] = up_sync[0];
+    target_up[2] = up_sync[0];
+    for (int n = 0; n < 4; n++)
+      target_up[3 + n] = up_sync[4 + n];
+    target_up[7] = up_sync[1];
+    target_up[8] = up_sync[2];
+  end
+
+  // ==========================================================================
+  // FIFO port registers
+  // ==========================================================================
+  // Inputs are sampled with no logic in front and strobes come straight from
+  // flops. RD# and WR# are pulsed on alternate cycles, so the outcome of each
+  // pulse is known before the next one and no byte is read beyond a command.
+  logic [7:0] data_in;
+  logic       rxf_seen;
+  logic       txe_seen;
+  logic       rd_seen;
+  logic       wr_seen;
+  logic       oe_seen;
+  logic       got_byte;
+  logic       put_byte;
+
+  always_ff @(posedge usb_clk) begin
+    data_in  <= usb_d_in;
+    rxf_seen <= usb_rxf_n;
+    txe_seen <= usb_txe_n;
+    rd_seen  <= usb_rd_n;
+    wr_seen  <= usb_wr_n;
+    oe_seen  <= usb_oe_n;
+  end
+
+  assign got_byte   = !rd_seen && !rxf_seen;
+  assign put_byte   = !wr_seen && !txe_seen;
+  assign usb_siwu_n = 1'b1;
+
+  // ==========================================================================
+  // Command state
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    B_START,
+    B_RECEIVE,
+    B_EXECUTE,
+    B_WAIT,
+    B_TURN,
+    B_SEND,
+    B_RELEASE
+  } bridge_state_t;
+
+  bridge_state_t state;
+
+  initial begin
+    state     = B_START;
+    usb_rd_n  = 1'b1;
+    usb_wr_n  = 1'b1;
+    usb_oe_n  = 1'b1;
+    usb_d_oe  = 1'b0;
+    usb_d_out = '0;
+  end
+
+  logic [55:0] command;
+  logic [2:0]  count;
+  logic [2:0]  count_next;
+  logic [39:0] response;
+
+  logic [7:0]        opcode;
+  logic [15:0]       address;
+  logic [31:0]       wdata;
+  logic [3:0]        domain;
+  logic              is_write;
+
+  assign opcode   = command[55:48];
+  assign address  = command[47:32];
+  assign wdata    = command[31:0];
+  assign domain   = address[15:12];
+  assign is_write = opcode == OP_WRITE;
+
+  assign count_next = count + 3'(state == B_SEND ? put_byte : got_byte);
+
+  // ==========================================================================
+  // Bridge registers
+  // ==========================================================================
+  logic [31:0] scratch;
+  logic [7:0]  soft_hold;
+  logic [31:0] bus_errors;
+  logic [31:0] local_rdata;
+
+  assign soft_reset = {soft_hold[7:4], self_count != '0, soft_hold[2:0]};
+
+  always_comb
+    case (address[11:0])
+      12'h000: local_rdata = BRIDGE_ID;
+      12'h001: local_rdata = scratch;
+      12'h002: local_rdata = {24'd0, up_sync[7:4], 1'b1, up_sync[2:0]};
+      12'h003: local_rdata = {24'd0, soft_hold[7:4], 1'b0, soft_hold[2:0]};
+      12'h004: local_rdata = bus_errors;
+      default: local_rdata = '0;
+    endcase
+
+  // ==========================================================================
+  // Register bus crossings
+  // ==========================================================================
+  // Target n serves domain n + 1: segment 0, segment 1, book common, receive
+  // lines 0 to 3, SRAM and publish.
+  logic [8:0]       start;
+  logic [8:0]       done;
+  logic [8:0][1:0]  done_status;
+  logic [8:0][31:0] done_rdata;
+  logic [3:0]       target;
+
+  for (genvar t = 0; t < 9; t++) begin : g_target
+    regbus_cdc u_cdc (
+      .m_clk     (usb_clk),
+      .m_rst     (rst),
+      .m_up      (target_up[t]),
+      .m_start   (start[t]),
+      .m_we      (is_write),
+      .m_addr    (address[REG_AW-1:0]),
+      .m_wdata   (wdata),
+      .m_done    (done[t]),
+      .m_status  (done_status[t]),
+      .m_rdata   (done_rdata[t]),
+      .t_clk     (target_clk[t]),
+      .t_rst     (target_rst[t]),
+      .reg_stb   (reg_stb[t]),
+      .reg_we    (reg_we[t]),
+      .reg_addr  (reg_addr[t]),
+      .reg_wdata (reg_wdata[t]),
+      .reg_rdata (reg_rdata[t])
+    );
+  end
+
+  // ==========================================================================
+  // Command sequence
+  // ==========================================================================
+  always_ff @(posedge usb_clk) begin
+    usb_rd_n   <= 1'b1;
+    usb_wr_n   <= 1'b1;
+    start      <= '0;
+    self_start <= 1'b0;
+
+    case (state)
+      B_START: begin
+        usb_oe_n <= 1'b0;
+        count    <= '0;
+        state    <= B_RECEIVE;
+      end
+
+      // Seven command bytes
+      B_RECEIVE: begin
+        if (got_byte)
+          command <= {command[47:0], data_in};
+        count <= count_next;
+        if (!oe_seen && usb_rd_n && !rxf_seen && count_next != 3'd7)
+          usb_rd_n <= 1'b0;
+        if (usb_rd_n && count_next == 3'd7) begin
+          usb_oe_n <= 1'b1;
+          state    <= B_EXECUTE;
+        end
+      end
+
+      // Bridge register or target access
+      B_EXECUTE: begin
+        response <= {STATUS_DONE, 32'd0};
+        state    <= B_TURN;
+        target   <= domain - 4'd1;
+        if (opcode != OP_WRITE && opcode != OP_READ)
+          response <= {STATUS_BAD, 32'd0};
+        else if (domain == RD_BRIDGE) begin
+          if (!is_write)
+            response <= {STATUS_DONE, local_rdata};
+          else
+            case (address[11:0])
+              12'h001: scratch <= wdata;
+              12'h003: begin
+                soft_hold <= wdata[7:0];
+                if (wdata[3]) begin
+                  self_start <= 1'b1;
+                  state      <= B_START;
+                end
+              end
+              12'h004: bus_errors <= '0;
+              default: ;
+            endcase
+        end else if (domain <= RD_TX) begin
+          start[domain - 4'd1] <= 1'b1;
+          state                <= B_WAIT;
+        end else
+          response <= {STATUS_BAD, 32'd0};
+      end
+
+      B_WAIT:
+        if (done[target]) begin
+          response <= {6'd0, done_status[target], done_rdata[target]};
+          state    <= B_TURN;
+        end
+
+      B_TURN: begin
+        if (response[39:32] != STATUS_DONE)
+          bus_errors <= bus_errors + 32'd1;
+        usb_d_oe <= 1'b1;
+        count    <= '0;
+        state    <= B_SEND;
+      end
+
+      // Five response bytes, most significant first
+      B_SEND: begin
+        count <= count_next;
+        if (usb_wr_n && !txe_seen && count_next != 3'd5) begin
+          usb_wr_n  <= 1'b0;
+          usb_d_out <= response[39 - 8 * count_next -: 8];
+        end
+        if (usb_wr_n && count_next == 3'd5) begin
+          usb_d_oe <= 1'b0;
+          state    <= B_RELEASE;
+        end
+      end
+
+      default:
+        state <= B_START;
+    endcase
+
+    if (rst) begin
+      usb_rd_n   <= 1'b1;
+      usb_wr_n   <= 1'b1;
+      usb_oe_n   <= 1'b1;
+      usb_d_oe   <= 1'b0;
+      start      <= '0;
+      self_start <= 1'b0;
+      scratch    <= '0;
+      soft_hold  <= '0;
+      bus_errors <= '0;
+      state      <= B_START;
+    end
+  end
+
+endmodule

@@ -1,0 +1,654 @@
+// ============================================================================
+// sram_ctrl.sv : external SRAM controller for the four engines
+// ============================================================================
+
+module sram_ctrl
+  import lob_pkg::*;
+(
+  input  logic                  book_clk,
+  input  logic                  rst_book,
+  input  logic                  sram_clk,
+  input  logic                  sram_capture_clk,
+  input  logic                  rst_sram,
+  output logic [3:0]            sram_lost,
+
+  input  logic [3:0]            m_valid,
+  output logic [3:0]            m_ready,
+  input  logic [3:0]            m_write,
+  input  logic [3:0][16:0]      m_addr,
+  input  logic [3:0][31:0]      m_wdata,
+  input  logic [3:0][TAG_W-1:0] m_tag,
+  output logic [3:0]            m_rsp_valid,
+  output logic [3:0][31:0]      m_rsp_data,
+  output logic [3:0][TAG_W-1:0] m_rsp_tag,
+  output logic [3:0]            m_rsp_parity_error,
+
+  input  logic [3:0]            f_valid,
+  output logic [3:0]            f_ready,
+  input  logic [3:0][16:0]      f_addr,
+  input  logic [3:0][TAG_W-1:0] f_tag,
+  output logic [3:0]            f_rsp_valid,
+  output logic [3:0][31:0]      f_rsp_data,
+  output logic [3:0][TAG_W-1:0] f_rsp_tag,
+
+  input  logic                  reg_stb,
+  input  logic                  reg_we,
+  input  logic [REG_AW-1:0]     reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic [31:0]           reg_rdata,
+
+  output logic                  pin_clk,
+  output logic [18:0]           pin_a,
+  input  logic [35:0]           pin_dq_in,
+  output logic [35:0]           pin_dq_out,
+  output logic [35:0]           pin_dq_oe,
+  output logic                  pin_ce_n,
+  output logic                  pin_we_n,
+  output logic                  pin_adv_ld_n,
+  output logic                  pin_oe_n,
+  output logic [3:0]            pin_bw_n,
+  output logic                  pin_zz
+);
+
+  // Writes counted for the fill barrier wrap at 128. An aged fill holds its
+  // engine's message queue, so the count of writes issued past a waiting
+  // fill never exceeds AGE and the difference is never ambiguous.
+  localparam int         COUNT_W     = 7;
+  localparam int         AGE         = 32;
+  localparam logic [4:0] HOLD_CYCLES = 5'd16;
+
+  // A read carries its tag in the low half of the payload, a write its data
+  typedef struct packed {
+    logic             write;
+    logic [16:0]      addr;
+    logic [31:0]      payload;
+  } message_t;
+
+  typedef struct packed {
+    logic [16:0]        addr;
+    logic [TAG_W-1:0]   tag;
+    logic [COUNT_W-1:0] writes_before;
+  } fill_t;
+
+  // A message response carries the word as read, and its parity is checked
+  // in book_clk, which has the slack for the XOR tree.
+  typedef struct packed {
+    logic [35:0]      word;
+    logic [TAG_W-1:0] tag;
+  } message_response_t;
+
+  typedef struct packed {
+    logic [1:0]       engine;
+    logic [31:0]      data;
+    logic [TAG_W-1:0] tag;
+  } fill_response_t;
+
+  typedef struct packed {
+    logic             valid;
+    logic             write;
+    logic             fill;
+    logic [1:0]       engine;
+    logic [16:0]      addr;
+    logic [TAG_W-1:0] tag;
+    logic             forward;
+    logic [35:0]      word;
+  } access_t;
+
+  function automatic logic [35:0] with_parity(input logic [31:0] data);
+    logic [35:0] word;
+    for (int b = 0; b < 4; b++)
+      word[9*b +: 9] = {^data[8*b +: 8], data[8*b +: 8]};
+    return word;
+  endfunction
+
+  function automatic logic [31:0] without_parity(input logic [35:0] word);
+    logic [31:0] data;
+    for (int b = 0; b < 4; b++)
+      data[8*b +: 8] = word[9*b +: 8];
+    return data;
+  endfunction
+
+  function automatic logic parity_bad(input logic [35:0] word);
+    logic bad;
+    bad = 1'b0;
+    for (int b = 0; b < 4; b++)
+      bad |= ^word[9*b +: 9];
+    return bad;
+  endfunction
+
+  // grant[i] goes to request[i] when no request between first and i is set
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] first);
+    logic [3:0][3:0] ahead;
+    logic [3:0]      grant;
+    case (first)
+      2'd0:    ahead = {4'b0111, 4'b0011, 4'b0001, 4'b0000};
+      2'd1:    ahead = {4'b0110, 4'b0010, 4'b0000, 4'b1110};
+      2'd2:    ahead = {4'b0100, 4'b0000, 4'b1101, 4'b1100};
+      default: ahead = {4'b0000, 4'b1011, 4'b1001, 4'b1000};
+    endcase
+    for (int i = 0; i < 4; i++)
+      grant[i] = request[i] && (request & ahead[i]) == 4'b0000;
+    return grant;
+  endfunction
+
+  function automatic logic [1:0] after(input logic [3:0] grant);
+    logic [1:0] next;
+    next = '0;
+    for (int i = 0; i < 4; i++)
+      if (grant[i])
+        next = 2'(i + 1);
+    return next;
+  endfunction
+
+  // ==========================================================================
+  // Domain resets
+  // ==========================================================================
+  // Each domain announces its own reset to the other with a level that lasts
+  // 16 of its cycles past the release, which is longer than three cycles of
+  // the other clock at every grade. The other side flushes its half of every
+  // crossing while it sees the level, so both halves start again from empty.
+  logic       book_down;
+  logic [4:0] book_down_count;
+  logic       sram_down_seen;
+  logic       sram_down_seen_last;
+  logic       book_hold;
+  logic       book_open;
+
+  logic       sram_down;
+  logic [4:0] sram_down_count;
+  logic       book_down_seen;
+  logic       sram_hold;
+
+  always_ff @(posedge book_clk or posedge rst_book)
+    if (rst_book) begin
+      book_down       <= 1'b1;
+      book_down_count <= '0;
+    end else if (book_down) begin
+      book_down       <= book_down_count != HOLD_CYCLES - 5'd1;
+      book_down_count <= book_down_count + 5'd1;
+    end
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_sram_down_sync (
+    .clk (book_clk),
+    .rst (rst_book),
+    .d   (sram_down),
+    .q   (sram_down_seen)
+  );
+
+  always_ff @(posedge book_clk or posedge rst_book)
+    if (rst_book) begin
+      book_hold           <= 1'b1;
+      sram_down_seen_last <= 1'b1;
+      sram_lost           <= '0;
+    end else begin
+      book_hold           <= book_down || sram_down_seen;
+      sram_down_seen_last <= sram_down_seen;
+      sram_lost           <= {4{sram_down_seen && !sram_down_seen_last}};
+    end
+
+  assign book_open = !book_hold && !sram_down_seen;
+
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      sram_down       <= 1'b1;
+      sram_down_count <= '0;
+    end else if (sram_down) begin
+      sram_down       <= sram_down_count != HOLD_CYCLES - 5'd1;
+      sram_down_count <= sram_down_count + 5'd1;
+    end
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_book_down_sync (
+    .clk (sram_clk),
+    .rst (rst_sram),
+    .d   (book_down),
+    .q   (book_down_seen)
+  );
+
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) sram_hold <= 1'b1;
+    else          sram_hold <= sram_down || book_down_seen;
+
+  // ==========================================================================
+  // Queues and grants in sram_clk
+  // ==========================================================================
+  message_t [3:0]          message_head;
+  logic     [3:0]          message_head_valid;
+  fill_t    [3:0]          fill_head;
+  logic     [3:0]          fill_head_valid;
+  logic     [3:0]          message_grant;
+  logic     [3:0]          fill_grant;
+  message_t [3:0]          message_taken;
+  fill_t    [3:0]          fill_taken;
+  logic     [3:0]          message_issue;
+  logic     [3:0]          fill_issue;
+  logic                    fill_credit_next;
+  logic     [3:0]          fill_aged;
+  logic     [3:0]          message_eligible;
+  logic     [3:0]          fill_eligible;
+  logic     [1:0]          message_first;
+  logic     [3:0]          fill_old_next;
+  logic                    any_aged;
+  logic     [3:0]          message_eligible_next;
+  logic                    message_idle;
+  logic     [1:0]          fill_first;
+
+  message_response_t       message_response;
+  fill_response_t          fill_response;
+  logic [3:0]              message_response_write;
+  logic                    fill_response_write;
+  logic                    fill_response_valid;
+  fill_response_t          fill_response_out;
+  logic [4:0]              fill_seen_read;
+  logic [4:0]              fill_granted;
+
+  access_t                 issue;
+  access_t                 stage_1;
+  access_t                 stage_2;
+  access_t                 stage_3;
+  access_t                 stage_4;
+  logic                    match_one;
+  logic                    match_two;
+  logic                    forward_one;
+  logic [35:0]             capture_word;
+  logic [35:0]             read_word;
+  logic                    check_valid;
+  logic [35:0]             check_word;
+  logic                    check_bad;
+  logic [3:0]              check_bytes;
+  logic                    read_parity_bad;
+
+  // ==========================================================================
+  // Per-engine queues
+  // ==========================================================================
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
+    logic                    message_accept;
+    logic                    message_full;
+    message_t                message_entry;
+    logic                    fill_full;
+    fill_t                   fill_entry;
+
+    logic [COUNT_W-1:0]      writes_accepted;
+    logic [COUNT_W-1:0]      writes_issued;
+    logic [COUNT_W-1:0]      writes_ahead;
+
+    logic [4:0]              message_seen_read;
+    logic [4:0]              message_granted;
+    logic                    message_credit_next;
+    logic                    message_more_kept;
+    logic                    message_more_taken;
+
+    logic                    message_response_valid;
+    message_response_t       message_response_out;
+
+    // ------------------------------------------------------------------------
+    // Book side ports
+    // ------------------------------------------------------------------------
+    assign m_ready[engine] = book_open && !message_full;
+    assign f_ready[engine] = book_open && !fill_full;
+    assign message_accept  = m_valid[engine] && m_ready[engine];
+
+    assign message_entry.write   = m_write[engine];
+    assign message_entry.addr    = m_addr[engine];
+    assign message_entry.payload = m_write[engine] ? m_wdata[engine] : 32'(m_tag[engine]);
+
+    // A write accepted in the same cycle as the fill is counted ahead of it
+    assign fill_entry.addr          = f_addr[engine];
+    assign fill_entry.tag           = f_tag[engine];
+    assign fill_entry.writes_before = writes_accepted + COUNT_W'(message_accept && m_write[engine]);
+
+    always_ff @(posedge book_clk or posedge book_hold)
+      if (book_hold)
+        writes_accepted <= '0;
+      else if (message_accept && m_write[engine])
+        writes_accepted <= writes_accepted + 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Request crossings
+    // ------------------------------------------------------------------------
+    sram_fifo #(
+      .WIDTH ($bits(message_t))
+    ) u_message (
+      .wr_clk        (book_clk),
+      .wr_hold       (book_hold),
+      .wr_valid      (message_accept),
+      .wr_data       (message_entry),
+      .wr_full       (message_full),
+      .wr_seen_read  (),
+      .rd_clk        (sram_clk),
+      .rd_hold       (sram_hold),
+      .rd_valid      (message_head_valid[engine]),
+      .rd_data       (message_head[engine]),
+      .rd_take       (message_grant[engine]),
+      .rd_more_kept  (message_more_kept),
+      .rd_more_taken (message_more_taken)
+    );
+
+    sram_fifo #(
+      .WIDTH ($bits(fill_t))
+    ) u_fill (
+      .wr_clk        (book_clk),
+      .wr_hold       (book_hold),
+      .wr_valid      (f_valid[engine] && f_ready[engine]),
+      .wr_data       (fill_entry),
+      .wr_full       (fill_full),
+      .wr_seen_read  (),
+      .rd_clk        (sram_clk),
+      .rd_hold       (sram_hold),
+      .rd_valid      (fill_head_valid[engine]),
+      .rd_data       (fill_head[engine]),
+      .rd_take       (fill_grant[engine]),
+      .rd_more_kept  (),
+      .rd_more_taken ()
+    );
+
+    always_ff @(posedge sram_clk) begin
+      if (message_grant[engine]) message_taken[engine] <= message_head[engine];
+      if (fill_grant[engine])    fill_taken[engine]    <= fill_head[engine];
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill barrier
+    // ------------------------------------------------------------------------
+    // writes_ahead counts the writes issued past the point where the head
+    // fill was accepted. It is negative while a write accepted before the
+    // fill is still queued, and the fill waits. The decision is registered,
+    // which is safe because the issued count only grows. It is taken only
+    // for a head that was valid in the cycle before and not granted.
+    logic fill_old;
+
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold)
+        writes_issued <= '0;
+      else if (message_issue[engine] && message_taken[engine].write)
+        writes_issued <= writes_issued + 1'b1;
+
+    assign writes_ahead = writes_issued - fill_head[engine].writes_before;
+
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold) fill_old <= 1'b0;
+      else           fill_old <= fill_old_next[engine];
+
+    assign fill_old_next[engine] = !fill_grant[engine] && fill_head_valid[engine]
+                                   && !writes_ahead[COUNT_W-1] && writes_ahead >= COUNT_W'(AGE);
+
+    assign fill_aged[engine] = fill_head_valid[engine] && fill_old;
+
+    // ------------------------------------------------------------------------
+    // Eligibility
+    // ------------------------------------------------------------------------
+    // Each queue's eligibility is a flip-flop. Its next value is prepared for
+    // both outcomes of this cycle's grant, so a grant only selects one.
+    assign message_eligible_next[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
+                                           && message_credit_next && !any_aged;
+
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold) begin
+        message_eligible[engine] <= 1'b0;
+        fill_eligible[engine]    <= 1'b0;
+      end else begin
+        message_eligible[engine] <= message_eligible_next[engine];
+        fill_eligible[engine]    <= !fill_grant[engine] && fill_head_valid[engine]
+                                    && !writes_ahead[COUNT_W-1] && fill_credit_next;
+      end
+
+    // ------------------------------------------------------------------------
+    // Message response crossing
+    // ------------------------------------------------------------------------
+    // A read is issued only while its response queue has room for it and
+    // for every read still on its way, because a response is never refused.
+    // Reads are counted when they issue, and the credit passes two registers,
+    // so up to four grants are not yet in it and it stops at 12 of the 16
+    // entries. A write waits for the credit too, which keeps the grant path
+    // short.
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold)
+        message_granted <= '0;
+      else if (message_issue[engine] && !message_taken[engine].write)
+        message_granted <= message_granted + 1'b1;
+
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold) message_credit_next <= 1'b1;
+      else           message_credit_next <= 5'(message_granted - message_seen_read) < 5'd12;
+
+    // The read side takes every entry at once, so its valid flag stays
+    // combinational to save a book cycle on the round trip.
+    sram_fifo #(
+      .WIDTH             ($bits(message_response_t)),
+      .REGISTERED_VALID  (1'b0)
+    ) u_message_response (
+      .wr_clk        (sram_clk),
+      .wr_hold       (sram_hold),
+      .wr_valid      (message_response_write[engine]),
+      .wr_data       (message_response),
+      .wr_full       (),
+      .wr_seen_read  (message_seen_read),
+      .rd_clk        (book_clk),
+      .rd_hold       (book_hold),
+      .rd_valid      (message_response_valid),
+      .rd_data       (message_response_out),
+      .rd_take       (m_rsp_valid[engine]),
+      .rd_more_kept  (),
+      .rd_more_taken ()
+    );
+
+    assign m_rsp_valid[engine]        = message_response_valid && book_open;
+    assign m_rsp_data[engine]         = without_parity(message_response_out.word);
+    assign m_rsp_tag[engine]          = message_response_out.tag;
+    assign m_rsp_parity_error[engine] = parity_bad(message_response_out.word);
+
+    assign f_rsp_valid[engine] = fill_response_valid && book_open && fill_response_out.engine == 2'(engine);
+    assign f_rsp_data[engine]  = fill_response_out.data;
+    assign f_rsp_tag[engine]   = fill_response_out.tag;
+  end
+
+  // ==========================================================================
+  // Fill response crossing
+  // ==========================================================================
+  // Fills need no fixed latency, so the four engines share one crossing and
+  // its read side hands over one response per book cycle.
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold)
+      fill_granted <= '0;
+    else if (|fill_issue)
+      fill_granted <= fill_granted + 1'b1;
+
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold) fill_credit_next <= 1'b1;
+    else           fill_credit_next <= 5'(fill_granted - fill_seen_read) < 5'd12;
+
+  sram_fifo #(
+    .WIDTH             ($bits(fill_response_t)),
+    .REGISTERED_VALID  (1'b0)
+  ) u_fill_response (
+    .wr_clk        (sram_clk),
+    .wr_hold       (sram_hold),
+    .wr_valid      (fill_response_write),
+    .wr_data       (fill_response),
+    .wr_full       (),
+    .wr_seen_read  (fill_seen_read),
+    .rd_clk        (book_clk),
+    .rd_hold       (book_hold),
+    .rd_valid      (fill_response_valid),
+    .rd_data       (fill_response_out),
+    .rd_take       (fill_response_valid && book_open),
+    .rd_more_kept  (),
+    .rd_more_taken ()
+  );
+
+  // ==========================================================================
+  // Arbiter
+  // ==========================================================================
+  // The message queues go first in turn, then the fills in turn. One access
+  // is issued per cycle.
+  // While any fill is aged, no message queue is eligible. The age takes
+  // effect a cycle late, which lets at most AGE + 2 writes pass a fill.
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold) any_aged <= 1'b0;
+    else           any_aged <= |fill_old_next;
+
+  assign message_grant = round_robin(message_eligible, message_first);
+  assign fill_grant    = message_idle ? round_robin(fill_eligible, fill_first) : 4'b0000;
+
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold) message_idle <= 1'b1;
+    else           message_idle <= message_eligible_next == 4'b0000;
+
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold) begin
+      message_first <= '0;
+      fill_first    <= '0;
+    end else begin
+      if (|message_grant) message_first <= after(message_grant);
+      if (|fill_grant)    fill_first    <= after(fill_grant);
+    end
+
+  // A granted head is taken into its own register, and the access goes to
+  // the pin registers from there in the next cycle.
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      message_issue <= '0;
+      fill_issue    <= '0;
+    end else begin
+      message_issue <= message_grant;
+      fill_issue    <= fill_grant;
+    end
+
+  always_comb begin
+    issue       = '0;
+    issue.valid = |{message_issue, fill_issue};
+    issue.fill  = |fill_issue;
+    for (int engine = 0; engine < 4; engine++) begin
+      issue.write      |= message_issue[engine] & message_taken[engine].write;
+      issue.engine     |= {2{message_issue[engine] | fill_issue[engine]}} & 2'(engine);
+      issue.addr       |= ({17{message_issue[engine]}} & message_taken[engine].addr)
+                        | ({17{fill_issue[engine]}} & fill_taken[engine].addr);
+      issue.tag        |= ({TAG_W{message_issue[engine]}} & message_taken[engine].payload[TAG_W-1:0])
+                        | ({TAG_W{fill_issue[engine]}} & fill_taken[engine].tag);
+      issue.word[31:0] |= {32{message_issue[engine]}} & message_taken[engine].payload;
+    end
+  end
+
+  // ==========================================================================
+  // Access pipeline
+  // ==========================================================================
+  // stage_1 holds the access whose address is in the pin registers. Write
+  // data goes to the pins from stage_2, two cycles after the address, and
+  // read data is captured in the I/O cells three cycles after it, beside
+  // stage_4.
+  //
+  // The SRAM stores a write when its data arrives, two cycles after its
+  // address, and a read takes the array at its own address. A read issued
+  // one or two cycles after a write to the same word would miss the write,
+  // so it returns the data of the younger such write instead. The match is
+  // found when the read is in stage_1 and registered, and the writes it
+  // matched have moved on by one stage when their word is taken.
+  //
+  // Only an sram_clk reset empties the pipeline. A flush for a book_clk reset
+  // issues nothing new and lets the accesses already on the pins complete,
+  // so a write is never cut between its address and its data.
+  assign match_one = stage_2.valid && stage_2.write
+                     && {stage_2.engine, stage_2.addr} == {stage_1.engine, stage_1.addr};
+  assign match_two = stage_3.valid && stage_3.write
+                     && {stage_3.engine, stage_3.addr} == {stage_1.engine, stage_1.addr};
+
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      stage_1     <= '0;
+      stage_2     <= '0;
+      stage_3     <= '0;
+      stage_4     <= '0;
+      forward_one <= 1'b0;
+    end else begin
+      stage_1         <= issue;
+      stage_2         <= stage_1;
+      stage_2.forward <= !stage_1.write && (match_one || match_two);
+      stage_2.word    <= with_parity(stage_1.word[31:0]);
+      forward_one     <= match_one;
+      stage_3         <= stage_2;
+      if (stage_2.forward)
+        stage_3.word <= forward_one ? stage_3.word : stage_4.word;
+      stage_4         <= stage_3;
+    end
+
+  sram_pins u_pins (
+    .sram_clk         (sram_clk),
+    .sram_capture_clk (sram_capture_clk),
+    .rst_sram         (rst_sram),
+    .issue            (issue.valid),
+    .issue_write      (issue.write),
+    .issue_address    ({issue.engine, issue.addr}),
+    .drive            (stage_2.valid && stage_2.write),
+    .drive_word       (stage_2.word),
+    .capture_word     (capture_word),
+    .pin_clk          (pin_clk),
+    .pin_a            (pin_a),
+    .pin_dq_in        (pin_dq_in),
+    .pin_dq_out       (pin_dq_out),
+    .pin_dq_oe        (pin_dq_oe),
+    .pin_ce_n         (pin_ce_n),
+    .pin_we_n         (pin_we_n),
+    .pin_adv_ld_n     (pin_adv_ld_n),
+    .pin_oe_n         (pin_oe_n),
+    .pin_bw_n         (pin_bw_n),
+    .pin_zz           (pin_zz)
+  );
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+  assign read_word = stage_4.forward ? stage_4.word : capture_word;
+
+  assign message_response.word = read_word;
+  assign message_response.tag  = stage_4.tag;
+
+  assign fill_response.engine = stage_4.engine;
+  assign fill_response.data   = without_parity(read_word);
+  assign fill_response.tag    = stage_4.tag;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_response
+    assign message_response_write[engine] = stage_4.valid && !stage_4.write && !stage_4.fill
+                                            && stage_4.engine == 2'(engine);
+  end
+
+  assign fill_response_write = stage_4.valid && stage_4.fill;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  // The parity of every word read from the array is counted two cycles later
+  // from its own copy, off the response path.
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      check_valid <= 1'b0;
+      check_word  <= '0;
+      check_bad   <= 1'b0;
+      check_bytes <= '0;
+    end else begin
+      check_valid <= stage_4.valid && !stage_4.write && !stage_4.forward;
+      check_word  <= capture_word;
+      check_bad   <= check_valid;
+      for (int b = 0; b < 4; b++)
+        check_bytes[b] <= ^check_word[9*b +: 9];
+    end
+
+  assign read_parity_bad = check_bad && check_bytes != 4'b0000;
+
+  sram_regs u_regs (
+    .sram_clk     (sram_clk),
+    .sram_down    (sram_down),
+    .reg_stb      (reg_stb),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .read_event   (stage_1.valid && !stage_1.write && !stage_1.fill),
+    .write_event  (stage_1.valid && stage_1.write),
+    .fill_event   (stage_1.valid && stage_1.fill),
+    .parity_event (read_parity_bad)
+  );
+
+endmodule

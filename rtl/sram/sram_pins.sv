@@ -1,0 +1,106 @@
+// ============================================================================
+// sram_pins.sv : SRAM I/O registers and forwarded clock
+// ============================================================================
+
+module sram_pins (
+  input  logic        sram_clk,
+  input  logic        sram_capture_clk,
+  input  logic        rst_sram,
+
+  input  logic        issue,
+  input  logic        issue_write,
+  input  logic [18:0] issue_address,
+  input  logic        drive,
+  input  logic [35:0] drive_word,
+  output logic [35:0] capture_word,
+
+  output logic        pin_clk,
+  output logic [18:0] pin_a,
+  input  logic [35:0] pin_dq_in,
+  output logic [35:0] pin_dq_out,
+  output logic [35:0] pin_dq_oe,
+  output logic        pin_ce_n,
+  output logic        pin_we_n,
+  output logic        pin_adv_ld_n,
+  output logic        pin_oe_n,
+  output logic [3:0]  pin_bw_n,
+  output logic        pin_zz
+);
+
+  // Every register below except the data enable is packed into the I/O cell
+  // of its pin, so each one may drive nothing but its pin.
+  (* syn_useioff *) logic [18:0] address;
+  (* syn_useioff *) logic        chip_enable_n;
+  (* syn_useioff *) logic        write_enable_n;
+  (* syn_useioff *) logic        output_enable_n;
+  (* syn_useioff *) logic [35:0] data_out;
+  (* syn_useioff *) logic [35:0] data_in;
+  logic                          data_enable;
+
+  // ==========================================================================
+  // Address and control
+  // ==========================================================================
+  // The address register has no reset. With one it would be identical to the
+  // address bits of stage_1 in sram_ctrl, and synthesis would merge the two
+  // and pull the I/O register out of its cell.
+  always_ff @(posedge sram_clk)
+    address <= issue_address;
+
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      chip_enable_n   <= 1'b1;
+      write_enable_n  <= 1'b1;
+      output_enable_n <= 1'b1;
+    end else begin
+      chip_enable_n   <= !issue;
+      write_enable_n  <= !(issue && issue_write);
+      output_enable_n <= 1'b0;
+    end
+
+  assign pin_a        = address;
+  assign pin_ce_n     = chip_enable_n;
+  assign pin_we_n     = write_enable_n;
+  assign pin_oe_n     = output_enable_n;
+  assign pin_adv_ld_n = 1'b0;
+  assign pin_bw_n     = 4'b0000;
+  assign pin_zz       = 1'b0;
+
+  // ==========================================================================
+  // Data bus
+  // ==========================================================================
+  // The enable stays in the fabric because the top level builds the tristate
+  // from an active-high enable, and the inverter that the placer adds in
+  // front of the pad's active-low T input keeps it out of the I/O cell.
+  always_ff @(posedge sram_clk)
+    data_out <= drive_word;
+
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) data_enable <= 1'b0;
+    else          data_enable <= drive;
+
+  always_ff @(posedge sram_clk)
+    data_in <= pin_dq_in;
+
+  assign pin_dq_out   = data_out;
+  assign pin_dq_oe    = {36{data_enable}};
+  assign capture_word = data_in;
+
+  // ==========================================================================
+  // Forwarded clock
+  // ==========================================================================
+  // The SRAM clock rises on the falling edge of sram_capture_clk, 6 ns after
+  // sram_clk rises, which centres the address and the read data windows.
+`ifdef LOB_BEHAVIOURAL
+  // simulation defines LOB_BEHAVIOURAL, and this stands in for ODDRX1F
+  assign pin_clk = !sram_capture_clk;
+`else
+  ODDRX1F u_clock (
+    .SCLK (sram_capture_clk),
+    .RST  (1'b0),
+    .D0   (1'b0),
+    .D1   (1'b1),
+    .Q    (pin_clk)
+  );
+`endif
+
+endmodule
