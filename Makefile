@@ -13,7 +13,7 @@ TRELLIS_DB ?= /usr/local/share/trellis/database
 RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
-.PHONY: all test lint reftest sim sim-long icarus synth pack pnr release model variants \
+.PHONY: all test lint reftest units sim sim-long icarus synth pack pnr release model variants \
         mutants ooc pins-check clean FORCE
 
 all: test
@@ -21,7 +21,7 @@ all: test
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: lint pins-check reftest sim icarus pack mutants
+test: lint pins-check reftest units sim icarus pack mutants
 
 # ============================================================================
 # Lint
@@ -37,6 +37,9 @@ lint:
 # ============================================================================
 reftest:
 	PYTHONPATH=ref $(PYTHON) -m pytest -q ref/tests
+
+units:
+	$(PYTHON) tb/unit/run_units.py -j $(JOBS)
 
 sim:
 	$(PYTHON) tb/run_session.py -j $(JOBS)

@@ -115,10 +115,15 @@ proves the line alive.
      - ``stamp``, low bits of the gray-coded book-clock time seen in
        ``rx_clk`` when the entry is written
 
-The line FIFO holds 512 entries in four EBRs. Its read side is show-ahead
+The line FIFO holds 512 entries of 144 bits in four EBRs and takes one
+entry a cycle on either side. On the write side ``wr_up`` is high once both
+sides are out of reset, and ``free`` is the number of entries that can
+still be written, registered, so it can understate the room by the entries
+of the last two cycles. Its read side is show-ahead
 (``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
 ``level`` in ``book_clk``. ``full`` is asserted while the level is above
-271, which a line waiting on a hole reaches no sooner than 72 µs after it.
+271, which full datagrams reach at 72.3 µs of skew between the two copies
+of a lost datagram.
 A reset of either side flushes both sides,
 ``rd_valid`` stays low until both sides are out of reset, and the FIFO
 reports full to the writer meanwhile.

@@ -24,51 +24,35 @@ module line_fifo
   localparam logic [9:0] DEPTH      = 10'd512;
   localparam logic [9:0] FULL_LEVEL = 10'd271;
 
-  typedef enum logic [1:0] {
-    FETCH_IDLE,
-    FETCH_HIGH,
-    FETCH_LOW
-  } fetch_t;
+  logic [1:0]   read_reset_in_rx;
+  logic [1:0]   write_reset_in_book;
+  logic         wr_reset;
+  logic         rd_reset;
 
-  logic [1:0]  read_reset_in_rx;
-  logic [1:0]  write_reset_in_book;
-  logic        wr_reset;
-  logic        rd_reset;
+  logic [143:0] memory [0:511];
+  logic [143:0] ram_q;
+  logic         ram_valid;
 
-  logic [71:0] memory [0:1023];
-  logic        ram_we;
-  logic [9:0]  ram_waddr;
-  logic [71:0] ram_wdata;
-  logic        ram_re;
-  logic [9:0]  ram_raddr;
-  logic [71:0] ram_q;
+  logic [9:0]   write_pointer;
+  logic [9:0]   write_gray;
+  logic [9:0]   consumed_meta;
+  logic [9:0]   consumed_sync;
+  logic [9:0]   consumed_in_rx;
+  logic [9:0]   used;
+  logic         read_up_meta;
+  logic         accept;
 
-  logic [9:0]  write_pointer;
-  logic [9:0]  write_gray;
-  logic        second_pending;
-  logic [71:0] second_word;
-  logic [9:0]  second_addr;
-  logic [9:0]  consumed_meta;
-  logic [9:0]  consumed_sync;
-  logic [9:0]  consumed_in_rx;
-  logic [9:0]  used;
-  logic        read_up_meta;
-  logic        accept;
-
-  fetch_t      fetch;
-  logic        read_up;
-  logic [9:0]  write_meta;
-  logic [9:0]  write_sync;
-  logic [9:0]  write_in_book;
-  logic [9:0]  read_pointer;
-  logic [9:0]  read_gray;
-  logic [9:0]  next_gray;
-  logic [9:0]  consumed;
-  logic [9:0]  consumed_gray;
-  logic [71:0] high_word;
-  logic        load;
-  logic        begin_fetch;
-  logic        take;
+  logic         read_up;
+  logic [9:0]   write_meta;
+  logic [9:0]   write_sync;
+  logic [9:0]   write_in_book;
+  logic [9:0]   read_pointer;
+  logic [9:0]   read_gray;
+  logic [9:0]   consumed;
+  logic [9:0]   consumed_gray;
+  logic         move;
+  logic         issue;
+  logic         take;
 
   function automatic logic [9:0] binary_to_gray(input logic [9:0] value);
     return value ^ (value >> 1);
@@ -88,8 +72,8 @@ module line_fifo
   // Each side is held in reset while the other one is, so a reset of either
   // flushes both pointers. The write side may take the read side's reset
   // asynchronously. The read side feeds the running arbiter, so the write
-  // side's reset reaches it through a synchronizer and clears rd_valid,
-  // rd_entry and full only at a book_clk edge.
+  // side's reset reaches it through a synchronizer and clears rd_valid and
+  // full only at a book_clk edge.
   always_ff @(posedge rx_clk or posedge rst_rd)
     if (rst_rd) read_reset_in_rx <= 2'b11;
     else        read_reset_in_rx <= {read_reset_in_rx[0], 1'b0};
@@ -102,46 +86,31 @@ module line_fifo
   assign rd_reset = rst_rd || write_reset_in_book[1];
 
   // ==========================================================================
-  // Entry store
+  // Entry store, one 144-bit word an entry
   // ==========================================================================
   always_ff @(posedge rx_clk)
-    if (ram_we)
-      memory[ram_waddr] <= ram_wdata;
+    if (accept)
+      memory[write_pointer[8:0]] <= wr_entry;
 
   always_ff @(posedge book_clk)
-    if (ram_re)
-      ram_q <= memory[ram_raddr];
+    if (issue)
+      ram_q <= memory[read_pointer[8:0]];
 
   // ==========================================================================
   // Write side
   // ==========================================================================
-  // The fill count is registered and lags the write pointer by one cycle.
-  // That cycle is always the second word of an entry, where no entry can be
-  // accepted, and free counts the pending entry itself.
-  assign accept = wr_valid && wr_up && !second_pending && used != DEPTH;
+  // The gray pointer moves in the same edge as the store write, so the read
+  // side never sees an entry before it is written.
+  assign used   = write_pointer - consumed_in_rx;
+  assign accept = wr_valid && wr_up && used != DEPTH;
 
-  assign ram_we    = accept || second_pending;
-  assign ram_waddr = second_pending ? second_addr : {write_pointer[8:0], 1'b0};
-  assign ram_wdata = second_pending ? second_word : wr_entry[143:72];
-
-  // The pointer seen by the read side moves only after the second word is
-  // written, so a half-written entry is never visible.
   always_ff @(posedge rx_clk or posedge wr_reset)
     if (wr_reset) begin
-      write_pointer  <= '0;
-      write_gray     <= '0;
-      second_pending <= 1'b0;
-      second_word    <= '0;
-      second_addr    <= '0;
-    end else begin
-      second_pending <= accept;
-      if (accept) begin
-        write_pointer <= write_pointer + 10'd1;
-        second_word   <= wr_entry[71:0];
-        second_addr   <= {write_pointer[8:0], 1'b1};
-      end
-      if (second_pending)
-        write_gray <= binary_to_gray(write_pointer);
+      write_pointer <= '0;
+      write_gray    <= '0;
+    end else if (accept) begin
+      write_pointer <= write_pointer + 10'd1;
+      write_gray    <= binary_to_gray(write_pointer + 10'd1);
     end
 
   always_ff @(posedge rx_clk or posedge wr_reset)
@@ -151,7 +120,6 @@ module line_fifo
       consumed_in_rx <= '0;
       read_up_meta   <= 1'b0;
       wr_up          <= 1'b0;
-      used           <= '0;
       free           <= '0;
     end else begin
       consumed_meta  <= consumed_gray;
@@ -159,22 +127,18 @@ module line_fifo
       consumed_in_rx <= gray_to_binary(consumed_sync);
       read_up_meta   <= read_up;
       wr_up          <= read_up_meta;
-      used           <= write_pointer - consumed_in_rx;
-      free           <= wr_up ? DEPTH - used - {9'd0, wr_valid || second_pending} : 10'd0;
+      free           <= wr_up ? DEPTH - used - {9'd0, accept} : 10'd0;
     end
 
   // ==========================================================================
   // Read side
   // ==========================================================================
-  assign take        = rd_valid && rd_ready;
-  assign load        = fetch == FETCH_LOW && (!rd_valid || rd_ready);
-  assign begin_fetch = (fetch == FETCH_IDLE && read_gray != write_sync) ||
-                       (load && next_gray != write_sync);
-
-  assign ram_re    = begin_fetch || fetch == FETCH_HIGH;
-  assign ram_raddr = fetch == FETCH_HIGH ? {read_pointer[8:0], 1'b1} :
-                     fetch == FETCH_LOW  ? {read_pointer[8:0] + 9'd1, 1'b0} :
-                                           {read_pointer[8:0], 1'b0};
+  // Two stages: the store's own output register, then rd_entry in fabric,
+  // because the EBR clock-to-output delay is too long for the arbiter's
+  // compare.
+  assign take  = rd_valid && rd_ready;
+  assign move  = ram_valid && (!rd_valid || take);
+  assign issue = read_up && read_gray != write_sync && (!ram_valid || move);
 
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
@@ -189,42 +153,33 @@ module line_fifo
 
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
-      fetch        <= FETCH_IDLE;
       read_pointer <= '0;
       read_gray    <= '0;
-      next_gray    <= binary_to_gray(10'd1);
-      high_word    <= '0;
+      ram_valid    <= 1'b0;
       rd_valid     <= 1'b0;
-      rd_entry     <= '0;
     end else begin
-      case (fetch)
-        FETCH_IDLE: if (begin_fetch) fetch <= FETCH_HIGH;
-        FETCH_HIGH: fetch <= FETCH_LOW;
-        default:
-          if (load && begin_fetch) fetch <= FETCH_HIGH;
-          else if (load)           fetch <= FETCH_IDLE;
-      endcase
-
-      if (fetch == FETCH_HIGH)
-        high_word <= ram_q;
-
-      if (load) begin
-        rd_entry     <= {high_word, ram_q};
+      if (issue) begin
         read_pointer <= read_pointer + 10'd1;
-        read_gray    <= next_gray;
-        next_gray    <= binary_to_gray(read_pointer + 10'd2);
+        read_gray    <= binary_to_gray(read_pointer + 10'd1);
       end
 
-      if (load)      rd_valid <= 1'b1;
+      if (issue)     ram_valid <= 1'b1;
+      else if (move) ram_valid <= 1'b0;
+
+      if (move)      rd_valid <= 1'b1;
       else if (take) rd_valid <= 1'b0;
     end
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset)  rd_entry <= '0;
+    else if (move) rd_entry <= ram_q;
 
   // ==========================================================================
   // Fill level
   // ==========================================================================
-  // Full is a skew limit, well below the depth. A line that waits on a hole
-  // fills at 46 entries per 12.176 us, so 272 entries take 72 us, which
-  // covers the supported skew of 60 us plus the lagging copy's release.
+  // Full is a skew limit well below the depth. Full datagrams bring 272
+  // waiting entries at 72.3 us of skew between the two copies of a lost
+  // datagram, which covers the supported 60 us with 12.3 us to spare.
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
       consumed      <= '0;

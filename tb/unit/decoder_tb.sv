@@ -236,7 +236,6 @@ module decoder_tb;
   seg_msg_t send [$];
   item_t    accepted [$];
   int       in_percent   = 100;
-  longint   last_accept  = -1;
   longint   items_in     = 0;
   logic     rst_seen     = 1'b1;
 
@@ -244,20 +243,20 @@ module decoder_tb;
     if (rst && rst_seen && in_ready) fail("in_ready high during reset");
     if (in_valid && in_ready && !rst) begin
       accepted.push_back({in_msg, 64'(cycle)});
-      last_accept = cycle;
       items_in++;
       void'(send.pop_front());
     end
     rst_seen <= rst;
 
-    if (in_valid && !in_ready) begin
-      // hold
-    end else if (send.size() != 0 && ($urandom % 100) < in_percent) begin
-      in_valid <= 1'b1;
-      in_msg   <= send[0];
-    end else begin
-      in_valid <= 1'b0;
-      in_msg   <= $urandom;
+    // an offered item holds until taken
+    if (!in_valid || in_ready) begin
+      if (send.size() != 0 && ($urandom % 100) < in_percent) begin
+        in_valid <= 1'b1;
+        in_msg   <= send[0];
+      end else begin
+        in_valid <= 1'b0;
+        in_msg   <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      end
     end
   end
 

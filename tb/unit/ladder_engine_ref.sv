@@ -25,7 +25,7 @@ package ladder_engine_ref_pkg;
     int          side;
     int          slots;
     int unsigned qty      [MAX_SLOTS][TICKS];
-    int          ticks    [MAX_SLOTS][$];
+    int          ticks    [int][$];
     bit          stale    [MAX_SLOTS];
     bit          refresh  [MAX_SLOTS];
     bit          has_base [MAX_SLOTS];
@@ -59,7 +59,7 @@ package ladder_engine_ref_pkg;
 
     function void clear(int s);
       foreach (ticks[s][i]) qty[s][ticks[s][i]] = 0;
-      ticks[s].delete();
+      ticks.delete(s);
       has_base[s] = 1'b0;
     endfunction
 
@@ -77,14 +77,18 @@ package ladder_engine_ref_pkg;
       return low;
     endfunction
 
+    // Edit the list as a copy. An insert or delete made in place on a queue
+    // held in an array is lost in this Verilator release.
     function void put(int s, int tick, int unsigned value);
-      int index;
+      int list [$];
       if (value != 0 && qty[s][tick] == 0) begin
-        index = lower_bound(s, tick);
-        ticks[s].insert(index, tick);
+        list = ticks[s];
+        list.insert(lower_bound(s, tick), tick);
+        ticks[s] = list;
       end else if (value == 0 && qty[s][tick] != 0) begin
-        index = lower_bound(s, tick);
-        ticks[s].delete(index);
+        list = ticks[s];
+        list.delete(lower_bound(s, tick));
+        ticks[s] = list;
       end
       qty[s][tick] = value;
     endfunction
@@ -140,7 +144,7 @@ package ladder_engine_ref_pkg;
       return nth(s, 0);
     endfunction
 
-    // n-th tick beyond the best going outward, counted from the worst end
+    // deepest level
     function int worst(int s);
       int size = ticks[s].size();
       if (size == 0) return -1;

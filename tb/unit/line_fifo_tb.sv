@@ -7,9 +7,10 @@ module line_fifo_tb;
   timeprecision 1fs;
   import lob_pkg::*;
 
-  localparam int          DEPTH   = 256;
-  localparam int          SERIALS = 1 << 17;
-  localparam logic [31:0] JUNK    = 32'h8000_0000;
+  localparam int          DEPTH      = 512;
+  localparam int          FULL_ABOVE = 271;
+  localparam int          SERIALS    = 1 << 17;
+  localparam logic [31:0] JUNK       = 32'h8000_0000;
 
   // Entry states
   localparam byte UNWRITTEN = 0;
@@ -38,13 +39,13 @@ module line_fifo_tb;
   // ==========================================================================
   logic        wr_valid;
   line_entry_t wr_entry;
-  logic [8:0]  free;
+  logic [9:0]  free;
   logic        wr_up;
   logic        rd_valid;
   line_entry_t rd_entry;
   logic        rd_ready = 1'b0;
   logic        full;
-  logic [8:0]  level;
+  logic [9:0]  level;
 
   line_fifo dut (
     .rx_clk   (rx_clk),
@@ -135,12 +136,13 @@ module line_fifo_tb;
   logic want_write    = 1'b0;
   logic force_write   = 1'b0;
   int   write_gap     = 1;
+  int   write_budget  = -1;
   int   spacing       = 1;
   int   rd_reset_edges_wr = 0;
   logic rst_wr_seen   = 1'b1;
 
   // Garbage is offered on every cycle of a write-side reset.
-  assign wr_valid = rst_wr | force_write | (want_write & wr_up & (free != 9'd0));
+  assign wr_valid = rst_wr | force_write | (want_write & wr_up & (free != 10'd0));
   assign wr_entry = rst_wr ? make_entry(junk_serial) : make_entry(next_serial);
 
   always @(posedge rx_clk) begin
@@ -166,6 +168,7 @@ module line_fifo_tb;
         next_serial        <= next_serial + 1;
         writes_total       <= writes_total + 1;
         writes_since_drain <= writes_since_drain + 1;
+        if (write_budget > 0) write_budget = write_budget - 1;
       end
     end
 
@@ -173,7 +176,8 @@ module line_fifo_tb;
     spacing            = (wr_valid && !rst_wr) ? 1 : spacing + 1;
     rst_wr_seen       <= rst_wr;
     rd_reset_edges_wr <= rst_rd ? rd_reset_edges_wr + 1 : 0;
-    want_write        <= write_enable && spacing >= write_gap && ($urandom % 100) < write_percent;
+    want_write        <= write_enable && spacing >= write_gap && write_budget != 0 &&
+                         ($urandom % 100) < write_percent;
   end
 
   // ==========================================================================
@@ -185,6 +189,7 @@ module line_fifo_tb;
   logic        force_read   = 1'b0;
   logic        rst_rd_seen  = 1'b1;
   int          wr_reset_edges_rd = 0;
+  int          wr_reset_quiet = 0;
   int          quiet_edges  = 0;
   logic        held_valid   = 1'b0;
   line_entry_t held_entry;
@@ -234,8 +239,9 @@ module line_fifo_tb;
     if (rst_wr && wr_reset_edges_rd >= SYNC_EDGES && rd_valid)
       fail($sformatf("rd_valid high %0d edges into a write-side reset", wr_reset_edges_rd));
 
-    // show-ahead holds until taken
-    if (held_valid && !rst_rd && !rst_rd_seen && !rst_wr && wr_reset_edges_rd == 0) begin
+    // Show-ahead holds until taken. A write-side reset reaches this side
+    // through a synchronizer, so its flush may land a few edges after it ends.
+    if (held_valid && !rst_rd && !rst_rd_seen && wr_reset_quiet > SYNC_EDGES) begin
       if (!rd_valid) fail("rd_valid dropped before its entry was taken");
       else if (rd_entry !== held_entry) fail("rd_entry changed before it was taken");
     end
@@ -252,6 +258,7 @@ module line_fifo_tb;
     quiet_edges <= (rd_valid && rd_ready) ? 0 : quiet_edges + 1;
     rst_rd_seen <= rst_rd;
     wr_reset_edges_rd <= rst_wr ? wr_reset_edges_rd + 1 : 0;
+    wr_reset_quiet    <= rst_wr ? 0 : (wr_reset_quiet > SYNC_EDGES ? wr_reset_quiet : wr_reset_quiet + 1);
     if (force_read)
       rd_ready <= 1'b1;
     else if (read_limit == 0 || (read_limit == 1 && rd_valid && rd_ready))
@@ -261,7 +268,7 @@ module line_fifo_tb;
   end
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing
   // ==========================================================================
   task automatic wr_cycles(input int count);
     repeat (count) @(posedge rx_clk);
@@ -303,7 +310,7 @@ module line_fifo_tb;
     end
     if (level != outstanding)
       fail($sformatf("%s: level %0d with %0d entries held", where, level, outstanding));
-    if (full !== (outstanding == DEPTH))
+    if (full !== (outstanding > FULL_ABOVE))
       fail($sformatf("%s: full %b with %0d entries held", where, full, outstanding));
     if (free != DEPTH - outstanding)
       fail($sformatf("%s: free %0d with %0d entries held", where, free, outstanding));
@@ -329,13 +336,23 @@ module line_fifo_tb;
 
   task automatic traffic(input int entries, input int write_pct, input int read_pct);
     int target;
+    int previous;
+    int idle_chunks;
     target = writes_total + entries;
     write_percent = write_pct;
     read_percent  = read_pct;
     write_enable  = 1;
     read_enable   = 1;
+    idle_chunks   = 0;
     while (writes_total < target) begin
+      previous = writes_total;
       rd_cycles(50);
+      idle_chunks = writes_total == previous ? idle_chunks + 1 : 0;
+      if (idle_chunks == 40) begin
+        fail("no entry written for 2,000 read cycles of traffic");
+        write_enable = 0;
+        return;
+      end
       // stall bursts on the read side
       if ($urandom % 4 == 0) begin
         read_enable = 0;
@@ -406,25 +423,44 @@ module line_fifo_tb;
     drain({name, " random traffic"});
     settle_and_check({name, " empty after traffic"});
 
+    // full threshold, one entry either side of it
+    write_budget  = FULL_ABOVE;
+    write_percent = 100;
+    write_enable  = 1;
+    while (write_budget != 0) @(posedge rx_clk);
+    settle_and_check({name, " at the full threshold"});
+    write_budget = 1;
+    write_enable = 1;
+    while (write_budget != 0) @(posedge rx_clk);
+    settle_and_check({name, " one above the full threshold"});
+    read_limit   = 1;
+    read_enable  = 1;
+    read_percent = 100;
+    rd_cycles(6);
+    settle_and_check({name, " back at the full threshold"});
+    read_limit   = -1;
+    write_budget = -1;
+    drain({name, " full threshold"});
+
     // full and level
     write_percent = 100;
     write_enable  = 1;
     while (free != 0) @(posedge rx_clk);
     settle_and_check({name, " full"});
     if (level != DEPTH) fail($sformatf("%s: level %0d after %0d writes", name, level, DEPTH));
-    read_limit  = 1;
-    read_enable = 1;
+    read_limit   = 1;
+    read_enable  = 1;
     read_percent = 100;
     rd_cycles(6);
     settle_and_check({name, " one read from full"});
-    read_limit  = 37;
-    read_enable = 1;
-    rd_cycles(60);
-    settle_and_check({name, " 38 reads from full"});
-    read_limit = -1;
-    write_enable = 1;
+    read_limit   = DEPTH - FULL_ABOVE - 1;
+    read_enable  = 1;
+    rd_cycles(DEPTH);
+    settle_and_check({name, " reads from full to the threshold"});
+    read_limit    = -1;
+    write_enable  = 1;
     write_percent = 100;
-    rd_cycles(80);
+    rd_cycles(DEPTH);
     settle_and_check({name, " refilled"});
     drain({name, " full"});
 
@@ -464,15 +500,15 @@ module line_fifo_tb;
     rd_cycles(10);
     reset_write_side(5);
     wait_write_up({name, " idle write reset"});
-    read_enable = 1;
+    read_enable  = 1;
     read_percent = 100;
     rd_cycles(20);
     drain({name, " idle write reset"});
 
     // overlapping resets of both sides
-    write_enable = 1;
+    write_enable  = 1;
     write_percent = 80;
-    read_enable = 1;
+    read_enable   = 1;
     rd_cycles(200);
     fork
       reset_read_side(12);

@@ -189,7 +189,8 @@ def build(unit, rtl_root, directory, build_jobs, build_timeout):
     tool = ["iverilog", "-V"] if unit.simulator == "icarus" else ["verilator", "--version"]
     version = tool_version(tool).splitlines()[0]
     command, command_file = build_command(unit, sources, directory, build_jobs)
-    digest = input_hash(command + [command_file or ""], sources, version)
+    hashed, _ = build_command(unit, sources, directory, 0)
+    digest = input_hash(hashed + [command_file or ""], sources, version)
 
     stamp = directory / "inputs.sha256"
     if binary(unit, directory).is_file() and stamp.is_file() and stamp.read_text().strip() == digest:

@@ -10,7 +10,7 @@ module rx_line_tb;
   localparam int          LINE         = 3;
   localparam int          SEGMENT      = 1;
   localparam logic [15:0] DEFAULT_PORT = 16'd20000 + 16'(SEGMENT);
-  localparam int          DEPTH        = 256;
+  localparam int          DEPTH        = 512;
   localparam int          FRAMES_MAX   = 4096;
 
   // Register map
@@ -67,7 +67,7 @@ module rx_line_tb;
   // ==========================================================================
   logic         fifo_wr_valid;
   line_entry_t  fifo_wr_entry;
-  logic [8:0]   fifo_free;
+  logic [9:0]   fifo_free;
   logic         fifo_wr_up = 1'b1;
   logic         reg_stb    = 1'b0;
   logic         reg_we     = 1'b0;
@@ -118,7 +118,7 @@ module rx_line_tb;
   int room  = DEPTH;
   bit drain = 1;
 
-  assign fifo_free = 9'(room);
+  assign fifo_free = 10'(room);
 
   // ==========================================================================
   // RGMII source
@@ -277,8 +277,9 @@ module rx_line_tb;
     put16(16'h0000);
     put32({8'd10, 8'd0, 8'd0, 8'($urandom)});
     put32({8'd239, 8'd1, 8'd2, 8'($urandom)});
-    // Options carry the port where a filter that ignores IHL would look.
-    for (int i = 5; i < o.ihl; i++) put32({16'h0101, o.udp_port});
+    // Options carry the port where a filter that ignores IHL would look, and
+    // sum to zero so that a checksum over the first 20 bytes also holds.
+    for (int i = 5; i < o.ihl; i++) put32({16'hFFFF - o.udp_port, o.udp_port});
     checksum = ip_checksum(14, 4 * o.ihl);
     if (o.bad_ip_checksum) checksum = checksum ^ 16'h0100;
     fb[24] = checksum[15:8];
@@ -495,15 +496,20 @@ module rx_line_tb;
     logic [63:0]   seq;
 
     entries_seen++;
+    header = entry;
     if (expected.size() == 0) begin
-      header = entry;
       fail($sformatf("unexpected entry, header %b seq %0d", entry[143], header.seq));
       return;
     end
-    e = expected.pop_front();
 
-    if (frame_end[e.frame] < 0 || rx_cycle <= frame_end[e.frame])
-      fail($sformatf("entry of frame %0d written before the frame's last byte arrived", e.frame));
+    // An entry while the next expected frame is still arriving is either
+    // from a frame that should have been dropped or released before its FCS.
+    if (frame_end[expected[0].frame] < 0 || rx_cycle <= frame_end[expected[0].frame]) begin
+      fail($sformatf("entry (header %b seq %0d) written while frame %0d is still arriving", entry[143],
+                     header.seq, expected[0].frame));
+      return;
+    end
+    e = expected.pop_front();
 
     if (e.entry[143]) begin
       if (entry !== e.entry) begin
