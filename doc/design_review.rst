@@ -17,8 +17,10 @@ review of the fixed plan found the cases numbered B1 to B5, each of which is
 now a rule of "Depth-of-Book Appliance Specification". Later work that
 changes the architecture gets the same review and adds rows to this table.
 Row C1 was found while the arbiter was built and changes the line FIFO
-size. Its review by engineers outside that work is open and listed among
-the known issues.
+size. It was reviewed in the same way by an engineer outside that work,
+who found the skew arithmetic of the first text wrong and an asynchronous
+flush reaching the running arbiter. Both are fixed in the row as it
+stands.
 
 2 Findings
 ==========
@@ -193,9 +195,11 @@ and the test or run that covers it.
        false gap.
      - major
      - The line FIFO holds 512 entries in four EBRs, and ``full`` is a
-       skew limit above 271 entries (72 µs of waiting), which a 60 µs skew
-       leaves about 5 µs short of. The plan carries 168 EBRs, 184 with 26
-       instruments.
+       skew limit above 271 entries, reached at 72.3 µs of skew with full
+       datagrams. The read side takes the write side's reset through a
+       synchronizer, so the running arbiter never sees an asynchronous
+       clear. The plan carries 168 EBRs, 184 with 26 instruments.
      - ``skew_50us_hole`` and ``skew_80us_gap``, generated only when the
-       outcome holds for lines shifted by 5 µs
+       outcome holds for lines shifted by 5 µs, and the review of this
+       change
 

@@ -715,16 +715,18 @@ the 60 µs supported, so the line FIFO holds 512 entries in four EBRs and
 
     entries per full datagram     1 + 45                  = 46
     arrival of entries            46 / 12.176 us          = 3.78 per us
-    full above 271 entries        272 / 3.78 per us       = 72.0 us of waiting
-    waiting for a 60 us skew      60 + release of up to 11.5 us, less the
-                                  leading copy's own release offset
+    limit                         272 waiting entries     = full above 271
 
-A waiting line reaches the limit no sooner than 72 µs after the hole. In the
-generated sessions the waiting time is the skew plus about 6 µs, so a skew
-of 60 µs gives no gap with 6 µs to spare. Beyond about 66 µs of skew with
-full datagrams the hole becomes a gap, counted in ``SKEW_GAPS``, and at 80 µs it always
-does. Both MACs store a whole frame before releasing it, which delays both
-lines equally.
+The skew is the offset between the two copies of one datagram. With full
+datagrams the waiting line reaches 272 entries 83.9 µs after the loss,
+while the lagging copy's last message leaves its MAC the skew plus
+11.65 µs after it. A gap therefore begins at 72.3 µs of skew, and 60 µs
+holds with 12.3 µs to spare. Smaller datagrams fill the FIFO more slowly and
+move the limit higher. A gap beyond the limit is counted in ``SKEW_GAPS``.
+An 80 µs skew gives a counted gap when the lost datagram follows full
+datagrams on the wire, and a lost 1-message datagram gives one only above
+about 83 µs. Both MACs store a whole frame before releasing it, which delays
+both lines equally.
 
 10 Stale Flags and Refresh
 ==========================
