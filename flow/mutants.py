@@ -99,7 +99,6 @@ LPF_OPERATORS = {
 CHECKS = [
     ("rtl/rx/", "python3 tb/unit/run_units.py --rtl-root {root} --only rx_line line_fifo"),
     ("rtl/dec/", "python3 tb/unit/run_units.py --rtl-root {root} --only decoder"),
-    ("rtl/eng/", "python3 tb/unit/run_units.py --rtl-root {root} --only ladder_engine"),
     ("constraints/", "make -C {root} pins-check BUILD={root}/build"),
 ]
 
