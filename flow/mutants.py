@@ -15,7 +15,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "mutants"
-FIELDS = ["id", "file", "anchor", "operator", "mutant", "check"]
+FIELDS = ["id", "file", "anchor", "operator", "mutant", "check", "equivalent"]
 
 # ============================================================================
 # Fault operators
@@ -163,7 +163,7 @@ def draw(table, count, seed):
                for row in rows):
             continue
         rows.append({"id": str(next_id), "file": path, "anchor": anchor, "operator": operator,
-                     "mutant": mutant, "check": check_for(path)})
+                     "mutant": mutant, "check": check_for(path), "equivalent": ""})
         next_id += 1
         added += 1
     with open(table, "w", newline="") as handle:
@@ -225,11 +225,19 @@ def run(table, jobs, timeout):
     files = tracked_files()
     BUILD.mkdir(parents=True, exist_ok=True)
     failed = 0
+    # a fault shown to be equivalent stays listed with its reason and is not run
+    for row in rows:
+        if row["equivalent"]:
+            print(f"mutant {row['id']:>3} {row['operator']:18s} {row['file']:32s} equivalent: "
+                  f"{row['equivalent']}")
+    live = [row for row in rows if not row["equivalent"]]
+    if len(live) < 3:
+        sys.exit(f"mutants: {len(live)} live rows, at least 3 are needed")
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, verdict, detail in pool.map(lambda r: run_row(r, files, timeout), rows):
+        for row, verdict, detail in pool.map(lambda r: run_row(r, files, timeout), live):
             print(f"mutant {row['id']:>3} {row['operator']:18s} {row['file']:32s} {verdict}: {detail}")
             failed += verdict != "caught"
-    print(f"{len(rows) - failed} passed, {failed} failed")
+    print(f"{len(live) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
