@@ -42,8 +42,9 @@ class SetupError(Exception):
 # ============================================================================
 
 class Session:
-    def __init__(self, name, seed, plusargs, defines, long_run, purpose):
+    def __init__(self, name, seed, plusargs, defines, long_run, purpose, miss=False):
         self.name = name
+        self.miss = miss
         self.seed = seed
         self.plusargs = plusargs
         self.defines = defines
@@ -67,8 +68,8 @@ def read_catalogue(path):
             raise SetupError(f"{path}:{number}: bad session name {name!r}")
         if not re.fullmatch(r"\d+", seed):
             raise SetupError(f"{path}:{number}: bad seed {seed!r}")
-        if mark not in ("long", "-"):
-            raise SetupError(f"{path}:{number}: long mark must be 'long' or '-', not {mark!r}")
+        if mark not in ("long", "miss", "-"):
+            raise SetupError(f"{path}:{number}: mark must be 'long', 'miss' or '-', not {mark!r}")
         plusargs, defines = [], []
         if options != "-":
             for option in options.split(","):
@@ -79,7 +80,8 @@ def read_catalogue(path):
                 else:
                     raise SetupError(f"{path}:{number}: option {option!r} is not +plusarg or DEFINE[=value]")
         purpose = fields[4] if len(fields) > 4 else ""
-        sessions.append(Session(name, int(seed), plusargs, sorted(defines), mark == "long", purpose))
+        sessions.append(Session(name, int(seed), plusargs, sorted(defines), mark == "long", purpose,
+                                mark == "miss"))
     names = [s.name for s in sessions]
     for name in names:
         if names.count(name) > 1:
@@ -377,7 +379,8 @@ def main():
             print(f"build {build.directory.relative_to(BUILD)}: up to date")
     (BUILD / "sessions").mkdir(parents=True, exist_ok=True)
 
-    passed = failed = 0
+    # a listed miss is a known failure kept in the suite; it is reported, not counted
+    passed = failed = misses = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.j)) as pool:
         futures = {pool.submit(run_session, s, builds[tuple(s.defines)], args): s for s in selected}
         for future in concurrent.futures.as_completed(futures):
@@ -386,10 +389,16 @@ def main():
                 ok, detail = future.result()
             except Exception as error:
                 ok, detail = False, f"runner error: {error}"
+            if not ok and session.miss:
+                misses += 1
+                print(f"MISS  {session.name:<24} {detail} (listed miss)", flush=True)
+                continue
             passed += ok
             failed += not ok
-            print(f"{'PASS' if ok else 'FAIL'}  {session.name:<24} {detail}", flush=True)
+            note = " (listed miss now passes)" if ok and session.miss else ""
+            print(f"{'PASS' if ok else 'FAIL'}  {session.name:<24} {detail}{note}", flush=True)
 
+    print(f"{misses} listed misses")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

@@ -171,6 +171,7 @@ module publisher #(
   rgmii_tx u_rgmii (
     .clk    (tx_clk),
     .clk90  (tx_clk90),
+    .rst    (rst_tx),
     .data   (tx_data),
     .enable (tx_enable),
     .error  (1'b0),

@@ -5,6 +5,7 @@
 module rgmii_tx (
   input  logic       clk,
   input  logic       clk90,
+  input  logic       rst,
   input  logic [7:0] data,
   input  logic       enable,
   input  logic       error,
@@ -21,15 +22,22 @@ module rgmii_tx (
   logic       rise_ctl;
   logic       fall_ctl;
 
-  always_ff @(posedge clk) begin
-    rise_data <= data[3:0];
-    fall_data <= data[7:4];
-    rise_ctl  <= enable;
-    fall_ctl  <= enable ^ error;
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rise_data <= '0;
+      fall_data <= '0;
+      rise_ctl  <= 1'b0;
+      fall_ctl  <= 1'b0;
+    end else begin
+      rise_data <= data[3:0];
+      fall_data <= data[7:4];
+      rise_ctl  <= enable;
+      fall_ctl  <= enable ^ error;
+    end
 
-  assign txd    = clk ? rise_data : fall_data;
-  assign tx_ctl = clk ? rise_ctl : fall_ctl;
+  // the cell's reset clears its output at once
+  assign txd    = rst ? 4'd0 : clk ? rise_data : fall_data;
+  assign tx_ctl = rst ? 1'b0 : clk ? rise_ctl : fall_ctl;
   assign txc    = clk90;
 
 `else
@@ -40,7 +48,7 @@ module rgmii_tx (
   for (genvar i = 0; i < 4; i++) begin : g_txd
     ODDRX1F u_txd (
       .SCLK (clk),
-      .RST  (1'b0),
+      .RST  (rst),
       .D0   (data[i]),
       .D1   (data[i+4]),
       .Q    (txd[i])
@@ -49,7 +57,7 @@ module rgmii_tx (
 
   ODDRX1F u_ctl (
     .SCLK (clk),
-    .RST  (1'b0),
+    .RST  (rst),
     .D0   (enable),
     .D1   (enable ^ error),
     .Q    (tx_ctl)

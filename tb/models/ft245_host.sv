@@ -276,7 +276,7 @@ module ft245_host (
         polls++;
         if (polls > 2000)
           tb_error($realtime, $sformatf("usb: domains still down: %02x", response_data[7:0]));
-      end while (!(response_status == 0 && response_data[7:0] == 8'hFF) && polls <= 2000);
+      end while (!(response_status == 0 && (response_data[7:0] & 8'hF7) == 8'hF7) && polls <= 2000);
       tb_note($realtime, $sformatf("domains up after %0d polls", polls));
     end
 

@@ -21,7 +21,10 @@ module zbt_sram (
 
   // Assumed figures of a 200 MHz pipelined part: clock to data valid 3.0 ns,
   // data hold after clock 1.3 ns. BW_n is taken with the address, and OE_n
-  // acts without delay.
+  // acts without delay. The address is taken at edge n, read data is driven
+  // after edge n+1 and valid at edge n+2, and write data is taken at edge
+  // n+2. A read takes the array at its address edge, after a write stored
+  // at that edge, so later writes must be forwarded by the controller.
   localparam real T_CD_PS  = 3000.0;
   localparam real T_DOH_PS = 1300.0;
 
@@ -55,6 +58,7 @@ module zbt_sram (
   bit          s2_read  = 0, s2_write = 0;
   logic [18:0] s1_addr, s2_addr;
   logic [3:0]  s1_bw,   s2_bw;
+  logic [35:0] s1_data;
 
   function automatic bit parity_ok(input logic [35:0] word, input logic [3:0] byte_n);
     for (int b = 0; b < 4; b++)
@@ -82,8 +86,9 @@ module zbt_sram (
       for (int b = 0; b < 4; b++)
         if (!s2_bw[b]) mem[s2_addr][9 * b +: 9] = dq[9 * b +: 9];
     end
-    if (s2_read) begin
-      dq_out   <= #(T_CD_PS) mem[s2_addr];
+    // read data of the access one edge back, valid at the next edge
+    if (s1_read) begin
+      dq_out   <= #(T_CD_PS) s1_data;
       dq_drive <= #(T_CD_PS) 1'b1;
     end else if (dq_drive)
       dq_drive <= #(T_DOH_PS) 1'b0;
@@ -106,6 +111,7 @@ module zbt_sram (
         s1_write = !we_n;
         s1_addr  = a;
         s1_bw    = bw_n;
+        s1_data  = mem[a];
         accessed = 1;
       end
     end

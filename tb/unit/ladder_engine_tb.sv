@@ -17,7 +17,7 @@ module ladder_engine_tb;
   localparam int LAG_CYCLES    = 4;
   localparam int STUCK_CYCLES  = 5000;
 
-  // Register map of the bid engine; the ask engine sits 0x010 higher.
+  // Register map of the bid engine. The ask engine sits 0x010 higher.
   localparam logic [11:0] REDUCE_BELOW_ZERO = 12'h230;
   localparam logic [11:0] REDUCE_EMPTY      = 12'h231;
   localparam logic [11:0] QTY_OVERFLOW      = 12'h232;
@@ -245,7 +245,8 @@ module ladder_engine_tb;
   bit           untrusted [2][SLOTS];
   logic [STAMP_W-1:0] stamp_of [longint];
   longint       applied_ref = 0;
-  longint       applied_prev [2];
+  logic [63:0]  applied_prev [2];
+  bit           applied_prev_valid [2];
   bit           applied_known = 1'b0;
   int           max_since_reset [2];
 
@@ -295,6 +296,7 @@ module ladder_engine_tb;
   int          parity_key [2] = '{-1, -1};
   int          read_latency_last [2];
   longint      read_cycle_last [2];
+  int          read_addr_last [2];
 
   int lat_min         = 9;
   int lat_max         = 12;
@@ -309,7 +311,7 @@ module ladder_engine_tb;
   int read_slack      = 2;
   bit fill_early      = 1'b0;
 
-  // latency from the request edge to the edge that samples the response
+  // request edge to response sampling edge
   function automatic int read_latency();
     if (long_percent != 0 && $urandom_range(99, 0) < long_percent) return $urandom_range(long_max, long_min);
     return $urandom_range(lat_max, lat_min);
@@ -384,6 +386,7 @@ module ladder_engine_tb;
       else begin
         read_latency_last[e] = read_latency();
         read_cycle_last[e]   = cycle;
+        read_addr_last[e]    = int'(m_addr[e]);
         due = cycle + read_latency_last[e] - 1;
         if (due <= m_last_due[e]) due = m_last_due[e] + 1;
         m_last_due[e] = due;
@@ -639,7 +642,7 @@ module ladder_engine_tb;
     for (int e = 0; e < 2; e++) begin
       done_point[e] = point_count;
       done_cycle[e] = cycle;
-      applied_prev[e] = -1;
+      applied_prev_valid[e] = 1'b0;
     end
   endfunction
 
@@ -686,7 +689,7 @@ module ladder_engine_tb;
       if (history[e][s][candidates[k]].record.count == r.count && same_levels(history[e][s][candidates[k]].record, r))
         return candidates[k];
 
-    // An incomplete record while refills catch up: a prefix of the best levels.
+    // A record published while refills catch up may be a prefix of the best levels.
     foreach (candidates[k])
       if (r.count < history[e][s][candidates[k]].record.count && same_levels(history[e][s][candidates[k]].record, r)) begin
         incomplete = 1'b1;
@@ -733,7 +736,7 @@ module ladder_engine_tb;
     if (service > max_since_reset[e]) max_since_reset[e] = service;
     if (cycle - f.accepted > case_max_latency[e]) case_max_latency[e] = cycle - f.accepted;
     if (!bound_exempt && service > SERVICE_LIMIT)
-      fail($sformatf("engine %0d served op %0d seq %0d slot %0d tick %0d in %0d cycles%s, the limit is %0d", e,
+      fail($sformatf("engine %0d served op %0d seq %0d slot %0d tick %0d in %0d cycles%s, above the specification's limit of %0d", e,
                      f.cmd.op, f.cmd.seq, f.cmd.slot, f.cmd.tick, service,
                      read_cycle_last[e] >= f.accepted ?
                      $sformatf(" with an SRAM read of %0d cycles", read_latency_last[e]) : "", SERVICE_LIMIT));
@@ -835,9 +838,12 @@ module ladder_engine_tb;
       applied_reported[e] = done_point[e];
       fail($sformatf("engine %0d applied_seq %0d, reference %0d", e, applied_seq[e], applied_ref));
     end
-    if (applied_prev[e] >= 0 && longint'(applied_seq[e]) < applied_prev[e])
+    if (applied_prev_valid[e] && applied_seq[e] < applied_prev[e])
       fail($sformatf("engine %0d applied_seq went back from %0d to %0d", e, applied_prev[e], applied_seq[e]));
-    if (applied_known) applied_prev[e] = applied_seq[e];
+    if (applied_known) begin
+      applied_prev[e]       = applied_seq[e];
+      applied_prev_valid[e] = 1'b1;
+    end
   endtask
 
   task automatic check_dirty(input int e);
@@ -884,8 +890,7 @@ module ladder_engine_tb;
       sram_lost   <= '0;
     end else begin
       if (rst_seen) release_cycle = cycle;
-      if ((cmd_valid && cmd_ready == 2'b11) || trace_cmd != 0 || (m_valid & m_ready) != 0 ||
-          (f_valid & f_ready) != 0 || m_rsp_valid != 0 || f_rsp_valid != 0 || clear_all != 0 || busy() == 0)
+      if ((cmd_valid && cmd_ready == 2'b11) || trace_cmd != 0 || clear_all != 0)
         last_progress = cycle;
       for (int e = 0; e < 2; e++) check_dirty(e);
       if (lost_drop) begin
@@ -1098,14 +1103,15 @@ module ladder_engine_tb;
     end
   endtask
 
+  // A quiet period must come within STUCK_CYCLES of the last command.
   task automatic settle(input string what, input int quiet = 64);
     int idle = 0;
     while (idle < quiet) begin
       @(posedge clk);
       #1;
       idle = busy() ? 0 : idle + 1;
-      if (cycle - last_progress > STUCK_CYCLES) begin
-        recover($sformatf("%s: no progress for %0d cycles", what, STUCK_CYCLES));
+      if (idle == 0 && cycle - last_progress > STUCK_CYCLES) begin
+        recover($sformatf("%s: no quiet period within %0d cycles of the last command", what, STUCK_CYCLES));
         return;
       end
     end
@@ -1349,19 +1355,6 @@ module ladder_engine_tb;
     end_case();
   endtask
 
-  task automatic count_reads(input string what, input int expected [2]);
-    longint previous [2];
-    settle({what, " setup"});
-    previous = '{case_reads[0], case_reads[1]};
-    settle(what);
-    for (int e = 0; e < 2; e++) begin
-      checks++;
-      if (case_reads[e] - previous[e] != expected[e])
-        fail($sformatf("%s: engine %0d made %0d SRAM reads, expected %0d", what, e, case_reads[e] - previous[e],
-                       expected[e]));
-    end
-  endtask
-
   task automatic reads_for(input eng_cmd_t c, input string what, input int expected_reads);
     longint previous [2];
     int     expected [2];
@@ -1374,8 +1367,9 @@ module ladder_engine_tb;
     for (int e = 0; e < 2; e++) begin
       checks++;
       if (case_reads[e] - previous[e] != expected[e])
-        fail($sformatf("%s: engine %0d made %0d SRAM reads, expected %0d", what, e, case_reads[e] - previous[e],
-                       expected[e]));
+        fail($sformatf("%s: engine %0d made %0d SRAM reads, expected %0d (last read slot %0d tick %0d)", what, e,
+                       case_reads[e] - previous[e], expected[e], read_addr_last[e] / TICKS,
+                       read_addr_last[e] % TICKS));
     end
   endtask
 
@@ -1519,7 +1513,7 @@ module ladder_engine_tb;
         target[e] = clamp_tick(target[e]);
         top = book[e].best(slot);
 
-        // better side of the target: empty it, level by level
+        // empty the better side of the target level by level
         if (top >= 0 && (e == 0 ? top > target[e] : top < target[e])) set(slot, e, top, 0, line_pause());
         else if (top < 0 || top != target[e]) add(slot, e, target[e], $urandom_range(500, 1), line_pause());
 
@@ -1653,11 +1647,11 @@ module ladder_engine_tb;
     begin_case("two_group_refill");
     for (int pass = 0; pass < 2; pass++) begin
       fresh(slot);
-      // bid: last entry at bit 40 of group 15, next levels in groups 10 and 3
+      // bid, last entry at bit 40 of group 15 and next levels in groups 10 and 3
       for (int t = 1011; t >= 1000; t--) add(slot, 0, t, t - 990);
       add(slot, 0, 645, 64);
       add(slot, 0, 200, 20);
-      // ask: last entry at bit 27 of group 31, next levels in groups 40 and 54
+      // ask, last entry at bit 27 of group 31 and next levels in groups 40 and 54
       for (int t = 2000; t <= 2011; t++) add(slot, 1, t, t - 1990);
       add(slot, 1, 2600, 26);
       add(slot, 1, 3500, 35);
@@ -1780,7 +1774,7 @@ module ladder_engine_tb;
       settle("ends restore");
     end
 
-    // Eleven levels at the top and one at the far end: the refill crosses
+    // Eleven levels at the top and one at the far end, so the refill crosses
     // every group through the summary word.
     fresh(slot);
     for (int i = 0; i < 11; i++) begin

@@ -39,17 +39,17 @@ module publisher_tb;
 
   localparam real IFG_PS = 96000.0;
 
-  // Loops run to these variables rather than to the parameters, so that
-  // Verilator keeps them rolled. Unrolled, the model takes five times as
+  // A record older than this is taken as wrong rather than searched for.
+  localparam longint HISTORY_CYCLES = 40000;
+
+  // Loops run to these variables rather than to the parameters to keep
+  // them rolled in the simulator. Unrolled, the model takes five times as
   // long to build.
   int engine_total     = ENGINES;
   int slot_total       = SLOTS;
   int level_total      = LEVELS;
   int instrument_total = INSTRUMENTS;
   int side_total       = SIDES;
-
-  // A record older than this is taken as wrong rather than searched for.
-  localparam longint HISTORY_CYCLES = 40000;
 
   // ==========================================================================
   // Errors and cases
@@ -270,8 +270,9 @@ module publisher_tb;
   // ==========================================================================
   // Engine drivers
   // ==========================================================================
-  // The scenario stages one operation per engine on the falling edge, and
-  // the driver shows it for one cycle from the next rising edge.
+  // The scenario stages one operation per engine after a rising edge, and
+  // the driver shows it for one cycle from the next falling edge, away from
+  // the rising edge on which the publisher takes its inputs.
   bit               stage_commit   [ENGINES];
   int               stage_slot     [ENGINES];
   side_record_t     stage_record   [ENGINES];
@@ -282,25 +283,25 @@ module publisher_tb;
   logic [SLOTS-1:0] stage_dirty    [ENGINES];
   bit               stage_clear    [ENGINES];
 
-  always @(posedge book_clk) begin : book_driver
+  always @(negedge book_clk) begin : book_driver
     logic [SLOTS-1:0] stale_now;
     int               side;
     book_cycle++;
     for (int e = 0; e < engine_total; e++) begin
       if (rst_book) begin
-        commit_valid[e] <= 1'b0;
-        dirty_set[e]    <= '0;
-        clear_all[e]    <= 1'b0;
+        commit_valid[e] = 1'b0;
+        dirty_set[e]    = '0;
+        clear_all[e]    = 1'b0;
       end else begin
         stale_now = stage_stale_on[e] ? stage_stale[e] : stale[e];
-        commit_valid[e]  <= stage_commit[e];
-        commit_slot[e]   <= SLOT_W'(stage_slot[e]);
-        commit_record[e] <= stage_record[e];
-        dirty_set[e]     <= stage_dirty[e];
-        clear_all[e]     <= stage_clear[e];
-        stale[e]         <= stale_now;
+        commit_valid[e]  = stage_commit[e];
+        commit_slot[e]   = SLOT_W'(stage_slot[e]);
+        commit_record[e] = stage_record[e];
+        dirty_set[e]     = stage_dirty[e];
+        clear_all[e]     = stage_clear[e];
+        stale[e]         = stale_now;
         if (stage_seq_on[e]) begin
-          applied_seq[e] <= stage_seq[e];
+          applied_seq[e] = stage_seq[e];
           add_seq_point(e, stage_seq[e]);
         end
         for (int s = 0; s < slot_total; s++) begin
@@ -322,7 +323,7 @@ module publisher_tb;
   end
 
   task automatic book_cycles(input int count);
-    repeat (count) @(negedge book_clk);
+    repeat (count) @(posedge book_clk);
   endtask
 
   function automatic bit engine_free(input int engine);
@@ -365,7 +366,7 @@ module publisher_tb;
   // Random commits, commands with no record change and gaps
   task automatic traffic(input int cycles, input int percent, input bit gaps);
     repeat (cycles) begin
-      @(negedge book_clk);
+      @(posedge book_clk);
       if (gaps && $urandom % 2000 == 0) begin
         int segment = $urandom % 2;
         if (engine_free(segment * 2) && engine_free(segment * 2 + 1)) stage_gap(segment);
@@ -434,28 +435,29 @@ module publisher_tb;
     return 1;
   endfunction
 
+  // The port is driven and sampled on falling edges, away from the rising
+  // edge on which the publisher takes its inputs.
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
-    @(posedge tx_clk);
-    reg_stb   <= 1'b1;
-    reg_we    <= 1'b1;
-    reg_addr  <= addr;
-    reg_wdata <= data;
-    @(posedge tx_clk);
-    reg_stb   <= 1'b0;
-    reg_we    <= 1'b0;
+    @(negedge tx_clk);
+    reg_stb   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = addr;
+    reg_wdata = data;
+    @(negedge tx_clk);
+    reg_stb   = 1'b0;
+    reg_we    = 1'b0;
     if (model_write(addr, data)) note_config();
   endtask
 
-  // Read data is taken in the cycle after the strobe and nowhere else.
+  // Read data is taken in the cycle after the strobe.
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-    @(posedge tx_clk);
-    reg_stb  <= 1'b1;
-    reg_we   <= 1'b0;
-    reg_addr <= addr;
-    @(posedge tx_clk);
-    reg_stb  <= 1'b0;
-    @(posedge tx_clk);
-    data = reg_rdata;
+    @(negedge tx_clk);
+    reg_stb  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = addr;
+    @(negedge tx_clk);
+    reg_stb  = 1'b0;
+    data     = reg_rdata;
   endtask
 
   task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
@@ -765,9 +767,11 @@ module publisher_tb;
   // ==========================================================================
   logic rst_tx_before = 1'b1;
 
-  always @(tx_clk) begin
+  // Sampled on the tx_clk90 edges, where the data lines are steady
+  always @(tx_clk90) begin
     if (rst_tx && rst_tx_before && (pub_tx_ctl !== 1'b0 || pub_txd !== 4'h0))
-      fail($sformatf("TX_CTL %b TXD %h during a tx_clk reset", pub_tx_ctl, pub_txd));
+      fail($sformatf("TX_CTL %b TXD %h %0.1f ns into a tx_clk reset", pub_tx_ctl, pub_txd,
+                     ($realtime - tx_reset_on[tx_reset_on.size() - 1]) / 1000.0));
     rst_tx_before = rst_tx;
   end
 
@@ -826,11 +830,11 @@ module publisher_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // Asserted in mid-cycle, released on a rising edge. The engines drive
-  // every side stale and their applied number to zero while in reset, and
-  // their ladders are empty.
+  // Asserted and released 2 ns after a rising edge. The engines drive every
+  // side stale and their applied number to zero while in reset, and their
+  // ladders are empty.
   task automatic book_reset(input int cycles);
-    @(negedge book_clk);
+    @(posedge book_clk);
     #2000;
     rst_book = 1'b1;
     book_reset_on.push_back($realtime);
@@ -842,14 +846,14 @@ module publisher_tb;
       next_seq[e] = 64'd100_000 * (book_reset_on.size() + 1) + e * 1000;
     end
     repeat (cycles) @(posedge book_clk);
-    rst_book <= 1'b0;
-    @(posedge book_clk);
+    #2000;
+    rst_book = 1'b0;
     book_reset_off.push_back($realtime);
   endtask
 
   // Every ladder cleared by an sram_clk reset
   task automatic stage_clear_all;
-    @(negedge book_clk);
+    @(posedge book_clk);
     for (int e = 0; e < engine_total; e++) begin
       stage_clear[e]    = 1;
       stage_stale_on[e] = 1;
@@ -897,13 +901,11 @@ module publisher_tb;
     traffic(12000, 25, 1);
 
     // a table commit of a live slot, then its clear in sequence
-    @(negedge book_clk);
+    @(posedge book_clk);
     set_table(instrument, 32'h7A00_0000 | instrument, -64'sd5_000_000, 16'd25);
     book_cycles(3);
-    while (!engine_free(2) || !engine_free(3)) @(negedge book_clk);
-    for (int side = 0; side < 2; side++) begin
-      stage_commit_op(2 + side, 3, '0, 1, 0);
-    end
+    while (!engine_free(2) || !engine_free(3)) @(posedge book_clk);
+    for (int side = 0; side < 2; side++) stage_commit_op(2 + side, 3, '0, 1, 0);
 
     traffic(12000, 40, 1);
     fork
@@ -921,16 +923,16 @@ module publisher_tb;
   task automatic case_levels_beyond_count;
     begin_case("levels_beyond_count_published_zero");
     for (int i = 0; i < 8; i++) begin
-      @(negedge book_clk);
-      while (!engine_free(i % 4)) @(negedge book_clk);
+      @(posedge book_clk);
+      while (!engine_free(i % 4)) @(posedge book_clk);
       stage_commit_op(i % 4, 10 + i, random_record(1), -1, 1);
     end
     wait_quiet(case_name);
     check_converged(case_name);
     for (int i = 0; i < 8; i++) begin
       side_record_t clean = random_record(0);
-      @(negedge book_clk);
-      while (!engine_free(i % 4)) @(negedge book_clk);
+      @(posedge book_clk);
+      while (!engine_free(i % 4)) @(posedge book_clk);
       stage_commit_op(i % 4, 10 + i, clean, -1, 1);
     end
     wait_quiet(case_name);
@@ -945,8 +947,8 @@ module publisher_tb;
     int ask    = 3;
     int burst  = 40;
     begin_case("conflation");
-    @(negedge book_clk);
-    while (!engine_free(0) || !engine_free(1) || !engine_free(2) || !engine_free(3)) @(negedge book_clk);
+    @(posedge book_clk);
+    while (!engine_free(0) || !engine_free(1) || !engine_free(2) || !engine_free(3)) @(posedge book_clk);
     stage_gap(0);
     stage_gap(1);
     book_cycles(280);
@@ -957,8 +959,8 @@ module publisher_tb;
     watch_instrument = SLOTS + slot;
     for (int i = 0; i < burst; i++) begin
       int e = (i % 2) ? ask : bid;
-      @(negedge book_clk);
-      while (!engine_free(e)) @(negedge book_clk);
+      @(posedge book_clk);
+      while (!engine_free(e)) @(posedge book_clk);
       stage_commit_op(e, slot, random_record(0), i == burst - 2 || i == burst - 1 ? 0 : -1, 1);
       book_cycles(1);
     end
@@ -985,8 +987,8 @@ module publisher_tb;
         int second_e   = other_side ? first_e + 1 : first_e;
         if (!other_side && gap < COMMIT_SPACING) continue;
         trial++;
-        @(negedge book_clk);
-        while (!engine_free(first_e) || !engine_free(second_e)) @(negedge book_clk);
+        @(posedge book_clk);
+        while (!engine_free(first_e) || !engine_free(second_e)) @(posedge book_clk);
         stage_commit_op(first_e, slot, random_record(0), -1, 1);
         book_cycles(gap);
         stage_commit_op(second_e, slot, random_record(0), -1, 1);
@@ -1007,12 +1009,12 @@ module publisher_tb;
     int  offsets [4] = '{2, 10, 50, 100};
     begin_case("clear_all_publishes_empty_stale");
     traffic(3000, 30, 0);
-    while (!engine_free(0) || !engine_free(1) || !engine_free(2) || !engine_free(3)) @(negedge book_clk);
+    while (!engine_free(0) || !engine_free(1) || !engine_free(2) || !engine_free(3)) @(posedge book_clk);
     stage_clear_all();
     cleared = $realtime;
     foreach (offsets[i]) begin
       book_cycles(offsets[i] - (i == 0 ? 0 : offsets[i - 1]));
-      while (!engine_free(i)) @(negedge book_clk);
+      while (!engine_free(i)) @(posedge book_clk);
       stage_commit_op(i, 5 + i, random_record(0), 0, 1);
     end
     wait_quiet(case_name);
@@ -1025,6 +1027,12 @@ module publisher_tb;
     real released;
     begin_case(with_clear_all ? "book_reset_then_clear_all" : "book_reset_alone");
     traffic(3000, 40, 0);
+
+    // every instrument waiting, so that the FIFO holds records at the reset
+    while (!engine_free(0) || !engine_free(1) || !engine_free(2) || !engine_free(3)) @(posedge book_clk);
+    stage_gap(0);
+    stage_gap(1);
+    book_cycles(300);
     book_reset(40);
     released = $realtime;
     if (with_clear_all) begin
@@ -1033,8 +1041,8 @@ module publisher_tb;
     end
     book_cycles(30);
     for (int i = 0; i < 6; i++) begin
-      @(negedge book_clk);
-      while (!engine_free(i % 4)) @(negedge book_clk);
+      @(posedge book_clk);
+      while (!engine_free(i % 4)) @(posedge book_clk);
       stage_commit_op(i % 4, i, random_record(0), i % 2, 1);
     end
     wait_quiet(case_name);
@@ -1051,8 +1059,8 @@ module publisher_tb;
     begin_case("tx_reset_mid_frame_then_quiet");
     for (int i = 0; i < instrument_total; i++) begin
       int e = (i / SLOTS) * 2 + (i % 2);
-      @(negedge book_clk);
-      while (!engine_free(e)) @(negedge book_clk);
+      @(posedge book_clk);
+      while (!engine_free(e)) @(posedge book_clk);
       stage_commit_op(e, i % SLOTS, random_record(0), $urandom % 2, 1);
     end
 
@@ -1070,19 +1078,22 @@ module publisher_tb;
 
     // a write in the last reset cycle is ignored, one in the first cycle
     // after the release lands
-    reg_stb   <= 1'b1;
-    reg_we    <= 1'b1;
-    reg_addr  <= SRC_IP;
-    reg_wdata <= 32'h0A0A_0A0A;
+    @(negedge tx_clk);
+    reg_stb   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = SRC_IP;
+    reg_wdata = 32'h0A0A_0A0A;
     @(posedge tx_clk);
-    rst_tx    <= 1'b0;
-    reg_addr  <= DST_IP;
-    reg_wdata <= 32'hE000_00FB;
-    @(posedge tx_clk);
-    reg_stb   <= 1'b0;
-    reg_we    <= 1'b0;
-    tx_reset_off.push_back($realtime - 8000.0);
-    tx_release   = $realtime - 8000.0;
+    #2000;
+    rst_tx    = 1'b0;
+    @(negedge tx_clk);
+    reg_addr  = DST_IP;
+    reg_wdata = 32'hE000_00FB;
+    @(negedge tx_clk);
+    reg_stb   = 1'b0;
+    reg_we    = 1'b0;
+    tx_reset_off.push_back($realtime - 10000.0);
+    tx_release   = $realtime - 10000.0;
     released     = tx_release;
     next_pub_seq = 0;
     frames_counted  = 0;
@@ -1128,14 +1139,13 @@ module publisher_tb;
     book_reset_on.push_back(-1.0e9);
 
     repeat (20) @(posedge book_clk);
-    rst_book <= 1'b0;
-    @(posedge book_clk);
+    #2000;
+    rst_book = 1'b0;
     book_reset_off.push_back($realtime);
-    @(posedge tx_clk);
-    rst_tx <= 1'b0;
-    @(posedge tx_clk);
-    tx_reset_off.push_back($realtime - 8000.0);
-    tx_release = $realtime - 8000.0;
+    @(negedge tx_clk);
+    rst_tx = 1'b0;
+    tx_reset_off.push_back($realtime);
+    tx_release = $realtime;
 
     case_power_up();
     case_registers();

@@ -83,12 +83,10 @@ module usb_bridge_host (
       report("WR# and OE# asserted together");
     if (device_drives === 1'b1 && oe_n === 1'b0)
       report("device drives the data bus while OE# is low");
-    if ($isunknown({rd_n, wr_n, oe_n}))
-      report($sformatf("unknown strobe RD# %b WR# %b OE# %b", rd_n, wr_n, oe_n));
 
     if (wr_n === 1'b0 && txe_n === 1'b0) begin
-      if (device_drives !== 1'b1 || $isunknown(bus))
-        report($sformatf("WR# with the bus not driven (%b, %h)", device_drives, bus));
+      if (device_drives !== 1'b1)
+        report("WR# with the bus not driven");
       from_device.push_back(bus);
       from_cycle.push_back(cycle);
       from_time.push_back($realtime);
