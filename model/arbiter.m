@@ -70,7 +70,7 @@ var
   overtaken  : boolean;    -- a line met the new numbering without a step
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 function other(l : line_t) : line_t;
 begin

@@ -983,7 +983,7 @@ module ladder_engine_tb;
   endtask
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
   longint             next_seq = 1000;
   logic [STAMP_W-1:0] last_stamp = '0;
