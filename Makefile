@@ -90,11 +90,12 @@ PNR_DIR := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)
 
 pnr: $(SYNTH_DIR)/lob_top.json
 	@mkdir -p $(PNR_DIR)
+	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
-	    --placer static --seed $(SEED) --pre-pack flow/clocks_g$(GRADE).py \
+	    --placer static --seed $(SEED) --post-route flow/dump_placement.py \
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
-	    --placed-svg $(PNR_DIR)/placed.svg \
 	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; exit 1; }
+	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json
 

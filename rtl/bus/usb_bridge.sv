@@ -34,26 +34,38 @@ module usb_bridge
   localparam logic [7:0]  OP_WRITE  = 8'h57;
   localparam logic [7:0]  OP_READ   = 8'h52;
 
-  localparam logic [7:0]  STATUS_DONE = 8'd0;
-  localparam logic [7:0]  STATUS_BAD  = 8'd3;
+  localparam logic [7:0]  STATUS_DONE    = 8'd0;
+  localparam logic [7:0]  STATUS_TIMEOUT = 8'd2;
+  localparam logic [7:0]  STATUS_BAD     = 8'd3;
 
   // ==========================================================================
   // Self reset
   // ==========================================================================
-  // The pulse counter has no reset, so the 16 cycles run to the end even when
-  // the clocks unit feeds soft_reset[3] back into usb_rst.
+  // The pulse counter has no reset, so the 16 cycles run to the end when the
+  // clocks unit feeds soft_reset[3] back into usb_rst. A reset that a self
+  // reset caused keeps SCRATCH and SOFT_RESET, so self_reset stays set until
+  // usb_rst has been released.
   logic [4:0] self_count;
   logic       self_start;
+  logic       self_reset;
   logic       rst;
 
-  initial
+  initial begin
     self_count = '0;
+    self_reset = 1'b0;
+  end
 
-  always_ff @(posedge usb_clk)
+  always_ff @(posedge usb_clk) begin
     if (self_start)
       self_count <= 5'd16;
     else if (self_count != '0)
       self_count <= self_count - 5'd1;
+
+    if (self_start)
+      self_reset <= 1'b1;
+    else if (!usb_rst && self_count == '0)
+      self_reset <= 1'b0;
+  end
 
   assign rst = usb_rst || self_count != '0;
 
@@ -88,8 +100,11 @@ module usb_bridge
   // FIFO port registers
   // ==========================================================================
   // Inputs are sampled with no logic in front and strobes come straight from
-  // flops. RD# and WR# are pulsed on alternate cycles, so the outcome of each
-  // pulse is known before the next one and no byte is read beyond a command.
+  // flops, so the outcome of a strobe is known one cycle after it. RD# stays
+  // low while the bytes received, plus one that may still arrive, are fewer
+  // than seven, which never reads beyond a command. WR# is pulsed on
+  // alternate cycles, because a byte presented before the outcome of the
+  // previous one is known could overtake it.
   logic [7:0] data_in;
   logic       rxf_seen;
   logic       txe_seen;
@@ -120,6 +135,7 @@ module usb_bridge
     B_RECEIVE,
     B_EXECUTE,
     B_WAIT,
+    B_SETTLE,
     B_TURN,
     B_SEND,
     B_RELEASE
@@ -139,7 +155,11 @@ module usb_bridge
   logic [55:0] command;
   logic [2:0]  count;
   logic [2:0]  count_next;
+  logic [3:0]  count_ahead;
   logic [39:0] response;
+
+  logic [9:0]        timer;
+  logic [7:0]        settle_mask;
 
   logic [7:0]        opcode;
   logic [15:0]       address;
@@ -153,7 +173,8 @@ module usb_bridge
   assign domain   = address[15:12];
   assign is_write = opcode == OP_WRITE;
 
-  assign count_next = count + 3'(state == B_SEND ? put_byte : got_byte);
+  assign count_next  = count + 3'(state == B_SEND ? put_byte : got_byte);
+  assign count_ahead = {1'b0, count_next} + 4'(!usb_rd_n);
 
   // ==========================================================================
   // Bridge registers
@@ -169,7 +190,7 @@ module usb_bridge
     case (address[11:0])
       12'h000: local_rdata = BRIDGE_ID;
       12'h001: local_rdata = scratch;
-      12'h002: local_rdata = {24'd0, up_sync[7:4], 1'b1, up_sync[2:0]};
+      12'h002: local_rdata = {24'd0, up_sync[7:4], 1'b0, up_sync[2:0]};
       12'h003: local_rdata = {24'd0, soft_hold[7:4], 1'b0, soft_hold[2:0]};
       12'h004: local_rdata = bus_errors;
       default: local_rdata = '0;
@@ -216,6 +237,7 @@ module usb_bridge
     usb_wr_n   <= 1'b1;
     start      <= '0;
     self_start <= 1'b0;
+    timer      <= timer + 10'd1;
 
     case (state)
       B_START: begin
@@ -229,7 +251,7 @@ module usb_bridge
         if (got_byte)
           command <= {command[47:0], data_in};
         count <= count_next;
-        if (!oe_seen && usb_rd_n && !rxf_seen && count_next != 3'd7)
+        if (!oe_seen && !rxf_seen && count_ahead < 4'd7)
           usb_rd_n <= 1'b0;
         if (usb_rd_n && count_next == 3'd7) begin
           usb_oe_n <= 1'b1;
@@ -237,8 +259,10 @@ module usb_bridge
         end
       end
 
-      // Bridge register or target access
+      // Bridge register or target access, with the data bus taken over
+      // while it runs
       B_EXECUTE: begin
+        usb_d_oe <= 1'b1;
         response <= {STATUS_DONE, 32'd0};
         state    <= B_TURN;
         target   <= domain - 4'd1;
@@ -251,9 +275,13 @@ module usb_bridge
             case (address[11:0])
               12'h001: scratch <= wdata;
               12'h003: begin
-                soft_hold <= wdata[7:0];
+                soft_hold   <= wdata[7:0];
+                settle_mask <= wdata[7:0] & 8'hF7;
+                timer       <= '0;
+                state       <= B_SETTLE;
                 if (wdata[3]) begin
                   self_start <= 1'b1;
+                  usb_d_oe   <= 1'b0;
                   state      <= B_START;
                 end
               end
@@ -263,8 +291,7 @@ module usb_bridge
         end else if (domain <= RD_TX) begin
           start[domain - 4'd1] <= 1'b1;
           state                <= B_WAIT;
-        end else
-          response <= {STATUS_BAD, 32'd0};
+        end
       end
 
       B_WAIT:
@@ -273,12 +300,20 @@ module usb_bridge
           state    <= B_TURN;
         end
 
+      // A reset write completes once every domain it holds shows down
+      B_SETTLE:
+        if ((up_sync & settle_mask) == '0)
+          state <= B_TURN;
+        else if (timer == 10'd1023) begin
+          response <= {STATUS_TIMEOUT, 32'd0};
+          state    <= B_TURN;
+        end
+
       B_TURN: begin
         if (response[39:32] != STATUS_DONE)
           bus_errors <= bus_errors + 32'd1;
-        usb_d_oe <= 1'b1;
-        count    <= '0;
-        state    <= B_SEND;
+        count <= '0;
+        state <= B_SEND;
       end
 
       // Five response bytes, most significant first
@@ -305,10 +340,12 @@ module usb_bridge
       usb_d_oe   <= 1'b0;
       start      <= '0;
       self_start <= 1'b0;
-      scratch    <= '0;
-      soft_hold  <= '0;
       bus_errors <= '0;
       state      <= B_START;
+      if (!self_reset) begin
+        scratch   <= '0;
+        soft_hold <= '0;
+      end
     end
   end
 

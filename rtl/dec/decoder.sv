@@ -476,8 +476,10 @@ module decoder
 
   commit_state_t commit_state;
 
-  logic [8:0]  queue_wr;
-  logic [8:0]  queue_rd;
+  logic [7:0]  queue_wr;
+  logic [7:0]  queue_rd;
+  logic [8:0]  queue_count;
+  logic        queue_empty;
   logic        mirror_pending;
   logic [2:0]  mirror_field;
   logic [31:0] mirror_data;
@@ -486,10 +488,11 @@ module decoder
     commit_state   = C_IDLE;
     queue_wr       = '0;
     queue_rd       = '0;
+    queue_count    = '0;
+    queue_empty    = 1'b1;
     mirror_pending = 1'b0;
   end
 
-  logic        queue_empty;
   logic        queue_full;
   logic        write_direct;
   logic        queue_push;
@@ -500,8 +503,7 @@ module decoder
   logic [2:0]        readback_field;
   logic [31:0]       readback_word;
 
-  assign queue_empty    = queue_wr == queue_rd;
-  assign queue_full     = (queue_wr - queue_rd) == 9'd256;
+  assign queue_full     = queue_count[8];
   assign write_direct   = shadow_write && commit_state == C_IDLE && queue_empty;
   assign queue_push     = shadow_write && !write_direct && !queue_full;
   assign queue_pop      = commit_state == C_IDLE && !queue_empty && !store_read;
@@ -514,23 +516,32 @@ module decoder
     store_waddr = {1'b0, commit_slot, readback_field};
     store_wdata = {4'd0, readback_word};
     if (queue_push) begin
-      store_waddr = {1'b1, queue_wr[7:0]};
+      store_waddr = {1'b1, queue_wr};
       store_wdata = {1'b0, reg_addr[2:0], reg_wdata};
     end else if (mirror_pending) begin
       store_waddr = {1'b0, MIRROR_SLOT, mirror_field};
       store_wdata = {4'd0, mirror_data};
     end
 
-    store_raddr = {1'b1, queue_rd[7:0]};
+    store_raddr = {1'b1, queue_rd};
     if (store_read)
       store_raddr = {1'b0, shadow_addr ? MIRROR_SLOT : reg_addr[7:3], reg_addr[2:0]};
   end
 
   always_ff @(posedge clk) begin
     if (queue_push)
-      queue_wr <= queue_wr + 9'd1;
+      queue_wr <= queue_wr + 8'd1;
     if (queue_pop)
-      queue_rd <= queue_rd + 9'd1;
+      queue_rd <= queue_rd + 8'd1;
+
+    // Empty is kept as a flop to keep the pointer compare off the write path
+    if (queue_push && !queue_pop) begin
+      queue_count <= queue_count + 9'd1;
+      queue_empty <= 1'b0;
+    end else if (queue_pop && !queue_push) begin
+      queue_count <= queue_count - 9'd1;
+      queue_empty <= queue_count == 9'd1;
+    end
 
     if ((write_direct || queue_push) && reg_addr[2:0] != 3'd7) begin
       mirror_pending <= 1'b1;
@@ -555,41 +566,37 @@ module decoder
     endcase
 
   // ==========================================================================
-  // Band limit
-  // ==========================================================================
-  // The band is ready once the shared multiplier has seen the current length
-  // and tick size.
-  logic [BAND_W-1:0] band;
-  logic              band_ready;
-
-
-  // ==========================================================================
   // Commit sequence
   // ==========================================================================
-  logic        hold_commit;
-  logic        apply;
-  logic [2:0]  apply_field;
-  logic [31:0] apply_data;
-  logic [2:0]  popped_field;
-  logic [31:0] popped_data;
-  logic        pipe_empty;
+  // The band is ready once the stage 5 multiplier has seen the current length
+  // and tick size. Input is held from a COMMIT until its swap, and while
+  // queued writes wait, so every item accepted after the strobe follows the
+  // clear.
+  logic [BAND_W-1:0] band;
+  logic              band_ready;
+  logic              hold_commit;
+  logic              apply;
+  logic [2:0]        apply_field;
+  logic [31:0]       apply_data;
+  logic              slot_in_range;
+  logic [2:0]        popped_field;
+  logic [31:0]       popped_data;
+  logic              pipe_empty;
 
   initial begin
     hold_commit = 1'b0;
     band_ready  = 1'b0;
   end
 
-  assign hold        = hold_commit || !queue_empty || commit_state == C_POP
-                    || commit_state == C_APPLY;
-  logic        slot_in_range;
+  assign hold = hold_commit || !queue_empty || commit_state == C_POP
+             || commit_state == C_APPLY;
 
+  assign apply         = write_direct || commit_state == C_APPLY;
+  assign apply_field   = write_direct ? reg_addr[2:0] : popped_field;
+  assign apply_data    = write_direct ? reg_wdata : popped_data;
   assign slot_in_range = write_direct
                        ? reg_wdata[31:SLOT_W] == '0 && reg_wdata[SLOT_W-1:0] < SLOT_W'(SLOTS)
                        : popped_data[31:SLOT_W] == '0 && popped_data[SLOT_W-1:0] < SLOT_W'(SLOTS);
-
-  assign apply       = write_direct || commit_state == C_APPLY;
-  assign apply_field = write_direct ? reg_addr[2:0] : popped_field;
-  assign apply_data  = write_direct ? reg_wdata : popped_data;
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid
                    && !s5_valid;
