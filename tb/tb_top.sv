@@ -111,23 +111,71 @@ module tb_top;
     .siwu_n (usb_siwu_n)
   );
 
+  // ==========================================================================
+  // SRAM board
+  // ==========================================================================
+  // Assumed figures of the SRAM's side of the board: FPGA clock to pad
+  // 2.6 ns on every output, 0.6 ns of trace each way and 1.0 ns from pad to
+  // input register. The model sits behind these delays, so the controller's
+  // forwarded-clock phase is exercised as on the board.
+  localparam int OUT_PS = 3200;
+  localparam int IN_PS  = 1600;
+
+  wire         board_clk;
+  wire  [18:0] board_a;
+  wire         board_ce_n;
+  wire         board_we_n;
+  wire         board_adv_ld_n;
+  wire         board_oe_n;
+  wire  [3:0]  board_bw_n;
+  wire         board_zz;
+  wire  [35:0] board_dq;
+
+  assign #(OUT_PS) board_clk      = sram_clk;
+  assign #(OUT_PS) board_a        = sram_a;
+  assign #(OUT_PS) board_ce_n     = sram_ce_n;
+  assign #(OUT_PS) board_we_n     = sram_we_n;
+  assign #(OUT_PS) board_adv_ld_n = sram_adv_ld_n;
+  assign #(OUT_PS) board_oe_n     = sram_oe_n;
+  assign #(OUT_PS) board_bw_n     = sram_bw_n;
+  assign #(OUT_PS) board_zz       = sram_zz;
+
+  // each direction of the data bus carries only its own driver, delayed
+  logic        fpga_drive = 1'b0;
+  logic [35:0] fpga_value = '0;
+  logic        model_drive = 1'b0;
+  logic [35:0] model_value = '0;
+
+  always @(dut.sram_dq_oe or dut.sram_dq_out) begin
+    fpga_drive <= #(OUT_PS) dut.sram_dq_oe[0];
+    fpga_value <= #(OUT_PS) dut.sram_dq_out;
+  end
+
+  always @(u_sram.dq_drive or u_sram.dq_out or board_oe_n) begin
+    model_drive <= #(IN_PS) u_sram.dq_drive && !board_oe_n;
+    model_value <= #(IN_PS) u_sram.dq_out;
+  end
+
+  assign board_dq = fpga_drive ? fpga_value : 36'hz_zzzz_zzzz;
+  assign sram_dq  = model_drive ? model_value : 36'hz_zzzz_zzzz;
+
   zbt_sram u_sram (
-    .clk        (sram_clk),
-    .a          (sram_a),
-    .ce_n       (sram_ce_n),
-    .we_n       (sram_we_n),
-    .adv_ld_n   (sram_adv_ld_n),
-    .oe_n       (sram_oe_n),
-    .bw_n       (sram_bw_n),
-    .zz         (sram_zz),
-    .dq         (sram_dq),
+    .clk        (board_clk),
+    .a          (board_a),
+    .ce_n       (board_ce_n),
+    .we_n       (board_we_n),
+    .adv_ld_n   (board_adv_ld_n),
+    .oe_n       (board_oe_n),
+    .bw_n       (board_bw_n),
+    .zz         (board_zz),
+    .dq         (board_dq),
     .probe_zero (sram_probe_zero),
     .probe_pull (sram_probe_pull)
   );
 
   // contention probe drivers of the SRAM model
-  assign sram_dq = sram_probe_zero ? 36'h0 : 36'hz_zzzz_zzzz;
-  assign (weak0, weak1) sram_dq = sram_probe_pull ? 36'hf_ffff_ffff : 36'hz_zzzz_zzzz;
+  assign board_dq = sram_probe_zero ? 36'h0 : 36'hz_zzzz_zzzz;
+  assign (weak0, weak1) board_dq = sram_probe_pull ? 36'hf_ffff_ffff : 36'hz_zzzz_zzzz;
 
   rgmii_sink u_publish (
     .txc    (pub_txc),

@@ -50,6 +50,7 @@ module eng_loader
 
   output logic                          win_req,
   output logic [SLOT_W-1:0]             win_ladder,
+  output logic [SLOTS-1:0]              win_select,
   output logic [8:0]                    win_slot,
   output logic [2:0]                    win_tag,
   output logic [QTY_W-1:0]              win_qty,
@@ -76,9 +77,12 @@ module eng_loader
     logic [3:0]         epoch;
   } job_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     A_IDLE,
+    A_PICK,
+    A_START,
     A_SUMMARY,
+    A_TEST,
     A_GROUP,
     A_WORD,
     A_SCAN,
@@ -91,7 +95,9 @@ module eng_loader
   logic               job_waiting;
   job_t               job_in;
   job_t               job_head;
+  job_t               job_next;
   logic               job_current;
+  logic               job_live;
   logic [SLOTS-1:0]   open;
 
   state_t             state;
@@ -101,15 +107,16 @@ module eng_loader
   logic [TICK_W-1:0]  last;
   logic [63:0]        summary;
   logic [63:0]        word;
+  logic               word_empty;
   logic [5:0]         position;
   logic [2:0]         word_due;
   logic               replaced;
   logic               allocate;
 
-  assign job_in      = '{ladder: job_ladder, low: job_low, high: job_high, epoch: epoch[job_ladder]};
+  assign job_in      = {job_ladder, job_low, job_high, epoch[job_ladder]};
   assign job_push    = job_set && job_write - job_read != 4'(JOBS);
   assign job_waiting = job_write != job_read;
-  assign job_current = job_head.epoch == epoch[job_head.ladder];
+  assign job_current = job_next.epoch == epoch[job_next.ladder];
   assign job_open    = open;
 
   eng_lutram #(
@@ -124,8 +131,13 @@ module eng_loader
     .rd_data (job_head)
   );
 
-  assign replaced = state != A_IDLE && ((job_set && job_ladder == ladder)
-                                       || (job_cancel && cancel_ladder == ladder));
+  // A new job or a clear of the active ladder stops the scan a cycle later.
+  // A fill taken in that cycle carries the old epoch and is dropped, and a
+  // clear leaves fills harmless, because an empty level's quantity is never
+  // used.
+  always_ff @(posedge clk)
+    replaced <= state != A_IDLE && ((job_set && job_ladder == ladder)
+                                   || (job_cancel && cancel_ladder == ladder));
 
   always_ff @(posedge clk) begin
     if (job_push)
@@ -155,14 +167,18 @@ module eng_loader
   // fetched, because a word that was never written may fail its parity.
   logic [63:0] range_mask;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int i = 0; i < 64; i++)
-      range_mask[i] = 6'(i) >= cursor[5:0]
-                   && (cursor[11:6] != last[11:6] || 6'(i) <= last[5:0]);
+      range_mask[i] <= 6'(i) >= cursor[5:0] && (cursor[11:6] != last[11:6] || 6'(i) <= last[5:0]);
 
   assign sum_req   = state == A_SUMMARY;
   assign sum_addr  = ladder;
-  assign bm_req    = state == A_GROUP && summary[cursor[11:6]];
+  logic group_live;
+
+  always_ff @(posedge clk)
+    group_live <= summary[cursor[11:6]];
+
+  assign bm_req    = state == A_GROUP && group_live;
   assign bm_ladder = ladder;
   assign bm_group  = cursor[11:6];
 
@@ -171,39 +187,59 @@ module eng_loader
 
     case (state)
       A_IDLE:
-        if (job_waiting && job_current) begin
-          ladder    <= job_head.ladder;
-          job_epoch <= job_head.epoch;
-          cursor    <= job_head.low;
-          last      <= job_head.high;
+        if (job_waiting) begin
+          job_next <= job_head;
+          state    <= A_PICK;
+        end
+
+      A_PICK: begin
+        job_live <= job_current;
+        state    <= A_START;
+      end
+
+      // a job whose ladder has recentered since is skipped
+      A_START:
+        if (job_live) begin
+          ladder    <= job_next.ladder;
+          job_epoch <= job_next.epoch;
+          cursor    <= job_next.low;
+          last      <= job_next.high;
           state     <= A_SUMMARY;
+        end else begin
+          state <= A_IDLE;
         end
 
       A_SUMMARY:
         if (sum_grant) begin
           summary <= sum_valid[ladder] ? sum_row : '0;
-          state   <= A_GROUP;
+          state   <= A_TEST;
         end
 
+      // the group's summary bit is taken a cycle after the cursor moves
+      A_TEST: state <= A_GROUP;
+
       A_GROUP:
-        if (!summary[cursor[11:6]])
+        if (!group_live)
           state <= A_NEXT;
         else if (bm_grant)
           state <= A_WORD;
 
+      // The emptiness of the word is kept a step ahead of the shift
       A_WORD:
         if (word_due[2]) begin
-          word     <= bm_word & range_mask;
-          position <= '0;
-          state    <= A_SCAN;
+          word       <= bm_word & range_mask;
+          word_empty <= (bm_word & range_mask) == '0;
+          position   <= '0;
+          state      <= A_SCAN;
         end
 
       A_SCAN:
-        if (word == '0) begin
+        if (word_empty) begin
           state <= A_NEXT;
         end else if (!word[0] || allocate) begin
-          word     <= word >> 1;
-          position <= position + 1'b1;
+          word       <= word >> 1;
+          word_empty <= word[63:1] == '0;
+          position   <= position + 1'b1;
         end
 
       A_NEXT:
@@ -211,7 +247,7 @@ module eng_loader
           state <= A_IDLE;
         end else begin
           cursor <= {cursor[11:6] + 1'b1, 6'd0};
-          state  <= A_GROUP;
+          state  <= A_TEST;
         end
 
       default: state <= A_IDLE;
@@ -227,87 +263,94 @@ module eng_loader
   // Fills in flight
   // ==========================================================================
   // An in-order list of four fills. The fill port tag is the list index, so
-  // the responses need not be matched. A message write to the same tick, a
-  // recenter or a clear of the ladder voids an entry, and the head is
-  // written into the window only if it is still valid and its epoch is the
-  // ladder's.
-  typedef struct packed {
-    logic               valid;
-    logic               void_;
-    logic               data_valid;
-    logic [SLOT_W-1:0]  ladder;
-    logic [TICK_W-1:0]  tick;
-    logic [3:0]         epoch;
-    logic [QTY_W-1:0]   data;
-  } fill_t;
+  // the responses need not be matched. A message write to the same tick or
+  // a recenter of the ladder voids an entry, and the head is written into
+  // the window only if it is still valid and its epoch is the ladder's.
+  logic [LIST-1:0]                 entry_valid;
+  logic [LIST-1:0]                 entry_void;
+  logic [LIST-1:0]                 entry_ready;
+  logic [LIST-1:0][SLOT_W-1:0]     entry_ladder;
+  logic [LIST-1:0][TICK_W-1:0]     entry_tick;
+  logic [LIST-1:0][3:0]            entry_epoch;
+  logic [LIST-1:0][QTY_W-1:0]      entry_data;
+  logic [LIST-1:0]                 epoch_old;
+  logic [2:0]                      write_index;
+  logic [2:0]                      read_index;
+  logic [1:0]                      head;
+  logic                            list_full;
+  logic                            head_current;
+  logic                            head_drop;
+  logic                            head_ready;
+  logic [TICK_W-1:0]               scan_tick;
+  logic [TICK_W-1:0]               head_tick;
 
-  fill_t [LIST-1:0]  list;
-  logic  [2:0]       write_index;
-  logic  [2:0]       read_index;
-  logic              list_full;
-  fill_t             head;
-  logic              head_current;
-  logic              head_drop;
-  logic [TICK_W-1:0] scan_tick;
+  function automatic logic voided(input logic [SLOT_W-1:0] entry_ladder_in,
+                                  input logic [TICK_W-1:0] entry_tick_in);
+    return (void_tick && void_tick_ladder == entry_ladder_in && void_tick_value == entry_tick_in)
+        || (void_ladder && void_ladder_index == entry_ladder_in);
+  endfunction
 
   assign scan_tick = {cursor[11:6], position};
-  assign list_full = write_index - read_index == 3'(LIST);
-  assign allocate  = state == A_SCAN && word[0] && !list_full && (!f_valid || f_ready) && !hold
-                   && !replaced && !flush;
+  assign allocate  = state == A_SCAN && word[0] && !list_full && !f_valid && !hold && !replaced && !flush;
+
+  // The list is taken as full a cycle after it has room again
+  always_ff @(posedge clk)
+    list_full <= write_index - read_index >= 3'(LIST - 1) || allocate;
+
+  // Each entry's epoch is compared with its ladder's a cycle late. Fill
+  // writes wait out the cycle in which an epoch changes and the one after.
+  always_ff @(posedge clk)
+    for (int i = 0; i < LIST; i++)
+      epoch_old[i] <= entry_epoch[i] != epoch[entry_ladder[i]];
 
   // The window write request is a register, and the head pops when it is
   // granted. A void that arrives while the request is up comes with a
   // message write to the window, which takes the port in that cycle, so the
   // stale request is never granted.
-  logic head_ready;
+  assign head         = read_index[1:0];
+  assign head_tick    = entry_tick[head];
+  assign head_current = !entry_void[head] && !epoch_old[head];
+  assign head_drop    = entry_valid[head] && entry_ready[head] && !head_current;
+  assign head_ready   = entry_valid[head] && entry_ready[head] && head_current
+                     && !voided(entry_ladder[head], head_tick);
 
-  assign head         = list[read_index[1:0]];
-  assign head_current = !head.void_ && head.epoch == epoch[head.ladder];
-  assign head_drop    = head.valid && head.data_valid && !head_current;
-  assign head_ready   = head.valid && head.data_valid && head_current && !voided(head.ladder, head.tick);
 
   always_ff @(posedge clk) begin
     win_req    <= head_ready && !(win_req && win_grant) && !flush;
-    win_ladder <= head.ladder;
-    win_slot   <= head.tick[8:0];
-    win_tag    <= head.tick[11:9];
-    win_qty    <= head.data;
+    win_ladder <= entry_ladder[head];
+    win_select <= SLOTS'(1) << entry_ladder[head];
+    win_slot   <= head_tick[8:0];
+    win_tag    <= head_tick[11:9];
+    win_qty    <= entry_data[head];
     if (rst)
       win_req <= 1'b0;
   end
-
-  function automatic logic voided(input logic [SLOT_W-1:0] entry_ladder,
-                                  input logic [TICK_W-1:0] entry_tick);
-    return (void_tick && void_tick_ladder == entry_ladder && void_tick_value == entry_tick)
-        || (void_ladder && void_ladder_index == entry_ladder);
-  endfunction
 
   always_ff @(posedge clk) begin
     if (f_valid && f_ready)
       f_valid <= 1'b0;
 
     for (int i = 0; i < LIST; i++)
-      if (list[i].valid && voided(list[i].ladder, list[i].tick))
-        list[i].void_ <= 1'b1;
+      if (entry_valid[i] && voided(entry_ladder[i], entry_tick[i]))
+        entry_void[i] <= 1'b1;
 
     if (f_rsp_valid) begin
-      list[f_rsp_tag[1:0]].data       <= f_rsp_data;
-      list[f_rsp_tag[1:0]].data_valid <= 1'b1;
+      entry_data[f_rsp_tag[1:0]]  <= f_rsp_data;
+      entry_ready[f_rsp_tag[1:0]] <= 1'b1;
     end
 
     if (head_drop || (win_req && win_grant)) begin
-      list[read_index[1:0]].valid <= 1'b0;
-      read_index                  <= read_index + 1'b1;
+      entry_valid[head] <= 1'b0;
+      read_index        <= read_index + 1'b1;
     end
 
     if (allocate) begin
-      list[write_index[1:0]] <= '{valid:      1'b1,
-                                  void_:      voided(ladder, scan_tick),
-                                  data_valid: 1'b0,
-                                  ladder:     ladder,
-                                  tick:       scan_tick,
-                                  epoch:      job_epoch,
-                                  data:       '0};
+      entry_valid[write_index[1:0]]  <= 1'b1;
+      entry_void[write_index[1:0]]   <= voided(ladder, scan_tick);
+      entry_ready[write_index[1:0]]  <= 1'b0;
+      entry_ladder[write_index[1:0]] <= ladder;
+      entry_tick[write_index[1:0]]   <= scan_tick;
+      entry_epoch[write_index[1:0]]  <= job_epoch;
       write_index <= write_index + 1'b1;
       f_valid     <= 1'b1;
       f_addr      <= {ladder, scan_tick};
@@ -318,8 +361,7 @@ module eng_loader
       f_valid     <= 1'b0;
       write_index <= '0;
       read_index  <= '0;
-      for (int i = 0; i < LIST; i++)
-        list[i].valid <= 1'b0;
+      entry_valid <= '0;
     end
   end
 

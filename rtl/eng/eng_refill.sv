@@ -18,6 +18,8 @@ module eng_refill
   input  logic [3:0]                    shape_count,
   input  logic [TICK_W-1:0]             shape_tail,
   input  logic [SLOTS-1:0]              busy,
+  input  logic                          busy_any,
+  input  logic [SLOT_W-1:0]             busy_ladder,
   input  logic                          row_busy,
 
   output logic [SLOT_W-1:0]             sum_addr,
@@ -52,30 +54,20 @@ module eng_refill
   output logic [TICK_W-1:0]             target,
 
   output logic                          install,
-  output logic                          install_found,
   output level_t                        install_level,
+  output logic [3:0]                    install_count,
   output logic                          give_up,
+  output logic                          odd_count,
   output logic                          parity_event
 );
 
-  typedef enum logic [4:0] {
+  typedef enum logic [3:0] {
     R_IDLE,
     R_LOAD,
     R_MASK,
-    R_SUMMARY,
-    R_SUMMARY_WAIT,
-    R_GROUP,
-    R_OWN_WAIT,
-    R_OWN,
-    R_OWN_1,
-    R_OWN_2,
-    R_NEXT_WAIT,
-    R_NEXT,
-    R_NEXT_1,
-    R_NEXT_2,
+    R_SEARCH,
     R_WINDOW,
     R_WINDOW_WAIT,
-    R_SRAM,
     R_SRAM_WAIT,
     R_INSTALL
   } state_t;
@@ -97,10 +89,17 @@ module eng_refill
   logic [2:0]         own_due;
   logic [2:0]         next_due;
   logic [2:0]         window_due;
-  logic [63:0]        own_word;
-  logic               own_ready;
-  logic [63:0]        next_word;
-  logic               next_ready;
+  logic [QTY_W-1:0]   window_qty;
+  logic               window_hit;
+  logic               window_ready;
+  logic               own_done;
+  logic               own_hit;
+  logic [5:0]         own_index;
+  logic               sum_done;
+  logic               next_done;
+  logic               next_hit;
+  logic [5:0]         next_index;
+  logic [1:0]         groups_due;
   logic               found;
   logic               target_live;
   logic [QTY_W-1:0]   quantity;
@@ -111,20 +110,42 @@ module eng_refill
   // Ladder choice
   // ==========================================================================
   // A ladder with a command in flight is left alone, and one whose cache is
-  // down to its published entries goes first.
-  logic [SLOTS-1:0]  candidates;
-  logic [SLOTS-1:0]  preferred;
-  logic [SLOTS-1:0]  pool;
-  logic [SLOT_W-1:0] pick;
+  // down to its published entries goes first. The pool is registered and
+  // searched in groups of four. A ladder whose command was accepted in the
+  // cycle of the pool can still be taken, which the command sees in its
+  // snapshot and handles like any refill in flight.
+  localparam int GROUPS = (SLOTS + 3) / 4;
 
-  always_comb begin
+  logic [GROUPS*4-1:0]    pool;
+  logic                   pool_any;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][1:0] group_low;
+  logic [SLOT_W-1:0]      pick;
+
+  always_ff @(posedge clk) begin
+    logic [SLOTS-1:0] candidates;
+    logic [SLOTS-1:0] preferred;
     candidates = need & ~busy;
     preferred  = candidates & urgent;
-    pool       = |preferred ? preferred : candidates;
-    pick       = '0;
-    for (int l = SLOTS - 1; l >= 0; l--)
-      if (pool[l])
-        pick = SLOT_W'(l);
+    pool       <= (GROUPS*4)'(|preferred ? preferred : candidates);
+    if (rst || flush || state != R_IDLE)
+      pool <= '0;
+  end
+
+  always_comb begin
+    logic found_group;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |pool[4*g +: 4];
+      group_low[g] = pool[4*g] ? 2'd0 : pool[4*g + 1] ? 2'd1 : pool[4*g + 2] ? 2'd2 : 2'd3;
+    end
+    pool_any    = |group_any;
+    pick        = '0;
+    found_group = 1'b0;
+    for (int g = 0; g < GROUPS; g++)
+      if (group_any[g] && !found_group) begin
+        pick        = SLOT_W'(4*g) | SLOT_W'(group_low[g]);
+        found_group = 1'b1;
+      end
   end
 
   // ==========================================================================
@@ -138,35 +159,46 @@ module eng_refill
   endfunction
 
   // ==========================================================================
-  // Nearest set bit
+  // Nearest set bits
   // ==========================================================================
-  // One search unit serves the summary word, the last entry's own group and
-  // the next occupied group in turn. Its result comes two cycles after its
-  // input. The input select is registered with the state.
-  logic [63:0] search_in;
-  logic        search_found;
-  logic [5:0]  search_index;
+  // One search takes the summary word, the other the last entry's own group
+  // as soon as it is read, then the next occupied group. Each result comes
+  // two cycles after its input.
+  logic        groups_found;
+  logic [5:0]  groups_index;
   logic        feed_groups;
-  logic        feed_own;
-  logic        feed_next;
+  logic [63:0] word_in;
+  logic        word_found;
+  logic [5:0]  word_index;
+  logic [1:0]  own_searched;
+  logic [1:0]  next_searched;
 
-  assign search_in = ({64{feed_groups}} & groups) | ({64{feed_own}} & own_word)
-                   | ({64{feed_next}} & next_word);
-
-  always_ff @(posedge clk) begin
-    feed_groups <= state == R_MASK;
-    feed_own    <= state == R_OWN_WAIT && own_valid && own_ready;
-    feed_next   <= state == R_NEXT_WAIT && next_valid && next_ready;
-  end
+  assign word_in = own_due[2] ? bm_word & own_mask : next_due[2] ? bm_word : '0;
 
   eng_lowest #(
     .FROM_TOP (DOWN)
-  ) u_search (
+  ) u_groups (
     .clk   (clk),
-    .bits  (search_in),
-    .found (search_found),
-    .index (search_index)
+    .bits  (feed_groups ? groups : '0),
+    .found (groups_found),
+    .index (groups_index)
   );
+
+  eng_lowest #(
+    .FROM_TOP (DOWN)
+  ) u_word (
+    .clk   (clk),
+    .bits  (word_in),
+    .found (word_found),
+    .index (word_index)
+  );
+
+  always_ff @(posedge clk) begin
+    feed_groups   <= state == R_MASK;
+    groups_due    <= {groups_due[0], feed_groups};
+    own_searched  <= {own_searched[0], own_due[2]};
+    next_searched <= {next_searched[0], next_due[2]};
+  end
 
   // ==========================================================================
   // Requests and status
@@ -174,22 +206,46 @@ module eng_refill
   assign sum_addr     = ladder;
   assign bm_req       = own_pending || next_pending;
   assign bm_group     = own_pending ? last_tick[11:6] : next_group;
-  assign win_req      = state == R_WINDOW;
+  // The window slot and the SRAM are read together, and the slot's quantity
+  // is taken when its tag holds the target. The SRAM response is then left
+  // to die on its generation.
+  logic win_asked;
+  logic m_asked;
+
+  assign win_req      = state == R_WINDOW && !win_asked;
   assign win_slot     = target[8:0];
-  assign m_req        = state == R_SRAM;
+  assign m_req        = state == R_WINDOW && !m_asked;
   assign m_addr       = {ladder, target};
   assign m_generation = generation + 1'b1;
 
   assign active     = state != R_IDLE;
   assign has_target = state >= R_WINDOW && found;
 
-  logic [SLOTS-1:0] ladder_onehot;
 
-  assign free          = !(|(busy & ladder_onehot)) && !row_busy;
-  assign install       = state == R_INSTALL && free && found && target_live && !flush;
-  assign install_found = found;
-  assign install_level = '{tick: target, qty: quantity};
+  // The cache count of the ladder is sampled every cycle, and a result is
+  // installed only after two free cycles, so the sample is current.
+  logic       free_last;
+  logic [3:0] count_sample;
+
+  always_ff @(posedge clk) begin
+    free_last    <= free;
+    count_sample <= shape_count;
+  end
+
+  // Everything but the current cycle's busy test is registered
+  logic install_ready;
+
+  always_ff @(posedge clk)
+    install_ready <= state == R_INSTALL && free && found && target_live && shape_count >= 4'(LEVELS)
+                  && !install && !flush && !abort && !target_gone;
+
+  assign free          = !(busy_any && busy_ladder == ladder) && !row_busy;
+  assign install       = install_ready && free && !flush;
+  assign install_count = count_sample;
+  assign install_level = {target, quantity};
   assign give_up       = state == R_INSTALL && free && !found && !flush;
+  assign odd_count     = state == R_INSTALL && free && free_last && found && target_live
+                      && count_sample < 4'(LEVELS) && !flush;
 
   // ==========================================================================
   // Group reads
@@ -197,6 +253,8 @@ module eng_refill
   // Word data follow a grant by three cycles, and the own group is always
   // asked for first.
   always_ff @(posedge clk) begin
+    // the own group is read before its summary bit is known, and a group
+    // whose bit turns out clear is ignored through own_valid
     own_due    <= {own_due[1:0], bm_grant && own_pending};
     next_due   <= {next_due[1:0], bm_grant && !own_pending && next_pending};
     window_due <= {window_due[1:0], win_grant && win_req};
@@ -206,19 +264,16 @@ module eng_refill
     else if (bm_grant && next_pending)
       next_pending <= 1'b0;
 
-    if (own_due[2]) begin
-      own_word  <= bm_word & own_mask;
-      own_ready <= 1'b1;
-    end
-    if (next_due[2]) begin
-      next_word  <= bm_word;
-      next_ready <= 1'b1;
+    if (window_due[2]) begin
+      window_qty   <= win_qty;
+      window_hit   <= win_tag == target[11:9];
+      window_ready <= 1'b1;
     end
 
-    if (state == R_MASK)
-      own_pending <= last_count != '0 && summary[last_tick[11:6]];
-    if (state == R_GROUP)
-      next_pending <= search_found;
+    if (state == R_LOAD)
+      own_pending <= shape_count != '0;
+    if (state == R_SEARCH && groups_due[1])
+      next_pending <= groups_found;
 
     if (rst || flush || state == R_IDLE || abort) begin
       own_pending  <= 1'b0;
@@ -226,8 +281,7 @@ module eng_refill
       own_due      <= '0;
       next_due     <= '0;
       window_due   <= '0;
-      own_ready    <= 1'b0;
-      next_ready   <= 1'b0;
+      window_ready <= 1'b0;
     end
   end
 
@@ -242,11 +296,12 @@ module eng_refill
 
     case (state)
       R_IDLE: begin
-        found <= 1'b0;
-        if (|candidates) begin
-          ladder        <= pick;
-          ladder_onehot <= SLOTS'(1) << pick;
-          state         <= R_LOAD;
+        found     <= 1'b0;
+        win_asked <= 1'b0;
+        m_asked   <= 1'b0;
+        if (pool_any) begin
+          ladder <= pick;
+          state  <= R_LOAD;
         end
       end
 
@@ -254,79 +309,79 @@ module eng_refill
         last_tick  <= shape_tail;
         last_count <= shape_count;
         summary    <= sum_valid[ladder] ? sum_row : '0;
+        own_mask   <= beyond(shape_tail[5:0]);
         state      <= R_MASK;
       end
 
       // An empty cache searches the whole ladder from its best end
       R_MASK: begin
+        logic own;
+        own = last_count != '0 && summary[last_tick[11:6]];
         groups    <= last_count == '0 ? summary : summary & beyond(last_tick[11:6]);
-        own_valid <= last_count != '0 && summary[last_tick[11:6]];
-        own_mask  <= beyond(last_tick[5:0]);
-        state     <= R_SUMMARY;
+        own_valid <= own;
+        own_done  <= !own;
+        own_hit   <= 1'b0;
+        sum_done  <= 1'b0;
+        next_done <= 1'b0;
+        state     <= R_SEARCH;
       end
 
-      R_SUMMARY:      state <= R_SUMMARY_WAIT;
-      R_SUMMARY_WAIT: state <= R_GROUP;
-
-      R_GROUP: begin
-        next_group <= search_index;
-        next_valid <= search_found;
-        state      <= R_OWN_WAIT;
-      end
-
-      R_OWN_WAIT:
-        if (!own_valid)
-          state <= R_NEXT_WAIT;
-        else if (own_ready)
-          state <= R_OWN;
-
-      R_OWN:   state <= R_OWN_1;
-      R_OWN_1: state <= R_OWN_2;
-
-      R_OWN_2:
-        if (search_found) begin
-          target      <= {last_tick[11:6], search_index};
+      // The own group's result decides first. The next group is read once
+      // the summary search names it, and counts only when the own group
+      // holds nothing beyond the last entry.
+      R_SEARCH: begin
+        if (groups_due[1]) begin
+          next_group <= groups_index;
+          next_valid <= groups_found;
+          sum_done   <= 1'b1;
+        end
+        if (own_searched[1] && own_valid) begin
+          own_done  <= 1'b1;
+          own_hit   <= word_found;
+          own_index <= word_index;
+        end
+        if (next_searched[1]) begin
+          next_done  <= 1'b1;
+          next_hit   <= word_found;
+          next_index <= word_index;
+        end
+        if (own_done && own_hit) begin
+          target      <= {last_tick[11:6], own_index};
           found       <= 1'b1;
           target_live <= 1'b1;
           state       <= R_WINDOW;
-        end else begin
-          state <= R_NEXT_WAIT;
-        end
-
-      R_NEXT_WAIT:
-        if (!next_valid)
+        end else if (own_done && sum_done && !next_valid) begin
           state <= R_INSTALL;
-        else if (next_ready)
-          state <= R_NEXT;
-
-      R_NEXT:   state <= R_NEXT_1;
-      R_NEXT_1: state <= R_NEXT_2;
-
-      R_NEXT_2: begin
-        if (search_found) begin
-          target      <= {next_group, search_index};
-          found       <= 1'b1;
-          target_live <= 1'b1;
-          state       <= R_WINDOW;
-        end else begin
-          state <= R_INSTALL;
+        end else if (own_done && next_done) begin
+          if (next_hit) begin
+            target      <= {next_group, next_index};
+            found       <= 1'b1;
+            target_live <= 1'b1;
+            state       <= R_WINDOW;
+          end else begin
+            state <= R_INSTALL;
+          end
         end
       end
 
-      R_WINDOW:
+      R_WINDOW: begin
         if (win_grant)
+          win_asked <= 1'b1;
+        if (m_grant) begin
+          m_asked    <= 1'b1;
+          generation <= generation + 1'b1;
+        end
+        if ((win_asked || win_grant) && (m_asked || m_grant))
           state <= R_WINDOW_WAIT;
+      end
 
       R_WINDOW_WAIT:
-        if (window_due[2]) begin
-          quantity <= win_qty;
-          state    <= win_tag == target[11:9] ? R_INSTALL : R_SRAM;
-        end
-
-      R_SRAM:
-        if (m_grant) begin
-          generation <= generation + 1'b1;
-          state      <= R_SRAM_WAIT;
+        if (window_ready) begin
+          quantity <= window_qty;
+          if (window_hit)
+            state <= R_INSTALL;
+          else
+            state <= R_SRAM_WAIT;
         end
 
       R_SRAM_WAIT:
@@ -337,7 +392,7 @@ module eng_refill
         end
 
       R_INSTALL:
-        if (free)
+        if (install || (free && (!found || !target_live)) || odd_count)
           state <= R_IDLE;
 
       default: state <= R_IDLE;

@@ -33,12 +33,9 @@ module eng_window
   // reads and writes one word in the same cycle, so no bypass is built.
   logic [SLOTS-1:0][WORD_W-1:0] held;
   logic [SLOTS-1:0]             select_1;
-  logic [SLOTS-1:0]             select_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     select_1 <= rd_select;
-    select_2 <= select_1;
-  end
 
   for (genvar l = 0; l < SLOTS; l++) begin : g_ladder
     (* no_rw_check *)

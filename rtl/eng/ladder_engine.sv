@@ -81,7 +81,7 @@ module ladder_engine
   // ==========================================================================
   // Command acceptance
   // ==========================================================================
-  // One flip-flop per stage, so every stage action is gated by a register
+  // One-hot stages
   localparam int S_IDLE    = 0;
   localparam int S_READ    = 1;
   localparam int S_COMPARE = 2;
@@ -119,6 +119,8 @@ module ladder_engine
   eng_cmd_t          cmd_r;
   logic [SLOTS-1:0]  lsel;
   logic [SLOTS-1:0]  busy;
+  logic              busy_any;
+  logic [SLOT_W-1:0] busy_ladder;
   logic              touch_in;
 
   assign touch_in = (in_mine && (cmd.op == OP_ADD || cmd.op == OP_REDUCE || cmd.op == OP_SET
@@ -128,12 +130,18 @@ module ladder_engine
   // A ladder is busy from the cycle after its command is accepted to the
   // command's last cycle. The refill and the parity flags leave it alone.
   always_ff @(posedge clk) begin
-    if (accept)
-      busy <= touch_in ? SLOTS'(1) << cmd.slot : '0;
-    else if (stage_next[S_IDLE])
-      busy <= '0;
-    if (rst)
-      busy <= '0;
+    if (accept) begin
+      busy        <= touch_in ? SLOTS'(1) << cmd.slot : '0;
+      busy_any    <= touch_in;
+      busy_ladder <= cmd.slot;
+    end else if (stage_next[S_IDLE]) begin
+      busy     <= '0;
+      busy_any <= 1'b0;
+    end
+    if (rst) begin
+      busy     <= '0;
+      busy_any <= 1'b0;
+    end
   end
   logic              level_op;
   logic              flag_begin;
@@ -170,11 +178,10 @@ module ladder_engine
   // ==========================================================================
   // Ladder state
   // ==========================================================================
-  // The cache count, last entry, level count and window base of a ladder
-  // live in distributed RAM and are valid only while its live bit is set,
-  // so any number of ladders is cleared in one cycle. The bits that the
-  // refill and the ready logic scan stay in flip-flops. The cache row and
-  // summary word of a ladder follow the same live bit.
+  // Cache count, last entry, level count and base are kept in distributed
+  // RAM and count only while the ladder's live bit is set, so any number of
+  // ladders clears in one cycle. The cache row and summary word follow the
+  // same bit.
   logic [SLOTS-1:0]             lad_live;
   logic [SLOTS-1:0]             lad_need;
   logic [SLOTS-1:0]             lad_urgent;
@@ -336,11 +343,18 @@ module ladder_engine
     .rd_data (place)
   );
 
-  // Each cache entry has its own RAM, so a refill writes one entry alone
+  // Each cache entry has its own RAM, so a refill writes one entry alone.
+  // The row of the command's ladder is copied at READ. Nothing writes it
+  // while the ladder is busy, and every later stage works from the copy.
   logic [ENTRIES-1:0]   row_wr_en;
   logic [LADDER_W-1:0]  row_wr_addr;
   level_t [ENTRIES-1:0] row_wr_data;
+  level_t [ENTRIES-1:0] row_ram;
   level_t [ENTRIES-1:0] row;
+
+  always_ff @(posedge clk)
+    if (stage[S_READ])
+      row <= row_ram;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     eng_lutram #(
@@ -352,7 +366,7 @@ module ladder_engine
       .wr_addr (row_wr_addr),
       .wr_data (row_wr_data[i]),
       .rd_addr (ladder),
-      .rd_data (row[i])
+      .rd_data (row_ram[i])
     );
   end
 
@@ -360,9 +374,7 @@ module ladder_engine
   // ==========================================================================
   // Stage READ: ladder state
   // ==========================================================================
-  // A refresh begin or a table commit sees its ladder already empty. The
-  // cache row is not copied here: the compares read it straight from its RAM,
-  // and the working copy is written once, with the command's result.
+  // A refresh begin or a table commit sees its ladder already empty
   logic                 read_live;
   logic                 read_centered;
   logic                 read_stale;
@@ -397,7 +409,6 @@ module ladder_engine
   logic                 l_refresh;
   logic [63:0]          sum_row;
   logic                 fast_commit;
-  logic                 apply_go;
   logic                 load_work;
 
   always_ff @(posedge clk) begin
@@ -409,10 +420,6 @@ module ladder_engine
       l_tail      <= shape_a.tail;
       l_levels    <= row_ok_d ? place.levels : '0;
       l_base      <= place.base;
-      l_upper     <= {1'b0, place.base} + OFFSET + DRIFT;
-      l_lower     <= {1'b0, place.base} + OFFSET - DRIFT;
-      l_below_top  <= 13'(place.base) != BASE_MAX;
-      l_above_zero <= place.base != '0;
       l_centered  <= read_centered && !cleared;
       l_stale     <= read_stale;
       l_refresh   <= read_refresh;
@@ -420,7 +427,7 @@ module ladder_engine
       fast_commit <= cleared || (flag_end && (read_refresh || flag_begin));
     end
 
-    if (stage[S_APPLY] && apply_go)
+    if (stage[S_APPLY])
       work_count <= count_next;
     if (load_work)
       work <= work_next;
@@ -466,7 +473,12 @@ module ladder_engine
         hit_vec[i]    <= valid_vec[i] && row[i].tick == cmd_r.tick;
         better_vec[i] <= valid_vec[i] && better(row[i].tick, cmd_r.tick);
       end
+
       sum_bit     <= |(sum_row & group_onehot);
+      l_upper     <= {1'b0, l_base} + OFFSET + DRIFT;
+      l_lower     <= {1'b0, l_base} + OFFSET - DRIFT;
+      l_below_top  <= 13'(l_base) != BASE_MAX;
+      l_above_zero <= l_base != '0;
       in_window   <= !window_offset[12] && window_offset[11:9] == '0;
       beyond_last <= work_count == '0 || !better(cmd_r.tick, l_tail);
       snap_on     <= rf_active && rf_ladder == cmd_r.slot;
@@ -529,7 +541,9 @@ module ladder_engine
     if (stage[S_DECIDE]) begin
       for (int i = 0; i < ENTRIES; i++) begin
         insert_at[i]  <= (i == 0 || better_vec[i == 0 ? 0 : i - 1]) && !better_vec[i];
-        shift_up[i]   <= |(hit_vec & ENTRIES'((1 << (i + 1)) - 1));
+        // a hit sits exactly at the insert position, so the entries from
+        // it on are the ones that are not better
+        shift_up[i]   <= !better_vec[i];
         shift_down[i] <= i != 0 && !better_vec[i == 0 ? 0 : i - 1];
       end
       occupied      <= decide_occupied;
@@ -543,9 +557,14 @@ module ladder_engine
       window_qty    <= win_qty;
       base_word     <= decide_word;
       others        <= |(decide_word & ~bit_onehot);
-      source        <= !decide_occupied ? SRC_ZERO
-                     : decide_hit      ? SRC_CACHE
-                     : decide_slot     ? SRC_WINDOW : SRC_SRAM;
+      if (!decide_occupied)
+        source <= SRC_ZERO;
+      else if (decide_hit)
+        source <= SRC_CACHE;
+      else if (decide_slot)
+        source <= SRC_WINDOW;
+      else
+        source <= SRC_SRAM;
     end
     if (clear_now) begin
       insert_at     <= ENTRIES'(1);
@@ -566,18 +585,25 @@ module ladder_engine
   // ==========================================================================
   // One request register serves the command's read and write and the refill
   // reads. The command has it from COMPARE to APPLY, so its own read never
-  // waits behind a refill.
+  // waits behind a refill. The command's write is parked in its own register
+  // at APPLY and goes out ahead of any later request, so APPLY never waits
+  // for the port. A command without a read waits in CALC while an earlier
+  // write is still parked.
   logic                 rsp_valid;
   logic [TAG_W-1:0]     rsp_tag;
   logic [QTY_W-1:0]     rsp_data;
   logic                 rsp_parity_error;
   logic                 cmd_response;
   logic                 load_read;
-  logic                 load_write;
+  logic                 load_post;
   logic                 load_refill;
+  logic                 post_valid;
+  logic [16:0]          post_addr;
+  logic [QTY_W-1:0]     post_data;
   logic                 m_free;
   logic                 m_owned;
   logic                 level_changed;
+  logic                 window_due;
 
   logic                 rf_m_req;
   logic [16:0]          rf_m_addr;
@@ -599,11 +625,22 @@ module ladder_engine
   assign m_free        = !m_valid || m_ready;
   assign m_owned       = stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE]
                       || stage[S_CALC] || stage[S_APPLY];
-  assign level_changed = occupied || new_occupied;
-  assign apply_go      = !level_changed || !m_valid;
-  assign load_read     = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !m_valid && !clear_now;
-  assign load_write    = stage[S_APPLY] && apply_go && level_changed;
-  assign load_refill   = rf_m_req && m_free && !m_owned && !clear_now && !lost_pending;
+  assign load_post     = post_valid && m_free && !clear_now;
+  assign load_read     = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !m_valid && !post_valid
+                      && !clear_now;
+  assign load_refill   = rf_m_req && m_free && !post_valid && !m_owned && !clear_now && !lost_pending;
+
+  always_ff @(posedge clk) begin
+    if (load_post)
+      post_valid <= 1'b0;
+    if (stage[S_APPLY] && level_changed) begin
+      post_valid <= 1'b1;
+      post_addr  <= {cmd_r.slot, cmd_r.tick};
+      post_data  <= new_qty;
+    end
+    if (rst || sram_lost || clear_now)
+      post_valid <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (m_valid && m_ready)
@@ -614,11 +651,11 @@ module ladder_engine
       m_write <= 1'b0;
       m_addr  <= {cmd_r.slot, cmd_r.tick};
       m_tag   <= '0;
-    end else if (load_write) begin
+    end else if (load_post) begin
       m_valid <= 1'b1;
       m_write <= 1'b1;
-      m_addr  <= {cmd_r.slot, cmd_r.tick};
-      m_wdata <= new_qty;
+      m_addr  <= post_addr;
+      m_wdata <= post_data;
     end else if (load_refill) begin
       m_valid <= 1'b1;
       m_write <= 1'b0;
@@ -642,6 +679,20 @@ module ladder_engine
 
   // The SRAM path computes in the cycle its registered response is seen
   logic calc;
+  logic calc_occupied;
+  logic calc_less;
+
+  // Occupancy after the command
+  always_comb begin
+    logic [QTY_W-1:0] held;
+    held = source == SRC_CACHE ? cache_qty : source == SRC_WINDOW ? window_qty : rsp_data;
+    calc_less = cmd_r.qty < held;
+    case (cmd_r.op)
+      OP_ADD:    calc_occupied = occupied || qty_nonzero;
+      OP_REDUCE: calc_occupied = occupied && calc_less;
+      default:   calc_occupied = qty_nonzero;
+    endcase
+  end
 
   assign calc = stage[S_CALC] || (stage[S_WAIT] && cmd_response && !clear_now);
 
@@ -668,6 +719,8 @@ module ladder_engine
       event_overflow <= 1'b0;
       event_below    <= 1'b0;
       event_empty    <= 1'b0;
+      level_changed  <= occupied || calc_occupied;
+      window_due     <= (occupied || calc_occupied) && (in_window || slot_hit);
       case (cmd_r.op)
         OP_ADD: begin
           new_qty        <= sum[QTY_W] ? '1 : sum[QTY_W-1:0];
@@ -687,7 +740,7 @@ module ladder_engine
             event_below  <= 1'b1;
           end else begin
             new_qty      <= difference[QTY_W-1:0];
-            new_occupied <= old != cmd_r.qty;
+            new_occupied <= calc_less;
           end
         end
         default: begin
@@ -751,15 +804,47 @@ module ladder_engine
     prep_same_short       <= work_count <= 4'(LEVELS);
     prep_levels_up        <= l_levels + 1'b1;
     prep_levels_down      <= l_levels - 1'b1;
-    // levels beyond the cache after a change of -1, 0 and +1
+    // beyond the cache after -1, 0, +1
     prep_beyond           <= {1'b1, gap != '0, gap > 13'd1};
     prep_more[0]          <= gap > 13'd3 ? 2'd3 : gap == '0 ? 2'd0 : 2'(gap - 1'b1);
     prep_more[1]          <= gap > 13'd2 ? 2'd3 : 2'(gap);
     prep_more[2]          <= gap > 13'd1 ? 2'd3 : 2'(gap + 1'b1);
   end
 
+  // The best level after the command is entry 0, entry 1 when entry 0 is
+  // removed, or the command's tick when it is inserted in front. Distance
+  // and clamped base are prepared for all three.
+  function automatic logic [TICK_W-1:0] clamp_base(input logic [TICK_W-1:0] best);
+    logic [12:0] raw;
+    raw = {1'b0, best} - OFFSET;
+    return raw[12] ? '0 : raw > BASE_MAX ? BASE_MAX[TICK_W-1:0] : raw[TICK_W-1:0];
+  endfunction
+
+  function automatic logic far_from(input logic [TICK_W-1:0] best, input logic [12:0] upper,
+                                    input logic [12:0] lower, input logic below_top,
+                                    input logic above_zero);
+    return (13'(best) > upper && below_top) || (13'(best) < lower && above_zero);
+  endfunction
+
+  logic [2:0]               prep_far;
+  logic [2:0][TICK_W-1:0]   prep_base;
+  logic                     far_after;
+  logic [TICK_W-1:0]        base_after;
+
+  always_ff @(posedge clk) begin
+    prep_far[0]  <= far_from(row[0].tick, l_upper, l_lower, l_below_top, l_above_zero);
+    prep_far[1]  <= far_from(row[1].tick, l_upper, l_lower, l_below_top, l_above_zero);
+    prep_far[2]  <= far_from(cmd_r.tick, l_upper, l_lower, l_below_top, l_above_zero);
+    prep_base[0] <= clamp_base(row[0].tick);
+    prep_base[1] <= clamp_base(row[1].tick);
+    prep_base[2] <= clamp_base(cmd_r.tick);
+  end
+
   logic       applying;
   logic [1:0] beyond_change;
+  logic [1:0] best_from;
+
+  assign best_from = op_insert && insert_at[0] ? 2'd2 : op_remove && shift_up[0] ? 2'd1 : 2'd0;
 
   assign applying     = stage[S_APPLY];
   assign new_level    = !occupied && new_occupied;
@@ -773,32 +858,63 @@ module ladder_engine
   // Working copy from the cache row. Entries past the count are zero in the
   // row of a live ladder, so the record needs no mask; a ladder that is not
   // live reads as empty.
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      logic keep;
-      logic up;
-      logic down;
-      logic put;
-      logic fresh;
-      keep  = row_ok && !(op_remove && shift_up[i]) && !(op_insert && (insert_at[i] || shift_down[i]));
-      up    = row_ok && op_remove && shift_up[i] && i != ENTRIES - 1;
-      down  = row_ok && op_insert && shift_down[i] && !insert_at[i] && i != 0;
-      put   = op_insert && insert_at[i];
-      fresh = put || (op_update && hit_vec[i]);
-      work_next[i].tick = ({TICK_W{keep}} & row[i].tick)
-                        | ({TICK_W{up}} & row[i == ENTRIES - 1 ? i : i + 1].tick)
-                        | ({TICK_W{down}} & row[i == 0 ? 0 : i - 1].tick)
-                        | ({TICK_W{put}} & cmd_r.tick);
-      work_next[i].qty  = ({QTY_W{keep && !fresh}} & row[i].qty)
-                        | ({QTY_W{up}} & row[i == ENTRIES - 1 ? i : i + 1].qty)
-                        | ({QTY_W{down}} & row[i == 0 ? 0 : i - 1].qty)
-                        | ({QTY_W{fresh}} & new_qty);
-    end
+  level_t [ENTRIES-1:0] row_up;
+  level_t [ENTRIES-1:0] row_down;
 
+  assign row_up   = {$bits(level_t)'(0), row[ENTRIES-1:1]};
+  assign row_down = {row[ENTRIES-2:0], $bits(level_t)'(0)};
+
+  // The per-entry selects of the working copy are registered in the cycle
+  // the new quantity is computed, from whether the level stays occupied. A
+  // command without a level copies its row, and takes its selects at READ.
+  logic               insert_now;
+  logic [ENTRIES-1:0] sel_keep;
+  logic [ENTRIES-1:0] sel_up;
+  logic [ENTRIES-1:0] sel_down;
+  logic [ENTRIES-1:0] sel_put;
+  logic [ENTRIES-1:0] sel_fresh;
+
+  assign insert_now = (!occupied && (!tail_position || tail_allowed))
+                   || (snap_fetch && target_equal && occupied && !hit_any);
+
+  always_ff @(posedge clk) begin
+    if (calc)
+      for (int i = 0; i < ENTRIES; i++)
+        if (calc_occupied) begin
+          sel_keep[i]  <= row_ok && !(insert_now && (insert_at[i] || shift_down[i]));
+          sel_up[i]    <= 1'b0;
+          sel_down[i]  <= row_ok && insert_now && shift_down[i] && !insert_at[i];
+          sel_put[i]   <= insert_now && insert_at[i];
+          sel_fresh[i] <= (insert_now && insert_at[i]) || (hit_any && hit_vec[i]);
+        end else begin
+          sel_keep[i]  <= row_ok && !(hit_any && shift_up[i]);
+          sel_up[i]    <= row_ok && hit_any && shift_up[i];
+          sel_down[i]  <= 1'b0;
+          sel_put[i]   <= 1'b0;
+          sel_fresh[i] <= 1'b0;
+        end
+    if (stage[S_READ] && !level_op) begin
+      sel_keep  <= {ENTRIES{row_ok_d}};
+      sel_up    <= '0;
+      sel_down  <= '0;
+      sel_put   <= '0;
+      sel_fresh <= '0;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_next
+    assign work_next[i].tick = ({TICK_W{sel_keep[i]}} & row[i].tick) | ({TICK_W{sel_up[i]}} & row_up[i].tick)
+                             | ({TICK_W{sel_down[i]}} & row_down[i].tick) | ({TICK_W{sel_put[i]}} & cmd_r.tick);
+    assign work_next[i].qty  = ({QTY_W{sel_keep[i] && !sel_fresh[i]}} & row[i].qty)
+                             | ({QTY_W{sel_up[i]}} & row_up[i].qty) | ({QTY_W{sel_down[i]}} & row_down[i].qty)
+                             | ({QTY_W{sel_fresh[i]}} & new_qty);
+  end
+
+  always_comb begin
     count_next  = op_remove ? prep_count_down : op_insert ? prep_count_up : work_count;
     levels_next = new_level ? prep_levels_up : gone_level ? prep_levels_down : l_levels;
 
-    // change of the number of levels beyond the cache: 0 for -1, 1 for none, 2 for +1
+    // levels beyond the cache: -1, same, +1
     if ((gone_level && !hit_any) || takes_target)
       beyond_change = 2'd0;
     else if (new_level && (!prep_insert || work_count == 4'(ENTRIES)))
@@ -813,9 +929,9 @@ module ladder_engine
                || (op_remove && prep_hit_published)
                || (op_insert && prep_insert_published);
 
-    // Refill reactions, rule by rule: a full cache or a clear cancels, a
-    // change at or beyond the last entry restarts a search, and a change of
-    // the target ends its read.
+    // Refill reactions. A full cache or a clear cancels, a change at or
+    // beyond the last entry restarts a search, and a change of the target
+    // ends its read.
     abort_next = snap_on && (cleared || !need_next
                              || (level_changed && !snap_fetch && beyond_last)
                              || (level_changed && snap_fetch && target_equal));
@@ -831,13 +947,15 @@ module ladder_engine
   logic        react_gone;
   logic        apply_urgent;
 
-  assign apply_urgent = stage[S_APPLY] && apply_go && urgent_next;
-  assign load_work    = (stage[S_APPLY] && apply_go) || stage[S_HOLD];
+  assign apply_urgent = stage[S_APPLY] && urgent_next;
+  assign load_work    = stage[S_APPLY] || stage[S_HOLD];
 
   always_ff @(posedge clk) begin
-    if (stage[S_APPLY] && apply_go) begin
+    if (stage[S_APPLY]) begin
       levels_after   <= levels_next;
       more_after     <= prep_more[beyond_change];
+      far_after      <= prep_far[best_from];
+      base_after     <= prep_base[best_from];
       need_after     <= need_next;
       urgent_after   <= urgent_next;
       record_changed <= record_next;
@@ -855,7 +973,7 @@ module ladder_engine
   // is stale, so it counts as zero.
   logic group_occupied;
 
-  assign bm_wr_en       = stage[S_APPLY] && apply_go && occupied != new_occupied;
+  assign bm_wr_en       = stage[S_APPLY] && occupied != new_occupied;
   assign bm_wr_word     = new_occupied ? base_word | bit_onehot : base_word & ~bit_onehot;
   assign group_occupied = new_occupied || others;
 
@@ -865,10 +983,10 @@ module ladder_engine
     if (stage[S_APPLY])
       summary_after <= group_occupied ? sum_row | group_onehot : sum_row & ~group_onehot;
 
-  // Window write-through, and the fill list learns of every write
+  // Window write-through
   logic cmd_window_write;
 
-  assign cmd_window_write = stage[S_APPLY] && apply_go && level_changed && (in_window || slot_hit);
+  assign cmd_window_write = stage[S_APPLY] && window_due;
 
   // ==========================================================================
   // Stage END: recenter
@@ -877,19 +995,9 @@ module ladder_engine
   // from its anchor, and the first level after a clear always places it.
   // The base is clamped to the ladder, so a move towards an end of the band
   // where the base already sits is not a recenter.
-  logic [TICK_W-1:0] best_tick;
-  logic [12:0]       best_base;
-  logic [TICK_W-1:0] new_base;
-  logic              far;
-  logic              recenter;
+  logic recenter;
 
-  assign best_tick = work[0].tick;
-  assign best_base = {1'b0, best_tick} - OFFSET;
-  assign new_base  = best_base[12]        ? '0
-                   : best_base > BASE_MAX ? BASE_MAX[TICK_W-1:0]
-                   :                        best_base[TICK_W-1:0];
-  assign far       = (13'(best_tick) > l_upper && l_below_top) || (13'(best_tick) < l_lower && l_above_zero);
-  assign recenter  = stage[S_END] && level_op && work_count != '0 && (!l_centered || far);
+  assign recenter = stage[S_END] && level_op && work_count != '0 && (!l_centered || far_after);
 
   // Loader job for the newly covered ticks, one cycle later. A ladder whose
   // previous job is still open, or that was empty, loads its whole window.
@@ -907,7 +1015,7 @@ module ladder_engine
     shift_valid <= recenter && !clear_now;
     shift_whole <= !l_centered || job_open[ladder];
     shift_old   <= l_base;
-    shift_new   <= new_base;
+    shift_new   <= base_after;
     job_ladder  <= cmd_r.slot;
     if (rst)
       shift_valid <= 1'b0;
@@ -975,7 +1083,6 @@ module ladder_engine
   // ==========================================================================
   logic              row_busy;
   logic              rf_install;
-  logic              rf_found;
   level_t            rf_level;
   logic              rf_parity;
   logic              rf_bm_req;
@@ -1008,6 +1115,8 @@ module ladder_engine
     .shape_count      (shape_b.count),
     .shape_tail       (shape_b.tail),
     .busy             (busy),
+    .busy_any         (busy_any),
+    .busy_ladder      (busy_ladder),
     .row_busy         (row_busy),
     .sum_addr         (sum_b_addr),
     .sum_row          (sum_b_row),
@@ -1035,18 +1144,17 @@ module ladder_engine
     .has_target       (rf_has_target),
     .target           (rf_target),
     .install          (rf_install),
-    .install_found    (rf_found),
     .install_level    (rf_level),
+    .install_count    (install_count),
     .give_up          (give_up),
+    .odd_count        (install_odd),
     .parity_event     (rf_parity)
   );
 
   // A refill always lands in a spare, because a ladder with a refill
   // outstanding never has fewer than ten entries when a command starts. An
   // install anywhere else would break that rule and is dropped.
-  assign install_count = shape_b.count;
-  assign install_odd   = rf_install && !clear_now && install_count < 4'(LEVELS);
-  assign install_take  = rf_install && !clear_now && !install_odd;
+  assign install_take  = rf_install && !clear_now;
 
   logic              ld_sum_req;
   logic [SLOT_W-1:0] ld_sum_addr;
@@ -1057,13 +1165,20 @@ module ladder_engine
   logic              ld_bm_grant;
   logic              ld_win_req;
   logic [SLOT_W-1:0] ld_win_ladder;
+  logic [SLOTS-1:0]  ld_win_select;
   logic [8:0]        ld_win_slot;
   logic [2:0]        ld_win_tag;
   logic [QTY_W-1:0]  ld_win_qty;
   logic              ld_win_grant;
   logic              fill_hold;
 
-  assign fill_hold = (m_valid && m_write) || stage[S_APPLY];
+  // A fill is not requested while a message write waits for the port,
+  // because the controller orders fills only after the writes it
+  // has accepted. The flag is a cycle late, which is safe: a fill taken in
+  // the cycle of a message's window write is voided by that write if it is
+  // for the same tick.
+  always_ff @(posedge clk)
+    fill_hold <= (m_valid && m_write) || post_valid || stage[S_APPLY];
 
   eng_loader #(
     .SLOTS (SLOTS)
@@ -1097,13 +1212,14 @@ module ladder_engine
     .f_rsp_valid       (f_rsp_valid),
     .f_rsp_data        (f_rsp_data),
     .f_rsp_tag         (f_rsp_tag),
-    .void_tick         (stage[S_APPLY] && apply_go && level_changed),
+    .void_tick         (stage[S_APPLY] && level_changed),
     .void_tick_ladder  (cmd_r.slot),
     .void_tick_value   (cmd_r.tick),
     .void_ladder       (shift_valid),
     .void_ladder_index (job_ladder),
     .win_req           (ld_win_req),
     .win_ladder        (ld_win_ladder),
+    .win_select        (ld_win_select),
     .win_slot          (ld_win_slot),
     .win_tag           (ld_win_tag),
     .win_qty           (ld_win_qty),
@@ -1115,8 +1231,9 @@ module ladder_engine
   // ==========================================================================
   // The command reads both RAMs in its accept cycle. Background reads take
   // the other cycles, refills before the loader. No background read meets a
-  // command write, and no fill write meets a read of its ladder, so no RAM
-  // sees a read and a write of one word in a cycle.
+  // command write, a fill write waits out every accept cycle, and a refill
+  // read waits out a fill write of its ladder, so no RAM sees a read and a
+  // write of one word in a cycle.
   logic              background;
   logic [SLOTS-1:0]  cmd_select;
   logic [SLOTS-1:0]  rf_select;
@@ -1130,7 +1247,8 @@ module ladder_engine
   assign bm_rd_ladder = accept ? cmd.slot : rf_bm_req ? rf_ladder : ld_bm_ladder;
   assign bm_rd_group  = accept ? cmd.tick[11:6] : rf_bm_req ? rf_bm_group : ld_bm_group;
 
-  assign rf_win_grant  = rf_win_req && background && !cmd_window_write;
+  assign rf_win_grant  = rf_win_req && background && !cmd_window_write
+                      && !(ld_win_req && ld_win_ladder == rf_ladder);
   assign win_rd_select = accept ? cmd_select : rf_select;
   assign win_rd_slot   = accept ? cmd.tick[8:0] : rf_win_slot;
 
@@ -1142,10 +1260,9 @@ module ladder_engine
     end_last <= stage[S_END];
 
   assign ld_win_grant  = ld_win_req && !clear_now && !cmd_window_write && !stage[S_END] && !end_last
-                      && !(accept && cmd.slot == ld_win_ladder)
-                      && !(rf_win_grant && rf_ladder == ld_win_ladder);
+                      && !accept;
   assign win_wr_en     = cmd_window_write || ld_win_grant;
-  assign win_wr_select = cmd_window_write ? lsel : SLOTS'(1) << ld_win_ladder;
+  assign win_wr_select = cmd_window_write ? lsel : ld_win_select;
   assign win_wr_slot   = cmd_window_write ? cmd_r.tick[8:0] : ld_win_slot;
   assign win_wr_tag    = cmd_window_write ? cmd_r.tick[11:9] : ld_win_tag;
   assign win_wr_qty    = cmd_window_write ? new_qty : ld_win_qty;
@@ -1156,7 +1273,7 @@ module ladder_engine
   assign sum_wr_row   = summary_after;
 
   always_comb begin
-    row_wr_addr = install_take ? rf_ladder[LADDER_W-1:0] : ladder;
+    row_wr_addr = row_busy ? ladder : rf_ladder[LADDER_W-1:0];
     for (int i = 0; i < ENTRIES; i++) begin
       row_wr_en[i]   = row_busy || (i >= LEVELS && install_take && install_count == 4'(i));
       row_wr_data[i] = i >= LEVELS && !row_busy ? rf_level : work[i];
@@ -1164,11 +1281,10 @@ module ladder_engine
   end
 
   assign shape_wr_en        = row_busy || install_take;
-  assign shape_wr_addr      = install_take ? rf_ladder[LADDER_W-1:0] : ladder;
-  assign shape_wr_data      = install_take ? '{count: install_count + 1'b1, tail: rf_level.tick}
-                                           : '{count: work_count, tail: tail_end};
+  assign shape_wr_addr      = row_busy ? ladder : rf_ladder[LADDER_W-1:0];
+  assign shape_wr_data      = row_busy ? {work_count, tail_end} : {4'(install_count + 1'b1), rf_level.tick};
   assign place_wr_en        = row_busy;
-  assign place_wr_data      = '{levels: levels_after, base: recenter ? new_base : l_base};
+  assign place_wr_data      = {levels_after, recenter ? base_after : l_base};
 
   // ==========================================================================
   // Ladder state update
@@ -1282,7 +1398,8 @@ module ladder_engine
   logic       lost_pending_d;
   logic       ready_d;
 
-  assign clear_now      = lost_pending && (stage[S_IDLE] || stage[S_ISSUE] || stage[S_WAIT]);
+  // clear_now is registered from the next-state values, which gives the
+  // same cycle as decoding it from the current ones
   assign lost_pending_d = (lost_pending && !clear_now) || sram_lost;
 
   always_comb begin
@@ -1293,19 +1410,18 @@ module ladder_engine
     if (stage[S_DECIDE])  stage_next[!decide_sram ? S_CALC : m_valid ? S_ISSUE : S_WAIT] = 1'b1;
     if (stage[S_ISSUE])   stage_next[clear_now ? S_CALC : !m_valid ? S_WAIT : S_ISSUE] = 1'b1;
     if (stage[S_WAIT])    stage_next[clear_now ? S_CALC : cmd_response ? S_APPLY : S_WAIT] = 1'b1;
-    if (stage[S_CALC])    stage_next[S_APPLY] = 1'b1;
-    if (stage[S_APPLY])   stage_next[apply_go ? S_END : S_APPLY] = 1'b1;
+    if (stage[S_CALC])    stage_next[post_valid ? S_CALC : S_APPLY] = 1'b1;
+    if (stage[S_APPLY])   stage_next[S_END] = 1'b1;
     if (stage[S_HOLD])    stage_next[!fast_commit || commit_gap <= 3'd1 ? S_END : S_HOLD] = 1'b1;
     if (stage[S_END])     stage_next[accept ? S_READ : S_IDLE] = 1'b1;
   end
 
   // Ready is a register, so it never depends on cmd_valid in its own cycle.
-  // It stays low while any ladder is down to its published entries with a
-  // refill outstanding, which bounds the refill restarts: no message can
-  // start before the published ten are whole again. Only a command end
-  // makes a ladder urgent, and that is known from APPLY on, so the urgent
-  // flags themselves are read one cycle late. A refill that clears one
-  // therefore releases ready a cycle later than it could.
+  // It stays low while a ladder is down to its published ten with a refill
+  // outstanding, so no command can restart that refill and the ten are whole
+  // again before the next one starts. Only a command end makes a ladder
+  // urgent, which is known from APPLY on, so the urgent flags are read a
+  // cycle late.
   assign ready_d = !rst && !lost_pending_d
                 && (stage_next[S_IDLE] || stage_next[S_END])
                 && !(|lad_urgent)
@@ -1316,6 +1432,7 @@ module ladder_engine
     stage        <= stage_next;
     cmd_ready    <= ready_d;
     lost_pending <= lost_pending_d;
+    clear_now    <= lost_pending_d && (stage_next[S_IDLE] || stage_next[S_ISSUE] || stage_next[S_WAIT]);
     if (do_commit)
       commit_gap <= 3'd4;
     else if (commit_gap != '0)
@@ -1324,6 +1441,7 @@ module ladder_engine
       stage        <= STAGES'(1) << S_IDLE;
       cmd_ready    <= 1'b0;
       lost_pending <= 1'b0;
+      clear_now    <= 1'b0;
       commit_gap   <= '0;
     end
   end
@@ -1335,9 +1453,7 @@ module ladder_engine
 
   assign commit_record.count = work_count > 4'(LEVELS) ? 4'(LEVELS) : work_count;
 
-  always_comb
-    for (int i = 0; i < LEVELS; i++)
-      commit_record.level[i] = work[i];
+  assign commit_record.level = work[LEVELS-1:0];
 
   always_ff @(posedge clk) begin
     rst_last     <= rst;
@@ -1400,7 +1516,7 @@ module ladder_engine
   logic        applied;
 
   assign reg_hit = reg_stb && reg_addr[11:4] == REG_BLOCK && reg_addr[3:0] <= 4'h6;
-  assign applied = stage[S_APPLY] && apply_go;
+  assign applied = stage[S_APPLY];
 
   always_ff @(posedge clk) begin
     if (applied && event_below)

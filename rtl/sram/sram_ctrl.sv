@@ -50,12 +50,13 @@ module sram_ctrl
   output logic                  pin_zz
 );
 
-  // Writes counted for the fill barrier wrap at 128. An aged fill holds its
-  // engine's message queue, so the count of writes issued past a waiting
-  // fill never exceeds AGE and the difference is never ambiguous.
+  // Writes counted for the fill barrier wrap at 128. A fill that has been
+  // passed by AGE writes of its engine holds every message queue, so a
+  // waiting fill lies between 16 writes behind and AGE + 2 ahead of the
+  // issued count and the difference is never ambiguous.
   localparam int         COUNT_W     = 7;
   localparam int         AGE         = 32;
-  localparam logic [4:0] HOLD_CYCLES = 5'd16;
+  localparam logic [5:0] HOLD_CYCLES = 6'd32;
 
   // A read carries its tag in the low half of the payload, a write its data
   typedef struct packed {
@@ -143,29 +144,36 @@ module sram_ctrl
   // ==========================================================================
   // Domain resets
   // ==========================================================================
-  // Each domain announces its own reset to the other with a level that lasts
-  // 16 of its cycles past the release, which is longer than three cycles of
-  // the other clock at every grade. The other side flushes its half of every
-  // crossing while it sees the level, so both halves start again from empty.
+  // Each domain announces its own reset to the other with a down level that
+  // lasts 32 of its cycles past the release. A side holds its half of every
+  // crossing while either side is down. Its outgoing write pointers clear
+  // only after it has held for 8 of its own cycles, when the other side,
+  // which sees a down level within three of its cycles, holds as well. The
+  // cleared pointers reach the other side long before its hold ends, so both
+  // halves start again from empty.
   logic       book_down;
-  logic [4:0] book_down_count;
+  logic [5:0] book_down_count;
   logic       sram_down_seen;
   logic       sram_down_seen_last;
   logic       book_hold;
+  logic [7:0] book_hold_age;
+  logic       book_clear;
   logic       book_open;
 
   logic       sram_down;
-  logic [4:0] sram_down_count;
+  logic [5:0] sram_down_count;
   logic       book_down_seen;
   logic       sram_hold;
+  logic [7:0] sram_hold_age;
+  logic       sram_clear;
 
   always_ff @(posedge book_clk or posedge rst_book)
     if (rst_book) begin
       book_down       <= 1'b1;
       book_down_count <= '0;
     end else if (book_down) begin
-      book_down       <= book_down_count != HOLD_CYCLES - 5'd1;
-      book_down_count <= book_down_count + 5'd1;
+      book_down       <= book_down_count != HOLD_CYCLES - 6'd1;
+      book_down_count <= book_down_count + 6'd1;
     end
 
   sync_bit #(
@@ -188,15 +196,22 @@ module sram_ctrl
       sram_lost           <= {4{sram_down_seen && !sram_down_seen_last}};
     end
 
-  assign book_open = !book_hold && !sram_down_seen;
+  // A request taken in the one cycle between the sram_clk reset showing here
+  // and book_hold is lost with the rest and reported by sram_lost.
+  assign book_open = !book_hold;
+
+  always_ff @(posedge book_clk)
+    book_hold_age <= {book_hold_age[6:0], book_down || sram_down_seen};
+
+  assign book_clear = &book_hold_age;
 
   always_ff @(posedge sram_clk or posedge rst_sram)
     if (rst_sram) begin
       sram_down       <= 1'b1;
       sram_down_count <= '0;
     end else if (sram_down) begin
-      sram_down       <= sram_down_count != HOLD_CYCLES - 5'd1;
-      sram_down_count <= sram_down_count + 5'd1;
+      sram_down       <= sram_down_count != HOLD_CYCLES - 6'd1;
+      sram_down_count <= sram_down_count + 6'd1;
     end
 
   sync_bit #(
@@ -212,29 +227,28 @@ module sram_ctrl
     if (rst_sram) sram_hold <= 1'b1;
     else          sram_hold <= sram_down || book_down_seen;
 
+  always_ff @(posedge sram_clk)
+    sram_hold_age <= {sram_hold_age[6:0], sram_down || book_down_seen};
+
+  assign sram_clear = &sram_hold_age;
+
   // ==========================================================================
   // Queues and grants in sram_clk
   // ==========================================================================
   message_t [3:0]          message_head;
-  logic     [3:0]          message_head_valid;
   fill_t    [3:0]          fill_head;
   logic     [3:0]          fill_head_valid;
-  logic     [3:0]          message_grant;
-  logic     [3:0]          fill_grant;
-  message_t [3:0]          message_taken;
-  fill_t    [3:0]          fill_taken;
-  logic     [3:0]          message_issue;
-  logic     [3:0]          fill_issue;
-  logic                    fill_credit_next;
-  logic     [3:0]          fill_aged;
   logic     [3:0]          message_eligible;
   logic     [3:0]          fill_eligible;
+  logic     [3:0]          message_grant;
+  logic     [3:0]          fill_grant;
   logic     [1:0]          message_first;
+  logic     [1:0]          message_first_next;
+  logic     [1:0]          fill_first;
+  logic     [1:0]          fill_first_next;
   logic     [3:0]          fill_old_next;
   logic                    any_aged;
-  logic     [3:0]          message_eligible_next;
-  logic                    message_idle;
-  logic     [1:0]          fill_first;
+  logic                    fill_credit_next;
 
   message_response_t       message_response;
   fill_response_t          fill_response;
@@ -272,6 +286,7 @@ module sram_ctrl
     fill_t                   fill_entry;
 
     logic [COUNT_W-1:0]      writes_accepted;
+    logic [COUNT_W-1:0]      writes_accepted_next;
     logic [COUNT_W-1:0]      writes_issued;
     logic [COUNT_W-1:0]      writes_ahead;
 
@@ -298,13 +313,16 @@ module sram_ctrl
     // A write accepted in the same cycle as the fill is counted ahead of it
     assign fill_entry.addr          = f_addr[engine];
     assign fill_entry.tag           = f_tag[engine];
-    assign fill_entry.writes_before = writes_accepted + COUNT_W'(message_accept && m_write[engine]);
+    assign fill_entry.writes_before = message_accept && m_write[engine] ? writes_accepted_next : writes_accepted;
 
     always_ff @(posedge book_clk or posedge book_hold)
-      if (book_hold)
-        writes_accepted <= '0;
-      else if (message_accept && m_write[engine])
-        writes_accepted <= writes_accepted + 1'b1;
+      if (book_hold) begin
+        writes_accepted      <= '0;
+        writes_accepted_next <= COUNT_W'(1);
+      end else if (message_accept && m_write[engine]) begin
+        writes_accepted      <= writes_accepted_next;
+        writes_accepted_next <= writes_accepted_next + 1'b1;
+      end
 
     // ------------------------------------------------------------------------
     // Request crossings
@@ -314,13 +332,14 @@ module sram_ctrl
     ) u_message (
       .wr_clk        (book_clk),
       .wr_hold       (book_hold),
+      .wr_clear      (book_clear),
       .wr_valid      (message_accept),
       .wr_data       (message_entry),
       .wr_full       (message_full),
       .wr_seen_read  (),
       .rd_clk        (sram_clk),
       .rd_hold       (sram_hold),
-      .rd_valid      (message_head_valid[engine]),
+      .rd_valid      (),
       .rd_data       (message_head[engine]),
       .rd_take       (message_grant[engine]),
       .rd_more_kept  (message_more_kept),
@@ -332,6 +351,7 @@ module sram_ctrl
     ) u_fill (
       .wr_clk        (book_clk),
       .wr_hold       (book_hold),
+      .wr_clear      (book_clear),
       .wr_valid      (f_valid[engine] && f_ready[engine]),
       .wr_data       (fill_entry),
       .wr_full       (fill_full),
@@ -345,11 +365,6 @@ module sram_ctrl
       .rd_more_taken ()
     );
 
-    always_ff @(posedge sram_clk) begin
-      if (message_grant[engine]) message_taken[engine] <= message_head[engine];
-      if (fill_grant[engine])    fill_taken[engine]    <= fill_head[engine];
-    end
-
     // ------------------------------------------------------------------------
     // Fill barrier
     // ------------------------------------------------------------------------
@@ -358,42 +373,38 @@ module sram_ctrl
     // fill is still queued, and the fill waits. The decision is registered,
     // which is safe because the issued count only grows. It is taken only
     // for a head that was valid in the cycle before and not granted.
+    logic fill_clear;
     logic fill_old;
 
     always_ff @(posedge sram_clk or posedge sram_hold)
       if (sram_hold)
         writes_issued <= '0;
-      else if (message_issue[engine] && message_taken[engine].write)
+      else if (message_grant[engine] && message_head[engine].write)
         writes_issued <= writes_issued + 1'b1;
 
     assign writes_ahead = writes_issued - fill_head[engine].writes_before;
 
     always_ff @(posedge sram_clk or posedge sram_hold)
-      if (sram_hold) fill_old <= 1'b0;
-      else           fill_old <= fill_old_next[engine];
+      if (sram_hold) begin
+        fill_clear <= 1'b0;
+        fill_old   <= 1'b0;
+      end else begin
+        fill_clear <= !fill_grant[engine] && fill_head_valid[engine] && !writes_ahead[COUNT_W-1];
+        fill_old   <= fill_old_next[engine];
+      end
 
     assign fill_old_next[engine] = !fill_grant[engine] && fill_head_valid[engine]
                                    && !writes_ahead[COUNT_W-1] && writes_ahead >= COUNT_W'(AGE);
 
-    assign fill_aged[engine] = fill_head_valid[engine] && fill_old;
-
     // ------------------------------------------------------------------------
-    // Eligibility
+    // Eligibility for the next grant
     // ------------------------------------------------------------------------
-    // Each queue's eligibility is a flip-flop. Its next value is prepared for
-    // both outcomes of this cycle's grant, so a grant only selects one.
-    assign message_eligible_next[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
-                                           && message_credit_next && !any_aged;
-
-    always_ff @(posedge sram_clk or posedge sram_hold)
-      if (sram_hold) begin
-        message_eligible[engine] <= 1'b0;
-        fill_eligible[engine]    <= 1'b0;
-      end else begin
-        message_eligible[engine] <= message_eligible_next[engine];
-        fill_eligible[engine]    <= !fill_grant[engine] && fill_head_valid[engine]
-                                    && !writes_ahead[COUNT_W-1] && fill_credit_next;
-      end
+    // The grants are flip-flops, so the eligibility is that of the next
+    // cycle. A queue granted now is eligible again if it holds a second
+    // entry, and a fill only after its next head has been compared.
+    assign message_eligible[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
+                                      && message_credit_next && !any_aged;
+    assign fill_eligible[engine]    = !fill_grant[engine] && fill_clear && fill_credit_next;
 
     // ------------------------------------------------------------------------
     // Message response crossing
@@ -407,7 +418,7 @@ module sram_ctrl
     always_ff @(posedge sram_clk or posedge sram_hold)
       if (sram_hold)
         message_granted <= '0;
-      else if (message_issue[engine] && !message_taken[engine].write)
+      else if (message_grant[engine] && !message_head[engine].write)
         message_granted <= message_granted + 1'b1;
 
     always_ff @(posedge sram_clk or posedge sram_hold)
@@ -417,12 +428,13 @@ module sram_ctrl
     // The read side takes every entry at once, so its valid flag stays
     // combinational to save a book cycle on the round trip.
     sram_fifo #(
-      .WIDTH             ($bits(message_response_t)),
-      .REGISTERED_VALID  (1'b0)
+      .WIDTH      ($bits(message_response_t)),
+      .REGISTERED (1'b0)
     ) u_message_response (
       .wr_clk        (sram_clk),
       .wr_hold       (sram_hold),
-      .wr_valid      (message_response_write[engine]),
+      .wr_clear      (sram_clear),
+      .wr_valid      (message_response_write[engine] && !sram_hold),
       .wr_data       (message_response),
       .wr_full       (),
       .wr_seen_read  (message_seen_read),
@@ -448,12 +460,13 @@ module sram_ctrl
   // ==========================================================================
   // Fill response crossing
   // ==========================================================================
-  // Fills need no fixed latency, so the four engines share one crossing and
-  // its read side hands over one response per book cycle.
+  // Fills need no fixed latency, so the four engines share one crossing in
+  // block RAM, and its registered read side hands over one response per book
+  // cycle.
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold)
       fill_granted <= '0;
-    else if (|fill_issue)
+    else if (|fill_grant)
       fill_granted <= fill_granted + 1'b1;
 
   always_ff @(posedge sram_clk or posedge sram_hold)
@@ -461,12 +474,13 @@ module sram_ctrl
     else           fill_credit_next <= 5'(fill_granted - fill_seen_read) < 5'd12;
 
   sram_fifo #(
-    .WIDTH             ($bits(fill_response_t)),
-    .REGISTERED_VALID  (1'b0)
+    .WIDTH      ($bits(fill_response_t)),
+    .BLOCK_RAM  (1'b1)
   ) u_fill_response (
     .wr_clk        (sram_clk),
     .wr_hold       (sram_hold),
-    .wr_valid      (fill_response_write),
+    .wr_clear      (sram_clear),
+    .wr_valid      (fill_response_write && !sram_hold),
     .wr_data       (fill_response),
     .wr_full       (),
     .wr_seen_read  (fill_seen_read),
@@ -483,52 +497,43 @@ module sram_ctrl
   // Arbiter
   // ==========================================================================
   // The message queues go first in turn, then the fills in turn. One access
-  // is issued per cycle.
+  // is issued per cycle. The grant is registered and drives the pin
+  // registers straight from the queue heads in the cycle after.
+  //
   // While any fill is aged, no message queue is eligible. The age takes
   // effect a cycle late, which lets at most AGE + 2 writes pass a fill.
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold) any_aged <= 1'b0;
     else           any_aged <= |fill_old_next;
 
-  assign message_grant = round_robin(message_eligible, message_first);
-  assign fill_grant    = message_idle ? round_robin(fill_eligible, fill_first) : 4'b0000;
-
-  always_ff @(posedge sram_clk or posedge sram_hold)
-    if (sram_hold) message_idle <= 1'b1;
-    else           message_idle <= message_eligible_next == 4'b0000;
+  assign message_first_next = |message_grant ? after(message_grant) : message_first;
+  assign fill_first_next    = |fill_grant ? after(fill_grant) : fill_first;
 
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold) begin
+      message_grant <= '0;
+      fill_grant    <= '0;
       message_first <= '0;
       fill_first    <= '0;
     end else begin
-      if (|message_grant) message_first <= after(message_grant);
-      if (|fill_grant)    fill_first    <= after(fill_grant);
-    end
-
-  // A granted head is taken into its own register, and the access goes to
-  // the pin registers from there in the next cycle.
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
-      message_issue <= '0;
-      fill_issue    <= '0;
-    end else begin
-      message_issue <= message_grant;
-      fill_issue    <= fill_grant;
+      message_grant <= round_robin(message_eligible, message_first_next);
+      fill_grant    <= message_eligible == 4'b0000 ? round_robin(fill_eligible, fill_first_next) : 4'b0000;
+      message_first <= message_first_next;
+      fill_first    <= fill_first_next;
     end
 
   always_comb begin
     issue       = '0;
-    issue.valid = |{message_issue, fill_issue};
-    issue.fill  = |fill_issue;
+    issue.valid = |{message_grant, fill_grant};
+    issue.fill  = |fill_grant;
     for (int engine = 0; engine < 4; engine++) begin
-      issue.write      |= message_issue[engine] & message_taken[engine].write;
-      issue.engine     |= {2{message_issue[engine] | fill_issue[engine]}} & 2'(engine);
-      issue.addr       |= ({17{message_issue[engine]}} & message_taken[engine].addr)
-                        | ({17{fill_issue[engine]}} & fill_taken[engine].addr);
-      issue.tag        |= ({TAG_W{message_issue[engine]}} & message_taken[engine].payload[TAG_W-1:0])
-                        | ({TAG_W{fill_issue[engine]}} & fill_taken[engine].tag);
-      issue.word[31:0] |= {32{message_issue[engine]}} & message_taken[engine].payload;
+      issue.write      |= message_grant[engine] & message_head[engine].write;
+      issue.engine     |= {2{message_grant[engine] | fill_grant[engine]}} & 2'(engine);
+      issue.addr       |= ({17{message_grant[engine]}} & message_head[engine].addr)
+                        | ({17{fill_grant[engine]}} & fill_head[engine].addr);
+      issue.tag        |= ({TAG_W{message_grant[engine]}} & message_head[engine].payload[TAG_W-1:0])
+                        | ({TAG_W{fill_grant[engine]}} & fill_head[engine].tag);
+      issue.word[31:0] |= {32{message_grant[engine]}} & message_head[engine].payload;
     end
   end
 
@@ -605,16 +610,25 @@ module sram_ctrl
   assign message_response.word = read_word;
   assign message_response.tag  = stage_4.tag;
 
-  assign fill_response.engine = stage_4.engine;
-  assign fill_response.data   = without_parity(read_word);
-  assign fill_response.tag    = stage_4.tag;
+  // A fill response is registered once more on its way to the block RAM,
+  // which lies far from the data pins.
+  always_ff @(posedge sram_clk or posedge rst_sram)
+    if (rst_sram) begin
+      fill_response_write  <= 1'b0;
+      fill_response.engine <= '0;
+      fill_response.data   <= '0;
+      fill_response.tag    <= '0;
+    end else begin
+      fill_response_write  <= stage_4.valid && stage_4.fill;
+      fill_response.engine <= stage_4.engine;
+      fill_response.data   <= without_parity(read_word);
+      fill_response.tag    <= stage_4.tag;
+    end
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_response
     assign message_response_write[engine] = stage_4.valid && !stage_4.write && !stage_4.fill
                                             && stage_4.engine == 2'(engine);
   end
-
-  assign fill_response_write = stage_4.valid && stage_4.fill;
 
   // ==========================================================================
   // Counters

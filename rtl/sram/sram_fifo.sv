@@ -3,11 +3,13 @@
 // ============================================================================
 
 module sram_fifo #(
-  parameter int WIDTH            = 8,
-  parameter bit REGISTERED_VALID = 1'b1
+  parameter int WIDTH      = 8,
+  parameter bit REGISTERED = 1'b1,
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_hold,
+  input  logic             wr_clear,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -22,25 +24,26 @@ module sram_fifo #(
   output logic             rd_more_taken
 );
 
-  logic [WIDTH-1:0] memory [0:15];
+  logic [4:0]       write_pointer;
+  logic [4:0]       write_gray;
+  logic [4:0]       write_next;
+  (* keep *)
+  logic [4:0]       read_meta;
+  logic [4:0]       read_in_write;
 
-  logic [4:0] write_pointer;
-  logic [4:0] write_gray;
-  logic [4:0] write_next;
-  (* keep *) logic [4:0] read_meta;
-  logic [4:0] read_in_write;
-
-  logic [4:0] read_pointer;
-  logic [4:0] read_gray;
-  logic [4:0] read_next;
-  (* keep *) logic [4:0] write_meta;
-  logic [4:0] write_in_read;
-  logic [4:0] read_following;
-  logic [4:0] read_ahead;
-  logic [4:0] read_gray_ahead;
-  logic       more_now;
-  logic       more_after_take;
-  logic       valid_late;
+  logic [4:0]       read_pointer;
+  logic [4:0]       read_gray;
+  logic [4:0]       read_ahead;
+  logic [4:0]       read_gray_ahead;
+  logic [4:0]       read_next;
+  logic [4:0]       read_following;
+  (* keep *)
+  logic [4:0]       write_meta;
+  logic [4:0]       write_in_read;
+  logic             more_now;
+  logic             more_after_take;
+  logic             valid_late;
+  logic [WIDTH-1:0] data_late;
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -57,19 +60,47 @@ module sram_fifo #(
   // ==========================================================================
   // Entry store
   // ==========================================================================
-  always_ff @(posedge wr_clk)
-    if (wr_valid)
-      memory[write_pointer[3:0]] <= wr_data;
+  // An entry is written two cycles before its pointer can be seen on the read
+  // side, so both reads below only ever see a settled entry. Block RAM reads
+  // through its own register and serves only the registered read side.
+  logic [WIDTH-1:0] entry_now;
 
-  assign read_following = rd_take ? read_ahead : read_pointer;
+  if (BLOCK_RAM) begin : g_block
+    (* ram_style = "block" *)
+    logic [WIDTH-1:0] memory [0:15];
+
+    always_ff @(posedge wr_clk)
+      if (wr_valid)
+        memory[write_pointer[3:0]] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      data_late <= memory[read_following[3:0]];
+
+    assign entry_now = data_late;
+  end else begin : g_distributed
+    logic [WIDTH-1:0] memory [0:15];
+
+    always_ff @(posedge wr_clk)
+      if (wr_valid)
+        memory[write_pointer[3:0]] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      data_late <= memory[read_following[3:0]];
+
+    assign entry_now = memory[read_pointer[3:0]];
+  end
 
   // ==========================================================================
   // Write side
   // ==========================================================================
   assign write_next = write_pointer + 5'd1;
 
-  always_ff @(posedge wr_clk or posedge wr_hold)
-    if (wr_hold) begin
+  // The write pointer has no asynchronous reset. A jump to zero at the start
+  // of a reset could reach the read side before it holds, and it would take
+  // the jump for new entries. The pointer clears only on wr_clear, once the
+  // read side is known to hold.
+  always_ff @(posedge wr_clk)
+    if (wr_clear) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (wr_valid) begin
@@ -93,19 +124,19 @@ module sram_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  // A registered valid flag shows a new entry one cycle after its pointer
-  // has been synchronized. Both of its next values are compared before the
-  // take is known, so the take only selects one. The combinational flag
-  // saves that cycle where the reader is simple.
+  // A registered read side shows a new entry one cycle after its pointer has
+  // been synchronized, with the head entry and its valid flag in flip-flops.
+  // Both next values of the flag are compared before the take is known, so
+  // the take only selects one. The combinational read side saves that cycle
+  // where the reader is simple.
+  assign read_following  = rd_take ? read_ahead : read_pointer;
   assign read_next       = read_ahead + 5'd1;
   assign more_now        = write_in_read != read_gray;
   assign more_after_take = write_in_read != read_gray_ahead;
-  assign rd_valid        = REGISTERED_VALID ? valid_late : more_now;
+  assign rd_valid        = REGISTERED ? valid_late : more_now;
+  assign rd_data         = REGISTERED ? data_late : entry_now;
   assign rd_more_kept    = more_now;
   assign rd_more_taken   = more_after_take;
-
-  // an entry is written two cycles before its pointer can be seen here
-  assign rd_data = memory[read_pointer[3:0]];
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin

@@ -27,15 +27,15 @@ module sram_pins (
   output logic        pin_zz
 );
 
-  // Every register below except the data enable is packed into the I/O cell
-  // of its pin, so each one may drive nothing but its pin.
+  // Every register below except the data enables is packed into the I/O
+  // cell of its pin, so each one may drive nothing but its pin.
   (* syn_useioff *) logic [18:0] address;
   (* syn_useioff *) logic        chip_enable_n;
   (* syn_useioff *) logic        write_enable_n;
   (* syn_useioff *) logic        output_enable_n;
   (* syn_useioff *) logic [35:0] data_out;
   (* syn_useioff *) logic [35:0] data_in;
-  logic                          data_enable;
+  logic [35:0]                   data_enable;
 
   // ==========================================================================
   // Address and control
@@ -68,21 +68,26 @@ module sram_pins (
   // ==========================================================================
   // Data bus
   // ==========================================================================
-  // The enable stays in the fabric because the top level builds the tristate
-  // from an active-high enable, and the inverter that the placer adds in
-  // front of the pad's active-low T input keeps it out of the I/O cell.
   always_ff @(posedge sram_clk)
     data_out <= drive_word;
-
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) data_enable <= 1'b0;
-    else          data_enable <= drive;
 
   always_ff @(posedge sram_clk)
     data_in <= pin_dq_in;
 
+  // The enable stays in the fabric because the top level builds the tristate
+  // from an active-high enable, and the inverter that the placer adds in
+  // front of the pad's active-low T input keeps it out of the I/O cell. Each
+  // pin gets its own copy, kept apart from synthesis, so that each can be
+  // placed beside its pad.
+  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_enable
+    (* keep *)
+    always_ff @(posedge sram_clk or posedge rst_sram)
+      if (rst_sram) data_enable[bit_index] <= 1'b0;
+      else          data_enable[bit_index] <= drive;
+  end
+
   assign pin_dq_out   = data_out;
-  assign pin_dq_oe    = {36{data_enable}};
+  assign pin_dq_oe    = data_enable;
   assign capture_word = data_in;
 
   // ==========================================================================
