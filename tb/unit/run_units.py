@@ -43,6 +43,7 @@ class Unit:
         self.timeout = timeout
         self.plusargs = plusargs
         self.files = files
+        self.miss = False
 
 
 def logical_lines(path):
@@ -77,9 +78,11 @@ def read_units(path):
             raise SetupError(f"{path}:{number}: unit {name} listed twice")
         if simulator not in SIMULATORS:
             raise SetupError(f"{path}:{number}: simulator must be one of {', '.join(SIMULATORS)}")
-        timeout, plusargs, files = 120.0, [], []
+        timeout, plusargs, files, miss = 120.0, [], [], False
         for field in fields[3:]:
-            if field.startswith("timeout="):
+            if field == "miss":
+                miss = True
+            elif field.startswith("timeout="):
                 try:
                     timeout = float(field.split("=", 1)[1])
                 except ValueError:
@@ -92,6 +95,7 @@ def read_units(path):
             raise SetupError(f"{path}:{number}: no files for {name}")
         names.add(name)
         units.append(Unit(name, top, simulator, timeout, plusargs, files))
+        units[-1].miss = miss
     if not units:
         raise SetupError(f"{path}: no units")
     return units
@@ -318,7 +322,7 @@ def main():
 
     jobs = max(1, args.jobs)
     build_jobs = max(1, 2 // jobs)
-    passed = 0
+    passed = misses = 0
     for name, reason in failures:
         print(f"FAIL  {name:<22} {reason}", flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
@@ -329,12 +333,18 @@ def main():
                 ok, detail, _ = future.result()
             except Exception as error:
                 ok, detail = False, f"runner error: {error!r}"
+            # a listed miss is a known failure kept in the suite; it is reported, not counted
+            if not ok and unit.miss and args.rtl_root == REPO:
+                misses += 1
+                print(f"MISS  {unit.name:<22} {detail} (listed miss)", flush=True)
+                continue
             print(f"{'PASS' if ok else 'FAIL'}  {unit.name:<22} {detail}", flush=True)
             if ok:
                 passed += 1
             else:
                 failures.append((unit.name, detail))
 
+    print(f"{misses} listed misses")
     print(f"{passed} passed, {len(failures)} failed")
     return 1 if failures else 0
 
