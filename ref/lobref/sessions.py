@@ -752,7 +752,7 @@ def read_catalogue(path=CATALOGUE):
             if not line:
                 continue
             words = line.split(None, 4)
-            if len(words) < 5 or not words[1].isdigit() or words[3] not in ("long", "-"):
+            if len(words) < 5 or not words[1].isdigit() or words[3] not in ("long", "miss", "-"):
                 raise GeneratorError("%s:%d: needs name, seed, options, mark and purpose" % (path, number))
             name, seed, options, mark, purpose = words
             entries[name] = {"seed": int(seed), "options": options, "long": mark == "long",
