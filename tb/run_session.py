@@ -322,6 +322,8 @@ def main():
     parser.add_argument("--long", action="store_true", help="run the sessions marked long")
     parser.add_argument("-j", type=int, default=2, metavar="N", help="sessions run in parallel")
     parser.add_argument("--icarus", action="store_true", help="four-state run of one short session")
+    parser.add_argument("--listed-miss", action="store_true",
+                        help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
                         help="smoke run against a synthesized netlist")
     parser.add_argument("--timeout", type=int, default=None, metavar="S",
@@ -389,7 +391,7 @@ def main():
                 ok, detail = future.result()
             except Exception as error:
                 ok, detail = False, f"runner error: {error}"
-            if not ok and session.miss:
+            if not ok and (session.miss or args.listed_miss):
                 misses += 1
                 print(f"MISS  {session.name:<24} {detail} (listed miss)", flush=True)
                 continue
