@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_fifo.sv : 16-entry distributed RAM FIFO between two clocks
+// sram_fifo.sv : 16-entry FIFO between two clocks
 // ============================================================================
 
 module sram_fifo #(

@@ -93,8 +93,9 @@ module sram_pins (
   // ==========================================================================
   // Forwarded clock
   // ==========================================================================
-  // The SRAM clock rises on the falling edge of sram_capture_clk, 6 ns after
-  // sram_clk rises, which centres the address and the read data windows.
+  // The SRAM clock rises on the falling edge of sram_capture_clk, half a
+  // cycle after that clock's phase, so the outputs change 2 ns after an SRAM
+  // clock edge at 90 degrees.
 `ifdef LOB_BEHAVIOURAL
   // simulation defines LOB_BEHAVIOURAL, and this stands in for ODDRX1F
   assign pin_clk = !sram_capture_clk;
