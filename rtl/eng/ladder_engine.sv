@@ -682,11 +682,12 @@ module ladder_engine
   logic calc_occupied;
   logic calc_less;
 
-  // Occupancy after the command
+  // Occupancy after the command. The three compares run side by side,
+  // ahead of the source select.
   always_comb begin
-    logic [QTY_W-1:0] held;
-    held = source == SRC_CACHE ? cache_qty : source == SRC_WINDOW ? window_qty : rsp_data;
-    calc_less = cmd_r.qty < held;
+    calc_less = source == SRC_CACHE  ? cmd_r.qty < cache_qty
+              : source == SRC_WINDOW ? cmd_r.qty < window_qty
+              :                        cmd_r.qty < rsp_data;
     case (cmd_r.op)
       OP_ADD:    calc_occupied = occupied || qty_nonzero;
       OP_REDUCE: calc_occupied = occupied && calc_less;
