@@ -58,7 +58,7 @@ in runs/.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 29 of 31 pass against the bit-exact reference model, 2 listed misses | `make sim` at commit b7065cf |
+| Top-level testbench, short sessions | 29 of 31 pass against the bit-exact reference model, 2 listed misses | `make sim` at b7065cf, again in `.ci/run` at fdf4768 |
 | One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 305 ns (limit 600 ns) | `flood_sram_path` at b7065cf |
 | Mixed traffic latency | maximum 229 ns over 831 messages | `mixed_short` at b7065cf |
 | 50 µs skew hole without a gap, 80 µs skew with a counted gap | pass | `skew_50us_hole`, `skew_80us_gap` at b7065cf |
@@ -68,7 +68,8 @@ in runs/.
 | Unit testbenches | 7 pass, 1 listed miss | `make units` at c547fcc |
 | Planted faults | 4 of 4 live faults caught, 1 listed as equivalent | `make mutants` at 3d18af2 |
 | Pin and bank plan | every port on its pin and I/O standard, regenerated and compared in CI | `make pins-check` |
-| Packing for LFE5U-85F-8BG554 | packs | `make pack` |
+| Packing for LFE5U-85F-8BG554 | packs: 79,102 of 83,640 comb cells, 42,858 flip-flops, 163 of 208 EBRs, 10 multipliers, 121 I/O | `.ci/run` in a clean clone of fdf4768, 19 min 38 s |
+| Units alone out of context at a third above their clocks | every unit meets its target (runs/002-units-out-of-context.md) | unit runs named there |
 
 ### Open
 
@@ -106,10 +107,12 @@ in runs/.
 5. **The ladder engine unit testbench fails (listed miss).** An SRAM-path
    command takes the read latency plus 7 cycles, so a 12-cycle round trip
    gives 19 cycles against the limit of 18. In the top-level sessions the
-   round trip is shorter and the longest service is 15 cycles. The engine
-   also does not pulse `trace_commit` on commits caused by `OP_CLEAR`, as
-   the unit interfaces require, and a refill whose target the window holds
-   still reads the SRAM, which the engine model's rule 4 forbids.
+   round trip through the SRAM controller is 8 book cycles and the longest
+   service is 15. The engine also does not pulse `trace_commit` on commits
+   caused by `OP_CLEAR`, which keeps table commits out of the latency
+   histogram but differs from the unit interfaces, and a refill whose
+   target the window holds still reads the SRAM, which the engine model's
+   rule 4 forbids.
 6. **Latency after a hole exceeds 600 ns in the main histogram.** In
    `skew_backlog_recovery` 15 messages that the checker does not place in
    the recovery histogram exceed 600 ns (maximum 3.5 µs). The checker
@@ -138,7 +141,24 @@ in runs/.
     72.3 µs with full datagrams.
 12. **The line FIFO change (design review row C1) adds 8 EBRs** to the
     plan: 168 with 24 instruments and 184 with 26, of 208.
-13. **Not run:** netlist simulation, line coverage, the Icarus four-state
+13. **SRAM data-bus enable and capture phase.** The DQ output enables sit in
+    the fabric because the top level builds the tristate from an
+    active-high enable, so by the assumed figures a write followed by a
+    read overlaps the SRAM's drive by about 3.0 ns. At the generated 90°
+    capture phase the read has no setup margin at the slow corner, and
+    67.5° would leave 0.5 ns (doc/sram_timing.rst). Fill responses carry
+    no parity flag, so an engine installs a fill word with a parity error.
+14. **The Icarus four-state run fails (listed miss).** `sram_ce_n` and
+    `sram_we_n` are unknown 2 µs after the reset pin is released, in
+    `mixed_short` on the full design (`make icarus`).
+15. **Sparse-book flood and window fills.** Removing the top of a sparse
+    book again and again makes SRAM refills take 22 cycles on average, and
+    the hold that keeps the ten published levels complete then costs about
+    16 cycles a removal, below line rate in that case, and stalls the
+    other engine of the segment. The loader fills about one tick every 7
+    cycles, so a full window takes about 37 µs; those levels take the SRAM
+    path meanwhile. Both are from the engine's own model-based runs.
+16. **Not run:** netlist simulation, line coverage, the Icarus four-state
     run of the full design in a release run, the grade-7 build, the
     release target, the RGMII and USB timing budgets, and the long
     sessions.

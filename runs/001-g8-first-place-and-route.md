@@ -68,8 +68,12 @@ between domains showed a routed-estimate delay under 5.4 ns.
 
 Router1 made little progress at this density: 309,913 arcs were left after
 98,000 iterations and 272,400 after 257,000, about 60 minutes in. A second
-run with router2 (seed 2) started with 122,592 overused wires in its first
-iteration.
+run with router2 (seed 2, same netlist) stalled as well. Its overused wires
+by iteration are listed below.
+
+| Router2 iteration | 1 | 2 | 5 | 7 | 8 |
+|---|---|---|---|---|---|
+| Overused wires | 122,592 | 90,883 | 63,017 | 64,085 | 66,811 |
 
 ## Cause and next step
 
