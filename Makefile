@@ -93,9 +93,10 @@ pnr: $(SYNTH_DIR)/lob_top.json
 	@mkdir -p $(PNR_DIR)
 	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
-	    --placer static --seed $(SEED) --post-route flow/dump_placement.py \
+	    --placer static --seed $(SEED) --pre-route flow/dump_placement.py \
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
-	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; exit 1; }
+	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; \
+	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; exit 1; }
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json

@@ -91,4 +91,8 @@ state, the publisher's table read port), then route again.
 ## Not checked
 
 No routed timing, hold check, bitstream or placement picture came from
-this run. Grade 7 was not run.
+this run. The placement hook ran only after routing, and a third run with
+the hook moved before routing (seed 3) stopped in the hook itself, which
+asked nextpnr for a grid size it does not offer. The hook now takes the
+size from the cells' locations and runs before routing, so the next run
+leaves a picture even when routing fails. Grade 7 was not run.
