@@ -116,5 +116,15 @@ variants:
 mutants:
 	$(PYTHON) flow/mutants.py --table tests/mutants.csv --jobs $(JOBS)
 
+# ============================================================================
+# One unit out of context
+# ============================================================================
+UNIT  ?= ladder_engine
+FREQ  ?= 125
+SEEDS ?= 1 2 3
+
+ooc:
+	BUILD=$(BUILD) GRADE=$(GRADE) sh flow/ooc.sh $(UNIT) $(FREQ) $(SEEDS)
+
 clean:
 	rm -rf $(BUILD)/*

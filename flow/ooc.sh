@@ -1,0 +1,45 @@
+#!/bin/sh
+# ============================================================================
+# ooc.sh : one unit synthesized and placed out of context
+# ============================================================================
+# usage: flow/ooc.sh UNIT FREQ_MHZ SEED... (BUILD and GRADE from the environment)
+
+set -e
+unit=$1
+freq=$2
+shift 2
+build=${BUILD:-build}
+grade=${GRADE:-8}
+out=$build/ooc/$unit
+mkdir -p $out
+
+sources=$(grep -v '^\s*#' rtl/files.f | grep '\.sv$' | tr '\n' ' ')
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+cat $sources flow/ooc.sh | sha256sum > $out/inputs.sha.new
+if ! cmp -s $out/inputs.sha.new $out/inputs.sha || [ ! -f $out/$unit.json ]; then
+    yosys -l $out/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+        read_slang $sources --top $unit; hierarchy -top $unit; \
+        synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; \
+        tee -o $out/utilization.txt stat" > /dev/null
+    mv $out/inputs.sha.new $out/inputs.sha
+fi
+rm -f $out/inputs.sha.new
+grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD|MULT18X18D)$' $out/utilization.txt
+
+# ============================================================================
+# Placement and routing, one process a seed
+# ============================================================================
+for seed in "$@"; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed $grade --out-of-context \
+        --json $out/$unit.json --freq $freq --placer static --seed $seed \
+        --report $out/report_s$seed.json --log $out/pnr_s$seed.log > /dev/null 2>&1 &
+done
+wait
+for seed in "$@"; do
+    echo "seed $seed:"
+    grep -E 'TRELLIS_COMB:|TRELLIS_RAMW:' $out/pnr_s$seed.log | head -2
+    grep 'Max frequency' $out/pnr_s$seed.log | tail -4
+done
