@@ -754,8 +754,10 @@ alone is listed below.
      - Every side of both segments is published with count 0 and its stale
        bit set. The SRAM counters read zero.
    * - ``tx_clk``
-     - ``pub_tx_ctl`` is low and ``pub_txd`` is zero. A frame in progress is
-       cut short and fails its check sequence at the receiver.
+     - ``pub_tx_ctl`` is low and ``pub_txd`` is zero from the first
+       ``tx_clk`` edge of the reset, rising or falling, so the pins change
+       midway between ``pub_txc`` edges. A frame in progress is cut short
+       and fails its check sequence at the receiver.
      - The first frame starts at least one inter-frame gap after the
        release, with publish sequence number 0. Every instrument is
        published again, to the addresses and ports that the publish
@@ -811,6 +813,10 @@ listed below. Where the order is free, any outcome listed is correct.
      - They are taken in write order.
    * - A table commit and a reset clear
      - Both clear the slot and set it stale. The order is free.
+   * - A ``COMMIT`` and a snapshot record of that slot
+     - The record's code, limit-down price and tick size come from one
+       table entry, the one in force at the record's sequence points or the
+       next one.
    * - The snapshot reader and a commit of the same side
      - The reader never takes a half-written record. It retries after the
        commit.

@@ -407,6 +407,15 @@ the multiply-back check rejects it. Because every accepted price satisfies
 tick * s = diff exactly, a wrong reciprocal from the host can only cause
 off-tick drops and never places a level at a wrong tick.
 
+The decoder keeps bits 40 to 28 of the product as the tick. The product is
+the sum of four partial products of the difference and the reciprocal, each
+split at bit 18. The high partial product enters at bit 36, so it adds only
+its five low bits to the tick, and those depend only on bits 22 to 18 of
+each operand. They are summed in LUTs. The other three partial products and
+the multiply-back take the decoder's four 18 x 18 multipliers. The
+multiply-back multiplier also forms the band limit (n − 1) * s of a new
+table entry in the cycles when no message needs it.
+
 6.3 Results
 -----------
 
@@ -804,11 +813,17 @@ reader in ``book_clk`` copies one dirty instrument at a time into an
 asynchronous FIFO toward ``tx_clk``. It takes each side record between two
 commits of that side, adds the side's stale flag and stamps the side with
 the engine's applied sequence number, which is the side's sequence point
-because the side has not changed since its last commit. The packetizer
-builds datagrams of up to seven records, and the publish MAC adds the frame
-check sequence and drives RGMII. Because conflation follows from the dirty
-flags, a record always shows the latest committed state of its sides. The
-order in which dirty instruments are published is free.
+because the side has not changed since its last commit. After both sides it
+reads the instrument's code, limit-down price and tick size through a read
+port of its decoder's table block RAM, four words that always belong to one
+table entry ("Unit Interfaces of the Depth-of-Book Design", Section 2.6).
+The packetizer builds datagrams of up to seven records, and the publish MAC
+adds the frame check sequence and drives RGMII. Because conflation follows
+from the dirty flags, a record always shows the latest committed state of
+its sides. The order in which dirty instruments are published is free. The
+reader takes them in cyclic order from the last one taken, and a full scan
+of the dirty flags takes 2 x ``SLOTS`` book cycles, less than the time the
+port needs for one record.
 
 After a ``book_clk`` or ``sram_clk`` reset, an empty record is written for
 every side and every dirty flag is set before the reader restarts, so every
@@ -1021,9 +1036,11 @@ A reset of one domain alone has the effect listed below.
        stale until refreshed. An empty record is written for every side and
        every dirty flag is set before the reader restarts.
    * - ``tx_clk``
-     - The publish MAC restarts at a frame boundary. The records in the FIFO
-       are lost, so every dirty flag is set when the reset is released and
-       every instrument is published again.
+     - The publish MAC restarts at a frame boundary. The output cells of the
+       publish port are cleared on the first ``tx_clk`` edge of the reset,
+       so the pins keep the RGMII timing. The records in the FIFO are lost,
+       so every dirty flag is set when the reset is released and every
+       instrument is published again.
    * - ``usb_clk``
      - The bridge restarts. Register contents in other domains are kept.
 

@@ -225,7 +225,47 @@ cycles and never lets its reader take a slot whose commit is still being
 written. After ``clear_all`` or its own reset it writes an empty record for
 every slot and sets every dirty flag before the reader restarts.
 
-2.6 Register target port
+2.6 Decoder table read port
+---------------------------
+
+The record reader takes the code, limit-down price and tick size of an
+instrument from its segment's decoder through a read port on the decoder's
+table block RAM, which holds the ``TABLE`` words that the host reads. The
+publisher drives ``table_read`` of one segment at a time, and the slot and
+field are shared by both decoders. The signals are listed below.
+
+.. list-table:: Table read port
+   :header-rows: 1
+
+   * - Signal
+     - Direction at the decoder
+     - Meaning
+   * - ``table_read``
+     - in
+     - read request, held until granted
+   * - ``table_slot[4:0]``, ``table_field[1:0]``
+     - in
+     - slot and ``TABLE`` word: 0 code, 1 and 2 the low and high half of
+       the limit-down price, 3 tick size
+   * - ``table_grant``
+     - out
+     - the read is taken in this cycle
+   * - ``table_data[31:0]``
+     - out
+     - the word, valid in the cycle after the grant
+
+Host reads of the shadow and ``TABLE`` registers and the decoder's own
+queue reads go first, so a request can wait. The ``TABLE`` words of a slot
+are rewritten in the cycles after its commit is swapped into the live
+table. A request for word 0 is not granted while that rewrite is in
+progress, and once word 0 has been granted the rewrite waits until word 3
+is granted or the request is dropped. The publisher reads words 0 to 3 in
+order and holds its request from the first to the last, so the four words
+always belong to one table entry. It reads them
+after it has sampled both side records, so the entry is the one in force at
+their sequence points or a later one.
+
+2.7 Register target port
 ------------------------
 
 Each domain has one target port that ``regbus_cdc`` drives from the bridge.
@@ -255,7 +295,7 @@ addresses and drives zero otherwise, and the top level ORs their read data.
      - out
      - read data, registered
 
-2.7 Book time
+2.8 Book time
 -------------
 
 ``u_mon`` counts ``book_clk`` cycles in a 9-bit gray-coded counter,

@@ -25,17 +25,19 @@ module decoder
   input  logic [31:0]             reg_wdata,
   output logic [31:0]             reg_rdata,
 
-  output logic [SLOTS-1:0][31:0]  table_code,
-  output logic [SLOTS-1:0][63:0]  table_limit_down,
-  output logic [SLOTS-1:0][15:0]  table_tick_size
+  input  logic                    table_read,
+  input  logic [SLOT_W-1:0]       table_slot,
+  input  logic [1:0]              table_field,
+  output logic                    table_grant,
+  output logic [31:0]             table_data
 );
 
   // ==========================================================================
   // Live table
   // ==========================================================================
   // The message path reads limit-down, band, reciprocal and tick size from
-  // distributed RAM by slot. The codes, enables and publisher copies stay in
-  // flip-flops because every slot is matched or read at once.
+  // distributed RAM by slot. The codes and enables stay in flip-flops because
+  // every slot is matched at once.
   localparam int BAND_W       = 28;
   localparam int RECIPROCAL_W = 29;
   localparam int PARAM_W      = PRICE_W + BAND_W + RECIPROCAL_W + 16;
@@ -48,23 +50,15 @@ module decoder
   } param_t;
 
   logic [SLOTS-1:0][31:0]      live_code;
-  logic [SLOTS-1:0][63:0]      live_limit_down;
-  logic [SLOTS-1:0][15:0]      live_tick_size;
   logic [SLOTS-1:0]            live_enable;
   logic [PARAM_W-1:0]          live_params [SLOTS];
 
   initial begin
-    live_code       = '0;
-    live_limit_down = '0;
-    live_tick_size  = '0;
-    live_enable     = '0;
+    live_code   = '0;
+    live_enable = '0;
     for (int i = 0; i < SLOTS; i++)
       live_params[i] = '0;
   end
-
-  assign table_code       = live_code;
-  assign table_limit_down = live_limit_down;
-  assign table_tick_size  = live_tick_size;
 
   // ==========================================================================
   // Carried fields
@@ -242,9 +236,20 @@ module decoder
   // ==========================================================================
   // Stage 3: band check and partial products
   // ==========================================================================
-  // diff x reciprocal is split at bit 18 of each operand so that every partial
-  // product fits one 18 x 18 multiplier. An off-band diff may exceed 28 bits,
-  // but its tick is discarded.
+  // diff x reciprocal is split at bit 18 of each operand. The tick is bits
+  // 40:28 of the product, so the high x high partial product, placed at bit
+  // 36, adds only its five low bits, and those depend only on the five low
+  // bits of each operand. They are summed in LUTs, which leaves the fourth
+  // multiplier to the multiply-back. An off-band diff may exceed 28 bits, but
+  // its tick is discarded.
+  function automatic logic [4:0] low_product(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] sum;
+    sum = '0;
+    for (int i = 0; i < 5; i++)
+      sum = sum + ({5{b[i]}} & (a << i));
+    return sum;
+  endfunction
+
   logic               s3_valid;
   item_t              s3_msg;
   logic               s3_known;
@@ -255,7 +260,7 @@ module decoder
   logic [35:0]        s3_partial_low_low;
   logic [28:0]        s3_partial_low_high;
   logic [27:0]        s3_partial_high_low;
-  logic [20:0]        s3_partial_high_high;
+  logic [4:0]         s3_partial_high_high;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -270,7 +275,7 @@ module decoder
       s3_partial_low_low   <= s2_diff[17:0]  * s2_reciprocal[17:0];
       s3_partial_low_high  <= s2_diff[17:0]  * s2_reciprocal[28:18];
       s3_partial_high_low  <= s2_diff[27:18] * s2_reciprocal[17:0];
-      s3_partial_high_high <= s2_diff[27:18] * s2_reciprocal[28:18];
+      s3_partial_high_high <= low_product(s2_diff[22:18], s2_reciprocal[22:18]);
     end
     if (rst)
       s3_valid <= 1'b0;
@@ -284,7 +289,7 @@ module decoder
 
   assign product_mid = 30'(s3_partial_low_high) + 30'(s3_partial_high_low);
   assign product     = 41'(s3_partial_low_low) + {product_mid[22:0], 18'd0}
-                     + {s3_partial_high_high[4:0], 36'd0};
+                     + {s3_partial_high_high, 36'd0};
 
   logic              s4_valid;
   item_t             s4_msg;
@@ -343,10 +348,13 @@ module decoder
   logic [12:0]       s5_tick;
   logic [28:0]       s5_back;
 
+  // A clear enters stage 5 with the message fields zeroed, so the command
+  // needs no separate mux for it.
   always_ff @(posedge clk) begin
     if (swap) begin
       s5_valid <= 1'b1;
       s5_clear <= 1'b1;
+      s5_msg   <= '0;
       s5_slot  <= commit_slot;
     end else if (advance) begin
       s5_valid    <= s4_valid;
@@ -375,7 +383,6 @@ module decoder
   logic     count_off_tick;
   logic     count_invalid;
   eng_cmd_t next_cmd;
-  eng_cmd_t clear_cmd;
 
   assign book_msg = !s5_msg.gap && (s5_msg.mtype == MT_ADD || s5_msg.mtype == MT_REDUCE
                                     || s5_msg.mtype == MT_REFRESH);
@@ -393,7 +400,12 @@ module decoder
     next_cmd.seq       = s5_msg.seq;
     next_cmd.stamp     = s5_msg.stamp;
 
-    if (s5_msg.gap)
+    if (s5_clear) begin
+      next_cmd.op         = OP_CLEAR;
+      next_cmd.seq_valid  = 1'b0;
+      next_cmd.slot_valid = 1'b1;
+      next_cmd.slot       = s5_slot;
+    end else if (s5_msg.gap)
       next_cmd.op = OP_GAP;
     else if (book_msg && s5_known) begin
       next_cmd.slot_valid    = 1'b1;
@@ -414,7 +426,7 @@ module decoder
   end
 
   assign out_valid = s5_valid;
-  assign out_cmd   = s5_clear ? clear_cmd : next_cmd;
+  assign out_cmd   = next_cmd;
 
   // ==========================================================================
   // Register decode
@@ -499,6 +511,7 @@ module decoder
   logic        queue_pop;
   logic        mirror_write;
   logic        readback_write;
+  logic        table_lock;
 
   logic [2:0]        readback_field;
   logic [31:0]       readback_word;
@@ -509,7 +522,7 @@ module decoder
   assign queue_pop      = commit_state == C_IDLE && !queue_empty && !store_read;
   assign mirror_write   = mirror_pending && !queue_push && !store_read;
   assign readback_write = commit_state == C_READBACK && !queue_push && !mirror_pending
-                       && !store_read;
+                       && !store_read && !table_lock;
 
   always_comb begin
     store_we    = queue_push || mirror_write || readback_write;
@@ -524,6 +537,8 @@ module decoder
     end
 
     store_raddr = {1'b1, queue_rd};
+    if (table_grant)
+      store_raddr = {1'b0, table_slot, 1'b0, table_field};
     if (store_read)
       store_raddr = {1'b0, shadow_addr ? MIRROR_SLOT : reg_addr[7:3], reg_addr[2:0]};
   end
@@ -549,6 +564,29 @@ module decoder
       mirror_data    <= reg_wdata;
     end else if (mirror_write)
       mirror_pending <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Publisher read port
+  // ==========================================================================
+  // The publisher reads code, limit-down and tick size as TABLE words 0 to 3
+  // of one slot, each granted read giving its word in the next cycle. Host
+  // reads and queue pops go first. The TABLE words of a swapped slot are
+  // rewritten after the swap, so a first word is refused while that is in
+  // progress, and from a granted first word until the last the rewrite
+  // waits. The four words therefore always come from one table entry.
+  initial
+    table_lock = 1'b0;
+
+  assign table_grant = table_read && !store_read && !queue_pop
+                    && (table_lock || commit_state != C_READBACK);
+  assign table_data  = store_rdata[31:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || !table_read)
+      table_lock <= 1'b0;
+    else if (table_grant)
+      table_lock <= table_field != 2'd3;
   end
 
   // ==========================================================================
@@ -601,13 +639,6 @@ module decoder
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid
                    && !s5_valid;
   assign swap       = !rst && commit_state == C_DRAIN && band_ready && pipe_empty;
-
-  always_comb begin
-    clear_cmd            = '0;
-    clear_cmd.op         = OP_CLEAR;
-    clear_cmd.slot_valid = 1'b1;
-    clear_cmd.slot       = s5_slot;
-  end
 
   always_ff @(posedge clk) begin
     if (!s4_valid) begin
@@ -677,12 +708,10 @@ module decoder
   // ==========================================================================
   always_ff @(posedge clk)
     if (swap) begin
-      live_code[commit_slot]       <= commit_code;
-      live_limit_down[commit_slot] <= commit_limit_down;
-      live_tick_size[commit_slot]  <= commit_tick_size;
-      live_enable[commit_slot]     <= commit_enable;
-      live_params[commit_slot]     <= {commit_limit_down, band, commit_reciprocal,
-                                       commit_tick_size};
+      live_code[commit_slot]   <= commit_code;
+      live_enable[commit_slot] <= commit_enable;
+      live_params[commit_slot] <= {commit_limit_down, band, commit_reciprocal,
+                                   commit_tick_size};
     end
 
   // ==========================================================================
@@ -693,33 +722,36 @@ module decoder
   logic [31:0] off_tick_prices;
   logic [31:0] invalid_types;
   logic        counted;
+  logic [3:0]  counter_clear;
 
   assign counted = advance && s5_valid && !s5_clear;
 
+  // A reset or a write clears a counter. Kept as one condition each, so that
+  // it maps onto the flip-flops' own reset.
+  for (genvar i = 0; i < 4; i++) begin : g_counter_clear
+    assign counter_clear[i] = rst || (reg_stb && reg_we && counter_addr && reg_addr[1:0] == 2'(i));
+  end
+
   always_ff @(posedge clk) begin
-    if (counted && count_unknown)
-      unknown_instruments <= unknown_instruments + 32'd1;
-    if (counted && count_off_band)
-      off_band_prices <= off_band_prices + 32'd1;
-    if (counted && count_off_tick)
-      off_tick_prices <= off_tick_prices + 32'd1;
-    if (counted && count_invalid)
-      invalid_types <= invalid_types + 32'd1;
-
-    if (reg_stb && reg_we && counter_addr)
-      case (reg_addr[1:0])
-        2'd0:    unknown_instruments <= '0;
-        2'd1:    off_band_prices     <= '0;
-        2'd2:    off_tick_prices     <= '0;
-        default: invalid_types       <= '0;
-      endcase
-
-    if (rst) begin
+    if (counter_clear[0])
       unknown_instruments <= '0;
-      off_band_prices     <= '0;
-      off_tick_prices     <= '0;
-      invalid_types       <= '0;
-    end
+    else if (counted && count_unknown)
+      unknown_instruments <= unknown_instruments + 32'd1;
+
+    if (counter_clear[1])
+      off_band_prices <= '0;
+    else if (counted && count_off_band)
+      off_band_prices <= off_band_prices + 32'd1;
+
+    if (counter_clear[2])
+      off_tick_prices <= '0;
+    else if (counted && count_off_tick)
+      off_tick_prices <= off_tick_prices + 32'd1;
+
+    if (counter_clear[3])
+      invalid_types <= '0;
+    else if (counted && count_invalid)
+      invalid_types <= invalid_types + 32'd1;
   end
 
   // ==========================================================================

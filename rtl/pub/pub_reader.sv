@@ -19,11 +19,13 @@ module pub_reader #(
   input  logic [3:0]                                clear_all,
 
   // --------------------------------------------------------------------------
-  // Decoder tables
+  // Decoder table read ports, index segment
   // --------------------------------------------------------------------------
-  input  logic [1:0][SLOTS-1:0][31:0]               table_code,
-  input  logic [1:0][SLOTS-1:0][lob_pkg::PRICE_W-1:0] table_limit_down,
-  input  logic [1:0][SLOTS-1:0][15:0]               table_tick_size,
+  output logic [1:0]                                table_read,
+  output logic [lob_pkg::SLOT_W-1:0]                table_slot,
+  output logic [1:0]                                table_field,
+  input  logic [1:0]                                table_grant,
+  input  logic [1:0][31:0]                          table_data,
 
   // --------------------------------------------------------------------------
   // Record stores
@@ -47,31 +49,15 @@ module pub_reader #(
   output logic [6:0]                                dirty_pending
 );
 
-  // Instruments are numbered segment * 32 + slot, as in the record.
-  localparam int INSTRUMENTS = 64;
+  // The dirty flags are numbered segment * SLOTS + slot.
+  localparam int INSTRUMENTS = 2 * SLOTS;
+  localparam int GROUPS      = (INSTRUMENTS + 7) / 8;
 
-  function automatic logic [INSTRUMENTS-1:0] slot_mask();
-    logic [INSTRUMENTS-1:0] mask;
-    mask = '0;
-    for (int seg = 0; seg < 2; seg++)
-      for (int s = 0; s < SLOTS; s++)
-        mask[seg*32+s] = 1'b1;
-    return mask;
-  endfunction
-
-  localparam logic [INSTRUMENTS-1:0] VALID_MASK = slot_mask();
-
-  // Flat copies, because Icarus cannot index the packed arrays by loop
+  // Flat copy, because Icarus cannot index the packed array by loop
   // variables.
-  logic [4*SLOTS-1:0]                   dirty_set_bits;
-  logic [2*SLOTS*32-1:0]                code_bits;
-  logic [2*SLOTS*lob_pkg::PRICE_W-1:0]  limit_down_bits;
-  logic [2*SLOTS*16-1:0]                tick_size_bits;
+  logic [4*SLOTS-1:0] dirty_set_bits;
 
-  assign dirty_set_bits  = dirty_set;
-  assign code_bits       = table_code;
-  assign limit_down_bits = table_limit_down;
-  assign tick_size_bits  = table_tick_size;
+  assign dirty_set_bits = dirty_set;
 
   // ==========================================================================
   // Dirty flags
@@ -88,13 +74,13 @@ module pub_reader #(
         for (int s = 0; s < SLOTS; s++)
           if (dirty_set_bits[(seg*2+side)*SLOTS+s] || clear_all[seg*2+side] ||
               (commit_valid[seg*2+side] && commit_slot[seg*2+side] == 5'(s)))
-            dirty_raise[seg*32+s] = 1'b1;
+            dirty_raise[seg*SLOTS+s] = 1'b1;
   end
 
   // A raise in the cycle of the take wins over the drop.
   always_ff @(posedge clk) begin
     if (rst || release_pulse)
-      dirty <= VALID_MASK;
+      dirty <= '1;
     else
       dirty <= (dirty & ~dirty_drop) | dirty_raise;
   end
@@ -102,55 +88,62 @@ module pub_reader #(
   // --------------------------------------------------------------------------
   // Round-robin pick
   // --------------------------------------------------------------------------
-  // The pick takes three cycles. It may lag the flags, which is safe because
-  // only the reader clears a flag and it never takes twice within that time.
-  logic [INSTRUMENTS-1:0] above;
-  logic [INSTRUMENTS-1:0] request;
-  logic [INSTRUMENTS-1:0] chosen;
-  logic [INSTRUMENTS-1:0] pick_onehot;
-  logic [5:0]             pick_index;
-  logic                   pick_valid;
-  logic                   chosen_valid;
+  // A scan pointer visits one instrument a cycle and stops on the first dirty
+  // one until the reader takes it, so instruments are taken in cyclic order
+  // from the last one taken. A held pick cannot go stale, because only the
+  // take clears a flag.
+  logic [5:0]                 scan;
+  logic                       scan_segment;
+  logic [lob_pkg::SLOT_W-1:0] scan_slot;
+  logic [5:0]                 pick_index;
+  logic                       pick_segment;
+  logic [lob_pkg::SLOT_W-1:0] pick_slot;
+  logic                       pick_valid;
 
   always_ff @(posedge clk) begin
-    request      <= (|(dirty & above)) ? (dirty & above) : dirty;
-    chosen       <= request & (~request + 1'b1);
-    chosen_valid <= |request;
-    pick_onehot  <= chosen;
-    pick_valid   <= chosen_valid;
-    for (int b = 0; b < 6; b++) begin
-      pick_index[b] <= 1'b0;
-      for (int i = 0; i < INSTRUMENTS; i++)
-        if (i[b] && chosen[i])
-          pick_index[b] <= 1'b1;
+    if (rst) begin
+      scan         <= '0;
+      scan_segment <= 1'b0;
+      scan_slot    <= '0;
+      pick_valid   <= 1'b0;
+    end else if (!pick_valid || take) begin
+      pick_valid   <= dirty[scan];
+      pick_index   <= scan;
+      pick_segment <= scan_segment;
+      pick_slot    <= scan_slot;
+      if (scan_slot == lob_pkg::SLOT_W'(SLOTS - 1)) begin
+        scan_slot    <= '0;
+        scan_segment <= !scan_segment;
+      end else begin
+        scan_slot <= scan_slot + 1'b1;
+      end
+      scan <= (scan == 6'(INSTRUMENTS - 1)) ? 6'd0 : scan + 6'd1;
     end
   end
 
-  assign dirty_drop = take ? pick_onehot : '0;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      above <= '0;
-    else if (take)
-      for (int i = 0; i < INSTRUMENTS; i++)
-        above[i] <= i > pick_index;
+  always_comb begin
+    dirty_drop = '0;
+    if (take)
+      dirty_drop[pick_index] = 1'b1;
   end
 
   // --------------------------------------------------------------------------
   // Pending count
   // --------------------------------------------------------------------------
-  logic [7:0][3:0] group_count;
-  logic [7:0][3:0] group_sum;
-  logic [6:0]      total_sum;
+  logic [GROUPS*8-1:0]   dirty_padded;
+  logic [GROUPS-1:0][3:0] group_count;
+  logic [GROUPS-1:0][3:0] group_sum;
+  logic [6:0]            total_sum;
 
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
+    dirty_padded = (GROUPS*8)'(dirty);
+    for (int g = 0; g < GROUPS; g++) begin
       group_sum[g] = '0;
       for (int i = 0; i < 8; i++)
-        group_sum[g] = group_sum[g] + 4'(dirty[g*8+i]);
+        group_sum[g] = group_sum[g] + 4'(dirty_padded[g*8+i]);
     end
     total_sum = '0;
-    for (int g = 0; g < 8; g++)
+    for (int g = 0; g < GROUPS; g++)
       total_sum = total_sum + 7'(group_count[g]);
   end
 
@@ -162,13 +155,14 @@ module pub_reader #(
   // ==========================================================================
   // Reader
   // ==========================================================================
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
     S_SETTLE,
     S_ISSUE,
     S_READ,
     S_LOAD,
     S_LEVELS,
+    S_TABLE,
     S_HEADER,
     S_DONE
   } state_t;
@@ -178,10 +172,10 @@ module pub_reader #(
   logic                       side;
   logic                       segment;
   logic [lob_pkg::SLOT_W-1:0] slot;
-  logic [INSTRUMENTS-1:0]     selected;
   logic [1:0]                 engine;
   logic                       conflict;
   logic                       sample;
+  logic                       table_taken;
 
   assign engine = {segment, side};
   assign take   = state == S_IDLE && pick_valid && fifo_space && !flush;
@@ -251,12 +245,16 @@ module pub_reader #(
           if (step == 4'd9) begin
             step <= '0;
             if (side) begin
-              state <= S_HEADER;
+              state <= S_TABLE;
             end else begin
               state <= S_ISSUE;
               side  <= 1'b1;
             end
           end
+        end
+        S_TABLE: begin
+          if (table_taken && table_field == 2'd3)
+            state <= S_HEADER;
         end
         S_HEADER: begin
           step <= step + 4'd1;
@@ -275,9 +273,8 @@ module pub_reader #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      segment  <= pick_index[5];
-      slot     <= pick_index[4:0];
-      selected <= pick_onehot;
+      segment <= pick_segment;
+      slot    <= pick_slot;
     end
   end
 
@@ -361,30 +358,42 @@ module pub_reader #(
   // --------------------------------------------------------------------------
   // Instrument table entry
   // --------------------------------------------------------------------------
+  // Read after both sides are sampled, so the entry is the one in force at
+  // their sequence points or a later commit. Words 0 to 3 are the code, the
+  // two halves of the limit-down price and the tick size.
   logic [31:0]                  entry_code;
   logic [lob_pkg::PRICE_W-1:0]  entry_limit_down;
   logic [15:0]                  entry_tick_size;
-  logic [31:0]                  table_code_sel;
-  logic [lob_pkg::PRICE_W-1:0]  table_limit_down_sel;
-  logic [15:0]                  table_tick_size_sel;
+  logic                         entry_capture;
+  logic [1:0]                   entry_field;
+  logic [31:0]                  entry_word;
 
-  always_comb begin
-    table_code_sel       = '0;
-    table_limit_down_sel = '0;
-    table_tick_size_sel  = '0;
-    for (int seg = 0; seg < 2; seg++)
-      for (int s = 0; s < SLOTS; s++)
-        if (selected[seg*32+s]) begin
-          table_code_sel       |= code_bits[(seg*SLOTS+s)*32 +: 32];
-          table_limit_down_sel |= limit_down_bits[(seg*SLOTS+s)*lob_pkg::PRICE_W +: lob_pkg::PRICE_W];
-          table_tick_size_sel  |= tick_size_bits[(seg*SLOTS+s)*16 +: 16];
-        end
+  assign table_read  = (state == S_TABLE) ? {segment, !segment} : 2'b00;
+  assign table_slot  = slot;
+  assign table_taken = state == S_TABLE && table_grant[segment];
+
+  always_ff @(posedge clk) begin
+    if (state != S_TABLE)
+      table_field <= '0;
+    else if (table_taken)
+      table_field <= table_field + 2'd1;
   end
 
   always_ff @(posedge clk) begin
-    entry_code       <= table_code_sel;
-    entry_limit_down <= table_limit_down_sel;
-    entry_tick_size  <= table_tick_size_sel;
+    entry_capture <= table_taken;
+    entry_field   <= table_field;
+  end
+
+  assign entry_word = table_data[segment];
+
+  always_ff @(posedge clk) begin
+    if (entry_capture)
+      case (entry_field)
+        2'd0: entry_code              <= entry_word;
+        2'd1: entry_limit_down[31:0]  <= entry_word;
+        2'd2: entry_limit_down[63:32] <= entry_word;
+        2'd3: entry_tick_size         <= entry_word[15:0];
+      endcase
   end
 
   // --------------------------------------------------------------------------

@@ -23,11 +23,13 @@ module publisher #(
   input  logic [3:0]                                  clear_all,
 
   // --------------------------------------------------------------------------
-  // Decoder live tables, index segment
+  // Decoder table read ports, index segment
   // --------------------------------------------------------------------------
-  input  logic [1:0][SLOTS-1:0][31:0]                 table_code,
-  input  logic [1:0][SLOTS-1:0][lob_pkg::PRICE_W-1:0] table_limit_down,
-  input  logic [1:0][SLOTS-1:0][15:0]                 table_tick_size,
+  output logic [1:0]                                  table_read,
+  output logic [lob_pkg::SLOT_W-1:0]                  table_slot,
+  output logic [1:0]                                  table_field,
+  input  logic [1:0]                                  table_grant,
+  input  logic [1:0][31:0]                            table_data,
 
   // --------------------------------------------------------------------------
   // tx_clk register target
@@ -94,9 +96,11 @@ module publisher #(
     .stale            (stale),
     .dirty_set        (dirty_set),
     .clear_all        (clear_all),
-    .table_code       (table_code),
-    .table_limit_down (table_limit_down),
-    .table_tick_size  (table_tick_size),
+    .table_read       (table_read),
+    .table_slot       (table_slot),
+    .table_field      (table_field),
+    .table_grant      (table_grant),
+    .table_data       (table_data),
     .store_empty      (store_empty),
     .read_select      (read_select),
     .read_addr        (read_addr),

@@ -14,6 +14,25 @@ module rgmii_tx (
   output logic [3:0] txd
 );
 
+  // --------------------------------------------------------------------------
+  // Reset on the tx_clk edges
+  // --------------------------------------------------------------------------
+  // The DDR cells are cleared from copies of the reset taken on both tx_clk
+  // edges, so the pins change midway between TXC edges and within half a
+  // period. The raw asynchronous reset would change them at any phase of TXC
+  // and break the PHY's setup or hold.
+  logic rst_rise;
+  logic rst_fall;
+  logic rst_edge;
+
+  always_ff @(posedge clk)
+    rst_rise <= rst;
+
+  always_ff @(negedge clk)
+    rst_fall <= rst;
+
+  assign rst_edge = rst_rise | rst_fall;
+
 `ifdef LOB_BEHAVIOURAL
 
   // Behavioural ODDRX1F for simulation only
@@ -22,8 +41,8 @@ module rgmii_tx (
   logic       rise_ctl;
   logic       fall_ctl;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_edge)
+    if (rst_edge) begin
       rise_data <= '0;
       fall_data <= '0;
       rise_ctl  <= 1'b0;
@@ -36,8 +55,8 @@ module rgmii_tx (
     end
 
   // the cell's reset clears its output at once
-  assign txd    = rst ? 4'd0 : clk ? rise_data : fall_data;
-  assign tx_ctl = rst ? 1'b0 : clk ? rise_ctl : fall_ctl;
+  assign txd    = rst_edge ? 4'd0 : clk ? rise_data : fall_data;
+  assign tx_ctl = rst_edge ? 1'b0 : clk ? rise_ctl : fall_ctl;
   assign txc    = clk90;
 
 `else
@@ -48,7 +67,7 @@ module rgmii_tx (
   for (genvar i = 0; i < 4; i++) begin : g_txd
     ODDRX1F u_txd (
       .SCLK (clk),
-      .RST  (rst),
+      .RST  (rst_edge),
       .D0   (data[i]),
       .D1   (data[i+4]),
       .Q    (txd[i])
@@ -57,7 +76,7 @@ module rgmii_tx (
 
   ODDRX1F u_ctl (
     .SCLK (clk),
-    .RST  (rst),
+    .RST  (rst_edge),
     .D0   (enable),
     .D1   (enable ^ error),
     .Q    (tx_ctl)

@@ -206,9 +206,11 @@ module lob_top
   logic [1:0]                     cmd_valid;
   logic [3:0]                     cmd_ready;
   eng_cmd_t [1:0]                 cmd;
-  logic [1:0][SLOTS-1:0][31:0]    table_code;
-  logic [1:0][SLOTS-1:0][63:0]    table_limit_down;
-  logic [1:0][SLOTS-1:0][15:0]    table_tick_size;
+  logic [1:0]                     table_read;
+  logic [SLOT_W-1:0]              table_slot;
+  logic [1:0]                     table_field;
+  logic [1:0]                     table_grant;
+  logic [1:0][31:0]               table_data;
   logic [1:0][31:0]               arb_rdata;
   logic [1:0][31:0]               dec_rdata;
   logic [3:0][31:0]               eng_rdata;
@@ -253,9 +255,11 @@ module lob_top
       .reg_addr         (reg_addr[segment]),
       .reg_wdata        (reg_wdata[segment]),
       .reg_rdata        (dec_rdata[segment]),
-      .table_code       (table_code[segment]),
-      .table_limit_down (table_limit_down[segment]),
-      .table_tick_size  (table_tick_size[segment])
+      .table_read       (table_read[segment]),
+      .table_slot       (table_slot),
+      .table_field      (table_field),
+      .table_grant      (table_grant[segment]),
+      .table_data       (table_data[segment])
     );
   end
 
@@ -431,9 +435,11 @@ module lob_top
     .stale            (stale),
     .dirty_set        (dirty_set),
     .clear_all        (clear_all),
-    .table_code       (table_code),
-    .table_limit_down (table_limit_down),
-    .table_tick_size  (table_tick_size),
+    .table_read       (table_read),
+    .table_slot       (table_slot),
+    .table_field      (table_field),
+    .table_grant      (table_grant),
+    .table_data       (table_data),
     .reg_stb          (reg_stb[8]),
     .reg_we           (reg_we[8]),
     .reg_addr         (reg_addr[8]),
