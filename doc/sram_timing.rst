@@ -8,20 +8,22 @@ SRAM Interface Timing Budget
 The SRAM controller drives a 512K x 36 pipelined no-turnaround synchronous
 SRAM at 3.3 V from the right-side banks 2 and 3. It issues one access per
 ``sram_clk`` cycle at 125 MHz on both grades. Every address and control
-output, every data output and every data input is registered in the I/O cell
-of its pin, clocked by ``sram_clk``, so its delay to or from the pad is fixed
-by the cell and not by placement. The SRAM clock is ``sram_capture_clk``
-forwarded through an ODDRX1F with D0 low and D1 high, so it rises on the
-falling edge of ``sram_capture_clk``. With the PLL wrappers as generated,
-``sram_capture_clk`` lags ``sram_clk`` by 90 degrees (2.0 ns), the SRAM clock
-rises 6.0 ns after ``sram_clk``, and every output changes 2.0 ns after an SRAM
-clock edge.
+output, every data output, every data output enable and every data input is
+registered in the I/O cell of its pin, clocked by ``sram_clk``, so its delay
+to or from the pad is fixed by the cell and not by placement. The SRAM clock
+is ``sram_capture_clk`` forwarded through an ODDRX1F with D0 low and D1 high,
+so it rises on the falling edge of ``sram_capture_clk``. With the PLL
+wrappers as generated, ``sram_capture_clk`` lags ``sram_clk`` by 67.5 degrees
+(1.5 ns) on grade 8, the SRAM clock rises 5.5 ns after ``sram_clk``, and
+every output changes 2.5 ns after an SRAM clock edge. On grade 7 the phase is
+63 degrees (1.4 ns), and the outputs change 2.6 ns after an SRAM clock edge.
 
-The data output enables are the exception. The top level builds the
-tristate with an active-high enable, and the placer puts an inverter in front
-of the pad's active-low T input, which keeps the enable register out of the
-I/O cell. Each DQ pin has its own enable register in the fabric beside its
-pad. Their delay is bounded from the routed design in Section 3.
+The DQ pads are instantiated as BB cells, so that each pin's active-low
+enable register drives the pad's T input with no inverter and is packed into
+the I/O cell beside the pin's data output and input registers. The three
+registers of a pin share the cell's reset, so all of them are reset by
+``rst_sram``. A tristate written in RTL would leave an inverter in front of T
+and keep the enable register in the fabric.
 
 No fabric path connects ``sram_clk`` and ``sram_capture_clk``. The ODDRX1F
 has constant data inputs, so the relation between the two clocks is fixed by
@@ -133,14 +135,9 @@ harness. They are listed below.
    * - input register clock to output
      - 0.50 ns
      - nextpnr
-   * - enable register to pad T input, worst of three seeds on each grade
-     - 2.45 ns
-     - nextpnr
-   * - enable path later than an I/O register output, at most
-     - 2.0 ns
-     - nextpnr, less 0.45 ns assumed for the I/O cell
-   * - enable path later than an I/O register output, at least
-     - 1.0 ns
+   * - output enable register to pad driving or released, as an output
+       change
+     - 2.2 ns to 3.8 ns
      - assumed
 
 The board figures are assumed for traces of 45 mm to 90 mm at 6.7 ps/mm.
@@ -167,18 +164,18 @@ R min = 3.3 ns and R max = 6.5 ns.
 The forwarded clock and the outputs leave identical I/O cells on the same
 clock tree, so their clock to pad delays cancel and only their skew enters.
 An output changes θ = 8.0 ns - φ after an SRAM edge, where φ is the delay
-of the SRAM clock behind ``sram_clk`` (6.0 ns at 90 degrees). The budget at
+of the SRAM clock behind ``sram_clk`` (5.5 ns at 67.5 degrees). The budget at
 the SRAM pins is listed below.
 
-.. list-table:: Output budget at 90 degrees
+.. list-table:: Output budget at 67.5 degrees
    :header-rows: 1
 
    * - Item
      - Setup (ns)
      - Hold (ns)
    * - window after or before the SRAM edge
-     - 6.0
-     - 2.0
+     - 5.5
+     - 2.5
    * - output skew
      - -0.4
      - -0.4
@@ -192,8 +189,8 @@ the SRAM pins is listed below.
      - -1.4
      - -0.4
    * - Margin
-     - 3.9
-     - 0.9
+     - 3.4
+     - 1.4
 
 5 Read Capture
 ==============
@@ -209,12 +206,13 @@ edge c + 3, 24.0 ns. The margins are derived below.
     setup margin = 24.0 - (8.0 + φ + R max + tCO) - 0.2 setup - 0.2 edge error
     hold margin  = (16.0 + φ + R min + tOH) - 24.0 - 0.3 hold - 0.2 edge error
 
-At 90 degrees the setup margin is 0.0 ns and the hold margin is 1.8 ns with
-the assumed figures, so the read has no setup margin at the slow corner. The
-phase of ``sram_capture_clk`` is the adjustment. An earlier phase moves the
-SRAM clock, and with it the read window, earlier against the sampling edge,
-and it moves the outputs later after the SRAM edge. The margins against the
-phase are listed below.
+With the assumed figures the read setup margin is 6.0 ns - φ and the read
+hold margin is φ - 4.2 ns, and the output margins of Section 4 are
+φ - 2.1 ns and 6.9 ns - φ. At 90 degrees the read has no setup margin at the
+slow corner. An earlier phase moves the SRAM clock, and with it the read
+window, earlier against the sampling edge, and it moves the outputs later
+after the SRAM edge. The margins against the phase are listed below, with the
+bus turnaround overlaps of Section 6, which grow as the phase falls.
 
 .. list-table:: Margins against the phase of ``sram_capture_clk``
    :header-rows: 1
@@ -225,30 +223,58 @@ phase are listed below.
      - Output hold
      - Read setup
      - Read hold
+     - Write then read overlap
+     - Read then write overlap
    * - 45 degrees (1.0 ns)
      - 5.0 ns
      - 2.9 ns
      - 1.9 ns
      - 1.0 ns
      - 0.8 ns
-   * - 67.5 degrees (1.5 ns)
+     - 2.0 ns
+     - none
+   * - 52.5 degrees (1.17 ns)
+     - 5.17 ns
+     - 3.07 ns
+     - 1.73 ns
+     - 0.83 ns
+     - 0.97 ns
+     - 1.83 ns
+     - 0.17 ns
+   * - 63 degrees (1.4 ns), grade 7
+     - 5.4 ns
+     - 3.3 ns
+     - 1.5 ns
+     - 0.6 ns
+     - 1.2 ns
+     - 1.6 ns
+     - 0.4 ns
+   * - 67.5 degrees (1.5 ns), grade 8
      - 5.5 ns
      - 3.4 ns
      - 1.4 ns
      - 0.5 ns
      - 1.3 ns
+     - 1.5 ns
+     - 0.5 ns
    * - 90 degrees (2.0 ns)
      - 6.0 ns
      - 3.9 ns
      - 0.9 ns
      - 0.0 ns
      - 1.8 ns
+     - 1.0 ns
+     - 1.0 ns
 
-A phase of 67.5 degrees leaves at least 0.5 ns on every edge. It is 9 steps
-of the grade-8 VCO. On grade 7 the nearest steps are 1.4 ns and 1.6 ns, which
-give read setup margins of 0.6 ns and 0.4 ns. The figures must be replaced by
-those of the fitted parts and the board, and the phase chosen again from this
-table.
+The read margins are equal at φ = 5.1 ns (49.5 degrees), 0.9 ns each, but
+that phase adds 0.4 ns of contention on every write followed by a read. The
+phase is set to 67.5 degrees on grade 8, 9 steps of its VCO, which leaves at
+least 0.5 ns on every edge while a write followed by a read overlaps by
+1.5 ns. Each earlier step adds 0.17 ns to both the read setup margin and that
+overlap. On grade 7 the nearest steps are 63 and 72 degrees (1.4 ns and
+1.6 ns), which give read setup margins of 0.6 ns and 0.4 ns, so grade 7 uses
+63 degrees, 7 steps of its VCO. The figures must be replaced by those of the
+fitted parts and the board, and the phase chosen again from this table.
 
 The same check was run in simulation with the controller's pipeline, a
 pipelined SRAM model with the figures of Section 3 and transport delays for
@@ -264,35 +290,34 @@ The controller issues reads and writes back to back with no idle cycle. A
 write followed by a read needs the FPGA to release DQ after tH and before the
 SRAM drives at tCLZ, both counted from the same SRAM edge. That window is
 0.6 ns wide and no single clock phase meets it. A read followed by a write
-needs the FPGA to drive no earlier than tCHZ. The overlaps at the SRAM pins
-are listed below.
+needs the FPGA to drive no earlier than tCHZ. The enable leaves the I/O cell
+with the data, so the FPGA starts and stops driving θ after an SRAM edge. The
+overlaps at the SRAM pins on grade 8 are listed below.
 
-.. list-table:: Turnaround overlap at 90 degrees
+.. list-table:: Turnaround overlap at 67.5 degrees
    :header-rows: 1
 
    * - Sequence
      - FPGA drive ends or starts
      - SRAM drive starts or ends
      - Overlap
-   * - write then read, enable in the fabric
-     - 2.0 ns + 2.0 ns
+   * - write then read
+     - 2.5 ns
      - 1.0 ns
-     - 3.0 ns
-   * - write then read, enable in the I/O cell
-     - 2.0 ns
-     - 1.0 ns
-     - 1.0 ns
+     - 1.5 ns
    * - read then write
-     - 2.0 ns + 1.0 ns
+     - 2.5 ns
      - 3.0 ns
-     - none
+     - 0.5 ns
 
-The write data of a write that follows a read is on the pins 4.0 ns after
-the SRAM edge at the latest, which leaves 1.9 ns of setup. Note that the
-simulation sees the 1.0 ns overlap only, because it has no fabric delay. An
-overlap of 3.0 ns on every write followed by a read is contention between two
-3.3 V drivers. Moving the enable into the I/O cell needs an active-low enable
-that reaches the pad's T input with no inverter.
+With the enable register in the fabric the write followed by a read
+overlapped by 3.0 ns at 90 degrees, because the enable path added up to
+2.0 ns, and a read followed by a write had none. On grade 7 the overlaps are
+1.6 ns and 0.4 ns. Both are contention between two 3.3 V drivers at a change
+of bus direction. Only an idle cycle between the two accesses removes them,
+and the controller does not insert one. The write data of a write that
+follows a read reaches the pins together with its enable, so the output
+budget of Section 4 applies to it.
 
 7 Clocks
 ========
@@ -320,13 +345,16 @@ register. The longest is 1.32 ns from ``book_clk`` to ``sram_clk`` and
 1.61 ns from ``sram_clk`` to ``book_clk``, below the 8.0 ns of one
 ``sram_clk`` period. Placed with the top level's tristate and the pin
 constraints of the device, the unit meets ``sram_clk`` at 154 MHz and
-``book_clk`` at 139 MHz on grade 8.
+``book_clk`` at 139 MHz on grade 8. These figures were taken with the
+enable registers in the fabric and the capture clock at 90 degrees, and they
+were not repeated after either change.
 
 8 Resets
 ========
 
 While ``rst_sram`` is asserted, CE#, WE# and OE# are high, DQ is released and
-ZZ is low. The address holds zero. The pin registers reset asynchronously,
+ZZ is low. The address holds zero, the data output registers hold ones and
+the data input registers hold zero. The pin registers reset asynchronously,
 so the first SRAM edge after the assertion can see a setup or hold violation
 on CE# or WE#, and a write in progress is cut. The array is not trusted after
 an ``sram_clk`` reset in any case. A ``book_clk`` reset alone stops the issue

@@ -52,11 +52,17 @@ module ab_arbiter
   // ==========================================================================
   logic                  synced;
   logic [SEQ_W-1:0]      expected;
+  logic                  load_pending;
+  logic                  load_line;
+  logic                  marker_next;
+  logic                  load_cycle;
+  logic [1:0]            loading;
   logic [31:0]           line_timeout;
 
-  logic [1:0][SEQ_W-1:0] last_end;
   logic [1:0][SEQ_W-1:0] next_seq;
   logic [1:0][5:0]       remaining;
+  logic [1:0]            end_cleared;
+  logic [1:0][SEQ_W-1:0] next_seq_next;
   logic [1:0]            held;
   logic [1:0]            discarding;
   logic [1:0][31:0]      silence;
@@ -87,6 +93,12 @@ module ab_arbiter
   // two decisions that touch one line are a cycle apart. With the FIFO's
   // two-cycle fetch after a take, a backlog drains one entry every three
   // cycles on each line.
+  //
+  // The last end of a line is not stored. Once a datagram's messages are all
+  // taken, next_seq equals its first number plus its count. A header that
+  // meets a datagram cut by a flush first steps next_seq over the missing
+  // messages, one a cycle and unclassified meanwhile, and a hold timeout
+  // marks the last end as zero instead.
   logic [1:0] fresh;
   logic [1:0] head_header;
   logic [1:0] head_sync;
@@ -99,11 +111,30 @@ module ab_arbiter
   logic [1:0] head_equal;
   logic [1:0] head_beyond;
   logic [1:0] head_quiet;
-  logic       a_lower;
+  logic       b_lower;
+  logic [1:0] below_end;
 
   logic [1:0] pop;
+  logic [1:0] catch_up;
   logic       expected_changed;
   logic       hold_expired;
+
+  for (genvar l = 0; l < 2; l++) begin : g_catch_up
+    assign catch_up[l] = line_valid[l] && header[l].header && remaining[l] != 6'd0
+                         && !load_pending && !marker_next;
+  end
+
+  // Line A's header compare also tells, while both heads are messages,
+  // whether line B's head is the lower one.
+  seq_select_below u_below_a (
+    .select_first (header[0].seq),
+    .select       (header[0].header),
+    .value        (next_seq[1]),
+    .limit        (next_seq[0]),
+    .below        (below_end[0])
+  );
+
+  assign below_end[1] = header[1].seq < next_seq[1];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -115,7 +146,7 @@ module ab_arbiter
       logic live;
 
       is_header = header[l].header;
-      step      = header[l].seq < last_end[l];
+      step      = !end_cleared[l] && below_end[l];
       below     = next_seq[l] < expected;
       equal     = next_seq[l] == expected;
       open      = remaining[l] != 6'd0;
@@ -133,8 +164,8 @@ module ab_arbiter
       head_beyond[l]  <= live && !below && !equal;
       head_quiet[l]   <= !is_header && (!live || below);
     end
-    a_lower <= next_seq[0] < next_seq[1];
-    fresh   <= line_valid & ~pop & {2{!expected_changed && !hold_expired}};
+    b_lower <= below_end[0];
+    fresh   <= line_valid & ~pop & ~catch_up & {2{!expected_changed && !hold_expired}};
     if (rst)
       fresh <= '0;
   end
@@ -201,10 +232,7 @@ module ab_arbiter
   logic       forward_line;
   logic       event_line;
   logic       emit;
-  logic       load_pending;
-  logic       load_line;
   logic       load_marker;
-  logic       marker_next;
 
   assign out_free       = !out_valid || out_ready;
   assign marker_waiting = out_valid && out_msg.gap && !out_ready;
@@ -246,7 +274,7 @@ module ab_arbiter
   end
 
   assign gap_skew    = !both_beyond && !(|gap_down);
-  assign resume_line = both_beyond ? !a_lower : !beyond[0];
+  assign resume_line = both_beyond ? b_lower : !beyond[0];
 
   // A copy equal to E on line B is a duplicate once line A forwards it.
   assign take_header     = local_ok & header_local;
@@ -260,25 +288,50 @@ module ab_arbiter
   assign event_line       = take_gap ? resume_line
                           : (take_sync[1] || take_restart[1] || take_backstop[1]);
   assign expected_changed = |(take_sync | take_restart | take_forward | take_backstop)
-                          || take_gap || load_pending;
+                          || take_gap || load_pending || marker_next;
   assign emit             = |take_forward || marker_next;
 
   // ==========================================================================
   // Expected number
   // ==========================================================================
-  // After a sync or restart, E is loaded from next_seq one cycle later. A
-  // marker goes out in the cycle after E settles and carries E - 1. No
-  // decision falls in between, because no class is fresh while E moves, so
-  // the marker still goes ahead of every later item.
-  always_ff @(posedge clk) begin
-    load_pending <= |(take_sync | take_restart);
-    load_line    <= event_line;
-    load_marker  <= |take_restart;
-    marker_next  <= |take_backstop || take_gap || (load_pending && load_marker);
+  // Every event other than a forward loads E from next_seq one cycle later.
+  // An event with a marker loads E - 1 first, and the marker goes out with
+  // that value in the next cycle, while E takes its own value. No decision
+  // falls in between, because no class is fresh while E moves, so the marker
+  // still goes ahead of every later item.
+  //
+  // Each line has one adder. It adds one for a take, a catch-up and a
+  // forward, which needs E + 1 and finds it there because the forwarded head
+  // equals E. While E loads from the line it adds minus one or zero, and no
+  // take or catch-up moves that line then.
+  assign load_cycle = load_pending || marker_next;
 
-    if (|take_forward || load_pending || |take_backstop || take_gap)
-      expected <= |at_expected ? expected + 64'd1
-                               : next_seq[load_pending ? load_line : event_line];
+  // The header select shares the adder's carry chain, so it must not depend
+  // on the decision. It follows the head itself, which holds while its class
+  // is fresh, and a pop of that header then loads its number.
+  for (genvar l = 0; l < 2; l++) begin : g_next
+    assign loading[l] = load_cycle && load_line == 1'(l);
+
+    seq_select_add u_next (
+      .select_first (header[l].seq),
+      .select       (header[l].header && !catch_up[l] && !loading[l]),
+      .value        (next_seq[l]),
+      .add_one      (!loading[l]),
+      .less_one     (loading[l] && load_pending && load_marker),
+      .result       (next_seq_next[l])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    load_pending <= |(take_sync | take_restart | take_backstop) || take_gap;
+    load_marker  <= |(take_restart | take_backstop) || take_gap;
+    marker_next  <= load_pending && load_marker;
+
+    if (|(take_sync | take_restart | take_backstop) || take_gap)
+      load_line <= event_line;
+
+    if (|take_forward || load_cycle)
+      expected <= next_seq_next[load_cycle ? load_line : forward_line];
 
     if (|take_sync)
       synced <= 1'b1;
@@ -297,33 +350,33 @@ module ab_arbiter
   // ==========================================================================
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
+      if ((pop[l] && (head_header[l] || head_counted[l])) || catch_up[l])
+        next_seq[l] <= next_seq_next[l];
+
       if (pop[l] && head_header[l]) begin
-        last_end[l]   <= header[l].seq + 64'(header[l].count);
-        next_seq[l]   <= header[l].seq;
-        remaining[l]  <= header[l].count;
-        discarding[l] <= held[l] && !head_step[l];
+        remaining[l]   <= header[l].count;
+        end_cleared[l] <= 1'b0;
+        discarding[l]  <= held[l] && !head_step[l];
         if (head_step[l])
           held[l] <= 1'b0;
-      end else if (pop[l] && head_counted[l]) begin
-        next_seq[l]  <= next_seq[l] + 64'd1;
+      end else if ((pop[l] && head_counted[l]) || catch_up[l])
         remaining[l] <= remaining[l] - 6'd1;
-      end
 
       if (take_restart[1-l] || take_backstop[1-l])
         held[l] <= 1'b1;
 
       if (hold_expired && held[l]) begin
-        held[l]     <= 1'b0;
-        last_end[l] <= '0;
+        held[l]        <= 1'b0;
+        end_cleared[l] <= 1'b1;
       end
     end
 
     if (rst) begin
-      last_end   <= '0;
-      next_seq   <= '0;
-      remaining  <= '0;
-      held       <= '0;
-      discarding <= '0;
+      next_seq    <= '0;
+      remaining   <= '0;
+      end_cleared <= '0;
+      held        <= '0;
+      discarding  <= '0;
     end
   end
 
@@ -418,7 +471,7 @@ module ab_arbiter
   always_comb begin
     item            = '0;
     item.gap        = marker_next;
-    item.seq        = expected + {SEQ_W{marker_next}};
+    item.seq        = expected;
     if (!marker_next) begin
       item.mtype      = message[forward_line].mtype;
       item.side       = message[forward_line].side;
@@ -524,3 +577,134 @@ module ab_arbiter
   end
 
 endmodule
+
+// ============================================================================
+// Sequence carry chains
+// ============================================================================
+// Each chain takes a 2:1 select into the LUTs of its CCU2C cells, which the
+// generic adder and comparator mapping leaves in separate LUTs. The carry of
+// a half is generated only when its LUT output is low, so the LUT's value
+// with C and D low, which is also its generate term, must be right for every
+// select.
+
+// result = select ? select_first : value + (less_one ? -1 : add_one)
+module seq_select_add #(
+  parameter int WIDTH = 64
+) (
+  input  logic [WIDTH-1:0] select_first,
+  input  logic             select,
+  input  logic [WIDTH-1:0] value,
+  input  logic             add_one,
+  input  logic             less_one,
+  output logic [WIDTH-1:0] result
+);
+
+  logic [WIDTH-1:0] addend;
+
+  assign addend = {{(WIDTH - 1){less_one}}, less_one || add_one};
+
+`ifdef LOB_BEHAVIOURAL
+  assign result = select ? select_first : value + addend;
+`else
+  logic [WIDTH/2:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  // A select, B value, C addend, D select_first
+  for (genvar pair = 0; pair < WIDTH / 2; pair++) begin : g_pair
+    CCU2C #(
+      .INIT0     (16'hBE14),
+      .INIT1     (16'hBE14),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) u_carry (
+      .CIN  (carry[pair]),
+      .A0   (select),
+      .B0   (value[2 * pair]),
+      .C0   (addend[2 * pair]),
+      .D0   (select_first[2 * pair]),
+      .A1   (select),
+      .B1   (value[2 * pair + 1]),
+      .C1   (addend[2 * pair + 1]),
+      .D1   (select_first[2 * pair + 1]),
+      .S0   (result[2 * pair]),
+      .S1   (result[2 * pair + 1]),
+      .COUT (carry[pair + 1])
+    );
+  end
+`endif
+
+endmodule
+
+// below = (select ? select_first : value) < limit, unsigned
+module seq_select_below #(
+  parameter int WIDTH = 64
+) (
+  input  logic [WIDTH-1:0] select_first,
+  input  logic             select,
+  input  logic [WIDTH-1:0] value,
+  input  logic [WIDTH-1:0] limit,
+  output logic             below
+);
+
+`ifdef LOB_BEHAVIOURAL
+  assign below = (select ? select_first : value) < limit;
+`else
+  logic [WIDTH/2:0] carry;
+
+  // operand minus limit, whose carry out is set when the operand is not below
+  assign carry[0] = 1'b1;
+
+  // A select, B limit, C value, D select_first
+  for (genvar pair = 0; pair < WIDTH / 2; pair++) begin : g_pair
+    CCU2C #(
+      .INIT0     (16'hC963),
+      .INIT1     (16'hC963),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) u_carry (
+      .CIN  (carry[pair]),
+      .A0   (select),
+      .B0   (limit[2 * pair]),
+      .C0   (value[2 * pair]),
+      .D0   (select_first[2 * pair]),
+      .A1   (select),
+      .B1   (limit[2 * pair + 1]),
+      .C1   (value[2 * pair + 1]),
+      .D1   (select_first[2 * pair + 1]),
+      .S0   (),
+      .S1   (),
+      .COUT (carry[pair + 1])
+    );
+  end
+
+  assign below = !carry[WIDTH/2];
+`endif
+
+endmodule
+
+`ifndef LOB_BEHAVIOURAL
+// Port list of the ECP5 carry cell for the elaboration that precedes
+// synth_ecp5, which reads the cell's own model.
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0     = 16'h0000,
+  parameter logic [15:0] INIT1     = 16'h0000,
+  parameter string       INJECT1_0 = "YES",
+  parameter string       INJECT1_1 = "YES"
+) (
+  input  wire CIN,
+  input  wire A0,
+  input  wire B0,
+  input  wire C0,
+  input  wire D0,
+  input  wire A1,
+  input  wire B1,
+  input  wire C1,
+  input  wire D1,
+  output wire S0,
+  output wire S1,
+  output wire COUT
+);
+endmodule
+`endif

@@ -18,7 +18,7 @@ module sram_pins (
   output logic [18:0] pin_a,
   input  logic [35:0] pin_dq_in,
   output logic [35:0] pin_dq_out,
-  output logic [35:0] pin_dq_oe,
+  output logic [35:0] pin_dq_oe_n,
   output logic        pin_ce_n,
   output logic        pin_we_n,
   output logic        pin_adv_ld_n,
@@ -27,15 +27,15 @@ module sram_pins (
   output logic        pin_zz
 );
 
-  // Every register below except the data enables is packed into the I/O
-  // cell of its pin, so each one may drive nothing but its pin.
+  // Every register below is packed into the I/O cell of its pin, so each one
+  // may drive nothing but its pin.
   (* syn_useioff *) logic [18:0] address;
   (* syn_useioff *) logic        chip_enable_n;
   (* syn_useioff *) logic        write_enable_n;
   (* syn_useioff *) logic        output_enable_n;
   (* syn_useioff *) logic [35:0] data_out;
   (* syn_useioff *) logic [35:0] data_in;
-  logic [35:0]                   data_enable;
+  (* syn_useioff *) logic [35:0] data_enable_n;
 
   // ==========================================================================
   // Address and control
@@ -68,34 +68,39 @@ module sram_pins (
   // ==========================================================================
   // Data bus
   // ==========================================================================
-  always_ff @(posedge sram_clk)
-    data_out <= drive_word;
-
-  always_ff @(posedge sram_clk)
-    data_in <= pin_dq_in;
-
-  // The enable stays in the fabric because the top level builds the tristate
-  // from an active-high enable, and the inverter that the placer adds in
-  // front of the pad's active-low T input keeps it out of the I/O cell. Each
-  // pin gets its own copy, kept apart from synthesis, so that each can be
-  // placed beside its pad.
-  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_enable
+  // The three registers of a DQ pin share the reset of its I/O cell, so the
+  // data registers take rst_sram as well. A data output resets to one,
+  // because with a reset to zero it equals a tag bit of stage_3 in sram_ctrl
+  // and synthesis merges the two. The enables all equal each other and are
+  // kept apart. The enable is active low and reaches the pad's T input with
+  // no inverter.
+  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_dq
     (* keep *)
     always_ff @(posedge sram_clk or posedge rst_sram)
-      if (rst_sram) data_enable[bit_index] <= 1'b0;
-      else          data_enable[bit_index] <= drive;
+      if (rst_sram) data_out[bit_index] <= 1'b1;
+      else          data_out[bit_index] <= drive_word[bit_index];
+
+    (* keep *)
+    always_ff @(posedge sram_clk or posedge rst_sram)
+      if (rst_sram) data_in[bit_index] <= 1'b0;
+      else          data_in[bit_index] <= pin_dq_in[bit_index];
+
+    (* keep *)
+    always_ff @(posedge sram_clk or posedge rst_sram)
+      if (rst_sram) data_enable_n[bit_index] <= 1'b1;
+      else          data_enable_n[bit_index] <= !drive;
   end
 
   assign pin_dq_out   = data_out;
-  assign pin_dq_oe    = data_enable;
+  assign pin_dq_oe_n  = data_enable_n;
   assign capture_word = data_in;
 
   // ==========================================================================
   // Forwarded clock
   // ==========================================================================
   // The SRAM clock rises on the falling edge of sram_capture_clk, half a
-  // cycle after that clock's phase, so the outputs change 2 ns after an SRAM
-  // clock edge at 90 degrees.
+  // cycle after that clock's phase, so the outputs change 2.5 ns after an
+  // SRAM clock edge at 67.5 degrees.
 `ifdef LOB_BEHAVIOURAL
   // simulation defines LOB_BEHAVIOURAL, and this stands in for ODDRX1F
   assign pin_clk = !sram_capture_clk;
@@ -110,3 +115,16 @@ module sram_pins (
 `endif
 
 endmodule
+
+`ifndef LOB_BEHAVIOURAL
+// Port list of the ECP5 bidirectional pad, which synth_ecp5 maps to
+// TRELLIS_IO, for the elaboration that precedes it.
+(* blackbox *)
+module BB (
+  input  wire I,
+  input  wire T,
+  output wire O,
+  inout  wire B
+);
+endmodule
+`endif

@@ -363,11 +363,32 @@ module lob_top
   // SRAM controller
   // ==========================================================================
   logic [35:0] sram_dq_out;
+  logic [35:0] sram_dq_oe_n;
   logic [35:0] sram_dq_oe;
+  logic [35:0] sram_dq_in;
 
+  // The pads are instantiated so that each enable register drives its pad's
+  // active-low T input with no inverter, which keeps it in the I/O cell. A
+  // tristate written in RTL leaves an inverter on both sides of the TBUF.
+  // sram_dq_oe is the active-high copy that the testbench reads.
+`ifdef LOB_BEHAVIOURAL
   for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_dq
-    assign sram_dq[bit_index] = sram_dq_oe[bit_index] ? sram_dq_out[bit_index] : 1'bz;
+    assign sram_dq[bit_index] = sram_dq_oe_n[bit_index] ? 1'bz : sram_dq_out[bit_index];
   end
+
+  assign sram_dq_in = sram_dq;
+`else
+  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_dq
+    BB u_pad (
+      .I (sram_dq_out[bit_index]),
+      .T (sram_dq_oe_n[bit_index]),
+      .O (sram_dq_in[bit_index]),
+      .B (sram_dq[bit_index])
+    );
+  end
+`endif
+
+  assign sram_dq_oe = ~sram_dq_oe_n;
 
   sram_ctrl u_sram (
     .book_clk           (book_clk),
@@ -400,9 +421,9 @@ module lob_top
     .reg_rdata          (reg_rdata[7]),
     .pin_clk            (sram_clk),
     .pin_a              (sram_a),
-    .pin_dq_in          (sram_dq),
+    .pin_dq_in          (sram_dq_in),
     .pin_dq_out         (sram_dq_out),
-    .pin_dq_oe          (sram_dq_oe),
+    .pin_dq_oe_n        (sram_dq_oe_n),
     .pin_ce_n           (sram_ce_n),
     .pin_we_n           (sram_we_n),
     .pin_adv_ld_n       (sram_adv_ld_n),

@@ -3,7 +3,11 @@
 // ============================================================================
 
 // Output periods follow the measured reference period, so a reference
-// offset in ppm moves every derived clock by the same ppm.
+// offset in ppm moves every derived clock by the same ppm. The outputs run
+// from the first measured period, ahead of locked, as those of the EHXPLLL
+// do. A domain reset that ~locked holds therefore meets clock edges, which a
+// four-state run needs because the reset sources rise at time zero, before
+// any process waits on them.
 module pll_behavioural #(
   parameter real MULTIPLY_0 = 1.0,
   parameter real MULTIPLY_1 = 1.0,
@@ -41,21 +45,21 @@ module pll_behavioural #(
 
   // output clocks
   initial begin
-    wait (locked);
+    wait (edges > 1);
     forever begin
       #(ref_period / MULTIPLY_0 / 2.0) clk_0 = ~clk_0;
     end
   end
 
   initial begin
-    wait (locked);
+    wait (edges > 1);
     forever begin
       #(ref_period / MULTIPLY_1 / 2.0) clk_1 = ~clk_1;
     end
   end
 
   initial begin
-    wait (locked);
+    wait (edges > 1);
     #(ref_period / MULTIPLY_2 * PHASE_2 / 360.0);
     forever begin
       #(ref_period / MULTIPLY_2 / 2.0) clk_2 = ~clk_2;

@@ -9,7 +9,7 @@ module pll_book_g7
     output vco_tap, // 312.5 MHz, 0 deg
     output book_clk, // 78.125 MHz, 0 deg
     output sram_clk, // 125 MHz, 0 deg
-    output sram_capture_clk, // 125 MHz, 90 deg
+    output sram_capture_clk, // 125 MHz, 63 deg
     output locked
 );
 wire clkfb;
@@ -43,8 +43,8 @@ EHXPLLL #(
         .CLKOS2_FPHASE(0),
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(5),
-        .CLKOS3_CPHASE(2),
-        .CLKOS3_FPHASE(2),
+        .CLKOS3_CPHASE(1),
+        .CLKOS3_FPHASE(7),
         .FEEDBK_PATH("INT_OP"),
         .CLKFB_DIV(25)
     ) pll_i (
