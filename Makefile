@@ -47,9 +47,8 @@ sim:
 sim-long:
 	$(PYTHON) tb/run_session.py --long -j $(JOBS)
 
-# listed miss: sram_ce_n and sram_we_n are unknown 2 us after reset (README known issues)
 icarus:
-	$(PYTHON) tb/run_session.py --icarus --listed-miss
+	$(PYTHON) tb/run_session.py --icarus
 
 # ============================================================================
 # Pin plan

@@ -645,7 +645,8 @@ The model fixed the following points that the architecture leaves open.
 -----------------
 
 The arbiter of each segment keeps E and a synchronized flag, and for each
-line a last end (64 bits), a hold flag and a timed-out flag. It has a
+line a last end, held as the line's next number plus the messages left in
+its open datagram, a hold flag and a timed-out flag. It has a
 silence counter per line, one restart hold counter and one backstop
 counter. The rules below are those of the design model, and the arbiter RTL
 implements them. Each decision needs one header or head compare per line
@@ -695,7 +696,7 @@ per cycle.
    below E for ``LINE_TIMEOUT`` book cycles with nothing forwarded, while
    the other line is down, held, empty or also below E, a restart is taken
    as in rule 2c with E taken from that head.
-#. **Gap marker.** A marker is sent in the cycle of its decision, ahead of
+#. **Gap marker.** A marker is sent two cycles after its decision, ahead of
    every later item, and the arbiter makes no other decision until the
    decoder takes it. A restart marker carries the new E minus one, modulo
    2^64.

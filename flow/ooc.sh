@@ -32,14 +32,29 @@ grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF|DP16KD|MULT18X18D)$' 
 # ============================================================================
 # Placement and routing, one process a seed
 # ============================================================================
+# A seed that fails timing still reports its figures, so only a run that
+# stops before routing ends fails the script.
+pids=""
 for seed in "$@"; do
     nextpnr-ecp5 --85k --package CABGA554 --speed $grade --out-of-context \
         --json $out/$unit.json --freq $freq --placer static --seed $seed \
         --report $out/report_s$seed.json --log $out/pnr_s$seed.log > /dev/null 2>&1 &
+    pids="$pids $!"
 done
-wait
+for pid in $pids; do
+    wait $pid || true
+done
+
+status=0
 for seed in "$@"; do
     echo "seed $seed:"
     grep -E 'TRELLIS_COMB:|TRELLIS_RAMW:' $out/pnr_s$seed.log | head -2
-    grep 'Max frequency' $out/pnr_s$seed.log | tail -4
+    if grep -q 'Routing complete' $out/pnr_s$seed.log; then
+        grep 'Max frequency' $out/pnr_s$seed.log | tail -4
+    else
+        echo "not routed:"
+        grep 'ERROR' $out/pnr_s$seed.log | head -3
+        status=1
+    fi
 done
+exit $status

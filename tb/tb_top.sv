@@ -146,8 +146,8 @@ module tb_top;
   logic        model_drive = 1'b0;
   logic [35:0] model_value = '0;
 
-  always @(dut.sram_dq_oe or dut.sram_dq_out) begin
-    fpga_drive <= #(OUT_PS) dut.sram_dq_oe[0];
+  always @(dut.sram_dq_oe_n or dut.sram_dq_out) begin
+    fpga_drive <= #(OUT_PS) !dut.sram_dq_oe_n[0];
     fpga_value <= #(OUT_PS) dut.sram_dq_out;
   end
 

@@ -368,13 +368,11 @@ module lob_top
   // ==========================================================================
   logic [35:0] sram_dq_out;
   logic [35:0] sram_dq_oe_n;
-  logic [35:0] sram_dq_oe;
   logic [35:0] sram_dq_in;
 
   // The pads are instantiated so that each enable register drives its pad's
   // active-low T input with no inverter, which keeps it in the I/O cell. A
   // tristate written in RTL leaves an inverter on both sides of the TBUF.
-  // sram_dq_oe is the active-high copy that the testbench reads.
 `ifdef LOB_BEHAVIOURAL
   for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_dq
     assign sram_dq[bit_index] = sram_dq_oe_n[bit_index] ? 1'bz : sram_dq_out[bit_index];
@@ -391,8 +389,6 @@ module lob_top
     );
   end
 `endif
-
-  assign sram_dq_oe = ~sram_dq_oe_n;
 
   sram_ctrl u_sram (
     .book_clk           (book_clk),
