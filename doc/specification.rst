@@ -523,6 +523,14 @@ A quantity is read from the SRAM only for an occupied level that is neither
 in the best-level cache nor held by its slot. A command therefore needs at
 most one SRAM round trip, and the 18-cycle service includes it.
 
+The source of the quantity is decided in the third cycle of a command,
+when the slot's tag and the bitmap bit arrive, and the read is presented on
+the message port in that same cycle. A command on the SRAM path is served
+in the round trip plus 6 cycles, where the round trip runs from the edge
+that accepts the read to the edge at which the response is seen. The
+engine unit testbench applies round trips of up to 12 cycles, which gives
+the 18-cycle limit.
+
 The SRAM controller keeps one in-order queue per engine for message reads
 and writes, and a separate queue for fill reads. A fill read is issued only
 after every write that its engine posted before the fill was requested. A
@@ -539,10 +547,11 @@ The cache holds the ten published levels and two spares. A removal from the
 ten published entries promotes the first spare at once. A refill then
 searches the bitmap for the next occupied tick beyond the last entry. It
 reads the summary word and at most two group words (the last entry's own
-group, then the next occupied group), and takes the quantity from the window
-or the SRAM. Refills run behind the following commands. A refill read
-carries a generation number, and the response of a refill that was since
-retargeted or cancelled is discarded.
+group, then the next occupied group). It reads the target's slot first and
+reads the SRAM only when the slot does not hold the target. Refills run
+behind the following commands. A refill read carries a generation number,
+and the response of a refill that was since retargeted or cancelled is
+discarded.
 
 A refill in flight is a reservation of the cache tail. It is corrected,
 retargeted or cancelled by every command that changes the ladder at or

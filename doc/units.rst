@@ -195,7 +195,11 @@ engine, all in ``book_clk``. The controller forms the word address
      - one for each fill read, in order, never stalled
 
 A message read returns the data of the latest write to its address that
-was accepted before it. A fill read returns the data of the latest write
+was accepted before it. The engine drives the read of a command from its
+decision logic in the cycle it finds that the SRAM is needed, not from a
+register, and holds it in its request register only while ``m_ready`` is
+low. The controller must therefore take the request into a register on its
+own side. A fill read returns the data of the latest write
 accepted before it or of a later one, because fills have the lowest
 priority. An ``sram_clk`` reset
 gives the one-cycle pulse ``sram_lost`` in ``book_clk`` to every engine.
@@ -339,8 +343,9 @@ the top level leaves unconnected.
    * - ``ladder_engine``
      - ``trace_commit``, ``trace_commit_seq[63:0]``,
        ``trace_commit_stamp[8:0]``
-     - pulse with ``commit_valid``, with the sequence number and stamp of
-       the command whose effect the record holds
+     - pulse with every ``commit_valid``, with the sequence number and
+       stamp of the command whose effect the record holds. A commit caused
+       by ``OP_CLEAR`` (``seq_valid`` 0) gives the applied sequence number.
    * - ``ladder_engine``
      - ``clear_all`` with ``applied_seq``
      - every ladder cleared by a reset

@@ -344,30 +344,51 @@ module ladder_engine
   );
 
   // Each cache entry has its own RAM, so a refill writes one entry alone.
-  // The row of the command's ladder is copied at READ. Nothing writes it
-  // while the ladder is busy, and every later stage works from the copy.
-  logic [ENTRIES-1:0]   row_wr_en;
+  // Ladders 0 to 15 and the ones above sit in separate 16-word RAMs, and
+  // the working copy takes the half it needs, so no read mux is built.
+  localparam int LOW_DEPTH  = SLOTS < 16 ? SLOTS : 16;
+  localparam int HIGH_DEPTH = SLOTS > 16 ? SLOTS - 16 : 1;
+  localparam int LOW_W      = $clog2(LOW_DEPTH);
+  localparam int HIGH_W     = HIGH_DEPTH > 1 ? $clog2(HIGH_DEPTH) : 1;
+
+  logic [ENTRIES-1:0]   row_wr_low;
+  logic [ENTRIES-1:0]   row_wr_high;
   logic [LADDER_W-1:0]  row_wr_addr;
   level_t [ENTRIES-1:0] row_wr_data;
-  level_t [ENTRIES-1:0] row_ram;
-  level_t [ENTRIES-1:0] row;
+  level_t [ENTRIES-1:0] row_low;
+  level_t [ENTRIES-1:0] row_high;
+  logic                 read_high;
 
-  always_ff @(posedge clk)
-    if (stage[S_READ])
-      row <= row_ram;
+  assign read_high = ladder >= LADDER_W'(16);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     eng_lutram #(
       .WIDTH ($bits(level_t)),
-      .DEPTH (SLOTS)
-    ) u_entry (
+      .DEPTH (LOW_DEPTH)
+    ) u_low (
       .clk     (clk),
-      .wr_en   (row_wr_en[i]),
-      .wr_addr (row_wr_addr),
+      .wr_en   (row_wr_low[i]),
+      .wr_addr (row_wr_addr[LOW_W-1:0]),
       .wr_data (row_wr_data[i]),
-      .rd_addr (ladder),
-      .rd_data (row_ram[i])
+      .rd_addr (ladder[LOW_W-1:0]),
+      .rd_data (row_low[i])
     );
+
+    if (SLOTS > 16) begin : g_high
+      eng_lutram #(
+        .WIDTH ($bits(level_t)),
+        .DEPTH (HIGH_DEPTH)
+      ) u_high (
+        .clk     (clk),
+        .wr_en   (row_wr_high[i]),
+        .wr_addr (row_wr_addr[HIGH_W-1:0]),
+        .wr_data (row_wr_data[i]),
+        .rd_addr (ladder[HIGH_W-1:0]),
+        .rd_data (row_high[i])
+      );
+    end else begin : g_no_high
+      assign row_high[i] = '0;
+    end
   end
 
 
@@ -392,7 +413,6 @@ module ladder_engine
   end
 
   level_t [ENTRIES-1:0] work;
-  level_t [ENTRIES-1:0] work_next;
   logic [3:0]           work_count;
   logic [3:0]           count_next;
   logic [ENTRIES-1:0]   valid_vec;
@@ -409,7 +429,6 @@ module ladder_engine
   logic                 l_refresh;
   logic [63:0]          sum_row;
   logic                 fast_commit;
-  logic                 load_work;
 
   always_ff @(posedge clk) begin
     if (stage[S_READ]) begin
@@ -423,14 +442,12 @@ module ladder_engine
       l_centered  <= read_centered && !cleared;
       l_stale     <= read_stale;
       l_refresh   <= read_refresh;
-      sum_row     <= row_ok_d ? sum_a_row : '0;
+      sum_row     <= sum_a_row;
       fast_commit <= cleared || (flag_end && (read_refresh || flag_begin));
     end
 
     if (stage[S_APPLY])
       work_count <= count_next;
-    if (load_work)
-      work <= work_next;
 
     // The SRAM is gone while this command waits for it, so it goes on
     // against an empty ladder.
@@ -442,7 +459,6 @@ module ladder_engine
       l_centered <= 1'b0;
       l_stale    <= 1'b1;
       l_refresh  <= 1'b0;
-      sum_row    <= '0;
     end
   end
 
@@ -452,6 +468,7 @@ module ladder_engine
   logic [ENTRIES-1:0]   hit_vec;
   logic [ENTRIES-1:0]   better_vec;
   logic                 sum_bit;
+  logic                 lookup_miss;
   logic                 in_window;
   logic                 beyond_last;
   logic                 snap_on;
@@ -467,14 +484,24 @@ module ladder_engine
 
   assign window_offset = {1'b0, cmd_r.tick} - {1'b0, l_base};
 
+  logic [ENTRIES-1:0]   compare_hit;
+  logic                 compare_sum_bit;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      compare_hit[i] = valid_vec[i] && work[i].tick == cmd_r.tick;
+    compare_sum_bit = row_ok && |(sum_row & group_onehot);
+  end
+
   always_ff @(posedge clk) begin
     if (stage[S_COMPARE]) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        hit_vec[i]    <= valid_vec[i] && row[i].tick == cmd_r.tick;
-        better_vec[i] <= valid_vec[i] && better(row[i].tick, cmd_r.tick);
+        hit_vec[i]    <= compare_hit[i];
+        better_vec[i] <= valid_vec[i] && better(work[i].tick, cmd_r.tick);
       end
 
-      sum_bit     <= |(sum_row & group_onehot);
+      sum_bit     <= compare_sum_bit;
+      lookup_miss <= compare_sum_bit && !(|compare_hit) && cmd_r.op != OP_SET;
       l_upper     <= {1'b0, l_base} + OFFSET + DRIFT;
       l_lower     <= {1'b0, l_base} + OFFSET - DRIFT;
       l_below_top  <= 13'(l_base) != BASE_MAX;
@@ -489,6 +516,7 @@ module ladder_engine
       hit_vec     <= '0;
       better_vec  <= '0;
       sum_bit     <= 1'b0;
+      lookup_miss <= 1'b0;
       beyond_last <= 1'b1;
       snap_on     <= 1'b0;
       snap_fetch  <= 1'b0;
@@ -508,7 +536,7 @@ module ladder_engine
   assign decide_occupied = sum_bit && bm_bit;
   assign decide_hit      = |hit_vec;
   assign decide_slot     = win_tag == cmd_r.tick[11:9];
-  assign decide_sram     = decide_occupied && !decide_hit && !decide_slot && cmd_r.op != OP_SET;
+  assign decide_sram     = lookup_miss && bm_bit && !decide_slot;
 
   logic                 occupied;
   logic                 hit_any;
@@ -524,17 +552,16 @@ module ladder_engine
   logic [QTY_W-1:0]     cache_qty;
   logic [QTY_W-1:0]     window_qty;
   logic [63:0]          base_word;
+  logic                 base_valid;
   logic                 others;
 
   logic [QTY_W-1:0]     decide_cache_qty;
-  logic [63:0]          decide_word;
 
   always_comb begin
     decide_cache_qty = '0;
     for (int i = 0; i < ENTRIES; i++)
       if (hit_vec[i])
-        decide_cache_qty = decide_cache_qty | row[i].qty;
-    decide_word = sum_bit ? bm_word : '0;
+        decide_cache_qty = decide_cache_qty | work[i].qty;
   end
 
   always_ff @(posedge clk) begin
@@ -555,8 +582,9 @@ module ladder_engine
       target_beyond <= better(cmd_r.tick, snap_target);
       cache_qty     <= decide_cache_qty;
       window_qty    <= win_qty;
-      base_word     <= decide_word;
-      others        <= |(decide_word & ~bit_onehot);
+      base_word     <= bm_word;
+      base_valid    <= sum_bit;
+      others        <= sum_bit && |(bm_word & ~bit_onehot);
       if (!decide_occupied)
         source <= SRC_ZERO;
       else if (decide_hit)
@@ -574,7 +602,7 @@ module ladder_engine
       hit_any       <= 1'b0;
       tail_position <= 1'b1;
       all_cached    <= 1'b1;
-      base_word     <= '0;
+      base_valid    <= 1'b0;
       others        <= 1'b0;
       source        <= SRC_ZERO;
     end
@@ -589,12 +617,16 @@ module ladder_engine
   // at APPLY and goes out ahead of any later request, so APPLY never waits
   // for the port. A command without a read waits in CALC while an earlier
   // write is still parked.
+  //
+  // The command's read is presented straight from DECIDE, because the window
+  // tag and the bitmap bit arrive only in that cycle. It bypasses the
+  // request register, which takes it only if the controller is not ready.
   logic                 rsp_valid;
   logic [TAG_W-1:0]     rsp_tag;
   logic [QTY_W-1:0]     rsp_data;
   logic                 rsp_parity_error;
   logic                 cmd_response;
-  logic                 load_read;
+  logic                 read_now;
   logic                 load_post;
   logic                 load_refill;
   logic                 post_valid;
@@ -602,12 +634,19 @@ module ladder_engine
   logic [QTY_W-1:0]     post_data;
   logic                 m_free;
   logic                 m_owned;
+  logic                 held_valid;
+  logic                 held_write;
+  logic [16:0]          held_addr;
+  logic [TAG_W-1:0]     held_tag;
+  logic [16:0]          cmd_addr;
   logic                 level_changed;
   logic                 window_due;
 
   logic                 rf_m_req;
   logic [16:0]          rf_m_addr;
   logic [TAG_W-2:0]     rf_m_generation;
+  logic                 rf_window_held;
+  logic                 rf_sram_due;
 
   logic [QTY_W-1:0]     new_qty;
   logic                 new_occupied;
@@ -622,13 +661,15 @@ module ladder_engine
   end
 
   assign cmd_response  = rsp_valid && !rsp_tag[TAG_W-1];
-  assign m_free        = !m_valid || m_ready;
+  assign cmd_addr      = {cmd_r.slot, cmd_r.tick};
+  assign m_free        = !held_valid || m_ready;
   assign m_owned       = stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE]
                       || stage[S_CALC] || stage[S_APPLY];
   assign load_post     = post_valid && m_free && !clear_now;
-  assign load_read     = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !m_valid && !post_valid
-                      && !clear_now;
-  assign load_refill   = rf_m_req && m_free && !post_valid && !m_owned && !clear_now && !lost_pending;
+  assign read_now      = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !held_valid && !post_valid
+                      && !lost_pending;
+  assign load_refill   = rf_m_req && rf_sram_due && m_free && !post_valid && !m_owned && !clear_now
+                      && !lost_pending;
 
   always_ff @(posedge clk) begin
     if (load_post)
@@ -643,30 +684,35 @@ module ladder_engine
   end
 
   always_ff @(posedge clk) begin
-    if (m_valid && m_ready)
-      m_valid <= 1'b0;
+    if (held_valid && m_ready)
+      held_valid <= 1'b0;
 
-    if (load_read) begin
-      m_valid <= 1'b1;
-      m_write <= 1'b0;
-      m_addr  <= {cmd_r.slot, cmd_r.tick};
-      m_tag   <= '0;
+    if (read_now) begin
+      held_valid <= !m_ready;
+      held_write <= 1'b0;
+      held_addr  <= cmd_addr;
+      held_tag   <= '0;
     end else if (load_post) begin
-      m_valid <= 1'b1;
-      m_write <= 1'b1;
-      m_addr  <= post_addr;
-      m_wdata <= post_data;
+      held_valid <= 1'b1;
+      held_write <= 1'b1;
+      held_addr  <= post_addr;
+      m_wdata    <= post_data;
     end else if (load_refill) begin
-      m_valid <= 1'b1;
-      m_write <= 1'b0;
-      m_addr  <= rf_m_addr;
-      m_tag   <= {1'b1, rf_m_generation};
+      held_valid <= 1'b1;
+      held_write <= 1'b0;
+      held_addr  <= rf_m_addr;
+      held_tag   <= {1'b1, rf_m_generation};
     end
 
     // No response comes after sram_lost, so nothing is left waiting
     if (rst || sram_lost || clear_now)
-      m_valid <= 1'b0;
+      held_valid <= 1'b0;
   end
+
+  assign m_valid = held_valid || read_now;
+  assign m_write = !read_now && held_write;
+  assign m_addr  = read_now ? cmd_addr : held_addr;
+  assign m_tag   = read_now ? '0 : held_tag;
 
   // ==========================================================================
   // Stage CALC: new quantity
@@ -833,11 +879,11 @@ module ladder_engine
   logic [TICK_W-1:0]        base_after;
 
   always_ff @(posedge clk) begin
-    prep_far[0]  <= far_from(row[0].tick, l_upper, l_lower, l_below_top, l_above_zero);
-    prep_far[1]  <= far_from(row[1].tick, l_upper, l_lower, l_below_top, l_above_zero);
+    prep_far[0]  <= far_from(work[0].tick, l_upper, l_lower, l_below_top, l_above_zero);
+    prep_far[1]  <= far_from(work[1].tick, l_upper, l_lower, l_below_top, l_above_zero);
     prep_far[2]  <= far_from(cmd_r.tick, l_upper, l_lower, l_below_top, l_above_zero);
-    prep_base[0] <= clamp_base(row[0].tick);
-    prep_base[1] <= clamp_base(row[1].tick);
+    prep_base[0] <= clamp_base(work[0].tick);
+    prep_base[1] <= clamp_base(work[1].tick);
     prep_base[2] <= clamp_base(cmd_r.tick);
   end
 
@@ -856,20 +902,11 @@ module ladder_engine
   assign tail_allowed = work_count != 4'(ENTRIES) && (all_cached || (snap_fetch && target_beyond));
   assign op_insert    = applying && new_occupied && prep_insert;
 
-  // Working copy from the cache row. Entries past the count are zero in the
-  // row of a live ladder, so the record needs no mask; a ladder that is not
-  // live reads as empty.
-  level_t [ENTRIES-1:0] row_up;
-  level_t [ENTRIES-1:0] row_down;
-
-  assign row_up   = {$bits(level_t)'(0), row[ENTRIES-1:1]};
-  assign row_down = {row[ENTRIES-2:0], $bits(level_t)'(0)};
-
   // The per-entry selects of the working copy are registered in the cycle
-  // the new quantity is computed, from whether the level stays occupied. A
-  // command without a level copies its row, and takes its selects at READ.
+  // the new quantity is computed, from whether the level stays occupied,
+  // and are cleared again at APPLY. An entry that keeps its value is not
+  // loaded.
   logic               insert_now;
-  logic [ENTRIES-1:0] sel_keep;
   logic [ENTRIES-1:0] sel_up;
   logic [ENTRIES-1:0] sel_down;
   logic [ENTRIES-1:0] sel_put;
@@ -882,20 +919,17 @@ module ladder_engine
     if (calc)
       for (int i = 0; i < ENTRIES; i++)
         if (calc_occupied) begin
-          sel_keep[i]  <= row_ok && !(insert_now && (insert_at[i] || shift_down[i]));
           sel_up[i]    <= 1'b0;
-          sel_down[i]  <= row_ok && insert_now && shift_down[i] && !insert_at[i];
+          sel_down[i]  <= insert_now && shift_down[i] && !insert_at[i];
           sel_put[i]   <= insert_now && insert_at[i];
           sel_fresh[i] <= (insert_now && insert_at[i]) || (hit_any && hit_vec[i]);
         end else begin
-          sel_keep[i]  <= row_ok && !(hit_any && shift_up[i]);
-          sel_up[i]    <= row_ok && hit_any && shift_up[i];
+          sel_up[i]    <= hit_any && shift_up[i];
           sel_down[i]  <= 1'b0;
           sel_put[i]   <= 1'b0;
           sel_fresh[i] <= 1'b0;
         end
-    if (stage[S_READ] && !level_op) begin
-      sel_keep  <= {ENTRIES{row_ok_d}};
+    if (stage[S_APPLY] || rst) begin
       sel_up    <= '0;
       sel_down  <= '0;
       sel_put   <= '0;
@@ -903,12 +937,49 @@ module ladder_engine
     end
   end
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_next
-    assign work_next[i].tick = ({TICK_W{sel_keep[i]}} & row[i].tick) | ({TICK_W{sel_up[i]}} & row_up[i].tick)
-                             | ({TICK_W{sel_down[i]}} & row_down[i].tick) | ({TICK_W{sel_put[i]}} & cmd_r.tick);
-    assign work_next[i].qty  = ({QTY_W{sel_keep[i] && !sel_fresh[i]}} & row[i].qty)
-                             | ({QTY_W{sel_up[i]}} & row_up[i].qty) | ({QTY_W{sel_down[i]}} & row_down[i].qty)
-                             | ({QTY_W{sel_fresh[i]}} & new_qty);
+  // Working copy. READ loads the cache row, and the cycle after it empties
+  // the copy of a ladder that is not live, so a stale row is seen only by
+  // the compares, which valid_vec masks. APPLY then shifts, inserts and
+  // updates in place. Entries past the count are zero in the row of a live
+  // ladder, so the record needs no mask.
+  logic load_low;
+  logic load_high;
+  logic wipe;
+
+  assign load_low  = stage[S_READ] && !read_high;
+  assign load_high = stage[S_READ] && read_high;
+  assign wipe      = clear_now || ((stage[S_COMPARE] || stage[S_HOLD]) && !row_ok);
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_work
+    level_t above;
+    level_t below;
+    logic   take_tick;
+    logic   take_qty;
+
+    if (i + 1 < ENTRIES) begin : g_above
+      assign above = work[i+1];
+    end else begin : g_top
+      assign above = '0;
+    end
+    if (i > 0) begin : g_below
+      assign below = work[i-1];
+    end else begin : g_bottom
+      assign below = '0;
+    end
+
+    assign take_tick = stage[S_READ] || wipe || (applying && (sel_up[i] || sel_down[i] || sel_put[i]));
+    assign take_qty  = stage[S_READ] || wipe || (applying && (sel_up[i] || sel_down[i] || sel_fresh[i]));
+
+    always_ff @(posedge clk) begin
+      if (take_tick)
+        work[i].tick <= ({TICK_W{load_low}} & row_low[i].tick) | ({TICK_W{load_high}} & row_high[i].tick)
+                      | ({TICK_W{sel_up[i]}} & above.tick) | ({TICK_W{sel_down[i]}} & below.tick)
+                      | ({TICK_W{sel_put[i]}} & cmd_r.tick);
+      if (take_qty)
+        work[i].qty <= ({QTY_W{load_low}} & row_low[i].qty) | ({QTY_W{load_high}} & row_high[i].qty)
+                     | ({QTY_W{sel_up[i]}} & above.qty) | ({QTY_W{sel_down[i]}} & below.qty)
+                     | ({QTY_W{sel_fresh[i]}} & new_qty);
+    end
   end
 
   always_comb begin
@@ -949,7 +1020,6 @@ module ladder_engine
   logic        apply_urgent;
 
   assign apply_urgent = stage[S_APPLY] && urgent_next;
-  assign load_work    = stage[S_APPLY] || stage[S_HOLD];
 
   always_ff @(posedge clk) begin
     if (stage[S_APPLY]) begin
@@ -972,17 +1042,22 @@ module ladder_engine
 
   // Bitmap group word and its summary bit. The group word of an empty group
   // is stale, so it counts as zero.
-  logic group_occupied;
+  logic        group_occupied;
+  logic [63:0] group_word;
 
   assign bm_wr_en       = stage[S_APPLY] && occupied != new_occupied;
-  assign bm_wr_word     = new_occupied ? base_word | bit_onehot : base_word & ~bit_onehot;
+  assign group_word     = base_valid ? base_word : '0;
+  assign bm_wr_word     = new_occupied ? group_word | bit_onehot : group_word & ~bit_onehot;
   assign group_occupied = new_occupied || others;
 
   logic [63:0] summary_after;
+  logic [63:0] live_row;
+
+  assign live_row = row_ok ? sum_row : '0;
 
   always_ff @(posedge clk)
     if (stage[S_APPLY])
-      summary_after <= group_occupied ? sum_row | group_onehot : sum_row & ~group_onehot;
+      summary_after <= group_occupied ? live_row | group_onehot : live_row & ~group_onehot;
 
   // Window write-through
   logic cmd_window_write;
@@ -1133,7 +1208,7 @@ module ladder_engine
     .m_req            (rf_m_req),
     .m_addr           (rf_m_addr),
     .m_generation     (rf_m_generation),
-    .m_grant          (load_refill),
+    .m_grant          (load_refill || rf_window_held),
     .rsp_valid        (rsp_valid && rsp_tag[TAG_W-1]),
     .rsp_generation   (rsp_tag[TAG_W-2:0]),
     .rsp_data         (rsp_data),
@@ -1151,6 +1226,26 @@ module ladder_engine
     .odd_count        (install_odd),
     .parity_event     (rf_parity)
   );
+
+  // The refill asks for its target's slot and its SRAM word together. The
+  // SRAM read is held back until the slot's tag has come back, and a slot
+  // that holds the target is answered with a grant that issues nothing, so
+  // a level held by the window is never read from the SRAM.
+  logic [2:0]        rf_probe;
+
+  assign rf_window_held = rf_probe[2] && rf_m_req && win_tag == rf_target[11:9];
+
+  always_ff @(posedge clk) begin
+    rf_probe <= {rf_probe[1:0], rf_win_grant};
+    if (rf_probe[2] && rf_m_req && !rf_window_held)
+      rf_sram_due <= 1'b1;
+    if (load_refill || !rf_m_req)
+      rf_sram_due <= 1'b0;
+    if (rst || clear_now || rf_abort) begin
+      rf_probe    <= '0;
+      rf_sram_due <= 1'b0;
+    end
+  end
 
   // A refill always lands in a spare, because a ladder with a refill
   // outstanding never has fewer than ten entries when a command starts. An
@@ -1179,7 +1274,7 @@ module ladder_engine
   // the cycle of a message's window write is voided by that write if it is
   // for the same tick.
   always_ff @(posedge clk)
-    fill_hold <= (m_valid && m_write) || post_valid || stage[S_APPLY];
+    fill_hold <= (held_valid && held_write) || post_valid || stage[S_APPLY];
 
   eng_loader #(
     .SLOTS (SLOTS)
@@ -1273,10 +1368,31 @@ module ladder_engine
   assign sum_wr_en    = stage[S_END] && level_op;
   assign sum_wr_row   = summary_after;
 
+  // The refill's install comes late in its cycle, so the entry and half it
+  // writes are decoded from registers beforehand. The decoded terms are kept
+  // as nets, which leaves the install as the last input of each write
+  // enable after synthesis.
+  (* keep *) logic [ENTRIES-1:0] spare_low;
+  (* keep *) logic [ENTRIES-1:0] spare_high;
+  (* keep *) logic               command_low;
+  (* keep *) logic               command_high;
+  logic                          refill_high;
+
+  assign refill_high  = rf_ladder >= SLOT_W'(16);
+  assign command_low  = row_busy && !read_high;
+  assign command_high = row_busy && read_high;
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++) begin
+      spare_low[i]  = i >= LEVELS && install_count == 4'(i) && !clear_now && !refill_high;
+      spare_high[i] = i >= LEVELS && install_count == 4'(i) && !clear_now && refill_high;
+    end
+
   always_comb begin
     row_wr_addr = row_busy ? ladder : rf_ladder[LADDER_W-1:0];
     for (int i = 0; i < ENTRIES; i++) begin
-      row_wr_en[i]   = row_busy || (i >= LEVELS && install_take && install_count == 4'(i));
+      row_wr_low[i]  = command_low || (rf_install && spare_low[i]);
+      row_wr_high[i] = command_high || (rf_install && spare_high[i]);
       row_wr_data[i] = i >= LEVELS && !row_busy ? rf_level : work[i];
     end
   end
@@ -1290,79 +1406,101 @@ module ladder_engine
   // ==========================================================================
   // Ladder state update
   // ==========================================================================
-  logic [SLOTS-1:0] parity_apply;
+  // Every ladder's next state is decoded from the one-hot selects of the
+  // command and of the refill, never from a binary index. The refill's
+  // results come late in their cycle, so its select is kept as a net and
+  // meets them in the last gate.
+  logic [SLOTS-1:0]            parity_apply;
+  logic [SLOTS-1:0]            end_select;
+  (* keep *) logic [SLOTS-1:0] refill_owner;
+  logic [3:0]                  epoch_next;
+
+  assign parity_apply = lad_parity & ~busy;
+  assign end_select   = stage[S_END] && touches ? lsel : '0;
+  assign refill_owner = clear_now ? '0 : rf_select;
 
   always_comb begin
-    lad_live_d     = lad_live;
-    lad_need_d     = lad_need;
-    lad_urgent_d   = lad_urgent;
-    lad_more_d     = lad_more;
-    lad_epoch_d    = lad_epoch;
-    lad_centered_d = lad_centered;
-    lad_stale_d    = lad_stale;
-    lad_refresh_d  = lad_refresh;
-    lad_parity_d   = lad_parity;
-
-    // Command end
-    if (stage[S_END] && touches) begin
-      if (level_op) begin
-        lad_live_d[ladder]   = 1'b1;
-        lad_need_d[ladder]   = need_after;
-        lad_urgent_d[ladder] = urgent_after;
-        lad_more_d[ladder]   = more_after;
-      end else if (cleared) begin
-        lad_live_d[ladder]   = 1'b0;
-        lad_need_d[ladder]   = 1'b0;
-        lad_urgent_d[ladder] = 1'b0;
-      end
-      if (cleared)
-        lad_centered_d[ladder] = 1'b0;
-      if (recenter) begin
-        lad_epoch_d[ladder]    = lad_epoch[ladder] + 1'b1;
-        lad_centered_d[ladder] = 1'b1;
-      end
-      lad_stale_d[ladder]   = stale_end;
-      lad_refresh_d[ladder] = refresh_end;
-    end
-
-    if (stage[S_END] && is_gap) begin
-      lad_stale_d   = '1;
-      lad_refresh_d = '0;
-    end
-
-    // Refill results. At most two refills land between two commands, one
-    // per spare, so a level count beyond the cache saturated at three is
-    // enough to know whether another is needed.
-    if (install_take) begin
-      lad_need_d[rf_ladder]   = install_count != 4'(ENTRIES - 1) && lad_more[rf_ladder] > 2'd1;
-      lad_urgent_d[rf_ladder] = 1'b0;
-      lad_more_d[rf_ladder]   = lad_more[rf_ladder] - 1'b1;
-    end
-    if ((give_up || install_odd) && !clear_now) begin
-      lad_need_d[rf_ladder]   = 1'b0;
-      lad_urgent_d[rf_ladder] = 1'b0;
-    end
-
-    // A parity error on a refill read marks its side stale once no command
-    // holds the ladder
-    if (rf_parity)
-      lad_parity_d[rf_ladder] = 1'b1;
-    parity_apply = lad_parity & ~busy;
+    epoch_next = '0;
     for (int l = 0; l < SLOTS; l++)
+      epoch_next = epoch_next | (lsel[l] ? lad_epoch[l] : '0);
+    epoch_next = epoch_next + 1'b1;
+  end
+
+  always_comb begin
+    for (int l = 0; l < SLOTS; l++) begin
+      logic at_end;
+      logic at_refill;
+      at_end    = end_select[l];
+      at_refill = refill_owner[l];
+
+      // Command end
+      lad_live_d[l]     = lad_live[l];
+      lad_need_d[l]     = lad_need[l];
+      lad_urgent_d[l]   = lad_urgent[l];
+      lad_more_d[l]     = lad_more[l];
+      lad_epoch_d[l]    = lad_epoch[l];
+      lad_centered_d[l] = lad_centered[l];
+      lad_stale_d[l]    = lad_stale[l];
+      lad_refresh_d[l]  = lad_refresh[l];
+      lad_parity_d[l]   = lad_parity[l];
+      if (at_end) begin
+        if (level_op) begin
+          lad_live_d[l]   = 1'b1;
+          lad_need_d[l]   = need_after;
+          lad_urgent_d[l] = urgent_after;
+          lad_more_d[l]   = more_after;
+        end else if (cleared) begin
+          lad_live_d[l]   = 1'b0;
+          lad_need_d[l]   = 1'b0;
+          lad_urgent_d[l] = 1'b0;
+        end
+        if (cleared)
+          lad_centered_d[l] = 1'b0;
+        if (recenter) begin
+          lad_epoch_d[l]    = epoch_next;
+          lad_centered_d[l] = 1'b1;
+        end
+        lad_stale_d[l]   = stale_end;
+        lad_refresh_d[l] = refresh_end;
+      end
+
+      if (stage[S_END] && is_gap) begin
+        lad_stale_d[l]   = 1'b1;
+        lad_refresh_d[l] = 1'b0;
+      end
+
+      // Refill results. At most two refills land between two commands, one
+      // per spare, so a level count beyond the cache saturated at three is
+      // enough to know whether another is needed.
+      if (at_refill && rf_install) begin
+        lad_need_d[l]   = install_count != 4'(ENTRIES - 1) && lad_more[l] > 2'd1;
+        lad_urgent_d[l] = 1'b0;
+        lad_more_d[l]   = lad_more[l] - 1'b1;
+      end
+      if (at_refill && (give_up || install_odd)) begin
+        lad_need_d[l]   = 1'b0;
+        lad_urgent_d[l] = 1'b0;
+      end
+
+      // A parity error on a refill read marks its side stale once no
+      // command holds the ladder
+      if (at_refill && rf_parity)
+        lad_parity_d[l] = 1'b1;
       if (parity_apply[l]) begin
         lad_stale_d[l]   = 1'b1;
         lad_refresh_d[l] = 1'b0;
         lad_parity_d[l]  = 1'b0;
       end
 
-    if (clear_now) begin
-      lad_live_d     = '0;
-      lad_need_d     = '0;
-      lad_urgent_d   = '0;
-      lad_centered_d = '0;
-      lad_stale_d    = '1;
-      lad_refresh_d  = '0;
-      lad_parity_d   = '0;
+      if (clear_now) begin
+        lad_live_d[l]     = 1'b0;
+        lad_need_d[l]     = 1'b0;
+        lad_urgent_d[l]   = 1'b0;
+        lad_centered_d[l] = 1'b0;
+        lad_stale_d[l]    = 1'b1;
+        lad_refresh_d[l]  = 1'b0;
+        lad_parity_d[l]   = 1'b0;
+      end
     end
   end
 
@@ -1408,8 +1546,8 @@ module ladder_engine
     if (stage[S_IDLE])    stage_next[accept ? S_READ : S_IDLE] = 1'b1;
     if (stage[S_READ])    stage_next[level_op ? S_COMPARE : S_HOLD] = 1'b1;
     if (stage[S_COMPARE]) stage_next[S_DECIDE] = 1'b1;
-    if (stage[S_DECIDE])  stage_next[!decide_sram ? S_CALC : m_valid ? S_ISSUE : S_WAIT] = 1'b1;
-    if (stage[S_ISSUE])   stage_next[clear_now ? S_CALC : !m_valid ? S_WAIT : S_ISSUE] = 1'b1;
+    if (stage[S_DECIDE])  stage_next[!decide_sram ? S_CALC : read_now ? S_WAIT : S_ISSUE] = 1'b1;
+    if (stage[S_ISSUE])   stage_next[clear_now ? S_CALC : read_now ? S_WAIT : S_ISSUE] = 1'b1;
     if (stage[S_WAIT])    stage_next[clear_now ? S_CALC : cmd_response ? S_APPLY : S_WAIT] = 1'b1;
     if (stage[S_CALC])    stage_next[post_valid ? S_CALC : S_APPLY] = 1'b1;
     if (stage[S_APPLY])   stage_next[S_END] = 1'b1;
@@ -1486,7 +1624,7 @@ module ladder_engine
       service <= service + 1'b1;
 
     trace_cmd    <= stage[S_END];
-    trace_commit <= do_commit && cmd_r.seq_valid;
+    trace_commit <= do_commit;
     if (stage[S_END]) begin
       trace_op         <= cmd_r.op;
       trace_seq_valid  <= cmd_r.seq_valid;
@@ -1494,7 +1632,7 @@ module ladder_engine
       trace_slot       <= cmd_r.slot;
       trace_cycles     <= service;
       trace_stamp      <= cmd_r.stamp;
-      trace_commit_seq   <= cmd_r.seq;
+      trace_commit_seq   <= cmd_r.seq_valid ? cmd_r.seq : applied_seq;
       trace_commit_stamp <= cmd_r.stamp;
     end
     if (rst) begin
@@ -1506,13 +1644,14 @@ module ladder_engine
   // ==========================================================================
   // Registers
   // ==========================================================================
-  // Counters wrap and clear on any write. MAX_SERVICE clears the same way.
+  // Counters wrap and clear on any write. MAX_SERVICE clears the same way,
+  // and is kept in 8 bits because the service count saturates at 255.
   logic [31:0] below_zero_count;
   logic [31:0] reduce_empty_count;
   logic [31:0] overflow_count;
   logic [31:0] recenter_count;
   logic [31:0] refill_count;
-  logic [31:0] max_service;
+  logic [7:0]  max_service;
   logic        reg_hit;
   logic        applied;
 
@@ -1530,8 +1669,8 @@ module ladder_engine
       recenter_count <= recenter_count + 1'b1;
     if (install_take || (applied && takes_target))
       refill_count <= refill_count + 1'b1;
-    if (stage[S_END] && 32'(service) > max_service)
-      max_service <= 32'(service);
+    if (stage[S_END] && service > max_service)
+      max_service <= service;
 
     if (reg_hit && reg_we)
       case (reg_addr[3:0])
@@ -1552,7 +1691,7 @@ module ladder_engine
         4'h2:    reg_rdata <= overflow_count;
         4'h3:    reg_rdata <= recenter_count;
         4'h4:    reg_rdata <= refill_count;
-        4'h5:    reg_rdata <= max_service;
+        4'h5:    reg_rdata <= 32'(max_service);
         default: reg_rdata <= 32'(lad_stale);
       endcase
 
