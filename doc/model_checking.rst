@@ -373,10 +373,13 @@ them, and the engine RTL must implement them.
 #. A fill is applied through the window write port, in order with message
    writes, only when its epoch equals the ladder's epoch and the slot's tag
    differs from the tick's tag. Otherwise it is dropped with no effect. The
-   epoch is 4 bits and wraps. The engine keeps ladder, tick and epoch of
-   each fill in flight in an in-order list of at most four entries, so
-   ``f_tag`` carries only the list index, and a recenter of a ladder voids
-   that ladder's entries so that a wrapped epoch can never match.
+   engine keeps ladder and tick of each fill in flight in an in-order list
+   of at most four entries, so ``f_tag`` carries only the list index. It
+   applies the epoch condition without comparing epochs. A recenter of a
+   ladder voids that ladder's entries and marks its queued and running
+   loader jobs stale, and an entry taken by a stale job is void from the
+   start, so the 4-bit epoch's wrap cannot matter. A message write to the
+   entry's tick voids it as well, which stands for the tag check.
 #. The controller performs the message port in order. A read issued while
    a write to the same word is between issue and storage returns that
    write's data.

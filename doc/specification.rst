@@ -468,7 +468,7 @@ Each ladder holds the state listed below.
      - Storage
      - Organization
    * - Window quantities
-     - 1 EBR, 512 x 36
+     - one EBR per ladder, 512 words of 35 bits
      - slot = tick[8:0], word = 32-bit quantity and 3-bit tag tick[11:9]
    * - Occupancy bitmap
      - 64 group words of 64 bits in the engine's shared bitmap EBRs, and a
@@ -486,6 +486,15 @@ A level is occupied exactly when its bitmap bit is set. A group word is
 valid only while its summary bit is set, and a clear of a side clears its
 summary word alone. A stored quantity of an empty level is never used, so
 an add to an empty level needs no read.
+
+The window words of four ladders are kept in four 2K x 9 EBRs, each EBR
+holding a nine-bit lane of all four. A group of two ladders left at the end
+uses two 1K x 18 EBRs, so 24 and 26 ladders take 24 and 26 EBRs. Both
+window ports are registered in front of the EBRs, so reads and writes keep
+their order. The read register of each EBR is cleared by its synchronous
+reset while its group is not read, and the ladder select is an OR over the
+groups. A window read returns its word three cycles after the address, and
+it holds every write presented before the read.
 
 7.2 Window
 ----------
@@ -516,6 +525,14 @@ unchanged and the slot's tag still differs from the tick. Every message
 write to a tick inside the window sets that slot's tag, and a fill that
 arrives after any such write is dropped.
 
+The loader scans the covered range one tick a cycle and keeps at most four
+fills in flight. A fill holds its list entry from the request until its
+window write, about the fill round trip plus six cycles, so a fully occupied
+window of 512 levels loads at one tick every (round trip + 6) / 4 cycles.
+A round trip of 16 book cycles, for example, gives 5.5 cycles a tick, or
+30 µs at 93.75 MHz. A longer list would bring the load down to the scan's
+own limit of one tick every two cycles.
+
 7.3 SRAM Path
 -------------
 
@@ -539,10 +556,11 @@ The cache holds the ten published levels and two spares. A removal from the
 ten published entries promotes the first spare at once. A refill then
 searches the bitmap for the next occupied tick beyond the last entry. It
 reads the summary word and at most two group words (the last entry's own
-group, then the next occupied group), and takes the quantity from the window
-or the SRAM. Refills run behind the following commands. A refill read
-carries a generation number, and the response of a refill that was since
-retargeted or cancelled is discarded.
+group, then the next occupied group). It then reads the target's window
+slot, takes the quantity from the slot when the slot's tag holds the target,
+and reads the SRAM only otherwise. Refills run behind the following
+commands. A refill read carries a generation number, and the response of a
+refill that was since retargeted or cancelled is discarded.
 
 A refill in flight is a reservation of the cache tail. It is corrected,
 retargeted or cancelled by every command that changes the ladder at or
@@ -971,8 +989,9 @@ and 7.8 million writes a second, 15.6 million accesses of 125 million, or
 12.5 %. Refill reads are not included. Even if every message also started a
 refill read from the SRAM, the load would be 18.75 %. The recenter loader
 takes the rest at the lowest priority, at least 109 million accesses a
-second under the full message load. A whole window of 512 occupied levels
-loads in 4.7 µs. A slow load delays only the on-chip hits of its own ladder.
+second under the full message load, enough for a whole window of 512
+occupied levels in 4.7 µs. The loader's own fill list is slower than that
+(Section 7.2). A slow load delays only the on-chip hits of its own ladder.
 The address space holds 524,288 words, of which 393,216 are used with 24
 instruments per segment and 425,984 with 26.
 

@@ -53,16 +53,21 @@ module eng_bitmap
   // Bank select and bit test
   // ==========================================================================
   // The bit under test is taken here, which keeps the occupancy test off the
-  // engine's decision path.
-  logic [63:0]      bit_1;
-  logic [63:0]      bit_2;
+  // engine's decision path. Its position is kept as two one-hot bytes, for
+  // the byte and for the bit within it.
+  logic [7:0]       byte_1;
+  logic [7:0]       byte_2;
+  logic [7:0]       bit_1;
+  logic [7:0]       bit_2;
   logic [63:0]      chosen;
   logic             chosen_bit;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++)
       bank_1[b] <= rd_ladder[SLOT_W-1:3] == (SLOT_W-3)'(b);
-    bit_1  <= 64'd1 << rd_bit;
+    byte_1 <= 8'd1 << rd_bit[5:3];
+    bit_1  <= 8'd1 << rd_bit[2:0];
+    byte_2 <= byte_1;
     bit_2  <= bit_1;
   end
 
@@ -71,7 +76,8 @@ module eng_bitmap
     chosen_bit = 1'b0;
     for (int b = 0; b < BANKS; b++)
       chosen = chosen | held[b];
-    chosen_bit = |(chosen & bit_2);
+    for (int i = 0; i < 8; i++)
+      chosen_bit = chosen_bit | (byte_2[i] && |(chosen[8*i +: 8] & bit_2));
   end
 
   always_ff @(posedge clk) begin

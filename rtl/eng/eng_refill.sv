@@ -68,6 +68,7 @@ module eng_refill
     R_SEARCH,
     R_WINDOW,
     R_WINDOW_WAIT,
+    R_SRAM,
     R_SRAM_WAIT,
     R_INSTALL
   } state_t;
@@ -79,8 +80,8 @@ module eng_refill
   logic [TICK_W-1:0]  last_tick;
   logic [3:0]         last_count;
   logic [63:0]        summary;
-  logic [63:0]        groups;
-  logic [63:0]        own_mask;
+  logic               summary_live;
+  logic [63:0]        mask;
   logic               own_valid;
   logic [5:0]         next_group;
   logic               next_valid;
@@ -89,9 +90,7 @@ module eng_refill
   logic [2:0]         own_due;
   logic [2:0]         next_due;
   logic [2:0]         window_due;
-  logic [QTY_W-1:0]   window_qty;
   logic               window_hit;
-  logic               window_ready;
   logic               own_done;
   logic               own_hit;
   logic [5:0]         own_index;
@@ -151,46 +150,48 @@ module eng_refill
   // ==========================================================================
   // Masks beyond the last entry
   // ==========================================================================
-  function automatic logic [63:0] beyond(input logic [5:0] position);
-    logic [63:0] mask;
+  // One mask register serves every search. It holds the groups beyond the
+  // last entry's group while the summary is searched, then the bits beyond
+  // the last entry until its own group has been searched, then all ones. The
+  // mask is built from two eight-bit thermometers, which keeps 64 magnitude
+  // compares off carry chains.
+  logic [5:0]  beyond_from;
+  logic [63:0] beyond;
+
+  assign beyond_from = state == R_MASK ? last_tick[11:6] : last_tick[5:0];
+
+  always_comb begin
+    logic [7:0] high_past;
+    logic [7:0] high_equal;
+    logic [7:0] low_past;
+    high_past  = DOWN ? ~(8'hff << beyond_from[5:3]) : 8'hfe << beyond_from[5:3];
+    high_equal = 8'h01 << beyond_from[5:3];
+    low_past   = DOWN ? ~(8'hff << beyond_from[2:0]) : 8'hfe << beyond_from[2:0];
     for (int i = 0; i < 64; i++)
-      mask[i] = DOWN ? (6'(i) < position) : (6'(i) > position);
-    return mask;
-  endfunction
+      beyond[i] = high_past[i / 8] || (high_equal[i / 8] && low_past[i % 8]);
+  end
 
   // ==========================================================================
   // Nearest set bits
   // ==========================================================================
-  // One search takes the summary word, the other the last entry's own group
-  // as soon as it is read, then the next occupied group. Each result comes
+  // One search takes the summary word in the cycle after MASK, then the
+  // last entry's own group as soon as it is read, then the next occupied
+  // group. The own group is granted no earlier than MASK, so its word comes
+  // after the summary's, and the next group's after both. Each result comes
   // two cycles after its input.
-  logic        groups_found;
-  logic [5:0]  groups_index;
   logic        feed_groups;
-  logic [63:0] word_in;
-  logic        word_found;
-  logic [5:0]  word_index;
+  logic        search_found;
+  logic [5:0]  search_index;
   logic [1:0]  own_searched;
   logic [1:0]  next_searched;
 
-  assign word_in = own_due[2] ? bm_word & own_mask : next_due[2] ? bm_word : '0;
-
   eng_lowest #(
     .FROM_TOP (DOWN)
-  ) u_groups (
+  ) u_search (
     .clk   (clk),
-    .bits  (feed_groups ? groups : '0),
-    .found (groups_found),
-    .index (groups_index)
-  );
-
-  eng_lowest #(
-    .FROM_TOP (DOWN)
-  ) u_word (
-    .clk   (clk),
-    .bits  (word_in),
-    .found (word_found),
-    .index (word_index)
+    .bits  ((feed_groups ? summary : bm_word) & mask),
+    .found (search_found),
+    .index (search_index)
   );
 
   always_ff @(posedge clk) begin
@@ -198,6 +199,13 @@ module eng_refill
     groups_due    <= {groups_due[0], feed_groups};
     own_searched  <= {own_searched[0], own_due[2]};
     next_searched <= {next_searched[0], next_due[2]};
+
+    if (state == R_MASK)
+      mask <= last_count == '0 ? '1 : beyond;
+    if (feed_groups)
+      mask <= last_count == '0 ? '1 : beyond;
+    if (own_due[2])
+      mask <= '1;
   end
 
   // ==========================================================================
@@ -206,15 +214,16 @@ module eng_refill
   assign sum_addr     = ladder;
   assign bm_req       = own_pending || next_pending;
   assign bm_group     = own_pending ? last_tick[11:6] : next_group;
-  // The window slot and the SRAM are read together, and the slot's quantity
-  // is taken when its tag holds the target. The SRAM response is then left
-  // to die on its generation.
-  logic win_asked;
-  logic m_asked;
+  // The window slot is read first, and the SRAM only when the slot's tag
+  // does not hold the target. The miss is asked for in the cycle the slot's
+  // word arrives.
+  logic window_miss;
 
-  assign win_req      = state == R_WINDOW && !win_asked;
+  assign window_hit   = win_tag == target[11:9];
+  assign window_miss  = state == R_WINDOW_WAIT && window_due[2] && !window_hit;
+  assign win_req      = state == R_WINDOW;
   assign win_slot     = target[8:0];
-  assign m_req        = state == R_WINDOW && !m_asked;
+  assign m_req        = window_miss || state == R_SRAM;
   assign m_addr       = {ladder, target};
   assign m_generation = generation + 1'b1;
 
@@ -264,16 +273,10 @@ module eng_refill
     else if (bm_grant && next_pending)
       next_pending <= 1'b0;
 
-    if (window_due[2]) begin
-      window_qty   <= win_qty;
-      window_hit   <= win_tag == target[11:9];
-      window_ready <= 1'b1;
-    end
-
     if (state == R_LOAD)
       own_pending <= shape_count != '0;
     if (state == R_SEARCH && groups_due[1])
-      next_pending <= groups_found;
+      next_pending <= search_found;
 
     if (rst || flush || state == R_IDLE || abort) begin
       own_pending  <= 1'b0;
@@ -281,7 +284,6 @@ module eng_refill
       own_due      <= '0;
       next_due     <= '0;
       window_due   <= '0;
-      window_ready <= 1'b0;
     end
   end
 
@@ -293,12 +295,14 @@ module eng_refill
 
     if (target_gone)
       target_live <= 1'b0;
+    if (m_grant)
+      generation <= generation + 1'b1;
+
+    summary_live <= sum_valid[ladder];
 
     case (state)
       R_IDLE: begin
-        found     <= 1'b0;
-        win_asked <= 1'b0;
-        m_asked   <= 1'b0;
+        found <= 1'b0;
         if (pool_any) begin
           ladder <= pick;
           state  <= R_LOAD;
@@ -308,16 +312,18 @@ module eng_refill
       R_LOAD: begin
         last_tick  <= shape_tail;
         last_count <= shape_count;
-        summary    <= sum_valid[ladder] ? sum_row : '0;
-        own_mask   <= beyond(shape_tail[5:0]);
+        summary    <= sum_row;
         state      <= R_MASK;
       end
 
-      // An empty cache searches the whole ladder from its best end
+      // An empty cache searches the whole ladder from its best end. The
+      // summary of a ladder that is not live is cleared here, a cycle after
+      // it was read, which keeps the ladder's live bit off 64 resets.
       R_MASK: begin
         logic own;
-        own = last_count != '0 && summary[last_tick[11:6]];
-        groups    <= last_count == '0 ? summary : summary & beyond(last_tick[11:6]);
+        own = last_count != '0 && summary_live && summary[last_tick[11:6]];
+        if (!summary_live)
+          summary <= '0;
         own_valid <= own;
         own_done  <= !own;
         own_hit   <= 1'b0;
@@ -331,19 +337,19 @@ module eng_refill
       // holds nothing beyond the last entry.
       R_SEARCH: begin
         if (groups_due[1]) begin
-          next_group <= groups_index;
-          next_valid <= groups_found;
+          next_group <= search_index;
+          next_valid <= search_found;
           sum_done   <= 1'b1;
         end
         if (own_searched[1] && own_valid) begin
           own_done  <= 1'b1;
-          own_hit   <= word_found;
-          own_index <= word_index;
+          own_hit   <= search_found;
+          own_index <= search_index;
         end
         if (next_searched[1]) begin
           next_done  <= 1'b1;
-          next_hit   <= word_found;
-          next_index <= word_index;
+          next_hit   <= search_found;
+          next_index <= search_index;
         end
         if (own_done && own_hit) begin
           target      <= {last_tick[11:6], own_index};
@@ -364,25 +370,24 @@ module eng_refill
         end
       end
 
-      R_WINDOW: begin
+      R_WINDOW:
         if (win_grant)
-          win_asked <= 1'b1;
-        if (m_grant) begin
-          m_asked    <= 1'b1;
-          generation <= generation + 1'b1;
-        end
-        if ((win_asked || win_grant) && (m_asked || m_grant))
           state <= R_WINDOW_WAIT;
-      end
 
       R_WINDOW_WAIT:
-        if (window_ready) begin
-          quantity <= window_qty;
+        if (window_due[2]) begin
+          quantity <= win_qty;
           if (window_hit)
             state <= R_INSTALL;
-          else
+          else if (m_grant)
             state <= R_SRAM_WAIT;
+          else
+            state <= R_SRAM;
         end
+
+      R_SRAM:
+        if (m_grant)
+          state <= R_SRAM_WAIT;
 
       R_SRAM_WAIT:
         if (rsp_valid && rsp_generation == generation) begin

@@ -1,5 +1,5 @@
 // ============================================================================
-// eng_window.sv : window quantity RAMs, one EBR per ladder
+// eng_window.sv : window quantity RAMs of every ladder
 // ============================================================================
 
 module eng_window
@@ -23,37 +23,106 @@ module eng_window
 
   localparam int WORD_W = 3 + QTY_W;
 
+  // Four ladders share a group of four 2K x 9 EBRs, so each EBR holds a
+  // nine-bit lane of four windows. A group left over at the end holds two
+  // ladders in 1K x 18 EBRs, which keeps one EBR per ladder for 26 slots.
+  localparam int FULL   = SLOTS / 4;
+  localparam int REST   = SLOTS % 4;
+  localparam int GROUPS = FULL + (REST != 0 ? 1 : 0);
+
+  function automatic int group_size(input int g);
+    return g < FULL ? 4 : REST == 3 ? 4 : 2;
+  endfunction
+
+  function automatic int lane_width(input int g);
+    return group_size(g) == 4 ? 9 : 18;
+  endfunction
+
   // ==========================================================================
-  // Ladder RAMs
+  // Ladder within its group
   // ==========================================================================
-  // The EBR output is slow (over 4 ns on grade 8), so each one is registered
-  // beside its block before the ladder select. The register of every other
-  // ladder is held at zero by its synchronous reset, which leaves the select
-  // a plain OR. Data come three cycles after the address. The engine never
-  // reads and writes one word in the same cycle, so no bypass is built.
-  logic [SLOTS-1:0][WORD_W-1:0] held;
-  logic [SLOTS-1:0]             select_1;
+  // Both ports are registered in front of the EBRs, because the member bits
+  // come from the one-hot selects and decoding them in front of the EBR
+  // address pins would be the engine's longest path. Reads and writes keep
+  // their order, so a read still sees exactly the writes presented before it.
+  logic [1:0]        rd_member;
+  logic [1:0]        wr_member;
+  logic [GROUPS-1:0] rd_group;
+  logic [GROUPS-1:0] wr_group;
+  logic [10:0]       rd_place_1;
+  logic [GROUPS-1:0] rd_group_1;
+  logic [10:0]       wr_place_1;
+  logic [GROUPS-1:0] wr_group_1;
+  logic [WORD_W-1:0] wr_word_1;
 
-  always_ff @(posedge clk)
-    select_1 <= rd_select;
+  always_comb begin
+    rd_member = '0;
+    wr_member = '0;
+    rd_group  = '0;
+    wr_group  = '0;
+    for (int l = 0; l < SLOTS; l++) begin
+      if (rd_select[l]) rd_member = rd_member | 2'(l % 4);
+      if (wr_select[l]) wr_member = wr_member | 2'(l % 4);
+      rd_group[l / 4] = rd_group[l / 4] | rd_select[l];
+      wr_group[l / 4] = wr_group[l / 4] | wr_select[l];
+    end
+  end
 
-  for (genvar l = 0; l < SLOTS; l++) begin : g_ladder
-    (* no_rw_check *)
-    logic [WORD_W-1:0] memory [512];
-    logic [WORD_W-1:0] read_word;
+  always_ff @(posedge clk) begin
+    rd_place_1 <= {rd_member, rd_slot};
+    rd_group_1 <= rd_group;
+    wr_place_1 <= {wr_member, wr_slot};
+    wr_group_1 <= wr_en ? wr_group : '0;
+    wr_word_1  <= {wr_tag, wr_qty};
+  end
 
-    initial
-      for (int i = 0; i < 512; i++)
-        memory[i] = '0;
+  // ==========================================================================
+  // Groups
+  // ==========================================================================
+  // Each EBR's read register is cleared by its synchronous reset whenever its
+  // group is not selected, which leaves the ladder select a plain OR in
+  // front of the output register. The EBR output is slow (over 4 ns on grade
+  // 8), so nothing but that OR may sit behind it. Data come three cycles
+  // after the address.
+  logic [GROUPS-1:0][WORD_W-1:0] held;
 
-    always_ff @(posedge clk) begin
-      if (wr_en && wr_select[l])
-        memory[wr_slot] <= {wr_tag, wr_qty};
-      read_word <= memory[rd_slot];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int LANE  = lane_width(g);
+    localparam int LANES = (WORD_W + LANE - 1) / LANE;
+    localparam int DEPTH = 512 * group_size(g);
+    localparam int AW    = $clog2(DEPTH);
+
+    logic [AW-1:0]           rd_addr;
+    logic [AW-1:0]           wr_addr;
+    logic [LANES*LANE-1:0]   wr_word;
+    logic [LANES*LANE-1:0]   rd_word;
+
+    assign rd_addr = AW'(rd_place_1);
+    assign wr_addr = AW'(wr_place_1);
+    assign wr_word = (LANES*LANE)'(wr_word_1);
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      (* no_rw_check *)
+      logic [LANE-1:0] memory [DEPTH];
+      logic [LANE-1:0] lane_word;
+
+      initial
+        for (int i = 0; i < DEPTH; i++)
+          memory[i] = '0;
+
+      always_ff @(posedge clk) begin
+        if (wr_group_1[g])
+          memory[wr_addr] <= wr_word[LANE*k +: LANE];
+        if (!rd_group_1[g])
+          lane_word <= '0;
+        else
+          lane_word <= memory[rd_addr];
+      end
+
+      assign rd_word[LANE*k +: LANE] = lane_word;
     end
 
-    always_ff @(posedge clk)
-      held[l] <= select_1[l] ? read_word : '0;
+    assign held[g] = rd_word[WORD_W-1:0];
   end
 
   // ==========================================================================
@@ -63,8 +132,8 @@ module eng_window
 
   always_comb begin
     chosen = '0;
-    for (int l = 0; l < SLOTS; l++)
-      chosen = chosen | held[l];
+    for (int g = 0; g < GROUPS; g++)
+      chosen = chosen | held[g];
   end
 
   always_ff @(posedge clk)
