@@ -407,15 +407,6 @@ the multiply-back check rejects it. Because every accepted price satisfies
 tick * s = diff exactly, a wrong reciprocal from the host can only cause
 off-tick drops and never places a level at a wrong tick.
 
-The decoder keeps bits 40 to 28 of the product as the tick. The product is
-the sum of four partial products of the difference and the reciprocal, each
-split at bit 18. The high partial product enters at bit 36, so it adds only
-its five low bits to the tick, and those depend only on bits 22 to 18 of
-each operand. They are summed in LUTs. The other three partial products and
-the multiply-back take the decoder's four 18 x 18 multipliers. The
-multiply-back multiplier also forms the band limit (n − 1) * s of a new
-table entry in the cycles when no message needs it.
-
 6.3 Results
 -----------
 
@@ -477,7 +468,7 @@ Each ladder holds the state listed below.
      - Storage
      - Organization
    * - Window quantities
-     - 1 EBR, 512 x 36
+     - one EBR per ladder, 512 words of 35 bits
      - slot = tick[8:0], word = 32-bit quantity and 3-bit tag tick[11:9]
    * - Occupancy bitmap
      - 64 group words of 64 bits in the engine's shared bitmap EBRs, and a
@@ -495,6 +486,15 @@ A level is occupied exactly when its bitmap bit is set. A group word is
 valid only while its summary bit is set, and a clear of a side clears its
 summary word alone. A stored quantity of an empty level is never used, so
 an add to an empty level needs no read.
+
+The window words of four ladders are kept in four 2K x 9 EBRs, each EBR
+holding a nine-bit lane of all four. A group of two ladders left at the end
+uses two 1K x 18 EBRs, so 24 and 26 ladders take 24 and 26 EBRs. Both
+window ports are registered in front of the EBRs, so reads and writes keep
+their order. The read register of each EBR is cleared by its synchronous
+reset while its group is not read, and the ladder select is an OR over the
+groups. A window read returns its word three cycles after the address, and
+it holds every write presented before the read.
 
 7.2 Window
 ----------
@@ -525,20 +525,20 @@ unchanged and the slot's tag still differs from the tick. Every message
 write to a tick inside the window sets that slot's tag, and a fill that
 arrives after any such write is dropped.
 
+The loader scans the covered range one tick a cycle and keeps at most four
+fills in flight. A fill holds its list entry from the request until its
+window write, about the fill round trip plus six cycles, so a fully occupied
+window of 512 levels loads at one tick every (round trip + 6) / 4 cycles.
+A round trip of 16 book cycles, for example, gives 5.5 cycles a tick, or
+30 µs at 93.75 MHz. A longer list would bring the load down to the scan's
+own limit of one tick every two cycles.
+
 7.3 SRAM Path
 -------------
 
 A quantity is read from the SRAM only for an occupied level that is neither
 in the best-level cache nor held by its slot. A command therefore needs at
 most one SRAM round trip, and the 18-cycle service includes it.
-
-The source of the quantity is decided in the third cycle of a command,
-when the slot's tag and the bitmap bit arrive, and the read is presented on
-the message port in that same cycle. A command on the SRAM path is served
-in the round trip plus 6 cycles, where the round trip runs from the edge
-that accepts the read to the edge at which the response is seen. The
-engine unit testbench applies round trips of up to 12 cycles, which gives
-the 18-cycle limit.
 
 The SRAM controller keeps one in-order queue per engine for message reads
 and writes, and a separate queue for fill reads. A fill read is issued only
@@ -556,11 +556,11 @@ The cache holds the ten published levels and two spares. A removal from the
 ten published entries promotes the first spare at once. A refill then
 searches the bitmap for the next occupied tick beyond the last entry. It
 reads the summary word and at most two group words (the last entry's own
-group, then the next occupied group). It reads the target's slot first and
-reads the SRAM only when the slot does not hold the target. Refills run
-behind the following commands. A refill read carries a generation number,
-and the response of a refill that was since retargeted or cancelled is
-discarded.
+group, then the next occupied group). It then reads the target's window
+slot, takes the quantity from the slot when the slot's tag holds the target,
+and reads the SRAM only otherwise. Refills run behind the following
+commands. A refill read carries a generation number, and the response of a
+refill that was since retargeted or cancelled is discarded.
 
 A refill in flight is a reservation of the cache tail. It is corrected,
 retargeted or cancelled by every command that changes the ladder at or
@@ -822,17 +822,11 @@ reader in ``book_clk`` copies one dirty instrument at a time into an
 asynchronous FIFO toward ``tx_clk``. It takes each side record between two
 commits of that side, adds the side's stale flag and stamps the side with
 the engine's applied sequence number, which is the side's sequence point
-because the side has not changed since its last commit. After both sides it
-reads the instrument's code, limit-down price and tick size through a read
-port of its decoder's table block RAM, four words that always belong to one
-table entry ("Unit Interfaces of the Depth-of-Book Design", Section 2.6).
-The packetizer builds datagrams of up to seven records, and the publish MAC
-adds the frame check sequence and drives RGMII. Because conflation follows
-from the dirty flags, a record always shows the latest committed state of
-its sides. The order in which dirty instruments are published is free. The
-reader takes them in cyclic order from the last one taken, and a full scan
-of the dirty flags takes 2 x ``SLOTS`` book cycles, less than the time the
-port needs for one record.
+because the side has not changed since its last commit. The packetizer
+builds datagrams of up to seven records, and the publish MAC adds the frame
+check sequence and drives RGMII. Because conflation follows from the dirty
+flags, a record always shows the latest committed state of its sides. The
+order in which dirty instruments are published is free.
 
 After a ``book_clk`` or ``sram_clk`` reset, an empty record is written for
 every side and every dirty flag is set before the reader restarts, so every
@@ -995,8 +989,9 @@ and 7.8 million writes a second, 15.6 million accesses of 125 million, or
 12.5 %. Refill reads are not included. Even if every message also started a
 refill read from the SRAM, the load would be 18.75 %. The recenter loader
 takes the rest at the lowest priority, at least 109 million accesses a
-second under the full message load. A whole window of 512 occupied levels
-loads in 4.7 µs. A slow load delays only the on-chip hits of its own ladder.
+second under the full message load, enough for a whole window of 512
+occupied levels in 4.7 µs. The loader's own fill list is slower than that
+(Section 7.2). A slow load delays only the on-chip hits of its own ladder.
 The address space holds 524,288 words, of which 393,216 are used with 24
 instruments per segment and 425,984 with 26.
 
@@ -1045,11 +1040,9 @@ A reset of one domain alone has the effect listed below.
        stale until refreshed. An empty record is written for every side and
        every dirty flag is set before the reader restarts.
    * - ``tx_clk``
-     - The publish MAC restarts at a frame boundary. The output cells of the
-       publish port are cleared on the first ``tx_clk`` edge of the reset,
-       so the pins keep the RGMII timing. The records in the FIFO are lost,
-       so every dirty flag is set when the reset is released and every
-       instrument is published again.
+     - The publish MAC restarts at a frame boundary. The records in the FIFO
+       are lost, so every dirty flag is set when the reset is released and
+       every instrument is published again.
    * - ``usb_clk``
      - The bridge restarts. Register contents in other domains are kept.
 

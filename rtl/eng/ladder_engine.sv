@@ -645,8 +645,6 @@ module ladder_engine
   logic                 rf_m_req;
   logic [16:0]          rf_m_addr;
   logic [TAG_W-2:0]     rf_m_generation;
-  logic                 rf_window_held;
-  logic                 rf_sram_due;
 
   logic [QTY_W-1:0]     new_qty;
   logic                 new_occupied;
@@ -668,7 +666,7 @@ module ladder_engine
   assign load_post     = post_valid && m_free && !clear_now;
   assign read_now      = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !held_valid && !post_valid
                       && !lost_pending;
-  assign load_refill   = rf_m_req && rf_sram_due && m_free && !post_valid && !m_owned && !clear_now
+  assign load_refill   = rf_m_req && m_free && !post_valid && !m_owned && !clear_now
                       && !lost_pending;
 
   always_ff @(posedge clk) begin
@@ -1208,7 +1206,7 @@ module ladder_engine
     .m_req            (rf_m_req),
     .m_addr           (rf_m_addr),
     .m_generation     (rf_m_generation),
-    .m_grant          (load_refill || rf_window_held),
+    .m_grant          (load_refill),
     .rsp_valid        (rsp_valid && rsp_tag[TAG_W-1]),
     .rsp_generation   (rsp_tag[TAG_W-2:0]),
     .rsp_data         (rsp_data),
@@ -1226,26 +1224,6 @@ module ladder_engine
     .odd_count        (install_odd),
     .parity_event     (rf_parity)
   );
-
-  // The refill asks for its target's slot and its SRAM word together. The
-  // SRAM read is held back until the slot's tag has come back, and a slot
-  // that holds the target is answered with a grant that issues nothing, so
-  // a level held by the window is never read from the SRAM.
-  logic [2:0]        rf_probe;
-
-  assign rf_window_held = rf_probe[2] && rf_m_req && win_tag == rf_target[11:9];
-
-  always_ff @(posedge clk) begin
-    rf_probe <= {rf_probe[1:0], rf_win_grant};
-    if (rf_probe[2] && rf_m_req && !rf_window_held)
-      rf_sram_due <= 1'b1;
-    if (load_refill || !rf_m_req)
-      rf_sram_due <= 1'b0;
-    if (rst || clear_now || rf_abort) begin
-      rf_probe    <= '0;
-      rf_sram_due <= 1'b0;
-    end
-  end
 
   // A refill always lands in a spare, because a ladder with a refill
   // outstanding never has fewer than ten entries when a command starts. An
