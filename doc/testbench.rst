@@ -47,6 +47,14 @@ flight when the clock stops is cut off.
    * - ``end <t>``
      - the run stops at time t
 
+Configuration writes are sent one after another once every domain is up,
+and a timed ``write``, ``read`` or ``reset`` is sent when its time
+comes, after the command in progress. A command with its response and
+register access takes about 0.5 µs. The bridge model reports an error for a
+timed command, or for the write that ends a reset, sent more than 1 µs after
+its time, because the event would then fall outside the traffic that the
+session places it in.
+
 3 Trace File
 ============
 

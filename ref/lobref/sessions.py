@@ -546,7 +546,7 @@ def tx_reset_quiet(b):
         b.flow(segment, b.warmup(segment, [0, 1, 2]), size=45, spacing=6000)
         random_flow(b, segment, mixed_traffic(b, segment, [0, 1, 2], 80, 0.0, 0.0), spacing_low=2000,
                     spacing_high=5000)
-    middle = int(max(b.clock)) - 60000
+    middle = int((b.start + max(b.clock + b.line_free)) / 2)
     b.reset("tx", middle, 1000)
     for segment in (0, 1):
         random_flow(b, segment, mixed_traffic(b, segment, [0], 20, 0.0, 0.0))

@@ -28,6 +28,13 @@ module ft245_host (
 
   localparam logic [15:0] SOFT_RESET = 16'h0003;
 
+  // A timed command waits for the one in progress, and one command with its
+  // response and register access takes about 0.5 us. A timed command issued
+  // more than 1 us late queued behind more than one other, or behind the
+  // configuration, and is reported as an error because the session no longer
+  // tests what it states.
+  localparam real LATE_MARGIN_PS = 1_000_000.0;
+
   task automatic wait_until(input real sim_ps);
     if (sim_ps > $realtime) #(sim_ps - $realtime);
   endtask
@@ -262,8 +269,11 @@ module ft245_host (
     int  next;
     int  kind, domain;
     real t, length;
+    real late;
+    real late_max;
     bit  from_release;
 
+    late_max = 0.0;
     for (int b = 0; b < 8; b++) reset_count[b] = 0;
     wait (prefix_done);
     wait_until(RESET_RELEASE_PS);
@@ -310,6 +320,19 @@ module ft245_host (
         wait_until((session_to_sim(t) < $realtime + LOOKAHEAD_PS / 2.0) ?
                    session_to_sim(t) : $realtime + LOOKAHEAD_PS / 2.0);
         continue;
+      end
+
+      // lateness against the session time
+      late = $realtime - session_to_sim(t);
+      if (late > late_max) begin
+        late_max = late;
+        tb_note($realtime, $sformatf("usb: longest delay of a timed command now %0.1f ns", late / 1000.0));
+      end
+      if (late > LATE_MARGIN_PS) begin
+        if (from_release)
+          tb_error($realtime, $sformatf("usb: reset release due at %0.1f ns issued %0.1f ns late", t, late / 1000.0));
+        else
+          tb_error($realtime, $sformatf("usb: command due at %0.1f ns issued %0.1f ns late", t, late / 1000.0));
       end
 
       if (from_release) begin

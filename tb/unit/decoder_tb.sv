@@ -1,5 +1,5 @@
 // ============================================================================
-// decoder_tb.sv : instrument map, price to tick, commits and stalls
+// decoder_tb.sv : instrument map, price to tick, commits and table port
 // ============================================================================
 
 module decoder_tb;
@@ -55,9 +55,11 @@ module decoder_tb;
   logic [REG_AW-1:0]      reg_addr = '0;
   logic [31:0]            reg_wdata = '0;
   logic [31:0]            reg_rdata;
-  logic [SLOTS-1:0][31:0] table_code;
-  logic [SLOTS-1:0][63:0] table_limit_down;
-  logic [SLOTS-1:0][15:0] table_tick_size;
+  logic                   table_read  = 1'b0;
+  logic [SLOT_W-1:0]      table_slot  = '0;
+  logic [1:0]             table_field = '0;
+  logic                   table_grant;
+  logic [31:0]            table_data;
 
   decoder #(
     .SEGMENT (SEGMENT),
@@ -76,9 +78,11 @@ module decoder_tb;
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
-    .table_code       (table_code),
-    .table_limit_down (table_limit_down),
-    .table_tick_size  (table_tick_size)
+    .table_read       (table_read),
+    .table_slot       (table_slot),
+    .table_field      (table_field),
+    .table_grant      (table_grant),
+    .table_data       (table_data)
   );
 
   // ==========================================================================
@@ -283,6 +287,7 @@ module decoder_tb;
     commands++;
     if (cmd.op === OP_CLEAR) begin
       clears++;
+      clear_noted = 0;
       if (cmd.seq_valid !== 1'b0) fail($sformatf("OP_CLEAR of slot %0d with seq_valid 1", cmd.slot));
       if (pending.size() == 0) begin
         fail($sformatf("OP_CLEAR of slot %0d with no commit written", cmd.slot));
@@ -319,6 +324,11 @@ module decoder_tb;
       else if (out_cmd !== held_cmd) fail("out_cmd changed before both engines took it");
     end
 
+    if (out_valid && !rst && out_cmd.op === OP_CLEAR && !clear_noted && pending.size() != 0) begin
+      note_version(pending[0].slot, pending[0].entry);
+      clear_noted = 1;
+    end
+
     if (out_valid && !rst) begin
       if (measure_latency && accepted.size() != 0 && out_cmd.op !== OP_CLEAR &&
           cycle - accepted[0].accept_cycle > item_latency_max)
@@ -343,6 +353,189 @@ module decoder_tb;
         out_ready[e] <= 1'b1;
     end
   end
+
+  // ==========================================================================
+  // Table read port
+  // ==========================================================================
+  // Every entry a slot has held, in swap order, from the power-up zeros. A
+  // version counts from the cycle its OP_CLEAR is first shown.
+  entry_t version_entry [longint];
+  int     version_total [SLOTS];
+  bit     clear_noted = 0;
+
+  function automatic longint version_key(input int slot, input int index);
+    return longint'(slot) * 64'd65536 + longint'(index);
+  endfunction
+
+  function automatic void note_version(input int slot, input entry_t e);
+    version_entry[version_key(slot, version_total[slot])] = e;
+    version_total[slot]++;
+  endfunction
+
+  function automatic logic [31:0] table_word(input entry_t e, input int field);
+    case (field)
+      0:       return e.code;
+      1:       return e.limit_down[31:0];
+      2:       return e.limit_down[63:32];
+      default: return {16'd0, e.tick_size};
+    endcase
+  endfunction
+
+  // Reader settings. A reread grant repeats its word with the request held,
+  // which keeps the rewrite waiting for longer than a full-rate reader does.
+  bit     reader_enable = 1;
+  int     reader_focus  = -1;
+  int     reader_pause  = 6;
+  int     reader_reread = 10;
+
+  // Reader state
+  bit          read_started = 0;
+  int          read_slot    = 0;
+  int          read_low     = 0;
+  longint      read_start   = 0;
+  logic [31:0] read_word [4];
+  bit          word_due     = 0;
+  int          due_field    = 0;
+  bit          due_last     = 0;
+  int          due_slot     = 0;
+  int          pause_left   = 0;
+  int          target_slot  = -1;
+  longint      target_since = 0;
+  bit          target_done  = 0;
+  logic [31:0] target_word [4];
+  longint      reads_done   = 0;
+  longint      reads_across = 0;
+  longint      read_refusals = 0;
+  longint      read_rereads = 0;
+  longint      read_mixes   = 0;
+
+  function automatic string describe_words(input int slot, input logic [31:0] words [4]);
+    string text = "";
+    for (int f = 0; f < 4; f++) begin
+      text = {text, $sformatf(" word %0d %08h (version", f, words[f])};
+      for (int k = 0; k < version_total[slot]; k++)
+        if (table_word(version_entry[version_key(slot, k)], f) == words[f]) text = {text, $sformatf(" %0d", k)};
+      text = {text, ")"};
+    end
+    return text;
+  endfunction
+
+  // The four words must come from one entry, no older than the one in force
+  // at the first grant and no newer than the one in force at the last word.
+  task automatic finish_read;
+    int high = version_total[due_slot] - 1;
+    int found = -1;
+    bit mixed;
+    for (int k = high; k >= read_low && found < 0; k--) begin
+      entry_t e = version_entry[version_key(due_slot, k)];
+      if (table_word(e, 0) == read_word[0] && table_word(e, 1) == read_word[1] &&
+          table_word(e, 2) == read_word[2] && table_word(e, 3) == read_word[3])
+        found = k;
+    end
+    if (found < 0) begin
+      mixed = 1;
+      for (int k = 0; k <= high; k++) begin
+        entry_t e = version_entry[version_key(due_slot, k)];
+        if (table_word(e, 0) == read_word[0] && table_word(e, 1) == read_word[1] &&
+            table_word(e, 2) == read_word[2] && table_word(e, 3) == read_word[3])
+          mixed = 0;
+      end
+      if (mixed) read_mixes++;
+      fail($sformatf("port read of slot %0d from cycle %0d %s versions %0d to %0d:%s", due_slot, read_start,
+                     mixed ? "mixes entries, allowed" : "gives an entry outside", read_low, high,
+                     describe_words(due_slot, read_word)));
+    end
+    reads_done++;
+    if (high > read_low) reads_across++;
+    if (due_slot == target_slot && read_start > target_since) begin
+      target_word = read_word;
+      target_done = 1;
+      target_slot = -1;
+    end
+  endtask
+
+  function automatic int next_read_slot;
+    if (target_slot >= 0) return target_slot;
+    if (reader_focus >= 0) return reader_focus;
+    return $urandom % SLOTS;
+  endfunction
+
+  always @(posedge clk) begin
+    // word of the previous cycle's grant
+    if (word_due) begin
+      read_word[due_field] = table_data;
+      word_due = 0;
+      if (due_last) finish_read();
+    end
+
+    if (table_grant === 1'b1 && !table_read) fail("table_grant without a request");
+
+    if (rst) begin
+      table_read   <= 1'b0;
+      read_started = 0;
+      due_last     = 0;
+    end else if (table_read) begin
+      if (table_grant === 1'b1) begin
+        word_due  = 1;
+        due_field = table_field;
+        due_last  = 0;
+        if (table_field == 2'd0 && !read_started) begin
+          read_started = 1;
+          read_low     = version_total[read_slot] - 1;
+          read_start   = cycle;
+        end
+        if (table_field != 2'd3 && ($urandom % 100) < reader_reread)
+          read_rereads++;
+        else if (table_field != 2'd3)
+          table_field <= table_field + 2'd1;
+        else begin
+          due_last     = 1;
+          due_slot     = read_slot;
+          read_started = 0;
+          pause_left   = $urandom_range(reader_pause, 0);
+          if (pause_left == 0 && reader_enable) begin
+            read_slot = next_read_slot();
+            table_slot  <= SLOT_W'(read_slot);
+            table_field <= 2'd0;
+          end else
+            table_read <= 1'b0;
+        end
+      end else
+        read_refusals++;
+    end else if (pause_left > 0)
+      pause_left--;
+    else if (reader_enable) begin
+      read_slot = next_read_slot();
+      table_read  <= 1'b1;
+      table_slot  <= SLOT_W'(read_slot);
+      table_field <= 2'd0;
+    end
+  end
+
+  // A read through the port that starts after the call, compared with the
+  // expected live entry
+  task automatic port_read(input int slot, input string what);
+    int waited = 0;
+    bit enabled = reader_enable;
+    reader_enable = 1;
+    target_done   = 0;
+    target_since  = cycle;
+    target_slot   = slot;
+    while (!target_done) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: no port read of slot %0d completed", what, slot));
+        target_slot = -1;
+        reader_enable = enabled;
+        return;
+      end
+    end
+    reader_enable = enabled;
+    for (int f = 0; f < 4; f++)
+      if (target_word[f] !== table_word(live[slot], f))
+        fail($sformatf("%s: port word %0d of slot %0d reads %08h, expected %08h", what, f, slot, target_word[f],
+                       table_word(live[slot], f)));
+  endtask
 
   // ==========================================================================
   // Register port
@@ -420,15 +613,16 @@ module decoder_tb;
     expect_reg(TABLE + slot * 8 + 4, {19'd0, e.length}, what);
     expect_reg(TABLE + slot * 8 + 5, {3'd0, e.reciprocal}, what);
     expect_reg(TABLE + slot * 8 + 6, {31'd0, e.enable}, what);
-    if (table_code[slot] !== e.code || table_limit_down[slot] !== e.limit_down ||
-        table_tick_size[slot] !== e.tick_size)
-      fail($sformatf("%s: table outputs of slot %0d show code %0d, limit-down %0d, tick size %0d", what,
-                     slot, table_code[slot], $signed(table_limit_down[slot]), table_tick_size[slot]));
+    port_read(slot, what);
   endtask
 
   // Loads one slot while the decoder is idle, so the clear must come out at once.
+  // A reread holds the rewrite back, and the host readback below comes two
+  // cycles after the clear, so rereads stay off here.
   task automatic load_idle(input int slot, input entry_t e, input string what);
     longint strobe;
+    int     reread = reader_reread;
+    reader_reread = 0;
     load_shadow(e);
     write_commit(slot);
     strobe = last_strobe;
@@ -436,6 +630,7 @@ module decoder_tb;
     if (stall_enable == 0 && cycle - strobe > idle_commit_max) idle_commit_max = cycle - strobe;
     repeat (2) @(posedge clk);
     check_table(slot, what);
+    reader_reread = reread;
   endtask
 
   task automatic quiesce(input string what);
@@ -568,6 +763,7 @@ module decoder_tb;
     for (int s = 0; s < SLOTS; s++) begin
       live[s] = '0;
       reciprocal_wrong[s] = 0;
+      note_version(s, '0);
     end
     foreach (counted[i]) counted[i] = 0;
 
@@ -579,6 +775,7 @@ module decoder_tb;
     repeat (4) @(posedge clk);
     for (int a = 0; a < 7; a++) expect_reg(12'(a), 32'd0, "shadow after power-up");
     for (int s = 0; s < SLOTS; s += 7) check_table(s, "table after power-up");
+    for (int s = 0; s < SLOTS; s++) port_read(s, "port after power-up");
     check_table(SLOTS - 1, "table after power-up");
     check_counters("after power-up");
     expect_reg(12'h200, 32'd0, "arbiter address");
@@ -791,6 +988,44 @@ module decoder_tb;
     end
     quiesce("random stream");
     check_counters("random stream");
+    for (int s = 0; s < SLOTS; s++) port_read(s, "port after the random stream");
+
+    // ------------------------------------------------------------------------
+    // Port reads against commits of one slot
+    // ------------------------------------------------------------------------
+    // Every commit changes all four words, so a read that mixes two entries
+    // shows. The next entry's shadow writes follow the COMMIT at once and hold
+    // its rewrite part way, and the reader starts at random points of it.
+    begin
+      longint across_before;
+      longint reads_before;
+      across_before = reads_across;
+      reads_before  = reads_done;
+      reader_focus  = 22;
+      reader_pause  = 10;
+      reader_reread = 25;
+      for (int round = 0; round < 300; round++) begin
+        e = make_entry(32'h7100_0000 + 32'(round), 64'(round) * 64'h1_0000_0101 - 64'sd7_000_001,
+                       1 + round % 700, 1 + $urandom % 4096, 1);
+        load_shadow(e);
+        write_commit(22);
+        for (int i = 0; i < 3; i++) send.push_back(random_item(codes));
+        repeat ($urandom_range(12, 0)) @(posedge clk);
+        if (round % 4 == 1) reg_read(TABLE + 22 * 8 + 12'($urandom % 4), data);
+        if (round % 10 == 9) wait_commits("port reads against commits");
+      end
+      wait_commits("port reads against commits");
+      quiesce("port reads against commits");
+      check_table(22, "port reads against commits");
+      $display("NOTE: %0d port reads of one slot, %0d of them across a commit",
+               reads_done - reads_before, reads_across - across_before);
+      if (reads_across - across_before < 100)
+        fail($sformatf("only %0d port reads met a commit", reads_across - across_before));
+      reader_focus  = -1;
+      reader_pause  = 6;
+      reader_reread = 10;
+      check_counters("port reads against commits");
+    end
 
     // ------------------------------------------------------------------------
     // Reset in mid-traffic with a commit pending
@@ -841,6 +1076,8 @@ module decoder_tb;
              stalled_cycles);
     $display("NOTE: items accepted up to %0d cycles after a COMMIT strobe came before its clear",
              commit_reach_max);
+    $display("NOTE: %0d port reads, %0d across a commit, %0d refused cycles, %0d rereads, %0d mixed",
+             reads_done, reads_across, read_refusals, read_rereads, read_mixes);
     $display("NOTE: counted unknown %0d, off-band %0d, off-tick %0d, invalid %0d since the last clear",
              counted[C_UNKNOWN], counted[C_BAND], counted[C_TICK], counted[C_INVALID]);
     if (items_in < 20000) fail($sformatf("only %0d items were sent", items_in));

@@ -111,9 +111,11 @@ module publisher_tb;
   logic [3:0][SLOTS-1:0]       stale         = '1;
   logic [3:0][SLOTS-1:0]       dirty_set     = '0;
   logic [3:0]                  clear_all     = '0;
-  logic [1:0][SLOTS-1:0][31:0] table_code;
-  logic [1:0][SLOTS-1:0][63:0] table_limit_down;
-  logic [1:0][SLOTS-1:0][15:0] table_tick_size;
+  logic [1:0]                  table_read;
+  logic [SLOT_W-1:0]           table_slot;
+  logic [1:0]                  table_field;
+  logic [1:0]                  table_grant;
+  logic [1:0][31:0]            table_data;
   logic                        reg_stb   = 1'b0;
   logic                        reg_we    = 1'b0;
   logic [REG_AW-1:0]           reg_addr  = '0;
@@ -139,9 +141,11 @@ module publisher_tb;
     .stale            (stale),
     .dirty_set        (dirty_set),
     .clear_all        (clear_all),
-    .table_code       (table_code),
-    .table_limit_down (table_limit_down),
-    .table_tick_size  (table_tick_size),
+    .table_read       (table_read),
+    .table_slot       (table_slot),
+    .table_field      (table_field),
+    .table_grant      (table_grant),
+    .table_data       (table_data),
     .reg_stb          (reg_stb),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -173,6 +177,7 @@ module publisher_tb;
     side_record_t record;
     bit           stale;
     bit           published;
+    int           table_floor;
   } version_t;
 
   typedef struct {
@@ -182,6 +187,7 @@ module publisher_tb;
 
   typedef struct {
     real         at;
+    longint      cycle;
     logic [31:0] code;
     logic [63:0] limit_down;
     logic [15:0] tick_size;
@@ -201,6 +207,7 @@ module publisher_tb;
   logic [63:0]      model_seq     [ENGINES];
   logic [63:0]      next_seq      [ENGINES];
   longint           last_op       [ENGINES];
+  int               side_floor    [SIDES];
 
   function automatic int side_index(input int engine, input int slot);
     return engine * SLOTS + slot;
@@ -218,6 +225,7 @@ module publisher_tb;
     v.record     = record;
     v.stale      = stale_flag;
     v.published  = 0;
+    v.table_floor = side_floor[side];
     versions[key(side, version_count[side])] = v;
     version_count[side]++;
     model_record[side] = record;
@@ -233,20 +241,29 @@ module publisher_tb;
     model_seq[engine] = seq;
   endfunction
 
+  // A new entry is in force from the call. commit_table has its port words
+  // rewritten afterwards, and load_table writes them at once.
   function automatic void set_table(input int instrument, input logic [31:0] code, input logic [63:0] limit_down,
                                     input logic [15:0] tick_size);
     table_entry_t entry;
-    int segment = instrument / SLOTS;
-    int slot    = instrument % SLOTS;
-    table_code[segment][slot]       = code;
-    table_limit_down[segment][slot] = limit_down;
-    table_tick_size[segment][slot]  = tick_size;
     entry.at         = $realtime;
+    entry.cycle      = book_cycle;
     entry.code       = code;
     entry.limit_down = limit_down;
     entry.tick_size  = tick_size;
     table_history[key(instrument, table_count[instrument])] = entry;
     table_count[instrument]++;
+    for (int side = 0; side < 2; side++)
+      side_floor[side_index((instrument / SLOTS) * 2 + side, instrument % SLOTS)] = table_count[instrument] - 1;
+  endfunction
+
+  function automatic logic [31:0] entry_word(input table_entry_t entry, input int field);
+    case (field)
+      0:       return entry.code;
+      1:       return entry.limit_down[31:0];
+      2:       return entry.limit_down[63:32];
+      default: return 32'(entry.tick_size);
+    endcase
   endfunction
 
   function automatic side_record_t random_record(input bit junk_beyond_count);
@@ -385,6 +402,134 @@ module publisher_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Decoder table read ports
+  // ==========================================================================
+  // Each segment's port grants a request unless a random refusal stands in
+  // for a host read or queue pop. A commit swaps the entry at once and then
+  // rewrites the TABLE words one field a cycle, fields 0 to 6, with random
+  // stalls for host writes. Word 0 is refused while that rewrite runs, and a
+  // granted word 0 holds the rewrite until word 3 is granted or the request
+  // drops.
+  localparam int REFUSE_PERCENT = 25;
+  localparam int STALL_PERCENT  = 30;
+
+  logic [31:0]  port_word [2][SLOTS][4];
+  logic [1:0]   port_lock      = '0;
+  logic [1:0]   port_allow     = '1;
+  logic [1:0]   rewrite_go     = '1;
+  bit           rewriting      [2];
+  int           rewrite_slot   [2];
+  int           rewrite_field  [2];
+  table_entry_t rewrite_entry  [2];
+  logic [1:0][31:0] port_data  = '0;
+  int           refuse_percent = REFUSE_PERCENT;
+
+  for (genvar g = 0; g < 2; g++) begin : g_port
+    assign table_grant[g] = table_read[g] && port_allow[g] && (port_lock[g] || !rewriting[g]);
+  end
+  assign table_data = port_data;
+
+  // Requester checks. A request holds its slot and field until granted,
+  // and words are granted in order 0 to 3 of one slot. A request dropped
+  // before word 3 must start again at word 0.
+  logic [1:0]        request_before = '0;
+  logic [1:0]        granted_before = '0;
+  logic [SLOT_W-1:0] slot_before    = '0;
+  logic [1:0]        field_before   = '0;
+  bit                in_read        [2];
+  int                read_slot_of   [2];
+  int                expect_field   [2];
+  longint            port_reads     = 0;
+  longint            port_refusals  = 0;
+  longint            port_waits     = 0;
+  longint            port_drops     = 0;
+  longint            port_holds     = 0;
+
+  always @(posedge book_clk) begin
+    if (rst_book) begin
+      port_lock      <= '0;
+      request_before <= '0;
+      granted_before <= '0;
+      in_read[0] = 0;
+      in_read[1] = 0;
+    end else begin
+      if (table_read === 2'b11) fail("table reads of both segments at once");
+      for (int g = 0; g < 2; g++) begin
+        if (request_before[g] && !granted_before[g] &&
+            (table_read[g] !== 1'b1 || table_slot !== slot_before || table_field !== field_before))
+          fail($sformatf("segment %0d: table request of slot %0d word %0d changed before its grant", g,
+                         slot_before, field_before));
+        if (in_read[g] && table_read[g] !== 1'b1) begin
+          port_drops++;
+          in_read[g] = 0;
+        end
+        if (table_read[g] && !table_grant[g]) begin
+          port_refusals++;
+          if (rewriting[g] && !port_lock[g] && table_field == 2'd0) port_waits++;
+        end
+        if (table_read[g] && table_grant[g]) begin
+          if (!in_read[g] && table_field != 2'd0)
+            fail($sformatf("segment %0d: table read of slot %0d begins at word %0d", g, table_slot, table_field));
+          if (in_read[g] && (table_field != 2'(expect_field[g]) || table_slot != SLOT_W'(read_slot_of[g])))
+            fail($sformatf("segment %0d: word %0d of slot %0d granted after word %0d of slot %0d", g, table_field,
+                           table_slot, expect_field[g] - 1, read_slot_of[g]));
+          port_data[g]    <= port_word[g][table_slot][table_field];
+          port_lock[g]    <= table_field != 2'd3;
+          in_read[g]       = table_field != 2'd3;
+          read_slot_of[g]  = table_slot;
+          expect_field[g]  = table_field + 1;
+          if (table_field == 2'd3) port_reads++;
+        end else if (!table_read[g])
+          port_lock[g] <= 1'b0;
+      end
+      request_before <= table_read;
+      granted_before <= table_grant;
+      slot_before    <= table_slot;
+      field_before   <= table_field;
+    end
+
+    // rewrite after a swap, behind any lock
+    for (int g = 0; g < 2; g++) begin
+      if (rewriting[g] && port_lock[g]) port_holds++;
+      if (rewriting[g] && !port_lock[g] && rewrite_go[g]) begin
+        if (rewrite_field[g] < 4)
+          port_word[g][rewrite_slot[g]][rewrite_field[g]] <= entry_word(rewrite_entry[g], rewrite_field[g]);
+        if (rewrite_field[g] == 6) rewriting[g] <= 0;
+        rewrite_field[g] <= rewrite_field[g] + 1;
+      end
+    end
+  end
+
+  always @(negedge book_clk)
+    for (int g = 0; g < 2; g++) begin
+      port_allow[g] = ($urandom % 100) >= refuse_percent;
+      rewrite_go[g] = ($urandom % 100) >= STALL_PERCENT;
+    end
+
+  // Swaps a new entry into the live table after the rewrite of the last
+  // commit of the segment, as the decoder takes commits one at a time.
+  task automatic commit_table(input int instrument, input logic [31:0] code, input logic [63:0] limit_down,
+                              input logic [15:0] tick_size);
+    int segment = instrument / SLOTS;
+    @(negedge book_clk);
+    while (rewriting[segment]) @(negedge book_clk);
+    #1;
+    set_table(instrument, code, limit_down, tick_size);
+    rewrite_entry[segment] = table_history[key(instrument, table_count[instrument] - 1)];
+    rewrite_slot[segment]  = instrument % SLOTS;
+    rewrite_field[segment] = 0;
+    rewriting[segment]     = 1;
+  endtask
+
+  function automatic void load_table(input int instrument, input logic [31:0] code, input logic [63:0] limit_down,
+                                     input logic [15:0] tick_size);
+    set_table(instrument, code, limit_down, tick_size);
+    for (int f = 0; f < 4; f++)
+      port_word[instrument / SLOTS][instrument % SLOTS][f] =
+        entry_word(table_history[key(instrument, table_count[instrument] - 1)], f);
+  endfunction
 
   // ==========================================================================
   // Register port
@@ -529,6 +674,7 @@ module publisher_tb;
   side_record_t shown_record   [SIDES];
   bit         shown_stale      [SIDES];
   bit         shown_valid      [SIDES];
+  int         shown_entry      [INSTRUMENTS];
 
   // Conflation watch: records of one instrument that show a version at or
   // after the marked ones
@@ -582,17 +728,31 @@ module publisher_tb;
     return -1;
   endfunction
 
-  function automatic bit table_matches(input int instrument, input real from, input real to,
-                                       input logic [31:0] code, input logic [63:0] limit_down,
-                                       input logic [31:0] tick_size);
+  // The entry whose code, limit-down and tick size a record shows, in force
+  // at some time from the start of the window to the frame start, or -1
+  function automatic int table_index(input int instrument, input real from, input real to,
+                                     input logic [31:0] code, input logic [63:0] limit_down,
+                                     input logic [31:0] tick_size);
     for (int i = table_count[instrument] - 1; i >= 0; i--) begin
       table_entry_t entry = table_history[key(instrument, i)];
       real          t1 = i + 1 < table_count[instrument] ? table_history[key(instrument, i + 1)].at : 1.0e30;
       if (entry.at <= to && t1 >= from && entry.code == code && entry.limit_down == limit_down &&
           32'(entry.tick_size) == tick_size)
-        return 1;
+        return i;
     end
-    return 0;
+    return -1;
+  endfunction
+
+  function automatic string table_sources(input int instrument, input logic [31:0] code,
+                                          input logic [63:0] limit_down, input logic [31:0] tick_size);
+    string text = "";
+    for (int f = 0; f < 4; f++) begin
+      logic [31:0] word = f == 0 ? code : f == 1 ? limit_down[31:0] : f == 2 ? limit_down[63:32] : tick_size;
+      text = {text, $sformatf(" word %0d from entry", f)};
+      for (int i = 0; i < table_count[instrument]; i++)
+        if (entry_word(table_history[key(instrument, i)], f) == word) text = {text, $sformatf(" %0d", i)};
+    end
+    return text;
   endfunction
 
   function automatic string describe_side(input int engine, input int slot);
@@ -611,6 +771,8 @@ module publisher_tb;
     int          slot       = id[4:0];
     int          instrument;
     int          matched [2];
+    int          entry;
+    int          floor;
 
     if (segment > 1 || slot >= SLOTS) begin
       fail($sformatf("record for segment %0d slot %0d", segment, slot));
@@ -650,9 +812,24 @@ module publisher_tb;
       shown_valid[side_index(engine, slot)]  = 1;
     end
 
-    if (!table_matches(instrument, start - 400.0e6, start, code, limit_down, tick_size))
-      fail($sformatf("instrument %0d: code %08x limit-down %0d tick size %0d not in its table",
-                     instrument, code, $signed(limit_down), tick_size));
+    // One entry for all four words, and none older than the entry that a
+    // shown side version was committed under. An empty side is skipped,
+    // because empty versions repeat.
+    entry = table_index(instrument, start - 400.0e6, start, code, limit_down, tick_size);
+    floor = -1;
+    for (int side = 0; side < 2; side++)
+      if (matched[side] >= 0) begin
+        version_t v = versions[key(side_index(segment * 2 + side, slot), matched[side])];
+        if (v.record.count != 0 && v.table_floor > floor) floor = v.table_floor;
+      end
+    if (entry < 0)
+      fail($sformatf("instrument %0d: code %08x limit-down %0d tick size %0d is no one entry of its table:%s",
+                     instrument, code, $signed(limit_down), tick_size,
+                     table_sources(instrument, code, limit_down, tick_size)));
+    else if (entry < floor)
+      fail($sformatf("instrument %0d: table entry %0d shown with a side committed under entry %0d", instrument,
+                     entry, floor));
+    shown_entry[instrument] = entry;
 
     records_of[instrument]++;
     last_record_at[instrument] = start;
@@ -813,6 +990,10 @@ module publisher_tb;
         end
       end
     if (wrong > 4) fail($sformatf("%s: %0d sides in all not converged", what, wrong));
+    for (int i = 0; i < instrument_total; i++)
+      if (records_of[i] != 0 && shown_entry[i] != table_count[i] - 1)
+        fail($sformatf("%s: instrument %0d last shown with table entry %0d of %0d", what, i, shown_entry[i],
+                       table_count[i]));
   endtask
 
   task automatic check_all_published_since(input real since, input string what);
@@ -901,8 +1082,7 @@ module publisher_tb;
     traffic(12000, 25, 1);
 
     // a table commit of a live slot, then its clear in sequence
-    @(posedge book_clk);
-    set_table(instrument, 32'h7A00_0000 | instrument, -64'sd5_000_000, 16'd25);
+    commit_table(instrument, 32'h7A00_0000 | instrument, -64'sd5_000_000, 16'd25);
     book_cycles(3);
     while (!engine_free(2) || !engine_free(3)) @(posedge book_clk);
     for (int side = 0; side < 2; side++) stage_commit_op(2 + side, 3, '0, 1, 0);
@@ -1000,6 +1180,68 @@ module publisher_tb;
         fail($sformatf("engine %0d slot %0d: its latest version was never published", side / SLOTS, side % SLOTS));
     check_converged(case_name);
     $display("NOTE: %0d commit pairs against the reader", trial);
+    end_case();
+  endtask
+
+  // Table commits of four instruments whose records the reader takes over
+  // and over. Every commit changes all four words, so a record that mixes
+  // two entries shows. Each commit is followed by the clear of both sides,
+  // as the decoder's OP_CLEAR does, and the later half runs with most grants
+  // refused.
+  task automatic case_table_commits;
+    int  instruments [4] = '{2, 9, SLOTS + 4, SLOTS + 17};
+    bit     traffic_done = 0;
+    longint reads_before = port_reads;
+    longint waits_before = port_waits;
+    longint holds_before = port_holds;
+    begin_case("table_commits_against_reader");
+    fork
+      begin
+        for (int round = 0; !traffic_done; round++) begin
+          int instrument = instruments[round % 4];
+          int segment    = instrument / SLOTS;
+          commit_table(instrument, 32'h5100_0000 + 32'(round << 8) + 32'(instrument),
+                       64'(round) * 64'h0000_0101_0000_0003 - 64'sd77_000_000, 16'(3 + round * 7));
+          book_cycles(3);
+          while (!engine_free(segment * 2) || !engine_free(segment * 2 + 1)) @(posedge book_clk);
+          for (int side = 0; side < 2; side++) stage_commit_op(segment * 2 + side, instrument % SLOTS, '0, 1, 0);
+          book_cycles($urandom_range(90, 0));
+        end
+      end
+      begin
+        for (int round = 0; round < 2400; round++) begin
+          int instrument = instruments[$urandom % 4];
+          int e = (instrument / SLOTS) * 2 + $urandom % 2;
+          side_record_t record = random_record(0);
+          if (round == 1200) refuse_percent = 80;
+          if (record.count == 0) begin
+            record.count = 1;
+            record.level[0].tick = 12'($urandom);
+            record.level[0].qty  = $urandom | 32'h1;
+          end
+          @(posedge book_clk);
+          while (!engine_free(e)) @(posedge book_clk);
+          stage_commit_op(e, instrument % SLOTS, record, -1, 1);
+          book_cycles($urandom_range(12, 0));
+        end
+        traffic_done = 1;
+      end
+    join
+    refuse_percent = REFUSE_PERCENT;
+    foreach (instruments[i]) begin
+      int e = (instruments[i] / SLOTS) * 2;
+      @(posedge book_clk);
+      while (!engine_free(e)) @(posedge book_clk);
+      stage_commit_op(e, instruments[i] % SLOTS, random_record(0), -1, 1);
+    end
+    wait_quiet(case_name);
+    check_converged(case_name);
+    $display("NOTE: %0d table reads during %0d table commits, word 0 refused %0d cycles, rewrites held %0d cycles",
+             port_reads - reads_before,
+             table_count[instruments[0]] + table_count[instruments[1]] + table_count[instruments[2]] +
+             table_count[instruments[3]] - 4, port_waits - waits_before, port_holds - holds_before);
+    if (port_waits == waits_before || port_holds == holds_before)
+      fail("no table read met a rewrite");
     end_case();
   endtask
 
@@ -1121,7 +1363,7 @@ module publisher_tb;
     void'($urandom(seed));
 
     for (int i = 0; i < instrument_total; i++)
-      set_table(i, 32'h4600_0000 + 32'(i * 7919), 64'(i * 1_000_003) - 64'd20_000_000, 16'(1 + i * 997));
+      load_table(i, 32'h4600_0000 + 32'(i * 7919), 64'(i * 1_000_003) - 64'd20_000_000, 16'(1 + i * 997));
     for (int e = 0; e < engine_total; e++) begin
       stage_commit[e] = 0;
       stage_seq_on[e] = 0;
@@ -1153,6 +1395,7 @@ module publisher_tb;
     case_levels_beyond_count();
     case_conflation();
     case_commit_race();
+    case_table_commits();
     case_clear_all();
     case_book_reset(0);
     case_book_reset(1);
@@ -1166,6 +1409,8 @@ module publisher_tb;
     end
     if (sink.errors != 0) $display("NOTE: %0d RGMII timing errors", sink.errors);
     $display("NOTE: %0d frames checked, %0d cut by a tx_clk reset", frames_good, frames_cut);
+    $display("NOTE: %0d table reads, %0d refused cycles, %0d of them word 0 during a rewrite, %0d requests dropped",
+             port_reads, port_refusals, port_waits, port_drops);
     if (errors != 0) begin
       $display("FAIL: %0d errors in %0d cases", errors, failed);
       $fatal(1, "publisher_tb failed");
