@@ -67,10 +67,9 @@ SYNTH_DIR := $(BUILD)/synth/g$(GRADE)_s$(SLOTS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@cat $(RTL_FILES) flow/synth.tcl rtl/files.f | sha256sum > $@.new
-	@echo "GRADE=$(GRADE) SLOTS=$(SLOTS)" >> $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@{ cat $(RTL_FILES) flow/synth.tcl rtl/files.f | sha256sum; \
+	   echo "GRADE=$(GRADE) SLOTS=$(SLOTS)"; } > $@.$$$$; \
+	 cmp -s $@.$$$$ $@ || mv $@.$$$$ $@; rm -f $@.$$$$
 
 $(SYNTH_DIR)/lob_top.json: $(SYNTH_DIR)/inputs.sha
 	GRADE=$(GRADE) SLOTS=$(SLOTS) OUT=$(SYNTH_DIR) \
@@ -86,16 +85,19 @@ pack: $(SYNTH_DIR)/lob_top.json
 # ============================================================================
 # Place and route
 # ============================================================================
-PNR_DIR := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)
+FLOORPLAN ?= 1
+PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),,_free)
+PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
 pnr: $(SYNTH_DIR)/lob_top.json
 	@mkdir -p $(PNR_DIR)
 	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
-	    --placer static --seed $(SEED) --pre-route flow/dump_placement.py \
+	    --placer static --seed $(SEED) $(PRE_PLACE) --pre-route flow/dump_placement.py \
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
 	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; \
-	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; exit 1; }
+	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; \
+	    $(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log; exit 1; }
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json
