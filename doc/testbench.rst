@@ -39,8 +39,9 @@ flight when the clock stops is cut off.
      - receive clock of the line stops or restarts
    * - ``write <t> <addr> <data>``
      - register write through the bridge at time t
-   * - ``read <t> <addr> <data|->``
-     - register read; the value must match unless ``-``
+   * - ``read <t> <addr> <data|-|trace>``
+     - register read; the value must match unless ``-``, and ``trace``
+       leaves the value to the checker (Section 5)
    * - ``reset <domain> <t> <ns>``
      - soft reset of ``book``, ``sram``, ``tx``, ``rx0`` to ``rx3`` or
        ``usb`` for the duration
@@ -79,7 +80,7 @@ time order by less than one cycle.
      - ``trace_cmd`` of an engine, ``op`` as in ``eng_op_t``; a command
        with ``seq_valid`` 0 gives the applied sequence number in ``seq``
    * - ``commit <engine> <slot> <seq> <t>``
-     - ``trace_commit`` of an engine
+     - ``trace_commit`` of an engine, also for an ``OP_CLEAR``
    * - ``clear <engine> <applied_seq> <t>``
      - ``clear_all`` of an engine
    * - ``rsp <t> <status> <data>``
@@ -87,9 +88,53 @@ time order by less than one cycle.
    * - ``end <t>``
      - the run reached its end time
 
+4 Placement
+===========
+
 The checker positions a table commit at the applied sequence number that
-the trace gives. A clear after a ``book_clk`` reset is placed by its time,
-because the reset flushes the queues and the arbiter resynchronizes, and its
-applied sequence number serves only as the sequence point of the empty
-stale records that follow. Every other decision,
-including each gap, is computed by the reference model from the session.
+the trace gives. A clear after an ``sram_clk`` reset is placed after the
+last command that its engine finished before the clear, and the clear's
+applied sequence number must be that command's. A clear after a
+``book_clk`` reset is placed by its time, because the reset flushes the
+queues and the arbiter resynchronizes, and its applied sequence number
+serves only as the sequence point of the empty stale records that follow.
+Every other decision, including each gap, is computed by the reference
+model from the session.
+
+A ``commit`` line belongs to the last ``cmd`` line of its engine at or
+before its time. The engine traces both in the cycle that the command ends,
+so they carry the same time, slot and sequence number, and a command has at
+most one commit. A commit line that breaks any of these rules is a failure.
+The commit of an ``OP_CLEAR`` carries the applied sequence number, which is
+also the number of the message before it, and it stays with its own
+command.
+
+A message's latency runs from its first ``msg`` line to the commit of its
+own command, or to the end of that command when the message changed no
+record. Commits of ``OP_CLEAR`` are never measured, in either histogram.
+
+5 Register Values
+=================
+
+The generator computes each read's value from the model with every table
+commit and ``sram_clk`` clear placed by the time of its bridge command. The
+design applies the write when the bridge has received the command and
+crossed it to the domain, about 0.25 µs after the command starts and up to
+1 µs later when it waits behind another command. In traffic, the messages
+that land on either side of that point cannot be known in advance. The
+generator therefore moves each timed table commit, and the ``sram_clk``
+clear of each segment, to every item boundary within the timing margin
+(5 µs) of its time, one at a time, and writes ``trace`` for every read
+whose value changes.
+
+The checker computes the value of a ``trace`` read from the model run with
+the commits and clears where the trace places them (Section 4), and the
+response must equal it. For every other read with a value, that model must
+also give the session's value, so a placement outside the margin fails
+instead of passing on the generator's assumption. A ``trace`` read for
+which neither the trace nor the model gives a value fails.
+
+``LATENCY_COUNT`` is always read as ``trace``. It must equal the number of
+commits of commands with ``seq_valid`` 1 since the last ``book_clk`` reset
+ended, counting those before the read command starts and allowing those up
+to its response.

@@ -214,7 +214,7 @@ module tb_top;
       return fields == 4 && parse_ns(arg1) >= 0.0 && is_hex(arg2, 4) && is_hex(arg3, 8);
     if (word == "read")
       return fields == 4 && parse_ns(arg1) >= 0.0 && is_hex(arg2, 4) &&
-             (is_hex(arg3, 8) || arg3 == "-");
+             (is_hex(arg3, 8) || arg3 == "-" || arg3 == "trace");
     if (word == "reset")
       return fields == 4 && parse_ns(arg2) >= 0.0 && parse_ns(arg3) >= 0.0 &&
              (arg1 == "book" || arg1 == "sram" || arg1 == "tx" || arg1 == "usb" ||

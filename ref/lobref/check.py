@@ -12,7 +12,6 @@ from .session import InputError, parse_session, parse_trace
 CHECK_MARGIN_NS = 1000.0
 RESET_CLEAR_WINDOW_NS = 200000.0
 MSG_WINDOW_NS = 400000.0
-COMMIT_WINDOW_NS = 5000.0
 RESPONSE_LIMIT_NS = 50000.0
 HISTOGRAM_BIN_NS = 10
 LATENCY_LIMIT_NS = 600
@@ -139,6 +138,7 @@ class Checker:
             raise Unusable("trace has no cmd lines")
         self.alignments = [align_engine(engine, model.items[engine // 2], cmds[engine], result)
                            for engine in range(4)]
+        self.own_commits(cmds)
 
         # table commits, placed by the bid engine and confirmed by the ask engine
         commits = [[], []]
@@ -211,6 +211,31 @@ class Checker:
                     result.fail("engine %d: no clear for the book reset at %.0f ns"
                                 % (engine, book[k][0]))
         return commits, clears, reset_labels
+
+    def own_commits(self, cmds):
+        # The engine traces a commit in the cycle that its command ends, so a
+        # commit belongs to the last command of its engine at or before it.
+        # A clear's commit then stays with its OP_CLEAR, whose sequence number
+        # is the applied one and would otherwise match the message before it.
+        result = self.result
+        self.commit_of = {}
+        times = [[cmd[6] for cmd in engine_cmds] for engine_cmds in cmds]
+        for engine, slot, seq, time in self.trace.commits:
+            at = bisect_right(times[engine], time) - 1
+            if at < 0:
+                result.fail("engine %d: commit of slot %d at %d ps follows no command"
+                            % (engine, slot, time))
+                continue
+            _, _, seq_valid, cmd_seq, cmd_slot, _, cmd_time = cmds[engine][at]
+            key = (engine, cmd_time)
+            if (cmd_seq, cmd_slot) != (seq, slot):
+                result.fail("engine %d: commit of slot %d seq %d at %d ps follows the command "
+                            "of slot %d seq %d" % (engine, slot, seq, time, cmd_slot, cmd_seq))
+            elif key in self.commit_of:
+                result.fail("engine %d: second commit at %d ps for the command at %d ps"
+                            % (engine, time, cmd_time))
+            else:
+                self.commit_of[key] = (time, bool(seq_valid))
 
     # ------------------------------------------------------------------------
     # Commands against the model
@@ -383,11 +408,6 @@ class Checker:
         for table in msg_times:
             for times in table.values():
                 times.sort()
-        commit_times = {}
-        for engine, slot, seq, time in trace.commits:
-            commit_times.setdefault((engine, seq), []).append(time)
-        for times in commit_times.values():
-            times.sort()
         self.service_max = [max((cmd[5] for cmd in trace.cmds if cmd[0] == engine), default=0)
                             for engine in range(4)]
         main, recovery = {}, {}
@@ -445,11 +465,7 @@ class Checker:
                 if first is None:
                     missing += 1
                     continue
-                end = cmd[6]
-                commits = commit_times.get((2 * segment + side, item.seq), [])
-                at = bisect_left(commits, cmd[6] - COMMIT_WINDOW_NS * 1000.0)
-                if at < len(commits) and commits[at] <= cmd[6] + COMMIT_WINDOW_NS * 1000.0:
-                    end = commits[at]
+                end = self.commit_of.get((2 * segment + side, cmd[6]), (cmd[6], True))[0]
                 latency_ns = (end - first) / 1000.0
                 is_recovery = flags[side].get(index, False)
                 histogram = recovery if is_recovery else main
@@ -529,14 +545,46 @@ class Checker:
             if status != 0 or access.write:
                 if data != 0:
                     problems.append("data %08x with status %d" % (data, status))
+            elif access.from_trace:
+                span = self.traced_value(access, time)
+                if span is None:
+                    problems.append("neither the trace nor the model gives a value")
+                elif not span[0] <= data <= span[1]:
+                    want = "%08x" % span[0] if span[0] == span[1] else "%08x to %08x" % span
+                    problems.append("read %08x, expected %s from the trace" % (data, want))
             elif access.data is not None and data != access.data:
                 problems.append("read %08x, expected %08x" % (data, access.data))
+            if not access.write and not access.config and access.data is not None:
+                placed = self.model.register(access.address, access.time)
+                if placed is not None and placed != access.data:
+                    problems.append("the session expects %08x, the model placed by the trace %08x"
+                                    % (access.data, placed))
             if problems:
                 result.fail("%s: %s" % (name, "; ".join(problems)))
             else:
                 result.ok()
         if pointer < len(rsps):
             result.fail("%d responses with no access" % (len(rsps) - pointer))
+
+    def traced_value(self, access, response_ps):
+        """Lowest and highest value of a read that the session leaves to the
+        trace. A commit during the access may or may not be counted."""
+        if access.address == F.REG_LATENCY_COUNT:
+            timeline = self.model.timeline
+            start = float("-inf")
+            for _, high in timeline.resets["book"]:
+                if high <= access.time:
+                    start = max(start, high)
+            for when in timeline.counter_clears.get(access.address, []):
+                if when <= access.time:
+                    start = max(start, when)
+            commits = [time for time, message in self.commit_of.values()
+                       if message and time > start * 1000.0]
+            low = sum(1 for time in commits if time < access.time * 1000.0)
+            high = sum(1 for time in commits if time <= response_ps)
+            return low & 0xFFFFFFFF, high & 0xFFFFFFFF
+        value = self.model.register(access.address, access.time)
+        return None if value is None else (value, value)
 
     # ------------------------------------------------------------------------
     # Run

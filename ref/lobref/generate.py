@@ -7,7 +7,7 @@ import random
 
 from . import formats as F
 from .model import Model
-from .session import parse_session
+from .session import FROM_TRACE, parse_session
 
 MARGIN_NS = 5000.0
 LINE_TIMEOUT_CYCLES = 8000
@@ -370,6 +370,7 @@ class Builder:
         for line in range(4):
             for offset in (F.RX_FCS_ERRORS, F.RX_FILTERED, F.RX_DATAGRAMS, F.RX_BAD_DATAGRAMS):
                 reads.append(F.rx_base(line) + offset)
+        reads.append(F.REG_LATENCY_COUNT)
         return reads
 
     # ------------------------------------------------------------------------
@@ -393,15 +394,37 @@ class Builder:
                 lines.append("  segment %d shift %s book %.3f MHz service %.0f: %s"
                              % (segment, list(shift), mhz, service, detail))
             raise GeneratorError("\n".join(lines))
-        model.run_books(*model.timed_positions())
+        positions = model.timed_positions()
+        model.run_books(*positions)
         for check in self.checks:
             check(model)
+        filled = []
         for read in self.reads:
-            if read[2] is None and model.spread_ok(read[1]):
-                value = model.register(read[1], read[0])
-                read[2] = value
+            if read[2] is None and read[1] in F.TRACE_REGISTERS:
+                read[2] = FROM_TRACE
+            elif read[2] is None and model.spread_ok(read[1]):
+                read[2] = model.register(read[1], read[0])
+                if read[2] is not None:
+                    filled.append(read)
+        self.leave_to_trace(model, positions, filled, margin_ns)
         self.model = model
         return self.render(fill=True)
+
+    @staticmethod
+    def leave_to_trace(model, positions, reads, margin_ns):
+        """Hand a read to the checker when its value changes with the position
+        of a timed table commit or SRAM clear, because the design takes a
+        register write some time after the bridge command starts."""
+        nominal = (model.logs, model.decoded, model.decoder_counters)
+        for moved in model.moved_positions(positions, margin_ns):
+            if not reads:
+                break
+            model.run_books(*moved)
+            for read in list(reads):
+                if model.register(read[1], read[0]) != read[2]:
+                    read[2] = FROM_TRACE
+                    reads.remove(read)
+        model.logs, model.decoded, model.decoder_counters = nominal
 
     def render(self, fill):
         lines = ["# session %s, seed %d" % (self.name, self.seed),
@@ -414,7 +437,12 @@ class Builder:
             if isinstance(text, tuple):
                 read = self.reads[text[1]]
                 value = read[2]
-                data = "-" if not fill or value is None or value is False else "%08x" % (value & 0xFFFFFFFF)
+                if not fill or value is None or value is False:
+                    data = "-"
+                elif value == FROM_TRACE:
+                    data = FROM_TRACE
+                else:
+                    data = "%08x" % (value & 0xFFFFFFFF)
                 text = "read %d %04x %s" % (read[0], read[1], data)
             lines.append(text)
         lines.append("end %d" % self.end)

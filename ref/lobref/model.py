@@ -2,7 +2,7 @@
 # model.py : reference model of the whole appliance
 # ============================================================================
 
-from bisect import bisect_right
+from bisect import bisect_left, bisect_right
 
 from . import formats as F
 from .arbiter import HEADER, MESSAGE, Entry, SegmentArbiter
@@ -580,6 +580,39 @@ class Model:
                 fwd = [item.fwd for item in self.items[engine // 2]]
                 clears[engine].append(Insert(bisect_right(fwd, start) - 1, start, "clear"))
         return commits, clears, [None] * 4
+
+    def moved_positions(self, positions, margin_ns):
+        """Placements with one timed table commit, or the SRAM clear of one
+        segment, moved to another item boundary within the margin."""
+        commits, clears, reset_labels = positions
+        for segment in range(2):
+            fwd = [item.fwd for item in self.items[segment]]
+
+            def boundaries(insert):
+                low = bisect_left(fwd, insert.time - margin_ns) - 1
+                high = bisect_right(fwd, insert.time + margin_ns) - 1
+                return [after for after in range(max(low, -1), high + 1) if after != insert.after]
+
+            for number, insert in enumerate(commits[segment]):
+                if insert.time < 0:
+                    continue
+                for after in boundaries(insert):
+                    moved = list(commits)
+                    moved[segment] = list(commits[segment])
+                    moved[segment][number] = Insert(after, insert.time, insert.kind, insert.commit,
+                                                    insert.label)
+                    yield moved, clears, reset_labels
+
+            # both engines of a segment clear in the same cycle
+            engines = (2 * segment, 2 * segment + 1)
+            for number, insert in enumerate(clears[engines[0]]):
+                for after in boundaries(insert):
+                    moved = list(clears)
+                    for engine in engines:
+                        old = clears[engine][number]
+                        moved[engine] = list(clears[engine])
+                        moved[engine][number] = Insert(after, old.time, old.kind, old.commit, old.label)
+                    yield commits, moved, reset_labels
 
     def run_books(self, commits, clears, reset_labels):
         self.decoded = []

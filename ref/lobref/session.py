@@ -10,6 +10,7 @@ class InputError(Exception):
 
 
 RESET_DOMAINS = ("book", "sram", "tx", "rx0", "rx1", "rx2", "rx3", "usb")
+FROM_TRACE = "trace"
 CLOCK_NAMES = ("rx0", "rx1", "rx2", "rx3", "ref", "usb")
 
 
@@ -29,6 +30,7 @@ class Access:
     data: object
     number: int
     config: bool = False
+    from_trace: bool = False
 
 
 @dataclass
@@ -122,12 +124,13 @@ def parse_session(text, name="session"):
                 raise InputError("%s: bad %s line" % (where, kind))
             timed = _number(args[0], where)
             address = _integer(args[1], where, 16)
-            if kind == "read" and args[2] == "-":
+            from_trace = kind == "read" and args[2] == FROM_TRACE
+            if kind == "read" and (args[2] == "-" or from_trace):
                 data = None
             else:
                 data = _integer(args[2], where, 16)
             session.accesses.append(Access(timed, kind == "write", address, data,
-                                           len(session.accesses)))
+                                           len(session.accesses), from_trace=from_trace))
         elif kind == "reset":
             if len(args) != 3 or args[0] not in RESET_DOMAINS:
                 raise InputError("%s: bad reset line" % where)

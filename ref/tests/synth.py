@@ -12,6 +12,7 @@ from lobref.session import parse_session
 
 PUBLISH_PERIOD_NS = 1700
 PIPELINE_NS = 300
+CYCLE_PS = 10667
 
 
 def record_at(model, segment, slot, time):
@@ -47,16 +48,21 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
                 events.append((int(entry.mac * 1000), "msg %d %d %d" % (line, entry.seq,
                                                                         int(entry.mac * 1000))))
 
-    # engine commands, commits and clears
+    # engine commands, commits and clears; a commit is traced with its command,
+    # and a table commit's OP_CLEAR commits as well
+    message_commits = []
     for engine, log in enumerate(model.logs):
         segment, side = divmod(engine, 2)
         changed = set()
         for slot, changes in enumerate(log.changes):
             for position, _ in changes:
                 changed.add((slot, position))
+        time = None
         for position in range(1, len(log.labels)):
             kind, detail = log.kinds[position]
-            time = int(log.times[position] * 1000) + PIPELINE_NS * 1000
+            # one command a cycle, as the engine ends them
+            earliest = int(log.times[position] * 1000) + PIPELINE_NS * 1000
+            time = earliest if time is None else max(earliest, time + CYCLE_PS)
             label = log.labels[position]
             if kind == "msg":
                 index = log.items[position]
@@ -64,12 +70,13 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
                 slot = command.slot if command.slot is not None else 0
                 events.append((time, "cmd %d %d 1 %d %d 18 %d" % (engine, command.op, label, slot, time)))
                 if command.slot is not None and (command.slot, position) in changed:
-                    events.append((time + 10000, "commit %d %d %d %d"
-                                   % (engine, command.slot, label, time + 10000)))
+                    events.append((time, "commit %d %d %d %d" % (engine, command.slot, label, time)))
+                    message_commits.append(time)
             elif kind == "gap":
                 events.append((time, "cmd %d 4 1 %d 0 18 %d" % (engine, label, time)))
             elif kind == "commit":
                 events.append((time, "cmd %d 5 0 %d %d 18 %d" % (engine, label, detail, time)))
+                events.append((time, "commit %d %d %d %d" % (engine, detail, label, time)))
             else:
                 events.append((time, "clear %d %d %d" % (engine, label, time)))
 
@@ -111,6 +118,10 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
         data = 0
         if status == 0 and not access.write:
             data = access.data if access.data is not None else (model.register(access.address, access.time) or 0)
+            if access.address == F.REG_LATENCY_COUNT:
+                start = max([high for _, high in model.timeline.resets["book"] if high <= access.time],
+                            default=float("-inf"))
+                data = sum(1 for time in message_commits if start * 1000 < time < access.time * 1000)
         stamp = int(access.time * 1000) + 600000
         events.append((stamp, "rsp %d %d %08x" % (stamp, status, data & 0xFFFFFFFF)))
 

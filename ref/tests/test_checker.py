@@ -7,8 +7,10 @@ import io
 import pytest
 
 from lobref import formats as F
+from lobref.check import Checker
 from lobref.check import main as check_main
 from lobref.generate import Builder
+from lobref.session import parse_session, parse_trace
 from lobref.sessions import mixed_traffic
 from synth import close_timing_builder, ideal_trace
 
@@ -165,3 +167,136 @@ def test_missing_final_publication_fails(case):
             keep.append(line)
     code, out = run(case, "\n".join(keep) + "\n", "nofinal")
     assert code == 1 and any("final state of segment 0 slot 0" in line for line in out)
+
+
+# ============================================================================
+# Commits of table reloads
+# ============================================================================
+
+@pytest.fixture(scope="module")
+def reload_case(tmp_path_factory):
+    builder = Builder("reload", 11)
+    builder.flow(0, builder.warmup(0, [0, 6]), size=45, spacing=5000)
+    builder.flow(1, builder.warmup(1, [2]), size=45, spacing=5000)
+    builder.sync()
+    at = builder.clock[0] + 5000
+    for address, value in builder.table_writes(builder.instrument(0, 6))[:-1]:
+        builder.write(at, address, value)
+        at += 1000
+    builder.clock[0] = at + 5000
+
+    # The reduce of an empty bid level changes no record, so the next commit
+    # on the bid engine is the reload's, which carries the reduce's number.
+    first = builder.instrument(0, 0)
+    start = builder.clock[0]
+    builder.datagram(0, [first.reduce(0, 100, 5)])
+    builder.write(start + 2500, F.seg_base(0) + F.SEG_COMMIT, 6)
+    builder.clock[0] = start + 20000
+    builder.flow(0, mixed_traffic(builder, 0, [0, 6], 30), size=10, spacing=4000)
+    text = builder.finish()
+    trace, _ = ideal_trace(text)
+    folder = tmp_path_factory.mktemp("reload")
+    session_path = folder / "reload.session"
+    session_path.write_text(text)
+    return folder, session_path, trace
+
+
+def test_reload_commit_stays_with_its_clear(reload_case):
+    session = parse_session(reload_case[1].read_text())
+    checker = Checker(session, parse_trace(reload_case[2]), 24, 93.75)
+    result = checker.run()
+    assert result.failed == 0
+    clears = [key for key, (_, message) in checker.commit_of.items() if not message]
+    assert len([key for key in clears if key[0] in (0, 1)]) == 2 * 24 + 2
+    assert checker.latency_max[0] < 1000
+
+
+def test_commit_of_another_command_fails(reload_case):
+    lines = reload_case[2].splitlines()
+    number = next(number for number, line in enumerate(lines) if line.startswith("commit 0 "))
+    words = lines[number].split()
+    words[3] = str(int(words[3]) + 1)
+    lines[number] = " ".join(words)
+    code, out = run(reload_case, "\n".join(lines) + "\n", "foreign")
+    assert code == 1 and any("follows the command of" in line for line in out)
+
+
+def test_latency_count_with_clear_commits_fails(reload_case):
+    lines = reload_case[2].splitlines()
+    clear_commits = sum(1 for line in lines if line.startswith("cmd ") and line.split()[2] == "5")
+    number = max(number for number, line in enumerate(lines) if line.startswith("rsp "))
+    words = lines[number].split()
+    lines[number] = "rsp %s 0 %08x" % (words[1], int(words[3], 16) + clear_commits)
+    code, out = run(reload_case, "\n".join(lines) + "\n", "counted")
+    assert code == 1 and any("3001" in line and "from the trace" in line for line in out)
+
+
+# ============================================================================
+# Counters around an SRAM clear
+# ============================================================================
+
+@pytest.fixture(scope="module")
+def sram_case(tmp_path_factory):
+    builder = Builder("sram_clear", 13)
+    builder.flow(0, builder.warmup(0, [0], depth=10), size=45, spacing=5000)
+    builder.flow(1, builder.warmup(1, [2]), size=45, spacing=5000)
+    builder.sync()
+    first = builder.instrument(0, 0)
+    center = first.center()
+    messages = []
+    for _ in range(6):
+        for offset in range(1, 11):
+            messages.append(first.reduce(0, center - offset, 1))
+    start = builder.clock[0]
+    builder.flow(0, messages, size=4)
+    builder.reset("sram", int((start + builder.clock[0]) / 2), 1000)
+    text = builder.finish()
+    trace, _ = ideal_trace(text)
+    folder = tmp_path_factory.mktemp("sram_clear")
+    session_path = folder / "sram_clear.session"
+    session_path.write_text(text)
+    return folder, session_path, trace
+
+
+def test_counter_behind_an_sram_clear_is_left_to_the_trace(sram_case):
+    session = parse_session(sram_case[1].read_text())
+    traced = {access.address for access in session.accesses if access.from_trace}
+    address = F.seg_base(0) + F.SEG_ENGINE[0] + F.ENG_REDUCE_EMPTY
+    assert address in traced and F.REG_ID not in traced
+    code, lines = run(sram_case, sram_case[2])
+    assert code == 0
+
+
+def test_counter_behind_an_sram_clear_is_checked(sram_case):
+    session = parse_session(sram_case[1].read_text())
+    address = F.seg_base(0) + F.SEG_ENGINE[0] + F.ENG_REDUCE_EMPTY
+    position = [access.address for access in session.accesses].index(address)
+    lines = sram_case[2].splitlines()
+    rsps = [number for number, line in enumerate(lines) if line.startswith("rsp ")]
+    number = rsps[len(session.config) + position]
+    words = lines[number].split()
+    lines[number] = "rsp %s 0 %08x" % (words[1], int(words[3], 16) - 1)
+    code, out = run(sram_case, "\n".join(lines) + "\n", "short")
+    assert code == 1 and any("%04x" % address in line and "from the trace" in line for line in out)
+
+
+def test_session_value_against_the_placed_model(sram_case):
+    # a value written by a generator that placed the clear elsewhere
+    address = F.seg_base(0) + F.SEG_ENGINE[0] + F.ENG_REDUCE_EMPTY
+    text = sram_case[1].read_text()
+    lines = text.splitlines()
+    rsps = sram_case[2].splitlines()
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["read"] and int(words[2], 16) == address:
+            session = parse_session(text)
+            position = [access.address for access in session.accesses].index(address)
+            rsp = [item for item in rsps if item.startswith("rsp ")][len(session.config) + position]
+            lines[number] = "read %s %s %08x" % (words[1], words[2], int(rsp.split()[3], 16) + 1)
+    folder = sram_case[0]
+    wrong = folder / "wrong.session"
+    wrong.write_text("\n".join(lines) + "\n")
+    (folder / "wrong.trace").write_text(sram_case[2])
+    out = io.StringIO()
+    code = check_main(str(wrong), str(folder / "wrong.trace"), out=out)
+    assert code == 1 and "the model placed by the trace" in out.getvalue()

@@ -292,6 +292,7 @@ module lob_top
   logic [3:0][SLOTS-1:0]           dirty_set;
   logic [3:0]                      clear_all;
   logic [3:0]                      trace_commit;
+  logic [3:0]                      message_commit;
   logic [3:0][STAMP_W-1:0]         trace_commit_stamp;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_eng
@@ -355,6 +356,9 @@ module lob_top
       .trace_commit_seq   (trace_commit_seq),
       .trace_commit_stamp (trace_commit_stamp[engine])
     );
+
+    // trace_commit also pulses for an OP_CLEAR, which is no message to measure
+    assign message_commit[engine] = trace_commit[engine] & trace_seq_valid;
   end
 
   // segment domain read data from the arbiter, decoder and both engines
@@ -472,7 +476,7 @@ module lob_top
     .clk                (book_clk),
     .rst                (rst_book),
     .book_time_gray     (book_time_gray),
-    .trace_commit       (trace_commit),
+    .trace_commit       (message_commit),
     .trace_commit_stamp (trace_commit_stamp),
     .dirty_pending      (dirty_pending),
     .reg_stb            (reg_stb[2]),

@@ -110,15 +110,17 @@ module ft245_host (
       t = event_time(word, arg1, arg2);
       if (t >= 0.0) wait_until(session_to_sim(t) - LOOKAHEAD_PS);
 
+      // The checker judges a read marked trace from the trace and the model.
       if (word == "write" || word == "read") begin
-        if (!is_hex(arg2, 4) || !(is_hex(arg3, 8) || (word == "read" && arg3 == "-")))
+        if (!is_hex(arg2, 4) ||
+            !(is_hex(arg3, 8) || (word == "read" && (arg3 == "-" || arg3 == "trace"))))
           tb_error($realtime, $sformatf("%s at %0.3f ns is malformed", word, t));
         else begin
           op_time.push_back(t);
           op_kind.push_back(word == "write" ? OP_WRITE : OP_READ);
           op_addr.push_back(16'(hex_value(arg2)));
-          op_data.push_back(arg3 == "-" ? 32'h0 : hex_value(arg3));
-          op_check.push_back(word == "read" && arg3 != "-");
+          op_data.push_back(is_hex(arg3, 8) ? hex_value(arg3) : 32'h0);
+          op_check.push_back(word == "read" && is_hex(arg3, 8));
           op_domain.push_back(0);
           op_length.push_back(0.0);
         end
