@@ -85,8 +85,8 @@ pack: $(SYNTH_DIR)/lob_top.json
 # ============================================================================
 # Place and route
 # ============================================================================
-FLOORPLAN ?= 1
-PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),,_free)
+FLOORPLAN ?= 0
+PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
 pnr: $(SYNTH_DIR)/lob_top.json
@@ -97,7 +97,7 @@ pnr: $(SYNTH_DIR)/lob_top.json
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
 	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; \
 	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; \
-	    $(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log; exit 1; }
+	    $(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json; exit 1; }
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json

@@ -5,11 +5,12 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 
 
 def parse(path):
@@ -56,9 +57,18 @@ def main():
         for name, (fmax, verdict, target) in sorted(clocks.items()):
             print(f"clock {name:40s} {fmax:8.2f} MHz  target {target:8.2f}  {verdict}")
             failed |= verdict != "PASS"
+        # the log's last figure of each clock must be the routed one in the report
         if args.json:
+            if not os.path.exists(args.json):
+                sys.exit(f"report: {args.json} was not written")
             with open(args.json) as handle:
-                json.load(handle)
+                routed = json.load(handle).get("fmax", {})
+            if set(routed) != set(clocks):
+                sys.exit(f"report: clocks of {args.json} and {args.log} differ")
+            for name, figures in routed.items():
+                if abs(figures["achieved"] - clocks[name][0]) > 0.01:
+                    sys.exit(f"report: {name} is {figures['achieved']:.2f} MHz in {args.json}"
+                             f" and {clocks[name][0]:.2f} MHz in {args.log}")
         sys.exit(1 if failed else 0)
 
 
