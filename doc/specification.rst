@@ -868,9 +868,9 @@ The budget for the worst-case path, an SRAM read, is listed below.
      - 21.3
      - 25.6
    * - Decoder
-     - 6
-     - 64.0
-     - 76.8
+     - 7
+     - 74.7
+     - 89.6
    * - Arrival jitter at the engine
      - 2
      - 21.3
@@ -884,13 +884,13 @@ The budget for the worst-case path, an SRAM read, is listed below.
      - 42.7
      - 51.2
    * - Total
-     - 36 book
-     - 400.0
-     - 476.8
+     - 37 book
+     - 410.7
+     - 489.6
    * - Margin to 600 ns
      -
-     - 200.0
-     - 123.2
+     - 189.3
+     - 110.4
 
 12.2 Recovery After a Hole
 --------------------------
@@ -928,12 +928,12 @@ the result when the datagram boundary falls 35 messages after the release.
      - 6 cycles
      - 26
      - 6.7 µs
-     - 23
+     - 24
    * - 7
      - 2 cycles
      - 55
      - 14.7 µs
-     - 50
+     - 51
 
 Such messages are reported in a recovery histogram beside the main one. A
 message belongs to the recovery histogram when a lower sequence number of

@@ -374,8 +374,6 @@ module decoder
   // ==========================================================================
   // Command
   // ==========================================================================
-  // The command is decoded from stage 5 without a further register, so that
-  // the decoder spends six cycles from acceptance to a valid command.
   logic     book_msg;
   logic     on_tick;
   logic     count_unknown;
@@ -425,8 +423,25 @@ module decoder
     end
   end
 
-  assign out_valid = s5_valid;
-  assign out_cmd   = next_cmd;
+  // ==========================================================================
+  // Stage 6: command register
+  // ==========================================================================
+  // The command leaves from flip-flops because both engines of the segment
+  // decode it at once, and they may be placed far from the decoder.
+  logic     s6_valid;
+  eng_cmd_t s6_cmd;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s6_valid <= s5_valid;
+      s6_cmd   <= next_cmd;
+    end
+    if (rst)
+      s6_valid <= 1'b0;
+  end
+
+  assign out_valid = s6_valid;
+  assign out_cmd   = s6_cmd;
 
   // ==========================================================================
   // Register decode
@@ -637,7 +652,7 @@ module decoder
                        : popped_data[31:SLOT_W] == '0 && popped_data[SLOT_W-1:0] < SLOT_W'(SLOTS);
 
   assign pipe_empty = !s0_valid && !s1_valid && !s2_valid && !s3_valid && !s4_valid
-                   && !s5_valid;
+                   && !s5_valid && !s6_valid;
   assign swap       = !rst && commit_state == C_DRAIN && band_ready && pipe_empty;
 
   always_ff @(posedge clk) begin

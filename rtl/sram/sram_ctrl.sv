@@ -425,11 +425,11 @@ module sram_ctrl
       if (sram_hold) message_credit_next <= 1'b1;
       else           message_credit_next <= 5'(message_granted - message_seen_read) < 5'd12;
 
-    // The read side takes every entry at once, so its valid flag stays
-    // combinational to save a book cycle on the round trip.
+    // The read side is registered although it costs a book cycle of the
+    // round trip, because the engine it feeds can be far across the device.
     sram_fifo #(
       .WIDTH      ($bits(message_response_t)),
-      .REGISTERED (1'b0)
+      .REGISTERED (1'b1)
     ) u_message_response (
       .wr_clk        (sram_clk),
       .wr_hold       (sram_hold),

@@ -14,7 +14,7 @@ module decoder_tb;
   // at the next boundary, so items accepted later than this after the COMMIT
   // strobe must follow its clear, and an idle decoder must put the clear out
   // within it.
-  localparam int LATENCY_BUDGET = 6;
+  localparam int LATENCY_BUDGET = 7;
 
   // Register map
   localparam logic [11:0] SHADOW_CODE        = 12'h000;
