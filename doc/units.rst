@@ -199,7 +199,23 @@ was accepted before it. The engine drives the read of a command from its
 decision logic in the cycle it finds that the SRAM is needed, not from a
 register, and holds it in its request register only while ``m_ready`` is
 low. The controller must therefore take the request into a register on its
-own side. A fill read returns the data of the latest write
+own side.
+
+This read is the longest path between the two units. It runs from
+``cmd_r`` through the window tag compare, ``read_now`` and ``m_write`` to
+the controller's payload select and into its request FIFO RAM, through
+seven LUT4, six of them in the engine. It was timed with one engine on
+port 0 of ``sram_ctrl``, the two synthesized together in a harness outside
+the repository and placed and routed out of context at 125 MHz on seed 1,
+with the engine and the controller's ``book_clk`` on separate clock nets.
+The path took 6.0 ns (1.65 ns of logic), against 10.67 ns at 93.75 MHz and
+8.0 ns at 125 MHz. The controller's fill response path back into the
+engine took 6.9 ns, because its valid comes from an EBR output (4.1 ns
+clock to output). The request is left unregistered, because a register on
+either side adds a cycle to every SRAM-path command, and the full-design
+run must confirm the path at the floorplan's distances.
+
+A fill read returns the data of the latest write
 accepted before it or of a later one, because fills have the lowest
 priority. An ``sram_clk`` reset
 gives the one-cycle pulse ``sram_lost`` in ``book_clk`` to every engine.
@@ -228,6 +244,54 @@ The publisher writes each commit into the engine's record store in four
 cycles and never lets its reader take a slot whose commit is still being
 written. After ``clear_all`` or its own reset it writes an empty record for
 every slot and sets every dirty flag before the reader restarts.
+
+2.5.1 Engine size and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine runs on ``book_clk`` at 93.75 MHz on grade 8 and must reach
+125 MHz alone, a third above that, on at least three placer seeds. The
+figures below were made by ``make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2
+3"`` on grade 8 with 24 slots. The cell counts are from the Yosys ``stat``
+report and the nextpnr packing summary, and they are the same for every
+seed.
+
+.. list-table:: Engine out of context, grade 8
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - LUT4 (logic)
+     - 5,908
+   * - CCU2C (carry, two LUT4 each)
+     - 411
+   * - TRELLIS_DPR16X4 (four RAM LUT4 and two RAMW LUT4 each)
+     - 347
+   * - LUT4 of every kind before packing
+     - 8,812
+   * - TRELLIS_COMB after packing
+     - 9,026
+   * - TRELLIS_FF
+     - 3,465
+   * - DP16KD
+     - 30
+   * - Fmax after routing, seeds 1, 2 and 3
+     - 137.6, 133.9 and 136.6 MHz
+
+The two largest blocks belong to the best-level cache. Its RAM takes 264
+of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
+16-word RAM for ladders 0 to 15 and a half-used one for ladders 16 to 23.
+A DPR16X4 has one read port, so the high half cannot be packed tighter
+without reading a row in two cycles. The working copy holds 528
+flip-flops, and their load logic takes about 1,700 LUT4 (three a bit),
+because every bit is loaded from either RAM half, from either neighbour or
+from the command. The summary word is kept once and its read port is
+shared, with the command at READ first, then the refill and then the
+loader.
+
+The longest paths at 125 MHz are the window EBR output (4.26 ns clock to
+output) through the OR of the six groups into ``rd_qty``, and the 33-bit
+add and subtract of the new quantity in CALC. Their slack is between
+0.5 and 0.8 ns.
 
 2.6 Decoder table read port
 ---------------------------

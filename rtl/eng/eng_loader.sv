@@ -19,8 +19,6 @@ module eng_loader
   input  logic [SLOT_W-1:0]             cancel_ladder,
   output logic [SLOTS-1:0]              job_open,
 
-  input  logic [SLOTS-1:0][3:0]         epoch,
-
   output logic                          sum_req,
   output logic [SLOT_W-1:0]             sum_addr,
   input  logic                          sum_grant,
@@ -50,7 +48,6 @@ module eng_loader
 
   output logic                          win_req,
   output logic [SLOT_W-1:0]             win_ladder,
-  output logic [SLOTS-1:0]              win_select,
   output logic [8:0]                    win_slot,
   output logic [2:0]                    win_tag,
   output logic [QTY_W-1:0]              win_qty,
@@ -69,11 +66,10 @@ module eng_loader
   // its ladder has recentered again, because the newer job covers it, and a
   // stale job is skipped. Each queue place keeps its ladder in registers so
   // that a recenter marks every older job of that ladder at once. The marks
-  // take the place of the ladder epoch, which is not read here, and unlike
-  // the epoch they cannot wrap. A ladder's open bit stays set until its
-  // latest job is done, and a recenter of an open ladder loads the whole
-  // window. A job that finds the queue full is dropped, which leaves its
-  // ticks on the SRAM path and its ladder open.
+  // take the place of a ladder epoch and cannot wrap. A ladder's open bit
+  // stays set until its latest job is done, and a recenter of an open ladder
+  // loads the whole window. A job that finds the queue full is dropped,
+  // which leaves its ticks on the SRAM path and its ladder open.
   typedef struct packed {
     logic [SLOT_W-1:0]  ladder;
     logic [TICK_W-1:0]  low;
@@ -112,6 +108,7 @@ module eng_loader
   logic [63:0]                   word;
   logic                          word_empty;
   logic [5:0]                    position;
+  logic                          last_group;
   logic [2:0]                    word_due;
   logic                          replaced;
   logic                          allocate;
@@ -156,7 +153,7 @@ module eng_loader
     if (state == A_IDLE && job_waiting)
       job_read <= job_read + 1'b1;
 
-    if (state == A_NEXT && cursor[11:6] == job_next.high[11:6] && !stale_now)
+    if (state == A_NEXT && last_group && !stale_now)
       open[job_next.ladder] <= 1'b0;
     if (job_cancel)
       open[cancel_ladder] <= 1'b0;
@@ -191,12 +188,16 @@ module eng_loader
   assign bm_group  = cursor[11:6];
 
   assign scan_tick = {cursor[11:6], position};
-  assign in_range  = position >= cursor[5:0];
-  assign range_end = cursor[11:6] == job_next.high[11:6] && position == job_next.high[5:0];
   assign stepped   = !(word[0] && in_range) || allocate;
 
-  always_ff @(posedge clk)
+  // The range compares are registered flags for the tick under test, which
+  // keeps them off the shift enable. last_group trails the cursor by a
+  // cycle, and every cursor move is followed by SUMMARY or TEST, which do
+  // not read it.
+  always_ff @(posedge clk) begin
     group_live <= summary[cursor[11:6]] && summary_valid;
+    last_group <= cursor[11:6] == job_next.high[11:6];
+  end
 
   always_ff @(posedge clk) begin
     word_due <= {word_due[1:0], bm_req && bm_grant};
@@ -248,6 +249,8 @@ module eng_loader
           word       <= bm_word;
           word_empty <= bm_word == '0;
           position   <= '0;
+          in_range   <= cursor[5:0] == '0;
+          range_end  <= last_group && job_next.high[5:0] == '0;
           state      <= A_SCAN;
         end
 
@@ -258,10 +261,12 @@ module eng_loader
           word       <= word >> 1;
           word_empty <= word[63:1] == '0;
           position   <= position + 1'b1;
+          in_range   <= in_range || position + 1'b1 == cursor[5:0];
+          range_end  <= last_group && position + 1'b1 == job_next.high[5:0];
         end
 
       A_NEXT:
-        if (cursor[11:6] == job_next.high[11:6]) begin
+        if (last_group) begin
           state <= A_IDLE;
         end else begin
           cursor <= {cursor[11:6] + 1'b1, 6'd0};
@@ -356,7 +361,6 @@ module eng_loader
   always_ff @(posedge clk) begin
     win_req    <= head_ready && !(win_req && win_grant) && !flush;
     win_ladder <= head_ladder;
-    win_select <= SLOTS'(1) << head_ladder;
     win_slot   <= head_tick[8:0];
     win_tag    <= head_tick[11:9];
     win_qty    <= head_data;

@@ -18,11 +18,12 @@ module eng_refill
   input  logic [3:0]                    shape_count,
   input  logic [TICK_W-1:0]             shape_tail,
   input  logic [SLOTS-1:0]              busy,
-  input  logic                          busy_any,
-  input  logic [SLOT_W-1:0]             busy_ladder,
+  input  logic                          ladder_busy,
   input  logic                          row_busy,
 
   output logic [SLOT_W-1:0]             sum_addr,
+  output logic                          sum_req,
+  input  logic                          sum_grant,
   input  logic [63:0]                   sum_row,
 
   output logic                          bm_req,
@@ -248,7 +249,7 @@ module eng_refill
     install_ready <= state == R_INSTALL && free && found && target_live && shape_count >= 4'(LEVELS)
                   && !install && !flush && !abort && !target_gone;
 
-  assign free          = !(busy_any && busy_ladder == ladder) && !row_busy;
+  assign free          = !ladder_busy && !row_busy;
   assign install       = install_ready && free && !flush;
   assign install_count = count_sample;
   assign install_level = {target, quantity};
@@ -273,7 +274,7 @@ module eng_refill
     else if (bm_grant && next_pending)
       next_pending <= 1'b0;
 
-    if (state == R_LOAD)
+    if (state == R_LOAD && sum_grant)
       own_pending <= shape_count != '0;
     if (state == R_SEARCH && groups_due[1])
       next_pending <= search_found;
@@ -290,6 +291,18 @@ module eng_refill
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  // The summary request is a flip-flop set exactly while the state is LOAD,
+  // because it selects the summary RAM's read address in front of the
+  // summary registers.
+  always_ff @(posedge clk) begin
+    if (state == R_IDLE && pool_any)
+      sum_req <= 1'b1;
+    if (state == R_LOAD && sum_grant)
+      sum_req <= 1'b0;
+    if (rst || flush || abort)
+      sum_req <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     parity_event <= 1'b0;
 
@@ -309,12 +322,14 @@ module eng_refill
         end
       end
 
-      R_LOAD: begin
-        last_tick  <= shape_tail;
-        last_count <= shape_count;
-        summary    <= sum_row;
-        state      <= R_MASK;
-      end
+      // waits out the command's READ cycle on the summary port
+      R_LOAD:
+        if (sum_grant) begin
+          last_tick  <= shape_tail;
+          last_count <= shape_count;
+          summary    <= sum_row;
+          state      <= R_MASK;
+        end
 
       // An empty cache searches the whole ladder from its best end. The
       // summary of a ladder that is not live is cleared here, a cycle after

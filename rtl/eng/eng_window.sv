@@ -9,13 +9,13 @@ module eng_window
 ) (
   input  logic              clk,
 
-  input  logic [SLOTS-1:0]  rd_select,
+  input  logic [SLOT_W-1:0] rd_ladder,
   input  logic [8:0]        rd_slot,
   output logic [2:0]        rd_tag,
   output logic [QTY_W-1:0]  rd_qty,
 
   input  logic              wr_en,
-  input  logic [SLOTS-1:0]  wr_select,
+  input  logic [SLOT_W-1:0] wr_ladder,
   input  logic [8:0]        wr_slot,
   input  logic [2:0]        wr_tag,
   input  logic [QTY_W-1:0]  wr_qty
@@ -41,10 +41,10 @@ module eng_window
   // ==========================================================================
   // Ladder within its group
   // ==========================================================================
-  // Both ports are registered in front of the EBRs, because the member bits
-  // come from the one-hot selects and decoding them in front of the EBR
-  // address pins would be the engine's longest path. Reads and writes keep
-  // their order, so a read still sees exactly the writes presented before it.
+  // Both ports are registered in front of the EBRs, which keeps the group
+  // decode off the EBR address and enable pins. Reads and writes keep their
+  // order, so a read still sees exactly the writes presented before it. A
+  // ladder index beyond the last group selects no group and reads zero.
   logic [1:0]        rd_member;
   logic [1:0]        wr_member;
   logic [GROUPS-1:0] rd_group;
@@ -55,18 +55,14 @@ module eng_window
   logic [GROUPS-1:0] wr_group_1;
   logic [WORD_W-1:0] wr_word_1;
 
-  always_comb begin
-    rd_member = '0;
-    wr_member = '0;
-    rd_group  = '0;
-    wr_group  = '0;
-    for (int l = 0; l < SLOTS; l++) begin
-      if (rd_select[l]) rd_member = rd_member | 2'(l % 4);
-      if (wr_select[l]) wr_member = wr_member | 2'(l % 4);
-      rd_group[l / 4] = rd_group[l / 4] | rd_select[l];
-      wr_group[l / 4] = wr_group[l / 4] | wr_select[l];
+  assign rd_member = rd_ladder[1:0];
+  assign wr_member = wr_ladder[1:0];
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      rd_group[g] = rd_ladder[SLOT_W-1:2] == (SLOT_W-2)'(g) && rd_ladder < SLOT_W'(SLOTS);
+      wr_group[g] = wr_ladder[SLOT_W-1:2] == (SLOT_W-2)'(g) && wr_ladder < SLOT_W'(SLOTS);
     end
-  end
 
   always_ff @(posedge clk) begin
     rd_place_1 <= {rd_member, rd_slot};

@@ -119,8 +119,6 @@ module ladder_engine
   eng_cmd_t          cmd_r;
   logic [SLOTS-1:0]  lsel;
   logic [SLOTS-1:0]  busy;
-  logic              busy_any;
-  logic [SLOT_W-1:0] busy_ladder;
   logic              touch_in;
 
   assign touch_in = (in_mine && (cmd.op == OP_ADD || cmd.op == OP_REDUCE || cmd.op == OP_SET
@@ -130,19 +128,14 @@ module ladder_engine
   // A ladder is busy from the cycle after its command is accepted to the
   // command's last cycle. The refill and the parity flags leave it alone.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      busy        <= touch_in ? SLOTS'(1) << cmd.slot : '0;
-      busy_any    <= touch_in;
-      busy_ladder <= cmd.slot;
-    end else if (stage_next[S_IDLE]) begin
-      busy     <= '0;
-      busy_any <= 1'b0;
-    end
-    if (rst) begin
-      busy     <= '0;
-      busy_any <= 1'b0;
-    end
+    if (accept)
+      busy <= touch_in ? SLOTS'(1) << cmd.slot : '0;
+    else if (stage_next[S_IDLE])
+      busy <= '0;
+    if (rst)
+      busy <= '0;
   end
+
   logic              level_op;
   logic              flag_begin;
   logic              flag_end;
@@ -186,7 +179,6 @@ module ladder_engine
   logic [SLOTS-1:0]             lad_need;
   logic [SLOTS-1:0]             lad_urgent;
   logic [SLOTS-1:0][1:0]        lad_more;
-  logic [SLOTS-1:0][3:0]        lad_epoch;
   logic [SLOTS-1:0]             lad_centered;
   logic [SLOTS-1:0]             lad_stale;
   logic [SLOTS-1:0]             lad_refresh;
@@ -196,7 +188,6 @@ module ladder_engine
   logic [SLOTS-1:0]             lad_need_d;
   logic [SLOTS-1:0]             lad_urgent_d;
   logic [SLOTS-1:0][1:0]        lad_more_d;
-  logic [SLOTS-1:0][3:0]        lad_epoch_d;
   logic [SLOTS-1:0]             lad_centered_d;
   logic [SLOTS-1:0]             lad_stale_d;
   logic [SLOTS-1:0]             lad_refresh_d;
@@ -207,12 +198,12 @@ module ladder_engine
   // ==========================================================================
   // Window, bitmap, summary and cache stores
   // ==========================================================================
-  logic [SLOTS-1:0]     win_rd_select;
+  logic [SLOT_W-1:0]    win_rd_ladder;
   logic [8:0]           win_rd_slot;
   logic [2:0]           win_tag;
   logic [QTY_W-1:0]     win_qty;
   logic                 win_wr_en;
-  logic [SLOTS-1:0]     win_wr_select;
+  logic [SLOT_W-1:0]    win_wr_ladder;
   logic [8:0]           win_wr_slot;
   logic [2:0]           win_wr_tag;
   logic [QTY_W-1:0]     win_wr_qty;
@@ -221,12 +212,12 @@ module ladder_engine
     .SLOTS (SLOTS)
   ) u_window (
     .clk       (clk),
-    .rd_select (win_rd_select),
+    .rd_ladder (win_rd_ladder),
     .rd_slot   (win_rd_slot),
     .rd_tag    (win_tag),
     .rd_qty    (win_qty),
     .wr_en     (win_wr_en),
-    .wr_select (win_wr_select),
+    .wr_ladder (win_wr_ladder),
     .wr_slot   (win_wr_slot),
     .wr_tag    (win_wr_tag),
     .wr_qty    (win_wr_qty)
@@ -254,38 +245,26 @@ module ladder_engine
     .wr_word    (bm_wr_word)
   );
 
-  // Two copies of the summary word and of the cache count and last entry
-  // give the refill its own read port. The command path and the loader share
-  // the first summary copy.
+  // The summary word has one read port, taken by the command at READ and
+  // by the refill and the loader in other cycles. The cache count and last
+  // entry have two copies, because the refill samples its ladder's count in
+  // every cycle.
   logic                 sum_wr_en;
   logic [63:0]          sum_wr_row;
-  logic [LADDER_W-1:0]  sum_a_addr;
-  logic [63:0]          sum_a_row;
-  logic [SLOT_W-1:0]    sum_b_addr;
-  logic [63:0]          sum_b_row;
+  logic [LADDER_W-1:0]  sum_rd_addr;
+  logic [63:0]          sum_rd_row;
+  logic [SLOT_W-1:0]    rf_sum_addr;
 
   eng_lutram #(
     .WIDTH (64),
     .DEPTH (SLOTS)
-  ) u_summary_a (
+  ) u_summary (
     .clk     (clk),
     .wr_en   (sum_wr_en),
     .wr_addr (ladder),
     .wr_data (sum_wr_row),
-    .rd_addr (sum_a_addr),
-    .rd_data (sum_a_row)
-  );
-
-  eng_lutram #(
-    .WIDTH (64),
-    .DEPTH (SLOTS)
-  ) u_summary_b (
-    .clk     (clk),
-    .wr_en   (sum_wr_en),
-    .wr_addr (ladder),
-    .wr_data (sum_wr_row),
-    .rd_addr (sum_b_addr[LADDER_W-1:0]),
-    .rd_data (sum_b_row)
+    .rd_addr (sum_rd_addr),
+    .rd_data (sum_rd_row)
   );
 
   typedef struct packed {
@@ -327,7 +306,7 @@ module ladder_engine
     .wr_en   (shape_wr_en),
     .wr_addr (shape_wr_addr),
     .wr_data (shape_wr_data),
-    .rd_addr (sum_b_addr[LADDER_W-1:0]),
+    .rd_addr (rf_sum_addr[LADDER_W-1:0]),
     .rd_data (shape_b)
   );
 
@@ -442,7 +421,7 @@ module ladder_engine
       l_centered  <= read_centered && !cleared;
       l_stale     <= read_stale;
       l_refresh   <= read_refresh;
-      sum_row     <= sum_a_row;
+      sum_row     <= sum_rd_row;
       fast_commit <= cleared || (flag_end && (read_refresh || flag_begin));
     end
 
@@ -629,6 +608,7 @@ module ladder_engine
   logic                 read_now;
   logic                 load_post;
   logic                 load_refill;
+  logic                 refill_turn;
   logic                 post_valid;
   logic [16:0]          post_addr;
   logic [QTY_W-1:0]     post_data;
@@ -666,8 +646,8 @@ module ladder_engine
   assign load_post     = post_valid && m_free && !clear_now;
   assign read_now      = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !held_valid && !post_valid
                       && !lost_pending;
-  assign load_refill   = rf_m_req && m_free && !post_valid && !m_owned && !clear_now
-                      && !lost_pending;
+  assign refill_turn   = m_free && !post_valid && !m_owned && !clear_now && !lost_pending;
+  assign load_refill   = rf_m_req && refill_turn;
 
   always_ff @(posedge clk) begin
     if (load_post)
@@ -681,6 +661,8 @@ module ladder_engine
       post_valid <= 1'b0;
   end
 
+  // In a cycle where the refill may take the port, its address is loaded
+  // whether or not it asks, so only the valid bit waits for its late request.
   always_ff @(posedge clk) begin
     if (held_valid && m_ready)
       held_valid <= 1'b0;
@@ -695,8 +677,8 @@ module ladder_engine
       held_write <= 1'b1;
       held_addr  <= post_addr;
       m_wdata    <= post_data;
-    end else if (load_refill) begin
-      held_valid <= 1'b1;
+    end else if (refill_turn) begin
+      held_valid <= rf_m_req;
       held_write <= 1'b0;
       held_addr  <= rf_m_addr;
       held_tag   <= {1'b1, rf_m_generation};
@@ -1156,6 +1138,8 @@ module ladder_engine
   // Refill and loader
   // ==========================================================================
   logic              row_busy;
+  logic              rf_sum_req;
+  logic              rf_sum_grant;
   logic              rf_install;
   level_t            rf_level;
   logic              rf_parity;
@@ -1173,6 +1157,36 @@ module ladder_engine
   logic [3:0]        install_count;
 
   assign row_busy = stage[S_END] && level_op;
+
+  // The busy test of the refill's ladder is registered from the next busy
+  // ladder, so the refill's install sees one flip-flop. It lags a change of
+  // the refill's ladder by a cycle, which the refill never reads, because
+  // it installs only several states after it picks a ladder.
+  logic              busy_any;
+  logic              busy_any_d;
+  logic [SLOT_W-1:0] busy_ladder;
+  logic [SLOT_W-1:0] busy_ladder_d;
+  logic              rf_ladder_busy;
+
+  always_comb begin
+    busy_any_d    = busy_any;
+    busy_ladder_d = busy_ladder;
+    if (accept) begin
+      busy_any_d    = touch_in;
+      busy_ladder_d = cmd.slot;
+    end else if (stage_next[S_IDLE]) begin
+      busy_any_d = 1'b0;
+    end
+    if (rst)
+      busy_any_d = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    busy_any       <= busy_any_d;
+    busy_ladder    <= busy_ladder_d;
+    rf_ladder_busy <= busy_any_d && busy_ladder_d == rf_ladder;
+  end
+
   assign rf_abort = stage[S_END] && (react_abort || (cleared && rf_active && rf_ladder == cmd_r.slot));
   assign rf_gone  = stage[S_END] && (react_gone || (cleared && rf_active && rf_ladder == cmd_r.slot));
 
@@ -1189,11 +1203,12 @@ module ladder_engine
     .shape_count      (shape_b.count),
     .shape_tail       (shape_b.tail),
     .busy             (busy),
-    .busy_any         (busy_any),
-    .busy_ladder      (busy_ladder),
+    .ladder_busy      (rf_ladder_busy),
     .row_busy         (row_busy),
-    .sum_addr         (sum_b_addr),
-    .sum_row          (sum_b_row),
+    .sum_addr         (rf_sum_addr),
+    .sum_req          (rf_sum_req),
+    .sum_grant        (rf_sum_grant),
+    .sum_row          (sum_rd_row),
     .bm_req           (rf_bm_req),
     .bm_group         (rf_bm_group),
     .bm_grant         (rf_bm_grant),
@@ -1239,7 +1254,6 @@ module ladder_engine
   logic              ld_bm_grant;
   logic              ld_win_req;
   logic [SLOT_W-1:0] ld_win_ladder;
-  logic [SLOTS-1:0]  ld_win_select;
   logic [8:0]        ld_win_slot;
   logic [2:0]        ld_win_tag;
   logic [QTY_W-1:0]  ld_win_qty;
@@ -1267,11 +1281,10 @@ module ladder_engine
     .job_cancel        (stage[S_END] && cleared),
     .cancel_ladder     (cmd_r.slot),
     .job_open          (job_open),
-    .epoch             (lad_epoch),
     .sum_req           (ld_sum_req),
     .sum_addr          (ld_sum_addr),
     .sum_grant         (ld_sum_grant),
-    .sum_row           (sum_a_row),
+    .sum_row           (sum_rd_row),
     .sum_valid         (lad_live),
     .bm_req            (ld_bm_req),
     .bm_ladder         (ld_bm_ladder),
@@ -1293,7 +1306,6 @@ module ladder_engine
     .void_ladder_index (job_ladder),
     .win_req           (ld_win_req),
     .win_ladder        (ld_win_ladder),
-    .win_select        (ld_win_select),
     .win_slot          (ld_win_slot),
     .win_tag           (ld_win_tag),
     .win_qty           (ld_win_qty),
@@ -1309,11 +1321,9 @@ module ladder_engine
   // read waits out a fill write of its ladder, so no RAM sees a read and a
   // write of one word in a cycle.
   logic              background;
-  logic [SLOTS-1:0]  cmd_select;
   logic [SLOTS-1:0]  rf_select;
 
   assign background   = !accept && !clear_now;
-  assign cmd_select   = in_range ? SLOTS'(1) << cmd.slot : '0;
   assign rf_select    = SLOTS'(1) << rf_ladder;
 
   assign rf_bm_grant  = rf_bm_req && background && !bm_wr_en;
@@ -1323,11 +1333,11 @@ module ladder_engine
 
   assign rf_win_grant  = rf_win_req && background && !cmd_window_write
                       && !(ld_win_req && ld_win_ladder == rf_ladder);
-  assign win_rd_select = accept ? cmd_select : rf_select;
+  assign win_rd_ladder = accept ? cmd.slot : rf_ladder;
   assign win_rd_slot   = accept ? cmd.tick[8:0] : rf_win_slot;
 
-  // Fills wait out the END cycle and the one after, where the epoch of a
-  // recentered ladder changes and its fills in flight are voided.
+  // Fills wait out the END cycle and the one after, in which the fills in
+  // flight of a recentered ladder are voided.
   logic end_last;
 
   always_ff @(posedge clk)
@@ -1336,13 +1346,15 @@ module ladder_engine
   assign ld_win_grant  = ld_win_req && !clear_now && !cmd_window_write && !stage[S_END] && !end_last
                       && !accept;
   assign win_wr_en     = cmd_window_write || ld_win_grant;
-  assign win_wr_select = cmd_window_write ? lsel : ld_win_select;
+  assign win_wr_ladder = cmd_window_write ? cmd_r.slot : ld_win_ladder;
   assign win_wr_slot   = cmd_window_write ? cmd_r.tick[8:0] : ld_win_slot;
   assign win_wr_tag    = cmd_window_write ? cmd_r.tick[11:9] : ld_win_tag;
   assign win_wr_qty    = cmd_window_write ? new_qty : ld_win_qty;
 
-  assign ld_sum_grant = ld_sum_req && !stage[S_READ];
-  assign sum_a_addr   = stage[S_READ] ? ladder : ld_sum_addr[LADDER_W-1:0];
+  assign rf_sum_grant = !stage[S_READ];
+  assign ld_sum_grant = ld_sum_req && !stage[S_READ] && !rf_sum_req;
+  assign sum_rd_addr  = stage[S_READ] ? ladder
+                      : rf_sum_req ? rf_ladder[LADDER_W-1:0] : ld_sum_addr[LADDER_W-1:0];
   assign sum_wr_en    = stage[S_END] && level_op;
   assign sum_wr_row   = summary_after;
 
@@ -1391,18 +1403,10 @@ module ladder_engine
   logic [SLOTS-1:0]            parity_apply;
   logic [SLOTS-1:0]            end_select;
   (* keep *) logic [SLOTS-1:0] refill_owner;
-  logic [3:0]                  epoch_next;
 
   assign parity_apply = lad_parity & ~busy;
   assign end_select   = stage[S_END] && touches ? lsel : '0;
   assign refill_owner = clear_now ? '0 : rf_select;
-
-  always_comb begin
-    epoch_next = '0;
-    for (int l = 0; l < SLOTS; l++)
-      epoch_next = epoch_next | (lsel[l] ? lad_epoch[l] : '0);
-    epoch_next = epoch_next + 1'b1;
-  end
 
   always_comb begin
     for (int l = 0; l < SLOTS; l++) begin
@@ -1416,7 +1420,6 @@ module ladder_engine
       lad_need_d[l]     = lad_need[l];
       lad_urgent_d[l]   = lad_urgent[l];
       lad_more_d[l]     = lad_more[l];
-      lad_epoch_d[l]    = lad_epoch[l];
       lad_centered_d[l] = lad_centered[l];
       lad_stale_d[l]    = lad_stale[l];
       lad_refresh_d[l]  = lad_refresh[l];
@@ -1434,10 +1437,8 @@ module ladder_engine
         end
         if (cleared)
           lad_centered_d[l] = 1'b0;
-        if (recenter) begin
-          lad_epoch_d[l]    = epoch_next;
+        if (recenter)
           lad_centered_d[l] = 1'b1;
-        end
         lad_stale_d[l]   = stale_end;
         lad_refresh_d[l] = refresh_end;
       end
@@ -1487,7 +1488,6 @@ module ladder_engine
     lad_need     <= lad_need_d;
     lad_urgent   <= lad_urgent_d;
     lad_more     <= lad_more_d;
-    lad_epoch    <= lad_epoch_d;
     lad_centered <= lad_centered_d;
     lad_stale    <= lad_stale_d;
     lad_refresh  <= lad_refresh_d;
@@ -1497,7 +1497,6 @@ module ladder_engine
       lad_need     <= '0;
       lad_urgent   <= '0;
       lad_more     <= '0;
-      lad_epoch    <= '0;
       lad_centered <= '0;
       lad_stale    <= '1;
       lad_refresh  <= '0;
