@@ -863,10 +863,10 @@ The budget for the worst-case path, an SRAM read, is listed below.
      - 4
      - 42.7
      - 51.2
-   * - Arbiter
-     - 2
-     - 21.3
-     - 25.6
+   * - Arbiter and register slice
+     - 3
+     - 32.0
+     - 38.4
    * - Decoder
      - 7
      - 74.7
@@ -884,13 +884,13 @@ The budget for the worst-case path, an SRAM read, is listed below.
      - 42.7
      - 51.2
    * - Total
-     - 37 book
-     - 410.7
-     - 489.6
+     - 38 book
+     - 421.3
+     - 502.4
    * - Margin to 600 ns
      -
-     - 189.3
-     - 110.4
+     - 178.7
+     - 97.6
 
 12.2 Recovery After a Hole
 --------------------------

@@ -31,6 +31,10 @@ fixed because the testbench probes them.
      - ``ab_arbiter``
      - ``book_clk``
      - ``rtl/arb/``
+   * - ``u_slice`` in ``g_arb[0..1]``
+     - ``skid_buffer`` (register slice of the segment stream)
+     - ``book_clk``
+     - ``rtl/top/``
    * - ``u_dec[0..1]``
      - ``decoder``
      - ``book_clk``
@@ -135,6 +139,13 @@ The arbiter sends ``seg_msg_t`` to its decoder, one item per sequence
 number in order, with every message copied from the winning line. A gap
 marker (``gap`` = 1) goes before the first message after a hole that is
 declared a gap, and carries in ``seq`` the last missing sequence number.
+
+The stream passes a register slice on its way to the decoder, which adds
+one cycle. The slice holds the item at its output in flip-flops and has a
+spare register for one item that arrives while the output stalls, so the
+``ready`` that the arbiter sees is a flip-flop and never follows the
+decoder's stall in the same cycle. Items leave the slice in the order they
+entered, none is lost or repeated, and a reset of ``book_clk`` empties it.
 
 2.3 Engine command
 ------------------

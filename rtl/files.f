@@ -6,6 +6,7 @@ rtl/top/pll_tx.v
 rtl/top/pll_behavioural.sv
 rtl/top/reset_sync.sv
 rtl/top/sync_bit.sv
+rtl/top/skid_buffer.sv
 rtl/top/clocks_resets.sv
 rtl/rx/rgmii_rx.sv
 rtl/rx/rx_mac.sv

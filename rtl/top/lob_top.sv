@@ -200,6 +200,9 @@ module lob_top
   // ==========================================================================
   // Segments: arbiter, decoder and two engines each
   // ==========================================================================
+  logic [1:0]                     arb_valid;
+  logic [1:0]                     arb_ready;
+  seg_msg_t [1:0]                 arb_msg;
   logic [1:0]                     seg_valid;
   logic [1:0]                     seg_ready;
   seg_msg_t [1:0]                 seg_msg;
@@ -226,14 +229,29 @@ module lob_top
       .line_ready (line_ready[2 * segment +: 2]),
       .line_full  (line_full[2 * segment +: 2]),
       .line_up    (line_up[2 * segment +: 2]),
-      .out_valid  (seg_valid[segment]),
-      .out_ready  (seg_ready[segment]),
-      .out_msg    (seg_msg[segment]),
+      .out_valid  (arb_valid[segment]),
+      .out_ready  (arb_ready[segment]),
+      .out_msg    (arb_msg[segment]),
       .reg_stb    (reg_stb[segment]),
       .reg_we     (reg_we[segment]),
       .reg_addr   (reg_addr[segment]),
       .reg_wdata  (reg_wdata[segment]),
       .reg_rdata  (arb_rdata[segment])
+    );
+
+    // The decoder's stall reaches back into the arbiter's decision and the
+    // line FIFO reads, so a register slice cuts it.
+    skid_buffer #(
+      .WIDTH ($bits(seg_msg_t))
+    ) u_slice (
+      .clk       (book_clk),
+      .rst       (rst_book),
+      .in_valid  (arb_valid[segment]),
+      .in_ready  (arb_ready[segment]),
+      .in_data   (arb_msg[segment]),
+      .out_valid (seg_valid[segment]),
+      .out_ready (seg_ready[segment]),
+      .out_data  (seg_msg[segment])
     );
   end
 
