@@ -1,20 +1,24 @@
 # ============================================================================
-# floorplan.py : nextpnr hook placing each ladder engine in its own region
+# floorplan.py : nextpnr hook placing the receive lines beside their banks
 # ============================================================================
 
-# Each engine needs 30 EBRs, more than one half of an EBR row holds, so
-# it takes one half of two rows (y 22 and 46 above, 70 and 82 below).
-# Segment 1 sits above, beside its receive lines in bank 7, and segment 0
-# below, beside bank 6. The bid engines take the left half.
+# Lines 0 and 1 enter in bank 6 and lines 2 and 3 in bank 7, both on the
+# left edge. Each region reaches the EBR rows beside its bank, which hold
+# the line FIFOs. Regions for the ladder engines made the static placer's
+# legaliser stall and HeAP give up, so the engines are placed freely.
 
 regions = {
-    "g_eng[0].": ("engine_0", 2, 59, 63, 93),
-    "g_eng[1].": ("engine_1", 64, 59, 124, 93),
-    "g_eng[2].": ("engine_2", 2, 12, 63, 57),
-    "g_eng[3].": ("engine_3", 64, 12, 124, 57),
+    "g_rx[0].":   ("segment_0", 2, 47, 40, 80),
+    "g_rx[1].":   ("segment_0", 2, 47, 40, 80),
+    "g_fifo[0].": ("segment_0", 2, 47, 40, 80),
+    "g_fifo[1].": ("segment_0", 2, 47, 40, 80),
+    "g_rx[2].":   ("segment_1", 2, 11, 40, 46),
+    "g_rx[3].":   ("segment_1", 2, 11, 40, 46),
+    "g_fifo[2].": ("segment_1", 2, 11, 40, 46),
+    "g_fifo[3].": ("segment_1", 2, 11, 40, 46),
 }
 
-for name, x0, y0, x1, y1 in regions.values():
+for name, x0, y0, x1, y1 in set(regions.values()):
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 placed = dict.fromkeys(regions, 0)
