@@ -145,7 +145,8 @@ one cycle. The slice holds the item at its output in flip-flops and has a
 spare register for one item that arrives while the output stalls, so the
 ``ready`` that the arbiter sees is a flip-flop and never follows the
 decoder's stall in the same cycle. Items leave the slice in the order they
-entered, none is lost or repeated, and a reset of ``book_clk`` empties it.
+entered, none is lost or repeated, and a reset of ``book_clk`` empties it
+and holds ``ready`` low while it is asserted.
 
 2.3 Engine command
 ------------------

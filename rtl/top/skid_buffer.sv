@@ -22,7 +22,7 @@ module skid_buffer #(
 
   // The spare takes the item that arrives while the output stalls, so
   // in_ready never depends on out_ready in the same cycle.
-  assign in_ready = !spare_valid;
+  assign in_ready = !rst && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready) begin
