@@ -179,22 +179,33 @@ module line_fifo
   // ==========================================================================
   // Full is a skew limit well below the depth. Full datagrams bring 272
   // waiting entries at 72.3 us of skew between the two copies of a lost
-  // datagram, which covers the supported 60 us with 12.3 us to spare.
+  // datagram, which covers the supported 60 us with 12.3 us to spare. The
+  // take comes late from the arbiter's decision, so both levels are formed
+  // ahead from registers and the take only selects one.
+  logic [9:0] consumed_ahead;
+  logic [9:0] level_kept;
+  logic [9:0] level_taken;
+
+  assign level_kept  = write_in_book - consumed;
+  assign level_taken = write_in_book - consumed_ahead;
+
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
-      consumed      <= '0;
-      consumed_gray <= '0;
-      write_in_book <= '0;
-      level         <= '0;
-      full          <= 1'b0;
+      consumed       <= '0;
+      consumed_ahead <= 10'd1;
+      consumed_gray  <= '0;
+      write_in_book  <= '0;
+      level          <= '0;
+      full           <= 1'b0;
     end else begin
       if (take) begin
-        consumed      <= consumed + 10'd1;
-        consumed_gray <= binary_to_gray(consumed + 10'd1);
+        consumed       <= consumed_ahead;
+        consumed_ahead <= consumed_ahead + 10'd1;
+        consumed_gray  <= binary_to_gray(consumed_ahead);
       end
-      write_in_book <= gray_to_binary(write_sync);
-      level         <= write_in_book - consumed - {9'd0, take};
-      full          <= write_in_book - consumed - {9'd0, take} > FULL_LEVEL;
+      write_in_book  <= gray_to_binary(write_sync);
+      level          <= take ? level_taken : level_kept;
+      full           <= take ? level_taken > FULL_LEVEL : level_kept > FULL_LEVEL;
     end
 
 endmodule
