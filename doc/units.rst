@@ -75,7 +75,9 @@ The receive parser writes one 144-bit entry for each datagram header and one
 for each message. A datagram with a bad frame check sequence, a failed
 filter, a wrong version or segment, or a length that does not match its
 count writes nothing. A datagram with count 0 writes its header entry, which
-proves the line alive.
+proves the line alive. The write is registered. A message entry is written
+in the cycle in which its last byte leaves the MAC, and a header entry in
+the cycle after its last byte.
 
 .. list-table:: Header entry (``line_header_t``)
    :header-rows: 1
@@ -113,13 +115,17 @@ proves the line alive.
      - ``qty``
    * - 8:0
      - ``stamp``, low bits of the gray-coded book-clock time seen in
-       ``rx_clk`` when the entry is written
+       ``rx_clk`` in the cycle before the entry is written
 
 The line FIFO holds 512 entries of 144 bits in four EBRs and takes one
 entry a cycle on either side. On the write side ``wr_up`` is high once both
-sides are out of reset, and ``free`` is the number of entries that can
-still be written, registered, so it can understate the room by the entries
-of the last two cycles. Its read side is show-ahead
+sides are out of reset. ``free`` is registered and counts the room left
+after every entry accepted up to the previous cycle, against a read count
+that lags the read side by a few cycles, so it can understate the room but
+never overstate it. An entry is accepted in a cycle where ``wr_valid`` and
+``wr_up`` are high and ``free`` is not zero, and any other offer is ignored.
+The parser admits a datagram only when ``free`` covers its header and all
+its messages, so no admitted entry is refused. The read side is show-ahead
 (``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
 ``level`` in ``book_clk``. ``full`` is asserted while the level is above
 271, which full datagrams reach at 72.3 µs of skew between the two copies
@@ -276,6 +282,8 @@ Each domain has one target port that ``regbus_cdc`` drives from the bridge.
 The strobe lasts one cycle, and ``reg_rdata`` must be valid in the cycle
 after it. Where several units share a domain, each decodes its own
 addresses and drives zero otherwise, and the top level ORs their read data.
+A receive line registers its write decode, so a write there takes effect
+one cycle after the strobe.
 
 .. list-table:: Target port
    :header-rows: 1

@@ -34,11 +34,15 @@ module line_fifo
   logic         ram_valid;
 
   logic [9:0]   write_pointer;
+  logic [9:0]   write_next;
   logic [9:0]   write_gray;
   logic [9:0]   consumed_meta;
   logic [9:0]   consumed_sync;
   logic [9:0]   consumed_in_rx;
-  logic [9:0]   used;
+  logic [9:0]   limit;
+  logic [9:0]   room;
+  logic [9:0]   room_after;
+  logic         open;
   logic         read_up_meta;
   logic         accept;
 
@@ -101,16 +105,25 @@ module line_fifo
   // ==========================================================================
   // The gray pointer moves in the same edge as the store write, so the read
   // side never sees an entry before it is written.
-  assign used   = write_pointer - consumed_in_rx;
-  assign accept = wr_valid && wr_up && used != DEPTH;
+  //
+  // Admission uses registers alone. free and open for the next cycle are
+  // computed both with and without this cycle's entry and accept picks one,
+  // so open is set exactly when free is not zero. The limit (the consumed
+  // count plus the depth) lags the read side, so free can only understate
+  // the room.
+  assign accept     = wr_valid && wr_up && open;
+  assign write_next = write_pointer + 10'd1;
+  assign limit      = consumed_in_rx ^ DEPTH;
+  assign room       = limit - write_pointer;
+  assign room_after = limit + ~write_pointer;
 
   always_ff @(posedge rx_clk or posedge wr_reset)
     if (wr_reset) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (accept) begin
-      write_pointer <= write_pointer + 10'd1;
-      write_gray    <= binary_to_gray(write_pointer + 10'd1);
+      write_pointer <= write_next;
+      write_gray    <= binary_to_gray(write_next);
     end
 
   always_ff @(posedge rx_clk or posedge wr_reset)
@@ -121,13 +134,20 @@ module line_fifo
       read_up_meta   <= 1'b0;
       wr_up          <= 1'b0;
       free           <= '0;
+      open           <= 1'b0;
     end else begin
       consumed_meta  <= consumed_gray;
       consumed_sync  <= consumed_meta;
       consumed_in_rx <= gray_to_binary(consumed_sync);
       read_up_meta   <= read_up;
       wr_up          <= read_up_meta;
-      free           <= wr_up ? DEPTH - used - {9'd0, accept} : 10'd0;
+
+      if (!wr_up)      free <= '0;
+      else if (accept) free <= room_after;
+      else             free <= room;
+
+      if (accept) open <= wr_up && write_next != limit;
+      else        open <= wr_up && write_pointer != limit;
     end
 
   // ==========================================================================

@@ -9,7 +9,9 @@ module rgmii_rx (
   input  logic [3:0] rxd,
   output logic       rx_dv,
   output logic       rx_er,
-  output logic [7:0] rx_data
+  output logic [7:0] rx_data,
+  output logic       rx_sfd,
+  output logic       rx_preamble
 );
 
   logic [4:0] pins;
@@ -52,15 +54,21 @@ module rgmii_rx (
   // ==========================================================================
   // Byte assembly
   // ==========================================================================
+  // The preamble and SFD compares are made here, beside the pins, so that
+  // the MAC's frame start is one gate from its registers.
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
-      rx_dv   <= 1'b0;
-      rx_er   <= 1'b0;
-      rx_data <= '0;
+      rx_dv       <= 1'b0;
+      rx_er       <= 1'b0;
+      rx_data     <= '0;
+      rx_sfd      <= 1'b0;
+      rx_preamble <= 1'b0;
     end else begin
-      rx_dv   <= rise[4];
-      rx_er   <= rise[4] ^ fall[4];
-      rx_data <= {fall[3:0], rise[3:0]};
+      rx_dv       <= rise[4];
+      rx_er       <= rise[4] ^ fall[4];
+      rx_data     <= {fall[3:0], rise[3:0]};
+      rx_sfd      <= {fall[3:0], rise[3:0]} == 8'hD5;
+      rx_preamble <= {fall[3:0], rise[3:0]} == 8'h55;
     end
 
 endmodule

@@ -32,6 +32,8 @@ module rx_line
   logic               rx_dv;
   logic               rx_er;
   logic [7:0]         rx_data;
+  logic               rx_sfd;
+  logic               rx_preamble;
   logic [15:0]        udp_port;
 
   logic               out_valid;
@@ -40,6 +42,7 @@ module rx_line
   logic [4:0]         out_position;
   logic               out_header_last;
   logic               out_message_last;
+  logic               next_message_last;
 
   logic               frame_event;
   logic               fcs_error_event;
@@ -79,13 +82,15 @@ module rx_line
   // Receive path
   // ==========================================================================
   rgmii_rx u_rgmii (
-    .rx_clk  (rx_clk),
-    .rst     (rst),
-    .rx_ctl  (rx_ctl),
-    .rxd     (rxd),
-    .rx_dv   (rx_dv),
-    .rx_er   (rx_er),
-    .rx_data (rx_data)
+    .rx_clk      (rx_clk),
+    .rst         (rst),
+    .rx_ctl      (rx_ctl),
+    .rxd         (rxd),
+    .rx_dv       (rx_dv),
+    .rx_er       (rx_er),
+    .rx_data     (rx_data),
+    .rx_sfd      (rx_sfd),
+    .rx_preamble (rx_preamble)
   );
 
   rx_mac #(
@@ -96,6 +101,8 @@ module rx_line
     .rx_dv              (rx_dv),
     .rx_er              (rx_er),
     .rx_data            (rx_data),
+    .rx_sfd             (rx_sfd),
+    .rx_preamble        (rx_preamble),
     .udp_port           (udp_port),
     .out_valid          (out_valid),
     .out_data           (out_data),
@@ -103,6 +110,7 @@ module rx_line
     .out_position       (out_position),
     .out_header_last    (out_header_last),
     .out_message_last   (out_message_last),
+    .next_message_last  (next_message_last),
     .frame_event        (frame_event),
     .fcs_error_event    (fcs_error_event),
     .filtered_event     (filtered_event),
@@ -111,22 +119,23 @@ module rx_line
   );
 
   rx_parser u_parser (
-    .rx_clk           (rx_clk),
-    .rst              (rst),
-    .out_valid        (out_valid),
-    .out_data         (out_data),
-    .out_header       (out_header),
-    .out_position     (out_position),
-    .out_header_last  (out_header_last),
-    .out_message_last (out_message_last),
-    .stamp            (stamp),
-    .fifo_wr_valid    (fifo_wr_valid),
-    .fifo_wr_entry    (fifo_wr_entry),
-    .fifo_free        (fifo_free),
-    .fifo_wr_up       (fifo_wr_up),
-    .trace_seq        (trace_seq),
-    .datagram_event   (datagram_event),
-    .overrun_event    (fifo_overrun_event)
+    .rx_clk            (rx_clk),
+    .rst               (rst),
+    .out_valid         (out_valid),
+    .out_data          (out_data),
+    .out_header        (out_header),
+    .out_position      (out_position),
+    .out_header_last   (out_header_last),
+    .out_message_last  (out_message_last),
+    .next_message_last (next_message_last),
+    .stamp             (stamp),
+    .fifo_wr_valid     (fifo_wr_valid),
+    .fifo_wr_entry     (fifo_wr_entry),
+    .fifo_free         (fifo_free),
+    .fifo_wr_up        (fifo_wr_up),
+    .trace_seq         (trace_seq),
+    .datagram_event    (datagram_event),
+    .overrun_event     (fifo_overrun_event)
   );
 
   assign trace_msg = out_message_last;

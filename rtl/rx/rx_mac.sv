@@ -10,6 +10,8 @@ module rx_mac #(
   input  logic        rx_dv,
   input  logic        rx_er,
   input  logic [7:0]  rx_data,
+  input  logic        rx_sfd,
+  input  logic        rx_preamble,
   input  logic [15:0] udp_port,
 
   output logic        out_valid,
@@ -18,6 +20,7 @@ module rx_mac #(
   output logic [4:0]  out_position,
   output logic        out_header_last,
   output logic        out_message_last,
+  output logic        next_message_last,
 
   output logic        frame_event,
   output logic        fcs_error_event,
@@ -43,6 +46,13 @@ module rx_mac #(
     FRAME,
     DISCARD
   } state_t;
+
+  logic        line_dv;
+  logic        line_er;
+  logic [7:0]  line_data;
+  logic        line_sfd;
+  logic        line_preamble;
+  logic [15:0] port;
 
   state_t      state;
   logic        start;
@@ -83,28 +93,48 @@ module rx_mac #(
   logic        ring_message_last;
 
   // ==========================================================================
+  // Input registers
+  // ==========================================================================
+  // The capture flops sit by the pins and the MAC can be placed far from
+  // them, so every input is registered again before any logic.
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      line_dv       <= 1'b0;
+      line_er       <= 1'b0;
+      line_data     <= '0;
+      line_sfd      <= 1'b0;
+      line_preamble <= 1'b0;
+      port          <= 16'(20000 + SEGMENT);
+    end else begin
+      line_dv       <= rx_dv;
+      line_er       <= rx_er;
+      line_data     <= rx_data;
+      line_sfd      <= rx_sfd;
+      line_preamble <= rx_preamble;
+      port          <= udp_port;
+    end
+
+  // ==========================================================================
   // Preamble and SFD
   // ==========================================================================
-  assign start = rx_dv && !rx_er && rx_data == 8'hD5 && (state == IDLE || state == PREAMBLE);
+  assign start = line_dv && !line_er && line_sfd && (state == IDLE || state == PREAMBLE);
 
   always_ff @(posedge rx_clk or posedge rst)
     if (rst)
       state <= IDLE;
-    else if (!rx_dv)
+    else if (!line_dv)
       state <= IDLE;
     else if (start)
       state <= FRAME;
     else if (state == IDLE || state == PREAMBLE) begin
-      if (!rx_er && rx_data == 8'h55) state <= PREAMBLE;
-      else                            state <= DISCARD;
+      if (!line_er && line_preamble) state <= PREAMBLE;
+      else                           state <= DISCARD;
     end
 
   // ==========================================================================
   // Frame body
   // ==========================================================================
-  assign ring_full    = write_pointer[10:0] == read_pointer[10:0] &&
-                        write_pointer[11] != read_pointer[11];
-  assign write_enable = state == FRAME && rx_dv && in_payload && stored != payload_length &&
+  assign write_enable = state == FRAME && line_dv && in_payload && stored != payload_length &&
                         !ring_overflow && !ring_full;
 
   always_ff @(posedge rx_clk or posedge rst)
@@ -124,9 +154,9 @@ module rx_mac #(
       in_payload    <= 1'b0;
       stored        <= '0;
       ring_overflow <= 1'b0;
-    end else if (state == FRAME && rx_dv) begin
-      crc <= crc_step(crc, rx_data);
-      if (rx_er) line_error <= 1'b1;
+    end else if (state == FRAME && line_dv) begin
+      crc <= crc_step(crc, line_data);
+      if (line_er) line_error <= 1'b1;
       if (index != '1) index <= index + 11'd1;
       if (index >= 11'(MAX_FRAME)) too_long <= 1'b1;
       if (index == 11'd41) in_payload <= 1'b1;
@@ -140,10 +170,10 @@ module rx_mac #(
     .rx_clk         (rx_clk),
     .rst            (rst),
     .start          (start),
-    .byte_valid     (state == FRAME && rx_dv),
-    .data           (rx_data),
+    .byte_valid     (state == FRAME && line_dv),
+    .data           (line_data),
     .index          (index),
-    .udp_port       (udp_port),
+    .udp_port       (port),
     .pass_filter    (pass_filter),
     .pass_datagram  (pass_datagram),
     .payload_length (payload_length)
@@ -160,7 +190,7 @@ module rx_mac #(
       verdict_datagram <= 1'b0;
       verdict_overflow <= 1'b0;
     end else begin
-      frame_end        <= state == FRAME && !rx_dv;
+      frame_end        <= state == FRAME && !line_dv;
       verdict_fcs      <= line_error || too_long || crc != CRC_RESIDUE;
       verdict_filter   <= !pass_filter;
       verdict_datagram <= !pass_datagram;
@@ -191,7 +221,15 @@ module rx_mac #(
   // datagram boundaries from the count field alone.
   always_ff @(posedge rx_clk)
     if (write_enable)
-      ring[write_pointer[10:0]] <= rx_data;
+      ring[write_pointer[10:0]] <= line_data;
+
+  // The full flag is registered from the pointers of the cycle before and is
+  // set from 2,047 bytes held, so a write in the next cycle still fits. The
+  // ring drains a byte a cycle and holds at most one frame of payload, so
+  // the early flag never stops a frame.
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) ring_full <= 1'b0;
+    else     ring_full <= write_pointer - read_pointer >= 12'd2047;
 
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
@@ -263,6 +301,8 @@ module rx_mac #(
       out_header_last   <= ring_header_last;
       out_message_last  <= ring_message_last;
     end
+
+  assign next_message_last = ring_message_last;
 
   // Message count for the issue side, read back from the released header
   always_ff @(posedge rx_clk or posedge rst)

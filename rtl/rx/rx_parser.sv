@@ -14,6 +14,7 @@ module rx_parser
   input  logic [4:0]         out_position,
   input  logic               out_header_last,
   input  logic               out_message_last,
+  input  logic               next_message_last,
   input  logic [STAMP_W-1:0] stamp,
 
   output logic               fifo_wr_valid,
@@ -81,6 +82,11 @@ module rx_parser
   // are at least 16 cycles apart. A flush of the FIFO write side cancels the
   // rest of the datagram, so the arbiter never sees messages without their
   // header.
+  //
+  // The FIFO write is registered. A message entry is complete from byte 19,
+  // so it is loaded on the MAC's early flag and written in the cycle of its
+  // last byte, as an unregistered write would be. The header needs its last
+  // byte and is written one cycle after it.
   always_comb begin
     header_entry        = '0;
     header_entry.header = 1'b1;
@@ -97,9 +103,16 @@ module rx_parser
     message_entry.stamp      = stamp;
   end
 
-  assign fifo_wr_valid = (out_header_last && room) ||
-                         (out_message_last && accepted && fifo_wr_up);
-  assign fifo_wr_entry = out_header_last ? header_entry : message_entry;
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      fifo_wr_valid <= 1'b0;
+      fifo_wr_entry <= '0;
+    end else begin
+      fifo_wr_valid <= (out_header_last && room) ||
+                       (next_message_last && accepted && fifo_wr_up);
+      if (out_header_last)        fifo_wr_entry <= header_entry;
+      else if (next_message_last) fifo_wr_entry <= message_entry;
+    end
 
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin

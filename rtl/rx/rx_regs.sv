@@ -36,6 +36,9 @@ module rx_regs #(
   localparam logic [11:0] A_OVERRUNS      = 12'h015;
 
   logic        write;
+  logic        port_write;
+  logic [15:0] port_data;
+  logic [5:0]  clear;
   logic [31:0] frames;
   logic [31:0] fcs_errors;
   logic [31:0] filtered;
@@ -48,18 +51,41 @@ module rx_regs #(
   assign overrun_step = {1'b0, ring_overrun_event} + {1'b0, fifo_overrun_event};
 
   // ==========================================================================
+  // Write decode
+  // ==========================================================================
+  // The decode is registered, so a write takes effect one cycle after its
+  // strobe. Accesses through the crossing are many cycles apart, so a read
+  // never meets a write that is still pending.
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      port_write <= 1'b0;
+      port_data  <= '0;
+      clear      <= '0;
+    end else begin
+      port_write <= write && reg_addr == A_UDP_PORT;
+      port_data  <= reg_wdata[15:0];
+      clear[0]   <= write && reg_addr == A_FRAMES;
+      clear[1]   <= write && reg_addr == A_FCS_ERRORS;
+      clear[2]   <= write && reg_addr == A_FILTERED;
+      clear[3]   <= write && reg_addr == A_DATAGRAMS;
+      clear[4]   <= write && reg_addr == A_BAD_DATAGRAMS;
+      clear[5]   <= write && reg_addr == A_OVERRUNS;
+    end
+
+  // ==========================================================================
   // Port register
   // ==========================================================================
   always_ff @(posedge rx_clk or posedge rst)
     if (rst)
       udp_port <= 16'(20000 + SEGMENT);
-    else if (write && reg_addr == A_UDP_PORT)
-      udp_port <= reg_wdata[15:0];
+    else if (port_write)
+      udp_port <= port_data;
 
   // ==========================================================================
   // Counters
   // ==========================================================================
-  // A write clears a counter to the events of its own cycle, so none is lost.
+  // A clear restarts a counter from the events of its own cycle, so none is
+  // lost after it.
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
       frames        <= '0;
@@ -69,12 +95,12 @@ module rx_regs #(
       bad_datagrams <= '0;
       overruns      <= '0;
     end else begin
-      frames        <= (write && reg_addr == A_FRAMES        ? 32'd0 : frames)        + {31'd0, frame_event};
-      fcs_errors    <= (write && reg_addr == A_FCS_ERRORS    ? 32'd0 : fcs_errors)    + {31'd0, fcs_error_event};
-      filtered      <= (write && reg_addr == A_FILTERED      ? 32'd0 : filtered)      + {31'd0, filtered_event};
-      datagrams     <= (write && reg_addr == A_DATAGRAMS     ? 32'd0 : datagrams)     + {31'd0, datagram_event};
-      bad_datagrams <= (write && reg_addr == A_BAD_DATAGRAMS ? 32'd0 : bad_datagrams) + {31'd0, bad_datagram_event};
-      overruns      <= (write && reg_addr == A_OVERRUNS      ? 32'd0 : overruns)      + {30'd0, overrun_step};
+      frames        <= clear[0] ? {31'd0, frame_event}        : frames        + {31'd0, frame_event};
+      fcs_errors    <= clear[1] ? {31'd0, fcs_error_event}    : fcs_errors    + {31'd0, fcs_error_event};
+      filtered      <= clear[2] ? {31'd0, filtered_event}     : filtered      + {31'd0, filtered_event};
+      datagrams     <= clear[3] ? {31'd0, datagram_event}     : datagrams     + {31'd0, datagram_event};
+      bad_datagrams <= clear[4] ? {31'd0, bad_datagram_event} : bad_datagrams + {31'd0, bad_datagram_event};
+      overruns      <= clear[5] ? {30'd0, overrun_step}       : overruns      + {30'd0, overrun_step};
     end
 
   // ==========================================================================
