@@ -231,12 +231,19 @@ module rx_mac #(
     if (rst) ring_full <= 1'b0;
     else     ring_full <= write_pointer - read_pointer >= 12'd2047;
 
+  logic        frame_good;
+  logic [11:0] commit_next;
+
+  assign frame_good  = frame_end && !verdict_fcs && !verdict_filter && !verdict_datagram
+                    && !verdict_overflow;
+  assign commit_next = frame_good ? write_pointer : commit_pointer;
+
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
       write_pointer  <= '0;
       commit_pointer <= '0;
     end else if (frame_end) begin
-      if (!verdict_fcs && !verdict_filter && !verdict_datagram && !verdict_overflow)
+      if (frame_good)
         commit_pointer <= write_pointer;
       else
         write_pointer <= commit_pointer;
@@ -247,7 +254,14 @@ module rx_mac #(
   // ==========================================================================
   // Release at line rate
   // ==========================================================================
-  assign issue = read_pointer != commit_pointer;
+  // issue enables every release register, so it is a flip-flop compared from
+  // the next values of both pointers.
+  logic [11:0] read_ahead;
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)        issue <= 1'b0;
+    else if (issue) issue <= read_ahead != commit_next;
+    else            issue <= read_pointer != commit_next;
 
   always_ff @(posedge rx_clk)
     if (issue)
@@ -256,11 +270,13 @@ module rx_mac #(
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
       read_pointer    <= '0;
+      read_ahead      <= 12'd1;
       issue_header    <= 1'b1;
       issue_position  <= '0;
       issue_remaining <= '0;
     end else if (issue) begin
-      read_pointer   <= read_pointer + 12'd1;
+      read_pointer   <= read_ahead;
+      read_ahead     <= read_ahead + 12'd1;
       issue_position <= issue_position + 5'd1;
       if (issue_header && issue_position == 5'd15) begin
         issue_position  <= '0;
