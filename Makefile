@@ -85,7 +85,7 @@ pack: $(SYNTH_DIR)/lob_top.json
 # ============================================================================
 # Place and route
 # ============================================================================
-FLOORPLAN ?= 0
+FLOORPLAN ?= 1
 PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
 PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
