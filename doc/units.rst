@@ -279,21 +279,21 @@ seed.
    * - Figure
      - Value
    * - LUT4 (logic)
-     - 5,908
+     - 5,874
    * - CCU2C (carry, two LUT4 each)
      - 411
    * - TRELLIS_DPR16X4 (four RAM LUT4 and two RAMW LUT4 each)
      - 347
    * - LUT4 of every kind before packing
-     - 8,812
+     - 8,778
    * - TRELLIS_COMB after packing
-     - 9,026
+     - 8,992
    * - TRELLIS_FF
-     - 3,465
+     - 3,509
    * - DP16KD
      - 30
    * - Fmax after routing, seeds 1, 2 and 3
-     - 137.6, 133.9 and 136.6 MHz
+     - 135.7, 123.2 and 137.5 MHz
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
@@ -306,10 +306,18 @@ from the command. The summary word is kept once and its read port is
 shared, with the command at READ first, then the refill and then the
 loader.
 
-The longest paths at 125 MHz are the window EBR output (4.26 ns clock to
-output) through the OR of the six groups into ``rd_qty``, and the 33-bit
-add and subtract of the new quantity in CALC. Their slack is between
-0.5 and 0.8 ns.
+Seed 2 misses 125 MHz by 0.12 ns. Its longest path, and that of seed 3,
+runs from the stage register through the refill's free and install terms
+into the synchronous reset of ``lad_urgent``. On seed 1 the longest path
+is the window EBR output (4.26 ns clock to output) through the OR of the
+six groups into ``rd_qty``.
+
+The loader keeps the fetch test of bit 0 in its own flag, loaded with the
+word and with every shift, so the shift enable of the scan registers
+takes four LUT levels in place of seven. The refill takes its SRAM response a cycle
+after it arrives, because the generation compare is registered. The state
+registers of the loader and the refill are one-hot. The extra cycle lies on the background refill
+path and not in the 18-cycle service of a command.
 
 2.6 Decoder table read port
 ---------------------------

@@ -101,12 +101,14 @@ module eng_loader
   logic                          job_live;
   logic [SLOTS-1:0]              open;
 
+  (* fsm_encoding = "one-hot" *)
   state_t                        state;
   logic [TICK_W-1:0]             cursor;
   logic [63:0]                   summary;
   logic                          summary_valid;
   logic [63:0]                   word;
   logic                          word_empty;
+  logic                          wanted;
   logic [5:0]                    position;
   logic                          last_group;
   logic [2:0]                    word_due;
@@ -188,7 +190,7 @@ module eng_loader
   assign bm_group  = cursor[11:6];
 
   assign scan_tick = {cursor[11:6], position};
-  assign stepped   = !(word[0] && in_range) || allocate;
+  assign stepped   = !wanted || allocate;
 
   // The range compares are registered flags for the tick under test, which
   // keeps them off the shift enable. last_group trails the cursor by a
@@ -243,27 +245,33 @@ module eng_loader
         else if (bm_grant)
           state <= A_WORD;
 
-      // The emptiness of the word is kept a step ahead of the shift
+      // The emptiness of the word and the fetch of its bit 0 are kept a
+      // step ahead of the shift. The shift registers also move in the cycle
+      // that leaves SCAN, which keeps the exit test off their enables, and
+      // nothing reads them again before the next word is loaded.
       A_WORD:
         if (word_due[2]) begin
           word       <= bm_word;
           word_empty <= bm_word == '0;
+          wanted     <= bm_word[0] && cursor[5:0] == '0;
           position   <= '0;
           in_range   <= cursor[5:0] == '0;
           range_end  <= last_group && job_next.high[5:0] == '0;
           state      <= A_SCAN;
         end
 
-      A_SCAN:
-        if (word_empty || (stepped && range_end)) begin
+      A_SCAN: begin
+        if (word_empty || (stepped && range_end))
           state <= A_NEXT;
-        end else if (stepped) begin
+        if (stepped) begin
           word       <= word >> 1;
           word_empty <= word[63:1] == '0;
+          wanted     <= word[1] && (in_range || position + 1'b1 == cursor[5:0]);
           position   <= position + 1'b1;
           in_range   <= in_range || position + 1'b1 == cursor[5:0];
           range_end  <= last_group && position + 1'b1 == job_next.high[5:0];
         end
+      end
 
       A_NEXT:
         if (last_group) begin
@@ -315,7 +323,7 @@ module eng_loader
              || stale_now;
   end
 
-  assign allocate = state == A_SCAN && word[0] && in_range && !list_full && !f_valid && !hold
+  assign allocate = state == A_SCAN && wanted && !list_full && !f_valid && !hold
                  && !replaced && !flush;
 
   // The list is taken as full a cycle after it has room again. It is also

@@ -77,6 +77,10 @@ module eng_refill
   // Bids search towards lower ticks, asks towards higher ones
   localparam bit DOWN = SIDE == 0;
 
+  // The state is one-hot to keep its decode off the transition enables.
+  // has_target lists its states, because a magnitude compare on the state
+  // would stop the recoding.
+  (* fsm_encoding = "one-hot" *)
   state_t             state;
   logic [TICK_W-1:0]  last_tick;
   logic [3:0]         last_count;
@@ -229,7 +233,8 @@ module eng_refill
   assign m_generation = generation + 1'b1;
 
   assign active     = state != R_IDLE;
-  assign has_target = state >= R_WINDOW && found;
+  assign has_target = found && (state == R_WINDOW || state == R_WINDOW_WAIT || state == R_SRAM
+                                || state == R_SRAM_WAIT || state == R_INSTALL);
 
 
   // The cache count of the ladder is sampled every cycle, and a result is
@@ -286,6 +291,23 @@ module eng_refill
       next_due     <= '0;
       window_due   <= '0;
     end
+  end
+
+  // ==========================================================================
+  // SRAM response
+  // ==========================================================================
+  // The generation compare is registered, so a response is taken a cycle
+  // after it arrives. The compare is made only in SRAM_WAIT, because the
+  // generation advances at the grant and a late response of the previous
+  // read would otherwise match in the cycle after it.
+  logic             rsp_hit;
+  logic [QTY_W-1:0] rsp_quantity;
+  logic             rsp_parity;
+
+  always_ff @(posedge clk) begin
+    rsp_hit      <= rsp_valid && rsp_generation == generation && state == R_SRAM_WAIT;
+    rsp_quantity <= rsp_data;
+    rsp_parity   <= rsp_parity_error;
   end
 
   // ==========================================================================
@@ -405,9 +427,9 @@ module eng_refill
           state <= R_SRAM_WAIT;
 
       R_SRAM_WAIT:
-        if (rsp_valid && rsp_generation == generation) begin
-          quantity     <= rsp_data;
-          parity_event <= rsp_parity_error;
+        if (rsp_hit) begin
+          quantity     <= rsp_quantity;
+          parity_event <= rsp_parity;
           state        <= R_INSTALL;
         end
 
