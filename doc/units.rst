@@ -340,8 +340,9 @@ field are shared by both decoders. The signals are listed below.
      - out
      - the word, valid in the cycle after the grant
 
-Host reads of the shadow and ``TABLE`` registers and the decoder's own
-queue reads go first, so a request can wait. The ``TABLE`` words of a slot
+Host reads of segment addresses below 0x200, which hold the shadow and
+``TABLE`` registers, and the decoder's own queue reads go first, so a
+request can wait. The ``TABLE`` words of a slot
 are rewritten in the cycles after its commit is swapped into the live
 table. A request for word 0 is not granted while that rewrite is in
 progress, and once word 0 has been granted the rewrite waits until word 3

@@ -450,13 +450,15 @@ module decoder
   logic table_addr;
   logic counter_addr;
   logic shadow_write;
+  logic host_read;
   logic store_read;
 
   assign shadow_addr  = reg_addr[11:3] == 9'h000;
   assign table_addr   = reg_addr[11:8] == 4'h1 && reg_addr[7:3] < SLOT_W'(SLOTS);
   assign counter_addr = reg_addr[11:2] == 10'h088;
   assign shadow_write = reg_stb && reg_we && shadow_addr;
-  assign store_read   = reg_stb && !reg_we && (shadow_addr || table_addr);
+  assign host_read    = reg_stb && !reg_we && reg_addr[11:9] == 3'd0;
+  assign store_read   = host_read && (shadow_addr || table_addr);
 
   // ==========================================================================
   // Table store
@@ -492,16 +494,23 @@ module decoder
   // ==========================================================================
   // The commit state has no reset. A book_clk reset flushes the pipeline but
   // leaves queued writes and a waiting COMMIT to be carried out afterwards,
-  // so the table always matches the writes that the host made.
-  typedef enum logic [2:0] {
-    C_IDLE,
-    C_POP,
-    C_APPLY,
-    C_DRAIN,
-    C_READBACK
+  // so the table always matches the writes that the host made. The states
+  // are one-hot so that the port arbitration reads idle and read-back from
+  // one flip-flop each.
+  typedef enum logic [4:0] {
+    C_IDLE     = 5'b00001,
+    C_POP      = 5'b00010,
+    C_APPLY    = 5'b00100,
+    C_DRAIN    = 5'b01000,
+    C_READBACK = 5'b10000
   } commit_state_t;
 
   commit_state_t commit_state;
+  logic          commit_idle;
+  logic          commit_readback;
+
+  assign commit_idle     = commit_state[0];
+  assign commit_readback = commit_state[4];
 
   logic [7:0]  queue_wr;
   logic [7:0]  queue_rd;
@@ -523,7 +532,10 @@ module decoder
   logic        queue_full;
   logic        write_direct;
   logic        queue_push;
+  logic        pop_ready;
   logic        queue_pop;
+  logic        table_open;
+  logic        table_ready;
   logic        mirror_write;
   logic        readback_write;
   logic        table_lock;
@@ -531,31 +543,41 @@ module decoder
   logic [2:0]        readback_field;
   logic [31:0]       readback_word;
 
+  // Mirror and read-back writes wait out any strobe, so the strobe alone
+  // picks the write address.
   assign queue_full     = queue_count[8];
-  assign write_direct   = shadow_write && commit_state == C_IDLE && queue_empty;
+  assign write_direct   = shadow_write && commit_idle && queue_empty;
   assign queue_push     = shadow_write && !write_direct && !queue_full;
-  assign queue_pop      = commit_state == C_IDLE && !queue_empty && !store_read;
-  assign mirror_write   = mirror_pending && !queue_push && !store_read;
-  assign readback_write = commit_state == C_READBACK && !queue_push && !mirror_pending
-                       && !store_read && !table_lock;
+  assign pop_ready      = commit_idle && !queue_empty;
+  assign table_open     = !pop_ready && (table_lock || !commit_readback);
+  assign table_ready    = table_read && table_open;
+  assign queue_pop      = pop_ready && !host_read;
+  assign mirror_write   = mirror_pending && !reg_stb;
+  assign readback_write = commit_readback && !mirror_pending && !reg_stb && !table_lock;
 
   always_comb begin
     store_we    = queue_push || mirror_write || readback_write;
     store_waddr = {1'b0, commit_slot, readback_field};
     store_wdata = {4'd0, readback_word};
-    if (queue_push) begin
+    if (reg_stb) begin
       store_waddr = {1'b1, queue_wr};
       store_wdata = {1'b0, reg_addr[2:0], reg_wdata};
     end else if (mirror_pending) begin
       store_waddr = {1'b0, MIRROR_SLOT, mirror_field};
       store_wdata = {4'd0, mirror_data};
     end
+  end
 
+  // Every host read below 0x200 takes the read port in its strobe cycle, so
+  // the full address decode stays off the path to the RAM address. The
+  // shadow words lie below 0x100 and the TABLE words above, so bit 8 alone
+  // picks the slot, and other reads fetch a word that is never used.
+  always_comb begin
     store_raddr = {1'b1, queue_rd};
-    if (table_grant)
+    if (table_ready)
       store_raddr = {1'b0, table_slot, 1'b0, table_field};
-    if (store_read)
-      store_raddr = {1'b0, shadow_addr ? MIRROR_SLOT : reg_addr[7:3], reg_addr[2:0]};
+    if (host_read)
+      store_raddr = {1'b0, reg_addr[8] ? reg_addr[7:3] : MIRROR_SLOT, reg_addr[2:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -593,8 +615,7 @@ module decoder
   initial
     table_lock = 1'b0;
 
-  assign table_grant = table_read && !store_read && !queue_pop
-                    && (table_lock || commit_state != C_READBACK);
+  assign table_grant = table_ready && !host_read;
   assign table_data  = store_rdata[31:0];
 
   always_ff @(posedge clk) begin
