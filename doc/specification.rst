@@ -146,8 +146,41 @@ EBRs wide (512 x 72).
      - 34
      - 184 of 208 (88 %)
 
-Because each engine spans 30 to 34 EBRs, it is placed in a region around its
-EBR rows next to the decoder of its segment.
+Each engine spans 30 to 34 EBRs, so it should sit in a region around its
+EBR rows next to the decoder of its segment. Such regions did not place
+(Section 2.1), and the engines are placed freely.
+
+2.1 Floorplan
+-------------
+
+The receive lines and line FIFOs of each segment are kept in a region on
+the left edge beside their bank, which reaches the EBR rows that hold the
+FIFOs. The regions are listed below in nextpnr tile coordinates, with both
+corners included. Every other unit is placed freely, and the placer then
+puts each segment's arbiter, decoder and engines beside its lines.
+
+.. list-table:: Placement regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Bank of the pins
+     - Columns
+     - Rows
+   * - Segment 0
+     - receive lines 0 and 1, line FIFOs 0 and 1
+     - 6
+     - 2 to 40
+     - 47 to 80
+   * - Segment 1
+     - receive lines 2 and 3, line FIFOs 2 and 3
+     - 7
+     - 2 to 40
+     - 11 to 46
+
+Regions that held each engine in one half of two EBR rows made the static
+placer's legaliser stall and HeAP find no legal placement, so the engines
+have none.
 
 3 Message Rates
 ===============

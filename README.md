@@ -42,7 +42,8 @@ Runs outside CI:
 |---|---|
 | `make model` | Murphi model checks (rumur), about 2.5 minutes |
 | `make variants` | model variants without the review's fixes, each of which must fail |
-| `make pnr GRADE=8 SEED=1` | place and route of the whole design, reports in build/pnr |
+| `make pnr GRADE=8 SEED=1` | place and route of the whole design with the receive lines floorplanned (flow/floorplan.py; `FLOORPLAN=0` places freely), reports in build/pnr |
+| `make ooc UNIT=name FREQ=MHz SEEDS="1 2 3"` | one unit synthesized and placed out of context, one seed a process |
 | `make release` | both grades on four seeds and the long sessions, from a clean checkout |
 | `make sim-long` | full line-rate sessions |
 
@@ -58,69 +59,79 @@ in runs/.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 29 of 31 pass against the bit-exact reference model, 2 listed misses | `make sim` at b7065cf, again in `.ci/run` at fdf4768 |
-| One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 305 ns (limit 600 ns) | `flood_sram_path` at b7065cf |
-| Mixed traffic latency | maximum 229 ns over 831 messages | `mixed_short` at b7065cf |
-| 50 µs skew hole without a gap, 80 µs skew with a counted gap | pass | `skew_50us_hole`, `skew_80us_gap` at b7065cf |
+| Top-level testbench, short sessions | 31 of 31 pass against the bit-exact reference model | `make sim` at 142d5f6 |
+| One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 326.6 ns (limit 600 ns) | `flood_sram_path` at 142d5f6 |
+| Mixed traffic latency | maximum 232.0 ns over 831 messages | `mixed_short` at 142d5f6 |
+| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at 705e723 |
 | Engine protocol model | 5,857,992 states, no error, 75 s; eight variants without the review's fixes fail | `make model`, `make variants` at ff4246d |
 | A/B arbiter model | 7,741,377 states, no error, 67 s; three variants fail | `make model`, `make variants` at 882d447 |
-| Reference model unit tests | 82 pass, with hand-worked cases | `make reftest` at a845e9c |
-| Unit testbenches | 7 pass, 1 listed miss | `make units` at c547fcc |
-| Planted faults | 4 of 4 live faults caught, 1 listed as equivalent | `make mutants` at 3d18af2 |
+| Reference model unit tests | 88 pass, with hand-worked cases | `make reftest` at 0cb73ac |
+| Unit testbenches | 10 pass | `make units` at 142d5f6 |
+| Planted faults | 5 of 5 live faults caught, 1 listed as equivalent | `make mutants` at 75da4c0 |
 | Pin and bank plan | every port on its pin and I/O standard, regenerated and compared in CI | `make pins-check` |
-| Packing for LFE5U-85F-8BG554 | packs: 79,102 of 83,640 comb cells, 42,858 flip-flops, 163 of 208 EBRs, 10 multipliers, 121 I/O | `.ci/run` in a clean clone of fdf4768, 19 min 38 s |
-| Units alone out of context at a third above their clocks | every unit meets its target (runs/002-units-out-of-context.md) | unit runs named there |
+| Packing for LFE5U-85F-8BG554 | packs: 58,948 of 83,640 comb cells, 33,314 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at 142d5f6; `.ci/run` in a clean clone of d3a621f passed in 20 min 13 s |
+| Ladder engine alone at 125 MHz | 137.6, 133.9 and 136.6 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 1f6e8e0 |
+| Grade 8 place and route, every clock but book_clk | routes on every seed; the four receive clocks, sram_clk, tx_clk and usb_clk meet their targets (runs/005-g8-four-seeds.md) | `make pnr SEED=n` at 142d5f6 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Grade 8 place and route | placed, not routed: comb cells at 96 %, routing did not converge in 60 minutes (runs/001-g8-first-place-and-route.md) |
-| Grade 8 clocks | post-placement estimates only: book_clk 53.5 MHz against 93.75 MHz, receive clocks 55.7 to 69.0 MHz against 125 MHz |
+| Grade 8 book_clk | 89.53, 88.33, 86.18 and 85.14 MHz against 93.75 MHz on seeds 1 to 4, so no bitstream (runs/005-g8-four-seeds.md) |
+| Hold | nextpnr-ecp5 0.11.1 prints no hold analysis; not checked |
 | Grade 7, and 26 instruments per segment | not run |
 | Full line-rate runs, latency histogram over a full run | the long sessions exist and were not run |
 | Interface timing budgets | SRAM written (doc/sram_timing.rst); RGMII receive and transmit and the USB bridge not written |
-| Netlist smoke test, 90 % line coverage, four-state run on the full design | not run |
+| Netlist smoke test, 90 % line coverage | not run |
 
 ## Known issues
 
-1. **The design does not fit with room to route.** The comb cells are at
-   96 % of the device (80,519 of 83,640) against an estimate of 48,900
-   LUTs. Each ladder engine takes about 10,900 LUT equivalents against
-   6,500, the publisher 8,300 against 4,000 (of which 3,800 select the
-   48 table entries), each arbiter 2,000 against 1,200 and each decoder
-   2,000 against 1,500. The decoder uses 5 multipliers against 4. Figures
-   from the synthesis behind runs/001-g8-first-place-and-route.md.
-2. **Grade 8 timing is not met and routing did not finish.** The first run
-   was stopped after 60 minutes of routing with 272,400 arcs left. The
-   post-placement estimate for book_clk is 53.5 MHz. Grade 7 and the
-   26-instrument build are not run.
-3. **`tx_reset_quiet` fails (listed miss).** After a tx_clk reset in
-   mid-frame the next datagram carries publish sequence 10 instead of 0, a
-   cut frame is rejected outside the reset window, and the checker finds 3
-   failures. The publisher unit testbench passes the same reset, so the
-   fault lies in how the reset reaches the publisher at the top level.
-4. **`resets_each_domain` fails (listed miss).** The testbench's RGMII
-   sink sees publish data change 766 ps after its sampling point after a
-   reset, and four engine counters (REDUCE_EMPTY of both sides and both
-   segments) read one less than the reference model.
-5. **The ladder engine unit testbench fails (listed miss).** An SRAM-path
-   command takes the read latency plus 7 cycles, so a 12-cycle round trip
-   gives 19 cycles against the limit of 18. In the top-level sessions the
-   round trip through the SRAM controller is 8 book cycles and the longest
-   service is 15. The engine also does not pulse `trace_commit` on commits
-   caused by `OP_CLEAR`, which keeps table commits out of the latency
-   histogram but differs from the unit interfaces, and a refill whose
-   target the window holds still reads the SRAM, which the engine model's
-   rule 4 forbids.
-6. **Latency after a hole exceeds 600 ns in the main histogram.** In
-   `skew_backlog_recovery` 15 messages that the checker does not place in
-   the recovery histogram exceed 600 ns (maximum 3.5 µs). The checker
-   reports them and fails only with `--latency-limit`, so CI does not
-   fail on them. The recovery rule of the specification needs to be
-   checked against these cases.
+1. **The design is larger than its estimate.** Packing gives 58,948 (70 %)
+   comb cells at 142d5f6 against an estimate of 48,900 LUTs. Synthesized alone
+   (`sh flow/ooc.sh UNIT 125` with no seed, at d3ed153; LUT4 plus two for
+   each carry cell and four for each distributed-RAM cell), each ladder
+   engine takes 8,118 LUT equivalents against 6,500, the decoder 1,985
+   against 1,500, the arbiter 1,450 against 1,200 and the publisher 4,054
+   against 4,000. In the engine the best-level cache RAM takes 264
+   distributed-RAM cells with its high half half empty, and the working
+   copy's load logic about 1,700 LUT4 (doc/units.rst, Section 2.5.1).
+   Cutting either needs a two-cycle row read or a new cache layout.
+2. **Grade 8 book_clk is not met.** book_clk reaches 89.53, 88.33, 86.18
+   and 85.14 MHz on seeds 1 to 4 against 93.75 MHz (runs/005-g8-four-seeds.md,
+   netlist of 142d5f6). Each seed fails on a different chain of five to
+   eight LUTs inside an engine or a decoder, whose cells the EBR rows pull
+   apart, with 80 % of the delay in routing. nextpnr fails the run, so no
+   bitstream was written. Every other clock meets its target.
+3. **No engine floorplan.** Regions that keep each engine in one half of
+   two EBR rows stalled the static placer's strict legalisation for more
+   than 40 minutes and made HeAP stop with no legal placement for an
+   engine cell (runs/003-g8-first-routed.md). Only the receive lines and
+   line FIFOs are floorplanned, and the engines of segment 1 are placed
+   away from their decoder.
+4. **Register reads around mid-traffic resets and table commits are judged
+   from the trace.** The design applies a `SOFT_RESET` or `COMMIT` write
+   about 0.25 µs after the bridge command starts, so the generator marks
+   `trace` on every read whose value depends on where the clear or commit
+   lands within 5 µs, and the checker computes it from the model with the
+   clear or commit where the trace puts it. The 5 µs margin is not
+   derived. Reads that the generator leaves as `-` because their timing
+   variants disagree are not checked.
+5. **`LATENCY_MAX` and the on-chip histogram bins are not read by any
+   session.** `LATENCY_COUNT` is read in every session.
+6. **Messages above 600 ns in the main latency histogram.** In
+   `skew_50us_hole` 67 messages (maximum 14.1 µs), in `skew_80us_gap` 79
+   (maximum 16.9 µs) and in `skew_backlog_recovery` 16 (maximum 3.5 µs)
+   that the checker does not place in the recovery histogram exceed
+   600 ns, rising by about 190 ns a message (`make sim` at 142d5f6). At
+   d3ed153 one message of `resets_each_domain` read 1,030 ns because line
+   A's copy was flushed by the line-0 reset and line B's copy was used,
+   while the checker times from the first MAC; at 142d5f6 the maximum
+   there is 310.4 ns. The checker reports these and fails only with
+   `--latency-limit`, so CI does not fail on them. The recovery rule of
+   the specification (Section 12.2) has to be checked against these
+   cases.
 7. **Recovery messages on grade 7.** By the specification's arithmetic up
-   to 50 messages that never waited exceed 600 ns on grade 7 after a 3 µs
+   to 51 messages that never waited exceed 600 ns on grade 7 after a 3 µs
    hole. They are reported in the recovery histogram. This reading of
    "each message" needs the customer's confirmation.
 8. **The restart latch needs a jump back of more than about 222 numbers.**
@@ -134,31 +145,49 @@ in runs/.
 10. **Line FIFO crossing latency.** The receive unit measured 51 to 61 ns
     from the message's last byte to the arbiter's head against 59 ns in
     the architecture's budget, before the line FIFO was rebuilt for one
-    entry a cycle; the rebuilt FIFO was not measured alone.
+    entry a cycle; the rebuilt FIFO was not measured alone. The latency
+    budget now carries one more cycle for the decoder's command register
+    and one for the register slice (421.3 ns on grade 8, specification
+    Section 12.1).
 11. **Skew sessions run above their names.** The generated skew sessions
     drop line A's copy without its wire time, so `skew_50us_hole` runs at
     about 62 µs between the two copies of the lost datagram. The limit is
     72.3 µs with full datagrams.
 12. **The line FIFO change (design review row C1) adds 8 EBRs** to the
     plan: 168 with 24 instruments and 184 with 26, of 208.
-13. **SRAM data-bus enable and capture phase.** The DQ output enables sit in
-    the fabric because the top level builds the tristate from an
-    active-high enable, so by the assumed figures a write followed by a
-    read overlaps the SRAM's drive by about 3.0 ns. At the generated 90°
-    capture phase the read has no setup margin at the slow corner, and
-    67.5° would leave 0.5 ns (doc/sram_timing.rst). Fill responses carry
-    no parity flag, so an engine installs a fill word with a parity error.
-14. **The Icarus four-state run fails (listed miss).** `sram_ce_n` and
-    `sram_we_n` are unknown 2 µs after the reset pin is released, in
-    `mixed_short` on the full design (`make icarus`).
-15. **Sparse-book flood and window fills.** Removing the top of a sparse
+13. **SRAM data bus.** By the assumed figures at the 67.5° capture phase a
+    write followed by a read overlaps the SRAM's drive by 1.5 ns and a read
+    followed by a write by 0.5 ns, because the controller turns the bus
+    around with no idle cycle, and the read setup margin is 0.5 ns
+    (doc/sram_timing.rst). Fill responses carry no parity flag, so an
+    engine installs a fill word with a parity error.
+14. **Sparse-book flood and window fills.** Removing the top of a sparse
     book again and again makes SRAM refills take 22 cycles on average, and
     the hold that keeps the ten published levels complete then costs about
     16 cycles a removal, below line rate in that case, and stalls the
-    other engine of the segment. The loader fills about one tick every 7
-    cycles, so a full window takes about 37 µs; those levels take the SRAM
-    path meanwhile. Both are from the engine's own model-based runs.
-16. **Not run:** netlist simulation, line coverage, the Icarus four-state
-    run of the full design in a release run, the grade-7 build, the
+    other engine of the segment. The loader fills one tick every
+    (round trip + 6) / 4 cycles, about 30 µs for a full window at a
+    16-cycle round trip (specification Section 7.2); those levels take the
+    SRAM path meanwhile.
+15. **Engine window RAM deselect.** The four ladders that share a window
+    EBR are deselected through the EBR's synchronous output reset. The
+    EBRs are black boxes to Yosys and the testbench simulates them from
+    behavioural RTL, so this use is not checked on a netlist or on
+    hardware.
+16. **Weak spots of the unit testbenches.** No engine case aborts or
+    flushes a refill while it waits for the summary port (a planted
+    missing clear there went undetected). The line FIFO testbenches never
+    offer an entry while `free` is zero, so the guard against writing into
+    a full FIFO is untested. The receive testbench clears its counters in
+    address order with no traffic between, so a clear wired to the wrong
+    counter can pass.
+17. **Receive-side timing changes.** A message's stamp is taken one
+    `rx_clk` cycle before its FIFO write, so the monitor can read up to one
+    book cycle more than the message took, and a UDP port write reaches
+    the filter two cycles after its strobe.
+18. **`make ooc` cannot place every unit.** nextpnr refuses IDDRX1F and
+    ODDRX1F out of context, so `rx_line`, `publisher` and `sram_ctrl` were
+    timed alone only with the behavioural I/O registers or not at all.
+19. **Not run:** netlist simulation, line coverage, the grade-7 build, the
     release target, the RGMII and USB timing budgets, and the long
     sessions.
