@@ -180,14 +180,25 @@ in runs/.
     offer an entry while `free` is zero, so the guard against writing into
     a full FIFO is untested. The receive testbench clears its counters in
     address order with no traffic between, so a clear wired to the wrong
-    counter can pass.
+    counter can pass. No test aims at the refill's response being taken a
+    cycle after it arrives (a stale response at a grant, an abort in that
+    cycle). The decoder testbench's gate of at least 100 port reads across
+    a commit depends on the seed: seed 11 gives 100, and `--seed 3` fails
+    it with 98.
 17. **Receive-side timing changes.** A message's stamp is taken one
     `rx_clk` cycle before its FIFO write, so the monitor can read up to one
     book cycle more than the message took, and a UDP port write reaches
     the filter two cycles after its strobe.
-18. **`make ooc` cannot place every unit.** nextpnr refuses IDDRX1F and
+18. **The engine alone misses 125 MHz on one seed.** After the loader and
+    refill changes of 60128e3, `make ooc UNIT=ladder_engine FREQ=125
+    SEEDS="1 2 3"` gives 135.7, 123.2 and 137.5 MHz. Seed 2's path runs
+    from the stage register through the refill's free and install logic
+    into the synchronous reset of `lad_urgent`, the same flag that limits
+    seed 4 in runs/005-g8-four-seeds.md. The one-hot state registers of
+    the loader and the refill rely on Yosys honouring `fsm_encoding`.
+19. **`make ooc` cannot place every unit.** nextpnr refuses IDDRX1F and
     ODDRX1F out of context, so `rx_line`, `publisher` and `sram_ctrl` were
     timed alone only with the behavioural I/O registers or not at all.
-19. **Not run:** netlist simulation, line coverage, the grade-7 build, the
+20. **Not run:** netlist simulation, line coverage, the grade-7 build, the
     release target, the RGMII and USB timing budgets, and the long
     sessions.
