@@ -59,25 +59,25 @@ in runs/.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 31 of 31 pass against the bit-exact reference model | `make sim` at 142d5f6 |
-| One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 326.6 ns (limit 600 ns) | `flood_sram_path` at 142d5f6 |
-| Mixed traffic latency | maximum 232.0 ns over 831 messages | `mixed_short` at 142d5f6 |
-| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at 705e723 |
+| Top-level testbench, short sessions | 31 of 31 pass against the bit-exact reference model | `make sim` at 84937b7 |
+| One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 326.6 ns (limit 600 ns) | `flood_sram_path` at 84937b7 |
+| Mixed traffic latency | maximum 232.0 ns over 831 messages | `mixed_short` at 84937b7 |
+| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at 84937b7 |
 | Engine protocol model | 5,857,992 states, no error, 75 s; eight variants without the review's fixes fail | `make model`, `make variants` at ff4246d |
 | A/B arbiter model | 7,741,377 states, no error, 67 s; three variants fail | `make model`, `make variants` at 882d447 |
 | Reference model unit tests | 88 pass, with hand-worked cases | `make reftest` at 0cb73ac |
-| Unit testbenches | 10 pass | `make units` at 142d5f6 |
+| Unit testbenches | 10 pass | `make units` at 84937b7 |
 | Planted faults | 5 of 5 live faults caught, 1 listed as equivalent | `make mutants` at 75da4c0 |
 | Pin and bank plan | every port on its pin and I/O standard, regenerated and compared in CI | `make pins-check` |
-| Packing for LFE5U-85F-8BG554 | packs: 58,948 of 83,640 comb cells, 33,314 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at 142d5f6; `.ci/run` in a clean clone of d3a621f passed in 20 min 13 s |
+| Packing for LFE5U-85F-8BG554 | packs: 58,878 of 83,640 comb cells, 33,494 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at 84937b7; `.ci/run` in a clean clone of 3caacad passed in 19 min 2 s |
 | Ladder engine alone at 125 MHz | 137.6, 133.9 and 136.6 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 1f6e8e0 |
-| Grade 8 place and route, every clock but book_clk | routes on every seed; the four receive clocks, sram_clk, tx_clk and usb_clk meet their targets (runs/005-g8-four-seeds.md) | `make pnr SEED=n` at 142d5f6 |
+| Grade 8 place and route, every clock but book_clk | routes on seeds 1 to 4; the four receive clocks, sram_clk, tx_clk and usb_clk meet their targets on each (runs/005-g8-four-seeds.md, runs/006-g8-shorter-engine-decoder-paths.md) | `make pnr SEED=n` at 142d5f6 and 84937b7 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Grade 8 book_clk | 89.53, 88.33, 86.18 and 85.14 MHz against 93.75 MHz on seeds 1 to 4, so no bitstream (runs/005-g8-four-seeds.md) |
+| Grade 8 book_clk | 82.82, 83.49, 90.77 and 89.52 MHz against 93.75 MHz on seeds 1 to 4 at 84937b7, so no bitstream (runs/006-g8-shorter-engine-decoder-paths.md) |
 | Hold | nextpnr-ecp5 0.11.1 prints no hold analysis; not checked |
 | Grade 7, and 26 instruments per segment | not run |
 | Full line-rate runs, latency histogram over a full run | the long sessions exist and were not run |
@@ -96,12 +96,15 @@ in runs/.
    distributed-RAM cells with its high half half empty, and the working
    copy's load logic about 1,700 LUT4 (doc/units.rst, Section 2.5.1).
    Cutting either needs a two-cycle row read or a new cache layout.
-2. **Grade 8 book_clk is not met.** book_clk reaches 89.53, 88.33, 86.18
-   and 85.14 MHz on seeds 1 to 4 against 93.75 MHz (runs/005-g8-four-seeds.md,
-   netlist of 142d5f6). Each seed fails on a different chain of five to
-   eight LUTs inside an engine or a decoder, whose cells the EBR rows pull
-   apart, with 80 % of the delay in routing. nextpnr fails the run, so no
-   bitstream was written. Every other clock meets its target.
+2. **Grade 8 book_clk is not met.** At 84937b7 book_clk reaches 82.82,
+   83.49, 90.77 and 89.52 MHz on seeds 1 to 4 against 93.75 MHz
+   (runs/006-g8-shorter-engine-decoder-paths.md), and at 142d5f6 89.53,
+   88.33, 86.18 and 85.14 MHz (runs/005-g8-four-seeds.md). All four seeds
+   of 84937b7 fail on one path: an engine's stage register through the
+   refill's `free` and install decision into the synchronous reset of the
+   per-ladder `lad_urgent` and `lad_need` flags, eight LUTs with 80 % of
+   the delay in routing. nextpnr fails the run, so no bitstream was
+   written. Every other clock meets its target.
 3. **No engine floorplan.** Regions that keep each engine in one half of
    two EBR rows stalled the static placer's strict legalisation for more
    than 40 minutes and made HeAP stop with no legal placement for an
@@ -193,8 +196,8 @@ in runs/.
     refill changes of 60128e3, `make ooc UNIT=ladder_engine FREQ=125
     SEEDS="1 2 3"` gives 135.7, 123.2 and 137.5 MHz. Seed 2's path runs
     from the stage register through the refill's free and install logic
-    into the synchronous reset of `lad_urgent`, the same flag that limits
-    seed 4 in runs/005-g8-four-seeds.md. The one-hot state registers of
+    into the synchronous reset of `lad_urgent`, the same flag update that
+    limits every seed in runs/006-g8-shorter-engine-decoder-paths.md. The one-hot state registers of
     the loader and the refill rely on Yosys honouring `fsm_encoding`.
 19. **`make ooc` cannot place every unit.** nextpnr refuses IDDRX1F and
     ODDRX1F out of context, so `rx_line`, `publisher` and `sram_ctrl` were
