@@ -70,7 +70,6 @@ in runs/.
 | Planted faults | 5 of 5 live faults caught, 1 listed as equivalent | `make mutants` at 75da4c0 |
 | Pin and bank plan | every port on its pin and I/O standard, regenerated and compared in CI | `make pins-check` |
 | Packing for LFE5U-85F-8BG554 | packs: 58,878 of 83,640 comb cells, 33,494 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at 84937b7; `.ci/run` in a clean clone of 3caacad passed in 19 min 2 s |
-| Ladder engine alone at 125 MHz | 137.6, 133.9 and 136.6 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 1f6e8e0 |
 | Grade 8 place and route, every clock but book_clk | routes on seeds 1 to 4; the four receive clocks, sram_clk, tx_clk and usb_clk meet their targets on each (runs/005-g8-four-seeds.md, runs/006-g8-shorter-engine-decoder-paths.md) | `make pnr SEED=n` at 142d5f6 and 84937b7 |
 
 ### Open
@@ -78,6 +77,7 @@ in runs/.
 | Item | State |
 |---|---|
 | Grade 8 book_clk | 82.82, 83.49, 90.77 and 89.52 MHz against 93.75 MHz on seeds 1 to 4 at 84937b7, so no bitstream (runs/006-g8-shorter-engine-decoder-paths.md) |
+| Ladder engine alone at 125 MHz | 135.7, 123.2 and 137.5 MHz on seeds 1 to 3 from `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 60128e3, so seed 2 misses (137.6, 133.9 and 136.6 MHz on the source of 1f6e8e0; doc/units.rst, Section 2.5.1) |
 | Hold | nextpnr-ecp5 0.11.1 prints no hold analysis; not checked |
 | Grade 7, and 26 instruments per segment | not run |
 | Full line-rate runs, latency histogram over a full run | the long sessions exist and were not run |
@@ -86,11 +86,12 @@ in runs/.
 
 ## Known issues
 
-1. **The design is larger than its estimate.** Packing gives 58,948 (70 %)
-   comb cells at 142d5f6 against an estimate of 48,900 LUTs. Synthesized alone
+1. **The design is larger than its estimate.** Packing gives 58,878 (70 %)
+   comb cells at 84937b7 against an estimate of 48,900 LUTs. Synthesized alone
    (`sh flow/ooc.sh UNIT 125` with no seed, at d3ed153; LUT4 plus two for
    each carry cell and four for each distributed-RAM cell), each ladder
-   engine takes 8,118 LUT equivalents against 6,500, the decoder 1,985
+   engine takes 8,084 LUT equivalents against 6,500 (source of 60128e3),
+   the decoder 1,985
    against 1,500, the arbiter 1,450 against 1,200 and the publisher 4,054
    against 4,000. In the engine the best-level cache RAM takes 264
    distributed-RAM cells with its high half half empty, and the working
