@@ -54,6 +54,14 @@ install decision follows the engine's stage in the same cycle, and
 Yosys folds every zeroing condition of the flags into their synchronous
 reset.
 
+## Timing-driven ripup
+
+The netlist of runs/005-g8-four-seeds.md was also routed with nextpnr's
+`--tmg-ripup` on seeds 1 and 2. Seed 2 finished after 5,103 s of
+routing (1,259 s without the option) with book_clk at 88.33 MHz and the
+same worst path as without it, so the option gained nothing there. Seed 1
+was still routing after 5,300 s and was stopped. The option is not used.
+
 ## What follows
 
 The refill's permission to install has to come from a register (decided
