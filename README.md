@@ -20,7 +20,8 @@ SRAM controller on its pins, the publisher and the bridge.
 | doc/model_checking.rst | Murphi models of the engine and arbiter protocols |
 | doc/sram_timing.rst | SRAM interface timing budget, assumed figures marked |
 | doc/testbench.rst | session and trace files of the top-level testbench |
-| doc/pins.csv | pin and bank plan, generated with the LPF by flow/pinplan.py |
+| doc/pins.rst | pin and bank plan: banks, supplies and clock pins |
+| doc/pins.csv | pin table, generated with the LPF by flow/pinplan.py |
 
 ## Test command
 
