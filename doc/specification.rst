@@ -929,54 +929,112 @@ The budget for the worst-case path, an SRAM read, is listed below.
 --------------------------
 
 A message that waited in a line FIFO for the other line to fill a hole
-cannot be applied before the message that precedes it. It is delayed by the
-skew as well. When the hole fills, the waiting messages reach the engine
-together, and the engine drains that backlog at the spare cycles of each
-following message, 24 − 18 = 6 cycles on grade 8 and 20 − 18 = 2 on
-grade 7. With k messages released at once and a message period of P cycles
-(24 or 20), the delay of the j-th following message inside one datagram is
-derived below.
+cannot be applied before the message that precedes it, so it is delayed by
+the skew as well. When the hole fills or is declared a gap, the waiting
+messages leave the FIFO together. The line FIFO, the arbiter, the register
+slice and the decoder then form one queue for the segment. The decoder
+hands each command to both engines of the segment at once ("Unit Interfaces
+of the Depth-of-Book Design", Section 2.3), so an item leaves the queue only
+when the slower engine has finished the previous one, and a backlog delays
+the messages of both sides. Messages that arrive before the backlog is gone
+wait behind it.
+
+The recovery class is defined on a budget model of that queue. Every item of
+the segment stream enters the queue when its first copy leaves a MAC, and a
+gap marker enters when the gap is declared. The queue serves one item, table
+commits included, every 18 book cycles, the engine's service budget, in
+sequence order. The rules are listed below.
+
+.. list-table:: Latency classes
+   :header-rows: 1
+
+   * - Class
+     - Messages
+   * - Waited
+     - an item ahead of the message in the segment stream entered the queue
+       after it
+   * - Recovery histogram
+     - every message that waited, and every message that entered while the
+       budget queue was still serving an item of the recovery histogram
+   * - Main histogram
+     - every other message
+
+The maximum of the main histogram must stay below the specification's
+600 ns, and a message of the main histogram above it fails the run. A book
+reset empties the queue. The class depends only on the MAC times, the gap
+decisions and the book clock, never on the service time of the design. A
+design that drains a backlog more slowly than the budget therefore delays
+messages of the main histogram, and a design that drains faster leaves
+messages with their normal latency in the recovery histogram.
+
+With a book clock of f, the budget service time is s = 18 / f. A message
+takes 256 ns inside a datagram and 12,176 / 45 = 270.6 ns on average over
+full datagrams at line rate. With k messages released at once, the j-th
+following message arrives j * 256 ns after the release and is delayed as
+derived below. The k messages are the one that ends the hole and those
+that waited behind it.
 
 ::
 
-    arrival of following message j    j * P                  after the release
-    start of following message j      (k - 1 + j) * 18       after the release
-    delay of following message j      18 * (k - 1) - (P - 18) * j, while > 0
+    start of following message j      (k - 1 + j) * s               after the release
+    delay of following message j      (k - 1) * s - j * (256 ns - s), while > 0
+    following messages delayed        fewer than (k - 1) * s / (256 ns - s)
+    backlog gone after                (k - 1) * s * 256 ns / (256 ns - s)
+    with full datagrams               (k - 1) * s * 270.6 ns / (270.6 ns - s)
 
-A backlog of k messages therefore delays fewer than 3(k − 1) following
-messages on grade 8 and fewer than 9(k − 1) on grade 7. Each datagram
-boundary in between removes another 61 or 51 cycles. A skew of 3 µs with a
-single-line loss leaves about ten messages waiting. The table below gives
-the result when the datagram boundary falls 35 messages after the release.
+The figures for both grades are listed below.
 
-.. list-table:: Backlog of ten messages after a 3 µs hole
+.. list-table:: Backlog drain by grade
    :header-rows: 1
 
    * - Grade
-     - Drain per message
-     - Following messages delayed
-     - Backlog gone after
-     - Above 600 ns if every message takes the SRAM path
+     - Book clock
+     - s
+     - Spare per message in a datagram
+     - Following messages delayed per waiting message
+     - Drain time per waiting message, in a datagram
+     - Drain time per waiting message, full datagrams
    * - 8
-     - 6 cycles
-     - 26
+     - 93.75 MHz
+     - 192.0 ns
+     - 64.0 ns
+     - 3
+     - 768 ns
+     - 661 ns
+   * - 7
+     - 78.125 MHz
+     - 230.4 ns
+     - 25.6 ns
+     - 9
+     - 2,304 ns
+     - 1,552 ns
+
+A skew of 3 µs with a single-line loss releases about ten messages at
+once, and a skew of 60 µs about 222 with full datagrams (60 µs at 3.696
+messages a microsecond). The table below gives the budget drain of both
+cases, for ten messages with a datagram boundary 35 messages after the
+release and for 222 with full datagrams. It also gives the count of ten
+messages' followers above 600 ns when every message takes the SRAM path.
+
+.. list-table:: Budget drain of two backlogs
+   :header-rows: 1
+
+   * - Grade
+     - Ten released, backlog gone after
+     - Ten released, above 600 ns on the SRAM path
+     - 222 released, backlog gone after
+   * - 8
      - 6.7 µs
      - 24
+     - 146 µs
    * - 7
-     - 2 cycles
-     - 55
      - 14.7 µs
      - 51
+     - 343 µs
 
-Such messages are reported in a recovery histogram beside the main one. A
-message belongs to the recovery histogram when a lower sequence number of
-its segment left a MAC after it, or was declared a gap after it had left its
-own MAC. It also belongs there when its command started in the cycle that
-the previous command of its engine finished and that command belongs to the
-recovery histogram. Every
-other message is in the main histogram, whose maximum must stay below
-600 ns. Both histograms come from the testbench trace. The on-chip monitor
-counts the main histogram only, in 64 bins of one book cycle.
+Both histograms come from the testbench trace, and the checker computes the
+class as given in "Top-Level Testbench and Files", Section 6. The on-chip
+monitor counts the main histogram only, in 64 bins of one book cycle.
 
 13 SRAM Budget
 ==============
@@ -1133,10 +1191,11 @@ also kept as a directed session (``engine_fill_race_*`` for fills and
      - refills whose next level lies in another bitmap group
    * - ``line_loss_mid_datagram``
      - one line's clock stopping mid-frame while the other continues
-   * - ``skew_50us_hole``
-     - line B 50 µs late and a datagram lost on line A, with no gap
-   * - ``skew_80us_gap``
-     - line B 80 µs late and a datagram lost on line A, with a counted
+   * - ``skew_60us_hole``
+     - line B 60 µs late, the supported skew, and a datagram lost on line
+       A, with no gap
+   * - ``skew_90us_gap``
+     - line B 90 µs late and a datagram lost on line A, with a counted
        skew gap
    * - ``gap_flood_line_down``
      - losses under a one-sided flood with line B stopped, silent, back

@@ -138,3 +138,40 @@ which neither the trace nor the model gives a value fails.
 commits of commands with ``seq_valid`` 1 since the last ``book_clk`` reset
 ended, counting those before the read command starts and allowing those up
 to its response.
+
+6 Latency
+=========
+
+The checker places every timed message in the main or the recovery
+histogram by the budget queue of the specification, Section 12.2. An item
+enters that queue at its first ``msg`` line, and a gap marker at the time
+the model declares the gap, taken against the next message's ``msg`` line
+so that the model's and the trace's MAC times agree. The queue serves one
+item every 18 cycles of the book clock given to the checker
+(``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play no part in
+the class.
+
+A message of the main histogram above 600 ns is a failure of the run, on
+every session. A run whose checker prints no ``latency main`` or
+``latency recovery`` line fails as well. The report lists both histograms,
+the first 20 messages above the limit and one line for each backlog, as
+described below.
+
+.. list-table:: Backlog line of the report
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``at``
+     - time the backlog was released, the ``msg`` line of the item that
+       ended the hole or the time of the gap
+   * - ``waiting``
+     - messages in the recovery histogram that had left a MAC before the
+       release
+   * - ``drained in``
+     - from the start of the releasing item's command to the end of the
+       last command in the run of commands that each started in the
+       cycle that the previous command of one engine ended
+   * - ``budget``
+     - from the release to the time the budget queue has served its last
+       recovery item

@@ -30,6 +30,7 @@ TB_FILES = [
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+LATENCY = re.compile(r"^latency (main|recovery) +(\d+) messages, max ([\d.]+) ns")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
 
 
@@ -301,15 +302,24 @@ def run_session(session, build, args):
     lines = [line.strip() for line in (run_dir / "check.log").read_text(errors="replace").splitlines()
              if line.strip()]
     summary = SUMMARY.match(lines[-1]) if lines else None
+    figures = [LATENCY.match(line) for line in lines]
+    figures = {match.group(1): match for match in figures if match}
     if code is None:
         faults.append("checker time-out")
     elif summary is None:
         faults.append(f"checker exit {code} without a summary line")
     elif code != 0 or int(summary.group(2)) != 0:
         faults.append(f"checker exit {code}: {lines[-1]}")
+    elif set(figures) != {"main", "recovery"}:
+        faults.append("checker gave no latency figures")
+    latency = ""
+    if set(figures) == {"main", "recovery"}:
+        main, recovery = figures["main"], figures["recovery"]
+        latency = (f", main max {main.group(3)} ns, recovery {recovery.group(2)} "
+                   f"max {recovery.group(3)} ns")
     if faults:
-        return False, "; ".join(faults)
-    return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}"
+        return False, "; ".join(faults) + latency
+    return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}{latency}"
 
 
 # ============================================================================

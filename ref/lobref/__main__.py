@@ -86,7 +86,6 @@ def main(argv=None):
     check.add_argument("--report")
     check.add_argument("--slots", type=int, default=F.SLOTS_DEFAULT)
     check.add_argument("--book-mhz", type=float, default=BOOK_MHZ_GRADE8)
-    check.add_argument("--latency-limit", action="store_true")
     expect_parser = commands.add_parser("expect")
     expect_parser.add_argument("session")
     expect_parser.add_argument("-o", dest="output", required=True)
@@ -103,8 +102,7 @@ def main(argv=None):
             handle.write(text)
         return 0
     if args.command == "check":
-        return check_main(args.session, args.trace, args.report, args.slots, args.book_mhz,
-                          args.latency_limit)
+        return check_main(args.session, args.trace, args.report, args.slots, args.book_mhz)
     try:
         expect(args.session, args.output, args.slots)
     except (OSError, InputError) as error:

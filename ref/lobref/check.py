@@ -6,7 +6,7 @@ import sys
 from bisect import bisect_left, bisect_right
 
 from . import formats as F
-from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, Insert, Model)
+from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, SERVICE_CYCLES, Insert, Model)
 from .session import InputError, parse_session, parse_trace
 
 CHECK_MARGIN_NS = 1000.0
@@ -102,6 +102,38 @@ def expected_op(item, command):
     if item.kind == "gap":
         return F.OP_GAP
     return command.op
+
+
+# ============================================================================
+# Recovery after a hole
+# ============================================================================
+
+def classify(entries, service_ps):
+    """Recovery flag, start in the budget queue and release time of each
+    entry of a segment stream. An entry is (kind, time in ps), and a table
+    commit has no time."""
+    classes = []
+    free = seen = float("-inf")
+    previous = False
+    for kind, time in entries:
+        if kind == "reset":
+            free = seen = float("-inf")
+            previous = False
+            classes.append((False, None, None))
+            continue
+        release = seen if seen > float("-inf") else None
+        if time is None:
+            queued, waited = free > float("-inf"), False
+            start = free
+        else:
+            queued, waited = free > time, seen > time
+            start = max(free, time)
+            seen = max(seen, time)
+        flag = queued and (previous or waited)
+        classes.append((flag, start, release))
+        free = start + service_ps
+        previous = flag
+    return classes
 
 
 # ============================================================================
@@ -396,11 +428,6 @@ class Checker:
     # ------------------------------------------------------------------------
 
     def latency(self):
-        # A message is in the recovery histogram when a lower sequence number
-        # of its segment left a MAC after it (trace times), when the model
-        # declared a gap ahead of it later than the message reached the
-        # arbiter, or when its command started in the cycle that the previous
-        # command of its engine finished and that command was in recovery.
         model, trace, result = self.model, self.trace, self.result
         msg_times = [{}, {}]
         for line, seq, time in trace.msgs:
@@ -416,42 +443,17 @@ class Checker:
         self.latency_count = [0, 0]
         self.over_limit = 0
         self.slow = []
+        self.backlogs = []
         window = MSG_WINDOW_NS * 1000.0
         for segment in range(2):
             items = model.items[segment]
             decoded = model.decoded[segment]
             alignments = self.alignments[2 * segment:2 * segment + 2]
-
-            # recovery flags of every command on each engine
-            resets = [index for index, item in enumerate(items) if item.kind == "reset"]
-            flags = [{}, {}]
-            for side in (0, 1):
-                previous_end = None
-                previous_recovery = False
-                previous_index = -1
-                seen_mac = float("-inf")
-                seen_gap = float("-inf")
-                for kind, index, cmd in alignments[side].cmd_items:
-                    waited = False
-                    if bisect_right(resets, index) != bisect_right(resets, previous_index):
-                        seen_mac = seen_gap = float("-inf")
-                    previous_index = max(previous_index, index)
-                    if kind == "item":
-                        item = items[index]
-                        if item.kind == "msg":
-                            first = self.msg_time(msg_times[segment], item.seq, cmd[6], window)
-                            if first is not None:
-                                waited = seen_mac > first
-                                seen_mac = max(seen_mac, first)
-                            waited = waited or seen_gap > item.avail
-                        elif item.kind == "gap":
-                            seen_gap = max(seen_gap, item.fwd)
-                    start = cmd[6] - cmd[5] * self.period_ps
-                    chained = previous_end is not None and start <= previous_end + self.period_ps / 2
-                    flag = waited or (chained and previous_recovery)
-                    if kind == "item":
-                        flags[side][index] = flag
-                    previous_end, previous_recovery = cmd[6], flag
+            entries, positions = self.stream_entries(segment, msg_times[segment], window)
+            classes = classify(entries, SERVICE_CYCLES * self.period_ps)
+            self.backlogs += self.drains(segment, entries, positions, classes)
+            flags = {index: classes[number][0] for number, index in enumerate(positions)
+                     if index is not None}
 
             for index, item in enumerate(items):
                 if item.kind != "msg":
@@ -467,7 +469,7 @@ class Checker:
                     continue
                 end = self.commit_of.get((2 * segment + side, cmd[6]), (cmd[6], True))[0]
                 latency_ns = (end - first) / 1000.0
-                is_recovery = flags[side].get(index, False)
+                is_recovery = flags.get(index, False)
                 histogram = recovery if is_recovery else main
                 bucket = int(latency_ns // HISTOGRAM_BIN_NS)
                 histogram[bucket] = histogram.get(bucket, 0) + 1
@@ -481,7 +483,111 @@ class Checker:
                                                                                 latency_ns))
         if missing:
             result.fail("%d forwarded messages have no msg line to time them from" % missing)
+        if self.over_limit:
+            result.fail("%d messages above %d ns in the main histogram, %s"
+                        % (self.over_limit, LATENCY_LIMIT_NS, self.slow[0]))
+
+        for text in self.slow_drains():
+            result.fail(text)
         self.histograms = (main, recovery)
+
+    def slow_drains(self):
+        # The recovery class assumes the budget's drain, so a design that
+        # drains more slowly fails here rather than hiding in recovery.
+        slack = self.period_ps / 1e6
+        return ["segment %d backlog at %.2f us drained in %.2f us, budget %.2f us"
+                % (segment, release, design, budget)
+                for segment, release, waited, design, budget in self.backlogs
+                if design is not None and design > budget + slack]
+
+    def stream_entries(self, segment, msg_times, window):
+        """The segment stream as the queue sees it: each item with the time it
+        entered, in picoseconds of the trace, and the table commits between."""
+        items = self.model.items[segment]
+        alignments = self.alignments[2 * segment:2 * segment + 2]
+        commits = {}
+        for after, _, _, _ in alignments[0].commits:
+            commits[after] = commits.get(after, 0) + 1
+        times = [None] * len(items)
+        for index, item in enumerate(items):
+            if item.kind != "msg":
+                continue
+            cmd = alignments[0].matched.get(index) or alignments[1].matched.get(index)
+            if cmd is not None:
+                times[index] = self.msg_time(msg_times, item.seq, cmd[6], window)
+
+        # A gap marker enters when the model declares the gap, taken against
+        # the next message so that the model's and the trace's MAC times agree.
+        offset = None
+        for index in range(len(items) - 1, -1, -1):
+            item = items[index]
+            if item.kind == "msg" and times[index] is not None:
+                offset = times[index] - item.avail * 1000.0
+            elif item.kind == "gap" and offset is not None:
+                times[index] = item.fwd * 1000.0 + offset
+
+        entries, positions = [], []
+        for _ in range(commits.get(-1, 0)):
+            entries.append(("clear", None))
+            positions.append(None)
+        for index, item in enumerate(items):
+            entries.append((item.kind, times[index]))
+            positions.append(index)
+            for _ in range(commits.get(index, 0)):
+                entries.append(("clear", None))
+                positions.append(None)
+        return entries, positions
+
+    def drains(self, segment, entries, positions, classes):
+        """Each backlog: its release, the waiting entries, and how long the
+        design and the budget took to empty the queue."""
+        alignments = self.alignments[2 * segment:2 * segment + 2]
+        period = self.period_ps
+        chained = [{}, {}]
+        for side in (0, 1):
+            previous_end = None
+            for kind, index, cmd in alignments[side].cmd_items:
+                start = cmd[6] - cmd[5] * period
+                if kind == "item":
+                    chained[side][index] = (previous_end is not None
+                                            and start <= previous_end + period / 2, start, cmd[6])
+                previous_end = cmd[6]
+
+        def command(number):
+            index = positions[number]
+            found = [chained[side].get(index) for side in (0, 1)]
+            return [value for value in found if value is not None]
+
+        backlogs = []
+        number = 0
+        while number < len(entries):
+            flag, _, first = classes[number]
+            if not flag or first is None or (number and classes[number - 1][0]):
+                number += 1
+                continue
+            last = number
+            while last < len(entries) and classes[last][0]:
+                last += 1
+            waited = sum(1 for kind, time in entries[number:last] if time is not None and time < first)
+            budget = (classes[last - 1][1] + SERVICE_CYCLES * period - first) / 1e6
+
+            # the design's queue is busy while a command starts in the cycle
+            # that the previous one of its engine ended
+            releasing = [back for back in range(number) if entries[back][1] == first]
+            begin = command(releasing[-1]) if releasing else []
+            design = None
+            if begin:
+                finish = number
+                while finish < len(entries) and positions[finish] is not None:
+                    found = command(finish)
+                    if not any(value[0] for value in found):
+                        break
+                    finish += 1
+                ends = command(finish - 1) if finish > number else begin
+                design = (max(value[2] for value in ends) - min(value[1] for value in begin)) / 1e6
+            backlogs.append((segment, first / 1e6, waited, design, budget))
+            number = last
+        return backlogs
 
     @staticmethod
     def msg_time(table, seq, before, window):
@@ -631,6 +737,10 @@ def summary(checker):
                     LATENCY_LIMIT_NS))
     lines.append("latency recovery    %d messages, max %.1f ns"
                  % (checker.latency_count[1], checker.latency_max[1]))
+    for segment, release, waited, design, budget in checker.backlogs:
+        drained = "not measured" if design is None else "%.2f us" % design
+        lines.append("backlog             segment %d at %.2f us, %d waiting, drained in %s, "
+                     "budget %.2f us" % (segment, release, waited, drained, budget))
     for text in result.messages[:40]:
         lines.append("FAIL " + text)
     if len(result.messages) > 40:
@@ -656,7 +766,7 @@ def report_lines(checker, lines):
 
 
 def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
-         book_mhz=BOOK_MHZ_GRADE8, latency_limit=False, out=sys.stdout):
+         book_mhz=BOOK_MHZ_GRADE8, out=sys.stdout):
     try:
         with open(session_path) as handle:
             session = parse_session(handle.read(), session_path)
@@ -671,9 +781,6 @@ def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
             with open(report_path, "w") as handle:
                 handle.write(text + "\n")
         return 2
-    if latency_limit and checker.over_limit:
-        result.fail("%d messages above %d ns in the main histogram" % (checker.over_limit,
-                                                                    LATENCY_LIMIT_NS))
     lines = summary(checker)
     lines.append("%d passed, %d failed" % (result.passed, result.failed))
     for line in lines:

@@ -79,10 +79,7 @@ def mixed_long(b):
             at = max(b.clock[segment], b.line_free[2 * segment])
             if not lost and at >= loss_at:
                 lose, lost = (0,), True
-                b.datagram(segment, messages, at, lose=lose, consume=False)
-                b.clock[segment] = at
-                continue
-            b.datagram(segment, messages, at)
+            b.datagram(segment, messages, at, lose=lose)
             b.clock[segment] = max(at, b.line_free[2 * segment])
 
 
@@ -223,12 +220,10 @@ def flood_sram_path(b):
         while b.clock[segment] < stop:
             at = max(b.clock[segment], b.line_free[2 * segment])
             messages = flood_messages(b, instrument, side, deep, 45)
+            lose = ()
             if not lost and at >= loss_at:
-                lost = True
-                b.datagram(segment, messages, at, lose=(0,), consume=False)
-                b.clock[segment] = at
-                continue
-            b.datagram(segment, messages, at)
+                lose, lost = (0,), True
+            b.datagram(segment, messages, at, lose=lose)
             b.clock[segment] = max(at, b.line_free[2 * segment])
 
 
@@ -312,11 +307,7 @@ def skew_hole(b, skew, after):
     for number in range(3 + after):
         at = max(b.clock[segment], b.line_free[0])
         chunk = messages[45 * number:45 * (number + 1)]
-        if number == 2:
-            b.datagram(segment, chunk, at, lose=(0,), consume=False)
-            b.clock[segment] = at
-            continue
-        b.datagram(segment, chunk, at)
+        b.datagram(segment, chunk, at, lose=(0,) if number == 2 else ())
         b.clock[segment] = max(at, b.line_free[0])
     b.keepalive(segment, b.clock[segment] + skew + 30000)
     b.flow(segment, refresh_all(b, segment, slots), size=45, spacing=8000)
@@ -324,12 +315,12 @@ def skew_hole(b, skew, after):
     random_flow(b, 1, mixed_traffic(b, 1, [0, 2], 100))
 
 
-def skew_50us_hole(b):
-    skew_hole(b, 50000, 9)
+def skew_60us_hole(b):
+    skew_hole(b, 60000, 24)
 
 
-def skew_80us_gap(b):
-    skew_hole(b, 80000, 9)
+def skew_90us_gap(b):
+    skew_hole(b, 90000, 24)
 
 
 def skew_backlog_recovery(b):
@@ -722,8 +713,8 @@ SESSIONS = {
     "sparse_refill": (sparse_refill, {}),
     "two_group_refill": (two_group_refill, {}),
     "line_loss_mid_datagram": (line_loss_mid_datagram, {}),
-    "skew_50us_hole": (skew_50us_hole, {"line_timeout": 12000}),
-    "skew_80us_gap": (skew_80us_gap, {"line_timeout": 12000}),
+    "skew_60us_hole": (skew_60us_hole, {"line_timeout": 12000}),
+    "skew_90us_gap": (skew_90us_gap, {"line_timeout": 12000}),
     "gap_flood_line_down": (gap_flood_line_down, {"line_timeout": 2000}),
     "skew_backlog_recovery": (skew_backlog_recovery, {}),
     "refresh_healthy_side": (refresh_healthy_side, {}),

@@ -143,3 +143,19 @@ def close_timing_builder():
     builder.datagram(0, [heartbeat()] * 2, start + 2000, lose=(0,))
     builder.datagram(0, [heartbeat()] * 2, start + 10500, lose=(1,))
     return builder
+
+
+def hole_builder(consume=True):
+    """Line B 3 us late on segment 0, and line A loses the second of four
+    full datagrams of adds to one ladder."""
+    builder = Builder("backlog", 3)
+    builder.skew[0] = 3000
+    builder.flow(0, builder.warmup(0, [0]), size=45, spacing=5000)
+    builder.keepalive(0, builder.clock[0] + 20000)
+    instrument = builder.instrument(0, 0)
+    for number in range(4):
+        at = max(builder.clock[0], builder.line_free[0])
+        messages = [instrument.add(0, 2000 - number, 1 + index) for index in range(45)]
+        builder.datagram(0, messages, at, lose=(0,) if number == 1 else (), consume=consume)
+        builder.clock[0] = max(at, builder.line_free[0])
+    return builder

@@ -300,3 +300,32 @@ def test_session_value_against_the_placed_model(sram_case):
     out = io.StringIO()
     code = check_main(str(wrong), str(folder / "wrong.trace"), out=out)
     assert code == 1 and "the model placed by the trace" in out.getvalue()
+
+
+def line_time(line):
+    words = line.split()
+    return int(words[1] if words[0] in ("pub", "badpub", "rsp", "end") else words[-1])
+
+
+def delay_command(trace, engine, delay_ps):
+    """Move the last committed command of an engine later, with its commit."""
+    lines = trace.splitlines()
+    last = max(number for number, line in enumerate(lines) if line.startswith("commit %d " % engine))
+    moved = []
+    for number in (last - 1, last):
+        words = lines[number].split()
+        assert words[0] in ("cmd", "commit") and int(words[1]) == engine
+        words[-1] = str(int(words[-1]) + delay_ps)
+        moved.append(" ".join(words))
+    lines = lines[:last - 1] + lines[last + 1:] + moved
+    lines.sort(key=line_time)
+    return "\n".join(lines) + "\n"
+
+
+def test_one_slow_main_message_fails(case):
+    code, lines = run(case, delay_command(case[2], 0, 100000), "on_time")
+    assert code == 0 and any("0 above 600 ns" in line for line in lines)
+    code, lines = run(case, delay_command(case[2], 0, 250000), "slow")
+    assert code == 1
+    assert lines[-1].endswith(" passed, 1 failed")
+    assert any("1 messages above 600 ns in the main histogram" in line for line in lines)

@@ -5,10 +5,9 @@
 from lobref import formats as F
 from lobref.arbiter import HEADER, MESSAGE
 from lobref.check import Checker
-from lobref.generate import Builder
 from lobref.model import Model, Timeline
 from lobref.session import parse_session, parse_trace
-from synth import ideal_trace
+from synth import hole_builder, ideal_trace
 
 
 def feed(segment, seq, count, **options):
@@ -77,17 +76,7 @@ def test_writes_to_a_down_domain_have_no_effect():
 
 
 def test_recovery_histogram_takes_the_backlog():
-    builder = Builder("backlog", 3)
-    builder.skew[0] = 3000
-    builder.flow(0, builder.warmup(0, [0]), size=45, spacing=5000)
-    builder.keepalive(0, builder.clock[0] + 20000)
-    instrument = builder.instrument(0, 0)
-    for number in range(4):
-        at = max(builder.clock[0], builder.line_free[0])
-        messages = [instrument.add(0, 2000 - number, 1 + index) for index in range(45)]
-        builder.datagram(0, messages, at, lose=(0,) if number == 1 else (), consume=False)
-        builder.clock[0] = max(at, builder.line_free[0])
-    text = builder.finish()
+    text = hole_builder(consume=False).finish()
     trace, _ = ideal_trace(text)
     checker = Checker(parse_session(text), parse_trace(trace), 24, 93.75)
     result = checker.run()
