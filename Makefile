@@ -14,14 +14,14 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
 .PHONY: all test lint reftest units sim sim-long icarus synth pack pnr release model variants \
-        mutants ooc pins-check clean FORCE
+        mutants ooc pins-check cdc crossings clean FORCE
 
 all: test
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: lint pins-check reftest units sim icarus pack mutants
+test: lint pins-check cdc reftest units sim icarus pack mutants
 
 # ============================================================================
 # Lint
@@ -104,6 +104,29 @@ pnr: $(SYNTH_DIR)/lob_top.json
 
 release:
 	$(PYTHON) flow/release.py --jobs $(JOBS)
+
+# ============================================================================
+# Clock crossings
+# ============================================================================
+# The netlist check reads the design after proc and flatten, where every
+# register still has its RTL name.
+CDC_DIR  := $(BUILD)/cdc/g$(GRADE)_s$(SLOTS)
+PNR_LOGS ?= $(wildcard $(BUILD)/pnr/*/pnr.log)
+
+ELABORATE := read_verilog -lib +/ecp5/cells_bb.v; \
+             $(foreach file,$(filter %.v,$(RTL_FILES)),read_verilog $(file);) \
+             read_slang $(filter-out %.v,$(RTL_FILES)) --top lob_top -G GRADE=$(GRADE) -G SLOTS=$(SLOTS); \
+             hierarchy -top lob_top; proc; delete t:$$meminit_v2; flatten; opt_clean
+
+$(CDC_DIR)/lob_top.json: $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	yosys -q -l $(CDC_DIR)/elaborate.log -p '$(ELABORATE); write_json $@' > /dev/null
+
+cdc: $(CDC_DIR)/lob_top.json
+	$(PYTHON) flow/crossings.py netlist $<
+
+crossings:
+	$(PYTHON) flow/crossings.py routed $(PNR_LOGS)
 
 # ============================================================================
 # Model checking and planted faults

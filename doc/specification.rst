@@ -257,38 +257,11 @@ million messages a second, and the output relies on conflation.
 ========
 
 A 25 MHz board oscillator feeds two PLLs. PLL A drives ``book_clk`` and
-``sram_clk`` from one VCO, and PLL B drives ``tx_clk``. The clock domains
-are listed below.
-
-.. list-table:: Clock domains
-   :header-rows: 1
-
-   * - Clock
-     - Frequency
-     - Source
-     - Contents
-   * - ``rx_clk[0..3]``
-     - 125 MHz ±100 ppm
-     - PHY RXC on a PCLK pin
-     - RGMII receive, MAC, UDP filter, message parser, write side of the
-       line FIFO
-   * - ``book_clk``
-     - 93.75 MHz on grade 8, 78.125 MHz on grade 7
-     - PLL A, VCO 750 MHz / 8 on grade 8, 625 MHz / 8 on grade 7
-     - arbiters, decoders, engines, record stores and reader, monitor
-   * - ``sram_clk``
-     - 125 MHz
-     - PLL A, VCO / 6 on grade 8, / 5 on grade 7, and a phase-shifted copy
-       for read capture
-     - SRAM controller and recenter loader
-   * - ``tx_clk``
-     - 125 MHz and a 90° copy for TXC
-     - PLL B
-     - packetizer, publish MAC, RGMII transmit
-   * - ``usb_clk``
-     - 60 MHz
-     - bridge CLKOUT on a PCLK pin
-     - bridge protocol and register bus master
+``sram_clk`` from one VCO, and PLL B drives ``tx_clk``. Each feed line runs
+on its PHY's receive clock ``rx_clk[n]`` and the bridge on its own 60 MHz
+``usb_clk``. The clock domains, the PLL settings, every crossing between two
+domains and the routed bound on each are given in "Clock and Reset Plan",
+Sections 1, 3 and 5.
 
 On grade 8 the book clock is 750 MHz / 8 = 93.75 MHz, which gives 24 cycles
 for each 256 ns message inside a datagram. Grade 7 cannot keep that clock,
@@ -298,56 +271,6 @@ cycles later than its slot in the datagram because of the crossing from
 ``rx_clk``. The engine therefore needs 20 cycles in every 256 ns, which is
 78.125 MHz, exactly 625 MHz / 8. The same VCO divided by 5 gives the
 125 MHz ``sram_clk``.
-
-Every crossing between domains is asynchronous, including the one between
-``book_clk`` and ``sram_clk`` that share a VCO. The crossings are listed
-below. Each path of a gray-coded pointer or a synchronized bus is bounded in
-the routed design to one period of the faster clock to avoid a pointer
-being seen with two bits in transition.
-
-.. list-table:: Clock crossings
-   :header-rows: 1
-
-   * - From
-     - To
-     - Signals
-     - Method
-   * - ``rx_clk[n]``
-     - ``book_clk``
-     - line FIFO
-     - gray-coded pointers
-   * - ``book_clk``
-     - ``rx_clk[n]``
-     - ``book_time_gray``
-     - two-flop synchronizer on a gray count
-   * - ``rx_clk[n]``
-     - ``book_clk``
-     - clock-loss monitor
-     - two-flop synchronizer
-   * - ``book_clk``
-     - ``sram_clk``
-     - request queues
-     - gray-coded pointers
-   * - ``sram_clk``
-     - ``book_clk``
-     - response queues, ``sram_lost``
-     - gray-coded pointers, two-flop synchronizer
-   * - ``book_clk``
-     - ``tx_clk``
-     - record FIFO
-     - gray-coded pointers
-   * - ``tx_clk``
-     - ``book_clk``
-     - reset release
-     - two-flop synchronizer
-   * - ``usb_clk``
-     - every other domain
-     - register bus
-     - four-phase request and acknowledge, each through two flops
-   * - every other domain
-     - ``usb_clk``
-     - domain-up status
-     - two-flop synchronizer
 
 5 Data Formats
 ==============
@@ -1032,23 +955,8 @@ instruments per segment and 425,984 with 26.
 =========
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously by two flops in the domain. The sources are listed below.
-
-.. list-table:: Reset sources
-   :header-rows: 1
-
-   * - Source
-     - Domains
-   * - power-up, until both PLLs lock
-     - every domain
-   * - reset pin ``reset_n``
-     - every domain
-   * - loss of lock of PLL A or PLL B
-     - ``book_clk`` and ``sram_clk``, or ``tx_clk``
-   * - a bit of ``SOFT_RESET``
-     - the domain of that bit, held while the bit is 1
-   * - loss of ``rx_clk[n]``, found by a monitor in ``book_clk``
-     - ``rx_clk[n]``, held until the clock returns
+synchronously in the domain. Its sources and synchronizers are given in
+"Clock and Reset Plan", Section 2.
 
 No port accepts a transfer while the logic behind it is in reset, and a FIFO
 whose one side is in reset is flushed on both sides before it is used again.

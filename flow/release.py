@@ -60,6 +60,18 @@ def main():
               f"(committed seed and at least one other must meet every clock)")
         failed += not closed
 
+    # every crossing listed and bounded in the routed delays of each seed
+    for grade in args.grades:
+        code = run(["make", "cdc", f"GRADE={grade}", f"SLOTS={args.slots}"],
+                   ROOT / "build" / f"release_cdc_g{grade}.log")
+        print(f"grade {grade} crossing list: {'complete' if code == 0 else 'incomplete'}")
+        failed += code != 0
+        logs = [f"build/pnr/g{grade}_s{args.slots}_seed{seed}_floorplan/pnr.log" for seed in SEEDS]
+        code = run(["make", "crossings", f"PNR_LOGS={' '.join(logs)}"],
+                   ROOT / "build" / f"release_crossings_g{grade}.log")
+        print(f"grade {grade} crossing bounds: {'met' if code == 0 else 'not met'}")
+        failed += code != 0
+
     code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
                ROOT / "build" / "release_long_sessions.log")
     print(f"long sessions: {'pass' if code == 0 else 'fail'}")
