@@ -166,10 +166,12 @@ the register, as listed below.
      - publish
      - ``tx_clk``
 
-Counters are 32 bits, wrap, and are cleared by any write. A read/write
-(RW) register without a stated reset value resets to zero. An address that
-holds no register, including every address from 0xA000 up, reads as zero
-and ignores writes, with status 0.
+Counters are 32 bits, wrap, and are cleared by any write. ``MAX_SERVICE``
+and ``LATENCY_MAX`` are also cleared by any write. Every other read-only
+(R) register ignores writes. A read/write (RW) register
+without a stated reset value resets to zero. An address that holds no
+register reads as zero and ignores writes. Addresses from 0xA000 up belong
+to no domain, and an access to them completes at once with status 0.
 
 3.2 Bridge Registers
 --------------------
@@ -195,25 +197,29 @@ The bridge registers are listed below.
      - ``DOMAIN_UP``
      - R
      - one bit per domain, out of reset with its clock running. Bit 0 book,
-       bit 1 SRAM, bit 2 publish, bits 4 to 7 receive lines 0 to 3. Other
-       bits read 0.
+       bit 1 SRAM, bit 2 publish, bits 4 to 7 receive lines 0 to 3. Bits 4
+       to 7 also read 0 while the book domain is in reset. Other bits read
+       0.
    * - 0x003
      - ``SOFT_RESET``
      - RW
      - the same bit positions. A domain is held in reset while its bit is
-       1. Bit 3 resets the bridge itself for 16 cycles and clears itself,
-       and the write that sets it gets no response.
+       1. Bit 3 resets the bridge itself for 16 cycles and reads 0, and the
+       write that sets it gets no response.
    * - 0x004
      - ``BUS_ERRORS``
      - R
-     - accesses completed with an error status
+     - commands completed with a nonzero status
 
 3.3 Segment Book Registers
 --------------------------
 
 Each segment has the registers below, at offsets from 0x1000 for segment 0
 and 0x2000 for segment 1. An instrument table entry is written into the
-shadow registers and copied into the live table by ``COMMIT``.
+shadow registers and copied into the live table by ``COMMIT``. A shadow
+register reads back the 32 bits last written. The table keeps bits 15:0 of
+the tick size, bits 12:0 of the length, bits 28:0 of the reciprocal and
+bit 0 of the enable, and its ``TABLE`` words read back only those bits.
 
 .. list-table:: Segment book registers
    :header-rows: 1
@@ -237,7 +243,8 @@ shadow registers and copied into the live table by ``COMMIT``.
    * - 0x004
      - ``SHADOW_LENGTH``
      - RW
-     - ladder length in ticks, 1 to 4,096
+     - ladder length in ticks, 1 to 4,096. A length of 0 or above 4,096
+       is taken as 4,096.
    * - 0x005
      - ``SHADOW_RECIPROCAL``
      - RW
@@ -250,17 +257,20 @@ shadow registers and copied into the live table by ``COMMIT``.
      - ``COMMIT``
      - W
      - slot number. Copies the shadow set into that slot between two
-       messages and clears both sides of the slot.
+       segment items and clears both sides of the slot. A value at or above
+       ``SLOTS`` is ignored. Reads 0.
    * - 0x100 + slot * 8 + field
      - ``TABLE``
      - R
-     - live table, fields as at 0x000 to 0x006
+     - live table, fields as at 0x000 to 0x006. Field 7 and slots at or
+       above ``SLOTS`` read 0.
    * - 0x200
      - ``LINE_TIMEOUT``
      - RW
-     - book cycles without a valid datagram before a line is down, also the
-       resequence and hold time; reset value 10,000, and it must be set
-       above the supported skew of 60 µs
+     - book cycles that a line FIFO may stay empty before its line is
+       down, also the restart hold and backstop time. Reset value 10,000.
+       It must be set above the supported skew of 60 µs. A write restarts
+       the timers (Section 7.3).
    * - 0x201
      - ``LINE_STATUS``
      - R
@@ -268,15 +278,15 @@ shadow registers and copied into the live table by ``COMMIT``.
    * - 0x202
      - ``EXPECTED_SEQ_LO``
      - R
-     -
+     - expected sequence number, bits 31:0
    * - 0x203
      - ``EXPECTED_SEQ_HI``
      - R
-     -
+     - expected sequence number, bits 63:32
    * - 0x210
      - ``GAPS``
      - R
-     - gap markers sent
+     - gap markers sent, restart markers included
    * - 0x211
      - ``RESEQUENCES``
      - R
@@ -288,7 +298,7 @@ shadow registers and copied into the live table by ``COMMIT``.
    * - 0x213
      - ``DUPLICATES``
      - R
-     - copies dropped
+     - messages dropped as copies, those of a held line included
    * - 0x214
      - ``FORWARDED``
      - R
@@ -332,11 +342,12 @@ shadow registers and copied into the live table by ``COMMIT``.
    * - 0x235, 0x245
      - ``MAX_SERVICE``
      - R
-     - longest command service in book cycles
+     - longest command service in book cycles, 8 bits, holding at 255
    * - 0x236, 0x246
      - ``STALE``
      - R
-     - stale flag of each slot
+     - stale flag of each slot, bit s for slot s. The slot bits reset to
+       1.
 
 3.4 Book Common Registers
 -------------------------
@@ -354,19 +365,22 @@ The registers shared by both segments are listed below, at offsets from
    * - 0x000
      - ``LATENCY_MAX``
      - R
-     - largest message latency in book cycles, from the stamp to the commit
+     - largest message latency in book cycles, from the stamp to the
+       commit, modulo 512 (9 bits)
    * - 0x001
      - ``LATENCY_COUNT``
      - R
-     - messages measured
+     - message commits measured
    * - 0x002
      - ``DIRTY_PENDING``
      - R
-     - instruments waiting to be published
+     - instruments whose dirty flag is set, 0 to 2 * ``SLOTS``
    * - 0x100 + bin
      - ``LATENCY_HISTOGRAM``
      - R
-     - 64 bins of one book cycle, the last one holding every larger value
+     - message commits by latency modulo 512, in 64 bins of one book cycle
+       (bin 0 to 63). Bin 63 holds 63 and above. Every message commit is
+       counted, whether it waited behind a hole or not.
 
 3.5 Receive Line Registers
 --------------------------
@@ -384,15 +398,16 @@ Each receive line has the registers below, at offsets from
    * - 0x000
      - ``UDP_PORT``
      - RW
-     - destination port, reset value 20000 + segment
+     - destination port in bits 15:0, reset value 20000 + segment
    * - 0x010
      - ``FRAMES``
      - R
-     - frames received
+     - frames received, good or bad
    * - 0x011
      - ``FCS_ERRORS``
      - R
-     -
+     - frames with a check sequence error, a receive error or more than
+       1,522 bytes
    * - 0x012
      - ``FILTERED``
      - R
@@ -400,7 +415,7 @@ Each receive line has the registers below, at offsets from
    * - 0x013
      - ``DATAGRAMS``
      - R
-     - datagrams accepted
+     - datagrams written into the line FIFO
    * - 0x014
      - ``BAD_DATAGRAMS``
      - R
@@ -408,7 +423,8 @@ Each receive line has the registers below, at offsets from
    * - 0x015
      - ``OVERRUNS``
      - R
-     - frames lost because the frame buffer or line FIFO was full
+     - datagrams lost because the frame buffer or the line FIFO had no
+       room, or the line FIFO was held in reset
 
 3.6 SRAM Registers
 ------------------
@@ -425,19 +441,21 @@ The SRAM controller's counters are listed below, at offsets from 0x8000.
    * - 0x010
      - ``READS``
      - R
-     -
+     - reads issued from the message ports, command and refill reads
    * - 0x011
      - ``WRITES``
      - R
-     -
+     - writes issued
    * - 0x012
      - ``FILL_READS``
      - R
-     -
+     - fill reads issued
    * - 0x013
      - ``PARITY_ERRORS``
      - R
-     -
+     - words read from the SRAM with a parity error in any byte, fill
+       reads included. A read served by forwarding (Section 7.6) is not
+       checked.
 
 3.7 Publish Registers
 ---------------------
@@ -454,11 +472,11 @@ The publish registers are listed below, at offsets from 0x9000.
    * - 0x000, 0x001
      - ``SRC_MAC_LO``, ``_HI``
      - RW
-     - 48 bits
+     - 48 bits, bits 47:32 in bits 15:0 of ``_HI``
    * - 0x002, 0x003
      - ``DST_MAC_LO``, ``_HI``
      - RW
-     - 48 bits
+     - 48 bits, bits 47:32 in bits 15:0 of ``_HI``
    * - 0x004
      - ``SRC_IP``
      - RW
@@ -475,11 +493,11 @@ The publish registers are listed below, at offsets from 0x9000.
    * - 0x010
      - ``FRAMES_SENT``
      - R
-     -
+     - frames sent in full
    * - 0x011
      - ``RECORDS_SENT``
      - R
-     -
+     - records in the frames sent
 
 4 USB FIFO Bridge Protocol
 ==========================
@@ -511,12 +529,12 @@ The bridge uses the synchronous 245 FIFO mode at 60 MHz. The host sends
 
 Commands are executed one at a time in order, and every command gets one
 response, except the write that sets bit 3 of ``SOFT_RESET`` and a command
-cut by a ``usb_clk`` reset. A command whose first byte is neither 0x57 nor
-0x52 still takes seven bytes and gets status 3. An access to a domain that
-is in reset or whose clock has stopped completes at once with status 1. An
-access that the target does not acknowledge within 1,024 ``usb_clk``
-cycles completes with status 2. Every response with a nonzero status
-increments ``BUS_ERRORS``.
+cut by the reset pin. A command whose first byte is neither 0x57 nor 0x52
+still takes seven bytes and gets status 3. An access to a domain that is in
+reset or whose clock has stopped completes at once with status 1, with the
+exception given in Section 7.1. An access that the target does not
+acknowledge within 1,024 ``usb_clk`` cycles completes with status 2. Every
+response with a nonzero status increments ``BUS_ERRORS``.
 
 5 Top-Level Ports
 =================
@@ -711,7 +729,7 @@ with the exceptions below.
 
 * In the book domain the shadow registers, the instrument table and
   ``LINE_TIMEOUT`` keep their contents, and a ``COMMIT`` written before the
-  reset is still carried out.
+  reset is still carried out, with the shadow writes queued behind it.
 * In the bridge domain ``SCRATCH`` and ``SOFT_RESET`` keep their contents,
   except bit 3, which clears itself.
 
@@ -737,15 +755,21 @@ alone is listed below.
      - Frames on line n are ignored and not counted. ``LINE_STATUS`` shows
        the line down. A hole that the other line cannot fill becomes a gap.
      - The line counters read zero and ``UDP_PORT`` holds its reset value.
-       The line is up from its first valid datagram.
+       A frame already in progress at the release is dropped, and it is
+       counted at most as a frame with a check sequence error.
+       ``LINE_STATUS`` shows the line up from the release, and down again
+       once its FIFO has stayed empty for ``LINE_TIMEOUT`` book cycles.
    * - ``book_clk``
      - Every line FIFO reports full, so frames on every line are dropped and
-       counted in ``OVERRUNS``. The publish port completes a frame it has
-       begun and then sends nothing.
+       counted in ``OVERRUNS``. Accesses to the receive line registers
+       complete with status 1, because ``DOMAIN_UP`` shows every receive
+       line down. The publish port completes a frame it has begun and then
+       sends nothing.
      - Every side of every slot is published with count 0, its stale bit
-       set and the engine's applied sequence number after the reset as its
-       sequence point. The arbiters take the expected number from the next
-       message without a gap marker.
+       set and the engine's applied sequence number at the read as its
+       sequence point, which is 0 until the engine's first command. The
+       arbiters take the expected number from the next message without a
+       gap marker.
    * - ``sram_clk``
      - ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` are high,
        ``sram_dq`` is released and ``sram_zz`` is low. Commands that need
@@ -765,9 +789,12 @@ alone is listed below.
    * - ``usb_clk``
      - ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are high and ``usb_d``
        is released. Bytes sent by the host stay in the FIFO chip.
-     - The first byte read starts a command. A command whose bytes straddle
-       the reset is discarded without a response. ``BUS_ERRORS`` reads
-       zero.
+     - The first byte read starts a command. ``BUS_ERRORS`` reads zero.
+       A reset of this domain alone comes only from bit 3 of
+       ``SOFT_RESET``, after a whole command, so it cuts none. The reset
+       pin can cut a command. The bytes of it read before the reset are
+       then lost and the rest are taken as the start of the next command,
+       so the host must purge the FIFO chip after the reset pin.
 
 ``pub_txc`` and ``sram_clk`` keep running through a reset of their domain
 unless their PLL has lost lock. Every side stays stale after a ``book_clk``
@@ -777,9 +804,224 @@ or ``sram_clk`` reset until it is refreshed.
 ==========
 
 Wherever two requests can meet on one address or resource, the outcome is
-listed below. Where the order is free, any outcome listed is correct.
+listed below by unit. Where the order is free, any outcome listed is
+correct. The stale, refresh and gap rules of the book are those of
+"Depth-of-Book Appliance Specification", Sections 9 and 10, and are not
+repeated here.
 
-.. list-table:: Ordering rules
+7.1 Bridge and Register Bus
+---------------------------
+
+The rules of the bridge and of the register crossings are listed below.
+
+.. list-table:: Ordering in the bridge and register bus
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Two bridge commands
+     - They are executed one at a time in order.
+   * - A host access and a domain in reset or with its clock stopped
+     - The access completes at once with status 1 and has no effect. If the
+       clock stopped while the acknowledge of the previous access to that
+       domain was still high, every access to the domain completes at once
+       with status 2 instead, until the crossing clears itself about 1,030
+       ``usb_clk`` cycles (17 µs) after that acknowledge.
+   * - An access in flight and the loss of its domain
+     - It completes with status 1, or with status 2 if it is not
+       acknowledged within 1,024 ``usb_clk`` cycles while the domain still
+       shows up. A write may or may not have taken effect. An acknowledge
+       that arrives after the completion is discarded, and the access is
+       never repeated.
+   * - A ``SOFT_RESET`` write and later commands to the domains it names
+     - A write that sets a bit completes once every domain whose bit it
+       sets shows down in ``DOMAIN_UP``, or with status 2 after 1,024
+       ``usb_clk`` cycles. Every later command to such a domain gets status
+       1 until its bit is cleared. A write that clears a bit completes at
+       once, and commands can see that domain down until its release. A
+       write that sets bit 3 applies its other bits at once, without that
+       wait.
+   * - A ``usb_clk`` reset and an access in flight
+     - A ``usb_clk`` reset alone comes only from bit 3 of ``SOFT_RESET``,
+       which is written while no other access is in flight. An access in
+       flight at the reset pin is finished without a response. It takes
+       effect once or not at all, and no access runs after the release that
+       the host did not send.
+   * - A domain going down or up and a read of ``DOMAIN_UP``
+     - The order is free. A bit follows its domain's reset through two
+       ``usb_clk`` flip-flops. A receive line's bit also falls about 32 book
+       cycles after the last edge of a lost clock, and rises again about
+       0.3 µs after the clock returns.
+   * - A counter event and a write or read of that counter
+     - The order is free. The event of that cycle may or may not be counted
+       or seen.
+   * - A change of the expected number and a read of
+       ``EXPECTED_SEQ_LO`` and ``_HI``
+     - Each half is read by its own access, so the two halves can belong to
+       different values while messages are forwarded.
+
+7.2 Receive Lines
+-----------------
+
+The rules of a receive line are listed below.
+
+.. list-table:: Ordering in a receive line
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - A ``UDP_PORT`` write and a frame being received
+     - The filter compares the two port bytes of a frame (bytes 36 and 37,
+       counted from the destination address) with a copy of ``UDP_PORT``
+       that takes a write in the third ``rx_clk`` cycle after its strobe. A
+       frame whose port bytes straddle that cycle is compared with the high
+       byte of the old value and the low byte of the new one.
+   * - A datagram and the room left in the line FIFO
+     - A datagram is admitted only when the FIFO has room for its header and
+       all its messages, so it is written whole or dropped whole. A dropped
+       datagram is counted in ``OVERRUNS``. The skew limit does not stop
+       admission (Section 7.3).
+
+7.3 A/B Arbiter
+---------------
+
+The rules of an arbiter are listed below.
+
+.. list-table:: Ordering in an arbiter
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Two copies of one sequence number
+     - The first copy to reach the head of its line FIFO is forwarded, and
+       the other is dropped and counted in ``DUPLICATES``. Line A's copy is
+       taken if both reach the head in the same cycle.
+   * - Events on both lines in one cycle
+     - One event that moves the expected number is taken a cycle. The
+       order is the first header after a reset, a restart, a forward, a
+       backstop restart and a gap, with line A first in each. Only a
+       forward leaves the other line free to drop a copy or take a header
+       in the same cycle.
+   * - A gap marker and the messages around the hole
+     - The marker goes in sequence, before the first message after the
+       hole.
+   * - A line that goes down in mid-datagram
+     - Its MAC never releases the partial frame. The flush of its line FIFO
+       drops every entry that the FIFO still held, including the rest of a
+       datagram that the arbiter had begun. The other line supplies those
+       numbers with no gap where it holds them. A number that neither line
+       holds becomes a gap once the first line is down and the other line's
+       head is beyond it.
+   * - A line FIFO reaching its skew limit while a datagram is being
+       admitted
+     - Admission is checked against the 512 entries of the FIFO, not
+       against the skew limit, so the datagram is admitted whole. Once the
+       waiting line's level exceeds 271 entries and the other line cannot
+       deliver the expected number, a gap marker goes out, ``GAPS`` and
+       ``SKEW_GAPS`` count it, and the expected number takes the waiting
+       line's head. The copies of the missing numbers that the lagging line
+       delivers afterwards are dropped and counted in ``DUPLICATES``.
+   * - A restart on one line and the old numbering on the other
+     - The other line is held. Its messages are dropped and counted in
+       ``DUPLICATES`` until it shows its own backward step or one line
+       timeout has passed since the restart.
+   * - A ``LINE_TIMEOUT`` write and the line timers
+     - The write restarts the silence timer of both lines, the restart hold
+       and the backstop timer, which then run to the new value. A line that
+       was down by timeout shows up in ``LINE_STATUS`` again until its FIFO
+       has stayed empty for the new timeout.
+
+7.4 Decoder and Instrument Table
+--------------------------------
+
+The rules of a decoder and its instrument table are listed below.
+
+.. list-table:: Ordering in a decoder
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - A ``COMMIT`` and a message of the same slot
+     - The commit is ordered between two segment items. Earlier messages
+       use the old entry and later ones the new entry, and the clear of the
+       slot goes in sequence between them.
+   * - Two ``COMMIT`` writes
+     - They are taken in write order.
+   * - Shadow register writes and a waiting ``COMMIT``
+     - A ``COMMIT`` waits until the decoder's pipeline has drained. Shadow
+       and ``COMMIT`` writes that arrive after it and before its ``TABLE``
+       words are rewritten, or while earlier writes are queued, are queued
+       and applied in write order afterwards, so they never reach that
+       commit. The segment stream is held while writes are queued. The
+       queue holds 256 writes, and a write that finds it full is dropped
+       although it completes with status 0. A shadow read returns the last
+       value written, queued or not.
+   * - A ``COMMIT`` and host ``TABLE`` reads of that slot
+     - The seven ``TABLE`` words of the slot are rewritten one at a time in
+       the cycles after the swap. Each word read is from the old or the new
+       entry, and words read by separate accesses can belong to different
+       entries.
+   * - A table commit and a reset clear
+     - Both clear the slot and set it stale. The order is free. A
+       ``COMMIT`` that still waits at a ``book_clk`` reset is carried out
+       after the release.
+   * - A ``COMMIT`` and a snapshot record of that slot
+     - The record's code, limit-down price and tick size come from one
+       table entry, the one in force at the later of the record's two
+       sequence points or a later one.
+
+7.5 Ladder Engines
+------------------
+
+The rules of a ladder engine are listed below.
+
+.. list-table:: Ordering in a ladder engine
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - A message write and a fill on one window slot
+     - The message's quantity stays. A fill is written into the slot only if
+       no command changed its tick after the fill was requested and the
+       ladder has not recentered since the prefetch that requested it
+       began.
+   * - A refill and a clear of its side
+     - The refill is cancelled and never installed. A refresh begin, a table
+       commit and a reset are clears. A gap marker is not.
+   * - A refill and a message at or beyond the last cached tick
+     - The refill is corrected, retargeted or cancelled. A target found
+       empty is never installed. A message that sets the target's quantity
+       while its read is in flight has its own quantity installed.
+   * - The flags and the level of one message
+     - Refresh begin is applied first, then the level and any parity error
+       of the message's own SRAM read, then refresh end. A parity error
+       therefore cancels the refresh, and a refresh end in the same message
+       leaves the side stale.
+   * - A parity error on a refill read and a command of that ladder
+     - The level is installed with the quantity as read. The side is set
+       stale and dirty and its refresh is cancelled once no command holds
+       the ladder, so a command in service on it ends first. No side record
+       is committed for the parity error.
+   * - An ``sram_clk`` reset and the commands of an engine
+     - The engine clears every ladder once, and the clear falls between two
+       commands. A command that has not yet received the SRAM read it needs
+       when the ``sram_lost`` pulse arrives is applied after the clear, so
+       an add leaves that one level with its own quantity and a reduce is
+       counted in ``REDUCE_EMPTY``. No command is accepted from the pulse
+       until the clear. Posted writes, refills and fills in flight are
+       dropped.
+
+7.6 SRAM Controller
+-------------------
+
+The rules of the SRAM controller are listed below.
+
+.. list-table:: Ordering in the SRAM controller
    :header-rows: 1
    :widths: 30 70
 
@@ -787,60 +1029,85 @@ listed below. Where the order is free, any outcome listed is correct.
      - Outcome
    * - SRAM requests of two engines
      - The order between engines is free. Requests on one engine's message
-       port are performed in order. A fill read is issued only after every
-       write that its engine posted before the fill was requested. A read
-       returns the latest write to its address that was accepted before it
-       from the same engine.
-   * - A message write and a fill on one window slot
-     - The message wins. The fill is dropped if the ladder's epoch changed
-       or the slot's tag already equals the tick.
-   * - A refill and a clear of its side
-     - The refill is cancelled and never installed.
-   * - A refill and a message at or beyond the last cached tick
-     - The refill is corrected, retargeted or cancelled. A target found
-       empty is never installed.
-   * - Two copies of one sequence number
-     - The first copy wins. Line A's copy is taken if both arrive in the
-       same cycle.
-   * - A gap marker and the messages around the hole
-     - The marker goes in sequence, before the first message after the
-       hole.
-   * - A ``COMMIT`` and a message of the same slot
-     - The commit is ordered between two messages. Earlier messages use the
-       old entry and later ones the new entry, and the clear of the slot
-       goes in sequence between them.
-   * - Two ``COMMIT`` writes
-     - They are taken in write order.
-   * - A table commit and a reset clear
-     - Both clear the slot and set it stale. The order is free.
-   * - A ``COMMIT`` and a snapshot record of that slot
-     - The record's code, limit-down price and tick size come from one
-       table entry, the one in force at the record's sequence points or the
-       next one.
-   * - The snapshot reader and a commit of the same side
-     - The reader never takes a half-written record. It retries after the
-       commit.
+       port are performed in order. A read returns the latest write to its
+       address that was accepted before it from the same engine.
+   * - A fill read and the message writes of its engine
+     - A fill read is issued only after every write that its engine's
+       message port accepted before the fill request, one accepted in the
+       same cycle included. It returns the data of that write or of a later
+       one. A fill that 32 writes of its engine have passed holds every
+       message queue until it is issued.
+   * - A read and a write of one word in flight
+     - The SRAM stores a write two cycles after its address, so a read
+       issued one or two cycles after a write of the same engine to the
+       same word returns the write's data from the controller. The pins
+       still show the read. A read served this way is not checked for
+       parity.
+   * - A ``book_clk`` reset and SRAM requests
+     - Queued requests are dropped. Accesses already issued to the SRAM
+       complete, so no write is cut between its address and its data.
+   * - An ``sram_clk`` reset and SRAM requests
+     - Every queued and issued request is lost and no response arrives. A
+       request taken in the book cycle before the controller holds its
+       ports is lost as well. Each engine gets one ``sram_lost`` pulse
+       (Section 7.5). The controller takes no request until 32 ``sram_clk``
+       cycles after the release.
+
+7.7 Publisher
+-------------
+
+The rules of the publisher are listed below.
+
+.. list-table:: Ordering in the publisher
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
    * - A dirty flag set and its clear by the reader in the same cycle
      - The set wins, and the instrument is published again.
-   * - A register write and a soft reset of the same domain
-     - A write to a domain in reset completes with status 1 and has no
-       effect. A ``SOFT_RESET`` write that sets a bit completes only after
-       that domain shows down in ``DOMAIN_UP``, so every later command to
-       it gets status 1 until the bit is cleared. After a write that clears
-       the bit, commands can see the domain down until its release.
-   * - A host access and a domain in reset or with its clock stopped
-     - The access completes at once with status 1 and no effect.
-   * - An access in flight and the loss of its domain
-     - It completes with status 1 or 2. A write may or may not have taken
-       effect.
-   * - An access in flight to another domain and a ``usb_clk`` reset
-     - It takes effect there once or not at all, and no access runs after
-       the release that the host did not send.
-   * - A counter event and a write or read of that counter
-     - The order is free. The event of that cycle may or may not be counted
-       or seen.
-   * - Two bridge commands
-     - They are executed one at a time in order.
-   * - A ``tx_clk`` reset and records in the publish FIFO
+   * - The snapshot reader and a commit of the same side
+     - The reader never takes a half-written record. It samples a side only
+       when no commit of that slot was made in that cycle or the three
+       before and the engine is not clearing its ladders in that cycle, and
+       waits otherwise. A commit after the sample is not seen in that
+       record.
+   * - A commit of an instrument whose record is in the publish FIFO
+     - The record keeps the state it was read with. The commit sets the
+       dirty flag again, so a later record carries the new state.
+   * - A ``book_clk`` or ``tx_clk`` reset and records in the publish FIFO
      - The records are lost and published again, because every dirty flag
-       is set at the release.
+       is set once the FIFO has been flushed. After a ``book_clk`` reset
+       the flush waits until the frame on the wire has ended.
+   * - A publish register write and a frame
+     - A frame uses the addresses and ports that the registers held at its
+       start. A frame that starts between the two writes of a 48-bit
+       address carries one half old and the other new.
+
+7.8 Latency Monitor
+-------------------
+
+The rules of the latency monitor are listed below.
+
+.. list-table:: Ordering in the latency monitor
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - A message commit and the monitor registers
+     - Each message commit is counted in ``LATENCY_COUNT``,
+       ``LATENCY_MAX`` and one bin a few cycles after it, the four engines
+       in turn. A commit that finds its engine's queue of four full is not
+       counted, which can happen only while the bins are cleared in the 64
+       cycles after a ``book_clk`` reset.
+   * - A write and an update of ``LATENCY_MAX`` or ``LATENCY_COUNT`` in
+       one cycle
+     - The write wins, and that update is lost.
+   * - A bin write and increments of that bin
+     - The clear is applied in order with the increments, so each increment
+       lands either before the clear, which removes it, or after it.
+   * - A bin read and increments of that bin
+     - Each commit takes a few cycles to reach its bin, so the order is
+       free for the commits of the last few cycles before the read. A read
+       in the 64 cycles after a ``book_clk`` reset returns 0.
