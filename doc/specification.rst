@@ -957,7 +957,9 @@ messages' followers above 600 ns when every message takes the SRAM path.
 
 Both histograms come from the testbench trace, and the checker computes the
 class as given in "Top-Level Testbench and Files", Section 6. The on-chip
-monitor counts the main histogram only, in 64 bins of one book cycle.
+monitor cannot tell the classes apart, so it counts every message commit,
+in 64 bins of one book cycle, and its figures include the recovery
+messages.
 
 13 SRAM Budget
 ==============
@@ -1054,7 +1056,9 @@ zero. The bridge sees a synchronized status of each domain, up when out of
 reset with its clock running. An access to a domain that is in reset or
 whose clock has stopped completes at once with status 1. An access with no
 acknowledge within 1,024 ``usb_clk`` cycles (17 µs) completes with status
-2. A dead clock never stalls the bus. The bridge resets itself through
+2. A clock that stops while the acknowledge of the previous access is still
+high leaves that handshake open, so accesses to its domain complete with
+status 2 until the clock monitor shows the domain down. A dead clock never stalls the bus. The bridge resets itself through
 bit 3 of ``SOFT_RESET``, which holds its domain in reset for 16 cycles and
 then clears itself. What the host and the ports see is given in
 "Depth-of-Book Appliance Interface Specification", Section 6.
