@@ -507,6 +507,10 @@ module ab_arbiter
 
   assign write = reg_stb && reg_we;
 
+  // The timeout is configuration, so it takes its reset value only at
+  // power-up and keeps the written one through a book reset
+  initial line_timeout = TIMEOUT_RESET;
+
   always_ff @(posedge clk) begin
     tally_gap        <= |(take_restart | take_backstop) || take_gap;
     tally_resequence <= |(take_restart | take_backstop);
@@ -514,9 +518,7 @@ module ab_arbiter
     tally_duplicates <= {1'b0, count_duplicate[0]} + {1'b0, count_duplicate[1]};
     tally_forward    <= |take_forward;
 
-    if (rst)
-      line_timeout <= TIMEOUT_RESET;
-    else if (timeout_write)
+    if (timeout_write && !rst)
       line_timeout <= reg_wdata;
 
     if (rst || (write && reg_addr == A_GAPS))
