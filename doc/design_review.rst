@@ -17,10 +17,10 @@ review of the fixed plan found the cases numbered B1 to B5, each of which is
 now a rule of "Depth-of-Book Appliance Specification". Later work that
 changes the architecture gets the same review and adds rows to this table.
 Row C1 was found while the arbiter was built and changes the line FIFO
-size. It was reviewed in the same way by an engineer outside that work,
-who found the skew arithmetic of the first text wrong and an asynchronous
-flush reaching the running arbiter. Both are fixed in the row as it
-stands.
+size. The change was reviewed in the same way, apart from the work that
+produced it. The skew arithmetic of its first text was found wrong, and an
+asynchronous flush was found to reach the running arbiter. Both are fixed
+in the row as it stands.
 
 2 Findings
 ==========

@@ -743,10 +743,31 @@ for longer than the line timeout while the other line is down, held, empty
 or also below E, the arbiter takes a restart from that head with the same
 gap marker and count.
 
-The latch needs the jump back to exceed the numbers sent within one skew of
-the restart, about 222 at the supported skew, so that each line meets the
-new numbering with a step. A shorter jump on a line that also lost the
-first datagrams of the new numbering is not recognized. The exact rules are
+The latch compares numbers within one line, so it is a design rule and not
+a limit of the testbench. Let E be the end of the old numbering, J the
+length of the jump back and k the numbers of the new numbering that a line
+misses before its first datagram of it because they were lost on that
+line. The line's last end is E and its first new datagram starts at
+E − J + k, so it shows a step only while k < J. Losses on one line are
+supported without a gap only while the other line supplies the missing
+numbers within the supported skew, so k stays below the numbers sent in one
+skew. A line that misses more still counts as up while it delivers a
+datagram within ``LINE_TIMEOUT``, and the rule then no longer holds.
+
+::
+
+    step on a line            E - J + k < E            k < J
+    numbers in one skew       60 us * 3.696 per us     = 221.8
+    jump always latched       J > 222 at the supported skew
+
+A shorter jump on a line with k ≥ J is not latched on that line. The other
+line then latches the restart if it shows its own step, and the first line
+is held until the hold ends one line timeout later. If neither line shows a
+step, both heads lie beyond E, so the arbiter declares a gap and takes the
+lower head, which marks every side stale as after any loss, and no
+resequence is counted. The session ``short_jump_lost_start`` (a jump of 100
+with line A missing the first 135 new numbers) shows the first case, with
+one resequence and one gap. No session runs the second. The exact rules are
 those of Section 16.
 
 9.3 Supported Skew
@@ -1172,6 +1193,21 @@ also kept as a directed session (``engine_fill_race_*`` for fills and
    * - ``resets_each_domain``
      - each domain reset alone in traffic, with an access right after
        each
+   * - ``sparse_top_removal``
+     - the best level of a sparse book removed again and again at line
+       rate, every refill from the SRAM, a listed miss
+   * - ``spare_edge_toggle``
+     - adds and removes at the 11th level across the window's lower edge
+       at line rate
+   * - ``walk_fill_linerate``
+     - a recentering walk of a dense ladder at line rate with window fills
+       in progress
+   * - ``monitor_readback``
+     - ``LATENCY_MAX`` and every histogram bin read after line-rate
+       traffic
+   * - ``short_jump_lost_start``
+     - a jump back of 100 numbers while line A misses the first 135 new
+       numbers
    * - ``flood_sram_path_long``
      - both segments flooded at line rate with a 3 µs skewed loss,
        outside CI
@@ -1180,7 +1216,12 @@ also kept as a directed session (``engine_fill_race_*`` for fills and
        loss, outside CI
 
 CI runs the short sessions, which include stalls, errors, resets and
-drifting clocks. Full line-rate runs in
+drifting clocks. The four line-rate flood sessions (``flood_sram_path``,
+``sparse_top_removal``, ``spare_edge_toggle`` and ``walk_fill_linerate``)
+fail when an engine takes more than 18 book cycles for a command, its hold
+included, or when a main-histogram message exceeds 600 ns. Each also runs
+with the grade-7 clocks under the same name with ``_g7`` appended, outside
+CI because the grade-7 testbench is a second build. Full line-rate runs in
 Verilator give the rates, the maximum service time and both latency
 histograms on both grades, and they run outside CI. A short four-state run
 in Icarus shows that no control output is unknown after reset.

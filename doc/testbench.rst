@@ -83,6 +83,9 @@ time order by less than one cycle.
      - ``trace_commit`` of an engine, also for an ``OP_CLEAR``
    * - ``clear <engine> <applied_seq> <t>``
      - ``clear_all`` of an engine
+   * - ``hold <engine> <cycles> <t>``
+     - a command accepted at t after it waited ``cycles`` book cycles at
+       the idle engine with ``cmd_ready`` low
    * - ``rsp <t> <status> <data>``
      - bridge response to a ``write`` or ``read``
    * - ``end <t>``
@@ -113,6 +116,13 @@ A message's latency runs from its first ``msg`` line to the commit of its
 own command, or to the end of that command when the message changed no
 record. Commits of ``OP_CLEAR`` are never measured, in either histogram.
 
+The engine's time for a command is its ``cycles`` plus the cycles of every
+``hold`` line of that engine after the previous command and at or before
+its end. The service count starts only at the accept, so a hold that keeps
+the published levels complete shows only in the ``hold`` lines. The checker
+reports the longest time of each engine (``max hold+service``) beside the
+longest ``cycles`` (``max service cycles``).
+
 5 Register Values
 =================
 
@@ -138,3 +148,98 @@ which neither the trace nor the model gives a value fails.
 commits of commands with ``seq_valid`` 1 since the last ``book_clk`` reset
 ended, counting those before the read command starts and allowing those up
 to its response.
+
+5.1 Timing Margin
+-----------------
+
+The margin bounds the time from a command's session time to the moment the
+design applies it. The delays are listed below for grade 7, the slower
+book clock.
+
+.. list-table:: Command delay from its session time
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Delay
+   * - Wait behind the command in progress, at most (the bridge model's
+       error limit)
+     -
+     - 1.00 µs
+   * - ``RXF#`` through the bridge's input registers, ``OE#``, ``RD#``,
+       seven command bytes, decode and the request register
+     - about 13 ``usb_clk``
+     - 0.22 µs
+   * - The target's two-flop synchronizer and strobe
+     - 3 book
+     - 0.04 µs
+   * - Table commit at the next item boundary, or an ``sram_clk`` clear at
+       the end of the command in service
+     - 18 book
+     - 0.23 µs
+   * - Total, at most
+     -
+     - 1.49 µs
+
+With no wait the write lands about 0.26 µs after its session time. In
+``table_reload_live`` the commit's ``OP_CLEAR`` is traced 0.31 µs after the
+command time, and in ``resets_each_domain`` the ``sram_clk`` clear 0.24 µs
+after it (``make sim`` at 54d45d6 with the changes of this work). A window
+of 5 µs on either side of the session time therefore holds every placement
+with 3.5 µs to spare. A placement outside it fails, because every read with
+a value is also checked against the model placed by the trace. The item
+boundary assumes that the engine keeps its limit of 18 cycles a command.
+Where it does not (``sparse_top_removal``, up to 32 cycles with the hold),
+the boundary moves by the excess, which the spare covers.
+
+5.2 Latency Monitor
+-------------------
+
+``LATENCY_MAX`` and the 64 ``LATENCY_HISTOGRAM`` bins are read as
+``trace`` after the traffic has stopped. The monitor takes one sample for
+every commit of a command with ``seq_valid`` 1 since the last ``book_clk``
+reset ended, the same commits that ``LATENCY_COUNT`` counts. Commands that
+changed no record have no sample, although they are in the trace's
+histograms, and a recovery message has one, although the specification
+places only the main histogram on the chip. In a session with no hole the
+samples are therefore the main histogram's committed messages.
+
+A sample is the number of book cycles from the message's stamp to its
+commit. The stamp is the book time that the line's synchronizer held two
+``rx_clk`` edges before the edge of the ``msg`` line, so the expected count
+is the number of book edges in the span from the ``msg`` time less two
+receive periods to the ``commit`` time. The periods are the nominal ones
+corrected by the session's ``ref`` and line offsets in ppm. An edge within
+100 ps of either end of the span may fall on either side, so such a sample
+may take either count. The stamp is that of the copy the arbiter forwarded,
+which the trace does not name. Any copy whose ``msg`` line lies within
+100 ns of the first copy's is allowed, which holds when the lines are
+skewed by more than the crossing jitter and no line reset flushes a copy.
+
+Bin n counts the samples of n cycles, and bin 63 every sample of 63 cycles
+or more. The counts are compared with the specification's bins, and
+``LATENCY_MAX`` with the largest count, with no wrap of the 9-bit stamp. A
+bin read must lie between the samples that can fall only in that bin and
+those that can fall in it, and ``LATENCY_MAX`` between the lowest and the
+highest largest count. When every bin is read, the bins together must hold
+the samples one to a count. That holds exactly when their sum equals the
+number of samples and no run of bins holds fewer counts than the samples
+whose range lies inside it. A commit between a read's command and its
+response leaves the read without a value, which fails.
+
+6 Grades and Limits
+===================
+
+A session runs with the grade-8 clocks unless its options in
+``tests/cases/sessions.txt`` hold ``LOB_GRADE=7``, or ``tb/run_session.py``
+is given ``--grade 7``. Either sets the ``GRADE`` parameter of ``lob_top``
+in the testbench, so the behavioural PLL gives a book clock of 78.125 MHz
+and an ``sram_clk`` of 125 MHz, and the checker converts cycles at
+78.125 MHz. With ``--grade 7`` every run is named with ``_g7`` appended. A
+netlist run keeps the grade it was synthesized for.
+
+Two checker options in the catalogue turn the specification's limits into
+failures. ``--service-limit`` fails a run whose longest hold and service of
+one command exceeds 18 book cycles, and ``--latency-limit`` fails a run with
+a main-histogram message above 600 ns. Without them both figures are only
+reported.

@@ -31,6 +31,8 @@ TB_FILES = [
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
+CHECKER_OPTIONS = ("--latency-limit", "--service-limit")
+BOOK_MHZ = {"7": 78.125, "8": 93.75}
 
 
 class SetupError(Exception):
@@ -42,7 +44,7 @@ class SetupError(Exception):
 # ============================================================================
 
 class Session:
-    def __init__(self, name, seed, plusargs, defines, long_run, purpose, miss=False):
+    def __init__(self, name, seed, plusargs, defines, long_run, purpose, miss=False, checks=()):
         self.name = name
         self.miss = miss
         self.seed = seed
@@ -50,6 +52,18 @@ class Session:
         self.defines = defines
         self.long_run = long_run
         self.purpose = purpose
+        self.checks = list(checks)
+        self.run_name = name
+
+    def grade(self):
+        grades = [d.split("=", 1)[1] for d in self.defines if d.startswith("LOB_GRADE=")]
+        return grades[-1] if grades else "8"
+
+    def set_grade(self, grade):
+        self.defines = sorted([d for d in self.defines if not d.startswith("LOB_GRADE=")] +
+                              ([f"LOB_GRADE={grade}"] if grade != "8" else []))
+        if grade != "8" and not self.name.endswith(f"_g{grade}"):
+            self.run_name = f"{self.name}_g{grade}"
 
 
 def read_catalogue(path):
@@ -68,20 +82,26 @@ def read_catalogue(path):
             raise SetupError(f"{path}:{number}: bad session name {name!r}")
         if not re.fullmatch(r"\d+", seed):
             raise SetupError(f"{path}:{number}: bad seed {seed!r}")
-        if mark not in ("long", "miss", "-"):
-            raise SetupError(f"{path}:{number}: mark must be 'long', 'miss' or '-', not {mark!r}")
-        plusargs, defines = [], []
+        if mark not in ("long", "miss", "long-miss", "-"):
+            raise SetupError(f"{path}:{number}: mark must be 'long', 'miss', 'long-miss' or '-', "
+                             f"not {mark!r}")
+        plusargs, defines, checks = [], [], []
         if options != "-":
             for option in options.split(","):
                 if option.startswith("+") and len(option) > 1:
                     plusargs.append(option)
+                elif option in CHECKER_OPTIONS:
+                    checks.append(option)
                 elif DEFINE.match(option):
                     defines.append(option)
                 else:
-                    raise SetupError(f"{path}:{number}: option {option!r} is not +plusarg or DEFINE[=value]")
-        purpose = fields[4] if len(fields) > 4 else ""
-        sessions.append(Session(name, int(seed), plusargs, sorted(defines), mark == "long", purpose,
-                                mark == "miss"))
+                    raise SetupError(f"{path}:{number}: option {option!r} is not +plusarg, "
+                                     f"DEFINE[=value] or one of {' '.join(CHECKER_OPTIONS)}")
+        session = Session(name, int(seed), plusargs, sorted(defines), mark.startswith("long"),
+                          fields[4] if len(fields) > 4 else "", mark.endswith("miss"), checks)
+        if session.grade() not in BOOK_MHZ:
+            raise SetupError(f"{path}:{number}: LOB_GRADE must be 7 or 8")
+        sessions.append(session)
     names = [s.name for s in sessions]
     for name in names:
         if names.count(name) > 1:
@@ -254,11 +274,11 @@ def trace_faults(trace):
 
 
 def run_session(session, build, args):
-    run_dir = BUILD / "runs" / build.mode / session.name
+    run_dir = BUILD / "runs" / build.mode / session.run_name
     if run_dir.exists():
         shutil.rmtree(run_dir)
     run_dir.mkdir(parents=True)
-    session_file = BUILD / "sessions" / f"{session.name}.ses"
+    session_file = BUILD / "sessions" / f"{session.run_name}.ses"
     trace = run_dir / "trace.txt"
     env = dict(os.environ, PYTHONPATH=str(args.ref))
 
@@ -296,7 +316,8 @@ def run_session(session, build, args):
 
     # The checker also runs after a testbench error, for its report.
     checker = [sys.executable, "-m", "lobref", "check", str(session_file), str(trace),
-               "--report", str(run_dir / "report.txt")]
+               "--report", str(run_dir / "report.txt"),
+               "--book-mhz", str(BOOK_MHZ[session.grade()])] + session.checks
     code = run_process(checker, run_dir / "check.log", args.timeout, REPO, env)
     lines = [line.strip() for line in (run_dir / "check.log").read_text(errors="replace").splitlines()
              if line.strip()]
@@ -307,9 +328,26 @@ def run_session(session, build, args):
         faults.append(f"checker exit {code} without a summary line")
     elif code != 0 or int(summary.group(2)) != 0:
         faults.append(f"checker exit {code}: {lines[-1]}")
+    figures = ", ".join(figure for figure in (service_figure(lines), latency_figure(lines)) if figure)
+    figures = f", {figures}" if figures else ""
     if faults:
-        return False, "; ".join(faults)
-    return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}"
+        return False, "; ".join(faults) + figures
+    return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}{figures}"
+
+
+def service_figure(lines):
+    for line in lines:
+        if line.startswith("max hold+service"):
+            return "hold+service " + "/".join(line.split()[2:])
+    return None
+
+
+def latency_figure(lines):
+    for line in lines:
+        match = re.match(r"latency main\s+(\d+) messages, max ([\d.]+) ns, (\d+) above", line)
+        if match:
+            return f"main {match.group(2)} ns ({match.group(3)} above the limit)"
+    return None
 
 
 # ============================================================================
@@ -322,6 +360,8 @@ def main():
     parser.add_argument("--long", action="store_true", help="run the sessions marked long")
     parser.add_argument("-j", type=int, default=2, metavar="N", help="sessions run in parallel")
     parser.add_argument("--icarus", action="store_true", help="four-state run of one short session")
+    parser.add_argument("--grade", choices=sorted(BOOK_MHZ),
+                        help="run every selected session with this grade's clocks")
     parser.add_argument("--listed-miss", action="store_true",
                         help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
@@ -352,6 +392,9 @@ def main():
                 selected = selected[:1]
         if not selected:
             raise SetupError("no session selected")
+        if args.grade:
+            for session in selected:
+                session.set_grade(args.grade)
         files = [] if args.netlist else read_file_list(args.files)
         if args.netlist and not args.netlist.is_file():
             raise SetupError(f"netlist {args.netlist} not found")
@@ -393,12 +436,12 @@ def main():
                 ok, detail = False, f"runner error: {error}"
             if not ok and (session.miss or args.listed_miss):
                 misses += 1
-                print(f"MISS  {session.name:<24} {detail} (listed miss)", flush=True)
+                print(f"MISS  {session.run_name:<24} {detail} (listed miss)", flush=True)
                 continue
             passed += ok
             failed += not ok
             note = " (listed miss now passes)" if ok and session.miss else ""
-            print(f"{'PASS' if ok else 'FAIL'}  {session.name:<24} {detail}{note}", flush=True)
+            print(f"{'PASS' if ok else 'FAIL'}  {session.run_name:<24} {detail}{note}", flush=True)
 
     print(f"{misses} listed misses")
     print(f"{passed} passed, {failed} failed")

@@ -29,6 +29,22 @@ module tb_probes;
   // ==========================================================================
   for (genvar e = 0; e < 4; e++) begin : g_engine
     real last_edge = 0.0;
+    int  hold_cycles = 0;
+
+    // Cycles in which a command waits at an idle engine that is not ready are
+    // traced with the accept, because the service count starts only there.
+    always @(posedge tb_top.dut.book_clk) begin
+      if (tb_top.dut.g_eng[e].u_eng.rst === 1'b1)
+        hold_cycles = 0;
+      else if (tb_top.dut.g_eng[e].u_eng.accept === 1'b1) begin
+        if (hold_cycles > 0)
+          trace_line($sformatf("hold %0d %0d %0d", e, hold_cycles, trace_time(last_edge)));
+        hold_cycles = 0;
+      end else if (tb_top.dut.g_eng[e].u_eng.cmd_valid === 1'b1 &&
+                   tb_top.dut.g_eng[e].u_eng.cmd_ready !== 1'b1 &&
+                   tb_top.dut.g_eng[e].u_eng.stage[0] === 1'b1)
+        hold_cycles++;
+    end
 
     always @(posedge tb_top.dut.book_clk) begin
       if (tb_top.dut.g_eng[e].u_eng.clear_all === 1'b1)

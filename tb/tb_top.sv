@@ -55,7 +55,17 @@ module tb_top;
   // ==========================================================================
   // Device
   // ==========================================================================
-  lob_top dut (
+  // A synthesized netlist has its grade fixed, so only the RTL takes one
+`ifndef LOB_GRADE
+  `define LOB_GRADE 8
+`endif
+`ifdef LOB_NETLIST
+  `define LOB_TOP_PARAMETERS
+`else
+  `define LOB_TOP_PARAMETERS #(.GRADE(`LOB_GRADE))
+`endif
+
+  lob_top `LOB_TOP_PARAMETERS dut (
     .clk_25m          (clk_25m),
     .reset_n          (reset_n),
     .feed_rxc         (feed_rxc),

@@ -87,6 +87,7 @@ def main(argv=None):
     check.add_argument("--slots", type=int, default=F.SLOTS_DEFAULT)
     check.add_argument("--book-mhz", type=float, default=BOOK_MHZ_GRADE8)
     check.add_argument("--latency-limit", action="store_true")
+    check.add_argument("--service-limit", action="store_true")
     expect_parser = commands.add_parser("expect")
     expect_parser.add_argument("session")
     expect_parser.add_argument("-o", dest="output", required=True)
@@ -104,7 +105,7 @@ def main(argv=None):
         return 0
     if args.command == "check":
         return check_main(args.session, args.trace, args.report, args.slots, args.book_mhz,
-                          args.latency_limit)
+                          args.latency_limit, service_limit=args.service_limit)
     try:
         expect(args.session, args.output, args.slots)
     except (OSError, InputError) as error:

@@ -7,6 +7,7 @@ from bisect import bisect_left, bisect_right
 
 from . import formats as F
 from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, Insert, Model)
+from .monitor import SERVICE_LIMIT_CYCLES, MonitorCheck, engine_times, is_monitor_register
 from .session import InputError, parse_session, parse_trace
 
 CHECK_MARGIN_NS = 1000.0
@@ -547,6 +548,8 @@ class Checker:
                     problems.append("data %08x with status %d" % (data, status))
             elif access.from_trace:
                 span = self.traced_value(access, time)
+                if is_monitor_register(access.address):
+                    self.monitor_reads.append((access, time, data))
                 if span is None:
                     problems.append("neither the trace nor the model gives a value")
                 elif not span[0] <= data <= span[1]:
@@ -583,8 +586,38 @@ class Checker:
             low = sum(1 for time in commits if time < access.time * 1000.0)
             high = sum(1 for time in commits if time <= response_ps)
             return low & 0xFFFFFFFF, high & 0xFFFFFFFF
+        if is_monitor_register(access.address):
+            return self.monitor.span(access.address, access.time, response_ps)
         value = self.model.register(access.address, access.time)
         return None if value is None else (value, value)
+
+    def check_histogram(self):
+        """The bins read together must hold the trace's measured commits."""
+        if self.monitor.untimed:
+            engine, seq, time = self.monitor.untimed[0]
+            self.result.fail("%d measured commits have no msg line, the first engine %d seq %d "
+                             "at %d ps" % (len(self.monitor.untimed), engine, seq, time))
+        bins = {}
+        for access, response, data in self.monitor_reads:
+            if access.address != F.REG_LATENCY_MAX:
+                bins[access.address - F.REG_LATENCY_BIN] = (access, response, data)
+        if not bins:
+            return
+        if len(bins) != F.LATENCY_BINS:
+            self.result.fail("%d of %d histogram bins read, so the bins cannot be checked together"
+                             % (len(bins), F.LATENCY_BINS))
+            return
+        start = min(access.time for access, _, _ in bins.values())
+        end = max(response for _, response, _ in bins.values())
+        _, later = self.monitor.counted(start)
+        if later and later[0][0] <= end:
+            self.result.fail("a commit at %d ps falls inside the histogram reads" % later[0][0])
+            return
+        fault = self.monitor.histogram_fault([bins[index][2] for index in range(F.LATENCY_BINS)], start)
+        if fault:
+            self.result.fail("latency histogram: %s" % fault)
+        else:
+            self.result.ok()
 
     # ------------------------------------------------------------------------
     # Run
@@ -604,7 +637,12 @@ class Checker:
         self.check_pubs()
         self.check_final()
         self.latency()
+        self.engine_time = engine_times(self.trace)
+        self.monitor = MonitorCheck(self.session, self.trace, self.commit_of, self.book_mhz,
+                                    self.model.timeline.resets["book"])
+        self.monitor_reads = []
         self.check_responses()
+        self.check_histogram()
         return self.result
 
 
@@ -626,6 +664,7 @@ def summary(checker):
                      % (segment, len(arbiter.items), len(arbiter.counts["gaps"]),
                         len(arbiter.counts["resequences"]), len(arbiter.counts["skew_gaps"])))
     lines.append("max service cycles  %s" % " ".join(str(value) for value in checker.service_max))
+    lines.append("max hold+service    %s" % " ".join(str(value) for value in checker.engine_time))
     lines.append("latency main        %d messages, max %.1f ns, %d above %d ns"
                  % (checker.latency_count[0], checker.latency_max[0], checker.over_limit,
                     LATENCY_LIMIT_NS))
@@ -656,7 +695,7 @@ def report_lines(checker, lines):
 
 
 def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
-         book_mhz=BOOK_MHZ_GRADE8, latency_limit=False, out=sys.stdout):
+         book_mhz=BOOK_MHZ_GRADE8, latency_limit=False, out=sys.stdout, service_limit=False):
     try:
         with open(session_path) as handle:
             session = parse_session(handle.read(), session_path)
@@ -674,6 +713,9 @@ def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
     if latency_limit and checker.over_limit:
         result.fail("%d messages above %d ns in the main histogram" % (checker.over_limit,
                                                                     LATENCY_LIMIT_NS))
+    if service_limit and max(checker.engine_time) > SERVICE_LIMIT_CYCLES:
+        result.fail("longest hold and service %d book cycles, above the limit of %d"
+                    % (max(checker.engine_time), SERVICE_LIMIT_CYCLES))
     lines = summary(checker)
     lines.append("%d passed, %d failed" % (result.passed, result.failed))
     for line in lines:

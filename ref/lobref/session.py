@@ -172,11 +172,12 @@ class Trace:
     commits: list = field(default_factory=list)
     clears: list = field(default_factory=list)
     rsps: list = field(default_factory=list)
+    holds: list = field(default_factory=list)
     end: int = None
 
 
 TRACE_WORDS = {"pub": 2, "badpub": None, "msg": 3, "cmd": 7, "commit": 4,
-               "clear": 3, "rsp": 3, "end": 1}
+               "clear": 3, "rsp": 3, "hold": 3, "end": 1}
 
 
 def parse_trace(text, name="trace"):
@@ -227,6 +228,12 @@ def parse_trace(text, name="trace"):
             if not 0 <= engine <= 3:
                 raise InputError("%s: engine out of range" % where)
             trace.clears.append((engine, _integer(args[1], where), _integer(args[2], where)))
+        elif kind == "hold":
+            engine = _integer(args[0], where)
+            cycles = _integer(args[1], where)
+            if not 0 <= engine <= 3 or cycles <= 0:
+                raise InputError("%s: hold field out of range" % where)
+            trace.holds.append((engine, cycles, _integer(args[2], where)))
         elif kind == "rsp":
             status = _integer(args[1], where)
             if not 0 <= status <= 3:

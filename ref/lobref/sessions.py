@@ -7,6 +7,7 @@ import os
 from . import formats as F
 from .cases import arbiter_sessions, engine_sessions
 from .generate import Builder, GeneratorError, heartbeat, ladder, random_update
+from .linerate import linerate_sessions
 
 CATALOGUE = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "sessions.txt")
 NO_VALUE = False
@@ -741,6 +742,8 @@ SESSIONS = {
 }
 SESSIONS.update(engine_sessions())
 SESSIONS.update(arbiter_sessions())
+SESSIONS.update(linerate_sessions())
+SESSIONS["flood_sram_path_g7"] = SESSIONS["flood_sram_path"]
 
 
 def read_catalogue(path=CATALOGUE):
@@ -752,10 +755,11 @@ def read_catalogue(path=CATALOGUE):
             if not line:
                 continue
             words = line.split(None, 4)
-            if len(words) < 5 or not words[1].isdigit() or words[3] not in ("long", "miss", "-"):
+            if len(words) < 5 or not words[1].isdigit() or \
+                    words[3] not in ("long", "miss", "long-miss", "-"):
                 raise GeneratorError("%s:%d: needs name, seed, options, mark and purpose" % (path, number))
             name, seed, options, mark, purpose = words
-            entries[name] = {"seed": int(seed), "options": options, "long": mark == "long",
+            entries[name] = {"seed": int(seed), "options": options, "long": mark.startswith("long"),
                              "purpose": purpose}
     return entries
 

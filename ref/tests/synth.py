@@ -131,6 +131,16 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
     return "\n".join(lines) + "\n", model
 
 
+def saved_case(builder, tmp_path_factory, name):
+    """Session text of a builder written to a file, and its ideal trace."""
+    text = builder.finish()
+    trace, _ = ideal_trace(text)
+    folder = tmp_path_factory.mktemp(name)
+    session_path = folder / (name + ".session")
+    session_path.write_text(text)
+    return folder, session_path, trace
+
+
 def close_timing_builder():
     """Line B goes quiet after one datagram. With a 1,000-cycle timeout it is
     down 10.7 us later on grade 8 but 12.8 us later on grade 7. Line A then
