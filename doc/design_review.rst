@@ -17,10 +17,10 @@ review of the fixed plan found the cases numbered B1 to B5, each of which is
 now a rule of "Depth-of-Book Appliance Specification". Later work that
 changes the architecture gets the same review and adds rows to this table.
 Row C1 was found while the arbiter was built and changes the line FIFO
-size. It was reviewed in the same way by an engineer outside that work,
-who found the skew arithmetic of the first text wrong and an asynchronous
-flush reaching the running arbiter. Both are fixed in the row as it
-stands.
+size. The change was reviewed in the same way, apart from the work that
+produced it. The skew arithmetic of its first text was found wrong, and an
+asynchronous flush was found to reach the running arbiter. Both are fixed
+in the row as it stands.
 
 2 Findings
 ==========
@@ -125,7 +125,7 @@ and the test or run that covers it.
      - major
      - Two EBRs per line FIFO, a supported skew of 60 µs, and a counted gap
        beyond it.
-     - ``skew_50us_hole`` and ``skew_80us_gap``
+     - ``skew_60us_hole`` and ``skew_90us_gap``
    * - A11
      - The last cached bid is at bit 40 of group 15 and the next level is in
        group 10, so two dependent group reads are needed.
@@ -199,7 +199,7 @@ and the test or run that covers it.
        datagrams. The read side takes the write side's reset through a
        synchronizer, so the running arbiter never sees an asynchronous
        clear. The plan carries 168 EBRs, 184 with 26 instruments.
-     - ``skew_50us_hole`` and ``skew_80us_gap``, generated only when the
+     - ``skew_60us_hole`` and ``skew_90us_gap``, generated only when the
        outcome holds for lines shifted by 5 µs, and the review of this
        change
 
