@@ -269,7 +269,8 @@ every slot and sets every dirty flag before the reader restarts.
 The engine runs on ``book_clk`` at 93.75 MHz on grade 8 and must reach
 125 MHz alone, a third above that, on at least three placer seeds. The
 figures below were made by ``make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2
-3"`` on grade 8 with 24 slots. The cell counts are from the Yosys ``stat``
+3"`` on grade 8 with 24 slots, on the source of 54d45d6 with the changes
+described in this section. The cell counts are from the Yosys ``stat``
 report and the nextpnr packing summary, and they are the same for every
 seed.
 
@@ -279,21 +280,21 @@ seed.
    * - Figure
      - Value
    * - LUT4 (logic)
-     - 5,874
+     - 5,909
    * - CCU2C (carry, two LUT4 each)
      - 411
    * - TRELLIS_DPR16X4 (four RAM LUT4 and two RAMW LUT4 each)
      - 347
    * - LUT4 of every kind before packing
-     - 8,778
+     - 8,813
    * - TRELLIS_COMB after packing
-     - 8,992
+     - 9,027
    * - TRELLIS_FF
-     - 3,509
+     - 3,547
    * - DP16KD
      - 30
    * - Fmax after routing, seeds 1, 2 and 3
-     - 135.7, 123.2 and 137.5 MHz
+     - 145.7, 133.8 and 130.0 MHz
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
@@ -306,11 +307,54 @@ from the command. The summary word is kept once and its read port is
 shared, with the command at READ first, then the refill and then the
 loader.
 
-Seed 2 misses 125 MHz by 0.12 ns. Its longest path, and that of seed 3,
-runs from the stage register through the refill's free and install terms
-into the synchronous reset of ``lad_urgent``. On seed 1 the longest path
-is the window EBR output (4.26 ns clock to output) through the OR of the
-six groups into ``rd_qty``.
+The refill's permission to write its ladder and the cache row is a
+register, loaded from the next busy ladder and from APPLY, because END of
+a level command follows APPLY alone. Its install, give-up and short-count
+results therefore start at flip-flops, and so does the one-hot ladder
+select that meets them at every ladder's flags. The select is loaded from
+the refill's ladder register and lags it by a cycle, which no result
+reads. The level-change and window-write flags of CALC skip the quantity
+compare, because a reduce never occupies an empty level. The position of
+the last entry is kept one-hot beside ``work_count``, so END takes the
+tail through an AND-OR. Each of these is exact, and the engine's cycle
+timing is unchanged.
+
+Before these changes the same run on 54d45d6 gave the figures listed
+below, with 5,874 LUT4 and 3,509 flip-flops.
+
+.. list-table:: Longest path of each seed
+   :header-rows: 1
+
+   * - Seed
+     - Fmax on 54d45d6 (MHz)
+     - Longest path on 54d45d6
+     - Fmax now (MHz)
+     - Longest path now
+   * - 1
+     - 135.7
+     - window EBR output to ``rd_qty``
+     - 145.7
+     - ``rf_free`` to the reset of ``lad_urgent``
+   * - 2
+     - 123.2
+     - ``stage`` to the reset of ``lad_urgent``
+     - 133.8
+     - ``cache_qty`` through the quantity compare to ``sel_fresh``
+   * - 3
+     - 137.5
+     - ``level_op`` to the reset of ``lad_urgent``
+     - 130.0
+     - window EBR output to ``rd_qty``
+
+The flag path of seed 1 now has five LUT levels behind a flip-flop, with
+5.1 ns of its 6.9 ns in routing, because the flags of the 24 ladders are
+spread over the engine. The compare path of seed 2 is the read-modify-write
+of the quantity. The three compares of CALC run side by side, and the
+chosen result selects the working copy's loads in the same cycle (7.5 ns).
+The window path is the EBR's clock to output (4.26 ns) and the two-level
+OR of the six groups (7.7 ns). A register behind each group would
+shorten it, but it adds a cycle to every window read. nextpnr names only
+the longest path of the clock, so the paths behind these are not known.
 
 The loader keeps the fetch test of bit 0 in its own flag, loaded with the
 word and with every shift, so the shift enable of the scan registers

@@ -18,8 +18,7 @@ module eng_refill
   input  logic [3:0]                    shape_count,
   input  logic [TICK_W-1:0]             shape_tail,
   input  logic [SLOTS-1:0]              busy,
-  input  logic                          ladder_busy,
-  input  logic                          row_busy,
+  input  logic                          free,
 
   output logic [SLOT_W-1:0]             sum_addr,
   output logic                          sum_req,
@@ -51,6 +50,7 @@ module eng_refill
 
   output logic                          active,
   output logic [SLOT_W-1:0]             ladder,
+  output logic [SLOTS-1:0]              ladder_select,
   output logic                          has_target,
   output logic [TICK_W-1:0]             target,
 
@@ -108,7 +108,6 @@ module eng_refill
   logic               target_live;
   logic [QTY_W-1:0]   quantity;
   logic [TAG_W-2:0]   generation;
-  logic               free;
 
   // ==========================================================================
   // Ladder choice
@@ -241,10 +240,17 @@ module eng_refill
   // installed only after two free cycles, so the sample is current.
   logic       free_last;
   logic [3:0] count_sample;
+  logic       count_short;
+
+  // The one-hot ladder lags the ladder by a cycle, which no result reads,
+  // because a result comes several states after the ladder is picked.
+  always_ff @(posedge clk)
+    ladder_select <= SLOTS'(1) << ladder;
 
   always_ff @(posedge clk) begin
     free_last    <= free;
     count_sample <= shape_count;
+    count_short  <= shape_count < 4'(LEVELS);
   end
 
   // Everything but the current cycle's busy test is registered
@@ -254,13 +260,12 @@ module eng_refill
     install_ready <= state == R_INSTALL && free && found && target_live && shape_count >= 4'(LEVELS)
                   && !install && !flush && !abort && !target_gone;
 
-  assign free          = !ladder_busy && !row_busy;
   assign install       = install_ready && free && !flush;
   assign install_count = count_sample;
   assign install_level = {target, quantity};
   assign give_up       = state == R_INSTALL && free && !found && !flush;
   assign odd_count     = state == R_INSTALL && free && free_last && found && target_live
-                      && count_sample < 4'(LEVELS) && !flush;
+                      && count_short && !flush;
 
   // ==========================================================================
   // Group reads

@@ -393,6 +393,7 @@ module ladder_engine
 
   level_t [ENTRIES-1:0] work;
   logic [3:0]           work_count;
+  logic [ENTRIES-1:0]   tail_select;
   logic [3:0]           count_next;
   logic [ENTRIES-1:0]   valid_vec;
   logic                 row_ok;
@@ -411,8 +412,10 @@ module ladder_engine
 
   always_ff @(posedge clk) begin
     if (stage[S_READ]) begin
-      for (int i = 0; i < ENTRIES; i++)
-        valid_vec[i] <= 4'(i) < read_count;
+      for (int i = 0; i < ENTRIES; i++) begin
+        valid_vec[i]   <= 4'(i) < read_count;
+        tail_select[i] <= 4'(i + 1) == read_count;
+      end
       row_ok      <= row_ok_d;
       work_count  <= read_count;
       l_tail      <= shape_a.tail;
@@ -425,19 +428,23 @@ module ladder_engine
       fast_commit <= cleared || (flag_end && (read_refresh || flag_begin));
     end
 
-    if (stage[S_APPLY])
+    if (stage[S_APPLY]) begin
       work_count <= count_next;
+      for (int i = 0; i < ENTRIES; i++)
+        tail_select[i] <= 4'(i + 1) == count_next;
+    end
 
     // The SRAM is gone while this command waits for it, so it goes on
     // against an empty ladder.
     if (clear_now) begin
-      work_count <= '0;
-      valid_vec  <= '0;
-      row_ok     <= 1'b0;
-      l_levels   <= '0;
-      l_centered <= 1'b0;
-      l_stale    <= 1'b1;
-      l_refresh  <= 1'b0;
+      work_count  <= '0;
+      tail_select <= '0;
+      valid_vec   <= '0;
+      row_ok      <= 1'b0;
+      l_levels    <= '0;
+      l_centered  <= 1'b0;
+      l_stale     <= 1'b1;
+      l_refresh   <= 1'b0;
     end
   end
 
@@ -456,6 +463,7 @@ module ladder_engine
 
   logic                 rf_active;
   logic [SLOT_W-1:0]    rf_ladder;
+  logic [SLOTS-1:0]     rf_select;
   logic                 rf_has_target;
   logic [TICK_W-1:0]    rf_target;
 
@@ -746,8 +754,9 @@ module ladder_engine
       event_overflow <= 1'b0;
       event_below    <= 1'b0;
       event_empty    <= 1'b0;
-      level_changed  <= occupied || calc_occupied;
-      window_due     <= (occupied || calc_occupied) && (in_window || slot_hit);
+      // a reduce never occupies an empty level, so the compare is not needed
+      level_changed  <= occupied || (cmd_r.op != OP_REDUCE && qty_nonzero);
+      window_due     <= (occupied || (cmd_r.op != OP_REDUCE && qty_nonzero)) && (in_window || slot_hit);
       case (cmd_r.op)
         OP_ADD: begin
           new_qty        <= sum[QTY_W] ? '1 : sum[QTY_W-1:0];
@@ -1128,10 +1137,12 @@ module ladder_engine
 
     do_commit = stage[S_END] && touches && (record_changed || cleared || stale_end != l_stale);
 
+    // the last entry's position is kept one-hot beside the count, so the
+    // tail is an AND-OR of the working copy
     tail_end = '0;
     for (int i = 0; i < ENTRIES; i++)
-      if (4'(i + 1) == work_count)
-        tail_end = work[i].tick;
+      if (tail_select[i])
+        tail_end = tail_end | work[i].tick;
   end
 
   // ==========================================================================
@@ -1156,17 +1167,25 @@ module ladder_engine
   logic              give_up;
   logic [3:0]        install_count;
 
-  assign row_busy = stage[S_END] && level_op;
+  // The cache row is the command's in END of a level command. END follows
+  // APPLY alone in that case, so the flag is registered from APPLY.
+  logic              row_busy_d;
 
-  // The busy test of the refill's ladder is registered from the next busy
-  // ladder, so the refill's install sees one flip-flop. It lags a change of
-  // the refill's ladder by a cycle, which the refill never reads, because
-  // it installs only several states after it picks a ladder.
+  assign row_busy_d = stage[S_APPLY] && level_op && !rst;
+
+  always_ff @(posedge clk)
+    row_busy <= row_busy_d;
+
+  // The refill's permission to write is registered from the next busy
+  // ladder and the next row owner, so its install, give-up and count
+  // results start at flip-flops. The ladder test lags a change of the
+  // refill's ladder by a cycle, which the refill never reads, because it
+  // installs only several states after it picks a ladder.
   logic              busy_any;
   logic              busy_any_d;
   logic [SLOT_W-1:0] busy_ladder;
   logic [SLOT_W-1:0] busy_ladder_d;
-  logic              rf_ladder_busy;
+  logic              rf_free;
 
   always_comb begin
     busy_any_d    = busy_any;
@@ -1184,7 +1203,7 @@ module ladder_engine
   always_ff @(posedge clk) begin
     busy_any       <= busy_any_d;
     busy_ladder    <= busy_ladder_d;
-    rf_ladder_busy <= busy_any_d && busy_ladder_d == rf_ladder;
+    rf_free        <= !row_busy_d && !(busy_any_d && busy_ladder_d == rf_ladder);
   end
 
   assign rf_abort = stage[S_END] && (react_abort || (cleared && rf_active && rf_ladder == cmd_r.slot));
@@ -1203,8 +1222,7 @@ module ladder_engine
     .shape_count      (shape_b.count),
     .shape_tail       (shape_b.tail),
     .busy             (busy),
-    .ladder_busy      (rf_ladder_busy),
-    .row_busy         (row_busy),
+    .free             (rf_free),
     .sum_addr         (rf_sum_addr),
     .sum_req          (rf_sum_req),
     .sum_grant        (rf_sum_grant),
@@ -1230,6 +1248,7 @@ module ladder_engine
     .target_gone      (rf_gone),
     .active           (rf_active),
     .ladder           (rf_ladder),
+    .ladder_select    (rf_select),
     .has_target       (rf_has_target),
     .target           (rf_target),
     .install          (rf_install),
@@ -1321,10 +1340,8 @@ module ladder_engine
   // read waits out a fill write of its ladder, so no RAM sees a read and a
   // write of one word in a cycle.
   logic              background;
-  logic [SLOTS-1:0]  rf_select;
 
   assign background   = !accept && !clear_now;
-  assign rf_select    = SLOTS'(1) << rf_ladder;
 
   assign rf_bm_grant  = rf_bm_req && background && !bm_wr_en;
   assign ld_bm_grant  = ld_bm_req && background && !bm_wr_en && !rf_bm_req;
