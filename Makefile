@@ -91,6 +91,7 @@ PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
 pnr: $(SYNTH_DIR)/lob_top.json
 	@mkdir -p $(PNR_DIR)
+	sha256sum $(LPF) > $(PNR_DIR)/lpf.sha256
 	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
 	    --placer static --seed $(SEED) $(PRE_PLACE) --pre-route flow/dump_placement.py \

@@ -60,6 +60,16 @@ def main():
               f"(committed seed and at least one other must meet every clock)")
         failed += not closed
 
+    # one LPF for both grades, so the pinout carries over unchanged
+    digests = {}
+    for grade in args.grades:
+        for seed in SEEDS:
+            path = ROOT / f"build/pnr/g{grade}_s{args.slots}_seed{seed}_floorplan/lpf.sha256"
+            digests[(grade, seed)] = path.read_text().split()[0] if path.is_file() else None
+    same = None not in digests.values() and len(set(digests.values())) == 1
+    print(f"LPF of every run: {'identical' if same else 'missing or different'}")
+    failed += not same
+
     # every crossing listed and bounded in the routed delays of each seed
     for grade in args.grades:
         code = run(["make", "cdc", f"GRADE={grade}", f"SLOTS={args.slots}"],
