@@ -43,6 +43,10 @@ given for both, the margins of the two grades are equal.
      - sysCLOCK PLL, tDT
      - 45 % to 55 %
      - 45 % to 55 %
+   * - PLL output duty cycle with an even output divider
+     - none, estimate
+     - 50 %
+     - 50 %
    * - phase of ``tx_clk90`` against ``tx_clk`` at the DDR cells, PLL
        phase error and primary clock skew
      - none, estimate
@@ -56,7 +60,8 @@ given for both, the margins of the two grades are equal.
      - General I/O, tSU and tH
      - 0.0 ns, 2.7 ns
      - 0.0 ns, 3.0 ns
-   * - PIO input register setup and hold with input delay
+   * - PIO input register setup and hold with input delay, taken to be
+       DELAYG in ``SCLK_ZEROHOLD`` mode (59 taps as nextpnr writes it)
      - General I/O, tSU_DEL and tH_DEL
      - 1.2 ns, 0.0 ns
      - 1.33 ns, 0.0 ns
@@ -170,13 +175,14 @@ halves of ``rgmii_rx`` swapped.
 TXD[3:0] and TX_CTL leave ODDRX1F cells clocked by ``tx_clk``, with the low
 nibble and TX_EN in the first half period and the high nibble and TX_EN XOR
 TX_ER in the second. TXC leaves an ODDRX1F clocked by ``tx_clk90`` with
-D0 = 1 and D1 = 0, so it rises 2.0 ns after the data changes for the first
-half and falls 2.0 ns after the change for the second. The clock is
-centred by the FPGA, so the PHY's internal TX delay must be off. Both
-clocks come from one VCO through equal dividers, and their duty cycles are
-taken to track, so each TXC edge lies 2.0 ns after its data change. The
-next change follows one half period after the first, at least 3.6 ns at a
-duty cycle of 45 %.
+D0 = 1 and D1 = 0. The clock is centred by the FPGA, so the PHY's internal
+TX delay must be off. PLL B divides its 500 MHz VCO by 4 for both clocks
+and delays ``tx_clk90`` by one VCO period, so TXC rises 2.0 ns after the
+data changes for the first half and falls 2.0 ns after the change for the
+second. With an even divider each half period is two VCO periods, so the
+next data change follows 4.0 ns after the first. That duty cycle is the
+estimate of Section 2, because the datasheet gives 45 % to 55 % for every
+PLL output without naming the divider.
 
 The budget at the PHY pins is listed below.
 
@@ -188,7 +194,7 @@ The budget at the PHY pins is listed below.
      - Hold (ns)
    * - window at the FPGA pins
      - 2.0
-     - 3.6 - 2.0 = 1.6
+     - 4.0 - 2.0 = 2.0
    * - ODDRX1F output skew
      - -0.52
      - -0.52
@@ -203,32 +209,89 @@ The budget at the PHY pins is listed below.
      - -1.0
    * - Margin
      - 0.18
-     - -0.22
+     - 0.18
 
-The hold margin is -0.22 ns when the clock's duty cycle is at 45 %, and
-0.18 ns at 50 %. The short half period comes from the PLL output, whose
-divider of 5 is odd. A VCO of 500 MHz with dividers of 4 gives 125 MHz from
-an even divider and places the 90 degree output at exactly one VCO period,
-so ``pll_tx`` should be generated again with those settings once the duty
-cycle of odd dividers is confirmed from the datasheet. The skew figures
-then decide the margin, and they are the largest assumed items.
+The earlier PLL B divided a 625 MHz VCO by 5. An odd divider makes the two
+halves of the period unequal, and at the datasheet's 45 % the short half is
+3.6 ns, which leaves a hold window of 1.6 ns. The margins of both clock
+plans are listed below.
+
+.. list-table:: RGMII transmit margins by PLL B setting, both grades
+   :header-rows: 1
+
+   * - PLL B
+     - Duty cycle
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - VCO 625 MHz, dividers of 5
+     - 45 %, datasheet limit
+     - 0.18
+     - -0.22
+   * - VCO 500 MHz, dividers of 4
+     - 50 %, estimate
+     - 0.18
+     - 0.18
+
+If an even divider also reaches the 45 % limit, the hold margin falls back
+to -0.22 ns, so the duty cycle must be confirmed with the other ECP5
+figures. The skew figures then decide the margin, and they are the largest
+assumed items.
 
 5 USB FIFO Bridge
 =================
 
-``usb_bridge`` samples D[7:0], RXF# and TXE# in flip-flops with no logic in
-front, and drives RD#, WR#, OE# and D[7:0] straight from flip-flops, all on
-``usb_clk``, which is CLKOUT taken from its PCLK pin onto a primary clock.
-These flip-flops are not in the I/O cells. The packing reports of the four
-grade-8 seeds list I/O logic for the SRAM pins and the RGMII cells only,
-because nextpnr moves a register into an I/O cell only when it carries
-``syn_useioff``, which the bridge's registers do not. Each bridge pin path
-therefore contains fabric routing, whose longest figures in the routed logs
-are listed below. The output figure is the ``usb_clk -> <async>`` row, and
-the input figure is the ``<async> -> usb_clk`` row, whose longest path
-starts at ``reset_n`` and so bounds the bridge inputs from above.
+5.1 Pin Registers
+-----------------
 
-.. list-table:: Bridge pin paths in the routed logs, grade 8
+``usb_bridge`` registers the bridge pins in their I/O cells on ``usb_clk``,
+which is CLKOUT taken from its PCLK pin onto a primary clock. Each pin
+register carries ``syn_useioff``, which makes nextpnr pack it into the
+SIOLOGIC of its pin or stop with an error. The pin registers are listed
+below.
+
+.. list-table:: Bridge pin registers
+   :header-rows: 1
+
+   * - Pin
+     - Registers
+     - Placement
+   * - ``usb_d[7:0]``
+     - ``data_in``, ``data_out``
+     - I/O cell, input behind a DELAYG in ``SCLK_ZEROHOLD`` mode
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - ``rxf_seen``, ``txe_seen``
+     - I/O cell, behind a DELAYG in ``SCLK_ZEROHOLD`` mode
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - ``read_pin_n``, ``write_pin_n``, ``listen_pin_n``
+     - I/O cell
+   * - enable of ``usb_d[7:0]``
+     - ``usb_d_oe``
+     - fabric (Section 5.4)
+   * - ``usb_siwu_n``
+     - none
+     - tied high
+
+An output register may drive nothing but its pin, so the protocol logic
+reads its own copies of RD#, WR# and OE#. They are active high and load the
+same next value as the pin registers, because a copy of equal polarity
+would be merged with the pin register by synthesis. Every strobe and every
+sampled flag therefore changes at the same ``usb_clk`` edge as before the
+registers were moved, and the protocol is unchanged cycle for cycle.
+``data_out`` is loaded on every cycle with the byte that a write in that
+cycle presents. The two data registers of a pin share the reset mode and
+clock enable of their cell, so neither has a reset or an enable.
+
+5.2 Outputs
+-----------
+
+Before the registers were moved, each bridge pin path contained fabric
+routing. Its longest figures in the routed logs of the four grade-8 seeds
+of runs/006-g8-shorter-engine-decoder-paths.md are listed below. The output
+figure is the ``usb_clk -> <async>`` row, and the input figure is the
+``<async> -> usb_clk`` row, whose longest path starts at ``reset_n`` and so
+bounds the bridge inputs from above.
+
+.. list-table:: Bridge pin paths in the routed logs, fabric registers, grade 8
    :header-rows: 1
 
    * - Seed
@@ -248,17 +311,17 @@ starts at ``reset_n`` and so bounds the bridge inputs from above.
      - 5.90
 
 The output figure includes the 0.40 ns clock to output of the flip-flop,
-which the PIO figure already holds, so 5.63 ns of routing is added to tCO
-for the design as built. Grade 7 was not routed, and the grade-8 routing is
-used for it. The output budget at the bridge's pins is listed below, from a
+which tCO already holds, so 5.63 ns of routing is added to tCO for the
+fabric registers. Grade 7 was not routed, and the grade-8 routing stands
+for it. The output budget at the bridge's pins is listed below, from a
 CLKOUT edge at the bridge to the next.
 
 .. list-table:: Bridge outputs (RD#, WR#, OE#, D)
    :header-rows: 1
 
    * - Item
-     - As built, grade 8 (ns)
-     - As built, grade 7 (ns)
+     - Fabric registers, grade 8 (ns)
+     - Fabric registers, grade 7 (ns)
      - I/O registers, grade 8 (ns)
      - I/O registers, grade 7 (ns)
    * - CLKOUT period less the bridge's setup
@@ -292,18 +355,29 @@ CLKOUT edge at the bridge to the next.
      - 2.07
      - 1.37
 
-The hold margin of every output is at least the 0.6 ns of the two shortest
-traces, because the bridge needs no hold and tCO is not negative. The input
-budget at the FPGA's pins is listed below. Data reaches the FPGA pins 0.7 ns
-to 7.45 ns after the CLKOUT edge reaches the FPGA's clock pin, from the
-bridge's 1.0 ns to 7.15 ns and traces that differ by up to 0.3 ns.
+With the registers in the I/O cells the outputs meet the bridge's setup by
+2.07 ns on grade 8 and 1.37 ns on grade 7. The hold margin of every output
+is at least the 0.6 ns of the two shortest traces, because the bridge needs
+no hold and tCO is not negative.
+
+5.3 Inputs
+----------
+
+Each input passes a DELAYG in ``SCLK_ZEROHOLD`` mode before its register,
+for which nextpnr writes 59 taps into the cell. That mode is taken to be
+the input delay of the datasheet's tSU_DEL and tH_DEL rows (Section 2).
+Data reaches the FPGA pins 0.7 ns to 7.45 ns after the CLKOUT edge reaches
+the FPGA's clock pin, from the bridge's 1.0 ns to 7.15 ns and traces that
+differ by up to 0.3 ns. The input budget at the FPGA's pins is listed
+below. The fabric figures use the longest input path of the table in
+Section 5.2.
 
 .. list-table:: Bridge inputs (D, RXF#, TXE#)
    :header-rows: 1
 
    * - Item
-     - As built, grade 8 (ns)
-     - As built, grade 7 (ns)
+     - Fabric registers, grade 8 (ns)
+     - Fabric registers, grade 7 (ns)
      - I/O registers with input delay, grade 8 (ns)
      - I/O registers with input delay, grade 7 (ns)
    * - Setup: period less the latest data
@@ -337,19 +411,89 @@ bridge's 1.0 ns to 7.15 ns and traces that differ by up to 0.3 ns.
      - 0.7
      - 0.7
 
-As built, the bridge outputs miss the bridge's setup by 3.56 ns on grade 8
-and 4.26 ns on grade 7, because the pin registers lie in the fabric and
-their routing to the pads takes up to 5.63 ns. A strobe that misses its
-setup is taken one CLKOUT edge late, so RD# released late reads one byte
-more than the bridge counts. The input hold margin is -2.0 ns plus the
-fabric routing of each input, whose minimum nextpnr does not print, so it
-is unknown. The fix is to place every bridge pin register in its I/O cell,
-as the SRAM pins are (``syn_useioff``), with the input delay on D, RXF#
-and TXE#. That gives output setup margins of 2.07 ns and 1.37 ns, input
-setup margins of 8.02 ns and 7.89 ns and an input hold margin of 0.7 ns on
-grades 8 and 7. The turnaround of D between the bridge and the FPGA is not
-budgeted, because the bridge's output disable time is not among the
-assumed figures.
+With the delay the inputs have 8.02 ns and 7.89 ns of setup margin and
+0.7 ns of hold margin on grades 8 and 7. Without it the I/O register needs
+2.7 ns of hold on grade 8 and 3.0 ns on grade 7, and the hold margin would
+be -2.0 ns and -2.3 ns.
+
+5.4 Data Enable
+---------------
+
+The enable of D stays in the fabric. The top level writes ``usb_d`` as a
+tristate in RTL, and nextpnr drives the pad's active-low T input from the
+TBUF's enable through an inverter, so no register can be packed there. In
+a test design outside the repository, the bridge with BB pads and one
+active-low enable register per pin, ``nextpnr-ecp5 --pack-only`` packed
+those registers into the SIOLOGIC beside the data registers. They need an
+initial value of one, or the cell's tristate register starts at zero and
+drives the bus from configuration to the first clock edge. The enable
+rises one cycle after OE# rises and three cycles before the bridge first
+samples a written byte, and it falls two cycles before OE# falls again. At
+the pins D is therefore released at least 33.33 - 5.63 = 27.7 ns before
+OE# falls. The turnaround of D between the bridge and the FPGA is not
+budgeted, because the bridge's output enable and disable times are not
+among the assumed figures.
+
+5.5 Packing Check
+-----------------
+
+``make pack`` on 6ad3d1c with the changes of this work (grade 8) packs
+every bridge pin register into the SIOLOGIC of its pin. nextpnr prints one
+line for each cell, naming the first primitive packed into it, and the
+thirteen lines of the bridge pins are these.
+
+.. code-block:: text
+
+   Info: IOLOGIC component u_bridge.u_txe_delay connected to PIO Bel X85/Y0/PIOB
+   Info: IOLOGIC component u_bridge.u_rxf_delay connected to PIO Bel X85/Y0/PIOA
+   Info: IOLOGIC component u_bridge.g_data_delay[7].u_delay connected to PIO Bel X83/Y0/PIOB
+   ...
+   Info: IOLOGIC component u_bridge.g_data_delay[0].u_delay connected to PIO Bel X76/Y0/PIOA
+   Info: IOLOGIC component u_bridge.write_pin_n_TRELLIS_FF_Q connected to PIO Bel X96/Y0/PIOB
+   Info: IOLOGIC component u_bridge.read_pin_n_TRELLIS_FF_Q connected to PIO Bel X96/Y0/PIOA
+   Info: IOLOGIC component u_bridge.listen_pin_n_TRELLIS_FF_Q connected to PIO Bel X98/Y0/PIOA
+
+The data registers join the cell that their DELAYG opened and print no
+line of their own. The netlist that ``nextpnr-ecp5 --pack-only --write``
+gives for the same input was read to confirm them. Its cell settings for
+the bridge pins are listed below.
+
+.. list-table:: Bridge I/O cells after packing, grade 8
+   :header-rows: 1
+
+   * - Pins
+     - Input register
+     - Output register
+     - Delay taps
+     - Reset
+   * - ``usb_d[7:0]``
+     - FF
+     - FF, starts at 0
+     - 59
+     - none
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - FF
+     - none
+     - 59
+     - none
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - none
+     - FF, starts at 1
+     - 0
+     - none
+
+Synthesis folds the synchronous reset of RD#, WR# and OE# into their data
+inputs, so no cell uses its LSR input, and no register marked
+``syn_useioff`` is left in the fabric. The whole design packs with 58,873
+comb cells, 33,476 flip-flops and 19 SIOLOGIC cells, 13 of them for the
+bridge, against 58,878 comb cells and 33,494 flip-flops at 84937b7, whose
+RTL equals that of 6ad3d1c.
+
+nextpnr sets the reset mode and the clock enable of a cell from whichever
+of its registers it packs last, without a message. A cell whose registers
+differ in either therefore changes the behaviour of one of them silently.
+The packed netlist was read by hand for this document, and ``make pack``
+does not check it.
 
 6 Not Checked
 =============
@@ -359,6 +503,9 @@ from a copy of the datasheet, so every margin depends on their
 confirmation. nextpnr places the receive and transmit clocks on
 primary clock nets of its own choosing, and the datasheet figures hold for
 the vendor's clock routing, which was not compared. Grade 7 was not routed.
-The RGMII pin sites were not compared with the datasheet's PCLK pin list
-in this work (``make pins-check`` checks the LPF against the Trellis
-database).
+The design with the bridge registers in their I/O cells and the new PLL B
+was synthesized and packed for grade 8 only, and it was not placed and
+routed, so no routed figure of this document comes from it. The DELAYG taps
+were read from the packed netlist, not from a bitstream. The RGMII pin
+sites were not compared with the datasheet's PCLK pin list in this work
+(``make pins-check`` checks the LPF against the Trellis database).

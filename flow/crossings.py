@@ -191,7 +191,7 @@ COMBINATIONAL = BITWISE | {
 }
 
 
-KNOWN = COMBINATIONAL | {"$memrd_v2", "BB", "EHXPLLL", "$scopeinfo"}
+KNOWN = COMBINATIONAL | {"$memrd_v2", "BB", "DELAYG", "EHXPLLL", "$scopeinfo"}
 
 
 class Netlist:
@@ -276,6 +276,8 @@ class Netlist:
                 sys.exit(f"crossings: pad {name} has no top-level pin")
             pin, pin_index = self.pins[pad]
             return {(self.pin_domain(pin, pin_index), "pin", pin): f"{pin}[{pin_index}]"}, []
+        if kind == "DELAYG":
+            return {}, list(pins["A"])
         if kind == "EHXPLLL":
             if port != "LOCK":
                 sys.exit(f"crossings: clock output {name}.{port} is used as data")

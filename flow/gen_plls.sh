@@ -22,10 +22,12 @@ ecppll -n pll_book_g7 -i 25 --clkin_name clk_in \
     --clkout3 125 --phase3 63 --clkout3_name sram_capture_clk \
     --internal_feedback -f "$out/pll_book_g7.v"
 
-# publish transmit clock and its 90 degree copy
+# publish transmit clock and its 90 degree copy: VCO 500 MHz, CLKOP only
+# feeds back, so both outputs divide by 4 and keep a 50 % duty cycle
 ecppll -n pll_tx -i 25 --clkin_name clk_in \
-    -o 125 --clkout0_name tx_clk \
-    --clkout1 125 --phase1 90 --clkout1_name tx_clk90 \
+    -o 250 --clkout0_name vco_tap \
+    --clkout1 125 --clkout1_name tx_clk \
+    --clkout2 125 --phase2 90 --clkout2_name tx_clk90 \
     --internal_feedback -f "$out/pll_tx.v"
 
 for f in "$out/pll_book_g8.v" "$out/pll_book_g7.v" "$out/pll_tx.v"; do

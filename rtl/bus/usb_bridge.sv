@@ -99,33 +99,63 @@ module usb_bridge
   // ==========================================================================
   // FIFO port registers
   // ==========================================================================
-  // Inputs are sampled with no logic in front and strobes come straight from
-  // flops, so the outcome of a strobe is known one cycle after it. RD# stays
-  // low while the bytes received, plus one that may still arrive, are fewer
-  // than seven, which never reads beyond a command. WR# is pulsed on
-  // alternate cycles, because a byte presented before the outcome of the
-  // previous one is known could overtake it.
-  logic [7:0] data_in;
-  logic       rxf_seen;
-  logic       txe_seen;
-  logic       rd_seen;
-  logic       wr_seen;
-  logic       oe_seen;
+  // Every register marked syn_useioff is packed into the I/O cell of its pin.
+  // An output register may drive nothing but its pin, so the logic reads its
+  // own active-high copy of each strobe, loaded with the same next value. A
+  // copy of equal polarity would be merged with the pin register. The data
+  // enable stays in the fabric, because the top level writes the data pads as
+  // an RTL tristate, which leaves an inverter in front of the pad's T input.
+  (* syn_useioff *) logic [7:0] data_in;
+  (* syn_useioff *) logic       rxf_seen;
+  (* syn_useioff *) logic       txe_seen;
+  (* syn_useioff *) logic [7:0] data_out;
+  (* syn_useioff *) logic       read_pin_n;
+  (* syn_useioff *) logic       write_pin_n;
+  (* syn_useioff *) logic       listen_pin_n;
+
+  logic [7:0] data_delayed;
+  logic       rxf_delayed;
+  logic       txe_delayed;
+
+  logic       reading;
+  logic       writing;
+  logic       listening;
+  logic       read_next;
+  logic       write_next;
+  logic       listen_next;
+  logic       read_seen;
+  logic       write_seen;
+  logic       listen_seen;
   logic       got_byte;
   logic       put_byte;
+  logic [7:0] next_byte;
 
-  always_ff @(posedge usb_clk) begin
-    data_in  <= usb_d_in;
-    rxf_seen <= usb_rxf_n;
-    txe_seen <= usb_txe_n;
-    rd_seen  <= usb_rd_n;
-    wr_seen  <= usb_wr_n;
-    oe_seen  <= usb_oe_n;
+  // The inputs pass the fixed zero-hold delay of their I/O cells, because
+  // without it the input register needs more hold than the FIFO's earliest
+  // output change gives.
+`ifdef LOB_BEHAVIOURAL
+  // simulation defines LOB_BEHAVIOURAL, and this stands in for DELAYG
+  assign {txe_delayed, rxf_delayed, data_delayed} = {usb_txe_n, usb_rxf_n, usb_d_in};
+`else
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_data_delay
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (
+      .A (usb_d_in[bit_index]),
+      .Z (data_delayed[bit_index])
+    );
   end
 
-  assign got_byte   = !rd_seen && !rxf_seen;
-  assign put_byte   = !wr_seen && !txe_seen;
-  assign usb_siwu_n = 1'b1;
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A (usb_rxf_n), .Z (rxf_delayed));
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A (usb_txe_n), .Z (txe_delayed));
+`endif
+
+  always_ff @(posedge usb_clk) begin
+    data_in  <= data_delayed;
+    rxf_seen <= rxf_delayed;
+    txe_seen <= txe_delayed;
+  end
+
+  assign got_byte = read_seen && !rxf_seen;
+  assign put_byte = write_seen && !txe_seen;
 
   // ==========================================================================
   // Command state
@@ -144,12 +174,8 @@ module usb_bridge
   bridge_state_t state;
 
   initial begin
-    state     = B_START;
-    usb_rd_n  = 1'b1;
-    usb_wr_n  = 1'b1;
-    usb_oe_n  = 1'b1;
-    usb_d_oe  = 1'b0;
-    usb_d_out = '0;
+    state    = B_START;
+    usb_d_oe = 1'b0;
   end
 
   logic [55:0] command;
@@ -174,7 +200,74 @@ module usb_bridge
   assign is_write = opcode == OP_WRITE;
 
   assign count_next  = count + 3'(state == B_SEND ? put_byte : got_byte);
-  assign count_ahead = {1'b0, count_next} + 4'(!usb_rd_n);
+  assign count_ahead = {1'b0, count_next} + 4'(reading);
+
+  // ==========================================================================
+  // Strobes
+  // ==========================================================================
+  // RD# stays low while the bytes received, plus one that may still arrive,
+  // are fewer than seven, which never reads beyond a command. WR# is pulsed on
+  // alternate cycles, because a byte presented before the outcome of the
+  // previous one is known could overtake it. The outcome of a strobe is known
+  // one cycle after it, from the sampled flags.
+  always_comb begin
+    read_next   = state == B_RECEIVE && listen_seen && !rxf_seen && count_ahead < 4'd7;
+    write_next  = state == B_SEND && !writing && !txe_seen && count_next != 3'd5;
+    listen_next = listening;
+    if (state == B_START)
+      listen_next = 1'b1;
+    else if (state == B_RECEIVE && !reading && count_next == 3'd7)
+      listen_next = 1'b0;
+
+    if (rst) begin
+      read_next   = 1'b0;
+      write_next  = 1'b0;
+      listen_next = 1'b0;
+    end
+  end
+
+  // The data registers of a pin share its I/O cell, whose reset mode and
+  // clock enable are set once for the cell, so neither register has a reset
+  // or an enable. The output loads the next response byte on every cycle.
+  initial begin
+    read_pin_n   = 1'b1;
+    write_pin_n  = 1'b1;
+    listen_pin_n = 1'b1;
+    reading      = 1'b0;
+    writing      = 1'b0;
+    listening    = 1'b0;
+    data_out     = '0;
+  end
+
+  always_comb
+    case (count_next)
+      3'd0:    next_byte = response[39:32];
+      3'd1:    next_byte = response[31:24];
+      3'd2:    next_byte = response[23:16];
+      3'd3:    next_byte = response[15:8];
+      default: next_byte = response[7:0];
+    endcase
+
+  always_ff @(posedge usb_clk) begin
+    data_out <= next_byte;
+
+    read_pin_n   <= !read_next;
+    write_pin_n  <= !write_next;
+    listen_pin_n <= !listen_next;
+    reading      <= read_next;
+    writing      <= write_next;
+    listening    <= listen_next;
+
+    read_seen   <= reading;
+    write_seen  <= writing;
+    listen_seen <= listening;
+  end
+
+  assign usb_d_out  = data_out;
+  assign usb_rd_n   = read_pin_n;
+  assign usb_wr_n   = write_pin_n;
+  assign usb_oe_n   = listen_pin_n;
+  assign usb_siwu_n = 1'b1;
 
   // ==========================================================================
   // Bridge registers
@@ -233,17 +326,14 @@ module usb_bridge
   // Command sequence
   // ==========================================================================
   always_ff @(posedge usb_clk) begin
-    usb_rd_n   <= 1'b1;
-    usb_wr_n   <= 1'b1;
     start      <= '0;
     self_start <= 1'b0;
     timer      <= timer + 10'd1;
 
     case (state)
       B_START: begin
-        usb_oe_n <= 1'b0;
-        count    <= '0;
-        state    <= B_RECEIVE;
+        count <= '0;
+        state <= B_RECEIVE;
       end
 
       // Seven command bytes
@@ -251,12 +341,8 @@ module usb_bridge
         if (got_byte)
           command <= {command[47:0], data_in};
         count <= count_next;
-        if (!oe_seen && !rxf_seen && count_ahead < 4'd7)
-          usb_rd_n <= 1'b0;
-        if (usb_rd_n && count_next == 3'd7) begin
-          usb_oe_n <= 1'b1;
-          state    <= B_EXECUTE;
-        end
+        if (!reading && count_next == 3'd7)
+          state <= B_EXECUTE;
       end
 
       // Bridge register or target access, with the data bus taken over
@@ -319,11 +405,7 @@ module usb_bridge
       // Five response bytes, most significant first
       B_SEND: begin
         count <= count_next;
-        if (usb_wr_n && !txe_seen && count_next != 3'd5) begin
-          usb_wr_n  <= 1'b0;
-          usb_d_out <= response[39 - 8 * count_next -: 8];
-        end
-        if (usb_wr_n && count_next == 3'd5) begin
+        if (!writing && count_next == 3'd5) begin
           usb_d_oe <= 1'b0;
           state    <= B_RELEASE;
         end
@@ -334,9 +416,6 @@ module usb_bridge
     endcase
 
     if (rst) begin
-      usb_rd_n   <= 1'b1;
-      usb_wr_n   <= 1'b1;
-      usb_oe_n   <= 1'b1;
       usb_d_oe   <= 1'b0;
       start      <= '0;
       self_start <= 1'b0;
@@ -350,3 +429,17 @@ module usb_bridge
   end
 
 endmodule
+
+`ifndef LOB_BEHAVIOURAL
+// Port list of the ECP5 input delay for the elaboration that precedes
+// synthesis. DEL_VALUE is left out on purpose, because a declared default
+// reaches nextpnr as an explicit value of zero taps and overrides DEL_MODE.
+(* blackbox *)
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED"
+) (
+  input  wire A,
+  output wire Z
+);
+endmodule
+`endif

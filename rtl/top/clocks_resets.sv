@@ -88,8 +88,11 @@ module clocks_resets #(
     );
   end
 
+  logic tx_vco_tap;
+
   pll_tx u_pll_tx (
     .clk_in   (clk_25m),
+    .vco_tap  (tx_vco_tap),
     .tx_clk   (tx_clk),
     .tx_clk90 (tx_clk90),
     .locked   (tx_locked)

@@ -6,14 +6,16 @@
 module pll_tx
 (
     input clk_in, // 25 MHz, 0 deg
+    output vco_tap, // 250 MHz, 0 deg
     output tx_clk, // 125 MHz, 0 deg
     output tx_clk90, // 125 MHz, 90 deg
     output locked
 );
 wire clkfb;
 (* FREQUENCY_PIN_CLKI="25" *)
-(* FREQUENCY_PIN_CLKOP="125" *)
+(* FREQUENCY_PIN_CLKOP="250" *)
 (* FREQUENCY_PIN_CLKOS="125" *)
+(* FREQUENCY_PIN_CLKOS2="125" *)
 (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
 EHXPLLL #(
         .PLLRST_ENA("DISABLED"),
@@ -26,21 +28,26 @@ EHXPLLL #(
         .OUTDIVIDER_MUXD("DIVD"),
         .CLKI_DIV(1),
         .CLKOP_ENABLE("ENABLED"),
-        .CLKOP_DIV(5),
-        .CLKOP_CPHASE(2),
+        .CLKOP_DIV(2),
+        .CLKOP_CPHASE(0),
         .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"),
-        .CLKOS_DIV(5),
-        .CLKOS_CPHASE(3),
-        .CLKOS_FPHASE(2),
+        .CLKOS_DIV(4),
+        .CLKOS_CPHASE(0),
+        .CLKOS_FPHASE(0),
+        .CLKOS2_ENABLE("ENABLED"),
+        .CLKOS2_DIV(4),
+        .CLKOS2_CPHASE(1),
+        .CLKOS2_FPHASE(0),
         .FEEDBK_PATH("INT_OP"),
-        .CLKFB_DIV(5)
+        .CLKFB_DIV(10)
     ) pll_i (
         .RST(1'b0),
         .STDBY(1'b0),
         .CLKI(clk_in),
-        .CLKOP(tx_clk),
-        .CLKOS(tx_clk90),
+        .CLKOP(vco_tap),
+        .CLKOS(tx_clk),
+        .CLKOS2(tx_clk90),
         .CLKFB(clkfb),
         .CLKINTFB(clkfb),
         .PHASESEL0(1'b0),
