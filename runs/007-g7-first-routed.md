@@ -63,6 +63,12 @@ publish FIFO's read side a registered pop. The placement picture of
 seed 1 is runs/007-g7-placement-seed1.png, coloured as in
 runs/003-g8-first-routed.md.
 
+## Crossings
+
+`make crossings` on the four logs bounds every clock pair within one
+period of the faster clock. The least slack is 4.52 ns, from usb_clk to
+feed_rxc[0].
+
 ## Not checked
 
-Hold and the crossing bounds of these runs were not checked.
+Hold was not checked.
