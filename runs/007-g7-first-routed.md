@@ -66,8 +66,8 @@ runs/003-g8-first-routed.md.
 ## Crossings
 
 `make crossings` on the four logs bounds every clock pair within one
-period of the faster clock. The least slack is 4.52 ns, from usb_clk to
-feed_rxc[0].
+period of the faster clock. The least slack is 3.71 ns, from book_clk to
+feed_rxc[0], a path into a reset synchronizer.
 
 ## Not checked
 
