@@ -437,7 +437,9 @@ The SRAM controller's counters are listed below, at offsets from 0x8000.
    * - 0x013
      - ``PARITY_ERRORS``
      - R
-     -
+     - words read from the array with a parity error in any byte, for
+       message reads, refill reads and window fills. A read answered by
+       forwarding inside the controller is not checked.
 
 3.7 Publish Registers
 ---------------------
@@ -629,7 +631,20 @@ listed below.
 
 The SRAM port drives a pipelined no-turnaround synchronous SRAM. The clock
 is ``sram_clk`` forwarded through an output DDR cell, and every other
-output and input is registered in its I/O cell. The ports are listed below.
+output and input is registered in its I/O cell. ``sram_adv_ld_n``,
+``sram_bw_n`` and ``sram_zz`` are held low and ``sram_oe_n`` is low out of
+reset, so every SRAM clock edge with ``sram_ce_n`` low takes a new access.
+Write data is driven on ``sram_dq`` for the edge two edges after its
+address, and read data is taken from the SRAM at the edge two edges after
+its address.
+
+Between a read and a following write, and between a write and a following
+read, the controller issues one deselect cycle, with ``sram_ce_n`` high.
+Two accesses taken at adjacent SRAM clock edges therefore always have the
+same ``sram_we_n``, and a DQ cycle with no driver separates the drive of the
+SRAM and the drive of the FPGA. Accesses in the same direction may follow
+each other at every edge. The timing of the port is derived in "SRAM
+Interface Timing Budget". The ports are listed below.
 
 .. list-table:: SRAM ports
    :header-rows: 1

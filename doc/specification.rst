@@ -578,9 +578,13 @@ and writes, and a separate queue for fill reads. A fill read is issued only
 after every write that its engine posted before the fill was requested. A
 read returns the data of the latest write to its address accepted before it
 from the same engine, forwarded inside the controller where the SRAM has
-not yet stored it. A parity error on a read is counted
-(``PARITY_ERRORS``), and the side is set stale until its next refresh
-because its quantity cannot be trusted.
+not yet stored it. A parity error on a message read, a refill read or a
+window fill is counted (``PARITY_ERRORS``), and the side is set stale until
+its next refresh because its quantity cannot be trusted. A fill whose word
+fails parity is never installed. Its slot keeps its old tag, so the tick
+stays on the SRAM path, and the loader reports the error with the ladder
+number, which sets the side stale in the same way as a message read. A
+refill or fill error takes effect once no command holds the ladder.
 
 7.4 Best-Level Cache and Refill
 -------------------------------
@@ -826,7 +830,7 @@ each side at one sequence point. The events below change the flags.
      - set
      - cancelled
    * - SRAM parity error
-     - the side of the read
+     - the side of the read or fill
      - unchanged
      - set
      - cancelled
@@ -983,10 +987,16 @@ counts the main histogram only, in 64 bins of one book cycle.
 
 The SRAM is a 512K x 36 pipelined, no-turnaround (ZBT-type) synchronous
 SRAM at 3.3 V with two cycles of read latency, clocked at 125 MHz. The
-controller issues one access per ``sram_clk`` cycle and turns the data bus
-around with no idle cycle, as the device allows. The datasheet figures used
-for the interface budget are listed below. They are assumed values for a
-200 MHz speed bin and must be replaced by those of the fitted part.
+controller issues at most one access per ``sram_clk`` cycle. Between a read
+and a following write, and between a write and a following read, it issues
+one deselect cycle (no access, CE# high) on the address and control pins,
+so that a DQ cycle with no driver separates the drive of the SRAM and the
+drive of the FPGA. Accesses in the same direction follow each other with no
+idle cycle. A read on an engine's message port goes ahead of the posted
+writes of the other engines, and the engines otherwise take turns. The
+datasheet figures used for the interface budget are listed below. They are
+assumed values for a 200 MHz speed bin and must be replaced by those of the
+fitted part.
 
 .. list-table:: SRAM timing, assumed
    :header-rows: 1
@@ -1013,20 +1023,58 @@ leaves 6.2 ns for the skew of the FPGA's output registers, the forwarded
 clock and the board. Read data is valid at the device from 3.1 ns to 9.0 ns
 after its clock, a window of 5.9 ns, and the phase of the capture clock is
 placed inside it after the I/O delays of the routed design and the board are
-added.
+added. The capture clock lags ``sram_clk`` by 45 degrees on both grades.
+Every margin of the interface, the turnaround in both directions included,
+is derived in "SRAM Interface Timing Budget", Sections 4 to 7.
 
 The message load is derived from the worst case, all traffic of both
 segments on two sides at the rate inside a datagram. Each message causes at
 most one read and one write. The load is therefore at most 7.8 million reads
 and 7.8 million writes a second, 15.6 million accesses of 125 million, or
 12.5 %. Refill reads are not included. Even if every message also started a
-refill read from the SRAM, the load would be 18.75 %. The recenter loader
-takes the rest at the lowest priority, at least 109 million accesses a
-second under the full message load, enough for a whole window of 512
-occupied levels in 4.7 µs. The loader's own fill list is slower than that
-(Section 7.2). A slow load delays only the on-chip hits of its own ladder.
-The address space holds 524,288 words, of which 393,216 are used with 24
-instruments per segment and 425,984 with 26.
+refill read from the SRAM, the load would be 18.75 %.
+
+A deselect costs one cycle at each change of direction. Every change has a
+write on one side of it, so there are at most two deselects per write,
+15.6 million cycles a second or another 12.5 % of the bandwidth, whatever
+the reads are. The message load with its deselects is therefore at most
+25 %, and 31.25 % if every message also started a refill read. The budget
+is listed below.
+
+.. list-table:: SRAM cycles under the full message load
+   :header-rows: 1
+
+   * - Use
+     - Million cycles a second
+     - Share
+   * - message reads and writes
+     - 15.6
+     - 12.5 %
+   * - deselects, at most two per write
+     - 15.6
+     - 12.5 %
+   * - refill reads, at most one per message
+     - 7.8
+     - 6.25 %
+   * - left for the recenter loader
+     - 85.9
+     - 68.75 %
+
+The recenter loader takes the rest at the lowest priority, at least 85.9
+million accesses a second under the full message load with refills, enough
+for a whole window of 512 occupied levels in 6.0 µs. The loader's own fill
+list is slower than that (Section 7.2). A slow load delays only the on-chip
+hits of its own ladder. The address space holds 524,288 words, of which
+393,216 are used with 24 instruments per segment and 425,984 with 26.
+
+The deselect does not lengthen a message read that meets no other traffic,
+because its engine's own write of the previous command is presented at least
+three book cycles earlier. Contention can delay the read by the accesses
+ahead of it and the deselects among them. The room that the 18-cycle service
+leaves for that delay, and the longest service measured under a flood of
+both segments (16 book cycles, as before the deselect), are given in "SRAM
+Interface Timing Budget", Section 10. The worst case of contention is not
+derived there.
 
 14 Resets
 =========

@@ -6,17 +6,16 @@ SRAM Interface Timing Budget
 ========
 
 The SRAM controller drives a 512K x 36 pipelined no-turnaround synchronous
-SRAM at 3.3 V from the right-side banks 2 and 3. It issues one access per
-``sram_clk`` cycle at 125 MHz on both grades. Every address and control
-output, every data output, every data output enable and every data input is
-registered in the I/O cell of its pin, clocked by ``sram_clk``, so its delay
-to or from the pad is fixed by the cell and not by placement. The SRAM clock
-is ``sram_capture_clk`` forwarded through an ODDRX1F with D0 low and D1 high,
-so it rises on the falling edge of ``sram_capture_clk``. With the PLL
-wrappers as generated, ``sram_capture_clk`` lags ``sram_clk`` by 67.5 degrees
-(1.5 ns) on grade 8, the SRAM clock rises 5.5 ns after ``sram_clk``, and
-every output changes 2.5 ns after an SRAM clock edge. On grade 7 the phase is
-63 degrees (1.4 ns), and the outputs change 2.6 ns after an SRAM clock edge.
+SRAM at 3.3 V from the right-side banks 2 and 3. It issues at most one
+access per ``sram_clk`` cycle at 125 MHz on both grades. Every address and
+control output, every data output, every data output enable and every data
+input is registered in the I/O cell of its pin, clocked by ``sram_clk``, so
+its delay to or from the pad is fixed by the cell and not by placement. The
+SRAM clock is ``sram_capture_clk`` forwarded through an ODDRX1F with D0 low
+and D1 high, so it rises on the falling edge of ``sram_capture_clk``. With
+the PLL wrappers as generated, ``sram_capture_clk`` lags ``sram_clk`` by
+45 degrees (1.0 ns) on both grades, the SRAM clock rises 5.0 ns after
+``sram_clk``, and every output changes 3.0 ns after an SRAM clock edge.
 
 The DQ pads are instantiated as BB cells, so that each pin's active-low
 enable register drives the pad's T input with no inverter and is packed into
@@ -30,7 +29,7 @@ has constant data inputs, so the relation between the two clocks is fixed by
 the PLL and enters only the pin budget below. Both clocks come from one VCO,
 with divider 6 at 750 MHz on grade 8 and 5 at 625 MHz on grade 7, and the
 phase of ``sram_capture_clk`` is set in steps of 1/8 VCO period (0.167 ns and
-0.2 ns).
+0.2 ns). 45 degrees is 6 steps on grade 8 and 5 steps on grade 7.
 
 2 Access Timing
 ===============
@@ -50,7 +49,7 @@ SRAM clock edge that takes the address.
      -
    * - address and control leave the I/O cells
      - c
-     - n, 6.0 ns later
+     - n, 5.0 ns later
    * - write data leaves the I/O cells with its enable
      - c + 2
      - n + 2 takes the write data
@@ -64,14 +63,23 @@ SRAM clock edge that takes the address.
      - c + 4
      -
 
+Between a read and a following write, and between a write and a following
+read, the controller issues one deselect cycle, with CE# high, on the
+address and control pins. ADV/LD# is held low, so every SRAM edge with CE#
+low takes a new access, and two accesses taken at adjacent SRAM edges always
+have the same WE#. An access granted right after one in the other
+direction is taken from its queue as usual, held in a register for one
+cycle and issued in the next, in which nothing else is granted. Accesses in
+the same direction follow each other with no idle cycle.
+
 The SRAM stores a write when its data arrives at edge n + 2 and reads its
 array at the edge that takes a read's address. A read whose address is taken
-at edge n + 1 or n + 2 after a write to the same word at edge n therefore
-misses the write. The controller returns the data of the younger such write
-for both distances and relies on no forwarding inside the device. A read at
-edge n + 3 or later finds the word in the array. Fill reads are forwarded in
-the same way, because the fill barrier orders a fill only after the issue of
-an earlier write, not after its storage.
+at edge n + 2 after a write to the same word at edge n therefore misses the
+write, and the deselect rules out a read at edge n + 1. The controller
+returns the data of that write and relies on no forwarding inside the
+device. A read at edge n + 3 or later finds the word in the array. Fill
+reads are forwarded in the same way, because the fill barrier orders a fill
+only after the issue of an earlier write, not after its storage.
 
 3 Assumed Figures
 =================
@@ -164,18 +172,18 @@ R min = 3.3 ns and R max = 6.5 ns.
 The forwarded clock and the outputs leave identical I/O cells on the same
 clock tree, so their clock to pad delays cancel and only their skew enters.
 An output changes θ = 8.0 ns - φ after an SRAM edge, where φ is the delay
-of the SRAM clock behind ``sram_clk`` (5.5 ns at 67.5 degrees). The budget at
+of the SRAM clock behind ``sram_clk`` (5.0 ns at 45 degrees). The budget at
 the SRAM pins is listed below.
 
-.. list-table:: Output budget at 67.5 degrees
+.. list-table:: Output budget at 45 degrees
    :header-rows: 1
 
    * - Item
      - Setup (ns)
      - Hold (ns)
    * - window after or before the SRAM edge
-     - 5.5
-     - 2.5
+     - 5.0
+     - 3.0
    * - output skew
      - -0.4
      - -0.4
@@ -189,8 +197,8 @@ the SRAM pins is listed below.
      - -1.4
      - -0.4
    * - Margin
-     - 3.4
-     - 1.4
+     - 2.9
+     - 1.9
 
 5 Read Capture
 ==============
@@ -207,12 +215,50 @@ edge c + 3, 24.0 ns. The margins are derived below.
     hold margin  = (16.0 + φ + R min + tOH) - 24.0 - 0.3 hold - 0.2 edge error
 
 With the assumed figures the read setup margin is 6.0 ns - φ and the read
-hold margin is φ - 4.2 ns, and the output margins of Section 4 are
-φ - 2.1 ns and 6.9 ns - φ. At 90 degrees the read has no setup margin at the
-slow corner. An earlier phase moves the SRAM clock, and with it the read
-window, earlier against the sampling edge, and it moves the outputs later
-after the SRAM edge. The margins against the phase are listed below, with the
-bus turnaround overlaps of Section 6, which grow as the phase falls.
+hold margin is φ - 4.2 ns. An earlier phase moves the SRAM clock, and with
+it the read window, earlier against the sampling edge, and it moves the
+outputs later after the SRAM edge.
+
+6 Bus Turnaround
+================
+
+For a write whose address is taken at edge n, the FPGA drives DQ from θ
+after edge n + 1 to θ after edge n + 2, because the enable leaves the I/O
+cell with the data. For a read taken at edge n, the SRAM drives DQ from tCLZ
+after edge n + 1 until at most tCHZ after edge n + 2. The deselect of
+Section 2 puts one SRAM edge between a read and a write, so a DQ cycle with
+no driver separates the drive of the SRAM and the drive of the FPGA.
+
+A write at edge n followed by a read at edge n + 2 needs the FPGA to release
+DQ before the SRAM drives it from tCLZ after edge n + 3. A read at edge n
+followed by a write at edge n + 2 needs the SRAM to release DQ, at most
+tCHZ after edge n + 2, before the FPGA drives it from θ after edge n + 3.
+The FPGA's drive is taken at its latest or earliest with the output skew,
+the capture clock edge error and the clock trace against the data trace,
+0.7 ns in all, as in Section 4. The margins are derived below, with times
+counted from edge n + 2.
+
+::
+
+    write then read margin = (8.0 + tCLZ) - (θ + 0.7)          = φ + 0.3
+    read then write margin = (8.0 + θ - 0.7) - tCHZ            = 12.3 - φ
+
+At 45 degrees the margins are 5.3 ns and 7.3 ns. Without the deselect, a
+write at edge n and a read at edge n + 1 leave the FPGA driving until θ
+after edge n + 2 while the SRAM starts at tCLZ after that edge, and a read
+at edge n and a write at edge n + 1 let the FPGA start at θ after edge
+n + 2 while the SRAM drives until tCHZ after it. The margins would then be
+φ - 7.7 ns and 4.3 ns - φ, an overlap at every phase of Section 7. The
+previous revision of this budget issued reads and writes back to back and
+quoted the overlaps for the nominal θ alone, 1.5 ns and 0.5 ns at
+67.5 degrees.
+
+7 Capture Phase
+===============
+
+The margins against the phase of ``sram_capture_clk`` are listed below.
+The phases shown are steps of the grade 8 VCO (7.5 degrees), of the grade 7
+VCO (9 degrees), or both.
 
 .. list-table:: Margins against the phase of ``sram_capture_clk``
    :header-rows: 1
@@ -223,103 +269,123 @@ bus turnaround overlaps of Section 6, which grow as the phase falls.
      - Output hold
      - Read setup
      - Read hold
-     - Write then read overlap
-     - Read then write overlap
-   * - 45 degrees (1.0 ns)
+     - Write then read
+     - Read then write
+   * - 37.5 degrees (0.83 ns), grade 8
+     - 4.83 ns
+     - 2.73 ns
+     - 2.07 ns
+     - 1.17 ns
+     - 0.63 ns
+     - 5.13 ns
+     - 7.47 ns
+   * - 45 degrees (1.0 ns), both grades
      - 5.0 ns
      - 2.9 ns
      - 1.9 ns
      - 1.0 ns
      - 0.8 ns
-     - 2.0 ns
-     - none
-   * - 52.5 degrees (1.17 ns)
+     - 5.3 ns
+     - 7.3 ns
+   * - 52.5 degrees (1.17 ns), grade 8
      - 5.17 ns
      - 3.07 ns
      - 1.73 ns
      - 0.83 ns
      - 0.97 ns
-     - 1.83 ns
-     - 0.17 ns
+     - 5.47 ns
+     - 7.13 ns
+   * - 54 degrees (1.2 ns), grade 7
+     - 5.2 ns
+     - 3.1 ns
+     - 1.7 ns
+     - 0.8 ns
+     - 1.0 ns
+     - 5.5 ns
+     - 7.1 ns
    * - 63 degrees (1.4 ns), grade 7
      - 5.4 ns
      - 3.3 ns
      - 1.5 ns
      - 0.6 ns
      - 1.2 ns
-     - 1.6 ns
-     - 0.4 ns
+     - 5.7 ns
+     - 6.9 ns
    * - 67.5 degrees (1.5 ns), grade 8
      - 5.5 ns
      - 3.4 ns
      - 1.4 ns
      - 0.5 ns
      - 1.3 ns
-     - 1.5 ns
-     - 0.5 ns
-   * - 90 degrees (2.0 ns)
+     - 5.8 ns
+     - 6.8 ns
+   * - 90 degrees (2.0 ns), both grades
      - 6.0 ns
      - 3.9 ns
      - 0.9 ns
      - 0.0 ns
      - 1.8 ns
-     - 1.0 ns
-     - 1.0 ns
+     - 6.3 ns
+     - 6.3 ns
 
-The read margins are equal at φ = 5.1 ns (49.5 degrees), 0.9 ns each, but
-that phase adds 0.4 ns of contention on every write followed by a read. The
-phase is set to 67.5 degrees on grade 8, 9 steps of its VCO, which leaves at
-least 0.5 ns on every edge while a write followed by a read overlaps by
-1.5 ns. Each earlier step adds 0.17 ns to both the read setup margin and that
-overlap. On grade 7 the nearest steps are 63 and 72 degrees (1.4 ns and
-1.6 ns), which give read setup margins of 0.6 ns and 0.4 ns, so grade 7 uses
-63 degrees, 7 steps of its VCO. The figures must be replaced by those of the
-fitted parts and the board, and the phase chosen again from this table.
+With the deselect, the turnaround no longer limits the phase, and the two
+read margins decide it. They are equal at φ = 5.1 ns (49.5 degrees), 0.9 ns
+each. The phase is set to 45 degrees on both grades, 6 steps of the grade 8
+VCO and 5 steps of the grade 7 VCO, which leaves 0.8 ns or more on every
+edge and gives the read setup, the margin that depends on the slow corner,
+the larger share. 52.5 degrees on grade 8 would raise the smallest margin
+by 0.03 ns, less than the precision of the assumed figures, and 45 degrees
+keeps the pin timing of the two grades the same. The margins before and
+after this change are listed below.
 
-The same check was run in simulation with the controller's pipeline, a
-pipelined SRAM model with the figures of Section 3 and transport delays for
-the board. It passed at R = 3.3 ns and R = 6.5 ns at both 67.5 and 90
-degrees, and it failed, as it must, at R = 7.9 ns and at R = 0.8 ns. The
-simulation has no input register setup and no edge error, so it shows the
-window and the cycle alignment, and the margins come from the table above.
-
-6 Bus Turnaround
-================
-
-The controller issues reads and writes back to back with no idle cycle. A
-write followed by a read needs the FPGA to release DQ after tH and before the
-SRAM drives at tCLZ, both counted from the same SRAM edge. That window is
-0.6 ns wide and no single clock phase meets it. A read followed by a write
-needs the FPGA to drive no earlier than tCHZ. The enable leaves the I/O cell
-with the data, so the FPGA starts and stops driving θ after an SRAM edge. The
-overlaps at the SRAM pins on grade 8 are listed below.
-
-.. list-table:: Turnaround overlap at 67.5 degrees
+.. list-table:: Margins before and after the deselect and the phase change
    :header-rows: 1
 
-   * - Sequence
-     - FPGA drive ends or starts
-     - SRAM drive starts or ends
-     - Overlap
-   * - write then read
-     - 2.5 ns
-     - 1.0 ns
+   * - Margin
+     - Grade 8 at 67.5 degrees, no deselect
+     - Grade 7 at 63 degrees, no deselect
+     - Both grades at 45 degrees, with deselect
+   * - output setup
+     - 3.4 ns
+     - 3.3 ns
+     - 2.9 ns
+   * - output hold
+     - 1.4 ns
      - 1.5 ns
-   * - read then write
-     - 2.5 ns
-     - 3.0 ns
+     - 1.9 ns
+   * - read setup
      - 0.5 ns
+     - 0.6 ns
+     - 1.0 ns
+   * - read hold
+     - 1.3 ns
+     - 1.2 ns
+     - 0.8 ns
+   * - write then read
+     - -2.2 ns
+     - -2.3 ns
+     - 5.3 ns
+   * - read then write
+     - -1.2 ns
+     - -1.1 ns
+     - 7.3 ns
 
-With the enable register in the fabric the write followed by a read
-overlapped by 3.0 ns at 90 degrees, because the enable path added up to
-2.0 ns, and a read followed by a write had none. On grade 7 the overlaps are
-1.6 ns and 0.4 ns. Both are contention between two 3.3 V drivers at a change
-of bus direction. Only an idle cycle between the two accesses removes them,
-and the controller does not insert one. The write data of a write that
-follows a read reaches the pins together with its enable, so the output
-budget of Section 4 applies to it.
+Every figure of this document rests on the assumed figures of Section 3.
+They must be replaced by those of the fitted parts and the board, and the
+phase chosen again from this table.
 
-7 Clocks
+A check in simulation with the controller's pipeline, a pipelined SRAM model
+with the figures of Section 3 and transport delays for the board passed at
+R = 3.3 ns and R = 6.5 ns at 67.5 and 90 degrees, and failed, as it must, at
+R = 7.9 ns and at R = 0.8 ns. It ran before the deselect and the move to
+45 degrees and was not repeated. The top-level testbench runs the
+controller at 45 degrees with R = 4.8 ns (3.2 ns out and 1.6 ns back). Its
+SRAM model reports the controller driving DQ in a read data cycle, sampled
+at each falling clock edge, and has no setup, hold, low-Z or high-Z timing,
+so it shows the cycle alignment, and the margins come from the tables
+above.
+
+8 Clocks
 ========
 
 The unit was placed and routed out of context with its pins in I/O cells at
@@ -349,7 +415,57 @@ constraints of the device, the unit meets ``sram_clk`` at 154 MHz and
 enable registers in the fabric and the capture clock at 90 degrees, and they
 were not repeated after either change.
 
-8 Resets
+``make ooc UNIT=sram_ctrl`` stops in packing, because nextpnr accepts the
+ODDRX1F of the forwarded clock out of context only on a top-level output and
+cannot pack the pin registers into I/O cells. The unit was therefore timed
+with its behavioural pin registers in the fabric. It was synthesized with
+``read_slang -D LOB_BEHAVIOURAL`` and ``synth_ecp5 -nowidelut``, the
+``syn_useioff`` attributes were removed with ``setattr -unset syn_useioff``,
+and it was placed and routed with ``nextpnr-ecp5 --out-of-context --freq 125
+--placer static``. The results at 54d45d6 and with the changes of this work
+are listed below.
+
+.. list-table:: Maximum frequency with the pin registers in the fabric
+   :header-rows: 1
+
+   * - Source
+     - Grade
+     - Seed
+     - ``sram_clk``
+     - ``book_clk``
+   * - 54d45d6
+     - 8
+     - 1
+     - 179.0 MHz
+     - 144.8 MHz
+   * - 54d45d6
+     - 7
+     - 1
+     - 170.4 MHz
+     - 139.8 MHz
+   * - with the deselect and the read priority
+     - 8
+     - 1, 2, 3
+     - 168.4, 166.9 and 163.5 MHz
+     - 148.6, 155.0 and 164.6 MHz
+   * - with the deselect and the read priority
+     - 7
+     - 1
+     - 144.8 MHz
+     - 134.1 MHz
+
+A first version held the grant itself for the turnaround, so the queue take
+waited for the direction compare. It reached 161.1 and 148.9 MHz on grade 8
+(seeds 1 and 2) and failed on grade 7 at 122.2 MHz (seed 1), on a path from
+a queue head through the direction compare and the take into the read
+address of a queue RAM. The access is now taken from its queue as usual and
+held in its own register, as described in Section 2. The longest
+``sram_clk`` path on grade 7 now runs into the grant registers through the
+response credit, the read priority and the round robin, 6.9 ns against the
+8.0 ns period. The pin registers are not in their I/O cells in these runs,
+so the full-design run must confirm the paths into them.
+
+9 Resets
 ========
 
 While ``rst_sram`` is asserted, CE#, WE# and OE# are high, DQ is released and
@@ -361,8 +477,8 @@ an ``sram_clk`` reset in any case. A ``book_clk`` reset alone stops the issue
 of new accesses and lets the accesses already on the pins complete, so it
 never cuts a write.
 
-9 Round Trip
-============
+10 Round Trip
+=============
 
 The round trip of a message read runs from the ``book_clk`` edge that accepts
 the request to the ``book_clk`` edge at which the engine takes the response.
@@ -389,6 +505,58 @@ are listed below.
 The round trip consists of two synchronizer stages into ``sram_clk``, the
 registered grant, the address cycle, three cycles to the input registers, the
 write into the response crossing and two synchronizer stages into
-``book_clk``. The engine's 18 book cycles for an SRAM-path message include
-this round trip. Contention for the SRAM adds one ``sram_clk`` cycle for each
-access that the arbiter takes ahead of the read.
+``book_clk``. These figures were taken before the deselect was added. With
+no other traffic the deselect leaves them unchanged, because an engine posts
+the write of one command in its last cycle and presents the read of the next
+three book cycles later at the earliest, which is at least 4 ``sram_clk``
+cycles and leaves idle cycles between the two on the pins.
+
+The engine's 18 book cycles for an SRAM-path command include this round
+trip. An SRAM-path command with no contention is served in 15 book cycles
+on grade 8 in simulation, so its other stages take 7 book cycles. It takes
+14 book cycles on grade 7 by the same count, and one more on either grade
+with a synchronizer a cycle late. In that worst alignment the round trip
+has 2 book cycles (21.3 ns) of room on grade 8 and 3 (38.4 ns) on grade 7,
+and one more in the measured alignment. A delay of d ``sram_clk`` cycles in
+the controller costs at most the next whole number of book cycles above
+8d ns, so the service stays within 18 cycles for d up to 2 on grade 8 and 4
+on grade 7 in the worst alignment, and up to 4 and 6 in the measured one.
+
+Contention adds one ``sram_clk`` cycle for each access that the arbiter
+takes ahead of the read, and one for each deselect among them. A queue whose
+head is a read goes ahead of the writes of the other queues, so the accesses
+ahead of a message read are the entries ahead of it in its own queue, the
+reads of other queues in turn, and at most one write of another queue that
+was granted before the read reached the head of its queue. That write costs
+at most three cycles with its two deselects, where it cost one before the
+deselect was added, and the reads ahead cost no deselect among themselves.
+
+On grade 7 a write with its deselects and one read ahead of the message
+read (d = 4) fit in the worst alignment. On grade 8 the write with its
+deselects (d = 3) fits only when the synchronizers are not in their worst
+alignment, where before the deselect was added the same write cost one
+cycle. The worst case over every alignment and every mix of traffic was not
+derived before this change and is not derived here. The longest services
+measured in the two flood sessions of the top-level testbench are listed
+below. They were run with grade 8 clocks by ``python3 tb/run_session.py
+--only flood_sram_path flood_sram_path_long`` at 54d45d6 and with the
+changes of this work. Grade 7 clocks were not simulated.
+
+.. list-table:: Longest service of an SRAM-path command, grade 8 clocks
+   :header-rows: 1
+
+   * - Session
+     - Back to back, 67.5 degrees
+     - Deselect, 45 degrees, plain turn
+     - Deselect, 45 degrees, reads first
+   * - ``flood_sram_path``
+     - 15 book cycles, 326.6 ns latency maximum
+     - 15 book cycles, 326.6 ns
+     - 15 book cycles, 326.6 ns
+   * - ``flood_sram_path_long``, both segments flooded
+     - 16 book cycles (201 commands), 338.7 ns
+     - 17 book cycles (7 commands), 338.7 ns
+     - 16 book cycles (202 commands), 338.7 ns
+
+The second column is a version of the controller with the deselect and
+without the read priority, which was run once and not kept.

@@ -209,7 +209,8 @@ engine, all in ``book_clk``. The controller forms the word address
      - reads only, lowest priority, issued only after every message write
        that this engine's port accepted before the fill
    * - fill response
-     - ``f_rsp_valid``, ``f_rsp_data[31:0]``, ``f_rsp_tag[15:0]``
+     - ``f_rsp_valid``, ``f_rsp_data[31:0]``, ``f_rsp_tag[15:0]``,
+       ``f_rsp_parity_error``
      - one for each fill read, in order, never stalled
 
 A message read returns the data of the latest write to its address that
@@ -237,6 +238,23 @@ A fill read returns the data of the latest write
 accepted before it or of a later one, because fills have the lowest
 priority. An ``sram_clk`` reset
 gives the one-cycle pulse ``sram_lost`` in ``book_clk`` to every engine.
+
+``m_rsp_parity_error`` and ``f_rsp_parity_error`` are high in the cycle of
+their response's data when any byte of the word read from the array fails
+its parity. A word answered by forwarding inside the controller carries its
+own parity and never reports an error. The engine's loader never installs a
+fill that reports an error. It gives a one-cycle event with the ladder
+number a cycle after the response, and the engine sets that ladder's
+parity flag, which marks the side stale once no command holds the ladder,
+as for a refill read.
+
+On the pins the controller issues one deselect cycle between a read and a
+following write and between a write and a following read (the interface
+specification, Section 5.4). A read on an engine's message port goes ahead
+of the posted writes of the other engines. The deselects take at most
+12.5 % of the SRAM cycles under the full message load, and they do not
+lengthen a message read that meets no other traffic (specification
+Section 13).
 
 2.5 Engine to publisher
 -----------------------

@@ -6,20 +6,21 @@ set -e
 out=${1:-rtl/top}
 
 # book and SRAM clocks, grade 8: VCO 750 MHz, CLKOP only feeds back
-# read capture phase from the SRAM timing budget, 9 VCO steps
+# read capture phase 45 degrees from the SRAM timing budget, 6 VCO steps
 ecppll -n pll_book_g8 -i 25 --clkin_name clk_in \
     -o 375 --clkout0_name vco_tap \
     --clkout1 93.75 --clkout1_name book_clk \
     --clkout2 125 --clkout2_name sram_clk \
-    --clkout3 125 --phase3 67.5 --clkout3_name sram_capture_clk \
+    --clkout3 125 --phase3 45 --clkout3_name sram_capture_clk \
     --internal_feedback -f "$out/pll_book_g8.v"
 
-# book and SRAM clocks, grade 7: VCO 625 MHz, capture phase 7 VCO steps
+# book and SRAM clocks, grade 7: VCO 625 MHz, capture phase 45 degrees,
+# 5 VCO steps
 ecppll -n pll_book_g7 -i 25 --clkin_name clk_in \
     -o 312.5 --clkout0_name vco_tap \
     --clkout1 78.125 --clkout1_name book_clk \
     --clkout2 125 --clkout2_name sram_clk \
-    --clkout3 125 --phase3 63 --clkout3_name sram_capture_clk \
+    --clkout3 125 --phase3 45 --clkout3_name sram_capture_clk \
     --internal_feedback -f "$out/pll_book_g7.v"
 
 # publish transmit clock and its 90 degree copy

@@ -39,6 +39,9 @@ module eng_loader
   input  logic                          f_rsp_valid,
   input  logic [QTY_W-1:0]              f_rsp_data,
   input  logic [TAG_W-1:0]              f_rsp_tag,
+  input  logic                          f_rsp_parity_error,
+  output logic                          parity_event,
+  output logic [SLOT_W-1:0]             parity_ladder,
 
   input  logic                          void_tick,
   input  logic [SLOT_W-1:0]             void_tick_ladder,
@@ -298,6 +301,8 @@ module eng_loader
   // RAM. A message write to the same tick or a recenter of the ladder voids
   // an entry, as does a recenter between the job's start and the entry,
   // and the head is written into the window only if it is still valid.
+  // A response with a parity error voids its entry too, so the slot keeps
+  // its old tag and the tick stays on the SRAM path.
   logic [LIST-1:0]                 entry_valid;
   logic [LIST-1:0]                 entry_void;
   logic [LIST-1:0]                 entry_ready;
@@ -386,6 +391,8 @@ module eng_loader
 
     if (f_rsp_valid)
       entry_ready[f_rsp_tag[LIST_W-1:0]] <= 1'b1;
+    if (f_rsp_valid && f_rsp_parity_error)
+      entry_void[f_rsp_tag[LIST_W-1:0]] <= 1'b1;
 
     if (head_drop || (win_req && win_grant)) begin
       entry_valid[head] <= 1'b0;
@@ -410,6 +417,14 @@ module eng_loader
       read_index  <= '0;
       entry_valid <= '0;
     end
+  end
+
+  // parity report
+  always_ff @(posedge clk) begin
+    parity_event  <= f_rsp_valid && f_rsp_parity_error && !flush;
+    parity_ladder <= entry_ladder[f_rsp_tag[LIST_W-1:0]];
+    if (rst)
+      parity_event <= 1'b0;
   end
 
 endmodule

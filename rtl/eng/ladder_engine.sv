@@ -36,6 +36,7 @@ module ladder_engine
   input  logic                f_rsp_valid,
   input  logic [31:0]         f_rsp_data,
   input  logic [TAG_W-1:0]    f_rsp_tag,
+  input  logic                f_rsp_parity_error,
 
   output logic                commit_valid,
   output logic [SLOT_W-1:0]   commit_slot,
@@ -1258,6 +1259,8 @@ module ladder_engine
   logic [2:0]        ld_win_tag;
   logic [QTY_W-1:0]  ld_win_qty;
   logic              ld_win_grant;
+  logic              ld_parity;
+  logic [SLOT_W-1:0] ld_parity_ladder;
   logic              fill_hold;
 
   // A fill is not requested while a message write waits for the port,
@@ -1299,6 +1302,9 @@ module ladder_engine
     .f_rsp_valid       (f_rsp_valid),
     .f_rsp_data        (f_rsp_data),
     .f_rsp_tag         (f_rsp_tag),
+    .f_rsp_parity_error (f_rsp_parity_error),
+    .parity_event      (ld_parity),
+    .parity_ladder     (ld_parity_ladder),
     .void_tick         (stage[S_APPLY] && level_changed),
     .void_tick_ladder  (cmd_r.slot),
     .void_tick_value   (cmd_r.tick),
@@ -1461,9 +1467,9 @@ module ladder_engine
         lad_urgent_d[l] = 1'b0;
       end
 
-      // A parity error on a refill read marks its side stale once no
-      // command holds the ladder
-      if (at_refill && rf_parity)
+      // A parity error on a refill read or a window fill marks its side
+      // stale once no command holds the ladder
+      if ((at_refill && rf_parity) || (ld_parity && ld_parity_ladder == SLOT_W'(l)))
         lad_parity_d[l] = 1'b1;
       if (parity_apply[l]) begin
         lad_stale_d[l]   = 1'b1;

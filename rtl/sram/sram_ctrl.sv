@@ -30,6 +30,7 @@ module sram_ctrl
   output logic [3:0]            f_rsp_valid,
   output logic [3:0][31:0]      f_rsp_data,
   output logic [3:0][TAG_W-1:0] f_rsp_tag,
+  output logic [3:0]            f_rsp_parity_error,
 
   input  logic                  reg_stb,
   input  logic                  reg_we,
@@ -82,6 +83,7 @@ module sram_ctrl
     logic [1:0]       engine;
     logic [31:0]      data;
     logic [TAG_W-1:0] tag;
+    logic             parity_error;
   } fill_response_t;
 
   typedef struct packed {
@@ -239,9 +241,11 @@ module sram_ctrl
   fill_t    [3:0]          fill_head;
   logic     [3:0]          fill_head_valid;
   logic     [3:0]          message_eligible;
+  logic     [3:0]          read_eligible;
   logic     [3:0]          fill_eligible;
   logic     [3:0]          message_grant;
   logic     [3:0]          fill_grant;
+  logic                    turnaround;
   logic     [1:0]          message_first;
   logic     [1:0]          message_first_next;
   logic     [1:0]          fill_first;
@@ -252,6 +256,10 @@ module sram_ctrl
 
   message_response_t       message_response;
   fill_response_t          fill_response;
+  logic [1:0]              fill_engine;
+  logic [31:0]             fill_data;
+  logic [TAG_W-1:0]        fill_tag;
+  logic [3:0]              fill_byte_error;
   logic [3:0]              message_response_write;
   logic                    fill_response_write;
   logic                    fill_response_valid;
@@ -259,14 +267,14 @@ module sram_ctrl
   logic [4:0]              fill_seen_read;
   logic [4:0]              fill_granted;
 
+  access_t                 granted;
+  access_t                 pending;
   access_t                 issue;
   access_t                 stage_1;
   access_t                 stage_2;
   access_t                 stage_3;
   access_t                 stage_4;
-  logic                    match_one;
   logic                    match_two;
-  logic                    forward_one;
   logic [35:0]             capture_word;
   logic [35:0]             read_word;
   logic                    check_valid;
@@ -402,6 +410,8 @@ module sram_ctrl
     // The grants are flip-flops, so the eligibility is that of the next
     // cycle. A queue granted now is eligible again if it holds a second
     // entry, and a fill only after its next head has been compared.
+    assign read_eligible[engine]    = message_more_kept && !message_grant[engine]
+                                      && !message_head[engine].write && message_credit_next && !any_aged;
     assign message_eligible[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
                                       && message_credit_next && !any_aged;
     assign fill_eligible[engine]    = !fill_grant[engine] && fill_clear && fill_credit_next;
@@ -455,6 +465,7 @@ module sram_ctrl
     assign f_rsp_valid[engine] = fill_response_valid && book_open && fill_response_out.engine == 2'(engine);
     assign f_rsp_data[engine]  = fill_response_out.data;
     assign f_rsp_tag[engine]   = fill_response_out.tag;
+    assign f_rsp_parity_error[engine] = fill_response_out.parity_error;
   end
 
   // ==========================================================================
@@ -502,6 +513,19 @@ module sram_ctrl
   //
   // While any fill is aged, no message queue is eligible. The age takes
   // effect a cycle late, which lets at most AGE + 2 writes pass a fill.
+  //
+  // An access granted right after one in the other direction is taken from
+  // its queue as usual, kept in pending and issued a cycle later, with no
+  // grant in that cycle. The pins then carry a deselect between every read
+  // and write, so the SRAM and the FPGA never drive DQ in adjacent cycles.
+  // The queue takes stay on the grants alone, because a take that waited
+  // for the direction compare made the longest path.
+  //
+  // A queue whose head is a read goes ahead of the writes of the other
+  // queues, so a message read waits for at most one posted write of another
+  // engine, one granted before the read reached its head, and its deselects.
+  // The next head of a queue granted now is not known yet, so that queue
+  // competes only in the plain turn.
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold) any_aged <= 1'b0;
     else           any_aged <= |fill_old_next;
@@ -516,26 +540,55 @@ module sram_ctrl
       message_first <= '0;
       fill_first    <= '0;
     end else begin
-      message_grant <= round_robin(message_eligible, message_first_next);
-      fill_grant    <= message_eligible == 4'b0000 ? round_robin(fill_eligible, fill_first_next) : 4'b0000;
+      message_grant <= turnaround ? 4'b0000
+                     : round_robin(read_eligible != 4'b0000 ? read_eligible : message_eligible,
+                                   message_first_next);
+      fill_grant    <= turnaround || message_eligible != 4'b0000 ? 4'b0000
+                     : round_robin(fill_eligible, fill_first_next);
       message_first <= message_first_next;
       fill_first    <= fill_first_next;
     end
 
   always_comb begin
-    issue       = '0;
-    issue.valid = |{message_grant, fill_grant};
-    issue.fill  = |fill_grant;
+    logic read_granted;
+    logic write_granted;
+
+    read_granted  = |fill_grant;
+    write_granted = 1'b0;
     for (int engine = 0; engine < 4; engine++) begin
-      issue.write      |= message_grant[engine] & message_head[engine].write;
-      issue.engine     |= {2{message_grant[engine] | fill_grant[engine]}} & 2'(engine);
-      issue.addr       |= ({17{message_grant[engine]}} & message_head[engine].addr)
-                        | ({17{fill_grant[engine]}} & fill_head[engine].addr);
-      issue.tag        |= ({TAG_W{message_grant[engine]}} & message_head[engine].payload[TAG_W-1:0])
-                        | ({TAG_W{fill_grant[engine]}} & fill_head[engine].tag);
-      issue.word[31:0] |= {32{message_grant[engine]}} & message_head[engine].payload;
+      read_granted  |= message_grant[engine] & !message_head[engine].write;
+      write_granted |= message_grant[engine] & message_head[engine].write;
     end
+    turnaround = stage_1.valid && (stage_1.write ? read_granted : write_granted);
+
+    granted       = '0;
+    granted.valid = read_granted || write_granted;
+    granted.fill  = |fill_grant;
+    granted.write = write_granted;
+    for (int engine = 0; engine < 4; engine++) begin
+      granted.engine     |= {2{message_grant[engine] | fill_grant[engine]}} & 2'(engine);
+      granted.addr       |= ({17{message_grant[engine]}} & message_head[engine].addr)
+                          | ({17{fill_grant[engine]}} & fill_head[engine].addr);
+      granted.tag        |= ({TAG_W{message_grant[engine]}} & message_head[engine].payload[TAG_W-1:0])
+                          | ({TAG_W{fill_grant[engine]}} & fill_head[engine].tag);
+      granted.word[31:0] |= {32{message_grant[engine]}} & message_head[engine].payload;
+    end
+
+    issue = pending.valid ? pending : granted;
+    if (turnaround)
+      issue.valid = 1'b0;
   end
+
+  // Nothing is granted in the cycle after a turnaround, so pending is never
+  // needed twice in a row.
+  always_ff @(posedge sram_clk or posedge sram_hold)
+    if (sram_hold) begin
+      pending <= '0;
+    end else begin
+      pending.valid <= turnaround;
+      if (turnaround)
+        pending <= granted;
+    end
 
   // ==========================================================================
   // Access pipeline
@@ -547,16 +600,15 @@ module sram_ctrl
   //
   // The SRAM stores a write when its data arrives, two cycles after its
   // address, and a read takes the array at its own address. A read issued
-  // one or two cycles after a write to the same word would miss the write,
-  // so it returns the data of the younger such write instead. The match is
-  // found when the read is in stage_1 and registered, and the writes it
-  // matched have moved on by one stage when their word is taken.
+  // two cycles after a write to the same word would miss the write, so it
+  // returns the write's data instead. The deselect between the two rules out
+  // a distance of one cycle. The match is found when the read is in stage_1
+  // and registered, and the write has moved on to stage_4 when its word is
+  // taken.
   //
   // Only an sram_clk reset empties the pipeline. A flush for a book_clk reset
   // issues nothing new and lets the accesses already on the pins complete,
   // so a write is never cut between its address and its data.
-  assign match_one = stage_2.valid && stage_2.write
-                     && {stage_2.engine, stage_2.addr} == {stage_1.engine, stage_1.addr};
   assign match_two = stage_3.valid && stage_3.write
                      && {stage_3.engine, stage_3.addr} == {stage_1.engine, stage_1.addr};
 
@@ -566,16 +618,14 @@ module sram_ctrl
       stage_2     <= '0;
       stage_3     <= '0;
       stage_4     <= '0;
-      forward_one <= 1'b0;
     end else begin
       stage_1         <= issue;
       stage_2         <= stage_1;
-      stage_2.forward <= !stage_1.write && (match_one || match_two);
+      stage_2.forward <= !stage_1.write && match_two;
       stage_2.word    <= with_parity(stage_1.word[31:0]);
-      forward_one     <= match_one;
       stage_3         <= stage_2;
       if (stage_2.forward)
-        stage_3.word <= forward_one ? stage_3.word : stage_4.word;
+        stage_3.word <= stage_4.word;
       stage_4         <= stage_3;
     end
 
@@ -611,19 +661,29 @@ module sram_ctrl
   assign message_response.tag  = stage_4.tag;
 
   // A fill response is registered once more on its way to the block RAM,
-  // which lies far from the data pins.
+  // which lies far from the data pins. Its parity is checked there a byte at
+  // a time, and the bytes are combined on the way into the block RAM. A
+  // forwarded word carries the controller's own parity and is not checked.
   always_ff @(posedge sram_clk or posedge rst_sram)
     if (rst_sram) begin
-      fill_response_write  <= 1'b0;
-      fill_response.engine <= '0;
-      fill_response.data   <= '0;
-      fill_response.tag    <= '0;
+      fill_response_write <= 1'b0;
+      fill_engine         <= '0;
+      fill_data           <= '0;
+      fill_tag            <= '0;
+      fill_byte_error     <= '0;
     end else begin
-      fill_response_write  <= stage_4.valid && stage_4.fill;
-      fill_response.engine <= stage_4.engine;
-      fill_response.data   <= without_parity(read_word);
-      fill_response.tag    <= stage_4.tag;
+      fill_response_write <= stage_4.valid && stage_4.fill;
+      fill_engine         <= stage_4.engine;
+      fill_data           <= without_parity(read_word);
+      fill_tag            <= stage_4.tag;
+      for (int b = 0; b < 4; b++)
+        fill_byte_error[b] <= !stage_4.forward && ^capture_word[9*b +: 9];
     end
+
+  assign fill_response.engine       = fill_engine;
+  assign fill_response.data         = fill_data;
+  assign fill_response.tag          = fill_tag;
+  assign fill_response.parity_error = |fill_byte_error;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_response
     assign message_response_write[engine] = stage_4.valid && !stage_4.write && !stage_4.fill

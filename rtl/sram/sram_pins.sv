@@ -99,8 +99,8 @@ module sram_pins (
   // Forwarded clock
   // ==========================================================================
   // The SRAM clock rises on the falling edge of sram_capture_clk, half a
-  // cycle after that clock's phase, so the outputs change 2.5 ns after an
-  // SRAM clock edge at 67.5 degrees.
+  // cycle after that clock's phase, so the outputs change 3.0 ns after an
+  // SRAM clock edge at 45 degrees.
 `ifdef LOB_BEHAVIOURAL
   // simulation defines LOB_BEHAVIOURAL, and this stands in for ODDRX1F
   assign pin_clk = !sram_capture_clk;

@@ -42,7 +42,7 @@ module clocks_resets #(
     .MULTIPLY_0 (BOOK_MULTIPLY),
     .MULTIPLY_1 (5.0),
     .MULTIPLY_2 (5.0),
-    .PHASE_2    ((GRADE == 7) ? 63.0 : 67.5)
+    .PHASE_2    (45.0)
   ) u_pll_book (
     .clk_in (clk_25m),
     .clk_0  (book_clk),

@@ -302,6 +302,7 @@ module lob_top
   logic [3:0]                      f_rsp_valid;
   logic [3:0][31:0]                f_rsp_data;
   logic [3:0][TAG_W-1:0]           f_rsp_tag;
+  logic [3:0]                      f_rsp_parity_error;
   logic [3:0]                      commit_valid;
   logic [3:0][SLOT_W-1:0]          commit_slot;
   side_record_t [3:0]              commit_record;
@@ -351,6 +352,7 @@ module lob_top
       .f_rsp_valid        (f_rsp_valid[engine]),
       .f_rsp_data         (f_rsp_data[engine]),
       .f_rsp_tag          (f_rsp_tag[engine]),
+      .f_rsp_parity_error (f_rsp_parity_error[engine]),
       .commit_valid       (commit_valid[engine]),
       .commit_slot        (commit_slot[engine]),
       .commit_record      (commit_record[engine]),
@@ -436,6 +438,7 @@ module lob_top
     .f_rsp_valid        (f_rsp_valid),
     .f_rsp_data         (f_rsp_data),
     .f_rsp_tag          (f_rsp_tag),
+    .f_rsp_parity_error (f_rsp_parity_error),
     .reg_stb            (reg_stb[7]),
     .reg_we             (reg_we[7]),
     .reg_addr           (reg_addr[7]),

@@ -9,7 +9,7 @@ module pll_book_g7
     output vco_tap, // 312.5 MHz, 0 deg
     output book_clk, // 78.125 MHz, 0 deg
     output sram_clk, // 125 MHz, 0 deg
-    output sram_capture_clk, // 125 MHz, 63 deg
+    output sram_capture_clk, // 125 MHz, 45 deg
     output locked
 );
 wire clkfb;
@@ -44,7 +44,7 @@ EHXPLLL #(
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(5),
         .CLKOS3_CPHASE(1),
-        .CLKOS3_FPHASE(7),
+        .CLKOS3_FPHASE(5),
         .FEEDBK_PATH("INT_OP"),
         .CLKFB_DIV(25)
     ) pll_i (

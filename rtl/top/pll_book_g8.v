@@ -9,7 +9,7 @@ module pll_book_g8
     output vco_tap, // 375 MHz, 0 deg
     output book_clk, // 93.75 MHz, 0 deg
     output sram_clk, // 125 MHz, 0 deg
-    output sram_capture_clk, // 125 MHz, 67.5 deg
+    output sram_capture_clk, // 125 MHz, 45 deg
     output locked
 );
 wire clkfb;
@@ -43,8 +43,8 @@ EHXPLLL #(
         .CLKOS2_FPHASE(0),
         .CLKOS3_ENABLE("ENABLED"),
         .CLKOS3_DIV(6),
-        .CLKOS3_CPHASE(1),
-        .CLKOS3_FPHASE(1),
+        .CLKOS3_CPHASE(0),
+        .CLKOS3_FPHASE(6),
         .FEEDBK_PATH("INT_OP"),
         .CLKFB_DIV(15)
     ) pll_i (
