@@ -453,9 +453,9 @@ The SRAM controller's counters are listed below, at offsets from 0x8000.
    * - 0x013
      - ``PARITY_ERRORS``
      - R
-     - words read from the SRAM with a parity error in any byte, fill
-       reads included. A read served by forwarding (Section 7.6) is not
-       checked.
+     - words read from the SRAM with a parity error in any byte, for
+       message reads, refill reads and window fills. A read served by
+       forwarding (Section 7.6) is not checked.
 
 3.7 Publish Registers
 ---------------------
@@ -647,7 +647,20 @@ listed below.
 
 The SRAM port drives a pipelined no-turnaround synchronous SRAM. The clock
 is ``sram_clk`` forwarded through an output DDR cell, and every other
-output and input is registered in its I/O cell. The ports are listed below.
+output and input is registered in its I/O cell. ``sram_adv_ld_n``,
+``sram_bw_n`` and ``sram_zz`` are held low and ``sram_oe_n`` is low out of
+reset, so every SRAM clock edge with ``sram_ce_n`` low takes a new access.
+Write data is driven on ``sram_dq`` for the edge two edges after its
+address, and read data is taken from the SRAM at the edge two edges after
+its address.
+
+Between a read and a following write, and between a write and a following
+read, the controller issues one deselect cycle, with ``sram_ce_n`` high.
+Two accesses taken at adjacent SRAM clock edges therefore always have the
+same ``sram_we_n``, and a DQ cycle with no driver separates the drive of the
+SRAM and the drive of the FPGA. Accesses in the same direction may follow
+each other at every edge. The timing of the port is derived in "SRAM
+Interface Timing Budget". The ports are listed below.
 
 .. list-table:: SRAM ports
    :header-rows: 1
@@ -1038,11 +1051,22 @@ The rules of the SRAM controller are listed below.
        one. A fill that 32 writes of its engine have passed holds every
        message queue until it is issued.
    * - A read and a write of one word in flight
-     - The SRAM stores a write two cycles after its address, so a read
-       issued one or two cycles after a write of the same engine to the
-       same word returns the write's data from the controller. The pins
-       still show the read. A read served this way is not checked for
-       parity.
+     - The SRAM stores a write two cycles after its address, and a read
+       never follows a write at the next edge, so a read issued two cycles
+       after a write of the same engine to the same word returns the
+       write's data from the controller. The pins still show the read. A
+       read served this way is not checked for parity.
+   * - A read and a write at adjacent accesses
+     - The controller puts one deselect cycle (``CE#`` high) between a read
+       and a following write, and between a write and a following read.
+       The access that would follow at once waits one cycle, and a queue
+       whose head is a read goes ahead of other engines' posted writes.
+       Accesses of one direction follow each other at every edge.
+   * - A window fill with a parity error and the ladder's commands
+     - The fill is not installed, so the slot keeps its tag and the tick
+       stays on the SRAM path. The side is set stale and dirty and its
+       refresh is cancelled once no command holds the ladder, as for a
+       refill read.
    * - A ``book_clk`` reset and SRAM requests
      - Queued requests are dropped. Accesses already issued to the SRAM
        complete, so no write is cut between its address and its data.
