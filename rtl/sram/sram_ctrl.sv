@@ -632,7 +632,6 @@ module sram_ctrl
   sram_pins u_pins (
     .sram_clk         (sram_clk),
     .sram_capture_clk (sram_capture_clk),
-    .rst_sram         (rst_sram),
     .issue            (issue.valid),
     .issue_write      (issue.write),
     .issue_address    ({issue.engine, issue.addr}),

@@ -5,7 +5,6 @@
 module sram_pins (
   input  logic        sram_clk,
   input  logic        sram_capture_clk,
-  input  logic        rst_sram,
 
   input  logic        issue,
   input  logic        issue_write,
@@ -46,16 +45,26 @@ module sram_pins (
   always_ff @(posedge sram_clk)
     address <= issue_address;
 
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
-      chip_enable_n   <= 1'b1;
-      write_enable_n  <= 1'b1;
-      output_enable_n <= 1'b1;
-    end else begin
-      chip_enable_n   <= !issue;
-      write_enable_n  <= !(issue && issue_write);
-      output_enable_n <= 1'b0;
-    end
+  // The pin registers take no reset, because a reset net from the clock
+  // block cannot reach every I/O cell on the right edge within one cycle.
+  // Their inputs come from controller registers that are reset, so each pin
+  // reaches its idle level one cycle after the controller. The initial
+  // values keep the pins idle from configuration to the first clock edge.
+  // OE# can then stay low, because the SRAM drives only for a read.
+  initial begin
+    chip_enable_n   = 1'b1;
+    write_enable_n  = 1'b1;
+    output_enable_n = 1'b1;
+    data_out        = '1;
+    data_in         = '0;
+    data_enable_n   = '1;
+  end
+
+  always_ff @(posedge sram_clk) begin
+    chip_enable_n   <= !issue;
+    write_enable_n  <= !(issue && issue_write);
+    output_enable_n <= 1'b0;
+  end
 
   assign pin_a        = address;
   assign pin_ce_n     = chip_enable_n;
@@ -68,27 +77,22 @@ module sram_pins (
   // ==========================================================================
   // Data bus
   // ==========================================================================
-  // The three registers of a DQ pin share the reset of its I/O cell, so the
-  // data registers take rst_sram as well. A data output resets to one,
-  // because with a reset to zero it equals a tag bit of stage_3 in sram_ctrl
-  // and synthesis merges the two. The enables all equal each other and are
-  // kept apart. The enable is active low and reaches the pad's T input with
-  // no inverter.
+  // The data registers are kept apart from the controller's stage
+  // registers, which synthesis would otherwise merge with them, and the
+  // enables all equal each other and are kept apart as well. The enable is active low and reaches the
+  // pad's T input with no inverter.
   for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : g_dq
     (* keep *)
-    always_ff @(posedge sram_clk or posedge rst_sram)
-      if (rst_sram) data_out[bit_index] <= 1'b1;
-      else          data_out[bit_index] <= drive_word[bit_index];
+    always_ff @(posedge sram_clk)
+      data_out[bit_index] <= drive_word[bit_index];
 
     (* keep *)
-    always_ff @(posedge sram_clk or posedge rst_sram)
-      if (rst_sram) data_in[bit_index] <= 1'b0;
-      else          data_in[bit_index] <= pin_dq_in[bit_index];
+    always_ff @(posedge sram_clk)
+      data_in[bit_index] <= pin_dq_in[bit_index];
 
     (* keep *)
-    always_ff @(posedge sram_clk or posedge rst_sram)
-      if (rst_sram) data_enable_n[bit_index] <= 1'b1;
-      else          data_enable_n[bit_index] <= !drive;
+    always_ff @(posedge sram_clk)
+      data_enable_n[bit_index] <= !drive;
   end
 
   assign pin_dq_out   = data_out;
