@@ -138,3 +138,54 @@ which neither the trace nor the model gives a value fails.
 commits of commands with ``seq_valid`` 1 since the last ``book_clk`` reset
 ended, counting those before the read command starts and allowing those up
 to its response.
+
+6 Unit Testbenches
+==================
+
+The unit testbenches are listed in ``tb/unit/units.txt`` and run under
+``make units``. Each one prints ``PASS`` as its last line, and any line
+that begins with ``ERROR`` fails it.
+
+6.1 A/B Arbiter
+---------------
+
+``ab_arbiter_tb`` drives the read sides of two line FIFOs with datagrams
+whose messages carry fields derived from their sequence numbers, and
+compares the segment stream with the sequence rules of the specification
+(Section 9.1). Line B runs up to 60 cycles behind line A. The cases deliver
+every datagram on both lines, lose datagrams on one line only, lose runs of
+one to three datagrams on both lines, and hold line B down while line A
+loses datagrams. Every message must come out once and in order with its
+own fields, and every hole lost on both lines, or on the one live line,
+must give one gap marker with its last missing number. ``FORWARDED``,
+``DUPLICATES``, ``GAPS`` and ``SKEW_GAPS`` are read back after each case.
+
+6.2 SRAM Controller
+-------------------
+
+``sram_ctrl_tb`` connects the controller to the SRAM model through the
+board delays of the top-level testbench and drives the message and fill
+ports of all four engines, each on 32 words of its own, with reads, posted
+writes and fills under back pressure. A message read must return the
+latest write accepted before it, and a fill read that write or a later
+one. Responses must come in order with their tags and without a parity
+error. A ``book_clk`` reset and an ``sram_clk`` reset are applied in
+traffic, with requests offered from the first cycle after each. No port
+may be ready during either reset, the ``sram_clk`` reset must give one
+``sram_lost`` pulse to each engine, and the words are compared again once
+they have been written after it. ``READS``, ``WRITES``, ``FILL_READS`` and
+``PARITY_ERRORS`` are read back in ``sram_clk``.
+
+6.3 SRAM Bus Turnaround
+-----------------------
+
+The SRAM model checks the bus turnaround when the plusarg
+``+sram_turnaround=1`` is given. A read on the address edge after a write,
+or a write on the edge after a read, is an error, because one deselect
+cycle must separate them. In every cycle in which the model drives DQ, for
+its data or its hold time, the bus is probed eight times for a drive by
+the controller, and any drive is an error. Each error counts against the
+run. The check is off by default, and the unit list keeps
+``sram_ctrl_turnaround`` as a listed miss, because the controller still
+turns the bus around with no idle cycle. A top-level session takes the
+plusarg in the options column of ``tests/cases/sessions.txt``.

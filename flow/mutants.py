@@ -99,6 +99,10 @@ LPF_OPERATORS = {
 CHECKS = [
     ("rtl/rx/", "python3 tb/unit/run_units.py --rtl-root {root} --only rx_line line_fifo"),
     ("rtl/dec/", "python3 tb/unit/run_units.py --rtl-root {root} --only decoder"),
+    ("rtl/eng/", "python3 tb/unit/run_units.py --rtl-root {root} --only ladder_engine"),
+    ("rtl/arb/", "python3 tb/unit/run_units.py --rtl-root {root} --only ab_arbiter"),
+    ("rtl/sram/", "python3 tb/unit/run_units.py --rtl-root {root} --only sram_ctrl"),
+    ("rtl/pub/", "python3 tb/unit/run_units.py --rtl-root {root} --only publisher"),
     ("constraints/", "make -C {root} pins-check BUILD={root}/build"),
 ]
 
@@ -144,16 +148,25 @@ def read_table(path):
     return rows
 
 
-def draw(table, count, seed):
+def draw(table, count, seed, only=None):
     rows = read_table(table)
     generator = random.Random(seed)
     files = sorted(str(p.relative_to(ROOT)) for prefix, _ in CHECKS
                    for p in (ROOT / prefix).rglob("*") if p.suffix in (".sv", ".lpf"))
+    if only:
+        unknown = [path for path in only if path not in files]
+        if unknown:
+            sys.exit(f"mutants: no check watches {', '.join(unknown)}")
+        files = sorted(only)
     if not files:
         sys.exit("mutants: no files to draw from")
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
     added = 0
+    attempts = 0
     while added < count:
+        attempts += 1
+        if attempts > 100000:
+            sys.exit(f"mutants: only {added} of {count} new rows found in {', '.join(files)}")
         path = generator.choice(files)
         found = candidates(path)
         if not found:
@@ -246,11 +259,13 @@ def main():
     parser.add_argument("--table", type=Path, required=True)
     parser.add_argument("--draw", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--file", action="append", metavar="PATH",
+                        help="draw only from this file (repeatable)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     if args.draw:
-        draw(args.table, args.draw, args.seed)
+        draw(args.table, args.draw, args.seed, args.file)
         return 0
     return run(args.table, args.jobs, args.timeout)
 

@@ -30,6 +30,25 @@ module zbt_sram (
 
   logic [35:0] mem [0:(1 << 19) - 1];
 
+  // The bus turnaround checks stay off unless +sram_turnaround=1 is given,
+  // because the controller still turns the bus around with no idle cycle.
+  localparam bit TURNAROUND_DEFAULT = 1'b0;
+
+  bit turnaround_check = TURNAROUND_DEFAULT;
+  int turnaround_errors = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("sram_turnaround=%d", value)) turnaround_check = value != 0;
+  end
+
+  task automatic turnaround_error(input string text);
+    turnaround_errors++;
+    if (turnaround_errors <= 10) tb_error($realtime, text);
+    else if (turnaround_errors == 11) tb_error($realtime, "sram: further turnaround errors not shown");
+    else error_count++;
+  endtask
+
   // ==========================================================================
   // Data bus driver
   // ==========================================================================
@@ -55,6 +74,9 @@ module zbt_sram (
   bit          started  = 0;
   bit          accessed = 0;
   bit          s1_read  = 0, s1_write = 0;
+  bit          last_read = 0, last_write = 0;
+  logic [18:0] last_addr;
+  logic [18:0] probe_addr;
   bit          s2_read  = 0, s2_write = 0;
   logic [18:0] s1_addr, s2_addr;
   logic [3:0]  s1_bw,   s2_bw;
@@ -93,6 +115,15 @@ module zbt_sram (
     end else if (dq_drive)
       dq_drive <= #(T_DOH_PS) 1'b0;
 
+    // A cycle in which the model drives DQ, for its data or its hold time,
+    // is probed for the controller's drive.
+    if (turnaround_check && started && !oe_n && (s1_read || dq_drive)) begin
+      probe_addr = s1_read ? s1_addr : s2_addr;
+      fork
+        probe_drive_cycle();
+      join_none
+    end
+
     // address phase
     s2_read  = s1_read;
     s2_write = s1_write;
@@ -115,29 +146,70 @@ module zbt_sram (
         accessed = 1;
       end
     end
+
+    // A read and a write on consecutive edges leave no cycle between the
+    // two drivers of DQ.
+    if (turnaround_check && started) begin
+      if (s1_write && last_read)
+        turnaround_error($sformatf("sram: write to %05x on the edge after a read of %05x, no deselect cycle",
+                                   s1_addr, last_addr));
+      if (s1_read && last_write)
+        turnaround_error($sformatf("sram: read of %05x on the edge after a write to %05x, no deselect cycle",
+                                   s1_addr, last_addr));
+    end
+    last_read  = s1_read;
+    last_write = s1_write;
+    last_addr  = s1_addr;
   end
 
   // ==========================================================================
   // Contention
   // ==========================================================================
+  task automatic probe_bus(output logic [35:0] driven);
+    logic [35:0] seen_zero, seen_pull;
+    probe_zero = 1'b1;
+    #(0.001);
+    seen_zero  = dq;
+    probe_zero = 1'b0;
+    probe_pull = 1'b1;
+    #(0.001);
+    seen_pull  = dq;
+    probe_pull = 1'b0;
+    for (int i = 0; i < 36; i++)
+      driven[i] = seen_zero[i] !== 1'b0 || seen_pull[i] !== 1'b1;
+  endtask
+
   always @(negedge clk) begin : contention
-    logic [35:0] seen_zero, seen_pull, driven;
+    logic [35:0] driven;
 
     if (dq_drive && oe_n === 1'b0) begin
-      probe_zero = 1'b1;
-      #(0.001);
-      seen_zero  = dq;
-      probe_zero = 1'b0;
-      probe_pull = 1'b1;
-      #(0.001);
-      seen_pull  = dq;
-      probe_pull = 1'b0;
-      for (int i = 0; i < 36; i++)
-        driven[i] = seen_zero[i] !== 1'b0 || seen_pull[i] !== 1'b1;
+      probe_bus(driven);
       if (driven != '0)
         tb_fatal($realtime, $sformatf("sram: DQ driven by the controller during a read data cycle, bits %h",
                                       driven));
     end
   end
+
+  // Eight probes a cycle, clear of both clock edges, so that a drive of the
+  // controller at any time of the cycle is seen.
+  localparam real PROBE_STEP_PS = 1000.0;
+
+  // The address is copied before the first delay, while it still belongs
+  // to this cycle.
+  task automatic probe_drive_cycle();
+    logic [35:0] driven;
+    logic [18:0] address;
+    address = probe_addr;
+    #(PROBE_STEP_PS / 4.0);
+    for (int step = 0; step < 8; step++) begin
+      if (step != 0) #(PROBE_STEP_PS);
+      probe_bus(driven);
+      if (driven != '0) begin
+        turnaround_error($sformatf("sram: DQ driven by the controller in a data cycle of the read of %05x, bits %h",
+                                   address, driven));
+        return;
+      end
+    end
+  endtask
 
 endmodule

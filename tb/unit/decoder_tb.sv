@@ -387,6 +387,7 @@ module decoder_tb;
   int     reader_focus  = -1;
   int     reader_pause  = 6;
   int     reader_reread = 10;
+  bit     reader_hold   = 0;
 
   // Reader state
   bit          read_started = 0;
@@ -484,7 +485,9 @@ module decoder_tb;
           read_low     = version_total[read_slot] - 1;
           read_start   = cycle;
         end
-        if (table_field != 2'd3 && ($urandom % 100) < reader_reread)
+        if (table_field == 2'd1 && reader_hold)
+          read_rereads++;
+        else if (table_field != 2'd3 && ($urandom % 100) < reader_reread)
           read_rereads++;
         else if (table_field != 2'd3)
           table_field <= table_field + 2'd1;
@@ -995,10 +998,14 @@ module decoder_tb;
     // ------------------------------------------------------------------------
     // Every commit changes all four words, so a read that mixes two entries
     // shows. The next entry's shadow writes follow the COMMIT at once and hold
-    // its rewrite part way, and the reader starts at random points of it.
+    // its rewrite part way, and the reader starts at random points of it. In
+    // every third round the reader holds word 1 of a read until the commit's
+    // clear is out, so at least 100 reads meet a commit whatever the seed.
     begin
       longint across_before;
       longint reads_before;
+      int     held_rounds;
+      held_rounds   = 0;
       across_before = reads_across;
       reads_before  = reads_done;
       reader_focus  = 22;
@@ -1008,7 +1015,27 @@ module decoder_tb;
         e = make_entry(32'h7100_0000 + 32'(round), 64'(round) * 64'h1_0000_0101 - 64'sd7_000_001,
                        1 + round % 700, 1 + $urandom % 4096, 1);
         load_shadow(e);
+        // A held read stops the rewrite, and with it every later commit, so
+        // the previous commit and the shadow writes are let through first.
+        if (round % 3 == 0) begin
+          int waited = 0;
+          wait_commits("before a held port read");
+          repeat (40) @(posedge clk);
+          reader_hold = 1;
+          while (!(read_started && table_read && table_field == 2'd1) && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+          end
+          repeat (2) @(posedge clk);
+          if (waited == 2000) fail("no port read of slot 22 reached word 1 for a held read");
+          else held_rounds++;
+        end
         write_commit(22);
+        if (reader_hold) begin
+          wait_commits("held port read");
+          repeat ($urandom_range(8, 0)) @(posedge clk);
+          reader_hold = 0;
+        end
         for (int i = 0; i < 3; i++) send.push_back(random_item(codes));
         repeat ($urandom_range(12, 0)) @(posedge clk);
         if (round % 4 == 1) reg_read(TABLE + 22 * 8 + 12'($urandom % 4), data);
@@ -1017,8 +1044,8 @@ module decoder_tb;
       wait_commits("port reads against commits");
       quiesce("port reads against commits");
       check_table(22, "port reads against commits");
-      $display("NOTE: %0d port reads of one slot, %0d of them across a commit",
-               reads_done - reads_before, reads_across - across_before);
+      $display("NOTE: %0d port reads of one slot, %0d of them across a commit, %0d held across one",
+               reads_done - reads_before, reads_across - across_before, held_rounds);
       if (reads_across - across_before < 100)
         fail($sformatf("only %0d port reads met a commit", reads_across - across_before));
       reader_focus  = -1;

@@ -273,6 +273,7 @@ module ladder_engine_tb;
     logic [31:0]        data;
     logic [TAG_W-1:0]   tag;
     bit                 parity;
+    bit                 held;
   } m_rsp_t;
 
   typedef struct {
@@ -294,6 +295,8 @@ module ladder_engine_tb;
   int          watch_key [2] = '{-1, -1};
   bit          watch_hit [2];
   int          parity_key [2] = '{-1, -1};
+  int          hold_key [2] = '{-1, -1};
+  longint      fills_by_slot [2][SLOTS];
   int          read_latency_last [2];
   longint      read_cycle_last [2];
   int          read_addr_last [2];
@@ -389,9 +392,16 @@ module ladder_engine_tb;
         read_addr_last[e]    = int'(m_addr[e]);
         due = cycle + read_latency_last[e] - 1;
         if (due <= m_last_due[e]) due = m_last_due[e] + 1;
-        m_last_due[e] = due;
-        m_queue[e].push_back('{due: due, data: mem[e][m_addr[e]], tag: m_tag[e],
-                               parity: parity_key[e] == int'(m_addr[e])});
+        // a held response waits for release_held and leaves the others' order alone
+        if (hold_key[e] == int'(m_addr[e])) begin
+          m_queue[e].push_back('{due: 64'h7fff_ffff_ffff_ffff, data: mem[e][m_addr[e]], tag: m_tag[e],
+                                 parity: 1'b0, held: 1'b1});
+          hold_key[e] = -1;
+        end else begin
+          m_last_due[e] = due;
+          m_queue[e].push_back('{due: due, data: mem[e][m_addr[e]], tag: m_tag[e],
+                                 parity: parity_key[e] == int'(m_addr[e]), held: 1'b0});
+        end
         if (parity_key[e] == int'(m_addr[e])) parity_key[e] = -1;
       end
       m_waiting[e] = 1'b0;
@@ -416,6 +426,7 @@ module ladder_engine_tb;
     if (f_valid[e] && f_ready[e]) begin
       if (int'(f_addr[e][16:12]) >= SLOTS) fail($sformatf("engine %0d fill request to slot %0d", e, f_addr[e][16:12]));
       case_fills[e]++;
+      fills_by_slot[e][int'(f_addr[e][16:12]) % SLOTS]++;
       due = cycle + $urandom_range(fill_max, fill_min) - 1;
       if (long_percent != 0 && $urandom_range(99, 0) < long_percent) due += $urandom_range(long_max, long_min);
       if (due <= f_last_due[e]) due = f_last_due[e] + 1;
@@ -631,6 +642,7 @@ module ladder_engine_tb;
       f_queue[e].delete();
       m_waiting[e] = 1'b0;
       m_last_due[e] = 0;
+      hold_key[e] = -1;
       f_last_due[e] = 0;
       lost_pending[e] = 1'b0;
       max_since_reset[e] = 0;
@@ -1112,6 +1124,33 @@ module ladder_engine_tb;
       idle = busy() ? 0 : idle + 1;
       if (idle == 0 && cycle - last_progress > STUCK_CYCLES) begin
         recover($sformatf("%s: no quiet period within %0d cycles of the last command", what, STUCK_CYCLES));
+        return;
+      end
+    end
+  endtask
+
+  // The held response leaves on the next cycle, followed by those behind it
+  task automatic release_held(input int e);
+    foreach (m_queue[e][i])
+      if (m_queue[e][i].held) begin
+        m_queue[e][i].held = 1'b0;
+        m_queue[e][i].due  = cycle;
+      end
+  endtask
+
+  function automatic bit holding(input int e);
+    foreach (m_queue[e][i]) if (m_queue[e][i].held) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Waits until the last queued command has been accepted
+  task automatic wait_accepted();
+    int waited = 0;
+    while (send_q.size() != 0) begin
+      @(posedge clk);
+      #1;
+      if (++waited == STUCK_CYCLES) begin
+        recover($sformatf("%0d commands not taken in %0d cycles", send_q.size(), STUCK_CYCLES));
         return;
       end
     end
@@ -1669,6 +1708,28 @@ module ladder_engine_tb;
 
   // Twelve levels fill the cache, and the refill target lies far outside the
   // window, so removing the best level sends a refill read to the SRAM.
+  // Further levels lie 100 ticks apart beyond the target. With hold the
+  // read's response waits for release_held.
+  task automatic start_refill_read(input int e, input int slot, input int far_levels, input bit hold,
+                                   output bit hit);
+    int dir    = e == 0 ? 1 : -1;
+    int best   = e == 0 ? 3000 : 1000;
+    int target = best - dir * 1600;
+    fresh(slot);
+    for (int i = 0; i < 12; i++) add(slot, e, best - dir * i, 10 + i);
+    for (int k = 0; k < far_levels; k++) add(slot, e, target - dir * 100 * k, 44 + 11 * k);
+    add(slot, 1 - e, 2000, 9);
+    settle("refill setup");
+    if (hold) hold_key[e] = slot * TICKS + target;
+    arm_watch(e, slot, target);
+    set(slot, e, best, 0);
+    wait_watch(e, 200, hit);
+    checks++;
+    hit = hit && (!hold || holding(e));
+    hold_key[e] = -1;
+    if (!hit) fail($sformatf("engine %0d made no SRAM read of refill target %0d", e, target));
+  endtask
+
   task automatic refill_race(input string kind);
     int slot = 14;
     begin_case({"refill_race_", kind});
@@ -1678,20 +1739,8 @@ module ladder_engine_tb;
         int best   = e == 0 ? 3000 : 1000;
         int target = best - dir * 1600;
         bit hit;
-        fresh(slot);
-        for (int i = 0; i < 12; i++) add(slot, e, best - dir * i, 10 + i);
-        add(slot, e, target, 44);
-        add(slot, e, target - dir * 100, 55);
-        add(slot, 1 - e, 2000, 9);
-        settle("refill setup");
-        arm_watch(e, slot, target);
-        set(slot, e, best, 0);
-        wait_watch(e, 200, hit);
-        checks++;
-        if (!hit) begin
-          fail($sformatf("engine %0d made no SRAM read of refill target %0d", e, target));
-          continue;
-        end
+        start_refill_read(e, slot, 2, 1'b0, hit);
+        if (!hit) continue;
         case (kind)
           "emptied":
             if (rep % 2 == 0) send(level_cmd(OP_SET, slot, e, target, 0), rep / 2);
@@ -1714,6 +1763,158 @@ module ladder_engine_tb;
         end
         settle("refill race end");
       end
+    end_case();
+  endtask
+
+  // A flush from sram_lost is swept across the start of a refill, through
+  // the cycles in which it asks for the summary port. Afterwards a recenter
+  // on another ladder, with every level cached so that no refill runs, must
+  // still get its fills, because a summary request left standing would
+  // starve the loader.
+  task automatic case_refill_flush_sweep();
+    int slot = 21;
+    int other = 22;
+    begin_case("refill_flush_sweep");
+    for (int offset = 0; offset < 26; offset++) begin
+      longint fills_before;
+      longint waited;
+      for (int e = 0; e < 2; e++) begin
+        int dir  = e == 0 ? 1 : -1;
+        int best = e == 0 ? 3000 : 1000;
+        fresh(slot);
+        for (int i = 0; i < 12; i++) add(slot, e, best - dir * i, 10 + i);
+        add(slot, e, best - dir * 1600, 44);
+      end
+      settle("flush sweep setup");
+
+      // removals on both sides, then the flush offset cycles after the second is taken
+      set(slot, 0, 3000, 0);
+      set(slot, 1, 1000, 0);
+      wait_accepted();
+      sram_down = 1'b1;
+      lost_drop = 1'b1;
+      repeat (offset) @(posedge clk);
+      #1;
+      lost_request = 1'b1;
+      repeat (4) @(posedge clk);
+      #1;
+      sram_down = 1'b0;
+      settle("flush sweep clear");
+
+      // seven levels, all cached, and a fall of the best by 300 ticks
+      for (int e = 0; e < 2; e++) begin
+        int dir = e == 0 ? 1 : -1;
+        int top = e == 0 ? 1000 : 3000;
+        add(other, e, top, 5);
+        add(other, e, top - dir * 10, 6);
+        add(other, e, top - dir * 20, 7);
+        add(other, e, top - dir * 300, 8);
+        add(other, e, top - dir * 310, 9);
+        add(other, e, top - dir * 600, 10);
+        add(other, e, top - dir * 650, 11);
+      end
+      settle("flush sweep levels");
+      fills_before = case_fills[0] + case_fills[1];
+      for (int e = 0; e < 2; e++) begin
+        int dir = e == 0 ? 1 : -1;
+        int top = e == 0 ? 1000 : 3000;
+        set(other, e, top, 0);
+        set(other, e, top - dir * 10, 0);
+        set(other, e, top - dir * 20, 0);
+      end
+      drain("flush sweep recenter");
+      waited = 0;
+      while (case_fills[0] + case_fills[1] - fills_before < 4 && waited < 2000) begin
+        @(posedge clk);
+        #1;
+        waited++;
+      end
+      checks++;
+      if (case_fills[0] + case_fills[1] - fills_before < 4)
+        fail($sformatf("flush %0d cycles after a removal: %0d fills in 2000 cycles after recenters that uncover four levels",
+                       offset, case_fills[0] + case_fills[1] - fills_before));
+      settle("flush sweep end");
+      fresh(other);
+    end
+    end_case();
+  endtask
+
+  // The refill's SRAM response is held and released at a swept offset from
+  // a command that ends the read. "stale" empties the target, so the
+  // refill restarts on the next level and the old response can land at the
+  // new read's grant. "abort" inserts a level beyond the last entry, which
+  // fills the cache and cancels the refill, so the abort can meet the
+  // response in its arrival cycle or in the cycle the refill takes it.
+  task automatic refill_response_sweep(input string kind);
+    int slot = 13;
+    int span = kind == "stale" ? 48 : 18;
+    begin_case({"refill_response_", kind});
+    for (int offset = 0; offset < span; offset++)
+      for (int e = 0; e < 2; e++) begin
+        int dir    = e == 0 ? 1 : -1;
+        int best   = e == 0 ? 3000 : 1000;
+        int target = best - dir * 1600;
+        bit hit;
+        start_refill_read(e, slot, 3, 1'b1, hit);
+        if (!hit) begin
+          release_held(e);
+          settle("response sweep miss");
+          continue;
+        end
+        if (kind == "stale") set(slot, e, target, 0);
+        else add(slot, e, best - dir * 800, 8);
+        wait_accepted();
+        repeat (offset) @(posedge clk);
+        #1;
+        release_held(e);
+        settle("response sweep");
+        // Two more removals bring the refilled level into the published
+        // ten. The ticks are taken before the queue runs, because the
+        // reference changes only when a command is taken, and the best stays
+        // put, so the window never moves onto the targets.
+        set(slot, e, book[e].nth(slot, 0), 0, 24);
+        set(slot, e, book[e].nth(slot, 1), 0, 24);
+        settle("response sweep end");
+      end
+    end_case();
+  endtask
+
+  // A long prefetch keeps the loader busy while a second ladder's job waits
+  // in the queue, and a third ladder then recenters. Only jobs of the third
+  // ladder may be skipped as stale, so the waiting job must still fetch its
+  // ten levels.
+  task automatic case_loader_queue();
+    int busy_slot = 6;
+    int waiting   = 9;
+    int third     = 0;
+    begin_case("loader_queue");
+    fill_min = 30;
+    fill_max = 40;
+    for (int e = 0; e < 2; e++) begin
+      int dir = e == 0 ? 1 : -1;
+      longint fills_before;
+      fresh(busy_slot);
+      fresh(waiting);
+      fresh(third);
+      add(busy_slot, e, e == 0 ? 1000 : 3000, 5);
+      for (int i = 0; i < 200; i++) add(busy_slot, e, (e == 0 ? 499 : 3501) - dir * i, 1 + i);
+      add(waiting, e, e == 0 ? 2000 : 2000, 5);
+      for (int i = 0; i < 10; i++) add(waiting, e, (e == 0 ? 1609 : 2391) - dir * i, 20 + i);
+      add(third, e, e == 0 ? 3000 : 1000, 5);
+      add(third, e, e == 0 ? 2600 : 1400, 6);
+      settle("loader queue setup");
+      fills_before = fills_by_slot[e][waiting];
+
+      // three recenters back to back, the first with 200 levels to fetch
+      set(busy_slot, e, e == 0 ? 1000 : 3000, 0);
+      set(waiting, e, 2000, 0);
+      set(third, e, e == 0 ? 3000 : 1000, 0);
+      settle("loader queue");
+      checks++;
+      if (fills_by_slot[e][waiting] - fills_before < 10)
+        fail($sformatf("engine %0d fetched %0d of the ten levels uncovered on slot %0d while another job ran",
+                       e, fills_by_slot[e][waiting] - fills_before, waiting));
+    end
     end_case();
   endtask
 
@@ -2094,6 +2295,10 @@ module ladder_engine_tb;
     refill_race("op_clear");
     refill_race("gap");
     refill_race("sram_lost");
+    case_refill_flush_sweep();
+    case_loader_queue();
+    refill_response_sweep("stale");
+    refill_response_sweep("abort");
     case_ladder_ends();
 
     if (!cases_read) begin

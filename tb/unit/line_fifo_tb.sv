@@ -11,6 +11,7 @@ module line_fifo_tb;
   localparam int          FULL_ABOVE = 271;
   localparam int          SERIALS    = 1 << 17;
   localparam logic [31:0] JUNK       = 32'h8000_0000;
+  localparam logic [31:0] REFUSED    = 32'h4000_0000;
 
   // Entry states
   localparam byte UNWRITTEN = 0;
@@ -109,6 +110,8 @@ module line_fifo_tb;
 
   logic [31:0] next_serial   = 0;
   logic [31:0] junk_serial   = JUNK;
+  logic [31:0] refused_serial = REFUSED;
+  int          refused_offers = 0;
   longint      last_read     = -1;
   int          reads_total   = 0;
   int          writes_total  = 0;
@@ -141,9 +144,15 @@ module line_fifo_tb;
   int   rd_reset_edges_wr = 0;
   logic rst_wr_seen   = 1'b1;
 
-  // Garbage is offered on every cycle of a write-side reset.
-  assign wr_valid = rst_wr | force_write | (want_write & wr_up & (free != 10'd0));
-  assign wr_entry = rst_wr ? make_entry(junk_serial) : make_entry(next_serial);
+  // Garbage is offered on every cycle of a write-side reset, and with
+  // offer_full in every cycle in which free is zero. Neither may be stored.
+  logic offer_full = 1'b0;
+  logic offer_refused;
+
+  assign offer_refused = offer_full & wr_up & (free == 10'd0) & !rst_wr;
+  assign wr_valid = rst_wr | force_write | offer_refused | (want_write & wr_up & (free != 10'd0));
+  assign wr_entry = rst_wr ? make_entry(junk_serial) : offer_refused ? make_entry(refused_serial)
+                                                                     : make_entry(next_serial);
 
   always @(posedge rx_clk) begin
     if (free > DEPTH) fail($sformatf("free %0d above the depth", free));
@@ -159,6 +168,9 @@ module line_fifo_tb;
       if (rst_wr) begin
         junk_serial   <= junk_serial + 1;
         junk_attempts <= junk_attempts + 1;
+      end else if (offer_refused) begin
+        refused_serial <= refused_serial + 1;
+        refused_offers <= refused_offers + 1;
       end else begin
         if (rst_rd || rd_reset_edges_wr != 0 || !wr_up || free == 0)
           state[next_serial] = OPTIONAL;
@@ -203,6 +215,10 @@ module line_fifo_tb;
     end
     if (serial[31]) begin
       fail($sformatf("entry offered during a write-side reset was read (junk %0d)", serial & ~JUNK));
+      return;
+    end
+    if (serial[30]) begin
+      fail($sformatf("entry offered while free was zero was read (offer %0d)", serial & ~REFUSED));
       return;
     end
     if (serial >= SERIALS || state[serial] == UNWRITTEN) begin
@@ -442,10 +458,13 @@ module line_fifo_tb;
     write_budget = -1;
     drain({name, " full threshold"});
 
-    // full and level
+    // Full and level. From here to the refill an entry is offered in every
+    // cycle in which free is zero.
     write_percent = 100;
     write_enable  = 1;
     while (free != 0) @(posedge rx_clk);
+    offer_full = 1'b1;
+    wr_cycles(40);
     settle_and_check({name, " full"});
     if (level != DEPTH) fail($sformatf("%s: level %0d after %0d writes", name, level, DEPTH));
     read_limit   = 1;
@@ -461,6 +480,7 @@ module line_fifo_tb;
     write_enable  = 1;
     write_percent = 100;
     rd_cycles(DEPTH);
+    offer_full = 1'b0;
     settle_and_check({name, " refilled"});
     drain({name, " full"});
 
@@ -533,8 +553,9 @@ module line_fifo_tb;
     run_ratio("write 125 MHz, read 93.75 MHz", 8000.0, 10667.2);
     run_ratio("write 93.75 MHz, read 125 MHz", 10666.4, 8000.8);
 
-    $display("NOTE: %0d entries written, %0d read, %0d offered in reset, %0d cycles full, level up to %0d",
-             writes_total, reads_total, junk_attempts, full_cycles, max_level);
+    $display("NOTE: %0d entries written, %0d read, %0d offered in reset, %0d offered at free 0, %0d cycles full, level up to %0d",
+             writes_total, reads_total, junk_attempts, refused_offers, full_cycles, max_level);
+    if (refused_offers < 100) fail($sformatf("only %0d entries offered while free was zero", refused_offers));
     if (reads_total < 30000) fail($sformatf("only %0d entries read", reads_total));
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);

@@ -1040,6 +1040,47 @@ module rx_line_tb;
     end_case(0);
 
     // ------------------------------------------------------------------------
+    // Counter clears out of address order with traffic between them
+    // ------------------------------------------------------------------------
+    // Every counter is moved again before each clear, so a clear that reaches
+    // another counter finds it nonzero.
+    begin
+      int          order [12] = '{3, 0, 5, 1, 4, 2, 2, 5, 0, 4, 1, 3};
+      logic [31:0] counts_before [6];
+      logic [31:0] counts_after [6];
+      foreach (order[n]) begin
+        automatic int k = order[n];
+        begin_case($sformatf("counter clear %0d of 12", n + 1));
+        send_good(3);
+        o = good_options(); o.bad_fcs = 1'b1;            send(o, 2, OUT_FCS);
+        o = good_options(); o.ethertype = 16'h86DD;      send(o, 2, OUT_FILTERED);
+        o = good_options(); o.version = 8'd7;            send(o, 2, OUT_BAD);
+        while (wire_queue.size() != 0) @(posedge rxc);
+        repeat (4) @(posedge rxc);
+        drain = 0;
+        room  = 1;
+        send(good_options(), 1, OUT_OVERRUN);
+        send_good(0);
+        end_case(0);
+        drain = 1;
+        room  = DEPTH;
+        for (int j = 0; j < 6; j++) begin
+          reg_read(FRAMES + 12'(j), counts_before[j]);
+          if (counts_before[j] == 0) fail($sformatf("counter 0x%03h reads zero after traffic", FRAMES + 12'(j)));
+        end
+        reg_write(FRAMES + 12'(k), 32'hFFFF_FFFF);
+        for (int j = 0; j < 6; j++) begin
+          reg_read(FRAMES + 12'(j), counts_after[j]);
+          if (j == k && counts_after[j] != 0)
+            fail($sformatf("counter 0x%03h reads %0d after its clear", FRAMES + 12'(j), counts_after[j]));
+          if (j != k && counts_after[j] != counts_before[j])
+            fail($sformatf("counter 0x%03h went from %0d to %0d on the clear of 0x%03h", FRAMES + 12'(j),
+                           counts_before[j], counts_after[j], FRAMES + 12'(k)));
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Counters clear on a write
     // ------------------------------------------------------------------------
     case_name = "counter writes";
