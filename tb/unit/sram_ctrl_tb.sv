@@ -66,6 +66,7 @@ module sram_ctrl_tb;
   logic [3:0]            f_rsp_valid;
   logic [3:0][31:0]      f_rsp_data;
   logic [3:0][TAG_W-1:0] f_rsp_tag;
+  logic [3:0]            f_rsp_parity_error;
   logic                  reg_stb = 1'b0;
   logic                  reg_we = 1'b0;
   logic [11:0]           reg_addr = '0;
@@ -309,6 +310,8 @@ module sram_ctrl_tb;
         else if (f.known && !fill_allowed(e, f, f_rsp_data[e]))
           fail($sformatf("engine %0d fill tag %04h of word %0d returned %08h, older than the write %08h before it",
                          e, f.tag, f.addr, f_rsp_data[e], f.data));
+        if (f_rsp_parity_error[e])
+          fail($sformatf("engine %0d fill tag %04h flagged a parity error", e, f.tag));
       end
     end
   endtask
