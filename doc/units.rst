@@ -412,7 +412,12 @@ The strobe lasts one cycle, and ``reg_rdata`` must be valid in the cycle
 after it. Where several units share a domain, each decodes its own
 addresses and drives zero otherwise, and the top level ORs their read data.
 A receive line registers its write decode, so a write there takes effect
-one cycle after the strobe.
+one cycle after the strobe. It also registers its read decode as a one-hot
+select and drives ``reg_rdata`` as an AND-OR of that select and its
+registers, with no output register. Its read data is still valid in the
+cycle after the strobe and holds the register values of that cycle. This
+keeps the long route from the bridge's held address and the read
+multiplexer in separate cycles.
 
 .. list-table:: Target port
    :header-rows: 1
@@ -434,7 +439,7 @@ one cycle after the strobe.
      - write data
    * - ``reg_rdata[31:0]``
      - out
-     - read data, registered
+     - read data, registered (from a registered select in a receive line)
 
 2.8 Book time
 -------------

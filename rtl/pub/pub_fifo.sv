@@ -161,8 +161,16 @@ module pub_fifo (
   logic [PTR_W-1:0] write_gray_meta;
   logic [PTR_W-1:0] write_gray_sync;
   logic [PTR_W-1:0] next_read;
+  logic [PTR_W-1:0] count_stay;
+  logic [PTR_W-1:0] count_pop;
 
   assign next_read = read_ptr + 1'b1;
+
+  // Both counts are formed before the pop arrives, so the pop only selects.
+  // The popped count (write level - read_ptr - 1) is written as an add of
+  // ~read_ptr to keep Yosys from sharing one carry chain behind the select.
+  assign count_stay = from_gray(write_gray_sync) - read_ptr;
+  assign count_pop  = from_gray(write_gray_sync) + ~read_ptr;
 
   always_ff @(posedge tx_clk) begin
     if (hold) begin
@@ -178,7 +186,7 @@ module pub_fifo (
         read_ptr  <= next_read;
         read_gray <= to_gray(next_read);
       end
-      read_count <= from_gray(write_gray_sync) - (read_pop ? next_read : read_ptr);
+      read_count <= read_pop ? count_pop : count_stay;
     end
   end
 

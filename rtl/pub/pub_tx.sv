@@ -219,9 +219,22 @@ module pub_tx (
     end
   end
 
-  // The slot is released once its last word is in the shift register.
-  assign read_pop = !hold && state == T_RECORD && word_byte == '0 &&
-                    read_word == 5'(RECORD_WORDS - 1);
+  // The slot is released once its last word is in the shift register. The
+  // pop is decided a cycle ahead from the next state and byte count, so the
+  // FIFO read side far from the packetizer sees a flip-flop.
+  logic pop_due;
+
+  always_ff @(posedge clk) begin
+    if (hold)
+      pop_due <= 1'b0;
+    else
+      pop_due <= read_word == 5'(RECORD_WORDS - 1) &&
+                 ((state == T_HEAD && position == 7'(HEADER_BYTES - 1)) ||
+                  (state == T_RECORD && word_byte == 3'd7 &&
+                   !(record_byte == 8'(RECORD_BYTES - 1) && records_left == 3'd1)));
+  end
+
+  assign read_pop = !hold && pop_due;
 
   // The RAM word is registered once more. It is valid two cycles after its
   // address moves and six before it is used.

@@ -231,11 +231,17 @@ module rx_mac #(
     if (rst) ring_full <= 1'b0;
     else     ring_full <= write_pointer - read_pointer >= 12'd2047;
 
+  // frame_good is registered from the same inputs as frame_end and the
+  // verdicts, so it equals their combination in every cycle and the release
+  // compare below starts from a flip-flop.
   logic        frame_good;
   logic [11:0] commit_next;
 
-  assign frame_good  = frame_end && !verdict_fcs && !verdict_filter && !verdict_datagram
-                    && !verdict_overflow;
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) frame_good <= 1'b0;
+    else     frame_good <= state == FRAME && !line_dv && !line_error && !too_long &&
+                           crc == CRC_RESIDUE && pass_filter && pass_datagram && !ring_overflow;
+
   assign commit_next = frame_good ? write_pointer : commit_pointer;
 
   always_ff @(posedge rx_clk or posedge rst)
@@ -254,14 +260,40 @@ module rx_mac #(
   // ==========================================================================
   // Release at line rate
   // ==========================================================================
-  // issue enables every release register, so it is a flip-flop compared from
-  // the next values of both pointers.
+  // issue enables every release register, so it is a flip-flop that equals
+  // read_pointer != commit_pointer. Its pointer compares are registered a
+  // cycle ahead, so only a select of flags is left in front of it. The
+  // compares against write_pointer are used only while frame_good is set,
+  // and write_pointer never moves in the cycle before that. read_after is
+  // read_ahead + 1, formed from read_ahead every cycle.
   logic [11:0] read_ahead;
+  logic [11:0] read_after;
+  logic [11:0] read_step;
+  logic [11:0] ahead_step;
+  logic        commit_at_ahead;
+  logic        write_beyond_read;
+  logic        write_beyond_ahead;
+
+  assign read_step  = issue ? read_ahead : read_pointer;
+  assign ahead_step = issue ? read_after : read_ahead;
 
   always_ff @(posedge rx_clk or posedge rst)
-    if (rst)        issue <= 1'b0;
-    else if (issue) issue <= read_ahead != commit_next;
-    else            issue <= read_pointer != commit_next;
+    if (rst) begin
+      read_after         <= 12'd2;
+      commit_at_ahead    <= 1'b0;
+      write_beyond_read  <= 1'b0;
+      write_beyond_ahead <= 1'b1;
+    end else begin
+      read_after         <= issue ? read_ahead + 12'd2 : read_ahead + 12'd1;
+      commit_at_ahead    <= ahead_step == commit_next;
+      write_beyond_read  <= read_step != write_pointer;
+      write_beyond_ahead <= ahead_step != write_pointer;
+    end
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)             issue <= 1'b0;
+    else if (frame_good) issue <= issue ? write_beyond_ahead : write_beyond_read;
+    else                 issue <= issue && !commit_at_ahead;
 
   always_ff @(posedge rx_clk)
     if (issue)

@@ -51,6 +51,56 @@ module rx_regs #(
   assign overrun_step = {1'b0, ring_overrun_event} + {1'b0, fifo_overrun_event};
 
   // ==========================================================================
+  // Address decode
+  // ==========================================================================
+  // The held address comes from the bridge's crossing over a long route, so
+  // every read and clear decode is an AND of four kept terms of the address.
+  // Without them Yosys shares one deeper chain among all the decodes. The
+  // upper terms assume that every register lies below 0x020. The map is a
+  // function because Icarus takes no packed array parameter.
+  function automatic logic [11:0] address_of(input int index);
+    case (index)
+      0:       return A_UDP_PORT;
+      1:       return A_FRAMES;
+      2:       return A_FCS_ERRORS;
+      3:       return A_FILTERED;
+      4:       return A_DATAGRAMS;
+      5:       return A_BAD_DATAGRAMS;
+      default: return A_OVERRUNS;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] field_of(input int index);
+    logic [11:0] address;
+    address = address_of(index);
+    return address[4:2];
+  endfunction
+
+  function automatic logic [1:0] word_of(input int index);
+    logic [11:0] address;
+    address = address_of(index);
+    return address[1:0];
+  endfunction
+
+  (* keep *) logic       upper_zero;
+  (* keep *) logic       page_strobe;
+  (* keep *) logic [3:0] word;
+  (* keep *) logic [6:0] read_field;
+  (* keep *) logic [5:0] write_field;
+
+  assign upper_zero  = reg_addr[11:8] == 4'd0;
+  assign page_strobe = reg_stb && reg_addr[7:5] == 3'd0;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      word[i] = reg_addr[1:0] == 2'(i);
+    for (int i = 0; i < 7; i++)
+      read_field[i] = !reg_we && reg_addr[4:2] == field_of(i);
+    for (int i = 0; i < 6; i++)
+      write_field[i] = reg_we && reg_addr[4:2] == field_of(i + 1);
+  end
+
+  // ==========================================================================
   // Write decode
   // ==========================================================================
   // The decode is registered, so a write takes effect one cycle after its
@@ -64,12 +114,8 @@ module rx_regs #(
     end else begin
       port_write <= write && reg_addr == A_UDP_PORT;
       port_data  <= reg_wdata[15:0];
-      clear[0]   <= write && reg_addr == A_FRAMES;
-      clear[1]   <= write && reg_addr == A_FCS_ERRORS;
-      clear[2]   <= write && reg_addr == A_FILTERED;
-      clear[3]   <= write && reg_addr == A_DATAGRAMS;
-      clear[4]   <= write && reg_addr == A_BAD_DATAGRAMS;
-      clear[5]   <= write && reg_addr == A_OVERRUNS;
+      for (int i = 0; i < 6; i++)
+        clear[i] <= upper_zero && page_strobe && word[word_of(i + 1)] && write_field[i];
     end
 
   // ==========================================================================
@@ -106,21 +152,27 @@ module rx_regs #(
   // ==========================================================================
   // Read data
   // ==========================================================================
+  // The decode is registered as a one-hot select and the data is selected
+  // from it with no output register, so the value still reaches the crossing
+  // in the cycle after the strobe. The route from the held address and the
+  // read mux then fall in different cycles. The value read is that of the
+  // cycle after the strobe.
+  logic [6:0] read_select;
+
   always_ff @(posedge rx_clk or posedge rst)
     if (rst)
-      reg_rdata <= '0;
-    else if (reg_stb && !reg_we)
-      case (reg_addr)
-        A_UDP_PORT:      reg_rdata <= {16'd0, udp_port};
-        A_FRAMES:        reg_rdata <= frames;
-        A_FCS_ERRORS:    reg_rdata <= fcs_errors;
-        A_FILTERED:      reg_rdata <= filtered;
-        A_DATAGRAMS:     reg_rdata <= datagrams;
-        A_BAD_DATAGRAMS: reg_rdata <= bad_datagrams;
-        A_OVERRUNS:      reg_rdata <= overruns;
-        default:         reg_rdata <= '0;
-      endcase
-    else
-      reg_rdata <= '0;
+      read_select <= '0;
+    else begin
+      for (int i = 0; i < 7; i++)
+        read_select[i] <= upper_zero && page_strobe && word[word_of(i)] && read_field[i];
+    end
+
+  assign reg_rdata = ({32{read_select[0]}} & {16'd0, udp_port}) |
+                     ({32{read_select[1]}} & frames)            |
+                     ({32{read_select[2]}} & fcs_errors)        |
+                     ({32{read_select[3]}} & filtered)          |
+                     ({32{read_select[4]}} & datagrams)         |
+                     ({32{read_select[5]}} & bad_datagrams)     |
+                     ({32{read_select[6]}} & overruns);
 
 endmodule
