@@ -4,7 +4,9 @@
 
 module regbus_cdc
   import lob_pkg::*;
-(
+#(
+  parameter int READ_LATENCY = 1
+) (
   input  logic              m_clk,
   input  logic              m_rst,
   input  logic              m_up,
@@ -164,16 +166,16 @@ module regbus_cdc
   // ==========================================================================
   // Target side
   // ==========================================================================
-  logic request_meta;
-  logic request_sync;
-  logic busy;
-  logic capture;
+  logic                    request_meta;
+  logic                    request_sync;
+  logic                    busy;
+  logic [READ_LATENCY-1:0] capture;
 
   initial begin
     request_meta = 1'b0;
     request_sync = 1'b0;
     busy         = 1'b0;
-    capture      = 1'b0;
+    capture      = '0;
     reg_stb      = 1'b0;
     reg_we       = 1'b0;
     reg_addr     = '0;
@@ -186,21 +188,21 @@ module regbus_cdc
       request_sync <= 1'b0;
       busy         <= 1'b0;
       reg_stb      <= 1'b0;
-      capture      <= 1'b0;
+      capture      <= '0;
       ack          <= 1'b0;
     end else begin
       request_meta <= request;
       request_sync <= request_meta;
       reg_stb      <= 1'b0;
-      capture      <= reg_stb;
+      capture      <= READ_LATENCY'({capture, reg_stb});
 
-      if (capture)
+      if (capture[READ_LATENCY-1])
         ack <= 1'b1;
       if (!busy && request_sync) begin
         busy    <= 1'b1;
         reg_stb <= 1'b1;
       end
-      if (busy && !request_sync && !reg_stb && !capture) begin
+      if (busy && !request_sync && !reg_stb && capture == '0) begin
         busy <= 1'b0;
         ack  <= 1'b0;
       end
@@ -208,7 +210,7 @@ module regbus_cdc
       // After reset, wait for the request to go low before taking another
       if (t_rst) begin
         reg_stb <= 1'b0;
-        capture <= 1'b0;
+        capture <= '0;
         ack     <= 1'b0;
         busy    <= 1'b1;
       end
@@ -220,7 +222,7 @@ module regbus_cdc
       reg_addr  <= request_addr;
       reg_wdata <= request_wdata;
     end
-    if (capture)
+    if (capture[READ_LATENCY-1])
       ack_rdata <= reg_rdata;
   end
 

@@ -300,8 +300,13 @@ module usb_bridge
   logic [8:0][31:0] done_rdata;
   logic [3:0]       target;
 
+  // The receive lines and the publisher lie far from the bridge, so they
+  // register the held address before their read multiplexer and give their
+  // read data a cycle later.
   for (genvar t = 0; t < 9; t++) begin : g_target
-    regbus_cdc u_cdc (
+    regbus_cdc #(
+      .READ_LATENCY ((t >= 3 && t <= 6) || t == 8 ? 2 : 1)
+    ) u_cdc (
       .m_clk     (usb_clk),
       .m_rst     (rst),
       .m_up      (target_up[t]),

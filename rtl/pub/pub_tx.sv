@@ -102,10 +102,20 @@ module pub_tx (
       records_sent <= records_sent + 32'(record_total);
   end
 
+  // The crossing takes this target's read data two cycles after the strobe,
+  // so the held address is registered here before the read multiplexer
+  logic                       read_held;
+  logic [lob_pkg::REG_AW-1:0] read_addr;
+
+  always_ff @(posedge clk) begin
+    read_held <= reg_read;
+    read_addr <= reg_addr;
+  end
+
   always_ff @(posedge clk) begin
     reg_rdata <= '0;
-    if (reg_read) begin
-      case (reg_addr)
+    if (read_held) begin
+      case (read_addr)
         A_SRC_MAC_LO:   reg_rdata <= src_mac[31:0];
         A_SRC_MAC_HI:   reg_rdata <= {16'd0, src_mac[47:32]};
         A_DST_MAC_LO:   reg_rdata <= dst_mac[31:0];

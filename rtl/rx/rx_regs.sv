@@ -152,11 +152,11 @@ module rx_regs #(
   // ==========================================================================
   // Read data
   // ==========================================================================
-  // The decode is registered as a one-hot select and the data is selected
-  // from it with no output register, so the value still reaches the crossing
-  // in the cycle after the strobe. The route from the held address and the
-  // read mux then fall in different cycles. The value read is that of the
-  // cycle after the strobe.
+  // The crossing takes this target's read data two cycles after the strobe.
+  // The decode is registered as a one-hot select in the first and the
+  // selected value in the second, so neither the route from the held
+  // address nor the read multiplexer shares a cycle with the other. The
+  // value read is that of the cycle after the strobe.
   logic [6:0] read_select;
 
   always_ff @(posedge rx_clk or posedge rst)
@@ -167,12 +167,13 @@ module rx_regs #(
         read_select[i] <= upper_zero && page_strobe && word[word_of(i)] && read_field[i];
     end
 
-  assign reg_rdata = ({32{read_select[0]}} & {16'd0, udp_port}) |
-                     ({32{read_select[1]}} & frames)            |
-                     ({32{read_select[2]}} & fcs_errors)        |
-                     ({32{read_select[3]}} & filtered)          |
-                     ({32{read_select[4]}} & datagrams)         |
-                     ({32{read_select[5]}} & bad_datagrams)     |
-                     ({32{read_select[6]}} & overruns);
+  always_ff @(posedge rx_clk)
+    reg_rdata <= ({32{read_select[0]}} & {16'd0, udp_port}) |
+                 ({32{read_select[1]}} & frames)            |
+                 ({32{read_select[2]}} & fcs_errors)        |
+                 ({32{read_select[3]}} & filtered)          |
+                 ({32{read_select[4]}} & datagrams)         |
+                 ({32{read_select[5]}} & bad_datagrams)     |
+                 ({32{read_select[6]}} & overruns);
 
 endmodule

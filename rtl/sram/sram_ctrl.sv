@@ -225,6 +225,10 @@ module sram_ctrl
     .q   (book_down_seen)
   );
 
+  // The pin registers have no reset and follow issue from the first clock
+  // edge, so the hold that clears issue starts set at configuration
+  initial sram_hold = 1'b1;
+
   always_ff @(posedge sram_clk or posedge rst_sram)
     if (rst_sram) sram_hold <= 1'b1;
     else          sram_hold <= sram_down || book_down_seen;
@@ -575,7 +579,7 @@ module sram_ctrl
     end
 
     issue = pending.valid ? pending : granted;
-    if (turnaround)
+    if (turnaround || sram_hold)
       issue.valid = 1'b0;
   end
 

@@ -594,7 +594,7 @@ module publisher_tb;
     if (model_write(addr, data)) note_config();
   endtask
 
-  // Read data is taken in the cycle after the strobe.
+  // Read data is taken two cycles after the strobe, as the crossing does.
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
     @(negedge tx_clk);
     reg_stb  = 1'b1;
@@ -602,6 +602,7 @@ module publisher_tb;
     reg_addr = addr;
     @(negedge tx_clk);
     reg_stb  = 1'b0;
+    @(negedge tx_clk);
     data     = reg_rdata;
   endtask
 

@@ -598,6 +598,8 @@ module rx_line_tb;
     @(posedge rxc);
     #1;
     reg_stb = 1'b0;
+    @(posedge rxc);
+    #1;
     data = reg_rdata;
   endtask
 

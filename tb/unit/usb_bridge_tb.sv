@@ -224,8 +224,9 @@ module usb_bridge_tb;
   // Target register models
   // ==========================================================================
   // Offsets 0x000 to 0x00F are read/write and every other offset reads a
-  // fixed pattern. Read data is driven only in the cycle after the strobe,
-  // with noise in every other cycle.
+  // fixed pattern. Read data is driven only in the cycle in which the
+  // crossing takes it, one cycle after the strobe or two for the receive
+  // lines and the publisher, with noise in every other cycle.
   typedef struct {
     int          target;
     real         at;
@@ -247,7 +248,11 @@ module usb_bridge_tb;
 
   for (genvar t = 0; t < TARGETS; t++) begin : g_target
     logic [31:0] regs [16];
+    localparam int LATENCY = (t >= 3 && t <= 6) || t == 8 ? 2 : 1;
+
     logic [31:0] rdata = '0;
+    logic [31:0] held = '0;
+    bit          held_valid = 0;
     bit          stb_before = 0;
 
     assign reg_rdata[t] = rdata;
@@ -262,6 +267,7 @@ module usb_bridge_tb;
       if (target_rst[t]) begin
         if (reg_stb[t] !== 1'b0) fail($sformatf("target %0d strobed while in reset", t));
         stb_before = 0;
+        held_valid = 0;
         rdata <= $urandom;
         disable model;
       end
@@ -279,7 +285,16 @@ module usb_bridge_tb;
         entry.rdata  = value;
         access_log.push_back(entry);
         if (reg_we[t] && reg_addr[t] < 12'h010) regs[reg_addr[t][3:0]] = reg_wdata[t];
-        rdata <= value;
+        if (LATENCY == 1) begin
+          rdata <= value;
+        end else begin
+          rdata <= $urandom;
+          held       = value;
+          held_valid = 1;
+        end
+      end else if (held_valid) begin
+        rdata <= held;
+        held_valid = 0;
       end else begin
         rdata <= $urandom;
       end
