@@ -22,6 +22,21 @@ produced it. The skew arithmetic of its first text was found wrong, and an
 asynchronous flush was found to reach the running arbiter. Both are fixed
 in the row as it stands.
 
+Rows C2 to C5 come from the review of three later changes: the deselect
+cycle at every SRAM read and write turnaround with its read priority and
+45 degree capture phase, the rule that keeps a window fill with a parity
+error out of the window, and the budget queue that places a message in the
+recovery histogram. The SRAM bandwidth with its deselects, refill reads and
+the loader, the forwarding of a read two and three cycles after a write of
+the same word (a write held for a turnaround and a fill read included), the
+starvation of fills and of one engine's writes under the read priority, the
+ordering rules of the SRAM controller, a fill voided by a recenter or by a
+message write to its tick, and a design whose commands exceed 18 cycles
+were worked through, and no fault was shown in them. A sweep of request
+offsets on the four engines' ports with grade 7 clocks lengthened a message
+read's round trip by at most 2 book cycles, within the room given in "SRAM
+Interface Timing Budget", Section 10.
+
 2 Findings
 ==========
 
@@ -202,4 +217,81 @@ and the test or run that covers it.
      - ``skew_60us_hole`` and ``skew_90us_gap``, generated only when the
        outcome holds for lines shifted by 5 µs, and the review of this
        change
-
+   * - C2
+     - With grade 8 clocks, a read of engine 1 and a posted write of
+       engine 2 are accepted in book cycle k, engine 0's message read in
+       k + 1 and a read of engine 3 in k + 2. The pins carry engine 1's
+       read, a deselect, engine 2's write, a deselect, engine 3's read and
+       then engine 0's read, four ``sram_clk`` cycles later than alone,
+       because the round robin restarts after engine 2. Engine 0's round
+       trip grows by 3 book cycles over the same alignment alone. With the
+       uncontended service of 15 cycles this gives 18, and 19 with one
+       synchronizer a cycle late.
+     - major
+     - Not fixed. The worst case over every clock alignment and mix of
+       traffic must be derived before the 18-cycle service is claimed on
+       grade 8. Taking reads oldest first, rather than in a round robin
+       that restarts after the write, removes engine 3's read from this
+       case. Whether the rest fits must be derived as well.
+     - not covered. A sweep of request offsets on a copy of the controller
+       found it and is not kept.
+   * - C3
+     - The bid ladder of slot 19 recenters from a best of 3000 to 2900, and
+       the loader requests a fill of tick 2550, whose SRAM word fails
+       parity. A refresh begin arrives in the next book cycle and the
+       refresh ends 27 cycles later with the side fresh. The fill response,
+       held for 150 cycles, arrives about 120 cycles after the refresh end.
+       A side clear does not void the loader's entries, so the error is
+       reported and the side stays stale until another refresh, although
+       tick 2550 was cleared. With a normal round trip the error lands
+       inside the refresh and cancels it, and a table commit passes the old
+       instrument's error to the new one. A refill response after a clear
+       is discarded with its parity error.
+     - major
+     - Not fixed. A side clear should void every loader entry of its
+       ladder, as a recenter does, and clear the ladder's pending parity
+       flag. A fill's parity error is then reported only for an entry still
+       valid at its response. A word of a level that survives the clear
+       stays on the SRAM path and is checked by the read that uses it.
+     - not covered. A directed case on a copy of ``ladder_engine_tb``
+       showed it, and its control without the error passed. Neither is
+       kept.
+   * - C4
+     - On grade 8 line B lags by 3 µs and line A loses a datagram, so ten
+       messages are released at once. A design serves every command in 15
+       cycles but leaves the segment idle for 100 book cycles (1.07 µs)
+       after the message that ends the hole. The first following message
+       waits 240 cycles where the budget queue gives 170. The design still
+       drains before the budget queue, so no message of the main histogram
+       waits. The drain time of the design stops at the first idle cycle
+       and counts one command, so ``slow_drains`` passes as well. With 222
+       messages released at 60 µs of skew the same design could stall for
+       about 24 µs by the arithmetic of the specification, Section 12.2.
+       A table commit in the backlog also ends the measured run.
+     - major
+     - Not fixed. Each message of the recovery histogram should be bounded
+       by its own budget, the time at which the budget queue starts it
+       less its MAC time plus the latency budget of "Depth-of-Book
+       Appliance Specification", Section 12.1 (421.3 ns on grade 8 and
+       502.4 ns on grade 7), in place of the drain comparison.
+     - not covered. Worked with ``classify`` and the drain measure of the
+       checker on this trace, outside the repository.
+   * - C5
+     - On grade 7 a design serves every command in exactly 18 cycles. The
+       message that ends a hole arrives from line B two cycles later after
+       its MAC than the messages of line A, within the arrival jitter of
+       the latency budget. One message waited, and the following messages
+       leave line A's MAC 17 cycles after the release and every 20 cycles
+       after that. The budget queue serves its last recovery message, the
+       tenth that follows, until 216 cycles (2.76 µs) after the release.
+       The eleventh arrives at 217 cycles, one cycle before the design's
+       previous command ends, so the design's run of commands lasts 234
+       cycles (2.99 µs) and ``slow_drains`` fails a design that meets the
+       specification.
+     - minor
+     - Not fixed. The bound proposed in row C4 accepts this case. If the
+       drain comparison is kept, its slack must cover the arrival jitter of
+       the releasing message and the one command that the jitter can add to
+       the run.
+     - not covered. Worked with ``classify`` and the drain measure of the
+       checker on this trace, outside the repository.
