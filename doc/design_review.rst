@@ -248,14 +248,14 @@ and the test or run that covers it.
        instrument's error to the new one. A refill response after a clear
        is discarded with its parity error.
      - major
-     - Not fixed. A side clear should void every loader entry of its
-       ladder, as a recenter does, and clear the ladder's pending parity
-       flag. A fill's parity error is then reported only for an entry still
-       valid at its response. A word of a level that survives the clear
-       stays on the SRAM path and is checked by the read that uses it.
-     - not covered. A directed case on a copy of ``ladder_engine_tb``
-       showed it, and its control without the error passed. Neither is
-       kept.
+     - A side clear voids every loader entry of its ladder, as a recenter
+       does, and clears the ladder's pending parity flag. A fill's parity
+       error is reported only for an entry still valid at its response. A
+       word of a level that survives the clear stays on the SRAM path and
+       is checked by the read that uses it.
+     - ``fill_parity_refresh`` and its control in the engine's unit
+       testbench. The case fails without the fix (the side is left
+       stale).
    * - C4
      - On grade 8 line B lags by 3 µs and line A loses a datagram, so ten
        messages are released at once. A design serves every command in 15
@@ -269,13 +269,14 @@ and the test or run that covers it.
        about 24 µs by the arithmetic of the specification, Section 12.2.
        A table commit in the backlog also ends the measured run.
      - major
-     - Not fixed. Each message of the recovery histogram should be bounded
-       by its own budget, the time at which the budget queue starts it
-       less its MAC time plus the latency budget of "Depth-of-Book
-       Appliance Specification", Section 12.1 (421.3 ns on grade 8 and
-       502.4 ns on grade 7), in place of the drain comparison.
-     - not covered. Worked with ``classify`` and the drain measure of the
-       checker on this trace, outside the repository.
+     - Each message of the recovery histogram is bounded by its own wait
+       in the budget queue, from its MAC time to the time the queue starts
+       it, plus the specification's 600 ns, in place of the drain
+       comparison (specification Section 12.2). The latency budget of
+       Section 12.1 was not taken as the bound, because it is the design's
+       estimate and not a limit.
+     - ``test_stalled_recovery_fails`` and ``test_recovery_limit_adds_the_budget_wait``
+       of the reference model's tests; every session checks the bound.
    * - C5
      - On grade 7 a design serves every command in exactly 18 cycles. The
        message that ends a hole arrives from line B two cycles later after
@@ -289,9 +290,6 @@ and the test or run that covers it.
        cycles (2.99 µs) and ``slow_drains`` fails a design that meets the
        specification.
      - minor
-     - Not fixed. The bound proposed in row C4 accepts this case. If the
-       drain comparison is kept, its slack must cover the arrival jitter of
-       the releasing message and the one command that the jitter can add to
-       the run.
-     - not covered. Worked with ``classify`` and the drain measure of the
-       checker on this trace, outside the repository.
+     - The drain comparison no longer fails a run. The bound of row C4
+       accepts this case, and the drain of each backlog is only reported.
+     - the bound of row C4; the case itself is not kept as a test.

@@ -913,7 +913,10 @@ reset empties the queue. The class depends only on the MAC times, the gap
 decisions and the book clock, never on the service time of the design. A
 design that drains a backlog more slowly than the budget therefore delays
 messages of the main histogram, and a design that drains faster leaves
-messages with their normal latency in the recovery histogram.
+messages with their normal latency in the recovery histogram. A message of
+the recovery histogram must reach its snapshot within 600 ns plus its wait
+in the budget queue, from its MAC time to the time the queue starts to
+serve it, so a design that stalls behind a backlog fails as well.
 
 With a book clock of f, the budget service time is s = 18 / f. A message
 takes 256 ns inside a datagram and 12,176 / 45 = 270.6 ns on average over

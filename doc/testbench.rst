@@ -255,7 +255,8 @@ item every 18 cycles of the book clock given to the checker
 the class.
 
 A message of the main histogram above 600 ns is a failure of the run, on
-every session. A run whose checker prints no ``latency main`` or
+every session, and so is a message of the recovery histogram above 600 ns
+plus the time from its ``msg`` line to its start in the budget queue. A run whose checker prints no ``latency main`` or
 ``latency recovery`` line fails as well. The report lists both histograms,
 the first 20 messages above the limit and one line for each backlog, as
 described below.

@@ -109,6 +109,12 @@ def expected_op(item, command):
 # Recovery after a hole
 # ============================================================================
 
+def recovery_limit_ns(first_ps, start_ps):
+    # A recovery message may take 600 ns beyond its wait in the budget queue,
+    # so a design that stalls or drains more slowly than the budget fails.
+    return LATENCY_LIMIT_NS + max(0.0, start_ps - first_ps) / 1000.0
+
+
 def classify(entries, service_ps):
     """Recovery flag, start in the budget queue and release time of each
     entry of a segment stream. An entry is (kind, time in ps), and a table
@@ -444,6 +450,8 @@ class Checker:
         self.latency_count = [0, 0]
         self.over_limit = 0
         self.slow = []
+        self.recovery_over = 0
+        self.slow_recovery = []
         self.backlogs = []
         window = MSG_WINDOW_NS * 1000.0
         for segment in range(2):
@@ -455,6 +463,8 @@ class Checker:
             self.backlogs += self.drains(segment, entries, positions, classes)
             flags = {index: classes[number][0] for number, index in enumerate(positions)
                      if index is not None}
+            starts = {index: classes[number][1] for number, index in enumerate(positions)
+                      if index is not None}
 
             for index, item in enumerate(items):
                 if item.kind != "msg":
@@ -482,24 +492,22 @@ class Checker:
                     if len(self.slow) < 20:
                         self.slow.append("segment %d seq %d latency %.1f ns" % (segment, item.seq,
                                                                                 latency_ns))
+                if is_recovery:
+                    limit = recovery_limit_ns(first, starts[index])
+                    if latency_ns > limit:
+                        self.recovery_over += 1
+                        if len(self.slow_recovery) < 20:
+                            self.slow_recovery.append("segment %d seq %d latency %.1f ns, limit %.1f ns"
+                                                      % (segment, item.seq, latency_ns, limit))
         if missing:
             result.fail("%d forwarded messages have no msg line to time them from" % missing)
         if self.over_limit:
             result.fail("%d messages above %d ns in the main histogram, %s"
                         % (self.over_limit, LATENCY_LIMIT_NS, self.slow[0]))
-
-        for text in self.slow_drains():
-            result.fail(text)
+        if self.recovery_over:
+            result.fail("%d recovery messages above their limit, %s"
+                        % (self.recovery_over, self.slow_recovery[0]))
         self.histograms = (main, recovery)
-
-    def slow_drains(self):
-        # The recovery class assumes the budget's drain, so a design that
-        # drains more slowly fails here rather than hiding in recovery.
-        slack = self.period_ps / 1e6
-        return ["segment %d backlog at %.2f us drained in %.2f us, budget %.2f us"
-                % (segment, release, design, budget)
-                for segment, release, waited, design, budget in self.backlogs
-                if design is not None and design > budget + slack]
 
     def stream_entries(self, segment, msg_times, window):
         """The segment stream as the queue sees it: each item with the time it

@@ -118,14 +118,27 @@ def test_drain_slower_than_the_budget_fails(hole_session):
     # 18 cycles at 84.375 MHz is 213 ns, still below 256 ns, so only the
     # backlog is late: 43 ns of spare a message where the budget has 64
     checker, result = check_hole(hole_session, 84.375)
-    assert result.failed == 1
+    assert result.failed == 2
     assert checker.over_limit > 0
+    assert checker.recovery_over > 0
     assert any("above 600 ns in the main histogram" in text for text in result.messages)
 
 
-def test_drain_beyond_the_budget_is_reported(hole_session):
+def test_recovery_limit_adds_the_budget_wait():
+    from lobref.check import recovery_limit_ns
+    # a message that waited 2 us in the budget queue may take 2.6 us
+    assert recovery_limit_ns(1_000_000, 3_000_000) == pytest.approx(2600.0)
+    # no wait in the budget queue leaves the plain limit
+    assert recovery_limit_ns(3_000_000, 3_000_000) == pytest.approx(600.0)
+
+
+def test_recovery_messages_within_their_limit(hole_session):
     checker, result = check_hole(hole_session, 93.75)
-    assert checker.slow_drains() == []
-    segment, release, waited, design, budget = checker.backlogs[0]
-    checker.backlogs[0] = (segment, release, waited, budget + 0.1, budget)
-    assert len(checker.slow_drains()) == 1
+    assert checker.recovery_over == 0
+
+
+def test_stalled_recovery_fails(hole_session):
+    # the ideal device at a slower clock falls behind the budget queue
+    checker, result = check_hole(hole_session, 80.0)
+    assert checker.recovery_over > 0
+    assert any("recovery messages above their limit" in text for text in result.messages)

@@ -146,8 +146,7 @@ module eng_loader
   end
 
   // A new job or a clear of the active ladder stops the scan a cycle later.
-  // A fill taken in that cycle is voided by the recenter, and a clear leaves
-  // fills harmless, because an empty level's quantity is never used.
+  // A fill taken in that cycle is voided by the recenter or the clear.
   always_ff @(posedge clk)
     replaced <= state != A_IDLE && ((job_set && job_ladder == job_next.ladder)
                                    || (job_cancel && cancel_ladder == job_next.ladder));
@@ -323,8 +322,10 @@ module eng_loader
   always_comb begin
     for (int i = 0; i < LIST; i++)
       void_hit[i] = (void_tick && void_tick_ladder == entry_ladder[i] && void_tick_value == entry_tick[i])
-                 || (void_ladder && void_ladder_index == entry_ladder[i]);
+                 || (void_ladder && void_ladder_index == entry_ladder[i])
+                 || (job_cancel && cancel_ladder == entry_ladder[i]);
     scan_void = (void_tick && void_tick_ladder == job_next.ladder && void_tick_value == scan_tick)
+             || (job_cancel && cancel_ladder == job_next.ladder)
              || stale_now;
   end
 
@@ -419,9 +420,12 @@ module eng_loader
     end
   end
 
-  // parity report
+  // A fill of a level that a clear or a recenter has since voided is
+  // dropped with its parity error, as a refill's response is, so an old
+  // book's error never marks a refreshed side stale
   always_ff @(posedge clk) begin
-    parity_event  <= f_rsp_valid && f_rsp_parity_error && !flush;
+    parity_event  <= f_rsp_valid && f_rsp_parity_error && !flush
+                  && !entry_void[f_rsp_tag[LIST_W-1:0]] && !void_hit[f_rsp_tag[LIST_W-1:0]];
     parity_ladder <= entry_ladder[f_rsp_tag[LIST_W-1:0]];
     if (rst)
       parity_event <= 1'b0;

@@ -1458,8 +1458,10 @@ module ladder_engine
           lad_need_d[l]   = 1'b0;
           lad_urgent_d[l] = 1'b0;
         end
-        if (cleared)
+        if (cleared) begin
           lad_centered_d[l] = 1'b0;
+          lad_parity_d[l]   = 1'b0;
+        end
         if (recenter)
           lad_centered_d[l] = 1'b1;
         lad_stale_d[l]   = stale_end;

@@ -60,6 +60,8 @@ module ladder_engine_tb;
   logic [1:0]              f_rsp_valid = '0;
   logic [1:0][31:0]        f_rsp_data = '0;
   logic [1:0][TAG_W-1:0]   f_rsp_tag = '0;
+  logic [1:0]              f_rsp_parity_error = '0;
+  int                      f_parity_key [2] = '{-1, -1};
   logic [1:0]              commit_valid;
   logic [1:0][SLOT_W-1:0]  commit_slot;
   side_record_t [1:0]      commit_record;
@@ -113,6 +115,7 @@ module ladder_engine_tb;
       .f_rsp_valid        (f_rsp_valid[e]),
       .f_rsp_data         (f_rsp_data[e]),
       .f_rsp_tag          (f_rsp_tag[e]),
+      .f_rsp_parity_error (f_rsp_parity_error[e]),
       .commit_valid       (commit_valid[e]),
       .commit_slot        (commit_slot[e]),
       .commit_record      (commit_record[e]),
@@ -443,13 +446,15 @@ module ladder_engine_tb;
         f_queue[e][i].sampled = 1'b1;
       end
 
-    f_rsp_valid[e] <= 1'b0;
-    f_rsp_data[e]  <= $urandom;
-    f_rsp_tag[e]   <= TAG_W'($urandom);
+    f_rsp_valid[e]        <= 1'b0;
+    f_rsp_data[e]         <= $urandom;
+    f_rsp_tag[e]          <= TAG_W'($urandom);
+    f_rsp_parity_error[e] <= 1'b0;
     if (f_queue[e].size() != 0 && f_queue[e][0].due <= cycle) begin
-      f_rsp_valid[e] <= 1'b1;
-      f_rsp_data[e]  <= f_queue[e][0].data;
-      f_rsp_tag[e]   <= f_queue[e][0].tag;
+      f_rsp_valid[e]        <= 1'b1;
+      f_rsp_data[e]         <= f_queue[e][0].data;
+      f_rsp_tag[e]          <= f_queue[e][0].tag;
+      f_rsp_parity_error[e] <= f_queue[e][0].addr == f_parity_key[e];
       void'(f_queue[e].pop_front());
     end
 
@@ -1883,6 +1888,39 @@ module ladder_engine_tb;
   // in the queue, and a third ladder then recenters. Only jobs of the third
   // ladder may be skipped as stale, so the waiting job must still fetch its
   // ten levels.
+  // A fill of a level that a refresh begin clears fails its parity after
+  // the refresh has ended. The side must stay fresh, because the error
+  // belongs to the cleared book.
+  task automatic case_fill_parity_refresh(input bit with_error);
+    int slot = 19;
+    int e = 0;
+    begin_case(with_error ? "fill_parity_refresh" : "fill_parity_refresh_control");
+    fill_min = 150;
+    fill_max = 150;
+    fresh(slot);
+    refresh_side(slot, e, 3000, 12);
+    add(slot, e, 2550, 77);
+    add(slot, e, 2900, 5);
+    settle("fill parity setup");
+    f_parity_key[e] = with_error ? slot * TICKS + 2550 : -1;
+
+    // empty the twelve best levels, so the best moves to 2900 and the ladder recenters
+    for (int i = 0; i < 12; i++) set(slot, e, 3000 - 3 * i, 0);
+    drain("fill parity recenter");
+    for (int wait_cycles = 0; wait_cycles < 600; wait_cycles++) begin
+      bit queued = 0;
+      foreach (f_queue[e][i]) if (f_queue[e][i].addr == slot * TICKS + 2550) queued = 1;
+      if (queued) break;
+      @(posedge clk);
+    end
+    refresh_side(slot, e, 2900, 4);
+    drain("fill parity refresh");
+    settle("fill parity end", 400);
+    checks++;
+    f_parity_key[e] = -1;
+    end_case();
+  endtask
+
   task automatic case_loader_queue();
     int busy_slot = 6;
     int waiting   = 9;
@@ -2297,6 +2335,8 @@ module ladder_engine_tb;
     refill_race("sram_lost");
     case_refill_flush_sweep();
     case_loader_queue();
+    case_fill_parity_refresh(1'b0);
+    case_fill_parity_refresh(1'b1);
     refill_response_sweep("stale");
     refill_response_sweep("abort");
     case_ladder_ends();
