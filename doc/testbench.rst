@@ -86,6 +86,14 @@ time order by less than one cycle.
    * - ``hold <engine> <cycles> <t>``
      - a command accepted at t after it waited ``cycles`` book cycles at
        the idle engine with ``cmd_ready`` low
+   * - ``recenter <engine> <ladder> <cycles> <t>``
+     - a recenter's base update at t, ``cycles`` book cycles after the
+       accept of the command that caused it
+   * - ``stall <engine> <ladder> <cycles> <t>``
+     - a command of the ladder accepted at t after it waited ``cycles``
+       book cycles with no stated cause (Section 7.2)
+   * - ``fifo <line> <level> <t>``
+     - the line FIFO's level reached a new highest value at t
    * - ``rsp <t> <status> <data>``
      - bridge response to a ``write`` or ``read``
    * - ``end <t>``
@@ -239,8 +247,11 @@ and an ``sram_clk`` of 125 MHz, and the checker converts cycles at
 netlist run keeps the grade it was synthesized for.
 
 Every run fails when the longest hold and service of one command exceeds
-the specification's 18 book cycles, or when a message of the main histogram
-exceeds 600 ns (Section 7).
+the specification's 18 book cycles, when a message of the main histogram
+exceeds 600 ns (Section 7), when a recenter holds its own ladder for more
+than 5 µs or holds another ladder at all, when a command waits with no
+stated cause, or when a line FIFO reaches its full mark of 272 entries
+without a skew gap of the model (Section 7.2).
 
 7 Latency
 =========
@@ -278,6 +289,67 @@ described below.
    * - ``budget``
      - from the release to the time the budget queue has served its last
        recovery item
+
+7.1 Message Rates
+-----------------
+
+The checker prints three rates for each segment from the ``msg`` lines of
+the line that carried the most messages in one millisecond. The rates are
+listed below. They describe the stimulus and fail no run, because the
+design's keeping up is judged by the latency, hold and FIFO limits.
+
+.. list-table:: Rates of the report
+   :header-rows: 1
+
+   * - Figure
+     - Measure
+   * - ``sustained``
+     - messages in the busiest 1 ms of the line, or over the whole run when
+       it is shorter
+   * - ``in a datagram``
+     - the highest (n - 1) / (last - first) over the line's datagrams, where
+       ``msg`` lines less than 400 ns apart belong to one datagram
+   * - ``over the run``
+     - messages from the line's first ``msg`` line to its last
+
+Two messages of a datagram are 256 ns apart and the last and first
+messages of two frames at least 656 ns, so the 400 ns rule finds the
+datagrams without the session file.
+
+7.2 Recenter Holds and Line FIFO Levels
+---------------------------------------
+
+A recenter holds its own ladder from the accept of the command that caused
+it to the base update, which the ``recenter`` line gives in cycles. The
+probe traces the base update from the engine's ``recenter`` term and the
+ladder from the command register. A later wait is placed with the
+recenter when it delays the next command of the same engine, that is when
+the command before the waiting one is the recenter's own (the ``cmd`` line
+one cycle after the ``recenter`` line). A wait of the same ladder adds to
+the hold, and a wait of any other ladder is a hold of another ladder.
+
+The ``stall`` probe counts the cycles in which a command waits at the idle
+engine with ``cmd_ready`` low and none of its causes was present in the
+cycle that formed ``cmd_ready``. The causes are a reset, a pending SRAM
+loss, an urgent refill (``lad_urgent``, ``apply_urgent`` or
+``urgent_after`` at the end of a level command) and a stage other than idle
+or end. Such a wait has no stated cause in the specification, so it fails
+the run also when no recenter precedes it. The refill holds stay in the
+``hold`` lines and the service limit.
+
+The report gives the number of recenters, the longest hold of its own
+ladder in ns, the number of other ladders held and the number of waits with
+no cause. The report file lists every recenter with its hold.
+
+The line FIFO level (``line_level``) counts the entries, one for each
+datagram header and one for each message, that the write side has made
+visible in ``book_clk`` through the pointer synchronizer and that the
+arbiter has not yet taken. The probe samples it
+on every ``book_clk`` edge and traces each new highest value, so the last
+``fifo`` line of a line is its high-water mark. A line that carried
+messages and traced no level fails, and so does a level of 272 or more,
+where the FIFO is full, unless the model gives its segment a skew gap or a
+full FIFO.
 
 8 Unit Testbenches
 ==================

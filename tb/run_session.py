@@ -31,6 +31,8 @@ TB_FILES = [
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 LATENCY = re.compile(r"^latency (main|recovery) +(\d+) messages, max ([\d.]+) ns")
+RATE = re.compile(r"^rate segment (\d) +([\d.]+) M/s sustained, ([\d.]+) M/s in a datagram")
+RECENTER = re.compile(r"^recenter hold +(\d+) recenters, max ([\d.]+) ns")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
 BOOK_MHZ = {"7": 78.125, "8": 93.75}
 
@@ -329,6 +331,9 @@ def run_session(session, build, args):
         faults.append(f"checker exit {code}: {lines[-1]}")
     elif set(figures) != {"main", "recovery"}:
         faults.append("checker gave no latency figures")
+    elif not all(any(line.startswith(head) for line in lines)
+                 for head in ("rate segment 1", "recenter hold", "fifo high water")):
+        faults.append("checker gave no rate, recenter or FIFO figures")
     latency = ""
     if set(figures) == {"main", "recovery"}:
         main, recovery = figures["main"], figures["recovery"]
@@ -336,9 +341,24 @@ def run_session(session, build, args):
                    f"max {recovery.group(3)} ns")
     service = service_figure(lines)
     latency = f", {service}{latency}" if service else latency
+    latency += line_figures(lines)
     if faults:
         return False, "; ".join(faults) + latency
     return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}{latency}"
+
+
+def line_figures(lines):
+    text = ""
+    for line in lines:
+        rate = RATE.match(line)
+        recenter = RECENTER.match(line)
+        if rate:
+            text += f", segment {rate.group(1)} {rate.group(2)}/{rate.group(3)} M/s"
+        elif recenter:
+            text += f", recenters {recenter.group(1)} max {recenter.group(2)} ns"
+        elif line.startswith("fifo high water"):
+            text += ", fifo " + "/".join(line.split()[3:7]).rstrip(",")
+    return text
 
 
 def service_figure(lines):

@@ -25,6 +25,22 @@ module tb_probes;
   end
 
   // ==========================================================================
+  // Line FIFO high-water marks
+  // ==========================================================================
+  for (genvar n = 0; n < 4; n++) begin : g_fifo
+    real last_edge = 0.0;
+    int  high_water = 0;
+
+    always @(posedge tb_top.dut.book_clk) begin
+      if (!$isunknown(tb_top.dut.line_level[n]) && int'(tb_top.dut.line_level[n]) > high_water) begin
+        high_water = int'(tb_top.dut.line_level[n]);
+        trace_line($sformatf("fifo %0d %0d %0d", n, high_water, trace_time(last_edge)));
+      end
+      last_edge = $realtime;
+    end
+  end
+
+  // ==========================================================================
   // Ladder engines
   // ==========================================================================
   for (genvar e = 0; e < 4; e++) begin : g_engine
@@ -44,6 +60,43 @@ module tb_probes;
                    tb_top.dut.g_eng[e].u_eng.cmd_ready !== 1'b1 &&
                    tb_top.dut.g_eng[e].u_eng.stage[0] === 1'b1)
         hold_cycles++;
+    end
+
+    // Recenters and waits with no stated cause. The causes of a low
+    // cmd_ready are read one cycle before the wait, because cmd_ready is
+    // registered from them.
+    int  command_cycles = 0;
+    int  stall_cycles = 0;
+    bit  ready_explained = 1'b1;
+
+    always @(posedge tb_top.dut.book_clk) begin
+      if (tb_top.dut.g_eng[e].u_eng.recenter === 1'b1)
+        trace_line($sformatf("recenter %0d %0d %0d %0d", e, tb_top.dut.g_eng[e].u_eng.cmd_r.slot,
+                             command_cycles, trace_time(last_edge)));
+      command_cycles++;
+
+      if (tb_top.dut.g_eng[e].u_eng.rst === 1'b1)
+        stall_cycles = 0;
+      else if (tb_top.dut.g_eng[e].u_eng.accept === 1'b1) begin
+        if (stall_cycles > 0)
+          trace_line($sformatf("stall %0d %0d %0d %0d", e, tb_top.dut.g_eng[e].u_eng.cmd.slot,
+                               stall_cycles, trace_time(last_edge)));
+        stall_cycles = 0;
+        command_cycles = 1;
+      end else if (tb_top.dut.g_eng[e].u_eng.cmd_valid === 1'b1 &&
+                   tb_top.dut.g_eng[e].u_eng.cmd_ready !== 1'b1 &&
+                   tb_top.dut.g_eng[e].u_eng.stage[0] === 1'b1 && !ready_explained)
+        stall_cycles++;
+
+      ready_explained = tb_top.dut.g_eng[e].u_eng.rst !== 1'b0
+                     || tb_top.dut.g_eng[e].u_eng.lost_pending_d !== 1'b0
+                     || tb_top.dut.g_eng[e].u_eng.lad_urgent != '0
+                     || tb_top.dut.g_eng[e].u_eng.apply_urgent !== 1'b0
+                     || (tb_top.dut.g_eng[e].u_eng.stage[9] === 1'b1 &&
+                         tb_top.dut.g_eng[e].u_eng.level_op === 1'b1 &&
+                         tb_top.dut.g_eng[e].u_eng.urgent_after === 1'b1)
+                     || !(tb_top.dut.g_eng[e].u_eng.stage_next[0] === 1'b1 ||
+                          tb_top.dut.g_eng[e].u_eng.stage_next[9] === 1'b1);
     end
 
     always @(posedge tb_top.dut.book_clk) begin

@@ -6,6 +6,8 @@ import sys
 from bisect import bisect_left, bisect_right
 
 from . import formats as F
+from .figures import (FIFO_LIMIT, RecenterHolds, fifo_failures, fifo_high_water,
+                      segment_rates)
 from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, SERVICE_CYCLES, Insert, Model)
 from .monitor import SERVICE_LIMIT_CYCLES, MonitorCheck, engine_times, is_monitor_register
 from .session import InputError, parse_session, parse_trace
@@ -492,6 +494,16 @@ class Checker:
             result.fail(text)
         self.histograms = (main, recovery)
 
+    def line_figures(self):
+        self.rates = segment_rates(self.trace)
+        self.recenters = RecenterHolds(self.trace, self.period_ps)
+        for text in self.recenters.failures():
+            self.result.fail(text)
+        self.fifo_levels = fifo_high_water(self.trace)
+        full = [bool(arbiter.counts["skew_gaps"] or arbiter.overfull) for arbiter in self.model.arbiters]
+        for text in fifo_failures(self.trace, self.fifo_levels, full):
+            self.result.fail(text)
+
     def slow_drains(self):
         # The recovery class assumes the budget's drain, so a design that
         # drains more slowly fails here rather than hiding in recovery.
@@ -743,6 +755,7 @@ class Checker:
         self.check_pubs()
         self.check_final()
         self.latency()
+        self.line_figures()
         self.engine_time = engine_times(self.trace)
         self.monitor = MonitorCheck(self.session, self.trace, self.commit_of, self.book_mhz,
                                     self.model.timeline.resets["book"])
@@ -776,6 +789,21 @@ def summary(checker):
                     LATENCY_LIMIT_NS))
     lines.append("latency recovery    %d messages, max %.1f ns"
                  % (checker.latency_count[1], checker.latency_max[1]))
+    for segment, entry in enumerate(checker.rates):
+        if entry is None:
+            lines.append("rate segment %d      no messages" % segment)
+            continue
+        (run, sustained, datagram), line = entry
+        lines.append("rate segment %d      %.3f M/s sustained, %.3f M/s in a datagram, "
+                     "%.3f M/s over the run, line %d"
+                     % (segment, sustained / 1e6, datagram / 1e6, run / 1e6, line))
+    recenters = checker.recenters
+    lines.append("recenter hold       %d recenters, max %.1f ns, %d other ladders held, "
+                 "%d waits with no cause"
+                 % (len(recenters.holds), recenters.longest(), len(recenters.other),
+                    len(recenters.unowned)))
+    lines.append("fifo high water     %s, full at %d"
+                 % (" ".join(str(level) for level in checker.fifo_levels), FIFO_LIMIT))
     for segment, release, waited, design, budget in checker.backlogs:
         drained = "not measured" if design is None else "%.2f us" % design
         lines.append("backlog             segment %d at %.2f us, %d waiting, drained in %s, "
@@ -794,6 +822,9 @@ def report_lines(checker, lines):
     out += histogram_lines(checker.histograms[0])
     out.append("recovery latency histogram")
     out += histogram_lines(checker.histograms[1])
+    out.append("")
+    out.append("recenter holds (engine, ladder, ns, ps)")
+    out += ["  %d %2d %8.1f %d" % tuple(hold) for hold in checker.recenters.holds]
     if checker.slow:
         out.append("")
         out.append("main histogram above %d ns" % LATENCY_LIMIT_NS)

@@ -12,6 +12,7 @@ BID = 0
 SETUP_SPACING_NS = 14000
 SETTLE_NS = 20000
 MONITOR_QUIET_NS = 60000
+FULL_FRAME_NS = 12176
 
 
 def setup_side(b, instrument, side, levels):
@@ -48,23 +49,46 @@ def monitor_reads(b):
 # Sparse book
 # ============================================================================
 
-def sparse_top_removal(b):
+def sparse_rounds(instrument, rounds=None, count=None):
     # Levels 40 ticks apart put the 13th level 480 ticks from the best, beyond
     # the 383 ticks that the window keeps below it. Each round refreshes the
     # side best first on ticks shifted by 7, so only its ten best levels are
     # written into the window and no slot holds a tick of the round from an
     # earlier one. Every refill that a removal starts then reads the SRAM.
     spacing = 40
-    rounds = int(b.options.get("rounds", 6))
-    instrument = bid_ladder(b, [(4000, 1000)])
     messages = []
-    for round_number in range(rounds):
+    round_number = 0
+    while (rounds is None or round_number < rounds) and (count is None or len(messages) < count):
         ticks = range(4000 - 7 * round_number, 0, -spacing)
         messages += instrument.refresh(BID, [(tick, 1000 + tick % 97) for tick in ticks])
         for _ in range(len(ticks) - 13):
             tick = best(instrument, BID)
             messages.append(instrument.reduce(BID, tick, instrument.books[BID][tick]))
-    b.flow(SEGMENT, messages)
+        round_number += 1
+    return messages
+
+
+def sparse_top_removal(b):
+    instrument = bid_ladder(b, [(4000, 1000)])
+    b.flow(SEGMENT, sparse_rounds(instrument, rounds=int(b.options.get("rounds", 6))))
+    monitor_reads(b)
+
+
+def sparse_top_removal_long(b):
+    # Whole rounds at line rate on both segments for the run's duration, the
+    # last round cut where the duration ends.
+    duration_ns = float(b.options.get("duration_us", 4000)) * 1000.0
+    count = int(duration_ns * 45 / FULL_FRAME_NS)
+    flows = []
+    for segment in (0, 1):
+        instrument = b.instrument(segment, SLOT)
+        b.skew[segment] = 1200
+        setup_side(b, instrument, BID, [(4000, 1000)])
+        setup_side(b, instrument, 1 - BID, ladder(4001, 1, 4, 1, rng=b.rng))
+        flows.append(sparse_rounds(instrument, count=count)[:count])
+    b.sync()
+    for segment in (0, 1):
+        b.flow(segment, flows[segment])
     monitor_reads(b)
 
 
@@ -207,4 +231,6 @@ def linerate_sessions():
     }
     sessions.update({name + "_g7": entry for name, entry in sessions.items()})
     sessions["short_jump_lost_start"] = (short_jump_lost_start, {})
+    sessions["sparse_top_removal_long"] = (sparse_top_removal_long, {"duration_us": 4000})
+    sessions["sparse_top_removal_long_g7"] = sessions["sparse_top_removal_long"]
     return sessions

@@ -173,11 +173,15 @@ class Trace:
     clears: list = field(default_factory=list)
     rsps: list = field(default_factory=list)
     holds: list = field(default_factory=list)
+    fifos: list = field(default_factory=list)
+    recenters: list = field(default_factory=list)
+    stalls: list = field(default_factory=list)
     end: int = None
 
 
 TRACE_WORDS = {"pub": 2, "badpub": None, "msg": 3, "cmd": 7, "commit": 4,
-               "clear": 3, "rsp": 3, "hold": 3, "end": 1}
+               "clear": 3, "rsp": 3, "hold": 3, "fifo": 3, "recenter": 4, "stall": 4,
+               "end": 1}
 
 
 def parse_trace(text, name="trace"):
@@ -234,6 +238,13 @@ def parse_trace(text, name="trace"):
             if not 0 <= engine <= 3 or cycles <= 0:
                 raise InputError("%s: hold field out of range" % where)
             trace.holds.append((engine, cycles, _integer(args[2], where)))
+        elif kind in ("fifo", "recenter", "stall"):
+            values = tuple(_integer(word, where) for word in args)
+            if kind == "fifo" and not (0 <= values[0] <= 3 and values[1] > 0):
+                raise InputError("%s: fifo field out of range" % where)
+            if kind != "fifo" and not (0 <= values[0] <= 3 and values[1] >= 0 and values[2] >= 0):
+                raise InputError("%s: %s field out of range" % (where, kind))
+            getattr(trace, kind + "s").append(values)
         elif kind == "rsp":
             status = _integer(args[1], where)
             if not 0 <= status <= 3:

@@ -735,6 +735,9 @@ SESSIONS.update(engine_sessions())
 SESSIONS.update(arbiter_sessions())
 SESSIONS.update(linerate_sessions())
 SESSIONS["flood_sram_path_g7"] = SESSIONS["flood_sram_path"]
+for name in ("flood_sram_path_long", "mixed_long", "arbiter_no_resequence", "arbiter_no_latch",
+             "arbiter_no_hold"):
+    SESSIONS[name + "_g7"] = SESSIONS[name]
 
 
 def read_catalogue(path=CATALOGUE):

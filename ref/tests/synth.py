@@ -43,10 +43,15 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
 
     # receive MAC releases
     for line, entries in enumerate(model.received.entries):
+        first = True
         for entry in entries:
             if entry.kind == MESSAGE:
                 events.append((int(entry.mac * 1000), "msg %d %d %d" % (line, entry.seq,
                                                                         int(entry.mac * 1000))))
+                if first:
+                    events.append((int(entry.mac * 1000) + 1, "fifo %d 1 %d"
+                                   % (line, int(entry.mac * 1000) + 1)))
+                    first = False
 
     # engine commands, commits and clears; a commit is traced with its command,
     # and a table commit's OP_CLEAR commits as well

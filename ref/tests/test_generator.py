@@ -29,10 +29,12 @@ def test_other_seed_other_session(two_group):
 def test_catalogue_matches_generators():
     entries = read_catalogue()
     assert sorted(entries) == sorted(SESSIONS)
-    assert sorted(name for name, entry in entries.items() if entry["long"]) == [
-        "arbiter_no_hold", "arbiter_no_latch", "arbiter_no_resequence", "flood_sram_path_g7",
-        "flood_sram_path_long", "mixed_long", "monitor_readback_g7", "spare_edge_toggle_g7",
-        "sparse_top_removal_g7", "walk_fill_linerate_g7"]
+    full_length = ["arbiter_no_hold", "arbiter_no_latch", "arbiter_no_resequence",
+                   "flood_sram_path_long", "mixed_long", "sparse_top_removal_long"]
+    assert sorted(name for name, entry in entries.items() if entry["long"]) == sorted(
+        full_length + [name + "_g7" for name in full_length] +
+        ["flood_sram_path_g7", "monitor_readback_g7", "spare_edge_toggle_g7",
+         "sparse_top_removal_g7", "walk_fill_linerate_g7"])
 
 
 def test_frames_and_spacing(two_group):
