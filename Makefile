@@ -14,14 +14,14 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
 .PHONY: all test lint reftest units sim sim-long icarus synth pack pnr release model variants \
-        mutants ooc pins-check clean FORCE
+        mutants ooc pins-check hold-check clean FORCE
 
 all: test
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: lint pins-check reftest units sim icarus pack mutants
+test: lint pins-check reftest units sim icarus pack hold-check mutants
 
 # ============================================================================
 # Lint
@@ -101,6 +101,29 @@ pnr: $(SYNTH_DIR)/lob_top.json
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json
+
+# ----------------------------------------------------------------------------
+# Hold check of nextpnr
+# ----------------------------------------------------------------------------
+# nextpnr prints hold paths only when one fails, so case 0, whose launch
+# clock passes eight fabric LUTs, must show one. It also ends nextpnr with
+# an error, so the log is judged instead. Case 1 delays the capture clock,
+# which nextpnr 0.11.1 does not report, and fails if that ever changes.
+HOLD_DIR := $(BUILD)/hold
+
+hold-check:
+	@mkdir -p $(HOLD_DIR)
+	for delay_capture in 0 1; do \
+	    yosys -q -l $(HOLD_DIR)/synth_$$delay_capture.log \
+	        -p "read_slang --keep-hierarchy tests/cases/hold/hold_top.sv --top hold_top -G DELAY_CAPTURE=$$delay_capture" \
+	        -p "hierarchy -top hold_top; setattr -mod -set keep_hierarchy 1 clock_stage*" \
+	        -p "synth_ecp5 -nowidelut -top hold_top -json $(HOLD_DIR)/hold_$$delay_capture.json" > /dev/null || exit 1; \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $(HOLD_DIR)/hold_$$delay_capture.json \
+	        --lpf tests/cases/hold/hold_top.lpf --placer static --seed $(SEED) \
+	        --log $(HOLD_DIR)/pnr_$$delay_capture.log > /dev/null 2>&1 || :; \
+	done
+	$(PYTHON) flow/report.py hold $(HOLD_DIR)/pnr_0.log --expect violation
+	$(PYTHON) flow/report.py hold $(HOLD_DIR)/pnr_1.log --expect none
 
 release:
 	$(PYTHON) flow/release.py --jobs $(JOBS)

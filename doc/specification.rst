@@ -146,18 +146,66 @@ EBRs wide (512 x 72).
      - 34
      - 184 of 208 (88 %)
 
-Each engine spans 30 to 34 EBRs, so it should sit in a region around its
-EBR rows next to the decoder of its segment. Such regions did not place
-(Section 2.1), and the engines are placed freely.
+Each engine spans 30 to 34 EBRs, so its EBRs are fixed in two EBR rows
+beside the decoder of its segment (Section 2.1).
 
 2.1 Floorplan
 -------------
 
+The device's 208 EBRs lie in four rows of 52 sites, at rows 22, 46, 70 and
+82 in nextpnr tile coordinates, and its multipliers in three DSP rows, at
+rows 10, 34 and 58. Segment 1 takes the upper two EBR rows beside bank 7
+and segment 0 the lower two beside bank 6. The floorplan fixes the EBRs of
+every engine and the EBR and multipliers of every decoder to sites, and the
+placer then pulls each unit's logic towards its own RAMs. Regions around the
+engine logic were tried first and made the static placer's legaliser stall
+and HeAP find no legal placement, so the engine logic has no region.
+
+Each engine takes 16 sites of its upper row and 14 of its lower row, so its
+30 EBRs span about 36 columns and its logic forms a block between the two
+rows. The two engines of a segment sit side by side, and the decoder sits
+between them, with its multipliers in the DSP row between the two EBR rows.
+The EBR sites up to column 40 and those left over at the right of each row
+are free for the line FIFOs, the receive lines, the publisher and the other
+units. The fixed sites are listed below.
+
+.. list-table:: Fixed sites
+   :header-rows: 1
+
+   * - Unit
+     - EBR sites
+     - Multiplier sites
+   * - Engine 0 (``g_eng[0]``)
+     - row 70, columns 42 to 78, and row 82, columns 42 to 73
+     -
+   * - Engine 1 (``g_eng[1]``)
+     - row 70, columns 84 to 118, and row 82, columns 84 to 111
+     -
+   * - Engine 2 (``g_eng[2]``)
+     - row 22, columns 42 to 78, and row 46, columns 42 to 73
+     -
+   * - Engine 3 (``g_eng[3]``)
+     - row 22, columns 84 to 118, and row 46, columns 84 to 111
+     -
+   * - Decoder 0 (``g_dec[0]``)
+     - row 70, column 80
+     - row 58, columns 78, 79, 82 and 83
+   * - Decoder 1 (``g_dec[1]``)
+     - row 46, column 80
+     - row 34, columns 78, 79, 82 and 83
+
+In each engine the upper row holds window groups 0 and 1, bitmap banks 0 and
+1 and window group 2 in that order, and the lower row window groups 3 and
+4, bitmap bank 2 and window group 5. The bitmap sits mid-row so that the
+refill's search logic lies among the window lanes. The sites are laid out
+for 24 instruments per segment. The 26-instrument build has 34 EBRs an
+engine, and the floorplan stops with an error on it until its sites are
+chosen.
+
 The receive lines and line FIFOs of each segment are kept in a region on
 the left edge beside their bank, which reaches the EBR rows that hold the
 FIFOs. The regions are listed below in nextpnr tile coordinates, with both
-corners included. Every other unit is placed freely, and the placer then
-puts each segment's arbiter, decoder and engines beside its lines.
+corners included.
 
 .. list-table:: Placement regions
    :header-rows: 1
@@ -178,9 +226,8 @@ puts each segment's arbiter, decoder and engines beside its lines.
      - 2 to 40
      - 11 to 46
 
-Regions that held each engine in one half of two EBR rows made the static
-placer's legaliser stall and HeAP find no legal placement, so the engines
-have none.
+The arbiters, the SRAM controller, the publisher, the bridge and the monitor
+are placed freely.
 
 3 Message Rates
 ===============
@@ -1184,6 +1231,20 @@ drifting clocks. Full line-rate runs in
 Verilator give the rates, the maximum service time and both latency
 histograms on both grades, and they run outside CI. A short four-state run
 in Icarus shows that no control output is unknown after reset.
+
+Place and route must meet every clock for setup and hold. nextpnr-ecp5
+0.11.1 prints hold paths only when one fails, so the routed report of
+``make pnr`` counts hold violations only after it has found the routed
+timing report, and a missing report fails. ``make hold-check`` shows that
+the check fires on two flops of ``tests/cases/hold`` whose launch clock
+passes eight fabric LUTs. nextpnr enters the delay between two clocks that
+share a driver with the sign of a launch delay. It therefore reports that
+case as a hold violation, and it reports none when the capture clock is the
+delayed one, although only a late capture is a hold hazard. Every clock of
+the design is driven straight from a PLL output or a clock pin, so nextpnr
+relates none of them to another, and every crossing between them is
+asynchronous (Section 4). Hold within one clock was not seen to fire,
+because no such case was built.
 
 16 Model Checking
 =================

@@ -1,11 +1,14 @@
 # ============================================================================
-# floorplan.py : nextpnr hook placing the receive lines beside their banks
+# floorplan.py : nextpnr hook placing lines, engines and decoders
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Receive line regions
+# ----------------------------------------------------------------------------
 
 # Lines 0 and 1 enter in bank 6 and lines 2 and 3 in bank 7, both on the
 # left edge. Each region reaches the EBR rows beside its bank, which hold
-# the line FIFOs. Regions for the ladder engines made the static placer's
-# legaliser stall and HeAP give up, so the engines are placed freely.
+# the line FIFOs.
 
 regions = {
     "g_rx[0].":   ("segment_0", 2, 47, 40, 80),
@@ -32,3 +35,85 @@ for prefix, count in placed.items():
     if count == 0:
         raise RuntimeError(f"floorplan: no cell matches {prefix}")
     print(f"floorplan: {count} cells of {prefix} constrained")
+
+# ----------------------------------------------------------------------------
+# Engine and decoder sites
+# ----------------------------------------------------------------------------
+
+# Only the block RAMs and multipliers are fixed. Regions around the engine
+# logic stalled the static placer's legaliser, so the placer is left to
+# pull each engine's logic towards its own RAMs.
+
+sites = {}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind in ("DP16KD", "MULT18X18D"):
+        loc = ctx.getBelLocation(bel)
+        sites.setdefault((kind, loc.y), []).append((loc.x, bel))
+
+
+def row_sites(kind, row, first_column, count):
+    columns = sorted(entry for entry in sites[(kind, row)] if entry[0] >= first_column)
+    if len(columns) < count:
+        raise RuntimeError(f"floorplan: {kind} row {row} has no {count} sites from column {first_column}")
+    return [bel for _, bel in columns[:count]]
+
+
+def lock(cell_name, bel):
+    if cell_name not in ctx.cells:
+        raise RuntimeError(f"floorplan: no cell {cell_name}")
+    if not ctx.checkBelAvail(bel):
+        raise RuntimeError(f"floorplan: site {bel} of {cell_name} is taken")
+    ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+
+
+def window(group):
+    return [f"u_window.g_group[{group}].g_lane[{lane}].memory.0.0" for lane in range(4)]
+
+
+def bitmap(bank):
+    return [f"u_bitmap.g_bank[{bank}].memory.0.{half}" for half in range(2)]
+
+
+# The bitmap sits mid-row so that the search logic lies between the
+# window lanes of both rows.
+upper_order = window(0) + window(1) + bitmap(0) + bitmap(1) + window(2)
+lower_order = window(3) + window(4) + bitmap(2) + window(5)
+
+engines = {
+    "g_eng[0].u_eng.": (70, 82, 42),
+    "g_eng[1].u_eng.": (70, 82, 84),
+    "g_eng[2].u_eng.": (22, 46, 42),
+    "g_eng[3].u_eng.": (22, 46, 84),
+}
+
+for prefix, (upper, lower, first_column) in engines.items():
+    for row, order in ((upper, upper_order), (lower, lower_order)):
+        for suffix, bel in zip(order, row_sites("DP16KD", row, first_column, len(order))):
+            lock(prefix + suffix, bel)
+    print(f"floorplan: {prefix} EBRs in rows {upper} and {lower} from column {first_column}")
+
+# The sites are laid out for 24 ladders an engine, so a build with more
+# must stop here rather than place the extra RAMs anywhere.
+for cell_name, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and cell_name.startswith(tuple(engines)) and not cell.bel:
+        raise RuntimeError(f"floorplan: EBR {cell_name} has no site")
+
+# Each decoder's multipliers sit in the DSP row between its two engines.
+multipliers = [
+    "back_MULT18X18D_P9",
+    "s3_partial_low_low_TRELLIS_FF_Q_DI_MULT18X18D_P9",
+    "s3_partial_low_high_TRELLIS_FF_Q_DI_MULT18X18D_P9",
+    "s3_partial_high_low_TRELLIS_FF_Q_DI_MULT18X18D_P9",
+]
+
+decoders = {
+    "g_dec[0].u_dec.": (58, 78, 70, 80),
+    "g_dec[1].u_dec.": (34, 78, 46, 80),
+}
+
+for prefix, (multiplier_row, multiplier_column, store_row, store_column) in decoders.items():
+    for suffix, bel in zip(multipliers, row_sites("MULT18X18D", multiplier_row, multiplier_column, 4)):
+        lock(prefix + suffix, bel)
+    lock(prefix + "store.0.0", row_sites("DP16KD", store_row, store_column, 1)[0])
+    print(f"floorplan: {prefix} multipliers in row {multiplier_row}, store in row {store_row}")

@@ -11,6 +11,8 @@ import sys
 
 UTIL = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):")
+HOLD_PATH = re.compile(r"^(?:Warning|ERROR): Hold/min time violation for (?:clock|path) ")
 
 
 def parse(path):
@@ -36,12 +38,41 @@ def parse(path):
     return utilization, clocks
 
 
+# nextpnr prints hold paths only when one fails, so the routed timing
+# report must be present before silence counts as no violation.
+def hold_violations(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    routed = [index for index, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    if not routed:
+        sys.exit(f"report: no routed timing analysis in {path}")
+    tail = lines[routed[-1]:]
+    if not any(line.startswith("Info: Critical path report for") for line in tail):
+        sys.exit(f"report: no critical path report after routing in {path}")
+    counts = [int(match.group(1)) for match in map(HOLD_COUNT.match, tail) if match]
+    listed = sum(1 for line in tail if HOLD_PATH.match(line))
+    if len(counts) > 1:
+        sys.exit(f"report: more than one hold summary after routing in {path}")
+    count = counts[0] if counts else 0
+    if listed != min(count, 10):
+        sys.exit(f"report: {listed} hold paths listed against a count of {count} in {path}")
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["pack", "pnr"])
+    parser.add_argument("stage", choices=["pack", "pnr", "hold"])
     parser.add_argument("log")
     parser.add_argument("--json")
+    parser.add_argument("--expect", choices=["violation", "none"])
     args = parser.parse_args()
+
+    if args.stage == "hold":
+        if not args.expect:
+            sys.exit("report: hold needs --expect")
+        count = hold_violations(args.log)
+        print(f"hold violations {count:7d}  expected {args.expect}")
+        sys.exit(0 if (count > 0) == (args.expect == "violation") else 1)
 
     utilization, clocks = parse(args.log)
     if not utilization:
@@ -57,6 +88,9 @@ def main():
         for name, (fmax, verdict, target) in sorted(clocks.items()):
             print(f"clock {name:40s} {fmax:8.2f} MHz  target {target:8.2f}  {verdict}")
             failed |= verdict != "PASS"
+        hold = hold_violations(args.log)
+        print(f"hold violations {hold:7d}  in the routed timing analysis")
+        failed |= hold > 0
         # the log's last figure of each clock must be the routed one in the report
         if args.json:
             if not os.path.exists(args.json):
