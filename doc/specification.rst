@@ -1195,104 +1195,24 @@ the record's sequence points. The self-checking top-level testbench drives
 the device pins, with an SRAM model on the SRAM pins and a bridge model for
 configuration.
 
-The sessions are listed below with their seeds in ``tests/cases/sessions.txt``.
-The two long ones run outside CI. Each counterexample of the Murphi models is
-also kept as a directed session (``engine_fill_race_*`` for fills and
-``engine_refill_race_*`` for refills).
-
-.. list-table:: Sessions
-   :header-rows: 1
-
-   * - Session
-     - Case
-   * - ``mixed_short``
-     - both segments, every message type, small skews
-   * - ``price_walk``
-     - best levels walking 1,200 ticks and back, recentering every
-       ladder
-   * - ``limit_band``
-     - levels at tick 0 and at the top of short ladders, prices just
-       off the band
-   * - ``flood_sram_path``
-     - one-sided flood at line rate on occupied levels outside the
-       window and cache
-   * - ``sparse_refill``
-     - sparse books whose refills land outside the window
-   * - ``two_group_refill``
-     - refills whose next level lies in another bitmap group
-   * - ``line_loss_mid_datagram``
-     - one line's clock stopping mid-frame while the other continues
-   * - ``skew_60us_hole``
-     - line B 60 µs late, the supported skew, and a datagram lost on line
-       A, with no gap
-   * - ``skew_90us_gap``
-     - line B 90 µs late and a datagram lost on line A, with a counted
-       skew gap
-   * - ``gap_flood_line_down``
-     - losses under a one-sided flood with line B stopped, silent, back
-       and timed out
-   * - ``skew_backlog_recovery``
-     - line B 3 µs late and a datagram lost on line A at line rate
-   * - ``refresh_healthy_side``
-     - a refresh of a fresh side, a one-message refresh and a restarted
-       refresh
-   * - ``refresh_gap_interrupt``
-     - a gap between refresh begin and end
-   * - ``refresh_straddle_reset``
-     - ``book_clk`` and ``sram_clk`` resets between refresh begin and
-       end
-   * - ``normalizer_restart``
-     - a long backward jump of the numbering
-   * - ``short_backward_jump``
-     - a restart at 0 with 3,000 expected
-   * - ``table_reload_live``
-     - a new limit-down price committed for a live instrument
-   * - ``refresh_flags_bad_price``
-     - refresh begin and end carried by off-tick and off-band prices
-   * - ``reset_publishes_stale``
-     - ``book_clk`` and ``sram_clk`` resets with quiet instruments
-   * - ``tx_reset_quiet``
-     - a ``tx_clk`` reset in mid-traffic followed by a quiet period
-   * - ``bad_messages``
-     - every decoder and receive-filter drop, with the counters read
-       back
-   * - ``regbus_dead_clock``
-     - accesses to a stopped receive domain and a bridge reset in
-       mid-access
-   * - ``resets_each_domain``
-     - each domain reset alone in traffic, with an access right after
-       each
-   * - ``sparse_top_removal``
-     - the best level of a sparse book removed again and again at line
-       rate, every refill from the SRAM, a listed miss
-   * - ``spare_edge_toggle``
-     - adds and removes at the 11th level across the window's lower edge
-       at line rate
-   * - ``walk_fill_linerate``
-     - a recentering walk of a dense ladder at line rate with window fills
-       in progress
-   * - ``monitor_readback``
-     - ``LATENCY_MAX`` and every histogram bin read after line-rate
-       traffic
-   * - ``short_jump_lost_start``
-     - a jump back of 100 numbers while line A misses the first 135 new
-       numbers
-   * - ``flood_sram_path_long``
-     - both segments flooded at line rate with a 3 µs skewed loss,
-       outside CI
-   * - ``mixed_long``
-     - both segments at line rate with mixed traffic and a 3 µs skewed
-       loss, outside CI
+The sessions are listed with their seeds and cases in
+``tests/cases/sessions.txt``, and those marked long run outside CI. Each
+counterexample of the Murphi models is also kept as a directed session
+(``engine_fill_race_*`` for fills and ``engine_refill_race_*`` for
+refills).
 
 CI runs the short sessions, which include stalls, errors, resets and
-drifting clocks. The four line-rate flood sessions (``flood_sram_path``,
-``sparse_top_removal``, ``spare_edge_toggle`` and ``walk_fill_linerate``)
-fail when an engine takes more than 18 book cycles for a command, its hold
-included, or when a main-histogram message exceeds 600 ns. Each also runs
-with the grade-7 clocks under the same name with ``_g7`` appended, outside
-CI because the grade-7 testbench is a second build. Full line-rate runs in
-Verilator give the rates, the maximum service time and both latency
-histograms on both grades, and they run outside CI. A short four-state run
+drifting clocks. Every session fails when an engine takes more than 18 book
+cycles for a command, its hold included, when a main-histogram message
+exceeds 600 ns, when a recovery message exceeds 600 ns beyond its wait in
+the budget queue (Section 12.2), when a recenter holds its own ladder for
+more than 5 µs or holds another ladder, and when a line FIFO reaches its
+skew limit without a skew gap. The line-rate sessions also run with the
+grade-7 clocks under the same name with ``_g7`` appended, outside CI
+because the grade-7 testbench is a second build. The full line-rate runs
+of 4 ms on both segments (``make sim-long``) give the rates, the longest
+service, the recenter holds, the line FIFO levels and both latency
+histograms on both grades. A short four-state run
 in Icarus shows that no control output is unknown after reset.
 
 Place and route must meet every clock for setup and hold. nextpnr-ecp5
