@@ -13,8 +13,8 @@ TRELLIS_DB ?= /usr/local/share/trellis/database
 RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
-.PHONY: all test lint reftest units sim sim-long icarus synth pack pnr release model variants \
-        mutants ooc pins-check clean FORCE
+.PHONY: all test lint reftest units sim sim-long icarus coverage synth netlist netlist-sim pack pnr \
+        release model variants mutants ooc pins-check clean FORCE
 
 all: test
 
@@ -50,6 +50,9 @@ sim-long:
 icarus:
 	$(PYTHON) tb/run_session.py --icarus
 
+coverage:
+	$(PYTHON) flow/coverage.py -j $(JOBS)
+
 # ============================================================================
 # Pin plan
 # ============================================================================
@@ -76,6 +79,20 @@ $(SYNTH_DIR)/lob_top.json: $(SYNTH_DIR)/inputs.sha
 	    yosys -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl > /dev/null
 
 synth: $(SYNTH_DIR)/lob_top.json
+
+NETLIST := $(SYNTH_DIR)/lob_top_netlist.v
+
+$(NETLIST): $(SYNTH_DIR)/lob_top.json flow/netlist.tcl flow/netlist_pads.v
+	OUT=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/netlist.log -c flow/netlist.tcl > /dev/null 2>&1 || \
+	    { tail -20 $(SYNTH_DIR)/netlist.log; exit 1; }
+
+netlist: $(NETLIST)
+
+# the testbench and its RTL reference run are built for grade 8 with 24 slots
+netlist-sim:
+	@test "$(GRADE) $(SLOTS)" = "8 24" || { echo "netlist-sim needs GRADE=8 SLOTS=24"; exit 1; }
+	$(MAKE) netlist
+	$(PYTHON) tb/run_session.py --netlist $(NETLIST) --only mixed_short -j 1
 
 pack: $(SYNTH_DIR)/lob_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \

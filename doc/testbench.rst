@@ -138,3 +138,104 @@ which neither the trace nor the model gives a value fails.
 commits of commands with ``seq_valid`` 1 since the last ``book_clk`` reset
 ended, counting those before the read command starts and allowing those up
 to its response.
+
+6 Line Coverage
+===============
+
+``make coverage`` measures the line coverage of the RTL with Verilator. The
+top-level testbench is built with ``--coverage-line`` in ``build/tb_cov``
+and runs every short session of the catalogue, and each unit testbench that
+runs under Verilator is built the same way in ``build/unit_cov``. The
+coverage files of all runs are merged with ``verilator_coverage``, and the
+table ``build/coverage/coverage.txt`` gives for every file under ``rtl/`` its
+coverable lines, the lines hit and the percentage, with the total. Annotated
+sources are written to ``build/coverage/annotated`` and the missed line
+numbers to ``build/coverage/uncovered.txt``.
+
+A line is coverable when Verilator places a line coverage point on it in
+the behavioural build (``LOB_BEHAVIOURAL``, grade 8, 24 slots). The ECP5
+primitive branches of the ``ifdef`` blocks, generate branches that these
+parameters do not elaborate, packages and files that hold only continuous
+assignments and instances have no point and count neither way. A line is
+hit when a point that covers it counted at least once in any run. The
+Icarus unit testbench ``line_fifo_icarus`` is not counted.
+
+The gate fails when any of the following holds:
+
+* the total is below 90 % (``--threshold`` sets another figure),
+* a short session or a Verilator unit testbench left no coverage file,
+* a session or unit testbench failed,
+* ``verilator_coverage`` failed, or a line of its output cannot be parsed.
+
+``flow/coverage.py --skip-run`` merges the files of the last run again, and
+``--no-units`` counts the top-level sessions alone.
+
+7 Netlist Simulation
+====================
+
+``make netlist-sim`` simulates the synthesized netlist of ``make synth`` on
+the session ``mixed_short``. ``flow/netlist.tcl`` reads the netlist in JSON
+and writes it as Verilog to ``build/synth/g8_s24/lob_top_netlist.v``. The
+testbench is built with ``LOB_NETLIST``, which leaves out ``tb_probes``
+because the flattened netlist keeps none of the probe signals. The checker
+needs the probe lines, so the session is first run on the RTL and checked
+against the reference model as in ``make sim``. The netlist run passes when
+it ends without an error and its ``pub``, ``badpub``, ``rsp`` and ``end``
+lines equal those of the RTL run, times included. Only grade 8 with 24
+slots is supported, because the RTL run uses the testbench's default
+parameters.
+
+The netlist model is compiled without optimization, because GCC did not
+finish the netlist's evaluation code at ``-Os`` within an hour. With
+``make netlist-sim`` on commit 54d45d6 with the changes of this work, the
+netlist build took 675 s and the session 317 s of simulation.
+
+The cells of the netlist are simulated from the models listed below. The
+files of the Yosys data directory are read where they are installed.
+
+.. list-table:: Netlist cell models
+   :header-rows: 1
+
+   * - Cell
+     - Model
+   * - ``LUT4``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``, ``CCU2C``
+     - ``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` of the Yosys data
+       directory
+   * - ``$_TBUF_``
+     - ``simcells.v`` of the Yosys data directory
+   * - ``TRELLIS_IO``
+     - replaced by ``flow/netlist_pads.v`` with the tristate assignment
+       that the Yosys model describes, because Verilator rejects that
+       model's test of ``T`` against ``z``
+   * - ``DP16KD``
+     - ``tb/models/ecp5_cells.sv``, because ``cells_sim.v`` declares the
+       cell as a black box
+   * - ``MULT18X18D``
+     - ``tb/models/ecp5_cells.sv``, unregistered multiplier only
+   * - ``IDDRX1F``, ``ODDRX1F``
+     - ``tb/models/ecp5_cells.sv``, the behavioural I/O registers of
+       ``rgmii_rx`` and ``rgmii_tx``
+   * - ``EHXPLLL``
+     - ``tb/models/ecp5_cells.sv``, one ``pll_behavioural`` an output
+
+The DP16KD model follows the port semantics that the Yosys ECP5 block RAM
+mapping assumes. With ``RESETMODE`` ``SYNC`` an asserted ``RSTA`` or
+``RSTB`` clears that port's read latch at the clock edge whatever its
+clock enable, and with ``ASYNC`` it clears the latch at once. The window
+RAMs of the engines rely on the synchronous form to deselect the ladders of
+a group that is not read, so a model that ignored the reset would OR the
+words of every group into the read data. ``WRITEMODE`` ``NORMAL`` keeps the
+latch on a write, ``WRITETHROUGH`` loads the new word and
+``READBEFOREWRITE`` the old one. Data widths of 9, 18 and 36 bits and the
+output register (``REGMODE`` ``OUTREG``) are modelled. A write and a read of
+one word through the two ports at one clock edge return the old word, where
+the device does not define the result. A width, feedback path or register
+mode that is not modelled, and a write into a port held in reset, stop the
+simulation.
+
+The EHXPLLL model runs each output at the reference frequency times
+``CLKFB_DIV * CLKOP_DIV / (CLKI_DIV * DIV)`` and delays it by its
+``CPHASE`` and ``FPHASE`` steps of the VCO beyond those of ``CLKOP``, which
+the feedback aligns with the reference. This reproduces the clocks of the
+behavioural build. Lock, phase steps and the dynamic controls are not
+modelled.

@@ -64,6 +64,19 @@ def main():
                ROOT / "build" / "release_long_sessions.log")
     print(f"long sessions: {'pass' if code == 0 else 'fail'}")
     failed += code != 0
+
+    code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
+    print(f"line coverage: {'pass' if code == 0 else 'fail'} (release_coverage.log)")
+    failed += code != 0
+
+    # the netlist testbench runs against the RTL, which is built for grade 8 with 24 slots
+    if 8 in args.grades and args.slots == 24:
+        code = run(["make", "netlist-sim", "GRADE=8", "SLOTS=24"], ROOT / "build" / "release_netlist_sim.log")
+        print(f"netlist smoke test: {'pass' if code == 0 else 'fail'} (release_netlist_sim.log)")
+    else:
+        code = 1
+        print("netlist smoke test: not run, it needs grade 8 with 24 slots")
+    failed += code != 0
     return 1 if failed else 0
 
 

@@ -18,6 +18,7 @@ from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
 BUILD = REPO / "build" / "tb"
+COVERAGE_BUILD = REPO / "build" / "tb_cov"
 
 TB_FILES = [
     "tb/tb_pkg.sv",
@@ -30,6 +31,7 @@ TB_FILES = [
 ]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+PORT_EVENTS = ("pub", "badpub", "rsp", "end")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
 
 
@@ -139,7 +141,8 @@ class Build:
         self.mode = mode
         self.defines = defines
         self.key = "_".join(d.replace("=", "-") for d in defines) or "default"
-        self.directory = BUILD / mode / (self.key + tag)
+        self.root = COVERAGE_BUILD if mode == "coverage" else BUILD
+        self.directory = self.root / mode / (self.key + tag)
         self.files = files
         self.netlist = netlist
         self.error = None
@@ -150,15 +153,18 @@ class Build:
         tb = [REPO / f for f in TB_FILES]
         if self.mode == "netlist":
             datdir = Path(tool_version(["yosys-config", "--datdir"]))
-            libraries = [datdir / "ecp5" / "cells_sim.v"]
+            # cells_sim.v declares DP16KD as a black box, so its parts are read
+            # alone and the cells without a Yosys model come from tb/models.
+            libraries = [datdir / "ecp5" / "common_sim.vh", datdir / "ecp5" / "ccu2c_sim.vh"]
             # Tristate ports stay as internal $_TBUF_ cells unless I/O cells were mapped.
             if "\\$_" in self.netlist.read_text(errors="replace"):
                 libraries.append(datdir / "simcells.v")
             for library in libraries:
                 if not library.is_file():
                     raise SetupError(f"simulation library {library} not found")
+            models = [REPO / "tb" / "models" / "ecp5_cells.sv", REPO / "rtl" / "top" / "pll_behavioural.sv"]
             tb = [p for p in tb if p.name != "tb_probes.sv"]
-            return [self.netlist] + libraries + tb, [datdir / "ecp5", REPO / "tb"]
+            return [self.netlist] + libraries + models + tb, [datdir / "ecp5", REPO / "tb"]
         include_dirs = sorted({str(f.parent) for f in self.files} | {str(REPO / "tb")})
         return self.files + tb, [Path(d) for d in include_dirs]
 
@@ -171,6 +177,12 @@ class Build:
         command = ["verilator", "--binary", "--timing", "-j", "2", "--top-module", "tb_top",
                    "--timescale", "1ps/1fs", "-Wno-fatal", "-Wno-ZERODLY",
                    "-Mdir", str(self.directory / "obj"), "-o", "Vtb_top"]
+        if self.mode == "coverage":
+            command.append("--coverage-line")
+        # GCC ran for an hour at -Os on the netlist's evaluation code, so the
+        # netlist model is compiled without optimization.
+        if self.mode == "netlist":
+            command += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0"]
         command += [f"-D{d}" for d in defines]
         command += [f"-I{d}" for d in include_dirs]
         command += [str(s) for s in sources]
@@ -253,12 +265,30 @@ def trace_faults(trace):
     return faults, complete
 
 
+def port_lines(trace):
+    return [line for line in trace.read_text(errors="replace").splitlines()
+            if line.split(" ", 1)[0] in PORT_EVENTS]
+
+
+def compare_ports(trace, reference):
+    """Returns the first difference of the port-level trace lines, or None."""
+    if not reference.is_file():
+        return f"no RTL trace at {reference.relative_to(REPO)}"
+    ours, theirs = port_lines(trace), port_lines(reference)
+    for number, (line, expected) in enumerate(zip(ours, theirs), 1):
+        if line != expected:
+            return f"port line {number} is {line[:60]!r}, the RTL run has {expected[:60]!r}"
+    if len(ours) != len(theirs):
+        return f"{len(ours)} port lines against {len(theirs)} in the RTL run"
+    return None
+
+
 def run_session(session, build, args):
-    run_dir = BUILD / "runs" / build.mode / session.name
+    run_dir = build.root / "runs" / build.mode / session.name
     if run_dir.exists():
         shutil.rmtree(run_dir)
     run_dir.mkdir(parents=True)
-    session_file = BUILD / "sessions" / f"{session.name}.ses"
+    session_file = build.root / "sessions" / f"{session.name}.ses"
     trace = run_dir / "trace.txt"
     env = dict(os.environ, PYTHONPATH=str(args.ref))
 
@@ -276,6 +306,8 @@ def run_session(session, build, args):
     plusargs = [f"+session={session_file}", f"+trace={trace}"] + session.plusargs
     if build.mode == "icarus":
         simulator = ["vvp", "-n", str(build.binary())] + plusargs + ["+check_x"]
+    elif build.mode == "coverage":
+        simulator = [str(build.binary())] + plusargs + [f"+verilator+coverage+file+{run_dir / 'coverage.dat'}"]
     else:
         simulator = [str(build.binary())] + plusargs
     sim_start = time.monotonic()
@@ -293,6 +325,20 @@ def run_session(session, build, args):
     faults += trace_problems
     if not complete:
         return False, "; ".join(faults)
+
+    # The netlist has no probes, so its ports are held to the RTL run instead
+    # of the checker.
+    if build.mode == "netlist":
+        difference = compare_ports(trace, BUILD / "runs" / "verilator" / session.name / "trace.txt")
+        if difference:
+            faults.append(difference)
+        if faults:
+            return False, "; ".join(faults)
+        counts = {event: 0 for event in PORT_EVENTS}
+        for line in port_lines(trace):
+            counts[line.split(" ", 1)[0]] += 1
+        return True, (f"sim {sim_seconds:.1f} s, {counts['pub']} pub, {counts['badpub']} badpub and "
+                      f"{counts['rsp']} rsp lines equal to the RTL run")
 
     # The checker also runs after a testbench error, for its report.
     checker = [sys.executable, "-m", "lobref", "check", str(session_file), str(trace),
@@ -312,6 +358,13 @@ def run_session(session, build, args):
     return True, f"sim {sim_seconds:.1f} s, checker {lines[-1]}"
 
 
+def run_against_rtl(session, reference, build, args):
+    ok, detail = run_session(session, reference, args)
+    if not ok:
+        return False, f"RTL run failed: {detail}"
+    return run_session(session, build, args)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -326,16 +379,18 @@ def main():
                         help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
                         help="smoke run against a synthesized netlist")
+    parser.add_argument("--coverage", action="store_true",
+                        help="line-coverage build in build/tb_cov, one coverage.dat a session")
     parser.add_argument("--timeout", type=int, default=None, metavar="S",
                         help="wall-clock limit per run in seconds")
     parser.add_argument("--catalogue", type=Path, default=REPO / "tests" / "cases" / "sessions.txt")
     parser.add_argument("--files", type=Path, default=REPO / "rtl" / "files.f")
     parser.add_argument("--ref", type=Path, default=REPO / "ref", help="directory holding lobref")
     args = parser.parse_args()
-    if args.icarus and args.netlist:
-        parser.error("--icarus and --netlist exclude each other")
+    if args.icarus + bool(args.netlist) + args.coverage > 1:
+        parser.error("--icarus, --netlist and --coverage exclude each other")
     if args.timeout is None:
-        args.timeout = 14400 if args.long else 1200
+        args.timeout = 14400 if args.long else 3600 if args.netlist else 1200
     args.ref = args.ref.resolve()
 
     try:
@@ -352,7 +407,7 @@ def main():
                 selected = selected[:1]
         if not selected:
             raise SetupError("no session selected")
-        files = [] if args.netlist else read_file_list(args.files)
+        files = read_file_list(args.files)
         if args.netlist and not args.netlist.is_file():
             raise SetupError(f"netlist {args.netlist} not found")
     except SetupError as error:
@@ -362,29 +417,42 @@ def main():
 
     # A file list other than the default builds in its own directories.
     mode = "icarus" if args.icarus else "netlist" if args.netlist else "verilator"
-    tag = ""
-    if not args.netlist and args.files.resolve() != (REPO / "rtl" / "files.f"):
-        tag = "-" + hashlib.sha256(str(args.files.resolve()).encode()).hexdigest()[:8]
+    if args.coverage:
+        mode = "coverage"
+    files_tag = ""
+    if args.files.resolve() != (REPO / "rtl" / "files.f"):
+        files_tag = "-" + hashlib.sha256(str(args.files.resolve()).encode()).hexdigest()[:8]
+    tag = "" if args.netlist else files_tag
     netlist = args.netlist.resolve() if args.netlist else None
     builds = {}
     for session in selected:
         key = tuple(session.defines)
         if key not in builds:
             builds[key] = Build(mode, list(key), files, netlist, tag)
-    for build in builds.values():
+    references = {}
+    if args.netlist:
+        references = {key: Build("verilator", list(key), files, None, files_tag) for key in builds}
+    for build in list(references.values()) + list(builds.values()):
         build.run()
         if build.error:
-            print(f"build {build.directory.relative_to(BUILD)}: {build.error}")
+            print(f"build {build.directory.relative_to(build.root)}: {build.error}")
         elif build.rebuilt:
-            print(f"build {build.directory.relative_to(BUILD)}: {build.seconds:.0f} s")
+            print(f"build {build.directory.relative_to(build.root)}: {build.seconds:.0f} s")
         else:
-            print(f"build {build.directory.relative_to(BUILD)}: up to date")
-    (BUILD / "sessions").mkdir(parents=True, exist_ok=True)
+            print(f"build {build.directory.relative_to(build.root)}: up to date")
+    for root in {build.root for build in builds.values()}:
+        (root / "sessions").mkdir(parents=True, exist_ok=True)
 
     # a listed miss is a known failure kept in the suite; it is reported, not counted
     passed = failed = misses = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.j)) as pool:
-        futures = {pool.submit(run_session, s, builds[tuple(s.defines)], args): s for s in selected}
+        futures = {}
+        for s in selected:
+            key = tuple(s.defines)
+            if args.netlist:
+                futures[pool.submit(run_against_rtl, s, references[key], builds[key], args)] = s
+            else:
+                futures[pool.submit(run_session, s, builds[key], args)] = s
         for future in concurrent.futures.as_completed(futures):
             session = futures[future]
             try:
