@@ -30,10 +30,14 @@ completes in the background. A recenter can fall between any two messages.
 It flips the base, increments the epoch and gives the loader a job for the
 newly covered tick if that tick is occupied.
 
-The refill searches the bitmap in one step. It takes the quantity from the
-window when the slot holds the target and otherwise reads the SRAM through
-the message port. Fills go through the fill port and are applied through
-the window write port.
+The refill searches the bitmap in one step. Its quantity lands from the
+window when the slot holds the target, and otherwise from an SRAM read
+through the message port, and it installs in a step of its own. Until the
+target has installed, a second search in one step finds the next occupied
+tick beyond it and reads that tick's slot. The tick found ahead becomes the
+next target once the first has installed, and it then takes the slot's
+quantity read earlier or posts its own SRAM read. Fills go through the fill
+port and are applied through the window write port.
 
 On the SRAM side, the message request queue is performed in order and the
 fill queue is separate. A write that has been issued waits in one pipeline
@@ -94,8 +98,12 @@ the only one allowed to have nothing left to do.
      - with no refill outstanding, the cache holds every occupied level or
        is full
    * - refill reserves the cache tail
-     - the target of a refill read is the best occupied tick beyond the
-       last entry
+     - the target of a refill read, landed or waiting for its read, is the
+       best occupied tick beyond the last entry
+   * - target found ahead follows the refill target
+     - a search beyond the target runs only while the target's read is
+       outstanding or its quantity has landed, and the tick it found is the
+       best occupied tick beyond the target
    * - message read returned an old quantity
      - a message read returns the reference quantity, which checks the
        order of SRAM operations
@@ -119,8 +127,11 @@ The model leaves the following out.
   of 1.7, which the model does not check.
 * The refill generation is taken as the lowest one not in flight, which
   stands for a counter that is wide enough.
-* The bitmap search is one step. The two dependent group reads of a
-  refill and a search that spans several cycles are not modelled.
+* The bitmap search is one step, and so is the search beyond the landing
+  target. The two dependent group reads of a refill and a search that spans
+  several cycles are not modelled.
+* The install of a landed quantity is one step at any time, which stands for
+  its wait for a cycle in which no command holds the ladder.
 * The bound on refill restarts, which keeps the ten published entries
   complete, is not modelled. Liveness is not checked beyond the absence of
   stuck states.
@@ -133,8 +144,9 @@ The model leaves the following out.
 1.4 Results
 -----------
 
-The runs below were made with rumur 2025.02.02 on two threads. A state is
-136 bits, and the design model needs about 360 MB.
+The runs below were made with rumur 2025.02.02 on two threads, with
+``make model`` and by hand on the source of 7fc95e8 with the changes of the
+landing register and the search ahead. A state is 144 bits.
 
 .. list-table:: Design model runs
    :header-rows: 1
@@ -145,26 +157,27 @@ The runs below were made with rumur 2025.02.02 on two threads. A state is
      - Verifier time
      - Result
    * - design
-     - 5,857,992
-     - 18,907,495
-     - 73 s
+     - 7,274,147
+     - 25,041,288
+     - 104 s
      - no error
    * - clear does not cancel the refill
-     - 5,897,278
-     - 19,034,077
-     - 66 s
+     - 7,474,221
+     - 25,678,650
+     - 102 s
      - no error
    * - empty target installed
-     - 5,857,992
-     - 18,907,495
-     - 70 s
+     - 7,274,147
+     - 25,041,288
+     - 97 s
      - no error
 
 The second and third runs clear ``REFILL_CLEAR`` or ``EMPTY_CHECK`` by hand.
 They show that the clear cancellation and the check of an empty target each
 cover a clear alone, and the design keeps both (rule 9). A further run with
 a message request queue of one entry (``DEPTH`` 1) stopped on a deadlock
-after 478,163 states (rule 14).
+after 724,123 states (rule 14). ``make model`` ran in 3 min 4 s for both
+models.
 
 1.5 Failing Variants
 --------------------
@@ -186,43 +199,48 @@ expected property with a counterexample. Every counterexample is kept in
    * - ``engine_fill_race_1``
      - fill epoch and tag check
      - window slot holds the book quantity
-     - 303,142
+     - 285,574
      - 2 s
    * - ``engine_fill_race_2``
      - fill barrier
      - window slot holds the book quantity
-     - 245,286
-     - 1 s
+     - 261,415
+     - 2 s
    * - ``engine_fill_race_3``
      - fill epoch check
      - window slot holds the book quantity
-     - 691,480
-     - 6 s
+     - 742,609
+     - 7 s
    * - ``engine_refill_race_1``
      - new level before the target enters the cache
      - cache holds the best levels
-     - 1,081,867
-     - 10 s
+     - 148,888
+     - 1 s
    * - ``engine_refill_race_2``
      - change of the target corrects the refill
      - cache holds the best levels
-     - 1,062,287
-     - 10 s
+     - 151,769
+     - 2 s
    * - ``engine_refill_race_3``
      - clear cancels the refill, empty target check
      - cache holds the best levels
-     - 1,022,630
-     - 9 s
+     - 144,866
+     - 1 s
    * - ``engine_refill_race_4``
      - refill generation check
      - cache holds the best levels
-     - 4,457,594
-     - 51 s
+     - 5,833,081
+     - 79 s
    * - ``engine_forward_race_1``
      - controller forwarding
      - message read returned an old quantity
-     - 302,222
-     - 2 s
+     - 296,116
+     - 3 s
+   * - ``engine_ahead_race_1``
+     - change outside the cache drops the tick found ahead
+     - target found ahead follows the refill target
+     - 1,056,461
+     - 10 s
 
 Dropping the tag check alone gives the same trace as
 ``engine_fill_race_1``, so it has no case of its own.
@@ -231,6 +249,12 @@ Dropping the tag check alone gives the same trace as
 -------------------
 
 The traces are given in model ticks. A quantity is written as tick = value.
+With the landing register the model finds shorter traces for
+``engine_refill_race_1`` to ``engine_refill_race_3``, in which the target's
+quantity has landed from its slot at base 0 and the racing message comes
+before the install. The traces below for those cases are the earlier ones
+through an outstanding SRAM read, which the full-size cases follow. Both
+are the same race on a reserved target.
 
 ``engine_fill_race_1``:
 
@@ -309,6 +333,17 @@ The traces are given in model ticks. A quantity is written as tick = value.
 #. The write is issued and waits in the SRAM pipeline.
 #. The read is performed before the write is stored and returns 0.
 
+``engine_ahead_race_1``:
+
+#. The base is 1, ticks 0, 1 and 2 = 1, and the cache holds ticks 2 and 1.
+#. A reduce empties tick 1 and a refill starts. An add makes tick 1 a level
+   again before the search runs.
+#. The search finds tick 1, which its slot holds, so its quantity lands at
+   once.
+#. The search ahead finds tick 0, whose slot holds tick 2.
+#. A level refresh empties tick 0, and the tick found ahead is kept,
+   although no level lies beyond the target any more.
+
 The full-size cases map model ticks 0 and 2 to two ticks 512 apart, so they
 share a slot, and model tick 1 to a tick inside the window at both bases. A
 recenter is caused by a message that moves the best level more than 64
@@ -318,7 +353,12 @@ ticks. The fill cases place twelve better levels ahead of the racing tick,
 which keeps it out of the cache, so a stale slot is read when the tick is
 later refilled. Each case ends by removing the best levels until the
 affected tick is published, and it lists the timing that the generator
-must sweep.
+must sweep. The full-size case of ``engine_ahead_race_1`` adds a level
+between the landing target and the tick found ahead, which the three ticks
+of the model cannot hold. Emptying the tick found ahead, as in the model's
+trace, is caught in the RTL by the level count of the ladder, which then
+cancels the refill. Without the drop rule the added level is missing from
+the published levels (1300 is published in place of 1350).
 
 1.7 Engine Rules
 ----------------
@@ -353,6 +393,8 @@ them, and the engine RTL must implement them.
    refill as listed in the table after this list.
 #. A refill installs at the tail, and only when the cache has a free entry
    and the target is still occupied. An empty target starts a new search.
+   A quantity that has landed, from the slot or from the read, is acted on
+   by messages exactly like an outstanding read until it installs.
    Each refill read carries a generation number in ``m_tag``, and a
    response whose generation is not that of the current refill read is
    dropped with no effect. The generation counter must count further than
@@ -388,6 +430,16 @@ them, and the engine RTL must implement them.
    until the port is ready. A design that refuses the response instead
    deadlocks when a refill read is queued behind the message read in a
    one-entry request queue.
+#. While the refill target waits for its read or for its install, the next
+   occupied tick beyond it may be searched and its slot read. Every message
+   that changes a level outside the cache, and every clear, drops the tick
+   found ahead. A cached level can change or empty without effect on it,
+   because the target and the tick beyond it stay the two best levels
+   beyond the last entry. The same rule keeps the slot's word read ahead
+   equal to the tick's quantity. When the target installs, the tick found
+   ahead becomes the new target if the cache still has a free entry, and is
+   dropped otherwise. Its SRAM read is posted only then, so at most one
+   refill read is awaited at a time.
 
 The effect of each message on an outstanding refill is listed below.
 
@@ -409,7 +461,7 @@ The effect of each message on an outstanding refill is listed below.
    * - T emptied
      - the read is abandoned and a new search starts
    * - any change beyond T
-     - none
+     - none, and a tick found beyond T is dropped
    * - clear
      - the refill is cancelled and the read is abandoned
 

@@ -513,10 +513,46 @@ ten published entries promotes the first spare at once. A refill then
 searches the bitmap for the next occupied tick beyond the last entry. It
 reads the summary word and at most two group words (the last entry's own
 group, then the next occupied group). It then reads the target's window
-slot, takes the quantity from the slot when the slot's tag holds the target,
-and reads the SRAM only otherwise. Refills run behind the following
+slot, takes the quantity from the slot when the slot's tag holds the
+target, and reads the SRAM only otherwise. Refills run behind the following
 commands. A refill read carries a generation number, and the response of a
 refill that was since retargeted or cancelled is discarded.
+
+Once its slot has been read, and its SRAM read granted where one is needed,
+a target moves to a landing register. There it waits for its quantity and
+then installs at the tail in the first cycle in which no command holds its
+ladder. While the ladder has at least two levels beyond the cache, the
+search meanwhile goes on beyond the landing target, and the slot of the
+target it finds is read as well. That target asks for its SRAM word as
+soon as the landing target has installed. Each search and slot read is
+therefore hidden behind the previous target's SRAM read. The steps of a
+refill from the SRAM on grade 8 are listed below. They were counted in a
+run of ``python3 tb/run_session.py --only sparse_top_removal`` on the
+source of 7fc95e8 with the landing register, with a probe of the refill's
+state bound into the testbench for that run only.
+
+.. list-table:: Refill from the SRAM, grade 8
+   :header-rows: 1
+
+   * - Step
+     - Book cycles
+   * - Search from the summary read to the target, own group (next group)
+     - 7 (10)
+   * - Window slot read, asked in the cycle the target is found
+     - 3
+   * - SRAM read, grant to response
+     - 12
+   * - Response to install, no command on the ladder
+     - 1
+   * - Install to the SRAM grant of the target found ahead
+     - 1 to 2
+
+Refills from the SRAM therefore install every 14 to 15 book cycles while
+the searches keep ahead. A message interval is 24 book cycles on grade 8
+and 20 on grade 7, so a flood of removals of the best level keeps the cache
+at ten entries or more with no command waiting on either grade. A refill
+read may take the message port while a command is in CALC or APPLY,
+because the command's own read has been issued by then.
 
 A refill in flight is a reservation of the cache tail. It is corrected,
 retargeted or cancelled by every command that changes the ladder at or
@@ -524,9 +560,15 @@ beyond the last cached tick, by every insertion that shifts the spares and
 by every clear. A target found empty when its quantity arrives is never
 installed, and the search starts again. A message that sets the target's
 quantity while its read is in flight installs the message's quantity
-instead. The number of times a refill can be restarted is bounded, and the
-ten published entries are complete whenever the ladder holds ten levels.
-The exact conditions are those of Section 16.
+instead. The target found beyond the landing target reserves the entry
+after it. Every command that changes a level of the ladder outside the
+cache drops that target and restarts its search once the landing target
+has installed, and it is dropped as well when the landing target fills
+the cache. The number of times a refill can be restarted is bounded, and
+the ten published entries are complete whenever the ladder holds ten
+levels. The engine holds its next command while a ladder is down to ten
+entries with a refill outstanding. The exact conditions are those of
+Section 16.
 
 8 Book Update Rules
 ===================
@@ -1203,9 +1245,10 @@ in Icarus shows that no control output is unknown after reset.
 The ordering rules of the engine and the arbiter are model-checked in
 Murphi before their RTL is written. One model covers one engine's ladder
 with its window, best-level cache, refill, loader, SRAM queues and clock
-crossings, with two ticks that alias in one slot. The other covers the A/B
-arbiter with two lines, loss, line death, skew and a backward jump. The
-rules that the models fixed, and what each model leaves out, are listed in
-"Model Checking of the Engine and Arbiter Protocols". Sections 7.2, 7.3,
-7.4 and 9.2 depend on them. The models run under ``make model``, outside
-CI.
+crossings, with two ticks that alias in one slot. It includes the refill's
+landing register and the search beyond the landing target of Section 7.4.
+The other covers the A/B arbiter with two lines, loss, line death, skew and
+a backward jump. The rules that the models fixed, and what each model
+leaves out, are listed in "Model Checking of the Engine and Arbiter
+Protocols". Sections 7.2, 7.3, 7.4 and 9.2 depend on them. The models run
+under ``make model``, outside CI.

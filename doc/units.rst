@@ -269,10 +269,10 @@ every slot and sets every dirty flag before the reader restarts.
 The engine runs on ``book_clk`` at 93.75 MHz on grade 8 and must reach
 125 MHz alone, a third above that, on at least three placer seeds. The
 figures below were made by ``make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2
-3"`` on grade 8 with 24 slots, on the source of 54d45d6 with the changes
-described in this section. The cell counts are from the Yosys ``stat``
-report and the nextpnr packing summary, and they are the same for every
-seed.
+3"`` on grade 8 with 24 slots, on the source of 7fc95e8 with the refill
+changes described at the end of this section. The cell counts are from the
+Yosys ``stat`` report and the nextpnr packing summary, and they are the
+same for every seed.
 
 .. list-table:: Engine out of context, grade 8
    :header-rows: 1
@@ -280,21 +280,21 @@ seed.
    * - Figure
      - Value
    * - LUT4 (logic)
-     - 5,909
+     - 6,035
    * - CCU2C (carry, two LUT4 each)
-     - 411
+     - 410
    * - TRELLIS_DPR16X4 (four RAM LUT4 and two RAMW LUT4 each)
      - 347
    * - LUT4 of every kind before packing
-     - 8,813
+     - 8,937
    * - TRELLIS_COMB after packing
-     - 9,027
+     - 9,147
    * - TRELLIS_FF
-     - 3,547
+     - 3,584
    * - DP16KD
      - 30
    * - Fmax after routing, seeds 1, 2 and 3
-     - 145.7, 133.8 and 130.0 MHz
+     - 135.0, 126.1 and 135.0 MHz
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
@@ -316,45 +316,47 @@ the refill's ladder register and lags it by a cycle, which no result
 reads. The level-change and window-write flags of CALC skip the quantity
 compare, because a reduce never occupies an empty level. The position of
 the last entry is kept one-hot beside ``work_count``, so END takes the
-tail through an AND-OR. Each of these is exact, and the engine's cycle
-timing is unchanged.
+tail through an AND-OR.
 
-Before these changes the same run on 54d45d6 gave the figures listed
-below, with 5,874 LUT4 and 3,509 flip-flops.
+The longest path of each seed is listed below for three sources: 54d45d6,
+7fc95e8 (the changes of the previous paragraph) and 7fc95e8 with the refill
+changes.
 
 .. list-table:: Longest path of each seed
    :header-rows: 1
 
    * - Seed
-     - Fmax on 54d45d6 (MHz)
-     - Longest path on 54d45d6
-     - Fmax now (MHz)
+     - 54d45d6 (MHz)
+     - 7fc95e8 (MHz)
+     - Now (MHz)
      - Longest path now
    * - 1
-     - 135.7
-     - window EBR output to ``rd_qty``
-     - 145.7
-     - ``rf_free`` to the reset of ``lad_urgent``
+     - 135.7, window EBR output to ``rd_qty``
+     - 145.7, ``rf_free`` to the reset of ``lad_urgent``
+     - 135.0
+     - ``window_qty`` through the quantity compare to ``sel_fresh``
    * - 2
-     - 123.2
-     - ``stage`` to the reset of ``lad_urgent``
-     - 133.8
-     - ``cache_qty`` through the quantity compare to ``sel_fresh``
-   * - 3
-     - 137.5
-     - ``level_op`` to the reset of ``lad_urgent``
-     - 130.0
+     - 123.2, ``stage`` to the reset of ``lad_urgent``
+     - 133.8, ``cache_qty`` through the quantity compare to ``sel_fresh``
+     - 126.1
      - window EBR output to ``rd_qty``
+   * - 3
+     - 137.5, ``level_op`` to the reset of ``lad_urgent``
+     - 130.0, window EBR output to ``rd_qty``
+     - 135.0
+     - the refill's ``last_tick`` through the summary bit of its group to
+       ``own_done``
 
-The flag path of seed 1 now has five LUT levels behind a flip-flop, with
-5.1 ns of its 6.9 ns in routing, because the flags of the 24 ladders are
-spread over the engine. The compare path of seed 2 is the read-modify-write
-of the quantity. The three compares of CALC run side by side, and the
-chosen result selects the working copy's loads in the same cycle (7.5 ns).
+The compare path is the read-modify-write of the quantity. The three
+compares of CALC run side by side, and the chosen result selects the
+working copy's loads in the same cycle (7.4 ns, 4.9 ns of it in routing).
 The window path is the EBR's clock to output (4.26 ns) and the two-level
-OR of the six groups (7.7 ns). A register behind each group would
-shorten it, but it adds a cycle to every window read. nextpnr names only
-the longest path of the clock, so the paths behind these are not known.
+OR of the six groups (7.9 ns). A register behind each group would shorten
+it, but it adds a cycle to every window read. The refill path selects the
+summary bit of the last entry's group in MASK, a 64-to-1 choice (7.4 ns,
+5.8 ns in routing), and was there before the landing register. nextpnr
+names only the longest path of the clock, so the paths behind these are
+not known.
 
 The loader keeps the fetch test of bit 0 in its own flag, loaded with the
 word and with every shift, so the shift enable of the scan registers
@@ -362,6 +364,16 @@ takes four LUT levels in place of seven. The refill takes its SRAM response a cy
 after it arrives, because the generation compare is registered. The state
 registers of the loader and the refill are one-hot. The extra cycle lies on the background refill
 path and not in the 18-cycle service of a command.
+
+The refill's landing register and its search ahead (specification
+Section 7.4) add 37 flip-flops and 126 LUT4. The refill's SRAM request is
+taken from flip-flops, so the window tag compare no longer reaches the
+message port's request register, and a grant moves a target to the landing
+register a cycle after it. The search result that names the target drives the next group
+read and the target's window read in the cycle it comes out of the search
+pipeline. A refill read can now take the message port while a command is
+in CALC or APPLY, because the command's own read is issued by then and its
+write waits in its own register. The command's cycle timing is unchanged.
 
 2.6 Decoder table read port
 ---------------------------

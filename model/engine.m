@@ -30,6 +30,7 @@ const
   EMPTY_CHECK  : 1;     -- empty target never installed
   REFILL_GEN   : 1;     -- response of an abandoned refill read dropped
   FORWARD      : 1;     -- controller forwards a write not yet stored
+  AHEAD_DROP   : 1;     -- change outside the cache drops the target found ahead
 
 type
   tick_t           : 0..TICKS-1;
@@ -54,7 +55,8 @@ type
 
   op_t             : enum { OP_ADD, OP_REDUCE };
   kind_t           : enum { RQ_WRITE, RQ_READ, RQ_REFILL };
-  refill_t         : enum { RF_IDLE, RF_SEARCH, RF_READ };
+  refill_t         : enum { RF_IDLE, RF_SEARCH, RF_NEXT, RF_READ, RF_LANDED };
+  ahead_t          : enum { AH_IDLE, AH_SEARCH, AH_FOUND };
 
   level_t          : record tick : tick_t; qty : qty_t; end;
   word_t           : record tag : tag_t; qty : qty_t; end;
@@ -102,6 +104,13 @@ var
   refill            : refill_t;
   target            : tick_t;
   refill_generation : generation_t;
+  land_qty          : qty_t;
+  next_hit          : boolean;         -- slot of a target found ahead
+  next_qty          : qty_t;
+  ahead             : ahead_t;
+  ahead_target      : tick_t;
+  ahead_hit         : boolean;
+  ahead_qty         : qty_t;
 
   -- message in service
   waiting           : boolean;
@@ -187,7 +196,7 @@ begin
 end;
 
 -- rank 0 is the best occupied tick
-function ranked(rank : entry_t) : find_t;
+function ranked(rank : 0..TICKS) : find_t;
 var found : find_t;
 var seen  : 0..TICKS;
 begin
@@ -328,11 +337,59 @@ end;
 -- Cache and refill
 -- ============================================================================
 
+procedure ahead_idle();
+begin
+  ahead := AH_IDLE;
+  undefine ahead_target;
+  undefine ahead_hit;
+  undefine ahead_qty;
+end;
+
+procedure next_idle();
+begin
+  undefine next_hit;
+  undefine next_qty;
+end;
+
 procedure refill_idle();
 begin
   refill := RF_IDLE;
   undefine target;
   undefine refill_generation;
+  undefine land_qty;
+  next_idle();
+  ahead_idle();
+end;
+
+-- a target with a refill read outstanding or a quantity waiting to install
+function reserved() : boolean;
+begin
+  return refill = RF_READ | refill = RF_NEXT | refill = RF_LANDED;
+end;
+
+-- The landed target has installed. A target found ahead becomes the next
+-- target if the cache still has a free entry, and a search ahead goes on as
+-- a search beyond the new last entry.
+procedure refill_landed();
+var next : tick_t;
+begin
+  undefine land_qty;
+  if ahead = AH_FOUND & cached < ENTRIES then
+    next := ahead_target;
+    next_hit := ahead_hit;
+    if ahead_hit then next_qty := ahead_qty; endif;
+    ahead_idle();
+    refill := RF_NEXT;
+    target := next;
+    undefine refill_generation;
+  elsif ahead = AH_SEARCH & cached < ENTRIES then
+    ahead_idle();
+    refill := RF_SEARCH;
+    undefine target;
+    undefine refill_generation;
+  else
+    refill_idle();
+  endif;
 end;
 
 procedure refill_check();
@@ -390,6 +447,10 @@ var p : -1..ENTRIES-1;
 begin
   p := position(t);
 
+  -- Only a change of a cached level keeps the target found ahead, because
+  -- every other change can move the second level beyond the last entry.
+  if AHEAD_DROP = 1 & p < 0 then ahead_idle(); endif;
+
   -- cached level
   if p >= 0 then
     if q > 0 then
@@ -399,7 +460,7 @@ begin
     endif;
 
   -- the refill target changed under its read
-  elsif REFILL_TARGET = 1 & refill = RF_READ & t = target then
+  elsif REFILL_TARGET = 1 & reserved() & t = target then
     if q > 0 then
       install(t, q);
       refill_idle();
@@ -407,13 +468,16 @@ begin
       refill := RF_SEARCH;
       undefine target;
       undefine refill_generation;
+      undefine land_qty;
+      next_idle();
+      ahead_idle();
     endif;
 
   -- new level
   elsif q > 0 & !was then
     if (cached > 0 & t > cache[cached-1].tick)
      | (cached < ENTRIES & refill = RF_IDLE)
-     | (REFILL_NEW = 1 & cached < ENTRIES & refill = RF_READ & t > target)
+     | (REFILL_NEW = 1 & cached < ENTRIES & reserved() & t > target)
     then
       insert(t, q);
       if cached = ENTRIES & (REFILL_NEW = 1 | refill = RF_SEARCH) then
@@ -507,6 +571,7 @@ ruleset q0 : start_t; q1 : start_t; q2 : start_t; b : base_t do
       endif;
     endfor;
     refill := RF_IDLE;
+    ahead := AH_IDLE;
     waiting := false;
     messages := 0;
     recenters := 0;
@@ -562,7 +627,8 @@ begin
   endfor;
   for i : entry_t do undefine cache[i]; endfor;
   cached := 0;
-  if REFILL_CLEAR = 1 | refill != RF_READ then refill_idle(); endif;
+  if REFILL_CLEAR = 1 | (refill != RF_READ & refill != RF_LANDED) then refill_idle(); endif;
+  if AHEAD_DROP = 1 then ahead_idle(); endif;
 endrule;
 
 -- ============================================================================
@@ -635,25 +701,71 @@ endrule;
 -- Refill
 -- ============================================================================
 
-rule "refill search"
-  refill = RF_SEARCH & requests < DEPTH
-==>
-var t : find_t;
-var g : generation_t;
+-- The slot is read first, and the SRAM read is posted only when the slot
+-- does not hold the target. A target found ahead had its slot read then. A
+-- quantity from the slot lands at once and installs in a later step.
+function search_tick() : find_t;
 begin
-  t := next_level();
+  if refill = RF_NEXT then return target; endif;
+  return next_level();
+end;
+
+function search_hits() : boolean;
+var t : find_t;
+begin
+  t := search_tick();
+  if t < 0 then return false; endif;
+  if refill = RF_NEXT then return next_hit; endif;
+  return holds(t);
+end;
+
+rule "refill search"
+  (refill = RF_SEARCH | refill = RF_NEXT) & (requests < DEPTH | search_hits())
+==>
+var t   : find_t;
+var hit : boolean;
+var q   : qty_t;
+var g   : generation_t;
+begin
+  t := search_tick();
   if t < 0 | cached = ENTRIES then
     refill_idle();
-  elsif holds(t) then
-    install(t, window[slot_of(t)].qty);
-    refill_idle();
-    refill_check();
   else
-    g := free_generation();
-    post_read(RQ_REFILL, t, g);
-    refill := RF_READ;
+    hit := search_hits();
+    if hit then
+      if refill = RF_NEXT then q := next_qty; else q := window[slot_of(t)].qty; endif;
+    endif;
+    next_idle();
     target := t;
-    refill_generation := g;
+    ahead := AH_SEARCH;
+    if hit then
+      refill := RF_LANDED;
+      land_qty := q;
+      undefine refill_generation;
+    else
+      g := free_generation();
+      post_read(RQ_REFILL, t, g);
+      refill := RF_READ;
+      refill_generation := g;
+    endif;
+  endif;
+endrule;
+
+-- Until the target installs, the next occupied tick beyond it is searched
+-- and its slot read, for the entry after the target's.
+rule "search ahead"
+  (refill = RF_READ | refill = RF_LANDED) & ahead = AH_SEARCH
+==>
+var t : find_t;
+begin
+  t := beyond(target);
+  if t < 0 then
+    ahead_idle();
+  else
+    ahead := AH_FOUND;
+    ahead_target := t;
+    ahead_hit := holds(t);
+    if ahead_hit then ahead_qty := window[slot_of(t)].qty; endif;
   endif;
 endrule;
 
@@ -663,18 +775,28 @@ rule "refill response"
 begin
   if refill = RF_READ then
     if response[0].generation = refill_generation | REFILL_GEN = 0 then
-      if bitmap[target] | EMPTY_CHECK = 0 then
-        install(target, response[0].data);
-        refill_idle();
-      else
-        refill := RF_SEARCH;
-        undefine target;
-        undefine refill_generation;
-      endif;
-      refill_check();
+      refill := RF_LANDED;
+      land_qty := response[0].data;
+      undefine refill_generation;
     endif;
   endif;
   pop_response();
+endrule;
+
+rule "refill install"
+  refill = RF_LANDED
+==>
+begin
+  if bitmap[target] | EMPTY_CHECK = 0 then
+    install(target, land_qty);
+    refill_landed();
+  else
+    refill := RF_SEARCH;
+    undefine target;
+    undefine land_qty;
+    ahead_idle();
+  endif;
+  refill_check();
 endrule;
 
 -- ============================================================================
@@ -789,4 +911,9 @@ invariant "cache complete without a refill"
 
 invariant "refill reserves the cache tail"
   (REFILL_NEW = 1 & REFILL_TARGET = 1 & REFILL_CLEAR = 1) ->
-    (refill = RF_READ -> (cached < ENTRIES & target = ranked(cached)));
+    (reserved() -> (cached < ENTRIES & target = ranked(cached)));
+
+invariant "target found ahead follows the refill target"
+  (REFILL_NEW = 1 & REFILL_TARGET = 1 & REFILL_CLEAR = 1) ->
+    (ahead != AH_IDLE -> ((refill = RF_READ | refill = RF_LANDED)
+                          & (ahead = AH_FOUND -> ahead_target = ranked(cached + 1))));

@@ -35,7 +35,7 @@ engine-model: engine.m
 
 ENGINE_CASES := engine_fill_race_1 engine_fill_race_2 engine_fill_race_3 \
                 engine_refill_race_1 engine_refill_race_2 engine_refill_race_3 \
-                engine_refill_race_4 engine_forward_race_1
+                engine_refill_race_4 engine_forward_race_1 engine_ahead_race_1
 
 engine_fill_race_1_OFF      := FILL_EPOCH FILL_TAG
 engine_fill_race_1_FAILS    := invariant "window slot holds the book quantity" failed
@@ -53,6 +53,8 @@ engine_refill_race_4_OFF    := REFILL_GEN
 engine_refill_race_4_FAILS  := invariant "cache holds the best levels" failed
 engine_forward_race_1_OFF   := FORWARD
 engine_forward_race_1_FAILS := message read returned an old quantity
+engine_ahead_race_1_OFF     := AHEAD_DROP
+engine_ahead_race_1_FAILS   := invariant "target found ahead follows the refill target" failed
 
 engine-variants: $(ENGINE_CASES)
 

@@ -19,6 +19,7 @@ module eng_refill
   input  logic [TICK_W-1:0]             shape_tail,
   input  logic [SLOTS-1:0]              busy,
   input  logic                          free,
+  input  logic                          more,
 
   output logic [SLOT_W-1:0]             sum_addr,
   output logic                          sum_req,
@@ -46,6 +47,7 @@ module eng_refill
   input  logic                          rsp_parity_error,
 
   input  logic                          abort,
+  input  logic                          ahead_abort,
   input  logic                          target_gone,
 
   output logic                          active,
@@ -67,10 +69,10 @@ module eng_refill
     R_LOAD,
     R_MASK,
     R_SEARCH,
+    R_HOLD,
     R_WINDOW,
     R_WINDOW_WAIT,
     R_SRAM,
-    R_SRAM_WAIT,
     R_INSTALL
   } state_t;
 
@@ -97,17 +99,28 @@ module eng_refill
   logic [2:0]         window_due;
   logic               window_hit;
   logic               own_done;
-  logic               own_hit;
-  logic [5:0]         own_index;
   logic               sum_done;
-  logic               next_done;
-  logic               next_hit;
-  logic [5:0]         next_index;
   logic [1:0]         groups_due;
   logic               found;
   logic               target_live;
-  logic [QTY_W-1:0]   quantity;
   logic [TAG_W-2:0]   generation;
+  logic               asked;
+  logic               beyond_land;
+  logic [TICK_W-1:0]  found_tick;
+  logic               slot_hit;
+  logic [QTY_W-1:0]   slot_qty;
+  logic               count_full;
+  logic               rsp_hit;
+  logic [QTY_W-1:0]   rsp_quantity;
+  logic               rsp_parity;
+
+  // Landing register. A target whose slot read is done waits here for its
+  // SRAM response and its install, while the search goes on beyond it.
+  logic               land_valid;
+  logic               land_ready;
+  logic               land_live;
+  logic [TICK_W-1:0]  land_tick;
+  logic [QTY_W-1:0]   land_qty;
 
   // ==========================================================================
   // Ladder choice
@@ -131,7 +144,7 @@ module eng_refill
     candidates = need & ~busy;
     preferred  = candidates & urgent;
     pool       <= (GROUPS*4)'(|preferred ? preferred : candidates);
-    if (rst || flush || state != R_IDLE)
+    if (rst || flush || state != R_IDLE || land_valid)
       pool <= '0;
   end
 
@@ -182,7 +195,8 @@ module eng_refill
   // last entry's own group as soon as it is read, then the next occupied
   // group. The own group is granted no earlier than MASK, so its word comes
   // after the summary's, and the next group's after both. Each result comes
-  // two cycles after its input.
+  // two cycles after its input, and a result that names the target is used
+  // in its own cycle for the next read.
   logic        feed_groups;
   logic        search_found;
   logic [5:0]  search_index;
@@ -215,25 +229,34 @@ module eng_refill
   // ==========================================================================
   // Requests and status
   // ==========================================================================
-  assign sum_addr     = ladder;
-  assign bm_req       = own_pending || next_pending;
-  assign bm_group     = own_pending ? last_tick[11:6] : next_group;
-  // The window slot is read first, and the SRAM only when the slot's tag
-  // does not hold the target. The miss is asked for in the cycle the slot's
-  // word arrives.
-  logic window_miss;
+  // Results of the search in the cycle they come out
+  logic              next_now;
+  logic              decide;
+  logic [TICK_W-1:0] decide_tick;
 
-  assign window_hit   = win_tag == target[11:9];
-  assign window_miss  = state == R_WINDOW_WAIT && window_due[2] && !window_hit;
-  assign win_req      = state == R_WINDOW;
-  assign win_slot     = target[8:0];
-  assign m_req        = window_miss || state == R_SRAM;
-  assign m_addr       = {ladder, target};
+  assign next_now    = state == R_SEARCH && groups_due[1] && search_found;
+  assign decide      = state == R_SEARCH && search_found && ((own_searched[1] && own_valid) || next_searched[1]);
+  assign decide_tick = next_searched[1] ? {next_group, search_index} : {last_tick[11:6], search_index};
+
+  assign sum_addr     = ladder;
+  assign bm_req       = own_pending || next_pending || next_now;
+  assign bm_group     = own_pending ? last_tick[11:6] : next_pending ? next_group : search_index;
+  // The window slot is read first, and the SRAM only when the slot's tag
+  // does not hold the target.
+  assign window_hit   = win_tag == found_tick[11:9];
+  assign win_req      = state == R_WINDOW || decide;
+  assign win_slot     = state == R_WINDOW ? found_tick[8:0] : decide_tick[8:0];
+  assign m_req        = (state == R_SRAM || (state == R_HOLD && !land_valid && !count_full && !slot_hit))
+                     && !asked;
+  assign m_addr       = {ladder, found_tick};
   assign m_generation = generation + 1'b1;
 
-  assign active     = state != R_IDLE;
-  assign has_target = found && (state == R_WINDOW || state == R_WINDOW_WAIT || state == R_SRAM
-                                || state == R_SRAM_WAIT || state == R_INSTALL);
+  // The landing target comes first, because it lies between the last entry
+  // and any target searched beyond it.
+  assign active     = state != R_IDLE || land_valid;
+  assign target     = land_valid ? land_tick : found_tick;
+  assign has_target = land_valid || (found && (state == R_WINDOW || state == R_WINDOW_WAIT
+                                               || state == R_HOLD || state == R_SRAM));
 
 
   // The cache count of the ladder is sampled every cycle, and a result is
@@ -251,20 +274,22 @@ module eng_refill
     free_last    <= free;
     count_sample <= shape_count;
     count_short  <= shape_count < 4'(LEVELS);
+    count_full   <= install ? install_count == 4'(LEVELS + SPARES - 1) : shape_count == 4'(LEVELS + SPARES);
   end
 
   // Everything but the current cycle's busy test is registered
   logic install_ready;
 
   always_ff @(posedge clk)
-    install_ready <= state == R_INSTALL && free && found && target_live && shape_count >= 4'(LEVELS)
+    install_ready <= land_valid && (land_ready || rsp_hit) && land_live && free
+                  && shape_count >= 4'(LEVELS) && shape_count < 4'(LEVELS + SPARES)
                   && !install && !flush && !abort && !target_gone;
 
   assign install       = install_ready && free && !flush;
   assign install_count = count_sample;
-  assign install_level = {target, quantity};
+  assign install_level = {land_tick, land_qty};
   assign give_up       = state == R_INSTALL && free && !found && !flush;
-  assign odd_count     = state == R_INSTALL && free && free_last && found && target_live
+  assign odd_count     = land_valid && land_ready && land_live && free && free_last
                       && count_short && !flush;
 
   // ==========================================================================
@@ -276,7 +301,7 @@ module eng_refill
     // the own group is read before its summary bit is known, and a group
     // whose bit turns out clear is ignored through own_valid
     own_due    <= {own_due[1:0], bm_grant && own_pending};
-    next_due   <= {next_due[1:0], bm_grant && !own_pending && next_pending};
+    next_due   <= {next_due[1:0], bm_grant && !own_pending && (next_pending || next_now)};
     window_due <= {window_due[1:0], win_grant && win_req};
 
     if (bm_grant && own_pending)
@@ -285,11 +310,11 @@ module eng_refill
       next_pending <= 1'b0;
 
     if (state == R_LOAD && sum_grant)
-      own_pending <= shape_count != '0;
+      own_pending <= land_valid || shape_count != '0;
     if (state == R_SEARCH && groups_due[1])
-      next_pending <= search_found;
+      next_pending <= search_found && (own_pending || !bm_grant);
 
-    if (rst || flush || state == R_IDLE || abort) begin
+    if (rst || flush || state == R_IDLE || abort || (ahead_abort && land_valid)) begin
       own_pending  <= 1'b0;
       next_pending <= 1'b0;
       own_due      <= '0;
@@ -302,15 +327,13 @@ module eng_refill
   // SRAM response
   // ==========================================================================
   // The generation compare is registered, so a response is taken a cycle
-  // after it arrives. The compare is made only in SRAM_WAIT, because the
-  // generation advances at the grant and a late response of the previous
-  // read would otherwise match in the cycle after it.
-  logic             rsp_hit;
-  logic [QTY_W-1:0] rsp_quantity;
-  logic             rsp_parity;
-
+  // after it arrives. The compare is made only while a landing target waits
+  // for its read, because the generation advances at the grant and a late
+  // response of the previous read would otherwise match in the cycle after
+  // it. No read is granted while a target waits, so the generation is the
+  // waiting read's.
   always_ff @(posedge clk) begin
-    rsp_hit      <= rsp_valid && rsp_generation == generation && state == R_SRAM_WAIT;
+    rsp_hit      <= rsp_valid && rsp_generation == generation && land_valid && !land_ready;
     rsp_quantity <= rsp_data;
     rsp_parity   <= rsp_parity_error;
   end
@@ -321,24 +344,63 @@ module eng_refill
   // The summary request is a flip-flop set exactly while the state is LOAD,
   // because it selects the summary RAM's read address in front of the
   // summary registers.
+  logic land_now;
+
   always_ff @(posedge clk) begin
     if (state == R_IDLE && pool_any)
       sum_req <= 1'b1;
+    if (land_now && more)
+      sum_req <= 1'b1;
     if (state == R_LOAD && sum_grant)
       sum_req <= 1'b0;
-    if (rst || flush || abort)
+    if (rst || flush || abort || (ahead_abort && land_valid))
       sum_req <= 1'b0;
   end
+
+  // A target leaves the state machine for the landing register once its
+  // slot has been read and its SRAM read granted, or at once when the slot
+  // holds it. The search then goes on beyond it, and the target it finds
+  // has its slot read while it waits, so it asks for the SRAM as soon as
+  // the landing target has installed. A grant counts from the cycle after
+  // it, which keeps the request path off the state registers.
+  logic land_drop;
+
+  assign land_now  = (state == R_WINDOW_WAIT && window_due[2] && !beyond_land && window_hit)
+                  || (state == R_HOLD && !land_valid && !count_full && slot_hit)
+                  || (state == R_SRAM && asked);
+  assign land_drop = land_valid && land_ready && !land_live && free;
 
   always_ff @(posedge clk) begin
     parity_event <= 1'b0;
 
-    if (target_gone)
-      target_live <= 1'b0;
-    if (m_grant)
+    if (target_gone) begin
+      if (land_valid)
+        land_live <= 1'b0;
+      else
+        target_live <= 1'b0;
+    end
+    if (m_grant) begin
       generation <= generation + 1'b1;
+      asked      <= 1'b1;
+    end
 
     summary_live <= sum_valid[ladder];
+
+    // Landing register
+    if (land_now) begin
+      land_valid <= 1'b1;
+      land_ready <= state != R_SRAM;
+      land_live  <= target_live;
+      land_tick  <= found_tick;
+      land_qty   <= state == R_WINDOW_WAIT ? win_qty : slot_qty;
+    end
+    if (rsp_hit) begin
+      land_ready   <= 1'b1;
+      land_qty     <= rsp_quantity;
+      parity_event <= rsp_parity;
+    end
+    if (install || odd_count || land_drop)
+      land_valid <= 1'b0;
 
     case (state)
       R_IDLE: begin
@@ -352,10 +414,11 @@ module eng_refill
       // waits out the command's READ cycle on the summary port
       R_LOAD:
         if (sum_grant) begin
-          last_tick  <= shape_tail;
-          last_count <= shape_count;
-          summary    <= sum_row;
-          state      <= R_MASK;
+          last_tick   <= land_valid ? land_tick : shape_tail;
+          last_count  <= land_valid ? 4'd1 : shape_count;
+          beyond_land <= land_valid;
+          summary     <= sum_row;
+          state       <= R_MASK;
         end
 
       // An empty cache searches the whole ladder from its best end. The
@@ -368,87 +431,97 @@ module eng_refill
           summary <= '0;
         own_valid <= own;
         own_done  <= !own;
-        own_hit   <= 1'b0;
         sum_done  <= 1'b0;
-        next_done <= 1'b0;
         state     <= R_SEARCH;
       end
 
       // The own group's result decides first. The next group is read once
       // the summary search names it, and counts only when the own group
-      // holds nothing beyond the last entry.
+      // holds nothing beyond the last entry. A search beyond a landing
+      // target that finds nothing leaves the ladder's flags alone.
       R_SEARCH: begin
         if (groups_due[1]) begin
           next_group <= search_index;
           next_valid <= search_found;
           sum_done   <= 1'b1;
         end
-        if (own_searched[1] && own_valid) begin
-          own_done  <= 1'b1;
-          own_hit   <= search_found;
-          own_index <= search_index;
-        end
-        if (next_searched[1]) begin
-          next_done  <= 1'b1;
-          next_hit   <= search_found;
-          next_index <= search_index;
-        end
-        if (own_done && own_hit) begin
-          target      <= {last_tick[11:6], own_index};
+        if (own_searched[1] && own_valid && !search_found)
+          own_done <= 1'b1;
+        if (decide) begin
+          found_tick  <= decide_tick;
           found       <= 1'b1;
           target_live <= 1'b1;
-          state       <= R_WINDOW;
-        end else if (own_done && sum_done && !next_valid) begin
-          state <= R_INSTALL;
-        end else if (own_done && next_done) begin
-          if (next_hit) begin
-            target      <= {next_group, next_index};
-            found       <= 1'b1;
-            target_live <= 1'b1;
-            state       <= R_WINDOW;
-          end else begin
+          asked       <= 1'b0;
+          if (win_grant)
+            state <= R_WINDOW_WAIT;
+          else
+            state <= R_WINDOW;
+        end else if (own_done && ((sum_done && !next_valid) || (next_searched[1] && !search_found))) begin
+          if (beyond_land)
+            state <= R_IDLE;
+          else
             state <= R_INSTALL;
-          end
         end
       end
 
       R_WINDOW:
-        if (win_grant)
+        if (win_grant) begin
+          asked <= 1'b0;
           state <= R_WINDOW_WAIT;
+        end
 
       R_WINDOW_WAIT:
         if (window_due[2]) begin
-          quantity <= win_qty;
-          if (window_hit)
-            state <= R_INSTALL;
-          else if (m_grant)
-            state <= R_SRAM_WAIT;
-          else
+          slot_hit <= window_hit;
+          slot_qty <= win_qty;
+          if (beyond_land)
+            state <= R_HOLD;
+          else if (!window_hit)
             state <= R_SRAM;
         end
 
-      R_SRAM:
-        if (m_grant)
-          state <= R_SRAM_WAIT;
-
-      R_SRAM_WAIT:
-        if (rsp_hit) begin
-          quantity     <= rsp_quantity;
-          parity_event <= rsp_parity;
-          state        <= R_INSTALL;
+      // A target found beyond the landing target waits for its install. A
+      // full cache then takes no refill. The slot's word read meanwhile
+      // stays valid, because any change of this level drops the target.
+      R_HOLD:
+        if (!land_valid) begin
+          if (count_full)
+            state <= R_IDLE;
+          else if (!slot_hit)
+            state <= R_SRAM;
         end
 
+      // left through land_now
+      R_SRAM: ;
+
       R_INSTALL:
-        if (install || (free && (!found || !target_live)) || odd_count)
+        if (free)
           state <= R_IDLE;
 
       default: state <= R_IDLE;
     endcase
 
+    if (land_now) begin
+      found <= 1'b0;
+      if (more)
+        state <= R_LOAD;
+      else
+        state <= R_IDLE;
+    end
+
+    // A search beyond the landing target restarts after any change of the
+    // ladder outside the cache, and so does one whose landing target did
+    // not install
+    if ((ahead_abort && land_valid && state != R_IDLE) || odd_count || land_drop) begin
+      state <= R_IDLE;
+      found <= 1'b0;
+    end
+
     if (rst || flush || abort) begin
       state       <= R_IDLE;
       found       <= 1'b0;
       target_live <= 1'b0;
+      land_valid  <= 1'b0;
     end
     if (rst)
       generation <= '0;

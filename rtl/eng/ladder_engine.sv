@@ -599,11 +599,12 @@ module ladder_engine
   // Message port and responses
   // ==========================================================================
   // One request register serves the command's read and write and the refill
-  // reads. The command has it from COMPARE to APPLY, so its own read never
-  // waits behind a refill. The command's write is parked in its own register
-  // at APPLY and goes out ahead of any later request, so APPLY never waits
-  // for the port. A command without a read waits in CALC while an earlier
-  // write is still parked.
+  // reads. The command has it from COMPARE until its read is issued, so its
+  // own read never waits behind a refill, and a refill read can go out in
+  // CALC and APPLY. The command's write is parked in its own register at
+  // APPLY and goes out ahead of any later request, so APPLY never waits for
+  // the port. A command without a read waits in CALC while an earlier write
+  // is still parked.
   //
   // The command's read is presented straight from DECIDE, because the window
   // tag and the bitmap bit arrive only in that cycle. It bypasses the
@@ -649,8 +650,7 @@ module ladder_engine
   assign cmd_response  = rsp_valid && !rsp_tag[TAG_W-1];
   assign cmd_addr      = {cmd_r.slot, cmd_r.tick};
   assign m_free        = !held_valid || m_ready;
-  assign m_owned       = stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE]
-                      || stage[S_CALC] || stage[S_APPLY];
+  assign m_owned       = stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE];
   assign load_post     = post_valid && m_free && !clear_now;
   assign read_now      = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !held_valid && !post_valid
                       && !lost_pending;
@@ -807,6 +807,7 @@ module ladder_engine
   logic record_next;
   logic abort_next;
   logic gone_next;
+  logic ahead_next;
 
   // Every outcome that does not depend on the new quantity is prepared in
   // the cycles between DECIDE and APPLY, from registers that hold still
@@ -997,6 +998,9 @@ module ladder_engine
                              || (level_changed && !snap_fetch && beyond_last)
                              || (level_changed && snap_fetch && target_equal));
     gone_next  = cleared || (snap_fetch && target_equal && gone_level);
+    // a search beyond the landing target keeps only through changes of
+    // cached levels
+    ahead_next = snap_on && level_changed && !hit_any;
   end
 
   logic [12:0] levels_after;
@@ -1006,6 +1010,7 @@ module ladder_engine
   logic        record_changed;
   logic        react_abort;
   logic        react_gone;
+  logic        react_ahead;
   logic        apply_urgent;
 
   assign apply_urgent = stage[S_APPLY] && urgent_next;
@@ -1021,11 +1026,13 @@ module ladder_engine
       record_changed <= record_next;
       react_abort    <= abort_next;
       react_gone     <= gone_next;
+      react_ahead    <= ahead_next;
     end
     if (stage[S_READ]) begin
       record_changed <= 1'b0;
       react_abort    <= 1'b0;
       react_gone     <= 1'b0;
+      react_ahead    <= 1'b0;
     end
   end
 
@@ -1162,6 +1169,8 @@ module ladder_engine
   logic              rf_win_grant;
   logic              rf_abort;
   logic              rf_gone;
+  logic              rf_ahead_abort;
+  logic              rf_more;
   logic              install_take;
   logic              install_odd;
   logic              give_up;
@@ -1208,6 +1217,16 @@ module ladder_engine
 
   assign rf_abort = stage[S_END] && (react_abort || (cleared && rf_active && rf_ladder == cmd_r.slot));
   assign rf_gone  = stage[S_END] && (react_gone || (cleared && rf_active && rf_ladder == cmd_r.slot));
+  assign rf_ahead_abort = stage[S_END] && react_ahead;
+
+  // two levels or more beyond the cache, so one lies beyond the landing target
+  logic [SLOTS-1:0] more_two;
+
+  always_comb
+    for (int l = 0; l < SLOTS; l++)
+      more_two[l] = lad_more[l] > 2'd1;
+
+  assign rf_more = |(more_two & rf_select);
 
   eng_refill #(
     .SIDE  (SIDE),
@@ -1223,6 +1242,7 @@ module ladder_engine
     .shape_tail       (shape_b.tail),
     .busy             (busy),
     .free             (rf_free),
+    .more             (rf_more),
     .sum_addr         (rf_sum_addr),
     .sum_req          (rf_sum_req),
     .sum_grant        (rf_sum_grant),
@@ -1245,6 +1265,7 @@ module ladder_engine
     .rsp_data         (rsp_data),
     .rsp_parity_error (rsp_parity_error),
     .abort            (rf_abort),
+    .ahead_abort      (rf_ahead_abort),
     .target_gone      (rf_gone),
     .active           (rf_active),
     .ladder           (rf_ladder),
