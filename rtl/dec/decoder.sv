@@ -391,12 +391,18 @@ module decoder
   assign count_off_band = book_msg && s5_known && s5_off_band;
   assign count_off_tick = book_msg && s5_known && !s5_off_band && !on_tick;
 
+  // The tick and quantity are passed with every command, because zeroing
+  // them behind the on-tick compare put that compare on the synchronous
+  // reset of 45 command flip-flops. The engines read them only for a level
+  // operation.
   always_comb begin
     next_cmd           = '0;
     next_cmd.op        = OP_NONE;
     next_cmd.seq_valid = 1'b1;
     next_cmd.seq       = s5_msg.seq;
     next_cmd.stamp     = s5_msg.stamp;
+    next_cmd.tick      = s5_tick[TICK_W-1:0];
+    next_cmd.qty       = s5_msg.qty;
 
     if (s5_clear) begin
       next_cmd.op         = OP_CLEAR;
@@ -412,8 +418,6 @@ module decoder
       next_cmd.refresh_begin = s5_msg.flags[FLAG_BEGIN];
       next_cmd.refresh_end   = s5_msg.flags[FLAG_END];
       if (!s5_off_band && on_tick) begin
-        next_cmd.tick = s5_tick[TICK_W-1:0];
-        next_cmd.qty  = s5_msg.qty;
         case (s5_msg.mtype)
           MT_ADD:    next_cmd.op = OP_ADD;
           MT_REDUCE: next_cmd.op = OP_REDUCE;
