@@ -19,9 +19,13 @@ SRAM controller on its pins, the publisher and the bridge.
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/model_checking.rst | Murphi models of the engine and arbiter protocols |
 | doc/sram_timing.rst | SRAM interface timing budget, assumed figures marked |
-| doc/testbench.rst | session and trace files of the top-level testbench |
+| doc/io_timing.rst | RGMII receive and transmit and USB bridge timing budgets, assumed figures marked |
+| doc/clocks.rst | clock and reset plan: clocks, PLLs, resets and every clock crossing |
+| doc/testbench.rst | session and trace files, checks and limits of the testbenches |
 | doc/pins.rst | pin and bank plan: banks, supplies and clock pins |
 | doc/pins.csv | pin table, generated with the LPF by flow/pinplan.py |
+
+The floorplan is specification Section 2.1 and flow/floorplan.py.
 
 ## Test command
 
@@ -30,23 +34,31 @@ make test
 ```
 
 `.ci/run` installs what is missing and runs this command. It lints the RTL
-(Verilator), checks the pin plan against the Trellis database, runs the
+(Verilator), checks the pin plan against the Trellis database, checks that
+every register fed from another clock is a listed crossing, runs the
 reference model's unit tests (pytest), the unit testbenches, the top-level
 testbench on every short session under Verilator and one session under
 Icarus, synthesizes the whole design with Yosys, packs it for the device
-with nextpnr, and checks that the planted faults of tests/mutants.csv are
-caught.
+with nextpnr, shows that nextpnr's hold check fires on a small design, and
+checks that the planted faults of tests/mutants.csv are caught. Every
+session fails on a main-histogram latency above 600 ns, a recovery message
+above its bound, an engine hold and service above 18 book cycles, a
+recenter hold above 5 µs or on another ladder, and a line FIFO at its skew
+limit without a skew gap.
 
 Runs outside CI:
 
 | Command | Result |
 |---|---|
-| `make model` | Murphi model checks (rumur), about 2.5 minutes |
+| `make model` | Murphi model checks (rumur), about 3 minutes |
 | `make variants` | model variants without the review's fixes, each of which must fail |
-| `make pnr GRADE=8 SEED=1` | place and route of the whole design with the receive lines floorplanned (flow/floorplan.py; `FLOORPLAN=0` places freely), reports in build/pnr |
+| `make pnr GRADE=8 SEED=1` | place and route of the whole design with the receive lines, engines and decoders floorplanned (flow/floorplan.py; `FLOORPLAN=0` places freely), about an hour, reports in build/pnr |
+| `make crossings` | routed cross-domain delays of build/pnr/*/pnr.log against one period of the faster clock |
 | `make ooc UNIT=name FREQ=MHz SEEDS="1 2 3"` | one unit synthesized and placed out of context, one seed a process |
-| `make release` | both grades on four seeds and the long sessions, from a clean checkout |
-| `make sim-long` | full line-rate sessions |
+| `make sim-long` | full line-rate sessions of 4 ms on both segments, on both grades' clocks, about 10 minutes |
+| `make coverage` | line coverage of the RTL over the short sessions and unit testbenches, gate at 90 % |
+| `make netlist-sim` | the synthesized netlist on `mixed_short` with the ECP5 cell models, port lines against the RTL run |
+| `make release` | both grades on four seeds, crossings, the long sessions, coverage and the netlist test, from a clean checkout |
 
 Generated files and their generators: rtl/top/pll_*.v (flow/gen_plls.sh,
 ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
