@@ -5,8 +5,8 @@ on commit b135f4c. That target runs every session marked `long` or
 `long-miss` in tests/cases/sessions.txt, so the grade-8 sessions and their
 `_g7` entries ran in one pass, about 10 minutes with both testbench builds
 up to date. Each 4 ms session took 36 to 84 s in the simulator on a loaded
-machine. The first pass, on 0f8714a before the line-rate refill
-(601ca4f), is kept below for comparison.
+machine. A first pass on 0f8714a, before the line-rate refill (601ca4f),
+is summarized in the section on the sparse-book flood.
 
 The new probes trace every recenter, every command wait with no stated
 cause and each new high-water level of the four line FIFOs. The checker
