@@ -74,6 +74,66 @@ def sparse_top_removal(b):
     monitor_reads(b)
 
 
+def sparse_ladders(b):
+    # Removals of the best level of several sparse ladders of one engine,
+    # taken in turn, so consecutive refills are on different ladders.
+    lists = []
+    for slot in range(int(b.options.get("ladders", 2))):
+        instrument = b.instrument(SEGMENT, slot)
+        b.skew[SEGMENT] = 1200
+        setup_side(b, instrument, BID, [(4000, 1000)])
+        setup_side(b, instrument, 1 - BID, ladder(4001, 1, 4, 1, rng=b.rng))
+        lists.append(sparse_rounds(instrument, rounds=int(b.options.get("rounds", 3))))
+    messages = []
+    for index in range(max(len(entries) for entries in lists)):
+        for entries in lists:
+            if index < len(entries):
+                messages.append(entries[index])
+    b.flow(SEGMENT, messages)
+    monitor_reads(b)
+
+
+def sparse_far_change(b):
+    # Each removal of the best level is followed by a change of a level far
+    # beyond the cache, which drops the refill target found ahead.
+    instrument = bid_ladder(b, [(4000, 1000)])
+    far = 21
+    messages = []
+    for round_number in range(int(b.options.get("rounds", 4))):
+        ticks = range(4000 - 7 * round_number, 0, -40)
+        messages += instrument.refresh(BID, [(tick, 1000 + tick % 97) for tick in ticks])
+        for _ in range(len(ticks) - 13):
+            tick = best(instrument, BID)
+            messages.append(instrument.reduce(BID, tick, instrument.books[BID][tick]))
+            if far in instrument.books[BID]:
+                messages.append(instrument.reduce(BID, far, instrument.books[BID][far]))
+            else:
+                messages.append(instrument.add(BID, far, 5))
+    b.flow(SEGMENT, messages)
+    monitor_reads(b)
+
+
+def sparse_port_share(b):
+    # Removals on one sparse ladder alternate with SRAM-path reduces on a
+    # second, so refill reads share the message port with command reads.
+    first = b.instrument(SEGMENT, 0)
+    second = b.instrument(SEGMENT, 1)
+    b.skew[SEGMENT] = 1200
+    for instrument in (first, second):
+        setup_side(b, instrument, BID, [(4000, 1000)])
+        setup_side(b, instrument, 1 - BID, ladder(4001, 1, 4, 1, rng=b.rng))
+    deep = [(4000 - 40 * index, 5000 + index) for index in range(100)]
+    b.flow(SEGMENT, second.refresh(BID, deep), size=45, spacing=SETUP_SPACING_NS)
+    b.wait(SEGMENT, SETTLE_NS)
+    messages = []
+    for message in sparse_rounds(first, rounds=int(b.options.get("rounds", 3))):
+        messages.append(message)
+        tick = 4000 - 40 * (20 + b.rng.randint(0, 79))
+        messages.append(second.reduce(BID, tick, 1))
+    b.flow(SEGMENT, messages)
+    monitor_reads(b)
+
+
 def sparse_top_removal_long(b):
     # Whole rounds at line rate on both segments for the run's duration, the
     # last round cut where the duration ends.
@@ -228,6 +288,10 @@ def linerate_sessions():
         "spare_edge_toggle": (spare_edge_toggle, {}),
         "walk_fill_linerate": (walk_fill_linerate, {}),
         "monitor_readback": (monitor_readback, {}),
+        "sparse_two_ladders": (sparse_ladders, {"ladders": 2}),
+        "sparse_three_ladders": (sparse_ladders, {"ladders": 3}),
+        "sparse_far_change": (sparse_far_change, {}),
+        "sparse_port_share": (sparse_port_share, {}),
     }
     sessions.update({name + "_g7": entry for name, entry in sessions.items()})
     sessions["short_jump_lost_start"] = (short_jump_lost_start, {})

@@ -34,7 +34,8 @@ def test_catalogue_matches_generators():
     assert sorted(name for name, entry in entries.items() if entry["long"]) == sorted(
         full_length + [name + "_g7" for name in full_length] +
         ["flood_sram_path_g7", "monitor_readback_g7", "spare_edge_toggle_g7",
-         "sparse_top_removal_g7", "walk_fill_linerate_g7"])
+         "sparse_top_removal_g7", "walk_fill_linerate_g7", "sparse_two_ladders_g7",
+         "sparse_three_ladders_g7", "sparse_far_change_g7", "sparse_port_share_g7"])
 
 
 def test_frames_and_spacing(two_group):
