@@ -37,6 +37,34 @@ offsets on the four engines' ports with grade 7 clocks lengthened a message
 read's round trip by at most 2 book cycles, within the room given in "SRAM
 Interface Timing Budget", Section 10.
 
+Row C6 comes from the review of the refill's search ahead of a landing
+target (specification Section 7.4). The following cases were worked through
+the engine's RTL, and no fault was shown in them: a message that adds or
+removes a level between the cache tail and the landing target, between the
+landing target and the target found ahead, or at either of them; the target
+found ahead set to zero while its slot read is in flight or while it waits
+with the word of its slot; a side clear, a table commit, a gap marker, a
+``book_clk`` reset and an ``sram_clk`` reset at each refill state; a
+recenter and a window fill on the ladder while a target waits; a landing
+target that fills the cache or is dropped; a stale refill response after an
+abort or a clear; and a refill read that takes the message port in CALC or
+APPLY ahead of the command's posted write and the next command's read. A
+landing target never installs while a command holds its ladder, because its
+install needs two free cycles, so the refill target named in a message's
+snapshot is still its first target when the message ends. The engine's unit
+testbench (``python3 tb/unit/run_units.py --only ladder_engine``),
+``sparse_top_removal`` and ``sparse_top_removal_g7`` (hold and service 6
+cycles, main maximum 232.0 ns and 276.8 ns) and ``make model`` (7,274,147
+states of the engine model, no error) passed on the source of b135f4c. On a
+copy of that source, sessions were added to the generator for two further
+cases, and both passed on both grades. A change of a level far beyond the
+cache after every first, second or third removal of a sparse book's best
+level, which drops each target found ahead, kept hold and service at 6
+cycles. Removals of one sparse ladder's best level alternating with
+SRAM-path reduces on a second ladder, so that refill reads share the message
+port with command reads and writes, gave at most 15 cycles on grade 8 and 14
+on grade 7. These sessions are not kept.
+
 2 Findings
 ==========
 
@@ -293,3 +321,32 @@ and the test or run that covers it.
      - The drain comparison no longer fails a run. The bound of row C4
        accepts this case, and the drain of each backlog is only reported.
      - the bound of row C4; the case itself is not kept as a test.
+   * - C6
+     - Three instruments of one side of a segment hold sparse books, as in
+       ``sparse_top_removal``, and the best level of each is removed in turn
+       at line rate, so consecutive refills are on different ladders. The
+       pool is closed while a landing target waits, so the next ladder's
+       search starts only after that target installs. Each refill then takes
+       the whole sequence of specification Section 7.4 (search 7 to 10
+       cycles, slot read 3, SRAM read 12, install 1, and the ladder pick)
+       against a message every 24 book cycles on grade 8 and 20 on grade 7,
+       because the search ahead serves only the next refill of the same
+       ladder. Hold and service reach 49 book cycles on grade 8, with 58
+       messages above 600 ns (maximum 686.4 ns), and 45 cycles on grade 7,
+       with 731 above 600 ns (maximum 4.4 µs), while every snapshot matches
+       the model. With two ladders they reach 19 cycles on grade 8 and 29 on
+       grade 7, within 600 ns. Before the change three of these cases gave
+       62 to 64 cycles. Section 7.4 says that a flood of removals of the
+       best level keeps the cache at ten entries with no command waiting on
+       either grade.
+     - major
+     - Not fixed. A refill of another ladder must overlap the landing
+       target's SRAM read as the search ahead does on one ladder, for
+       example by opening the pool to a ladder that needs a refill while a
+       landing target waits. Until then the claim of Section 7.4 holds for
+       one ladder only. Ending the search ahead while another ladder is
+       urgent was tried on a copy and still left 50 messages above 600 ns
+       with three ladders on grade 8.
+     - not covered. The sessions of two and three ladders were added to a
+       copy of the generator on the source of b135f4c and run with
+       ``python3 tb/run_session.py --only NAME -j 1``. They are not kept.
