@@ -197,8 +197,8 @@ of 5 µs on either side of the session time therefore holds every placement
 with 3.5 µs to spare. A placement outside it fails, because every read with
 a value is also checked against the model placed by the trace. The item
 boundary assumes that the engine keeps its limit of 18 cycles a command.
-Where it does not (``sparse_top_removal``, up to 32 cycles with the hold),
-the boundary moves by the excess, which the spare covers.
+Where it does not (``sparse_three_ladders``, up to 49 cycles with the
+hold), the boundary moves by the excess, which the spare covers.
 
 5.2 Latency Monitor
 -------------------
