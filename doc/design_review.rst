@@ -347,6 +347,5 @@ and the test or run that covers it.
        one ladder only. Ending the search ahead while another ladder is
        urgent was tried on a copy and still left 50 messages above 600 ns
        with three ladders on grade 8.
-     - not covered. The sessions of two and three ladders were added to a
-       copy of the generator on the source of b135f4c and run with
-       ``python3 tb/run_session.py --only NAME -j 1``. They are not kept.
+     - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
+       ``_g7`` entries, listed misses.
