@@ -600,8 +600,12 @@ state bound into the testbench for that run only.
 
 Refills from the SRAM therefore install every 14 to 15 book cycles while
 the searches keep ahead. A message interval is 24 book cycles on grade 8
-and 20 on grade 7, so a flood of removals of the best level keeps the cache
-at ten entries or more with no command waiting on either grade. A refill
+and 20 on grade 7, so a flood of removals of the best level of one ladder
+keeps the cache at ten entries or more with no command waiting on either
+grade. The search ahead serves only the next refill of the same ladder,
+and no other ladder's search starts while a landing target waits, so
+removals that alternate between sparse ladders of one engine still wait
+for each refill in turn (design review row C6). A refill
 read may take the message port while a command is in CALC or APPLY,
 because the command's own read has been issued by then.
 
