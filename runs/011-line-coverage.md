@@ -1,15 +1,14 @@
 # Line coverage of the RTL
 
-Line coverage was measured on commit 54d45d6 with the changes of this work
-(the coverage option of `tb/run_session.py` and `flow/coverage.py`), with
-`python3 flow/coverage.py -j 2`, the command of `make coverage JOBS=2`. The 31
-short sessions of the catalogue ran on the top-level testbench built with
-`--coverage-line`, and the nine Verilator unit testbenches ran with the same
-flag. All 31 sessions and nine unit testbenches passed, the 40 coverage files
-were merged with `verilator_coverage` 5.046, and the run took 8 min 17 s on
-two jobs while a synthesis ran beside it. `make coverage JOBS=3` was run
-again at the end of this work with the coverage builds up to date and gave
-the same figures in 2 min 13 s. The requirement of 90 % is met.
+Line coverage was measured on commit b135f4c with `make coverage JOBS=3`
+(`python3 flow/coverage.py`). The short sessions of the catalogue ran on
+the top-level testbench built with `--coverage-line`, and the Verilator unit
+testbenches ran with the same flag. Every session passed except the listed
+miss `short_jump_lost_start`, every unit testbench passed, and the coverage
+files were merged with `verilator_coverage` 5.046. The requirement of 90 %
+is met with 98.1 %. A first run on 54d45d6 with the coverage option gave
+98.0 % (3,031 of 3,092 lines) and is the source of the breakdown of missed
+lines below, which was not redone line by line on b135f4c.
 
 ## Result
 
@@ -19,33 +18,33 @@ generated PLL wrappers, which the behavioural build replaces) are left out.
 
 | File | Lines | Hit | Percent |
 |---|---:|---:|---:|
-| rtl/arb/ab_arbiter.sv | 219 | 207 | 94.5 |
-| rtl/bus/latency_monitor.sv | 119 | 109 | 91.6 |
+| rtl/arb/ab_arbiter.sv | 218 | 209 | 95.9 |
+| rtl/bus/latency_monitor.sv | 119 | 116 | 97.5 |
 | rtl/bus/regbus_cdc.sv | 118 | 112 | 94.9 |
-| rtl/bus/usb_bridge.sv | 131 | 129 | 98.5 |
+| rtl/bus/usb_bridge.sv | 150 | 148 | 98.7 |
 | rtl/dec/decoder.sv | 305 | 305 | 100.0 |
 | rtl/eng/eng_bitmap.sv | 27 | 27 | 100.0 |
-| rtl/eng/eng_loader.sv | 128 | 127 | 99.2 |
+| rtl/eng/eng_loader.sv | 136 | 135 | 99.3 |
 | rtl/eng/eng_lowest.sv | 17 | 17 | 100.0 |
 | rtl/eng/eng_lutram.sv | 3 | 3 | 100.0 |
-| rtl/eng/eng_refill.sv | 164 | 158 | 96.3 |
+| rtl/eng/eng_refill.sv | 187 | 179 | 95.7 |
 | rtl/eng/eng_window.sv | 29 | 25 | 86.2 |
-| rtl/eng/ladder_engine.sv | 569 | 560 | 98.4 |
+| rtl/eng/ladder_engine.sv | 582 | 573 | 98.5 |
 | rtl/pub/pub_fifo.sv | 69 | 69 | 100.0 |
 | rtl/pub/pub_reader.sv | 180 | 178 | 98.9 |
 | rtl/pub/pub_record_store.sv | 36 | 36 | 100.0 |
-| rtl/pub/pub_tx.sv | 189 | 187 | 98.9 |
+| rtl/pub/pub_tx.sv | 196 | 194 | 99.0 |
 | rtl/pub/rgmii_tx.sv | 17 | 17 | 100.0 |
 | rtl/rx/line_fifo.sv | 89 | 89 | 100.0 |
 | rtl/rx/rgmii_rx.sv | 22 | 22 | 100.0 |
 | rtl/rx/rx_filter.sv | 49 | 49 | 100.0 |
 | rtl/rx/rx_line.sv | 13 | 13 | 100.0 |
-| rtl/rx/rx_mac.sv | 154 | 154 | 100.0 |
+| rtl/rx/rx_mac.sv | 171 | 171 | 100.0 |
 | rtl/rx/rx_parser.sv | 65 | 65 | 100.0 |
-| rtl/rx/rx_regs.sv | 48 | 48 | 100.0 |
-| rtl/sram/sram_ctrl.sv | 169 | 169 | 100.0 |
+| rtl/rx/rx_regs.sv | 63 | 56 | 88.9 |
+| rtl/sram/sram_ctrl.sv | 192 | 192 | 100.0 |
 | rtl/sram/sram_fifo.sv | 58 | 58 | 100.0 |
-| rtl/sram/sram_pins.sv | 21 | 21 | 100.0 |
+| rtl/sram/sram_pins.sv | 20 | 20 | 100.0 |
 | rtl/sram/sram_regs.sv | 10 | 10 | 100.0 |
 | rtl/top/clocks_resets.sv | 24 | 24 | 100.0 |
 | rtl/top/lob_top.sv | 3 | 3 | 100.0 |
@@ -53,7 +52,7 @@ generated PLL wrappers, which the behavioural build replaces) are left out.
 | rtl/top/reset_sync.sv | 3 | 3 | 100.0 |
 | rtl/top/skid_buffer.sv | 15 | 15 | 100.0 |
 | rtl/top/sync_bit.sv | 3 | 3 | 100.0 |
-| Total | 3,092 | 3,031 | 98.0 |
+| Total | 3,215 | 3,155 | 98.1 |
 
 The short sessions alone (`python3 flow/coverage.py --skip-run --no-units`)
 give 2,965 of 3,092 lines, 95.9 %. The unit testbenches add 66 lines, most
