@@ -478,6 +478,8 @@ files of the Yosys data directory are read where they are installed.
        ``rgmii_rx`` and ``rgmii_tx``
    * - ``EHXPLLL``
      - ``tb/models/ecp5_cells.sv``, one ``pll_behavioural`` an output
+   * - ``DELAYG``
+     - ``tb/models/ecp5_cells.sv``, a wire, as in the behavioural build
 
 The DP16KD model follows the port semantics that the Yosys ECP5 block RAM
 mapping assumes. With ``RESETMODE`` ``SYNC`` an asserted ``RSTA`` or

@@ -327,3 +327,19 @@ module ODDRX1F (
   assign Q = RST ? 1'b0 : SCLK ? rise : fall;
 
 endmodule
+
+// ============================================================================
+// DELAYG
+// ============================================================================
+// The fixed input delay of the bridge pins is a wire here, as in the
+// behavioural build.
+module DELAYG (
+  input  A,
+  output Z
+);
+  parameter [127:0] DEL_MODE  = "USER_DEFINED";
+  parameter integer DEL_VALUE = 0;
+
+  assign Z = A;
+
+endmodule
