@@ -1,19 +1,25 @@
 # Netlist smoke test on mixed_short
 
-The synthesized netlist of commit 54d45d6 (grade 8, 24 slots, `make synth`,
-13 min 53 s) was simulated with the changes of this work by
-`make netlist-sim`. `flow/netlist.tcl` wrote it as Verilog (78,132 cells
-after the two scope records are dropped: 38,428 LUT4, 33,624 TRELLIS_FF,
-4,160 CCU2C, 1,676 TRELLIS_DPR16X4, 163 DP16KD, 8 MULT18X18D, 20 IDDRX1F,
-7 ODDRX1F, 2 EHXPLLL, 36 pads and 8 tristate buffers, the counts of the
-synthesis report). The testbench ran `mixed_short` on it under Verilator
-5.046, after the same session had passed the checker on the RTL. The test
-passed.
+The synthesized netlist of commit b135f4c (grade 8, 24 slots, `make synth`)
+was simulated by `make netlist-sim` on commit 3d10451, whose only change
+for this run is the DELAYG model of the bridge's input delays. The
+testbench ran `mixed_short` on it under Verilator 5.046, after the same
+session had passed the checker on the RTL, and the test passed.
+
+```
+build netlist/default: 643 s
+PASS  mixed_short              sim 332.7 s, 29 pub, 0 badpub and 52 rsp lines equal to the RTL run
+```
+
+The first run of this test, on the netlist of 54d45d6, is described below
+with its cell counts (78,132 cells: 38,428 LUT4, 33,624 TRELLIS_FF, 4,160
+CCU2C, 1,676 TRELLIS_DPR16X4, 163 DP16KD, 8 MULT18X18D, 20 IDDRX1F,
+7 ODDRX1F, 2 EHXPLLL, 36 pads and 8 tristate buffers). A run on b135f4c
+before the DELAYG model stopped in the netlist build on the missing cell.
 
 ```
 build netlist/default: 675 s
 PASS  mixed_short              sim 317.3 s, 29 pub, 0 badpub and 52 rsp lines equal to the RTL run
-- Verilator: $finish at 473us; walltime 317.195 s; speed 1.534 us/s
 ```
 
 The whole target took 16 min 45 s, of which the netlist build took 11 min
