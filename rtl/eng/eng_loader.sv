@@ -304,6 +304,7 @@ module eng_loader
   // its old tag and the tick stays on the SRAM path.
   logic [LIST-1:0]                 entry_valid;
   logic [LIST-1:0]                 entry_void;
+  logic [LIST-1:0]                 entry_cleared;
   logic [LIST-1:0]                 entry_ready;
   logic [LIST-1:0][SLOT_W-1:0]     entry_ladder;
   logic [LIST-1:0][TICK_W-1:0]     entry_tick;
@@ -387,8 +388,10 @@ module eng_loader
       f_valid <= 1'b0;
 
     for (int i = 0; i < LIST; i++)
-      if (void_hit[i])
-        entry_void[i] <= 1'b1;
+      if (void_hit[i]) begin
+        entry_void[i]    <= 1'b1;
+        entry_cleared[i] <= 1'b1;
+      end
 
     if (f_rsp_valid)
       entry_ready[f_rsp_tag[LIST_W-1:0]] <= 1'b1;
@@ -403,6 +406,7 @@ module eng_loader
     if (allocate) begin
       entry_valid[write_index[LIST_W-1:0]]  <= 1'b1;
       entry_void[write_index[LIST_W-1:0]]   <= scan_void;
+      entry_cleared[write_index[LIST_W-1:0]] <= scan_void;
       entry_ready[write_index[LIST_W-1:0]]  <= 1'b0;
       entry_ladder[write_index[LIST_W-1:0]] <= job_next.ladder;
       entry_tick[write_index[LIST_W-1:0]]   <= scan_tick;
@@ -422,11 +426,20 @@ module eng_loader
 
   // A fill of a level that a clear or a recenter has since voided is
   // dropped with its parity error, as a refill's response is, so an old
-  // book's error never marks a refreshed side stale
+  // book's error never marks a refreshed side stale. The response comes
+  // straight from a block RAM far away, so it is registered before the
+  // entry's state is looked up. The entry cannot be reused before then,
+  // because it is freed at the earliest in the cycle after its response.
+  logic              rsp_parity;
+  logic [LIST_W-1:0] rsp_index;
+
   always_ff @(posedge clk) begin
-    parity_event  <= f_rsp_valid && f_rsp_parity_error && !flush
-                  && !entry_void[f_rsp_tag[LIST_W-1:0]] && !void_hit[f_rsp_tag[LIST_W-1:0]];
-    parity_ladder <= entry_ladder[f_rsp_tag[LIST_W-1:0]];
+    rsp_parity    <= f_rsp_valid && f_rsp_parity_error;
+    rsp_index     <= f_rsp_tag[LIST_W-1:0];
+    parity_event  <= rsp_parity && !flush && !entry_cleared[rsp_index];
+    parity_ladder <= entry_ladder[rsp_index];
+    if (rst || flush)
+      rsp_parity <= 1'b0;
     if (rst)
       parity_event <= 1'b0;
   end
