@@ -61,7 +61,7 @@ four lines. Two 125 MHz paths still miss:
 
 ## Crossings
 
-`make crossings` on the three finished logs bounds every clock pair
+`make crossings` on the four finished logs bounds every clock pair
 within one period of the faster clock. The least slack is 2.94 ns, from
 book_clk to feed_rxc[1].
 
