@@ -66,156 +66,249 @@ ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
 ## Status
 
 The figures below name the commit and run that made them. Run records are
-in runs/.
+in runs/. Release 1.0 is not marked: `make release` was not run from a
+clean checkout, and the targets listed as open below are not all met.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 31 of 31 pass against the bit-exact reference model | `make sim` at 84937b7 |
-| One-sided SRAM-path flood (review finding A1), grade 8 clocks in simulation | longest service 15 book cycles (limit 18), latency maximum 326.6 ns (limit 600 ns) | `flood_sram_path` at 84937b7 |
-| Mixed traffic latency | maximum 232.0 ns over 831 messages | `mixed_short` at 84937b7 |
-| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at 84937b7 |
-| Engine protocol model | 5,857,992 states, no error, 75 s; eight variants without the review's fixes fail | `make model`, `make variants` at ff4246d |
-| A/B arbiter model | 7,741,377 states, no error, 67 s; three variants fail | `make model`, `make variants` at 882d447 |
-| Reference model unit tests | 88 pass, with hand-worked cases | `make reftest` at 0cb73ac |
-| Unit testbenches | 10 pass | `make units` at 84937b7 |
-| Planted faults | 5 of 5 live faults caught, 1 listed as equivalent | `make mutants` at 75da4c0 |
-| Pin and bank plan | every port on its pin and I/O standard, regenerated and compared in CI | `make pins-check` |
-| Packing for LFE5U-85F-8BG554 | packs: 58,878 of 83,640 comb cells, 33,494 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at 84937b7; `.ci/run` in a clean clone of 3caacad passed in 19 min 2 s |
-| Grade 8 place and route, every clock but book_clk | routes on seeds 1 to 4; the four receive clocks, sram_clk, tx_clk and usb_clk meet their targets on each (runs/005-g8-four-seeds.md, runs/006-g8-shorter-engine-decoder-paths.md) | `make pnr SEED=n` at 142d5f6 and 84937b7 |
+| Top-level testbench, short sessions | 38 of 41 pass against the bit-exact reference model with every limit on, and the 3 that fail are listed misses (known issues on sparse refills across ladders and on reused sequence numbers) | `make sim` at 38a9db1 |
+| Line-rate sparse-book flood, one ladder (review finding A1 and the sparse case) | `sparse_top_removal`: hold and service 6 cycles, main maximum 232.0 ns on grade 8 and 276.8 ns on grade 7; 32 cycles and 6.8 µs before the line-rate refill | `make sim` and `make sim-long` at b135f4c |
+| One-sided SRAM-path flood | longest service 15 book cycles (limit 18), latency maximum 326.6 ns on grade 8 and 378.8 ns on grade 7 (limit 600 ns) | `flood_sram_path`, `flood_sram_path_g7` at b135f4c |
+| Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 391.9 ns (grade 7); recenter holds 64.0 and 76.8 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/009-line-rate-runs.md) | `make sim-long` at b135f4c |
+| Recovery after a hole | `skew_60us_hole` (the supported skew): no main message above 600 ns, 762 recovery messages within their bounds | `make sim` at b135f4c |
+| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` in `.ci/run` at 8fb550a |
+| Line coverage | 98.1 % of the RTL's lines (3,155 of 3,215) over the short sessions and unit testbenches, gate at 90 % (runs/011-line-coverage.md) | `make coverage` at b135f4c |
+| Netlist smoke test | the netlist of b135f4c passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run (runs/012-netlist-smoke.md) | `make netlist-sim` at 3d10451 |
+| Engine protocol model | 7,274,147 states, no error, 104 s; nine variants without the review's fixes fail | `make model`, `make variants` on the source of 601ca4f |
+| A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
+| Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 857c6c3 |
+| Unit testbenches | 13 pass | `make units` at b135f4c |
+| CI | `.ci/run` in a clean clone passed in 24 min 8 s on a loaded machine | `.ci/run` at 8fb550a |
+| Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` in `.ci/run` at 8fb550a |
+| Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on every finished run of both grades (least slack 2.94 ns at b135f4c) | `make cdc`, `make crossings` |
+| Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
+| Engine alone at 125 MHz | 135.0, 126.1 and 135.0 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 601ca4f |
+| Packing | 60,077 of 83,640 comb cells, 33,969 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at b135f4c |
+| Grade 8 place and route at 7fc95e8 | every clock met on seeds 1, 2 and 4 (book_clk 104.45, 102.09 and 94.31 MHz against 93.75 MHz) with bitstreams written, seed 3 at 92.03 MHz, receive lines floorplanned only (runs/008-g8-registered-refill-permission.md) | `make pnr SEED=n` of that commit |
+| Grade 7 receive and bridge clocks | the four receive clocks meet 125 MHz on grade 7 with 9 to 39 % to spare on seeds 2 and 3, and usb_clk its 60 MHz (runs/013-both-grades-b135f4c.md) | `make pnr GRADE=7 SEED=n` at b135f4c |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Grade 8 book_clk | 82.82, 83.49, 90.77 and 89.52 MHz against 93.75 MHz on seeds 1 to 4 at 84937b7, so no bitstream (runs/006-g8-shorter-engine-decoder-paths.md) |
-| Ladder engine alone at 125 MHz | 135.7, 123.2 and 137.5 MHz on seeds 1 to 3 from `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 60128e3, so seed 2 misses (137.6, 133.9 and 136.6 MHz on the source of 1f6e8e0; doc/units.rst, Section 2.5.1) |
-| Hold | nextpnr-ecp5 0.11.1 prints no hold analysis; not checked |
-| Grade 7, and 26 instruments per segment | not run |
-| Full line-rate runs, latency histogram over a full run | the long sessions exist and were not run |
-| Interface timing budgets | SRAM written (doc/sram_timing.rst); RGMII receive and transmit and the USB bridge not written |
-| Netlist smoke test, 90 % line coverage | not run |
+| Grade 8 book_clk | closed at 7fc95e8 on three seeds, but not shown on the landed design: at b135f4c with the engine floorplan book_clk reached 86.39 and 86.54 MHz on the two seeds that finished, on the fill-response parity lookup that df9f838 registers (runs/013-both-grades-b135f4c.md) |
+| Grade 7 | book_clk 69.19 and 69.65 MHz against 78.125 MHz and sram_clk 103.78 and 107.67 MHz against 125 MHz on seeds 2 and 3 of b135f4c, the runs that finished routing; no grade-7 bitstream (runs/013-both-grades-b135f4c.md) |
+| Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 (listed misses) |
+| SRAM contention worst case (design review row C2) | not derived; 18 to 19 cycles by the review's case on grade 8 |
+| Hold within one clock | the check is seen to fire only between clocks (known issues) |
+| Release 1.0 | `make release` not run from a clean checkout |
+| 26 instruments per segment | not run; the floorplan covers 24 |
 
 ## Known issues
 
-1. **The design is larger than its estimate.** Packing gives 58,878 (70 %)
-   comb cells at 84937b7 against an estimate of 48,900 LUTs. Synthesized alone
-   (`sh flow/ooc.sh UNIT 125` with no seed, at d3ed153; LUT4 plus two for
-   each carry cell and four for each distributed-RAM cell), each ladder
-   engine takes 8,084 LUT equivalents against 6,500 (source of 60128e3),
-   the decoder 1,985
-   against 1,500, the arbiter 1,450 against 1,200 and the publisher 4,054
-   against 4,000. In the engine the best-level cache RAM takes 264
-   distributed-RAM cells with its high half half empty, and the working
-   copy's load logic about 1,700 LUT4 (doc/units.rst, Section 2.5.1).
-   Cutting either needs a two-cycle row read or a new cache layout.
-2. **Grade 8 book_clk is not met.** At 84937b7 book_clk reaches 82.82,
-   83.49, 90.77 and 89.52 MHz on seeds 1 to 4 against 93.75 MHz
-   (runs/006-g8-shorter-engine-decoder-paths.md), and at 142d5f6 89.53,
-   88.33, 86.18 and 85.14 MHz (runs/005-g8-four-seeds.md). All four seeds
-   of 84937b7 fail on one path: an engine's stage register through the
-   refill's `free` and install decision into the synchronous reset of the
-   per-ladder `lad_urgent` and `lad_need` flags, eight LUTs with 80 % of
-   the delay in routing. nextpnr fails the run, so no bitstream was
-   written. Every other clock meets its target.
-3. **No engine floorplan.** Regions that keep each engine in one half of
-   two EBR rows stalled the static placer's strict legalisation for more
-   than 40 minutes and made HeAP stop with no legal placement for an
-   engine cell (runs/003-g8-first-routed.md). Only the receive lines and
-   line FIFOs are floorplanned, and the engines of segment 1 are placed
-   away from their decoder.
-4. **Register reads around mid-traffic resets and table commits are judged
-   from the trace.** The design applies a `SOFT_RESET` or `COMMIT` write
-   about 0.25 µs after the bridge command starts, so the generator marks
-   `trace` on every read whose value depends on where the clear or commit
-   lands within 5 µs, and the checker computes it from the model with the
-   clear or commit where the trace puts it. The 5 µs margin is not
-   derived. Reads that the generator leaves as `-` because their timing
-   variants disagree are not checked.
-5. **`LATENCY_MAX` and the on-chip histogram bins are not read by any
-   session.** `LATENCY_COUNT` is read in every session.
-6. **Messages above 600 ns in the main latency histogram.** In
-   `skew_50us_hole` 67 messages (maximum 14.1 µs), in `skew_80us_gap` 79
-   (maximum 16.9 µs) and in `skew_backlog_recovery` 16 (maximum 3.5 µs)
-   that the checker does not place in the recovery histogram exceed
-   600 ns, rising by about 190 ns a message (`make sim` at 142d5f6). At
-   d3ed153 one message of `resets_each_domain` read 1,030 ns because line
-   A's copy was flushed by the line-0 reset and line B's copy was used,
-   while the checker times from the first MAC; at 142d5f6 the maximum
-   there is 310.4 ns. The checker reports these and fails only with
-   `--latency-limit`, so CI does not fail on them. The recovery rule of
-   the specification (Section 12.2) has to be checked against these
-   cases.
-7. **Recovery messages on grade 7.** By the specification's arithmetic up
-   to 51 messages that never waited exceed 600 ns on grade 7 after a 3 µs
-   hole. They are reported in the recovery histogram. This reading of
-   "each message" needs the customer's confirmation.
-8. **The restart latch needs a jump back of more than about 222 numbers.**
-   A shorter backward jump on a line that also lost the first datagrams of
-   the new numbering is not recognized (arbiter model assumption 1).
-9. **Model limits.** The engine model runs at most 3 messages and 2
-   recenters, with quantity steps of one, and does not model the two
-   dependent group reads or the bound on refill restarts. The arbiter
-   model allows one restart per run. Both are stated in
-   doc/model_checking.rst.
-10. **Line FIFO crossing latency.** The receive unit measured 51 to 61 ns
-    from the message's last byte to the arbiter's head against 59 ns in
-    the architecture's budget, before the line FIFO was rebuilt for one
-    entry a cycle; the rebuilt FIFO was not measured alone. The latency
-    budget now carries one more cycle for the decoder's command register
-    and one for the register slice (421.3 ns on grade 8, specification
-    Section 12.1).
-11. **Skew sessions run above their names.** The generated skew sessions
-    drop line A's copy without its wire time, so `skew_50us_hole` runs at
-    about 62 µs between the two copies of the lost datagram. The limit is
-    72.3 µs with full datagrams.
-12. **The line FIFO change (design review row C1) adds 8 EBRs** to the
+1. **Grade 8 is not shown closed on the landed design.** The netlist of
+   7fc95e8 met every clock on seeds 1, 2 and 4
+   (runs/008-g8-registered-refill-permission.md). Later commits changed
+   the SRAM controller, the bridge, the register reads, the refill and
+   the fill parity rule. At b135f4c, with the engine floorplan, book_clk
+   reached 86.39 and 86.54 MHz on the two seeds that finished routing,
+   limited by the fill-response RAM's output through the loader's parity
+   lookup (runs/013-both-grades-b135f4c.md). Commit df9f838 registers
+   that response; its place and route did not finish in this session.
+2. **Grade 7 is not closed.** At b135f4c the two grade-7 runs that
+   finished routing (seeds 2 and 3, with the engine floorplan) reach
+   book_clk 69.19 and 69.65 MHz against 78.125 MHz, and sram_clk 103.78
+   and 107.67 MHz against 125 MHz; tx_clk misses at 123.18 MHz on seed 2
+   and meets on seed 3 (runs/013-both-grades-b135f4c.md). The book paths
+   start at the fill-response RAM (4.85 ns clock to output on grade 7),
+   through the loader's parity lookup, which df9f838 registers, and
+   through the write of the entry's void flag on a parity error, which
+   stays. sram_clk fails on the SRAM arbiter's read-priority round robin
+   (11 LUTs) and tx_clk on the publish registers' read multiplexer
+   (7 LUTs); neither fix was made. The receive clocks meet 125 MHz on
+   grade 7 since the receive changes of ce651cb and e499dc0. The grade-7
+   book clock stays 78.125 MHz: the best routed seeds of
+   runs/007-g7-first-routed.md reached 82.5 MHz, below the next PLL step
+   of 83.33 MHz. No grade-7 bitstream exists.
+3. **Routing time with the engine floorplan.** With the engines' and
+   decoders' RAMs on fixed sites router1 took 3,300 to 4,400 s on the
+   runs of b135f4c that finished, and four of eight runs did not converge
+   in the time available (runs/013-both-grades-b135f4c.md).
+4. **The design is larger than its estimate.** Packing gives 60,077 (72 %)
+   comb cells at b135f4c against an estimate of 48,900 LUTs. Synthesized
+   alone, each ladder engine takes 6,035 LUT4, 410 carry cells, 347
+   distributed-RAM cells and 3,584 flip-flops (out-of-context synthesis of
+   the source of 601ca4f) against 6,500 LUTs, and at d3ed153 the decoder
+   took 1,985 LUT equivalents against 1,500, the arbiter 1,450 against
+   1,200 and the publisher 4,054 against 4,000. In the engine the
+   best-level cache RAM takes 264 distributed-RAM cells with its high half
+   half empty, and the working copy's load logic about 1,700 LUT4
+   (doc/units.rst, Section 2.5.1). Cutting either needs a two-cycle row
+   read or a new cache layout.
+5. **Sparse-book refills across ladders fall below line rate (design
+   review row C6).** The refill searches ahead of its landing target only
+   on its own ladder, and no other ladder's search starts while a landing
+   target waits. One sparse ladder flooded with removals of its best level
+   runs with no hold (`sparse_top_removal`, `sparse_top_removal_long`), but
+   when the removals alternate between sparse ladders of one engine every
+   refill takes the whole sequence of specification Section 7.4.
+   `sparse_two_ladders` reaches 19 cycles of hold and service on grade 8
+   and `sparse_three_ladders` 49, with 58 messages above 600 ns (686.4 ns)
+   on grade 8 and 731 (4.4 µs) on grade 7. Both are listed misses, with
+   their `_g7` entries. The fix needs a second ladder's refill overlapped
+   with the landing target's SRAM read. The window loader fills one tick
+   every (round trip + 6) / 4 cycles, about 30 µs for a full window at a
+   16-cycle round trip (specification Section 7.2), and those levels take
+   the SRAM path meanwhile.
+6. **Worst-case SRAM contention is not derived (design review row C2).**
+   With grade-8 clocks two reads and a posted write of other engines can
+   lengthen a message read's round trip by 3 book cycles, because the
+   round robin restarts after the write and each turnaround costs a
+   deselect. With the uncontended SRAM-path service of 15 cycles that gives
+   18, and 19 with one synchronizer a cycle late, against the
+   specification's 18. No session reaches it (longest service 15 in
+   `flood_sram_path`, 16 in `flood_sram_path_long`), and the worst case
+   over every alignment and traffic mix was not derived.
+7. **The recovery class is set by a budget queue, not by the design.** A
+   message is in the recovery histogram while a queue that serves one item
+   every 18 book cycles is still draining the backlog after a hole
+   (specification Section 12.2), and each recovery message must commit
+   within 600 ns of its start in that queue. The design serves mixed
+   traffic in about 6 cycles an item, so in `skew_60us_hole` its queue is
+   empty 16.6 µs after the release while the budget's empties after
+   146.5 µs, and the messages in between are in the recovery histogram
+   with their normal latency. A gap marker's entry time is the model's gap
+   decision, not a traced event.
+8. **Recovery on grade 7.** By the budget a backlog drains 1,552 ns per
+   waiting message over full datagrams on grade 7 (661 ns on grade 8), so a
+   60 µs hole keeps the messages of the following 343 µs in the recovery
+   histogram (146 µs on grade 8). This reading of "each message" needs the
+   customer's confirmation.
+9. **Skew just beyond the limit.** From 72.3 µs to about 84 µs of skew, B's
+   copy of the lost datagram is released while A's FIFO fills, and the
+   generator's 5 µs margin rejects every skew below about 89 µs.
+   `skew_90us_gap` is the nearest session, and a gap declared part-way
+   through B's copy is not run.
+10. **The checker times a reused sequence number from the old numbering.**
+    A message is timed from the first `msg` line of its number within
+    400 µs, so after a jump back the old numbering's message is taken.
+    `short_jump_lost_start` (a false 1.7 µs main maximum) and the long
+    `arbiter_no_hold` (recovery messages over their bound by 158 ns, timed
+    from 365 µs earlier) are listed misses for this reason.
+11. **The restart latch needs a jump back of more than about 222 numbers.**
+    A shorter backward jump on a line that also lost the first datagrams of
+    the new numbering is not recognized. This is a rule of the design, with
+    its arithmetic in specification Section 9.2. `short_jump_lost_start`
+    shows the one-line case. The case where neither line shows a backward
+    step is reasoned only.
+12. **The on-chip latency registers wrap at 512 book cycles.** The stamp is
+    9 bits, so a latency of 512 cycles or more (5.46 µs on grade 8, 6.55 µs
+    on grade 7) is counted modulo 512 in `LATENCY_MAX` and the bins
+    (`sparse_top_removal` reads 510 where the trace gives 636). The monitor
+    counts recovery messages as well, because it cannot tell the classes
+    apart. The read-back rule takes the forwarded copy to be within 100 ns
+    of the first copy, which a receive-line reset can break, so the monitor
+    is read only in sessions without such resets.
+13. **Register reads left unchecked.** Reads around mid-traffic resets and
+    table commits are judged from the trace within a window of 5 µs, which
+    covers the worst placement of 1.49 µs on grade 7 (testbench document,
+    Section 5.1). Reads that the generator leaves as `-` because their
+    timing variants disagree are not checked.
+14. **Model limits.** The engine model runs at most 3 messages and 2
+    recenters, with quantity steps of one, and does not model the two
+    dependent group reads or the bound on refill restarts. The arbiter model
+    allows one restart per run. Both are stated in doc/model_checking.rst.
+15. **Line FIFO crossing latency.** The receive unit measured 51 to 61 ns
+    from the message's last byte to the arbiter's head against 59 ns in the
+    architecture's budget, before the line FIFO was rebuilt for one entry a
+    cycle; the rebuilt FIFO was not measured alone. The latency budget
+    carries the decoder's command register and the register slice
+    (421.3 ns on grade 8, specification Section 12.1).
+16. **The line FIFO change (design review row C1) adds 8 EBRs** to the
     plan: 168 with 24 instruments and 184 with 26, of 208.
-13. **SRAM data bus.** By the assumed figures at the 67.5° capture phase a
-    write followed by a read overlaps the SRAM's drive by 1.5 ns and a read
-    followed by a write by 0.5 ns, because the controller turns the bus
-    around with no idle cycle, and the read setup margin is 0.5 ns
-    (doc/sram_timing.rst). Fill responses carry no parity flag, so an
-    engine installs a fill word with a parity error.
-14. **Sparse-book flood and window fills.** Removing the top of a sparse
-    book again and again makes SRAM refills take 22 cycles on average, and
-    the hold that keeps the ten published levels complete then costs about
-    16 cycles a removal, below line rate in that case, and stalls the
-    other engine of the segment. The loader fills one tick every
-    (round trip + 6) / 4 cycles, about 30 µs for a full window at a
-    16-cycle round trip (specification Section 7.2); those levels take the
-    SRAM path meanwhile.
-15. **Engine window RAM deselect.** The four ladders that share a window
-    EBR are deselected through the EBR's synchronous output reset. The
-    EBRs are black boxes to Yosys and the testbench simulates them from
-    behavioural RTL, so this use is not checked on a netlist or on
-    hardware.
-16. **Weak spots of the unit testbenches.** No engine case aborts or
-    flushes a refill while it waits for the summary port (a planted
-    missing clear there went undetected). The line FIFO testbenches never
-    offer an entry while `free` is zero, so the guard against writing into
-    a full FIFO is untested. The receive testbench clears its counters in
-    address order with no traffic between, so a clear wired to the wrong
-    counter can pass. No test aims at the refill's response being taken a
-    cycle after it arrives (a stale response at a grant, an abort in that
-    cycle). The decoder testbench's gate of at least 100 port reads across
-    a commit depends on the seed: seed 11 gives 100, and `--seed 3` fails
-    it with 98.
-17. **Receive-side timing changes.** A message's stamp is taken one
-    `rx_clk` cycle before its FIFO write, so the monitor can read up to one
-    book cycle more than the message took, and a UDP port write reaches
-    the filter two cycles after its strobe.
-18. **The engine alone misses 125 MHz on one seed.** After the loader and
-    refill changes of 60128e3, `make ooc UNIT=ladder_engine FREQ=125
-    SEEDS="1 2 3"` gives 135.7, 123.2 and 137.5 MHz. Seed 2's path runs
-    from the stage register through the refill's free and install logic
-    into the synchronous reset of `lad_urgent`, the same flag update that
-    limits every seed in runs/006-g8-shorter-engine-decoder-paths.md. The one-hot state registers of
-    the loader and the refill rely on Yosys honouring `fsm_encoding`.
-19. **`make ooc` cannot place every unit.** nextpnr refuses IDDRX1F and
+17. **The SRAM timing rests on assumed figures.** The controller issues a
+    deselect between a read and a write in either direction and captures
+    at 45° on both grades. By the assumed figures every margin is positive,
+    the smallest the read hold at 0.8 ns (doc/sram_timing.rst). The
+    simulated round-trip sweep was run at 67.5° and 90° only, and the SRAM
+    model has no low-Z or high-Z timing. The SRAM pin registers have no
+    reset and reach their idle level one cycle after the controller.
+18. **Fill parity is tested in the engine's unit testbench only.** The
+    case `fill_parity_refresh` injects a fill parity error; no top-level
+    session injects an SRAM parity error, and the reference model has none.
+19. **Engine window RAM deselect.** The four ladders that share a window
+    EBR are deselected through the EBR's synchronous output reset.
+    `make netlist-sim` checks this on the synthesized netlist with a DP16KD
+    model that follows the Yosys mapping's port rules (a copy that ignores
+    the reset changes 14 of 82 port lines). It is not checked against the
+    device or a vendor model.
+20. **Unit testbench gaps.** No planted fault was found that the engine's
+    `refill_response_abort` sweep catches alone. An abort missing from the
+    refill's summary-request clear is not caught, because a refill waits for
+    the summary port only in a command's READ cycle and is aborted only in a
+    command's END cycle (reasoned, not proved). The engine's `refill_race`,
+    `sparse_refill` and the second pass of `two_group_refill` remove the
+    same level again and again instead of draining the ladder. No session or
+    unit case notices a refill allowed to install in the END cycle of a
+    level command. No session writes `LINE_TIMEOUT` before a book reset.
+21. **Receive-side timing.** A message's stamp is taken one `rx_clk` cycle
+    before its FIFO write, so the monitor can read up to one book cycle
+    more than the message took. A UDP port write reaches the filter in the
+    third `rx_clk` cycle after its strobe. The receive lines and the
+    publisher give their register read data two cycles after the strobe.
+22. **Out-of-context timing is partial.** nextpnr refuses IDDRX1F and
     ODDRX1F out of context, so `rx_line`, `publisher` and `sram_ctrl` were
-    timed alone only with the behavioural I/O registers or not at all.
-20. **Not run:** netlist simulation, line coverage, the grade-7 build, the
-    release target, the RGMII and USB timing budgets, and the long
-    sessions.
+    timed alone only with behavioural I/O registers or wrappers outside the
+    repository (sram_ctrl 163.5 to 168.4 MHz on grade 8 and 144.8 MHz on
+    grade 7). The loader's and the refill's one-hot state registers rely on
+    Yosys honouring `fsm_encoding`. The equivalence proofs of the receive
+    and publish timing changes were run by hand and are not a CI check.
+23. **Interface budgets rest on assumed figures.** The ECP5 I/O figures in
+    doc/io_timing.rst are not confirmed from the datasheet. RGMII receive
+    needs the PHYs' internal RX delay (without it both margins are
+    −1.12 ns). The bridge and transmit margins assume that DELAYG with 59
+    taps is the delay behind the datasheet's delayed-input rows and that an
+    even PLL divider gives a 50 % duty cycle. The USB data output enable is
+    a fabric register, because the top level writes the pads as an RTL
+    tristate, and the bus turnaround of the bridge is not budgeted.
+    nextpnr takes an I/O cell's reset mode and clock enable from the last
+    register it packs, and the flow does not check them.
+24. **Hold is seen to fire only between clocks.** Every routed run reports
+    no hold violation. `make hold-check` shows that nextpnr reports a late
+    launch clock that passes fabric logic, and it does not report a late
+    capture clock. A hold violation within one clock was not built, so that
+    check was not seen to fire.
+25. **Crossing checks.** nextpnr does not time paths through LUT RAM or EBR
+    contents, so those crossings rest on the gray-pointer rule. The
+    netlist crossing check reads the design after elaboration, so a
+    synchronizer that synthesis alters is not seen.
+26. **The engine floorplan covers 24 instruments.** flow/floorplan.py stops
+    on the 26-instrument build, and with it router1 takes about twice as
+    long (a full run takes about an hour).
+27. **Bridge behaviour.** Shadow writes queue behind a waiting `COMMIT`
+    (256 deep) and a further write is dropped although it completes with
+    status 0. The bridge does not recover command boundaries, so after the
+    reset pin the host must purge the FIFO chip. Receive-line registers
+    answer with status 1 during a book reset, because their `DOMAIN_UP`
+    bits read 0.
+28. **The `stall` trace line names the engine's reasons for a low
+    `cmd_ready`.** A new reason in the engine's ready logic must be added to
+    the probe, or its waits fail every run as waits with no stated cause.
+29. **Long sessions.** The long arbiter cases carry traffic on one segment,
+    and two of them end before 4 ms. The message rates are reported and
+    fail no run.
+30. **Netlist smoke test.** `make netlist-sim` runs `mixed_short` only, on
+    grade 8 with 24 slots, and compares the netlist's port lines with the
+    RTL run, because the netlist has no probes. DP16KD, MULT18X18D,
+    IDDRX1F, ODDRX1F and EHXPLLL use the project's models in
+    tb/models/ecp5_cells.sv. It takes about 17 minutes and runs in
+    `make release`, not in CI. Line coverage (`make coverage`, about 8
+    minutes) is not in CI either.
+31. **Not run:** the 26-instrument build, and `make release` from a clean
+    checkout.
+32. **CI time.** `.ci/run` in a clean clone took 24 min 8 s and 26 min
+    40 s on this machine while place-and-route runs shared it, above the
+    twenty minutes aimed at. The planted faults take about 5 minutes and
+    the sessions about 4.
