@@ -73,20 +73,20 @@ clean checkout, and the targets listed as open below are not all met.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 38 of 41 pass against the bit-exact reference model with every limit on, and the 3 that fail are listed misses (known issues on sparse refills across ladders and on reused sequence numbers) | `make sim` at 38a9db1 |
+| Top-level testbench, short sessions | 38 of 41 pass against the bit-exact reference model with every limit on, and the 3 that fail are listed misses (known issues on sparse refills across ladders and on reused sequence numbers) | `make sim` at df9f838 |
 | Line-rate sparse-book flood, one ladder (review finding A1 and the sparse case) | `sparse_top_removal`: hold and service 6 cycles, main maximum 232.0 ns on grade 8 and 276.8 ns on grade 7; 32 cycles and 6.8 µs before the line-rate refill | `make sim` and `make sim-long` at b135f4c |
 | One-sided SRAM-path flood | longest service 15 book cycles (limit 18), latency maximum 326.6 ns on grade 8 and 378.8 ns on grade 7 (limit 600 ns) | `flood_sram_path`, `flood_sram_path_g7` at b135f4c |
 | Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 391.9 ns (grade 7); recenter holds 64.0 and 76.8 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/009-line-rate-runs.md) | `make sim-long` at b135f4c |
 | Recovery after a hole | `skew_60us_hole` (the supported skew): no main message above 600 ns, 762 recovery messages within their bounds | `make sim` at b135f4c |
-| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` in `.ci/run` at 8fb550a |
+| Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at df9f838 |
 | Line coverage | 98.1 % of the RTL's lines (3,155 of 3,215) over the short sessions and unit testbenches, gate at 90 % (runs/011-line-coverage.md) | `make coverage` at b135f4c |
 | Netlist smoke test | the netlist of b135f4c passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run (runs/012-netlist-smoke.md) | `make netlist-sim` at 3d10451 |
 | Engine protocol model | 7,274,147 states, no error, 104 s; nine variants without the review's fixes fail | `make model`, `make variants` on the source of 601ca4f |
 | A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 857c6c3 |
 | Unit testbenches | 13 pass | `make units` at b135f4c |
-| CI | `.ci/run` in a clean clone passed in 24 min 8 s on a loaded machine | `.ci/run` at 8fb550a |
-| Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` in `.ci/run` at 8fb550a |
+| CI | `.ci/run` in a clean clone passed in 24 min 8 s and 26 min 40 s on a loaded machine | `.ci/run` at 8fb550a and 6e074c2 |
+| Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
 | Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on every finished run of both grades (least slack 2.94 ns at b135f4c) | `make cdc`, `make crossings` |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
 | Engine alone at 125 MHz | 135.0, 126.1 and 135.0 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 601ca4f |
@@ -98,7 +98,7 @@ clean checkout, and the targets listed as open below are not all met.
 
 | Item | State |
 |---|---|
-| Grade 8 book_clk | closed at 7fc95e8 on three seeds, but not shown on the landed design: at b135f4c with the engine floorplan book_clk reached 86.39 and 86.54 MHz on the two seeds that finished, on the fill-response parity lookup that df9f838 registers (runs/013-both-grades-b135f4c.md) |
+| Grade 8 book_clk | closed at 7fc95e8 on three seeds, but not shown on the landed design: 86.39 and 86.54 MHz at b135f4c with the engine floorplan (runs/013-both-grades-b135f4c.md), 81.07 and 79.13 MHz on the two finished runs of df9f838 (runs/014-g8-df9f838.md) |
 | Grade 7 | book_clk 69.19 and 69.65 MHz against 78.125 MHz and sram_clk 103.78 and 107.67 MHz against 125 MHz on seeds 2 and 3 of b135f4c, the runs that finished routing; no grade-7 bitstream (runs/013-both-grades-b135f4c.md) |
 | Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 (listed misses) |
 | SRAM contention worst case (design review row C2) | not derived; 18 to 19 cycles by the review's case on grade 8 |
@@ -116,7 +116,14 @@ clean checkout, and the targets listed as open below are not all met.
    reached 86.39 and 86.54 MHz on the two seeds that finished routing,
    limited by the fill-response RAM's output through the loader's parity
    lookup (runs/013-both-grades-b135f4c.md). Commit df9f838 registers
-   that response; its place and route did not finish in this session.
+   that response. Its two finished runs (seeds 2 and 3, engines placed
+   freely) reach 81.07 and 79.13 MHz, limited by the line-rate refill's
+   permission to use the message port in CALC and APPLY and by a command
+   register into the SRAM request queue, each routed across an engine
+   spread over about 70 columns (runs/014-g8-df9f838.md). The permission
+   has to be decided a cycle ahead from registers, as the install
+   permission is, and the other four runs of df9f838 were stopped while
+   routing.
 2. **Grade 7 is not closed.** At b135f4c the two grade-7 runs that
    finished routing (seeds 2 and 3, with the engine floorplan) reach
    book_clk 69.19 and 69.65 MHz against 78.125 MHz, and sram_clk 103.78
