@@ -214,25 +214,23 @@ engine, all in ``book_clk``. The controller forms the word address
      - one for each fill read, in order, never stalled
 
 A message read returns the data of the latest write to its address that
-was accepted before it. The engine drives the read of a command from its
-decision logic in the cycle it finds that the SRAM is needed, not from a
-register, and holds it in its request register only while ``m_ready`` is
-low. The controller must therefore take the request into a register on its
-own side.
+was accepted before it. The engine loads the address of a command's read
+into its request register while the command holds the port and the
+register is empty, so ``m_addr``, ``m_write``, ``m_tag`` and ``m_wdata``
+always come from flip-flops. Only ``m_valid`` of a command's read comes
+from the engine's decision logic, in the cycle it finds that the SRAM is
+needed. The engine holds the read in its request register only while
+``m_ready`` is low, so the controller must take the request into a
+register on its own side. Apart from a posted write, which may load in the
+cycle that ``m_ready`` empties the request register, every request waits
+for an empty register, so the refill's permission comes from registers.
 
-This read is the longest path between the two units. It runs from
-``cmd_r`` through the window tag compare, ``read_now`` and ``m_write`` to
-the controller's payload select and into its request FIFO RAM, through
-seven LUT4, six of them in the engine. It was timed with one engine on
-port 0 of ``sram_ctrl``, the two synthesized together in a harness outside
-the repository and placed and routed out of context at 125 MHz on seed 1,
-with the engine and the controller's ``book_clk`` on separate clock nets.
-The path took 6.0 ns (1.65 ns of logic), against 10.67 ns at 93.75 MHz and
-8.0 ns at 125 MHz. The controller's fill response path back into the
-engine took 6.9 ns, because its valid comes from an EBR output (4.1 ns
-clock to output). The request is left unregistered, because a register on
-either side adds a cycle to every SRAM-path command, and the full-design
-run must confirm the path at the floorplan's distances.
+The request's valid was left unregistered, because a register on either
+side adds a cycle to every SRAM-path command. The fill response is
+registered in the engine before it writes the fill list, because its valid
+and tag come from the output of the controller's response block RAM
+(4.1 ns clock to output on grade 8 and 4.85 ns on grade 7), which is placed
+away from the engines.
 
 A fill read returns the data of the latest write
 accepted before it or of a later one, because fills have the lowest

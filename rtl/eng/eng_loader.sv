@@ -320,6 +320,21 @@ module eng_loader
   logic [TICK_W-1:0]               head_tick;
   logic                            scan_void;
 
+  // The response comes straight from a block RAM far away, so it is
+  // registered here before it writes the list or is looked up in it. A
+  // response taken in a flush is dropped, as the list it belongs to is.
+  logic                            rsp_valid;
+  logic [QTY_W-1:0]                rsp_data;
+  logic [LIST_W-1:0]               rsp_index;
+  logic                            rsp_parity;
+
+  always_ff @(posedge clk) begin
+    rsp_valid  <= f_rsp_valid && !flush && !rst;
+    rsp_data   <= f_rsp_data;
+    rsp_index  <= f_rsp_tag[LIST_W-1:0];
+    rsp_parity <= f_rsp_parity_error;
+  end
+
   always_comb begin
     for (int i = 0; i < LIST; i++)
       void_hit[i] = (void_tick && void_tick_ladder == entry_ladder[i] && void_tick_value == entry_tick[i])
@@ -358,9 +373,9 @@ module eng_loader
     .DEPTH (LIST)
   ) u_data (
     .clk     (clk),
-    .wr_en   (f_rsp_valid),
-    .wr_addr (f_rsp_tag[LIST_W-1:0]),
-    .wr_data (f_rsp_data),
+    .wr_en   (rsp_valid),
+    .wr_addr (rsp_index),
+    .wr_data (rsp_data),
     .rd_addr (head),
     .rd_data (head_data)
   );
@@ -393,10 +408,10 @@ module eng_loader
         entry_cleared[i] <= 1'b1;
       end
 
-    if (f_rsp_valid)
-      entry_ready[f_rsp_tag[LIST_W-1:0]] <= 1'b1;
-    if (f_rsp_valid && f_rsp_parity_error)
-      entry_void[f_rsp_tag[LIST_W-1:0]] <= 1'b1;
+    if (rsp_valid)
+      entry_ready[rsp_index] <= 1'b1;
+    if (rsp_valid && rsp_parity)
+      entry_void[rsp_index] <= 1'b1;
 
     if (head_drop || (win_req && win_grant)) begin
       entry_valid[head] <= 1'b0;
@@ -426,20 +441,12 @@ module eng_loader
 
   // A fill of a level that a clear or a recenter has since voided is
   // dropped with its parity error, as a refill's response is, so an old
-  // book's error never marks a refreshed side stale. The response comes
-  // straight from a block RAM far away, so it is registered before the
-  // entry's state is looked up. The entry cannot be reused before then,
+  // book's error never marks a refreshed side stale. The entry is looked up
+  // from the registered response, and it cannot be reused in that cycle,
   // because it is freed at the earliest in the cycle after its response.
-  logic              rsp_parity;
-  logic [LIST_W-1:0] rsp_index;
-
   always_ff @(posedge clk) begin
-    rsp_parity    <= f_rsp_valid && f_rsp_parity_error;
-    rsp_index     <= f_rsp_tag[LIST_W-1:0];
-    parity_event  <= rsp_parity && !flush && !entry_cleared[rsp_index];
+    parity_event  <= rsp_valid && rsp_parity && !flush && !entry_cleared[rsp_index];
     parity_ladder <= entry_ladder[rsp_index];
-    if (rst || flush)
-      rsp_parity <= 1'b0;
     if (rst)
       parity_event <= 1'b0;
   end

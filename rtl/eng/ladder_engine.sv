@@ -600,16 +600,22 @@ module ladder_engine
   // Message port and responses
   // ==========================================================================
   // One request register serves the command's read and write and the refill
-  // reads. The command has it from COMPARE until its read is issued, so its
+  // reads. The command has it from READ until its read is issued, so its
   // own read never waits behind a refill, and a refill read can go out in
   // CALC and APPLY. The command's write is parked in its own register at
   // APPLY and goes out ahead of any later request, so APPLY never waits for
   // the port. A command without a read waits in CALC while an earlier write
   // is still parked.
   //
-  // The command's read is presented straight from DECIDE, because the window
-  // tag and the bitmap bit arrive only in that cycle. It bypasses the
-  // request register, which takes it only if the controller is not ready.
+  // The command's read is presented from DECIDE, because the window tag and
+  // the bitmap bit arrive only in that cycle. Its address is loaded into the
+  // request register while the command owns the port and the register is
+  // empty (cmd_loaded), so only the valid bit comes late, and the address,
+  // tag and write bit reach the controller from flip-flops.
+  //
+  // The refill's permission and every load decision are taken from
+  // registers alone. The controller's ready only empties the register, and
+  // a new request is loaded in the cycle after that.
   logic                 rsp_valid;
   logic [TAG_W-1:0]     rsp_tag;
   logic [QTY_W-1:0]     rsp_data;
@@ -624,6 +630,7 @@ module ladder_engine
   logic [QTY_W-1:0]     post_data;
   logic                 m_free;
   logic                 m_owned;
+  logic                 cmd_loaded;
   logic                 held_valid;
   logic                 held_write;
   logic [16:0]          held_addr;
@@ -651,11 +658,11 @@ module ladder_engine
   assign cmd_response  = rsp_valid && !rsp_tag[TAG_W-1];
   assign cmd_addr      = {cmd_r.slot, cmd_r.tick};
   assign m_free        = !held_valid || m_ready;
-  assign m_owned       = stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE];
+  assign m_owned       = stage[S_READ] || stage[S_COMPARE] || stage[S_DECIDE] || stage[S_ISSUE];
   assign load_post     = post_valid && m_free && !clear_now;
   assign read_now      = ((stage[S_DECIDE] && decide_sram) || stage[S_ISSUE]) && !held_valid && !post_valid
-                      && !lost_pending;
-  assign refill_turn   = m_free && !post_valid && !m_owned && !clear_now && !lost_pending;
+                      && !lost_pending && cmd_loaded;
+  assign refill_turn   = !held_valid && !post_valid && !m_owned && !clear_now && !lost_pending;
   assign load_refill   = rf_m_req && refill_turn;
 
   always_ff @(posedge clk) begin
@@ -676,11 +683,10 @@ module ladder_engine
     if (held_valid && m_ready)
       held_valid <= 1'b0;
 
+    // The register already holds the command's read when read_now is set
+    cmd_loaded <= 1'b0;
     if (read_now) begin
       held_valid <= !m_ready;
-      held_write <= 1'b0;
-      held_addr  <= cmd_addr;
-      held_tag   <= '0;
     end else if (load_post) begin
       held_valid <= 1'b1;
       held_write <= 1'b1;
@@ -691,6 +697,11 @@ module ladder_engine
       held_write <= 1'b0;
       held_addr  <= rf_m_addr;
       held_tag   <= {1'b1, rf_m_generation};
+    end else if (m_owned && !held_valid) begin
+      held_write <= 1'b0;
+      held_addr  <= cmd_addr;
+      held_tag   <= '0;
+      cmd_loaded <= 1'b1;
     end
 
     // No response comes after sram_lost, so nothing is left waiting
@@ -699,9 +710,9 @@ module ladder_engine
   end
 
   assign m_valid = held_valid || read_now;
-  assign m_write = !read_now && held_write;
-  assign m_addr  = read_now ? cmd_addr : held_addr;
-  assign m_tag   = read_now ? '0 : held_tag;
+  assign m_write = held_write;
+  assign m_addr  = held_addr;
+  assign m_tag   = held_tag;
 
   // ==========================================================================
   // Stage CALC: new quantity
