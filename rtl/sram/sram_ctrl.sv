@@ -242,6 +242,7 @@ module sram_ctrl
   // Queues and grants in sram_clk
   // ==========================================================================
   message_t [3:0]          message_head;
+  logic [3:0]              message_head_write;
   fill_t    [3:0]          fill_head;
   logic     [3:0]          fill_head_valid;
   logic     [3:0]          message_eligible;
@@ -355,7 +356,8 @@ module sram_ctrl
       .rd_data       (message_head[engine]),
       .rd_take       (message_grant[engine]),
       .rd_more_kept  (message_more_kept),
-      .rd_more_taken (message_more_taken)
+      .rd_more_taken (message_more_taken),
+      .rd_head_top   (message_head_write[engine])
     );
 
     sram_fifo #(
@@ -374,7 +376,8 @@ module sram_ctrl
       .rd_data       (fill_head[engine]),
       .rd_take       (fill_grant[engine]),
       .rd_more_kept  (),
-      .rd_more_taken ()
+      .rd_more_taken (),
+      .rd_head_top   ()
     );
 
     // ------------------------------------------------------------------------
@@ -391,7 +394,7 @@ module sram_ctrl
     always_ff @(posedge sram_clk or posedge sram_hold)
       if (sram_hold)
         writes_issued <= '0;
-      else if (message_grant[engine] && message_head[engine].write)
+      else if (message_grant[engine] && message_head_write[engine])
         writes_issued <= writes_issued + 1'b1;
 
     assign writes_ahead = writes_issued - fill_head[engine].writes_before;
@@ -415,7 +418,7 @@ module sram_ctrl
     // cycle. A queue granted now is eligible again if it holds a second
     // entry, and a fill only after its next head has been compared.
     assign read_eligible[engine]    = message_more_kept && !message_grant[engine]
-                                      && !message_head[engine].write && message_credit_next && !any_aged;
+                                      && !message_head_write[engine] && message_credit_next && !any_aged;
     assign message_eligible[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
                                       && message_credit_next && !any_aged;
     assign fill_eligible[engine]    = !fill_grant[engine] && fill_clear && fill_credit_next;
@@ -432,7 +435,7 @@ module sram_ctrl
     always_ff @(posedge sram_clk or posedge sram_hold)
       if (sram_hold)
         message_granted <= '0;
-      else if (message_grant[engine] && !message_head[engine].write)
+      else if (message_grant[engine] && !message_head_write[engine])
         message_granted <= message_granted + 1'b1;
 
     always_ff @(posedge sram_clk or posedge sram_hold)
@@ -458,7 +461,8 @@ module sram_ctrl
       .rd_data       (message_response_out),
       .rd_take       (m_rsp_valid[engine]),
       .rd_more_kept  (),
-      .rd_more_taken ()
+      .rd_more_taken (),
+      .rd_head_top   ()
     );
 
     assign m_rsp_valid[engine]        = message_response_valid && book_open;
@@ -505,7 +509,8 @@ module sram_ctrl
     .rd_data       (fill_response_out),
     .rd_take       (fill_response_valid && book_open),
     .rd_more_kept  (),
-    .rd_more_taken ()
+    .rd_more_taken (),
+    .rd_head_top   ()
   );
 
   // ==========================================================================
@@ -513,7 +518,9 @@ module sram_ctrl
   // ==========================================================================
   // The message queues go first in turn, then the fills in turn. One access
   // is issued per cycle. The grant is registered and drives the pin
-  // registers straight from the queue heads in the cycle after.
+  // registers straight from the queue heads in the cycle after. The queues'
+  // occupancy flags and each head's write bit come from flip-flops kept
+  // exact a cycle ahead in the queue, so the grant logic starts at registers.
   //
   // While any fill is aged, no message queue is eligible. The age takes
   // effect a cycle late, which lets at most AGE + 2 writes pass a fill.
@@ -544,9 +551,10 @@ module sram_ctrl
       message_first <= '0;
       fill_first    <= '0;
     end else begin
+      // both turns are decided side by side and the read turn then picks one
       message_grant <= turnaround ? 4'b0000
-                     : round_robin(read_eligible != 4'b0000 ? read_eligible : message_eligible,
-                                   message_first_next);
+                     : read_eligible != 4'b0000 ? round_robin(read_eligible, message_first_next)
+                     :                            round_robin(message_eligible, message_first_next);
       fill_grant    <= turnaround || message_eligible != 4'b0000 ? 4'b0000
                      : round_robin(fill_eligible, fill_first_next);
       message_first <= message_first_next;
@@ -560,8 +568,8 @@ module sram_ctrl
     read_granted  = |fill_grant;
     write_granted = 1'b0;
     for (int engine = 0; engine < 4; engine++) begin
-      read_granted  |= message_grant[engine] & !message_head[engine].write;
-      write_granted |= message_grant[engine] & message_head[engine].write;
+      read_granted  |= message_grant[engine] & !message_head_write[engine];
+      write_granted |= message_grant[engine] & message_head_write[engine];
     end
     turnaround = stage_1.valid && (stage_1.write ? read_granted : write_granted);
 

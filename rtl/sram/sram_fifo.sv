@@ -21,7 +21,8 @@ module sram_fifo #(
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_take,
   output logic             rd_more_kept,
-  output logic             rd_more_taken
+  output logic             rd_more_taken,
+  output logic             rd_head_top
 );
 
   logic [4:0]       write_pointer;
@@ -42,6 +43,8 @@ module sram_fifo #(
   logic [4:0]       write_in_read;
   logic             more_now;
   logic             more_after_take;
+  logic             more_kept_late;
+  logic             more_taken_late;
   logic             valid_late;
   logic [WIDTH-1:0] data_late;
 
@@ -135,8 +138,9 @@ module sram_fifo #(
   assign more_after_take = write_in_read != read_gray_ahead;
   assign rd_valid        = REGISTERED ? valid_late : more_now;
   assign rd_data         = REGISTERED ? data_late : entry_now;
-  assign rd_more_kept    = more_now;
-  assign rd_more_taken   = more_after_take;
+  assign rd_more_kept    = more_kept_late;
+  assign rd_more_taken   = more_taken_late;
+  assign rd_head_top     = data_late[WIDTH-1];
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
@@ -164,6 +168,22 @@ module sram_fifo #(
         read_gray_ahead <= to_gray(read_next);
       end
       valid_late <= rd_take ? more_after_take : more_now;
+    end
+
+  // The arbiter's copies of more_now and more_after_take come from flip-flops.
+  // Each is compared a cycle ahead from the values that the pointers and the
+  // synchronized write pointer take at the next edge, so it equals the
+  // combinational flag in every cycle. The top bit of the head entry is the
+  // registered read of the entry that becomes the head. Its entry was written
+  // at least a cycle before it can be seen, so the copy is exact whenever the
+  // head is valid.
+  always_ff @(posedge rd_clk or posedge rd_hold)
+    if (rd_hold) begin
+      more_kept_late  <= 1'b0;
+      more_taken_late <= 1'b0;
+    end else begin
+      more_kept_late  <= write_meta != (rd_take ? read_gray_ahead : read_gray);
+      more_taken_late <= write_meta != (rd_take ? to_gray(read_next) : read_gray_ahead);
     end
 
 endmodule
