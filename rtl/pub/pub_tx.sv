@@ -102,33 +102,34 @@ module pub_tx (
       records_sent <= records_sent + 32'(record_total);
   end
 
-  // The crossing takes this target's read data two cycles after the strobe,
-  // so the held address is registered here before the read multiplexer
-  logic                       read_held;
-  logic [lob_pkg::REG_AW-1:0] read_addr;
+  // The crossing takes this target's read data two cycles after the strobe.
+  // The decode is registered as a one-hot select in the first cycle and the
+  // selected value in the second, so neither the route from the held
+  // address nor the read multiplexer holds the other.
+  logic [8:0] read_select;
 
   always_ff @(posedge clk) begin
-    read_held <= reg_read;
-    read_addr <= reg_addr;
+    read_select[0] <= reg_read && reg_addr == A_SRC_MAC_LO;
+    read_select[1] <= reg_read && reg_addr == A_SRC_MAC_HI;
+    read_select[2] <= reg_read && reg_addr == A_DST_MAC_LO;
+    read_select[3] <= reg_read && reg_addr == A_DST_MAC_HI;
+    read_select[4] <= reg_read && reg_addr == A_SRC_IP;
+    read_select[5] <= reg_read && reg_addr == A_DST_IP;
+    read_select[6] <= reg_read && reg_addr == A_PORTS;
+    read_select[7] <= reg_read && reg_addr == A_FRAMES_SENT;
+    read_select[8] <= reg_read && reg_addr == A_RECORDS_SENT;
   end
 
-  always_ff @(posedge clk) begin
-    reg_rdata <= '0;
-    if (read_held) begin
-      case (read_addr)
-        A_SRC_MAC_LO:   reg_rdata <= src_mac[31:0];
-        A_SRC_MAC_HI:   reg_rdata <= {16'd0, src_mac[47:32]};
-        A_DST_MAC_LO:   reg_rdata <= dst_mac[31:0];
-        A_DST_MAC_HI:   reg_rdata <= {16'd0, dst_mac[47:32]};
-        A_SRC_IP:       reg_rdata <= src_ip;
-        A_DST_IP:       reg_rdata <= dst_ip;
-        A_PORTS:        reg_rdata <= ports;
-        A_FRAMES_SENT:  reg_rdata <= frames_sent;
-        A_RECORDS_SENT: reg_rdata <= records_sent;
-        default: ;
-      endcase
-    end
-  end
+  always_ff @(posedge clk)
+    reg_rdata <= ({32{read_select[0]}} & src_mac[31:0])           |
+                 ({32{read_select[1]}} & {16'd0, src_mac[47:32]}) |
+                 ({32{read_select[2]}} & dst_mac[31:0])           |
+                 ({32{read_select[3]}} & {16'd0, dst_mac[47:32]}) |
+                 ({32{read_select[4]}} & src_ip)                  |
+                 ({32{read_select[5]}} & dst_ip)                  |
+                 ({32{read_select[6]}} & ports)                   |
+                 ({32{read_select[7]}} & frames_sent)             |
+                 ({32{read_select[8]}} & records_sent);
 
   // ==========================================================================
   // Packetizer
