@@ -103,7 +103,8 @@ pack: $(SYNTH_DIR)/lob_top.json
 # Place and route
 # ============================================================================
 FLOORPLAN ?= 1
-PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)
+ROUTER    ?= router1
+PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)$(if $(filter router1,$(ROUTER)),,_$(ROUTER))
 PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
 pnr: $(SYNTH_DIR)/lob_top.json
@@ -111,7 +112,7 @@ pnr: $(SYNTH_DIR)/lob_top.json
 	sha256sum $(LPF) > $(PNR_DIR)/lpf.sha256
 	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
-	    --placer static --seed $(SEED) $(PRE_PLACE) --pre-route flow/dump_placement.py \
+	    --placer static --router $(ROUTER) --seed $(SEED) $(PRE_PLACE) --pre-route flow/dump_placement.py \
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
 	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; \
 	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; \

@@ -26,6 +26,19 @@ def pnr(grade, seed, slots):
     return grade, seed, code, log
 
 
+def simulate(args):
+    long_code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
+                    ROOT / "build" / "release_long_sessions.log")
+    coverage_code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
+
+    # the netlist testbench runs against the RTL, which is built for grade 8 with 24 slots
+    netlist_code = None
+    if 8 in args.grades and args.slots == 24:
+        netlist_code = run(["make", "netlist-sim", "GRADE=8", "SLOTS=24"],
+                           ROOT / "build" / "release_netlist_sim.log")
+    return long_code, coverage_code, netlist_code
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=8)
@@ -35,20 +48,26 @@ def main():
 
     (ROOT / "build").mkdir(exist_ok=True)
 
-    # synthesis once per grade, then the seeds side by side
-    for grade in args.grades:
-        code = run(["make", "synth", f"GRADE={grade}", f"SLOTS={args.slots}"],
-                   ROOT / "build" / f"release_synth_g{grade}.log")
+    # both grades synthesized side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.grades)) as pool:
+        codes = list(pool.map(
+            lambda grade: run(["make", "synth", f"GRADE={grade}", f"SLOTS={args.slots}"],
+                              ROOT / "build" / f"release_synth_g{grade}.log"),
+            args.grades))
+    for grade, code in zip(args.grades, codes):
         if code:
             print(f"synthesis of grade {grade} failed")
             return 1
 
+    # every seed of both grades at once, with the simulations beside them
     results = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.grades) * len(SEEDS) + 1) as pool:
+        simulations = pool.submit(simulate, args)
         futures = [pool.submit(pnr, grade, seed, args.slots)
                    for grade in args.grades for seed in SEEDS]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
+        simulation_codes = simulations.result()
 
     failed = 0
     for grade in args.grades:
@@ -82,23 +101,16 @@ def main():
         print(f"grade {grade} crossing bounds: {'met' if code == 0 else 'not met'}")
         failed += code != 0
 
-    code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
-               ROOT / "build" / "release_long_sessions.log")
-    print(f"long sessions: {'pass' if code == 0 else 'fail'}")
-    failed += code != 0
-
-    code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
-    print(f"line coverage: {'pass' if code == 0 else 'fail'} (release_coverage.log)")
-    failed += code != 0
-
-    # the netlist testbench runs against the RTL, which is built for grade 8 with 24 slots
-    if 8 in args.grades and args.slots == 24:
-        code = run(["make", "netlist-sim", "GRADE=8", "SLOTS=24"], ROOT / "build" / "release_netlist_sim.log")
-        print(f"netlist smoke test: {'pass' if code == 0 else 'fail'} (release_netlist_sim.log)")
-    else:
-        code = 1
+    long_code, coverage_code, netlist_code = simulation_codes
+    print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")
+    print(f"line coverage: {'pass' if coverage_code == 0 else 'fail'} (release_coverage.log)")
+    if netlist_code is None:
         print("netlist smoke test: not run, it needs grade 8 with 24 slots")
-    failed += code != 0
+    else:
+        print(f"netlist smoke test: {'pass' if netlist_code == 0 else 'fail'} (release_netlist_sim.log)")
+    failed += long_code != 0
+    failed += coverage_code != 0
+    failed += netlist_code != 0
     return 1 if failed else 0
 
 
