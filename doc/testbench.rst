@@ -389,6 +389,23 @@ may be ready during either reset, the ``sram_clk`` reset must give one
 they have been written after it. ``READS``, ``WRITES``, ``FILL_READS`` and
 ``PARITY_ERRORS`` are read back in ``sram_clk``.
 
+The arbiter takes the occupancy flags of each message queue and the write
+bit of its head from flip-flops (``rd_more_kept``, ``rd_more_taken`` and
+``rd_head_top`` of ``sram_fifo``). The testbench reads the four queues
+through hierarchical references and compares ``rd_more_kept`` with the
+queue's combinational ``more_now``, and ``rd_more_taken`` with
+``more_after_take``, in every ``sram_clk`` cycle, resets included. While
+the queue holds a head, ``rd_head_top`` is compared with the write bit of
+the head entry (``entry_now``), which is not settled before that. Any
+mismatch fails the run, and so does a queue that was never compared with a
+head present. With seed 3 each queue is compared in 17,227 cycles, of which
+15,891 to 15,924 hold a head (``python3 tb/unit/run_units.py --only
+sram_ctrl`` at 51d81f9 with the testbench changes of this section). The
+check fails on each of three faults planted by hand in ``sram_fifo``:
+``more_kept_late`` compared from ``write_in_read`` instead of
+``write_meta``, ``more_taken_late`` that ignores the take, and
+``rd_head_top`` taken from the next lower bit.
+
 8.3 SRAM Bus Turnaround
 -----------------------
 
@@ -399,6 +416,48 @@ its data or its hold time, the bus is probed eight times for a drive by
 the controller, and any drive is an error. Each error counts against the
 run. The check is on in every session and unit run, and
 ``+sram_turnaround=0`` turns it off.
+
+8.4 Ladder Engine Request Port
+------------------------------
+
+``ladder_engine_tb`` checks the message request port of both engines in
+every ``book_clk`` cycle outside reset. The engine drives ``m_addr``,
+``m_tag`` and ``m_write`` from its request register, and only ``m_valid``
+of a command's read comes from its decision logic (``read_now``). The rules
+are listed below.
+
+.. list-table:: Request port rules
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+   * - Command read
+     - A read with tag 0, and every request presented with ``read_now``,
+       must be a read with tag 0 of the slot and tick of the command in
+       service, taken from the testbench's own list of accepted commands.
+   * - Waiting request
+     - A request presented while ``m_ready`` is low must be presented in
+       the next cycle with the same write bit, address, tag and write data,
+       unless ``sram_lost``, the engine's ``clear_now`` or a reset drops it.
+       A refill read loaded over a waiting request, or a request withdrawn
+       before it is taken, fails this rule.
+
+The case ``refill_port_wait`` removes the best level of two ladders of 24
+levels, 150 ticks apart, 20 times each, while ``m_ready`` is high in 40 %
+of the cycles, so refill reads of levels outside the window wait on the
+port. The run fails when an engine has checked no command read, no waiting
+request or no waiting refill read. With seed 7 the engines check 1,842 and
+1,655 command reads and 570 and 722 waiting cycles, of which 18 and 56 hold
+a refill read (``python3 tb/unit/run_units.py --only ladder_engine`` at
+51d81f9 with the testbench changes of this section).
+
+The rules fail on faults planted by hand in ``ladder_engine``. A refill
+allowed to load while the register holds a waiting request, and a refill
+turn without the ``!held_valid`` term, fail the waiting-request rule. A
+command address taken from the ``cmd`` input instead of ``cmd_r``, and a
+``read_now`` without the ``cmd_loaded`` term, fail the command-read rule.
+A preload made only in COMPARE is caught by the testbench's stuck-engine
+check instead, because the command then waits in ISSUE with no read.
 
 9 Line Coverage
 ===============

@@ -180,7 +180,7 @@ module sram_fifo #(
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
       more_kept_late  <= 1'b0;
-      more_taken_late <= 1'b0;
+      more_taken_late <= 1'b1;
     end else begin
       more_kept_late  <= write_meta != (rd_take ? read_gray_ahead : read_gray);
       more_taken_late <= write_meta != (rd_take ? to_gray(read_next) : read_gray_ahead);

@@ -892,6 +892,80 @@ module ladder_engine_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Request port
+  // ==========================================================================
+  // The request register drives m_addr, m_tag and m_write. A command's read
+  // must carry the address of the command in service with tag 0, and a
+  // request left waiting by m_ready must stay on the port unchanged until it
+  // is taken, unless sram_lost, a clear or a reset drops it. A refill that
+  // loads over a waiting request breaks the second rule.
+  typedef struct {
+    bit               valid;
+    bit               write;
+    logic [16:0]      addr;
+    logic [31:0]      wdata;
+    logic [TAG_W-1:0] tag;
+  } request_t;
+
+  logic [1:0] port_clear;
+  logic [1:0] port_read_now;
+  request_t   port_waiting [2];
+  longint     port_read_checks [2];
+  longint     port_wait_checks [2];
+  longint     port_refill_waits [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_port_probe
+    assign port_clear[e]    = g_eng[e].u_eng.clear_now;
+    assign port_read_now[e] = g_eng[e].u_eng.read_now;
+  end
+
+  function automatic string show_request(input bit valid, input bit write, input logic [16:0] addr,
+                                         input logic [TAG_W-1:0] tag);
+    if (!valid) return "nothing";
+    if (write) return $sformatf("write of slot %0d tick %0d", addr[16:12], addr[11:0]);
+    return $sformatf("read of slot %0d tick %0d tag %04h", addr[16:12], addr[11:0], tag);
+  endfunction
+
+  task automatic check_request_port(input int e);
+    request_t w;
+    w = port_waiting[e];
+    if (w.valid) begin
+      checks++;
+      port_wait_checks[e]++;
+      if (w.tag[TAG_W-1] && !w.write) port_refill_waits[e]++;
+      if (!m_valid[e] || m_write[e] !== w.write || m_addr[e] !== w.addr || m_tag[e] !== w.tag ||
+          (w.write && m_wdata[e] !== w.wdata))
+        fail($sformatf("engine %0d replaced the waiting %s by %s", e, show_request(1'b1, w.write, w.addr, w.tag),
+                       show_request(m_valid[e], m_write[e], m_addr[e], m_tag[e])));
+    end
+
+    if (port_read_now[e] || (m_valid[e] && !m_write[e] && m_tag[e] == '0)) begin
+      checks++;
+      port_read_checks[e]++;
+      if (inflight[e].size() == 0)
+        fail($sformatf("engine %0d presented a command read with no command in service", e));
+      else if (m_write[e] || m_tag[e] != '0 || m_addr[e] !== {inflight[e][0].cmd.slot, inflight[e][0].cmd.tick})
+        fail($sformatf("engine %0d presented %s for the command of slot %0d tick %0d", e,
+                       show_request(1'b1, m_write[e], m_addr[e], m_tag[e]), inflight[e][0].cmd.slot,
+                       inflight[e][0].cmd.tick));
+    end
+
+    port_waiting[e] = '{valid: m_valid[e] && !m_ready[e] && !sram_lost[e] && !port_clear[e],
+                        write: m_write[e], addr: m_addr[e], wdata: m_wdata[e], tag: m_tag[e]};
+  endtask
+
+  function automatic void report_request_port();
+    for (int e = 0; e < 2; e++) begin
+      $display("NOTE: engine %0d request port: %0d command reads checked, %0d waiting cycles, %0d of them a refill's",
+               e, port_read_checks[e], port_wait_checks[e], port_refill_waits[e]);
+      if (port_read_checks[e] == 0 || port_wait_checks[e] == 0 || port_refill_waits[e] == 0) begin
+        case_name = "request_port";
+        fail($sformatf("engine %0d request port checks were not all exercised", e));
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (rst) begin
       if (!rst_seen) reset_reference();
@@ -900,6 +974,7 @@ module ladder_engine_tb;
         if (commit_valid !== 2'b00) fail("commit during reset");
       end
       send_q_hold();
+      for (int e = 0; e < 2; e++) port_waiting[e].valid = 1'b0;
       m_ready     <= '0;
       f_ready     <= '0;
       m_rsp_valid <= '0;
@@ -917,7 +992,10 @@ module ladder_engine_tb;
           f_queue[e].delete();
         end
       end
-      for (int e = 0; e < 2; e++) sram_model(e);
+      for (int e = 0; e < 2; e++) begin
+        check_request_port(e);
+        sram_model(e);
+      end
       drive_commands();
       for (int e = 0; e < 2; e++) begin
         watch_traces(e);
@@ -1844,6 +1922,24 @@ module ladder_engine_tb;
     end_case();
   endtask
 
+  // Refill reads of far levels held on the port by a slow controller
+  task automatic case_refill_port_wait();
+    int slot = 20;
+    begin_case("refill_port_wait", 1'b1);
+    m_ready_percent = 40;
+    for (int round = 0; round < 4; round++) begin
+      fresh(slot);
+      for (int e = 0; e < 2; e++)
+        for (int i = 0; i < 24; i++)
+          add(slot, e, e == 0 ? 3600 - 150 * i : 400 + 150 * i, 50 + i);
+      settle("port wait levels");
+      for (int i = 0; i < 20; i++)
+        for (int e = 0; e < 2; e++)
+          set(slot, e, e == 0 ? 3600 - 150 * i : 400 + 150 * i, 0);
+    end
+    end_case();
+  endtask
+
   // The refill's SRAM response is held and released at a swept offset from
   // a command that ends the read. "stale" empties the target, so the
   // refill restarts on the next level and the old response can land at the
@@ -2334,6 +2430,7 @@ module ladder_engine_tb;
     refill_race("gap");
     refill_race("sram_lost");
     case_refill_flush_sweep();
+    case_refill_port_wait();
     case_loader_queue();
     case_fill_parity_refresh(1'b0);
     case_fill_parity_refresh(1'b1);
@@ -2355,6 +2452,7 @@ module ladder_engine_tb;
     case_reset();
 
     // summary
+    report_request_port();
     $display("NOTE: %0d cases, %0d checks, %0d errors", result_name.size(), checks, errors);
     foreach (result_line[i]) $display("%s  %s", result_errors[i] == 0 ? "ok  " : "FAIL", result_line[i]);
     if (errors != 0) begin

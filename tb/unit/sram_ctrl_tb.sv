@@ -348,6 +348,52 @@ module sram_ctrl_tb;
   end
 
   // ==========================================================================
+  // Message queue flags in sram_clk
+  // ==========================================================================
+  // The arbiter's copies of the queue flags and of the head's write bit come
+  // from flip-flops. Both flags are compared in every cycle, resets
+  // included. rd_head_top is compared only while the queue holds a head,
+  // because the entry it copies is not settled before that.
+  longint flag_compares [4];
+  longint head_compares [4];
+  longint flag_mismatches [4];
+
+  function automatic void compare_flag(input int e, input string name, input logic copy, input string flag,
+                                       input logic value);
+    if (copy === value) return;
+    flag_mismatches[e]++;
+    fail($sformatf("engine %0d queue %s %b, %s %b", e, name, copy, flag, value));
+  endfunction
+
+  for (genvar e = 0; e < 4; e++) begin : g_flag_check
+    always @(posedge sram_clk) begin
+      logic more_now;
+      logic head_write;
+      more_now   = dut.g_engine[e].u_message.more_now;
+      head_write = dut.g_engine[e].u_message.entry_now[$bits(dut.g_engine[e].u_message.entry_now) - 1];
+
+      flag_compares[e]++;
+      compare_flag(e, "rd_more_kept", dut.g_engine[e].u_message.rd_more_kept, "more_now", more_now);
+      compare_flag(e, "rd_more_taken", dut.g_engine[e].u_message.rd_more_taken, "more_after_take",
+                   dut.g_engine[e].u_message.more_after_take);
+
+      if (more_now) begin
+        head_compares[e]++;
+        compare_flag(e, "rd_head_top", dut.g_engine[e].u_message.rd_head_top, "head entry write bit", head_write);
+      end
+    end
+  end
+
+  function automatic void check_flag_compares();
+    for (int e = 0; e < 4; e++) begin
+      $display("NOTE: engine %0d queue flags compared in %0d sram_clk cycles, %0d with a head, %0d mismatches", e,
+               flag_compares[e], head_compares[e], flag_mismatches[e]);
+      if (flag_compares[e] == 0 || head_compares[e] == 0)
+        fail($sformatf("engine %0d queue flags were not compared with a head present", e));
+    end
+  endfunction
+
+  // ==========================================================================
   // Register port in sram_clk
   // ==========================================================================
   task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
@@ -493,6 +539,7 @@ module sram_ctrl_tb;
     run_traffic(2000);
     drain(case_name);
     check_counters(case_name);
+    check_flag_compares();
 
     if (errors != 0 || error_count != 0) begin
       $display("FAIL: %0d errors, %0d in the SRAM model", errors, error_count);
