@@ -285,10 +285,10 @@ every slot and sets every dirty flag before the reader restarts.
 The engine runs on ``book_clk`` at 93.75 MHz on grade 8 and must reach
 125 MHz alone, a third above that, on at least three placer seeds. The
 figures below were made by ``make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2
-3"`` on grade 8 with 24 slots, on the source of 7fc95e8 with the refill
-changes described at the end of this section. The cell counts are from the
-Yosys ``stat`` report and the nextpnr packing summary, and they are the
-same for every seed.
+3"`` on grade 8 with 24 slots, on the source of 98653ff, which takes the
+message port's address and the refill's port permission from registers.
+The cell counts are from the Yosys ``stat`` report and the nextpnr packing
+summary, and they are the same for every seed.
 
 .. list-table:: Engine out of context, grade 8
    :header-rows: 1
@@ -296,21 +296,21 @@ same for every seed.
    * - Figure
      - Value
    * - LUT4 (logic)
-     - 6,035
+     - 6,083
    * - CCU2C (carry, two LUT4 each)
      - 410
    * - TRELLIS_DPR16X4 (four RAM LUT4 and two RAMW LUT4 each)
      - 347
    * - LUT4 of every kind before packing
-     - 8,937
+     - 8,985
    * - TRELLIS_COMB after packing
-     - 9,147
+     - 9,195
    * - TRELLIS_FF
-     - 3,584
+     - 3,631
    * - DP16KD
      - 30
    * - Fmax after routing, seeds 1, 2 and 3
-     - 135.0, 126.1 and 135.0 MHz
+     - 138.2, 133.2 and 137.8 MHz
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
@@ -334,9 +334,9 @@ compare, because a reduce never occupies an empty level. The position of
 the last entry is kept one-hot beside ``work_count``, so END takes the
 tail through an AND-OR.
 
-The longest path of each seed is listed below for three sources: 54d45d6,
-7fc95e8 (the changes of the previous paragraph) and 7fc95e8 with the refill
-changes.
+The longest path of each seed is listed below for four sources: 54d45d6,
+7fc95e8 (the changes of the previous paragraph), 7fc95e8 with the refill
+changes, and 98653ff.
 
 .. list-table:: Longest path of each seed
    :header-rows: 1
@@ -344,24 +344,32 @@ changes.
    * - Seed
      - 54d45d6 (MHz)
      - 7fc95e8 (MHz)
-     - Now (MHz)
-     - Longest path now
+     - With the refill changes (MHz)
+     - Longest path with the refill changes
+     - 98653ff (MHz)
+     - Longest path at 98653ff
    * - 1
      - 135.7, window EBR output to ``rd_qty``
      - 145.7, ``rf_free`` to the reset of ``lad_urgent``
      - 135.0
      - ``window_qty`` through the quantity compare to ``sel_fresh``
+     - 138.2
+     - ``lad_live`` to the cache's ``valid_vec``
    * - 2
      - 123.2, ``stage`` to the reset of ``lad_urgent``
      - 133.8, ``cache_qty`` through the quantity compare to ``sel_fresh``
      - 126.1
      - window EBR output to ``rd_qty``
+     - 133.2
+     - ``group_onehot`` through the summary bit to ``lookup_miss``
    * - 3
      - 137.5, ``level_op`` to the reset of ``lad_urgent``
      - 130.0, window EBR output to ``rd_qty``
      - 135.0
      - the refill's ``last_tick`` through the summary bit of its group to
        ``own_done``
+     - 137.8
+     - ``sum_row`` through the summary bit to ``lookup_miss``
 
 The compare path is the read-modify-write of the quantity. The three
 compares of CALC run side by side, and the chosen result selects the
