@@ -468,11 +468,13 @@ so the full-design run must confirm the paths into them.
 9 Resets
 ========
 
-While ``rst_sram`` is asserted, CE#, WE# and OE# are high, DQ is released and
-ZZ is low. The address holds zero, the data output registers hold ones and
-the data input registers hold zero. The pin registers reset asynchronously,
-so the first SRAM edge after the assertion can see a setup or hold violation
-on CE# or WE#, and a write in progress is cut. The array is not trusted after
+The controller takes ``rst_sram`` through two ``sram_clk`` flip-flops
+(``reset_pipe``) before it resets its own registers asynchronously, because
+the synchronizer also serves the bridge on the other side of the device.
+The pin registers take no reset and follow the controller's registers one
+cycle later. Three ``sram_clk`` cycles after ``rst_sram`` is asserted, CE#,
+WE# and OE# are high and DQ is released, and a write in progress is cut.
+ZZ is low throughout. The array is not trusted after
 an ``sram_clk`` reset in any case. A ``book_clk`` reset alone stops the issue
 of new accesses and lets the accesses already on the pins complete, so it
 never cuts a write.

@@ -435,6 +435,8 @@ are listed below.
      - A read with tag 0, and every request presented with ``read_now``,
        must be a read with tag 0 of the slot and tick of the command in
        service, taken from the testbench's own list of accepted commands.
+   * - Write without a request
+     - ``m_write`` must be low in every cycle in which ``m_valid`` is low.
    * - Waiting request
      - A request presented while ``m_ready`` is low must be presented in
        the next cycle with the same write bit, address, tag and write data,

@@ -219,7 +219,10 @@ into its request register while the command holds the port and the
 register is empty, so ``m_addr``, ``m_write``, ``m_tag`` and ``m_wdata``
 always come from flip-flops. Only ``m_valid`` of a command's read comes
 from the engine's decision logic, in the cycle it finds that the SRAM is
-needed. The engine holds the read in its request register only while
+needed. ``m_write`` must be low whenever ``m_valid`` is low, so the
+controller counts accepted writes from ``m_write`` and ``m_ready`` alone,
+and it stores the request in its queue in every cycle that ``m_ready`` is
+high, leaving ``m_valid`` only the queue's write pointer. The engine holds the read in its request register only while
 ``m_ready`` is low, so the controller must take the request into a
 register on its own side. Apart from a posted write, which may load in the
 cycle that ``m_ready`` empties the request register, every request waits

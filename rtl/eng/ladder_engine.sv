@@ -710,7 +710,7 @@ module ladder_engine
   end
 
   assign m_valid = held_valid || read_now;
-  assign m_write = held_write;
+  assign m_write = held_valid && held_write;
   assign m_addr  = held_addr;
   assign m_tag   = held_tag;
 

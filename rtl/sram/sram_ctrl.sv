@@ -207,8 +207,21 @@ module sram_ctrl
 
   assign book_clear = &book_hold_age;
 
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
+  // rst_sram comes from a synchronizer that also serves the bridge across
+  // the device, so it is retimed here through two flip-flops, and every
+  // reset of this unit in sram_clk asserts two cycles after it.
+  logic [1:0] reset_pipe;
+  logic       sram_reset;
+
+  initial reset_pipe = 2'b11;
+
+  always_ff @(posedge sram_clk)
+    reset_pipe <= {reset_pipe[0], rst_sram};
+
+  assign sram_reset = reset_pipe[1];
+
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) begin
       sram_down       <= 1'b1;
       sram_down_count <= '0;
     end else if (sram_down) begin
@@ -220,7 +233,7 @@ module sram_ctrl
     .RESET_VALUE (1'b1)
   ) u_book_down_sync (
     .clk (sram_clk),
-    .rst (rst_sram),
+    .rst (sram_reset),
     .d   (book_down),
     .q   (book_down_seen)
   );
@@ -229,8 +242,8 @@ module sram_ctrl
   // edge, so the hold that clears issue starts set at configuration
   initial sram_hold = 1'b1;
 
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) sram_hold <= 1'b1;
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) sram_hold <= 1'b1;
     else          sram_hold <= sram_down || book_down_seen;
 
   always_ff @(posedge sram_clk)
@@ -315,6 +328,11 @@ module sram_ctrl
     // ------------------------------------------------------------------------
     // Book side ports
     // ------------------------------------------------------------------------
+    // A command's read raises m_valid late in the cycle, from an engine that
+    // can be far across the device. m_write is high only with a request
+    // from the engine's register, so the write count takes m_write alone,
+    // and the queue stores its entry on m_ready, leaving m_valid only the
+    // write pointer.
     assign m_ready[engine] = book_open && !message_full;
     assign f_ready[engine] = book_open && !fill_full;
     assign message_accept  = m_valid[engine] && m_ready[engine];
@@ -326,13 +344,13 @@ module sram_ctrl
     // A write accepted in the same cycle as the fill is counted ahead of it
     assign fill_entry.addr          = f_addr[engine];
     assign fill_entry.tag           = f_tag[engine];
-    assign fill_entry.writes_before = message_accept && m_write[engine] ? writes_accepted_next : writes_accepted;
+    assign fill_entry.writes_before = m_write[engine] && m_ready[engine] ? writes_accepted_next : writes_accepted;
 
     always_ff @(posedge book_clk or posedge book_hold)
       if (book_hold) begin
         writes_accepted      <= '0;
         writes_accepted_next <= COUNT_W'(1);
-      end else if (message_accept && m_write[engine]) begin
+      end else if (m_write[engine] && m_ready[engine]) begin
         writes_accepted      <= writes_accepted_next;
         writes_accepted_next <= writes_accepted_next + 1'b1;
       end
@@ -347,6 +365,7 @@ module sram_ctrl
       .wr_hold       (book_hold),
       .wr_clear      (book_clear),
       .wr_valid      (message_accept),
+      .wr_store      (m_ready[engine]),
       .wr_data       (message_entry),
       .wr_full       (message_full),
       .wr_seen_read  (),
@@ -367,6 +386,7 @@ module sram_ctrl
       .wr_hold       (book_hold),
       .wr_clear      (book_clear),
       .wr_valid      (f_valid[engine] && f_ready[engine]),
+      .wr_store      (f_valid[engine] && f_ready[engine]),
       .wr_data       (fill_entry),
       .wr_full       (fill_full),
       .wr_seen_read  (),
@@ -452,6 +472,7 @@ module sram_ctrl
       .wr_hold       (sram_hold),
       .wr_clear      (sram_clear),
       .wr_valid      (message_response_write[engine] && !sram_hold),
+      .wr_store      (message_response_write[engine] && !sram_hold),
       .wr_data       (message_response),
       .wr_full       (),
       .wr_seen_read  (message_seen_read),
@@ -500,6 +521,7 @@ module sram_ctrl
     .wr_hold       (sram_hold),
     .wr_clear      (sram_clear),
     .wr_valid      (fill_response_write && !sram_hold),
+    .wr_store      (fill_response_write && !sram_hold),
     .wr_data       (fill_response),
     .wr_full       (),
     .wr_seen_read  (fill_seen_read),
@@ -624,8 +646,8 @@ module sram_ctrl
   assign match_two = stage_3.valid && stage_3.write
                      && {stage_3.engine, stage_3.addr} == {stage_1.engine, stage_1.addr};
 
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) begin
       stage_1     <= '0;
       stage_2     <= '0;
       stage_3     <= '0;
@@ -675,8 +697,8 @@ module sram_ctrl
   // which lies far from the data pins. Its parity is checked there a byte at
   // a time, and the bytes are combined on the way into the block RAM. A
   // forwarded word carries the controller's own parity and is not checked.
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) begin
       fill_response_write <= 1'b0;
       fill_engine         <= '0;
       fill_data           <= '0;
@@ -706,8 +728,8 @@ module sram_ctrl
   // ==========================================================================
   // The parity of every word read from the array is counted two cycles later
   // from its own copy, off the response path.
-  always_ff @(posedge sram_clk or posedge rst_sram)
-    if (rst_sram) begin
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) begin
       check_valid <= 1'b0;
       check_word  <= '0;
       check_bad   <= 1'b0;

@@ -11,6 +11,7 @@ module sram_fifo #(
   input  logic             wr_hold,
   input  logic             wr_clear,
   input  logic             wr_valid,
+  input  logic             wr_store,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic [4:0]       wr_seen_read,
@@ -66,6 +67,10 @@ module sram_fifo #(
   // An entry is written two cycles before its pointer can be seen on the read
   // side, so both reads below only ever see a settled entry. Block RAM reads
   // through its own register and serves only the registered read side.
+  //
+  // wr_store may write the free entry at the write pointer in any cycle
+  // without wr_valid, which lets a late valid reach only the pointer. It
+  // must be low while the FIFO is full.
   logic [WIDTH-1:0] entry_now;
 
   if (BLOCK_RAM) begin : g_block
@@ -73,7 +78,7 @@ module sram_fifo #(
     logic [WIDTH-1:0] memory [0:15];
 
     always_ff @(posedge wr_clk)
-      if (wr_valid)
+      if (wr_store)
         memory[write_pointer[3:0]] <= wr_data;
 
     always_ff @(posedge rd_clk)
@@ -84,7 +89,7 @@ module sram_fifo #(
     logic [WIDTH-1:0] memory [0:15];
 
     always_ff @(posedge wr_clk)
-      if (wr_valid)
+      if (wr_store)
         memory[write_pointer[3:0]] <= wr_data;
 
     always_ff @(posedge rd_clk)

@@ -895,7 +895,8 @@ module ladder_engine_tb;
   // ==========================================================================
   // Request port
   // ==========================================================================
-  // The request register drives m_addr, m_tag and m_write. A command's read
+  // The request register drives m_addr, m_tag and m_write, and m_write is
+  // never high without m_valid. A command's read
   // must carry the address of the command in service with tag 0, and a
   // request left waiting by m_ready must stay on the port unchanged until it
   // is taken, unless sram_lost, a clear or a reset drops it. A refill that
@@ -930,6 +931,9 @@ module ladder_engine_tb;
   task automatic check_request_port(input int e);
     request_t w;
     w = port_waiting[e];
+    if (m_write[e] && !m_valid[e])
+      fail($sformatf("engine %0d raised m_write without m_valid", e));
+
     if (w.valid) begin
       checks++;
       port_wait_checks[e]++;

@@ -231,12 +231,17 @@ module sram_ctrl_tb;
   // A sweep writes every word of each engine once, in order
   task automatic next_message(input int e);
     int index = $urandom_range(ADDRESSES - 1, 0);
+    bit valid;
+    bit write;
     if (sweep) begin
       index = sweep_index[e] % ADDRESSES;
       sweep_index[e]++;
     end
-    m_valid[e] <= traffic && (sweep ? sweep_index[e] <= ADDRESSES : $urandom_range(99, 0) < message_percent);
-    m_write[e] <= sweep || $urandom_range(99, 0) < write_percent;
+    valid = traffic && (sweep ? sweep_index[e] <= ADDRESSES : $urandom_range(99, 0) < message_percent);
+    write = sweep || $urandom_range(99, 0) < write_percent;
+    m_valid[e] <= valid;
+    // the port's m_write is low without m_valid
+    m_write[e] <= valid && write;
     m_addr[e]  <= address_of(index);
     m_wdata[e] <= $urandom;
     m_tag[e]   <= next_tag[e];
