@@ -147,6 +147,7 @@ module pub_tx (
   logic [7:0]  record_byte;
   logic [2:0]  records_left;
   logic [2:0]  word_byte;
+  logic        word_first;
   logic [63:0] word_shift;
   logic [63:0] record_word;
   logic [63:0] publish_seq;
@@ -179,6 +180,7 @@ module pub_tx (
       record_byte  <= '0;
       records_left <= '0;
       word_byte    <= '0;
+      word_first   <= 1'b1;
       read_word    <= '0;
     end else begin
       case (state)
@@ -195,10 +197,12 @@ module pub_tx (
             state       <= T_RECORD;
             record_byte <= '0;
             word_byte   <= '0;
+            word_first  <= 1'b1;
           end
         end
         T_RECORD: begin
           word_byte   <= word_byte + 1'b1;
+          word_first  <= word_byte == 3'd7;
           record_byte <= record_byte + 1'b1;
           if (word_byte == '0)
             read_word <= (read_word == 5'(RECORD_WORDS - 1)) ? 5'd0 : read_word + 1'b1;
@@ -248,11 +252,12 @@ module pub_tx (
   assign read_pop = !hold && pop_due;
 
   // The RAM word is registered once more. It is valid two cycles after its
-  // address moves and six before it is used.
+  // address moves and six before it is used. The shift register runs in
+  // every state from a flag kept beside word_byte, because only the record
+  // bytes read it and its select reaches 64 flip-flops.
   always_ff @(posedge clk) begin
     record_word <= read_data;
-    if (state == T_RECORD)
-      word_shift <= (word_byte == '0) ? {record_word[55:0], 8'd0} : {word_shift[55:0], 8'd0};
+    word_shift  <= word_first ? {record_word[55:0], 8'd0} : {word_shift[55:0], 8'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -385,7 +390,7 @@ module pub_tx (
       mac_fcs    <= state == T_FCS;
       case (state)
         T_HEAD:   mac_byte <= header_word[63:56];
-        T_RECORD: mac_byte <= (word_byte == '0) ? record_word[63:56] : word_shift[63:56];
+        T_RECORD: mac_byte <= word_first ? record_word[63:56] : word_shift[63:56];
         default:  mac_byte <= '0;
       endcase
     end
