@@ -37,24 +37,6 @@ for prefix, count in placed.items():
     print(f"floorplan: {count} cells of {prefix} constrained")
 
 # ----------------------------------------------------------------------------
-# Publish port reset
-# ----------------------------------------------------------------------------
-
-# The transmit DDR cells are cleared from a falling-edge copy of the reset,
-# half a tx_clk period before the cells' rising edge, so the copies and
-# their OR sit beside the pins in columns 4 to 11 of the top edge.
-
-ctx.createRectangularRegion("publish_pins", 2, 1, 16, 6)
-publish_cells = 0
-for cell_name, cell in ctx.cells:
-    if cell_name.startswith("u_pub.u_rgmii.") and str(cell.type) in ("TRELLIS_FF", "TRELLIS_COMB"):
-        ctx.constrainCellToRegion(cell_name, "publish_pins")
-        publish_cells += 1
-if publish_cells == 0:
-    raise RuntimeError("floorplan: no cell matches u_pub.u_rgmii.")
-print(f"floorplan: {publish_cells} cells of u_pub.u_rgmii. constrained")
-
-# ----------------------------------------------------------------------------
 # Engine and decoder sites
 # ----------------------------------------------------------------------------
 

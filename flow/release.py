@@ -5,6 +5,8 @@
 
 import argparse
 import concurrent.futures
+import os
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -14,15 +16,27 @@ SEEDS = [1, 2, 3, 4]
 COMMITTED_SEED = 1
 
 
-def run(command, log):
+TIMED_OUT = "time limit"
+
+
+def run(command, log, limit=None):
+    """Run command with its output in log. Past limit seconds the command and
+    every process it started are stopped and TIMED_OUT is returned."""
     with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
-    return result.returncode
+        process = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            return process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            handle.write(f"\nrelease: stopped after the time limit of {limit} s\n")
+            return TIMED_OUT
 
 
-def pnr(grade, seed, slots):
+def pnr(grade, seed, slots, limit):
     log = ROOT / "build" / f"release_g{grade}_s{slots}_seed{seed}.log"
-    code = run(["make", "pnr", f"GRADE={grade}", f"SEED={seed}", f"SLOTS={slots}"], log)
+    code = run(["make", "pnr", f"GRADE={grade}", f"SEED={seed}", f"SLOTS={slots}"], log, limit)
     return grade, seed, code, log
 
 
@@ -44,6 +58,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--grades", type=int, nargs="+", default=[8, 7])
     parser.add_argument("--slots", type=int, default=24)
+    # A placement that stalls (the static placer's legaliser has been seen to)
+    # or a router that thrashes would hold the release forever, so each run
+    # has a wall-clock limit and counts as not met past it.
+    parser.add_argument("--pnr-limit", type=int, default=3 * 3600,
+                        help="seconds one place and route may take (default 3 h)")
     args = parser.parse_args()
 
     (ROOT / "build").mkdir(exist_ok=True)
@@ -63,7 +82,7 @@ def main():
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.grades) * len(SEEDS) + 1) as pool:
         simulations = pool.submit(simulate, args)
-        futures = [pool.submit(pnr, grade, seed, args.slots)
+        futures = [pool.submit(pnr, grade, seed, args.slots, args.pnr_limit)
                    for grade in args.grades for seed in SEEDS]
         for future in concurrent.futures.as_completed(futures):
             results.append(future.result())
@@ -73,7 +92,10 @@ def main():
     for grade in args.grades:
         met = [seed for g, seed, code, _ in results if g == grade and code == 0]
         for g, seed, code, log in sorted(r for r in results if r[0] == grade):
-            print(f"grade {g} seed {seed}: {'met' if code == 0 else 'not met'} ({log.name})")
+            outcome = "met" if code == 0 else "not met"
+            if code == TIMED_OUT:
+                outcome = f"not met, stopped after {args.pnr_limit} s"
+            print(f"grade {g} seed {seed}: {outcome} ({log.name})")
         closed = COMMITTED_SEED in met and len(met) >= 2
         print(f"grade {grade}: {'closed' if closed else 'not closed'} "
               f"(committed seed and at least one other must meet every clock)")
