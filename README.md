@@ -66,8 +66,8 @@ ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
 ## Status
 
 The figures below name the commit and run that made them. Run records are
-in runs/. Release 1.0 is not marked: `make release` was not run from a
-clean checkout, and the targets listed as open below are not all met.
+in runs/. Release 1.0 is not marked: `make release` was run from a clean
+checkout of 6f1ef6e (runs/016-release-6f1ef6e.md) and closed neither grade.
 
 ### Met
 
@@ -89,7 +89,7 @@ clean checkout, and the targets listed as open below are not all met.
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
 | Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on every finished run of both grades (least slack 2.94 ns at b135f4c) | `make cdc`, `make crossings` |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
-| Engine alone at 125 MHz | 135.0, 126.1 and 135.0 MHz on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` on the source of 601ca4f |
+| Engine alone at 125 MHz | 136.43, 137.99 and 132.12 MHz routed on seeds 1 to 3 (doc/units.rst, Section 2.5.1, has the figures of 98653ff) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` at 6f1ef6e |
 | Packing | 60,077 of 83,640 comb cells, 33,969 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at b135f4c |
 | Grade 8 place and route at 7fc95e8 | every clock met on seeds 1, 2 and 4 (book_clk 104.45, 102.09 and 94.31 MHz against 93.75 MHz) with bitstreams written, seed 3 at 92.03 MHz, receive lines floorplanned only (runs/008-g8-registered-refill-permission.md) | `make pnr SEED=n` of that commit |
 | Grade 7 receive and bridge clocks | the four receive clocks meet 125 MHz on grade 7 with 9 to 39 % to spare on seeds 2 and 3, and usb_clk its 60 MHz (runs/013-both-grades-b135f4c.md) | `make pnr GRADE=7 SEED=n` at b135f4c |
@@ -98,51 +98,44 @@ clean checkout, and the targets listed as open below are not all met.
 
 | Item | State |
 |---|---|
-| Grade 8 book_clk | closed at 7fc95e8 on three seeds, but not shown on the landed design: 86.39 and 86.54 MHz at b135f4c with the engine floorplan (runs/013-both-grades-b135f4c.md), 81.07 and 79.13 MHz on the two finished runs of df9f838 (runs/014-g8-df9f838.md) |
-| Grade 7 | book_clk 69.19 and 69.65 MHz against 78.125 MHz and sram_clk 103.78 and 107.67 MHz against 125 MHz on seeds 2 and 3 of b135f4c, the runs that finished routing; no grade-7 bitstream (runs/013-both-grades-b135f4c.md) |
+| Grade 8 | every clock met on seed 2 with its bitstream (book_clk 94.26 MHz), but not on the committed seed 1 (87.50 MHz) nor seeds 3 and 4 (93.01, 91.20 MHz), all on the one book reset net (`make release` at 6f1ef6e, runs/016-release-6f1ef6e.md) |
+| Grade 7 | book_clk met on seeds 1, 2 and 4 (83.70, 82.30, 79.11 MHz against 78.125 MHz); sram_clk missed on every routed seed (119.01, 123.92, 121.18 MHz) and tx_clk on seed 2 (116.40 MHz); seed 3 stopped by the time limit; no grade-7 bitstream (`make release` at 6f1ef6e, runs/016-release-6f1ef6e.md) |
 | Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 (listed misses) |
 | SRAM contention worst case (design review row C2) | not derived; 18 to 19 cycles by the review's case on grade 8 |
 | Hold within one clock | the check is seen to fire only between clocks (known issues) |
-| Release 1.0 | `make release` not run from a clean checkout |
+| Release 1.0 | `make release` at 6f1ef6e from a clean checkout: long sessions, coverage, netlist test and grade-8 crossings pass; neither grade closed, grade-7 crossings not judged (seed 3 unrouted) (runs/016-release-6f1ef6e.md) |
 | 26 instruments per segment | not run; the floorplan covers 24 |
 
 ## Known issues
 
-1. **Grade 8 is not shown closed on the landed design.** The netlist of
-   7fc95e8 met every clock on seeds 1, 2 and 4
-   (runs/008-g8-registered-refill-permission.md). Later commits changed
-   the SRAM controller, the bridge, the register reads, the refill and
-   the fill parity rule. At b135f4c, with the engine floorplan, book_clk
-   reached 86.39 and 86.54 MHz on the two seeds that finished routing,
-   limited by the fill-response RAM's output through the loader's parity
-   lookup (runs/013-both-grades-b135f4c.md). Commit df9f838 registers
-   that response. Its two finished runs (seeds 2 and 3, engines placed
-   freely) reach 81.07 and 79.13 MHz, limited by the line-rate refill's
-   permission to use the message port in CALC and APPLY and by a command
-   register into the SRAM request queue, each routed across an engine
-   spread over about 70 columns (runs/014-g8-df9f838.md). The permission
-   has to be decided a cycle ahead from registers, as the install
-   permission is, and the other four runs of df9f838 were stopped while
-   routing.
-2. **Grade 7 is not closed.** At b135f4c the two grade-7 runs that
-   finished routing (seeds 2 and 3, with the engine floorplan) reach
-   book_clk 69.19 and 69.65 MHz against 78.125 MHz, and sram_clk 103.78
-   and 107.67 MHz against 125 MHz; tx_clk misses at 123.18 MHz on seed 2
-   and meets on seed 3 (runs/013-both-grades-b135f4c.md). The book paths
-   start at the fill-response RAM (4.85 ns clock to output on grade 7),
-   through the loader's parity lookup, which df9f838 registers, and
-   through the write of the entry's void flag on a parity error, which
-   stays. sram_clk fails on the SRAM arbiter's read-priority round robin
-   (11 LUTs) and tx_clk on the publish registers' read multiplexer
-   (7 LUTs); neither fix was made. The receive clocks meet 125 MHz on
-   grade 7 since the receive changes of ce651cb and e499dc0. The grade-7
-   book clock stays 78.125 MHz: the best routed seeds of
-   runs/007-g7-first-routed.md reached 82.5 MHz, below the next PLL step
-   of 83.33 MHz. No grade-7 bitstream exists.
+1. **Grade 8 is not closed on the committed seed.** In the release run of
+   6f1ef6e (runs/016-release-6f1ef6e.md) seed 2 met every clock
+   (book_clk 94.26 MHz) and wrote its bitstream; seeds 1, 3 and 4 reached
+   87.50, 93.01 and 91.20 MHz against 93.75 MHz. Every miss starts at the
+   single flip-flop that drives `rst_book` and is mostly routing from it to
+   a far unit (decoder 0's clock enables on seed 1, 10.13 of 11.43 ns).
+   The fix not yet made is a registered copy of the book reset in each
+   unit, kept apart from register merging. Earlier attempts: 7fc95e8 met
+   on seeds 1, 2 and 4 before later changes (runs/008), b135f4c reached
+   86.4 MHz (runs/013), 52a60fc met book_clk on seeds 2 and 4
+   (runs/015).
+2. **Grade 7 is not closed.** In the release run of 6f1ef6e book_clk met
+   78.125 MHz on seeds 1, 2 and 4 (83.70, 82.30, 79.11 MHz), but sram_clk
+   missed on every routed seed (119.01, 123.92, 121.18 MHz) on the SRAM
+   arbiter's grant through `turnaround` and `issue` into the pin
+   registers and on a queue's `rd_take`, and tx_clk missed on seed 2
+   (116.40 MHz) on the packetizer's state into `mac_byte`
+   (runs/016-release-6f1ef6e.md). Seed 3 was stopped after 10,800 s. The
+   grade-7 book clock stays 78.125 MHz. No grade-7 bitstream exists.
 3. **Routing time with the engine floorplan.** With the engines' and
-   decoders' RAMs on fixed sites router1 took 3,300 to 4,400 s on the
-   runs of b135f4c that finished, and four of eight runs did not converge
-   in the time available (runs/013-both-grades-b135f4c.md).
+   decoders' RAMs on fixed sites router1 took 2,471 to 8,599 s on the
+   routed runs of the release of 6f1ef6e, and grade 7 seed 3 did not
+   finish within the release's limit of 10,800 s
+   (runs/016-release-6f1ef6e.md). Router2 diverged on seed 1 of both
+   grades at 52a60fc (runs/015). A region holding the three publish reset
+   cells beside their pins kept two of eight placements of 359cf95 in the
+   static placer's strict legaliser for over twenty minutes (that run was
+   lost with its machine and is not recorded), so 6f1ef6e removed it.
 4. **The design is larger than its estimate.** Packing gives 60,077 (72 %)
    comb cells at b135f4c against an estimate of 48,900 LUTs. Synthesized
    alone, each ladder engine takes 6,035 LUT4, 410 carry cells, 347
@@ -313,8 +306,7 @@ clean checkout, and the targets listed as open below are not all met.
     tb/models/ecp5_cells.sv. It takes about 17 minutes and runs in
     `make release`, not in CI. Line coverage (`make coverage`, about 8
     minutes) is not in CI either.
-31. **Not run:** the 26-instrument build, and `make release` from a clean
-    checkout.
+31. **Not run:** the 26-instrument build.
 32. **CI time.** `.ci/run` in a clean clone took 24 min 8 s and 26 min
     40 s on this machine while place-and-route runs shared it, above the
     twenty minutes aimed at. The planted faults take about 5 minutes and
