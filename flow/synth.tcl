@@ -28,5 +28,12 @@ foreach file $verilog { read_verilog $file }
 read_slang {*}$sources --top lob_top -G GRADE=$grade -G SLOTS=$slots
 hierarchy -top lob_top
 
+# The book reset copies in lob_top are equal registers, which opt_merge would
+# fold into one; a keep on each cell holds them apart. The count must match
+# BOOK_RESETS in lob_top, so a renamed or merged copy stops the synthesis.
+yosys proc
+yosys select -assert-count 20 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
+yosys setattr -set keep 1 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
+
 synth_ecp5 -nowidelut -top lob_top -json $out/lob_top.json
 tee -o $out/utilization.txt stat

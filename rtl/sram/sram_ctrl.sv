@@ -4,7 +4,13 @@
 
 module sram_ctrl
   import lob_pkg::*;
-(
+#(
+  // A register between the grant and the pin registers, for a speed grade
+  // whose fabric cannot carry the turnaround decision to the pins in one
+  // cycle. It delays every access by one sram_clk cycle.
+  parameter bit ISSUE_REGISTER = 1'b0
+) (
+
   input  logic                  book_clk,
   input  logic                  rst_book,
   input  logic                  sram_clk,
@@ -288,6 +294,8 @@ module sram_ctrl
   access_t                 granted;
   access_t                 pending;
   access_t                 issue;
+  access_t                 issue_pins;
+  access_t                 next_on_pins;
   access_t                 stage_1;
   access_t                 stage_2;
   access_t                 stage_3;
@@ -593,7 +601,7 @@ module sram_ctrl
       read_granted  |= message_grant[engine] & !message_head_write[engine];
       write_granted |= message_grant[engine] & message_head_write[engine];
     end
-    turnaround = stage_1.valid && (stage_1.write ? read_granted : write_granted);
+    turnaround = next_on_pins.valid && (next_on_pins.write ? read_granted : write_granted);
 
     granted       = '0;
     granted.valid = read_granted || write_granted;
@@ -625,6 +633,28 @@ module sram_ctrl
     end
 
   // ==========================================================================
+  // Issue register
+  // ==========================================================================
+  // With ISSUE_REGISTER the access waits one cycle in issue_late on its way
+  // to the pins, so the grant is compared with the access in issue_late,
+  // which reaches the pins one cycle before it. Without it the grant goes to
+  // the pins at the next edge and is compared with stage_1. Either way the
+  // access compared is the one on the pins in the cycle before the grant's.
+  if (ISSUE_REGISTER) begin : g_issue_register
+    access_t issue_late;
+
+    always_ff @(posedge sram_clk or posedge sram_reset)
+      if (sram_reset) issue_late <= '0;
+      else            issue_late <= issue;
+
+    assign issue_pins   = issue_late;
+    assign next_on_pins = issue_late;
+  end else begin : g_issue_direct
+    assign issue_pins   = issue;
+    assign next_on_pins = stage_1;
+  end
+
+  // ==========================================================================
   // Access pipeline
   // ==========================================================================
   // stage_1 holds the access whose address is in the pin registers. Write
@@ -653,7 +683,7 @@ module sram_ctrl
       stage_3     <= '0;
       stage_4     <= '0;
     end else begin
-      stage_1         <= issue;
+      stage_1         <= issue_pins;
       stage_2         <= stage_1;
       stage_2.forward <= !stage_1.write && match_two;
       stage_2.word    <= with_parity(stage_1.word[31:0]);
@@ -666,9 +696,9 @@ module sram_ctrl
   sram_pins u_pins (
     .sram_clk         (sram_clk),
     .sram_capture_clk (sram_capture_clk),
-    .issue            (issue.valid),
-    .issue_write      (issue.write),
-    .issue_address    ({issue.engine, issue.addr}),
+    .issue            (issue_pins.valid),
+    .issue_write      (issue_pins.write),
+    .issue_address    ({issue_pins.engine, issue_pins.addr}),
     .drive            (stage_2.valid && stage_2.write),
     .drive_word       (stage_2.word),
     .capture_word     (capture_word),

@@ -87,15 +87,21 @@ module sram_fifo #(
     assign entry_now = data_late;
   end else begin : g_distributed
     logic [WIDTH-1:0] memory [0:15];
+    logic [WIDTH-1:0] entry_ahead;
 
     always_ff @(posedge wr_clk)
       if (wr_store)
         memory[write_pointer[3:0]] <= wr_data;
 
-    always_ff @(posedge rd_clk)
-      data_late <= memory[read_following[3:0]];
+    // Distributed RAM reads both candidates for the next head from pointer
+    // registers, so the take, which comes late from the reader's grant,
+    // selects between two settled words and never passes the RAM's address.
+    // The second read port is a second copy of the RAM.
+    assign entry_now   = memory[read_pointer[3:0]];
+    assign entry_ahead = memory[read_ahead[3:0]];
 
-    assign entry_now = memory[read_pointer[3:0]];
+    always_ff @(posedge rd_clk)
+      data_late <= rd_take ? entry_ahead : entry_now;
   end
 
   // ==========================================================================

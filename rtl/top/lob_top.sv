@@ -89,6 +89,34 @@ module lob_top
     .pub_phy_reset_n  (pub_phy_reset_n)
   );
 
+  // ==========================================================================
+  // Book reset copies
+  // ==========================================================================
+  // rst_book leaves one synchronizer beside the clock block, and a unit's
+  // synchronous reset logic can lie across the device from it. Each book
+  // unit therefore takes a copy of its own, set with rst_book and released
+  // one edge after it, so every copy releases on the same edge and the only
+  // net that spans the device ends at flip-flops. The copies are equal, and
+  // flow/synth.tcl keeps synthesis from merging them.
+  localparam int RST_FIFO  = 0;   // four line FIFO read sides
+  localparam int RST_ARB   = 4;   // two arbiters
+  localparam int RST_SLICE = 6;   // two register slices behind the arbiters
+  localparam int RST_DEC   = 8;   // two decoders
+  localparam int RST_ENG   = 10;  // four engines
+  localparam int RST_SRAM  = 14;  // SRAM controller, book side
+  localparam int RST_PUB   = 15;  // publisher, book side
+  localparam int RST_MON   = 16;  // latency monitor
+  localparam int RST_BUS   = 17;  // three register bus targets in book_clk
+  localparam int BOOK_RESETS = 20;
+
+  logic [BOOK_RESETS-1:0] rst_book_copy;
+
+  for (genvar copy = 0; copy < BOOK_RESETS; copy++) begin : g_book_reset
+    always_ff @(posedge book_clk or posedge rst_book)
+      if (rst_book) rst_book_copy[copy] <= 1'b1;
+      else          rst_book_copy[copy] <= 1'b0;
+  end
+
   // PHY management is not used: the PHYs are strapped
   assign feed_mdc  = 1'b0;
   assign pub_mdc   = 1'b0;
@@ -108,7 +136,7 @@ module lob_top
   logic [8:0][31:0]       reg_rdata;
 
   assign target_clk = {tx_clk, sram_core_clk, feed_rxc, book_clk, book_clk, book_clk};
-  assign target_rst = {rst_tx, rst_sram, rst_rx, rst_book, rst_book, rst_book};
+  assign target_rst = {rst_tx, rst_sram, rst_rx, rst_book_copy[RST_BUS +: 3]};
 
   logic [7:0] usb_d_out;
   logic       usb_d_oe;
@@ -188,7 +216,7 @@ module lob_top
       .free     (fifo_free[line]),
       .wr_up    (fifo_wr_up[line]),
       .book_clk (book_clk),
-      .rst_rd   (rst_book),
+      .rst_rd   (rst_book_copy[RST_FIFO + line]),
       .rd_valid (line_valid[line]),
       .rd_entry (line_entry[line]),
       .rd_ready (line_ready[line]),
@@ -223,7 +251,7 @@ module lob_top
       .SEGMENT (segment)
     ) u_arb (
       .clk        (book_clk),
-      .rst        (rst_book),
+      .rst        (rst_book_copy[RST_ARB + segment]),
       .line_valid (line_valid[2 * segment +: 2]),
       .line_entry (line_entry[2 * segment +: 2]),
       .line_ready (line_ready[2 * segment +: 2]),
@@ -245,7 +273,7 @@ module lob_top
       .WIDTH ($bits(seg_msg_t))
     ) u_slice (
       .clk       (book_clk),
-      .rst       (rst_book),
+      .rst       (rst_book_copy[RST_SLICE + segment]),
       .in_valid  (arb_valid[segment]),
       .in_ready  (arb_ready[segment]),
       .in_data   (arb_msg[segment]),
@@ -261,7 +289,7 @@ module lob_top
       .SLOTS   (SLOTS)
     ) u_dec (
       .clk              (book_clk),
-      .rst              (rst_book),
+      .rst              (rst_book_copy[RST_DEC + segment]),
       .in_valid         (seg_valid[segment]),
       .in_ready         (seg_ready[segment]),
       .in_msg           (seg_msg[segment]),
@@ -330,7 +358,7 @@ module lob_top
       .SLOTS   (SLOTS)
     ) u_eng (
       .clk                (book_clk),
-      .rst                (rst_book),
+      .rst                (rst_book_copy[RST_ENG + engine]),
       .cmd_valid          (cmd_valid[engine / 2] & cmd_ready[engine ^ 1]),
       .cmd_ready          (cmd_ready[engine]),
       .cmd                (cmd[engine / 2]),
@@ -414,9 +442,13 @@ module lob_top
   end
 `endif
 
-  sram_ctrl u_sram (
+  // Grade 7's fabric takes one more sram_clk cycle between the grant and
+  // the pins; the SRAM timing document gives the round trip it costs.
+  sram_ctrl #(
+    .ISSUE_REGISTER (GRADE == 7)
+  ) u_sram (
     .book_clk           (book_clk),
-    .rst_book           (rst_book),
+    .rst_book           (rst_book_copy[RST_SRAM]),
     .sram_clk           (sram_core_clk),
     .sram_capture_clk   (sram_capture_clk),
     .rst_sram           (rst_sram),
@@ -466,7 +498,7 @@ module lob_top
     .SLOTS (SLOTS)
   ) u_pub (
     .book_clk         (book_clk),
-    .rst_book         (rst_book),
+    .rst_book         (rst_book_copy[RST_PUB]),
     .tx_clk           (tx_clk),
     .tx_clk90         (tx_clk90),
     .rst_tx           (rst_tx),
@@ -495,7 +527,7 @@ module lob_top
 
   latency_monitor u_mon (
     .clk                (book_clk),
-    .rst                (rst_book),
+    .rst                (rst_book_copy[RST_MON]),
     .book_time_gray     (book_time_gray),
     .trace_commit       (message_commit),
     .trace_commit_stamp (trace_commit_stamp),

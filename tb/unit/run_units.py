@@ -22,6 +22,7 @@ BUILD = REPO / "build" / "unit"
 SIMULATORS = ("verilator", "icarus")
 DEFINES = ["LOB_BEHAVIOURAL"]
 NAME = re.compile(r"[A-Za-z0-9_.-]+$")
+PARAMETER = re.compile(r"-G[A-Za-z_][A-Za-z0-9_]*=[0-9]+$")
 
 # Lines the simulators print after the testbench has finished.
 TOOL_CHATTER = (re.compile(r"^- "), re.compile(r"\$finish called"), re.compile(r"^\s*$"))
@@ -36,8 +37,9 @@ class SetupError(Exception):
 # ============================================================================
 
 class Unit:
-    def __init__(self, name, top, simulator, timeout, plusargs, files):
+    def __init__(self, name, top, simulator, timeout, plusargs, files, parameters=()):
         self.name = name
+        self.parameters = list(parameters)
         self.top = top
         self.simulator = simulator
         self.timeout = timeout
@@ -78,7 +80,7 @@ def read_units(path):
             raise SetupError(f"{path}:{number}: unit {name} listed twice")
         if simulator not in SIMULATORS:
             raise SetupError(f"{path}:{number}: simulator must be one of {', '.join(SIMULATORS)}")
-        timeout, plusargs, files, miss = 120.0, [], [], False
+        timeout, plusargs, files, miss, parameters = 120.0, [], [], False, []
         for field in fields[3:]:
             if field == "miss":
                 miss = True
@@ -89,12 +91,16 @@ def read_units(path):
                     raise SetupError(f"{path}:{number}: bad time-out {field!r}")
             elif field.startswith("+"):
                 plusargs.append(field)
+            elif field.startswith("-G"):
+                if not PARAMETER.match(field):
+                    raise SetupError(f"{path}:{number}: bad parameter {field!r}")
+                parameters.append(field[2:])
             else:
                 files.append(field)
         if not files:
             raise SetupError(f"{path}:{number}: no files for {name}")
         names.add(name)
-        units.append(Unit(name, top, simulator, timeout, plusargs, files))
+        units.append(Unit(name, top, simulator, timeout, plusargs, files, parameters))
         units[-1].miss = miss
     if not units:
         raise SetupError(f"{path}: no units")
@@ -155,6 +161,7 @@ def build_command(unit, sources, directory, build_jobs):
         lines += [str(s) for s in sources]
         command = ["iverilog", "-g2012", "-s", unit.top, "-o", str(directory / f"{unit.top}.vvp"),
                    "-c", str(directory / "files.cmd")]
+        command += [f"-P{unit.top}.{p}" for p in unit.parameters]
         return command, "\n".join(lines) + "\n"
     # Unit runs take seconds, so the model is compiled without optimization
     # to cut the build to a third.
@@ -163,6 +170,7 @@ def build_command(unit, sources, directory, build_jobs):
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Mdir", str(directory / "obj"), "-o", f"V{unit.top}"]
     command += [f"-D{d}" for d in DEFINES]
+    command += [f"-G{p}" for p in unit.parameters]
     command += [str(s) for s in sources]
     return command, None
 
@@ -229,13 +237,15 @@ def verdict(log):
     return None
 
 
-# Units that differ only in their run arguments share one build.
+# Units that differ only in their run arguments share one build; a
+# parameter is part of the build.
 BUILD_LOCKS = {}
 BUILD_LOCKS_GUARD = threading.Lock()
 
 
 def build_directory(unit, build_root):
-    key = hashlib.sha256(" ".join([unit.top, unit.simulator] + unit.files).encode()).hexdigest()[:8]
+    key = hashlib.sha256(" ".join([unit.top, unit.simulator] + unit.files
+                                  + [f"-G{p}" for p in unit.parameters]).encode()).hexdigest()[:8]
     return build_root / "obj" / f"{unit.top}.{unit.simulator}.{key}"
 
 

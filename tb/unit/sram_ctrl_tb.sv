@@ -2,7 +2,11 @@
 // sram_ctrl_tb.sv : SRAM controller with four engines and the SRAM model
 // ============================================================================
 
-module sram_ctrl_tb;
+module sram_ctrl_tb #(
+  // set for the controller of grade 7, which registers each access on its
+  // way to the pins
+  parameter bit ISSUE_REGISTER = 1'b0
+);
   timeunit 1ps;
   timeprecision 1fs;
   import lob_pkg::*;
@@ -85,7 +89,7 @@ module sram_ctrl_tb;
   wire  [3:0]  pin_bw_n;
   wire         pin_zz;
 
-  sram_ctrl dut (.*);
+  sram_ctrl #(.ISSUE_REGISTER (ISSUE_REGISTER)) dut (.*);
 
   // ==========================================================================
   // SRAM board
