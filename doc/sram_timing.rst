@@ -63,6 +63,18 @@ SRAM clock edge that takes the address.
      - c + 4
      -
 
+On grade 7 the controller registers each access once more, in
+``issue_late``, between the grant and the I/O cells (parameter
+``ISSUE_REGISTER``), so the grant is registered at c - 2 and every event
+above follows one ``sram_clk`` cycle later relative to the request. In the
+release run of 6f1ef6e the path from a grant through the turnaround compare
+into the WE# output register missed the 8.0 ns period on grade 7 (8.40 ns,
+6.59 ns of it routing), while grade 8 met ``sram_clk`` on every seed with
+at least 0.51 ns to spare (133.55 MHz). The turnaround compare then looks at
+``issue_late`` instead of ``stage_1``, because that access reaches the
+pins in the cycle before the granted one. Grade 8 keeps the shorter
+pipeline, because its round trip has less room (Section 10).
+
 Between a read and a following write, and between a write and a following
 read, the controller issues one deselect cycle, with CE# high, on the
 address and control pins. ADV/LD# is held low, so every SRAM edge with CE#
@@ -507,7 +519,10 @@ are listed below.
 The round trip consists of two synchronizer stages into ``sram_clk``, the
 registered grant, the address cycle, three cycles to the input registers, the
 write into the response crossing and two synchronizer stages into
-``book_clk``. These figures were taken before the deselect was added. With
+``book_clk``. The grade 7 figures were measured before the issue register
+of Section 2, which adds one ``sram_clk`` cycle (8.0 ns against a book
+period of 12.8 ns) and so at most one book cycle; the round trip with it
+was not measured. These figures were taken before the deselect was added. With
 no other traffic the deselect leaves them unchanged, because an engine posts
 the write of one command in its last cycle and presents the read of the next
 three book cycles later at the earliest, which is at least 4 ``sram_clk``
@@ -523,6 +538,8 @@ and one more in the measured alignment. A delay of d ``sram_clk`` cycles in
 the controller costs at most the next whole number of book cycles above
 8d ns, so the service stays within 18 cycles for d up to 2 on grade 8 and 4
 on grade 7 in the worst alignment, and up to 4 and 6 in the measured one.
+On grade 7 the issue register is one such cycle, which leaves d up to 3 for
+contention in the worst alignment and up to 5 in the measured one.
 
 Contention adds one ``sram_clk`` cycle for each access that the arbiter
 takes ahead of the read, and one for each deselect among them. A queue whose
@@ -534,7 +551,12 @@ at most three cycles with its two deselects, where it cost one before the
 deselect was added, and the reads ahead cost no deselect among themselves.
 
 On grade 7 a write with its deselects and one read ahead of the message
-read (d = 4) fit in the worst alignment. On grade 8 the write with its
+read (d = 4) fit in the worst alignment without the issue register; with it
+they fit only when the synchronizers are not in their worst alignment, and
+a write with its deselects alone (d = 3) fits in every alignment. The
+grade-7 flood session ``flood_sram_path_g7`` reached 15 book cycles of
+service and a latency maximum of 391.6 ns with the issue register at
+f679b13, against 14 cycles and 378.8 ns without it at b135f4c. On grade 8 the write with its
 deselects (d = 3) fits only when the synchronizers are not in their worst
 alignment, where before the deselect was added the same write cost one
 cycle. The worst case over every alignment and every mix of traffic was not

@@ -117,11 +117,20 @@ def main():
                    ROOT / "build" / f"release_cdc_g{grade}.log")
         print(f"grade {grade} crossing list: {'complete' if code == 0 else 'incomplete'}")
         failed += code != 0
-        logs = [f"build/pnr/g{grade}_s{args.slots}_seed{seed}_floorplan/pnr.log" for seed in SEEDS]
-        code = run(["make", "crossings", f"PNR_LOGS={' '.join(logs)}"],
-                   ROOT / "build" / f"release_crossings_g{grade}.log")
-        print(f"grade {grade} crossing bounds: {'met' if code == 0 else 'not met'}")
-        failed += code != 0
+        # each seed is judged on its own, so a run without a routed report
+        # is named and still fails the grade, while the routed ones are judged
+        for seed in SEEDS:
+            log = f"build/pnr/g{grade}_s{args.slots}_seed{seed}_floorplan/pnr.log"
+            path = ROOT / log
+            routed = path.is_file() and "Routing complete" in path.read_text(errors="replace")
+            if not routed:
+                print(f"grade {grade} seed {seed} crossing bounds: not judged, no routed timing report")
+                failed += 1
+                continue
+            code = run(["make", "crossings", f"PNR_LOGS={log}"],
+                       ROOT / "build" / f"release_crossings_g{grade}_seed{seed}.log")
+            print(f"grade {grade} seed {seed} crossing bounds: {'met' if code == 0 else 'not met'}")
+            failed += code != 0
 
     long_code, coverage_code, netlist_code = simulation_codes
     print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")

@@ -52,13 +52,13 @@ Runs outside CI:
 |---|---|
 | `make model` | Murphi model checks (rumur), about 3 minutes |
 | `make variants` | model variants without the review's fixes, each of which must fail |
-| `make pnr GRADE=8 SEED=1` | place and route of the whole design with the receive lines, engines and decoders floorplanned (flow/floorplan.py; `FLOORPLAN=0` places freely), about an hour, reports in build/pnr |
+| `make pnr GRADE=8 SEED=1` | place and route of the whole design with the receive lines, engines and decoders floorplanned (flow/floorplan.py; `FLOORPLAN=0` places freely), about 30 minutes at f679b13, reports in build/pnr |
 | `make crossings` | routed cross-domain delays of build/pnr/*/pnr.log against one period of the faster clock |
 | `make ooc UNIT=name FREQ=MHz SEEDS="1 2 3"` | one unit synthesized and placed out of context, one seed a process |
 | `make sim-long` | full line-rate sessions of 4 ms on both segments, on both grades' clocks, about 10 minutes |
 | `make coverage` | line coverage of the RTL over the short sessions and unit testbenches, gate at 90 % |
 | `make netlist-sim` | the synthesized netlist on `mixed_short` with the ECP5 cell models, port lines against the RTL run |
-| `make release` | both grades on four seeds, crossings, the long sessions, coverage and the netlist test, from a clean checkout |
+| `make release` | both grades on four seeds, crossings judged seed by seed, the long sessions, coverage and the netlist test, from a clean checkout, about 50 minutes at f679b13 |
 
 Generated files and their generators: rtl/top/pll_*.v (flow/gen_plls.sh,
 ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
@@ -66,8 +66,29 @@ ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
 ## Status
 
 The figures below name the commit and run that made them. Run records are
-in runs/. Release 1.0 is not marked: `make release` was run from a clean
-checkout of 6f1ef6e (runs/016-release-6f1ef6e.md) and closed neither grade.
+in runs/.
+
+### Release 1.0
+
+Release 1.0 is commit f679b13. `make release` from a clean checkout of it
+(runs/017-release-f679b13.md) closed both grades on all four seeds, with
+every clock met, no hold violation and a bitstream on each run, the LPF
+identical on all eight, every crossing within its bound, the long
+sessions, line coverage and the netlist smoke test passing. Later commits
+change the documents, the run records and the release script's crossing
+report (each seed judged on its own), not the RTL or its synthesis.
+
+| Clock (MHz) | Target | G8 s1 | G8 s2 | G8 s3 | G8 s4 | G7 s1 | G7 s2 | G7 s3 | G7 s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| book_clk | 93.75 / 78.125 | 105.79 | 102.60 | 100.53 | 102.39 | 88.63 | 86.39 | 85.35 | 88.79 |
+| feed_rxc[0..3], worst | 125 | 169.58 | 150.20 | 175.13 | 158.03 | 143.74 | 142.15 | 140.75 | 148.43 |
+| sram_core_clk | 125 | 143.39 | 144.47 | 145.10 | 143.37 | 125.87 | 135.39 | 134.08 | 128.34 |
+| tx_clk | 125 | 171.20 | 163.64 | 157.18 | 156.27 | 153.94 | 126.65 | 146.26 | 135.06 |
+| usb_clk | 60 | 93.18 | 94.05 | 93.98 | 100.68 | 81.97 | 74.11 | 85.38 | 86.80 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+
+The known issues below stand with the release; the open items are listed
+after the met ones.
 
 ### Met
 
@@ -75,69 +96,69 @@ checkout of 6f1ef6e (runs/016-release-6f1ef6e.md) and closed neither grade.
 |---|---|---|
 | Top-level testbench, short sessions | 38 of 41 pass against the bit-exact reference model with every limit on, and the 3 that fail are listed misses (known issues on sparse refills across ladders and on reused sequence numbers) | `make sim` at df9f838 |
 | Line-rate sparse-book flood, one ladder (review finding A1 and the sparse case) | `sparse_top_removal`: hold and service 6 cycles, main maximum 232.0 ns on grade 8 and 276.8 ns on grade 7; 32 cycles and 6.8 µs before the line-rate refill | `make sim` and `make sim-long` at b135f4c |
-| One-sided SRAM-path flood | longest service 15 book cycles (limit 18), latency maximum 326.6 ns on grade 8 and 378.8 ns on grade 7 (limit 600 ns) | `flood_sram_path`, `flood_sram_path_g7` at b135f4c |
-| Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 391.9 ns (grade 7); recenter holds 64.0 and 76.8 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/009-line-rate-runs.md) | `make sim-long` at b135f4c |
+| Grade 8 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 100.53 to 105.79 MHz against 93.75 MHz (runs/017-release-f679b13.md) | `make release` at f679b13 |
+| Grade 7 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 85.35 to 88.79 MHz against 78.125 MHz, sram_clk 125.87 to 135.39 MHz (runs/017-release-f679b13.md) | `make release` at f679b13 |
+| One-sided SRAM-path flood | longest service 15 book cycles on both grades (limit 18), latency maximum 326.6 ns on grade 8 and 391.6 ns on grade 7 (limit 600 ns) | `flood_sram_path`, `flood_sram_path_g7` at f679b13 |
+| Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 404.3 ns (grade 7); recenter holds 64.0 and 76.8 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/017-release-f679b13.md; rates and high water from runs/009-line-rate-runs.md at b135f4c) | `make sim-long` in `make release` at f679b13 |
 | Recovery after a hole | `skew_60us_hole` (the supported skew): no main message above 600 ns, 762 recovery messages within their bounds | `make sim` at b135f4c |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at df9f838 |
-| Line coverage | 98.1 % of the RTL's lines (3,155 of 3,215) over the short sessions and unit testbenches, gate at 90 % (runs/011-line-coverage.md) | `make coverage` at b135f4c |
-| Netlist smoke test | the netlist of b135f4c passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run (runs/012-netlist-smoke.md) | `make netlist-sim` at 3d10451 |
+| Line coverage | 98.1 % of the RTL's lines (3,177 of 3,237) over the short sessions and unit testbenches, gate at 90 % | `make coverage` in `make release` at f679b13 |
+| Netlist smoke test | the grade-8 netlist passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run | `make netlist-sim` in `make release` at f679b13 |
 | Engine protocol model | 7,274,147 states, no error, 104 s; nine variants without the review's fixes fail | `make model`, `make variants` on the source of 601ca4f |
 | A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 857c6c3 |
-| Unit testbenches | 13 pass | `make units` at b135f4c |
+| Unit testbenches | 15 pass, the SRAM controller with and without grade 7's issue register | `make units` at f679b13 |
 | CI | `.ci/run` in a clean clone passed in 24 min 8 s and 26 min 40 s on a loaded machine | `.ci/run` at 8fb550a and 6e074c2 |
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
-| Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on every finished run of both grades (least slack 2.94 ns at b135f4c) | `make cdc`, `make crossings` |
+| Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at f679b13 |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
 | Engine alone at 125 MHz | 136.43, 137.99 and 132.12 MHz routed on seeds 1 to 3 (doc/units.rst, Section 2.5.1, has the figures of 98653ff) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` at 6f1ef6e |
-| Packing | 60,077 of 83,640 comb cells, 33,969 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O | `make pack` at b135f4c |
-| Grade 8 place and route at 7fc95e8 | every clock met on seeds 1, 2 and 4 (book_clk 104.45, 102.09 and 94.31 MHz against 93.75 MHz) with bitstreams written, seed 3 at 92.03 MHz, receive lines floorplanned only (runs/008-g8-registered-refill-permission.md) | `make pnr SEED=n` of that commit |
-| Grade 7 receive and bridge clocks | the four receive clocks meet 125 MHz on grade 7 with 9 to 39 % to spare on seeds 2 and 3, and usb_clk its 60 MHz (runs/013-both-grades-b135f4c.md) | `make pnr GRADE=7 SEED=n` at b135f4c |
+| Packing | 60,096 of 83,640 comb cells, 34,042 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O on grade 8 (60,113 and 34,098 on grade 7) | place and route in `make release` at f679b13 |
+| Hold | no hold violation on any of the eight runs of the release | `make release` at f679b13 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Grade 8 | every clock met on seed 2 with its bitstream (book_clk 94.26 MHz), but not on the committed seed 1 (87.50 MHz) nor seeds 3 and 4 (93.01, 91.20 MHz), all on the one book reset net (`make release` at 6f1ef6e, runs/016-release-6f1ef6e.md) |
-| Grade 7 | book_clk met on seeds 1, 2 and 4 (83.70, 82.30, 79.11 MHz against 78.125 MHz); sram_clk missed on every routed seed (119.01, 123.92, 121.18 MHz) and tx_clk on seed 2 (116.40 MHz); seed 3 stopped by the time limit; no grade-7 bitstream (`make release` at 6f1ef6e, runs/016-release-6f1ef6e.md) |
+| Grade 7 margins | sram_clk keeps 0.05 ns on seed 1 and tx_clk 0.10 ns on seed 2 (known issues) |
 | Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 (listed misses) |
 | SRAM contention worst case (design review row C2) | not derived; 18 to 19 cycles by the review's case on grade 8 |
 | Hold within one clock | the check is seen to fire only between clocks (known issues) |
-| Release 1.0 | `make release` at 6f1ef6e from a clean checkout: long sessions, coverage, netlist test and grade-8 crossings pass; neither grade closed, grade-7 crossings not judged (seed 3 unrouted) (runs/016-release-6f1ef6e.md) |
 | 26 instruments per segment | not run; the floorplan covers 24 |
 
 ## Known issues
 
-1. **Grade 8 is not closed on the committed seed.** In the release run of
-   6f1ef6e (runs/016-release-6f1ef6e.md) seed 2 met every clock
-   (book_clk 94.26 MHz) and wrote its bitstream; seeds 1, 3 and 4 reached
-   87.50, 93.01 and 91.20 MHz against 93.75 MHz. Every miss starts at the
-   single flip-flop that drives `rst_book` and is mostly routing from it to
-   a far unit (decoder 0's clock enables on seed 1, 10.13 of 11.43 ns).
-   The fix not yet made is a registered copy of the book reset in each
-   unit, kept apart from register merging. Earlier attempts: 7fc95e8 met
-   on seeds 1, 2 and 4 before later changes (runs/008), b135f4c reached
-   86.4 MHz (runs/013), 52a60fc met book_clk on seeds 2 and 4
-   (runs/015).
-2. **Grade 7 is not closed.** In the release run of 6f1ef6e book_clk met
-   78.125 MHz on seeds 1, 2 and 4 (83.70, 82.30, 79.11 MHz), but sram_clk
-   missed on every routed seed (119.01, 123.92, 121.18 MHz) on the SRAM
-   arbiter's grant through `turnaround` and `issue` into the pin
-   registers and on a queue's `rd_take`, and tx_clk missed on seed 2
-   (116.40 MHz) on the packetizer's state into `mac_byte`
-   (runs/016-release-6f1ef6e.md). Seed 3 was stopped after 10,800 s. The
-   grade-7 book clock stays 78.125 MHz. No grade-7 bitstream exists.
-3. **Routing time with the engine floorplan.** With the engines' and
-   decoders' RAMs on fixed sites router1 took 2,471 to 8,599 s on the
-   routed runs of the release of 6f1ef6e, and grade 7 seed 3 did not
-   finish within the release's limit of 10,800 s
-   (runs/016-release-6f1ef6e.md). Router2 diverged on seed 1 of both
-   grades at 52a60fc (runs/015). A region holding the three publish reset
-   cells beside their pins kept two of eight placements of 359cf95 in the
-   static placer's strict legaliser for over twenty minutes (that run was
-   lost with its machine and is not recorded), so 6f1ef6e removed it.
-4. **The design is larger than its estimate.** Packing gives 60,077 (72 %)
-   comb cells at b135f4c against an estimate of 48,900 LUTs. Synthesized
+1. **Grade 7 closes with thin margins on two clocks.** In the release of
+   f679b13 (runs/017-release-f679b13.md) sram_clk reached 125.87 MHz on
+   seed 1, 0.05 ns inside the period, on the SRAM arbiter's read priority
+   and round robin between two queues' grants (7.95 ns, 6.03 ns of it
+   routing), and tx_clk 126.65 MHz on seed 2 on the packetizer's state
+   into `mac_byte` (7.90 ns, 7.02 ns routing). Another seed or a small
+   change elsewhere can move either below its target. Grade 8 keeps at
+   least 7.2 % on book_clk and 14.7 % on sram_clk.
+2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
+   registers each access once between the grant and the pin registers,
+   because the turnaround decision did not reach the I/O cells within
+   one period (8.40 ns on seed 1 of 6f1ef6e, runs/016). Each access takes
+   8 ns longer: `flood_sram_path_g7` reaches 15 book cycles of service and
+   391.6 ns (14 cycles and 378.8 ns before) and `flood_sram_path_long_g7`
+   404.3 ns (391.9 ns before). By the arithmetic of the SRAM timing
+   document, Section 10, a write with its deselects and one read ahead of
+   a message read fit in the 18-cycle service on grade 7 only when the
+   synchronizers are not in their worst alignment; that case was not
+   simulated. The round trip on grade 7 with the register was not
+   measured.
+3. **Routing time and the engine floorplan.** With a copy of the book
+   reset in each unit, router1 took 1,086 to 1,359 s on all eight runs of
+   the release of f679b13, where the single reset net of 6f1ef6e took
+   2,471 to 8,599 s and left one run unfinished after 10,800 s
+   (runs/016). Router2 diverged on seed 1 of both grades at 52a60fc
+   (runs/015). A region holding the three publish reset cells beside
+   their pins kept two of eight placements of 359cf95 in the static
+   placer's strict legaliser for over twenty minutes (that run was lost
+   with its machine and is not recorded), so 6f1ef6e removed it.
+4. **The design is larger than its estimate.** Packing gives 60,096 (72 %)
+   comb cells at f679b13 against an estimate of 48,900 LUTs. Synthesized
    alone, each ladder engine takes 6,035 LUT4, 410 carry cells, 347
    distributed-RAM cells and 3,584 flip-flops (out-of-context synthesis of
    the source of 601ca4f) against 6,500 LUTs, and at d3ed153 the decoder
@@ -285,8 +306,9 @@ checkout of 6f1ef6e (runs/016-release-6f1ef6e.md) and closed neither grade.
     netlist crossing check reads the design after elaboration, so a
     synchronizer that synthesis alters is not seen.
 26. **The engine floorplan covers 24 instruments.** flow/floorplan.py stops
-    on the 26-instrument build, and with it router1 takes about twice as
-    long (a full run takes about an hour).
+    on the 26-instrument build. With it a full run took 25 to 30 minutes
+    in the release of f679b13; before the reset copies router1 took about
+    twice as long with the floorplan as without it.
 27. **Bridge behaviour.** Shadow writes queue behind a waiting `COMMIT`
     (256 deep) and a further write is dropped although it completes with
     status 0. The bridge does not recover command boundaries, so after the
