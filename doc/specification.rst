@@ -284,14 +284,14 @@ The book-clock cycles available per message follow from these rates.
      - 18
      - 6
    * - 7
-     - 78.125 MHz
-     - 20
-     - 21.1
+     - 83.33 MHz
+     - 21.3
+     - 22.5
      - 18
-     - 2
+     - 3.3
 
 The 82 bytes between the messages of two frames take 656 ns, which is 61
-book cycles on grade 8 and 51 on grade 7.
+book cycles on grade 8 and 54 on grade 7.
 
 The publish port carries snapshot records of 200 bytes, seven to a datagram.
 A full publish frame is 1,416 bytes of payload and 66 bytes of headers,
@@ -312,12 +312,20 @@ Sections 1, 3 and 5.
 
 On grade 8 the book clock is 750 MHz / 8 = 93.75 MHz, which gives 24 cycles
 for each 256 ns message inside a datagram. Grade 7 cannot keep that clock,
-so its book clock is derived from the engine's worst case. The engine
-serves a message in at most 18 cycles, and a message can arrive up to 2
-cycles later than its slot in the datagram because of the crossing from
-``rx_clk``. The engine therefore needs 20 cycles in every 256 ns, which is
-78.125 MHz, exactly 625 MHz / 8. The same VCO divided by 5 gives the
-125 MHz ``sram_clk``.
+so its book clock is derived from the engine's worst case and the routed
+design. The engine serves a message in at most 18 cycles, and a message can
+arrive up to 2 cycles later than its slot in the datagram because of the
+crossing from ``rx_clk``. The engine therefore needs at least 20 cycles in
+every 256 ns, 78.125 MHz. Each spare cycle above that shortens the drain of
+a backlog after a hole (Section 12.2), so the grade-7 book clock is the
+highest that the routed design meets among the clocks that a VCO giving the
+125 MHz ``sram_clk`` can divide down to: 625 MHz / 8 = 78.125 MHz,
+750 MHz / 9 = 83.33 MHz and 625 MHz / 7 = 89.29 MHz. With its book clock
+at 78.125 MHz the routed grade-7 design reached 85.35 to 88.79 MHz on four
+seeds (runs/017-release-f679b13.md), short of 89.29 MHz, so the grade-7
+book clock is 83.33 MHz, from the
+same 750 MHz VCO as grade 8, whose divider of 6 gives ``sram_clk``. It
+gives 21.3 cycles for each message inside a datagram.
 
 5 Data Formats
 ==============
@@ -600,7 +608,7 @@ state bound into the testbench for that run only.
 
 Refills from the SRAM therefore install every 14 to 15 book cycles while
 the searches keep ahead. A message interval is 24 book cycles on grade 8
-and 20 on grade 7, so a flood of removals of the best level of one ladder
+and 21.3 on grade 7, so a flood of removals of the best level of one ladder
 keeps the cache at ten entries or more with no command waiting on either
 grade. The search ahead serves only the next refill of the same ladder,
 and no other ladder's search starts while a landing target waits, so
@@ -936,35 +944,35 @@ The budget for the worst-case path, an SRAM read, is listed below.
    * - Line FIFO crossing
      - 4
      - 42.7
-     - 51.2
+     - 48.0
    * - Arbiter and register slice
      - 3
      - 32.0
-     - 38.4
+     - 36.0
    * - Decoder
      - 7
      - 74.7
-     - 89.6
+     - 84.0
    * - Arrival jitter at the engine
      - 2
      - 21.3
-     - 25.6
+     - 24.0
    * - Engine service, SRAM path
      - 18
      - 192.0
-     - 230.4
+     - 216.0
    * - Side-record commit
      - 4
      - 42.7
-     - 51.2
+     - 48.0
    * - Total
      - 38 book
      - 421.3
-     - 502.4
+     - 472.0
    * - Margin to 600 ns
      -
      - 178.7
-     - 97.6
+     - 128.0
 
 12.2 Recovery After a Hole
 --------------------------
@@ -1046,12 +1054,12 @@ The figures for both grades are listed below.
      - 768 ns
      - 661 ns
    * - 7
-     - 78.125 MHz
-     - 230.4 ns
-     - 25.6 ns
-     - 9
-     - 2,304 ns
-     - 1,552 ns
+     - 83.33 MHz
+     - 216.0 ns
+     - 40.0 ns
+     - 5.4
+     - 1,382 ns
+     - 1,071 ns
 
 A skew of 3 µs with a single-line loss releases about ten messages at
 once, and a skew of 60 µs about 222 with full datagrams (60 µs at 3.696
@@ -1072,9 +1080,9 @@ messages' followers above 600 ns when every message takes the SRAM path.
      - 24
      - 146 µs
    * - 7
-     - 14.7 µs
-     - 51
-     - 343 µs
+     - 9.3 µs
+     - 34
+     - 237 µs
 
 Both histograms come from the testbench trace, and the checker computes the
 class as given in "Top-Level Testbench and Files", Section 7. The on-chip

@@ -27,9 +27,11 @@ and keep the enable register in the fabric.
 No fabric path connects ``sram_clk`` and ``sram_capture_clk``. The ODDRX1F
 has constant data inputs, so the relation between the two clocks is fixed by
 the PLL and enters only the pin budget below. Both clocks come from one VCO,
-with divider 6 at 750 MHz on grade 8 and 5 at 625 MHz on grade 7, and the
-phase of ``sram_capture_clk`` is set in steps of 1/8 VCO period (0.167 ns and
-0.2 ns). 45 degrees is 6 steps on grade 8 and 5 steps on grade 7.
+with divider 6 at 750 MHz on both grades, and the phase of
+``sram_capture_clk`` is set in steps of 1/8 VCO period (0.167 ns). 45
+degrees is 6 steps. Grade 7 used a 625 MHz VCO, divider 5 and steps of
+0.2 ns while its book clock was 78.125 MHz; the phase sweeps of Section 7
+for grade 7 were taken on that VCO.
 
 2 Access Timing
 ===============
@@ -521,8 +523,9 @@ registered grant, the address cycle, three cycles to the input registers, the
 write into the response crossing and two synchronizer stages into
 ``book_clk``. The grade 7 figures were measured before the issue register
 of Section 2, which adds one ``sram_clk`` cycle (8.0 ns against a book
-period of 12.8 ns) and so at most one book cycle; the round trip with it
-was not measured. These figures were taken before the deselect was added. With
+period of 12.8 ns then, 12.0 ns at the grade-7 book clock of 83.33 MHz) and
+so at most one book cycle; the round trip with it and at 83.33 MHz was not
+measured. These figures were taken before the deselect was added. With
 no other traffic the deselect leaves them unchanged, because an engine posts
 the write of one command in its last cycle and presents the read of the next
 three book cycles later at the earliest, which is at least 4 ``sram_clk``
@@ -539,7 +542,9 @@ the controller costs at most the next whole number of book cycles above
 8d ns, so the service stays within 18 cycles for d up to 2 on grade 8 and 4
 on grade 7 in the worst alignment, and up to 4 and 6 in the measured one.
 On grade 7 the issue register is one such cycle, which leaves d up to 3 for
-contention in the worst alignment and up to 5 in the measured one.
+contention in the worst alignment and up to 5 in the measured one. These
+grade-7 figures hold for its former book clock of 78.125 MHz and were not
+derived again for 83.33 MHz, where a book cycle is 12.0 ns.
 
 Contention adds one ``sram_clk`` cycle for each access that the arbiter
 takes ahead of the read, and one for each deselect among them. A queue whose
@@ -556,7 +561,9 @@ they fit only when the synchronizers are not in their worst alignment, and
 a write with its deselects alone (d = 3) fits in every alignment. The
 grade-7 flood session ``flood_sram_path_g7`` reached 15 book cycles of
 service and a latency maximum of 391.6 ns with the issue register at
-f679b13, against 14 cycles and 378.8 ns without it at b135f4c. On grade 8 the write with its
+f679b13, against 14 cycles and 378.8 ns without it at b135f4c, both at
+78.125 MHz, and 15 cycles and 367.2 ns with the issue register at
+83.33 MHz (``python3 tb/run_session.py --grade 7 --only flood_sram_path``). On grade 8 the write with its
 deselects (d = 3) fits only when the synchronizers are not in their worst
 alignment, where before the deselect was added the same write cost one
 cycle. The worst case over every alignment and every mix of traffic was not

@@ -184,10 +184,10 @@ book clock.
    * - Table commit at the next item boundary, or an ``sram_clk`` clear at
        the end of the command in service
      - 18 book
-     - 0.23 µs
+     - 0.22 µs
    * - Total, at most
      -
-     - 1.49 µs
+     - 1.48 µs
 
 With no wait the write lands about 0.26 µs after its session time. In
 ``table_reload_live`` the commit's ``OP_CLEAR`` is traced 0.31 µs after the
@@ -241,9 +241,9 @@ response leaves the read without a value, which fails.
 A session runs with the grade-8 clocks unless its options in
 ``tests/cases/sessions.txt`` hold ``LOB_GRADE=7``, or ``tb/run_session.py``
 is given ``--grade 7``. Either sets the ``GRADE`` parameter of ``lob_top``
-in the testbench, so the behavioural PLL gives a book clock of 78.125 MHz
+in the testbench, so the behavioural PLL gives a book clock of 83.33 MHz
 and an ``sram_clk`` of 125 MHz, and the checker converts cycles at
-78.125 MHz. With ``--grade 7`` every run is named with ``_g7`` appended. A
+83.33 MHz. With ``--grade 7`` every run is named with ``_g7`` appended. A
 netlist run keeps the grade it was synthesized for.
 
 Every run fails when the longest hold and service of one command exceeds

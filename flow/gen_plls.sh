@@ -14,11 +14,11 @@ ecppll -n pll_book_g8 -i 25 --clkin_name clk_in \
     --clkout3 125 --phase3 45 --clkout3_name sram_capture_clk \
     --internal_feedback -f "$out/pll_book_g8.v"
 
-# book and SRAM clocks, grade 7: VCO 625 MHz, capture phase 45 degrees,
-# 5 VCO steps
+# book and SRAM clocks, grade 7: VCO 750 MHz as on grade 8, book clock
+# divided by 9, capture phase 45 degrees, 6 VCO steps
 ecppll -n pll_book_g7 -i 25 --clkin_name clk_in \
-    -o 312.5 --clkout0_name vco_tap \
-    --clkout1 78.125 --clkout1_name book_clk \
+    -o 375 --clkout0_name vco_tap \
+    --clkout1 83.3333 --clkout1_name book_clk \
     --clkout2 125 --clkout2_name sram_clk \
     --clkout3 125 --phase3 45 --clkout3_name sram_capture_clk \
     --internal_feedback -f "$out/pll_book_g7.v"

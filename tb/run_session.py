@@ -36,7 +36,7 @@ RATE = re.compile(r"^rate segment (\d) +([\d.]+) M/s sustained, ([\d.]+) M/s in 
 RECENTER = re.compile(r"^recenter hold +(\d+) recenters, max ([\d.]+) ns")
 PORT_EVENTS = ("pub", "badpub", "rsp", "end")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
-BOOK_MHZ = {"7": 78.125, "8": 93.75}
+BOOK_MHZ = {"7": 250.0 / 3.0, "8": 93.75}
 
 
 class SetupError(Exception):

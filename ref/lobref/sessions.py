@@ -12,6 +12,10 @@ from .linerate import linerate_sessions
 CATALOGUE = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "sessions.txt")
 NO_VALUE = False
 
+# A line timeout is waited out at a book clock below both grades' (93.75 and
+# 83.33 MHz), so the wait covers the timeout on either grade.
+TIMEOUT_BOOK_MHZ = 78.125
+
 
 def mixed_traffic(builder, segment, slots, count, heartbeat_share=0.05, refresh_share=0.03):
     rng = builder.rng
@@ -359,7 +363,7 @@ def gap_flood_line_down(b):
     # empty for the line timeout
     start = b.sync() + 5000
     b.clock_start(1, start)
-    b.sync(start + b.line_timeout * 1000.0 / 78.125 + 10000)
+    b.sync(start + b.line_timeout * 1000.0 / TIMEOUT_BOOK_MHZ + 10000)
     flood_with_loss(4, lose_b=True)
     b.flow(segment, refresh_all(b, segment, [0, 1, 6]), size=45, spacing=12000, lose=(1,))
 
@@ -374,7 +378,7 @@ def gap_flood_line_down(b):
     silent = max(b.line_free[1], b.clock[0])
     b.flow(segment, mixed_traffic(b, segment, [1, 6], 30, 0.05, 0.0), size=6, spacing=8000,
            lose=(1,))
-    b.sync(max(b.sync(), silent + b.line_timeout * 1000.0 / 78.125 + 20000))
+    b.sync(max(b.sync(), silent + b.line_timeout * 1000.0 / TIMEOUT_BOOK_MHZ + 20000))
     flood_with_loss(4, lose_b=True)
     b.flow(segment, refresh_all(b, segment, [0, 1, 6]), size=45, spacing=12000)
 

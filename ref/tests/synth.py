@@ -148,7 +148,7 @@ def saved_case(builder, tmp_path_factory, name):
 
 def close_timing_builder():
     """Line B goes quiet after one datagram. With a 1,000-cycle timeout it is
-    down 10.7 us later on grade 8 but 12.8 us later on grade 7. Line A then
+    down 10.7 us later on grade 8 but 12.0 us later on grade 7. Line A then
     loses a datagram that B delivers in between, so the outcome depends on
     the book clock."""
     builder = Builder("close_timeout", 5, {"line_timeout": 1000})

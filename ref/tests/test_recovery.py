@@ -10,7 +10,7 @@ from synth import hole_builder, ideal_trace
 
 NS = 1000
 GRADE8 = 18 * 1e6 / 93.75
-GRADE7 = 18 * 1e6 / 78.125
+GRADE7 = 18 * 1e6 * 3 / 250
 
 
 def messages(*times_ns):
@@ -23,7 +23,7 @@ def flags(entries, service=GRADE8):
 
 def test_service_times():
     assert GRADE8 == pytest.approx(192 * NS)
-    assert GRADE7 == pytest.approx(230.4 * NS)
+    assert GRADE7 == pytest.approx(216 * NS)
 
 
 def test_line_rate_never_queues():
@@ -49,12 +49,15 @@ def test_backlog_of_three_on_grade_8():
 
 
 def test_backlog_of_three_on_grade_7():
-    # 2 spare cycles a message: delays 36 - 2 j cycles of 12.8 ns, so 17
-    # following messages are delayed
+    # 3 1/3 spare cycles a message: following message j is delayed
+    # 2 * 216 - 40 j ns, 392 ns down to 32 ns, so 10 following messages are
+    # delayed and the eleventh, 8 ns ahead of its start, is not
     entries = messages(0, 3000, 1000, 1256, *[3000 + 256 * j for j in range(1, 20)])
-    result = flags(entries, GRADE7)
-    assert result[:4] == [False, False, True, True]
-    assert result[4:] == [True] * 17 + [False] * 2
+    classes = classify(entries, GRADE7)
+    assert [flag for flag, _, _ in classes][:4] == [False, False, True, True]
+    assert [flag for flag, _, _ in classes][4:] == [True] * 10 + [False] * 9
+    delays = [(start - time) / NS for (_, time), (_, start, _) in zip(entries[4:14], classes[4:14])]
+    assert delays == pytest.approx([432 - 40 * j for j in range(1, 11)])
 
 
 def test_gap_releases_the_waiting_messages():

@@ -36,7 +36,7 @@ module clocks_resets #(
   logic tx_locked;
 
 `ifdef LOB_BEHAVIOURAL
-  localparam real BOOK_MULTIPLY = (GRADE == 7) ? 3.125 : 3.75;
+  localparam real BOOK_MULTIPLY = (GRADE == 7) ? 10.0 / 3.0 : 3.75;
 
   pll_behavioural #(
     .MULTIPLY_0 (BOOK_MULTIPLY),

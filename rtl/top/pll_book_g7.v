@@ -6,16 +6,16 @@
 module pll_book_g7
 (
     input clk_in, // 25 MHz, 0 deg
-    output vco_tap, // 312.5 MHz, 0 deg
-    output book_clk, // 78.125 MHz, 0 deg
+    output vco_tap, // 375 MHz, 0 deg
+    output book_clk, // 83.3333 MHz, 0 deg
     output sram_clk, // 125 MHz, 0 deg
     output sram_capture_clk, // 125 MHz, 45 deg
     output locked
 );
 wire clkfb;
 (* FREQUENCY_PIN_CLKI="25" *)
-(* FREQUENCY_PIN_CLKOP="312.5" *)
-(* FREQUENCY_PIN_CLKOS="78.125" *)
+(* FREQUENCY_PIN_CLKOP="375" *)
+(* FREQUENCY_PIN_CLKOS="83.3333" *)
 (* FREQUENCY_PIN_CLKOS2="125" *)
 (* FREQUENCY_PIN_CLKOS3="125" *)
 (* ICP_CURRENT="12" *) (* LPF_RESISTOR="8" *) (* MFG_ENABLE_FILTEROPAMP="1" *) (* MFG_GMCREF_SEL="2" *)
@@ -28,25 +28,25 @@ EHXPLLL #(
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
         .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV(2),
+        .CLKI_DIV(1),
         .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(2),
-        .CLKOP_CPHASE(1),
+        .CLKOP_CPHASE(0),
         .CLKOP_FPHASE(0),
         .CLKOS_ENABLE("ENABLED"),
-        .CLKOS_DIV(8),
-        .CLKOS_CPHASE(1),
+        .CLKOS_DIV(9),
+        .CLKOS_CPHASE(0),
         .CLKOS_FPHASE(0),
         .CLKOS2_ENABLE("ENABLED"),
-        .CLKOS2_DIV(5),
-        .CLKOS2_CPHASE(1),
+        .CLKOS2_DIV(6),
+        .CLKOS2_CPHASE(0),
         .CLKOS2_FPHASE(0),
         .CLKOS3_ENABLE("ENABLED"),
-        .CLKOS3_DIV(5),
-        .CLKOS3_CPHASE(1),
-        .CLKOS3_FPHASE(5),
+        .CLKOS3_DIV(6),
+        .CLKOS3_CPHASE(0),
+        .CLKOS3_FPHASE(6),
         .FEEDBK_PATH("INT_OP"),
-        .CLKFB_DIV(25)
+        .CLKFB_DIV(15)
     ) pll_i (
         .RST(1'b0),
         .STDBY(1'b0),

@@ -202,10 +202,11 @@ after the met ones.
    146.5 µs, and the messages in between are in the recovery histogram
    with their normal latency. A gap marker's entry time is the model's gap
    decision, not a traced event.
-8. **Recovery on grade 7.** By the budget a backlog drains 1,552 ns per
-   waiting message over full datagrams on grade 7 (661 ns on grade 8), so a
-   60 µs hole keeps the messages of the following 343 µs in the recovery
-   histogram (146 µs on grade 8). This reading of "each message" needs the
+8. **Recovery on grade 7.** By the budget a backlog drains 1,071 ns per
+   waiting message over full datagrams on grade 7 at 83.33 MHz (1,552 ns
+   at the former 78.125 MHz, 661 ns on grade 8), so a 60 µs hole keeps the
+   messages of the following 237 µs in the recovery histogram (146 µs on
+   grade 8). This reading of "each message" needs the
    customer's confirmation.
 9. **Skew just beyond the limit.** From 72.3 µs to about 84 µs of skew, B's
    copy of the lost datagram is released while A's FIFO fills, and the
@@ -225,7 +226,7 @@ after the met ones.
     shows the one-line case. The case where neither line shows a backward
     step is reasoned only.
 12. **The on-chip latency registers wrap at 512 book cycles.** The stamp is
-    9 bits, so a latency of 512 cycles or more (5.46 µs on grade 8, 6.55 µs
+    9 bits, so a latency of 512 cycles or more (5.46 µs on grade 8, 6.14 µs
     on grade 7) is counted modulo 512 in `LATENCY_MAX` and the bins
     (`sparse_top_removal` reads 510 where the trace gives 636). The monitor
     counts recovery messages as well, because it cannot tell the classes
@@ -234,7 +235,7 @@ after the met ones.
     is read only in sessions without such resets.
 13. **Register reads left unchecked.** Reads around mid-traffic resets and
     table commits are judged from the trace within a window of 5 µs, which
-    covers the worst placement of 1.49 µs on grade 7 (testbench document,
+    covers the worst placement of 1.48 µs on grade 7 (testbench document,
     Section 5.1). Reads that the generator leaves as `-` because their
     timing variants disagree are not checked.
 14. **Model limits.** The engine model runs at most 3 messages and 2
