@@ -70,17 +70,19 @@ in runs/.
 
 ### Release 1.0
 
-Release 1.0 is commit f679b13. `make release` from a clean checkout of it
-(runs/017-release-f679b13.md) closed both grades on all four seeds, with
-every clock met, no hold violation and a bitstream on each run, the LPF
-identical on all eight, every crossing within its bound, the long
-sessions, line coverage and the netlist smoke test passing. Later commits
-change the documents, the run records and the release script's crossing
-report (each seed judged on its own), not the RTL or its synthesis.
+Release 1.0 is commit 13febd1, with grade 7's book clock at 83.33 MHz.
+`make release` from a clean checkout of it (runs/018-release-13febd1.md)
+closed both grades on all four seeds, with every clock met, no hold
+violation and a bitstream on each run, the LPF identical on all eight,
+every crossing within its bound on each seed, and the long sessions, line
+coverage and the netlist smoke test passing. Later commits change the
+README and the run records only. The release of f679b13, the same design
+with grade 7's PLL at 78.125 MHz, gave the same routed delays
+(runs/017-release-f679b13.md).
 
 | Clock (MHz) | Target | G8 s1 | G8 s2 | G8 s3 | G8 s4 | G7 s1 | G7 s2 | G7 s3 | G7 s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| book_clk | 93.75 / 78.125 | 105.79 | 102.60 | 100.53 | 102.39 | 88.63 | 86.39 | 85.35 | 88.79 |
+| book_clk | 93.75 / 83.33 | 105.79 | 102.60 | 100.53 | 102.39 | 88.63 | 86.39 | 85.35 | 88.79 |
 | feed_rxc[0..3], worst | 125 | 169.58 | 150.20 | 175.13 | 158.03 | 143.74 | 142.15 | 140.75 | 148.43 |
 | sram_core_clk | 125 | 143.39 | 144.47 | 145.10 | 143.37 | 125.87 | 135.39 | 134.08 | 128.34 |
 | tx_clk | 125 | 171.20 | 163.64 | 157.18 | 156.27 | 153.94 | 126.65 | 146.26 | 135.06 |
@@ -95,62 +97,66 @@ after the met ones.
 | Item | Figure | Run |
 |---|---|---|
 | Top-level testbench, short sessions | 38 of 41 pass against the bit-exact reference model with every limit on, and the 3 that fail are listed misses (known issues on sparse refills across ladders and on reused sequence numbers) | `make sim` at df9f838 |
-| Line-rate sparse-book flood, one ladder (review finding A1 and the sparse case) | `sparse_top_removal`: hold and service 6 cycles, main maximum 232.0 ns on grade 8 and 276.8 ns on grade 7; 32 cycles and 6.8 µs before the line-rate refill | `make sim` and `make sim-long` at b135f4c |
-| Grade 8 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 100.53 to 105.79 MHz against 93.75 MHz (runs/017-release-f679b13.md) | `make release` at f679b13 |
-| Grade 7 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 85.35 to 88.79 MHz against 78.125 MHz, sram_clk 125.87 to 135.39 MHz (runs/017-release-f679b13.md) | `make release` at f679b13 |
-| One-sided SRAM-path flood | longest service 15 book cycles on both grades (limit 18), latency maximum 326.6 ns on grade 8 and 391.6 ns on grade 7 (limit 600 ns) | `flood_sram_path`, `flood_sram_path_g7` at f679b13 |
-| Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 404.3 ns (grade 7); recenter holds 64.0 and 76.8 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/017-release-f679b13.md; rates and high water from runs/009-line-rate-runs.md at b135f4c) | `make sim-long` in `make release` at f679b13 |
+| Line-rate sparse-book flood, one ladder (review finding A1 and the sparse case) | `sparse_top_removal`: hold and service 6 cycles, main maximum 232.0 ns on grade 8 (`make sim` at b135f4c) and 260.0 ns on grade 7 (`make sim-long` in `make release` at 13febd1); 32 cycles and 6.8 µs before the line-rate refill | as given |
+| Grade 8 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 100.53 to 105.79 MHz against 93.75 MHz (runs/018-release-13febd1.md) | `make release` at 13febd1 |
+| Grade 7 closed | every clock met with a bitstream on seeds 1 to 4, book_clk 85.35 to 88.79 MHz against 83.33 MHz, sram_clk 125.87 to 135.39 MHz (runs/018-release-13febd1.md) | `make release` at 13febd1 |
+| One-sided SRAM-path flood | longest service 15 book cycles on both grades (limit 18), latency maximum 326.6 ns on grade 8 and 367.2 ns on grade 7 (limit 600 ns) | `flood_sram_path` at f679b13, `flood_sram_path_g7` in `make release` at 13febd1 |
+| Full line-rate runs, 4 ms on both segments, both grades | every long session meets its limits except the listed restart case; rates 3.696 M/s sustained and 3.906 M/s in a datagram on each segment; main maxima 338.6 ns (grade 8) and 380.0 ns (grade 7); recenter holds 64.0 and 72.0 ns, no other ladder held; line FIFO high water 74 entries of 272 (runs/018-release-13febd1.md; rates and high water from runs/009-line-rate-runs.md at b135f4c) | `make sim-long` in `make release` at 13febd1 |
 | Recovery after a hole | `skew_60us_hole` (the supported skew): no main message above 600 ns, 762 recovery messages within their bounds | `make sim` at b135f4c |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `make icarus` at df9f838 |
-| Line coverage | 98.1 % of the RTL's lines (3,177 of 3,237) over the short sessions and unit testbenches, gate at 90 % | `make coverage` in `make release` at f679b13 |
-| Netlist smoke test | the grade-8 netlist passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run | `make netlist-sim` in `make release` at f679b13 |
+| Line coverage | 98.1 % of the RTL's lines (3,177 of 3,237) over the short sessions and unit testbenches, gate at 90 % | `make coverage` in `make release` at 13febd1 |
+| Netlist smoke test | the grade-8 netlist passes `mixed_short` with all 29 published datagrams and 52 register responses equal to the RTL run | `make netlist-sim` in `make release` at 13febd1 |
 | Engine protocol model | 7,274,147 states, no error, 104 s; nine variants without the review's fixes fail | `make model`, `make variants` on the source of 601ca4f |
 | A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
-| Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 857c6c3 |
+| Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 13febd1 |
 | Unit testbenches | 15 pass, the SRAM controller with and without grade 7's issue register | `make units` at f679b13 |
 | CI | `.ci/run` in a clean clone passed in 17 min 34 s while a grade-7 place and route shared the machine | `.ci/run` at 75464ca |
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
-| Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at f679b13 |
+| Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at 13febd1 |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
 | Engine alone at 125 MHz | 136.43, 137.99 and 132.12 MHz routed on seeds 1 to 3 (doc/units.rst, Section 2.5.1, has the figures of 98653ff) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` at 6f1ef6e |
-| Packing | 60,096 of 83,640 comb cells, 34,042 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O on grade 8 (60,113 and 34,098 on grade 7) | place and route in `make release` at f679b13 |
-| Hold | no hold violation on any of the eight runs of the release | `make release` at f679b13 |
+| Packing | 60,096 of 83,640 comb cells, 34,042 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O on grade 8 (60,113 and 34,098 on grade 7) | place and route in `make release` at 13febd1 |
+| Hold | no hold violation on any of the eight runs of the release | `make release` at 13febd1 |
 
 ### Open
 
 | Item | State |
 |---|---|
 | Grade 7 margins | sram_clk keeps 0.05 ns on seed 1 and tx_clk 0.10 ns on seed 2 (known issues) |
-| Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 (listed misses) |
+| Sparse refills across ladders (design review row C6) | `sparse_two_ladders` and `sparse_three_ladders` reach 19 and 49 cycles of hold and service on grade 8 and 22 and 51 on grade 7 (listed misses) |
 | SRAM contention worst case (design review row C2) | not derived; 18 to 19 cycles by the review's case on grade 8 |
 | Hold within one clock | the check is seen to fire only between clocks (known issues) |
 | 26 instruments per segment | not run; the floorplan covers 24 |
 
 ## Known issues
 
-1. **Grade 7 closes with thin margins on two clocks.** In the release of
-   f679b13 (runs/017-release-f679b13.md) sram_clk reached 125.87 MHz on
+1. **Grade 7 closes with thin margins.** In the releases of f679b13 and
+   13febd1 (runs/017, runs/018), which routed alike, sram_clk reached 125.87 MHz on
    seed 1, 0.05 ns inside the period, on the SRAM arbiter's read priority
    and round robin between two queues' grants (7.95 ns, 6.03 ns of it
    routing), and tx_clk 126.65 MHz on seed 2 on the packetizer's state
-   into `mac_byte` (7.90 ns, 7.02 ns routing). Another seed or a small
-   change elsewhere can move either below its target. Grade 8 keeps at
-   least 7.2 % on book_clk and 14.7 % on sram_clk.
+   into `mac_byte` (7.90 ns, 7.02 ns routing), and book_clk keeps 2.4 %
+   above 83.33 MHz on seed 3 (85.35 MHz, the publish FIFO's synchronized
+   read pointer into the reader's `dirty` flags, 11.72 ns). Another seed
+   or a small change elsewhere can move any of them below its target.
+   Grade 8 keeps at least 7.2 % on book_clk and 14.7 % on sram_clk.
 2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
    registers each access once between the grant and the pin registers,
    because the turnaround decision did not reach the I/O cells within
    one period (8.40 ns on seed 1 of 6f1ef6e, runs/016). Each access takes
-   8 ns longer: `flood_sram_path_g7` reaches 15 book cycles of service and
-   391.6 ns (14 cycles and 378.8 ns before) and `flood_sram_path_long_g7`
-   404.3 ns (391.9 ns before). By the arithmetic of the SRAM timing
-   document, Section 10, a write with its deselects and one read ahead of
-   a message read fit in the 18-cycle service on grade 7 only when the
+   8 ns longer: at 78.125 MHz `flood_sram_path_g7` reached 15 book cycles
+   of service and 391.6 ns (14 cycles and 378.8 ns before) and
+   `flood_sram_path_long_g7` 404.3 ns (391.9 ns before); at 83.33 MHz they
+   reach 15 cycles and 367.2 ns, and 16 cycles and 380.0 ns
+   (runs/018). By the arithmetic of the SRAM timing document, Section 10,
+   done for 78.125 MHz, a write with its deselects and one read ahead of a
+   message read fit in the 18-cycle service on grade 7 only when the
    synchronizers are not in their worst alignment; that case was not
-   simulated. The round trip on grade 7 with the register was not
-   measured.
+   simulated, and the arithmetic was not redone for 83.33 MHz. The round
+   trip on grade 7 with the register was not measured.
 3. **Routing time and the engine floorplan.** With a copy of the book
-   reset in each unit, router1 took 1,086 to 1,359 s on all eight runs of
-   the release of f679b13, where the single reset net of 6f1ef6e took
+   reset in each unit, router1 took 1,086 to 1,373 s on all eight runs of
+   the releases of f679b13 and 13febd1, where the single reset net of 6f1ef6e took
    2,471 to 8,599 s and left one run unfinished after 10,800 s
    (runs/016). Router2 diverged on seed 1 of both grades at 52a60fc
    (runs/015). A region holding the three publish reset cells beside
@@ -176,9 +182,11 @@ after the met ones.
    when the removals alternate between sparse ladders of one engine every
    refill takes the whole sequence of specification Section 7.4.
    `sparse_two_ladders` reaches 19 cycles of hold and service on grade 8
-   and `sparse_three_ladders` 49, with 58 messages above 600 ns (686.4 ns)
-   on grade 8 and 731 (4.4 µs) on grade 7. Both are listed misses, with
-   their `_g7` entries. The fix needs a second ladder's refill overlapped
+   and 22 on grade 7 (no main message above 600 ns on grade 7, maximum
+   445.3 ns), and `sparse_three_ladders` 49 and 51, with 58 messages above
+   600 ns (686.4 ns) on grade 8 and 438 (1,389.8 ns) on grade 7 at
+   83.33 MHz (runs/018). Both are listed misses, with their `_g7`
+   entries. The fix needs a second ladder's refill overlapped
    with the landing target's SRAM read. The window loader fills one tick
    every (round trip + 6) / 4 cycles, about 30 µs for a full window at a
    16-cycle round trip (specification Section 7.2), and those levels take
