@@ -110,7 +110,7 @@ after the met ones.
 | A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 13febd1 |
 | Unit testbenches | 15 pass, the SRAM controller with and without grade 7's issue register | `make units` at f679b13 |
-| CI | `.ci/run` in a clean clone passed in 17 min 34 s while a grade-7 place and route shared the machine | `.ci/run` at 75464ca |
+| CI | `.ci/run` in a clean clone passed in 15 min 36 s on an otherwise idle machine, and in 17 min 34 s at 75464ca with place and route beside it | `.ci/run` at d90a769 |
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
 | Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at 13febd1 |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
@@ -338,8 +338,8 @@ after the met ones.
     `make release`, not in CI. Line coverage (`make coverage`, about 8
     minutes) is not in CI either.
 31. **Not run:** the 26-instrument build.
-32. **CI time.** `.ci/run` in a clean clone took 17 min 34 s at 75464ca
-    with four place-and-route runs beside it, and 24 to 27 minutes at
-    8fb550a and 6e074c2 on a more loaded machine, above the twenty minutes
-    aimed at. The planted faults take about 5 minutes and the sessions
-    about 4.
+32. **CI time.** `.ci/run` in a clean clone took 15 min 36 s at d90a769
+    on an otherwise idle machine and 17 min 34 s at 75464ca with four
+    place-and-route runs beside it, within the twenty minutes aimed at; it
+    took 24 to 27 minutes at 8fb550a and 6e074c2 on a more loaded machine.
+    The planted faults take about 5 minutes and the sessions about 4.
