@@ -325,7 +325,9 @@ at 78.125 MHz the routed grade-7 design reached 85.35 to 88.79 MHz on four
 seeds (runs/017-release-f679b13.md), short of 89.29 MHz, so the grade-7
 book clock is 83.33 MHz, from the
 same 750 MHz VCO as grade 8, whose divider of 6 gives ``sram_clk``. It
-gives 21.3 cycles for each message inside a datagram.
+gives 21.3 cycles for each message inside a datagram. Routed at 83.33 MHz,
+the grade-7 design met every clock on the same four seeds with the same
+delays (runs/018-release-13febd1.md).
 
 5 Data Formats
 ==============

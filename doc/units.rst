@@ -315,6 +315,11 @@ summary, and they are the same for every seed.
    * - Fmax after routing, seeds 1, 2 and 3
      - 138.2, 133.2 and 137.8 MHz
 
+The same command on the source of 490c2e1, whose engine RTL is that of
+6f1ef6e, gave 6,059 LUT4, 405 CCU2C, 347 TRELLIS_DPR16X4, 3,631 TRELLIS_FF,
+30 DP16KD and 9,161 TRELLIS_COMB after packing, and 136.43, 137.99 and
+132.12 MHz after routing on seeds 1, 2 and 3.
+
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
 16-word RAM for ladders 0 to 15 and a half-used one for ladders 16 to 23.

@@ -76,7 +76,7 @@ closed both grades on all four seeds, with every clock met, no hold
 violation and a bitstream on each run, the LPF identical on all eight,
 every crossing within its bound on each seed, and the long sessions, line
 coverage and the netlist smoke test passing. Later commits change the
-README and the run records only. The release of f679b13, the same design
+README, the run records and the wording of the documents only. The release of f679b13, the same design
 with grade 7's PLL at 78.125 MHz, gave the same routed delays
 (runs/017-release-f679b13.md).
 
@@ -114,7 +114,7 @@ after the met ones.
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
 | Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at 13febd1 |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, regenerated and compared in CI | `make pins-check` |
-| Engine alone at 125 MHz | 136.43, 137.99 and 132.12 MHz routed on seeds 1 to 3 (doc/units.rst, Section 2.5.1, has the figures of 98653ff) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` at 6f1ef6e |
+| Engine alone at 125 MHz | 136.43, 137.99 and 132.12 MHz routed on seeds 1 to 3 (doc/units.rst, Section 2.5.1) | `make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"` at 490c2e1 |
 | Packing | 60,096 of 83,640 comb cells, 34,042 flip-flops, 163 of 208 EBRs, 8 multipliers, 121 I/O on grade 8 (60,113 and 34,098 on grade 7) | place and route in `make release` at 13febd1 |
 | Hold | no hold violation on any of the eight runs of the release | `make release` at 13febd1 |
 
