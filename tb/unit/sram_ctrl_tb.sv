@@ -5,7 +5,10 @@
 module sram_ctrl_tb #(
   // set for the controller of grade 7, which registers each access on its
   // way to the pins
-  parameter bit ISSUE_REGISTER = 1'b0
+  parameter bit ISSUE_REGISTER = 1'b0,
+  // half the book_clk period in ps: 5333.333 for 93.75 MHz (grade 8), 6000
+  // for 83.33 MHz (grade 7)
+  parameter real BOOK_HALF_PS = 5333.333
 );
   timeunit 1ps;
   timeprecision 1fs;
@@ -23,8 +26,8 @@ module sram_ctrl_tb #(
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  // book_clk at 93.75 MHz, sram_clk at 125 MHz and its capture clock at
-  // 67.5 degrees, as the book PLL makes them on grade 8
+  // book_clk at 93.75 MHz or 83.33 MHz, sram_clk at 125 MHz and its
+  // capture clock at 45 degrees (1.0 ns), as the book PLL makes them
   logic book_clk = 1'b0;
   logic sram_clk = 1'b0;
   logic sram_capture_clk = 1'b0;
@@ -39,10 +42,10 @@ module sram_ctrl_tb #(
     rst_sram = 1'b1;
   end
 
-  always #5333.333 book_clk = ~book_clk;
+  always #(BOOK_HALF_PS) book_clk = ~book_clk;
   always #4000 sram_clk = ~sram_clk;
   initial begin
-    #1500;
+    #1000;
     forever #4000 sram_capture_clk = ~sram_capture_clk;
   end
 
@@ -480,6 +483,7 @@ module sram_ctrl_tb #(
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
     void'($urandom(seed));
     $display("NOTE: seed %0d", seed);
+    $display("NOTE: book_clk half period %0.3f ps, issue register %0d", BOOK_HALF_PS, ISSUE_REGISTER);
     for (int e = 0; e < 4; e++) next_tag[e] = 16'(e * 16'h1000);
     forget();
     clear_counts();
