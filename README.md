@@ -111,7 +111,7 @@ after the met ones.
 | Engine protocol model | 7,274,147 states, no error, 104 s; nine variants without the review's fixes fail | `make model`, `make variants` on the source of 601ca4f |
 | A/B arbiter model | 7,741,377 states, no error, 61 s; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 133 pass, with hand-worked cases | `make reftest` at 13febd1 |
-| Unit testbenches | 15 pass, the SRAM controller without grade 7's issue register at grade 8's book clock and with it at grade 7's, both with the 45 degree capture clock | `make units` at the commit after d233c33 |
+| Unit testbenches | 15 pass, the SRAM controller without grade 7's issue register at grade 8's book clock and with it at grade 7's, both with the 45 degree capture clock | `make units` at 36a590d |
 | CI | `.ci/run` in a clean clone passed in 15 min 36 s on an otherwise idle machine, and in 17 min 34 s at 75464ca with place and route beside it | `.ci/run` at d90a769 |
 | Planted faults | 14 of 14 live faults caught, 3 listed as equivalent, over the receive side, the skid buffer, the engine, refill, window, loader, arbiter, decoder, SRAM controller, record store and reader | `make mutants` at df9f838 |
 | Clock crossings | every register fed from another clock is listed (2,332 arcs); every routed clock pair within one period of the faster clock on all four seeds of both grades (least slack 4.02 ns on grade 8 and 3.55 ns on grade 7, usb_clk to rx_clk[0]) | `make cdc`, `make crossings` in `make release` at 13febd1 |
