@@ -120,9 +120,21 @@ The commit of an ``OP_CLEAR`` carries the applied sequence number, which is
 also the number of the message before it, and it stays with its own
 command.
 
-A message's latency runs from its first ``msg`` line to the commit of its
-own command, or to the end of that command when the message changed no
-record. Commits of ``OP_CLEAR`` are never measured, in either histogram.
+A message's latency runs from the ``msg`` line of the copy that the
+reference model forwards to the commit of its own command, or to the end of
+that command when the message changed no record. Commits of ``OP_CLEAR``
+are never measured, in either histogram.
+
+The copy is found by its line and by its restart epoch on that line, the
+number of backward steps of the line's sequence numbers before it. The
+epoch is counted alike on the model's received copies and on the trace's
+``msg`` lines, so a number that comes back after a restart, or a copy that
+a held line delivers and the arbiter drops, is never taken for the message.
+A copy of the other line up to 100 ns earlier is taken instead, because the
+two line crossings can reorder copies that close. A model copy traced after
+the end of the command cannot be the one the design applied. The model has
+then cut a frame at a receive clock stop or reset that the design kept, and
+the last copy of the other line before the end is taken.
 
 The engine's time for a command is its ``cycles`` plus the cycles of every
 ``hold`` line of that engine after the previous command and at or before
@@ -258,7 +270,8 @@ without a skew gap of the model (Section 7.2).
 
 The checker places every timed message in the main or the recovery
 histogram by the budget queue of the specification, Section 12.2. An item
-enters that queue at its first ``msg`` line, and a gap marker at the time
+enters that queue at the ``msg`` line of its forwarded copy (Section 4),
+and a gap marker at the time
 the model declares the gap, taken against the next message's ``msg`` line
 so that the model's and the trace's MAC times agree. The queue serves one
 item every 18 cycles of the book clock given to the checker

@@ -6,6 +6,7 @@ import sys
 from bisect import bisect_left, bisect_right
 
 from . import formats as F
+from .arbiter import MESSAGE
 from .figures import (FIFO_LIMIT, RecenterHolds, fifo_failures, fifo_high_water,
                       segment_rates)
 from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, SERVICE_CYCLES, Insert, Model)
@@ -14,7 +15,7 @@ from .session import InputError, parse_session, parse_trace
 
 CHECK_MARGIN_NS = 1000.0
 RESET_CLEAR_WINDOW_NS = 200000.0
-MSG_WINDOW_NS = 400000.0
+TIE_SPREAD_PS = 100000.0
 RESPONSE_LIMIT_NS = 50000.0
 HISTOGRAM_BIN_NS = 10
 LATENCY_LIMIT_NS = 600
@@ -143,6 +144,62 @@ def classify(entries, service_ps):
         free = start + service_ps
         previous = flag
     return classes
+
+
+# ============================================================================
+# Forwarded copies
+# ============================================================================
+
+def restart_epochs(numbers):
+    """Restart epoch of each message of one line in arrival order, the count
+    of backward steps of the line's sequence numbers before it."""
+    epochs = []
+    epoch = 0
+    previous = None
+    for seq in numbers:
+        if previous is not None and seq < previous:
+            epoch += 1
+        epochs.append(epoch)
+        previous = seq
+    return epochs
+
+
+def forwarded_copies(model, msgs):
+    """Index of the traced copies by line, number and restart epoch, and
+    the epoch of every copy that the model received."""
+    by_line = [[] for _ in range(4)]
+    for line, seq, time in msgs:
+        by_line[line].append((time, seq))
+    traced = {}
+    numbers = {}
+    for line, copies in enumerate(by_line):
+        copies.sort()
+        for (time, seq), epoch in zip(copies, restart_epochs([seq for _, seq in copies])):
+            traced.setdefault((line, seq, epoch), time)
+            numbers.setdefault((line, seq), []).append(time)
+    epochs = {}
+    for line, entries in enumerate(model.received.entries):
+        messages = [entry for entry in entries if entry.kind == MESSAGE]
+        for entry, epoch in zip(messages, restart_epochs([entry.seq for entry in messages])):
+            epochs[(line, entry.seq, entry.mac)] = epoch
+    return traced, numbers, epochs
+
+
+def forwarded_time(item, end, copies):
+    """Time of the copy that the model forwarded, or None. A copy traced
+    after the command's end cannot be the design's. The model then cut a
+    frame at a receive clock stop or reset that the design kept, and the
+    other line's last copy before the end is taken instead."""
+    traced, numbers, epochs = copies
+    other = numbers.get((item.line ^ 1, item.seq), [])
+    time = traced.get((item.line, item.seq, epochs.get((item.line, item.seq, item.mac))))
+    if time is None or time > end:
+        earlier = [when for when in other if when <= end]
+        return earlier[-1] if earlier else None
+
+    # the crossings can reorder copies that close
+    close = [when for when in other if time - TIE_SPREAD_PS <= when < time]
+    return min(close + [time])
 
 
 # ============================================================================
@@ -438,12 +495,7 @@ class Checker:
 
     def latency(self):
         model, trace, result = self.model, self.trace, self.result
-        msg_times = [{}, {}]
-        for line, seq, time in trace.msgs:
-            msg_times[line // 2].setdefault(seq, []).append(time)
-        for table in msg_times:
-            for times in table.values():
-                times.sort()
+        copies = forwarded_copies(model, trace.msgs)
         self.service_max = [max((cmd[5] for cmd in trace.cmds if cmd[0] == engine), default=0)
                             for engine in range(4)]
         main, recovery = {}, {}
@@ -455,12 +507,11 @@ class Checker:
         self.recovery_over = 0
         self.slow_recovery = []
         self.backlogs = []
-        window = MSG_WINDOW_NS * 1000.0
         for segment in range(2):
             items = model.items[segment]
             decoded = model.decoded[segment]
             alignments = self.alignments[2 * segment:2 * segment + 2]
-            entries, positions = self.stream_entries(segment, msg_times[segment], window)
+            entries, positions = self.stream_entries(segment, copies)
             classes = classify(entries, SERVICE_CYCLES * self.period_ps)
             self.backlogs += self.drains(segment, entries, positions, classes)
             flags = {index: classes[number][0] for number, index in enumerate(positions)
@@ -476,7 +527,7 @@ class Checker:
                 cmd = alignments[side].matched.get(index)
                 if cmd is None:
                     continue
-                first = self.msg_time(msg_times[segment], item.seq, cmd[6], window)
+                first = forwarded_time(item, cmd[6], copies)
                 if first is None:
                     missing += 1
                     continue
@@ -521,7 +572,7 @@ class Checker:
         for text in fifo_failures(self.trace, self.fifo_levels, full):
             self.result.fail(text)
 
-    def stream_entries(self, segment, msg_times, window):
+    def stream_entries(self, segment, copies):
         """The segment stream as the queue sees it: each item with the time it
         entered, in picoseconds of the trace, and the table commits between."""
         items = self.model.items[segment]
@@ -535,7 +586,7 @@ class Checker:
                 continue
             cmd = alignments[0].matched.get(index) or alignments[1].matched.get(index)
             if cmd is not None:
-                times[index] = self.msg_time(msg_times, item.seq, cmd[6], window)
+                times[index] = forwarded_time(item, cmd[6], copies)
 
         # A gap marker enters when the model declares the gap, taken against
         # the next message so that the model's and the trace's MAC times agree.
@@ -609,16 +660,6 @@ class Checker:
             backlogs.append((segment, first / 1e6, waited, design, budget))
             number = last
         return backlogs
-
-    @staticmethod
-    def msg_time(table, seq, before, window):
-        times = table.get(seq)
-        if not times:
-            return None
-        at = bisect_left(times, before - window)
-        if at < len(times) and times[at] <= before:
-            return times[at]
-        return None
 
     # ------------------------------------------------------------------------
     # Register responses

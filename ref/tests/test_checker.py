@@ -12,7 +12,7 @@ from lobref.check import main as check_main
 from lobref.generate import Builder
 from lobref.session import parse_session, parse_trace
 from lobref.sessions import mixed_traffic
-from synth import close_timing_builder, ideal_trace
+from synth import close_timing_builder, ideal_trace, saved_case
 
 
 @pytest.fixture(scope="module")
@@ -329,3 +329,47 @@ def test_one_slow_main_message_fails(case):
     assert code == 1
     assert lines[-1].endswith(" passed, 1 failed")
     assert any("1 messages above 600 ns in the main histogram" in line for line in lines)
+
+
+# ============================================================================
+# Numbers reused after a restart
+# ============================================================================
+
+@pytest.fixture(scope="module")
+def restart_case(tmp_path_factory):
+    # Line B runs 40 us late, and the restart at 1 reuses every number of
+    # the old numbering well inside the time a copy can wait.
+    builder = Builder("restart", 17)
+    builder.skew[0] = 40000
+    builder.flow(0, builder.warmup(0, [0, 6]), size=45, spacing=5000)
+    builder.flow(0, mixed_traffic(builder, 0, [0, 6], 270), size=45)
+    builder.seq[0] = 1
+    builder.flow(0, mixed_traffic(builder, 0, [0, 6], 270), size=45)
+    builder.flow(1, builder.warmup(1, [2]), size=45, spacing=5000)
+    return saved_case(builder, tmp_path_factory, "restart")
+
+
+def last_commit_seq(trace, engine):
+    commits = [line.split() for line in trace.splitlines() if line.startswith("commit %d " % engine)]
+    return int(commits[-1][3])
+
+
+def test_reused_number_timed_from_its_own_copy(restart_case):
+    session = parse_session(restart_case[1].read_text())
+    checker = Checker(session, parse_trace(restart_case[2]), 24, 93.75)
+    result = checker.run()
+    assert checker.model.arbiters[0].counts["resequences"]
+    assert result.failed == 0
+    assert checker.latency_max[0] < 600 and checker.latency_count[1] == 0
+
+
+def test_late_reused_number_fails(restart_case):
+    trace = restart_case[2]
+    seq = last_commit_seq(trace, 0)
+    copies = [line for line in trace.splitlines() if line.startswith("msg 0 %d " % seq)]
+    assert len(copies) == 2
+    code, lines = run(restart_case, delay_command(trace, 0, 250000), "late_reused")
+    assert code == 1
+    assert lines[-1].endswith(" passed, 1 failed")
+    assert any("1 messages above 600 ns in the main histogram, segment 0 seq %d " % seq in line
+               for line in lines)
