@@ -21,6 +21,10 @@ HISTOGRAM_BIN_NS = 10
 LATENCY_LIMIT_NS = 600
 CUT_FRAME_NS = 2000.0
 
+# LATENCY_MAX is compared in full, in book cycles, and saturates at the top
+# of this width. It must follow the register map's width of the field.
+LATENCY_MAX_BITS = 32
+
 
 class Unusable(Exception):
     pass
@@ -753,6 +757,10 @@ class Checker:
             low = sum(1 for time in commits if time < access.time * 1000.0)
             high = sum(1 for time in commits if time <= response_ps)
             return low & 0xFFFFFFFF, high & 0xFFFFFFFF
+        if access.address == F.REG_LATENCY_MAX:
+            span = self.monitor.span(access.address, access.time, response_ps)
+            top = (1 << LATENCY_MAX_BITS) - 1
+            return None if span is None else (min(span[0], top), min(span[1], top))
         if is_monitor_register(access.address):
             return self.monitor.span(access.address, access.time, response_ps)
         value = self.model.register(access.address, access.time)

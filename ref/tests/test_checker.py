@@ -373,3 +373,15 @@ def test_late_reused_number_fails(restart_case):
     assert lines[-1].endswith(" passed, 1 failed")
     assert any("1 messages above 600 ns in the main histogram, segment 0 seq %d " % seq in line
                for line in lines)
+
+
+def test_latency_max_saturates_at_its_width(case, monkeypatch):
+    session = parse_session(case[1].read_text())
+    checker = Checker(session, parse_trace(case[2]), 24, 93.75)
+    checker.run()
+    monkeypatch.setattr(checker.monitor, "span", lambda address, time, response: (1818, 1818))
+    access = next(access for access in session.accesses if access.address == F.REG_LATENCY_COUNT)
+    access.address = F.REG_LATENCY_MAX
+    assert checker.traced_value(access, 0) == (1818, 1818)
+    monkeypatch.setattr("lobref.check.LATENCY_MAX_BITS", 10)
+    assert checker.traced_value(access, 0) == (1023, 1023)
