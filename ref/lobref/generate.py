@@ -179,8 +179,10 @@ class Builder:
                         (tx + F.TX_SRC_IP, 0x0A000002), (tx + F.TX_DST_IP, 0xEF000042),
                         (tx + F.TX_PORTS, (21000 << 16) | 21000)]
         disabled = self.options.get("disable", "")
+        full = [int(text) for text in str(self.options.get("full_ladders", "")).split("/") if text]
         for segment in range(2):
-            for slots, tick_size, length in SLOT_BLOCKS:
+            blocks = ((range(self.slots), 1, F.TICKS),) if segment in full else SLOT_BLOCKS
+            for slots, tick_size, length in blocks:
                 for slot in slots:
                     if slot >= self.slots:
                         continue

@@ -7,7 +7,8 @@ import os
 from . import formats as F
 from .cases import arbiter_sessions, engine_sessions
 from .generate import Builder, GeneratorError, heartbeat, ladder, random_update
-from .linerate import linerate_sessions
+from .linerate import (BID, FULL_FRAME_NS, SETTLE_NS, linerate_sessions, monitor_reads,
+                       sparse_rounds)
 
 CATALOGUE = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "sessions.txt")
 NO_VALUE = False
@@ -705,6 +706,64 @@ def short_backward_jump(b):
 
 
 # ============================================================================
+# Sparse ladders of a whole engine
+# ============================================================================
+
+def sparse_engine(b, segment, slots, rounds=None, count=None):
+    """Sparse bid ladders on the given slots, their best levels removed in
+    turn."""
+    b.skew[segment] = 1200
+    instruments = [b.instrument(segment, slot) for slot in slots]
+    anchors = []
+    asks = []
+    for instrument in instruments:
+        anchors += instrument.refresh(BID, [(4000, 1000)])
+        asks += instrument.refresh(1 - BID, ladder(4001, 1, 4, 1, rng=b.rng))
+    for messages in (anchors, asks):
+        b.flow(segment, messages, size=45, spacing=14000)
+        b.wait(segment, SETTLE_NS)
+
+    lists = [sparse_rounds(instrument, rounds=rounds, count=count) for instrument in instruments]
+    turns = []
+    for index in range(max(len(entries) for entries in lists)):
+        turns += [entries[index] for entries in lists if index < len(entries)]
+    return turns
+
+
+def sparse_ladders_of_engine(b):
+    # Every ladder of the bid engine of segment 0. The table gives each slot
+    # a full ladder, because a ladder of fewer than 384 ticks keeps every
+    # level below its best inside its window and never refills from the SRAM.
+    slots = range(int(b.options.get("ladders", b.slots)))
+    b.flow(0, sparse_engine(b, 0, slots, rounds=int(b.options.get("rounds", 1))))
+    monitor_reads(b)
+
+
+def sparse_ladders_long(b):
+    # Both segments at line rate for the run's duration, cut where it ends.
+    duration_ns = float(b.options.get("duration_us", 4000)) * 1000.0
+    count = int(duration_ns * 45 / FULL_FRAME_NS)
+    slots = range(int(b.options.get("ladders", b.slots)))
+    flows = [sparse_engine(b, segment, slots, count=count // len(slots) + 1)[:count]
+             for segment in (0, 1)]
+    b.sync()
+    for segment in (0, 1):
+        b.flow(segment, flows[segment])
+    monitor_reads(b)
+
+
+# ============================================================================
+# Latency read-back past the stamp width
+# ============================================================================
+
+def latency_readback_wrap(b):
+    # Line B 20 us late and a datagram lost on line A, so the messages that
+    # wait behind the hole commit about 1,800 book cycles after their stamp.
+    skew_hole(b, 20000, 8)
+    monitor_reads(b)
+
+
+# ============================================================================
 # Catalogue
 # ============================================================================
 
@@ -734,13 +793,19 @@ SESSIONS = {
     "bad_messages": (bad_messages, {"disable": "1.23"}),
     "regbus_dead_clock": (regbus_dead_clock, {}),
     "resets_each_domain": (resets_each_domain, {}),
+    "sparse_all_ladders": (sparse_ladders_of_engine, {"full_ladders": "0"}),
+    "sparse_two_ladders_long": (sparse_ladders_long, {"ladders": 2, "duration_us": 4000}),
+    "sparse_three_ladders_long": (sparse_ladders_long, {"ladders": 3, "duration_us": 4000}),
+    "sparse_all_ladders_long": (sparse_ladders_long, {"full_ladders": "0/1", "duration_us": 4000}),
+    "latency_readback_wrap": (latency_readback_wrap, {}),
 }
 SESSIONS.update(engine_sessions())
 SESSIONS.update(arbiter_sessions())
 SESSIONS.update(linerate_sessions())
 SESSIONS["flood_sram_path_g7"] = SESSIONS["flood_sram_path"]
 for name in ("flood_sram_path_long", "mixed_long", "arbiter_no_resequence", "arbiter_no_latch",
-             "arbiter_no_hold"):
+             "arbiter_no_hold", "sparse_all_ladders", "sparse_two_ladders_long",
+             "sparse_three_ladders_long", "sparse_all_ladders_long"):
     SESSIONS[name + "_g7"] = SESSIONS[name]
 
 
