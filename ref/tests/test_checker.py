@@ -385,3 +385,14 @@ def test_latency_max_saturates_at_its_width(case, monkeypatch):
     assert checker.traced_value(access, 0) == (1818, 1818)
     monkeypatch.setattr("lobref.check.LATENCY_MAX_BITS", 10)
     assert checker.traced_value(access, 0) == (1023, 1023)
+
+
+def test_message_without_a_copy_before_its_command_fails(case):
+    # Line B runs 700 ns late, so once line A's copy is gone no copy of the
+    # message precedes its command.
+    lines = case[2].splitlines()
+    number = next(number for number, line in enumerate(lines) if line.startswith("msg 0 "))
+    del lines[number]
+    code, out = run(case, "\n".join(lines) + "\n", "no_copy")
+    assert code == 1
+    assert any("1 forwarded messages have no msg line to time them from" in line for line in out)
