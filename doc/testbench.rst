@@ -275,12 +275,11 @@ without a skew gap of the model (Section 7.2).
 The checker places every timed message in the main or the recovery
 histogram by the budget queue of the specification, Section 12.2. An item
 enters that queue at the ``msg`` line of its forwarded copy (Section 4),
-and a gap marker at the time
-the model declares the gap, taken against the next message's ``msg`` line
-so that the model's and the trace's MAC times agree. The queue serves one
-item every 18 cycles of the book clock given to the checker
-(``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play no part in
-the class.
+and a gap marker at the time the model declares the gap, taken against the
+next message's ``msg`` line so that the model's and the trace's MAC times
+agree. The queue serves one item every 18 cycles of the book clock given to
+the checker (``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play
+no part in the class.
 
 A message of the main histogram above 600 ns is a failure of the run, on
 every session, and so is a message of the recovery histogram above 600 ns
