@@ -120,9 +120,21 @@ The commit of an ``OP_CLEAR`` carries the applied sequence number, which is
 also the number of the message before it, and it stays with its own
 command.
 
-A message's latency runs from its first ``msg`` line to the commit of its
-own command, or to the end of that command when the message changed no
-record. Commits of ``OP_CLEAR`` are never measured, in either histogram.
+A message's latency runs from the ``msg`` line of the copy that the
+reference model forwards to the commit of its own command, or to the end of
+that command when the message changed no record. Commits of ``OP_CLEAR``
+are never measured, in either histogram.
+
+The copy is found by its line and by its restart epoch on that line, the
+number of backward steps of the line's sequence numbers before it. The
+epoch is counted alike on the model's received copies and on the trace's
+``msg`` lines, so a number that comes back after a restart, or a copy that
+a held line delivers and the arbiter drops, is never taken for the message.
+A copy of the other line up to 100 ns earlier is taken instead, because the
+two line crossings can reorder copies that close. A model copy traced after
+the end of the command cannot be the one the design applied. The model has
+then cut a frame at a receive clock stop or reset that the design kept, and
+the last copy of the other line before the end is taken.
 
 The engine's time for a command is its ``cycles`` plus the cycles of every
 ``hold`` line of that engine after the previous command and at or before
@@ -226,7 +238,11 @@ skewed by more than the crossing jitter and no line reset flushes a copy.
 
 Bin n counts the samples of n cycles, and bin 63 every sample of 63 cycles
 or more. The counts are compared with the specification's bins, and
-``LATENCY_MAX`` with the largest count, with no wrap of the 9-bit stamp. A
+``LATENCY_MAX`` with the largest count in full. A count above the field's
+width reads as its all-ones value, and the width is the one constant
+``LATENCY_MAX_BITS`` of the checker (32), which must follow the register
+map. A stamp that wraps therefore fails every read whose samples pass its
+range, as ``latency_readback_wrap`` shows with samples above 512 cycles. A
 bin read must lie between the samples that can fall only in that bin and
 those that can fall in it, and ``LATENCY_MAX`` between the lowest and the
 highest largest count. When every bin is read, the bins together must hold
@@ -258,12 +274,12 @@ without a skew gap of the model (Section 7.2).
 
 The checker places every timed message in the main or the recovery
 histogram by the budget queue of the specification, Section 12.2. An item
-enters that queue at its first ``msg`` line, and a gap marker at the time
-the model declares the gap, taken against the next message's ``msg`` line
-so that the model's and the trace's MAC times agree. The queue serves one
-item every 18 cycles of the book clock given to the checker
-(``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play no part in
-the class.
+enters that queue at the ``msg`` line of its forwarded copy (Section 4),
+and a gap marker at the time the model declares the gap, taken against the
+next message's ``msg`` line so that the model's and the trace's MAC times
+agree. The queue serves one item every 18 cycles of the book clock given to
+the checker (``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play
+no part in the class.
 
 A message of the main histogram above 600 ns is a failure of the run, on
 every session, and so is a message of the recovery histogram above 600 ns
