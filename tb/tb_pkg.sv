@@ -124,13 +124,45 @@ package tb_pkg;
     return value;
   endfunction
 
+  // Session file of the run, 0 when none is given
+  function automatic int open_session();
+    string path;
+    if (!$value$plusargs("session=%s", path) || path.len() == 0) return 0;
+    return $fopen(path, "r");
+  endfunction
+
+  // Next event of a session file, with no fields at its end. The read stays
+  // out of the loop condition, where Verilator 5.046 lost every other line.
+  task automatic next_event(input int fd, output int fields, output string word, output string arg1,
+                            output string arg2, output string arg3, output string arg4);
+    string line;
+    fields = 0;
+    while (fields <= 0) begin
+      if ($fgets(line, fd) <= 0) return;
+      word = ""; arg1 = ""; arg2 = ""; arg3 = ""; arg4 = "";
+      void'($sscanf(strip_comment(line), "%s %s %s %s %s", word, arg1, arg2, arg3, arg4));
+      fields = field_count(word, arg1, arg2, arg3, arg4);
+    end
+  endtask
+
   // Time field of a timed event, -1 for an untimed or unknown one
   function automatic real event_time(input string word, input string arg1, input string arg2);
     if (word == "frame" || word == "clock_stop" || word == "clock_start" || word == "reset")
       return parse_ns(arg2);
-    if (word == "write" || word == "read" || word == "end")
+    if (word == "write" || word == "read" || word == "parity" || word == "end")
       return parse_ns(arg1);
     return -1.0;
+  endfunction
+
+  // Decimal field below a limit. Returns -1 when malformed.
+  function automatic int parse_index(input string s, input int limit);
+    int value = 0;
+    if (s.len() == 0 || s.len() > 9) return -1;
+    for (int i = 0; i < s.len(); i++) begin
+      if (s[i] < "0" || s[i] > "9") return -1;
+      value = value * 10 + int'(s[i]) - "0";
+    end
+    return value < limit ? value : -1;
   endfunction
 
   // Receive line as "2" or "rx2". Returns -1 when malformed.

@@ -208,8 +208,8 @@ module tb_top;
   real end_ns        = -1.0;
   bit  session_ready = 0;
 
-  function automatic bit well_formed(input string word, input int fields,
-                                     input string arg1, input string arg2, input string arg3);
+  function automatic bit well_formed(input string word, input int fields, input string arg1,
+                                     input string arg2, input string arg3, input string arg4);
     if (word == "clock")
       return fields == 3 && parse_ppm(arg2) < 1.0e6 &&
              (arg1 == "ref" || arg1 == "usb" || parse_line(arg1) >= 0 && arg1.len() == 3);
@@ -229,6 +229,9 @@ module tb_top;
       return fields == 4 && parse_ns(arg2) >= 0.0 && parse_ns(arg3) >= 0.0 &&
              (arg1 == "book" || arg1 == "sram" || arg1 == "tx" || arg1 == "usb" ||
               arg1 == "rx0" || arg1 == "rx1" || arg1 == "rx2" || arg1 == "rx3");
+    if (word == "parity")
+      return fields == 5 && parse_ns(arg1) >= 0.0 && parse_index(arg2, 4) >= 0 &&
+             parse_index(arg3, 32) >= 0 && parse_index(arg4, 4096) >= 0;
     if (word == "end")
       return fields == 2 && parse_ns(arg1) >= 0.0;
     return 0;
@@ -254,7 +257,7 @@ module tb_top;
       void'($sscanf(strip_comment(line), "%s %s %s %s %s", word, arg1, arg2, arg3, arg4));
       fields = field_count(word, arg1, arg2, arg3, arg4);
       if (fields <= 0) continue;
-      if (!well_formed(word, fields, arg1, arg2, arg3)) begin
+      if (!well_formed(word, fields, arg1, arg2, arg3, arg4)) begin
         tb_error($realtime, $sformatf("session line %0d not understood: %s %s %s",
                                       number, word, arg1, arg2));
         continue;

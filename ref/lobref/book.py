@@ -111,7 +111,9 @@ class Side:
             self._set(tick, qty)
         return None
 
-    def command(self, command):
+    def command(self, command, parity_error=False):
+        """Apply one command. A parity error of its own SRAM read falls
+        between the level and refresh end, so that end leaves the side stale."""
         counter = None
         if command.flags & FLAG_BEGIN:
             self.clear()
@@ -119,6 +121,8 @@ class Side:
             self.refresh = True
         if command.op in (OP_ADD, OP_REDUCE, OP_SET):
             counter = self.apply(command.op, command.tick, command.qty)
+        if parity_error:
+            self.cancel(False)
         if command.flags & FLAG_END:
             if self.refresh:
                 self.stale = False

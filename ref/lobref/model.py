@@ -7,6 +7,7 @@ from bisect import bisect_left, bisect_right
 from . import formats as F
 from .arbiter import HEADER, MESSAGE, Entry, SegmentArbiter
 from .book import EMPTY_ENTRY, Decoder, Side, TableEntry
+from .session import InputError
 
 # Timing of the model. A message is available to the arbiter when its frame
 # has fully arrived, the MAC has released it at line rate, and a fixed
@@ -22,6 +23,17 @@ BOOK_MHZ_GRADE8 = 93.75
 BOOK_MHZ_GRADE7 = 250.0 / 3.0
 SERVICE_CYCLES = 18
 LINE_TIMEOUT_RESET = 10000
+
+# A parity fault is met by the first level command of its ladder that
+# follows it, either by that command's own read or by a refill or fill that
+# the command starts when it removes a level. The model tracks neither the
+# window nor the cache, so the session must make that read certain. The fault must lie this far from
+# the ladder's level commands, so the last write has reached the SRAM and the
+# read comes after it, and the segment must stay quiet this long after a
+# command that starts a refill or fill, so the error lands before the next
+# item.
+PARITY_MARGIN_NS = 10000.0
+PARITY_SETTLE_NS = 10000.0
 
 SEG_COUNTERS = {
     F.SEG_GAPS: "gaps", F.SEG_RESEQUENCES: "resequences", F.SEG_SKEW_GAPS: "skew_gaps",
@@ -341,6 +353,7 @@ class EngineLog:
         self.changes = [[(0, (True, 0, bytes(80)))] for _ in range(slots)]
         self.tables = [[(0, EMPTY_ENTRY)] for _ in range(slots)]
         self.counters = {name: [] for name in ENGINE_COUNTERS.values()}
+        self.parity_errors = []
         self.stale_history = [(float("-inf"), (1 << slots) - 1)]
         self._label_index = None
 
@@ -409,7 +422,25 @@ def decode_segment(items, commit_inserts, slots):
     return decoded, counters
 
 
-def run_engine(engine, items, decoded, inserts, slots, reset_labels=None):
+def parity_read(fault, command, side):
+    """True when the command's own SRAM read meets the fault, False when a
+    refill or fill started by the command's removal of a level does."""
+    where = "parity fault at %.0f ns on engine %d slot %d tick %d" % (
+        fault.time, fault.engine, fault.slot, fault.tick)
+    if command.flags & F.FLAG_BEGIN or command.op == F.OP_NONE:
+        raise InputError("%s: the side is cleared before any read" % where)
+    occupied = fault.tick in side.levels
+    if command.tick == fault.tick and command.op in (F.OP_ADD, F.OP_REDUCE) and occupied:
+        return True
+    held = side.levels.get(command.tick, 0)
+    removes = held and (command.op == F.OP_REDUCE and command.qty >= held or
+                        command.op == F.OP_SET and command.qty == 0)
+    if command.tick == fault.tick or not occupied or not removes:
+        raise InputError("%s: no read of the word is certain" % where)
+    return False
+
+
+def run_engine(engine, items, decoded, inserts, slots, reset_labels=None, faults=()):
     segment, own_side = divmod(engine, 2)
     log = EngineLog(engine, slots)
     sides = [Side(own_side == 0) for _ in range(slots)]
@@ -419,6 +450,17 @@ def run_engine(engine, items, decoded, inserts, slots, reset_labels=None):
     reset_count = 0
     label = 0
     every = range(slots)
+
+    # parity faults waiting for their time, then for their read
+    waiting = sorted(faults, key=lambda fault: fault.time)
+    armed = {}
+    written = {}
+
+    def refuse_clear(slots_cleared, what):
+        for slot in slots_cleared:
+            if slot in armed:
+                raise InputError("parity fault at %.0f ns: %s clears slot %d before any read"
+                                 % (armed[slot].time, what, slot))
 
     def record(changed, time, item_index, kind):
         position = len(log.labels)
@@ -442,12 +484,14 @@ def run_engine(engine, items, decoded, inserts, slots, reset_labels=None):
         nonlocal label
         if insert.kind == "commit":
             slot = insert.commit.slot
+            refuse_clear([slot], "a table commit")
             sides[slot].cancel(True)
             if insert.label is not None:
                 label = insert.label
             position = record((slot,), insert.time, None, ("commit", slot))
             log.tables[slot].append((position, insert.commit.entry))
         else:
+            refuse_clear(list(armed), "an SRAM clear")
             for side in sides:
                 side.cancel(True)
             if insert.label is not None:
@@ -457,22 +501,57 @@ def run_engine(engine, items, decoded, inserts, slots, reset_labels=None):
     for insert in by_after.get(-1, []):
         apply_insert(insert)
     for index, item in enumerate(items):
+        while waiting and waiting[0].time < item.fwd:
+            fault = waiting.pop(0)
+            if fault.slot in armed:
+                raise InputError("parity faults at %.0f and %.0f ns on one ladder"
+                                 % (armed[fault.slot].time, fault.time))
+            if written.get(fault.slot, float("-inf")) > fault.time - PARITY_MARGIN_NS:
+                raise InputError("parity fault at %.0f ns: slot %d written at %.0f ns"
+                                 % (fault.time, fault.slot, written[fault.slot]))
+            armed[fault.slot] = fault
         if item.kind == "msg":
             command = decoded[index]
             label = item.seq
             changed = ()
+            background = False
             if command.slot is not None and command.side == own_side:
-                counter = sides[command.slot].command(command)
+                slot = command.slot
+                own_read = False
+                fault = None
+                if command.op != F.OP_NONE or command.flags & F.FLAG_BEGIN:
+                    fault = armed.pop(slot, None)
+                if fault is not None:
+                    if item.fwd < fault.time + PARITY_MARGIN_NS:
+                        raise InputError("parity fault at %.0f ns: slot %d read at %.0f ns"
+                                         % (fault.time, slot, item.fwd))
+                    own_read = parity_read(fault, command, sides[slot])
+                    background = not own_read
+                    log.parity_errors.append(item.fwd)
+                if command.op != F.OP_NONE:
+                    written[slot] = item.fwd
+                counter = sides[slot].command(command, own_read)
                 if counter is not None:
                     log.counters[counter].append(item.fwd)
-                changed = (command.slot,)
+                changed = (slot,)
             record(changed, item.fwd, index, ("msg", command.slot))
+
+            # A refill or fill error marks the side once no command holds the
+            # ladder, so it keeps the sequence point of the command before it.
+            if background:
+                if index + 1 < len(items) and items[index + 1].fwd < item.fwd + PARITY_SETTLE_NS:
+                    raise InputError("parity fault at %.0f ns: seq %d follows its refill or "
+                                     "fill read by %.0f ns" % (fault.time, items[index + 1].seq,
+                                                              items[index + 1].fwd - item.fwd))
+                sides[command.slot].cancel(False)
+                record(changed, item.fwd, index, ("parity", command.slot))
         elif item.kind == "gap":
             label = item.seq
             for side in sides:
                 side.cancel(False)
             record(every, item.fwd, index, ("gap", None))
         else:
+            refuse_clear(list(armed), "a book reset")
             for side in sides:
                 side.cancel(True)
             if reset_labels is not None and reset_count < len(reset_labels) \
@@ -484,6 +563,10 @@ def run_engine(engine, items, decoded, inserts, slots, reset_labels=None):
             record(every, item.fwd, index, ("reset", None))
         for insert in by_after.get(index, []):
             apply_insert(insert)
+    unread = waiting + list(armed.values())
+    if unread:
+        raise InputError("parity fault at %.0f ns on engine %d slot %d meets no read"
+                         % (unread[0].time, unread[0].engine, unread[0].slot))
     return log
 
 
@@ -625,9 +708,14 @@ class Model:
         for engine in range(4):
             segment = engine // 2
             inserts = list(commits[segment]) + list(clears[engine])
+            faults = [fault for fault in self.session.parity if fault.engine == engine]
+            for fault in faults:
+                if fault.slot >= self.slots:
+                    raise InputError("parity fault at %.0f ns on slot %d of %d"
+                                     % (fault.time, fault.slot, self.slots))
             self.logs.append(run_engine(engine, self.items[segment], self.decoded[segment],
                                         inserts, self.slots,
-                                        reset_labels[engine] if reset_labels else None))
+                                        reset_labels[engine] if reset_labels else None, faults))
         return self.logs
 
     # ------------------------------------------------------------------------
@@ -721,6 +809,7 @@ class Model:
                 return self.count_since(self.received.counters[line][RX_COUNTERS[offset]],
                                         "rx%d" % line, time, address)
             return None
-        if domain == 8 and offset == 0x013:
-            return 0
+        if address == F.REG_PARITY_ERRORS:
+            times = sorted(when for log in self.logs for when in log.parity_errors)
+            return self.count_since(times, "sram", time, address)
         return None

@@ -41,6 +41,14 @@ class Reset:
 
 
 @dataclass
+class ParityFault:
+    time: float
+    engine: int
+    slot: int
+    tick: int
+
+
+@dataclass
 class Session:
     clocks: dict = field(default_factory=dict)
     config: list = field(default_factory=list)
@@ -48,6 +56,7 @@ class Session:
     clock_stops: list = field(default_factory=list)
     accesses: list = field(default_factory=list)
     resets: list = field(default_factory=list)
+    parity: list = field(default_factory=list)
     end: float = None
     text_lines: int = 0
 
@@ -69,11 +78,15 @@ def _integer(text, where, base=10):
         raise InputError("%s: bad %s integer %r" % (where, "hex" if base == 16 else "decimal", text))
 
 
-def _line_index(text, where):
+def _bounded(text, where, limit, what):
     value = _integer(text, where)
-    if not 0 <= value <= 3:
-        raise InputError("%s: line %d out of range" % (where, value))
+    if not 0 <= value < limit:
+        raise InputError("%s: %s %d out of range" % (where, what, value))
     return value
+
+
+def _line_index(text, where):
+    return _bounded(text, where, 4, "line")
 
 
 def parse_session(text, name="session"):
@@ -139,6 +152,13 @@ def parse_session(text, name="session"):
             if length <= 0:
                 raise InputError("%s: reset of no duration" % where)
             session.resets.append(Reset(args[0], timed, timed + length))
+        elif kind == "parity":
+            if len(args) != 4:
+                raise InputError("%s: bad parity line" % where)
+            timed = _number(args[0], where)
+            session.parity.append(ParityFault(timed, _bounded(args[1], where, 4, "engine"),
+                                              _bounded(args[2], where, 32, "slot"),
+                                              _bounded(args[3], where, 4096, "tick")))
         elif kind == "end":
             if len(args) != 1:
                 raise InputError("%s: bad end line" % where)

@@ -673,6 +673,66 @@ def resets_each_domain(b):
 
 
 # ============================================================================
+# SRAM parity errors
+# ============================================================================
+
+# Quiet time on the segment around each parity fault and each read that
+# meets one, beyond the model's 10 us margins
+PARITY_QUIET_NS = 20000
+
+
+def sram_parity_errors(b):
+    segment = 0
+    b.skew[segment] = 1000
+    rng = b.rng
+    message_read, refill, fill = (b.instrument(segment, slot) for slot in (0, 1, 2))
+
+    # Every ladder is refreshed best level first, so its window is placed by
+    # the best level and its deep level is written to the SRAM alone. The
+    # deep levels of the message and refill ladders lie beyond the cache of
+    # twelve, and the fill ladder's deep level is covered when its best
+    # level drops by 100 ticks.
+    messages = message_read.refresh(0, ladder(2001, 0, 12, rng=rng) + [(1000, 700)])
+    messages += message_read.refresh(1, ladder(2000, 1, 6, rng=rng))
+    messages += refill.refresh(1, ladder(1999, 1, 12, rng=rng) + [(3000, 800)])
+    messages += refill.refresh(0, ladder(2000, 0, 6, rng=rng))
+    messages += fill.refresh(0, [(2000, 300), (1900, 310), (1550, 320)])
+    messages += fill.refresh(1, ladder(2000, 1, 6, rng=rng))
+    b.flow(segment, messages, size=45, spacing=8000)
+    b.flow(1, b.warmup(1, [0]), size=45, spacing=6000)
+    b.wait(segment, PARITY_QUIET_NS)
+
+    def fault(instrument, side, tick, trigger, after):
+        engine = 2 * segment + side
+        at = int(b.clock[segment])
+        b.event(at, "parity %d %d %d %d" % (at, engine, instrument.slot, tick))
+        b.wait(segment, PARITY_QUIET_NS)
+        b.datagram(segment, [trigger])
+        b.wait(segment, PARITY_QUIET_NS)
+        b.datagram(segment, [after])
+        b.wait(segment, PARITY_QUIET_NS)
+        b.read(int(b.clock[segment]), F.seg_base(segment) + F.SEG_ENGINE[side] + F.ENG_STALE)
+        b.wait(segment, PARITY_QUIET_NS)
+
+    # Message read of a level outside the window and the cache, a refill
+    # whose target lies outside the window, and a fill of the range that a
+    # recenter covers. A later add shows each side stale.
+    fault(message_read, 0, 1000, message_read.reduce(0, 1000, 200), message_read.add(0, 1995, 3))
+    fault(refill, 1, 3000, refill.reduce(1, 2004, refill.books[1][2004]), refill.add(1, 2001, 3))
+    fault(fill, 0, 1550, fill.reduce(0, 2000, 300), fill.add(0, 1900, 4))
+    b.read(int(b.clock[segment]), F.REG_PARITY_ERRORS)
+    b.wait(segment, PARITY_QUIET_NS)
+
+    # The refresh repairs each side and rewrites the words still corrupted
+    messages = message_read.snapshot(0) + refill.snapshot(1) + fill.snapshot(0)
+    b.flow(segment, messages, size=45, spacing=8000)
+    b.wait(segment, PARITY_QUIET_NS)
+    for side in (0, 1):
+        b.read(int(b.clock[segment]) + 1000 * side, F.seg_base(segment) + F.SEG_ENGINE[side] + F.ENG_STALE)
+    b.read(int(b.clock[segment]) + 2000, F.REG_PARITY_ERRORS)
+
+
+# ============================================================================
 # Sequence jumps
 # ============================================================================
 
@@ -734,6 +794,7 @@ SESSIONS = {
     "bad_messages": (bad_messages, {"disable": "1.23"}),
     "regbus_dead_clock": (regbus_dead_clock, {}),
     "resets_each_domain": (resets_each_domain, {}),
+    "sram_parity_errors": (sram_parity_errors, {}),
 }
 SESSIONS.update(engine_sessions())
 SESSIONS.update(arbiter_sessions())

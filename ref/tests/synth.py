@@ -82,6 +82,8 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
             elif kind == "commit":
                 events.append((time, "cmd %d 5 0 %d %d 18 %d" % (engine, label, detail, time)))
                 events.append((time, "commit %d %d %d %d" % (engine, detail, label, time)))
+            elif kind == "parity":
+                continue
             else:
                 events.append((time, "clear %d %d %d" % (engine, label, time)))
 
@@ -136,9 +138,26 @@ def ideal_trace(text, slots=F.SLOTS_DEFAULT, book_mhz=93.75):
     return "\n".join(lines) + "\n", model
 
 
+def edit_records(trace, edit):
+    """The trace with edit(payload, offset) applied to every published record."""
+    lines = trace.splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("pub "):
+            words = line.split()
+            payload = bytearray.fromhex(words[2])
+            for record in range(payload[1]):
+                edit(payload, F.PUB_HEADER_BYTES + F.RECORD_BYTES * record)
+            lines[number] = "pub %s %s" % (words[1], payload.hex())
+    return "\n".join(lines) + "\n"
+
+
 def saved_case(builder, tmp_path_factory, name):
     """Session text of a builder written to a file, and its ideal trace."""
-    text = builder.finish()
+    return saved_text(builder.finish(), tmp_path_factory, name)
+
+
+def saved_text(text, tmp_path_factory, name):
+    """Session text written to a file, and its ideal trace."""
     trace, _ = ideal_trace(text)
     folder = tmp_path_factory.mktemp(name)
     session_path = folder / (name + ".session")

@@ -68,6 +68,70 @@ module zbt_sram (
   assign dq = (dq_drive && !oe_n && !probe_zero && !probe_pull) ? dq_out : 36'hz_zzzz_zzzz;
 
   // ==========================================================================
+  // Parity faults from the session
+  // ==========================================================================
+  // A parity event inverts the parity bit of byte 0 of one word at its
+  // session time. Every read of the word then fails parity until a write of
+  // that byte replaces it. The data bits are kept, so a read still returns
+  // the stored quantity.
+  real         fault_time    [$];
+  logic [18:0] fault_address [$];
+  logic [18:0] corrupted     [$];
+  bit          faults_read = 0;
+
+  task automatic wait_until(input real sim_ps);
+    if (sim_ps > $realtime) #(sim_ps - $realtime);
+  endtask
+
+  function automatic int corrupted_index(input logic [18:0] address);
+    for (int i = 0; i < corrupted.size(); i++)
+      if (corrupted[i] == address) return i;
+    return -1;
+  endfunction
+
+  initial begin : fault_reader
+    string word, arg1, arg2, arg3, arg4;
+    int    fd, fields;
+    real   t;
+
+    fd = open_session();
+    while (fd != 0) begin
+      next_event(fd, fields, word, arg1, arg2, arg3, arg4);
+      if (fields == 0) break;
+
+      t = event_time(word, arg1, arg2);
+      if (t >= 0.0) wait_until(session_to_sim(t) - LOOKAHEAD_PS);
+
+      if (word == "parity") begin
+        fault_time.push_back(t);
+        fault_address.push_back({2'(parse_index(arg2, 4)), 5'(parse_index(arg3, 32)),
+                                 12'(parse_index(arg4, 4096))});
+      end
+    end
+    if (fd != 0) $fclose(fd);
+    faults_read = 1;
+  end
+
+  initial begin : fault_injector
+    logic [18:0] address;
+
+    forever begin
+      while (fault_time.size() == 0 && !faults_read) #(LOOKAHEAD_PS / 10.0);
+      if (fault_time.size() == 0) break;
+      wait_until(session_to_sim(fault_time[0]));
+      address = fault_address[0];
+      void'(fault_time.pop_front());
+      void'(fault_address.pop_front());
+      if (unknown(64'(mem[address])))
+        tb_error($realtime, $sformatf("sram: parity event on %05x, a word never written", address));
+      mem[address][8] = ~mem[address][8];
+      if (corrupted_index(address) < 0) corrupted.push_back(address);
+      else corrupted.delete(corrupted_index(address));
+      tb_note($realtime, $sformatf("sram: parity of byte 0 inverted at %05x", address));
+    end
+  end
+
+  // ==========================================================================
   // Address and data pipeline
   // ==========================================================================
   bit          started  = 0;
@@ -106,6 +170,10 @@ module zbt_sram (
         tb_fatal($realtime, $sformatf("sram: parity error in write data at %05x: %h", s2_addr, dq));
       for (int b = 0; b < 4; b++)
         if (!s2_bw[b]) mem[s2_addr][9 * b +: 9] = dq[9 * b +: 9];
+      if (!s2_bw[0] && corrupted_index(s2_addr) >= 0) begin
+        corrupted.delete(corrupted_index(s2_addr));
+        tb_note($realtime, $sformatf("sram: parity of %05x repaired by a write", s2_addr));
+      end
     end
     // read data of the access one edge back, valid at the next edge
     if (s1_read) begin
@@ -143,6 +211,8 @@ module zbt_sram (
         s1_bw    = bw_n;
         s1_data  = mem[a];
         accessed = 1;
+        if (we_n && corrupted_index(a) >= 0)
+          tb_note($realtime, $sformatf("sram: read of %05x with its parity inverted", a));
       end
     end
 
