@@ -45,6 +45,9 @@ flight when the clock stops is cut off.
    * - ``reset <domain> <t> <ns>``
      - soft reset of ``book``, ``sram``, ``tx``, ``rx0`` to ``rx3`` or
        ``usb`` for the duration
+   * - ``parity <t> <engine> <slot> <tick>``
+     - the stored parity of one level's SRAM word is inverted at time t
+       (Section 2.1)
    * - ``end <t>``
      - the run stops at time t
 
@@ -55,6 +58,103 @@ register access takes about 0.5 µs. The bridge model reports an error for a
 timed command, or for the write that ends a reset, sent more than 1 µs after
 its time, because the event would then fall outside the traffic that the
 session places it in.
+
+2.1 SRAM Parity Faults
+----------------------
+
+A ``parity`` event inverts the parity bit of byte 0 in the SRAM model's
+word {engine, slot, tick} at time t, where the engine is 2 × segment + side
+as in the trace. The data bits are kept, so every read of the word returns
+the stored quantity with a parity error until a write of byte 0 replaces
+the word. The SRAM model prints a note when it inverts the bit, at every
+read of the word while the bit is inverted, and at the write that repairs
+it. An event on a word that was never written is an error in a four-state
+run.
+
+The reference model tracks neither the window nor the best-level cache, so
+it cannot find the read by itself. It takes the fault to be met by the
+first level command (add, reduce or level refresh) of the fault's ladder
+after time t, by the rules listed below.
+
+.. list-table:: Read that meets a parity fault
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - First level command of the ladder after the fault
+     - Read taken
+     - Effect in the model
+   * - An add or reduce of the fault's tick, with that level occupied
+     - the command's own SRAM read
+     - The side is set stale and its refresh cancelled after the level and
+       before refresh end, in the command's own step.
+   * - A reduce or level refresh that empties another level, with the
+       fault's level occupied
+     - a refill read or a window fill that the command starts
+     - The side is set stale and its refresh cancelled after the command,
+       at the command's sequence point.
+   * - Any other command, or a clear of the side before the first command
+     - none
+     - The session is refused.
+
+Each fault that is met adds one to ``PARITY_ERRORS``, which an ``sram_clk``
+reset clears. The fault must lie at least 10 µs from every level command of
+its ladder, so that the last write has reached the SRAM before the bit is
+inverted and the read comes after it. After a command that starts a refill
+or fill, the segment must carry no other item for 10 µs, so that the error
+is applied before the next item. The model refuses a session that breaks
+either margin. The session must also make the read certain, because a
+command that the model takes as the trigger may find the level in the
+window or the cache and read nothing, and the run then fails.
+
+The session ``sram_parity_errors`` meets one fault on each path, all on
+segment 0. Each ladder is refreshed best level first, so the first level
+places its window and the deep level is written to the SRAM only. The three
+cases are listed below, with the reason that the design must read the
+inverted word.
+
+.. list-table:: Faults of ``sram_parity_errors``
+   :header-rows: 1
+   :widths: 12 24 14 50
+
+   * - Path
+     - Ladder
+     - Trigger
+     - Read of the inverted word
+   * - message read
+     - bid of slot 0, ticks 2000 to 1989 and tick 1000 (inverted)
+     - reduce of tick 1000 by 200
+     - Tick 1000 is the 13th level, beyond the cache of twelve, and outside
+       the window of ticks 1617 to 2128, so the reduce reads the SRAM.
+   * - refill read
+     - ask of slot 1, ticks 2000 to 2011 and tick 3000 (inverted)
+     - removal of tick 2004
+     - The refill target is the one level beyond the cache, and it lies
+       outside the window of ticks 1872 to 2383.
+   * - window fill
+     - bid of slot 2, ticks 2000, 1900 and 1550 (inverted)
+     - removal of tick 2000
+     - The best level moves by 100 ticks, so the recenter places the base
+       at tick 1517 and the loader fetches every occupied tick from 1517 to
+       1616.
+
+After each trigger an add to another level of the side shows the side
+stale, and ``ENG_STALE`` of its engine is read. ``PARITY_ERRORS`` is then
+read back as 3. A refresh of each side clears its stale flag and rewrites
+ticks 3000 and 1550, which only a read had met, and the reduce of the
+message read has already rewritten tick 1000.
+
+With ``python3 tb/run_session.py --only sram_parity_errors`` at 8d6e6ab the
+SRAM model noted one read of each inverted word, 21.5, 21.7 and 21.8 µs
+after its fault, and the run passed with 250 checks (248 with
+``--grade 7``). The run fails on each of three faults planted by hand in a
+copy of ``ladder_engine`` at that commit: a refill read error that sets no
+parity flag, a fill error that sets none, and a command read error that is
+dropped. Each is caught by the record published after the following add,
+which shows the side fresh where the model has it stale, and by the
+``ENG_STALE`` read. The session keeps its segment quiet after each refill or
+fill, so an error that arrives while a command holds the ladder is not
+exercised, nor is an error in bytes 1 to 3 or on a read served by
+forwarding.
 
 3 Trace File
 ============
@@ -111,6 +211,14 @@ queues and the arbiter resynchronizes, and its applied sequence number
 serves only as the sequence point of the empty stale records that follow.
 Every other decision, including each gap, is computed by the reference
 model from the session.
+
+A parity error on a refill read or a window fill is placed after the
+command that started it, at that command's sequence point. The engine
+applies it only once no command holds the ladder, so a record of that
+sequence point may show the side fresh or stale, and the model holds both
+states there. Every record of a later sequence point must show the side
+stale until its refresh. An error on a command's own read belongs to the
+command, so every record of its sequence point must show the side stale.
 
 A ``commit`` line belongs to the last ``cmd`` line of its engine at or
 before its time. The engine traces both in the cycle that the command ends,
