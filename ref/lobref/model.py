@@ -24,14 +24,12 @@ BOOK_MHZ_GRADE7 = 250.0 / 3.0
 SERVICE_CYCLES = 18
 LINE_TIMEOUT_RESET = 10000
 
-# A parity fault is met by the first level command of its ladder that
-# follows it, either by that command's own read or by a refill or fill that
-# the command starts when it removes a level. The model tracks neither the
-# window nor the cache, so the session must make that read certain. The fault must lie this far from
-# the ladder's level commands, so the last write has reached the SRAM and the
-# read comes after it, and the segment must stay quiet this long after a
-# command that starts a refill or fill, so the error lands before the next
-# item.
+# A parity fault is met by the first level command of its ladder after it,
+# either by that command's own read or by a refill or fill that its removal
+# of a level starts. The model tracks neither the window nor the cache, so
+# the session must make that read certain. The margin keeps the fault clear
+# of the ladder's last write and of its read, and the settle time lets a
+# refill or fill error land before the next item of the segment.
 PARITY_MARGIN_NS = 10000.0
 PARITY_SETTLE_NS = 10000.0
 
