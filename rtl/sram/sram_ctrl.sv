@@ -58,16 +58,20 @@ module sram_ctrl
 );
 
   // Writes counted for the fill barrier wrap at 128. A fill that has been
-  // passed by AGE writes of its engine holds every message queue, so a
-  // waiting fill lies between 16 writes behind and AGE + 2 ahead of the
-  // issued count and the difference is never ambiguous.
+  // passed by AGE writes of its engine holds every message request except
+  // the two command reads and the request ahead of each, so a waiting fill
+  // lies between 16 writes behind and AGE + 4 ahead of the issued count and
+  // the difference is never ambiguous.
   localparam int         COUNT_W     = 7;
   localparam int         AGE         = 32;
   localparam logic [5:0] HOLD_CYCLES = 6'd32;
 
-  // A read carries its tag in the low half of the payload, a write its data
+  // A read carries its tag in the low half of the payload, a write its data.
+  // The two class bits lead the entry, where the queue keeps a registered
+  // copy of its head's.
   typedef struct packed {
     logic             write;
+    logic             command;
     logic [16:0]      addr;
     logic [31:0]      payload;
   } message_t;
@@ -138,15 +142,6 @@ module sram_ctrl
     for (int i = 0; i < 4; i++)
       grant[i] = request[i] && (request & ahead[i]) == 4'b0000;
     return grant;
-  endfunction
-
-  function automatic logic [1:0] after(input logic [3:0] grant);
-    logic [1:0] next;
-    next = '0;
-    for (int i = 0; i < 4; i++)
-      if (grant[i])
-        next = 2'(i + 1);
-    return next;
   endfunction
 
   // ==========================================================================
@@ -261,21 +256,18 @@ module sram_ctrl
   // Queues and grants in sram_clk
   // ==========================================================================
   message_t [3:0]          message_head;
-  logic [3:0]              message_head_write;
+  logic     [3:0]          message_head_write;
   fill_t    [3:0]          fill_head;
   logic     [3:0]          fill_head_valid;
-  logic     [3:0]          message_eligible;
-  logic     [3:0]          read_eligible;
-  logic     [3:0]          fill_eligible;
+  logic     [3:0]          command_request;
+  logic     [3:0]          write_request;
+  logic     [3:0]          other_request;
+  logic     [3:0]          fill_request;
   logic     [3:0]          message_grant;
   logic     [3:0]          fill_grant;
   logic                    turnaround;
-  logic     [1:0]          message_first;
-  logic     [1:0]          message_first_next;
-  logic     [1:0]          fill_first;
-  logic     [1:0]          fill_first_next;
+  logic     [1:0]          turn;
   logic     [3:0]          fill_old_next;
-  logic                    any_aged;
   logic                    fill_credit_next;
 
   message_response_t       message_response;
@@ -329,6 +321,11 @@ module sram_ctrl
     logic                    message_credit_next;
     logic                    message_more_kept;
     logic                    message_more_taken;
+    logic                    message_credit;
+    logic [1:0]              message_head_class;
+    logic [2:0]              message_kept_class;
+    logic [2:0]              message_taken_class;
+    logic                    message_open;
 
     logic                    message_response_valid;
     message_response_t       message_response_out;
@@ -346,6 +343,9 @@ module sram_ctrl
     assign message_accept  = m_valid[engine] && m_ready[engine];
 
     assign message_entry.write   = m_write[engine];
+    assign message_entry.command = !m_write[engine] && !m_tag[engine][TAG_W-1];
+
+    assign message_head_write[engine] = message_head_class[1];
     assign message_entry.addr    = m_addr[engine];
     assign message_entry.payload = m_write[engine] ? m_wdata[engine] : 32'(m_tag[engine]);
 
@@ -384,7 +384,9 @@ module sram_ctrl
       .rd_take       (message_grant[engine]),
       .rd_more_kept  (message_more_kept),
       .rd_more_taken (message_more_taken),
-      .rd_head_top   (message_head_write[engine])
+      .rd_head_top    (message_head_class),
+      .rd_kept_class  (message_kept_class),
+      .rd_taken_class (message_taken_class)
     );
 
     sram_fifo #(
@@ -405,7 +407,9 @@ module sram_ctrl
       .rd_take       (fill_grant[engine]),
       .rd_more_kept  (),
       .rd_more_taken (),
-      .rd_head_top   ()
+      .rd_head_top    (),
+      .rd_kept_class  (),
+      .rd_taken_class ()
     );
 
     // ------------------------------------------------------------------------
@@ -440,16 +444,19 @@ module sram_ctrl
                                    && !writes_ahead[COUNT_W-1] && writes_ahead >= COUNT_W'(AGE);
 
     // ------------------------------------------------------------------------
-    // Eligibility for the next grant
+    // Requests for the next grant
     // ------------------------------------------------------------------------
-    // The grants are flip-flops, so the eligibility is that of the next
-    // cycle. A queue granted now is eligible again if it holds a second
-    // entry, and a fill only after its next head has been compared.
-    assign read_eligible[engine]    = message_more_kept && !message_grant[engine]
-                                      && !message_head_write[engine] && message_credit_next && !any_aged;
-    assign message_eligible[engine] = (message_grant[engine] ? message_more_taken : message_more_kept)
-                                      && message_credit_next && !any_aged;
-    assign fill_eligible[engine]    = !fill_grant[engine] && fill_clear && fill_credit_next;
+    // The grants are flip-flops, so each request is that of the next cycle.
+    // A queue granted now asks with the class of its second entry, and a fill
+    // only after its next head has been compared. Writes and refill reads
+    // hold while a fill is aged.
+    assign command_request[engine] = message_credit_next
+                                     && (message_grant[engine] ? message_taken_class[1] : message_kept_class[1]);
+    assign write_request[engine]   = message_open
+                                     && (message_grant[engine] ? message_taken_class[2] : message_kept_class[2]);
+    assign other_request[engine]   = message_open
+                                     && (message_grant[engine] ? message_taken_class[0] : message_kept_class[0]);
+    assign fill_request[engine]    = !fill_grant[engine] && fill_clear && fill_credit_next;
 
     // ------------------------------------------------------------------------
     // Message response crossing
@@ -466,15 +473,24 @@ module sram_ctrl
       else if (message_grant[engine] && !message_head_write[engine])
         message_granted <= message_granted + 1'b1;
 
-    always_ff @(posedge sram_clk or posedge sram_hold)
-      if (sram_hold) message_credit_next <= 1'b1;
-      else           message_credit_next <= 5'(message_granted - message_seen_read) < 5'd12;
+    assign message_credit = 5'(message_granted - message_seen_read) < 5'd12;
 
-    // The read side is registered although it costs a book cycle of the
-    // round trip, because the engine it feeds can be far across the device.
+    always_ff @(posedge sram_clk or posedge sram_hold)
+      if (sram_hold) begin
+        message_credit_next <= 1'b1;
+        message_open        <= 1'b1;
+      end else begin
+        message_credit_next <= message_credit;
+        message_open        <= message_credit && fill_old_next == 4'b0000;
+      end
+
+    // The read side is registered, because the engine it feeds can be far
+    // across the device, and its valid flag is compared a cycle ahead, so the
+    // register costs no cycle of the round trip.
     sram_fifo #(
       .WIDTH      ($bits(message_response_t)),
-      .REGISTERED (1'b1)
+      .REGISTERED (1'b1),
+      .FLAG_AHEAD (1'b1)
     ) u_message_response (
       .wr_clk        (sram_clk),
       .wr_hold       (sram_hold),
@@ -491,7 +507,9 @@ module sram_ctrl
       .rd_take       (m_rsp_valid[engine]),
       .rd_more_kept  (),
       .rd_more_taken (),
-      .rd_head_top   ()
+      .rd_head_top    (),
+      .rd_kept_class  (),
+      .rd_taken_class ()
     );
 
     assign m_rsp_valid[engine]        = message_response_valid && book_open;
@@ -540,20 +558,30 @@ module sram_ctrl
     .rd_take       (fill_response_valid && book_open),
     .rd_more_kept  (),
     .rd_more_taken (),
-    .rd_head_top   ()
+    .rd_head_top    (),
+    .rd_kept_class  (),
+    .rd_taken_class ()
   );
 
   // ==========================================================================
   // Arbiter
   // ==========================================================================
-  // The message queues go first in turn, then the fills in turn. One access
-  // is issued per cycle. The grant is registered and drives the pin
-  // registers straight from the queue heads in the cycle after. The queues'
-  // occupancy flags and each head's write bit come from flip-flops kept
-  // exact a cycle ahead in the queue, so the grant logic starts at registers.
+  // Requests are taken in four classes, first to last: command reads, posted
+  // writes, refill reads, then fills. A queue whose head or second entry is
+  // a command read asks as a command read, so the request ahead of the read
+  // in its own queue goes first as well. Within a class the queues take a
+  // turn that advances every cycle, so no grant restarts it. One access is
+  // issued per cycle. The grant is registered and drives the pin registers
+  // straight from the queue heads in the cycle after. Every request is one
+  // LUT from flip-flops, which the queues keep exact a cycle ahead.
   //
-  // While any fill is aged, no message queue is eligible. The age takes
-  // effect a cycle late, which lets at most AGE + 2 writes pass a fill.
+  // A command read is marked by tag bit 15 low on a message read. An engine
+  // holds at most one, and the engines of a segment take one command at a
+  // time, so at most two command reads are queued at once.
+  //
+  // While any fill is aged, only command reads and the request ahead of each
+  // go ahead of the fills. The age takes effect a cycle late, so at most
+  // AGE + 4 writes pass a fill.
   //
   // An access granted right after one in the other direction is taken from
   // its queue as usual, kept in pending and issued a cycle later, with no
@@ -561,34 +589,19 @@ module sram_ctrl
   // and write, so the SRAM and the FPGA never drive DQ in adjacent cycles.
   // The queue takes stay on the grants alone, because a take that waited
   // for the direction compare made the longest path.
-  //
-  // A queue whose head is a read goes ahead of the writes of the other
-  // queues, so a message read waits for at most one posted write of another
-  // engine, one granted before the read reached its head, and its deselects.
-  // The next head of a queue granted now is not known yet, so that queue
-  // competes only in the plain turn.
-  always_ff @(posedge sram_clk or posedge sram_hold)
-    if (sram_hold) any_aged <= 1'b0;
-    else           any_aged <= |fill_old_next;
-
-  assign message_first_next = |message_grant ? after(message_grant) : message_first;
-  assign fill_first_next    = |fill_grant ? after(fill_grant) : fill_first;
-
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold) begin
       message_grant <= '0;
       fill_grant    <= '0;
-      message_first <= '0;
-      fill_first    <= '0;
+      turn          <= '0;
     end else begin
-      // both turns are decided side by side and the read turn then picks one
-      message_grant <= turnaround ? 4'b0000
-                     : read_eligible != 4'b0000 ? round_robin(read_eligible, message_first_next)
-                     :                            round_robin(message_eligible, message_first_next);
-      fill_grant    <= turnaround || message_eligible != 4'b0000 ? 4'b0000
-                     : round_robin(fill_eligible, fill_first_next);
-      message_first <= message_first_next;
-      fill_first    <= fill_first_next;
+      message_grant <= turnaround                ? 4'b0000
+                     : command_request != 4'b0000 ? round_robin(command_request, turn)
+                     : write_request != 4'b0000   ? round_robin(write_request, turn)
+                     :                              round_robin(other_request, turn);
+      fill_grant    <= turnaround || (command_request | write_request | other_request) != 4'b0000 ? 4'b0000
+                     : round_robin(fill_request, turn);
+      turn          <= turn + 2'd1;
     end
 
   always_comb begin

@@ -5,7 +5,8 @@
 module sram_fifo #(
   parameter int WIDTH      = 8,
   parameter bit REGISTERED = 1'b1,
-  parameter bit BLOCK_RAM  = 1'b0
+  parameter bit BLOCK_RAM  = 1'b0,
+  parameter bit FLAG_AHEAD = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_hold,
@@ -23,7 +24,9 @@ module sram_fifo #(
   input  logic             rd_take,
   output logic             rd_more_kept,
   output logic             rd_more_taken,
-  output logic             rd_head_top
+  output logic [1:0]       rd_head_top,
+  output logic [2:0]       rd_kept_class,
+  output logic [2:0]       rd_taken_class
 );
 
   logic [4:0]       write_pointer;
@@ -37,7 +40,8 @@ module sram_fifo #(
   logic [4:0]       read_gray;
   logic [4:0]       read_ahead;
   logic [4:0]       read_gray_ahead;
-  logic [4:0]       read_next;
+  logic [4:0]       read_beyond;
+  logic [4:0]       read_gray_beyond;
   logic [4:0]       read_following;
   (* keep *)
   logic [4:0]       write_meta;
@@ -48,6 +52,10 @@ module sram_fifo #(
   logic             more_taken_late;
   logic             valid_late;
   logic [WIDTH-1:0] data_late;
+  logic [1:0]       head_top_next;
+  logic [1:0]       next_top_next;
+  logic             kept_next;
+  logic             taken_next;
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -84,10 +92,13 @@ module sram_fifo #(
     always_ff @(posedge rd_clk)
       data_late <= memory[read_following[3:0]];
 
-    assign entry_now = data_late;
+    assign entry_now     = data_late;
+    assign head_top_next = '0;
+    assign next_top_next = '0;
   end else begin : g_distributed
     logic [WIDTH-1:0] memory [0:15];
     logic [WIDTH-1:0] entry_ahead;
+    logic [WIDTH-1:0] entry_next;
 
     always_ff @(posedge wr_clk)
       if (wr_store)
@@ -96,12 +107,17 @@ module sram_fifo #(
     // Distributed RAM reads both candidates for the next head from pointer
     // registers, so the take, which comes late from the reader's grant,
     // selects between two settled words and never passes the RAM's address.
-    // The second read port is a second copy of the RAM.
+    // Each read port is a copy of the RAM. The third reads the entry two
+    // ahead, for the class of the entry behind the head after a take.
     assign entry_now   = memory[read_pointer[3:0]];
     assign entry_ahead = memory[read_ahead[3:0]];
+    assign entry_next  = memory[read_beyond[3:0]];
 
     always_ff @(posedge rd_clk)
       data_late <= rd_take ? entry_ahead : entry_now;
+
+    assign head_top_next = rd_take ? entry_ahead[WIDTH-1 -: 2] : entry_now[WIDTH-1 -: 2];
+    assign next_top_next = rd_take ? entry_next[WIDTH-1 -: 2] : entry_ahead[WIDTH-1 -: 2];
   end
 
   // ==========================================================================
@@ -142,16 +158,18 @@ module sram_fifo #(
   // been synchronized, with the head entry and its valid flag in flip-flops.
   // Both next values of the flag are compared before the take is known, so
   // the take only selects one. The combinational read side saves that cycle
-  // where the reader is simple.
+  // where the reader is simple. FLAG_AHEAD saves it as well and keeps the
+  // flip-flops, because it takes the valid flag from the copy of more_now
+  // compared a cycle ahead, and the head entry in data_late is exact in every
+  // cycle that this flag is set.
   assign read_following  = rd_take ? read_ahead : read_pointer;
-  assign read_next       = read_ahead + 5'd1;
   assign more_now        = write_in_read != read_gray;
   assign more_after_take = write_in_read != read_gray_ahead;
-  assign rd_valid        = REGISTERED ? valid_late : more_now;
+  assign rd_valid        = !REGISTERED ? more_now : FLAG_AHEAD ? more_kept_late : valid_late;
   assign rd_data         = REGISTERED ? data_late : entry_now;
   assign rd_more_kept    = more_kept_late;
   assign rd_more_taken   = more_taken_late;
-  assign rd_head_top     = data_late[WIDTH-1];
+  assign rd_head_top     = data_late[WIDTH-1 -: 2];
 
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
@@ -162,21 +180,25 @@ module sram_fifo #(
       write_in_read <= write_meta;
     end
 
-  // The pointer one ahead is kept in its own registers, so a take only
-  // selects values that are already there.
+  // The pointers one and two ahead are kept in their own registers, so a
+  // take only selects values that are already there.
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
-      read_pointer    <= '0;
-      read_gray       <= '0;
-      read_ahead      <= 5'd1;
-      read_gray_ahead <= 5'd1;
-      valid_late      <= 1'b0;
+      read_pointer     <= '0;
+      read_gray        <= '0;
+      read_ahead       <= 5'd1;
+      read_gray_ahead  <= 5'd1;
+      read_beyond      <= 5'd2;
+      read_gray_beyond <= 5'd3;
+      valid_late       <= 1'b0;
     end else begin
       if (rd_take) begin
-        read_pointer    <= read_ahead;
-        read_gray       <= read_gray_ahead;
-        read_ahead      <= read_next;
-        read_gray_ahead <= to_gray(read_next);
+        read_pointer     <= read_ahead;
+        read_gray        <= read_gray_ahead;
+        read_ahead       <= read_beyond;
+        read_gray_ahead  <= read_gray_beyond;
+        read_beyond      <= read_beyond + 5'd1;
+        read_gray_beyond <= to_gray(read_beyond + 5'd1);
       end
       valid_late <= rd_take ? more_after_take : more_now;
     end
@@ -184,17 +206,29 @@ module sram_fifo #(
   // The arbiter's copies of more_now and more_after_take come from flip-flops.
   // Each is compared a cycle ahead from the values that the pointers and the
   // synchronized write pointer take at the next edge, so it equals the
-  // combinational flag in every cycle. The top bit of the head entry is the
-  // registered read of the entry that becomes the head. Its entry was written
-  // at least a cycle before it can be seen, so the copy is exact whenever the
-  // head is valid.
+  // combinational flag in every cycle. The top two bits of an entry give its
+  // class, {write, command} in the message queues. rd_head_top is the
+  // registered read of the head entry. rd_kept_class gives the class of the
+  // head, {write, command, neither}, with the command bit set as well for a
+  // command right behind it, and rd_taken_class that of the entry behind the
+  // head, for a queue granted now. An entry was written at least a cycle
+  // before it can be seen, so every copy is exact while its entry is in the
+  // queue.
+  assign kept_next  = write_meta != (rd_take ? read_gray_ahead : read_gray);
+  assign taken_next = write_meta != (rd_take ? read_gray_beyond : read_gray_ahead);
+
   always_ff @(posedge rd_clk or posedge rd_hold)
     if (rd_hold) begin
       more_kept_late  <= 1'b0;
       more_taken_late <= 1'b1;
+      rd_kept_class   <= '0;
+      rd_taken_class  <= '0;
     end else begin
-      more_kept_late  <= write_meta != (rd_take ? read_gray_ahead : read_gray);
-      more_taken_late <= write_meta != (rd_take ? to_gray(read_next) : read_gray_ahead);
+      more_kept_late  <= kept_next;
+      more_taken_late <= taken_next;
+      rd_kept_class   <= {3{kept_next}} & {head_top_next[1], head_top_next[0] || (taken_next && next_top_next[0]),
+                                           head_top_next == 2'b00};
+      rd_taken_class  <= {3{taken_next}} & {next_top_next[1], next_top_next[0], next_top_next == 2'b00};
     end
 
 endmodule

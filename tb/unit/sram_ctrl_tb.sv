@@ -42,7 +42,17 @@ module sram_ctrl_tb #(
     rst_sram = 1'b1;
   end
 
-  always #(BOOK_HALF_PS) book_clk = ~book_clk;
+  // A stretch of one book_clk cycle moves book_clk against sram_clk, which
+  // the round-trip sweep uses to try every alignment of the two clocks.
+  real book_stretch_ps = 0.0;
+
+  initial forever begin
+    real stretch_ps;
+    #(BOOK_HALF_PS) book_clk = 1'b1;
+    stretch_ps      = book_stretch_ps;
+    book_stretch_ps = 0.0;
+    #(BOOK_HALF_PS + stretch_ps) book_clk = 1'b0;
+  end
   always #4000 sram_clk = ~sram_clk;
   initial begin
     #1000;
@@ -177,6 +187,7 @@ module sram_ctrl_tb #(
     int unsigned data;
     bit          known;
     logic [15:0] tag;
+    longint      accepted;
   } read_t;
 
   typedef struct {
@@ -251,13 +262,57 @@ module sram_ctrl_tb #(
     m_write[e] <= valid && write;
     m_addr[e]  <= address_of(index);
     m_wdata[e] <= $urandom;
-    m_tag[e]   <= next_tag[e];
+    m_tag[e]   <= {1'($urandom_range(1, 0)), next_tag[e][14:0]};
     next_tag[e] = next_tag[e] + 1'b1;
   endtask
 
   task automatic next_fill(input int e);
     f_valid[e] <= traffic && $urandom_range(99, 0) < fill_percent;
     f_addr[e]  <= address_of($urandom_range(ADDRESSES - 1, 0));
+    f_tag[e]   <= next_tag[e];
+    next_tag[e] = next_tag[e] + 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Directed requests
+  // ==========================================================================
+  // A directed request is offered so that the book_clk edge numbered at can
+  // accept it, or as soon after as the port is ready. A command read has
+  // tag bit 15 low and a refill read has it high.
+  typedef enum int {COMMAND_READ, REFILL_READ, POSTED_WRITE, FILL_READ} kind_t;
+
+  typedef struct {
+    longint at;
+    kind_t  kind;
+    int     index;
+  } offer_t;
+
+  bit     directed = 1'b0;
+  offer_t message_script [4][$];
+  offer_t fill_script [4][$];
+
+  task automatic offer_message(input int e);
+    offer_t o;
+    m_valid[e] <= 1'b0;
+    m_write[e] <= 1'b0;
+    if (message_script[e].size() == 0 || message_script[e][0].at > cycle + 1) return;
+    o = message_script[e].pop_front();
+    m_valid[e] <= 1'b1;
+    m_write[e] <= o.kind == POSTED_WRITE;
+    m_addr[e]  <= address_of(o.index);
+    m_wdata[e] <= $urandom;
+    m_tag[e]   <= {o.kind == REFILL_READ, next_tag[e][14:0]};
+    if (e == 0 && o.kind == COMMAND_READ) probe_tag = {1'b0, next_tag[e][14:0]};
+    next_tag[e] = next_tag[e] + 1'b1;
+  endtask
+
+  task automatic offer_fill(input int e);
+    offer_t o;
+    f_valid[e] <= 1'b0;
+    if (fill_script[e].size() == 0 || fill_script[e][0].at > cycle + 1) return;
+    o = fill_script[e].pop_front();
+    f_valid[e] <= 1'b1;
+    f_addr[e]  <= address_of(o.index);
     f_tag[e]   <= next_tag[e];
     next_tag[e] = next_tag[e] + 1'b1;
   endtask
@@ -274,7 +329,9 @@ module sram_ctrl_tb #(
         history[e][index].push_back('{mark: write_marks[e], data: m_wdata[e]});
       end else begin
         reads_taken++;
-        read_q[e].push_back('{data: ref_data[e][index], known: ref_known[e][index], tag: m_tag[e]});
+        if (directed && e == 0 && m_tag[e] == probe_tag) note_accept();
+        read_q[e].push_back('{data: ref_data[e][index], known: ref_known[e][index], tag: m_tag[e],
+                              accepted: cycle});
       end
     end
     if (f_valid[e] && f_ready[e]) begin
@@ -283,8 +340,13 @@ module sram_ctrl_tb #(
       fill_q[e].push_back('{addr: index, data: ref_data[e][index], known: ref_known[e][index],
                             write_mark: write_marks[e], tag: f_tag[e]});
     end
-    if (!m_valid[e] || m_ready[e]) next_message(e);
-    if (!f_valid[e] || f_ready[e]) next_fill(e);
+    if (directed) begin
+      if (!m_valid[e] || m_ready[e]) offer_message(e);
+      if (!f_valid[e] || f_ready[e]) offer_fill(e);
+    end else begin
+      if (!m_valid[e] || m_ready[e]) next_message(e);
+      if (!f_valid[e] || f_ready[e]) next_fill(e);
+    end
   endtask
 
   // A fill returns the latest write accepted before it or a later one
@@ -295,6 +357,8 @@ module sram_ctrl_tb #(
     return 1'b0;
   endfunction
 
+  longint round_trip [4];
+
   task automatic check_responses(input int e);
     if (m_rsp_valid[e]) begin
       if (read_q[e].size() == 0) fail($sformatf("engine %0d message response with no read outstanding", e));
@@ -302,6 +366,7 @@ module sram_ctrl_tb #(
         read_t r;
         r = read_q[e].pop_front();
         compared += int'(r.known);
+        if (!r.tag[15]) round_trip[e] = cycle - r.accepted;
         if (m_rsp_tag[e] !== r.tag)
           fail($sformatf("engine %0d response tag %04h, expected %04h", e, m_rsp_tag[e], r.tag));
         else if (r.known && m_rsp_data[e] !== r.data)
@@ -362,12 +427,13 @@ module sram_ctrl_tb #(
   // ==========================================================================
   // Message queue flags in sram_clk
   // ==========================================================================
-  // The arbiter's copies of the queue flags and of the head's write bit come
-  // from flip-flops. Both flags are compared in every cycle, resets
-  // included. rd_head_top is compared only while the queue holds a head,
-  // because the entry it copies is not settled before that.
+  // The arbiter's copies of the queue flags and of the classes of the first
+  // two entries come from flip-flops. Both flags are compared in every
+  // cycle, resets included. The classes are compared only while the queue
+  // holds a head, because the entries they copy are not settled before that.
   longint flag_compares [4];
   longint head_compares [4];
+  longint next_compares [4];
   longint flag_mismatches [4];
 
   function automatic void compare_flag(input int e, input string name, input logic copy, input string flag,
@@ -379,10 +445,10 @@ module sram_ctrl_tb #(
 
   for (genvar e = 0; e < 4; e++) begin : g_flag_check
     always @(posedge sram_clk) begin
-      logic more_now;
-      logic head_write;
+      logic       more_now;
+      logic [1:0] head_class;
       more_now   = dut.g_engine[e].u_message.more_now;
-      head_write = dut.g_engine[e].u_message.entry_now[$bits(dut.g_engine[e].u_message.entry_now) - 1];
+      head_class = dut.g_engine[e].u_message.entry_now[$bits(dut.g_engine[e].u_message.entry_now) - 1 -: 2];
 
       flag_compares[e]++;
       compare_flag(e, "rd_more_kept", dut.g_engine[e].u_message.rd_more_kept, "more_now", more_now);
@@ -391,17 +457,37 @@ module sram_ctrl_tb #(
 
       if (more_now) begin
         head_compares[e]++;
-        compare_flag(e, "rd_head_top", dut.g_engine[e].u_message.rd_head_top, "head entry write bit", head_write);
+        compare_flag(e, "rd_head_top[1]", dut.g_engine[e].u_message.rd_head_top[1], "head entry write bit",
+                     head_class[1]);
+        compare_flag(e, "rd_head_top[0]", dut.g_engine[e].u_message.rd_head_top[0], "head entry command bit",
+                     head_class[0]);
+      end
+
+      if (more_now) begin : classes
+        logic [1:0] next_class;
+        logic [2:0] kept;
+        logic [2:0] taken;
+        next_class = dut.g_engine[e].u_message.g_distributed.entry_ahead[$bits(dut.g_engine[e].u_message.entry_now) - 1 -: 2];
+        kept  = {head_class[1], head_class[0] || (dut.g_engine[e].u_message.more_after_take && next_class[0]),
+                 head_class == 2'b00};
+        taken = {3{dut.g_engine[e].u_message.more_after_take}} & {next_class[1], next_class[0], next_class == 2'b00};
+        next_compares[e] += longint'(dut.g_engine[e].u_message.more_after_take);
+        for (int b = 0; b < 3; b++) begin
+          compare_flag(e, $sformatf("rd_kept_class[%0d]", b), dut.g_engine[e].u_message.rd_kept_class[b],
+                       "class of the head", kept[b]);
+          compare_flag(e, $sformatf("rd_taken_class[%0d]", b), dut.g_engine[e].u_message.rd_taken_class[b],
+                       "class of the second entry", taken[b]);
+        end
       end
     end
   end
 
   function automatic void check_flag_compares();
     for (int e = 0; e < 4; e++) begin
-      $display("NOTE: engine %0d queue flags compared in %0d sram_clk cycles, %0d with a head, %0d mismatches", e,
-               flag_compares[e], head_compares[e], flag_mismatches[e]);
-      if (flag_compares[e] == 0 || head_compares[e] == 0)
-        fail($sformatf("engine %0d queue flags were not compared with a head present", e));
+      $display("NOTE: engine %0d queue flags compared in %0d sram_clk cycles, %0d with a head, %0d with a second entry, %0d mismatches",
+               e, flag_compares[e], head_compares[e], next_compares[e], flag_mismatches[e]);
+      if (flag_compares[e] == 0 || head_compares[e] == 0 || next_compares[e] == 0)
+        fail($sformatf("engine %0d queue flags were not compared with a head and a second entry present", e));
     end
   endfunction
 
@@ -444,7 +530,9 @@ module sram_ctrl_tb #(
       #1;
       waited++;
       busy = m_valid != '0 || f_valid != '0;
-      for (int e = 0; e < 4; e++) busy |= read_q[e].size() != 0 || fill_q[e].size() != 0;
+      for (int e = 0; e < 4; e++)
+        busy |= read_q[e].size() != 0 || fill_q[e].size() != 0 || message_script[e].size() != 0
+                || fill_script[e].size() != 0;
     end
     if (busy) fail($sformatf("%s: responses still outstanding after %0d cycles", what, waited));
     repeat (40) @(posedge book_clk);
@@ -476,11 +564,203 @@ module sram_ctrl_tb #(
   endtask
 
   // ==========================================================================
+  // Round trip under contention
+  // ==========================================================================
+  // Engine 0's command read is accepted at book_clk edge base of a trial, and
+  // the other requests of the trial are placed around it. Before each trial
+  // one book_clk cycle is stretched, so that the first sram_clk edge after
+  // the accepting edge lies a chosen offset later (8 ns where the two edges
+  // coincide). The read's wait is counted in sram_clk cycles from that edge
+  // to its address cycle, and its contention is the excess over the wait of
+  // a read alone. An SRAM-path command spends SERVICE_OTHER book cycles
+  // outside the round trip.
+  localparam int  OFFSETS          = 48;
+  localparam int  LEAD             = 20;
+  localparam int  SERVICE_OTHER    = 6;
+  localparam int  SERVICE_LIMIT    = 18;
+  localparam int  CONTENTION_LIMIT = 4;
+  localparam real SRAM_PS          = 8000.0;
+
+  real         book_edge_ps = 0.0;
+  real         sram_edge_ps = 0.0;
+  real         accept_ps;
+  real         offset_ps;
+  real         issue_ps;
+  longint      base = -1;
+  logic [15:0] probe_tag = '0;
+  int          alone_wait = -1;
+  int          worst_trip = 0;
+  int          worst_contention = 0;
+  int          random_trials;
+  string       mix;
+
+  always @(posedge book_clk) book_edge_ps = $realtime;
+
+  always @(posedge sram_clk) begin
+    sram_edge_ps = $realtime;
+    if (directed && issue_ps < 0.0 && dut.stage_1.valid && !dut.stage_1.write && !dut.stage_1.fill
+        && dut.stage_1.engine == 2'd0 && dut.stage_1.tag == probe_tag)
+      issue_ps = $realtime;
+  end
+
+  // An sram_clk edge at the accepting edge itself may or may not have been
+  // seen here yet, and either way it takes the request only a cycle later.
+  function automatic void note_accept();
+    accept_ps = $realtime;
+    offset_ps = SRAM_PS - (accept_ps - sram_edge_ps);
+    if (offset_ps < 0.001) offset_ps = SRAM_PS;
+  endfunction
+
+  function automatic void offer(input int e, input kind_t kind, input int delay);
+    offer_t o;
+    o.at    = base + longint'(delay);
+    o.kind  = kind;
+    o.index = $urandom_range(ADDRESSES - 1, 0);
+    if (kind == FILL_READ) fill_script[e].push_back(o);
+    else                   message_script[e].push_back(o);
+  endfunction
+
+  // Other requests by the rules of the engines. A segment takes one command
+  // at a time, and a command takes at least 6 book cycles, so the writes of
+  // a segment's commands lie at least 6 cycles apart. An engine presents its
+  // command read at least three book cycles after the write of the command
+  // before, its port is held by the command from two cycles before the
+  // read, and a refill has one read in flight. Engines 0 and 1 form segment
+  // 0, engines 2 and 3 segment 1.
+  function automatic void segment_writes(input int first, input int last_at);
+    int at = last_at;
+    for (int n = $urandom_range(2, 1); n > 0; n--) begin
+      int e = first + $urandom_range(1, 0);
+      offer(e, POSTED_WRITE, at);
+      mix = {mix, $sformatf(" write %0d %0d", e, at)};
+      at -= 6 + $urandom_range(3, 0);
+    end
+  endfunction
+
+  function automatic void random_mix();
+    int other;
+    int at;
+    mix = "";
+    segment_writes(0, -3 - $urandom_range(3, 0));
+    at = -3 - $urandom_range(6, 0);
+    foreach (message_script[0][i])
+      if (message_script[0][i].at == base + at) at--;
+    if ($urandom_range(1, 0)) begin
+      offer(0, REFILL_READ, at);
+      mix = {mix, $sformatf(" refill 0 %0d", at)};
+    end
+    for (int e = 1; e < 4; e++)
+      if ($urandom_range(1, 0)) begin
+        at = $urandom_range(14, 0) - 10;
+        offer(e, REFILL_READ, at);
+        mix = {mix, $sformatf(" refill %0d %0d", e, at)};
+      end
+    at = $urandom_range(16, 0) - 8;
+    if ($urandom_range(3, 0) != 0) begin
+      other = 2 + $urandom_range(1, 0);
+      offer(other, COMMAND_READ, at);
+      mix = {mix, $sformatf(" command %0d %0d", other, at)};
+      segment_writes(2, at - 3 - $urandom_range(3, 0));
+    end else begin
+      segment_writes(2, at);
+    end
+    for (int e = 0; e < 4; e++)
+      for (int n = $urandom_range(2, 0); n > 0; n--) begin
+        at = $urandom_range(10, 0) - 8;
+        offer(e, FILL_READ, at);
+        mix = {mix, $sformatf(" fill %0d %0d", e, at)};
+      end
+  endfunction
+
+  task automatic trial(input string scenario, input real target_ps, output int trip, output int wait_cycles);
+    real stretch_ps;
+    @(posedge book_clk);
+    #1;
+
+    // the stretch moves every edge from the second one on
+    base       = cycle + LEAD;
+    stretch_ps = sram_edge_ps - (book_edge_ps + (LEAD + 1) * 2.0 * BOOK_HALF_PS) - target_ps;
+    stretch_ps = stretch_ps - SRAM_PS * $floor(stretch_ps / SRAM_PS);
+    book_stretch_ps = $floor(stretch_ps * 1000.0 + 0.5) / 1000.0;
+    round_trip[0]   = -1;
+    issue_ps        = -1.0;
+
+    case (scenario)
+      "alone": ;
+      // review row C2 by the rules of the engines: a refill read of engine 1
+      // and a posted write of engine 2, then the command read of segment 1
+      "review": begin
+        offer(1, REFILL_READ, -1);
+        offer(2, POSTED_WRITE, -1);
+        offer(3, COMMAND_READ, 1);
+      end
+      // a write granted as the read arrives, and segment 1's command read
+      // beside it, with refill reads and fills of every engine queued
+      "bound": begin
+        offer(1, POSTED_WRITE, -1);
+        offer(3, REFILL_READ, -1);
+        offer(2, COMMAND_READ, 0);
+        for (int e = 0; e < 4; e++) offer(e, FILL_READ, -1);
+      end
+      "random": random_mix();
+      default: fail($sformatf("no scenario %s", scenario));
+    endcase
+    offer(0, COMMAND_READ, 0);
+    for (int e = 0; e < 4; e++) begin
+      message_script[e].sort() with (item.at);
+      fill_script[e].sort() with (item.at);
+    end
+
+    drain({case_name, " ", scenario});
+    trip        = int'(round_trip[0]);
+    wait_cycles = issue_ps < 0.0 ? -1 : int'((issue_ps - accept_ps - offset_ps) / SRAM_PS);
+    if (trip < 0 || wait_cycles < 0)
+      fail($sformatf("%s at %0.3f ps: engine 0's command read was not answered", scenario, target_ps));
+  endtask
+
+  task automatic sweep_scenario(input string scenario, input int trials);
+    int    trip;
+    int    wait_cycles;
+    int    contention;
+    int    most_trip = 0;
+    int    least_trip = 1000;
+    int    most_contention = 0;
+    real   worst_offset_ps = 0.0;
+    string worst_mix = "";
+    for (int n = 0; n < trials; n++) begin
+      real target_ps;
+      target_ps = scenario == "random" ? SRAM_PS * $urandom_range(OFFSETS, 1) / OFFSETS
+                :                        SRAM_PS * (n + 1) / OFFSETS;
+      trial(scenario, target_ps, trip, wait_cycles);
+      if (scenario == "alone") begin
+        if (alone_wait < 0) alone_wait = wait_cycles;
+        if (wait_cycles != alone_wait)
+          fail($sformatf("a read alone waited %0d sram_clk cycles at %0.3f ps and %0d before", wait_cycles,
+                         offset_ps, alone_wait));
+      end
+      contention = wait_cycles - alone_wait;
+      if (trip < least_trip) least_trip = trip;
+      if (trip > most_trip) most_trip = trip;
+      if (contention > most_contention || n == 0) begin
+        most_contention = contention;
+        worst_offset_ps = offset_ps;
+        worst_mix       = mix;
+      end
+    end
+    $display("NOTE: %s: round trip %0d to %0d book cycles, service up to %0d, contention up to %0d sram_clk cycles (at %0.3f ps%s)",
+             scenario, least_trip, most_trip, most_trip + SERVICE_OTHER, most_contention, worst_offset_ps,
+             scenario == "random" ? {",", worst_mix} : "");
+    if (most_trip > worst_trip) worst_trip = most_trip;
+    if (most_contention > worst_contention) worst_contention = most_contention;
+  endtask
+
+  // ==========================================================================
   // Test sequence
   // ==========================================================================
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 3;
+    if (!$value$plusargs("random_trials=%d", random_trials)) random_trials = 2000;
     void'($urandom(seed));
     $display("NOTE: seed %0d", seed);
     $display("NOTE: book_clk half period %0.3f ps, issue register %0d", BOOK_HALF_PS, ISSUE_REGISTER);
@@ -552,6 +832,22 @@ module sram_ctrl_tb #(
     run_traffic(2000);
     drain(case_name);
     check_counters(case_name);
+    case_name = "contention";
+    directed   = 1'b1;
+    worst_trip = 0;
+    sweep_scenario("alone", OFFSETS);
+    sweep_scenario("review", OFFSETS);
+    sweep_scenario("bound", OFFSETS);
+    sweep_scenario("random", random_trials);
+    directed = 1'b0;
+    $display("NOTE: contention: longest round trip %0d book cycles, service %0d of %0d, contention %0d of %0d",
+             worst_trip, worst_trip + SERVICE_OTHER, SERVICE_LIMIT, worst_contention, CONTENTION_LIMIT);
+    if (worst_trip + SERVICE_OTHER > SERVICE_LIMIT)
+      fail($sformatf("service %0d book cycles above %0d", worst_trip + SERVICE_OTHER, SERVICE_LIMIT));
+    if (worst_contention > CONTENTION_LIMIT)
+      fail($sformatf("contention %0d sram_clk cycles above %0d", worst_contention, CONTENTION_LIMIT));
+    check_counters(case_name);
+
     check_flag_compares();
 
     if (errors != 0 || error_count != 0) begin
