@@ -58,9 +58,8 @@ module sram_ctrl
 );
 
   // Writes counted for the fill barrier wrap at 128. A fill that has been
-  // passed by AGE writes of its engine holds every message request except
-  // the two command reads and the request ahead of each, so a waiting fill
-  // lies between 16 writes behind and AGE + 4 ahead of the issued count and
+  // passed by AGE writes of its engine holds every write, so a waiting fill
+  // lies between 16 writes behind and AGE + 2 ahead of the issued count and
   // the difference is never ambiguous.
   localparam int         COUNT_W     = 7;
   localparam int         AGE         = 32;
@@ -567,21 +566,23 @@ module sram_ctrl
   // Arbiter
   // ==========================================================================
   // Requests are taken in four classes, first to last: command reads, posted
-  // writes, refill reads, then fills. A queue whose head or second entry is
-  // a command read asks as a command read, so the request ahead of the read
-  // in its own queue goes first as well. Within a class the queues take a
-  // turn that advances every cycle, so no grant restarts it. One access is
-  // issued per cycle. The grant is registered and drives the pin registers
-  // straight from the queue heads in the cycle after. Every request is one
-  // LUT from flip-flops, which the queues keep exact a cycle ahead.
+  // writes, refill reads, then fills. A queue asks as a command read when
+  // its head is one, or when its head is a refill read with a command read
+  // behind it, so every grant of a class has the same direction. Within a
+  // class the queues take a turn that advances every cycle, so no grant
+  // restarts it. One access is issued per cycle. The grant is registered and
+  // drives the pin registers straight from the queue heads in the cycle
+  // after. Every request is one LUT from flip-flops, which the queues keep
+  // exact a cycle ahead, and the direction of the grant is registered beside
+  // it from the class, which keeps the turnaround compare to one LUT.
   //
   // A command read is marked by tag bit 15 low on a message read. An engine
   // holds at most one, and the engines of a segment take one command at a
   // time, so at most two command reads are queued at once.
   //
-  // While any fill is aged, only command reads and the request ahead of each
-  // go ahead of the fills. The age takes effect a cycle late, so at most
-  // AGE + 4 writes pass a fill.
+  // While any fill is aged, only the command reads go ahead of the fills. The
+  // age takes effect a cycle late, which lets at most AGE + 2 writes pass a
+  // fill.
   //
   // An access granted right after one in the other direction is taken from
   // its queue as usual, kept in pending and issued a cycle later, with no
@@ -589,31 +590,38 @@ module sram_ctrl
   // and write, so the SRAM and the FPGA never drive DQ in adjacent cycles.
   // The queue takes stay on the grants alone, because a take that waited
   // for the direction compare made the longest path.
+  logic command_any;
+  logic write_any;
+  logic other_any;
+  logic fill_any;
+  logic read_granted;
+  logic write_granted;
+
+  assign command_any = command_request != 4'b0000;
+  assign write_any   = write_request != 4'b0000;
+  assign other_any   = other_request != 4'b0000;
+  assign fill_any    = fill_request != 4'b0000;
+
   always_ff @(posedge sram_clk or posedge sram_hold)
     if (sram_hold) begin
       message_grant <= '0;
       fill_grant    <= '0;
+      read_granted  <= 1'b0;
+      write_granted <= 1'b0;
       turn          <= '0;
     end else begin
-      message_grant <= turnaround                ? 4'b0000
-                     : command_request != 4'b0000 ? round_robin(command_request, turn)
-                     : write_request != 4'b0000   ? round_robin(write_request, turn)
-                     :                              round_robin(other_request, turn);
-      fill_grant    <= turnaround || (command_request | write_request | other_request) != 4'b0000 ? 4'b0000
+      message_grant <= turnaround  ? 4'b0000
+                     : command_any ? round_robin(command_request, turn)
+                     : write_any   ? round_robin(write_request, turn)
+                     :               round_robin(other_request, turn);
+      fill_grant    <= turnaround || command_any || write_any || other_any ? 4'b0000
                      : round_robin(fill_request, turn);
+      read_granted  <= !turnaround && (command_any || (!write_any && (other_any || fill_any)));
+      write_granted <= !turnaround && !command_any && write_any;
       turn          <= turn + 2'd1;
     end
 
   always_comb begin
-    logic read_granted;
-    logic write_granted;
-
-    read_granted  = |fill_grant;
-    write_granted = 1'b0;
-    for (int engine = 0; engine < 4; engine++) begin
-      read_granted  |= message_grant[engine] & !message_head_write[engine];
-      write_granted |= message_grant[engine] & message_head_write[engine];
-    end
     turnaround = next_on_pins.valid && (next_on_pins.write ? read_granted : write_granted);
 
     granted       = '0;

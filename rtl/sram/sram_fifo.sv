@@ -210,8 +210,9 @@ module sram_fifo #(
   // class, {write, command} in the message queues. rd_head_top is the
   // registered read of the head entry. rd_kept_class gives the class of the
   // head, {write, command, neither}, with the command bit set as well for a
-  // command right behind it, and rd_taken_class that of the entry behind the
-  // head, for a queue granted now. An entry was written at least a cycle
+  // head of neither class with a command right behind it, and
+  // rd_taken_class that of the entry behind the head, for a queue granted
+  // now. An entry was written at least a cycle
   // before it can be seen, so every copy is exact while its entry is in the
   // queue.
   assign kept_next  = write_meta != (rd_take ? read_gray_ahead : read_gray);
@@ -226,7 +227,8 @@ module sram_fifo #(
     end else begin
       more_kept_late  <= kept_next;
       more_taken_late <= taken_next;
-      rd_kept_class   <= {3{kept_next}} & {head_top_next[1], head_top_next[0] || (taken_next && next_top_next[0]),
+      rd_kept_class   <= {3{kept_next}} & {head_top_next[1],
+                                           head_top_next[0] || (head_top_next == 2'b00 && taken_next && next_top_next[0]),
                                            head_top_next == 2'b00};
       rd_taken_class  <= {3{taken_next}} & {next_top_next[1], next_top_next[0], next_top_next == 2'b00};
     end

@@ -468,7 +468,8 @@ module sram_ctrl_tb #(
         logic [2:0] kept;
         logic [2:0] taken;
         next_class = dut.g_engine[e].u_message.g_distributed.entry_ahead[$bits(dut.g_engine[e].u_message.entry_now) - 1 -: 2];
-        kept  = {head_class[1], head_class[0] || (dut.g_engine[e].u_message.more_after_take && next_class[0]),
+        kept  = {head_class[1],
+                 head_class[0] || (head_class == 2'b00 && dut.g_engine[e].u_message.more_after_take && next_class[0]),
                  head_class == 2'b00};
         taken = {3{dut.g_engine[e].u_message.more_after_take}} & {next_class[1], next_class[0], next_class == 2'b00};
         next_compares[e] += longint'(dut.g_engine[e].u_message.more_after_take);
@@ -482,6 +483,22 @@ module sram_ctrl_tb #(
     end
   end
 
+  // The direction of a grant is registered from its class, and must match
+  // the heads that the grant takes.
+  longint direction_mismatches = 0;
+
+  always @(posedge sram_clk) begin
+    logic reads;
+    logic writes;
+    reads  = dut.fill_grant != 4'b0000 || (dut.message_grant & ~dut.message_head_write) != 4'b0000;
+    writes = (dut.message_grant & dut.message_head_write) != 4'b0000;
+    if (dut.read_granted !== reads || dut.write_granted !== writes) begin
+      direction_mismatches++;
+      fail($sformatf("grant %b/%b with head writes %b registered as read %b write %b", dut.message_grant,
+                     dut.fill_grant, dut.message_head_write, dut.read_granted, dut.write_granted));
+    end
+  end
+
   function automatic void check_flag_compares();
     for (int e = 0; e < 4; e++) begin
       $display("NOTE: engine %0d queue flags compared in %0d sram_clk cycles, %0d with a head, %0d with a second entry, %0d mismatches",
@@ -489,6 +506,7 @@ module sram_ctrl_tb #(
       if (flag_compares[e] == 0 || head_compares[e] == 0 || next_compares[e] == 0)
         fail($sformatf("engine %0d queue flags were not compared with a head and a second entry present", e));
     end
+    $display("NOTE: grant direction compared in every sram_clk cycle, %0d mismatches", direction_mismatches);
   endfunction
 
   // ==========================================================================
