@@ -256,13 +256,23 @@ and the test or run that covers it.
        uncontended service of 15 cycles this gives 18, and 19 with one
        synchronizer a cycle late.
      - major
-     - Not fixed. The worst case over every clock alignment and mix of
-       traffic must be derived before the 18-cycle service is claimed on
-       grade 8. Taking reads oldest first, rather than in a round robin
-       that restarts after the write, removes engine 3's read from this
-       case. Whether the rest fits must be derived as well.
-     - not covered. A sweep of request offsets on a copy of the controller
-       found it and is not kept.
+     - Fixed in 202677c and 884b980. Engine 1's read can only be a
+       refill read, because a segment takes one command at a time. The
+       arbiter now grants command reads first, with a refill read ahead of
+       one in its queue, then posted writes, refill reads and fills, on a
+       turn that no grant restarts, and the response is taken a book cycle
+       sooner.
+       "SRAM Interface Timing Budget", Section 10, derives that the service
+       stays within 18 cycles up to 4 ``sram_clk`` cycles of contention on
+       both grades, on grade 8 while the two crossings of the round trip
+       add up to less than one book period. The largest contention found
+       is 4 cycles, by a search of random mixes, not a proof. This case now
+       costs 2 cycles, a round trip of 10 and a service of 16.
+     - the contention case of the SRAM controller's unit testbench, with
+       and without the issue register: 48 clock offsets for a read alone,
+       this case and a bound case, and 2,000 random mixes, failing on a
+       service above 18 or a contention above 4. ``flood_sram_path`` and
+       ``flood_sram_path_g7`` serve in 14 cycles.
    * - C3
      - The bid ladder of slot 19 recenters from a best of 3000 to 2900, and
        the loader requests a fill of tick 2550, whose SRAM word fails

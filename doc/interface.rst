@@ -1049,7 +1049,7 @@ The rules of the SRAM controller are listed below.
        message port accepted before the fill request, one accepted in the
        same cycle included. It returns the data of that write or of a later
        one. A fill that 32 writes of its engine have passed holds every
-       message queue until it is issued.
+       write and refill read until it is issued.
    * - A read and a write of one word in flight
      - The SRAM stores a write two cycles after its address, and a read
        never follows a write at the next edge, so a read issued two cycles
@@ -1059,9 +1059,12 @@ The rules of the SRAM controller are listed below.
    * - A read and a write at adjacent accesses
      - The controller puts one deselect cycle (``CE#`` high) between a read
        and a following write, and between a write and a following read.
-       The access that would follow at once waits one cycle, and a queue
-       whose head is a read goes ahead of other engines' posted writes.
-       Accesses of one direction follow each other at every edge.
+       The access that would follow at once waits one cycle. Accesses of
+       one direction follow each other at every edge.
+   * - Requests of several engines waiting at once
+     - Command reads (tag bit 15 low) go first, with a refill read ahead of
+       one in its queue, then posted writes, then refill reads, then fills.
+       Within each class the order between engines is free.
    * - A window fill with a parity error and the ladder's commands
      - The fill is not installed, so the slot keeps its tag and the tick
        stays on the SRAM path. The side is set stale and dirty and its

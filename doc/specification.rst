@@ -558,7 +558,9 @@ and writes, and a separate queue for fill reads. A fill read is issued only
 after every write that its engine posted before the fill was requested. A
 read returns the data of the latest write to its address accepted before it
 from the same engine, forwarded inside the controller where the SRAM has
-not yet stored it. A parity error on a message read, a refill read or a
+not yet stored it. The engine marks a command's read with tag bit 15 low
+and a refill read with it set, because the controller takes command reads
+first (Section 13). A parity error on a message read, a refill read or a
 window fill is counted (``PARITY_ERRORS``), and the side is set stale until
 its next refresh because its quantity cannot be trusted. A fill whose word
 fails parity is never installed. Its slot keeps its old tag, so the tick
@@ -1102,11 +1104,14 @@ and a following write, and between a write and a following read, it issues
 one deselect cycle (no access, CE# high) on the address and control pins,
 so that a DQ cycle with no driver separates the drive of the SRAM and the
 drive of the FPGA. Accesses in the same direction follow each other with no
-idle cycle. A read on an engine's message port goes ahead of the posted
-writes of the other engines, and the engines otherwise take turns. The
-datasheet figures used for the interface budget are listed below. They are
-assumed values for a 200 MHz speed bin and must be replaced by those of the
-fitted part.
+idle cycle. The controller grants command reads first, then posted writes,
+then refill reads and then fills. A queue whose head is a command read, or
+a refill read with a command read behind it, counts as a command read.
+Within each class the engines take turns in an order that advances every
+cycle. A fill that 32 writes of its engine have passed holds every write
+and refill read until it is issued. The datasheet figures used for the
+interface budget are listed below. They are assumed values for a 200 MHz
+speed bin and must be replaced by those of the fitted part.
 
 .. list-table:: SRAM timing, assumed
    :header-rows: 1
@@ -1180,11 +1185,13 @@ hits of its own ladder. The address space holds 524,288 words, of which
 The deselect does not lengthen a message read that meets no other traffic,
 because its engine's own write of the previous command is presented at least
 three book cycles earlier. Contention can delay the read by the accesses
-ahead of it and the deselects among them. The room that the 18-cycle service
-leaves for that delay, and the longest service measured under a flood of
-both segments (16 book cycles, as before the deselect), are given in "SRAM
-Interface Timing Budget", Section 10. The worst case of contention is not
-derived there.
+ahead of it and the deselects among them. "SRAM Interface Timing Budget",
+Section 10, derives the round trip over every phase of the two clocks and
+the room that the 18-cycle service leaves, 4 ``sram_clk`` cycles on both
+grades. On grade 8 that room needs the two crossings of the round trip to
+add up to less than one book period, routed delay and setup included. The
+largest contention found there is 4 cycles, by a search of random mixes
+that follow the engines' rules, which is not a proof.
 
 14 Resets
 =========

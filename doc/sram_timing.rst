@@ -479,6 +479,55 @@ response credit, the read priority and the round robin, 6.9 ns against the
 8.0 ns period. The pin registers are not in their I/O cells in these runs,
 so the full-design run must confirm the paths into them.
 
+In the release of 13febd1 the grade 7 design met ``sram_clk`` on seed 1 by
+0.05 ns, on a path from a grant through the read priority and the round
+robin of the next grant (7.95 ns, 6.03 ns of it routing). The arbiter of
+884b980 takes every request from flip-flops through one LUT, advances its
+turn every cycle instead of from the last grant, and registers the
+direction of the grant beside it. The unit was timed again by the same
+method, at 166 MHz on all clocks, with ``-G ISSUE_REGISTER=1`` to
+``read_slang`` for grade 7. The results for the source of e061d02 and of
+884b980 are listed below, after routing, on seeds 1, 2 and 3.
+
+.. list-table:: Maximum frequency with the pin registers in the fabric, 166 MHz target
+   :header-rows: 1
+
+   * - Source
+     - Grade
+     - ``sram_clk``
+     - ``book_clk``
+     - TRELLIS_COMB, seed 1
+   * - e061d02
+     - 8
+     - 171.8, 180.3 and 173.7 MHz
+     - 163.3, 169.2 and 163.0 MHz
+     - 2,859
+   * - 884b980
+     - 8
+     - 183.6, 191.1 and 185.6 MHz
+     - 165.0, 177.1 and 170.0 MHz
+     - 3,462
+   * - e061d02
+     - 7
+     - 162.4, 162.6 and 159.5 MHz
+     - 141.1, 145.2 and 135.2 MHz
+     - 2,873
+   * - 884b980
+     - 7
+     - 165.7, 167.1 and 164.0 MHz
+     - 148.0, 150.4 and 138.6 MHz
+     - 3,449
+
+On grade 7 at e061d02 the longest ``sram_clk`` path of seed 1 ran from a
+fill grant through the turnaround compare into the next grant (6.16 ns,
+4.66 ns of it routing). At 884b980 it runs from a grant through the
+message queue's read address into the registered class of its next entry
+(6.04 ns, 4.54 ns routing). The third read port of each message queue adds
+13 DPR16X4 (196 in all, 144 before), and the logic adds about 600 comb
+cells. These figures have no I/O cell placement and no other unit around
+the controller, so only the full-design run of both grades shows the
+margin on the committed seed.
+
 9 Resets
 ========
 
@@ -496,98 +545,257 @@ never cuts a write.
 10 Round Trip
 =============
 
-The round trip of a message read runs from the ``book_clk`` edge that accepts
-the request to the ``book_clk`` edge at which the engine takes the response.
-It was measured in simulation with the clocks in the PLL's fixed relation,
-over ten offsets between the two clocks, with no other traffic. The results
-are listed below.
+10.1 Pipeline
+-------------
 
-.. list-table:: Round trip of a message read
+The round trip of a message read runs from the ``book_clk`` edge that
+accepts the request to the ``book_clk`` edge at which the engine takes the
+response. The request's queue pointer is taken by the first ``sram_clk``
+edge of its synchronizer. From that edge the arbiter's flags are exact a
+cycle later, the grant is registered in the cycle after, and the address
+leaves the I/O cells one cycle later (two on grade 7, with ``issue_late``).
+The data reaches the input registers three cycles after the address and is
+written into the response crossing in the next cycle. The response pointer
+is taken by the first ``book_clk`` edge of its synchronizer, and the
+engine takes the response two edges later, because the response queue's
+valid flag is compared a cycle ahead of its synchronizer's second stage.
+From the first edge to the response write there are therefore 7 + d
+``sram_clk`` cycles on grade 8 and 8 + d on grade 7, where d is the number
+of cycles that other accesses and their deselects add.
+
+The round trip was measured with the unit testbench's contention case
+(``python3 tb/unit/run_units.py --only sram_ctrl sram_ctrl_issue_register``
+at 884b980). It offers a read alone at 48 offsets between the accepting
+edge and the next ``sram_clk`` edge, 8 ns included, where the two edges
+coincide and both synchronizers wait a full period. The results are listed
+below. An SRAM-path command spends 6 book cycles outside the round trip, so
+its service is the round trip plus 6, as ``flood_sram_path`` shows with 14
+cycles at the round trip of 8 that every offset but coinciding edges
+gives.
+
+.. list-table:: Round trip of a message read alone
    :header-rows: 1
 
-   * - Book clock
+   * - Grade
+     - Book clock
      - Round trip
-     - Time
-     - One synchronizer a cycle late
-   * - 93.75 MHz (grade 8)
+     - At coinciding edges
+     - Service
+   * - 8
+     - 93.75 MHz
      - 8 book cycles
-     - 85.3 ns
      - 9 book cycles
-   * - 78.125 MHz (grade 7)
-     - 7 book cycles
-     - 89.6 ns
+     - 14 to 15 book cycles
+   * - 7, with ``issue_late``
+     - 83.33 MHz
      - 8 book cycles
+     - 9 book cycles
+     - 14 to 15 book cycles
 
-The round trip consists of two synchronizer stages into ``sram_clk``, the
-registered grant, the address cycle, three cycles to the input registers, the
-write into the response crossing and two synchronizer stages into
-``book_clk``. The grade 7 figures were measured before the issue register
-of Section 2, which adds one ``sram_clk`` cycle (8.0 ns against a book
-period of 12.8 ns then, 12.0 ns at the grade-7 book clock of 83.33 MHz) and
-so at most one book cycle; the round trip with it and at 83.33 MHz was not
-measured. These figures were taken before the deselect was added. With
-no other traffic the deselect leaves them unchanged, because an engine posts
-the write of one command in its last cycle and presents the read of the next
-three book cycles later at the earliest, which is at least 4 ``sram_clk``
-cycles and leaves idle cycles between the two on the pins.
+Before 202677c the response queue showed its valid flag from the second
+synchronizer stage a cycle later, so every round trip took one book cycle
+more. A first version of the case on the source of e061d02 measured 9 on
+both grades, and 10 at coinciding edges on grade 7, and the flood sessions
+served SRAM-path commands in 15 cycles.
 
-The engine's 18 book cycles for an SRAM-path command include this round
-trip. An SRAM-path command with no contention is served in 15 book cycles
-on grade 8 in simulation, so its other stages take 7 book cycles. It takes
-14 book cycles on grade 7 by the same count, and one more on either grade
-with a synchronizer a cycle late. In that worst alignment the round trip
-has 2 book cycles (21.3 ns) of room on grade 8 and 3 (38.4 ns) on grade 7,
-and one more in the measured alignment. A delay of d ``sram_clk`` cycles in
-the controller costs at most the next whole number of book cycles above
-8d ns, so the service stays within 18 cycles for d up to 2 on grade 8 and 4
-on grade 7 in the worst alignment, and up to 4 and 6 in the measured one.
-On grade 7 the issue register is one such cycle, which leaves d up to 3 for
-contention in the worst alignment and up to 5 in the measured one. These
-grade-7 figures hold for its former book clock of 78.125 MHz and were not
-derived again for 83.33 MHz, where a book cycle is 12.0 ns.
+10.2 Alignment
+--------------
 
-Contention adds one ``sram_clk`` cycle for each access that the arbiter
-takes ahead of the read, and one for each deselect among them. A queue whose
-head is a read goes ahead of the writes of the other queues, so the accesses
-ahead of a message read are the entries ahead of it in its own queue, the
-reads of other queues in turn, and at most one write of another queue that
-was granted before the read reached the head of its queue. That write costs
-at most three cycles with its two deselects, where it cost one before the
-deselect was added, and the reads ahead cost no deselect among themselves.
+Although both clocks come from one VCO, the phase of the two dividers and
+the skew of the clock trees are not controlled, so any phase between
+``book_clk`` and ``sram_clk`` is allowed. A synchronizer takes a pointer at
+the first destination edge at least w after the launching edge, where w is
+the routed delay of the crossing with the setup of its first flip-flop.
+The worst round trip over every phase is derived below for three pairs of
+w, forward and back: none, the routed delays of the release of 13febd1
+rounded up with setup (2.0 ns and 3.5 ns, clock document Section 5), and
+the 8.0 ns of one ``sram_clk`` period that ``make crossings`` checks.
 
-On grade 7 a write with its deselects and one read ahead of the message
-read (d = 4) fit in the worst alignment without the issue register; with it
-they fit only when the synchronizers are not in their worst alignment, and
-a write with its deselects alone (d = 3) fits in every alignment. The
-grade-7 flood session ``flood_sram_path_g7`` reached 15 book cycles of
-service and a latency maximum of 391.6 ns with the issue register at
-f679b13, against 14 cycles and 378.8 ns without it at b135f4c, both at
-78.125 MHz, and 15 cycles and 367.2 ns with the issue register at
-83.33 MHz (``python3 tb/run_session.py --grade 7 --only flood_sram_path``). On grade 8 the write with its
-deselects (d = 3) fits only when the synchronizers are not in their worst
-alignment, where before the deselect was added the same write cost one
-cycle. The worst case over every alignment and every mix of traffic was not
-derived before this change and is not derived here. The longest services
-measured in the two flood sessions of the top-level testbench are listed
-below. They were run with grade 8 clocks by ``python3 tb/run_session.py
---only flood_sram_path flood_sram_path_long`` at 54d45d6 and with the
-changes of this work. Grade 7 clocks were not simulated.
+.. list-table:: Worst round trip in book cycles against the contention d
+   :header-rows: 1
 
-.. list-table:: Longest service of an SRAM-path command, grade 8 clocks
+   * - Grade
+     - w forward, back
+     - d = 0
+     - d = 1
+     - d = 2
+     - d = 3
+     - d = 4
+     - d = 5
+   * - 8
+     - 0, 0
+     - 9
+     - 9
+     - 10
+     - 11
+     - 12
+     - 12
+   * - 8
+     - 2.0 ns, 3.5 ns
+     - 9
+     - 10
+     - 11
+     - 11
+     - 12
+     - 13
+   * - 8
+     - 8.0 ns, 8.0 ns
+     - 10
+     - 11
+     - 11
+     - 12
+     - 13
+     - 14
+   * - 7
+     - 0, 0
+     - 9
+     - 9
+     - 10
+     - 11
+     - 11
+     - 12
+   * - 7
+     - 2.0 ns, 3.5 ns
+     - 9
+     - 10
+     - 10
+     - 11
+     - 12
+     - 12
+   * - 7
+     - 8.0 ns, 8.0 ns
+     - 10
+     - 10
+     - 11
+     - 12
+     - 12
+     - 13
+
+The service of 18 book cycles allows a round trip of 12. On grade 8 it
+holds up to d = 4 exactly while the two crossings' w add up to less than
+one book period (10.67 ns), and up to d = 3 within the checked bound
+alone. On grade 7 at 83.33 MHz it holds up to d = 4 within the checked
+bound, and up to d = 5 while the two add up to 8 ns or less. The simulation
+has no crossing delay, and the round trips measured in the unit testbench
+agree with the zero-delay rows.
+
+10.3 Contention
+---------------
+
+The arbiter takes command reads first, then posted writes, then refill
+reads and then fills, with a turn among the queues of each class that
+advances every cycle (specification Section 13). A queue whose head is a
+refill read with a command read behind it asks as a command read. The
+accesses that can come ahead of a command read once its queue asks are
+listed below with what each costs at most.
+
+.. list-table:: Sources of contention on a command read
+   :header-rows: 1
+
+   * - Source
+     - Rule that bounds it
+     - Cost in ``sram_clk`` cycles
+   * - the access granted before the read's queue asks
+     - one grant is registered at a time
+     - 1, its deselect or the deselect of a pending access
+   * - the other segment's command read
+     - a segment takes one command at a time
+     - 1
+   * - a refill read ahead of that read in its queue
+     - a refill has one read in flight
+     - 1
+   * - a refill read ahead of the read in its own queue
+     - a refill has one read in flight
+     - 1
+   * - the write of the engine's previous command, still queued ahead of
+       the read
+     - the engine posts it at least three book cycles before its next
+       command read
+     - 1, its deselect, and the writes of other engines ahead of it in the
+       write class
+
+Writes, refill reads and fills of other queues never come ahead of a
+command read once its queue asks, unless its own write is still queued.
+Added up, these rules give no useful bound, and the engines' rules leave
+too many mixes to count, so the largest d was found by a search. Each trial
+offers engine 0's command read with the writes of both segments' last two
+commands, a command read of the other segment, refill reads of every engine
+and up to two fills of every engine around it, at a random offset between
+the clocks. The results are listed below.
+
+.. list-table:: Contention on engine 0's command read, unit testbench
+   :header-rows: 1
+
+   * - Case
+     - Grade 8, d
+     - Grade 8, round trip
+     - Grade 7, d
+     - Grade 7, round trip
+   * - alone, 48 offsets
+     - 0
+     - 8 to 9
+     - 0
+     - 8 to 9
+   * - review row C2, 48 offsets
+     - 2
+     - 9 to 10
+     - 2
+     - 9 to 10
+   * - a write granted as the read asks, with the other segment's command
+       read, 48 offsets
+     - 2
+     - 9 to 10
+     - 2
+     - 9 to 10
+   * - 2,000 random mixes
+     - 3
+     - 8 to 10
+     - 2
+     - 8 to 10
+   * - 20,000 random mixes
+     - 4
+     - 8 to 12
+     - 4
+     - 8 to 11
+
+The 2,000 mixes run in CI with ``+seed=3``. The 20,000 mixes were run at
+884b980 with ``+random_trials=20000`` on the same seed, outside CI, and
+again with ``+seed=7``, which found 4 on grade 8 and 3 on grade 7. The
+case fails on a service above 18 book cycles and on d above 4. The mix
+that reached d = 4 on both grades offers a refill read and a write of
+engine 0 four and three book cycles before its command read, the command
+read of engine 2 one cycle before it, refill reads of engines 2 and 3 and a
+write of engine 3 four cycles before it, and fills.
+
+With d = 4 the round trip is 12 book cycles and the service 18 on both
+grades, on grade 8 while the two crossings add up to less than one book
+period. Before 202677c the arbiter restarted its turn after every grant,
+took any queue whose head was a read ahead of the writes, and took the
+response a book cycle later. A first version of the case, run on the
+source of e061d02 with the grade 8 clocks, gave the review's case a round
+trip of up to 12 book cycles, service 18, and 19 with a synchronizer a
+cycle late. The random mixes were not run on that source.
+
+The flood sessions of the top-level testbench give the figures below, before
+and at 884b980. They were run by ``python3 tb/run_session.py --only
+flood_sram_path sparse_refill mixed_short -j 2`` and ``python3
+tb/run_session.py --long --only flood_sram_path_g7 -j 2``.
+
+.. list-table:: Longest service and latency maximum of the flood sessions
    :header-rows: 1
 
    * - Session
-     - Back to back, 67.5 degrees
-     - Deselect, 45 degrees, plain turn
-     - Deselect, 45 degrees, reads first
+     - e061d02
+     - 884b980
    * - ``flood_sram_path``
-     - 15 book cycles, 326.6 ns latency maximum
      - 15 book cycles, 326.6 ns
-     - 15 book cycles, 326.6 ns
-   * - ``flood_sram_path_long``, both segments flooded
-     - 16 book cycles (201 commands), 338.7 ns
-     - 17 book cycles (7 commands), 338.7 ns
-     - 16 book cycles (202 commands), 338.7 ns
-
-The second column is a version of the controller with the deselect and
-without the read priority, which was run once and not kept.
+     - 14 book cycles, 315.9 ns
+   * - ``flood_sram_path_g7``
+     - 15 book cycles, 367.2 ns
+     - 14 book cycles, 355.2 ns
+   * - ``sparse_refill``
+     - 6 book cycles, 231.8 ns
+     - 6 book cycles, 231.8 ns
+   * - ``mixed_short``
+     - 6 book cycles, 232.0 ns
+     - 6 book cycles, 232.0 ns
