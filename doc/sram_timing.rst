@@ -799,3 +799,14 @@ tb/run_session.py --long --only flood_sram_path_g7 -j 2``.
    * - ``mixed_short``
      - 6 book cycles, 232.0 ns
      - 6 book cycles, 232.0 ns
+
+The earlier response also moves the refills across ladders (design review
+row C6) against the commands. All 41 short sessions (``python3
+tb/run_session.py -j 2``) pass at 884b980 apart from two listed misses,
+and ``sparse_two_ladders`` now passes on grade 8 with 18 cycles (19
+before). In the listed miss ``sparse_three_ladders_g7`` (``--long
+--listed-miss``)
+the longest hold fell from 51 to 48 cycles, but the latency maximum rose
+from 1,389.8 ns to 2,385.9 ns, with 556 messages above 600 ns. With the
+response taken a cycle later, as before, the new arbiter gives the former
+figures, so the arbiter does not cause it.
