@@ -209,7 +209,8 @@ The bridge registers are listed below.
    * - 0x004
      - ``BUS_ERRORS``
      - R
-     - commands completed with a nonzero status
+     - commands completed with a nonzero status, refused writes (status 4)
+       included
 
 3.3 Segment Book Registers
 --------------------------
@@ -523,7 +524,8 @@ The bridge uses the synchronous 245 FIFO mode at 60 MHz. The host sends
    * - Byte
      - Field
    * - 0
-     - status: 0 done, 1 domain down, 2 timeout, 3 bad command
+     - status: 0 done, 1 domain down, 2 timeout, 3 bad command, 4 queue
+       full, not performed
    * - 1..4
      - read data, big-endian, zero on a write or an error
 
@@ -533,8 +535,10 @@ cut by the reset pin. A command whose first byte is neither 0x57 nor 0x52
 still takes seven bytes and gets status 3. An access to a domain that is in
 reset or whose clock has stopped completes at once with status 1, with the
 exception given in Section 7.1. An access that the target does not
-acknowledge within 1,024 ``usb_clk`` cycles completes with status 2. Every
-response with a nonzero status increments ``BUS_ERRORS``.
+acknowledge within 1,024 ``usb_clk`` cycles completes with status 2. A
+shadow or ``COMMIT`` write that finds the decoder's write queue full is not
+performed and completes with status 4, and the host may send it again.
+Every response with a nonzero status increments ``BUS_ERRORS``.
 
 5 Top-Level Ports
 =================
@@ -970,9 +974,10 @@ The rules of a decoder and its instrument table are listed below.
        words are rewritten, or while earlier writes are queued, are queued
        and applied in write order afterwards, so they never reach that
        commit. The segment stream is held while writes are queued. The
-       queue holds 256 writes, and a write that finds it full is dropped
-       although it completes with status 0. A shadow read returns the last
-       value written, queued or not.
+       queue holds 256 writes. A write that finds it full is not performed
+       and completes with status 4, and the writes already queued are
+       applied as before. A shadow read returns the last value written,
+       queued or not, and never that of a refused write.
    * - A ``COMMIT`` and host ``TABLE`` reads of that slot
      - The seven ``TABLE`` words of the slot are rewritten one at a time in
        the cycles after the swap. Each word read is from the old or the new

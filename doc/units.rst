@@ -484,6 +484,11 @@ multiplexer in separate cycles.
    * - ``reg_rdata[31:0]``
      - out
      - read data, registered (from a registered select in a receive line)
+   * - ``reg_full``
+     - out
+     - the write was not performed, with the read data's timing. Only the
+       decoders drive it, for a write that finds their queue full, and the
+       bridge then answers with status 4.
 
 2.8 Book time
 -------------

@@ -247,7 +247,7 @@ def parse_trace(text, name="trace"):
             getattr(trace, kind + "s").append(values)
         elif kind == "rsp":
             status = _integer(args[1], where)
-            if not 0 <= status <= 3:
+            if not 0 <= status <= 4:
                 raise InputError("%s: bad status" % where)
             trace.rsps.append((_integer(args[0], where), status,
                                _integer(args[2], where, 16)))

@@ -15,7 +15,7 @@ module regbus_cdc
   input  logic [REG_AW-1:0] m_addr,
   input  logic [31:0]       m_wdata,
   output logic              m_done,
-  output logic [1:0]        m_status,
+  output logic [2:0]        m_status,
   output logic [31:0]       m_rdata,
 
   input  logic              t_clk,
@@ -24,7 +24,8 @@ module regbus_cdc
   output logic              reg_we,
   output logic [REG_AW-1:0] reg_addr,
   output logic [31:0]       reg_wdata,
-  input  logic [31:0]       reg_rdata
+  input  logic [31:0]       reg_rdata,
+  input  logic              reg_full
 );
 
   // Handshake hazard. A target whose clock stops keeps its synchronizer and
@@ -37,9 +38,10 @@ module regbus_cdc
   // running normally. The request and its data have no reset in usb_clk, so
   // after a usb_clk reset the target sees the whole request or none of it.
 
-  localparam logic [1:0] STATUS_DONE    = 2'd0;
-  localparam logic [1:0] STATUS_DOWN    = 2'd1;
-  localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
+  localparam logic [2:0] STATUS_DONE    = 3'd0;
+  localparam logic [2:0] STATUS_DOWN    = 3'd1;
+  localparam logic [2:0] STATUS_TIMEOUT = 3'd2;
+  localparam logic [2:0] STATUS_FULL    = 3'd4;
 
   // ==========================================================================
   // Master side
@@ -64,6 +66,7 @@ module regbus_cdc
   logic              ack_sync;
   logic              ack;
   logic [31:0]       ack_rdata;
+  logic              ack_full;
 
   initial begin
     m_state       = M_RETURN;
@@ -112,7 +115,7 @@ module regbus_cdc
         if (ack_sync) begin
           request  <= 1'b0;
           m_done   <= !orphan;
-          m_status <= STATUS_DONE;
+          m_status <= request_we && ack_full ? STATUS_FULL : STATUS_DONE;
           m_rdata  <= request_we ? '0 : ack_rdata;
           timer    <= '0;
           m_state  <= M_RETURN;
@@ -222,8 +225,10 @@ module regbus_cdc
       reg_addr  <= request_addr;
       reg_wdata <= request_wdata;
     end
-    if (capture[READ_LATENCY-1])
-      ack_rdata <= reg_rdata;
+    if (capture[READ_LATENCY-1]) begin
+      ack_rdata   <= reg_rdata;
+      ack_full <= reg_full;
+    end
   end
 
 endmodule

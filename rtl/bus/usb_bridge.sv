@@ -27,7 +27,8 @@ module usb_bridge
   output logic [8:0]             reg_we,
   output logic [8:0][REG_AW-1:0] reg_addr,
   output logic [8:0][31:0]       reg_wdata,
-  input  logic [8:0][31:0]       reg_rdata
+  input  logic [8:0][31:0]       reg_rdata,
+  input  logic [8:0]             reg_full
 );
 
   localparam logic [31:0] BRIDGE_ID = 32'h4C4F_4231;
@@ -296,7 +297,7 @@ module usb_bridge
   // lines 0 to 3, SRAM and publish.
   logic [8:0]       start;
   logic [8:0]       done;
-  logic [8:0][1:0]  done_status;
+  logic [8:0][2:0]  done_status;
   logic [8:0][31:0] done_rdata;
   logic [3:0]       target;
 
@@ -323,7 +324,8 @@ module usb_bridge
       .reg_we    (reg_we[t]),
       .reg_addr  (reg_addr[t]),
       .reg_wdata (reg_wdata[t]),
-      .reg_rdata (reg_rdata[t])
+      .reg_rdata (reg_rdata[t]),
+      .reg_full  (reg_full[t])
     );
   end
 
@@ -387,7 +389,7 @@ module usb_bridge
 
       B_WAIT:
         if (done[target]) begin
-          response <= {6'd0, done_status[target], done_rdata[target]};
+          response <= {5'd0, done_status[target], done_rdata[target]};
           state    <= B_TURN;
         end
 

@@ -24,6 +24,7 @@ module decoder
   input  logic [REG_AW-1:0]       reg_addr,
   input  logic [31:0]             reg_wdata,
   output logic [31:0]             reg_rdata,
+  output logic                    reg_full,
 
   input  logic                    table_read,
   input  logic [SLOT_W-1:0]       table_slot,
@@ -536,6 +537,7 @@ module decoder
   logic        queue_full;
   logic        write_direct;
   logic        queue_push;
+  logic        write_full;
   logic        pop_ready;
   logic        queue_pop;
   logic        table_open;
@@ -552,6 +554,7 @@ module decoder
   assign queue_full     = queue_count[8];
   assign write_direct   = shadow_write && commit_idle && queue_empty;
   assign queue_push     = shadow_write && !write_direct && !queue_full;
+  assign write_full     = shadow_write && !write_direct && queue_full;
   assign pop_ready      = commit_idle && !queue_empty;
   assign table_open     = !pop_ready && (table_lock || !commit_readback);
   assign table_ready    = table_read && table_open;
@@ -800,9 +803,11 @@ module decoder
   logic [31:0] read_data;
   logic        store_read_done;
 
+  // A write that found the queue full is refused with the read data's timing
   always_ff @(posedge clk) begin
     read_data       <= '0;
     store_read_done <= store_read;
+    reg_full        <= write_full;
     if (reg_stb && !reg_we && counter_addr)
       case (reg_addr[1:0])
         2'd0:    read_data <= unknown_instruments;
@@ -810,8 +815,10 @@ module decoder
         2'd2:    read_data <= off_tick_prices;
         default: read_data <= invalid_types;
       endcase
-    if (rst)
+    if (rst) begin
       store_read_done <= 1'b0;
+      reg_full        <= 1'b0;
+    end
   end
 
   // Shadow and TABLE words come straight from the block RAM output port,

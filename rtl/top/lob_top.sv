@@ -134,6 +134,8 @@ module lob_top
   logic [8:0][REG_AW-1:0] reg_addr;
   logic [8:0][31:0]       reg_wdata;
   logic [8:0][31:0]       reg_rdata;
+  logic [8:0]             reg_full;
+  logic [1:0]             dec_full;
 
   assign target_clk = {tx_clk, sram_core_clk, feed_rxc, book_clk, book_clk, book_clk};
   assign target_rst = {rst_tx, rst_sram, rst_rx, rst_book_copy[RST_BUS +: 3]};
@@ -163,7 +165,8 @@ module lob_top
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .reg_rdata  (reg_rdata),
+    .reg_full   (reg_full)
   );
 
   // ==========================================================================
@@ -301,6 +304,7 @@ module lob_top
       .reg_addr         (reg_addr[segment]),
       .reg_wdata        (reg_wdata[segment]),
       .reg_rdata        (dec_rdata[segment]),
+      .reg_full         (dec_full[segment]),
       .table_read       (table_read[segment]),
       .table_slot       (table_slot),
       .table_field      (table_field),
@@ -408,6 +412,9 @@ module lob_top
     // trace_commit also pulses for an OP_CLEAR, which is no message to measure
     assign message_commit[engine] = trace_commit[engine] & trace_seq_valid;
   end
+
+  // only the decoders refuse a write
+  assign reg_full = {7'd0, dec_full};
 
   // segment domain read data from the arbiter, decoder and both engines
   for (genvar segment = 0; segment < 2; segment++) begin : g_seg_rdata

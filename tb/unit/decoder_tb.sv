@@ -31,6 +31,9 @@ module decoder_tb;
   localparam logic [11:0] OFF_TICK           = 12'h222;
   localparam logic [11:0] INVALID_TYPE       = 12'h223;
 
+  // Shadow write queue behind a waiting COMMIT
+  localparam int QUEUE_DEPTH = 256;
+
   // ==========================================================================
   // Clock and reset
   // ==========================================================================
@@ -55,6 +58,7 @@ module decoder_tb;
   logic [REG_AW-1:0]      reg_addr = '0;
   logic [31:0]            reg_wdata = '0;
   logic [31:0]            reg_rdata;
+  logic                   reg_full;
   logic                   table_read  = 1'b0;
   logic [SLOT_W-1:0]      table_slot  = '0;
   logic [1:0]             table_field = '0;
@@ -78,6 +82,7 @@ module decoder_tb;
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
+    .reg_full         (reg_full),
     .table_read       (table_read),
     .table_slot       (table_slot),
     .table_field      (table_field),
@@ -543,7 +548,10 @@ module decoder_tb;
   // ==========================================================================
   // Register port
   // ==========================================================================
+  // Every write is checked for its refusal flag, the bridge's status 4,
+  // which comes with the read data's timing. Only the queue case expects one.
   longint last_strobe = 0;
+  bit     refusal_expected = 0;
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     @(posedge clk);
@@ -557,6 +565,9 @@ module decoder_tb;
     #1;
     reg_stb = 1'b0;
     reg_we  = 1'b0;
+    if (reg_full !== refusal_expected)
+      fail($sformatf("write of 0x%08h to 0x%03h completed with status %0d, expected %0d", data, address,
+                     reg_full === 1'b1 ? 4 : 0, refusal_expected ? 4 : 0));
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -1052,6 +1063,60 @@ module decoder_tb;
       reader_pause  = 6;
       reader_reread = 10;
       check_counters("port reads against commits");
+    end
+
+    // ------------------------------------------------------------------------
+    // Full queue behind a waiting COMMIT
+    // ------------------------------------------------------------------------
+    // The engines stall with items in the pipeline, so COMMIT of slot 16
+    // waits and every later write is queued. The queue takes filler writes
+    // to every shadow field, the entry for slot 17 and its COMMIT. The next
+    // shadow write and COMMIT find it full, must complete with status 4 and
+    // must leave no trace. In write order slot 17 gets that entry, and any
+    // other order leaves a filler value in it.
+    begin
+      entry_t first;
+      entry_t second;
+      entry_t spare;
+      int     queued;
+      quiesce("before the full queue");
+      stall_enable = 0;
+      force_stall  = 1;
+      for (int i = 0; i < 3; i++) send.push_back(random_item(codes));
+      for (int waited = 0; send.size() != 0 && waited < 200; waited++) @(posedge clk);
+      if (send.size() != 0) fail("the stalled pipeline took fewer than three items");
+      repeat (10) @(posedge clk);
+      first  = make_entry(6016, -2_000_000, 25, 2000, 1);
+      second = make_entry(6017, 3_000_000, 40, 1500, 1);
+      spare  = live[18];
+      load_shadow(first);
+      write_commit(16);
+      queued = 0;
+      while (queued < QUEUE_DEPTH - 8) begin
+        reg_write(12'(queued % 7), 32'h6100_0000 + 32'(queued));
+        queued++;
+      end
+      load_shadow(second);
+      write_commit(17);
+      queued += 8;
+      refusal_expected = 1;
+      reg_write(SHADOW_CODE, 32'hDEAD_0001);
+      reg_write(COMMIT, 32'd18);
+      refusal_expected = 0;
+      if (pending.size() != 2) fail($sformatf("%0d commits wait, expected 2", pending.size()));
+      expect_reg(SHADOW_CODE, second.code, "shadow code after a refused write");
+      force_stall = 0;
+      wait_commits("full queue");
+      quiesce("full queue");
+      check_table(16, "commit ahead of the full queue");
+      check_table(17, "commit from the full queue");
+      if (live[18] != spare) fail("the model changed slot 18");
+      check_table(18, "slot of a refused COMMIT");
+      write_commit(19);
+      wait_commits("commit after the full queue");
+      quiesce("commit after the full queue");
+      check_table(19, "shadow set after a refused write");
+      $display("NOTE: %0d writes queued behind a waiting COMMIT, two refused", queued);
     end
 
     // ------------------------------------------------------------------------

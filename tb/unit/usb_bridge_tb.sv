@@ -33,6 +33,7 @@ module usb_bridge_tb;
   localparam int ST_DOWN    = 1;
   localparam int ST_TIMEOUT = 2;
   localparam int ST_BAD     = 3;
+  localparam int ST_FULL    = 4;
 
   // Response windows in usb_clk cycles from the last command byte to the
   // status byte. A down domain or a bad command is answered at once, and a
@@ -191,6 +192,7 @@ module usb_bridge_tb;
   logic [8:0][REG_AW-1:0] reg_addr;
   logic [8:0][31:0]       reg_wdata;
   logic [8:0][31:0]       reg_rdata;
+  logic [8:0]             reg_full;
 
   assign target_clk = {domain_clk[D_TX], domain_clk[D_SRAM], domain_clk[6], domain_clk[5],
                        domain_clk[4], domain_clk[3], {3{domain_clk[D_BOOK]}}};
@@ -217,7 +219,8 @@ module usb_bridge_tb;
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .reg_rdata  (reg_rdata),
+    .reg_full   (reg_full)
   );
 
   // ==========================================================================
@@ -226,7 +229,9 @@ module usb_bridge_tb;
   // Offsets 0x000 to 0x00F are read/write and every other offset reads a
   // fixed pattern. Read data is driven only in the cycle in which the
   // crossing takes it, one cycle after the strobe or two for the receive
-  // lines and the publisher, with noise in every other cycle.
+  // lines and the publisher, with noise in every other cycle. A target
+  // whose refusing bit is set does not perform writes and flags each one
+  // with the read data's timing, as a decoder with a full queue does.
   typedef struct {
     int          target;
     real         at;
@@ -236,7 +241,8 @@ module usb_bridge_tb;
     logic [31:0] rdata;
   } access_t;
 
-  access_t access_log [$];
+  access_t    access_log [$];
+  logic [8:0] refusing = '0;
 
   function automatic logic [31:0] reset_value(input int target, input int offset);
     return 32'h5EED_0000 | (target << 8) | offset;
@@ -254,8 +260,11 @@ module usb_bridge_tb;
     logic [31:0] held = '0;
     bit          held_valid = 0;
     bit          stb_before = 0;
+    logic        refused = 1'b0;
+    logic        held_refused = 1'b0;
 
     assign reg_rdata[t] = rdata;
+    assign reg_full[t]  = refused;
 
     always @(posedge target_rst[t])
       for (int a = 0; a < 16; a++) regs[a] = reset_value(t, a);
@@ -268,7 +277,8 @@ module usb_bridge_tb;
         if (reg_stb[t] !== 1'b0) fail($sformatf("target %0d strobed while in reset", t));
         stb_before = 0;
         held_valid = 0;
-        rdata <= $urandom;
+        rdata   <= $urandom;
+        refused <= 1'($urandom);
         disable model;
       end
 
@@ -284,19 +294,24 @@ module usb_bridge_tb;
         entry.wdata  = reg_wdata[t];
         entry.rdata  = value;
         access_log.push_back(entry);
-        if (reg_we[t] && reg_addr[t] < 12'h010) regs[reg_addr[t][3:0]] = reg_wdata[t];
+        if (reg_we[t] && reg_addr[t] < 12'h010 && !refusing[t]) regs[reg_addr[t][3:0]] = reg_wdata[t];
         if (LATENCY == 1) begin
-          rdata <= value;
+          rdata   <= value;
+          refused <= reg_we[t] && refusing[t];
         end else begin
-          rdata <= $urandom;
-          held       = value;
-          held_valid = 1;
+          rdata   <= $urandom;
+          refused <= 1'($urandom);
+          held         = value;
+          held_refused = reg_we[t] && refusing[t];
+          held_valid   = 1;
         end
       end else if (held_valid) begin
-        rdata <= held;
+        rdata   <= held;
+        refused <= held_refused;
         held_valid = 0;
       end else begin
-        rdata <= $urandom;
+        rdata   <= $urandom;
+        refused <= 1'($urandom);
       end
     end
   end
@@ -501,6 +516,7 @@ module usb_bridge_tb;
     expect_data = '0;
     if (!good)                         expect_status = ST_BAD;
     else if (t >= 0 && !domain_is_up(t)) expect_status = ST_DOWN;
+    else if (t >= 0 && code == CMD_WRITE && refusing[t]) expect_status = ST_FULL;
     else                               expect_status = ST_DONE;
     if (good && t == -1 && code == CMD_READ) expect_data = bridge_read_value(addr);
 
@@ -508,8 +524,8 @@ module usb_bridge_tb;
     wait_consumed(c);
     await_answer(c, 3 * TIMEOUT_CYCLES);
     usb_cycles(4);
-    claim_accesses(c, expect_status == ST_DONE && t >= 0, c.answered ? c.answer_time : $realtime,
-                   count, target_data);
+    claim_accesses(c, (expect_status == ST_DONE || expect_status == ST_FULL) && t >= 0,
+                   c.answered ? c.answer_time : $realtime, count, target_data);
 
     if (!c.answered) begin
       fail($sformatf("no response to %s", describe(c)));
@@ -518,7 +534,7 @@ module usb_bridge_tb;
     elapsed = int'(c.answer_cycle - c.last_cycle);
     if (c.status != expect_status)
       fail($sformatf("%s: status %0d, expected %0d", describe(c), c.status, expect_status));
-    if (expect_status == ST_DONE && t >= 0 && count != 1)
+    if ((expect_status == ST_DONE || expect_status == ST_FULL) && t >= 0 && count != 1)
       fail($sformatf("%s: %0d accesses at target %0d", describe(c), count, t));
     if (expect_status == ST_DONE && t >= 0 && code == CMD_READ) expect_data = target_data;
     if (addr == DOMAIN_UP && code == CMD_READ) begin
@@ -731,6 +747,29 @@ module usb_bridge_tb;
     end
     host.rx_stall_percent = 0;
     host.tx_stall_percent = 0;
+    end_case();
+  endtask
+
+  // A write that the target refuses completes with status 4 and no effect,
+  // and counts in BUS_ERRORS. Reads of that target are served as usual.
+  task automatic case_refused_write;
+    command_t c;
+    int       targets [3] = '{0, 1, 4};
+    begin_case("refused_write");
+    foreach (targets[i]) begin
+      int          t      = targets[i];
+      logic [15:0] addr   = target_addr(t, 12'h00C);
+      logic [31:0] kept   = $urandom;
+      access(CMD_WRITE, addr, kept, c);
+      refusing[t] = 1'b1;
+      access(CMD_WRITE, addr, ~kept, c);
+      expect_read(addr, kept, $sformatf("target %0d after a refused write", t));
+      access(CMD_WRITE, target_addr(t, 12'h00D), 32'h0, c);
+      refusing[t] = 1'b0;
+      access(CMD_WRITE, addr, ~kept, c);
+      expect_read(addr, ~kept, $sformatf("target %0d after the refusal ended", t));
+    end
+    expect_read(BUS_ERRORS, 32'(bus_errors), "BUS_ERRORS after refused writes");
     end_case();
   endtask
 
@@ -1248,6 +1287,7 @@ module usb_bridge_tb;
     case_random_traffic(150, 0);
     case_random_traffic(250, 20);
     case_bad_commands();
+    case_refused_write();
     case_domain_down(1);
     case_domain_down(0);
     case_access_at_release();
