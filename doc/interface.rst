@@ -271,7 +271,8 @@ bit 0 of the enable, and its ``TABLE`` words read back only those bits.
      - book cycles that a line FIFO may stay empty before its line is
        down, also the restart hold and backstop time. Reset value 10,000.
        It must be set above the supported skew of 60 µs. A write restarts
-       the timers (Section 7.3).
+       the timers (Section 7.3). Above 26,600 a message that waits for a
+       silent line can reach the limit of ``LATENCY_MAX``.
    * - 0x201
      - ``LINE_STATUS``
      - R
@@ -367,7 +368,8 @@ The registers shared by both segments are listed below, at offsets from
      - ``LATENCY_MAX``
      - R
      - largest message latency in book cycles, from the stamp to the
-       commit, modulo 512 (9 bits)
+       commit, 0 to 32,767. A latency of 32,767 cycles or more reads
+       32,767.
    * - 0x001
      - ``LATENCY_COUNT``
      - R
@@ -379,9 +381,19 @@ The registers shared by both segments are listed below, at offsets from
    * - 0x100 + bin
      - ``LATENCY_HISTOGRAM``
      - R
-     - message commits by latency modulo 512, in 64 bins of one book cycle
-       (bin 0 to 63). Bin 63 holds 63 and above. Every message commit is
-       counted, whether it waited behind a hole or not.
+     - message commits by latency, in 64 bins of one book cycle (bin 0 to
+       63). Bin 63 holds 63 and above. Every message commit is counted,
+       whether it waited behind a hole or not.
+
+``LATENCY_MAX`` holds at 32,767 book cycles, which is 349.5 µs on grade 8
+and 393.2 µs on grade 7. With ``LINE_TIMEOUT`` at its reset value the
+longest latency that supported traffic can give is 16,132 cycles
+("Depth-of-Book Appliance Specification", Section 12.3). A message reaches
+the limit only when it waits longer behind a hole. That happens when
+``LINE_TIMEOUT`` is above 26,600 and the lagging line falls silent, or when
+a line that lags beyond the supported skew keeps a hole open while traffic
+is too slow to fill the waiting line's FIFO. Such a message reads 32,767
+and is counted in bin 63.
 
 3.5 Receive Line Registers
 --------------------------

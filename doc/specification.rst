@@ -1092,6 +1092,79 @@ monitor cannot tell the classes apart, so it counts every message commit,
 in 64 bins of one book cycle, and its figures include the recovery
 messages.
 
+12.3 Latency Monitor
+--------------------
+
+The book time is a free-running count of ``book_clk`` cycles, 17 bits wide
+(``STAMP_W``), which each receive line samples through a gray-coded
+two-flop synchronizer. A message is stamped when its last byte leaves the
+MAC, and the monitor takes the book time of its commit minus its stamp.
+``LATENCY_MAX`` holds at 32,767 cycles (349.5 µs on grade 8 and 393.2 µs
+on grade 7), and a longer latency reads as that value.
+
+The range must cover the longest time from stamp to commit that supported
+traffic can give. The longest wait is in a line FIFO behind a hole. It
+occurs when a lagging line delivers its copies up to the hole and then falls
+silent with its clock running, so the waiting head is held for the skew
+plus ``LINE_TIMEOUT``. Full datagrams would fill the waiting FIFO to its
+skew limit after 83.9 µs (Section 9.3), so this case needs slower traffic.
+When the hole is released the head is served first. The messages behind it
+arrived at least 256 ns apart and are served within 18 cycles each, so they
+wait less. The sum for both grades is listed below.
+
+.. list-table:: Longest latency with ``LINE_TIMEOUT`` at its reset value
+   :header-rows: 1
+
+   * - Term
+     - Grade 8 (cycles)
+     - Grade 7 (cycles)
+   * - Supported skew of 60 µs
+     - 5,625
+     - 5,000
+   * - ``LINE_TIMEOUT``
+     - 10,000
+     - 10,000
+   * - Latency budget (Section 12.1)
+     - 38
+     - 38
+   * - Recenter hold, the specification's 5 µs
+     - 469
+     - 417
+   * - Total
+     - 16,132
+     - 15,455
+
+The total needs 15 bits, and 32,767 leaves room for a ``LINE_TIMEOUT`` of
+up to 26,600 cycles. The slowest hold and service recorded, 51 cycles a
+message in ``sparse_three_ladders`` on grade 7 (a listed miss, in the
+release run of 13febd1), drains a FIFO of 512 entries in 26,112 cycles,
+also inside the range. Two cases have no bound in the design: a larger
+``LINE_TIMEOUT``, and a line that lags beyond the supported skew while the
+waiting line's traffic is too slow to fill its FIFO.
+
+A wait of any length must still read as the limit, so the stamp is two bits
+wider than the range and the line FIFO keeps every stamp from wrapping.
+Every 32,768 cycles (``STAMP_AGED``) the FIFO's read side notes how many
+entries it holds, and those still held at the next such tick are marked
+older. An older entry is more than 32,768 cycles old and leaves the FIFO
+with its stamp set to exactly that age. Any other entry is less than
+65,536 cycles old plus the pointer crossing of a few cycles, so its stamp
+is exact. A head that waits has its stamp advanced with the book time once
+it is 32,768 cycles old. Every stamp thus leaves the FIFO less than about
+65,550 cycles old, and the monitor's reading is right while the command
+commits within the 65,520 cycles left of the 17-bit range. No hold behind
+the FIFO comes near that, but no bound on it was derived.
+
+A message entry has no spare bit, so it keeps only the low nine bits of its
+stamp (``STAMP_LOW_W``), and the header entry carries the full stamp in its
+unused bits. The FIFO's read side rebuilds each message's stamp from the
+entry before it. The MAC releases a datagram's bytes at line rate, so
+consecutive entries of one datagram are stamped 32 ``rx_clk`` cycles apart
+(24 book cycles on grade 8), and a low part below the previous one means a
+carry. A flush always leaves a header first. The stamp therefore adds no
+EBR, and the plan of Section 2 stays at 168 EBRs with 24 instruments and
+184 with 26.
+
 13 SRAM Budget
 ==============
 

@@ -226,7 +226,7 @@ skewed by more than the crossing jitter and no line reset flushes a copy.
 
 Bin n counts the samples of n cycles, and bin 63 every sample of 63 cycles
 or more. The counts are compared with the specification's bins, and
-``LATENCY_MAX`` with the largest count, with no wrap of the 9-bit stamp. A
+``LATENCY_MAX`` with the largest count, held at 32,767 as the register is. A
 bin read must lie between the samples that can fall only in that bin and
 those that can fall in it, and ``LATENCY_MAX`` between the lowest and the
 highest largest count. When every bin is read, the bins together must hold

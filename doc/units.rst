@@ -94,7 +94,10 @@ the cycle after its last byte.
      - ``seq``, sequence number of the first message
    * - 78:73
      - ``count``, 0 to 45
-   * - 72:0
+   * - 72:56
+     - ``stamp``, the binary book-clock time seen in ``rx_clk`` in the
+       cycle before the entry is written
+   * - 55:0
      - zero
 
 .. list-table:: Message entry (``line_message_t``)
@@ -118,7 +121,7 @@ the cycle after its last byte.
    * - 40:9
      - ``qty``
    * - 8:0
-     - ``stamp``, low bits of the gray-coded book-clock time seen in
+     - ``stamp``, the low nine bits of the book-clock time seen in
        ``rx_clk`` in the cycle before the entry is written
 
 The line FIFO holds 512 entries of 144 bits in four EBRs and takes one
@@ -131,7 +134,10 @@ never overstate it. An entry is accepted in a cycle where ``wr_valid`` and
 The parser admits a datagram only when ``free`` covers its header and all
 its messages, so no admitted entry is refused. The read side is show-ahead
 (``rd_valid``, ``rd_entry``, ``rd_ready``) and gives ``full`` and
-``level`` in ``book_clk``. ``full`` is asserted while the level is above
+``level`` in ``book_clk``. Beside the entry, ``rd_stamp[16:0]`` gives a
+message's full stamp, rebuilt from the entries before it and kept from
+wrapping against the book time on ``rd_time`` ("Depth-of-Book Appliance
+Specification", Section 12.3). ``full`` is asserted while the level is above
 271, which full datagrams reach at 72.3 µs of skew between the two copies
 of a lost datagram.
 A reset of either side flushes both sides,
@@ -493,11 +499,13 @@ multiplexer in separate cycles.
 2.8 Book time
 -------------
 
-``u_mon`` counts ``book_clk`` cycles in a 9-bit gray-coded counter,
-``book_time_gray``. Each ``rx_line`` synchronizes it with two flip-flops and
-writes its binary value into the ``stamp`` of every message entry. The
-monitor takes the latency of a message as the book time of its commit minus
-its stamp, modulo 512.
+``u_mon`` counts ``book_clk`` cycles in a 17-bit counter, ``book_time``,
+with a gray-coded copy, ``book_time_gray``. Each ``rx_line`` synchronizes
+the copy with two flip-flops and writes its binary value into the ``stamp``
+of every header entry and its low nine bits into that of every message
+entry. The line FIFOs rebuild the full stamp, and the arbiter forwards it.
+The monitor takes the latency of a message as the book time of its commit
+minus its stamp and reports at most 32,767.
 
 3 Top-Level Ports
 =================
@@ -568,12 +576,12 @@ the top level leaves unconnected.
    * - ``ladder_engine``
      - ``trace_cmd``, ``trace_op[2:0]``, ``trace_seq_valid``,
        ``trace_seq[63:0]``, ``trace_slot[4:0]``, ``trace_cycles[7:0]``,
-       ``trace_stamp[8:0]``
+       ``trace_stamp[16:0]``
      - pulse when a command finishes, with its service time in cycles;
        a command with ``seq_valid`` 0 gives the applied sequence number
    * - ``ladder_engine``
      - ``trace_commit``, ``trace_commit_seq[63:0]``,
-       ``trace_commit_stamp[8:0]``
+       ``trace_commit_stamp[16:0]``
      - pulse with every ``commit_valid``, with the sequence number and
        stamp of the command whose effect the record holds. A commit caused
        by ``OP_CLEAR`` (``seq_valid`` 0) gives the applied sequence number.

@@ -16,9 +16,21 @@ package lob_pkg;
   localparam int QTY_W     = 32;
   localparam int SEQ_W     = 64;
   localparam int PRICE_W   = 64;
-  localparam int STAMP_W   = 9;
+  localparam int STAMP_W   = 17;
   localparam int TAG_W     = 16;
   localparam int SRAM_AW   = 19;
+
+  // ==========================================================================
+  // Book time stamps
+  // ==========================================================================
+  // A message entry keeps the low STAMP_LOW_W bits of its stamp, and the line
+  // FIFO rebuilds the rest from the stamp of the datagram's header. Latencies
+  // read from LATENCY_LIMIT up are reported as LATENCY_LIMIT.
+  localparam int STAMP_LOW_W   = 9;
+  localparam int STAMP_AGED    = 1 << (STAMP_W - 2);
+  localparam int LATENCY_LIMIT = STAMP_AGED - 1;
+
+  typedef logic [STAMP_W-1:0] stamp_t;
 
   // ==========================================================================
   // Feed message types
@@ -39,18 +51,19 @@ package lob_pkg;
     logic                 header;     // 1
     logic [SEQ_W-1:0]     seq;        // first message of the datagram
     logic [5:0]           count;      // 0..45
-    logic [72:0]          unused;
+    logic [STAMP_W-1:0]   stamp;      // book time of the header
+    logic [72-STAMP_W:0]  unused;
   } line_header_t;
 
   typedef struct packed {
-    logic                 header;     // 0
-    logic [2:0]           mtype;
-    logic                 side;
-    logic [1:0]           flags;
-    logic [31:0]          instrument;
-    logic [PRICE_W-1:0]   price;
-    logic [QTY_W-1:0]     qty;
-    logic [STAMP_W-1:0]   stamp;
+    logic                   header;     // 0
+    logic [2:0]             mtype;
+    logic                   side;
+    logic [1:0]             flags;
+    logic [31:0]            instrument;
+    logic [PRICE_W-1:0]     price;
+    logic [QTY_W-1:0]       qty;
+    logic [STAMP_LOW_W-1:0] stamp;      // low bits of the book time
   } line_message_t;
 
   typedef logic [143:0] line_entry_t;

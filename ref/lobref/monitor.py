@@ -8,6 +8,8 @@ from bisect import bisect_left, bisect_right
 from . import formats as F
 
 SERVICE_LIMIT_CYCLES = 18
+STAMP_BITS = 17
+LATENCY_LIMIT = (1 << (STAMP_BITS - 2)) - 1
 STAMP_SYNC_RX_CYCLES = 2
 RX_PERIOD_PS = 8000.0
 EDGE_TOLERANCE_PS = 100.0
@@ -109,7 +111,8 @@ class MonitorCheck:
 
     def span(self, address, time_ns, response_ps):
         """Lowest and highest value of one monitor read, or None when commits
-        land between the read and its response."""
+        land between the read and its response. LATENCY_MAX holds at
+        LATENCY_LIMIT."""
         samples, later = self.counted(time_ns)
         if later and later[0][0] <= response_ps:
             return None
@@ -117,7 +120,8 @@ class MonitorCheck:
         if address == F.REG_LATENCY_MAX:
             if not samples:
                 return 0, 0
-            return max(low for _, low, _ in samples), max(high for _, _, high in samples)
+            return (min(max(low for _, low, _ in samples), LATENCY_LIMIT),
+                    min(max(high for _, _, high in samples), LATENCY_LIMIT))
         index = address - F.REG_LATENCY_BIN
         inside = sum(1 for _, low, high in samples if min(low, last_bin) == min(high, last_bin) == index)
         touching = sum(1 for _, low, high in samples if min(low, last_bin) <= index <= min(high, last_bin))

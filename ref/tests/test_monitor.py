@@ -9,7 +9,7 @@ import pytest
 from lobref import formats as F
 from lobref.check import main as check_main
 from lobref.generate import Builder
-from lobref.monitor import MonitorCheck, edge_count, engine_times
+from lobref.monitor import LATENCY_LIMIT, MonitorCheck, edge_count, engine_times
 from lobref.session import Session, Trace, parse_trace
 from lobref.sessions import mixed_traffic
 from synth import saved_case
@@ -144,6 +144,26 @@ def test_histogram_with_a_lost_count_fails():
     bins = [0] * F.LATENCY_BINS
     bins[21] = 2
     assert "sum to 2" in check.histogram_fault(bins, 20000000.0)
+
+
+def test_latency_beyond_512_cycles_is_kept():
+    # 6.1 us plus two rx_clk periods is 573.4 cycles, read whole, not modulo 512
+    check = monitor([200000, 6100000])
+    assert check.span(F.REG_LATENCY_MAX, 20000000.0, 1e12) == (574, 574)
+    assert check.span(F.REG_LATENCY_BIN + 63, 20000000.0, 1e12) == (1, 1)
+
+
+def test_latency_max_holds_at_the_limit():
+    # 360 us is 33,752 cycles, above the 32,767 that the register holds
+    check = monitor([200000, 360000000])
+    assert LATENCY_LIMIT == 32767
+    assert check.span(F.REG_LATENCY_MAX, 380000000.0, 1e12) == (32767, 32767)
+
+
+def test_latency_max_below_the_limit_is_exact():
+    # 340.1 us plus two rx_clk periods is 31,885.9 cycles
+    check = monitor([340100000])
+    assert check.span(F.REG_LATENCY_MAX, 360000000.0, 1e12) == (31886, 31886)
 
 
 def test_commit_during_a_read_has_no_value():

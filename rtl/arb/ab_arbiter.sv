@@ -12,6 +12,7 @@ module ab_arbiter
 
   input  logic [1:0]        line_valid,
   input  line_entry_t [1:0] line_entry,
+  input  stamp_t [1:0]      line_stamp,
   output logic [1:0]        line_ready,
   input  logic [1:0]        line_full,
   input  logic [1:0]        line_up,
@@ -479,7 +480,7 @@ module ab_arbiter
       item.instrument = message[forward_line].instrument;
       item.price      = message[forward_line].price;
       item.qty        = message[forward_line].qty;
-      item.stamp      = message[forward_line].stamp;
+      item.stamp      = line_stamp[forward_line];
     end
   end
 

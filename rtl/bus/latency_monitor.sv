@@ -8,6 +8,7 @@ module latency_monitor
   input  logic                    clk,
   input  logic                    rst,
 
+  output logic [STAMP_W-1:0]      book_time,
   output logic [STAMP_W-1:0]      book_time_gray,
 
   input  logic [3:0]              trace_commit,
@@ -23,13 +24,13 @@ module latency_monitor
 
   localparam int BINS        = 64;
   localparam int QUEUE_DEPTH = 4;
+  localparam int LATENCY_W   = STAMP_W - 2;
 
   // ==========================================================================
   // Book time
   // ==========================================================================
   // Free running with no reset, so the gray code never takes a step of more
   // than one bit while a receive line is sampling it.
-  logic [STAMP_W-1:0] book_time;
   logic [STAMP_W-1:0] time_next;
 
   assign time_next = book_time + 1'b1;
@@ -51,10 +52,11 @@ module latency_monitor
   // arrives. The histogram serves one event a cycle in turn, which leaves
   // room for register accesses, so nothing is lost while each engine commits
   // at most once every five cycles. A commit that finds its queue full is not
-  // counted.
+  // counted. A latency above LATENCY_LIMIT is taken as LATENCY_LIMIT, and the
+  // line FIFOs keep every stamp young enough for that to hold.
   typedef struct packed {
-    logic [STAMP_W-1:0] latency;
-    logic [5:0]         bin;
+    logic [LATENCY_W-1:0] latency;
+    logic [5:0]           bin;
   } event_t;
 
   logic [3:0]         queue_ready;
@@ -64,13 +66,15 @@ module latency_monitor
   for (genvar e = 0; e < 4; e++) begin : g_queue
     event_t             entry [QUEUE_DEPTH];
     event_t             arriving;
+    logic [STAMP_W-1:0] age;
     logic [2:0]         wr;
     logic [2:0]         rd;
 
     always_comb begin
-      arriving.latency = book_time - trace_commit_stamp[e];
-      arriving.bin     = arriving.latency >= STAMP_W'(BINS - 1)
-                       ? 6'(BINS - 1) : arriving.latency[5:0];
+      age              = book_time - trace_commit_stamp[e];
+      arriving.latency = age > STAMP_W'(LATENCY_LIMIT)
+                       ? LATENCY_W'(LATENCY_LIMIT) : age[LATENCY_W-1:0];
+      arriving.bin     = age >= STAMP_W'(BINS - 1) ? 6'(BINS - 1) : age[5:0];
     end
 
     always_ff @(posedge clk) begin
@@ -107,13 +111,13 @@ module latency_monitor
   // Event pick
   // ==========================================================================
   // The queues are served in turn into one register ahead of the histogram
-  logic               pick_valid;
-  logic               pick_taken;
-  logic [STAMP_W-1:0] pick_latency;
-  logic [5:0]         pick_bin;
-  logic [1:0]         turn;
-  logic [1:0]         next_engine;
-  event_t             next_event;
+  logic                 pick_valid;
+  logic                 pick_taken;
+  logic [LATENCY_W-1:0] pick_latency;
+  logic [5:0]           pick_bin;
+  logic [1:0]           turn;
+  logic [1:0]           next_engine;
+  event_t               next_event;
 
   assign next_event = queue_head[next_engine];
 
@@ -153,13 +157,13 @@ module latency_monitor
     OP_READ_BIN
   } op_kind_t;
 
-  logic [6:0]         sweep_count;
-  logic               sweeping;
+  logic [6:0]           sweep_count;
+  logic                 sweeping;
 
-  logic               op_valid;
-  op_kind_t           op_kind;
-  logic [5:0]         op_bin;
-  logic [STAMP_W-1:0] op_latency;
+  logic                 op_valid;
+  op_kind_t             op_kind;
+  logic [5:0]           op_bin;
+  logic [LATENCY_W-1:0] op_latency;
 
   assign sweeping = sweep_count < 7'(BINS);
 
@@ -219,28 +223,28 @@ module latency_monitor
   // A bin read in the cycle of a write to it, or one cycle before, misses
   // that write, so its value is taken from the last two writes instead. A
   // register read of a bin that the sweep has not yet written returns zero.
-  logic               s1_valid;
-  op_kind_t           s1_kind;
-  logic [5:0]         s1_bin;
-  logic [STAMP_W-1:0] s1_latency;
-  logic               s1_zero;
-  logic               s1_from_last;
+  logic                 s1_valid;
+  op_kind_t             s1_kind;
+  logic [5:0]           s1_bin;
+  logic [LATENCY_W-1:0] s1_latency;
+  logic                 s1_zero;
+  logic                 s1_from_last;
 
-  logic               s2_valid;
-  op_kind_t           s2_kind;
-  logic [5:0]         s2_bin;
-  logic [STAMP_W-1:0] s2_latency;
-  logic [31:0]        s2_stored;
-  logic               s2_from_last;
-  logic               s2_from_older;
+  logic                 s2_valid;
+  op_kind_t             s2_kind;
+  logic [5:0]           s2_bin;
+  logic [LATENCY_W-1:0] s2_latency;
+  logic [31:0]          s2_stored;
+  logic                 s2_from_last;
+  logic                 s2_from_older;
 
-  logic               last_valid;
-  logic [5:0]         last_bin;
-  logic [31:0]        last_value;
-  logic [31:0]        older_value;
+  logic                 last_valid;
+  logic [5:0]           last_bin;
+  logic [31:0]          last_value;
+  logic [31:0]          older_value;
 
-  logic               s2_writes;
-  logic [31:0]        s2_base;
+  logic                 s2_writes;
+  logic [31:0]          s2_base;
 
   assign s2_writes = s2_valid && s2_kind != OP_READ_BIN;
   assign s2_base   = s2_from_last ? last_value : s2_from_older ? older_value : s2_stored;
@@ -280,9 +284,9 @@ module latency_monitor
   // ==========================================================================
   // Maximum and count
   // ==========================================================================
-  logic [STAMP_W-1:0] latency_max;
-  logic [31:0]        latency_count;
-  logic [6:0]         dirty_count;
+  logic [LATENCY_W-1:0] latency_max;
+  logic [31:0]          latency_count;
+  logic [6:0]           dirty_count;
 
   always_ff @(posedge clk) begin
     dirty_count <= dirty_pending;

@@ -14,8 +14,10 @@ module line_fifo
 
   input  logic        book_clk,
   input  logic        rst_rd,
+  input  stamp_t      rd_time,
   output logic        rd_valid,
   output line_entry_t rd_entry,
+  output stamp_t      rd_stamp,
   input  logic        rd_ready,
   output logic        full,
   output logic [9:0]  level
@@ -227,5 +229,69 @@ module line_fifo
       level          <= take ? level_taken : level_kept;
       full           <= take ? level_taken > FULL_LEVEL : level_kept > FULL_LEVEL;
     end
+
+  // ==========================================================================
+  // Message stamps
+  // ==========================================================================
+  // A message entry holds only the low bits of its stamp. The high bits are
+  // carried from the entry before it, a header or a message of the same
+  // datagram, which its MAC released 32 rx_clk cycles earlier. A low part
+  // below the previous one therefore means a carry. A flush always leaves a
+  // header first.
+  line_header_t       ram_header;
+  line_message_t      ram_message;
+  stamp_t             last_stamp;
+  logic               carry;
+  stamp_t             rebuilt_stamp;
+
+  assign ram_header    = ram_q;
+  assign ram_message   = ram_q;
+  assign carry         = ram_message.stamp < last_stamp[STAMP_LOW_W-1:0];
+  assign rebuilt_stamp = ram_header.header ? ram_header.stamp
+                       : {last_stamp[STAMP_W-1:STAMP_LOW_W] + (STAMP_W - STAMP_LOW_W)'(carry),
+                          ram_message.stamp};
+
+  // ==========================================================================
+  // Aged entries
+  // ==========================================================================
+  // A head can wait behind a hole for longer than the stamp range, so the
+  // read side keeps every age from wrapping. At a tick, every STAMP_AGED
+  // cycles, the entries held become recent, and those still held at the
+  // next tick become older. An older entry is more than STAMP_AGED cycles
+  // old and leaves with exactly that age. Any other entry is less than twice
+  // that, so its rebuilt stamp is exact. A waiting head's stamp follows the
+  // book time once it is STAMP_AGED old. The monitor reports every age from
+  // STAMP_AGED up as LATENCY_LIMIT.
+  logic               aged_tick;
+  logic [9:0]         recent;
+  logic [9:0]         older;
+  logic               moved_older;
+  stamp_t             head_age;
+
+  assign aged_tick   = rd_time[STAMP_W-3:0] == '0;
+  assign moved_older = rd_valid ? older > 10'd1 : older != 10'd0;
+  assign head_age    = rd_time - rd_stamp;
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset) begin
+      recent <= '0;
+      older  <= '0;
+    end else if (aged_tick) begin
+      recent <= take ? level_taken : level_kept;
+      older  <= take && recent != '0 ? recent - 10'd1 : recent;
+    end else if (take) begin
+      if (recent != '0) recent <= recent - 10'd1;
+      if (older != '0)  older  <= older - 10'd1;
+    end
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset) begin
+      last_stamp <= '0;
+      rd_stamp   <= '0;
+    end else if (move) begin
+      last_stamp <= rebuilt_stamp;
+      rd_stamp   <= moved_older ? rd_time - STAMP_W'(STAMP_AGED) : rebuilt_stamp;
+    end else if (rd_valid && head_age >= STAMP_W'(STAMP_AGED))
+      rd_stamp <= rd_stamp + 1'b1;
 
 endmodule

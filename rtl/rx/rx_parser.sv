@@ -92,6 +92,7 @@ module rx_parser
     header_entry.header = 1'b1;
     header_entry.seq    = {seq_head, out_data};
     header_entry.count  = count;
+    header_entry.stamp  = stamp;
 
     message_entry            = '0;
     message_entry.mtype      = mtype;
@@ -100,7 +101,7 @@ module rx_parser
     message_entry.instrument = instrument;
     message_entry.price      = price;
     message_entry.qty        = qty;
-    message_entry.stamp      = stamp;
+    message_entry.stamp      = stamp[STAMP_LOW_W-1:0];
   end
 
   always_ff @(posedge rx_clk or posedge rst)

@@ -172,13 +172,15 @@ module lob_top
   // ==========================================================================
   // Receive lines and line FIFOs
   // ==========================================================================
-  logic [8:0]             book_time_gray;
+  logic [STAMP_W-1:0]     book_time;
+  logic [STAMP_W-1:0]     book_time_gray;
   logic [3:0]             fifo_wr_valid;
   line_entry_t [3:0]      fifo_wr_entry;
   logic [3:0][9:0]        fifo_free;
   logic [3:0]             fifo_wr_up;
   logic [3:0]             line_valid;
   line_entry_t [3:0]      line_entry;
+  stamp_t [3:0]           line_stamp;
   logic [3:0]             line_ready;
   logic [3:0]             line_full;
   logic [3:0][9:0]        line_level;
@@ -220,8 +222,10 @@ module lob_top
       .wr_up    (fifo_wr_up[line]),
       .book_clk (book_clk),
       .rst_rd   (rst_book_copy[RST_FIFO + line]),
+      .rd_time  (book_time),
       .rd_valid (line_valid[line]),
       .rd_entry (line_entry[line]),
+      .rd_stamp (line_stamp[line]),
       .rd_ready (line_ready[line]),
       .full     (line_full[line]),
       .level    (line_level[line])
@@ -257,6 +261,7 @@ module lob_top
       .rst        (rst_book_copy[RST_ARB + segment]),
       .line_valid (line_valid[2 * segment +: 2]),
       .line_entry (line_entry[2 * segment +: 2]),
+      .line_stamp (line_stamp[2 * segment +: 2]),
       .line_ready (line_ready[2 * segment +: 2]),
       .line_full  (line_full[2 * segment +: 2]),
       .line_up    (line_up[2 * segment +: 2]),
@@ -535,6 +540,7 @@ module lob_top
   latency_monitor u_mon (
     .clk                (book_clk),
     .rst                (rst_book_copy[RST_MON]),
+    .book_time          (book_time),
     .book_time_gray     (book_time_gray),
     .trace_commit       (message_commit),
     .trace_commit_stamp (trace_commit_stamp),

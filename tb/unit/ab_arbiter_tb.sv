@@ -27,6 +27,7 @@ module ab_arbiter_tb;
 
   logic [1:0]        line_valid;
   line_entry_t [1:0] line_entry;
+  logic [1:0][STAMP_W-1:0] line_stamp;
   logic [1:0]        line_ready;
   logic [1:0]        line_full = '0;
   logic [1:0]        line_up   = 2'b11;
@@ -46,6 +47,7 @@ module ab_arbiter_tb;
     .rst        (rst),
     .line_valid (line_valid),
     .line_entry (line_entry),
+    .line_stamp (line_stamp),
     .line_ready (line_ready),
     .line_full  (line_full),
     .line_up    (line_up),
@@ -82,15 +84,24 @@ module ab_arbiter_tb;
 
   slot_t line_q [2][$];
 
+  // The full stamp of a message comes beside the entry, as the line FIFO
+  // rebuilds it, and is derived here from the message's own fields.
   always_comb
     for (int l = 0; l < 2; l++) begin
+      line_message_t head;
       line_valid[l] = line_q[l].size() != 0 && line_q[l][0].arrival <= cycle && line_up[l];
       line_entry[l] = line_q[l].size() != 0 ? line_q[l][0].entry : '0;
+      head          = line_entry[l];
+      line_stamp[l] = stamp_of(head.instrument ^ 32'h5A5A_0000);
     end
 
   // ==========================================================================
   // Datagrams and the expected stream
   // ==========================================================================
+  function automatic logic [STAMP_W-1:0] stamp_of(input logic [31:0] hash);
+    return STAMP_W'(hash >> 7);
+  endfunction
+
   function automatic line_message_t message_of(input longint seq);
     line_message_t m;
     logic [31:0]   hash;
@@ -103,7 +114,7 @@ module ab_arbiter_tb;
     m.instrument = hash ^ 32'h5A5A_0000;
     m.price      = {hash, ~hash};
     m.qty        = hash + 32'd17;
-    m.stamp      = STAMP_W'(hash >> 7);
+    m.stamp      = STAMP_LOW_W'(hash >> 7);
     return m;
   endfunction
 
@@ -154,7 +165,7 @@ module ab_arbiter_tb;
         s.instrument = m.instrument;
         s.price      = m.price;
         s.qty        = m.qty;
-        s.stamp      = m.stamp;
+        s.stamp      = stamp_of(m.instrument ^ 32'h5A5A_0000);
         expected_q.push_back(s);
         expect_forwarded++;
       end

@@ -44,6 +44,8 @@ module line_fifo_tb;
   logic        wr_up;
   logic        rd_valid;
   line_entry_t rd_entry;
+  stamp_t      rd_stamp;
+  stamp_t      book_time = '0;
   logic        rd_ready = 1'b0;
   logic        full;
   logic [9:0]  level;
@@ -57,12 +59,16 @@ module line_fifo_tb;
     .wr_up    (wr_up),
     .book_clk (book_clk),
     .rst_rd   (rst_rd),
+    .rd_time  (book_time),
     .rd_valid (rd_valid),
     .rd_entry (rd_entry),
+    .rd_stamp (rd_stamp),
     .rd_ready (rd_ready),
     .full     (full),
     .level    (level)
   );
+
+  always @(posedge book_clk) book_time <= book_time + 1'b1;
 
   // ==========================================================================
   // Errors

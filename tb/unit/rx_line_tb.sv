@@ -45,21 +45,21 @@ module rx_line_tb;
   logic [3:0] rxd      = 4'd0;
   logic       rst      = 1'b1;
   logic       book_clk = 1'b0;
-  logic [8:0] book_time = 9'd0;
-  logic [8:0] book_time_gray = 9'd0;
+  logic [STAMP_W-1:0] book_time = '0;
+  logic [STAMP_W-1:0] book_time_gray = '0;
 
-  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
-    logic [8:0] value;
-    value[8] = gray[8];
-    for (int i = 7; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+  function automatic logic [STAMP_W-1:0] gray_to_binary(input logic [STAMP_W-1:0] gray);
+    logic [STAMP_W-1:0] value;
+    value[STAMP_W-1] = gray[STAMP_W-1];
+    for (int i = STAMP_W - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
 
   always #5333.333 book_clk = ~book_clk;
 
   always @(posedge book_clk) begin
-    book_time      <= book_time + 9'd1;
-    book_time_gray <= (book_time + 9'd1) ^ ((book_time + 9'd1) >> 1);
+    book_time      <= book_time + 1'b1;
+    book_time_gray <= (book_time + 1'b1) ^ ((book_time + 1'b1) >> 1);
   end
 
   // ==========================================================================
@@ -455,7 +455,7 @@ module rx_line_tb;
   } trace_t;
 
   trace_t      traces [$];
-  logic [8:0]  book_seen [8];
+  logic [STAMP_W-1:0] book_seen [8];
   longint      last_write = -10;
   longint      previous_trace = 0;
   int          back_to_back = 0;
@@ -466,10 +466,12 @@ module rx_line_tb;
   logic        rst_seen = 1'b1;
   logic [63:0] trace_base = 0;
 
-  task automatic check_stamp(input logic [8:0] stamp, input int index);
+  // A message entry holds the low bits of its stamp and a header all of them
+  task automatic check_stamp(input logic [STAMP_W-1:0] stamp, input int width, input int index);
+    logic [STAMP_W-1:0] mask = STAMP_W'((1 << width) - 1);
     for (int k = 1; k < 8; k++)
-      if (book_seen[(rx_cycle - k) % 8] == stamp) return;
-    fail($sformatf("message %0d: stamp %0d is not a book time seen in the last 7 cycles", index, stamp));
+      if ((book_seen[(rx_cycle - k) % 8] & mask) == stamp) return;
+    fail($sformatf("entry %0d: stamp %0d is not a book time seen in the last 7 cycles", index, stamp));
   endtask
 
   task automatic check_trace(input logic [63:0] seq, input int index);
@@ -512,7 +514,9 @@ module rx_line_tb;
     e = expected.pop_front();
 
     if (e.entry[143]) begin
-      if (entry !== e.entry) begin
+      check_stamp(header.stamp, STAMP_W, e.index);
+      header.stamp = '0;
+      if (header !== e.entry) begin
         header = e.entry;
         fail($sformatf("header entry %h, expected %h (seq %0d)", entry, e.entry, header.seq));
       end
@@ -531,7 +535,7 @@ module rx_line_tb;
         fail($sformatf("message %0d of frame %0d: flags %b instrument %h price %h qty %h, expected %b %h %h %h",
                        e.index, e.frame, got.flags, got.instrument, got.price, got.qty, want.flags,
                        want.instrument, want.price, want.qty));
-      check_stamp(got.stamp, e.index);
+      check_stamp(STAMP_W'(got.stamp), STAMP_LOW_W, e.index);
     end
 
     if (!e.entry[143]) begin
@@ -696,7 +700,7 @@ module rx_line_tb;
     if (!$value$plusargs("known_frame=%s", known_path)) known_path = "tests/cases/unit/rx_known_frame.hex";
     $display("NOTE: seed %0d, line %0d, segment %0d", seed, LINE, SEGMENT);
     for (int i = 0; i < FRAMES_MAX; i++) frame_end[i] = -1;
-    foreach (book_seen[i]) book_seen[i] = 9'h1FF;
+    foreach (book_seen[i]) book_seen[i] = '1;
 
     repeat (10) @(posedge rxc);
     #1 rst = 1'b0;
