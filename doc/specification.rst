@@ -1146,14 +1146,13 @@ A wait of any length must still read as the limit, so the stamp is two bits
 wider than the range and the line FIFO keeps every stamp from wrapping.
 Every 32,768 cycles (``STAMP_AGED``) the FIFO's read side notes how many
 entries it holds, and those still held at the next such tick are marked
-older. An older entry is more than 32,768 cycles old and leaves the FIFO
-with its stamp set to exactly that age. Any other entry is less than
-65,536 cycles old plus the pointer crossing of a few cycles, so its stamp
-is exact. A head that waits has its stamp advanced with the book time once
-it is 32,768 cycles old. Every stamp thus leaves the FIFO less than about
-65,550 cycles old, and the monitor's reading is right while the command
-commits within the 65,520 cycles left of the 17-bit range. No hold behind
-the FIFO comes near that, but no bound on it was derived.
+older. An older entry was written more than 32,768 cycles before, so while
+it is at the head its stamp is held at exactly that age. Any other entry is
+less than 65,536 cycles old plus the pointer crossing of a few cycles, so
+its stamp is exact. Every stamp thus leaves the FIFO less than about 65,550
+cycles old, and the monitor's reading is right while the command commits
+within the 65,520 cycles left of the 17-bit range. No hold behind the FIFO
+comes near that, but no bound on it was derived.
 
 A message entry has no spare bit, so it keeps only the low nine bits of its
 stamp (``STAMP_LOW_W``), and the header entry carries the full stamp in its

@@ -258,19 +258,17 @@ module line_fifo
   // read side keeps every age from wrapping. At a tick, every STAMP_AGED
   // cycles, the entries held become recent, and those still held at the
   // next tick become older. An older entry is more than STAMP_AGED cycles
-  // old and leaves with exactly that age. Any other entry is less than twice
-  // that, so its rebuilt stamp is exact. A waiting head's stamp follows the
-  // book time once it is STAMP_AGED old. The monitor reports every age from
-  // STAMP_AGED up as LATENCY_LIMIT.
+  // old, and its stamp is held at exactly that age from the cycle it enters
+  // rd_entry. Any other entry is less than twice that, so its rebuilt stamp
+  // is exact. The monitor reports every age from STAMP_AGED up as
+  // LATENCY_LIMIT.
   logic               aged_tick;
   logic [9:0]         recent;
   logic [9:0]         older;
   logic               moved_older;
-  stamp_t             head_age;
 
   assign aged_tick   = rd_time[STAMP_W-3:0] == '0;
   assign moved_older = rd_valid ? older > 10'd1 : older != 10'd0;
-  assign head_age    = rd_time - rd_stamp;
 
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
@@ -291,7 +289,7 @@ module line_fifo
     end else if (move) begin
       last_stamp <= rebuilt_stamp;
       rd_stamp   <= moved_older ? rd_time - STAMP_W'(STAMP_AGED) : rebuilt_stamp;
-    end else if (rd_valid && head_age >= STAMP_W'(STAMP_AGED))
-      rd_stamp <= rd_stamp + 1'b1;
+    end else if (rd_valid && older != '0)
+      rd_stamp <= rd_time - STAMP_W'(STAMP_AGED);
 
 endmodule

@@ -128,6 +128,7 @@ module line_fifo_stamp_tb;
   longint taken_exact = 0;
   longint taken_limited = 0;
   longint age_seen_max = 0;
+  longint taken_mark = 0;
 
   always @(posedge book_clk) begin
     if (rd_valid && rd_ready && !rst_rd) begin
@@ -199,6 +200,21 @@ module line_fifo_stamp_tb;
     for (int i = 0; i < 5; i++) datagram(45, MESSAGE_SPACING);
     book_cycles(140000);
     drain("held past the stamp range");
+
+    // A message at the head held past the stamp range, with its header
+    // taken before the hold
+    ready_percent = 100;
+    taken_mark    = taken;
+    write_entry(1, 0);
+    while (taken == taken_mark) @(posedge book_clk);
+    ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      repeat (MESSAGE_SPACING - 2) @(posedge rx_clk);
+      write_entry(0, i);
+    end
+    book_cycles(140000);
+    if (!rd_valid || rd_entry[143] !== 1'b0) fail("no message waited at the head");
+    drain("message held at the head");
 
     // Entries written all through a long hold, so the FIFO holds older,
     // recent and new entries when it drains
