@@ -237,19 +237,21 @@ module line_fifo
   // carried from the entry before it, a header or a message of the same
   // datagram, which its MAC released 32 rx_clk cycles earlier. A low part
   // below the previous one therefore means a carry. A flush always leaves a
-  // header first.
-  line_header_t       ram_header;
-  line_message_t      ram_message;
-  stamp_t             last_stamp;
-  logic               carry;
-  stamp_t             rebuilt_stamp;
+  // header first. The carry only selects between two high parts formed from
+  // last_stamp, to keep the increment off the path from the EBR output.
+  line_header_t                   ram_header;
+  line_message_t                  ram_message;
+  stamp_t                         last_stamp;
+  logic [STAMP_W-STAMP_LOW_W-1:0] high_next;
+  logic                           carry;
+  stamp_t                         rebuilt_stamp;
 
   assign ram_header    = ram_q;
   assign ram_message   = ram_q;
+  assign high_next     = last_stamp[STAMP_W-1:STAMP_LOW_W] + 1'b1;
   assign carry         = ram_message.stamp < last_stamp[STAMP_LOW_W-1:0];
   assign rebuilt_stamp = ram_header.header ? ram_header.stamp
-                       : {last_stamp[STAMP_W-1:STAMP_LOW_W] + (STAMP_W - STAMP_LOW_W)'(carry),
-                          ram_message.stamp};
+                       : {carry ? high_next : last_stamp[STAMP_W-1:STAMP_LOW_W], ram_message.stamp};
 
   // ==========================================================================
   // Aged entries
