@@ -1156,8 +1156,8 @@ comes near that, but no bound on it was derived.
 
 A message entry has no spare bit, so it keeps only the low nine bits of its
 stamp (``STAMP_LOW_W``), and the header entry carries the full stamp in its
-unused bits. The FIFO's read side rebuilds each message's stamp from the
-entry before it. The MAC releases a datagram's bytes at line rate, so
+unused bits. The FIFO's read side rebuilds the head's stamp from the entry
+taken before it. The MAC releases a datagram's bytes at line rate, so
 consecutive entries of one datagram are stamped 32 ``rx_clk`` cycles apart
 (24 book cycles on grade 8), and a low part below the previous one means a
 carry. A flush always leaves a header first. The stamp therefore adds no

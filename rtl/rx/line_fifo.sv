@@ -237,21 +237,25 @@ module line_fifo
   // carried from the entry before it, a header or a message of the same
   // datagram, which its MAC released 32 rx_clk cycles earlier. A low part
   // below the previous one therefore means a carry. A flush always leaves a
-  // header first. The carry only selects between two high parts formed from
-  // last_stamp, to keep the increment off the path from the EBR output.
-  line_header_t                   ram_header;
-  line_message_t                  ram_message;
+  // header first. The stamp is formed from rd_entry and last_stamp alone,
+  // because a compare behind the EBR output was the slowest path here.
+  line_header_t                   head_header;
+  line_message_t                  head_message;
   stamp_t                         last_stamp;
   logic [STAMP_W-STAMP_LOW_W-1:0] high_next;
   logic                           carry;
   stamp_t                         rebuilt_stamp;
 
-  assign ram_header    = ram_q;
-  assign ram_message   = ram_q;
+  assign head_header   = rd_entry;
+  assign head_message  = rd_entry;
   assign high_next     = last_stamp[STAMP_W-1:STAMP_LOW_W] + 1'b1;
-  assign carry         = ram_message.stamp < last_stamp[STAMP_LOW_W-1:0];
-  assign rebuilt_stamp = ram_header.header ? ram_header.stamp
-                       : {carry ? high_next : last_stamp[STAMP_W-1:STAMP_LOW_W], ram_message.stamp};
+  assign carry         = head_message.stamp < last_stamp[STAMP_LOW_W-1:0];
+  assign rebuilt_stamp = head_header.header ? head_header.stamp
+                       : {carry ? high_next : last_stamp[STAMP_W-1:STAMP_LOW_W], head_message.stamp};
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset)  last_stamp <= '0;
+    else if (take) last_stamp <= rebuilt_stamp;
 
   // ==========================================================================
   // Aged entries
@@ -260,17 +264,15 @@ module line_fifo
   // read side keeps every age from wrapping. At a tick, every STAMP_AGED
   // cycles, the entries held become recent, and those still held at the
   // next tick become older. An older entry is more than STAMP_AGED cycles
-  // old, and its stamp is held at exactly that age from the cycle it enters
-  // rd_entry. Any other entry is less than twice that, so its rebuilt stamp
-  // is exact. The monitor reports every age from STAMP_AGED up as
-  // LATENCY_LIMIT.
-  logic               aged_tick;
-  logic [9:0]         recent;
-  logic [9:0]         older;
-  logic               moved_older;
+  // old, and while it is the head its stamp gives exactly that age. Any
+  // other head is less than twice that old, so its rebuilt stamp is exact.
+  // The monitor reports every age from STAMP_AGED up as LATENCY_LIMIT.
+  logic       aged_tick;
+  logic [9:0] recent;
+  logic [9:0] older;
 
-  assign aged_tick   = rd_time[STAMP_W-3:0] == '0;
-  assign moved_older = rd_valid ? older > 10'd1 : older != 10'd0;
+  assign aged_tick = rd_time[STAMP_W-3:0] == '0;
+  assign rd_stamp  = older != '0 ? rd_time - STAMP_W'(STAMP_AGED) : rebuilt_stamp;
 
   always_ff @(posedge book_clk or posedge rd_reset)
     if (rd_reset) begin
@@ -283,15 +285,5 @@ module line_fifo
       if (recent != '0) recent <= recent - 10'd1;
       if (older != '0)  older  <= older - 10'd1;
     end
-
-  always_ff @(posedge book_clk or posedge rd_reset)
-    if (rd_reset) begin
-      last_stamp <= '0;
-      rd_stamp   <= '0;
-    end else if (move) begin
-      last_stamp <= rebuilt_stamp;
-      rd_stamp   <= moved_older ? rd_time - STAMP_W'(STAMP_AGED) : rebuilt_stamp;
-    end else if (rd_valid && older != '0)
-      rd_stamp <= rd_time - STAMP_W'(STAMP_AGED);
 
 endmodule
