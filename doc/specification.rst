@@ -1164,6 +1164,29 @@ carry. A flush always leaves a header first. The stamp therefore adds no
 EBR, and the plan of Section 2 stays at 168 EBRs with 24 instruments and
 184 with 26.
 
+The packed design at commit 02cea14 is compared below with e061d02, the
+commit before the wider stamp, both from ``make synth`` and ``make pack``
+on grade 8 with 24 instruments. The difference also holds the status-4
+path of the register bus, about 40 LUTs. Synthesized alone, a line FIFO
+grows by 83 LUTs, 18 carry cells and 37 flip-flops, and the monitor by 95
+LUTs and 71 carry cells.
+
+.. list-table:: Packed resources before and after the wider stamp
+   :header-rows: 1
+
+   * - Resource
+     - e061d02
+     - 02cea14
+   * - Comb cells
+     - 60,096
+     - 61,086
+   * - Flip-flops
+     - 34,042
+     - 34,525
+   * - EBRs
+     - 163
+     - 163
+
 13 SRAM Budget
 ==============
 
