@@ -27,7 +27,7 @@ module ab_arbiter_tb;
 
   logic [1:0]        line_valid;
   line_entry_t [1:0] line_entry;
-  logic [1:0][STAMP_W-1:0] line_stamp;
+  stamp_t [1:0]      line_stamp;
   logic [1:0]        line_ready;
   logic [1:0]        line_full = '0;
   logic [1:0]        line_up   = 2'b11;
