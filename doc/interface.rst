@@ -271,8 +271,8 @@ bit 0 of the enable, and its ``TABLE`` words read back only those bits.
      - book cycles that a line FIFO may stay empty before its line is
        down, also the restart hold and backstop time. Reset value 10,000.
        It must be set above the supported skew of 60 µs. A write restarts
-       the timers (Section 7.3). Above 26,600 a message that waits for a
-       silent line can reach the limit of ``LATENCY_MAX``.
+       the timers (Section 7.3). A large value can hold a message past the
+       limit of ``LATENCY_MAX`` (Section 3.4).
    * - 0x201
      - ``LINE_STATUS``
      - R
