@@ -209,7 +209,8 @@ The bridge registers are listed below.
    * - 0x004
      - ``BUS_ERRORS``
      - R
-     - commands completed with a nonzero status
+     - commands completed with a nonzero status, refused writes (status 4)
+       included
 
 3.3 Segment Book Registers
 --------------------------
@@ -270,7 +271,8 @@ bit 0 of the enable, and its ``TABLE`` words read back only those bits.
      - book cycles that a line FIFO may stay empty before its line is
        down, also the restart hold and backstop time. Reset value 10,000.
        It must be set above the supported skew of 60 µs. A write restarts
-       the timers (Section 7.3).
+       the timers (Section 7.3). A large value can hold a message past the
+       limit of ``LATENCY_MAX`` (Section 3.4).
    * - 0x201
      - ``LINE_STATUS``
      - R
@@ -366,7 +368,8 @@ The registers shared by both segments are listed below, at offsets from
      - ``LATENCY_MAX``
      - R
      - largest message latency in book cycles, from the stamp to the
-       commit, modulo 512 (9 bits)
+       commit, 0 to 32,767. A latency of 32,767 cycles or more reads
+       32,767.
    * - 0x001
      - ``LATENCY_COUNT``
      - R
@@ -378,9 +381,19 @@ The registers shared by both segments are listed below, at offsets from
    * - 0x100 + bin
      - ``LATENCY_HISTOGRAM``
      - R
-     - message commits by latency modulo 512, in 64 bins of one book cycle
-       (bin 0 to 63). Bin 63 holds 63 and above. Every message commit is
-       counted, whether it waited behind a hole or not.
+     - message commits by latency, in 64 bins of one book cycle (bin 0 to
+       63). Bin 63 holds 63 and above. Every message commit is counted,
+       whether it waited behind a hole or not.
+
+``LATENCY_MAX`` holds at 32,767 book cycles, which is 349.5 µs on grade 8
+and 393.2 µs on grade 7. With ``LINE_TIMEOUT`` at its reset value the
+longest latency that supported traffic can give is 16,132 cycles
+("Depth-of-Book Appliance Specification", Section 12.3). A message reaches
+the limit only when it waits longer behind a hole. That happens when
+``LINE_TIMEOUT`` is above 26,600 and the lagging line falls silent, or when
+a line that lags beyond the supported skew keeps a hole open while traffic
+is too slow to fill the waiting line's FIFO. Such a message reads 32,767
+and is counted in bin 63.
 
 3.5 Receive Line Registers
 --------------------------
@@ -523,7 +536,8 @@ The bridge uses the synchronous 245 FIFO mode at 60 MHz. The host sends
    * - Byte
      - Field
    * - 0
-     - status: 0 done, 1 domain down, 2 timeout, 3 bad command
+     - status: 0 done, 1 domain down, 2 timeout, 3 bad command, 4 queue
+       full, not performed
    * - 1..4
      - read data, big-endian, zero on a write or an error
 
@@ -533,8 +547,10 @@ cut by the reset pin. A command whose first byte is neither 0x57 nor 0x52
 still takes seven bytes and gets status 3. An access to a domain that is in
 reset or whose clock has stopped completes at once with status 1, with the
 exception given in Section 7.1. An access that the target does not
-acknowledge within 1,024 ``usb_clk`` cycles completes with status 2. Every
-response with a nonzero status increments ``BUS_ERRORS``.
+acknowledge within 1,024 ``usb_clk`` cycles completes with status 2. A
+shadow or ``COMMIT`` write that finds the decoder's write queue full is not
+performed and completes with status 4, and the host may send it again.
+Every response with a nonzero status increments ``BUS_ERRORS``.
 
 5 Top-Level Ports
 =================
@@ -970,9 +986,10 @@ The rules of a decoder and its instrument table are listed below.
        words are rewritten, or while earlier writes are queued, are queued
        and applied in write order afterwards, so they never reach that
        commit. The segment stream is held while writes are queued. The
-       queue holds 256 writes, and a write that finds it full is dropped
-       although it completes with status 0. A shadow read returns the last
-       value written, queued or not.
+       queue holds 256 writes. A write that finds it full is not performed
+       and completes with status 4, and the writes already queued are
+       applied as before. A shadow read returns the last value written,
+       queued or not, and never that of a refused write.
    * - A ``COMMIT`` and host ``TABLE`` reads of that slot
      - The seven ``TABLE`` words of the slot are rewritten one at a time in
        the cycles after the swap. Each word read is from the old or the new

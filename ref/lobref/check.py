@@ -23,7 +23,7 @@ CUT_FRAME_NS = 2000.0
 
 # LATENCY_MAX is compared in full, in book cycles, and saturates at the top
 # of this width. It must follow the register map's width of the field.
-LATENCY_MAX_BITS = 32
+LATENCY_MAX_BITS = 15
 
 
 class Unusable(Exception):

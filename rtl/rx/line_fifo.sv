@@ -14,8 +14,10 @@ module line_fifo
 
   input  logic        book_clk,
   input  logic        rst_rd,
+  input  stamp_t      rd_time,
   output logic        rd_valid,
   output line_entry_t rd_entry,
+  output stamp_t      rd_stamp,
   input  logic        rd_ready,
   output logic        full,
   output logic [9:0]  level
@@ -226,6 +228,62 @@ module line_fifo
       write_in_book  <= gray_to_binary(write_sync);
       level          <= take ? level_taken : level_kept;
       full           <= take ? level_taken > FULL_LEVEL : level_kept > FULL_LEVEL;
+    end
+
+  // ==========================================================================
+  // Message stamps
+  // ==========================================================================
+  // A message entry holds only the low bits of its stamp. The high bits are
+  // carried from the entry before it, a header or a message of the same
+  // datagram, which its MAC released 32 rx_clk cycles earlier. A low part
+  // below the previous one therefore means a carry. A flush always leaves a
+  // header first. The stamp is formed from rd_entry and last_stamp alone,
+  // because a compare behind the EBR output was the slowest path here.
+  line_header_t                   head_header;
+  line_message_t                  head_message;
+  stamp_t                         last_stamp;
+  logic [STAMP_W-STAMP_LOW_W-1:0] high_next;
+  logic                           carry;
+  stamp_t                         rebuilt_stamp;
+
+  assign head_header   = rd_entry;
+  assign head_message  = rd_entry;
+  assign high_next     = last_stamp[STAMP_W-1:STAMP_LOW_W] + 1'b1;
+  assign carry         = head_message.stamp < last_stamp[STAMP_LOW_W-1:0];
+  assign rebuilt_stamp = head_header.header ? head_header.stamp
+                       : {carry ? high_next : last_stamp[STAMP_W-1:STAMP_LOW_W], head_message.stamp};
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset)  last_stamp <= '0;
+    else if (take) last_stamp <= rebuilt_stamp;
+
+  // ==========================================================================
+  // Aged entries
+  // ==========================================================================
+  // A head can wait behind a hole for longer than the stamp range, so the
+  // read side keeps every age from wrapping. At a tick, every STAMP_AGED
+  // cycles, the entries held become recent, and those still held at the
+  // next tick become older. An older entry is more than STAMP_AGED cycles
+  // old, and while it is the head its stamp gives exactly that age. Any
+  // other head is less than twice that old, so its rebuilt stamp is exact.
+  // The monitor reports every age from STAMP_AGED up as LATENCY_LIMIT.
+  logic       aged_tick;
+  logic [9:0] recent;
+  logic [9:0] older;
+
+  assign aged_tick = rd_time[STAMP_W-3:0] == '0;
+  assign rd_stamp  = older != '0 ? rd_time - STAMP_W'(STAMP_AGED) : rebuilt_stamp;
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset) begin
+      recent <= '0;
+      older  <= '0;
+    end else if (aged_tick) begin
+      recent <= take ? level_taken : level_kept;
+      older  <= take && recent != '0 ? recent - 10'd1 : recent;
+    end else if (take) begin
+      if (recent != '0) recent <= recent - 10'd1;
+      if (older != '0)  older  <= older - 10'd1;
     end
 
 endmodule

@@ -134,6 +134,8 @@ module lob_top
   logic [8:0][REG_AW-1:0] reg_addr;
   logic [8:0][31:0]       reg_wdata;
   logic [8:0][31:0]       reg_rdata;
+  logic [8:0]             reg_full;
+  logic [1:0]             dec_full;
 
   assign target_clk = {tx_clk, sram_core_clk, feed_rxc, book_clk, book_clk, book_clk};
   assign target_rst = {rst_tx, rst_sram, rst_rx, rst_book_copy[RST_BUS +: 3]};
@@ -163,19 +165,22 @@ module lob_top
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .reg_rdata  (reg_rdata),
+    .reg_full   (reg_full)
   );
 
   // ==========================================================================
   // Receive lines and line FIFOs
   // ==========================================================================
-  logic [8:0]             book_time_gray;
+  logic [STAMP_W-1:0]     book_time;
+  logic [STAMP_W-1:0]     book_time_gray;
   logic [3:0]             fifo_wr_valid;
   line_entry_t [3:0]      fifo_wr_entry;
   logic [3:0][9:0]        fifo_free;
   logic [3:0]             fifo_wr_up;
   logic [3:0]             line_valid;
   line_entry_t [3:0]      line_entry;
+  stamp_t [3:0]           line_stamp;
   logic [3:0]             line_ready;
   logic [3:0]             line_full;
   logic [3:0][9:0]        line_level;
@@ -217,8 +222,10 @@ module lob_top
       .wr_up    (fifo_wr_up[line]),
       .book_clk (book_clk),
       .rst_rd   (rst_book_copy[RST_FIFO + line]),
+      .rd_time  (book_time),
       .rd_valid (line_valid[line]),
       .rd_entry (line_entry[line]),
+      .rd_stamp (line_stamp[line]),
       .rd_ready (line_ready[line]),
       .full     (line_full[line]),
       .level    (line_level[line])
@@ -254,6 +261,7 @@ module lob_top
       .rst        (rst_book_copy[RST_ARB + segment]),
       .line_valid (line_valid[2 * segment +: 2]),
       .line_entry (line_entry[2 * segment +: 2]),
+      .line_stamp (line_stamp[2 * segment +: 2]),
       .line_ready (line_ready[2 * segment +: 2]),
       .line_full  (line_full[2 * segment +: 2]),
       .line_up    (line_up[2 * segment +: 2]),
@@ -301,6 +309,7 @@ module lob_top
       .reg_addr         (reg_addr[segment]),
       .reg_wdata        (reg_wdata[segment]),
       .reg_rdata        (dec_rdata[segment]),
+      .reg_full         (dec_full[segment]),
       .table_read       (table_read[segment]),
       .table_slot       (table_slot),
       .table_field      (table_field),
@@ -408,6 +417,9 @@ module lob_top
     // trace_commit also pulses for an OP_CLEAR, which is no message to measure
     assign message_commit[engine] = trace_commit[engine] & trace_seq_valid;
   end
+
+  // only the decoders refuse a write
+  assign reg_full = {7'd0, dec_full};
 
   // segment domain read data from the arbiter, decoder and both engines
   for (genvar segment = 0; segment < 2; segment++) begin : g_seg_rdata
@@ -528,6 +540,7 @@ module lob_top
   latency_monitor u_mon (
     .clk                (book_clk),
     .rst                (rst_book_copy[RST_MON]),
+    .book_time          (book_time),
     .book_time_gray     (book_time_gray),
     .trace_commit       (message_commit),
     .trace_commit_stamp (trace_commit_stamp),
