@@ -119,7 +119,8 @@ the only one allowed to have nothing left to do.
 The model leaves the following out.
 
 * Only one ladder of one side is modelled. The ask side is the mirror
-  image. Other ladders of the engine appear only as delay in the queues.
+  image. Other ladders of the engine appear only as delay in the queues,
+  and the refills of two ladders are checked in the model of 1.8.
 * A run has at most 3 messages and 2 recenters after a warm start, because
   4 messages take far longer than the five-minute limit. Add and reduce
   move the quantity by one, so a reduce below zero never happens.
@@ -464,6 +465,180 @@ The effect of each message on an outstanding refill is listed below.
      - none, and a tick found beyond T is dropped
    * - clear
      - the refill is cancelled and the read is abandoned
+
+1.8 Refills Across Ladders
+--------------------------
+
+The model ``model/refill.m`` describes the refill of two ladders of one
+engine with one landing register and one search, as in specification
+Section 7.4. It is checked by ``make model`` beside the engine model, and
+its variant runs under ``make variants``. Each ladder has three ticks and
+a cache of two entries, and the feed sends add and reduce by one, level
+refresh to any quantity from 0 to 2 and a clear, to either ladder. A
+message is one step and posts its SRAM write on the engine's message port,
+which the controller performs in order with the refill reads.
+
+The search takes any ladder whose cache has a free entry with a level
+beyond it, in any order, which covers every priority of the design. On the
+landing ladder it searches beyond the landing target instead, and a target
+found there may give way at any time while the landing target waits. The
+slot read of a target either holds the target, with the book's quantity, or
+sends the target to the SRAM. The target waits for the landing register and
+moves in once it is empty, with the slot's word or with a refill read that
+carries a fresh generation. A landed quantity installs at the tail of its
+own ladder in one step at any time. A message acts on the landing target
+and on the search target of its own ladder by the rules of 1.7.
+
+The sizes of the checked model are listed below.
+
+.. list-table:: Two-ladder model sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Ladders, ticks per ladder
+     - 2 ladders, 3 ticks each
+   * - Best-level cache
+     - 2 entries per ladder
+   * - Quantities
+     - 0 to 2
+   * - Start states
+     - 64: every tick holds 0 or 1, caches loaded
+   * - Messages per run
+     - 4, on either ladder in any order
+   * - Message requests, message responses
+     - 2 entries, 1 entry
+   * - Refill read generations
+     - 3
+
+The model checks the properties listed below, with deadlock detection as
+in 1.2. A cover statement must be reached, or the run fails.
+
+.. list-table:: Two-ladder properties
+   :header-rows: 1
+
+   * - Property
+     - Meaning
+   * - cache holds the best levels
+     - entry i of each ladder holds its i-th best occupied tick with the
+       reference quantity
+   * - SRAM holds the book quantity
+     - as in 1.2, for both ladders
+   * - landing target reserves the cache tail
+     - the landing target is the best occupied tick beyond the last entry
+       of its ladder, whose cache has a free entry
+   * - landed quantity equals the book
+     - a quantity waiting to install equals the reference
+   * - search target follows the cache tail
+     - a search target is the best occupied tick beyond the last entry of
+       its ladder, or the next one beyond the landing target on the
+       landing ladder
+   * - slot word of a search target equals the book
+     - a quantity read from the slot stays equal to the reference until
+       the target moves to the landing register
+   * - cover: two ladders with refills in flight
+     - a refill read of one ladder is outstanding while the search holds
+       a target of the other
+
+The model leaves the following out.
+
+* The window, the loader, recenters, the controller's write stage and
+  message reads are left out, because the engine model checks them on one
+  ladder. The old quantity of a level outside the cache comes from the
+  book, and a slot that holds its tick holds the reference quantity.
+* A search is one step, so the restart of a search that spans several
+  cycles is not modelled, nor is the wait of a command's END cycle for a
+  search target that moves to the landing register in the same cycle.
+* The need of a ladder and its count of levels beyond the cache are exact
+  functions of the book and the cache, where the design keeps them in
+  flags updated at the end of each command.
+* Parity errors, stale flags, domain resets and the bound on restarts are
+  left out.
+
+The run below was made by ``make model`` on the source of this change with
+rumur 2025.02.02 on two threads. The whole of ``make model`` took 2 min 31 s
+with the engine and arbiter models. A state is 99 bits.
+
+.. list-table:: Two-ladder model run
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Verifier time
+     - Result
+   * - design
+     - 1,111,643
+     - 3,703,826
+     - 16 s
+     - no error, cover reached
+
+The variant below drops the rule that a command acts on the landing target
+of its own ladder. Its counterexample is kept in
+``build/model/engine_land_race_1.log`` and is the case of the same name in
+``tests/cases/engine_ladder_cases.txt``, which the engine unit testbench
+runs. The session generator does not read that file, because its cases
+drive two instruments.
+
+.. list-table:: Two-ladder variant
+   :header-rows: 1
+
+   * - Case
+     - Rule dropped
+     - Property failed
+     - States
+     - Time
+   * - ``engine_land_race_1``
+     - a command acts on the landing target of its own ladder
+     - cache holds the best levels
+     - 851,960
+     - 12 s
+
+``engine_land_race_1`` runs as follows.
+
+#. Ladder 0 holds ticks 0, 1 and 2 = 1 and caches ticks 2 and 1. Ladder 1
+   holds ticks 0 and 1 = 1 and caches both.
+#. A reduce empties tick 1 of ladder 0, which leaves a free entry.
+#. An add makes tick 2 of ladder 1 a level, which fills its cache.
+#. The search finds tick 0 of ladder 0, whose slot holds it, so it lands at
+   once with quantity 1.
+#. A reduce empties tick 1 of ladder 1, and the search finds tick 0 of
+   ladder 1, which waits for the landing register.
+#. An add sets tick 0 of ladder 0 to 2. The search's ladder register names
+   ladder 1, so the command does not see the landing target.
+#. The landing target installs with quantity 1.
+
+In the full-size case ladder 0 takes its target from the SRAM, so the
+command can meet it during the read, and ladder 1's removal comes between
+the two commands of ladder 0.
+
+Clearing ``REFILL_GEN`` or ``AHEAD_DROP`` in this model also fails, on
+"landed quantity equals the book" and "search target follows the cache
+tail". Both counterexamples use one ladder and are the races of
+``engine_refill_race_4`` and ``engine_ahead_race_1``, so they have no case
+of their own. A first version of the model installed a search target that
+a message set after the landing target had filled the cache, and stopped
+on "refill installed into a full cache". The design drops that target and
+installs nothing, because the cache then holds every level the target
+could reach (rule 18).
+
+The model fixes the rules below, which continue the list of 1.7.
+
+16. The refill has one landing register and one search. The landing
+    register holds one target with its ladder, and at most one refill read
+    is awaited at a time. A search target asks for the SRAM only once it
+    has moved into the empty landing register.
+17. While a landing target waits, the search may serve any other ladder
+    that needs a refill. It searches beyond the landing target only on the
+    landing ladder, and a target found there may be dropped at any time
+    before it moves in.
+18. A command acts on the landing target when its ladder is the landing
+    ladder, and on the search target when its ladder is the search's
+    ladder, each by the reactions of rule 6 and rule 15. The ladder is
+    compared when the command ends. A target whose ladder's cache is full
+    is dropped and never installed, even when a message sets it.
+19. An install writes the cache row and count of the landing ladder, and
+    its entry is decided by that ladder's count.
 
 2 A/B Arbiter Model
 ===================

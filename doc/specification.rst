@@ -570,70 +570,128 @@ refill or fill error takes effect once no command holds the ladder.
 -------------------------------
 
 The cache holds the ten published levels and two spares. A removal from the
-ten published entries promotes the first spare at once. A refill then
-searches the bitmap for the next occupied tick beyond the last entry. It
-reads the summary word and at most two group words (the last entry's own
-group, then the next occupied group). It then reads the target's window
-slot, takes the quantity from the slot when the slot's tag holds the
-target, and reads the SRAM only otherwise. Refills run behind the following
-commands. A refill read carries a generation number, and the response of a
-refill that was since retargeted or cancelled is discarded.
+ten published entries promotes the first spare at once, and the ladder then
+needs a refill. A refill finds the next occupied tick beyond the last entry
+and fetches its quantity. It runs in two stages, the search and the landing
+register, which work on different refills at once.
 
-Once its slot has been read, and its SRAM read granted where one is needed,
-a target moves to a landing register. There it waits for its quantity and
-then installs at the tail in the first cycle in which no command holds its
-ladder. While the ladder has at least two levels beyond the cache, the
-search meanwhile goes on beyond the landing target, and the slot of the
-target it finds is read as well. That target asks for its SRAM word as
-soon as the landing target has installed. Each search and slot read is
-therefore hidden behind the previous target's SRAM read. The steps of a
-refill from the SRAM on grade 8 are listed below. They were counted in a
-run of ``python3 tb/run_session.py --only sparse_top_removal`` on the
-source of 7fc95e8 with the landing register, with a probe of the refill's
-state bound into the testbench for that run only.
+The search takes one ladder at a time. It reads the summary word and at
+most two group words (the last entry's own group, then the next occupied
+group), and then the target's window slot. When the slot's tag holds the
+target, its quantity is taken from the slot, and otherwise the target needs
+an SRAM read. The landing register holds one target with its ladder. A
+target found by the search moves into it once it is empty, asks for its
+SRAM word there, and installs at the tail of its own ladder in the first
+cycle in which no command holds that ladder. The SRAM read is issued only
+from the landing register, so at most one refill read is awaited at a time.
+A refill read carries a generation number, and the response of a read that
+was since abandoned is discarded.
 
-.. list-table:: Refill from the SRAM, grade 8
+While a landing target waits, the search serves the next ladder that needs
+a refill, so its search and slot read are hidden behind the landing
+target's SRAM read. The search picks a ladder in the order listed below.
+Ladders with a command in flight are left out.
+
+.. list-table:: Search order
+   :header-rows: 1
+
+   * - Order
+     - Ladder
+     - Search
+   * - 1
+     - a ladder down to its ten published entries
+     - beyond the last entry, or beyond the landing target on the landing
+       ladder
+   * - 2
+     - any other ladder that needs a refill
+     - beyond the last entry
+   * - 3
+     - the landing ladder, while it has two or more levels beyond the cache
+     - beyond the landing target
+
+A search beyond the landing target serves the next refill of the same
+ladder, which a flood of removals on one ladder needs. It gives way, and
+its target is dropped, as soon as another ladder needs a refill, unless
+the landing ladder is down to ten entries. Its target is dropped as well
+when the landing target fills the cache.
+
+The steps of a refill from the SRAM are listed below. The grade-8 figures
+were counted in a run of ``python3 tb/run_session.py --only
+sparse_top_removal`` on the source of 7fc95e8, with a probe of the refill's
+state bound into the testbench for that run only. The grade-7 figures are
+derived from them. The search and the slot read take the same book cycles
+on both grades, and the SRAM read takes one more because of grade 7's
+issue register (SRAM Interface Timing, Section 10).
+
+.. list-table:: Refill from the SRAM
    :header-rows: 1
 
    * - Step
-     - Book cycles
+     - Grade 8 (book cycles)
+     - Grade 7 (book cycles)
+   * - Ladder pick and summary read
+     - 3
+     - 3
    * - Search from the summary read to the target, own group (next group)
+     - 7 (10)
      - 7 (10)
    * - Window slot read, asked in the cycle the target is found
      - 3
+     - 3
    * - SRAM read, grant to response
      - 12
+     - 13
    * - Response to install, no command on the ladder
      - 1
-   * - Install to the SRAM grant of the target found ahead
+     - 1
+   * - Install to the SRAM grant of the target waiting for the register
+     - 1 to 2
      - 1 to 2
 
-Refills from the SRAM therefore install every 14 to 15 book cycles while
-the searches keep ahead. A message interval is 24 book cycles on grade 8
-and 21.3 on grade 7, so a flood of removals of the best level of one ladder
-keeps the cache at ten entries or more with no command waiting on either
-grade. The search ahead serves only the next refill of the same ladder,
-and no other ladder's search starts while a landing target waits, so
-removals that alternate between sparse ladders of one engine still wait
-for each refill in turn (design review row C6). A refill
-read may take the message port while a command is in CALC or APPLY,
-because the command's own read has been issued by then.
+The search stage takes 3 + 10 + 3 = 16 book cycles at most, and the landing
+register 12 + 1 + 2 = 15 on grade 8 and 16 on grade 7. One refill therefore
+completes every 16 book cycles on either grade, against a message every 24
+book cycles on grade 8 and 21.3 on grade 7. A message removes at most one
+cached level, so refills keep pace with any traffic, spread over any number
+of ladders. Commands take the bitmap and window read ports in their accept
+cycle and the summary port in their READ cycle, which delays a search by at
+most one cycle per port and command. A refill read may take the message
+port while a command is in CALC or APPLY, because the command's own read
+has been issued by then.
 
-A refill in flight is a reservation of the cache tail. It is corrected,
-retargeted or cancelled by every command that changes the ladder at or
-beyond the last cached tick, by every insertion that shifts the spares and
-by every clear. A target found empty when its quantity arrives is never
-installed, and the search starts again. A message that sets the target's
-quantity while its read is in flight installs the message's quantity
-instead. The target found beyond the landing target reserves the entry
-after it. Every command that changes a level of the ladder outside the
-cache drops that target and restarts its search once the landing target
-has installed, and it is dropped as well when the landing target fills
-the cache. The number of times a refill can be restarted is bounded, and
-the ten published entries are complete whenever the ladder holds ten
-levels. The engine holds its next command while a ladder is down to ten
-entries with a refill outstanding. The exact conditions are those of
-Section 16.
+A ladder waits only when a command arrives while it is down to ten entries
+with a refill outstanding, which takes two removals of that ladder before
+the first one's refill has installed. Removals come at least one message
+interval apart, so a refill's search starts at most 3 cycles after its
+removal and finds the search stage free, and the previous refill has left
+the landing register by the time its own search ends. Each install
+therefore follows its removal by at most 3 + 16 + 16 = 35 book cycles, and
+a ladder that a second removal took down to ten entries is back at eleven
+by then. The command after the second removal arrives two message
+intervals after the first removal, 48 book cycles on grade 8 and 42.7 on
+grade 7, and never waits. This holds for removals spread over any number of
+ladders and for a flood on one ladder, where the search beyond the landing
+target does the next search. Removals that come faster than one a message
+interval, as in the drain of a backlog after a hole (Section 12.2), can
+make a command wait for a refill.
+
+A refill in flight is a reservation of the cache tail of its own ladder.
+The landing target and the search target are each corrected, retargeted or
+cancelled by every command on their own ladder that changes the ladder at
+or beyond the last cached tick, by every insertion that shifts the spares
+and by every clear. A command compares its ladder with the landing ladder
+and with the search's ladder when it ends, and acts only on the parts of
+the refill that are on its own ladder. A target found empty when its
+quantity arrives is never installed, and the search takes the ladder
+again. A message that sets the target's quantity while its read is in
+flight installs the message's quantity instead. A target whose ladder's
+cache is full is dropped, even when a message sets it. The target found
+beyond the landing target reserves the entry after it, and every command
+that changes a level of the ladder outside the cache drops it. The number
+of times a refill can be restarted is bounded, and the ten published
+entries are complete whenever the ladder holds ten levels. The engine holds
+its next command while a ladder is down to ten entries with a refill
+outstanding. The exact conditions are those of Section 16.
 
 8 Book Update Rules
 ===================
@@ -1293,8 +1351,10 @@ Murphi before their RTL is written. One model covers one engine's ladder
 with its window, best-level cache, refill, loader, SRAM queues and clock
 crossings, with two ticks that alias in one slot. It includes the refill's
 landing register and the search beyond the landing target of Section 7.4.
-The other covers the A/B arbiter with two lines, loss, line death, skew and
-a backward jump. The rules that the models fixed, and what each model
-leaves out, are listed in "Model Checking of the Engine and Arbiter
-Protocols". Sections 7.2, 7.3, 7.4 and 9.2 depend on them. The models run
-under ``make model``, outside CI.
+A second engine model covers two ladders with refills in flight at once,
+the landing target of one ladder and the search of the other, and the
+reactions of commands on each. The third covers the A/B arbiter with two
+lines, loss, line death, skew and a backward jump. The rules that the
+models fixed, and what each model leaves out, are listed in "Model Checking
+of the Engine and Arbiter Protocols". Sections 7.2, 7.3, 7.4 and 9.2 depend
+on them. The models run under ``make model``, outside CI.

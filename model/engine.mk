@@ -4,30 +4,36 @@
 
 .DEFAULT_GOAL := model
 
-model: engine-model
-variants: engine-variants
+model: engine-model refill-model
+variants: engine-variants refill-variants
 
-.PHONY: model variants engine-model engine-variants
+.PHONY: model variants engine-model engine-variants refill-model refill-variants
 
 ENGINE_RUMUR     := $(RUMUR) --threads 2 --deadlock-detection stuck --pack-state off
 ENGINE_CASE_FILE := ../tests/cases/engine_model_cases.txt
+LADDER_CASE_FILE := ../tests/cases/engine_ladder_cases.txt
 
 # ============================================================================
 # Design model
 # ============================================================================
 
-# A pass needs a zero exit and the success summary as the last lines.
-engine-model: engine.m
+# A pass needs a zero exit and the success summary as the last lines. The
+# two-ladder model must also reach its cover, or it checked nothing new.
+refill_COVER := two ladders with refills in flight
+
+engine-model refill-model: %-model: %.m
 	mkdir -p $(BUILD)
-	$(ENGINE_RUMUR) --output $(BUILD)/engine.c engine.m
-	$(CC) $(CFLAGS) -o $(BUILD)/engine $(BUILD)/engine.c -lpthread
-	timeout $(LIMIT) $(BUILD)/engine > $(BUILD)/engine.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/engine.log; echo "engine model: failed or timed out"; exit 1; }
-	tail -n 6 $(BUILD)/engine.log | grep -q 'No error found' \
-	  || { echo "engine model: no success summary"; exit 1; }
-	tail -n 1 $(BUILD)/engine.log | grep -Eq '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in [0-9]+s' \
-	  || { echo "engine model: no state count"; exit 1; }
-	tail -n 1 $(BUILD)/engine.log
+	$(ENGINE_RUMUR) --output $(BUILD)/$*.c $*.m
+	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$*.log; echo "$* model: failed or timed out"; exit 1; }
+	tail -n 6 $(BUILD)/$*.log | grep -q 'No error found' \
+	  || { echo "$* model: no success summary"; exit 1; }
+	$(if $($*_COVER),grep -Eq 'cover "$($*_COVER)" hit [1-9][0-9]* times' $(BUILD)/$*.log \
+	  || { echo "$* model: cover not reached"; exit 1; })
+	tail -n 1 $(BUILD)/$*.log | grep -Eq '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in [0-9]+s' \
+	  || { echo "$* model: no state count"; exit 1; }
+	tail -n 1 $(BUILD)/$*.log
 
 # ============================================================================
 # Variants
@@ -56,18 +62,29 @@ engine_forward_race_1_FAILS := message read returned an old quantity
 engine_ahead_race_1_OFF     := AHEAD_DROP
 engine_ahead_race_1_FAILS   := invariant "target found ahead follows the refill target" failed
 
-engine-variants: $(ENGINE_CASES)
+LADDER_CASES := engine_land_race_1
 
-.PHONY: $(ENGINE_CASES)
+engine_land_race_1_OFF      := LAND_REACT
+engine_land_race_1_FAILS    := invariant "cache holds the best levels" failed
+
+engine-variants: $(ENGINE_CASES)
+refill-variants: $(LADDER_CASES)
+
+.PHONY: $(ENGINE_CASES) $(LADDER_CASES)
+
+$(ENGINE_CASES): CASE_MODEL := engine.m
+$(ENGINE_CASES): CASE_FILE  := $(ENGINE_CASE_FILE)
+$(LADDER_CASES): CASE_MODEL := refill.m
+$(LADDER_CASES): CASE_FILE  := $(LADDER_CASE_FILE)
 
 # A variant passes only when its verifier stops on the expected error with a
 # trace, which stays in $(BUILD)/<case>.log, and the case is written down.
-$(ENGINE_CASES): %: engine.m
+$(ENGINE_CASES) $(LADDER_CASES): %: engine.m refill.m
 	mkdir -p $(BUILD)
-	grep -q '^case $* ' $(ENGINE_CASE_FILE) \
-	  || { echo "$*: no case in $(ENGINE_CASE_FILE)"; exit 1; }
-	sed $(foreach switch,$($*_OFF),-e 's/^\(  $(switch) *:\) 1;/\1 0;/') engine.m > $(BUILD)/$*.m
-	test $$(diff engine.m $(BUILD)/$*.m | grep -c '^>') -eq $(words $($*_OFF)) \
+	grep -q '^case $* ' $(CASE_FILE) \
+	  || { echo "$*: no case in $(CASE_FILE)"; exit 1; }
+	sed $(foreach switch,$($*_OFF),-e 's/^\(  $(switch) *:\) 1;/\1 0;/') $(CASE_MODEL) > $(BUILD)/$*.m
+	test $$(diff $(CASE_MODEL) $(BUILD)/$*.m | grep -c '^>') -eq $(words $($*_OFF)) \
 	  || { echo "$*: switches $($*_OFF) not all found"; exit 1; }
 	$(ENGINE_RUMUR) --output $(BUILD)/$*.c $(BUILD)/$*.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
