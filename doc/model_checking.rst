@@ -554,6 +554,19 @@ The model leaves the following out.
   flags updated at the end of each command.
 * Parity errors, stale flags, domain resets and the bound on restarts are
   left out.
+* The design takes a refill response a cycle after it arrives, through a
+  registered generation compare, where the model takes it in one step.
+
+The engine unit testbench found two races of the design that the last two
+omissions hide. A refill response arriving in the cycle its landing target
+was aborted was taken by the target that moved in during the next cycle
+(``land_abort_land_emptied``), so an abort now voids the response. A
+search picked the landing ladder while its landing target installed and
+filled the cache, and the target it found then waited in the landing
+register with no free entry, which stopped every refill of the engine
+until that ladder lost a level (``line_rate_5_ladders``). A search now
+ends at once on a full ladder, a target is checked against the count
+before it moves in, and a landing target whose ladder is full is dropped.
 
 The run below was made by ``make model`` on the source of this change with
 rumur 2025.02.02 on two threads. The whole of ``make model`` took 2 min 31 s
@@ -622,7 +635,8 @@ on "refill installed into a full cache". The design drops that target and
 installs nothing, because the cache then holds every level the target
 could reach (rule 18).
 
-The model fixes the rules below, which continue the list of 1.7.
+The rules below continue the list of 1.7. Rules 16 to 19 come from the
+model, and rule 20 from the engine unit testbench.
 
 16. The refill has one landing register and one search. The landing
     register holds one target with its ladder, and at most one refill read
@@ -639,6 +653,9 @@ The model fixes the rules below, which continue the list of 1.7.
     is dropped and never installed, even when a message sets it.
 19. An install writes the cache row and count of the landing ladder, and
     its entry is decided by that ladder's count.
+20. A refill response that arrives in the cycle its landing target is
+    aborted is void. A search that starts on a full ladder ends at once,
+    and a landing target whose ladder is full is dropped.
 
 2 A/B Arbiter Model
 ===================

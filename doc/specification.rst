@@ -685,7 +685,13 @@ the refill that are on its own ladder. A target found empty when its
 quantity arrives is never installed, and the search takes the ladder
 again. A message that sets the target's quantity while its read is in
 flight installs the message's quantity instead. A target whose ladder's
-cache is full is dropped, even when a message sets it. The target found
+cache is full is dropped, even when a message sets it. The need flag that
+starts a search can lag an install by two cycles, so a search that finds
+its ladder full does nothing, a target is checked against the count again
+before it moves in, and a landing target whose ladder is full is dropped.
+A refill response that arrives in the cycle its landing target is aborted
+is void, because the target waiting behind can move in during the next
+cycle. The target found
 beyond the landing target reserves the entry after it, and every command
 that changes a level of the ladder outside the cache drops it. The number
 of times a refill can be restarted is bounded, and the ten published

@@ -18,8 +18,10 @@ module eng_refill
   input  logic [3:0]                    shape_count,
   input  logic [TICK_W-1:0]             shape_tail,
   input  logic [SLOTS-1:0]              busy,
+  input  logic [SLOTS-1:0]              deep,
   input  logic                          free,
-  input  logic                          more,
+  input  logic [3:0]                    land_count,
+  input  logic                          land_free,
 
   output logic [SLOT_W-1:0]             sum_addr,
   output logic                          sum_req,
@@ -49,12 +51,18 @@ module eng_refill
   input  logic                          abort,
   input  logic                          ahead_abort,
   input  logic                          target_gone,
+  input  logic [SLOT_W-1:0]             abort_ladder,
 
   output logic                          active,
   output logic [SLOT_W-1:0]             ladder,
   output logic [SLOTS-1:0]              ladder_select,
   output logic                          has_target,
   output logic [TICK_W-1:0]             target,
+
+  output logic                          landing,
+  output logic [SLOT_W-1:0]             land_ladder,
+  output logic [SLOTS-1:0]              land_select,
+  output logic [TICK_W-1:0]             land_tick,
 
   output logic                          install,
   output level_t                        install_level,
@@ -115,21 +123,46 @@ module eng_refill
   logic               rsp_parity;
 
   // Landing register. A target whose slot read is done waits here for its
-  // SRAM response and its install, while the search goes on beyond it.
+  // SRAM response and its install, on its own ladder, while the search takes
+  // another ladder or goes on beyond it.
   logic               land_valid;
   logic               land_ready;
   logic               land_live;
-  logic [TICK_W-1:0]  land_tick;
   logic [QTY_W-1:0]   land_qty;
+  logic [1:0]         land_new;
+
+  assign landing = land_valid;
+
+  // Refill parts on the ladder of the command that ends
+  logic search_here;
+  logic land_here;
+  logic abort_search;
+  logic abort_land;
+  logic gone_search;
+  logic gone_land;
+  logic land_now;
+  logic go_ahead;
+  logic restart_ahead;
+  logic give_way;
+  logic drop_ahead;
+
+  assign search_here  = ladder == abort_ladder;
+  assign land_here    = land_valid && land_ladder == abort_ladder;
+  assign abort_search = abort && search_here;
+  assign abort_land   = abort && land_here;
+  assign gone_search  = target_gone && search_here && !land_here;
+  assign gone_land    = target_gone && land_here;
 
   // ==========================================================================
   // Ladder choice
   // ==========================================================================
   // A ladder with a command in flight is left alone, and one whose cache is
-  // down to its published entries goes first. The pool is registered and
-  // searched in groups of four. A ladder whose command was accepted in the
-  // cycle of the pool can still be taken, which the command sees in its
-  // snapshot and handles like any refill in flight.
+  // down to its published entries goes first, then the other ladders, and
+  // last the landing ladder, which is searched beyond its landing target
+  // only while two levels or more lie beyond its cache. The pool is
+  // registered and searched in groups of four. A ladder whose command was
+  // accepted in the cycle of the pool can still be taken, which the command
+  // sees in its snapshot and handles like any refill in flight.
   localparam int GROUPS = (SLOTS + 3) / 4;
 
   logic [GROUPS*4-1:0]    pool;
@@ -137,15 +170,27 @@ module eng_refill
   logic [GROUPS-1:0]      group_any;
   logic [GROUPS-1:0][1:0] group_low;
   logic [SLOT_W-1:0]      pick;
+  logic                   others;
+  logic                   urgent_search;
 
   always_ff @(posedge clk) begin
     logic [SLOTS-1:0] candidates;
+    logic [SLOTS-1:0] land_mask;
+    logic [SLOTS-1:0] eligible;
     logic [SLOTS-1:0] preferred;
+    logic [SLOTS-1:0] other;
     candidates = need & ~busy;
-    preferred  = candidates & urgent;
-    pool       <= (GROUPS*4)'(|preferred ? preferred : candidates);
-    if (rst || flush || state != R_IDLE || land_valid)
+    land_mask  = land_valid ? land_select : '0;
+    eligible   = candidates & (~land_mask | deep);
+    preferred  = eligible & urgent;
+    other      = eligible & ~land_mask;
+    pool       <= (GROUPS*4)'(|preferred ? preferred : |other ? other : eligible);
+    if (rst || flush || state != R_IDLE)
       pool <= '0;
+
+    // another ladder waits while the search is busy
+    others        <= |(candidates & ~ladder_select);
+    urgent_search <= |(urgent & ladder_select);
   end
 
   always_comb begin
@@ -251,16 +296,17 @@ module eng_refill
   assign m_addr       = {ladder, found_tick};
   assign m_generation = generation + 1'b1;
 
-  // The landing target comes first, because it lies between the last entry
-  // and any target searched beyond it.
-  assign active     = state != R_IDLE || land_valid;
-  assign target     = land_valid ? land_tick : found_tick;
-  assign has_target = land_valid || (found && (state == R_WINDOW || state == R_WINDOW_WAIT
-                                               || state == R_HOLD || state == R_SRAM));
+  assign active     = state != R_IDLE;
+  assign target     = found_tick;
+  assign has_target = found && (state == R_WINDOW || state == R_WINDOW_WAIT || state == R_HOLD
+                                || state == R_SRAM);
 
 
-  // The cache count of the ladder is sampled every cycle, and a result is
-  // installed only after two free cycles, so the sample is current.
+  // The landing ladder's count is sampled every cycle, and a result is
+  // installed only after two free cycles, so the sample is current. Its
+  // ladder changes when a target moves in, and the count and free flag
+  // follow a cycle later, so a landing target ends as an odd count only
+  // from its third cycle.
   logic       free_last;
   logic [3:0] count_sample;
   logic       count_short;
@@ -271,26 +317,27 @@ module eng_refill
     ladder_select <= SLOTS'(1) << ladder;
 
   always_ff @(posedge clk) begin
-    free_last    <= free;
-    count_sample <= shape_count;
-    count_short  <= shape_count < 4'(LEVELS);
-    count_full   <= install ? install_count == 4'(LEVELS + SPARES - 1) : shape_count == 4'(LEVELS + SPARES);
+    free_last    <= land_free;
+    count_sample <= land_count;
+    count_short  <= land_count < 4'(LEVELS);
+    count_full   <= install && land_ladder == ladder ? install_count == 4'(LEVELS + SPARES - 1)
+                                                     : shape_count == 4'(LEVELS + SPARES);
   end
 
   // Everything but the current cycle's busy test is registered
   logic install_ready;
 
   always_ff @(posedge clk)
-    install_ready <= land_valid && (land_ready || rsp_hit) && land_live && free
-                  && shape_count >= 4'(LEVELS) && shape_count < 4'(LEVELS + SPARES)
-                  && !install && !flush && !abort && !target_gone;
+    install_ready <= land_valid && (land_ready || rsp_hit) && land_live && land_free
+                  && land_count >= 4'(LEVELS) && land_count < 4'(LEVELS + SPARES)
+                  && !install && !flush && !abort_land && !gone_land;
 
-  assign install       = install_ready && free && !flush;
+  assign install       = install_ready && land_free && !flush;
   assign install_count = count_sample;
   assign install_level = {land_tick, land_qty};
   assign give_up       = state == R_INSTALL && free && !found && !flush;
-  assign odd_count     = land_valid && land_ready && land_live && free && free_last
-                      && count_short && !flush;
+  assign odd_count     = land_valid && land_ready && land_live && land_free && free_last
+                      && count_short && land_new == '0 && !flush;
 
   // ==========================================================================
   // Group reads
@@ -314,7 +361,7 @@ module eng_refill
     if (state == R_SEARCH && groups_due[1])
       next_pending <= search_found && (own_pending || !bm_grant);
 
-    if (rst || flush || state == R_IDLE || abort || (ahead_abort && land_valid)) begin
+    if (rst || flush || state == R_IDLE || abort_search || restart_ahead) begin
       own_pending  <= 1'b0;
       next_pending <= 1'b0;
       own_due      <= '0;
@@ -331,9 +378,11 @@ module eng_refill
   // for its read, because the generation advances at the grant and a late
   // response of the previous read would otherwise match in the cycle after
   // it. No read is granted while a target waits, so the generation is the
-  // waiting read's.
+  // waiting read's. An abort in the arrival cycle voids the response,
+  // because a target waiting behind it can move in during the next cycle
+  // and would take its quantity.
   always_ff @(posedge clk) begin
-    rsp_hit      <= rsp_valid && rsp_generation == generation && land_valid && !land_ready;
+    rsp_hit      <= rsp_valid && rsp_generation == generation && land_valid && !land_ready && !abort_land;
     rsp_quantity <= rsp_data;
     rsp_parity   <= rsp_parity_error;
   end
@@ -344,16 +393,28 @@ module eng_refill
   // The summary request is a flip-flop set exactly while the state is LOAD,
   // because it selects the summary RAM's read address in front of the
   // summary registers.
-  logic land_now;
+
+  // At a target's move into the landing register the search goes on beyond
+  // it unless another ladder waits that is not behind an urgent one. While
+  // it searches beyond, any change of its ladder outside the cache restarts
+  // it, and so does another ladder that needs a refill, as long as the
+  // landing ladder is not down to its published entries.
+  assign go_ahead      = |(deep & ladder_select) && (!others || urgent_search);
+  assign restart_ahead = beyond_land && land_valid && state != R_IDLE
+                      && ((ahead_abort && search_here) || give_way);
+
+  always_ff @(posedge clk)
+    give_way <= beyond_land && land_valid && state != R_IDLE && state != R_LOAD
+             && others && !urgent_search;
 
   always_ff @(posedge clk) begin
     if (state == R_IDLE && pool_any)
       sum_req <= 1'b1;
-    if (land_now && more)
+    if (land_now && go_ahead)
       sum_req <= 1'b1;
     if (state == R_LOAD && sum_grant)
       sum_req <= 1'b0;
-    if (rst || flush || abort || (ahead_abort && land_valid))
+    if (rst || flush || abort_search || restart_ahead || drop_ahead)
       sum_req <= 1'b0;
   end
 
@@ -365,20 +426,21 @@ module eng_refill
   // it, which keeps the request path off the state registers.
   logic land_drop;
 
-  assign land_now  = (state == R_WINDOW_WAIT && window_due[2] && !beyond_land && window_hit)
-                  || (state == R_HOLD && !land_valid && !count_full && slot_hit)
-                  || (state == R_SRAM && asked);
-  assign land_drop = land_valid && land_ready && !land_live && free;
+  assign land_now   = (state == R_WINDOW_WAIT && window_due[2] && !beyond_land && !land_valid && !count_full
+                       && window_hit)
+                   || (state == R_HOLD && !land_valid && !count_full && slot_hit)
+                   || (state == R_SRAM && asked);
+  assign land_drop  = land_valid && land_ready && land_free
+                   && (!land_live || (count_sample == 4'(LEVELS + SPARES) && land_new == '0));
+  assign drop_ahead = beyond_land && (odd_count || land_drop);
 
   always_ff @(posedge clk) begin
     parity_event <= 1'b0;
 
-    if (target_gone) begin
-      if (land_valid)
-        land_live <= 1'b0;
-      else
-        target_live <= 1'b0;
-    end
+    if (gone_land)
+      land_live <= 1'b0;
+    if (gone_search)
+      target_live <= 1'b0;
     if (m_grant) begin
       generation <= generation + 1'b1;
       asked      <= 1'b1;
@@ -387,12 +449,15 @@ module eng_refill
     summary_live <= sum_valid[ladder];
 
     // Landing register
+    land_new <= {land_new[0], land_now};
     if (land_now) begin
-      land_valid <= 1'b1;
-      land_ready <= state != R_SRAM;
-      land_live  <= target_live;
-      land_tick  <= found_tick;
-      land_qty   <= state == R_WINDOW_WAIT ? win_qty : slot_qty;
+      land_valid  <= 1'b1;
+      land_ready  <= state != R_SRAM;
+      land_live   <= target_live && !gone_search;
+      land_ladder <= ladder;
+      land_select <= ladder_select;
+      land_tick   <= found_tick;
+      land_qty    <= state == R_WINDOW_WAIT ? win_qty : slot_qty;
     end
     if (rsp_hit) begin
       land_ready   <= 1'b1;
@@ -411,14 +476,18 @@ module eng_refill
         end
       end
 
-      // waits out the command's READ cycle on the summary port
+      // Waits out the command's READ cycle on the summary port. The need
+      // flag that picked the ladder can lag an install by two cycles, so a
+      // ladder found full here has nothing to search.
       R_LOAD:
         if (sum_grant) begin
-          last_tick   <= land_valid ? land_tick : shape_tail;
-          last_count  <= land_valid ? 4'd1 : shape_count;
-          beyond_land <= land_valid;
+          logic behind;
+          behind = land_valid && land_ladder == ladder;
+          last_tick   <= behind ? land_tick : shape_tail;
+          last_count  <= behind ? 4'd1 : shape_count;
+          beyond_land <= behind;
           summary     <= sum_row;
-          state       <= R_MASK;
+          state       <= !behind && shape_count == 4'(LEVELS + SPARES) ? R_IDLE : R_MASK;
         end
 
       // An empty cache searches the whole ladder from its best end. The
@@ -474,15 +543,16 @@ module eng_refill
         if (window_due[2]) begin
           slot_hit <= window_hit;
           slot_qty <= win_qty;
-          if (beyond_land)
+          if (beyond_land || land_valid || count_full)
             state <= R_HOLD;
           else if (!window_hit)
             state <= R_SRAM;
         end
 
-      // A target found beyond the landing target waits for its install. A
-      // full cache then takes no refill. The slot's word read meanwhile
-      // stays valid, because any change of this level drops the target.
+      // A target waits here while the landing register is taken, by its own
+      // ladder's target or another's. A full cache then takes no refill. The
+      // slot's word read meanwhile stays valid, because any change of this
+      // level drops the target.
       R_HOLD:
         if (!land_valid) begin
           if (count_full)
@@ -503,21 +573,29 @@ module eng_refill
 
     if (land_now) begin
       found <= 1'b0;
-      if (more)
+      if (go_ahead)
         state <= R_LOAD;
       else
         state <= R_IDLE;
     end
 
-    // A search beyond the landing target restarts after any change of the
-    // ladder outside the cache, and so does one whose landing target did
-    // not install
-    if ((ahead_abort && land_valid && state != R_IDLE) || odd_count || land_drop) begin
+    // A search beyond the landing target restarts as stated above, and so
+    // does one whose landing target did not install
+    if (restart_ahead || drop_ahead) begin
       state <= R_IDLE;
       found <= 1'b0;
     end
 
-    if (rst || flush || abort) begin
+    if (abort_search) begin
+      state       <= R_IDLE;
+      found       <= 1'b0;
+      target_live <= 1'b0;
+    end
+    // A target that moves in as its ladder's command aborts it is dropped
+    if (abort_land || (abort_search && land_now))
+      land_valid <= 1'b0;
+
+    if (rst || flush) begin
       state       <= R_IDLE;
       found       <= 1'b0;
       target_live <= 1'b0;

@@ -248,8 +248,8 @@ module ladder_engine
 
   // The summary word has one read port, taken by the command at READ and
   // by the refill and the loader in other cycles. The cache count and last
-  // entry have two copies, because the refill samples its ladder's count in
-  // every cycle.
+  // entry have two copies and the count a third, because the refill reads
+  // the counts of its search ladder and its landing ladder in every cycle.
   logic                 sum_wr_en;
   logic [63:0]          sum_wr_row;
   logic [LADDER_W-1:0]  sum_rd_addr;
@@ -309,6 +309,21 @@ module ladder_engine
     .wr_data (shape_wr_data),
     .rd_addr (rf_sum_addr[LADDER_W-1:0]),
     .rd_data (shape_b)
+  );
+
+  logic [3:0]           land_count;
+  logic [SLOT_W-1:0]    rf_land_ladder;
+
+  eng_lutram #(
+    .WIDTH (4),
+    .DEPTH (SLOTS)
+  ) u_shape_land (
+    .clk     (clk),
+    .wr_en   (shape_wr_en),
+    .wr_addr (shape_wr_addr),
+    .wr_data (shape_wr_data.count),
+    .rd_addr (rf_land_ladder[LADDER_W-1:0]),
+    .rd_data (land_count)
   );
 
   eng_lutram #(
@@ -467,6 +482,9 @@ module ladder_engine
   logic [SLOTS-1:0]     rf_select;
   logic                 rf_has_target;
   logic [TICK_W-1:0]    rf_target;
+  logic                 rf_landing;
+  logic [SLOTS-1:0]     rf_land_select;
+  logic [TICK_W-1:0]    rf_land_tick;
 
   logic [12:0]          window_offset;
 
@@ -480,6 +498,14 @@ module ladder_engine
       compare_hit[i] = valid_vec[i] && work[i].tick == cmd_r.tick;
     compare_sum_bit = row_ok && |(sum_row & group_onehot);
   end
+
+  // The landing target comes first, because it lies between the last entry
+  // and any target searched beyond it on the same ladder.
+  logic snap_land;
+  logic snap_search;
+
+  assign snap_land   = rf_landing && rf_land_ladder == cmd_r.slot;
+  assign snap_search = rf_active && rf_ladder == cmd_r.slot;
 
   always_ff @(posedge clk) begin
     if (stage[S_COMPARE]) begin
@@ -496,9 +522,9 @@ module ladder_engine
       l_above_zero <= l_base != '0;
       in_window   <= !window_offset[12] && window_offset[11:9] == '0;
       beyond_last <= work_count == '0 || !better(cmd_r.tick, l_tail);
-      snap_on     <= rf_active && rf_ladder == cmd_r.slot;
-      snap_fetch  <= rf_active && rf_ladder == cmd_r.slot && rf_has_target;
-      snap_target <= rf_target;
+      snap_on     <= snap_land || snap_search;
+      snap_fetch  <= snap_land || (snap_search && rf_has_target);
+      snap_target <= snap_land ? rf_land_tick : rf_target;
     end
     if (clear_now) begin
       hit_vec     <= '0;
@@ -1182,7 +1208,6 @@ module ladder_engine
   logic              rf_abort;
   logic              rf_gone;
   logic              rf_ahead_abort;
-  logic              rf_more;
   logic              install_take;
   logic              install_odd;
   logic              give_up;
@@ -1207,6 +1232,7 @@ module ladder_engine
   logic [SLOT_W-1:0] busy_ladder;
   logic [SLOT_W-1:0] busy_ladder_d;
   logic              rf_free;
+  logic              land_free;
 
   always_comb begin
     busy_any_d    = busy_any;
@@ -1225,10 +1251,12 @@ module ladder_engine
     busy_any       <= busy_any_d;
     busy_ladder    <= busy_ladder_d;
     rf_free        <= !row_busy_d && !(busy_any_d && busy_ladder_d == rf_ladder);
+    land_free      <= !row_busy_d && !(busy_any_d && busy_ladder_d == rf_land_ladder);
   end
 
-  assign rf_abort = stage[S_END] && (react_abort || (cleared && rf_active && rf_ladder == cmd_r.slot));
-  assign rf_gone  = stage[S_END] && (react_gone || (cleared && rf_active && rf_ladder == cmd_r.slot));
+  // The refill applies these to its parts on the command's ladder
+  assign rf_abort = stage[S_END] && (react_abort || cleared);
+  assign rf_gone  = stage[S_END] && (react_gone || cleared);
   assign rf_ahead_abort = stage[S_END] && react_ahead;
 
   // two levels or more beyond the cache, so one lies beyond the landing target
@@ -1237,8 +1265,6 @@ module ladder_engine
   always_comb
     for (int l = 0; l < SLOTS; l++)
       more_two[l] = lad_more[l] > 2'd1;
-
-  assign rf_more = |(more_two & rf_select);
 
   eng_refill #(
     .SIDE  (SIDE),
@@ -1253,8 +1279,10 @@ module ladder_engine
     .shape_count      (shape_b.count),
     .shape_tail       (shape_b.tail),
     .busy             (busy),
+    .deep             (more_two),
     .free             (rf_free),
-    .more             (rf_more),
+    .land_count       (land_count),
+    .land_free        (land_free),
     .sum_addr         (rf_sum_addr),
     .sum_req          (rf_sum_req),
     .sum_grant        (rf_sum_grant),
@@ -1279,11 +1307,16 @@ module ladder_engine
     .abort            (rf_abort),
     .ahead_abort      (rf_ahead_abort),
     .target_gone      (rf_gone),
+    .abort_ladder     (cmd_r.slot),
     .active           (rf_active),
     .ladder           (rf_ladder),
     .ladder_select    (rf_select),
     .has_target       (rf_has_target),
     .target           (rf_target),
+    .landing          (rf_landing),
+    .land_ladder      (rf_land_ladder),
+    .land_select      (rf_land_select),
+    .land_tick        (rf_land_tick),
     .install          (rf_install),
     .install_level    (rf_level),
     .install_count    (install_count),
@@ -1423,7 +1456,7 @@ module ladder_engine
   (* keep *) logic               command_high;
   logic                          refill_high;
 
-  assign refill_high  = rf_ladder >= SLOT_W'(16);
+  assign refill_high  = rf_land_ladder >= SLOT_W'(16);
   assign command_low  = row_busy && !read_high;
   assign command_high = row_busy && read_high;
 
@@ -1434,7 +1467,7 @@ module ladder_engine
     end
 
   always_comb begin
-    row_wr_addr = row_busy ? ladder : rf_ladder[LADDER_W-1:0];
+    row_wr_addr = row_busy ? ladder : rf_land_ladder[LADDER_W-1:0];
     for (int i = 0; i < ENTRIES; i++) begin
       row_wr_low[i]  = command_low || (rf_install && spare_low[i]);
       row_wr_high[i] = command_high || (rf_install && spare_high[i]);
@@ -1443,7 +1476,7 @@ module ladder_engine
   end
 
   assign shape_wr_en        = row_busy || install_take;
-  assign shape_wr_addr      = row_busy ? ladder : rf_ladder[LADDER_W-1:0];
+  assign shape_wr_addr      = row_busy ? ladder : rf_land_ladder[LADDER_W-1:0];
   assign shape_wr_data      = row_busy ? {work_count, tail_end} : {4'(install_count + 1'b1), rf_level.tick};
   assign place_wr_en        = row_busy;
   assign place_wr_data      = {levels_after, recenter ? base_after : l_base};
@@ -1458,17 +1491,21 @@ module ladder_engine
   logic [SLOTS-1:0]            parity_apply;
   logic [SLOTS-1:0]            end_select;
   (* keep *) logic [SLOTS-1:0] refill_owner;
+  (* keep *) logic [SLOTS-1:0] landing_owner;
 
-  assign parity_apply = lad_parity & ~busy;
-  assign end_select   = stage[S_END] && touches ? lsel : '0;
-  assign refill_owner = clear_now ? '0 : rf_select;
+  assign parity_apply  = lad_parity & ~busy;
+  assign end_select    = stage[S_END] && touches ? lsel : '0;
+  assign refill_owner  = clear_now ? '0 : rf_select;
+  assign landing_owner = clear_now ? '0 : rf_land_select;
 
   always_comb begin
     for (int l = 0; l < SLOTS; l++) begin
       logic at_end;
       logic at_refill;
-      at_end    = end_select[l];
-      at_refill = refill_owner[l];
+      logic at_landing;
+      at_end     = end_select[l];
+      at_refill  = refill_owner[l];
+      at_landing = landing_owner[l];
 
       // Command end
       lad_live_d[l]     = lad_live[l];
@@ -1508,19 +1545,19 @@ module ladder_engine
       // Refill results. At most two refills land between two commands, one
       // per spare, so a level count beyond the cache saturated at three is
       // enough to know whether another is needed.
-      if (at_refill && rf_install) begin
+      if (at_landing && rf_install) begin
         lad_need_d[l]   = install_count != 4'(ENTRIES - 1) && lad_more[l] > 2'd1;
         lad_urgent_d[l] = 1'b0;
         lad_more_d[l]   = lad_more[l] - 1'b1;
       end
-      if (at_refill && (give_up || install_odd)) begin
+      if ((at_refill && give_up) || (at_landing && install_odd)) begin
         lad_need_d[l]   = 1'b0;
         lad_urgent_d[l] = 1'b0;
       end
 
       // A parity error on a refill read or a window fill marks its side
       // stale once no command holds the ladder
-      if ((at_refill && rf_parity) || (ld_parity && ld_parity_ladder == SLOT_W'(l)))
+      if ((at_landing && rf_parity) || (ld_parity && ld_parity_ladder == SLOT_W'(l)))
         lad_parity_d[l] = 1'b1;
       if (parity_apply[l]) begin
         lad_stale_d[l]   = 1'b1;

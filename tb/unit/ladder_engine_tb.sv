@@ -158,6 +158,8 @@ module ladder_engine_tb;
   longint case_commits [2];
   longint case_incomplete [2];
   longint case_max_gap = 0;
+  int     case_max_hold = 0;
+  int     hold_run = 0;
   int     case_by_latency [2][13];
   longint case_start = 0;
 
@@ -592,10 +594,16 @@ module ladder_engine_tb;
     if (cmd_valid && cmd_ready == 2'b11) begin
       if (accept_waiting && last_accept >= 0 && cycle - last_accept > case_max_gap)
         case_max_gap = cycle - last_accept;
+      if (hold_run > case_max_hold) case_max_hold = hold_run;
+      hold_run = 0;
       accept_command(send_q[0]);
       void'(send_q.pop_front());
       last_accept = cycle;
-    end else if (cmd_valid) return;
+    end else if (cmd_valid) begin
+      // a command waits while both engines are idle
+      if (g_eng[0].u_eng.stage[0] && g_eng[1].u_eng.stage[0]) hold_run++;
+      return;
+    end
 
     accept_waiting = 1'b0;
     if (send_q.size() != 0 && !pause_loaded) begin
@@ -1331,6 +1339,7 @@ module ladder_engine_tb;
     bound_exempt  = exempt;
     case_commands = 0;
     case_max_gap  = 0;
+    case_max_hold = 0;
     case_start    = cycle;
     for (int e = 0; e < 2; e++) begin
       case_max_cycles[e]  = 0;
@@ -2056,6 +2065,109 @@ module ladder_engine_tb;
     end_case();
   endtask
 
+
+  // ==========================================================================
+  // Cases: refills across ladders
+  // ==========================================================================
+  // Sparse ladders whose levels lie 40 ticks apart, so every refill beyond
+  // the first few reads the SRAM.
+  task automatic sparse_ladder(input int e, input int slot, input int levels);
+    int dir  = e == 0 ? 1 : -1;
+    int best = e == 0 ? 3900 : 195;
+    fresh(slot);
+    for (int i = 0; i < levels; i++) add(slot, e, best - dir * 40 * i, 1000 + i);
+  endtask
+
+  // The best levels of several sparse ladders are removed in turn, one
+  // command every pause + 1 or 2 cycles, which a pause of 19 makes as short
+  // as a message interval at 78.125 MHz. No command may wait at an idle
+  // engine. The ticks are worked out here, because the reference moves
+  // only as commands are taken.
+  task automatic case_ladders_line_rate(input int ladders, input int pause);
+    int first = 3;
+    begin_case($sformatf("line_rate_%0d_ladders", ladders));
+    for (int e = 0; e < 2; e++) begin
+      int dir  = e == 0 ? 1 : -1;
+      int best = e == 0 ? 3900 : 195;
+      for (int l = 0; l < ladders; l++) sparse_ladder(e, first + l, 50);
+      settle("line rate setup");
+      case_max_hold = 0;
+      for (int round = 0; round < 36; round++)
+        for (int l = 0; l < ladders; l++) set(first + l, e, best - dir * 40 * round, 0, pause);
+      drain("line rate");
+      $display("NOTE: %s: engine %0d longest wait of a command at idle engines %0d cycles", case_name, e,
+               case_max_hold);
+      checks++;
+      if (case_max_hold != 0)
+        fail($sformatf("engine %0d: a command waited %0d cycles for a refill", e, case_max_hold));
+      settle("line rate end");
+    end
+    end_case();
+  endtask
+
+  // Ladder X's refill read is held, so its target waits in the landing
+  // register, and a removal on ladder Y starts Y's search. One of the two
+  // targets is aborted at a swept time across Y's search and its wait for
+  // the register, and X's response is released up to seven cycles later.
+  // Removals then bring both targets into the published ten, which the
+  // reference checks. "ahead_full" instead sets the target found beyond X's
+  // landing target just as the landing target fills X's cache.
+  task automatic land_abort_sweep(input string kind);
+    int x = 11;
+    int y = 12;
+    begin_case({"land_abort_", kind});
+    for (int offset = 0; offset < 24; offset++)
+      for (int e = 0; e < 2; e++) begin
+        int dir    = e == 0 ? 1 : -1;
+        int best   = e == 0 ? 3000 : 1000;
+        int target = best - dir * 1600;
+        int near   = best - dir * 100;
+        bit hit;
+        fresh(y);
+        for (int i = 0; i < 12; i++) add(y, e, best - dir * i, 20 + i);
+        // Y's target lies in the window on odd offsets and in the SRAM on even ones
+        add(y, e, offset % 2 ? near : target, 61);
+        add(y, e, target - dir * 300, 62);
+        start_refill_read(e, x, 3, 1'b1, hit);
+        if (!hit) begin
+          release_held(e);
+          settle("land abort miss");
+          continue;
+        end
+        if (kind == "ahead_full") begin
+          // X's second level beyond the cache, found ahead, is set as the
+          // held response lands
+          release_held(e);
+          repeat (offset / 2) @(posedge clk);
+          set(x, e, target - dir * 100, 5 + offset);
+        end else begin
+          // the abort is swept across Y's search and wait, the release after it
+          set(y, e, best, 0);
+          wait_accepted();
+          repeat (offset) @(posedge clk);
+          case (kind)
+            "land_emptied":   set(x, e, target, 0);
+            "land_changed":   set(x, e, target, 70 + offset);
+            "land_cleared":   send(level_cmd(OP_SET, x, e, best - dir * 3, 9, 1'b1, 1'b1));
+            "search_emptied": set(y, e, offset % 2 ? near : target, 0);
+            "search_changed": set(y, e, offset % 2 ? near : target, 80 + offset);
+            default: ;
+          endcase
+          wait_accepted();
+          repeat (offset % 8) @(posedge clk);
+          #1;
+          release_held(e);
+        end
+        settle("land abort");
+        for (int i = 0; i < 3; i++) begin
+          set(x, e, book[e].nth(x, i), 0, 24);
+          set(y, e, book[e].nth(y, i), 0, 24);
+        end
+        settle("land abort end");
+      end
+    end_case();
+  endtask
+
   // ==========================================================================
   // Cases: ladder ends
   // ==========================================================================
@@ -2144,11 +2256,13 @@ module ladder_engine_tb;
     int unsigned qty;
     bit          begin_flag;
     int          base;
+    int          ladder;
   } model_step_t;
 
   typedef struct {
     int tick;
     int qty;
+    int ladder;
   } expect_t;
 
   typedef struct {
@@ -2163,17 +2277,22 @@ module ladder_engine_tb;
 
   model_case_t model_cases [$];
 
-  function automatic bit read_model_cases(input string path);
+  // A ladder line is taken only from the file of two-ladder cases
+  function automatic bit read_model_cases(input string path, input bit ladders = 1'b0);
     int          fd;
     string       line;
     string       words [$];
     model_case_t current;
     bit          open;
     int          number;
+    int          ladder;
+    int          found;
     fd = $fopen(path, "r");
     if (fd == 0) return 1'b0;
     open   = 1'b0;
     number = 0;
+    ladder = 0;
+    found  = 0;
     while ($fgets(line, fd) != 0) begin
       string word;
       int    position;
@@ -2198,7 +2317,8 @@ module ladder_engine_tb;
         current.prelude.delete();
         current.steps.delete();
         current.expects.delete();
-        open = 1'b1;
+        open   = 1'b1;
+        ladder = 0;
       end else if (!open) begin
         $display("ERROR: %s line %0d outside a case", path, number);
         return 1'b0;
@@ -2217,7 +2337,7 @@ module ladder_engine_tb;
           high = words[1].substr(position + 2, words[1].len() - 1).atoi();
         end
         for (int t = low; ; t += (high >= low ? 1 : -1)) begin
-          current.prelude.push_back('{op: OP_ADD, tick: t, qty: qty, begin_flag: 1'b0, base: -1});
+          current.prelude.push_back('{op: OP_ADD, tick: t, qty: qty, begin_flag: 1'b0, base: -1, ladder: ladder});
           if (t == high) break;
         end
       end else if (words[0] == "base") begin
@@ -2230,22 +2350,30 @@ module ladder_engine_tb;
         step.qty        = words[3].atoi();
         step.begin_flag = words.size() > 4 && words[4] == "begin";
         step.base       = -1;
+        step.ladder     = ladder;
         current.steps.push_back(step);
       end else if (words[0] == "race") begin
         current.race_step = current.steps.size();
         current.spacing   = words[3].atoi();
       end else if (words[0] == "expect") begin
-        current.expects.push_back('{tick: words[1].atoi(), qty: words[2].atoi()});
+        current.expects.push_back('{tick: words[1].atoi(), qty: words[2].atoi(), ladder: ladder});
+      end else if (words[0] == "ladder" && ladders) begin
+        ladder = words[1].atoi();
+        if (ladder < 0 || ladder > 1) begin
+          $display("ERROR: %s line %0d: ladder %0d", path, number, ladder);
+          return 1'b0;
+        end
       end else if (words[0] == "end") begin
         model_cases.push_back(current);
         open = 1'b0;
+        found++;
       end else if (words[0] != "variant" && words[0] != "map") begin
         $display("ERROR: %s line %0d: unknown line %s", path, number, words[0]);
         return 1'b0;
       end
     end
     $fclose(fd);
-    return !open && model_cases.size() != 0;
+    return !open && found != 0;
   endfunction
 
   task automatic run_model_case(input model_case_t mc);
@@ -2253,6 +2381,7 @@ module ladder_engine_tb;
     int filler_slot = 20;
     int filler_tick = e == 0 ? 100 : 3900;
     begin_case(mc.name);
+    if (mc.spacing > 8) fail($sformatf("spacing %0d reaches the second ladder's slots", mc.spacing));
     fill_min   = 20;
     fill_max   = 100;
     fill_early = 1'b1;
@@ -2260,21 +2389,23 @@ module ladder_engine_tb;
       for (int repeat_count = 0; repeat_count <= mc.spacing; repeat_count++) begin
         int slot = repeat_count;
         fresh(slot);
+        fresh(slot + 10);
         foreach (mc.prelude[i])
-          send(level_cmd(mc.prelude[i].op, slot, e, mc.prelude[i].tick, mc.prelude[i].qty), 0, mc.prelude[i].base);
+          send(level_cmd(mc.prelude[i].op, slot + 10 * mc.prelude[i].ladder, e, mc.prelude[i].tick,
+                         mc.prelude[i].qty), 0, mc.prelude[i].base);
         settle("prelude");
         foreach (mc.steps[i]) begin
           if (i == mc.race_step)
             for (int count = 0; count < repeat_count; count++)
               send(level_cmd(OP_ADD, filler_slot, e, filler_tick + count, 1), pass == 0 ? 0 : 24);
-          send(level_cmd(mc.steps[i].op, slot, e, mc.steps[i].tick, mc.steps[i].qty, mc.steps[i].begin_flag),
-               pass == 0 ? 0 : 24, mc.steps[i].base);
+          send(level_cmd(mc.steps[i].op, slot + 10 * mc.steps[i].ladder, e, mc.steps[i].tick, mc.steps[i].qty,
+                         mc.steps[i].begin_flag), pass == 0 ? 0 : 24, mc.steps[i].base);
         end
         drain("steps");
         foreach (mc.expects[i]) begin
           side_record_t r;
           int published;
-          r = book[e].record(slot);
+          r = book[e].record(slot + 10 * mc.expects[i].ladder);
           published = 0;
           for (int k = 0; k < r.count; k++) if (r.level[k].tick == mc.expects[i].tick) published = r.level[k].qty;
           checks++;
@@ -2388,7 +2519,9 @@ module ladder_engine_tb;
   initial begin
     int    seed;
     string path;
+    string ladder_path;
     bit    cases_read;
+    bit    ladder_read;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
     void'($value$plusargs("show_errors=%d", shown_per_case));
@@ -2401,6 +2534,10 @@ module ladder_engine_tb;
       foreach (empty_point[e][i]) empty_point[e][i] = -100;
     end
     cases_read = $value$plusargs("model_cases=%s", path) && read_model_cases(path);
+    // The two-ladder cases sit beside the model cases unless named
+    if (!$value$plusargs("ladder_cases=%s", ladder_path) && path.len() > 22)
+      ladder_path = {path.substr(0, path.len() - 23), "engine_ladder_cases.txt"};
+    ladder_read = cases_read && read_model_cases(ladder_path, 1'b1);
 
     // power-up
     repeat (8) @(posedge clk);
@@ -2440,11 +2577,20 @@ module ladder_engine_tb;
     case_fill_parity_refresh(1'b1);
     refill_response_sweep("stale");
     refill_response_sweep("abort");
+    case_ladders_line_rate(2, 19);
+    case_ladders_line_rate(3, 19);
+    case_ladders_line_rate(5, 19);
+    land_abort_sweep("land_emptied");
+    land_abort_sweep("land_changed");
+    land_abort_sweep("land_cleared");
+    land_abort_sweep("search_emptied");
+    land_abort_sweep("search_changed");
+    land_abort_sweep("ahead_full");
     case_ladder_ends();
 
-    if (!cases_read) begin
+    if (!cases_read || !ladder_read) begin
       case_name = "engine_model_cases";
-      fail("the Murphi counterexample cases could not be read (+model_cases=<file>)");
+      fail("the Murphi counterexample cases could not be read (+model_cases=<file>, +ladder_cases=<file>)");
       result_name.push_back(case_name);
       result_errors.push_back(1);
       result_line.push_back("engine_model_cases       not run");
