@@ -340,12 +340,15 @@ and the test or run that covers it.
        best level keeps the cache at ten entries with no command waiting on
        either grade.
      - major
-     - Not fixed. A refill of another ladder must overlap the landing
-       target's SRAM read as the search ahead does on one ladder, for
-       example by opening the pool to a ladder that needs a refill while a
-       landing target waits. Until then the claim of Section 7.4 holds for
-       one ladder only. Ending the search ahead while another ladder is
-       urgent was tried on a copy and still left 50 messages above 600 ns
-       with three ladders on grade 8.
+     - Fixed at 0825a21. The landing register keeps its own ladder and
+       count, and while its target waits for the SRAM the search serves
+       another ladder that needs a refill, so that ladder's search and slot
+       read overlap the first one's read (specification Section 7.4).
+       Commands act on the landing target and the search target of their
+       own ladder, as the two-ladder model of "Model Checking of the Engine
+       and Arbiter Protocols", Section 1.8, requires.
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
-       ``_g7`` entries, listed misses.
+       ``_g7`` entries, 6 cycles of hold and service on both grades; the
+       engine unit testbench's ``line_rate_2_ladders``,
+       ``line_rate_3_ladders``, ``line_rate_5_ladders``, ``land_abort_*``
+       and ``engine_land_race_1``; ``make model`` and ``make variants``.
