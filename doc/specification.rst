@@ -615,65 +615,55 @@ its target is dropped, as soon as another ladder needs a refill, unless
 the landing ladder is down to ten entries. Its target is dropped as well
 when the landing target fills the cache.
 
-The steps of a refill from the SRAM are listed below. The grade-8 figures
-were counted in a run of ``python3 tb/run_session.py --only
-sparse_top_removal`` on the source of 7fc95e8, with a probe of the refill's
-state bound into the testbench for that run only. The grade-7 figures are
-derived from them. The search and the slot read take the same book cycles
-on both grades, and the SRAM read takes one more because of grade 7's
-issue register (SRAM Interface Timing, Section 10).
+The steps of a refill from the SRAM are listed below. They were counted in
+runs of ``python3 tb/run_session.py --only sparse_two_ladders
+sparse_top_removal`` and of their ``_g7`` entries (``--long``) on the
+source of 0825a21, with a probe of the refill's state bound into the
+testbench for those runs only. Each figure holds on both grades.
 
 .. list-table:: Refill from the SRAM
    :header-rows: 1
 
    * - Step
-     - Grade 8 (book cycles)
-     - Grade 7 (book cycles)
-   * - Ladder pick and summary read
-     - 3
-     - 3
-   * - Search from the summary read to the target, own group (next group)
-     - 7 (10)
-     - 7 (10)
+     - Book cycles
+   * - Removal's END to the summary read of the ladder, search free
+     - 3 to 6
+   * - Summary read to the target, own group (next group)
+     - 6 (9)
    * - Window slot read, asked in the cycle the target is found
-     - 3
-     - 3
+     - 3, or 4 when a command's accept takes the port
    * - SRAM read, grant to response
      - 12
-     - 13
-   * - Response to install, no command on the ladder
-     - 1
-     - 1
+   * - Response to install
+     - 1, or up to 8 while a command holds the ladder
    * - Install to the SRAM grant of the target waiting for the register
      - 1 to 2
-     - 1 to 2
 
-The search stage takes 3 + 10 + 3 = 16 book cycles at most, and the landing
-register 12 + 1 + 2 = 15 on grade 8 and 16 on grade 7. One refill therefore
-completes every 16 book cycles on either grade, against a message every 24
-book cycles on grade 8 and 21.3 on grade 7. A message removes at most one
-cached level, so refills keep pace with any traffic, spread over any number
-of ladders. Commands take the bitmap and window read ports in their accept
-cycle and the summary port in their READ cycle, which delays a search by at
-most one cycle per port and command. A refill read may take the message
-port while a command is in CALC or APPLY, because the command's own read
-has been issued by then.
+The search stage therefore takes at most 6 + 9 + 4 = 19 book cycles, and
+the landing register 12 + 1 + 2 = 15. One refill completes every 19 book
+cycles or less, against a message every 24 book cycles on grade 8 and 21.3
+on grade 7. A message removes at most one cached level, so refills keep
+pace with any traffic, spread over any number of ladders. Commands take the
+bitmap and window read ports in their accept cycle and the summary port in
+their READ cycle, which delays a search by at most one cycle per port and
+command. A refill read may take the message port while a command is in
+CALC or APPLY, because the command's own read has been issued by then.
 
 A ladder waits only when a command arrives while it is down to ten entries
 with a refill outstanding, which takes two removals of that ladder before
 the first one's refill has installed. Removals come at least one message
-interval apart, so a refill's search starts at most 3 cycles after its
-removal and finds the search stage free, and the previous refill has left
-the landing register by the time its own search ends. Each install
-therefore follows its removal by at most 3 + 16 + 16 = 35 book cycles, and
-a ladder that a second removal took down to ten entries is back at eleven
-by then. The command after the second removal arrives two message
-intervals after the first removal, 48 book cycles on grade 8 and 42.7 on
-grade 7, and never waits. This holds for removals spread over any number of
-ladders and for a flood on one ladder, where the search beyond the landing
-target does the next search. Removals that come faster than one a message
-interval, as in the drain of a backlog after a hole (Section 12.2), can
-make a command wait for a refill.
+interval apart, so a refill's search finds the search stage free, and the
+previous refill has left the landing register by the time its own search
+ends. Each install therefore follows its removal by at most 19 + 1 + 15 =
+35 book cycles, and a ladder that a second removal took down to ten
+entries is back at eleven by then. The counted runs reached 35 cycles on
+grade 8 and 33 on grade 7. The command after the second removal arrives
+two message intervals after the first removal, 48 book cycles on grade 8
+and 42.7 on grade 7, and never waits. This holds for removals spread over
+any number of ladders and for a flood on one ladder, where the search
+beyond the landing target does the next search. Removals that come faster
+than one a message interval, as in the drain of a backlog after a hole
+(Section 12.2), can make a command wait for a refill.
 
 A refill in flight is a reservation of the cache tail of its own ladder.
 The landing target and the search target are each corrected, retargeted or
