@@ -487,7 +487,10 @@ module eng_refill
           last_count  <= behind ? 4'd1 : shape_count;
           beyond_land <= behind;
           summary     <= sum_row;
-          state       <= !behind && shape_count == 4'(LEVELS + SPARES) ? R_IDLE : R_MASK;
+          if (!behind && shape_count == 4'(LEVELS + SPARES))
+            state <= R_IDLE;
+          else
+            state <= R_MASK;
         end
 
       // An empty cache searches the whole ladder from its best end. The
