@@ -2105,6 +2105,97 @@ module ladder_engine_tb;
     end_case();
   endtask
 
+  // Random traffic on four sparse ladders of each side aimed at the cache
+  // tail, so refills of several ladders are in flight while their targets
+  // and the levels around them change. The levels are tracked here as the
+  // commands are queued, because the reference moves only as they are taken.
+  task automatic case_random_sparse(input int count);
+    int slot_list [4] = '{6, 8, 9, 10};
+    int levels [2][4][$];
+    begin_case("random_sparse_ladders");
+    for (int e = 0; e < 2; e++)
+      for (int k = 0; k < 4; k++) begin
+        int dir  = e == 0 ? 1 : -1;
+        int tick = e == 0 ? 3900 : 195;
+        fresh(slot_list[k]);
+        levels[e][k].delete();
+        for (int i = 0; i < 40; i++) begin
+          add(slot_list[k], e, tick, 100 + i);
+          levels[e][k].push_back(tick);
+          tick -= dir * $urandom_range(53, 37);
+        end
+      end
+    settle("random sparse setup");
+
+    for (int i = 0; i < count; i++) begin
+      int k     = $urandom_range(3, 0);
+      int e     = $urandom_range(1, 0);
+      int dir   = e == 0 ? 1 : -1;
+      int slot  = slot_list[k];
+      int pick  = $urandom_range(99, 0);
+      int pause = $urandom_range(4, 0) == 0 ? 0 : $urandom_range(24, 6);
+      int n     = levels[e][k].size();
+
+      if (n < 16) begin
+        // refill the far end
+        int tick = levels[e][k][n - 1];
+        for (int j = 0; j < 20 && clamp_tick(tick - dir * 45) != tick; j++) begin
+          tick = clamp_tick(tick - dir * 45);
+          add(slot, e, tick, 200 + j, pause);
+          levels[e][k].push_back(tick);
+        end
+      end else if (pick < 40) begin
+        // removal of the best
+        set(slot, e, levels[e][k][0], 0, pause);
+        void'(levels[e][k].pop_front());
+      end else if (pick < 55) begin
+        // removal at the cache tail or just beyond it
+        int at = $urandom_range(13, 9);
+        set(slot, e, levels[e][k][at], 0, pause);
+        levels[e][k].delete(at);
+      end else if (pick < 70) begin
+        // quantity change at the tail or of a likely refill target
+        add(slot, e, levels[e][k][$urandom_range(14, 9)], $urandom_range(9, 1), pause);
+      end else if (pick < 85) begin
+        // new level between two levels around the cache tail
+        int at   = $urandom_range(13, 8);
+        int tick = levels[e][k][at] - dir * $urandom_range(20, 1);
+        if (tick != levels[e][k][at + 1] && !(dir * (tick - levels[e][k][at + 1]) < 0)) begin
+          add(slot, e, tick, $urandom_range(50, 1), pause);
+          levels[e][k].insert(at + 1, tick);
+        end
+      end else if (pick < 90) begin
+        // removals on two ladders back to back, then a change of the first
+        // one's refill target while its read may be in flight
+        int other = (k + $urandom_range(3, 1)) % 4;
+        set(slot, e, levels[e][k][0], 0, pause);
+        void'(levels[e][k].pop_front());
+        if (levels[e][other].size() > 16) begin
+          set(slot_list[other], e, levels[e][other][0], 0);
+          void'(levels[e][other].pop_front());
+        end
+        if ($urandom_range(1, 0)) add(slot, e, levels[e][k][11], $urandom_range(9, 1), $urandom_range(12, 0));
+        else begin
+          set(slot, e, levels[e][k][11], 0, $urandom_range(12, 0));
+          levels[e][k].delete(11);
+        end
+      end else if (pick < 95) begin
+        // new best level, which pushes the last entry out
+        int tick = clamp_tick(levels[e][k][0] + dir * $urandom_range(40, 1));
+        if (tick != levels[e][k][0]) begin
+          add(slot, e, tick, $urandom_range(50, 1), pause);
+          levels[e][k].push_front(tick);
+        end
+      end else begin
+        // refresh begin that leaves one level
+        send(level_cmd(OP_SET, slot, e, levels[e][k][0], 7, 1'b1, 1'b0), pause);
+        levels[e][k] = '{levels[e][k][0]};
+      end
+      if (send_q.size() > 64) drain("random sparse");
+    end
+    end_case();
+  endtask
+
   // Ladder X's refill read is held, so its target waits in the landing
   // register, and a removal on ladder Y starts Y's search. One of the two
   // targets is aborted at a swept time across Y's search and its wait for
@@ -2580,6 +2671,7 @@ module ladder_engine_tb;
     case_ladders_line_rate(2, 19);
     case_ladders_line_rate(3, 19);
     case_ladders_line_rate(5, 19);
+    case_random_sparse(6000);
     land_abort_sweep("land_emptied");
     land_abort_sweep("land_changed");
     land_abort_sweep("land_cleared");
