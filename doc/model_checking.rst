@@ -557,8 +557,8 @@ The model leaves the following out.
 * The design takes a refill response a cycle after it arrives, through a
   registered generation compare, where the model takes it in one step.
 
-The engine unit testbench found two races of the design that the last two
-omissions hide. A refill response arriving in the cycle its landing target
+The engine unit testbench found two races of the design that the exact need
+flags and the one-step response of the model hide. A refill response arriving in the cycle its landing target
 was aborted was taken by the target that moved in during the next cycle
 (``land_abort_land_emptied``), so an abort now voids the response. A
 search picked the landing ladder while its landing target installed and
@@ -568,7 +568,7 @@ until that ladder lost a level (``line_rate_5_ladders``). A search now
 ends at once on a full ladder, a target is checked against the count
 before it moves in, and a landing target whose ladder is full is dropped.
 
-The run below was made by ``make model`` on the source of this change with
+The run below was made by ``make model`` on the source of aa084d5 with
 rumur 2025.02.02 on two threads. The whole of ``make model`` took 2 min 31 s
 with the engine and arbiter models. A state is 99 bits.
 
