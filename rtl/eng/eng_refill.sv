@@ -179,13 +179,13 @@ module eng_refill
     logic [SLOTS-1:0] eligible;
     logic [SLOTS-1:0] preferred;
     logic [SLOTS-1:0] other;
-    candidates = need & ~busy;
+    candidates = need & ~busy & (state == R_IDLE ? '1 : ~ladder_select);
     land_mask  = land_valid ? land_select : '0;
     eligible   = candidates & (~land_mask | deep);
     preferred  = eligible & urgent;
     other      = eligible & ~land_mask;
     pool       <= (GROUPS*4)'(|preferred ? preferred : |other ? other : eligible);
-    if (rst || flush || state != R_IDLE)
+    if (rst || flush)
       pool <= '0;
 
     // another ladder waits while the search is busy
@@ -410,7 +410,7 @@ module eng_refill
   always_ff @(posedge clk) begin
     if (state == R_IDLE && pool_any)
       sum_req <= 1'b1;
-    if (land_now && go_ahead)
+    if (land_now && (go_ahead || pool_any))
       sum_req <= 1'b1;
     if (state == R_LOAD && sum_grant)
       sum_req <= 1'b0;
@@ -578,7 +578,10 @@ module eng_refill
       found <= 1'b0;
       if (go_ahead)
         state <= R_LOAD;
-      else
+      else if (pool_any) begin
+        ladder <= pick;
+        state  <= R_LOAD;
+      end else
         state <= R_IDLE;
     end
 

@@ -2105,6 +2105,38 @@ module ladder_engine_tb;
     end_case();
   endtask
 
+  // Removals of the best level of two sparse ladders in a repeated pattern
+  // (A for the first ladder, B for the second), so the search beyond the
+  // landing target sometimes gives way and sometimes is dropped. A command
+  // may wait only as long as the specification's 18 cycles of hold and
+  // service leave beside its own service of 6.
+  task automatic case_ladder_pattern(input string pattern, input int pause, input int limit);
+    int first = 3;
+    begin_case($sformatf("pattern_%s_%0d", pattern, pause));
+    for (int e = 0; e < 2; e++) begin
+      int dir  = e == 0 ? 1 : -1;
+      int best = e == 0 ? 3900 : 195;
+      int next [2] = '{0, 0};
+      sparse_ladder(e, first, 90);
+      sparse_ladder(e, first + 1, 90);
+      settle("pattern setup");
+      case_max_hold = 0;
+      for (int i = 0; i < 120; i++) begin
+        int l = pattern[i % pattern.len()] == "A" ? 0 : 1;
+        set(first + l, e, best - dir * 40 * next[l]++, 0, pause);
+      end
+      drain("pattern");
+      $display("NOTE: %s: engine %0d longest wait of a command at idle engines %0d cycles", case_name, e,
+               case_max_hold);
+      checks++;
+      if (case_max_hold > limit)
+        fail($sformatf("engine %0d: a command waited %0d cycles for a refill, more than %0d", e, case_max_hold,
+                       limit));
+      settle("pattern end");
+    end
+    end_case();
+  endtask
+
   // Random traffic on four sparse ladders of each side aimed at the cache
   // tail, so refills of several ladders are in flight while their targets
   // and the levels around them change. The levels are tracked here as the
@@ -2613,6 +2645,7 @@ module ladder_engine_tb;
     string ladder_path;
     bit    cases_read;
     bit    ladder_read;
+    string patterns [5] = '{"AB", "AAB", "AAAB", "AABB", "AAAAAAAB"};
 
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
     void'($value$plusargs("show_errors=%d", shown_per_case));
@@ -2671,6 +2704,10 @@ module ladder_engine_tb;
     case_ladders_line_rate(2, 19);
     case_ladders_line_rate(3, 19);
     case_ladders_line_rate(5, 19);
+    foreach (patterns[i]) begin
+      case_ladder_pattern(patterns[i], 20, 12);
+      case_ladder_pattern(patterns[i], 23, 0);
+    end
     case_random_sparse(6000);
     land_abort_sweep("land_emptied");
     land_abort_sweep("land_changed");
