@@ -613,7 +613,9 @@ A search beyond the landing target serves the next refill of the same
 ladder, which a flood of removals on one ladder needs. It gives way, and
 its target is dropped, as soon as another ladder needs a refill, unless
 the landing ladder is down to ten entries. Its target is dropped as well
-when the landing target fills the cache.
+when the landing target fills the cache. A target that moves into the
+landing register frees the search, which in the same cycle goes on beyond
+it or takes the next ladder in the order above.
 
 The steps of a refill from the SRAM are listed below. They were counted in
 runs of ``python3 tb/run_session.py --only sparse_two_ladders
@@ -651,19 +653,54 @@ CALC or APPLY, because the command's own read has been issued by then.
 
 A ladder waits only when a command arrives while it is down to ten entries
 with a refill outstanding, which takes two removals of that ladder before
-the first one's refill has installed. Removals come at least one message
-interval apart, so a refill's search finds the search stage free, and the
-previous refill has left the landing register by the time its own search
-ends. Each install therefore follows its removal by at most 19 + 1 + 15 =
-35 book cycles, and a ladder that a second removal took down to ten
-entries is back at eleven by then. The counted runs reached 35 cycles on
-grade 8 and 33 on grade 7. The command after the second removal arrives
-two message intervals after the first removal, 48 book cycles on grade 8
-and 42.7 on grade 7, and never waits. This holds for removals spread over
-any number of ladders and for a flood on one ladder, where the search
-beyond the landing target does the next search. Removals that come faster
-than one a message interval, as in the drain of a backlog after a hole
-(Section 12.2), can make a command wait for a refill.
+the first one's refill has installed. When removals alternate over any
+number of ladders, or flood one ladder, a refill's search finds the search
+stage free, and the previous refill has left the landing register by the
+time its own search ends. Each install therefore follows its removal by at
+most 19 + 1 + 15 = 35 book cycles, and a ladder that a second removal took
+down to ten entries is back at eleven by then. The counted runs reached 35
+cycles on grade 8 and 33 on grade 7. The command after the second removal
+arrives two message intervals after the first removal, 48 book cycles on
+grade 8 and 42.7 on grade 7, and does not wait.
+
+A search beyond the landing target is speculative, because it serves only
+a removal of its ladder that comes before the landing target installs.
+When removals of one ladder are mixed with removals of another, that
+search either gives way and loses its work or delays the other ladder, and
+a command can wait. The engine unit testbench measures the longest wait
+for repeated patterns of removals on two sparse ladders (A and B), one
+command every 21 to 22 book cycles (grade 7) and every 24 to 25 (grade 8).
+The results of ``python3 tb/unit/run_units.py --only ladder_engine`` on
+the source of 00da104 are listed below.
+
+.. list-table:: Longest wait of a command, two sparse ladders
+   :header-rows: 1
+
+   * - Pattern
+     - 21 to 22 cycles a command
+     - 24 to 25 cycles a command
+   * - AB
+     - 0
+     - 0
+   * - AAB
+     - 9
+     - 0
+   * - AAAB
+     - 8
+     - 0
+   * - AABB
+     - 1
+     - 0
+   * - AAAAAAAB
+     - 4
+     - 0
+
+A removal command takes 6 cycles, so every case stays within the 18 book
+cycles of hold and service. The testbench fails a wait above 12 cycles at
+the grade-7 spacing and any wait at the grade-8 spacing. The worst pattern
+over all traffic was not derived. Removals that come faster than one a
+message interval, as in the drain of a backlog after a hole (Section 12.2),
+can also make a command wait for a refill.
 
 A refill in flight is a reservation of the cache tail of its own ladder.
 The landing target and the search target are each corrected, retargeted or

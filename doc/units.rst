@@ -322,10 +322,11 @@ The same command on the source of 490c2e1, whose engine RTL is that of
 
 The refill's landing register was given its own ladder at 0825a21, so that
 another ladder's search overlaps the landing target's SRAM read
-(specification Section 7.4). The same command on the source of 0825a21
-gave the figures below, beside those of 490c2e1. The LUT4 and flip-flop
-counts of 490c2e1 were confirmed by synthesizing its engine RTL again with
-the same Yosys.
+(specification Section 7.4), and 00da104 lets the search take the next
+ladder in the cycle its target moves into the landing register. The same
+command on both sources gave the figures below, beside those of 490c2e1.
+The counts of 490c2e1 were confirmed by synthesizing its engine RTL again
+with the same Yosys.
 
 .. list-table:: Engine out of context before and after the refill change, grade 8
    :header-rows: 1
@@ -333,40 +334,44 @@ the same Yosys.
    * - Figure
      - 490c2e1
      - 0825a21
-     - Change
+     - 00da104
    * - LUT4 (logic)
      - 6,059
      - 6,265
-     - +206
+     - 6,298
    * - CCU2C
      - 405
      - 416
-     - +11
+     - 405
    * - TRELLIS_DPR16X4
      - 347
      - 349
-     - +2
+     - 349
    * - TRELLIS_FF
      - 3,631
      - 3,671
-     - +40
+     - 3,671
    * - TRELLIS_COMB after packing
      - 9,161
      - 9,405
-     - +244
+     - 9,412
    * - Fmax after routing, seeds 1, 2 and 3 (MHz)
      - 136.43, 137.99, 132.12
      - 129.10, 137.36, 130.53
-     -
+     - 144.01, 133.82, 132.21
 
-Every seed keeps more than 125 MHz. On all three the longest path is the
-window EBR output through the OR of the groups into ``rd_qty`` (7.75 ns on
-seed 1, 3.12 ns of it routing), which the change does not touch. The two
-added TRELLIS_DPR16X4 hold the third copy of the cache count, read at the
-landing ladder. The added logic compares the ending command's ladder with
-the search ladder and the landing ladder, opens the ladder pool while a
-target lands, and selects the landing ladder's row, count and flags at an
-install. Its LUT4 were not counted block by block.
+Against 490c2e1 the change at 00da104 costs 239 LUT4, 2 TRELLIS_DPR16X4
+and 40 flip-flops, and 251 TRELLIS_COMB after packing. Every seed keeps
+more than 125 MHz. The longest paths are those of the release. At 0825a21
+all three seeds end in the window EBR output through the OR of the groups
+into ``rd_qty`` (7.75 ns on seed 1, 3.12 ns of it routing). At 00da104
+seed 1 ends there, and seeds 2 and 3 end in the quantity compare from
+``cmd_r`` through its carry chain. The two added TRELLIS_DPR16X4 hold the
+third copy of the cache count, read at the landing ladder. The added logic
+compares the ending command's ladder with the search ladder and the
+landing ladder, keeps the ladder pool while the search is busy, and
+selects the landing ladder's row, count and flags at an install. Its LUT4
+were not counted block by block.
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
