@@ -398,10 +398,12 @@ module eng_refill
   // it unless another ladder waits that is not behind an urgent one. While
   // it searches beyond, any change of its ladder outside the cache restarts
   // it, and so does another ladder that needs a refill, as long as the
-  // landing ladder is not down to its published entries.
+  // landing ladder is not down to its published entries. It ends as soon as
+  // the landing target's install fills the cache.
   assign go_ahead      = |(deep & ladder_select) && (!others || urgent_search);
-  assign restart_ahead = beyond_land && land_valid && state != R_IDLE
-                      && ((ahead_abort && search_here) || give_way);
+  assign restart_ahead = beyond_land && state != R_IDLE
+                      && ((land_valid && ((ahead_abort && search_here) || give_way))
+                          || (state != R_LOAD && count_full));
 
   always_ff @(posedge clk)
     give_way <= beyond_land && land_valid && state != R_IDLE && state != R_LOAD
