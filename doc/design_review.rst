@@ -340,15 +340,15 @@ and the test or run that covers it.
        best level keeps the cache at ten entries with no command waiting on
        either grade.
      - major
-     - Fixed at 0825a21 and 00da104. The landing register keeps its own
+     - Fixed at 0825a21, 00da104 and db3c8ff. The landing register keeps its own
        ladder and count, and while its target waits for the SRAM the search
        serves another ladder that needs a refill, so that ladder's search
        and slot read overlap the first one's read (specification Section
        7.4). Commands act on the landing target and the search target of
        their own ladder, as the two-ladder model of "Model Checking of the
        Engine and Arbiter Protocols", Section 1.8, requires. Mixed removal
-       patterns on two ladders can still make a command wait up to 9
-       cycles at grade 7's message interval (specification Section 7.4).
+       patterns on two ladders can still make a command wait 1 cycle at
+       grade 7's message interval (specification Section 7.4).
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
        ``_g7`` entries, 6 cycles of hold and service on both grades; the
        engine unit testbench's ``line_rate_*_ladders``, ``pattern_*``,

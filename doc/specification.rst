@@ -612,8 +612,10 @@ Ladders with a command in flight are left out.
 A search beyond the landing target serves the next refill of the same
 ladder, which a flood of removals on one ladder needs. It gives way, and
 its target is dropped, as soon as another ladder needs a refill, unless
-the landing ladder is down to ten entries. Its target is dropped as well
-when the landing target fills the cache. A target that moves into the
+the landing ladder is down to ten entries. It ends as well, with its
+target, as soon as the landing target's install fills the cache, because
+the ladder then needs nothing more until its next removal. A target that
+moves into the
 landing register frees the search, which in the same cycle goes on beyond
 it or takes the next ladder in the order above.
 
@@ -671,33 +673,40 @@ a command can wait. The engine unit testbench measures the longest wait
 for repeated patterns of removals on two sparse ladders (A and B), one
 command every 21 to 22 book cycles (grade 7) and every 24 to 25 (grade 8).
 The results of ``python3 tb/unit/run_units.py --only ladder_engine`` on
-the source of 00da104 are listed below.
+the source of db3c8ff are listed below, beside those of 00da104, where
+the search went on after the cache was full.
 
-.. list-table:: Longest wait of a command, two sparse ladders
+.. list-table:: Longest wait of a command in book cycles, two sparse ladders
    :header-rows: 1
 
    * - Pattern
      - 21 to 22 cycles a command
      - 24 to 25 cycles a command
+     - 21 to 22 cycles, 00da104
    * - AB
      - 0
      - 0
+     - 0
    * - AAB
+     - 1
+     - 0
      - 9
-     - 0
    * - AAAB
-     - 8
+     - 1
      - 0
+     - 8
    * - AABB
      - 1
      - 0
+     - 1
    * - AAAAAAAB
-     - 4
      - 0
+     - 0
+     - 4
 
-A removal command takes 6 cycles, so every case stays within the 18 book
-cycles of hold and service. The testbench fails a wait above 12 cycles at
-the grade-7 spacing and any wait at the grade-8 spacing. The worst pattern
+A removal command takes 6 cycles, so every case stays well within the 18
+book cycles of hold and service. The testbench fails a wait above 12
+cycles at the grade-7 spacing and any wait at the grade-8 spacing. The worst pattern
 over all traffic was not derived. Removals that come faster than one a
 message interval, as in the drain of a backlog after a hole (Section 12.2),
 can also make a command wait for a refill.

@@ -322,9 +322,11 @@ The same command on the source of 490c2e1, whose engine RTL is that of
 
 The refill's landing register was given its own ladder at 0825a21, so that
 another ladder's search overlaps the landing target's SRAM read
-(specification Section 7.4), and 00da104 lets the search take the next
-ladder in the cycle its target moves into the landing register. The same
-command on both sources gave the figures below, beside those of 490c2e1.
+(specification Section 7.4). 00da104 lets the search take the next ladder
+in the cycle its target moves into the landing register, and db3c8ff ends
+a search beyond the landing target once the landing target fills the
+cache. The same command on these sources gave the figures below, beside
+those of 490c2e1.
 The counts of 490c2e1 were confirmed by synthesizing its engine RTL again
 with the same Yosys.
 
@@ -335,38 +337,47 @@ with the same Yosys.
      - 490c2e1
      - 0825a21
      - 00da104
+     - db3c8ff
    * - LUT4 (logic)
      - 6,059
      - 6,265
      - 6,298
+     - 6,303
    * - CCU2C
      - 405
      - 416
      - 405
+     - 405
    * - TRELLIS_DPR16X4
      - 347
+     - 349
      - 349
      - 349
    * - TRELLIS_FF
      - 3,631
      - 3,671
      - 3,671
+     - 3,671
    * - TRELLIS_COMB after packing
      - 9,161
      - 9,405
      - 9,412
+     - 9,417
    * - Fmax after routing, seeds 1, 2 and 3 (MHz)
      - 136.43, 137.99, 132.12
      - 129.10, 137.36, 130.53
      - 144.01, 133.82, 132.21
+     - 136.09, 133.14, 140.39
 
-Against 490c2e1 the change at 00da104 costs 239 LUT4, 2 TRELLIS_DPR16X4
-and 40 flip-flops, and 251 TRELLIS_COMB after packing. Every seed keeps
-more than 125 MHz. The longest paths are those of the release. At 0825a21
-all three seeds end in the window EBR output through the OR of the groups
-into ``rd_qty`` (7.75 ns on seed 1, 3.12 ns of it routing). At 00da104
-seed 1 ends there, and seeds 2 and 3 end in the quantity compare from
-``cmd_r`` through its carry chain. The two added TRELLIS_DPR16X4 hold the
+Against 490c2e1 the change at db3c8ff costs 244 LUT4, 2 TRELLIS_DPR16X4
+and 40 flip-flops, and 256 TRELLIS_COMB after packing. Every seed keeps
+more than 125 MHz. At 0825a21 all three seeds end in the window EBR output
+through the OR of the groups into ``rd_qty`` (7.75 ns on seed 1, 3.12 ns of
+it routing). At 00da104 seed 1 ends there, and seeds 2 and 3 end in the
+quantity compare from ``cmd_r`` through its carry chain. At db3c8ff seed 1
+ends in the refill, from its ``ladder`` register into its ``state`` (7.35
+ns, 5.69 ns of it routing), seed 2 in the window output and seed 3 in the
+quantity add from ``cache_qty``. The two added TRELLIS_DPR16X4 hold the
 third copy of the cache count, read at the landing ladder. The added logic
 compares the ending command's ladder with the search ladder and the
 landing ladder, keeps the ladder pool while the search is busy, and
