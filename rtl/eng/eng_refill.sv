@@ -160,9 +160,12 @@ module eng_refill
   // down to its published entries goes first, then the other ladders, and
   // last the landing ladder, which is searched beyond its landing target
   // only while two levels or more lie beyond its cache. The pool is
-  // registered and searched in groups of four. A ladder whose command was
-  // accepted in the cycle of the pool can still be taken, which the command
-  // sees in its snapshot and handles like any refill in flight.
+  // registered and searched in groups of four. It is kept while the search
+  // is busy, without the search's own ladder, so a target's move into the
+  // landing register hands the search straight to the next ladder. A ladder
+  // whose command was accepted in the cycle of the pool can still be taken,
+  // which the command sees in its snapshot and handles like any refill in
+  // flight.
   localparam int GROUPS = (SLOTS + 3) / 4;
 
   logic [GROUPS*4-1:0]    pool;
@@ -390,10 +393,6 @@ module eng_refill
   // ==========================================================================
   // Sequence
   // ==========================================================================
-  // The summary request is a flip-flop set exactly while the state is LOAD,
-  // because it selects the summary RAM's read address in front of the
-  // summary registers.
-
   // At a target's move into the landing register the search goes on beyond
   // it unless another ladder waits that is not behind an urgent one. While
   // it searches beyond, any change of its ladder outside the cache restarts
@@ -409,6 +408,9 @@ module eng_refill
     give_way <= beyond_land && land_valid && state != R_IDLE && state != R_LOAD
              && others && !urgent_search;
 
+  // The summary request is a flip-flop set exactly while the state is LOAD,
+  // because it selects the summary RAM's read address in front of the
+  // summary registers.
   always_ff @(posedge clk) begin
     if (state == R_IDLE && pool_any)
       sum_req <= 1'b1;
