@@ -45,6 +45,9 @@ flight when the clock stops is cut off.
    * - ``reset <domain> <t> <ns>``
      - soft reset of ``book``, ``sram``, ``tx``, ``rx0`` to ``rx3`` or
        ``usb`` for the duration
+   * - ``parity <t> <engine> <slot> <tick>``
+     - the stored parity of one level's SRAM word is inverted at time t
+       (Section 2.1)
    * - ``end <t>``
      - the run stops at time t
 
@@ -55,6 +58,103 @@ register access takes about 0.5 µs. The bridge model reports an error for a
 timed command, or for the write that ends a reset, sent more than 1 µs after
 its time, because the event would then fall outside the traffic that the
 session places it in.
+
+2.1 SRAM Parity Faults
+----------------------
+
+A ``parity`` event inverts the parity bit of byte 0 in the SRAM model's
+word {engine, slot, tick} at time t, where the engine is 2 × segment + side
+as in the trace. The data bits are kept, so every read of the word returns
+the stored quantity with a parity error until a write of byte 0 replaces
+the word. The SRAM model prints a note when it inverts the bit, at every
+read of the word while the bit is inverted, and at the write that repairs
+it. An event on a word that was never written is an error in a four-state
+run.
+
+The reference model tracks neither the window nor the best-level cache, so
+it cannot find the read by itself. It takes the fault to be met by the
+first level command (add, reduce or level refresh) of the fault's ladder
+after time t, by the rules listed below.
+
+.. list-table:: Read that meets a parity fault
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - First level command of the ladder after the fault
+     - Read taken
+     - Effect in the model
+   * - An add or reduce of the fault's tick, with that level occupied
+     - the command's own SRAM read
+     - The side is set stale and its refresh cancelled after the level and
+       before refresh end, in the command's own step.
+   * - A reduce or level refresh that empties another level, with the
+       fault's level occupied
+     - a refill read or a window fill that the command starts
+     - The side is set stale and its refresh cancelled after the command,
+       at the command's sequence point.
+   * - Any other command, or a clear of the side before the first command
+     - none
+     - The session is refused.
+
+Each fault that is met adds one to ``PARITY_ERRORS``, which an ``sram_clk``
+reset clears. The fault must lie at least 10 µs from every level command of
+its ladder, so that the last write has reached the SRAM before the bit is
+inverted and the read comes after it. After a command that starts a refill
+or fill, the segment must carry no other item for 10 µs, so that the error
+is applied before the next item. The model refuses a session that breaks
+either margin. The session must also make the read certain, because a
+command that the model takes as the trigger may find the level in the
+window or the cache and read nothing, and the run then fails.
+
+The session ``sram_parity_errors`` meets one fault on each path, all on
+segment 0. Each ladder is refreshed best level first, so the first level
+places its window and the deep level is written to the SRAM only. The three
+cases are listed below, with the reason that the design must read the
+inverted word.
+
+.. list-table:: Faults of ``sram_parity_errors``
+   :header-rows: 1
+   :widths: 12 24 14 50
+
+   * - Path
+     - Ladder
+     - Trigger
+     - Read of the inverted word
+   * - message read
+     - bid of slot 0, ticks 2000 to 1989 and tick 1000 (inverted)
+     - reduce of tick 1000 by 200
+     - Tick 1000 is the 13th level, beyond the cache of twelve, and outside
+       the window of ticks 1617 to 2128, so the reduce reads the SRAM.
+   * - refill read
+     - ask of slot 1, ticks 2000 to 2011 and tick 3000 (inverted)
+     - removal of tick 2004
+     - The refill target is the one level beyond the cache, and it lies
+       outside the window of ticks 1872 to 2383.
+   * - window fill
+     - bid of slot 2, ticks 2000, 1900 and 1550 (inverted)
+     - removal of tick 2000
+     - The best level moves by 100 ticks, so the recenter places the base
+       at tick 1517 and the loader fetches every occupied tick from 1517 to
+       1616.
+
+After each trigger an add to another level of the side shows the side
+stale, and ``ENG_STALE`` of its engine is read. ``PARITY_ERRORS`` is then
+read back as 3. A refresh of each side clears its stale flag and rewrites
+ticks 3000 and 1550, which only a read had met, and the reduce of the
+message read has already rewritten tick 1000.
+
+With ``python3 tb/run_session.py --only sram_parity_errors`` at 8d6e6ab the
+SRAM model noted one read of each inverted word, 21.5, 21.7 and 21.8 µs
+after its fault, and the run passed with 250 checks (248 with
+``--grade 7``). The run fails on each of three faults planted by hand in a
+copy of ``ladder_engine`` at that commit: a refill read error that sets no
+parity flag, a fill error that sets none, and a command read error that is
+dropped. Each is caught by the record published after the following add,
+which shows the side fresh where the model has it stale, and by the
+``ENG_STALE`` read. The session keeps its segment quiet after each refill or
+fill, so an error that arrives while a command holds the ladder is not
+exercised, nor is an error in bytes 1 to 3 or on a read served by
+forwarding.
 
 3 Trace File
 ============
@@ -112,6 +212,14 @@ serves only as the sequence point of the empty stale records that follow.
 Every other decision, including each gap, is computed by the reference
 model from the session.
 
+A parity error on a refill read or a window fill is placed after the
+command that started it, at that command's sequence point. The engine
+applies it only once no command holds the ladder, so a record of that
+sequence point may show the side fresh or stale, and the model holds both
+states there. Every record of a later sequence point must show the side
+stale until its refresh. An error on a command's own read belongs to the
+command, so every record of its sequence point must show the side stale.
+
 A ``commit`` line belongs to the last ``cmd`` line of its engine at or
 before its time. The engine traces both in the cycle that the command ends,
 so they carry the same time, slot and sequence number, and a command has at
@@ -120,9 +228,21 @@ The commit of an ``OP_CLEAR`` carries the applied sequence number, which is
 also the number of the message before it, and it stays with its own
 command.
 
-A message's latency runs from its first ``msg`` line to the commit of its
-own command, or to the end of that command when the message changed no
-record. Commits of ``OP_CLEAR`` are never measured, in either histogram.
+A message's latency runs from the ``msg`` line of the copy that the
+reference model forwards to the commit of its own command, or to the end of
+that command when the message changed no record. Commits of ``OP_CLEAR``
+are never measured, in either histogram.
+
+The copy is found by its line and by its restart epoch on that line, the
+number of backward steps of the line's sequence numbers before it. The
+epoch is counted alike on the model's received copies and on the trace's
+``msg`` lines, so a number that comes back after a restart, or a copy that
+a held line delivers and the arbiter drops, is never taken for the message.
+A copy of the other line up to 100 ns earlier is taken instead, because the
+two line crossings can reorder copies that close. A model copy traced after
+the end of the command cannot be the one the design applied. The model has
+then cut a frame at a receive clock stop or reset that the design kept, and
+the last copy of the other line before the end is taken.
 
 The engine's time for a command is its ``cycles`` plus the cycles of every
 ``hold`` line of that engine after the previous command and at or before
@@ -226,7 +346,11 @@ skewed by more than the crossing jitter and no line reset flushes a copy.
 
 Bin n counts the samples of n cycles, and bin 63 every sample of 63 cycles
 or more. The counts are compared with the specification's bins, and
-``LATENCY_MAX`` with the largest count, with no wrap of the 9-bit stamp. A
+``LATENCY_MAX`` with the largest count in full. A count above the field's
+width reads as its all-ones value, and the width is the one constant
+``LATENCY_MAX_BITS`` of the checker (32), which must follow the register
+map. A stamp that wraps therefore fails every read whose samples pass its
+range, as ``latency_readback_wrap`` shows with samples above 512 cycles. A
 bin read must lie between the samples that can fall only in that bin and
 those that can fall in it, and ``LATENCY_MAX`` between the lowest and the
 highest largest count. When every bin is read, the bins together must hold
@@ -258,12 +382,12 @@ without a skew gap of the model (Section 7.2).
 
 The checker places every timed message in the main or the recovery
 histogram by the budget queue of the specification, Section 12.2. An item
-enters that queue at its first ``msg`` line, and a gap marker at the time
-the model declares the gap, taken against the next message's ``msg`` line
-so that the model's and the trace's MAC times agree. The queue serves one
-item every 18 cycles of the book clock given to the checker
-(``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play no part in
-the class.
+enters that queue at the ``msg`` line of its forwarded copy (Section 4),
+and a gap marker at the time the model declares the gap, taken against the
+next message's ``msg`` line so that the model's and the trace's MAC times
+agree. The queue serves one item every 18 cycles of the book clock given to
+the checker (``--book-mhz``, 93.75 MHz unless set). The ``cmd`` lines play
+no part in the class.
 
 A message of the main histogram above 600 ns is a failure of the run, on
 every session, and so is a message of the recovery histogram above 600 ns
