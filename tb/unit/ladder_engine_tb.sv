@@ -2082,24 +2082,36 @@ module ladder_engine_tb;
   // command every pause + 1 or 2 cycles, which a pause of 19 makes as short
   // as a message interval at 78.125 MHz. No command may wait at an idle
   // engine. The ticks are worked out here, because the reference moves
-  // only as commands are taken.
+  // only as commands are taken. A pause of 0 queues the removals back to
+  // back, as in the drain of a backlog after a hole, where a command may
+  // wait but must be taken within the service limit of the one before it.
   task automatic case_ladders_line_rate(input int ladders, input int pause);
-    int first = 3;
-    begin_case($sformatf("line_rate_%0d_ladders", ladders));
+    int    first = ladders > SLOTS - 3 ? 0 : 3;
+    string kind  = "line_rate";
+    if (pause == 0) kind = "backlog";
+    begin_case($sformatf("%s_%0d_ladders", kind, ladders));
     for (int e = 0; e < 2; e++) begin
-      int dir  = e == 0 ? 1 : -1;
-      int best = e == 0 ? 3900 : 195;
+      int     dir  = e == 0 ? 1 : -1;
+      int     best = e == 0 ? 3900 : 195;
+      longint start;
       for (int l = 0; l < ladders; l++) sparse_ladder(e, first + l, 50);
       settle("line rate setup");
       case_max_hold = 0;
+      case_max_gap  = 0;
+      start         = cycle;
       for (int round = 0; round < 36; round++)
         for (int l = 0; l < ladders; l++) set(first + l, e, best - dir * 40 * round, 0, pause);
       drain("line rate");
-      $display("NOTE: %s: engine %0d longest wait of a command at idle engines %0d cycles", case_name, e,
-               case_max_hold);
+      $display("NOTE: %s: engine %0d longest wait of a command at idle engines %0d cycles, %0d removals in %0d %s",
+               case_name, e, case_max_hold, 36 * ladders, cycle - start,
+               $sformatf("cycles, longest gap between queued commands %0d cycles", case_max_gap));
       checks++;
-      if (case_max_hold != 0)
+      if (pause != 0 && case_max_hold != 0)
         fail($sformatf("engine %0d: a command waited %0d cycles for a refill", e, case_max_hold));
+      checks++;
+      if (case_max_gap > SERVICE_LIMIT)
+        fail($sformatf("engine %0d: a queued command was taken %0d cycles after the one before it", e,
+                       case_max_gap));
       settle("line rate end");
     end
     end_case();
@@ -2516,6 +2528,17 @@ module ladder_engine_tb;
   // ==========================================================================
   // Test sequence
   // ==========================================================================
+  task automatic report_and_finish();
+    $display("NOTE: %0d cases, %0d checks, %0d errors", result_name.size(), checks, errors);
+    foreach (result_line[i]) $display("%s  %s", result_errors[i] == 0 ? "ok  " : "FAIL", result_line[i]);
+    if (errors != 0) begin
+      $display("FAIL: %0d errors", errors);
+      $fatal(1, "ladder_engine_tb failed");
+    end
+    $display("PASS");
+    $finish;
+  endtask
+
   initial begin
     int    seed;
     string path;
@@ -2552,6 +2575,15 @@ module ladder_engine_tb;
     add(1, 0, 1000, 1);
     add(1, 1, 1001, 1);
     end_case();
+
+    // Backlog drains alone, a listed miss
+    if ($test$plusargs("backlog")) begin
+      case_ladders_line_rate(1, 0);
+      case_ladders_line_rate(2, 0);
+      case_ladders_line_rate(3, 0);
+      case_ladders_line_rate(SLOTS, 0);
+      report_and_finish();
+    end
 
     case_counters();
     case_read_rules();
@@ -2601,16 +2633,8 @@ module ladder_engine_tb;
     case_random("random_slow_sram", 1500, 1'b1);
     case_reset();
 
-    // summary
     report_request_port();
-    $display("NOTE: %0d cases, %0d checks, %0d errors", result_name.size(), checks, errors);
-    foreach (result_line[i]) $display("%s  %s", result_errors[i] == 0 ? "ok  " : "FAIL", result_line[i]);
-    if (errors != 0) begin
-      $display("FAIL: %0d errors", errors);
-      $fatal(1, "ladder_engine_tb failed");
-    end
-    $display("PASS");
-    $finish;
+    report_and_finish();
   end
 
   initial begin
