@@ -65,6 +65,69 @@ SRAM-path reduces on a second ladder, so that refill reads share the message
 port with command reads and writes, gave at most 15 cycles on grade 8 and 14
 on grade 7. These sessions are not kept.
 
+Row C7 comes from the review of the change that gives the landing register
+its own ladder, so that the search can serve another ladder while a landing
+target waits for its SRAM read (specification Sections 7.4 and 16). On the
+source of 0825a21 merged with the main line (0fcc715),
+``sparse_two_ladders``, ``sparse_three_ladders`` and ``sparse_all_ladders``
+passed with hold and service of 6 cycles on both grades and main maxima of
+232.0 ns on grade 8 and 260.0 ns on grade 7, so the failing case of row C6
+no longer fails at line rate.
+
+The rate arithmetic of Section 7.4 was recomputed. The search stage takes
+3 + 10 + 3 = 16 book cycles, and up to 20 when a command's reads and writes
+or a fill write each delay one of its four RAM reads by a cycle. The landing
+register takes 15 cycles on grade 8 and 16 on grade 7, and 18 on both with
+the SRAM contention of row C2 (3 book cycles on grade 8, 2 by its sweep on
+grade 7). Each is below a message interval of 24 and 21.3 cycles. An install
+then follows its removal by at most 3 + 20 + 18 = 41 cycles, against two
+message intervals of 42.7 on grade 7, so the claim that no command waits at
+line rate holds with little room. Note that a search beyond the landing target gives way only while that
+target waits, and one that outlives the install keeps the search until it
+ends. No run showed a command waiting from it.
+
+Line-rate cases were run on the same source with a copy of the engine's unit
+testbench, and no command waited at an idle engine in any of them. They were
+removals of the best level rotated over 2, 3 and 24 sparse ladders at 21 to
+24 cycles a message, the same with SRAM reads up to 4 cycles longer than the
+testbench's longest or with the message port refusing 30 % of cycles,
+ladders whose targets alternate between the window and the SRAM, targets in
+the next occupied group, and SRAM-path reduces of another ladder between the
+removals. Random traffic over two and four sparse ladders of each engine,
+with removals of the best level, changes around the cache tail and the
+targets, insertions in front, side clears, gap markers and commands without
+a level, matched the reference at every commit on six seeds. Few of its
+refills read the SRAM (at most 58 reads in a case of about 9,000 commands),
+so it adds little on reads that overlap. These probes are not kept.
+
+The following cases were worked through the engine's RTL, and no fault was
+shown in them. A command on the landing ladder or the search's ladder, at
+each refill state and with one ladder holding both, acts only on the parts
+on its own ladder, compared when it ends, and its snapshot takes the landing
+target ahead of a target searched beyond it. A refill read is granted only
+while the landing register is empty, its generation advances at the grant
+and is 15 bits wide, and a response is compared only while a landing target
+waits for it, so the response of an abandoned read is discarded whichever
+ladders the two stages hold. A side clear or a table commit voids the parts
+of the refill on its own ladder, an ``sram_clk`` reset voids both stages and
+the response in flight, a gap marker changes no level, and a parity error of
+a refill read marks the landing ladder. A recenter or a fill on either
+ladder leaves a slot word taken by the search valid, because a fill writes
+only a slot whose tag differs from its tick. A landing target that fills the
+cache drops the target found beyond it. A ladder that waits behind the fixed
+order of the others still has its ten published entries. A second removal
+leaves it with ten, and it is then searched first while the engine holds
+every command, so no command can restart its refill. The 26-ladder build was
+not run.
+
+The two-ladder model checked 1,111,643 states in 17 s with no error
+(``make -C model refill-model`` on the same source). It has three ticks a ladder and
+a cache of one published entry and one spare. Besides the omissions listed
+in "Model Checking of the Engine and Arbiter Protocols", it has no hold of
+commands while a ladder is down to its published entries and no fairness, so
+a search that gives way and is taken again without end is not an error, and
+starvation is checked only by the testbench.
+
 2 Findings
 ==========
 
@@ -349,3 +412,33 @@ and the test or run that covers it.
        with three ladders on grade 8.
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
        ``_g7`` entries, listed misses.
+   * - C7
+     - Line B lags and line A loses a datagram during a flood of removals of
+       the best levels of sparse ladders of one engine, so the backlog
+       released when the hole is filled reaches the engine back to back.
+       Each removal is a cache hit served in 6 cycles, so a ladder is
+       removed again before its first refill installs and is left with its
+       ten published entries. The engine then holds every command until
+       that refill installs, which follows the search in progress, the
+       landing target ahead of it, its own search and its own SRAM read. In
+       the engine's unit testbench, with SRAM reads of 9 to 12 cycles (the
+       longest gives an SRAM-path command its 18 cycles), a queued command was taken up to 38 cycles after the one before it
+       with one ladder, 42 with two, 53 with three and 55 with 24, against
+       the 18 cycles with hold of specification Section 7.1 that every
+       session checks. The drains averaged 15.0 to 17.0 cycles a removal,
+       within the budget queue's 18, so the recovery bound of Section 12.2
+       was not shown to fail. The source before the change (e061d02) gave
+       38, 56, 55 and 69 cycles and averaged 16.4 to 23.5.
+     - major
+     - Not fixed. Section 7.4 admits that such a command waits but gives
+       no bound, while Section 7.1 and the session check allow no hold
+       above 18 cycles. Either the specification bounds the hold behind a
+       backlog (the search in progress, the landing target ahead of it and
+       the ladder's own search and SRAM read, 55 cycles in this case) and
+       judges it by the recovery bound alone, or refills must keep pace
+       with removals served in 6 cycles, which needs more than one refill
+       read in flight.
+     - ``ladder_engine_backlog`` in the engine's unit testbench, a listed
+       miss, with the figures above from ``python3 tb/unit/run_units.py
+       --only ladder_engine_backlog`` at 2c2d814. No session drives
+       sparse-ladder removals through a hole.
