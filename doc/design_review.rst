@@ -74,17 +74,18 @@ passed with hold and service of 6 cycles on both grades and main maxima of
 232.0 ns on grade 8 and 260.0 ns on grade 7, so the failing case of row C6
 no longer fails at line rate.
 
-The rate arithmetic of Section 7.4 was recomputed. The search stage takes
-3 + 10 + 3 = 16 book cycles, and up to 20 when a command's reads and writes
-or a fill write each delay one of its four RAM reads by a cycle. The landing
-register takes 15 cycles on grade 8 and 16 on grade 7, and 18 on both with
-the SRAM contention of row C2 (3 book cycles on grade 8, 2 by its sweep on
-grade 7). Each is below a message interval of 24 and 21.3 cycles. An install
-then follows its removal by at most 3 + 20 + 18 = 41 cycles, against two
-message intervals of 42.7 on grade 7, so the claim that no command waits at
-line rate holds with little room. Note that a search beyond the landing target gives way only while that
-target waits, and one that outlives the install keeps the search until it
-ends. No run showed a command waiting from it.
+The rate arithmetic of Section 7.4 was recomputed from its counted steps.
+The search stage takes at most 6 + 9 + 4 = 19 book cycles and the landing
+register 12 + 1 + 2 = 15, and 18 with the SRAM contention of row C2 (3 book
+cycles on grade 8, 2 by its sweep on grade 7). Both are below a message
+interval of 24 and 21.3 cycles. An install then follows its removal by at
+most 19 + 1 + 18 = 38 cycles, against two message intervals of 42.7 on grade
+7, so the claim that no command waits at line rate holds with little room. A
+command on the landing ladder can hold the install for up to 8 more cycles,
+but such a command is a message of its own, so it also delays the next
+removal. Note that a search beyond the landing target gives way only while
+that target waits, and one that outlives the install keeps the search until
+it ends. No run showed a command waiting from either.
 
 Line-rate cases were run on the same source with a copy of the engine's unit
 testbench, and no command waited at an idle engine in any of them. They were
@@ -121,8 +122,8 @@ every command, so no command can restart its refill. The 26-ladder build was
 not run.
 
 The two-ladder model checked 1,111,643 states in 17 s with no error
-(``make -C model refill-model`` on the same source). It has three ticks a ladder and
-a cache of one published entry and one spare. Besides the omissions listed
+(``make -C model refill-model`` on the same source). It has three ticks a
+ladder and a cache of one published entry and one spare. Besides the omissions listed
 in "Model Checking of the Engine and Arbiter Protocols", it has no hold of
 commands while a ladder is down to its published entries and no fairness, so
 a search that gives way and is taken again without end is not an error, and
@@ -403,15 +404,18 @@ and the test or run that covers it.
        best level keeps the cache at ten entries with no command waiting on
        either grade.
      - major
-     - Not fixed. A refill of another ladder must overlap the landing
-       target's SRAM read as the search ahead does on one ladder, for
-       example by opening the pool to a ladder that needs a refill while a
-       landing target waits. Until then the claim of Section 7.4 holds for
-       one ladder only. Ending the search ahead while another ladder is
-       urgent was tried on a copy and still left 50 messages above 600 ns
-       with three ladders on grade 8.
+     - Fixed at 0825a21. The landing register keeps its own ladder and
+       count, and while its target waits for the SRAM the search serves
+       another ladder that needs a refill, so that ladder's search and slot
+       read overlap the first one's read (specification Section 7.4).
+       Commands act on the landing target and the search target of their
+       own ladder, as the two-ladder model of "Model Checking of the Engine
+       and Arbiter Protocols", Section 1.8, requires.
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
-       ``_g7`` entries, listed misses.
+       ``_g7`` entries, 6 cycles of hold and service on both grades; the
+       engine unit testbench's ``line_rate_2_ladders``,
+       ``line_rate_3_ladders``, ``line_rate_5_ladders``, ``land_abort_*``
+       and ``engine_land_race_1``; ``make model`` and ``make variants``.
    * - C7
      - Line B lags and line A loses a datagram during a flood of removals of
        the best levels of sparse ladders of one engine, so the backlog
@@ -422,13 +426,14 @@ and the test or run that covers it.
        that refill installs, which follows the search in progress, the
        landing target ahead of it, its own search and its own SRAM read. In
        the engine's unit testbench, with SRAM reads of 9 to 12 cycles (the
-       longest gives an SRAM-path command its 18 cycles), a queued command was taken up to 38 cycles after the one before it
-       with one ladder, 42 with two, 53 with three and 55 with 24, against
-       the 18 cycles with hold of specification Section 7.1 that every
-       session checks. The drains averaged 15.0 to 17.0 cycles a removal,
-       within the budget queue's 18, so the recovery bound of Section 12.2
-       was not shown to fail. The source before the change (e061d02) gave
-       38, 56, 55 and 69 cycles and averaged 16.4 to 23.5.
+       longest gives an SRAM-path command its 18 cycles), a queued command
+       was taken up to 38 cycles after the one before it with one ladder,
+       42 with two, 53 with three and 55 with 24, against the 18 cycles
+       with hold of specification Section 7.1 that every session checks.
+       The drains averaged 15.0 to 17.0 cycles a removal, within the budget
+       queue's 18, so the recovery bound of Section 12.2 was not shown to
+       fail. The source before the change (e061d02) gave 38, 56, 55 and 69
+       cycles and averaged 16.4 to 23.5.
      - major
      - Not fixed. Section 7.4 admits that such a command waits but gives
        no bound, while Section 7.1 and the session check allow no hold
