@@ -68,11 +68,12 @@ on grade 7. These sessions are not kept.
 Row C7 comes from the review of the change that gives the landing register
 its own ladder, so that the search can serve another ladder while a landing
 target waits for its SRAM read (specification Sections 7.4 and 16). On the
-source of 0825a21 merged with the main line (0fcc715),
+source of 0825a21 merged with the main line (0fcc715), and again at 256bfaf,
+which adds a change of form in the refill's LOAD state,
 ``sparse_two_ladders``, ``sparse_three_ladders`` and ``sparse_all_ladders``
 passed with hold and service of 6 cycles on both grades and main maxima of
-232.0 ns on grade 8 and 260.0 ns on grade 7, so the failing case of row C6
-no longer fails at line rate.
+232.0 ns on grade 8 and 260.0 ns on grade 7. The failing case of row C6
+therefore no longer fails at line rate.
 
 The rate arithmetic of Section 7.4 was recomputed from its counted steps.
 The search stage takes at most 6 + 9 + 4 = 19 book cycles and the landing
