@@ -72,8 +72,10 @@ source of 0825a21 merged with the main line (0fcc715), and again at 256bfaf,
 which adds a change of form in the refill's LOAD state,
 ``sparse_two_ladders``, ``sparse_three_ladders`` and ``sparse_all_ladders``
 passed with hold and service of 6 cycles on both grades and main maxima of
-232.0 ns on grade 8 and 260.0 ns on grade 7. The failing case of row C6
-therefore no longer fails at line rate.
+232.0 ns on grade 8 and 260.0 ns on grade 7. Their 4 ms versions on both
+segments (``_long`` and ``_long_g7``) passed at 256bfaf with the same
+figures and 3.699 million messages a second on each segment. The failing
+case of row C6 therefore no longer fails at line rate.
 
 The rate arithmetic of Section 7.4 was recomputed from its counted steps.
 The search stage takes at most 6 + 9 + 4 = 19 book cycles and the landing
