@@ -14,7 +14,7 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
 .PHONY: all test lint reftest units sim sim-long icarus coverage synth netlist netlist-sim pack pnr \
-        release model variants mutants ooc pins-check cdc crossings hold-check clean FORCE
+        release model variants mutants ooc pins-check cdc crossings hold-check equiv clean FORCE
 
 all: test
 
@@ -146,6 +146,12 @@ hold-check:
 
 release:
 	$(PYTHON) flow/release.py --jobs $(JOBS)
+
+# ============================================================================
+# Equivalence of timing rewrites
+# ============================================================================
+equiv:
+	$(PYTHON) flow/equiv.py --build $(BUILD)
 
 # ============================================================================
 # Clock crossings

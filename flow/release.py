@@ -41,6 +41,7 @@ def pnr(grade, seed, slots, limit):
 
 
 def simulate(args):
+    equiv_code = run(["make", "equiv"], ROOT / "build" / "release_equiv.log")
     long_code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
                     ROOT / "build" / "release_long_sessions.log")
     coverage_code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
@@ -50,7 +51,7 @@ def simulate(args):
     if 8 in args.grades and args.slots == 24:
         netlist_code = run(["make", "netlist-sim", "GRADE=8", "SLOTS=24"],
                            ROOT / "build" / "release_netlist_sim.log")
-    return long_code, coverage_code, netlist_code
+    return equiv_code, long_code, coverage_code, netlist_code
 
 
 def main():
@@ -132,7 +133,9 @@ def main():
             print(f"grade {grade} seed {seed} crossing bounds: {'met' if code == 0 else 'not met'}")
             failed += code != 0
 
-    long_code, coverage_code, netlist_code = simulation_codes
+    equiv_code, long_code, coverage_code, netlist_code = simulation_codes
+    print(f"equivalence proofs: {'pass' if equiv_code == 0 else 'fail'} (release_equiv.log)")
+    failed += equiv_code != 0
     print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")
     print(f"line coverage: {'pass' if coverage_code == 0 else 'fail'} (release_coverage.log)")
     if netlist_code is None:
