@@ -13,15 +13,25 @@ TRELLIS_DB ?= /usr/local/share/trellis/database
 RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
-.PHONY: all test lint reftest units sim sim-long icarus coverage synth netlist netlist-sim pack pnr \
-        release model variants mutants ooc pins-check cdc crossings hold-check equiv clean FORCE
+.PHONY: all help test lint reftest units sim sim-long icarus coverage synth netlist netlist-sim pack pnr \
+        release model variants mutants ooc pins-check cdc crossings hold-check io-check routed-check equiv clean FORCE
 
 all: test
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: lint pins-check cdc reftest units sim icarus pack hold-check mutants
+test: lint pins-check cdc reftest units sim icarus pack hold-check io-check mutants
+
+help:
+	@echo "make test                 the CI checks, from lint to the planted faults"
+	@echo "make pnr GRADE=8 SEED=1   place and route with the I/O cell, clock and hold hooks, build/pnr"
+	@echo "make routed-check         pad registers against their I/O cells, clock networks, hold within each clock"
+	@echo "make hold-check           nextpnr's hold report between clocks and within a fabric-routed clock"
+	@echo "make io-check             the I/O cell check on a legal case and two planted faults"
+	@echo "make equiv                equivalence proofs of the receive and publish timing rewrites"
+	@echo "make crossings            routed cross-domain delays against their bounds"
+	@echo "make release              both grades on four seeds with every check, from a clean checkout"
 
 # ============================================================================
 # Lint
@@ -107,12 +117,17 @@ ROUTER    ?= router1
 PNR_DIR   := $(BUILD)/pnr/g$(GRADE)_s$(SLOTS)_seed$(SEED)$(if $(filter 1,$(FLOORPLAN)),_floorplan)$(if $(filter router1,$(ROUTER)),,_$(ROUTER))
 PRE_PLACE := $(if $(filter 1,$(FLOORPLAN)),--pre-place flow/floorplan.py)
 
+TIMING_DB = $(TRELLIS_DB)/ECP5/timing/speed_$(GRADE)/cells.json
+
 pnr: $(SYNTH_DIR)/lob_top.json
 	@mkdir -p $(PNR_DIR)
+	rm -f $(PNR_DIR)/io_registers.json $(PNR_DIR)/routed_facts.json
 	sha256sum $(LPF) > $(PNR_DIR)/lpf.sha256
-	PLACEMENT_OUT=$(PNR_DIR)/placement.json \
+	PLACEMENT_OUT=$(PNR_DIR)/placement.json IO_REGISTERS_OUT=$(PNR_DIR)/io_registers.json \
+	ROUTED_FACTS_OUT=$(PNR_DIR)/routed_facts.json TIMING_DB=$(TIMING_DB) \
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
-	    --placer static --router $(ROUTER) --seed $(SEED) $(PRE_PLACE) --pre-route flow/dump_placement.py \
+	    --placer static --router $(ROUTER) --seed $(SEED) --pre-pack flow/io_registers.py $(PRE_PLACE) \
+	    --pre-route flow/dump_placement.py --post-route flow/routed_facts.py \
 	    --textcfg $(PNR_DIR)/lob_top.config --report $(PNR_DIR)/report.json \
 	    --log $(PNR_DIR)/pnr.log > /dev/null 2>&1 || { tail -40 $(PNR_DIR)/pnr.log; \
 	    $(PYTHON) flow/placement_png.py $(PNR_DIR)/placement.json $(PNR_DIR)/placement.png; \
@@ -121,6 +136,11 @@ pnr: $(SYNTH_DIR)/lob_top.json
 	ecppack --compress $(PNR_DIR)/lob_top.config $(PNR_DIR)/lob_top.bit
 	$(PYTHON) flow/report.py pnr $(PNR_DIR)/pnr.log --json $(PNR_DIR)/report.json
 
+# pad registers against their I/O cells, clock networks and hold within each
+# clock, from the hook output of one place and route run
+routed-check:
+	$(PYTHON) flow/routed_check.py $(PNR_DIR) --grade $(GRADE)
+
 # ----------------------------------------------------------------------------
 # Hold check of nextpnr
 # ----------------------------------------------------------------------------
@@ -128,6 +148,9 @@ pnr: $(SYNTH_DIR)/lob_top.json
 # clock passes eight fabric LUTs, must show one. It also ends nextpnr with
 # an error, so the log is judged instead. Case 1 delays the capture clock,
 # which nextpnr 0.11.1 does not report, and fails if that ever changes.
+# The chain case keeps one clock off the primary network, where neighbouring
+# stages miss hold within that clock. nextpnr must report it, and
+# routed_check.py must fail it on both the fabric route and the hold margin.
 HOLD_DIR := $(BUILD)/hold
 
 hold-check:
@@ -143,6 +166,46 @@ hold-check:
 	done
 	$(PYTHON) flow/report.py hold $(HOLD_DIR)/pnr_0.log --expect violation
 	$(PYTHON) flow/report.py hold $(HOLD_DIR)/pnr_1.log --expect none
+	rm -rf $(HOLD_DIR)/chain; mkdir -p $(HOLD_DIR)/chain
+	yosys -q -l $(HOLD_DIR)/chain/synth.log -p "read_slang tests/cases/hold/hold_chain.sv --top hold_chain" \
+	    -p "synth_ecp5 -top hold_chain -json $(HOLD_DIR)/chain/hold_chain.json" > /dev/null
+	IO_REGISTERS_OUT=$(HOLD_DIR)/chain/io_registers.json ROUTED_FACTS_OUT=$(HOLD_DIR)/chain/routed_facts.json \
+	TIMING_DB=$(TIMING_DB) nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) \
+	    --json $(HOLD_DIR)/chain/hold_chain.json --lpf tests/cases/hold/hold_chain.lpf --no-promote-globals \
+	    --placer static --seed $(SEED) --pre-pack flow/io_registers.py --post-route flow/routed_facts.py \
+	    --log $(HOLD_DIR)/chain/pnr.log > /dev/null 2>&1 || :
+	$(PYTHON) flow/report.py hold $(HOLD_DIR)/chain/pnr.log --expect violation
+	$(PYTHON) flow/routed_check.py $(HOLD_DIR)/chain --grade $(GRADE) --expect fail
+
+# ----------------------------------------------------------------------------
+# I/O cell check
+# ----------------------------------------------------------------------------
+# Case 0 is legal. nextpnr packs case 1, whose two pad registers differ in
+# reset mode, without a message, so routed_check.py must fail it. nextpnr
+# refuses case 2, whose registers differ in clock enable, or if it ever packs
+# it, routed_check.py must fail it.
+IO_DIR := $(BUILD)/iologic
+
+io-check:
+	@mkdir -p $(IO_DIR)
+	for fault in 0 1 2; do \
+	    out=$(IO_DIR)/fault_$$fault; rm -rf $$out; mkdir -p $$out; \
+	    yosys -q -l $$out/synth.log -p "read_slang tests/cases/iologic/iologic_top.sv --top iologic_top -G FAULT=$$fault" \
+	        -p "synth_ecp5 -top iologic_top -json $$out/iologic_top.json" > /dev/null || exit 1; \
+	    IO_REGISTERS_OUT=$$out/io_registers.json ROUTED_FACTS_OUT=$$out/routed_facts.json TIMING_DB=$(TIMING_DB) \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $$out/iologic_top.json \
+	        --lpf tests/cases/iologic/iologic_top.lpf --placer static --seed $(SEED) \
+	        --pre-pack flow/io_registers.py --post-route flow/routed_facts.py \
+	        --log $$out/pnr.log > /dev/null 2>&1 || touch $$out/refused; \
+	done
+	test ! -e $(IO_DIR)/fault_0/refused && test ! -e $(IO_DIR)/fault_1/refused
+	$(PYTHON) flow/routed_check.py $(IO_DIR)/fault_0 --grade $(GRADE) --only io --expect pass
+	$(PYTHON) flow/routed_check.py $(IO_DIR)/fault_1 --grade $(GRADE) --only io --expect fail
+	if test -e $(IO_DIR)/fault_2/refused; then \
+	    grep "ERROR: CE signal or polarity mismatch" $(IO_DIR)/fault_2/pnr.log; \
+	else \
+	    $(PYTHON) flow/routed_check.py $(IO_DIR)/fault_2 --grade $(GRADE) --only io --expect fail; \
+	fi
 
 release:
 	$(PYTHON) flow/release.py --jobs $(JOBS)

@@ -133,6 +133,19 @@ def main():
             print(f"grade {grade} seed {seed} crossing bounds: {'met' if code == 0 else 'not met'}")
             failed += code != 0
 
+    # pad registers against their I/O cells, clock networks and hold, seed by seed
+    parts = {"io": "pad registers in their I/O cells", "clocks": "clock networks",
+             "hold": "hold within each clock"}
+    for grade in args.grades:
+        for seed in SEEDS:
+            folder = f"build/pnr/g{grade}_s{args.slots}_seed{seed}_floorplan"
+            for part, title in parts.items():
+                log = ROOT / "build" / f"release_routed_{part}_g{grade}_seed{seed}.log"
+                code = run([sys.executable, "flow/routed_check.py", folder, "--grade", str(grade),
+                            "--only", part], log)
+                print(f"grade {grade} seed {seed} {title}: {'pass' if code == 0 else 'fail'} ({log.name})")
+                failed += code != 0
+
     equiv_code, long_code, coverage_code, netlist_code = simulation_codes
     print(f"equivalence proofs: {'pass' if equiv_code == 0 else 'fail'} (release_equiv.log)")
     failed += equiv_code != 0

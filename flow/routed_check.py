@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+# ============================================================================
+# routed_check.py : I/O cell settings, clock networks and hold
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# Primary clock skew within the device, assumed for both grades. nextpnr
+# gives every sink of a global clock the same arrival, so the skew comes
+# from the datasheet figure and not from the routed design.
+PRIMARY_SKEW_PS = 300
+
+CLOCK_CELLS = {"DCCA", "DCSC", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "EHXPLLL"}
+
+# Wires of the clock tree, the dedicated pin and PLL routes, and cell pins.
+# Any other wire on the way to a clock pin fails the check.
+DEDICATED_WIRE = re.compile(r"^(G_|L_HPBX|R_HPBX|B?MUXCLK|J?CLK|JPADDI|JINCK|J?REFCLK|PLLCSOUT|CLKI_PLL)")
+GENERAL_WIRE = re.compile(r"^[HV]##[NSEWTBLR]####$")
+
+
+def canonical(net):
+    if net is None:
+        return None
+    net = re.sub(r"^\$glbnet\$", "", net)
+    return re.sub(r"\$TRELLIS_IO_(IN|OUT)$", "", net)
+
+
+def fail(problems, text):
+    problems.append(text)
+
+
+# ============================================================================
+# I/O cells
+# ============================================================================
+def check_io_cells(registers, io_cells, problems):
+    by_pad = {}
+    for cell in io_cells:
+        for key in (cell["pad_net"], cell["pio"]):
+            if key:
+                by_pad[key] = cell
+                by_pad[re.sub(r"\$tr_io$", "", key)] = cell
+
+    checked = 0
+    for register in registers:
+        name = register["cell"]
+        cell = by_pad.get(register["pad"])
+        if cell is None:
+            fail(problems, f"{name}: no I/O cell found at pad {register['pad']}")
+            continue
+        params = cell["params"]
+        ports = cell["ports"]
+        side = "I" if register["direction"] == "input" else "O"
+
+        def connected(port):
+            return canonical((ports.get(port) or {}).get("net"))
+
+        def constant(port):
+            record = ports.get(port)
+            return 0 if record is None else record["constant"]
+
+        # Clock
+        if connected("CLK") != canonical(register["clock"]["net"]):
+            fail(problems, f"{name}: clock {register['clock']['net']} but {cell['cell']} has {connected('CLK')}")
+        if params.get(f"CLK{side}MUX") != register["clock_mux"]:
+            fail(problems, f"{name}: clock polarity {register['clock_mux']} but {cell['cell']} has "
+                           f"CLK{side}MUX={params.get(f'CLK{side}MUX')}")
+
+        # Clock enable, which the DDR cells do not have
+        enable_mux = register["enable_mux"]
+        if register["enable"]["net"] is None and enable_mux != "1":
+            enable_mux = "1" if (register["enable"]["constant"] == 1) == (enable_mux == "CE") else "0"
+        if register["kind"] != "flip-flop":
+            enable_mux = None
+        if enable_mux is None:
+            pass
+        elif enable_mux == "1":
+            tied_high = params.get(f"CE{side}MUX") == "CEMUX" and params.get("CEMUX") == "CE" and constant("CE") == 1
+            if params.get(f"CE{side}MUX") != "1" and not tied_high:
+                fail(problems, f"{name}: no clock enable but {cell['cell']} has CE{side}MUX="
+                               f"{params.get(f'CE{side}MUX')} on {connected('CE')}")
+        elif enable_mux in ("CE", "INV"):
+            if (params.get(f"CE{side}MUX") != "CEMUX" or params.get("CEMUX") != enable_mux
+                    or connected("CE") != canonical(register["enable"]["net"])):
+                fail(problems, f"{name}: clock enable {register['enable']['net']} ({enable_mux}) but "
+                               f"{cell['cell']} has CE{side}MUX={params.get(f'CE{side}MUX')} "
+                               f"CEMUX={params.get('CEMUX')} on {connected('CE')}")
+        else:
+            fail(problems, f"{name}: clock enable mode {enable_mux} is not known to this check")
+
+        # Reset
+        reset = register["reset"]
+        if reset["net"] is None and reset["constant"] == 0:
+            if params.get(f"LSR{side}MUX") != "0" and constant("LSR") != 0:
+                fail(problems, f"{name}: no reset but {cell['cell']} takes {connected('LSR')}")
+        elif reset["net"] is None:
+            fail(problems, f"{name}: reset tied to {reset['constant']}, not known to this check")
+        else:
+            if (params.get(f"LSR{side}MUX") != "LSRMUX" or params.get("LSRMUX") != register["reset_mux"]
+                    or connected("LSR") != canonical(reset["net"])):
+                fail(problems, f"{name}: reset {reset['net']} ({register['reset_mux']}) but {cell['cell']} "
+                               f"has LSR{side}MUX={params.get(f'LSR{side}MUX')} LSRMUX={params.get('LSRMUX')} "
+                               f"on {connected('LSR')}")
+            if register["reset_mode"] is not None and params.get("SRMODE") != register["reset_mode"]:
+                fail(problems, f"{name}: reset mode {register['reset_mode']} but {cell['cell']} has "
+                               f"SRMODE={params.get('SRMODE')}")
+
+        # Reset value and global reset
+        if register["reset_value"] is not None:
+            key = {"input": "FF.REGSET", "output": "OUTREG.REGSET", "tristate": "TSREG.REGSET"}[register["direction"]]
+            if params.get(key) != register["reset_value"]:
+                fail(problems, f"{name}: reset value {register['reset_value']} but {cell['cell']} has "
+                               f"{key}={params.get(key)}")
+        if params.get("GSR") != register["gsr"]:
+            fail(problems, f"{name}: GSR {register['gsr']} but {cell['cell']} has GSR={params.get('GSR')}")
+        checked += 1
+    return checked
+
+
+# ============================================================================
+# Clock networks and hold within each clock
+# ============================================================================
+def check_clocks(clocks, problems, notes):
+    for name, clock in sorted(clocks.items()):
+        chain = clock["chain"]
+        source = chain[0]
+        if source["driver_type"] != "TRELLIS_IO":
+            fail(problems, f"clock {name}: starts at {source['driver_type']} {source['driver']}, not a pin")
+        for step in chain[1:]:
+            if step["driver_type"] not in CLOCK_CELLS:
+                fail(problems, f"clock {name}: {step['net']} is driven by {step['driver_type']} {step['driver']}")
+        for step in chain:
+            for kind in step["wires"]["clock_pins"]["kinds"]:
+                if GENERAL_WIRE.match(kind) or not DEDICATED_WIRE.match(kind):
+                    fail(problems, f"clock {name}: {step['net']} reaches clock pins on {kind}")
+            general = step["wires"]["pll_reference"]["general"]
+            if general:
+                notes.add(f"{step['net']} reaches a PLL reference input on {len(general)} general routing "
+                          f"wires, {general[0]} to {general[-1]}")
+
+
+def check_hold(clocks, problems, skew_ps):
+    rows = []
+    for name, clock in sorted(clocks.items()):
+        modelled = clock["with_clock_arrival"]
+        data = clock["data_only"]
+        if modelled["endpoints"] != data["endpoints"]:
+            fail(problems, f"clock {name}: the two path searches found different endpoints")
+        if not data["worst"]:
+            rows.append((name, clock["sinks"], 0, None, None, None, None))
+            continue
+        shortest = data["worst"][0]
+        margin = shortest["slack_ps"] - skew_ps
+        below = data["slack_below_ps"].get(str(skew_ps))
+        if below is None:
+            below = sum(1 for row in data["worst"] if row["slack_ps"] < skew_ps)
+        rows.append((name, clock["sinks"], data["endpoints"], shortest, margin, modelled["worst"][0]["slack_ps"],
+                     below))
+        if margin < 0:
+            fail(problems, f"clock {name}: {below} endpoints below the bound, shortest {shortest['launch']} to "
+                           f"{shortest['end']}.{shortest['port']} takes {shortest['arrival_ps']} ps against "
+                           f"{shortest['hold_ps']} ps of hold and {skew_ps} ps of skew")
+        if modelled["worst"][0]["slack_ps"] < 0:
+            fail(problems, f"clock {name}: hold slack {modelled['worst'][0]['slack_ps']} ps with routed "
+                           f"clock arrivals")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run", help="place and route folder")
+    parser.add_argument("--grade", type=int, required=True)
+    parser.add_argument("--skew-ps", type=int, default=PRIMARY_SKEW_PS)
+    parser.add_argument("--only", choices=["io", "clocks", "hold"], help="one part of the check")
+    parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    args = parser.parse_args()
+
+    # A check that cannot read its input exits with 2, which no expectation accepts
+    run = Path(args.run)
+    try:
+        registers = json.loads((run / "io_registers.json").read_text())["registers"]
+        facts = json.loads((run / "routed_facts.json").read_text())
+        io_cells, clocks = facts["io_cells"], facts["clocks"]
+    except (OSError, KeyError, ValueError) as error:
+        print(f"routed_check: cannot read the hook output of {run}: {error}")
+        return 2
+    if not clocks or (registers and not io_cells):
+        print(f"routed_check: no clocks, or pad registers without I/O cells, in {run}")
+        return 2
+
+    problems = []
+    if args.only in (None, "io"):
+        checked = check_io_cells(registers, io_cells, problems)
+        print(f"pad registers checked against their I/O cells  {checked:5d} of {len(registers)}")
+
+    if args.only in (None, "clocks"):
+        notes = set()
+        check_clocks(clocks, problems, notes)
+        print(f"clock nets traced to their source              {len(clocks):5d}")
+        for note in sorted(notes):
+            print(f"NOTE {note}")
+
+    if args.only in (None, "hold"):
+        print(f"{'clock':40s} {'sinks':>6s} {'ends':>6s} {'path':>6s} {'hold':>5s} {'margin':>7s} {'model':>6s}"
+              f" {'below':>6s}  shortest path (ps, grade {args.grade}, skew {args.skew_ps} ps assumed)")
+        for name, sinks, ends, shortest, margin, modelled, below in check_hold(clocks, problems, args.skew_ps):
+            if shortest is None:
+                print(f"{name:40s} {sinks:6d} {ends:6d}  no register-to-register path")
+                continue
+            print(f"{name:40s} {sinks:6d} {ends:6d} {shortest['arrival_ps']:6d} {shortest['hold_ps']:5d} "
+                  f"{margin:7d} {modelled:6d} {below:6d}  {shortest['launch']} -> {shortest['end']}."
+                  f"{shortest['port']} ({shortest['logic_cells']} logic cells)")
+
+    return verdict(problems, args.expect)
+
+
+def verdict(problems, expect):
+    for problem in problems:
+        print(f"FAIL {problem}")
+    outcome = "fail" if problems else "pass"
+    print(f"routed check: {outcome}, expected {expect}")
+    return 0 if outcome == expect else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
