@@ -124,6 +124,9 @@ def check_io_cells(registers, io_cells, problems):
 # Clock networks and hold within each clock
 # ============================================================================
 def check_clocks(clocks, problems, notes):
+    """A pin without a dedicated clock route reaches its clock buffer over
+    general routing, so that first net is reported. From the first clock
+    buffer or PLL on, every route must stay on dedicated clock wires."""
     for name, clock in sorted(clocks.items()):
         chain = clock["chain"]
         source = chain[0]
@@ -132,14 +135,22 @@ def check_clocks(clocks, problems, notes):
         for step in chain[1:]:
             if step["driver_type"] not in CLOCK_CELLS:
                 fail(problems, f"clock {name}: {step['net']} is driven by {step['driver_type']} {step['driver']}")
-        for step in chain:
-            for kind in step["wires"]["clock_pins"]["kinds"]:
-                if GENERAL_WIRE.match(kind) or not DEDICATED_WIRE.match(kind):
-                    fail(problems, f"clock {name}: {step['net']} reaches clock pins on {kind}")
-            general = step["wires"]["pll_reference"]["general"]
-            if general:
-                notes.add(f"{step['net']} reaches a PLL reference input on {len(general)} general routing "
-                          f"wires, {general[0]} to {general[-1]}")
+        for index, step in enumerate(chain):
+            for group in ("buffer", "pll_reference", "clock_pins"):
+                off_network = [kind for kind in step["wires"][group]["kinds"]
+                               if GENERAL_WIRE.match(kind) or not DEDICATED_WIRE.match(kind)]
+                if not off_network:
+                    continue
+                if index == 0 and group == "buffer" and source["driver_type"] == "TRELLIS_IO":
+                    general = step["wires"][group]["general"]
+                    notes.add(f"{step['net']} reaches its clock buffer from the pin over {len(general)} "
+                              f"general routing wires, {general[0]} to {general[-1]}" if general else
+                              f"{step['net']} leaves the pin on {', '.join(sorted(off_network))}")
+                else:
+                    target = {"buffer": "a clock buffer", "pll_reference": "a PLL input",
+                              "clock_pins": "clock pins"}[group]
+                    fail(problems, f"clock {name}: {step['net']} reaches {target} on "
+                                   f"{', '.join(sorted(off_network))}")
 
 
 def check_hold(clocks, problems, skew_ps):
@@ -205,7 +216,7 @@ def main():
 
     if args.only in (None, "hold"):
         print(f"{'clock':40s} {'sinks':>6s} {'ends':>6s} {'path':>6s} {'hold':>5s} {'margin':>7s} {'model':>6s}"
-              f" {'below':>6s}  shortest path (ps, grade {args.grade}, skew {args.skew_ps} ps assumed)")
+              f" {'below':>6s}  path of least margin (ps, grade {args.grade}, skew {args.skew_ps} ps assumed)")
         for name, sinks, ends, shortest, margin, modelled, below in check_hold(clocks, problems, args.skew_ps):
             if shortest is None:
                 print(f"{name:40s} {sinks:6d} {ends:6d}  no register-to-register path")
@@ -226,4 +237,11 @@ def verdict(problems, expect):
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # hook output of another layout is a check that cannot run, never a
+    # failure that an expectation of failure would accept
+    try:
+        code = main()
+    except (KeyError, IndexError, TypeError) as error:
+        print(f"routed_check: hook output not in the expected form: {error!r}")
+        code = 2
+    sys.exit(code)

@@ -100,14 +100,21 @@ def kind(wire):
     return re.sub(r"\d", "#", wire.split("/")[-1])
 
 
+SINK_GROUPS = ("buffer", "pll_reference", "clock_pins")
+
+
 def wire_kinds(net):
-    """Wire kinds on the routes to PLL reference inputs and to every other
-    clock pin, kept apart by walking back from each sink pin."""
+    """Wire kinds on the routes to clock buffers, to PLL reference inputs and
+    to register clock pins, kept apart by walking back from each sink pin."""
     uphill = {wire: pip_map.pip for wire, pip_map in entries(net.wires)}
-    found = {"pll_reference": collections.Counter(), "clock_pins": collections.Counter()}
-    names = {"pll_reference": set(), "clock_pins": set()}
+    found = {group: collections.Counter() for group in SINK_GROUPS}
+    names = {group: set() for group in SINK_GROUPS}
     for user in users(net):
-        group = "pll_reference" if user.cell.type == "EHXPLLL" else "clock_pins"
+        group = "clock_pins"
+        if user.cell.type == "EHXPLLL":
+            group = "pll_reference"
+        elif user.cell.type in CLOCK_BUFFERS:
+            group = "buffer"
         if not user.cell.bel:
             continue
         wire = str(ctx.getBelPinWire(user.cell.bel, user.port))
