@@ -56,6 +56,10 @@ given for both, the margins of the two grades are equal.
      - General I/O, tCO
      - 5.4 ns
      - 6.1 ns
+   * - clock pin to output pin at high impedance, fabric tristate
+     - none, taken equal to tCO
+     - 5.4 ns
+     - 6.1 ns
    * - PIO input register setup and hold without input delay
      - General I/O, tSU and tH
      - 0.0 ns, 2.7 ns
@@ -100,6 +104,10 @@ at the bridge's pins.
      - 8.0 ns
    * - RD#, WR#, OE# and write data hold after CLKOUT
      - 0.0 ns
+   * - D driven by the bridge after OE# falls at its pin
+     - 0.0 ns or later
+   * - D released by the bridge after OE# rises at its pin
+     - 7.15 ns or earlier
 
 The board figures are listed below. The trace delays are those of the
 SRAM budget.
@@ -164,7 +172,8 @@ With the PHY's internal RX delay on, the interface has 0.58 ns of setup
 margin and 0.98 ns of hold margin on both grades. Without it the clock edge
 falls inside the data transition, and both margins are -1.12 ns, because
 neither the PHY, the board nor ``rgmii_rx`` shifts the clock against the
-data. The PHYs must therefore be strapped for the internal RX delay. The
+data. The PHYs must therefore be strapped for the internal RX delay, which
+"Pin and Bank Plan", Section 4, lists as a board requirement. The
 alternative is a delay of a quarter period on every data input (DELAYG),
 which moves each sample onto the data of the half before and needs the two
 halves of ``rgmii_rx`` swapped.
@@ -428,13 +437,66 @@ those registers into the SIOLOGIC beside the data registers. They need an
 initial value of one, or the cell's tristate register starts at zero and
 drives the bus from configuration to the first clock edge. The enable
 rises one cycle after OE# rises and three cycles before the bridge first
-samples a written byte, and it falls two cycles before OE# falls again. At
-the pins D is therefore released at least 33.33 - 5.63 = 27.7 ns before
-OE# falls. The turnaround of D between the bridge and the FPGA is not
-budgeted, because the bridge's output enable and disable times are not
-among the assumed figures.
+samples a written byte, and it falls two cycles before OE# falls again.
 
-5.5 Packing Check
+5.5 Bus Turnaround
+------------------
+
+D changes hands twice in every command. When the FPGA hands it to the
+bridge, ``usb_d_oe`` falls at a ``usb_clk`` edge and OE# falls two edges
+later. When the bridge hands it back, OE# rises at an edge and
+``usb_d_oe`` rises at the next one. The FPGA's drivers turn off within the
+fabric routing of Section 5.2 plus a disable time, which is assumed equal
+to tCO, and turn on no earlier than the clock edge. The bridge's drivers
+turn on no earlier than OE# falls at its pin and turn off within 7.15 ns
+after OE# rises there, as listed in Section 2. Each gap is taken at the
+end of the data trace where it is smaller. The budget is listed below,
+counted from the edge at which the first of the two signals changes.
+
+.. list-table:: Bridge data bus turnaround
+   :header-rows: 1
+
+   * - Item
+     - Grade 8 (ns)
+     - Grade 7 (ns)
+   * - FPGA to bridge: OE# falls, two periods later
+     - 33.33
+     - 33.33
+   * - FPGA to bridge: earliest OE# and bridge drive, OE# trace
+     - 0.3
+     - 0.3
+   * - FPGA to bridge: FPGA drivers off, routing and disable time
+     - -5.63 - 5.4
+     - -5.63 - 6.1
+   * - FPGA to bridge: data trace to the bridge
+     - -0.6
+     - -0.6
+   * - FPGA to bridge: gap without two drivers
+     - 22.0
+     - 21.3
+   * - Bridge to FPGA: ``usb_d_oe`` rises, one period later
+     - 16.67
+     - 16.67
+   * - Bridge to FPGA: OE# at the bridge, tCO and trace
+     - -5.4 - 0.6
+     - -6.1 - 0.6
+   * - Bridge to FPGA: bridge drivers off
+     - -7.15
+     - -7.15
+   * - Bridge to FPGA: data trace back to the FPGA
+     - -0.6
+     - -0.6
+   * - Bridge to FPGA: gap without two drivers
+     - 2.92
+     - 2.22
+
+Both handovers leave a gap on both grades, the second by 2.92 ns on grade 8
+and 2.22 ns on grade 7. That gap rests on the bridge turning its drivers
+off from OE# directly. If the bridge turns them off only at the next CLKOUT
+edge, the two drivers overlap for up to 7.15 + 0.6 = 7.75 ns on both grades,
+and ``usb_d_oe`` must then rise one cycle later.
+
+5.6 Packing Check
 -----------------
 
 ``make pack`` on 6ad3d1c with the changes of this work (grade 8) packs
@@ -489,23 +551,58 @@ comb cells, 33,476 flip-flops and 19 SIOLOGIC cells, 13 of them for the
 bridge, against 58,878 comb cells and 33,494 flip-flops at 84937b7, whose
 RTL equals that of 6ad3d1c.
 
-nextpnr sets the reset mode and the clock enable of a cell from whichever
-of its registers it packs last, without a message. A cell whose registers
-differ in either therefore changes the behaviour of one of them silently.
-The packed netlist was read by hand for this document, and ``make pack``
-does not check it.
+5.7 I/O Cell Check
+------------------
+
+An I/O cell holds one clock, one clock enable and one set/reset input for
+all of its registers, with a separate select of each for the input and the
+output side, and one reset mode (SRMODE) and one GSR setting for the whole
+cell. nextpnr 0.11.1 stops when two registers of one cell use different
+clock enable nets, and it accepts an enabled register beside one without an
+enable. It sets SRMODE and GSR from the last register it packs, without a
+message, so an asynchronous and a synchronous reset on one pad silently
+turn one of them into the other.
+
+Every place and route run of ``make pnr`` therefore lists the registers
+bound for the I/O cells before packing (``flow/io_registers.py``) and the
+cell settings after routing (``flow/routed_facts.py``).
+``flow/routed_check.py`` compares each register with its cell: clock net and
+polarity, clock enable select and net, set/reset select, net and mode, reset
+value and GSR, on the register's own side of the cell. ``make routed-check``
+runs it on one run, and ``flow/release.py`` on every seed. ``make io-check``
+(in ``make test``) runs the flow on a small design in three forms and
+expects the legal form to pass, the mixed reset modes to fail the check and
+the mixed enables to be refused by nextpnr. The results are listed below.
+
+.. list-table:: I/O cell check
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - e061d02, routed, grade 8 and grade 7, seed 1 (runs/019)
+     - 178 of 178 registers match their cells (151 flip-flops, 20 IDDRX1F,
+       7 ODDRX1F), pass
+   * - e061d02 with ``data_in`` of the bridge given an asynchronous reset
+       and ``data_out`` a synchronous one, packed, grade 8
+     - packed by nextpnr without a message, 8 registers fail
+       (``reset mode LSR_OVER_CE but usb_d[7]$tr_io$IOL has SRMODE=ASYNC``)
+   * - e061d02 with ``data_in`` enabled by ``read_seen`` and ``data_out`` by
+       ``writing``, grade 8
+     - refused by nextpnr in packing (``CE signal or polarity mismatch``)
+   * - ``make io-check``, grade 8
+     - legal form passes, mixed reset modes fail, mixed enables refused
 
 6 Not Checked
 =============
 
-No figure of this document was measured. The ECP5 figures could not be read
-from a copy of the datasheet, so every margin depends on their
-confirmation. nextpnr places the receive and transmit clocks on
-primary clock nets of its own choosing, and the datasheet figures hold for
-the vendor's clock routing, which was not compared. Grade 7 was not routed.
-The design with the bridge registers in their I/O cells and the new PLL B
-was synthesized and packed for grade 8 only, and it was not placed and
-routed, so no routed figure of this document comes from it. The DELAYG taps
-were read from the packed netlist, not from a bitstream. The RGMII pin
-sites were not compared with the datasheet's PCLK pin list in this work
-(``make pins-check`` checks the LPF against the Trellis database).
+No figure of this document was measured on a board. The ECP5 figures could
+not be read from a copy of the datasheet, so every margin depends on their
+confirmation, and the bridge's driver enable and release times of Section
+5.5 are assumed. nextpnr places the receive and transmit clocks on primary
+clock nets of its own choosing, and the datasheet figures hold for the
+vendor's clock routing, which was not compared. The pin paths of Section
+5.2 come from the fabric registers of runs/006 and were not measured again
+after the registers moved into the I/O cells. The DELAYG taps were read from
+the packed netlist, not from a bitstream. The RGMII pin sites were not
+compared with the datasheet's PCLK pin list in this work (``make
+pins-check`` checks the LPF against the Trellis database).

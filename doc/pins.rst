@@ -132,3 +132,41 @@ files in CI. Each receive line's data and control pins are taken from its
 clock's bank, nearest to the clock pin. No VREF or PLL input pin carries a
 signal. The right banks need their PCLK pins as general I/O to fit the 66
 SRAM signals, so twelve data bits use them.
+
+4 Board Requirements
+====================
+
+The pinout and the I/O cells leave three settings to the board, because
+the FPGA does not shift the receive clock and does not manage the PHYs
+(MDC and MDIO are held idle). They are listed below.
+
+.. list-table:: Board requirements
+   :header-rows: 1
+
+   * - Part
+     - Requirement
+     - Set by
+     - Without it
+   * - Feed PHYs, lines 0 to 3
+     - RGMII receive with the internal RX delay on (RGMII-ID)
+     - strap pins
+     - the RXC edge falls inside the data transition
+   * - Publish PHY
+     - internal TX delay off
+     - strap pins
+     - the clock is delayed twice, by the FPGA and by the PHY
+   * - USB FIFO bridge
+     - synchronous 245 FIFO mode
+     - configuration EEPROM
+     - no CLKOUT, so the bridge does not run
+
+With the RX delay on, every feed line keeps 0.58 ns of setup margin and
+0.98 ns of hold margin at the FPGA pins on both grades. Without it both
+margins are -1.12 ns. These figures come from "RGMII and USB Bridge Timing
+Budgets", Section 3, and rest on its assumed figures.
+
+The receive data could instead be delayed inside the FPGA by a DELAYF or
+DELAYG on each RXD and RX_CTL input. That needs a quarter period of delay,
+a change to the capture in ``rgmii_rx`` that swaps the two halves of each
+byte, and a new receive budget, so it is not used. The LPF and the pin
+table are unchanged by this requirement.
