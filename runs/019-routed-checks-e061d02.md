@@ -46,8 +46,14 @@ wires. Run 3 keeps that entry apart in the hook output, and the check
 prints it on every run and fails general routing only after a clock buffer
 or a PLL.
 
+Seed 2 of both grades was then run once with the hooks of aeee9e9. Its
+clock figures equal seed 2 of runs/018 (book_clk 102.60 and 86.39 MHz),
+and `make routed-check` passed on both: 178 of 178 pad registers, the same
+clk_25m entry, and least hold margins of 26 ps on grade 8 and 71 ps on
+grade 7, both from a flip-flop into a window RAM address.
+
 Not checked: the 0.30 ns skew is assumed, and the margin of 26 ps on
 grade 8 holds only while the real skew stays below 0.326 ns. The jitter
 that the general route of clk_25m adds at both PLL references was not
-compared with the PLL's input requirement. Seeds 2 to 4 were not run
+compared with the PLL's input requirement. Seeds 3 and 4 were not run
 with the hooks.
