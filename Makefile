@@ -259,7 +259,7 @@ FREQ  ?= 125
 SEEDS ?= 1 2 3
 
 ooc:
-	BUILD=$(BUILD) GRADE=$(GRADE) sh flow/ooc.sh $(UNIT) $(FREQ) $(SEEDS)
+	BUILD=$(BUILD) GRADE=$(GRADE) SLOTS=$(SLOTS) sh flow/ooc.sh $(UNIT) $(FREQ) $(SEEDS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -574,6 +574,21 @@ def check_routed(args):
             print(f"  FAIL {pair[0]} -> {pair[1]} is missing from the log")
             failed = True
 
+        # SRAM round trip
+        # A message read crosses to sram_clk and its response back within
+        # the room that the SRAM timing budget leaves, one book period.
+        there, back = ("book_clk", "sram_clk"), ("sram_clk", "book_clk")
+        if there in delays and back in delays and "book_clk" in targets:
+            total = delays[there] + delays[back]
+            bound = 1000.0 / targets["book_clk"]
+            verdict = "" if total <= bound else "  FAIL"
+            failed |= total > bound
+            print(f"  {'book_clk':12s} {'round trip':12s} {total:7.2f} {bound:7.2f} "
+                  f"{bound - total:7.2f}  both SRAM crossings{verdict}")
+        else:
+            print("  FAIL the SRAM crossings or the book_clk target are missing from the log")
+            failed = True
+
     if len(args.logs) > 1 and summary:
         print("worst over all logs")
         for pair in sorted(summary):

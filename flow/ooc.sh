@@ -2,7 +2,7 @@
 # ============================================================================
 # ooc.sh : one unit synthesized and placed out of context
 # ============================================================================
-# usage: flow/ooc.sh UNIT FREQ_MHZ SEED... (BUILD and GRADE from the environment)
+# usage: flow/ooc.sh UNIT FREQ_MHZ SEED... (BUILD, GRADE and SLOTS from the environment)
 
 set -e
 unit=$1
@@ -10,18 +10,28 @@ freq=$2
 shift 2
 build=${BUILD:-build}
 grade=${GRADE:-8}
-out=$build/ooc/$unit
+slots=${SLOTS:-26}
+out=$build/ooc/${unit}_s$slots
 mkdir -p $out
 
 sources=$(grep -v '^\s*#' rtl/files.f | grep '\.sv$' | tr '\n' ' ')
 
+# Only a unit with a slot count takes it, so the engine is timed at the
+# product's ladder count.
+unit_file=$(grep -l "^module $unit\b" $sources || true)
+[ -n "$unit_file" ] || { echo "ooc: no module $unit in rtl/files.f"; exit 1; }
+parameters=""
+if grep -q "parameter int SLOTS" $unit_file; then
+    parameters="-G SLOTS=$slots"
+fi
+
 # ============================================================================
 # Synthesis
 # ============================================================================
-cat $sources flow/ooc.sh | sha256sum > $out/inputs.sha.new
+{ cat $sources flow/ooc.sh; echo "$parameters"; } | sha256sum > $out/inputs.sha.new
 if ! cmp -s $out/inputs.sha.new $out/inputs.sha || [ ! -f $out/$unit.json ]; then
     yosys -l $out/synth.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-        read_slang $sources --top $unit; hierarchy -top $unit; \
+        read_slang $sources --top $unit $parameters; hierarchy -top $unit; \
         synth_ecp5 -nowidelut -top $unit -json $out/$unit.json; \
         tee -o $out/utilization.txt stat" > /dev/null
     mv $out/inputs.sha.new $out/inputs.sha
