@@ -25,11 +25,14 @@ for name, x0, y0, x1, y1 in set(regions.values()):
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 placed = dict.fromkeys(regions, 0)
+region_rams = {}
 for cell_name, cell in ctx.cells:
     for prefix, (name, *_) in regions.items():
         if cell_name.startswith(prefix):
             ctx.constrainCellToRegion(cell_name, name)
             placed[prefix] += 1
+            if str(cell.type) == "DP16KD":
+                region_rams[name] = region_rams.get(name, 0) + 1
 
 for prefix, count in placed.items():
     if count == 0:
@@ -67,8 +70,8 @@ def lock(cell_name, bel):
     ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
 
 
-def window(group):
-    return [f"u_window.g_group[{group}].g_lane[{lane}].memory.0.0" for lane in range(4)]
+def window(group, lanes=4):
+    return [f"u_window.g_group[{group}].g_lane[{lane}].memory.0.0" for lane in range(lanes)]
 
 
 def bitmap(bank):
@@ -93,8 +96,31 @@ for prefix, (upper, lower, first_column) in engines.items():
             lock(prefix + suffix, bel)
     print(f"floorplan: {prefix} EBRs in rows {upper} and {lower} from column {first_column}")
 
-# The sites are laid out for 24 ladders an engine, so a build with more
-# must stop here rather than place the extra RAMs anywhere.
+# ----------------------------------------------------------------------------
+# Remainder group and fourth bitmap bank
+# ----------------------------------------------------------------------------
+
+# With 26 ladders an engine also holds window group 6 (two 1K x 18 EBRs)
+# and bitmap bank 3. They take free sites at the left end of the engine's
+# own rows, which keeps the sites at the right edge for the SRAM controller
+# beside its banks. Engine 3 splits them over its two rows, because
+# decoder 1's store sits among the free sites of row 46.
+extras = {
+    "g_eng[0].u_eng.": ((82, 33, window(6, 2) + bitmap(3)),),
+    "g_eng[1].u_eng.": ((82, 75, window(6, 2) + bitmap(3)),),
+    "g_eng[2].u_eng.": ((46, 33, window(6, 2) + bitmap(3)),),
+    "g_eng[3].u_eng.": ((46, 75, window(6, 2)), (22, 80, bitmap(3))),
+}
+
+if "g_eng[0].u_eng." + window(6, 2)[0] in ctx.cells:
+    for prefix, placements in extras.items():
+        for row, first_column, order in placements:
+            for suffix, bel in zip(order, row_sites("DP16KD", row, first_column, len(order))):
+                lock(prefix + suffix, bel)
+            print(f"floorplan: {prefix} {len(order)} more EBRs in row {row} from column {first_column}")
+
+# A build with other remainder RAMs must stop here rather than place them
+# anywhere.
 for cell_name, cell in ctx.cells:
     if str(cell.type) == "DP16KD" and cell_name.startswith(tuple(engines)) and not cell.bel:
         raise RuntimeError(f"floorplan: EBR {cell_name} has no site")
@@ -117,3 +143,30 @@ for prefix, (multiplier_row, multiplier_column, store_row, store_column) in deco
         lock(prefix + suffix, bel)
     lock(prefix + "store.0.0", row_sites("DP16KD", store_row, store_column, 1)[0])
     print(f"floorplan: {prefix} multipliers in row {multiplier_row}, store in row {store_row}")
+
+# ----------------------------------------------------------------------------
+# EBR site budget
+# ----------------------------------------------------------------------------
+
+# The fixed sites must leave each region enough EBR sites for its line
+# FIFOs and receive RAMs, and the device enough for every other EBR.
+free_sites = {}
+for (kind, row), entries in sites.items():
+    if kind == "DP16KD":
+        free_sites[row] = [column for column, bel in entries if ctx.checkBelAvail(bel)]
+        print(f"floorplan: EBR row {row} has {len(entries) - len(free_sites[row])} fixed and "
+              f"{len(free_sites[row])} free sites")
+
+for name, x0, y0, x1, y1 in sorted(set(regions.values())):
+    free = sum(1 for row, columns in free_sites.items() if y0 <= row <= y1
+               for column in columns if x0 <= column <= x1)
+    needed = region_rams.get(name, 0)
+    if needed > free:
+        raise RuntimeError(f"floorplan: region {name} holds {needed} EBRs and {free} free EBR sites")
+    print(f"floorplan: region {name} holds {needed} EBRs in {free} free EBR sites")
+
+unplaced = sum(1 for _, cell in ctx.cells if str(cell.type) == "DP16KD" and not cell.bel)
+free = sum(len(columns) for columns in free_sites.values())
+if unplaced > free:
+    raise RuntimeError(f"floorplan: {unplaced} EBRs left for {free} free sites")
+print(f"floorplan: {unplaced} EBRs left for {free} free sites")
