@@ -5,7 +5,7 @@
 BUILD    ?= build
 GRADE    ?= 8
 SEED     ?= 1
-SLOTS    ?= 24
+SLOTS    ?= 26
 JOBS     ?= 4
 PYTHON   ?= python3
 TRELLIS_DB ?= /usr/local/share/trellis/database
@@ -88,11 +88,10 @@ $(NETLIST): $(SYNTH_DIR)/lob_top.json flow/netlist.tcl flow/netlist_pads.v
 
 netlist: $(NETLIST)
 
-# the testbench and its RTL reference run are built for grade 8 with 24 slots
+# the RTL reference run takes the netlist's grade and slot count
 netlist-sim:
-	@test "$(GRADE) $(SLOTS)" = "8 24" || { echo "netlist-sim needs GRADE=8 SLOTS=24"; exit 1; }
 	$(MAKE) netlist
-	$(PYTHON) tb/run_session.py --netlist $(NETLIST) --only mixed_short -j 1
+	$(PYTHON) tb/run_session.py --netlist $(NETLIST) --grade $(GRADE) --slots $(SLOTS) --only mixed_short -j 1
 
 pack: $(SYNTH_DIR)/lob_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
@@ -145,7 +144,7 @@ hold-check:
 	$(PYTHON) flow/report.py hold $(HOLD_DIR)/pnr_1.log --expect none
 
 release:
-	$(PYTHON) flow/release.py --jobs $(JOBS)
+	$(PYTHON) flow/release.py --jobs $(JOBS) --slots $(SLOTS)
 
 # ============================================================================
 # Clock crossings

@@ -41,14 +41,14 @@ def pnr(grade, seed, slots, limit):
 
 
 def simulate(args):
-    long_code = run([sys.executable, "tb/run_session.py", "--long", "-j", str(args.jobs)],
-                    ROOT / "build" / "release_long_sessions.log")
+    long_code = run([sys.executable, "tb/run_session.py", "--long", "--slots", str(args.slots),
+                     "-j", str(args.jobs)], ROOT / "build" / "release_long_sessions.log")
     coverage_code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
 
-    # the netlist testbench runs against the RTL, which is built for grade 8 with 24 slots
+    # the netlist smoke test runs on grade 8 only, the grade of the committed image
     netlist_code = None
-    if 8 in args.grades and args.slots == 24:
-        netlist_code = run(["make", "netlist-sim", "GRADE=8", "SLOTS=24"],
+    if 8 in args.grades:
+        netlist_code = run(["make", "netlist-sim", "GRADE=8", f"SLOTS={args.slots}"],
                            ROOT / "build" / "release_netlist_sim.log")
     return long_code, coverage_code, netlist_code
 
@@ -57,7 +57,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--grades", type=int, nargs="+", default=[8, 7])
-    parser.add_argument("--slots", type=int, default=24)
+    parser.add_argument("--slots", type=int, default=26)
     # A placement that stalls (the static placer's legaliser has been seen to)
     # or a router that thrashes would hold the release forever, so each run
     # has a wall-clock limit and counts as not met past it.
@@ -136,7 +136,7 @@ def main():
     print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")
     print(f"line coverage: {'pass' if coverage_code == 0 else 'fail'} (release_coverage.log)")
     if netlist_code is None:
-        print("netlist smoke test: not run, it needs grade 8 with 24 slots")
+        print("netlist smoke test: not run, it runs on grade 8 only")
     else:
         print(f"netlist smoke test: {'pass' if netlist_code == 0 else 'fail'} (release_netlist_sim.log)")
     failed += long_code != 0

@@ -57,6 +57,7 @@ class Session:
         self.long_run = long_run
         self.purpose = purpose
         self.run_name = name
+        self.slots = None
 
     def grade(self):
         grades = [d.split("=", 1)[1] for d in self.defines if d.startswith("LOB_GRADE=")]
@@ -67,6 +68,13 @@ class Session:
                               ([f"LOB_GRADE={grade}"] if grade != "8" else []))
         if grade != "8" and not self.name.endswith(f"_g{grade}"):
             self.run_name = f"{self.name}_g{grade}"
+
+    def set_slots(self, slots, default):
+        self.slots = slots
+        self.defines = sorted([d for d in self.defines if not d.startswith("LOB_SLOTS=")] +
+                              [f"LOB_SLOTS={slots}"])
+        if slots != default:
+            self.run_name = f"{self.run_name}_s{slots}"
 
 
 def read_catalogue(path):
@@ -93,6 +101,9 @@ def read_catalogue(path):
             for option in options.split(","):
                 if option.startswith("+") and len(option) > 1:
                     plusargs.append(option)
+                elif option.startswith("LOB_SLOTS="):
+                    raise SetupError(f"{path}:{number}: the slot count is set by --slots, "
+                                     f"not by the catalogue")
                 elif DEFINE.match(option):
                     defines.append(option)
                 else:
@@ -316,7 +327,7 @@ def run_session(session, build, args):
 
     session_file.unlink(missing_ok=True)
     generator = [sys.executable, "-m", "lobref", "gen", session.name, "--seed", str(session.seed),
-                 "-o", str(session_file)]
+                 "--slots", str(session.slots), "-o", str(session_file)]
     code = run_process(generator, run_dir / "gen.log", 600, REPO, env)
     if code != 0 or not session_file.is_file():
         outcome = "timed out" if code is None else f"exit {code}"
@@ -361,7 +372,7 @@ def run_session(session, build, args):
 
     # The checker also runs after a testbench error, for its report.
     checker = [sys.executable, "-m", "lobref", "check", str(session_file), str(trace),
-               "--report", str(run_dir / "report.txt"),
+               "--report", str(run_dir / "report.txt"), "--slots", str(session.slots),
                "--book-mhz", str(BOOK_MHZ[session.grade()])]
     code = run_process(checker, run_dir / "check.log", args.timeout, REPO, env)
     lines = [line.strip() for line in (run_dir / "check.log").read_text(errors="replace").splitlines()
@@ -421,6 +432,16 @@ def run_against_rtl(session, reference, build, args):
     return run_session(session, build, args)
 
 
+def reference_slots(ref):
+    formats = ref / "lobref" / "formats.py"
+    if not formats.is_file():
+        raise SetupError(f"{formats} not found")
+    match = re.search(r"^SLOTS_DEFAULT = (\d+)$", formats.read_text(), re.M)
+    if not match:
+        raise SetupError(f"{formats} has no SLOTS_DEFAULT line")
+    return int(match.group(1))
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -433,6 +454,8 @@ def main():
     parser.add_argument("--icarus", action="store_true", help="four-state run of one short session")
     parser.add_argument("--grade", choices=sorted(BOOK_MHZ),
                         help="run every selected session with this grade's clocks")
+    parser.add_argument("--slots", type=int, metavar="N",
+                        help="instruments per segment (default: the reference model's)")
     parser.add_argument("--listed-miss", action="store_true",
                         help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
@@ -468,6 +491,12 @@ def main():
         if args.grade:
             for session in selected:
                 session.set_grade(args.grade)
+        default_slots = reference_slots(args.ref)
+        slots = args.slots or default_slots
+        if not 1 <= slots <= 32:
+            raise SetupError(f"--slots {slots} is outside 1 to 32")
+        for session in selected:
+            session.set_slots(slots, default_slots)
         files = read_file_list(args.files)
         if args.netlist and not args.netlist.is_file():
             raise SetupError(f"netlist {args.netlist} not found")

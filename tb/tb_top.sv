@@ -55,14 +55,18 @@ module tb_top;
   // ==========================================================================
   // Device
   // ==========================================================================
-  // A synthesized netlist has its grade fixed, so only the RTL takes one
+  // A synthesized netlist has its grade and slot count fixed, so only the RTL
+  // takes them as parameters.
 `ifndef LOB_GRADE
   `define LOB_GRADE 8
+`endif
+`ifndef LOB_SLOTS
+  `define LOB_SLOTS 26
 `endif
 `ifdef LOB_NETLIST
   `define LOB_TOP_PARAMETERS
 `else
-  `define LOB_TOP_PARAMETERS #(.GRADE(`LOB_GRADE))
+  `define LOB_TOP_PARAMETERS #(.GRADE(`LOB_GRADE), .SLOTS(`LOB_SLOTS))
 `endif
 
   lob_top `LOB_TOP_PARAMETERS dut (

@@ -9,7 +9,7 @@ import zlib
 # Sizes
 # ============================================================================
 
-SLOTS_DEFAULT = 24
+SLOTS_DEFAULT = 26
 LEVELS = 10
 TICKS = 4096
 QTY_MAX = 0xFFFFFFFF

@@ -22,7 +22,7 @@ SLOT_BLOCKS = (
     (range(0, 6), 1, 4096), (range(6, 9), 5, 4096), (range(9, 11), 7, 300),
     (range(11, 13), 25, 2048), (range(13, 15), 65535, 100), (range(15, 17), 2, 511),
     (range(17, 19), 100, 4096), (range(19, 21), 3, 64), (range(21, 23), 10, 1000),
-    (range(23, 24), 1, 4096),
+    (range(23, 24), 1, 4096), (range(24, 26), 4, 4096),
 )
 
 
@@ -218,6 +218,10 @@ class Builder:
 
     def instrument(self, segment, slot):
         return self.instruments[segment][slot]
+
+    def upper_slots(self):
+        """Slots beyond the 24-instrument build, which only a larger build has."""
+        return [slot for slot in (24, 25) if slot < self.slots]
 
     # ------------------------------------------------------------------------
     # Events

@@ -6,7 +6,7 @@ module lob_top
   import lob_pkg::*;
 #(
   parameter int GRADE = 8,
-  parameter int SLOTS = 24
+  parameter int SLOTS = 26
 ) (
   input  logic        clk_25m,
   input  logic        reset_n,
