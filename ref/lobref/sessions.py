@@ -61,7 +61,7 @@ def refresh_all(builder, segment, slots):
 # ============================================================================
 
 def mixed_short(b):
-    slots = ([0, 1, 6, 9, 11, 15], [2, 3, 7, 13, 17, 21])
+    slots = ([0, 1, 6, 9, 11, 15] + b.upper_slots(), [2, 3, 7, 13, 17, 21] + b.upper_slots())
     for segment in (0, 1):
         b.skew[segment] = b.rng.randint(-1500, 1500)
         b.flow(segment, b.warmup(segment, slots[segment]), size=30, spacing=8000)
@@ -90,6 +90,9 @@ def mixed_long(b):
 
 def price_walk(b):
     plans = {0: [(0, 600, 1800, 12), (1, 2500, 1200, -10)], 1: [(2, 700, 2300, 14)]}
+    if b.slots > 25:
+        plans[0].append((24, 900, 2000, 11))
+        plans[1].append((25, 3300, 2100, -12))
     for segment, walks in plans.items():
         b.skew[segment] = 800
         messages = []
@@ -135,7 +138,11 @@ def walk_step(b, instrument, center, depth=15):
 
 
 def limit_band(b):
+    # slot 25 of segment 1 holds the highest SRAM address in use (ask, tick 4095)
     plans = {0: [9, 15, 19, 0], 1: [13, 10, 20, 5]}
+    if b.slots > 25:
+        plans[0].append(24)
+        plans[1].append(25)
     for segment, slots in plans.items():
         b.skew[segment] = -700
         for slot in slots:
@@ -209,8 +216,11 @@ def flood_sram_path(b):
     if long_run:
         plans.append((1, 1, 1, 1000))
     else:
-        b.flow(1, b.warmup(1, [0, 6, 9]), size=45, spacing=6000)
-        random_flow(b, 1, mixed_traffic(b, 1, [0, 6, 9], 120))
+        # with 26 slots the short flood runs in the remainder window group
+        plans = [(0, 25 if b.slots > 25 else 0, 0, 3000)]
+        background = [0, 6, 9] + b.upper_slots()
+        b.flow(1, b.warmup(1, background), size=45, spacing=6000)
+        random_flow(b, 1, mixed_traffic(b, 1, background, 120))
     for segment, slot, side, best in plans:
         b.skew[segment] = 1200 if not long_run else 3000
         instrument, deep, messages = flood_setup(b, segment, slot, side, best, b.rng)
