@@ -165,7 +165,11 @@ for name, x0, y0, x1, y1 in sorted(set(regions.values())):
         raise RuntimeError(f"floorplan: region {name} holds {needed} EBRs and {free} free EBR sites")
     print(f"floorplan: region {name} holds {needed} EBRs in {free} free EBR sites")
 
-unplaced = sum(1 for _, cell in ctx.cells if str(cell.type) == "DP16KD" and not cell.bel)
+# The cell map's iterator cannot feed a generator expression.
+unplaced = 0
+for _, cell in ctx.cells:
+    if str(cell.type) == "DP16KD" and not cell.bel:
+        unplaced += 1
 free = sum(len(columns) for columns in free_sites.values())
 if unplaced > free:
     raise RuntimeError(f"floorplan: {unplaced} EBRs left for {free} free sites")
