@@ -2,12 +2,13 @@
 // decoder_tb.sv : instrument map, price to tick, commits and table port
 // ============================================================================
 
-module decoder_tb;
+module decoder_tb #(
+  parameter int SLOTS = 26
+);
   timeunit 1ps;
   timeprecision 1fs;
   import lob_pkg::*;
 
-  localparam int SLOTS   = 24;
   localparam int SEGMENT = 1;
 
   // Decoder stage of the latency budget, in book cycles. A commit is taken
@@ -830,7 +831,7 @@ module decoder_tb;
     e = make_entry(1018, 1_000, 100, 512, 1);
     e.reciprocal = 29'h1FFF_FFFF;
     load_idle(18, e, "slot 18 with a reciprocal far too high");
-    load_idle(23, make_entry(1023, -1, 2, 4096, 1), "slot 23");
+    load_idle(SLOTS - 1, make_entry(1023, -1, 2, 4096, 1), "last slot");
 
     $display("NOTE: an idle commit put its clear out after up to %0d cycles", idle_commit_max);
     if (idle_commit_max > LATENCY_BUDGET)
@@ -924,7 +925,7 @@ module decoder_tb;
 
     // ignored slot numbers
     load_shadow(make_entry(1000, 0, 1, 10, 1));
-    write_commit(24);
+    write_commit(SLOTS);
     write_commit(31);
     write_commit(32);
     write_commit(32'h37);
@@ -932,7 +933,7 @@ module decoder_tb;
     for (int i = 0; i < 20; i++) send.push_back(message(MT_ADD, 1000, 1_000_000 + i));
     quiesce("ignored commits");
     check_table(0, "after ignored commits");
-    check_table(23, "after ignored commits");
+    check_table(SLOTS - 1, "after ignored commits");
 
     // disable, change code, re-enable
     e = live[2];

@@ -2,13 +2,14 @@
 // ladder_engine_tb.sv : both engines of a segment against a reference book
 // ============================================================================
 
-module ladder_engine_tb;
+module ladder_engine_tb #(
+  parameter int SLOTS = 26
+);
   timeunit 1ps;
   timeprecision 1fs;
   import lob_pkg::*;
   import ladder_engine_ref_pkg::*;
 
-  localparam int SLOTS         = 24;
   localparam int SEGMENT       = 0;
   localparam int SERVICE_LIMIT = 18;
   localparam int WORDS         = 1 << 17;
@@ -1555,9 +1556,9 @@ module ladder_engine_tb;
   // Cases: random traffic
   // ==========================================================================
   task automatic case_random(input string name, input int count, input bit extreme);
-    int slot_list [4] = '{2, 5, 11, 23};
-    int middle [2][4];
-    int refresh_left [2][4];
+    int slot_list [6] = '{2, 5, 11, 23, SLOTS - 2, SLOTS - 1};
+    int middle [2][6];
+    int refresh_left [2][6];
     begin_case(name, extreme);
     if (extreme) begin
       long_percent    = 6;
@@ -1567,13 +1568,13 @@ module ladder_engine_tb;
       read_slack      = 8;
     end
     for (int e = 0; e < 2; e++)
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 6; k++) begin
         middle[e][k]       = $urandom_range(3500, 500);
         refresh_left[e][k] = 0;
       end
 
     for (int i = 0; i < count; i++) begin
-      int       k     = $urandom_range(3, 0);
+      int       k     = $urandom_range(5, 0);
       int       slot  = slot_list[k];
       int       e     = $urandom_range(1, 0);
       int       dir   = e == 0 ? 1 : -1;
@@ -2060,7 +2061,7 @@ module ladder_engine_tb;
   // Cases: ladder ends
   // ==========================================================================
   task automatic case_ladder_ends();
-    int slot = 17;
+    int slot = SLOTS - 1;
     begin_case("ticks_0_and_4095");
     fresh(slot);
     // bid
@@ -2383,6 +2384,22 @@ module ladder_engine_tb;
   endtask
 
   // ==========================================================================
+  // Remainder window group
+  // ==========================================================================
+  // Ladders 24 and 25 share two 1K x 18 EBRs. Four 2K x 9 lanes would
+  // behave the same and cost two more EBRs an engine, so the shape is
+  // checked here.
+  int remainder_width = 18;
+  int remainder_depth = 1024;
+
+  if (SLOTS == 26) begin : g_remainder
+    initial begin
+      remainder_width = $bits(g_eng[0].u_eng.u_window.g_group[6].g_lane[0].memory[0]);
+      remainder_depth = $size(g_eng[0].u_eng.u_window.g_group[6].g_lane[0].memory);
+    end
+  end
+
+  // ==========================================================================
   // Test sequence
   // ==========================================================================
   initial begin
@@ -2411,6 +2428,10 @@ module ladder_engine_tb;
       checks++;
       if (stale[e] !== '1) fail($sformatf("engine %0d stale %06h after power-up", e, stale[e]));
     end
+    checks++;
+    if (remainder_width != 18 || remainder_depth != 1024)
+      fail($sformatf("window group 6 lanes are %0d words of %0d bits, not 1,024 of 18",
+                     remainder_depth, remainder_width));
     check_counters("power-up");
     add(1, 0, 1000, 1);
     add(1, 1, 1001, 1);

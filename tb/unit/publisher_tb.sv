@@ -2,12 +2,13 @@
 // publisher_tb.sv : record stores, reader, packetizer and publish MAC
 // ============================================================================
 
-module publisher_tb;
+module publisher_tb #(
+  parameter int SLOTS = 26
+);
   timeunit 1ps;
   timeprecision 1fs;
   import lob_pkg::*;
 
-  localparam int SLOTS       = 24;
   localparam int ENGINES     = 4;
   localparam int INSTRUMENTS = 2 * SLOTS;
   localparam int SIDES       = ENGINES * SLOTS;

@@ -171,8 +171,10 @@ module sram_ctrl_tb #(
   // ==========================================================================
   // Reference
   // ==========================================================================
-  // Each engine uses 32 words in two slots. A word is unknown after a reset
-  // until it is written again, and its reads are then not compared.
+  // Each engine uses 32 words in slots 0 and 25, the first and the last of
+  // the 26-instrument build, at ticks 4,080 to 4,095. Engine 3 thereby
+  // reaches 0x79FFF, the highest word in use. A word is unknown after a
+  // reset until it is written again, and its reads are then not compared.
   typedef struct {
     int unsigned data;
     bit          known;
@@ -206,7 +208,7 @@ module sram_ctrl_tb #(
   int          compared;
 
   function automatic logic [16:0] address_of(input int index);
-    return {5'(index / 16), 8'h0, 4'(index % 16)};
+    return {5'(index / 16 * 25), 8'hFF, 4'(index % 16)};
   endfunction
 
   function automatic int index_of(input logic [16:0] addr);
