@@ -203,11 +203,11 @@ def reload_case(tmp_path_factory):
 
 def test_reload_commit_stays_with_its_clear(reload_case):
     session = parse_session(reload_case[1].read_text())
-    checker = Checker(session, parse_trace(reload_case[2]), 24, 93.75)
+    checker = Checker(session, parse_trace(reload_case[2]), F.SLOTS_DEFAULT, 93.75)
     result = checker.run()
     assert result.failed == 0
     clears = [key for key, (_, message) in checker.commit_of.items() if not message]
-    assert len([key for key in clears if key[0] in (0, 1)]) == 2 * 24 + 2
+    assert len([key for key in clears if key[0] in (0, 1)]) == 2 * F.SLOTS_DEFAULT + 2
     assert checker.latency_max[0] < 1000
 
 

@@ -57,7 +57,7 @@ def test_frames_and_spacing(two_group):
 def test_table_load(two_group):
     session = parse_session(two_group)
     commits = [access for access in session.config if access.address & 0xFFF == F.SEG_COMMIT]
-    assert sorted(access.data for access in commits) == sorted(list(range(24)) * 2)
+    assert sorted(access.data for access in commits) == sorted(list(range(F.SLOTS_DEFAULT)) * 2)
     first = min(frame.start for frame in session.frames)
     assert first >= 20000 + 600 * len(session.config)
 

@@ -54,7 +54,7 @@ def test_release_times_and_counters():
 
 def test_access_states():
     text = ["reset rx1 100000 10000", "clock_stop 2 200000", "clock_start 2 300000", "end 400000"]
-    timeline = Timeline(session(text), 24)
+    timeline = Timeline(session(text), F.SLOTS_DEFAULT)
     assert timeline.domain_state(F.rx_base(1), 99000) == "before"
     assert timeline.domain_state(F.rx_base(1), 105000) == "down"
     assert timeline.domain_state(F.rx_base(1), 109000) == "before"
@@ -70,7 +70,7 @@ def test_writes_to_a_down_domain_have_no_effect():
             "write 5000 %04x 00004e2a" % (F.rx_base(1) + F.RX_UDP_PORT),
             "write 6000 %04x 00004e2b" % (F.rx_base(0) + F.RX_UDP_PORT),
             "end 20000"]
-    timeline = Timeline(session(text), 24)
+    timeline = Timeline(session(text), F.SLOTS_DEFAULT)
     assert timeline.port_at(1, 19000) == 20000
     assert timeline.port_at(0, 19000) == 0x4E2B
 
@@ -78,7 +78,7 @@ def test_writes_to_a_down_domain_have_no_effect():
 def test_recovery_histogram_takes_the_backlog():
     text = hole_builder(consume=False).finish()
     trace, _ = ideal_trace(text)
-    checker = Checker(parse_session(text), parse_trace(trace), 24, 93.75)
+    checker = Checker(parse_session(text), parse_trace(trace), F.SLOTS_DEFAULT, 93.75)
     result = checker.run()
     assert result.failed == 0
     assert checker.latency_count[1] >= 45

@@ -4,6 +4,7 @@
 
 import pytest
 
+from lobref import formats as F
 from lobref.check import Checker, classify
 from lobref.session import parse_session, parse_trace
 from synth import hole_builder, ideal_trace
@@ -101,7 +102,7 @@ def hole_session():
 
 def check_hole(text, device_mhz):
     trace, _ = ideal_trace(text, book_mhz=device_mhz)
-    checker = Checker(parse_session(text), parse_trace(trace), 24, 93.75)
+    checker = Checker(parse_session(text), parse_trace(trace), F.SLOTS_DEFAULT, 93.75)
     return checker, checker.run()
 
 
