@@ -109,7 +109,7 @@ The header is followed by the snapshot records, each in the form below.
    * - 6
      - ask level count, 0 to 10
    * - 7
-     - segment * 32 + slot
+     - segment * 32 + slot, 0 to 25 and 32 to 57
    * - 8..15
      - bid sequence point
    * - 16..23
@@ -215,7 +215,8 @@ The bridge registers are listed below.
 --------------------------
 
 Each segment has the registers below, at offsets from 0x1000 for segment 0
-and 0x2000 for segment 1. An instrument table entry is written into the
+and 0x2000 for segment 1. ``SLOTS`` is 26 in the product build, so the
+slots are 0 to 25, and 24 in the 24-instrument build. An instrument table entry is written into the
 shadow registers and copied into the live table by ``COMMIT``. A shadow
 register reads back the 32 bits last written. The table keeps bits 15:0 of
 the tick size, bits 12:0 of the length, bits 28:0 of the reciprocal and
@@ -262,8 +263,8 @@ bit 0 of the enable, and its ``TABLE`` words read back only those bits.
    * - 0x100 + slot * 8 + field
      - ``TABLE``
      - R
-     - live table, fields as at 0x000 to 0x006. Field 7 and slots at or
-       above ``SLOTS`` read 0.
+     - live table, fields as at 0x000 to 0x006, slots 0 to 25 at 0x100 to
+       0x1CF. Field 7 and slots at or above ``SLOTS`` read 0.
    * - 0x200
      - ``LINE_TIMEOUT``
      - RW
@@ -346,8 +347,8 @@ bit 0 of the enable, and its ``TABLE`` words read back only those bits.
    * - 0x236, 0x246
      - ``STALE``
      - R
-     - stale flag of each slot, bit s for slot s. The slot bits reset to
-       1.
+     - stale flag of each slot, bit s for slot s (bits 25:0). The slot
+       bits reset to 1, and bits 31:26 read 0.
 
 3.4 Book Common Registers
 -------------------------
@@ -374,7 +375,7 @@ The registers shared by both segments are listed below, at offsets from
    * - 0x002
      - ``DIRTY_PENDING``
      - R
-     - instruments whose dirty flag is set, 0 to 2 * ``SLOTS``
+     - instruments whose dirty flag is set, 0 to 2 * ``SLOTS`` (52)
    * - 0x100 + bin
      - ``LATENCY_HISTOGRAM``
      - R

@@ -5,10 +5,9 @@ Depth-of-Book Appliance Specification
 1 Design
 ========
 
-The appliance rebuilds the ten best price levels of each side of 48 futures
-instruments and publishes them as a conflated top-10 snapshot stream on a
-fifth gigabit port. The instruments belong to two market segments, and each
-segment arrives on redundant lines A and B as UDP datagrams in the
+The appliance rebuilds the ten best price levels of each side of 52 futures
+instruments, 26 in each of two market segments, and publishes them as a conflated top-10 snapshot stream on a
+fifth gigabit port. Each segment arrives on redundant lines A and B as UDP datagrams in the
 normalizer's own format. The device is an LFE5U-85F in CABGA554, closed
 first at speed grade 8 and then at grade 7 with the same pins, rates and
 latency. Control and statistics go through a USB FIFO bridge.
@@ -26,8 +25,8 @@ The fixed-tick ladder and the best-level cache follow "Exploring the
 Potential of Reconfigurable Platforms for Order Book Update", Sections III
 and IV. A level's tick is its price's offset above the limit-down price
 divided by the tick size, and a level holds one aggregate quantity. Unlike
-that design, the full ladders cannot stay on chip. The 96 ladders of 4,096
-ticks at 36 bits need 14.2 Mbit against 3.8 Mbit in all 208 EBRs. Only a window
+that design, the full ladders cannot stay on chip. The 104 ladders of 4,096
+ticks at 36 bits need 15.3 Mbit against 3.8 Mbit in all 208 EBRs. Only a window
 of each ladder is therefore held on chip, and the rest lives in the SRAM.
 
 2 Units and Resources
@@ -68,12 +67,12 @@ table.
      - 1
      - 1
      - 4
-   * - Ladder engine (one side, 24 instruments)
+   * - Ladder engine (one side, 26 instruments)
      - 4
      - ``book_clk``
      - 6,500
      - 30
-     - 30
+     - 34
      - 0
    * - SRAM controller and recenter arbiter
      - 1
@@ -108,21 +107,28 @@ table.
      -
      - 48,900
      - 144
-     - 168
+     - 184
      - 8
 
 The LUT estimate is 48,900 of 83,640 (58 %) and the multipliers are 8 of
-156. The plan needs more block RAM than the estimate in two units. Each line
+156. The engine estimate is the requirements' figure for 24 instruments.
+The plan needs more block RAM than the estimate in three units. Each line
 FIFO holds 512 entries of 144 bits, which is 1,024 words of 72 bits in four
 EBRs (Section 9.3 gives the reason). An arbiter owns the FIFOs of both lines
 of its segment and takes 8 EBRs. Each engine writes its own side-record store four EBRs (144 bits)
 wide so that a commit takes four cycles, which gives 16 EBRs of record
-stores and 2 for the rest of the conflation unit, 18 in all.
+stores and 2 for the rest of the conflation unit, 18 in all. The record
+store of an engine holds 32 slots, so it does not grow with the instrument
+count.
 
-The instrument count per segment is one top-level parameter (``SLOTS``, 24
-and later 26). Every per-slot store follows it. An engine needs one window
-EBR per ladder and a bitmap of 64 words of 64 bits per ladder, stored two
-EBRs wide (512 x 72).
+The instrument count per segment is one top-level parameter (``SLOTS``). The
+product build has 26, and the 24-instrument build is kept as a parameter
+value that builds and runs. Every per-slot store follows it. An engine needs
+one window EBR per ladder and a bitmap of 64 words of 64 bits per ladder.
+Eight ladders share a bitmap bank of 512 words stored two EBRs wide
+(512 x 72), so 26 ladders need four banks, and the fourth holds only
+ladders 24 and 25 in 128 of its words. The EBR count of each build is
+listed below. The measured figure is the DP16KD count after synthesis.
 
 .. list-table:: Block RAM against the instrument count
    :header-rows: 1
@@ -132,22 +138,28 @@ EBRs wide (512 x 72).
      - Bitmap words per engine
      - Bitmap EBRs per engine
      - Engine EBRs
-     - Device total
+     - Device total, plan
+     - Device total, measured
    * - 24
      - 24
      - 1,536
      - 6
      - 30
      - 168 of 208 (81 %)
+     - 163 (release of 13febd1)
    * - 26
      - 26
      - 1,664
      - 8
      - 34
      - 184 of 208 (88 %)
+     - 179 (``make synth GRADE=7 SLOTS=26`` at 9ae0168)
 
-Each engine spans 30 to 34 EBRs, so its EBRs are fixed in two EBR rows
-beside the decoder of its segment (Section 2.1).
+The measured totals are 5 below the plan, because the SRAM controller
+takes 2 EBRs, the monitor 1 and the bridge none, against 4, 2 and 2 in the
+plan. Each engine spans 30 or 34
+EBRs, so its EBRs are fixed in two EBR rows beside the decoder of its
+segment (Section 2.1).
 
 2.1 Floorplan
 -------------
@@ -161,46 +173,92 @@ placer then pulls each unit's logic towards its own RAMs. Regions around the
 engine logic were tried first and made the static placer's legaliser stall
 and HeAP find no legal placement, so the engine logic has no region.
 
-Each engine takes 16 sites of its upper row and 14 of its lower row, so its
-30 EBRs span about 36 columns and its logic forms a block between the two
-rows. The two engines of a segment sit side by side, and the decoder sits
-between them, with its multipliers in the DSP row between the two EBR rows.
-The EBR sites up to column 40 and those left over at the right of each row
-are free for the line FIFOs, the receive lines, the publisher and the other
-units. The fixed sites are listed below.
+Each engine takes 16 sites of its upper row and 14 of its lower row for
+window groups 0 to 5 and bitmap banks 0 to 2, so these 30 EBRs span about
+36 columns and its logic forms a block between the two rows. The two
+engines of a segment sit side by side, and the decoder sits between them,
+with its multipliers in the DSP row between the two EBR rows. With 26
+instruments, window group 6 and bitmap bank 3 take four more sites at the
+left end of the engine's rows, which keeps the sites at the right edge free
+for the SRAM controller beside its banks. The fixed sites are listed below.
 
 .. list-table:: Fixed sites
    :header-rows: 1
 
    * - Unit
-     - EBR sites
+     - EBR sites of both builds
+     - EBR sites added with 26 instruments
      - Multiplier sites
    * - Engine 0 (``g_eng[0]``)
      - row 70, columns 42 to 78, and row 82, columns 42 to 73
+     - row 82, columns 33 to 40
      -
    * - Engine 1 (``g_eng[1]``)
-     - row 70, columns 84 to 118, and row 82, columns 84 to 111
+     - row 70, columns 84 to 118, and row 82, columns 84 to 114
+     - row 82, columns 75 to 82
      -
    * - Engine 2 (``g_eng[2]``)
      - row 22, columns 42 to 78, and row 46, columns 42 to 73
+     - row 46, columns 33 to 40
      -
    * - Engine 3 (``g_eng[3]``)
-     - row 22, columns 84 to 118, and row 46, columns 84 to 111
+     - row 22, columns 84 to 118, and row 46, columns 84 to 114
+     - row 46, columns 75 and 78, and row 22, columns 80 and 82
      -
    * - Decoder 0 (``g_dec[0]``)
      - row 70, column 80
+     -
      - row 58, columns 78, 79, 82 and 83
    * - Decoder 1 (``g_dec[1]``)
      - row 46, column 80
+     -
      - row 34, columns 78, 79, 82 and 83
 
 In each engine the upper row holds window groups 0 and 1, bitmap banks 0 and
 1 and window group 2 in that order, and the lower row window groups 3 and
 4, bitmap bank 2 and window group 5. The bitmap sits mid-row so that the
-refill's search logic lies among the window lanes. The sites are laid out
-for 24 instruments per segment. The 26-instrument build has 34 EBRs an
-engine, and the floorplan stops with an error on it until its sites are
-chosen.
+refill's search logic lies among the window lanes. The four added sites
+hold the two lanes of window group 6 and then the two halves of bitmap
+bank 3, so the bank is next to the engine's own sites. Engine 3 splits them
+over its two rows, because decoder 1's store sits among the free sites of
+row 46.
+
+The fixed sites leave the free EBR sites listed below in the 26-instrument
+build. The 41 EBRs that are placed freely are the 16 of the line FIFOs, 4
+of the receive lines, 16 of the record stores, 2 of the publish FIFO, 2 of
+the SRAM controller and 1 of the monitor.
+
+.. list-table:: EBR sites per row, 26 instruments
+   :header-rows: 1
+
+   * - Row
+     - Fixed
+     - Free
+     - Free columns
+   * - 22
+     - 34
+     - 18
+     - 4 to 40, 120
+   * - 46
+     - 35
+     - 17
+     - 4 to 31, 82, 116 to 120
+   * - 70
+     - 33
+     - 19
+     - 4 to 40, 82, 120
+   * - 82
+     - 36
+     - 16
+     - 4 to 31, 116 to 120
+   * - Total
+     - 138
+     - 70
+     -
+
+The floorplan stops with an error when an engine EBR has no site, when the
+EBRs of a placement region outnumber the free EBR sites inside it, or when
+the EBRs placed freely outnumber the free sites of the device.
 
 The receive lines and line FIFOs of each segment are kept in a region on
 the left edge beside their bank, which reaches the EBR rows that hold the
@@ -226,8 +284,10 @@ corners included.
      - 2 to 40
      - 11 to 46
 
-The arbiters, the SRAM controller, the publisher, the bridge and the monitor
-are placed freely.
+Each region holds the 10 EBRs of its segment's receive lines and line
+FIFOs. In the 26-instrument build these find 17 free sites in row 70 for
+segment 0 and 30 in rows 22 and 46 for segment 1. The arbiters, the SRAM
+controller, the publisher, the bridge and the monitor are placed freely.
 
 3 Message Rates
 ===============
@@ -296,8 +356,8 @@ book cycles on grade 8 and 54 on grade 7.
 The publish port carries snapshot records of 200 bytes, seven to a datagram.
 A full publish frame is 1,416 bytes of payload and 66 bytes of headers,
 preamble, check sequence and gap, 11,856 ns in all. The port therefore
-carries about 590,000 records a second. When all 48 instruments are dirty,
-they are published in seven datagrams, 83 µs. The feed brings up to 7.8
+carries about 590,000 records a second. When all 52 instruments are dirty,
+they are published in eight datagrams, at most 95 µs. The feed brings up to 7.8
 million messages a second, and the output relies on conflation.
 
 4 Clocks
@@ -339,7 +399,7 @@ command are given in "Unit Interfaces of the Depth-of-Book Design",
 Section 2.
 
 The SRAM word address is formed as listed below. The slot field has room for
-32 slots, of which 24 or 26 are used.
+32 slots, of which 26 are used (24 in the 24-instrument build).
 
 .. list-table:: SRAM word address (19 bits)
    :header-rows: 1
@@ -355,8 +415,10 @@ The SRAM word address is formed as listed below. The slot field has room for
    * - 11:0
      - tick
 
-With 24 instruments per segment 2 x 2 x 24 x 4,096 = 393,216 of the 524,288
-words are used, and with 26 instruments 425,984.
+With 26 instruments per segment 2 x 2 x 26 x 4,096 = 425,984 of the 524,288
+words are used, and with 24 instruments 393,216. The highest address in use
+is that of segment 1, ask side, slot 25 and tick 4,095, which is
+0x79FFF (499,711). Slots 26 to 31 of each side are never addressed.
 
 A word holds a 32-bit quantity and four even-parity bits, one per byte. Byte
 b of the quantity (bits 8b+7 to 8b) is placed on ``DQ[9b+7:9b]`` and its
@@ -1175,7 +1237,7 @@ million accesses a second under the full message load with refills, enough
 for a whole window of 512 occupied levels in 6.0 µs. The loader's own fill
 list is slower than that (Section 7.2). A slow load delays only the on-chip
 hits of its own ladder. The address space holds 524,288 words, of which
-393,216 are used with 24 instruments per segment and 425,984 with 26.
+425,984 are used with 26 instruments per segment and 393,216 with 24.
 
 The deselect does not lengthen a message read that meets no other traffic,
 because its engine's own write of the previous command is presented at least
@@ -1256,6 +1318,32 @@ The sessions are listed with their seeds and cases in
 counterexample of the Murphi models is also kept as a directed session
 (``engine_fill_race_*`` for fills and ``engine_refill_race_*`` for
 refills).
+
+The testbench, the generator and the checker take the instrument count
+from one option (``tb/run_session.py --slots``, 26 by default). With 26
+instruments the short sessions also drive slots 24 and 25, the remainder
+window group of every engine, as listed below. With ``--slots 24`` the
+generator writes the same sessions as the 24-instrument build always had.
+
+.. list-table:: Traffic on slots 24 and 25
+   :header-rows: 1
+
+   * - Session
+     - Slot 24
+     - Slot 25
+   * - ``mixed_short``
+     - mixed traffic on both segments
+     - mixed traffic on both segments
+   * - ``price_walk``
+     - segment 0, walk from tick 900 up to 2,000 and 110 ticks back
+     - segment 1, walk from tick 3,300 down to 2,100 and 120 ticks back
+   * - ``limit_band``
+     - segment 0, both ends of the band
+     - segment 1, both ends of the band, the ask at tick 4,095 being the
+       highest SRAM address in use
+   * - ``flood_sram_path``
+     - segment 1, mixed background traffic
+     - segment 0, the one-sided flood of the SRAM path
 
 CI runs the short sessions, which include stalls, errors, resets and
 drifting clocks. Every session fails when an engine takes more than 18 book

@@ -246,6 +246,14 @@ and an ``sram_clk`` of 125 MHz, and the checker converts cycles at
 83.33 MHz. With ``--grade 7`` every run is named with ``_g7`` appended. A
 netlist run keeps the grade it was synthesized for.
 
+The instrument count comes from ``--slots`` of ``tb/run_session.py``, 26
+by default (``SLOTS_DEFAULT`` of the reference model). It sets the
+``LOB_SLOTS`` define, which is the ``SLOTS`` parameter of ``lob_top`` in the
+testbench, and it is passed to the generator and the checker, so the three
+always agree. A run at another count is named with ``_s<slots>`` appended.
+The catalogue cannot set the count, and an option ``LOB_SLOTS`` in it is
+refused.
+
 Every run fails when the longest hold and service of one command exceeds
 the specification's 18 book cycles, when a message of the main histogram
 exceeds 600 ns (Section 7), when a recenter holds its own ladder for more
@@ -475,7 +483,7 @@ sources are written to ``build/coverage/annotated`` and the missed line
 numbers to ``build/coverage/uncovered.txt``.
 
 A line is coverable when Verilator places a line coverage point on it in
-the behavioural build (``LOB_BEHAVIOURAL``, grade 8, 24 slots). The ECP5
+the behavioural build (``LOB_BEHAVIOURAL``, grade 8, 26 slots). The ECP5
 primitive branches of the ``ifdef`` blocks, generate branches that these
 parameters do not elaborate, packages and files that hold only continuous
 assignments and instances have no point and count neither way. A line is
@@ -497,15 +505,15 @@ The gate fails when any of the following holds:
 
 ``make netlist-sim`` simulates the synthesized netlist of ``make synth`` on
 the session ``mixed_short``. ``flow/netlist.tcl`` reads the netlist in JSON
-and writes it as Verilog to ``build/synth/g8_s24/lob_top_netlist.v``. The
+and writes it as Verilog to ``build/synth/g<grade>_s<slots>/lob_top_netlist.v``. The
 testbench is built with ``LOB_NETLIST``, which leaves out ``tb_probes``
 because the flattened netlist keeps none of the probe signals. The checker
 needs the probe lines, so the session is first run on the RTL and checked
 against the reference model as in ``make sim``. The netlist run passes when
 it ends without an error and its ``pub``, ``badpub``, ``rsp`` and ``end``
-lines equal those of the RTL run, times included. Only grade 8 with 24
-slots is supported, because the RTL run uses the testbench's default
-parameters.
+lines equal those of the RTL run, times included. The RTL run is built
+with the netlist's grade and slot count (``GRADE`` and ``SLOTS`` of
+``make netlist-sim``, passed as ``--grade`` and ``--slots``).
 
 The netlist model is compiled without optimization, because GCC did not
 finish the netlist's evaluation code at ``-Os`` within an hour. With

@@ -62,8 +62,9 @@ fixed because the testbench probes them.
 
 Line n belongs to segment n / 2, line A is the even line and line B the odd
 one. Engine e serves segment e / 2 and side e % 2 (0 bid, 1 ask). The
-instrument count per segment is the parameter ``SLOTS`` (24, later 26) of
-every module that holds per-slot state. Widths and records are in
+instrument count per segment is the parameter ``SLOTS`` of every module
+that holds per-slot state. It is 26 in the product build and 24 in the
+24-instrument build. Widths and records are in
 ``rtl/lob_pkg.sv``.
 
 2 Streams
@@ -322,7 +323,8 @@ The same command on the source of 490c2e1, whose engine RTL is that of
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
-16-word RAM for ladders 0 to 15 and a half-used one for ladders 16 to 23.
+16-word RAM for ladders 0 to 15 and a partly used one for the rest
+(ladders 16 to 23 with 24 slots and 16 to 25 with 26).
 A DPR16X4 has one read port, so the high half cannot be packed tighter
 without reading a row in two cycles. The working copy holds 528
 flip-flops, and their load logic takes about 1,700 LUT4 (three a bit),
