@@ -157,9 +157,8 @@ listed below. The measured figure is the DP16KD count after synthesis.
 
 The measured totals are 5 below the plan, because the SRAM controller
 takes 2 EBRs, the monitor 1 and the bridge none, against 4, 2 and 2 in the
-plan. Each engine spans 30 or 34
-EBRs, so its EBRs are fixed in two EBR rows beside the decoder of its
-segment (Section 2.1).
+plan. Each engine spans 30 or 34 EBRs, so its EBRs are fixed in two EBR
+rows beside the decoder of its segment (Section 2.1).
 
 2.1 Floorplan
 -------------
