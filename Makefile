@@ -42,13 +42,13 @@ units:
 	$(PYTHON) tb/unit/run_units.py -j $(JOBS)
 
 sim:
-	$(PYTHON) tb/run_session.py -j $(JOBS)
+	$(PYTHON) tb/run_session.py --slots $(SLOTS) -j $(JOBS)
 
 sim-long:
-	$(PYTHON) tb/run_session.py --long -j $(JOBS)
+	$(PYTHON) tb/run_session.py --long --slots $(SLOTS) -j $(JOBS)
 
 icarus:
-	$(PYTHON) tb/run_session.py --icarus
+	$(PYTHON) tb/run_session.py --icarus --slots $(SLOTS)
 
 coverage:
 	$(PYTHON) flow/coverage.py -j $(JOBS)
