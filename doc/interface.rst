@@ -215,12 +215,13 @@ The bridge registers are listed below.
 --------------------------
 
 Each segment has the registers below, at offsets from 0x1000 for segment 0
-and 0x2000 for segment 1. ``SLOTS`` is 26 in the product build, so the
-slots are 0 to 25, and 24 in the 24-instrument build. An instrument table entry is written into the
-shadow registers and copied into the live table by ``COMMIT``. A shadow
-register reads back the 32 bits last written. The table keeps bits 15:0 of
-the tick size, bits 12:0 of the length, bits 28:0 of the reciprocal and
-bit 0 of the enable, and its ``TABLE`` words read back only those bits.
+and 0x2000 for segment 1. The product build has 26 slots (``SLOTS``),
+numbered 0 to 25, and the 24-instrument build has 24. An instrument table
+entry is written into the shadow registers and copied into the live table
+by ``COMMIT``. A shadow register reads back the 32 bits last written. The
+table keeps bits 15:0 of the tick size, bits 12:0 of the length, bits 28:0
+of the reciprocal and bit 0 of the enable, and its ``TABLE`` words read
+back only those bits.
 
 .. list-table:: Segment book registers
    :header-rows: 1

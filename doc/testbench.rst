@@ -251,8 +251,9 @@ by default (``SLOTS_DEFAULT`` of the reference model). It sets the
 ``LOB_SLOTS`` define, which is the ``SLOTS`` parameter of ``lob_top`` in the
 testbench, and it is passed to the generator and the checker, so the three
 always agree. A run at another count is named with ``_s<slots>`` appended.
-The catalogue cannot set the count, and an option ``LOB_SLOTS`` in it is
-refused.
+``make sim``, ``make sim-long`` and ``make icarus`` pass the Makefile's
+``SLOTS``. The catalogue cannot set the count, and an option ``LOB_SLOTS``
+in it is refused.
 
 Every run fails when the longest hold and service of one command exceeds
 the specification's 18 book cycles, when a message of the main histogram
@@ -505,7 +506,8 @@ The gate fails when any of the following holds:
 
 ``make netlist-sim`` simulates the synthesized netlist of ``make synth`` on
 the session ``mixed_short``. ``flow/netlist.tcl`` reads the netlist in JSON
-and writes it as Verilog to ``build/synth/g<grade>_s<slots>/lob_top_netlist.v``. The
+and writes it as Verilog to ``lob_top_netlist.v`` in the synthesis folder
+of its grade and slot count (``build/synth/g8_s26`` by default). The
 testbench is built with ``LOB_NETLIST``, which leaves out ``tb_probes``
 because the flattened netlist keeps none of the probe signals. The checker
 needs the probe lines, so the session is first run on the RTL and checked
