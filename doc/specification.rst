@@ -1342,7 +1342,8 @@ generator writes the same sessions as the 24-instrument build always had.
        highest SRAM address in use
    * - ``flood_sram_path``
      - segment 1, mixed background traffic
-     - segment 0, the one-sided flood of the SRAM path
+     - segment 0, the one-sided flood of the SRAM path, and the background
+       traffic of segment 1
 
 CI runs the short sessions, which include stalls, errors, resets and
 drifting clocks. Every session fails when an engine takes more than 18 book
