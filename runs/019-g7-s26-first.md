@@ -1,4 +1,4 @@
-# Grade 7 with 26 instruments per segment: first place and route
+# 26 instruments per segment: first place and route on grade 7, and grade 8 seed 1
 
 `make pnr GRADE=7 SEED=1 SLOTS=26` and `make pnr GRADE=7 SEED=2 SLOTS=26`
 were run side by side on commit 1a39ece, one core each, with other place
@@ -95,9 +95,31 @@ than on the same seeds with 24 instruments.
 The placement of seed 1 is runs/019-g7-s26-placement-seed1.png, with the
 legend of flow/placement_png.py.
 
+## Grade 8, seed 1
+
+`make pnr GRADE=8 SEED=1 SLOTS=26` was run afterwards on 6b41a20, whose RTL
+is that of 9ae0168, on a machine with more runs beside it. It met every
+clock with no hold violation and wrote its bitstream, but router1 took
+4,454 s (1,206 s for this seed in the release of 13febd1) and two clocks
+are within 5 % of their target. tx_clk reached 125.85 MHz, 0.7 % above
+125 MHz, on the packetizer's word flag into `mac_byte`, and book_clk
+97.68 MHz, 4.2 % above 93.75 MHz, in engine 2's ready logic.
+
+```
+u_pub.u_tx.word_first (29,9) -> (29,66) -> mac_byte (7,9)
+Info: 0.75 ns logic, 7.19 ns routing       (7.95 ns against 8.00 ns)
+g_eng[2] applied (71,31) -> (40,12) -> qty_changed -> need_next -> urgent_next -> cmd_ready (68,15)
+Info: 1.84 ns logic, 8.40 ns routing       (10.24 ns against 10.67 ns)
+```
+
+The other clocks of that run are feed_rxc[0..3] at 162.50, 162.92,
+167.84 and 175.41 MHz, sram_core_clk 139.68 MHz and usb_clkout 94.60 MHz
+(release of 13febd1, seed 1: book_clk 105.79, sram_core_clk 143.39 and
+tx_clk 171.20 MHz). Its routed crossings are within their bounds.
+
 ## Not checked
 
-Seeds 3 and 4 of grade 7 and every seed of grade 8 were not placed with
+Seeds 3 and 4 of grade 7 and seeds 2 to 4 of grade 8 were not placed with
 26 instruments, and no release was run. The floorplan's device-wide count
 was not seen to fail, because no netlist with too many EBRs was built. The
 left end of each engine's rows was the only choice of sites tried for the
