@@ -5,7 +5,7 @@
 BUILD    ?= build
 GRADE    ?= 8
 SEED     ?= 1
-SLOTS    ?= 24
+SLOTS    ?= 26
 JOBS     ?= 4
 PYTHON   ?= python3
 TRELLIS_DB ?= /usr/local/share/trellis/database
@@ -52,13 +52,13 @@ units:
 	$(PYTHON) tb/unit/run_units.py -j $(JOBS)
 
 sim:
-	$(PYTHON) tb/run_session.py -j $(JOBS)
+	$(PYTHON) tb/run_session.py --slots $(SLOTS) -j $(JOBS)
 
 sim-long:
-	$(PYTHON) tb/run_session.py --long -j $(JOBS)
+	$(PYTHON) tb/run_session.py --long --slots $(SLOTS) -j $(JOBS)
 
 icarus:
-	$(PYTHON) tb/run_session.py --icarus
+	$(PYTHON) tb/run_session.py --icarus --slots $(SLOTS)
 
 coverage:
 	$(PYTHON) flow/coverage.py -j $(JOBS)
@@ -98,11 +98,10 @@ $(NETLIST): $(SYNTH_DIR)/lob_top.json flow/netlist.tcl flow/netlist_pads.v
 
 netlist: $(NETLIST)
 
-# the testbench and its RTL reference run are built for grade 8 with 24 slots
+# the RTL reference run takes the netlist's grade and slot count
 netlist-sim:
-	@test "$(GRADE) $(SLOTS)" = "8 24" || { echo "netlist-sim needs GRADE=8 SLOTS=24"; exit 1; }
 	$(MAKE) netlist
-	$(PYTHON) tb/run_session.py --netlist $(NETLIST) --only mixed_short -j 1
+	$(PYTHON) tb/run_session.py --netlist $(NETLIST) --grade $(GRADE) --slots $(SLOTS) --only mixed_short -j 1
 
 pack: $(SYNTH_DIR)/lob_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --json $< --lpf $(LPF) \
@@ -208,7 +207,7 @@ io-check:
 	fi
 
 release:
-	$(PYTHON) flow/release.py --jobs $(JOBS)
+	$(PYTHON) flow/release.py --jobs $(JOBS) --slots $(SLOTS)
 
 # ============================================================================
 # Equivalence of timing rewrites
