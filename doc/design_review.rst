@@ -65,6 +65,40 @@ SRAM-path reduces on a second ladder, so that refill reads share the message
 port with command reads and writes, gave at most 15 cycles on grade 8 and 14
 on grade 7. These sessions are not kept.
 
+Rows C7 to C9 come from the review of the change to 26 instruments per
+segment, now the default build (``SLOTS`` = 26), on the source of 87d9200.
+The following cases were worked through its RTL and documents, and no fault
+was shown in them. Ladders 24 and 25 take words 0 to 511 and 512 to 1,023
+of window group 6, two 1K x 18 EBRs whose read registers are cleared while
+the group is not read. Ladders 26 to 31 select no group, so they read zero
+and write nothing, where ladder 26 would otherwise alias ladder 24. The
+group's write path and read-after-write order are those of the full groups.
+Bitmap bank 3 holds ladders 24 to 31 in its 512 words, and the cache entries
+of ladders 16 to 25 take ten words of a 16-word RAM. The decoder resolves 26
+matches in seven groups of four and keeps slots 0 to 25 of its table apart
+from the shadow mirror at slot 31. ``TABLE`` reads of slots 24 and 25
+(0x1C0 to 0x1CF) return the entries and those of slots 26 to 31 read 0, and
+a ``COMMIT`` of 25 is taken while one of 26 is ignored. The publisher scans
+52 instruments with a six-bit pointer, its record stores hold 128 words,
+byte 7 of the snapshot record carries slot 25, and ``DIRTY_PENDING`` counts
+up to 52 in seven bits. The highest SRAM word in use (segment 1, ask, slot
+25, tick 4,095) is 0x79FFF, and 2 x 2 x 26 x 4,096 = 425,984 words are used
+as specification Section 13 states. Every per-slot action (decoder match,
+gap marker, the clears of a reset or a ``COMMIT``, the dirty flags, the
+window loader and the record store commit) is taken in parallel or per
+command, so no path gains a cycle and the budgets of specification Sections
+3 and 12.1 stand. Only the publisher's full scan grows, from 48 to 52 book
+cycles, outside the latency. The synthesized design holds 179 EBRs against
+the plan's 184, short by the same five as with 24 instruments (monitor 1 of
+2, SRAM controller 2 of 4, bridge none of 2). At 26 slots on 87d9200, lint,
+``make cdc`` (2,332 arcs, none unlisted), ``make reftest`` (133 pass), the
+unit testbenches of the engine, decoder, publisher and SRAM controller, and
+the 41 short sessions were run. Every one passed except the three listed
+misses, which fail as with 24 slots. Slots 24 and 25 carry traffic in
+``mixed_short``, ``price_walk`` and ``limit_band``, and ``flood_sram_path``
+floods slot 25 with the same longest service (15 cycles) and main maximum
+(326.6 ns) as slot 0 at f679b13.
+
 2 Findings
 ==========
 
@@ -349,3 +383,51 @@ and the test or run that covers it.
        with three ladders on grade 8.
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
        ``_g7`` entries, listed misses.
+   * - C7
+     - The 26-instrument build is floorplanned. ``flow/floorplan.py`` fixes
+       window group 6 and bitmap bank 3 of each engine to four more EBR
+       sites: engines 0 and 1 in row 82 from columns 33 and 75, engine 2 in
+       row 46 from column 33, inside the segment 1 receive region, and
+       engine 3 at columns 75 and 78 of row 46 and 80 and 82 of row 22. An
+       engine's EBRs then span 43 to 45 columns, and between the engines
+       only column 82 of rows 46 and 70 stays free. Specification Section
+       2.1 still says that the floorplan stops on this build, gives each
+       engine 16 and 14 sites and lists the sites of 24 instruments only,
+       so it does not describe the placed design.
+     - minor
+     - Not fixed in this review. Section 2.1 must give the sites of the
+       remainder group and the fourth bank, and the free EBR sites of each
+       row (18, 17, 19 and 16 in rows 22, 46, 70 and 82).
+     - the floorplan of the grade-8 netlist of 87d9200 run up to placement:
+       179 EBRs, 138 of them fixed, and the 10 EBRs of each receive region
+       in 17 and 30 free sites
+   * - C8
+     - ``make ooc UNIT=ladder_engine`` elaborates the engine with its
+       module default of 24 ladders, because ``flow/ooc.sh`` passes no
+       ``SLOTS``. On 87d9200 it builds six window groups and three bitmap
+       banks. The engine of the product build, with a seventh group in the
+       OR behind the slow EBR outputs and a fourth bitmap bank, is never
+       timed alone, so the 125 MHz rule of "Unit Interfaces of the
+       Depth-of-Book Design", Section 2.5.1 is reported from the wrong
+       configuration.
+     - major
+     - Not fixed in this review. ``make ooc`` must hand ``SLOTS`` to
+       ``read_slang`` as ``make synth`` does, and the figures of Section
+       2.5.1 must be made again at 26 ladders.
+     - not covered. The elaboration was checked with Yosys on 87d9200.
+   * - C9
+     - The documents give figures of the 24-instrument build for the
+       default build. Specification Section 1 counts 96 ladders and
+       14.2 Mbit, where 26 instruments give 104 and 15.3 Mbit. Section 3
+       publishes all 48 instruments in seven datagrams, 83 µs, where 52
+       need eight, 94.8 µs, for example after a ``tx_clk`` reset. "Unit
+       Interfaces of the Depth-of-Book Design", Section 2.5.1 gives the
+       high cache RAM to ladders 16 to 23. "Top-Level Testbench and
+       Files", Sections 9 and 10 give line coverage and the netlist test
+       at 24 slots and say that the netlist test takes no other count,
+       while both now run at 26, and ``--slots`` of
+       ``tb/run_session.py`` is not described.
+     - minor
+     - Not fixed in this review. The figures must be given for 26
+       instruments, and for 24 where that build is still named.
+     - not covered, arithmetic only
