@@ -414,7 +414,10 @@ and the test or run that covers it.
      - Not fixed in this review. ``make ooc`` must hand ``SLOTS`` to
        ``read_slang`` as ``make synth`` does, and the figures of Section
        2.5.1 must be made again at 26 ladders.
-     - not covered. The elaboration was checked with Yosys on 87d9200.
+     - not covered by ``make ooc``. The same commands run by hand with
+       ``-G SLOTS=26`` on 87d9200 (grade 8, 125 MHz) give 34 EBRs and
+       6,126 LUT4, routed at 125.88, 126.50 and 137.48 MHz on seeds 1 to
+       3, where 24 ladders give 136.43, 137.99 and 132.12 MHz.
    * - C9
      - The documents give figures of the 24-instrument build for the
        default build. Specification Section 1 counts 96 ladders and
