@@ -89,15 +89,54 @@ window loader and the record store commit) is taken in parallel or per
 command, so no path gains a cycle and the budgets of specification Sections
 3 and 12.1 stand. Only the publisher's full scan grows, from 48 to 52 book
 cycles, outside the latency. The synthesized design holds 179 EBRs against
-the plan's 184, short by the same five as with 24 instruments (monitor 1 of
-2, SRAM controller 2 of 4, bridge none of 2). At 26 slots on 87d9200, lint,
+the plan's 184 (monitor 1 of 2, SRAM controller 2 of 4, bridge none of 2),
+five short as the 24-instrument build is (163 against 168). At 26 slots on 87d9200, lint,
 ``make cdc`` (2,332 arcs, none unlisted), ``make reftest`` (133 pass), the
 unit testbenches of the engine, decoder, publisher and SRAM controller, and
 the 41 short sessions were run. Every one passed except the three listed
 misses, which fail as with 24 slots. Slots 24 and 25 carry traffic in
 ``mixed_short``, ``price_walk`` and ``limit_band``, and ``flood_sram_path``
 floods slot 25 with the same longest service (15 cycles) and main maximum
-(326.6 ns) as slot 0 at f679b13.
+(326.6 ns) as slot 0 at f679b13, and 367.2 ns on grade 7 as at 13febd1.
+``make netlist-sim GRADE=8 SLOTS=26`` passed as well, with the 32
+published datagrams and 52 register responses of ``mixed_short`` equal to
+the RTL run, so the 1K x 18 group and its output reset behave in the
+synthesized netlist as in the RTL. A grade-7 place and route of 87d9200 at 26 slots
+(``make pnr GRADE=7 SLOTS=26 SEED=1``) met every clock with no hold
+violation and packed, and ``make crossings`` found every crossing within
+its bound (least slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``).
+The table below gives its figures beside seed 1 of the release of 13febd1
+at 24 slots. Router1 took 1,853 s, against 1,086 to 1,373 s at 24 slots.
+Place and route on grade 8 and on the other seeds, the 4 ms line-rate
+sessions, line coverage and the planted faults were not run at 26 slots.
+
+.. list-table:: Grade 7, seed 1, 24 and 26 instruments
+   :header-rows: 1
+
+   * - Clock (MHz)
+     - Target
+     - 24 slots, 13febd1
+     - 26 slots, 87d9200
+   * - ``book_clk``
+     - 83.33
+     - 88.63
+     - 86.10
+   * - ``feed_rxc[0..3]``, worst
+     - 125
+     - 143.74
+     - 138.03
+   * - ``sram_core_clk``
+     - 125
+     - 125.87
+     - 128.07
+   * - ``tx_clk``
+     - 125
+     - 153.94
+     - 128.42
+   * - ``usb_clk``
+     - 60
+     - 81.97
+     - 83.13
 
 2 Findings
 ==========
@@ -400,7 +439,7 @@ and the test or run that covers it.
        row (18, 17, 19 and 16 in rows 22, 46, 70 and 82).
      - the floorplan of the grade-8 netlist of 87d9200 run up to placement:
        179 EBRs, 138 of them fixed, and the 10 EBRs of each receive region
-       in 17 and 30 free sites
+       in 17 and 30 free sites, and the routed grade-7 run above
    * - C8
      - ``make ooc UNIT=ladder_engine`` elaborates the engine with its
        module default of 24 ladders, because ``flow/ooc.sh`` passes no
