@@ -437,9 +437,9 @@ and the test or run that covers it.
      - Not fixed in this review. Section 2.1 must give the sites of the
        remainder group and the fourth bank, and the free EBR sites of each
        row (18, 17, 19 and 16 in rows 22, 46, 70 and 82).
-     - the floorplan of the grade-8 netlist of 87d9200 run up to placement:
-       179 EBRs, 138 of them fixed, and the 10 EBRs of each receive region
-       in 17 and 30 free sites, and the routed grade-7 run above
+     - the floorplan of the grade-8 netlist of 87d9200 run up to placement
+       (179 EBRs, 138 of them fixed, the 10 EBRs of each receive region in
+       17 and 30 free sites) and the routed grade-7 run of Section 1
    * - C8
      - ``make ooc UNIT=ladder_engine`` elaborates the engine with its
        module default of 24 ladders, because ``flow/ooc.sh`` passes no
@@ -459,10 +459,11 @@ and the test or run that covers it.
        3, where 24 ladders give 136.43, 137.99 and 132.12 MHz.
    * - C9
      - The documents give figures of the 24-instrument build for the
-       default build. Specification Section 1 counts 96 ladders and
-       14.2 Mbit, where 26 instruments give 104 and 15.3 Mbit. Section 3
-       publishes all 48 instruments in seven datagrams, 83 µs, where 52
-       need eight, 94.8 µs, for example after a ``tx_clk`` reset. "Unit
+       default build. Specification Section 1 counts 48 instruments, 96
+       ladders and 14.2 Mbit, where 26 instruments a segment give 52, 104
+       and 15.3 Mbit. Section 3 publishes all 48 instruments in seven
+       datagrams, 83 µs, where 52 need eight, 94.8 µs, for example after a
+       ``tx_clk`` reset. "Unit
        Interfaces of the Depth-of-Book Design", Section 2.5.1 gives the
        high cache RAM to ladders 16 to 23. "Top-Level Testbench and
        Files", Sections 9 and 10 give line coverage and the netlist test
