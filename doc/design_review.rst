@@ -68,47 +68,51 @@ on grade 7. These sessions are not kept.
 Rows C7 to C9 come from the review of the change to 26 instruments per
 segment, now the default build (``SLOTS`` = 26), on the source of 87d9200.
 The following cases were worked through its RTL and documents, and no fault
-was shown in them. Ladders 24 and 25 take words 0 to 511 and 512 to 1,023
-of window group 6, two 1K x 18 EBRs whose read registers are cleared while
-the group is not read. Ladders 26 to 31 select no group, so they read zero
-and write nothing, where ladder 26 would otherwise alias ladder 24. The
-group's write path and read-after-write order are those of the full groups.
-Bitmap bank 3 holds ladders 24 to 31 in its 512 words, and the cache entries
-of ladders 16 to 25 take ten words of a 16-word RAM. The decoder resolves 26
+was shown in them. Ladders 24 and 25 take words 0 to 511 and 512 to 1,023 of
+window group 6, two 1K x 18 EBRs whose read registers are cleared while the
+group is not read. Ladders 26 to 31 select no group, so they read zero and
+write nothing, where ladder 26 would otherwise alias ladder 24. The group's
+write path and read-after-write order are those of the full groups. Bitmap
+bank 3 holds ladders 24 to 31 in its 512 words, and the cache entries of
+ladders 16 to 25 take ten words of a 16-word RAM. The decoder resolves 26
 matches in seven groups of four and keeps slots 0 to 25 of its table apart
-from the shadow mirror at slot 31. ``TABLE`` reads of slots 24 and 25
-(0x1C0 to 0x1CF) return the entries and those of slots 26 to 31 read 0, and
-a ``COMMIT`` of 25 is taken while one of 26 is ignored. The publisher scans
-52 instruments with a six-bit pointer, its record stores hold 128 words,
-byte 7 of the snapshot record carries slot 25, and ``DIRTY_PENDING`` counts
-up to 52 in seven bits. The highest SRAM word in use (segment 1, ask, slot
-25, tick 4,095) is 0x79FFF, and 2 x 2 x 26 x 4,096 = 425,984 words are used
-as specification Section 13 states. Every per-slot action (decoder match,
-gap marker, the clears of a reset or a ``COMMIT``, the dirty flags, the
-window loader and the record store commit) is taken in parallel or per
-command, so no path gains a cycle and the budgets of specification Sections
-3 and 12.1 stand. Only the publisher's full scan grows, from 48 to 52 book
-cycles, outside the latency. The synthesized design holds 179 EBRs against
-the plan's 184 (monitor 1 of 2, SRAM controller 2 of 4, bridge none of 2),
-five short as the 24-instrument build is (163 against 168). At 26 slots on 87d9200, lint,
-``make cdc`` (2,332 arcs, none unlisted), ``make reftest`` (133 pass), the
-unit testbenches of the engine, decoder, publisher and SRAM controller, and
-the 41 short sessions were run. Every one passed except the three listed
-misses, which fail as with 24 slots. Slots 24 and 25 carry traffic in
-``mixed_short``, ``price_walk`` and ``limit_band``, and ``flood_sram_path``
-floods slot 25 with the same longest service (15 cycles) and main maximum
-(326.6 ns) as slot 0 at f679b13, and 367.2 ns on grade 7 as at 13febd1.
-``make netlist-sim GRADE=8 SLOTS=26`` passed as well, with the 32
-published datagrams and 52 register responses of ``mixed_short`` equal to
+from the shadow mirror at slot 31. ``TABLE`` reads of slots 24 and 25 (0x1C0
+to 0x1CF) return the entries and those of slots 26 to 31 read 0, and a
+``COMMIT`` of 25 is taken while one of 26 is ignored. The publisher scans 52
+instruments with a six-bit pointer, its record stores hold 128 words, byte 7
+of the snapshot record carries slot 25, and ``DIRTY_PENDING`` counts up to
+52 in seven bits. The highest SRAM word in use (segment 1, ask, slot 25,
+tick 4,095) is 0x79FFF, and 2 x 2 x 26 x 4,096 = 425,984 words are used as
+specification Section 13 states. Every per-slot action (decoder match, gap
+marker, the clears of a reset or a ``COMMIT``, the dirty flags, the window
+loader and the record store commit) is taken in parallel or per command, so
+no path gains a cycle and the budgets of specification Sections 3 and 12.1
+stand. Only the publisher's full scan grows, from 48 to 52 book cycles,
+outside the latency. The synthesized design holds 179 EBRs against the
+plan's 184 (monitor 1 of 2, SRAM controller 2 of 4, bridge none of 2), five
+short as the 24-instrument build is (163 against 168). At 26 slots on
+87d9200, lint, ``make cdc`` (2,332 arcs, none unlisted), ``make reftest``
+(133 pass), the unit testbenches of the engine, decoder, publisher and SRAM
+controller, and the 41 short sessions were run. Every one passed except the
+three listed misses, which fail as with 24 slots. Slots 24 and 25 carry
+traffic in ``mixed_short``, ``price_walk`` and ``limit_band``, and
+``flood_sram_path`` floods slot 25 with the same longest service (15 cycles)
+and main maximum (326.6 ns) as slot 0 at f679b13, and 367.2 ns on grade 7 as
+at 13febd1. ``make netlist-sim GRADE=8 SLOTS=26`` passed as well, with the
+32 published datagrams and 52 register responses of ``mixed_short`` equal to
 the RTL run, so the 1K x 18 group and its output reset behave in the
-synthesized netlist as in the RTL. A grade-7 place and route of 87d9200 at 26 slots
-(``make pnr GRADE=7 SLOTS=26 SEED=1``) met every clock with no hold
-violation and packed, and ``make crossings`` found every crossing within
-its bound (least slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``).
-The table below gives its figures beside seed 1 of the release of 13febd1
-at 24 slots. Router1 took 1,853 s, against 1,086 to 1,373 s at 24 slots.
-Place and route on grade 8 and on the other seeds, the 4 ms line-rate
-sessions, line coverage and the planted faults were not run at 26 slots.
+synthesized netlist as in the RTL. A grade-7 place and route of 87d9200 at
+26 slots (``make pnr GRADE=7 SLOTS=26 SEED=1``) met every clock with no hold
+violation and packed, and ``make crossings`` found every crossing within its
+bound (least slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``). Router1 took
+1,853 s, against 1,086 to 1,373 s at 24 slots. ``make mutants`` caught all
+16 live planted faults at 26 slots, rows 9 and 16 on the remainder group
+among them, and row 1 stays equivalent. Place and route on grade 8 and on
+the other seeds, the 4 ms line-rate sessions and line coverage were not run
+at 26 slots.
+
+The routed figures are listed below beside seed 1 of the release of
+13febd1 at 24 slots.
 
 .. list-table:: Grade 7, seed 1, 24 and 26 instruments
    :header-rows: 1
