@@ -94,24 +94,23 @@ The synthesized design holds 179 EBRs against the plan's 184 (monitor 1 of
 2, SRAM controller 2 of 4, bridge none of 2), five short as the
 24-instrument build is (163 against 168). At 26 slots on 87d9200, lint,
 ``make cdc`` (2,332 arcs, none unlisted), ``make reftest`` (133 pass), the
-unit testbenches of the engine, decoder, publisher and SRAM controller, and
-the 41 short sessions were run. Every one passed except the three listed
-misses, which fail as with 24 slots. Slots 24 and 25 carry traffic in
-``mixed_short``, ``price_walk`` and ``limit_band``, and ``flood_sram_path``
-floods slot 25 with the same longest service (15 cycles) and main maximum
-(326.6 ns) as slot 0 at f679b13, and 367.2 ns on grade 7 as at 13febd1.
-``make netlist-sim GRADE=8 SLOTS=26`` passed as well, with the 32 published
-datagrams and 52 register responses of ``mixed_short`` equal to the RTL run,
-so the 1K x 18 group and its output reset gave the RTL's results in the
-synthesized netlist. A grade-7 place and route of 87d9200 at 26 slots
-(``make pnr GRADE=7 SLOTS=26 SEED=1``) met every clock with no hold
-violation and packed, and ``make crossings`` found every crossing within its
-bound (least slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``). Router1 took
-1,853 s, against 1,086 to 1,373 s at 24 slots. ``make mutants`` caught all
-16 live planted faults at 26 slots, rows 9 and 16 on the remainder group
-among them, and row 1 stays equivalent. Place and route on grade 8 and on
-the other seeds, the 4 ms line-rate sessions and line coverage were not run
-at 26 slots.
+15 unit testbenches, the 41 short sessions and the four-state run of ``make
+icarus`` were run. Every one passed except the three listed misses, which
+fail as with 24 slots. Slots 24 and 25 carry traffic in ``mixed_short``,
+``price_walk`` and ``limit_band``, and ``flood_sram_path`` floods slot 25
+with the same longest service (15 cycles) and main maximum (326.6 ns) as
+slot 0 at f679b13, and 367.2 ns on grade 7 as at 13febd1. ``make netlist-sim
+GRADE=8 SLOTS=26`` passed as well, with the 32 published datagrams and 52
+register responses of ``mixed_short`` equal to the RTL run, so the 1K x 18
+group and its output reset gave the RTL's results in the synthesized
+netlist. A grade-7 place and route of 87d9200 at 26 slots (``make pnr
+GRADE=7 SLOTS=26 SEED=1``) met every clock with no hold violation and
+packed, and ``make crossings`` found every crossing within its bound (least
+slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``). Router1 took 1,853 s, against
+1,086 to 1,373 s at 24 slots. ``make mutants`` caught all 16 live planted
+faults at 26 slots, rows 9 and 16 on the remainder group among them, and row
+1 stays equivalent. Place and route on grade 8 and on the other seeds, the 4
+ms line-rate sessions and line coverage were not run at 26 slots.
 
 The routed figures are listed below beside seed 1 of the release of
 13febd1 at 24 slots.
