@@ -109,8 +109,11 @@ packed, and ``make crossings`` found every crossing within its bound (least
 slack 3.96 ns, ``usb_clk`` to ``rx_clk[0]``). Router1 took 1,853 s, against
 1,086 to 1,373 s at 24 slots. ``make mutants`` caught all 16 live planted
 faults at 26 slots, rows 9 and 16 on the remainder group among them, and row
-1 stays equivalent. Place and route on grade 8 and on the other seeds, the 4
-ms line-rate sessions and line coverage were not run at 26 slots.
+1 stays equivalent. Seed 1 of grade 8 (``make pnr GRADE=8 SLOTS=26 SEED=1``)
+was stopped unfinished after 2,276 s of router1, with 58,785 wires still
+overused against 57,177 at 1,394 s, while eight place and route runs shared
+the machine, so grade 8 has no routed figure at 26 slots. The other seeds,
+the line-rate sessions of 4 ms and line coverage were not run at 26 slots.
 
 The routed figures are listed below beside seed 1 of the release of
 13febd1 at 24 slots.
