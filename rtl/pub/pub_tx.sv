@@ -147,7 +147,9 @@ module pub_tx (
   logic [7:0]  record_byte;
   logic [2:0]  records_left;
   logic [2:0]  word_byte;
-  logic        word_first;
+  logic        word_load;
+  logic        in_head;
+  logic        in_record;
   logic [63:0] word_shift;
   logic [63:0] record_word;
   logic [63:0] publish_seq;
@@ -180,7 +182,9 @@ module pub_tx (
       record_byte  <= '0;
       records_left <= '0;
       word_byte    <= '0;
-      word_first   <= 1'b1;
+      word_load    <= 1'b1;
+      in_head      <= 1'b0;
+      in_record    <= 1'b0;
       read_word    <= '0;
     end else begin
       case (state)
@@ -189,6 +193,7 @@ module pub_tx (
             state        <= T_HEAD;
             position     <= '0;
             records_left <= start_records;
+            in_head      <= 1'b1;
           end
         end
         T_HEAD: begin
@@ -197,12 +202,14 @@ module pub_tx (
             state       <= T_RECORD;
             record_byte <= '0;
             word_byte   <= '0;
-            word_first  <= 1'b1;
+            word_load   <= 1'b0;
+            in_head     <= 1'b0;
+            in_record   <= 1'b1;
           end
         end
         T_RECORD: begin
           word_byte   <= word_byte + 1'b1;
-          word_first  <= word_byte == 3'd7;
+          word_load   <= word_byte == 3'd6;
           record_byte <= record_byte + 1'b1;
           if (word_byte == '0)
             read_word <= (read_word == 5'(RECORD_WORDS - 1)) ? 5'd0 : read_word + 1'b1;
@@ -210,8 +217,10 @@ module pub_tx (
             record_byte  <= '0;
             records_left <= records_left - 1'b1;
             if (records_left == 3'd1) begin
-              state    <= T_FCS;
-              position <= '0;
+              state     <= T_FCS;
+              position  <= '0;
+              word_load <= 1'b1;
+              in_record <= 1'b0;
             end
           end
         end
@@ -252,12 +261,13 @@ module pub_tx (
   assign read_pop = !hold && pop_due;
 
   // The RAM word is registered once more. It is valid two cycles after its
-  // address moves and six before it is used. The shift register runs in
-  // every state from a flag kept beside word_byte, because only the record
-  // bytes read it and its select reaches 64 flip-flops.
+  // address moves and five before it is loaded. The shift register takes
+  // the whole word in the cycle before the word's first byte, so mac_byte
+  // reads only its top byte. The load flag is kept beside word_byte and is
+  // also set outside the records, because its select reaches 64 flip-flops.
   always_ff @(posedge clk) begin
     record_word <= read_data;
-    word_shift  <= word_first ? {record_word[55:0], 8'd0} : {word_shift[55:0], 8'd0};
+    word_shift  <= word_load ? record_word : {word_shift[55:0], 8'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -378,6 +388,8 @@ module pub_tx (
   logic       mac_fcs;
   logic [31:0] crc;
 
+  // in_head and in_record repeat the two sending states as flip-flops, so
+  // every bit of mac_byte is one LUT from flip-flops.
   always_ff @(posedge clk) begin
     if (hold) begin
       mac_enable <= 1'b0;
@@ -388,11 +400,7 @@ module pub_tx (
       mac_enable <= state == T_HEAD || state == T_RECORD || state == T_FCS;
       mac_crc    <= (state == T_HEAD && position >= 7'd8) || state == T_RECORD;
       mac_fcs    <= state == T_FCS;
-      case (state)
-        T_HEAD:   mac_byte <= header_word[63:56];
-        T_RECORD: mac_byte <= word_first ? record_word[63:56] : word_shift[63:56];
-        default:  mac_byte <= '0;
-      endcase
+      mac_byte   <= ({8{in_head}} & header_word[63:56]) | ({8{in_record}} & word_shift[63:56]);
     end
   end
 
