@@ -27,7 +27,8 @@ module pub_fifo (
   input  logic [4:0]  read_word,
   output logic [63:0] read_data,
   input  logic        read_pop,
-  output logic [4:0]  read_count
+  output logic [4:0]  read_count,
+  output logic        read_ready
 );
 
   // A record takes 25 words of a 32-word slot, and 16 slots fill two EBRs.
@@ -115,8 +116,11 @@ module pub_fifo (
   logic [PTR_W-1:0] read_gray_meta;
   logic [PTR_W-1:0] read_gray_sync;
   logic [PTR_W-1:0] next_write;
+  logic [PTR_W-1:0] write_after;
+  logic             write_room;
 
-  assign next_write = write_ptr + 1'b1;
+  assign next_write  = write_ptr + 1'b1;
+  assign write_after = write_commit ? next_write : write_ptr;
 
   always_ff @(posedge book_clk) begin
     if (flush) begin
@@ -138,8 +142,18 @@ module pub_fifo (
     end
   end
 
-  assign write_space = !book_want && !flush &&
-                       (write_ptr - from_gray(read_gray_sync)) != 5'd16;
+  // The space test is registered, so the reader's take and dirty flags start
+  // at a flip-flop. It is made with the write pointer that follows this
+  // cycle's commit and is never optimistic. A slot freed by tx_clk is seen
+  // one book_clk cycle later.
+  always_ff @(posedge book_clk) begin
+    if (rst_book || flush)
+      write_room <= 1'b0;
+    else
+      write_room <= !book_want && (write_after - from_gray(read_gray_sync)) != 5'd16;
+  end
+
+  assign write_space = write_room;
 
   // ==========================================================================
   // Record RAM
@@ -160,17 +174,20 @@ module pub_fifo (
   // ==========================================================================
   logic [PTR_W-1:0] write_gray_meta;
   logic [PTR_W-1:0] write_gray_sync;
+  logic [PTR_W-1:0] write_level;
   logic [PTR_W-1:0] next_read;
   logic [PTR_W-1:0] count_stay;
   logic [PTR_W-1:0] count_pop;
 
   assign next_read = read_ptr + 1'b1;
 
+  // The synchronized write pointer is decoded into write_level a cycle
+  // before the counts use it, so a record is seen one tx_clk cycle later.
   // Both counts are formed before the pop arrives, so the pop only selects.
-  // The popped count (write level - read_ptr - 1) is written as an add of
+  // The popped count (write_level - read_ptr - 1) is written as an add of
   // ~read_ptr to keep Yosys from sharing one carry chain behind the select.
-  assign count_stay = from_gray(write_gray_sync) - read_ptr;
-  assign count_pop  = from_gray(write_gray_sync) + ~read_ptr;
+  assign count_stay = write_level - read_ptr;
+  assign count_pop  = write_level + ~read_ptr;
 
   always_ff @(posedge tx_clk) begin
     if (hold) begin
@@ -178,15 +195,19 @@ module pub_fifo (
       read_gray       <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
+      write_level     <= '0;
       read_count      <= '0;
+      read_ready      <= 1'b0;
     end else begin
       write_gray_meta <= write_gray;
       write_gray_sync <= write_gray_meta;
+      write_level     <= from_gray(write_gray_sync);
       if (read_pop) begin
         read_ptr  <= next_read;
         read_gray <= to_gray(next_read);
       end
       read_count <= read_pop ? count_pop : count_stay;
+      read_ready <= read_pop ? write_level != next_read : write_level != read_ptr;
     end
   end
 

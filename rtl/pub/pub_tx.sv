@@ -14,6 +14,7 @@ module pub_tx (
   output logic [31:0]                reg_rdata,
 
   input  logic [4:0]                 read_count,
+  input  logic                       read_ready,
   output logic [4:0]                 read_word,
   input  logic [63:0]                read_data,
   output logic                       read_pop,
@@ -168,7 +169,7 @@ module pub_tx (
   logic [2:0]  start_records;
 
   // A pending flush stops new frames, so the flush starts between frames.
-  assign start         = state == T_IDLE && read_count != '0 && !stall;
+  assign start         = state == T_IDLE && read_ready && !stall;
   assign start_records = (read_count > 5'(MAX_RECORDS)) ? 3'(MAX_RECORDS) : read_count[2:0];
   assign record_length = {6'd0, record_total, 7'd0} + {7'd0, record_total, 6'd0} +
                          {10'd0, record_total, 3'd0};

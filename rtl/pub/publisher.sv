@@ -125,6 +125,7 @@ module publisher #(
   logic [63:0] record_data;
   logic        read_pop;
   logic [4:0]  read_count;
+  logic        read_ready;
 
   pub_fifo u_fifo (
     .book_clk      (book_clk),
@@ -144,7 +145,8 @@ module publisher #(
     .read_word     (read_word),
     .read_data     (record_data),
     .read_pop      (read_pop),
-    .read_count    (read_count)
+    .read_count    (read_count),
+    .read_ready    (read_ready)
   );
 
   // ==========================================================================
@@ -163,6 +165,7 @@ module publisher #(
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
     .read_count (read_count),
+    .read_ready (read_ready),
     .read_word  (read_word),
     .read_data  (record_data),
     .read_pop   (read_pop),

@@ -957,6 +957,22 @@ module publisher_tb;
     if (!rst_book && dirty_pending > 7'(INSTRUMENTS))
       fail($sformatf("dirty_pending %0d", dirty_pending));
 
+  // A record word may go only into a slot that tx_clk has released, which
+  // the two pointers show exactly here. The last free slot must also be
+  // written at least once, or the check has not been exercised.
+  int fifo_high = 0;
+
+  always @(posedge book_clk) begin
+    int held;
+    held = int'(5'(dut.u_fifo.write_ptr - dut.u_fifo.read_ptr));
+    if (!rst_book && dut.u_fifo.write_enable) begin
+      if (held + 1 > fifo_high) fifo_high = held + 1;
+      if (held >= 16)
+        fail($sformatf("record word written to FIFO slot %0d while tx_clk holds %0d records",
+                       dut.u_fifo.write_ptr[3:0], held));
+    end
+  end
+
   // ==========================================================================
   // Quiet points and convergence
   // ==========================================================================
@@ -1402,6 +1418,7 @@ module publisher_tb;
     case_book_reset(1);
     case_tx_reset_quiet();
 
+    if (fifo_high < 16) fail($sformatf("the record FIFO filled only %0d of 16 slots", fifo_high));
     errors += sink.errors;
     foreach (case_list[i]) begin
       $display("NOTE: case %-36s %s", case_list[i],
@@ -1410,6 +1427,7 @@ module publisher_tb;
     end
     if (sink.errors != 0) $display("NOTE: %0d RGMII timing errors", sink.errors);
     $display("NOTE: %0d frames checked, %0d cut by a tx_clk reset", frames_good, frames_cut);
+    $display("NOTE: record FIFO filled to %0d of 16 slots", fifo_high);
     $display("NOTE: %0d table reads, %0d refused cycles, %0d of them word 0 during a rewrite, %0d requests dropped",
              port_reads, port_refusals, port_waits, port_drops);
     if (errors != 0) begin
