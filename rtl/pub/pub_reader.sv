@@ -237,8 +237,11 @@ module pub_reader #(
             state <= S_LOAD;
         end
         S_LOAD: begin
-          state <= S_LEVELS;
-          step  <= '0;
+          step <= step + 4'd1;
+          if (step == 4'd5) begin
+            state <= S_LEVELS;
+            step  <= '0;
+          end
         end
         S_LEVELS: begin
           step <= step + 4'd1;
@@ -282,8 +285,13 @@ module pub_reader #(
   // Store reads
   // --------------------------------------------------------------------------
   // Words 0 to 3 are read in four consecutive cycles from the sample cycle.
+  // The OR of the four store outputs is registered before side_bits, because
+  // the EBR output delay and a route from each store leave no time for a
+  // second route. Word 3 therefore lands in the second S_LOAD cycle.
   logic         capture;
   logic [1:0]   capture_word;
+  logic         merged_valid;
+  logic [1:0]   merged_word;
   logic [143:0] merged;
   logic [443:0] side_bits;
 
@@ -292,17 +300,19 @@ module pub_reader #(
     read_select = '0;
     if (state == S_ISSUE || state == S_READ)
       read_select[engine] = 1'b1;
-    merged = read_data[0] | read_data[1] | read_data[2] | read_data[3];
   end
 
   always_ff @(posedge clk) begin
     capture      <= sample || state == S_READ;
     capture_word <= read_addr[1:0];
+    merged_valid <= capture;
+    merged_word  <= capture_word;
+    merged       <= read_data[0] | read_data[1] | read_data[2] | read_data[3];
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      case (capture_word)
+    if (merged_valid) begin
+      case (merged_word)
         2'd0: side_bits[143:0]   <= merged;
         2'd1: side_bits[287:144] <= merged;
         2'd2: side_bits[431:288] <= merged;
