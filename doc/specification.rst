@@ -912,6 +912,29 @@ check sequence and drives RGMII. Because conflation follows from the dirty
 flags, a record always shows the latest committed state of its sides. The
 order in which dirty instruments are published is free.
 
+The publish FIFO holds 16 records. The reader takes a dirty instrument
+only while the FIFO shows a free slot, and that test is a register. It is
+loaded in every cycle from the write pointer that follows the cycle's
+commit and from the read pointer synchronized from ``tx_clk``, so it never
+shows a slot that the packetizer still holds. A slot freed by the
+packetizer is seen one ``book_clk`` cycle later than the synchronizer alone
+would show it, and only a take that waits for a full FIFO is delayed by
+that cycle. The instrument's dirty flag stays set until its take, so a
+commit made during the wait is carried by the record. The publisher's
+ordering rules in "Depth-of-Book Appliance Interface Specification",
+Section 7.7, hold unchanged.
+
+The reader registers the OR of the four record-store outputs before it
+stores a side, so a side is read in 16 ``book_clk`` cycles and a record in
+at least 46. On the ``tx_clk`` side the synchronized write pointer is
+decoded in a register before the record count is formed, so the packetizer
+sees a record on the fourth ``tx_clk`` edge after its commit. These two
+registers delay a record by two ``book_clk`` cycles and one ``tx_clk``
+cycle, about 32 ns on grade 7. A full datagram of seven records takes
+11,856 ns on the wire (Section 3), which is 988 ``book_clk`` cycles on
+grade 7, so the reader keeps ahead of the port. None of this enters the
+latency of Section 12, which ends at the commit.
+
 After a ``book_clk`` or ``sram_clk`` reset, an empty record is written for
 every side and every dirty flag is set before the reader restarts, so every
 consumer sees the cleared, stale state. After a ``tx_clk`` reset every dirty

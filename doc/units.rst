@@ -407,6 +407,122 @@ pipeline. A refill read can now take the message port while a command is
 in CALC or APPLY, because the command's own read is issued by then and its
 write waits in its own register. The command's cycle timing is unchanged.
 
+2.5.2 Publisher timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The publisher runs on ``book_clk`` and ``tx_clk`` and must reach a third
+above 93.75 and 125 MHz alone, which is 125 and 166 MHz. Its late
+decisions start at flip-flops. Each bit of the packetizer's ``mac_byte``
+is one LUT of ``in_head``, ``in_record``, ``header_word`` and
+``word_shift``, with ``hold`` on the flip-flop's reset, and the shift
+register takes a whole record word in the cycle before the word's first
+byte. The publish FIFO's space test is the register ``write_room``, the
+synchronized write pointer is decoded into ``write_level`` before the
+counts, and ``read_ready`` is kept beside ``read_count`` to start a frame.
+The reader registers the OR of the four record-store outputs in
+``merged``. The LUT levels of the paths that closed grade 7 with the least
+margin, counted on the synthesized netlist with a carry cell as one level,
+are listed below.
+
+.. list-table:: LUT levels of the publisher's late paths
+   :header-rows: 1
+
+   * - Path
+     - e061d02
+     - 5d17a15
+   * - packetizer state or byte registers to ``mac_byte``
+     - 2
+     - 1
+   * - ``read_gray_sync`` to the reader's ``dirty`` flags
+     - 7
+     - 7 to ``write_room``, then 4
+   * - ``read_gray_sync`` to the enable of ``pick_slot``
+     - 7
+     - 7 to ``write_room``, then 3
+   * - ``write_gray_sync`` to ``read_count``
+     - 7
+     - 4 from ``write_level``
+   * - ``read_count`` to the enable of the packetizer's ``position``
+     - 4
+     - 2 from ``read_ready``
+
+``make ooc UNIT=publisher`` stops in packing, because nextpnr refuses the
+ODDRX1F cells of ``rgmii_tx`` out of context. The publisher was therefore
+timed with the behavioural DDR registers of ``rgmii_tx`` in the fabric. It
+was synthesized as ``flow/ooc.sh`` does it, with ``read_slang -D
+LOB_BEHAVIOURAL`` and ``synth_ecp5 -nowidelut``, and placed and routed with
+``nextpnr-ecp5 --out-of-context --freq 166 --placer static``, which
+constrains both clocks to 166 MHz. The results on three seeds of each grade
+are listed below.
+
+.. list-table:: Publisher out of context, Fmax in MHz
+   :header-rows: 1
+
+   * - Grade
+     - Seed
+     - ``tx_clk`` at e061d02
+     - ``tx_clk`` at 5d17a15
+     - ``book_clk`` at e061d02
+     - ``book_clk`` at 5d17a15
+   * - 8
+     - 1
+     - 166.58
+     - 190.88
+     - 150.51
+     - 156.74
+   * - 8
+     - 2
+     - 182.98
+     - 193.95
+     - 139.08
+     - 165.70
+   * - 8
+     - 3
+     - 176.62
+     - 191.50
+     - 142.67
+     - 164.12
+   * - 7
+     - 1
+     - 144.65
+     - 165.86
+     - 122.84
+     - 141.94
+   * - 7
+     - 2
+     - 163.61
+     - 160.44
+     - 114.88
+     - 138.01
+   * - 7
+     - 3
+     - 152.58
+     - 166.67
+     - 118.98
+     - 139.30
+
+Synthesis gives 3,739 LUT4, 169 CCU2C, 3,464 TRELLIS_FF and 18 DP16KD at
+5d17a15 (3,731, 169, 3,299 and 18 at e061d02), and packing 4,175
+TRELLIS_COMB (4,167). At 5d17a15 every seed's longest ``tx_clk`` path is
+the FIFO EBR's clock-to-output into ``record_word``, 5.05 ns on grade 7 and
+4.26 ns on grade 8 with no logic, and every longest ``book_clk`` path but
+one is a record store's EBR output through the OR into ``merged``. Grade 7
+therefore stays just below 166 MHz on ``tx_clk`` on seed 2. The EBR's
+output register would remove the clock-to-output, but Yosys does not infer
+it. The whole design was not placed and routed with these changes.
+
+The publisher testbench reads both FIFO pointers through hierarchical
+references and fails when a record word is written to a slot that
+``tx_clk`` still holds, and when no record is ever written to the last
+free slot. With seed 5 the FIFO fills all 16 slots (``python3
+tb/unit/run_units.py --only publisher`` at 5d17a15). The check fails when
+``write_room`` is made from the write pointer before the cycle's commit, a
+fault planted by hand in a copy. The packetizer of 5c40402 was compared
+cycle by cycle with that of e061d02 over 3 million ``tx_clk`` cycles of
+random frames, holds and register accesses, with a FIFO model behind its
+read port, and no output differed. That comparison is not part of the
+repository, and it caught a shifted ``word_load`` planted by hand.
+
 2.6 Decoder table read port
 ---------------------------
 
