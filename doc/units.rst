@@ -507,7 +507,7 @@ TRELLIS_COMB (4,167). At 5d17a15 every seed's longest ``tx_clk`` path is
 the FIFO EBR's clock-to-output into ``record_word``, 5.05 ns on grade 7 and
 4.26 ns on grade 8 with no logic, and every longest ``book_clk`` path but
 one is a record store's EBR output through the OR into ``merged``. Grade 7
-therefore stays just below 166 MHz on ``tx_clk`` on seed 2. The EBR's
+therefore stays below 166 MHz on ``tx_clk`` on seeds 1 and 2. The EBR's
 output register would remove the clock-to-output, but Yosys does not infer
 it. The whole design was not placed and routed with these changes.
 
@@ -515,9 +515,10 @@ The publisher testbench reads both FIFO pointers through hierarchical
 references and fails when a record word is written to a slot that
 ``tx_clk`` still holds, and when no record is ever written to the last
 free slot. With seed 5 the FIFO fills all 16 slots (``python3
-tb/unit/run_units.py --only publisher`` at 5d17a15). The check fails when
-``write_room`` is made from the write pointer before the cycle's commit, a
-fault planted by hand in a copy. The packetizer of 5c40402 was compared
+tb/unit/run_units.py --only publisher`` at 5d17a15). Two faults planted
+by hand in copies were caught: ``write_room`` made from the write pointer
+before the cycle's commit, and a space test that stops at 12 slots. The
+packetizer of 5c40402 was compared
 cycle by cycle with that of e061d02 over 3 million ``tx_clk`` cycles of
 random frames, holds and register accesses, with a FIFO model behind its
 read port, and no output differed. That comparison is not part of the
