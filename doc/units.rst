@@ -509,7 +509,55 @@ the FIFO EBR's clock-to-output into ``record_word``, 5.05 ns on grade 7 and
 one is a record store's EBR output through the OR into ``merged``. Grade 7
 therefore stays below 166 MHz on ``tx_clk`` on seeds 1 and 2. The EBR's
 output register would remove the clock-to-output, but Yosys does not infer
-it. The whole design was not placed and routed with these changes.
+it.
+
+The whole design was placed and routed on grade 7 with ``make pnr GRADE=7
+SEED=n`` at 27aa63b, whose RTL is that of 5d17a15. The results are listed
+below beside those of the same seeds in the release of 13febd1, and every
+run met every clock with no hold violation.
+
+.. list-table:: Whole design on grade 7, Fmax in MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``tx_clk`` at 13febd1
+     - ``tx_clk`` at 5d17a15
+     - ``book_clk`` at 13febd1
+     - ``book_clk`` at 5d17a15
+   * - 1
+     - 153.94
+     - 161.68
+     - 88.63
+     - 83.63
+   * - 2
+     - 126.65
+     - 153.96
+     - 86.39
+     - 83.78
+   * - 3
+     - 146.26
+     - 158.10
+     - 85.35
+     - 85.19
+   * - 4
+     - 135.06
+     - 150.35
+     - 88.79
+     - 84.85
+
+No publisher path is the longest ``book_clk`` path on these seeds. On all
+four it is engine 0's command register ``cmd_r`` through ``compare_hit``
+into ``lookup_miss``, 11.73 to 11.96 ns with 9.6 to 9.8 ns of routing,
+which leaves ``book_clk`` 0.4 to 2.2 % above 83.33 MHz. The cells of
+``cmd_r`` span the same area in the release's placements (columns 21 to
+78 and rows 50 to 88 on seed 1), where nextpnr reported only the longer
+publisher or arbiter path, so the delay of that engine path in the
+release is not known. The longest ``tx_clk`` paths are the packetizer's
+``record_total`` into ``udp_length``, ``record_byte`` into ``word_load``,
+``position`` into ``header_word`` and ``word_load`` into the reset of
+``word_shift``, 6.19 to 6.65 ns, so ``tx_clk`` keeps at least 20 % above
+125 MHz. ``make crossings`` on the four logs finds every crossing within
+its bound.
 
 The publisher testbench reads both FIFO pointers through hierarchical
 references and fails when a record word is written to a slot that
