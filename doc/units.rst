@@ -548,11 +548,13 @@ run met every clock with no hold violation.
 No publisher path is the longest ``book_clk`` path on these seeds. On all
 four it is engine 0's command register ``cmd_r`` through ``compare_hit``
 into ``lookup_miss``, 11.73 to 11.96 ns with 9.6 to 9.8 ns of routing,
-which leaves ``book_clk`` 0.4 to 2.2 % above 83.33 MHz. The cells of
-``cmd_r`` span the same area in the release's placements (columns 21 to
-78 and rows 50 to 88 on seed 1), where nextpnr reported only the longer
-publisher or arbiter path, so the delay of that engine path in the
-release is not known. The longest ``tx_clk`` paths are the packetizer's
+which leaves ``book_clk`` 0.4 to 2.2 % above 83.33 MHz. In the release
+nextpnr reported a longer publisher or arbiter path on each seed, so the
+engine path was then at most 11.26 to 11.72 ns. The cells of ``cmd_r``
+span the same area in both placements (columns 21 to 78 and rows 50 to 88
+on seed 1 of the release), and the publisher changes add no connection to
+the engine, so the longer engine path comes from the placement as a whole
+and was not traced further. The longest ``tx_clk`` paths are the packetizer's
 ``record_total`` into ``udp_length``, ``record_byte`` into ``word_load``,
 ``position`` into ``header_word`` and ``word_load`` into the reset of
 ``word_shift``, 6.19 to 6.65 ns, so ``tx_clk`` keeps at least 20 % above
