@@ -561,6 +561,33 @@ and was not traced further. The longest ``tx_clk`` paths are the packetizer's
 125 MHz. ``make crossings`` on the four logs finds every crossing within
 its bound.
 
+Grade 8 was placed and routed in the same way on seeds 1 and 3 only, and
+both runs met every clock with no hold violation. The results are listed
+below beside those of the release.
+
+.. list-table:: Whole design on grade 8, Fmax in MHz
+   :header-rows: 1
+
+   * - Seed
+     - ``tx_clk`` at 13febd1
+     - ``tx_clk`` at 5d17a15
+     - ``book_clk`` at 13febd1
+     - ``book_clk`` at 5d17a15
+   * - 1
+     - 171.20
+     - 191.68
+     - 105.79
+     - 103.43
+   * - 3
+     - 157.18
+     - 168.21
+     - 100.53
+     - 104.32
+
+On both seeds the longest ``book_clk`` path is engine 0's ``applied`` into
+``cmd_ready``, as on seed 1 of the release, and the longest ``tx_clk``
+path is the packetizer's ``position`` into ``header_word``.
+
 The publisher testbench reads both FIFO pointers through hierarchical
 references and fails when a record word is written to a slot that
 ``tx_clk`` still holds, and when no record is ever written to the last
