@@ -258,8 +258,11 @@ as for a refill read.
 
 On the pins the controller issues one deselect cycle between a read and a
 following write and between a write and a following read (the interface
-specification, Section 5.4). A read on an engine's message port goes ahead
-of the posted writes of the other engines. The deselects take at most
+specification, Section 5.4). The controller grants a command's read first,
+then posted writes, refill reads and fills, on a turn between the engines
+that advances every cycle. It tells a refill read from a command's read by
+``m_tag[15]``, which the engine sets on every refill read, and a refill read
+queued ahead of a command's read is granted with it. The deselects take at most
 12.5 % of the SRAM cycles under the full message load, and they do not
 lengthen a message read that meets no other traffic (specification
 Section 13).
