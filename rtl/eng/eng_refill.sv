@@ -182,12 +182,14 @@ module eng_refill
     logic [SLOTS-1:0] eligible;
     logic [SLOTS-1:0] preferred;
     logic [SLOTS-1:0] other;
+    logic [SLOTS-1:0] chosen;
     candidates = need & ~busy & (state == R_IDLE ? '1 : ~ladder_select);
     land_mask  = land_valid ? land_select : '0;
     eligible   = candidates & (~land_mask | deep);
     preferred  = eligible & urgent;
     other      = eligible & ~land_mask;
-    pool       <= (GROUPS*4)'(|preferred ? preferred : |other ? other : eligible);
+    chosen     = |preferred ? preferred : |other ? other : eligible;
+    pool       <= (GROUPS*4)'(chosen);
     if (rst || flush)
       pool <= '0;
 
