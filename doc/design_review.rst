@@ -213,6 +213,69 @@ The routed figures are listed below beside seed 1 of the release of
      - 81.97
      - 83.13
 
+Row C11 comes from the review of two later changes: the 17-bit latency
+stamp, which the line FIFO rebuilds from the low nine bits of a message
+entry and keeps from wrapping with its aged-entry counts (specification
+Section 12.3), and status 4 for a shadow or ``COMMIT`` write that finds the
+decoder's queue full ("Depth-of-Book Appliance Interface Specification",
+Sections 4 and 7.4). The following cases were worked through the RTL and
+documents, and no fault was shown in them.
+
+The MAC releases a verified frame from its ring a byte a cycle, so the
+entries of one datagram are stamped 32 ``rx_clk`` cycles apart (24 book
+cycles on grade 8 and 21.3 on grade 7), and the header and its first message
+31 of those cycles apart. The carry compare is exact for every spacing below
+512 book cycles, which covers messages that straddle a wrap of the low nine
+bits and a wrap of all 17. A receive clock that stops for less than the
+clock monitor's 32 book cycles stretches one spacing by at most about 40
+cycles, and a longer stop resets the line and flushes both sides of its
+FIFO. Every flush (a ``book_clk`` reset, a receive-line reset or a lost
+receive clock) clears the last stamp and the aged-entry counts, and the
+parser cancels the rest of a datagram once ``fifo_wr_up`` falls, so the
+first entry after a flush is a header. A datagram cut short, with no message
+after its header or fewer than its count, ends at the next header, which
+carries the full stamp. Heads held for 511, 512 and 513 cycles read exactly.
+A head becomes older at the second ``STAMP_AGED`` tick after its write
+pointer reaches ``book_clk``, when it is at most 65,536 cycles old plus the
+pointer crossing, so a head held for 65,535 cycles or more reads the limit.
+The arbiter takes the stamp of the copy that it forwards, from either line,
+in the cycle of the forward. A gap marker and ``OP_CLEAR`` carry stamp 0,
+but their commits have ``seq_valid`` 0 and are not counted. The book time
+reaches each receive line as a registered gray code, sampled at 125 MHz,
+faster than the book clock on both grades, and its crossing is listed in
+"Clock and Reset Plan".
+
+The longest latency of Section 12.3 was recomputed as 5,625 + 10,000 + 38 +
+469 = 16,132 cycles on grade 8 and 5,000 + 10,000 + 38 + 417 = 15,455 on
+grade 7, with ``LINE_TIMEOUT`` at its reset value and the supported skew of
+60 µs. The section serves the entries behind the head in 18 cycles each. Row
+C7 found single commands of a backlog taken up to 55 cycles apart, but its
+drains averaged at most 17.0 cycles a removal, so the entries behind the
+head still wait less than the head. At the largest ``LINE_TIMEOUT`` of 2\
+:sup:`32` - 1 cycles a head waits for about 46 s on grade 8 and 52 s on
+grade 7, and its aged stamp reads the limit.
+
+A write that finds 256 writes queued behind a waiting ``COMMIT`` is refused,
+and the 256th write is still queued. A refused write is written neither to
+the queue nor to the shadow mirror. A write refused in the cycle in which
+the ``COMMIT`` swaps or the queue pops is still refused, because the full
+flag is the count at the start of that cycle, which the interface's rule of
+a write that finds the queue full allows. A ``book_clk`` reset with the
+queue full keeps the queue and the waiting ``COMMIT``, answers accesses with
+status 1 meanwhile and clears the refusal flag, and the queue drains after
+the release. The refusal flag is registered with the decoder's read data and
+captured with it (``READ_LATENCY`` 1 for the segment targets). It is held
+while the acknowledge is high and read in ``usb_clk`` only after the
+acknowledge has passed its two flip-flops, as the read data are, and it is
+listed in "Clock and Reset Plan". Every status 4 response is counted in
+``BUS_ERRORS``, as every nonzero status is.
+
+The unit testbenches ``line_fifo_stamp``, ``decoder`` and ``usb_bridge``
+(``python3 tb/unit/run_units.py --only NAME``) and the session
+``resets_each_domain`` passed on 9e5f937. Its longest hold and service was 6
+cycles on every engine, so no command waited through its ``sram_clk`` reset
+of 1 µs.
+
 2 Findings
 ==========
 
@@ -595,3 +658,35 @@ and the test or run that covers it.
      - Not fixed in this review. The figures must be given for 26
        instruments, and for 24 where that build is still named.
      - not covered, arithmetic only
+   * - C11
+     - On grade 8 ``SOFT_RESET`` bit 1 is set while the feed is quiet, and
+       the ``sram_clk`` reset clears every ladder. Line A of segment 0 then
+       delivers one datagram of three adds to empty bid levels of slot 0
+       and falls silent. ``m_ready`` stays low while the SRAM side holds,
+       so the first add's write waits in the engine's port register, the
+       second's in its post register, and the third add waits in CALC.
+       The bit is cleared 1.5 ms (140,625 book cycles) after the datagram.
+       The third add commits about 140,700 cycles after its stamp, after it
+       has left the line FIFO and its aging, and the 17-bit difference
+       gives about 9,600, so ``LATENCY_MAX`` reads that instead of 32,767.
+       Every hold past the line FIFO of 131,072 to 163,839 cycles (1.40 to
+       1.75 ms on grade 8), and of each such range 131,072 cycles further
+       on, reads short, and one within 63 cycles of a multiple of 131,072
+       is counted in a low bin. Specification Section 12.3 says that no
+       hold behind the FIFO comes near 65,520 cycles, and it and the book
+       common registers of the interface specification name a wait behind
+       a hole as the only way to reach the limit.
+     - minor
+     - Not fixed in this review. A command held past the line FIFO must
+       keep the FIFO's marking, for example by counting the ``STAMP_AGED``
+       ticks that the decoder's and the engine's command registers hold it
+       across and committing it at the limit after two. Otherwise the
+       specification must state that ``LATENCY_MAX`` and the bins are not
+       valid after an ``sram_clk`` reset longer than 65,000 book cycles.
+       Section 12.3 and the book common registers must name the
+       ``sram_clk`` reset among the waits that reach the limit.
+     - ``latency_monitor_hold`` in the unit testbenches, a listed miss. A
+       commit 140,625 cycles after its stamp reads 9,553 (``python3
+       tb/unit/run_units.py --only latency_monitor_hold`` at 5e984df). No
+       session covers the case, because the checker times a message only
+       from a ``msg`` line within 400 µs of its commit.
