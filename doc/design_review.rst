@@ -689,4 +689,8 @@ and the test or run that covers it.
        commit 140,625 cycles after its stamp reads 9,553 (``python3
        tb/unit/run_units.py --only latency_monitor_hold`` at 5e984df). No
        session covers the case, because the checker times a message only
-       from a ``msg`` line within 400 µs of its commit.
+       from a ``msg`` line within 400 µs of its commit. A probe session on
+       9e5f937, not kept, sent four adds during an ``sram_clk`` reset of
+       20 µs. The third was held in the engine until the release and
+       committed 15,023.8 ns after its MAC time, with its service count
+       stopped at 255.
