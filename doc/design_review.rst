@@ -680,7 +680,7 @@ and the test or run that covers it.
      - Not fixed in this review. A command held past the line FIFO must
        keep the FIFO's marking, for example by counting the ``STAMP_AGED``
        ticks that the decoder's and the engine's command registers hold it
-       across and committing it at the limit after two. Otherwise the
+       across and committing it at the limit after two ticks. Otherwise the
        specification must state that ``LATENCY_MAX`` and the bins are not
        valid after an ``sram_clk`` reset longer than 65,000 book cycles.
        Section 12.3 and the book common registers must name the
