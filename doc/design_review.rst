@@ -271,10 +271,11 @@ listed in "Clock and Reset Plan". Every status 4 response is counted in
 ``BUS_ERRORS``, as every nonzero status is.
 
 The unit testbenches ``line_fifo_stamp``, ``decoder`` and ``usb_bridge``
-(``python3 tb/unit/run_units.py --only NAME``) and the session
-``resets_each_domain`` passed on 9e5f937. Its longest hold and service was 6
-cycles on every engine, so no command waited through its ``sram_clk`` reset
-of 1 µs.
+(``python3 tb/unit/run_units.py --only NAME``) and the sessions
+``resets_each_domain``, ``line_loss_mid_datagram``, ``monitor_readback`` and
+``latency_readback_wrap`` passed on 9e5f937. The longest hold and service in
+``resets_each_domain`` was 6 cycles on every engine, so no command waited
+through its ``sram_clk`` reset of 1 µs.
 
 2 Findings
 ==========
