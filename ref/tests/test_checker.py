@@ -356,7 +356,7 @@ def last_commit_seq(trace, engine):
 
 def test_reused_number_timed_from_its_own_copy(restart_case):
     session = parse_session(restart_case[1].read_text())
-    checker = Checker(session, parse_trace(restart_case[2]), 24, 93.75)
+    checker = Checker(session, parse_trace(restart_case[2]), F.SLOTS_DEFAULT, 93.75)
     result = checker.run()
     assert checker.model.arbiters[0].counts["resequences"]
     assert result.failed == 0
@@ -377,7 +377,7 @@ def test_late_reused_number_fails(restart_case):
 
 def test_latency_max_saturates_at_its_width(case, monkeypatch):
     session = parse_session(case[1].read_text())
-    checker = Checker(session, parse_trace(case[2]), 24, 93.75)
+    checker = Checker(session, parse_trace(case[2]), F.SLOTS_DEFAULT, 93.75)
     checker.run()
     monkeypatch.setattr(checker.monitor, "span", lambda address, time, response: (1818, 1818))
     access = next(access for access in session.accesses if access.address == F.REG_LATENCY_COUNT)
