@@ -157,8 +157,9 @@ listed below. The measured figure is the DP16KD count after synthesis.
 
 The measured totals are 5 below the plan, because the SRAM controller
 takes 2 EBRs, the monitor 1 and the bridge none, against 4, 2 and 2 in the
-plan. Each engine spans 30 or 34 EBRs, so its EBRs are fixed in two EBR
-rows beside the decoder of its segment (Section 2.1).
+plan. Each engine holds 34 EBRs (30 in the 24-instrument build), so its
+EBRs are fixed in two EBR rows beside the decoder of its segment (Section
+2.1).
 
 2.1 Floorplan
 -------------
@@ -172,88 +173,93 @@ placer then pulls each unit's logic towards its own RAMs. Regions around the
 engine logic were tried first and made the static placer's legaliser stall
 and HeAP find no legal placement, so the engine logic has no region.
 
-Each engine takes 16 sites of its upper row and 14 of its lower row for
-window groups 0 to 5 and bitmap banks 0 to 2, so these 30 EBRs span about
-36 columns and its logic forms a block between the two rows. The two
-engines of a segment sit side by side, and the decoder sits between them,
-with its multipliers in the DSP row between the two EBR rows. With 26
-instruments, window group 6 and bitmap bank 3 take four more sites at the
-left end of the engine's rows, which keeps the sites at the right edge free
-for the SRAM controller beside its banks. The fixed sites are listed below.
+The 34 EBRs of an engine lie in two EBR rows of its segment and span 43 to
+45 columns, and its logic forms a block between the two rows. The upper row
+holds window groups 0 and 1, bitmap banks 0 and 1 and window group 2 in
+that order. The lower row holds window group 6, bitmap bank 3, window groups
+3 and 4, bitmap bank 2 and window group 5. The bitmap banks sit mid-row so
+that the refill's search logic lies among the window lanes. Window group 6
+and bitmap bank 3 take the left end of the lower row, which keeps the sites
+at the right edge free for the SRAM controller beside its banks. Engine 3
+places bitmap bank 3 at the left end of its upper row instead, because
+decoder 1's store sits among the free sites of row 46. The two engines of a
+segment sit side by side, and the decoder's store sits between them, with
+its multipliers at the same columns in the DSP row above the store.
+
+The fixed sites are listed below. The EBR sites of a row lie at 52 columns
+from 4 to 120, and a range of columns takes every site inside it.
 
 .. list-table:: Fixed sites
    :header-rows: 1
 
    * - Unit
-     - EBR sites of both builds
-     - EBR sites added with 26 instruments
+     - EBR sites
      - Multiplier sites
    * - Engine 0 (``g_eng[0]``)
-     - row 70, columns 42 to 78, and row 82, columns 42 to 73
-     - row 82, columns 33 to 40
+     - row 70, columns 42 to 78, and row 82, columns 33 to 73
      -
    * - Engine 1 (``g_eng[1]``)
-     - row 70, columns 84 to 118, and row 82, columns 84 to 114
-     - row 82, columns 75 to 82
+     - row 70, columns 84 to 118, and row 82, columns 75 to 114
      -
    * - Engine 2 (``g_eng[2]``)
-     - row 22, columns 42 to 78, and row 46, columns 42 to 73
-     - row 46, columns 33 to 40
+     - row 22, columns 42 to 78, and row 46, columns 33 to 73
      -
    * - Engine 3 (``g_eng[3]``)
-     - row 22, columns 84 to 118, and row 46, columns 84 to 114
-     - row 46, columns 75 and 78, and row 22, columns 80 and 82
+     - row 22, columns 80 to 118, and row 46, columns 75, 78 and 84 to 114
      -
    * - Decoder 0 (``g_dec[0]``)
      - row 70, column 80
-     -
      - row 58, columns 78, 79, 82 and 83
    * - Decoder 1 (``g_dec[1]``)
      - row 46, column 80
-     -
      - row 34, columns 78, 79, 82 and 83
 
-In each engine the upper row holds window groups 0 and 1, bitmap banks 0 and
-1 and window group 2 in that order, and the lower row window groups 3 and
-4, bitmap bank 2 and window group 5. The bitmap sits mid-row so that the
-refill's search logic lies among the window lanes. The four added sites
-hold the two lanes of window group 6 and then the two halves of bitmap
-bank 3, so the bank is next to the engine's own sites. Engine 3 splits them
-over its two rows, because decoder 1's store sits among the free sites of
-row 46.
+In the 24-instrument build an engine has no window group 6 and no bitmap
+bank 3. Its 30 EBRs take 16 sites of the upper row and 14 of the lower row,
+from column 42 for engines 0 and 2 and from column 84 for engines 1 and 3,
+and the sites of window group 6 and bitmap bank 3 stay free.
 
-The fixed sites leave the free EBR sites listed below in the 26-instrument
-build. The 41 EBRs that are placed freely are the 16 of the line FIFOs, 4
-of the receive lines, 16 of the record stores, 2 of the publish FIFO, 2 of
-the SRAM controller and 1 of the monitor.
+The fixed sites leave the free EBR sites listed below, as
+``flow/floorplan.py`` printed them for the grade-8 netlists of b092803 with
+26 and 24 instruments, in nextpnr runs stopped before placement. Between
+the engines only column 82 of rows 46 and 70 stays free. The 41 EBRs that
+are placed freely are the 16 of the line FIFOs, 4 of the receive lines, 16
+of the record stores, 2 of the publish FIFO, 2 of the SRAM controller and 1
+of the monitor, in both builds.
 
-.. list-table:: EBR sites per row, 26 instruments
+.. list-table:: EBR sites per row
    :header-rows: 1
 
    * - Row
      - Fixed
      - Free
      - Free columns
+     - Free, 24 instruments
    * - 22
      - 34
      - 18
      - 4 to 40, 120
+     - 20
    * - 46
      - 35
      - 17
      - 4 to 31, 82, 116 to 120
+     - 23
    * - 70
      - 33
      - 19
      - 4 to 40, 82, 120
+     - 19
    * - 82
      - 36
      - 16
      - 4 to 31, 116 to 120
+     - 24
    * - Total
      - 138
      - 70
      -
+     - 86
 
 The floorplan stops with an error when an engine EBR has no site, when the
 EBRs of a placement region outnumber the free EBR sites inside it, or when
@@ -284,9 +290,10 @@ corners included.
      - 11 to 46
 
 Each region holds the 10 EBRs of its segment's receive lines and line
-FIFOs. In the 26-instrument build these find 17 free sites in row 70 for
-segment 0 and 30 in rows 22 and 46 for segment 1. The arbiters, the SRAM
-controller, the publisher, the bridge and the monitor are placed freely.
+FIFOs. They find 17 free sites in row 70 for segment 0 and 30 in rows 22 and
+46 for segment 1, and 17 and 34 in the 24-instrument build. The arbiters,
+the SRAM controller, the publisher, the bridge and the monitor are placed
+freely.
 
 3 Message Rates
 ===============
