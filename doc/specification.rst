@@ -6,11 +6,12 @@ Depth-of-Book Appliance Specification
 ========
 
 The appliance rebuilds the ten best price levels of each side of 52 futures
-instruments, 26 in each of two market segments, and publishes them as a conflated top-10 snapshot stream on a
-fifth gigabit port. Each segment arrives on redundant lines A and B as UDP datagrams in the
-normalizer's own format. The device is an LFE5U-85F in CABGA554, closed
-first at speed grade 8 and then at grade 7 with the same pins, rates and
-latency. Control and statistics go through a USB FIFO bridge.
+instruments, 26 in each of two market segments, and publishes them as a
+conflated top-10 snapshot stream on a fifth gigabit port. Each segment
+arrives on redundant lines A and B as UDP datagrams in the normalizer's own
+format. The device is an LFE5U-85F in CABGA554, closed first at speed grade
+8 and then at grade 7 with the same pins, rates and latency. Control and
+statistics go through a USB FIFO bridge.
 
 A message passes through five stages: the receive MAC and UDP filter of its
 line, the A/B arbiter of its segment, the decoder of its segment, the ladder
@@ -26,8 +27,9 @@ Potential of Reconfigurable Platforms for Order Book Update", Sections III
 and IV. A level's tick is its price's offset above the limit-down price
 divided by the tick size, and a level holds one aggregate quantity. Unlike
 that design, the full ladders cannot stay on chip. The 104 ladders of 4,096
-ticks at 36 bits need 15.3 Mbit against 3.8 Mbit in all 208 EBRs. Only a window
-of each ladder is therefore held on chip, and the rest lives in the SRAM.
+ticks at 36 bits need 15.3 Mbit against 3.8 Mbit in all 208 EBRs. Only a
+window of each ladder is therefore held on chip, and the rest lives in the
+SRAM.
 
 2 Units and Resources
 =====================
@@ -363,8 +365,9 @@ The publish port carries snapshot records of 200 bytes, seven to a datagram.
 A full publish frame is 1,416 bytes of payload and 66 bytes of headers,
 preamble, check sequence and gap, 11,856 ns in all. The port therefore
 carries about 590,000 records a second. When all 52 instruments are dirty,
-they are published in eight datagrams, at most 95 µs. The feed brings up to 7.8
-million messages a second, and the output relies on conflation.
+as after a ``tx_clk`` reset, they take eight datagrams, at most
+8 x 11,856 ns = 94.8 µs on the wire. The feed brings up to 7.8 million
+messages a second, and the output relies on conflation.
 
 4 Clocks
 ========

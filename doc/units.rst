@@ -396,8 +396,8 @@ were not counted block by block.
 
 The two largest blocks belong to the best-level cache. Its RAM takes 264
 of the TRELLIS_DPR16X4, because each of the twelve entries of 44 bits has a
-16-word RAM for ladders 0 to 15 and a partly used one for the rest
-(ladders 16 to 23 with 24 slots and 16 to 25 with 26).
+16-word RAM for ladders 0 to 15 and a partly used one for ladders 16 to
+25 (16 to 23 in the 24-instrument build).
 A DPR16X4 has one read port, so the high half cannot be packed tighter
 without reading a row in two cycles. The working copy holds 528
 flip-flops, and their load logic takes about 1,700 LUT4 (three a bit),
