@@ -593,6 +593,20 @@ command address taken from the ``cmd`` input instead of ``cmd_r``, and a
 A preload made only in COMPARE is caught by the testbench's stuck-engine
 check instead, because the command then waits in ISSUE with no read.
 
+8.5 Publisher Record FIFO
+-------------------------
+
+``publisher_tb`` reads the write and read pointers of the publish FIFO
+(``write_ptr`` and ``read_ptr`` of ``pub_fifo``) through hierarchical
+references in every ``book_clk`` cycle outside a book reset. Neither passes
+a synchronizer here, so their difference is the exact number of records
+that ``tx_clk`` still holds. A record word written while that number is 16
+fails the run, and so does a run in which the FIFO never has its last free
+slot written. With the default seed 5 the FIFO fills all 16 slots
+(``python3 tb/unit/run_units.py --only publisher`` at b092803). The faults
+that the check was seen to catch are given in "Unit Interfaces of the
+Depth-of-Book Design", Section 2.5.2.
+
 9 Line Coverage
 ===============
 
