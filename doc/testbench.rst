@@ -626,7 +626,10 @@ primitive branches of the ``ifdef`` blocks, generate branches that these
 parameters do not elaborate, packages and files that hold only continuous
 assignments and instances have no point and count neither way. A line is
 hit when a point that covers it counted at least once in any run. The
-Icarus unit testbench ``line_fifo_icarus`` is not counted.
+Icarus unit testbench ``line_fifo_icarus`` is not counted. The sessions and
+unit testbenches run at the default count of 26 slots, whatever ``SLOTS``
+is given to ``make coverage`` or ``make release``, because
+``flow/coverage.py`` passes no ``--slots``.
 
 The gate fails when any of the following holds:
 
@@ -652,7 +655,8 @@ against the reference model as in ``make sim``. The netlist run passes when
 it ends without an error and its ``pub``, ``badpub``, ``rsp`` and ``end``
 lines equal those of the RTL run, times included. The RTL run is built
 with the netlist's grade and slot count (``GRADE`` and ``SLOTS`` of
-``make netlist-sim``, passed as ``--grade`` and ``--slots``).
+``make netlist-sim``, passed as ``--grade`` and ``--slots``). ``make
+release`` runs the test on grade 8 at its own ``SLOTS``, 26 by default.
 
 The netlist model is compiled without optimization, because GCC did not
 finish the netlist's evaluation code at ``-Os`` within an hour. With
