@@ -555,9 +555,11 @@ and the test or run that covers it.
        engine 16 and 14 sites and lists the sites of 24 instruments only,
        so it does not describe the placed design.
      - minor
-     - Not fixed in this review. Section 2.1 must give the sites of the
-       remainder group and the fourth bank, and the free EBR sites of each
-       row (18, 17, 19 and 16 in rows 22, 46, 70 and 82).
+     - Fixed at 899de4b. Section 2.1 gives the sites of the remainder group
+       and the fourth bank of each engine, the free EBR sites of each row
+       (18, 17, 19 and 16 in rows 22, 46, 70 and 82) and the budgets of the
+       receive regions, and names the 24-instrument build where it gives
+       its sites.
      - the floorplan of the grade-8 netlist of 87d9200 run up to placement
        (179 EBRs, 138 of them fixed, the 10 EBRs of each receive region in
        17 and 30 free sites) and the routed grade-7 run of Section 1
@@ -592,6 +594,11 @@ and the test or run that covers it.
        while both now run at 26, and ``--slots`` of
        ``tb/run_session.py`` is not described.
      - minor
-     - Not fixed in this review. The figures must be given for 26
-       instruments, and for 24 where that build is still named.
+     - Fixed at 37b772d, bcafd59 and 05f5c83. Specification Sections 1
+       and 3 give 52 instruments, 104 ladders and 15.3 Mbit, and eight
+       datagrams in at most 94.8 µs. "Unit Interfaces of the Depth-of-Book
+       Design", Section 2.5.1 gives ladders 16 to 25. "Top-Level Testbench
+       and Files" describes ``--slots`` in Section 6 and gives 26 slots for
+       coverage and the netlist test in Sections 9 and 10, the netlist test
+       at the slot count of its netlist.
      - not covered, arithmetic only
