@@ -181,12 +181,13 @@ holds window groups 0 and 1, bitmap banks 0 and 1 and window group 2 in
 that order. The lower row holds window group 6, bitmap bank 3, window groups
 3 and 4, bitmap bank 2 and window group 5. The bitmap banks sit mid-row so
 that the refill's search logic lies among the window lanes. Window group 6
-and bitmap bank 3 take the left end of the lower row, which keeps the sites
-at the right edge free for the SRAM controller beside its banks. Engine 3
-places bitmap bank 3 at the left end of its upper row instead, because
-decoder 1's store sits among the free sites of row 46. The two engines of a
-segment sit side by side, and the decoder's store sits between them, with
-its multipliers at the same columns in the DSP row above the store.
+and bitmap bank 3 take the four sites to the left of the engine's others in
+the lower row, which keeps the sites at the right edge free for the SRAM
+controller beside its banks. Engine 3 places bitmap bank 3 to the left of
+its others in the upper row instead, because decoder 1's store sits among
+the free sites of row 46. The two engines of a segment sit side by side,
+and the decoder's store sits between them, with its multipliers at the same
+columns in the DSP row above the store.
 
 The fixed sites are listed below. The EBR sites of a row lie at 52 columns
 from 4 to 120, and a range of columns takes every site inside it.
