@@ -593,6 +593,20 @@ command address taken from the ``cmd`` input instead of ``cmd_r``, and a
 A preload made only in COMPARE is caught by the testbench's stuck-engine
 check instead, because the command then waits in ISSUE with no read.
 
+8.5 Publisher Record FIFO
+-------------------------
+
+``publisher_tb`` reads the write and read pointers of the publish FIFO
+(``write_ptr`` and ``read_ptr`` of ``pub_fifo``) through hierarchical
+references in every ``book_clk`` cycle outside a book reset. Neither passes
+a synchronizer here, so their difference is the exact number of records
+that ``tx_clk`` still holds. A record word written while that number is 16
+fails the run, and so does a run in which the FIFO never has its last free
+slot written. With the default seed 5 the FIFO fills all 16 slots
+(``python3 tb/unit/run_units.py --only publisher`` at b092803). The faults
+that the check was seen to catch are given in "Unit Interfaces of the
+Depth-of-Book Design", Section 2.5.2.
+
 9 Line Coverage
 ===============
 
@@ -612,7 +626,10 @@ primitive branches of the ``ifdef`` blocks, generate branches that these
 parameters do not elaborate, packages and files that hold only continuous
 assignments and instances have no point and count neither way. A line is
 hit when a point that covers it counted at least once in any run. The
-Icarus unit testbench ``line_fifo_icarus`` is not counted.
+Icarus unit testbench ``line_fifo_icarus`` is not counted. The sessions and
+unit testbenches run at the default count of 26 slots, whatever ``SLOTS``
+is given to ``make coverage`` or ``make release``, because
+``flow/coverage.py`` passes no ``--slots``.
 
 The gate fails when any of the following holds:
 
@@ -638,7 +655,8 @@ against the reference model as in ``make sim``. The netlist run passes when
 it ends without an error and its ``pub``, ``badpub``, ``rsp`` and ``end``
 lines equal those of the RTL run, times included. The RTL run is built
 with the netlist's grade and slot count (``GRADE`` and ``SLOTS`` of
-``make netlist-sim``, passed as ``--grade`` and ``--slots``).
+``make netlist-sim``, passed as ``--grade`` and ``--slots``). ``make
+release`` runs the test on grade 8 at its own ``SLOTS``, 26 by default.
 
 The netlist model is compiled without optimization, because GCC did not
 finish the netlist's evaluation code at ``-Os`` within an hour. With
