@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Unit Interfaces of the Depth-of-Book Design
-==========================================
+===========================================
 
 1 Hierarchy
 ===========
