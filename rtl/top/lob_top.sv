@@ -117,6 +117,20 @@ module lob_top
       else          rst_book_copy[copy] <= 1'b0;
   end
 
+  // ==========================================================================
+  // Line status copies
+  // ==========================================================================
+  // The monitor's line status also feeds DOMAIN_UP toward the bridge, so its
+  // flip-flops can be placed far from the arbiters. Each arbiter takes its
+  // own registered copy, which delays the status by one book cycle, and
+  // flow/synth.tcl keeps the copies apart from every other register.
+  logic [3:0] line_up_copy;
+
+  for (genvar line = 0; line < 4; line++) begin : g_line_status
+    always_ff @(posedge book_clk)
+      line_up_copy[line] <= line_up[line];
+  end
+
   // PHY management is not used: the PHYs are strapped
   assign feed_mdc  = 1'b0;
   assign pub_mdc   = 1'b0;
@@ -264,7 +278,7 @@ module lob_top
       .line_stamp (line_stamp[2 * segment +: 2]),
       .line_ready (line_ready[2 * segment +: 2]),
       .line_full  (line_full[2 * segment +: 2]),
-      .line_up    (line_up[2 * segment +: 2]),
+      .line_up    (line_up_copy[2 * segment +: 2]),
       .out_valid  (arb_valid[segment]),
       .out_ready  (arb_ready[segment]),
       .out_msg    (arb_msg[segment]),
