@@ -59,6 +59,7 @@ module line_fifo
   logic         move;
   logic         issue;
   logic         take;
+  logic         taken;
 
   function automatic logic [9:0] binary_to_gray(input logic [9:0] value);
     return value ^ (value >> 1);
@@ -197,13 +198,39 @@ module line_fifo
     else if (move) rd_entry <= ram_q;
 
   // ==========================================================================
+  // Registered take
+  // ==========================================================================
+  // The take comes late from the arbiter's decision, so it drives only the
+  // read enables and the level select. The consumed count, the stamp carry
+  // and the age counters follow the take one cycle later. rd_stamp is then
+  // stale in the first valid cycle of the next head, and the level takes
+  // the pending take from taken. The arbiter never takes a head in that
+  // cycle, and the assertion below holds every user of the FIFO to it.
+  logic rd_first;
+
+  always_ff @(posedge book_clk or posedge rd_reset)
+    if (rd_reset) begin
+      taken    <= 1'b0;
+      rd_first <= 1'b0;
+    end else begin
+      taken    <= take;
+      rd_first <= move;
+    end
+
+`ifdef LOB_BEHAVIOURAL
+  always_ff @(posedge book_clk)
+    if (rd_first && take)
+      $error("line_fifo: head taken in its first valid cycle");
+`endif
+
+  // ==========================================================================
   // Fill level
   // ==========================================================================
   // Full is a skew limit well below the depth. Full datagrams bring 272
   // waiting entries at 72.3 us of skew between the two copies of a lost
-  // datagram, which covers the supported 60 us with 12.3 us to spare. The
-  // take comes late from the arbiter's decision, so both levels are formed
-  // ahead from registers and the take only selects one.
+  // datagram, which covers the supported 60 us with 12.3 us to spare. Both
+  // levels are formed ahead from registers. Two takes are never adjacent, so
+  // take or taken selects the level after one more entry.
   logic [9:0] consumed_ahead;
   logic [9:0] level_kept;
   logic [9:0] level_taken;
@@ -220,14 +247,14 @@ module line_fifo
       level          <= '0;
       full           <= 1'b0;
     end else begin
-      if (take) begin
+      if (taken) begin
         consumed       <= consumed_ahead;
         consumed_ahead <= consumed_ahead + 10'd1;
         consumed_gray  <= binary_to_gray(consumed_ahead);
       end
       write_in_book  <= gray_to_binary(write_sync);
-      level          <= take ? level_taken : level_kept;
-      full           <= take ? level_taken > FULL_LEVEL : level_kept > FULL_LEVEL;
+      level          <= take || taken ? level_taken : level_kept;
+      full           <= take || taken ? level_taken > FULL_LEVEL : level_kept > FULL_LEVEL;
     end
 
   // ==========================================================================
@@ -239,9 +266,11 @@ module line_fifo
   // below the previous one therefore means a carry. A flush always leaves a
   // header first. The stamp is formed from rd_entry and last_stamp alone,
   // because a compare behind the EBR output was the slowest path here.
+  // head_stamp keeps the taken head's stamp for the registered take.
   line_header_t                   head_header;
   line_message_t                  head_message;
   stamp_t                         last_stamp;
+  stamp_t                         head_stamp;
   logic [STAMP_W-STAMP_LOW_W-1:0] high_next;
   logic                           carry;
   stamp_t                         rebuilt_stamp;
@@ -253,9 +282,12 @@ module line_fifo
   assign rebuilt_stamp = head_header.header ? head_header.stamp
                        : {carry ? high_next : last_stamp[STAMP_W-1:STAMP_LOW_W], head_message.stamp};
 
+  always_ff @(posedge book_clk)
+    head_stamp <= rebuilt_stamp;
+
   always_ff @(posedge book_clk or posedge rd_reset)
-    if (rd_reset)  last_stamp <= '0;
-    else if (take) last_stamp <= rebuilt_stamp;
+    if (rd_reset)   last_stamp <= '0;
+    else if (taken) last_stamp <= head_stamp;
 
   // ==========================================================================
   // Aged entries
@@ -279,9 +311,9 @@ module line_fifo
       recent <= '0;
       older  <= '0;
     end else if (aged_tick) begin
-      recent <= take ? level_taken : level_kept;
-      older  <= take && recent != '0 ? recent - 10'd1 : recent;
-    end else if (take) begin
+      recent <= taken ? level_taken : level_kept;
+      older  <= taken && recent != '0 ? recent - 10'd1 : recent;
+    end else if (taken) begin
       if (recent != '0) recent <= recent - 10'd1;
       if (older != '0)  older  <= older - 10'd1;
     end

@@ -161,7 +161,8 @@ module line_fifo_stamp_tb;
       end
       taken++;
     end
-    rd_ready <= ($urandom % 100) < ready_percent;
+    // like the arbiter, a head is never taken in its first valid cycle
+    rd_ready <= rd_valid && !rd_ready && ($urandom % 100) < ready_percent;
   end
 
   task automatic drain(input string what);

@@ -281,9 +281,12 @@ module line_fifo_tb;
     rst_rd_seen <= rst_rd;
     wr_reset_edges_rd <= rst_wr ? wr_reset_edges_rd + 1 : 0;
     wr_reset_quiet    <= rst_wr ? 0 : (wr_reset_quiet > SYNC_EDGES ? wr_reset_quiet : wr_reset_quiet + 1);
-    if (force_read)
+    // like the arbiter, a head is never taken in its first valid cycle
+    if (!rd_valid || rd_ready)
+      rd_ready <= 1'b0;
+    else if (force_read)
       rd_ready <= 1'b1;
-    else if (read_limit == 0 || (read_limit == 1 && rd_valid && rd_ready))
+    else if (read_limit == 0)
       rd_ready <= 1'b0;
     else
       rd_ready <= read_enable && ($urandom % 100) < read_percent;
