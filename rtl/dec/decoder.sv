@@ -770,9 +770,17 @@ module decoder
   assign counted = advance && s5_valid && !s5_clear;
 
   // A reset or a write clears a counter. Kept as one condition each, so that
-  // it maps onto the flip-flops' own reset.
+  // it maps onto the flip-flops' own reset. The write's decode is registered
+  // first, because reg_addr arrives late from the bus crossing. Its clear
+  // lands one cycle after the strobe, long before the next access.
+  logic [3:0] counter_write;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      counter_write[i] <= reg_stb && reg_we && counter_addr && reg_addr[1:0] == 2'(i);
+
   for (genvar i = 0; i < 4; i++) begin : g_counter_clear
-    assign counter_clear[i] = rst || (reg_stb && reg_we && counter_addr && reg_addr[1:0] == 2'(i));
+    assign counter_clear[i] = rst || counter_write[i];
   end
 
   always_ff @(posedge clk) begin
