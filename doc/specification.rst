@@ -739,7 +739,13 @@ A gap marker carries the last missing sequence number and goes out before
 the first message after the hole. A line is down while its clock is lost,
 while its domain is in reset, or after ``LINE_TIMEOUT`` book cycles without
 a valid datagram, which is taken as its FIFO staying empty that long. It is
-up again as soon as its FIFO is not empty. ``LINE_TIMEOUT`` must exceed the
+up again as soon as its FIFO is not empty. The arbiter reads the clock and
+reset status of its lines from a register of its own, so it sees a line go
+down or up one book cycle after the clock monitor, and the line's timeout
+starts one cycle later. A lost clock is found only after 32 book cycles,
+and no entry reaches the FIFO's head until a whole frame has arrived after
+the line's release, so the added cycle changes no decision. The arbiter
+model takes a line's death as one step and is unchanged. ``LINE_TIMEOUT`` must exceed the
 largest skew plus one frame, or the backstop of 9.2 can fire on a lagging
 line. After
 power-up or a ``book_clk`` reset, E is taken from the first message that
