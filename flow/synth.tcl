@@ -36,8 +36,10 @@ yosys select -assert-count 20 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
 yosys setattr -set keep 1 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
 
 # The arbiters' line status copies are held apart the same way, four in all.
-yosys select -assert-count 4 lob_top/w:line_up_copy %ci1 lob_top/c:* %i
-yosys setattr -set keep 1 lob_top/w:line_up_copy %ci1 lob_top/c:* %i
+# Only flip-flops are counted, because read_slang gives an undriven bit a
+# driver cell of its own.
+yosys select -assert-count 4 lob_top/w:line_up_copy %ci1 {lob_top/t:$dff} %i
+yosys setattr -set keep 1 lob_top/w:line_up_copy %ci1 {lob_top/t:$dff} %i
 
 synth_ecp5 -nowidelut -top lob_top -json $out/lob_top.json
 tee -o $out/utilization.txt stat
