@@ -169,6 +169,19 @@ module ladder_engine
       bit_onehot   <= 64'd1 << cmd.tick[5:0];
     end
 
+  // The compares read their own copy of the tick, because cmd_r feeds the
+  // whole engine and is placed far from the cache row. The copy loads on
+  // cmd_ready, so synthesis cannot merge it with cmd_r, and it differs from
+  // cmd_r only in IDLE and END, where no compare runs.
+  logic [TICK_W-1:0] compare_tick;
+  logic              compare_set;
+
+  always_ff @(posedge clk)
+    if (cmd_ready) begin
+      compare_tick <= cmd.tick;
+      compare_set  <= cmd.op == OP_SET;
+    end
+
   // ==========================================================================
   // Ladder state
   // ==========================================================================
@@ -495,7 +508,7 @@ module ladder_engine
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      compare_hit[i] = valid_vec[i] && work[i].tick == cmd_r.tick;
+      compare_hit[i] = valid_vec[i] && work[i].tick == compare_tick;
     compare_sum_bit = row_ok && |(sum_row & group_onehot);
   end
 
@@ -511,11 +524,11 @@ module ladder_engine
     if (stage[S_COMPARE]) begin
       for (int i = 0; i < ENTRIES; i++) begin
         hit_vec[i]    <= compare_hit[i];
-        better_vec[i] <= valid_vec[i] && better(work[i].tick, cmd_r.tick);
+        better_vec[i] <= valid_vec[i] && better(work[i].tick, compare_tick);
       end
 
       sum_bit     <= compare_sum_bit;
-      lookup_miss <= compare_sum_bit && !(|compare_hit) && cmd_r.op != OP_SET;
+      lookup_miss <= compare_sum_bit && !(|compare_hit) && !compare_set;
       l_upper     <= {1'b0, l_base} + OFFSET + DRIFT;
       l_lower     <= {1'b0, l_base} + OFFSET - DRIFT;
       l_below_top  <= 13'(l_base) != BASE_MAX;
