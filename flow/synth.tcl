@@ -35,5 +35,14 @@ yosys proc
 yosys select -assert-count 20 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
 yosys setattr -set keep 1 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
 
-synth_ecp5 -nowidelut -top lob_top -json $out/lob_top.json
+synth_ecp5 -nowidelut -top lob_top
+
+# Each engine's compare copy of the command tick must stay apart from cmd_r,
+# or the cache compares are placed back beside cmd_r. A merged copy shows as
+# an alias of cmd_r, and the check comes before the netlist is written, so a
+# failing synthesis leaves no netlist behind.
+yosys select -assert-count 4 w:*.compare_tick
+yosys select -assert-none w:*.compare_tick %a w:*.cmd_r %i
+
+write_json $out/lob_top.json
 tee -o $out/utilization.txt stat
