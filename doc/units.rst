@@ -479,6 +479,71 @@ pipeline. A refill read can now take the message port while a command is
 in CALC or APPLY, because the command's own read is issued by then and its
 write waits in its own register. The command's cycle timing is unchanged.
 
+The tick compares of COMPARE read ``compare_tick`` and ``compare_set``, a
+copy of the command's tick and of whether it is a level refresh, in place
+of ``cmd_r``. ``cmd_r`` feeds the message port, the bitmap and window
+writes, the base arithmetic and the working copy, and it is placed in the
+middle of the engine. In the whole design on grade 7 it lay 50 columns
+from the compares, and engine 0's path from ``cmd_r`` through
+``compare_hit`` into ``lookup_miss`` was the longest ``book_clk`` path on
+every seed (Section 2.5.2). Every input of ``lookup_miss`` is a flip-flop
+loaded in the accept cycle or in READ. A compare one cycle earlier would
+have to take the cache row straight from its RAM, addressed by ``cmd_r``.
+
+The copy is loaded whenever ``cmd_ready`` is asserted, which happens only
+in IDLE and END, and it therefore equals ``cmd_r`` from READ to APPLY.
+Because its enable differs from that of ``cmd_r``, synthesis cannot merge
+the two. ``flow/synth.tcl`` stops before writing the netlist when the copy
+is missing from an engine or is an alias of ``cmd_r``. The command's cycle
+timing is unchanged.
+
+The copy was added at bbab2cc. The engine alone with 26 slots was run with
+``make ooc UNIT=ladder_engine FREQ=111 GRADE=7 SEEDS="1 2 3"`` and
+``make ooc UNIT=ladder_engine FREQ=125 SEEDS="1 2 3"`` on the sources of
+9e5f937 and bbab2cc, with the results below.
+
+.. list-table:: Engine out of context with 26 slots, before and after the compare copy
+   :header-rows: 1
+
+   * - Figure
+     - 9e5f937
+     - bbab2cc
+   * - LUT4 (logic)
+     - 6,386
+     - 6,409
+   * - CCU2C
+     - 405
+     - 410
+   * - TRELLIS_DPR16X4
+     - 349
+     - 349
+   * - TRELLIS_FF
+     - 3,786
+     - 3,799
+   * - DP16KD
+     - 34
+     - 34
+   * - TRELLIS_COMB after packing
+     - 9,500
+     - 9,533
+   * - Fmax on grade 7, seeds 1, 2 and 3 (MHz)
+     - 110.06, 118.05, 117.48
+     - 116.92, 107.54, 117.08
+   * - Fmax on grade 8, seeds 1, 2 and 3 (MHz)
+     - 128.52, 132.33, 129.12
+     - 133.69, 132.93, 139.90
+
+The compare path is not the longest path of any of these runs, because the
+engine alone is compact. The copy costs 13 flip-flops and 33
+TRELLIS_COMB. On grade 7 one seed of three stays below 111 MHz both
+before and after, seed 1 at 9e5f937 and seed 2 at bbab2cc, and both end in
+the window EBR output through the OR of the groups into ``rd_qty`` (9.09
+and 9.30 ns, 5.46 ns of it in the EBR and the LUTs). After the change the
+longest grade-7 paths of seeds 1 and 3 are the window's ``rd_tag`` into
+the enable of the refill's ``land_qty`` (8.55 ns) and the window output
+into ``rd_tag``, and every grade-8 seed ends in the window output into
+``rd_qty``.
+
 2.5.2 Publisher timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
