@@ -92,7 +92,7 @@ compare at the far left of the die and back to `lookup_miss` (11.28 ns,
 9.16 ns routing), the path of runs/010. Router1 took 55 to 69 % longer
 than on the same seeds with 24 instruments.
 
-The placement of seed 1 is runs/019-g7-s26-placement-seed1.png, with the
+The placement of seed 1 is runs/021-g7-s26-placement-seed1.png, with the
 legend of flow/placement_png.py.
 
 ## Grade 8, seed 1
