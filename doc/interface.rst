@@ -397,6 +397,13 @@ a line that lags beyond the supported skew keeps a hole open while traffic
 is too slow to fill the waiting line's FIFO. Such a message reads 32,767
 and is counted in bin 63.
 
+A command that waits after it has left the line FIFO is not held at the
+limit. Only an ``sram_clk`` reset can hold one that long, because an engine
+with a full write queue waits for the SRAM port. A reset held for more
+than 131,072 book cycles (1.40 ms on grade 8) can therefore make
+``LATENCY_MAX`` read low, and the monitor must be cleared after such a
+reset.
+
 3.5 Receive Line Registers
 --------------------------
 

@@ -1343,7 +1343,9 @@ message in ``sparse_three_ladders`` on grade 7 (a listed miss, in the
 release run of 13febd1), drains a FIFO of 512 entries in 26,112 cycles,
 also inside the range. Two cases have no bound in the design: a larger
 ``LINE_TIMEOUT``, and a line that lags beyond the supported skew while the
-waiting line's traffic is too slow to fill its FIFO.
+waiting line's traffic is too slow to fill its FIFO. A command that waits
+after the FIFO is not aged, so an ``sram_clk`` reset held for 131,072 book
+cycles or more can make ``LATENCY_MAX`` read low (design review row C11).
 
 A wait of any length must still read as the limit, so the stamp is two bits
 wider than the range and the line FIFO keeps every stamp from wrapping.
