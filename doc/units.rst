@@ -550,7 +550,7 @@ after 1,188 s of routing, with 81,558 arcs left and no error in its log,
 so it gave no routed timing. Its placement put engine 0's copy in columns
 46 to 49, between the decoder and the compares in columns 6 to 27, while
 the cells of ``cmd_r`` spanned columns 25 to 72. In engines 1 to 3 the
-copy lay within 12 columns of its compares.
+copy lay within 13 columns of its compares.
 
 2.5.2 Publisher timing
 ~~~~~~~~~~~~~~~~~~~~~~
