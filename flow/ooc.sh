@@ -11,7 +11,7 @@ shift 2
 build=${BUILD:-build}
 grade=${GRADE:-8}
 slots=${SLOTS:-26}
-out=$build/ooc/${unit}_s$slots
+out=$build/ooc/${unit}_g${grade}_s$slots
 mkdir -p $out
 
 sources=$(grep -v '^\s*#' rtl/files.f | grep '\.sv$' | tr '\n' ' ')
