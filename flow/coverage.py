@@ -64,7 +64,12 @@ def unit_data():
     data, skipped = {}, []
     for unit in run_units.read_units(run_units.UNITS):
         if unit.simulator != "verilator":
-            skipped.append(unit.name)
+            skipped.append((unit.name, "Icarus testbench"))
+            continue
+        # a listed miss stops on its known failure, before Verilator writes
+        # its coverage file
+        if unit.miss:
+            skipped.append((unit.name, "listed miss"))
             continue
         data[f"unit {unit.name}"] = (unit, UNIT_BUILD / unit.name / "coverage.dat")
     return data, skipped
@@ -197,8 +202,8 @@ def main():
                       f"(build/coverage/units.log)")
                 if failures:
                     problems.append(f"{failures} unit testbenches failed")
-        for name in skipped:
-            print(f"unit {name}: Icarus testbench, not counted")
+        for name, reason in skipped:
+            print(f"unit {name}: {reason}, not counted")
 
         missing = [name for name, dat in expected.items() if not dat.is_file()]
         for name in missing:
