@@ -637,10 +637,11 @@ and the test or run that covers it.
        Depth-of-Book Design", Section 2.5.1 is reported from the wrong
        configuration.
      - major
-     - Not fixed in this review. ``make ooc`` must hand ``SLOTS`` to
-       ``read_slang`` as ``make synth`` does, and the figures of Section
-       2.5.1 must be made again at 26 ladders.
-     - not covered by ``make ooc``. The same commands run by hand with
+     - Fixed in 83b12b7. ``flow/ooc.sh`` hands the build's ``SLOTS`` to
+       ``read_slang`` for a unit that has the parameter, and Section 2.5.1
+       gives the engine's figures at 26 ladders (bbab2cc).
+     - ``make ooc UNIT=ladder_engine FREQ=125`` at bbab2cc, 26 ladders:
+       133.69, 132.93 and 139.90 MHz. The same commands run by hand with
        ``-G SLOTS=26`` on 87d9200 (grade 8, 125 MHz) give 34 EBRs and
        6,126 LUT4, routed at 125.88, 126.50 and 137.48 MHz on seeds 1 to
        3, where 24 ladders give 136.43, 137.99 and 132.12 MHz.
