@@ -397,7 +397,10 @@ book clock is 83.33 MHz, from the
 same 750 MHz VCO as grade 8, whose divider of 6 gives ``sram_clk``. It
 gives 21.3 cycles for each message inside a datagram. Routed at 83.33 MHz,
 the grade-7 design met every clock on the same four seeds with the same
-delays (runs/018-release-13febd1.md).
+delays (runs/018-release-13febd1.md). With 26 instruments its book clock
+reached 82.12 to 91.97 MHz on four seeds at b9c285b, and seed 3 missed
+83.33 MHz on a record store's output across the device
+(runs/023-release-b9c285b.md).
 
 5 Data Formats
 ==============
