@@ -137,7 +137,7 @@ names the run of each figure.
 | Refused bridge writes | a write that finds the decoder's shadow queue full is not performed and completes with status 4; decoder and bridge unit cases, a planted status 0 fails | `make units` at 9fc9a5f |
 | SRAM parity errors at the top level | `sram_parity_errors`: a message read, a refill read and a window fill each meet a parity error, `PARITY_ERRORS` reads 3, the sides go stale and each refresh repairs its side | `.ci/run` at b9c285b |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
-| Line coverage | 98.3 % of the RTL's lines (3,271 of 3,327) at 26 instruments, gate at 90 % (the gate failed only on the two listed-miss unit testbenches, since left out by name) | release run at b9c285b |
+| Line coverage | 98.3 % of the RTL's lines (3,271 of 3,327) at 26 instruments, gate at 90 %; the release run failed the gate only because the two listed-miss unit testbenches wrote no coverage file, and with them left out by name the gate passes | release run at b9c285b, `make coverage` at dae14cc |
 | Netlist smoke test | the grade-8 netlist at 26 instruments passes `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at b9c285b |
 | Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points) | `make equiv` in the release run at b9c285b |
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
