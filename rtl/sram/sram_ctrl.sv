@@ -299,6 +299,7 @@ module sram_ctrl
   logic                    check_bad;
   logic [3:0]              check_bytes;
   logic                    read_parity_bad;
+  logic [3:0]              count_event;
 
   // ==========================================================================
   // Per-engine queues
@@ -795,6 +796,15 @@ module sram_ctrl
 
   assign read_parity_bad = check_bad && check_bytes != 4'b0000;
 
+  // Register the events beside their sources because u_regs can be placed far
+  // from the pipeline. A count then lags its event by one more cycle.
+  always_ff @(posedge sram_clk or posedge sram_reset)
+    if (sram_reset) count_event <= '0;
+    else            count_event <= {read_parity_bad,
+                                    stage_1.valid && stage_1.fill,
+                                    stage_1.valid && stage_1.write,
+                                    stage_1.valid && !stage_1.write && !stage_1.fill};
+
   sram_regs u_regs (
     .sram_clk     (sram_clk),
     .sram_down    (sram_down),
@@ -803,10 +813,10 @@ module sram_ctrl
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
     .reg_rdata    (reg_rdata),
-    .read_event   (stage_1.valid && !stage_1.write && !stage_1.fill),
-    .write_event  (stage_1.valid && stage_1.write),
-    .fill_event   (stage_1.valid && stage_1.fill),
-    .parity_event (read_parity_bad)
+    .read_event   (count_event[0]),
+    .write_event  (count_event[1]),
+    .fill_event   (count_event[2]),
+    .parity_event (count_event[3])
   );
 
 endmodule
