@@ -238,7 +238,7 @@ module pub_reader #(
         end
         S_LOAD: begin
           step <= step + 4'd1;
-          if (step == 4'd5) begin
+          if (step == 4'd6) begin
             state <= S_LEVELS;
             step  <= '0;
           end
@@ -285,11 +285,14 @@ module pub_reader #(
   // Store reads
   // --------------------------------------------------------------------------
   // Words 0 to 3 are read in four consecutive cycles from the sample cycle.
-  // The OR of the four store outputs is registered before side_bits, because
-  // the EBR output delay and a route from each store leave no time for a
-  // second route. Word 3 therefore lands in the second S_LOAD cycle.
+  // Each store registers its EBR output, and the OR of the four store
+  // outputs is registered again before side_bits, so a word reaches
+  // side_bits three cycles after its address. Word 3 therefore lands in the
+  // third S_LOAD cycle.
   logic         capture;
   logic [1:0]   capture_word;
+  logic         fetch_valid;
+  logic [1:0]   fetch_word;
   logic         merged_valid;
   logic [1:0]   merged_word;
   logic [143:0] merged;
@@ -305,8 +308,10 @@ module pub_reader #(
   always_ff @(posedge clk) begin
     capture      <= sample || state == S_READ;
     capture_word <= read_addr[1:0];
-    merged_valid <= capture;
-    merged_word  <= capture_word;
+    fetch_valid  <= capture;
+    fetch_word   <= capture_word;
+    merged_valid <= fetch_valid;
+    merged_word  <= fetch_word;
     merged       <= read_data[0] | read_data[1] | read_data[2] | read_data[3];
   end
 

@@ -86,12 +86,17 @@ module pub_record_store #(
       store[write_addr] <= write_data;
   end
 
-  // A deselected store reads zero, so the reader ORs the four ports.
+  // A deselected store reads zero, so the reader ORs the four ports. The
+  // EBR output is registered once more beside the EBR, because its clock to
+  // output delay leaves no time for the route to the reader.
+  logic [143:0] store_word;
+
   always_ff @(posedge clk) begin
     if (!read_select)
-      read_data <= '0;
+      store_word <= '0;
     else
-      read_data <= store[read_addr];
+      store_word <= store[read_addr];
+    read_data <= store_word;
   end
 
   // --------------------------------------------------------------------------

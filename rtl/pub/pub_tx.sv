@@ -70,6 +70,30 @@ module pub_tx (
   assign reg_write = reg_stb && reg_we;
   assign reg_read  = reg_stb && !reg_we;
 
+  // Address decode
+  logic [8:0] address_hit;
+
+  assign address_hit = {reg_addr == A_RECORDS_SENT, reg_addr == A_FRAMES_SENT,
+                        reg_addr == A_PORTS,        reg_addr == A_DST_IP,
+                        reg_addr == A_SRC_IP,       reg_addr == A_DST_MAC_HI,
+                        reg_addr == A_DST_MAC_LO,   reg_addr == A_SRC_MAC_HI,
+                        reg_addr == A_SRC_MAC_LO};
+
+  // The address compare and strobe are registered before the registers take
+  // the write, because the held bus address reached the register enables
+  // through six LUT levels. A write therefore lands one cycle later, still
+  // before a read strobed in the next cycle takes its value.
+  logic [8:0]  write_select;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_select <= '0;
+    else
+      write_select <= {9{reg_write}} & address_hit;
+    write_data <= reg_wdata;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       src_mac <= '0;
@@ -77,27 +101,24 @@ module pub_tx (
       src_ip  <= '0;
       dst_ip  <= '0;
       ports   <= PORTS_RESET;
-    end else if (reg_write) begin
-      case (reg_addr)
-        A_SRC_MAC_LO: src_mac[31:0]  <= reg_wdata;
-        A_SRC_MAC_HI: src_mac[47:32] <= reg_wdata[15:0];
-        A_DST_MAC_LO: dst_mac[31:0]  <= reg_wdata;
-        A_DST_MAC_HI: dst_mac[47:32] <= reg_wdata[15:0];
-        A_SRC_IP:     src_ip         <= reg_wdata;
-        A_DST_IP:     dst_ip         <= reg_wdata;
-        A_PORTS:      ports          <= reg_wdata;
-        default: ;
-      endcase
+    end else begin
+      if (write_select[0]) src_mac[31:0]  <= write_data;
+      if (write_select[1]) src_mac[47:32] <= write_data[15:0];
+      if (write_select[2]) dst_mac[31:0]  <= write_data;
+      if (write_select[3]) dst_mac[47:32] <= write_data[15:0];
+      if (write_select[4]) src_ip         <= write_data;
+      if (write_select[5]) dst_ip         <= write_data;
+      if (write_select[6]) ports          <= write_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || (reg_write && reg_addr == A_FRAMES_SENT))
+    if (rst || write_select[7])
       frames_sent <= '0;
     else if (frame_done)
       frames_sent <= frames_sent + 1'b1;
 
-    if (rst || (reg_write && reg_addr == A_RECORDS_SENT))
+    if (rst || write_select[8])
       records_sent <= '0;
     else if (frame_done)
       records_sent <= records_sent + 32'(record_total);
@@ -109,17 +130,8 @@ module pub_tx (
   // address nor the read multiplexer holds the other.
   logic [8:0] read_select;
 
-  always_ff @(posedge clk) begin
-    read_select[0] <= reg_read && reg_addr == A_SRC_MAC_LO;
-    read_select[1] <= reg_read && reg_addr == A_SRC_MAC_HI;
-    read_select[2] <= reg_read && reg_addr == A_DST_MAC_LO;
-    read_select[3] <= reg_read && reg_addr == A_DST_MAC_HI;
-    read_select[4] <= reg_read && reg_addr == A_SRC_IP;
-    read_select[5] <= reg_read && reg_addr == A_DST_IP;
-    read_select[6] <= reg_read && reg_addr == A_PORTS;
-    read_select[7] <= reg_read && reg_addr == A_FRAMES_SENT;
-    read_select[8] <= reg_read && reg_addr == A_RECORDS_SENT;
-  end
+  always_ff @(posedge clk)
+    read_select <= {9{reg_read}} & address_hit;
 
   always_ff @(posedge clk)
     reg_rdata <= ({32{read_select[0]}} & src_mac[31:0])           |
@@ -148,10 +160,11 @@ module pub_tx (
   logic [7:0]  record_byte;
   logic [2:0]  records_left;
   logic [2:0]  word_byte;
-  logic        word_load;
+  logic        load_next;
   logic        in_head;
   logic        in_record;
   logic [63:0] word_shift;
+  logic [63:0] rotated_shift;
   logic [63:0] record_word;
   logic [63:0] publish_seq;
 
@@ -183,7 +196,6 @@ module pub_tx (
       record_byte  <= '0;
       records_left <= '0;
       word_byte    <= '0;
-      word_load    <= 1'b1;
       in_head      <= 1'b0;
       in_record    <= 1'b0;
       read_word    <= '0;
@@ -203,14 +215,12 @@ module pub_tx (
             state       <= T_RECORD;
             record_byte <= '0;
             word_byte   <= '0;
-            word_load   <= 1'b0;
             in_head     <= 1'b0;
             in_record   <= 1'b1;
           end
         end
         T_RECORD: begin
           word_byte   <= word_byte + 1'b1;
-          word_load   <= word_byte == 3'd6;
           record_byte <= record_byte + 1'b1;
           if (word_byte == '0)
             read_word <= (read_word == 5'(RECORD_WORDS - 1)) ? 5'd0 : read_word + 1'b1;
@@ -220,7 +230,6 @@ module pub_tx (
             if (records_left == 3'd1) begin
               state     <= T_FCS;
               position  <= '0;
-              word_load <= 1'b1;
               in_record <= 1'b0;
             end
           end
@@ -264,11 +273,37 @@ module pub_tx (
   // The RAM word is registered once more. It is valid two cycles after its
   // address moves and five before it is loaded. The shift register takes
   // the whole word in the cycle before the word's first byte, so mac_byte
-  // reads only its top byte. The load flag is kept beside word_byte and is
-  // also set outside the records, because its select reaches 64 flip-flops.
-  always_ff @(posedge clk) begin
+  // reads only its top byte. The load is also set outside the records.
+  always_comb begin
+    if (hold)
+      load_next = 1'b1;
+    else if (state == T_HEAD)
+      load_next = position != 7'(HEADER_BYTES - 1);
+    else if (state == T_RECORD)
+      load_next = word_byte == 3'd6 ||
+                  (record_byte == 8'(RECORD_BYTES - 1) && records_left == 3'd1);
+    else
+      load_next = 1'b1;
+  end
+
+  always_ff @(posedge clk)
     record_word <= read_data;
-    word_shift  <= word_load ? record_word : {word_shift[55:0], 8'd0};
+
+  // Each quarter of word_shift has its own copy of the load, so no single
+  // flip-flop far from the shift register selects all 64 bits. Every copy
+  // needs keep, because synthesis merges equal registers otherwise. The
+  // shift rotates instead of filling with zero to keep the load off the
+  // flip-flop resets. The rotated bytes never reach the top before the next
+  // load.
+  assign rotated_shift = {word_shift[55:0], word_shift[63:56]};
+
+  for (genvar q = 0; q < 4; q++) begin : g_shift
+    (* keep *) logic word_load;
+
+    always_ff @(posedge clk) begin
+      word_load              <= load_next;
+      word_shift[q*16 +: 16] <= word_load ? record_word[q*16 +: 16] : rotated_shift[q*16 +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
