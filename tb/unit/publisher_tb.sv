@@ -1114,6 +1114,14 @@ module publisher_tb #(
     wait_quiet(case_name);
     check_converged(case_name);
     check_counters("after traffic");
+
+    // Clear each counter alone
+    reg_write(FRAMES_SENT, 32'h0);
+    frames_counted = 0;
+    check_counters("after clearing FRAMES_SENT");
+    reg_write(RECORDS_SENT, 32'h0);
+    records_counted = 0;
+    check_counters("after clearing RECORDS_SENT");
     end_case();
   endtask
 
