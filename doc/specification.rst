@@ -1104,16 +1104,27 @@ commit made during the wait is carried by the record. The publisher's
 ordering rules in "Depth-of-Book Appliance Interface Specification",
 Section 7.7, hold unchanged.
 
-The reader registers the OR of the four record-store outputs before it
-stores a side, so a side is read in 16 ``book_clk`` cycles and a record in
-at least 46. On the ``tx_clk`` side the synchronized write pointer is
-decoded in a register before the record count is formed, so the packetizer
-sees a record on the fourth ``tx_clk`` edge after its commit. These two
-registers delay a record by two ``book_clk`` cycles and one ``tx_clk``
-cycle, about 32 ns on grade 7. A full datagram of seven records takes
-11,856 ns on the wire (Section 3), which is 988 ``book_clk`` cycles on
-grade 7, so the reader keeps ahead of the port. None of this enters the
-latency of Section 12, which ends at the commit.
+Each record store registers its EBR output in flip-flops beside the EBR,
+and the reader registers the OR of the four store outputs before it stores
+a side, so a side is read in 17 ``book_clk`` cycles and a record in at
+least 48 (since 0e9ea7e). The store register delays only the data. The
+reader samples a side and tests the commits around it in the same cycles
+as before, and the dirty flag is still cleared at the take, so the
+ordering rules cited above are unchanged. On the ``tx_clk`` side the
+synchronized write pointer is decoded in a register before the record
+count is formed, so the packetizer sees a record on the fourth ``tx_clk``
+edge after its commit. These three registers delay a record by four
+``book_clk`` cycles and one ``tx_clk`` cycle, about 56 ns on grade 7. A
+full datagram of seven records takes 11,856 ns on the wire (Section 3),
+which is 988 ``book_clk`` cycles on grade 7, so the reader keeps ahead of
+the port. None of this enters the latency of Section 12, which ends at the
+commit.
+
+The publish registers take a write one ``tx_clk`` cycle later than before
+0e9ea7e, because the address compare and strobe are registered first. A
+read strobed in the next cycle still returns the written value, and a
+frame still carries the values held at its start. The routed effect of
+both changes has not been measured.
 
 After a ``book_clk`` or ``sram_clk`` reset, an empty record is written for
 every side and every dirty flag is set before the reader restarts, so every

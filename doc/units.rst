@@ -568,8 +568,8 @@ register takes a whole record word in the cycle before the word's first
 byte. The publish FIFO's space test is the register ``write_room``, the
 synchronized write pointer is decoded into ``write_level`` before the
 counts, and ``read_ready`` is kept beside ``read_count`` to start a frame.
-The reader registers the OR of the four record-store outputs in
-``merged``. The LUT levels of the paths that closed grade 7 with the least
+Each record store registers its EBR output beside the EBR, and the reader
+registers the OR of the four store outputs in ``merged``. The LUT levels of the paths that closed grade 7 with the least
 margin, counted on the synthesized netlist with a carry cell as one level,
 are listed below.
 
@@ -736,6 +736,46 @@ below beside those of the release.
 On both seeds the longest ``book_clk`` path is engine 0's ``applied`` into
 ``cmd_ready``, as on seed 1 of the release, and the longest ``tx_clk``
 path is the packetizer's ``position`` into ``header_word``.
+
+The routed release of b9c285b on grade 7 with 26 instruments missed
+``tx_clk`` or ``book_clk`` on three publisher paths, which were changed at
+0e9ea7e as listed below. The paths are those that nextpnr lists as
+critical for each clock in the logs of seeds 1 to 3, summarized with
+``python3 flow/report.py pnr``. None of the changes was placed and routed, so their
+routed effect has not been measured.
+
+.. list-table:: Publisher misses of the b9c285b release on grade 7
+   :header-rows: 1
+
+   * - Clock, seed, Fmax
+     - Path in the release
+     - Change at 0e9ea7e
+   * - ``tx_clk``, 1, 117.83 MHz
+     - ``word_load`` at (42,21) into the synchronous reset of
+       ``word_shift`` at (115,84), 6.67 ns of routing
+     - four copies of the load, one for each 16-bit quarter of
+       ``word_shift``, and a rotating shift, so the load is a select and not
+       a reset
+   * - ``tx_clk``, 2, 121.67 MHz
+     - the bridge's held ``reg_addr`` through six LUT levels of the decode
+       into the enable of ``dst_mac``, 8.22 ns
+     - the address compare and strobe registered in ``write_select``, with
+       the data in ``write_data``
+   * - ``book_clk``, 3, 82.12 MHz
+     - a record store's EBR output (5.05 ns clock to output) at (120,22)
+       into ``merged`` at (48,69), 6.80 ns of routing
+     - ``read_data`` registered in each store beside its EBR, and one more
+       ``S_LOAD`` cycle in the reader
+
+Every copy of the load carries ``keep``, because synthesis merges equal
+registers and a keep on only one copy would leave the others merged into
+it. The bytes rotated into the low end of ``word_shift`` never reach the
+top byte before the next load, so ``mac_byte`` is unchanged. A register
+write now lands in the second ``tx_clk`` cycle after its strobe. The read
+data of a strobe in the following cycle is formed one cycle after that, so
+it still returns the written value. The reader reads a side in 17 cycles
+instead of 16, and its sample cycle and commit test are unchanged
+("Depth-of-Book Appliance Specification", Section 11).
 
 The publisher testbench reads both FIFO pointers through hierarchical
 references and fails when a record word is written to a slot that
