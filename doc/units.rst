@@ -777,6 +777,17 @@ it still returns the written value. The reader reads a side in 17 cycles
 instead of 16, and its sample cycle and commit test are unchanged
 ("Depth-of-Book Appliance Specification", Section 11).
 
+``make lint``, ``python3 tb/unit/run_units.py --only publisher`` and the 44
+short sessions of ``python3 tb/run_session.py`` pass at 0e9ea7e. Since
+4942baf the random traffic case also clears ``FRAMES_SENT`` and
+``RECORDS_SENT`` one at a time after traffic, because the register case
+clears them only while both are zero. Four faults planted by hand in
+copies of 0e9ea7e were caught by the publisher testbench: the reader
+leaving ``S_LOAD`` a cycle early, a two-byte rotation of ``word_shift``,
+``dst_mac[31:0]`` written on the ``DST_MAC_HI`` select, and ``FRAMES_SENT``
+cleared by a ``RECORDS_SENT`` write. The last one was caught only with the
+new check.
+
 The publisher testbench reads both FIFO pointers through hierarchical
 references and fails when a record word is written to a slot that
 ``tx_clk`` still holds, and when no record is ever written to the last
