@@ -161,6 +161,7 @@ module pub_tx (
   logic [2:0]  records_left;
   logic [2:0]  word_byte;
   logic        load_next;
+  logic        word_load;
   logic        in_head;
   logic        in_record;
   logic [63:0] word_shift;
@@ -289,21 +290,14 @@ module pub_tx (
   always_ff @(posedge clk)
     record_word <= read_data;
 
-  // Each quarter of word_shift has its own copy of the load, so no single
-  // flip-flop far from the shift register selects all 64 bits. Every copy
-  // needs keep, because synthesis merges equal registers otherwise. The
-  // shift rotates instead of filling with zero to keep the load off the
-  // flip-flop resets. The rotated bytes never reach the top before the next
-  // load.
+  // The shift rotates instead of filling with zero, which keeps the load off
+  // the flip-flop resets. The rotated bytes never reach the top byte before
+  // the next load.
   assign rotated_shift = {word_shift[55:0], word_shift[63:56]};
 
-  for (genvar q = 0; q < 4; q++) begin : g_shift
-    (* keep *) logic word_load;
-
-    always_ff @(posedge clk) begin
-      word_load              <= load_next;
-      word_shift[q*16 +: 16] <= word_load ? record_word[q*16 +: 16] : rotated_shift[q*16 +: 16];
-    end
+  always_ff @(posedge clk) begin
+    word_load  <= load_next;
+    word_shift <= word_load ? record_word : rotated_shift;
   end
 
   always_ff @(posedge clk) begin
