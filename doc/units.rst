@@ -739,23 +739,22 @@ path is the packetizer's ``position`` into ``header_word``.
 
 The routed release of b9c285b on grade 7 with 26 instruments missed
 ``tx_clk`` or ``book_clk`` on three publisher paths, which were changed at
-0e9ea7e as listed below. The paths are those that nextpnr lists as
+0e9ea7e and bfacad7 as listed below. The paths are those that nextpnr lists as
 critical for each clock in the logs of seeds 1 to 3, summarized with
-``python3 flow/report.py pnr``. None of the changes was placed and routed, so their
-routed effect has not been measured.
+``python3 flow/report.py pnr``. None of the changes was placed and routed,
+so their routed effect has not been measured.
 
 .. list-table:: Publisher misses of the b9c285b release on grade 7
    :header-rows: 1
 
    * - Clock, seed, Fmax
      - Path in the release
-     - Change at 0e9ea7e
+     - Change
    * - ``tx_clk``, 1, 117.83 MHz
      - ``word_load`` at (42,21) into the synchronous reset of
        ``word_shift`` at (115,84), 6.67 ns of routing
-     - four copies of the load, one for each 16-bit quarter of
-       ``word_shift``, and a rotating shift, so the load is a select and not
-       a reset
+     - a rotating shift, so the load is a select and not a reset, with the
+       load decided a cycle ahead in ``load_next``
    * - ``tx_clk``, 2, 121.67 MHz
      - the bridge's held ``reg_addr`` through six LUT levels of the decode
        into the enable of ``dst_mac``, 8.22 ns
@@ -767,10 +766,14 @@ routed effect has not been measured.
      - ``read_data`` registered in each store beside its EBR, and one more
        ``S_LOAD`` cycle in the reader
 
-Every copy of the load carries ``keep``, because synthesis merges equal
-registers and a keep on only one copy would leave the others merged into
-it. The bytes rotated into the low end of ``word_shift`` never reach the
-top byte before the next load, so ``mac_byte`` is unchanged. A register
+At 0e9ea7e ``word_shift`` also had four copies of the load, one for each
+16-bit quarter and each with ``keep`` on its net. ``make synth GRADE=7`` at
+0e9ea7e gave the four nets one bit and one flip-flop, because a keep on a
+net does not stop opt_merge from merging the equal registers that drive it.
+The copies were therefore removed. Copies that stay apart need a keep on
+each flip-flop cell, set in the synthesis script as for the book reset
+copies. The bytes rotated into the low end of ``word_shift`` never reach
+the top byte before the next load, so ``mac_byte`` is unchanged. A register
 write now lands in the second ``tx_clk`` cycle after its strobe. The read
 data of a strobe in the following cycle is formed one cycle after that, so
 it still returns the written value. The reader reads a side in 17 cycles
@@ -778,10 +781,10 @@ instead of 16, and its sample cycle and commit test are unchanged
 ("Depth-of-Book Appliance Specification", Section 11).
 
 ``make lint``, ``python3 tb/unit/run_units.py --only publisher`` and the 44
-short sessions of ``python3 tb/run_session.py`` pass at 0e9ea7e. Since
-4942baf the random traffic case also clears ``FRAMES_SENT`` and
-``RECORDS_SENT`` one at a time after traffic, because the register case
-clears them only while both are zero. Four faults planted by hand in
+short sessions of ``python3 tb/run_session.py`` pass at 0e9ea7e and again
+at bfacad7. Since 4942baf the random traffic case also clears ``FRAMES_SENT``
+and ``RECORDS_SENT`` one at a time after traffic, because the register
+case clears them only while both are zero. Four faults planted by hand in
 copies of 0e9ea7e were caught by the publisher testbench: the reader
 leaving ``S_LOAD`` a cycle early, a two-byte rotation of ``word_shift``,
 ``dst_mac[31:0]`` written on the ``DST_MAC_HI`` select, and ``FRAMES_SENT``
