@@ -159,18 +159,40 @@ names the run of each figure.
 | Grade 7 closed at 26 instruments | seed 4 met; seed 1 misses sram_clk (119.27 MHz) and tx_clk (117.83 MHz), seed 2 tx_clk (121.67 MHz), seed 3 book_clk (82.12 MHz) (runs/023; known issue 1) |
 | Grade 7 margins of 5 % on the committed seed | book_clk keeps 9.7 % on seed 1, but sram_clk and tx_clk miss (known issue 1) |
 | Release 1.1 | not marked, because grade 7 is not closed |
+| Timing fixes after the release run | the record stores' registered outputs, the packetizer's registered decode and load select (0e9ea7e, bfacad7) and the SRAM counter events (6eeded6) pass every simulation but were not placed and routed |
 | Backlog of removals after a hole (design review row C7) | up to 55 cycles between queued commands in `ladder_engine_backlog` (known issue 5) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
 ## Known issues
 
-1. **Grade 7 margins.** @@MARGINS@@ Another seed or a small change
-   elsewhere can move a clock below its target. Out of context at 26
-   ladders, the engine reaches 116.92, 107.54 and 117.08 MHz on grade 7
-   against 111 MHz (`make ooc` at bbab2cc), and at 24 instruments the
-   arbiter alone reaches 111.72 MHz on one of two seeds at 111 MHz, on its
-   decision into the `remaining` enable (wt-timing figures in
-   runs/020-g7-book-line-status.md). Only a change of the arbiter's cycle
+1. **Grade 7 is not closed at 26 instruments.** In the release run of
+   b9c285b (runs/023) grade 7 met every clock on seed 4 only. Seed 1 missed
+   sram_clk (119.27 MHz, the SRAM capture through the read word into engine
+   0's response RAM, 7.68 ns of routing) and tx_clk (117.83 MHz, the
+   packetizer's load into its shift register's reset, 6.67 ns of routing),
+   seed 2 missed tx_clk (121.67 MHz, the register bus through the
+   packetizer's read decode) and seed 3 book_clk (82.12 MHz, a record
+   store's EBR output across the device into the reader). book_clk keeps
+   9.7 % on seed 1, so the 5 % target is met there for book_clk only. Each
+   earlier attempt removed its own path and a new one took its place: the
+   publisher's rewrite (5d17a15, runs/022), the arbiters' line-status copies
+   with the line FIFO's stamp state after the take and the registered
+   counter clear (8732c24, 3a4511a, 3e2b395, runs/020), the engine's compare
+   copy of the command tick (bbab2cc) and the SRAM arbiter's registered
+   direction (884b980). After the release run, 0e9ea7e and bfacad7 register
+   each record store's output beside its EBR, register the packetizer's
+   register-bus decode and turn the shift register's load into a select, and
+   6eeded6 registers the SRAM counter events beside their source; none of
+   them has been placed and routed. The SRAM capture path of seed 1 stays,
+   because a register there costs an `sram_clk` cycle that the contention
+   room of the SRAM timing document, Section 10, does not have. The four
+   kept copies of the packetizer's load were merged by synthesis and
+   removed, so one flip-flop still drives the 64 selects. Another seed or a
+   small change elsewhere can move a clock below its target. Out of
+   context at 26 ladders the engine reaches 116.92, 107.54 and 117.08 MHz
+   on grade 7 against 111 MHz (`make ooc` at bbab2cc), and the arbiter
+   alone 123.79 and 111.72 MHz on its decision into the `remaining` enable
+   (runs/020-g7-book-line-status.md). Only a change of the arbiter's cycle
    rules would lighten its own take.
 2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
    registers each access once between the grant and the pin registers,
