@@ -420,9 +420,10 @@ names the run of each figure.
     MULT18X18D, IDDRX1F, ODDRX1F and EHXPLLL use the project's models in
     tb/models/ecp5_cells.sv. Line coverage and the netlist test run in
     `make release`, not in CI, and coverage always runs at 26 slots.
-31. **Publish delay.** The publisher's timing rewrite of 5d17a15 takes a
-    record to the wire about 32 ns later on grade 7, outside the latency
-    budget, and which records share a datagram can differ from before.
+31. **Publish delay.** The publisher's timing rewrites of 5d17a15 and
+    0e9ea7e take a record to the wire about 56 ns later on grade 7, outside
+    the latency budget, and which records share a datagram can differ from
+    before.
 32. **CI time.** `.ci/run` in a clean clone took 16 min 36 s at b9c285b with
     the eight place-and-route runs of the release beside it, and 15 min 36 s
     at d90a769 on an otherwise idle machine. The planted faults take about
