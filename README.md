@@ -144,7 +144,7 @@ names the run of each figure.
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 164 pass, with hand-worked cases | `.ci/run` at b9c285b |
 | Unit testbenches | 16 pass and 2 are listed misses (`ladder_engine_backlog`, `latency_monitor_hold`) | `.ci/run` at b9c285b |
-| CI | `.ci/run` in a clean clone passed in 16 min 36 s with the release run beside it | `.ci/run` at b9c285b |
+| CI | `.ci/run` in a clean clone passed in 14 min 20 s on an otherwise idle machine, and in 16 min 36 s at b9c285b with the release run beside it | `.ci/run` at 16ec9ea |
 | Planted faults | 16 of 16 live faults caught at 26 instruments, rows 9 and 16 among them, 1 listed as equivalent | `.ci/run` at b9c285b |
 | Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on all eight runs (least slack 4.40 ns on grade 8 and 3.83 ns on grade 7), and both SRAM crossings together within one book period (at most 4.53 and 5.54 ns) | release run at b9c285b |
 | I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on all eight runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at b9c285b |
@@ -424,7 +424,7 @@ names the run of each figure.
     0e9ea7e take a record to the wire about 56 ns later on grade 7, outside
     the latency budget, and which records share a datagram can differ from
     before.
-32. **CI time.** `.ci/run` in a clean clone took 16 min 36 s at b9c285b with
-    the eight place-and-route runs of the release beside it, and 15 min 36 s
-    at d90a769 on an otherwise idle machine. The planted faults take about
-    5 minutes and the sessions about 4.
+32. **CI time.** `.ci/run` in a clean clone took 14 min 20 s at 16ec9ea on
+    an otherwise idle machine and 16 min 36 s at b9c285b with the eight
+    place-and-route runs of the release beside it. The planted faults take
+    about 5 minutes and the sessions about 4.
