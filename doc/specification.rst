@@ -216,19 +216,31 @@ from 4 to 120, and a range of columns takes every site inside it.
    * - Decoder 1 (``g_dec[1]``)
      - row 46, column 80
      - row 34, columns 78, 79, 82 and 83
+   * - Publish FIFO (``u_pub.u_fifo``)
+     - row 22, columns 33 and 35
+     -
 
 In the 24-instrument build an engine has no window group 6 and no bitmap
 bank 3. Its 30 EBRs take 16 sites of the upper row and 14 of the lower row,
 from column 42 for engines 0 and 2 and from column 84 for engines 1 and 3,
 and the sites of window group 6 and bitmap bank 3 stay free.
 
+The publish FIFO is read in ``tx_clk`` by the packetizer beside the
+transmit pins at the top left. Placed freely, one of its two EBRs went to
+the bottom right in a grade-7 run of 010e74c, and the read pointer's route
+to it set ``tx_clk`` at 119.96 MHz, so both take the free sites of row 22
+nearest the packetizer.
+
 The fixed sites leave the free EBR sites listed below, as
 ``flow/floorplan.py`` printed them for the grade-8 netlists of b092803 with
-26 and 24 instruments, in nextpnr runs stopped before placement. Between
-the engines only column 82 of rows 46 and 70 stays free. The 41 EBRs that
-are placed freely are the 16 of the line FIFOs, 4 of the receive lines, 16
-of the record stores, 2 of the publish FIFO, 2 of the SRAM controller and 1
-of the monitor, in both builds.
+26 and 24 instruments, in nextpnr runs stopped before placement, before the
+publish FIFO was fixed; it takes two of the free sites of row 22 (columns 33
+and 35), which leaves 16 there at 26 instruments, as the same print showed
+for the grade-7 netlist at 26 instruments with that change. Between the
+engines only column 82 of rows 46 and 70 stays free. The 39 EBRs that are
+placed freely are the 16 of the line FIFOs, 4 of the receive lines, 16 of
+the record stores, 2 of the SRAM controller and 1 of the monitor, in both
+builds.
 
 .. list-table:: EBR sites per row
    :header-rows: 1
@@ -294,9 +306,22 @@ corners included.
 
 Each region holds the 10 EBRs of its segment's receive lines and line
 FIFOs. They find 17 free sites in row 70 for segment 0 and 30 in rows 22 and
-46 for segment 1, and 17 and 34 in the 24-instrument build. The arbiters,
-the SRAM controller, the publisher, the bridge and the monitor are placed
-freely.
+46 for segment 1, and 17 and 34 in the 24-instrument build, before the
+publish FIFO took two sites of row 22; with it, segment 1 finds 28 at 26
+instruments.
+
+The four message response RAMs of the SRAM controller (the distributed RAM
+of each engine's response crossing, SRAM timing document, Section 10.1) are
+kept in a third region, columns 98 to 124 and rows 34 to 64, beside the
+controller's pipeline. Each is written in ``sram_clk`` from the data pins'
+input registers on the right edge, rows 11 to 86, and read in ``book_clk``
+into a register that the placer may put beside its engine. Placed freely,
+engine 0's RAM lay as far left as column 48, and the capture into it took
+4.9 to 5.0 ns of routing after the read-word select, which set ``sram_clk``
+at 119.52 to 123.47 MHz on three of four grade-7 seeds of 010e74c. With the
+region, in runs of the same netlist (runs/024), seeds 1 and 2 reached 133.00
+and 135.70 MHz. The rest of the SRAM controller, the arbiters, the
+publisher, the bridge and the monitor are placed freely.
 
 3 Message Rates
 ===============

@@ -145,6 +145,41 @@ for prefix, (multiplier_row, multiplier_column, store_row, store_column) in deco
     print(f"floorplan: {prefix} multipliers in row {multiplier_row}, store in row {store_row}")
 
 # ----------------------------------------------------------------------------
+# Publish FIFO
+# ----------------------------------------------------------------------------
+
+# The publish FIFO is read in tx_clk by the packetizer beside the transmit
+# pins at the top left. Left free, the placer put one of its two EBRs at the
+# bottom right, and the read pointer's route to it set tx_clk on grade 7.
+# Both take the free sites of row 22 nearest the packetizer, beside the
+# receive region of segment 1, which keeps enough sites for its lines
+# (checked below).
+for suffix, bel in zip(("ram.0.0", "ram.0.1"), row_sites("DP16KD", 22, 33, 2)):
+    lock("u_pub.u_fifo." + suffix, bel)
+print("floorplan: u_pub.u_fifo EBRs in row 22 from column 33")
+
+# ----------------------------------------------------------------------------
+# SRAM message response RAMs
+# ----------------------------------------------------------------------------
+
+# Each engine's message response crossing is written in sram_clk from the
+# data pins' input registers, which lie on the right edge from row 11 to
+# row 86, and read in book_clk into a register that may lie beside its
+# engine. Left free, the placer spread engine 0's distributed RAM over
+# columns 48 to 86, and the capture to the RAM took 7.68 ns of routing on
+# grade 7. The RAM cells are kept in a region beside the controller's
+# pipeline, and their book_clk read path crosses the device instead.
+ctx.createRectangularRegion("sram_response", 98, 34, 124, 64)
+response_cells = 0
+for cell_name, cell in ctx.cells:
+    if ".u_message_response.g_distributed.memory" in cell_name and cell_name.startswith("u_sram.g_engine["):
+        ctx.constrainCellToRegion(cell_name, "sram_response")
+        response_cells += 1
+if response_cells == 0:
+    raise RuntimeError("floorplan: no cell of the SRAM message response RAMs")
+print(f"floorplan: {response_cells} cells of the SRAM message response RAMs constrained")
+
+# ----------------------------------------------------------------------------
 # EBR site budget
 # ----------------------------------------------------------------------------
 
