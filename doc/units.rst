@@ -770,9 +770,15 @@ At 0e9ea7e ``word_shift`` also had four copies of the load, one for each
 16-bit quarter and each with ``keep`` on its net. ``make synth GRADE=7`` at
 0e9ea7e gave the four nets one bit and one flip-flop, because a keep on a
 net does not stop opt_merge from merging the equal registers that drive it.
-The copies were therefore removed. Copies that stay apart need a keep on
-each flip-flop cell, set in the synthesis script as for the book reset
-copies. The bytes rotated into the low end of ``word_shift`` never reach
+The copies were therefore removed at bfacad7. Since the change that adds
+this sentence, each quarter again has its own copy, ``word_load_copy`` in
+``g_shift``, and flow/synth.tcl sets a keep on each of the four flip-flop
+cells after ``proc``, as for the book reset copies. The script stops unless
+four flip-flops drive the copies before and after ``synth_ecp5``. In a
+synthesis of ``pub_tx`` alone, the same selection after ``synth_ecp5``
+found four flip-flops with the keep and one without it. ``make synth
+GRADE=7`` gives 36,477 flip-flops, 3 more than at 010e74c.
+The bytes rotated into the low end of ``word_shift`` never reach
 the top byte before the next load, so ``mac_byte`` is unchanged. A register
 write now lands in the second ``tx_clk`` cycle after its strobe. The read
 data of a strobe in the following cycle is formed one cycle after that, so

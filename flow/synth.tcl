@@ -31,15 +31,21 @@ hierarchy -top lob_top
 # The book reset copies in lob_top are equal registers, which opt_merge would
 # fold into one; a keep on each cell holds them apart. The count must match
 # BOOK_RESETS in lob_top, so a renamed or merged copy stops the synthesis.
+# Only flip-flops with their asynchronous set ($aldff, as read_slang writes
+# them) are counted, because read_slang gives an undriven bit a driver cell
+# of its own, which would stand in for a missing copy.
 yosys proc
-yosys select -assert-count 20 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
-yosys setattr -set keep 1 lob_top/w:rst_book_copy %ci1 lob_top/c:* %i
+yosys select -assert-count 20 lob_top/w:rst_book_copy %ci1 {lob_top/t:$aldff} %i
+yosys setattr -set keep 1 lob_top/w:rst_book_copy %ci1 {lob_top/t:$aldff} %i
 
 # The arbiters' line status copies are held apart the same way, four in all.
-# Only flip-flops are counted, because read_slang gives an undriven bit a
-# driver cell of its own.
 yosys select -assert-count 4 lob_top/w:line_up_copy %ci1 {lob_top/t:$dff} %i
 yosys setattr -set keep 1 lob_top/w:line_up_copy %ci1 {lob_top/t:$dff} %i
+
+# The packetizer's four copies of its word load, one per quarter of the
+# shift register, are held apart the same way.
+yosys select -assert-count 4 lob_top/w:*word_load_copy %ci1 {lob_top/t:$dff} %i
+yosys setattr -set keep 1 lob_top/w:*word_load_copy %ci1 {lob_top/t:$dff} %i
 
 synth_ecp5 -nowidelut -top lob_top
 
@@ -49,6 +55,9 @@ synth_ecp5 -nowidelut -top lob_top
 # failing synthesis leaves no netlist behind.
 yosys select -assert-count 4 w:*.compare_tick
 yosys select -assert-none w:*.compare_tick %a w:*.cmd_r %i
+
+# The four load copies must still be four flip-flops after synthesis.
+yosys select -assert-count 4 w:*word_load_copy %ci1 t:TRELLIS_FF %i
 
 write_json $out/lob_top.json
 tee -o $out/utilization.txt stat

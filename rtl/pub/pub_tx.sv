@@ -161,7 +161,6 @@ module pub_tx (
   logic [2:0]  records_left;
   logic [2:0]  word_byte;
   logic        load_next;
-  logic        word_load;
   logic        in_head;
   logic        in_record;
   logic [63:0] word_shift;
@@ -292,12 +291,20 @@ module pub_tx (
 
   // The shift rotates instead of filling with zero, which keeps the load off
   // the flip-flop resets. The rotated bytes never reach the top byte before
-  // the next load.
+  // the next load. Each quarter of the shift takes its own copy of the load,
+  // so no one flip-flop selects all 64 bits across the device. The copies
+  // are equal registers, which synthesis would merge; flow/synth.tcl keeps
+  // each one and stops if their count is not four.
   assign rotated_shift = {word_shift[55:0], word_shift[63:56]};
 
-  always_ff @(posedge clk) begin
-    word_load  <= load_next;
-    word_shift <= word_load ? record_word : rotated_shift;
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_shift
+    logic word_load_copy;
+
+    always_ff @(posedge clk) begin
+      word_load_copy               <= load_next;
+      word_shift[quarter*16 +: 16] <= word_load_copy ? record_word[quarter*16 +: 16]
+                                                     : rotated_shift[quarter*16 +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
