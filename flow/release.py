@@ -46,12 +46,12 @@ def simulate(args):
                      "-j", str(args.jobs)], ROOT / "build" / "release_long_sessions.log")
     coverage_code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
 
-    # the netlist smoke test runs on grade 8 only, the grade of the committed image
-    netlist_code = None
-    if 8 in args.grades:
-        netlist_code = run(["make", "netlist-sim", "GRADE=8", f"SLOTS={args.slots}"],
-                           ROOT / "build" / "release_netlist_sim.log")
-    return equiv_code, long_code, coverage_code, netlist_code
+    # netlist smoke test, one grade after the other
+    netlist_codes = {}
+    for grade in args.grades:
+        netlist_codes[grade] = run(["make", "netlist-sim", f"GRADE={grade}", f"SLOTS={args.slots}"],
+                                   ROOT / "build" / f"release_netlist_sim_g{grade}.log")
+    return equiv_code, long_code, coverage_code, netlist_codes
 
 
 def main():
@@ -146,18 +146,17 @@ def main():
                 print(f"grade {grade} seed {seed} {title}: {'pass' if code == 0 else 'fail'} ({log.name})")
                 failed += code != 0
 
-    equiv_code, long_code, coverage_code, netlist_code = simulation_codes
+    equiv_code, long_code, coverage_code, netlist_codes = simulation_codes
     print(f"equivalence proofs: {'pass' if equiv_code == 0 else 'fail'} (release_equiv.log)")
     failed += equiv_code != 0
     print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")
     print(f"line coverage: {'pass' if coverage_code == 0 else 'fail'} (release_coverage.log)")
-    if netlist_code is None:
-        print("netlist smoke test: not run, it runs on grade 8 only")
-    else:
-        print(f"netlist smoke test: {'pass' if netlist_code == 0 else 'fail'} (release_netlist_sim.log)")
+    for grade, code in netlist_codes.items():
+        print(f"grade {grade} netlist smoke test: {'pass' if code == 0 else 'fail'} "
+              f"(release_netlist_sim_g{grade}.log)")
+        failed += code != 0
     failed += long_code != 0
     failed += coverage_code != 0
-    failed += netlist_code != 0
     return 1 if failed else 0
 
 

@@ -63,7 +63,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL over the short sessions and unit testbenches, gate at 90 % |
 | `make netlist-sim` | the synthesized netlist on `mixed_short` with the ECP5 cell models, port lines against the RTL run |
 | `make equiv` | equivalence proofs of the receive and publish timing rewrites against their source before the rewrite |
-| `make release` | both grades on four seeds, crossings and routed checks judged seed by seed, the equivalence proofs, the long sessions, coverage and the netlist test, from a clean checkout |
+| `make release` | both grades on four seeds, crossings and routed checks judged seed by seed, the equivalence proofs, the long sessions, coverage and the netlist test of each grade, from a clean checkout |
 | `make help` | the targets above in one list |
 
 Generated files and their generators: rtl/top/pll_*.v (flow/gen_plls.sh,
