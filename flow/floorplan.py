@@ -159,6 +159,19 @@ for suffix, bel in zip(("ram.0.0", "ram.0.1"), row_sites("DP16KD", 22, 33, 2)):
 print("floorplan: u_pub.u_fifo EBRs in row 22 from column 33")
 
 # ----------------------------------------------------------------------------
+# SRAM fill response FIFO
+# ----------------------------------------------------------------------------
+
+# The fill response FIFO is written in sram_clk from the controller's
+# pipeline beside the data pins. With the publish FIFO fixed, the placer put
+# one of its EBRs at row 22, column 31, and the write data's route across
+# the device left sram_clk 0.04 ns on grade 7. Both take the free sites at
+# the right end of row 46, beside the controller.
+for suffix, bel in zip(("memory.0.0", "memory.0.1"), row_sites("DP16KD", 46, 118, 2)):
+    lock("u_sram.u_fill_response.g_block." + suffix, bel)
+print("floorplan: u_sram.u_fill_response EBRs in row 46 from column 118")
+
+# ----------------------------------------------------------------------------
 # SRAM message response RAMs
 # ----------------------------------------------------------------------------
 
