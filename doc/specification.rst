@@ -1339,8 +1339,14 @@ messages.
 
 The book time is a free-running count of ``book_clk`` cycles, 17 bits wide
 (``STAMP_W``), which each receive line samples through a gray-coded
-two-flop synchronizer. A message is stamped when its last byte leaves the
-MAC, and the monitor takes the book time of its commit minus its stamp.
+two-flop synchronizer and converts to binary in a register of its own. A
+message is stamped when its last byte leaves the MAC, with the book time
+that the synchronizer held three ``rx_clk`` edges earlier, and the monitor
+takes the book time of its commit minus its stamp. The conversion register
+costs at most one book cycle of measured latency. It follows the release
+run of 1c9dfcd, in which the unregistered conversion was seven LUTs deep in
+front of the parser's entry select and set ``rx_clk`` on two of four
+grade-7 seeds (122.46 and 123.49 MHz).
 ``LATENCY_MAX`` holds at 32,767 cycles (349.5 µs on grade 8 and 393.2 µs
 on grade 7), and a longer latency reads as that value.
 

@@ -10,7 +10,7 @@ from . import formats as F
 SERVICE_LIMIT_CYCLES = 18
 STAMP_BITS = 17
 LATENCY_LIMIT = (1 << (STAMP_BITS - 2)) - 1
-STAMP_SYNC_RX_CYCLES = 2
+STAMP_SYNC_RX_CYCLES = 3
 RX_PERIOD_PS = 8000.0
 EDGE_TOLERANCE_PS = 100.0
 FORWARD_SPREAD_PS = 100000.0
@@ -82,7 +82,8 @@ class MonitorCheck:
 
     def cycles(self, copies, commit_time):
         # The stamp is the book time that the line's two-flop synchronizer
-        # held two rx_clk edges before the msg probe's edge. The forwarded
+        # held three rx_clk edges before the msg probe's edge, because it is
+        # converted from gray in a register of its own. The forwarded
         # copy is not traced. It is the first to reach the arbiter, so any copy
         # that left its MAC within the crossing spread of the first is allowed.
         low, high = None, None

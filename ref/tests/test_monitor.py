@@ -108,48 +108,50 @@ def monitor(latencies_ps, skew_ps=None):
 
 
 def test_cycles_count_the_stamp_synchronizer():
-    # 200 ns plus two rx_clk periods is 20.25 cycles, so 21 edges
-    check = monitor([200000])
+    # 199 ns plus three rx_clk periods is 20.91 cycles, so 21 edges
+    check = monitor([199000])
     assert check.samples[0][1:] == (21, 21)
 
 
 def test_late_copy_is_not_the_forwarded_one():
-    assert monitor([200000], skew_ps=150000).samples[0][1:] == (21, 21)
+    assert monitor([199000], skew_ps=150000).samples[0][1:] == (21, 21)
 
 
 def test_close_copies_widen_the_range():
-    assert monitor([200000], skew_ps=50000).samples[0][1:] == (16, 21)
+    # the close copy gives 149 ns plus three rx_clk periods, 16.22 cycles
+    assert monitor([199000], skew_ps=50000).samples[0][1:] == (17, 21)
 
 
 def test_reads_and_histogram():
-    check = monitor([200000, 200000, 300000, 900000])
+    # 300 ns and 900 ns give 30.38 and 86.63 cycles
+    check = monitor([199000, 199000, 300000, 900000])
     time_ns = 20000000.0
-    assert check.span(F.REG_LATENCY_MAX, time_ns, 1e12) == (86, 86)
+    assert check.span(F.REG_LATENCY_MAX, time_ns, 1e12) == (87, 87)
     assert check.span(F.REG_LATENCY_BIN + 21, time_ns, 1e12) == (2, 2)
     assert check.span(F.REG_LATENCY_BIN + 63, time_ns, 1e12) == (1, 1)
     bins = [0] * F.LATENCY_BINS
-    bins[21], bins[30], bins[63] = 2, 1, 1
+    bins[21], bins[31], bins[63] = 2, 1, 1
     assert check.histogram_fault(bins, time_ns) is None
 
 
 def test_histogram_with_a_moved_count_fails():
-    check = monitor([200000, 200000, 300000, 900000])
+    check = monitor([199000, 199000, 300000, 900000])
     bins = [0] * F.LATENCY_BINS
-    bins[21], bins[31], bins[63] = 2, 1, 1
-    assert "bins 0 to 30 hold 2" in check.histogram_fault(bins, 20000000.0)
+    bins[21], bins[32], bins[63] = 2, 1, 1
+    assert "bins 0 to 31 hold 2" in check.histogram_fault(bins, 20000000.0)
 
 
 def test_histogram_with_a_lost_count_fails():
-    check = monitor([200000, 200000, 300000])
+    check = monitor([199000, 199000, 300000])
     bins = [0] * F.LATENCY_BINS
     bins[21] = 2
     assert "sum to 2" in check.histogram_fault(bins, 20000000.0)
 
 
 def test_latency_beyond_512_cycles_is_kept():
-    # 6.1 us plus two rx_clk periods is 573.4 cycles, read whole, not modulo 512
-    check = monitor([200000, 6100000])
-    assert check.span(F.REG_LATENCY_MAX, 20000000.0, 1e12) == (574, 574)
+    # 6.1 us plus three rx_clk periods is 574.1 cycles, read whole, not modulo 512
+    check = monitor([199000, 6100000])
+    assert check.span(F.REG_LATENCY_MAX, 20000000.0, 1e12) == (575, 575)
     assert check.span(F.REG_LATENCY_BIN + 63, 20000000.0, 1e12) == (1, 1)
 
 
@@ -161,9 +163,9 @@ def test_latency_max_holds_at_the_limit():
 
 
 def test_latency_max_below_the_limit_is_exact():
-    # 340.1 us plus two rx_clk periods is 31,885.9 cycles
+    # 340.1 us plus three rx_clk periods is 31,886.6 cycles
     check = monitor([340100000])
-    assert check.span(F.REG_LATENCY_MAX, 360000000.0, 1e12) == (31886, 31886)
+    assert check.span(F.REG_LATENCY_MAX, 360000000.0, 1e12) == (31887, 31887)
 
 
 def test_commit_during_a_read_has_no_value():

@@ -61,22 +61,26 @@ module rx_line
   // ==========================================================================
   function automatic logic [STAMP_W-1:0] gray_to_binary(input logic [STAMP_W-1:0] gray);
     logic [STAMP_W-1:0] value;
-    value[STAMP_W-1] = gray[STAMP_W-1];
-    for (int i = STAMP_W - 2; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    value = gray;
+    for (int shift = 1; shift < STAMP_W; shift *= 2)
+      value = value ^ (value >> shift);
     return value;
   endfunction
 
+  // The stamp is converted in a register of its own, one rx_clk cycle after
+  // the synchronizer. Unregistered, the conversion of the 17-bit time was up
+  // to seven LUTs deep in front of the parser's entry select and set rx_clk
+  // on grade 7.
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
       time_meta <= '0;
       time_sync <= '0;
+      stamp     <= '0;
     end else begin
       time_meta <= book_time_gray;
       time_sync <= time_meta;
+      stamp     <= gray_to_binary(time_sync);
     end
-
-  assign stamp = gray_to_binary(time_sync);
 
   // ==========================================================================
   // Receive path
