@@ -589,9 +589,9 @@ with the engine and arbiter models. A state is 99 bits.
 The variant below drops the rule that a command acts on the landing target
 of its own ladder. Its counterexample is kept in
 ``build/model/engine_land_race_1.log`` and is the case of the same name in
-``tests/cases/engine_ladder_cases.txt``, which the engine unit testbench
-runs. The session generator does not read that file, because its cases
-drive two instruments.
+``tests/cases/engine_ladder_cases.txt``. The engine unit testbench runs
+it, and the session generator makes it a top-level session of the same
+name, with ladder 1 on the slot ten above ladder 0.
 
 .. list-table:: Two-ladder variant
    :header-rows: 1

@@ -1598,8 +1598,8 @@ configuration.
 The sessions are listed with their seeds and cases in
 ``tests/cases/sessions.txt``, and those marked long run outside CI. Each
 counterexample of the Murphi models is also kept as a directed session
-(``engine_fill_race_*`` for fills and ``engine_refill_race_*`` for
-refills).
+(``engine_fill_race_*`` for fills, ``engine_refill_race_*`` for refills and
+``engine_land_race_1`` for the refills of two ladders).
 
 The testbench, the generator and the checker take the instrument count
 from one option (``tb/run_session.py --slots``, 26 by default). With 26

@@ -9,9 +9,11 @@ from .generate import GeneratorError
 
 CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 ENGINE_CASES = os.path.join(CASES, "engine_model_cases.txt")
+LADDER_CASES = os.path.join(CASES, "engine_ladder_cases.txt")
 
 CASE_SEGMENT = 0
 FILLER_SLOT = 20
+SECOND_LADDER = 10
 SETTLE_NS = 10000
 
 
@@ -24,11 +26,14 @@ class EngineCase:
         self.steps = []
         self.race = None
         self.expects = []
+        self.ladders = 1
 
 
-def parse_engine_cases(path=ENGINE_CASES):
+def parse_engine_cases(path=ENGINE_CASES, ladders=1):
+    """A ladder line is read only where ladders allows a second one."""
     cases = {}
     case = None
+    ladder = 0
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             words = raw.split("#", 1)[0].split()
@@ -41,8 +46,14 @@ def parse_engine_cases(path=ENGINE_CASES):
                     if case is not None or len(args) != 2 or args[1] not in ("bid", "ask"):
                         raise ValueError
                     case = EngineCase(args[0], 0 if args[1] == "bid" else 1)
+                    ladder = 0
                 elif case is None:
                     raise ValueError
+                elif kind == "ladder":
+                    if len(args) != 1 or int(args[0]) not in range(ladders) or ladders < 2:
+                        raise ValueError
+                    ladder = int(args[0])
+                    case.ladders = ladders
                 elif kind == "variant":
                     case.variants += args
                 elif kind in ("map", "base"):
@@ -54,7 +65,7 @@ def parse_engine_cases(path=ENGINE_CASES):
                         ticks = range(low, high + step, step)
                     else:
                         ticks = [int(args[0])]
-                    case.prelude += [(tick, int(args[1])) for tick in ticks]
+                    case.prelude += [(ladder, tick, int(args[1])) for tick in ticks]
                 elif kind == "step":
                     op = {"add": F.MT_ADD, "reduce": F.MT_REDUCE, "set": F.MT_REFRESH}[args[0]]
                     flags = 0
@@ -62,13 +73,13 @@ def parse_engine_cases(path=ENGINE_CASES):
                         flags = F.FLAG_BEGIN
                     elif len(args) != 3:
                         raise ValueError
-                    case.steps.append((op, int(args[1]), int(args[2]), flags))
+                    case.steps.append((ladder, op, int(args[1]), int(args[2]), flags))
                 elif kind == "race":
                     if case.race is not None or args[0] not in ("fill", "refill", "write"):
                         raise ValueError
                     case.race = (len(case.steps), args[0], int(args[1]), int(args[2]))
                 elif kind == "expect":
-                    case.expects.append((int(args[0]), int(args[1])))
+                    case.expects.append((ladder, int(args[0]), int(args[1])))
                 elif kind == "end":
                     cases[case.name] = case
                     case = None
@@ -82,27 +93,30 @@ def parse_engine_cases(path=ENGINE_CASES):
 
 
 def engine_case_session(builder, case):
-    """Each repetition runs in a fresh slot, with 0 to spacing filler
-    messages of another ladder of the same engine ahead of the raced step."""
+    """Each repetition runs in fresh slots, with 0 to spacing filler
+    messages of another ladder of the same engine ahead of the raced step.
+    Ladder 1 of a repetition is the slot SECOND_LADDER above ladder 0."""
     segment, side = CASE_SEGMENT, case.side
     builder.skew[segment] = 500
     filler = builder.instrument(segment, FILLER_SLOT)
     spacing = case.race[3] if case.race else 0
-    if spacing + 1 > FILLER_SLOT:
+    if spacing + 1 > FILLER_SLOT or (case.ladders > 1 and spacing + 2 > SECOND_LADDER):
         raise GeneratorError("%s: spacing %d needs more slots" % (case.name, spacing))
     builder.wait(segment, SETTLE_NS)
     filler_tick = 100 if side == 0 else 3900
     for repeat in range(spacing + 1):
-        instrument = builder.instrument(segment, repeat)
-        messages = [instrument.add(side, tick, qty) for tick, qty in case.prelude]
+        instruments = [builder.instrument(segment, repeat + SECOND_LADDER * ladder)
+                       for ladder in range(case.ladders)]
+        messages = [instruments[ladder].add(side, tick, qty) for ladder, tick, qty in case.prelude]
         builder.flow(segment, messages, size=45, spacing=2000)
         builder.wait(segment, SETTLE_NS)
 
         steps = []
-        for index, (op, tick, qty, flags) in enumerate(case.steps):
+        for index, (ladder, op, tick, qty, flags) in enumerate(case.steps):
             if case.race and index == case.race[0]:
                 for count in range(repeat):
                     steps.append(filler.add(side, filler_tick + count, 1))
+            instrument = instruments[ladder]
             if op == F.MT_ADD:
                 steps.append(instrument.add(side, tick, qty, flags))
             elif op == F.MT_REDUCE:
@@ -113,26 +127,30 @@ def engine_case_session(builder, case):
         builder.checks.append(lambda model, slot=repeat: check_expects(model, case, slot))
 
 
-def check_expects(model, case, slot):
+def check_expects(model, case, first_slot):
     log = model.logs[2 * CASE_SEGMENT + case.side]
-    stale, count, raw = log.final(slot)
-    published = {}
-    for index in range(count):
-        tick = int.from_bytes(raw[index * 8:index * 8 + 4], "big")
-        published[tick] = int.from_bytes(raw[index * 8 + 4:index * 8 + 8], "big")
-    for tick, qty in case.expects:
+    for ladder, tick, qty in case.expects:
+        slot = first_slot + SECOND_LADDER * ladder
+        _, count, raw = log.final(slot)
+        published = {}
+        for index in range(count):
+            level = int.from_bytes(raw[index * 8:index * 8 + 4], "big")
+            published[level] = int.from_bytes(raw[index * 8 + 4:index * 8 + 8], "big")
         if published.get(tick, 0) != qty:
             raise GeneratorError("%s slot %d: the model publishes tick %d with %d, the case expects %d"
                                  % (case.name, slot, tick, published.get(tick, 0), qty))
 
 
 def engine_sessions():
-    if not os.path.exists(ENGINE_CASES):
-        return {}
     sessions = {}
-    for name, case in parse_engine_cases().items():
-        sessions[name] = (lambda builder, case=case: engine_case_session(builder, case),
-                          {"zero_limit": 1})
+    for path, ladders in ((ENGINE_CASES, 1), (LADDER_CASES, 2)):
+        if not os.path.exists(path):
+            continue
+        for name, case in parse_engine_cases(path, ladders).items():
+            if name in sessions:
+                raise GeneratorError("%s: case %s is also in another case file" % (path, name))
+            sessions[name] = (lambda builder, case=case: engine_case_session(builder, case),
+                              {"zero_limit": 1})
     return sessions
 
 

@@ -89,7 +89,7 @@ def test_engine_case_expectations_are_checked(tmp_path):
     builder = Builder("wrong_expect", 3, {"zero_limit": 1})
     engine_case_session(builder, case)
     builder.finish()
-    case.expects.append((1991, 4))
+    case.expects.append((0, 1991, 4))
     builder = Builder("wrong_expect", 3, {"zero_limit": 1})
     engine_case_session(builder, case)
     with pytest.raises(GeneratorError):
