@@ -378,6 +378,15 @@ always agree. A run at another count is named with ``_s<slots>`` appended.
 ``SLOTS``. The catalogue cannot set the count, and an option ``LOB_SLOTS``
 in it is refused.
 
+The count must lie from 24 to 31, and ``tb/run_session.py`` refuses any
+other before it builds. The RTL elaborates without lint findings from 18 to
+31 slots. At 32 the five-bit slot number is compared with ``SLOTS``
+truncated to zero, so the decoder takes no table commit (``mixed_short``
+at 32 slots on 1c9dfcd traced none of its 26 commits a segment). Below 24
+the generator's sessions address slots that the build does not have. At 31
+slots ``mixed_short``, ``sparse_all_ladders`` and ``engine_land_race_1``
+pass at 86ad6da. Counts 25 and 27 to 30 have not been simulated.
+
 Every run fails when the longest hold and service of one command exceeds
 the specification's 18 book cycles, when a message of the main histogram
 exceeds 600 ns (Section 7), when a recenter holds its own ladder for more

@@ -38,6 +38,12 @@ PORT_EVENTS = ("pub", "badpub", "rsp", "end")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
 BOOK_MHZ = {"7": 250.0 / 3.0, "8": 93.75}
 
+# The RTL elaborates without lint findings from 18 to 31 slots. At 32 the
+# five-bit slot number meets SLOTS truncated to zero, so no slot is in range,
+# and below 24 the generator's sessions address slots that do not exist.
+SLOTS_MIN = 24
+SLOTS_MAX = 31
+
 
 class SetupError(Exception):
     pass
@@ -455,7 +461,8 @@ def main():
     parser.add_argument("--grade", choices=sorted(BOOK_MHZ),
                         help="run every selected session with this grade's clocks")
     parser.add_argument("--slots", type=int, metavar="N",
-                        help="instruments per segment (default: the reference model's)")
+                        help=f"instruments per segment, {SLOTS_MIN} to {SLOTS_MAX} "
+                             f"(default: the reference model's)")
     parser.add_argument("--listed-miss", action="store_true",
                         help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
@@ -492,9 +499,11 @@ def main():
             for session in selected:
                 session.set_grade(args.grade)
         default_slots = reference_slots(args.ref)
-        slots = args.slots or default_slots
-        if not 1 <= slots <= 32:
-            raise SetupError(f"--slots {slots} is outside 1 to 32")
+        slots = default_slots if args.slots is None else args.slots
+        if not SLOTS_MIN <= slots <= SLOTS_MAX:
+            raise SetupError(f"--slots {slots}: the testbench runs {SLOTS_MIN} to {SLOTS_MAX} "
+                             f"instruments per segment, the counts that both the RTL and every "
+                             f"generator session support")
         for session in selected:
             session.set_slots(slots, default_slots)
         files = read_file_list(args.files)
