@@ -219,6 +219,9 @@ from 4 to 120, and a range of columns takes every site inside it.
    * - Publish FIFO (``u_pub.u_fifo``)
      - row 22, columns 33 and 35
      -
+   * - SRAM fill response FIFO (``u_sram.u_fill_response``)
+     - row 46, columns 118 and 120
+     -
 
 In the 24-instrument build an engine has no window group 6 and no bitmap
 bank 3. Its 30 EBRs take 16 sites of the upper row and 14 of the lower row,
@@ -229,18 +232,21 @@ The publish FIFO is read in ``tx_clk`` by the packetizer beside the
 transmit pins at the top left. Placed freely, one of its two EBRs went to
 the bottom right in a grade-7 run of 010e74c, and the read pointer's route
 to it set ``tx_clk`` at 119.96 MHz, so both take the free sites of row 22
-nearest the packetizer.
+nearest the packetizer. The SRAM controller's fill response FIFO takes
+the last two sites of row 46, beside the controller, after the release run
+of 1c9dfcd placed one of its EBRs at row 22, column 31, which left
+``sram_clk`` 0.04 ns of slack on grade 7 seed 1.
 
 The fixed sites leave the free EBR sites listed below, as
 ``flow/floorplan.py`` printed them for the grade-8 netlists of b092803 with
-26 and 24 instruments, in nextpnr runs stopped before placement, before the
-publish FIFO was fixed; it takes two of the free sites of row 22 (columns 33
-and 35), which leaves 16 there at 26 instruments, as the same print showed
-for the grade-7 netlist at 26 instruments with that change. Between the
-engines only column 82 of rows 46 and 70 stays free. The 39 EBRs that are
-placed freely are the 16 of the line FIFOs, 4 of the receive lines, 16 of
-the record stores, 2 of the SRAM controller and 1 of the monitor, in both
-builds.
+26 and 24 instruments, in nextpnr runs stopped before placement. The table
+predates the fixed sites of the publish FIFO and the fill response FIFO,
+which take two more sites each, in row 22 and in row 46. With the publish
+FIFO fixed, the same print for the grade-7 netlist of 1c9dfcd at 26
+instruments showed 16 free sites in row 22. Between the engines only column
+82 of rows 46 and 70 stays free. The 37 EBRs that are placed freely are the
+16 of the line FIFOs, 4 of the receive lines, 16 of the record stores and 1
+of the monitor, in both builds.
 
 .. list-table:: EBR sites per row
    :header-rows: 1
