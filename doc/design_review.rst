@@ -574,8 +574,11 @@ and the test or run that covers it.
      - ``sparse_two_ladders`` and ``sparse_three_ladders`` and their
        ``_g7`` entries, 6 cycles of hold and service on both grades; the
        engine unit testbench's ``line_rate_*_ladders``, ``pattern_*``,
-       ``land_abort_*``, ``random_sparse_ladders`` and
-       ``engine_land_race_1``; ``make model`` and ``make variants``.
+       ``land_abort_*`` and ``random_sparse_ladders``; ``make model`` and
+       ``make variants``. ``engine_land_race_1`` runs in the unit testbench
+       and as a session but does not reach its race: with the model
+       variant's fault planted in the RTL both pass, and the three unit
+       cases named before it fail (at 7ccddda).
    * - C7
      - Line B lags and line A loses a datagram during a flood of removals of
        the best levels of sparse ladders of one engine, so the backlog

@@ -44,7 +44,11 @@ with nextpnr, shows that nextpnr's hold check fires on small designs
 (between clocks and within one clock), checks that a pad register whose
 reset mode differs from its I/O cell is caught, and checks that the planted
 faults of tests/mutants.csv are caught. Everything runs at 26 instruments
-per segment unless `SLOTS=24` is given. Every session fails on a
+per segment unless `SLOTS=24` is given. `tb/run_session.py` takes
+`--slots` from 24 to 31 only: the RTL elaborates without lint findings from
+18 to 31 slots and takes no table commit at 32, and below 24 the sessions
+address slots that do not exist. Counts 25 and 27 to 30 have not been
+simulated. Every session fails on a
 main-histogram latency above 600 ns, a recovery message above its bound, an
 engine hold and service above 18 book cycles, a recenter hold above 5 µs or
 on another ladder, and a line FIFO at its skew limit without a skew gap.
@@ -233,9 +237,15 @@ names the run of each figure.
    bound in the specification. Mixed removal patterns on two ladders can
    still make a command wait 1 cycle at grade 7's message interval, within
    the 18 cycles, and the worst pattern over all traffic was not derived.
-   The two-ladder model case `engine_land_race_1` runs in the engine's unit
-   testbench only, because the session generator reads no `ladder` line
-   (tests/cases/engine_ladder_cases.txt).
+   The two-ladder model case `engine_land_race_1` runs in the engine unit
+   testbench and as a top-level session (86ad6da), and both pass, but
+   neither reaches the case's race. With the model variant's fault planted
+   in the RTL (a command compared with the search's ladder instead of the
+   landing ladder) both still pass, and only the unit cases
+   `random_sparse_ladders`, `land_abort_*` and `ticks_0_and_4095` fail. By
+   reasoning, at line rate the raced message reaches the engine after the
+   landing target installs. Design review row C6 names this case among
+   those that cover the two-ladder rule.
 6. **SRAM contention is bounded by search, not proved (design review row
    C2).** The arbiter grants command reads first, then posted writes,
    refill reads and fills, on a turn that advances every cycle (884b980).
@@ -349,9 +359,10 @@ names the run of each figure.
     only. Planted fault 16 (the remainder window group built as four 2K x 9
     lanes) behaves like the intended design and is caught only by the
     engine testbench's check of the RAM's shape.
-21. **Receive-side timing.** A message's stamp is taken one `rx_clk` cycle
-    before its FIFO write, so the monitor can read up to one book cycle
-    more than the message took. A UDP port write reaches the filter in the
+21. **Receive-side timing.** A message's stamp is the book time that the
+    synchronizer held three `rx_clk` edges before its FIFO write, because
+    it is converted from gray in a register of its own (65c68d9), so the
+    monitor can read up to two book cycles more than the message took. A UDP port write reaches the filter in the
     third `rx_clk` cycle after its strobe. The receive lines and the
     publisher give their register read data two cycles after the strobe.
 22. **Out-of-context timing is partial.** nextpnr refuses IDDRX1F and
@@ -395,9 +406,9 @@ names the run of each figure.
     RAM into the read register must settle within one read period, which
     nothing times. The netlist crossing check reads the design after
     elaboration, so a synchronizer that synthesis alters is not seen. The
-    keep count of the book reset copies in flow/synth.tcl counts every cell
-    on the net, so a missing copy may not stop it (the line-status copies
-    count flip-flops only and were seen to fail).
+    keep counts in flow/synth.tcl (book reset, line status and packetizer
+    load copies) count flip-flops only; the book reset count was seen to
+    stop on a copy left out, which the former count of every cell passed.
 26. **Floorplan choices.** Only one choice of sites for the four EBRs that
     26 instruments add to each engine was tried; engine 2's sit inside the
     segment 1 receive region (specification Section 2.1). The floorplan's
@@ -414,8 +425,8 @@ names the run of each figure.
 29. **Long sessions.** The long arbiter cases carry traffic on one segment,
     and two of them end before 4 ms. The message rates are reported and
     fail no run.
-30. **Netlist smoke test.** `make netlist-sim` runs `mixed_short` only, on
-    grade 8 at the build's slot count, and compares the netlist's port
+30. **Netlist smoke test.** `make netlist-sim` runs `mixed_short` only, at
+    the build's grade and slot count (the release runs both grades), and compares the netlist's port
     lines with the RTL run, because the netlist has no probes. DP16KD,
     MULT18X18D, IDDRX1F, ODDRX1F and EHXPLLL use the project's models in
     tb/models/ecp5_cells.sv. Line coverage and the netlist test run in
