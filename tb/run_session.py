@@ -38,12 +38,6 @@ PORT_EVENTS = ("pub", "badpub", "rsp", "end")
 DEFINE = re.compile(r"^[A-Z][A-Z0-9_]*(=[A-Za-z0-9_.]+)?$")
 BOOK_MHZ = {"7": 250.0 / 3.0, "8": 93.75}
 
-# The RTL elaborates without lint findings from 18 to 31 slots. At 32 the
-# five-bit slot number meets SLOTS truncated to zero, so no slot is in range,
-# and below 24 the generator's sessions address slots that do not exist.
-SLOTS_MIN = 24
-SLOTS_MAX = 31
-
 
 class SetupError(Exception):
     pass
@@ -438,14 +432,21 @@ def run_against_rtl(session, reference, build, args):
     return run_session(session, build, args)
 
 
+# The RTL elaborates without lint findings from 18 to 31 slots. At 32 the
+# five-bit slot number meets SLOTS truncated to zero, so no slot is in range,
+# and below 24 the generator's sessions address slots that do not exist. The
+# range and the default are read from the reference model.
 def reference_slots(ref):
     formats = ref / "lobref" / "formats.py"
     if not formats.is_file():
         raise SetupError(f"{formats} not found")
-    match = re.search(r"^SLOTS_DEFAULT = (\d+)$", formats.read_text(), re.M)
-    if not match:
-        raise SetupError(f"{formats} has no SLOTS_DEFAULT line")
-    return int(match.group(1))
+    counts = []
+    for name in ("SLOTS_DEFAULT", "SLOTS_MIN", "SLOTS_MAX"):
+        match = re.search(rf"^{name} = (\d+)$", formats.read_text(), re.M)
+        if not match:
+            raise SetupError(f"{formats} has no {name} line")
+        counts.append(int(match.group(1)))
+    return counts
 
 
 # ============================================================================
@@ -453,7 +454,8 @@ def reference_slots(ref):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Run testbench sessions against the reference model.")
+    parser = argparse.ArgumentParser(description="Run testbench sessions against the reference model.",
+                                     allow_abbrev=False)
     parser.add_argument("--only", nargs="+", metavar="NAME", help="run these sessions")
     parser.add_argument("--long", action="store_true", help="run the sessions marked long")
     parser.add_argument("-j", type=int, default=2, metavar="N", help="sessions run in parallel")
@@ -461,8 +463,7 @@ def main():
     parser.add_argument("--grade", choices=sorted(BOOK_MHZ),
                         help="run every selected session with this grade's clocks")
     parser.add_argument("--slots", type=int, metavar="N",
-                        help=f"instruments per segment, {SLOTS_MIN} to {SLOTS_MAX} "
-                             f"(default: the reference model's)")
+                        help="instruments per segment (range and default: the reference model's)")
     parser.add_argument("--listed-miss", action="store_true",
                         help="report failures of the selected sessions as listed misses")
     parser.add_argument("--netlist", type=Path, metavar="FILE",
@@ -498,10 +499,10 @@ def main():
         if args.grade:
             for session in selected:
                 session.set_grade(args.grade)
-        default_slots = reference_slots(args.ref)
+        default_slots, slots_min, slots_max = reference_slots(args.ref)
         slots = default_slots if args.slots is None else args.slots
-        if not SLOTS_MIN <= slots <= SLOTS_MAX:
-            raise SetupError(f"--slots {slots}: the testbench runs {SLOTS_MIN} to {SLOTS_MAX} "
+        if not slots_min <= slots <= slots_max:
+            raise SetupError(f"--slots {slots}: the testbench runs {slots_min} to {slots_max} "
                              f"instruments per segment, the counts that both the RTL and every "
                              f"generator session support")
         for session in selected:

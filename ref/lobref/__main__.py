@@ -72,24 +72,31 @@ def model_counters():
     return names
 
 
+def slot_count(text):
+    slots = int(text)
+    if not F.SLOTS_MIN <= slots <= F.SLOTS_MAX:
+        raise argparse.ArgumentTypeError("%d is outside %d to %d" % (slots, F.SLOTS_MIN, F.SLOTS_MAX))
+    return slots
+
+
 def main(argv=None):
-    parser = argparse.ArgumentParser(prog="lobref")
+    parser = argparse.ArgumentParser(prog="lobref", allow_abbrev=False)
     commands = parser.add_subparsers(dest="command", required=True)
-    gen = commands.add_parser("gen")
+    gen = commands.add_parser("gen", allow_abbrev=False)
     gen.add_argument("name")
     gen.add_argument("--seed", type=int)
     gen.add_argument("-o", dest="output", required=True)
-    gen.add_argument("--slots", type=int, default=F.SLOTS_DEFAULT)
-    check = commands.add_parser("check")
+    gen.add_argument("--slots", type=slot_count, default=F.SLOTS_DEFAULT)
+    check = commands.add_parser("check", allow_abbrev=False)
     check.add_argument("session")
     check.add_argument("trace")
     check.add_argument("--report")
-    check.add_argument("--slots", type=int, default=F.SLOTS_DEFAULT)
+    check.add_argument("--slots", type=slot_count, default=F.SLOTS_DEFAULT)
     check.add_argument("--book-mhz", type=float, default=BOOK_MHZ_GRADE8)
-    expect_parser = commands.add_parser("expect")
+    expect_parser = commands.add_parser("expect", allow_abbrev=False)
     expect_parser.add_argument("session")
     expect_parser.add_argument("-o", dest="output", required=True)
-    expect_parser.add_argument("--slots", type=int, default=F.SLOTS_DEFAULT)
+    expect_parser.add_argument("--slots", type=slot_count, default=F.SLOTS_DEFAULT)
     args = parser.parse_args(argv)
 
     if args.command == "gen":

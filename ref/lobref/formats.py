@@ -10,6 +10,8 @@ import zlib
 # ============================================================================
 
 SLOTS_DEFAULT = 26
+SLOTS_MIN = 24
+SLOTS_MAX = 31
 LEVELS = 10
 TICKS = 4096
 QTY_MAX = 0xFFFFFFFF
