@@ -78,30 +78,31 @@ ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
 The figures below name the commit and run that made them. Run records are
 in runs/.
 
-### Release run of b9c285b (26 instruments)
+### Release 1.1 (26 instruments)
 
-b9c285b is the first 26-instrument product build with refills across
-ladders, the SRAM arbiter's fixed grant order, the 17-bit latency stamp and
-the timing rewrites of the publisher, the arbiters' line status and the
-engine's cache compare. The release run from a clean clone of it
-(runs/023-release-b9c285b.md) closed grade 8 on all four seeds and passed
-the crossings, the routed checks, the equivalence proofs, every long
-session and the netlist smoke test. Grade 7 met every clock on seed 4 only,
-so it is not closed, and line coverage (98.3 %) failed on the two
-listed-miss unit testbenches, which write no coverage file. Release 1.1 is
-therefore not marked. Later commits change the publisher's and SRAM
-controller's timing paths named in the run record, flow/coverage.py, the
-documents and the run records.
+Release 1.1 is commit 5a7ef93, the 26-instrument product build with grade
+7's book clock at 83.33 MHz. The release run from a clean clone of it
+(runs/026-release-5a7ef93.md, each place and route limited to 80 minutes)
+closed both grades: the committed seed 1 and at least one other meet every
+clock with a bitstream on each grade, with no hold violation, every
+crossing within its bound, the LPF identical on all eight runs, and the
+equivalence proofs, the long sessions, line coverage (98.3 %) and the
+netlist smoke test of both grades passing. Grade 7 seed 3 misses a receive
+clock, and grade 8 seed 3 and grade 7 seed 4 reached the limit in router1
+(known issues 1 and 3). The release runs of b9c285b and 1c9dfcd before it
+did not close grade 7 (runs/023 and runs/025).
 
 | Clock (MHz) | Target | G8 s1 | G8 s2 | G8 s3 | G8 s4 | G7 s1 | G7 s2 | G7 s3 | G7 s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| book_clk | 93.75 / 83.33 | 101.65 | 105.11 | 104.70 | 100.56 | 91.40 | 85.67 | 82.12 | 91.97 |
-| feed_rxc[0..3], worst | 125 | 159.62 | 160.46 | 155.81 | 154.82 | 138.31 | 137.48 | 127.23 | 140.73 |
-| sram_core_clk | 125 | 137.49 | 143.25 | 138.14 | 136.48 | 119.27 | 128.57 | 130.12 | 126.34 |
-| tx_clk | 125 | 171.94 | 163.48 | 173.91 | 165.04 | 117.83 | 121.67 | 149.01 | 149.16 |
-| usb_clk | 60 | 85.25 | 80.89 | 91.27 | 90.29 | 75.98 | 72.78 | 79.68 | 67.14 |
-| Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Outcome | | met | met | met | met | not met | not met | not met | met |
+| book_clk | 93.75 / 83.33 | 106.22 | 100.08 | stopped | 104.40 | 89.59 | 86.92 | 90.12 | stopped |
+| feed_rxc[0..3], worst | 125 | 150.63 | 140.75 | | 159.97 | 129.25 | 135.28 | 113.95 | |
+| sram_core_clk | 125 | 152.81 | 155.13 | | 155.84 | 132.75 | 137.61 | 135.17 | |
+| tx_clk | 125 | 156.79 | 160.33 | | 165.29 | 135.30 | 129.43 | 150.44 | |
+| usb_clk | 60 | 81.35 | 83.54 | | 80.66 | 72.73 | 75.65 | 75.87 | |
+| Hold violations | | 0 | 0 | | 0 | 0 | 0 | 0 | |
+| Outcome | | met | met | stopped | met | met | met | not met | stopped |
+
+Later commits change the test tooling, the documents and the run records.
 
 ### Release 1.0 (24 instruments)
 
@@ -128,76 +129,68 @@ names the run of each figure.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 44 of 44 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss | `.ci/run` at b9c285b |
-| Line-rate removals across sparse ladders (design review rows C6 and C7) | `sparse_two_ladders`, `sparse_three_ladders` and `sparse_all_ladders` (every ladder of one engine): 6 cycles of hold and service, main maxima 232.0 ns on grade 8 and 260.0 ns on grade 7 (19/22, 49/51 and 57/65 cycles at e061d02); their 4 ms versions on both segments the same at 3.699 M/s a segment | `.ci/run` and the release run at b9c285b |
-| Line-rate sparse-book flood, one ladder | `sparse_top_removal` and its 4 ms version: 6 cycles, 232.0 ns (grade 8) and 260.0 ns (grade 7) | release run at b9c285b |
-| Grade 8 closed at 26 instruments | every clock met with a bitstream on seeds 1 to 4, book_clk 100.56 to 105.11 MHz against 93.75 MHz (runs/023-release-b9c285b.md) | release run at b9c285b |
-| One-sided SRAM-path flood | longest service 14 book cycles (limit 18), 315.9 ns on grade 8 and 355.2 ns on grade 7; the 4 ms version 15 cycles, 328.0 and 368.0 ns | `.ci/run` and the release run at b9c285b |
+| Top-level testbench, short sessions | 45 of 45 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss, `engine_land_race_1` included | `.ci/run` at 5a7ef93 |
+| Line-rate removals across sparse ladders (design review rows C6 and C7) | `sparse_two_ladders`, `sparse_three_ladders` and `sparse_all_ladders` (every ladder of one engine): 6 cycles of hold and service, main maxima 232.0 ns on grade 8 and 260.0 ns on grade 7 (19/22, 49/51 and 57/65 cycles at e061d02); their 4 ms versions on both segments the same at 3.698 to 3.699 M/s a segment | `.ci/run` and the release run at 5a7ef93 |
+| Line-rate sparse-book flood, one ladder | `sparse_top_removal` and its 4 ms version: 6 cycles, 232.0 ns (grade 8) and 260.0 ns (grade 7) | release run at 5a7ef93 |
+| Grade 8 closed at 26 instruments | every clock met with a bitstream on seeds 1, 2 and 4, book_clk 100.08 to 106.22 MHz against 93.75 MHz; seed 3 reached the 80-minute limit in router1 (runs/026-release-5a7ef93.md) | release run at 5a7ef93 |
+| Grade 7 closed at 26 instruments | every clock met with a bitstream on seeds 1 and 2 at 83.33 MHz: book_clk 89.59 and 86.92 MHz, worst receive clock 129.25 and 135.28 MHz, sram_clk 132.75 and 137.61 MHz, tx_clk 135.30 and 129.43 MHz (runs/026-release-5a7ef93.md) | release run at 5a7ef93 |
+| One-sided SRAM-path flood | longest service 14 book cycles (limit 18), 315.9 ns on grade 8 and 355.2 ns on grade 7; the 4 ms version 15 cycles, 328.0 and 368.0 ns | `.ci/run` at b9c285b and the release run at 5a7ef93 |
 | SRAM contention (design review row C2) | round trip 8 book cycles alone and 9 at coinciding edges on both grades, room for 4 `sram_clk` cycles of contention in the 18-cycle service; the review's case takes 2 (was 18 to 19 cycles of service); largest found 4 in 20,000 mixes (SRAM timing document, Section 10) | `sram_ctrl` unit cases at 884b980 |
-| Full line-rate runs, 4 ms on both segments, both grades | 28 of 28 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7); recenter holds 64.0 and 72.0 ns | release run at b9c285b |
+| Full line-rate runs, 4 ms on both segments, both grades | 28 of 28 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7); recenter holds 64.0 and 72.0 ns | release run at 5a7ef93 |
 | Recovery after a hole | `skew_60us_hole`: no main message above 600 ns, 762 recovery messages within their bounds | `.ci/run` at b9c285b |
 | Checker timing after a jump back | each message timed from its forwarded copy by line and restart epoch; `short_jump_lost_start` and `arbiter_no_hold` pass on the design's merits, a planted late commit fails | `make reftest` and sessions at 88713eb, release run at b9c285b |
 | Latency monitor range | 17-bit stamp, `LATENCY_MAX` holds at 32,767 book cycles; `latency_readback_wrap` reads back a maximum above 512 cycles against the trace | `.ci/run` at b9c285b |
 | Refused bridge writes | a write that finds the decoder's shadow queue full is not performed and completes with status 4; decoder and bridge unit cases, a planted status 0 fails | `make units` at 9fc9a5f |
 | SRAM parity errors at the top level | `sram_parity_errors`: a message read, a refill read and a window fill each meet a parity error, `PARITY_ERRORS` reads 3, the sides go stale and each refresh repairs its side | `.ci/run` at b9c285b |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
-| Line coverage | 98.3 % of the RTL's lines (3,271 of 3,327) at 26 instruments, gate at 90 %; the release run failed the gate only because the two listed-miss unit testbenches wrote no coverage file, and with them left out by name the gate passes | release run at b9c285b, `make coverage` at dae14cc |
-| Netlist smoke test | the grade-8 netlist at 26 instruments passes `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at b9c285b |
-| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points) | `make equiv` in the release run at b9c285b |
+| Line coverage | 98.3 % of the RTL's lines (3,284 of 3,340) at 26 instruments, gate at 90 %, the two listed-miss unit testbenches left out by name | release run at 5a7ef93 |
+| Netlist smoke test | the grade-8 and the grade-7 netlist at 26 instruments each pass `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at 5a7ef93 |
+| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points) | `make equiv` in the release run at 5a7ef93 |
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
-| Reference model unit tests | 164 pass, with hand-worked cases | `.ci/run` at b9c285b |
-| Unit testbenches | 16 pass and 2 are listed misses (`ladder_engine_backlog`, `latency_monitor_hold`) | `.ci/run` at b9c285b |
-| CI | `.ci/run` in a clean clone passed in 14 min 20 s on an otherwise idle machine, and in 16 min 36 s at b9c285b with the release run beside it | `.ci/run` at 16ec9ea |
-| Planted faults | 16 of 16 live faults caught at 26 instruments, rows 9 and 16 among them, 1 listed as equivalent | `.ci/run` at b9c285b |
-| Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on all eight runs (least slack 4.40 ns on grade 8 and 3.83 ns on grade 7), and both SRAM crossings together within one book period (at most 4.53 and 5.54 ns) | release run at b9c285b |
-| I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on all eight runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at b9c285b |
-| Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, identical to release 1.0 and on all eight runs | `make pins-check`, release run at b9c285b |
+| Reference model unit tests | 174 pass, with hand-worked cases | `.ci/run` at 5a7ef93 |
+| Unit testbenches | 16 pass and 2 are listed misses (`ladder_engine_backlog`, `latency_monitor_hold`) | `.ci/run` at 5a7ef93 |
+| CI | `.ci/run` in a clean clone passed in 18 min 4 s with the release run beside it | `.ci/run` at 5a7ef93 |
+| Planted faults | 16 of 16 live faults caught at 26 instruments, rows 9 and 16 among them, 1 listed as equivalent | `.ci/run` at 5a7ef93 |
+| Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on the six finished runs (least slack 4.21 ns on grade 8 and 4.31 ns on grade 7), and both SRAM crossings together within one book period (at most 5.28 and 5.21 ns) | release run at 5a7ef93 |
+| I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on the six finished runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at 5a7ef93 |
+| Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, identical to release 1.0 and on all eight runs | `make pins-check`, release run at 5a7ef93 |
 | Engine alone at 26 ladders | 133.69, 132.93 and 139.90 MHz against 125 MHz (grade 8); 116.92, 107.54 and 117.08 MHz against 111 MHz (grade 7) | `make ooc UNIT=ladder_engine` at bbab2cc |
-| Packing | 63,061 of 83,640 comb cells, 35,643 flip-flops, 179 of 208 EBRs, 8 multipliers, 121 I/O on grade 8 (63,162 and 35,699 on grade 7) | release run at b9c285b |
+| Packing | 63,192 of 83,640 comb cells, 36,338 flip-flops, 179 of 208 EBRs (plan 184), 8 multipliers, 121 I/O on grade 8 (63,263 and 36,394 on grade 7), against an estimate of 48,900 LUTs | release run at 5a7ef93 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Grade 7 closed at 26 instruments | seed 4 met; seed 1 misses sram_clk (119.27 MHz) and tx_clk (117.83 MHz), seed 2 tx_clk (121.67 MHz), seed 3 book_clk (82.12 MHz) (runs/023; known issue 1) |
-| Grade 7 margins of 5 % on the committed seed | book_clk keeps 9.7 % on seed 1, but sram_clk and tx_clk miss (known issue 1) |
-| Release 1.1 | not marked, because grade 7 is not closed |
-| Timing fixes after the release run | the record stores' registered outputs, the packetizer's registered decode and load select (0e9ea7e, bfacad7) and the SRAM counter events (6eeded6) pass every simulation but were not placed and routed |
+| Every seed of grade 7 | seed 3 misses a receive clock (113.95 MHz) on the stamp conversion, and seed 4 did not finish router1 in 80 minutes (known issues 1 and 3) |
+| Grade 7 margins of 5 % on the committed seed | seed 1 keeps 7.5 % on book_clk, 6.2 % on sram_clk and 8.2 % on tx_clk, but 3.4 % on the worst receive clock (known issue 1) |
+| Routing time | five of the sixteen runs of the release runs of 1c9dfcd and 5a7ef93 did not finish router1 (known issue 3) |
 | Backlog of removals after a hole (design review row C7) | up to 55 cycles between queued commands in `ladder_engine_backlog` (known issue 5) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
 ## Known issues
 
-1. **Grade 7 is not closed at 26 instruments.** In the release run of
-   b9c285b (runs/023) grade 7 met every clock on seed 4 only. Seed 1 missed
-   sram_clk (119.27 MHz, the SRAM capture through the read word into engine
-   0's response RAM, 7.68 ns of routing) and tx_clk (117.83 MHz, the
-   packetizer's load into its shift register's reset, 6.67 ns of routing),
-   seed 2 missed tx_clk (121.67 MHz, the register bus through the
-   packetizer's read decode) and seed 3 book_clk (82.12 MHz, a record
-   store's EBR output across the device into the reader). book_clk keeps
-   9.7 % on seed 1, so the 5 % target is met there for book_clk only. Each
-   earlier attempt removed its own path and a new one took its place: the
-   publisher's rewrite (5d17a15, runs/022), the arbiters' line-status copies
-   with the line FIFO's stamp state after the take and the registered
-   counter clear (8732c24, 3a4511a, 3e2b395, runs/020), the engine's compare
-   copy of the command tick (bbab2cc) and the SRAM arbiter's registered
-   direction (884b980). After the release run, 0e9ea7e and bfacad7 register
-   each record store's output beside its EBR, register the packetizer's
-   register-bus decode and turn the shift register's load into a select, and
-   6eeded6 registers the SRAM counter events beside their source; none of
-   them has been placed and routed. The SRAM capture path of seed 1 stays,
-   because a register there costs an `sram_clk` cycle that the contention
-   room of the SRAM timing document, Section 10, does not have. The four
-   kept copies of the packetizer's load were merged by synthesis and
-   removed, so one flip-flop still drives the 64 selects. Another seed or a
-   small change elsewhere can move a clock below its target. Out of
-   context at 26 ladders the engine reaches 116.92, 107.54 and 117.08 MHz
-   on grade 7 against 111 MHz (`make ooc` at bbab2cc), and the arbiter
-   alone 123.79 and 111.72 MHz on its decision into the `remaining` enable
-   (runs/020-g7-book-line-status.md). Only a change of the arbiter's cycle
-   rules would lighten its own take.
+1. **Grade 7 closes at 26 instruments on two seeds of four.** In the
+   release run of 5a7ef93 (release 1.1, runs/026) seeds 1 and 2 meet every
+   clock. Seed 3 misses `feed_rxc[2]` at 113.95 MHz: synthesis built the
+   registered gray-to-binary conversion of the receive lines' stamp as a
+   chain of eight LUTs (8.78 ns), and the same chain is the worst receive
+   path of seed 1, which keeps 3.4 % on the receive clocks against the 5 %
+   target (7.5 % on book_clk). Seed 4 did not finish router1. The fixes on
+   the way were, in order: the timing fixes after the release run of
+   b9c285b (0e9ea7e, bfacad7, 6eeded6, routed at 010e74c in runs/024, which
+   left the SRAM capture into engine 0's far response RAM failing three of
+   four seeds), the response RAMs kept in a region beside the SRAM
+   controller, the publish FIFO's and the fill response FIFO's fixed EBR
+   sites and four kept copies of the packetizer's load (runs/024 and
+   runs/025), then the stamp's own register (65c68d9). Lowering grade 7's
+   book clock would not help, because every miss since runs/024 is on a
+   125 MHz clock, while book_clk keeps 2.5 % or more on every finished
+   grade-7 run (85.43 MHz on seed 4 of 1c9dfcd). Another seed or a small change elsewhere can still move a
+   clock below its target. Out of context at 26 ladders the engine reaches
+   116.92, 107.54 and 117.08 MHz on grade 7 against 111 MHz (`make ooc` at
+   bbab2cc), and the arbiter alone 123.79 and 111.72 MHz on its decision
+   into the `remaining` enable (runs/020-g7-book-line-status.md).
 2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
    registers each access once between the grant and the pin registers,
    because the turnaround decision did not reach the I/O cells within one
@@ -206,13 +199,19 @@ names the run of each figure.
    trip is 8 book cycles alone and 9 at coinciding clock edges on both
    grades (SRAM timing document, Section 10). `flood_sram_path_g7` serves
    in 14 cycles (355.2 ns) at 884b980.
-3. **Routing time.** At 26 instruments router1 took 1,853 to 2,079 s on
-   grade 7 and 4,454 s on grade 8 seed 1 with other runs on the machine
-   (runs/021), against 1,086 to 1,373 s at 24. A grade-8 run of 87d9200 was
-   stopped after 2,276 s of router1 with 58,785 wires still overused.
-   In the release run of b9c285b router1 took 1,420 to 2,107 s on the
-   eight runs with `.ci/run` beside them (runs/023). Router2 diverged on seed 1 of both grades at 52a60fc
-   (runs/015) and was not tried again.
+3. **Routing time.** Router1 took 1,420 to 2,107 s on the eight runs of
+   the release of b9c285b (runs/023) and 1,189 to 1,451 s on five runs of
+   010e74c (runs/024). With the SRAM response region and the fixed FIFO
+   sites it took 1,474 to 3,452 s on eleven runs of 1c9dfcd and 5a7ef93, and
+   five more did not converge: three were stopped by hand after 3,271 to
+   3,539 s with 26,708 to 121,025 wires overused (runs/025), and two reached
+   the release's 80-minute limit with 10,121 and 47,154 (runs/026). The
+   response region puts 184 read-data nets of the four response RAMs across
+   the device in book_clk, which can add routing demand; the cause was not
+   analysed further. The release runs of 1c9dfcd and 5a7ef93 used limits
+   other than the 3-hour default (stopped by hand at 79 minutes, and
+   `--pnr-limit 4800`). Router2 diverged on seed 1 of both grades at
+   52a60fc (runs/015) and was not tried again.
 4. **The design is larger than its estimate.** Packing gives 63,061 (75 %) comb
    cells on grade 8 at b9c285b against an estimate of 48,900 LUTs. Out
    of context at 26 ladders an engine takes 6,126 LUT4 and 34 EBRs
@@ -411,7 +410,9 @@ names the run of each figure.
     stop on a copy left out, which the former count of every cell passed.
 26. **Floorplan choices.** Only one choice of sites for the four EBRs that
     26 instruments add to each engine was tried; engine 2's sit inside the
-    segment 1 receive region (specification Section 2.1). The floorplan's
+    segment 1 receive region (specification Section 2.1). The SRAM response
+    region and the sites of the publish and fill response FIFOs were each
+    tried in one form only. The floorplan's
     device-wide EBR count was never seen to fail; its region check was.
 27. **Bridge behaviour.** Shadow writes queue behind a waiting `COMMIT` (256
     deep), and a further write is not performed and completes with status
@@ -436,6 +437,6 @@ names the run of each figure.
     the latency budget, and which records share a datagram can differ from
     before.
 32. **CI time.** `.ci/run` in a clean clone took 14 min 20 s at 16ec9ea on
-    an otherwise idle machine and 16 min 36 s at b9c285b with the eight
-    place-and-route runs of the release beside it. The planted faults take
+    an otherwise idle machine, and 18 min 4 s at 5a7ef93 with the eight
+    place-and-route runs of a release beside it. The planted faults take
     about 5 minutes and the sessions about 4.
