@@ -378,8 +378,9 @@ always agree. A run at another count is named with ``_s<slots>`` appended.
 ``SLOTS``. The catalogue cannot set the count, and an option ``LOB_SLOTS``
 in it is refused.
 
-The count must lie from 24 to 31, and ``tb/run_session.py`` refuses any
-other before it builds. The RTL elaborates without lint findings from 18 to
+The count must lie from 24 to 31 (``SLOTS_MIN`` and ``SLOTS_MAX`` of the
+reference model's formats), and ``tb/run_session.py`` and ``lobref``
+refuse any other before they build or generate. The RTL elaborates without lint findings from 18 to
 31 slots. At 32 the five-bit slot number is compared with ``SLOTS``
 truncated to zero, so the decoder takes no table commit (``mixed_short``
 at 32 slots on 1c9dfcd traced none of its 26 commits a segment). Below 24
