@@ -1352,7 +1352,11 @@ takes the book time of its commit minus its stamp. The conversion register
 costs at most one book cycle of measured latency. It follows the release
 run of 1c9dfcd, in which the unregistered conversion was seven LUTs deep in
 front of the parser's entry select and set ``rx_clk`` on two of four
-grade-7 seeds (122.46 and 123.49 MHz).
+grade-7 seeds (122.46 and 123.49 MHz). Synthesis still built the registered
+conversion as a chain, eight LUTs deep on grade 7 seed 3 of 5a7ef93
+(113.95 MHz), so the conversion is made of four-input parity LUTs placed as
+instances, three deep (whole nibbles and the rest of each bit's own nibble,
+then the nibbles above, then the two combined).
 ``LATENCY_MAX`` holds at 32,767 cycles (349.5 µs on grade 8 and 393.2 µs
 on grade 7), and a longer latency reads as that value.
 

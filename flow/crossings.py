@@ -187,7 +187,7 @@ COMBINATIONAL = BITWISE | {
     "$pmux", "$bmux", "$demux", "$neg", "$add", "$sub", "$mul", "$div", "$mod", "$divfloor",
     "$modfloor", "$pow", "$shl", "$shr", "$sshl", "$sshr", "$shift", "$shiftx", "$eq", "$ne",
     "$eqx", "$nex", "$lt", "$le", "$gt", "$ge", "$logic_and", "$logic_or", "$logic_not",
-    "$reduce_and", "$reduce_or", "$reduce_xor", "$reduce_xnor", "$reduce_bool", "CCU2C",
+    "$reduce_and", "$reduce_or", "$reduce_xor", "$reduce_xnor", "$reduce_bool", "CCU2C", "LUT4",
 }
 
 

@@ -59,18 +59,42 @@ module rx_line
   // ==========================================================================
   // Book time
   // ==========================================================================
-  function automatic logic [STAMP_W-1:0] gray_to_binary(input logic [STAMP_W-1:0] gray);
-    logic [STAMP_W-1:0] value;
-    value = gray;
-    for (int shift = 1; shift < STAMP_W; shift *= 2)
-      value = value ^ (value >> shift);
-    return value;
-  endfunction
+  // Each stamp bit is the parity of the gray bits from its own up. Left to
+  // synthesis, that parity became a chain of seven or eight LUTs in every
+  // form tried, and set rx_clk on grade 7. It is built from parity LUTs
+  // instead, three deep: whole nibbles and the part of each bit's own nibble
+  // from it up, then the nibbles above each nibble, then the two combined.
+  // The result is registered one rx_clk cycle after the synchronizer.
+  localparam int NIBBLES = (STAMP_W + 3) / 4;
 
-  // The stamp is converted in a register of its own, one rx_clk cycle after
-  // the synchronizer. Unregistered, the conversion of the 17-bit time was up
-  // to seven LUTs deep in front of the parser's entry select and set rx_clk
-  // on grade 7.
+  logic [4*NIBBLES-1:0] time_padded;
+  logic [NIBBLES-1:0]   nibble_parity;
+  logic [NIBBLES-1:0]   parity_above;
+  logic [STAMP_W-1:0]   parity_within;
+  logic [STAMP_W-1:0]   stamp_next;
+
+  if (NIBBLES > 5) begin : g_width_check
+    $error("rx_line: the stamp parity covers at most 20 bits");
+  end
+
+  assign time_padded = (4*NIBBLES)'(time_sync);
+
+  for (genvar nibble = 0; nibble < NIBBLES; nibble++) begin : g_nibble
+    logic [4*NIBBLES-1:0] above;
+
+    assign above = (4*NIBBLES)'(nibble_parity >> (nibble + 1));
+
+    rx_parity4 u_whole (.in(time_padded[4*nibble +: 4]), .parity(nibble_parity[nibble]));
+    rx_parity4 u_above (.in(above[3:0]),                 .parity(parity_above[nibble]));
+  end
+
+  for (genvar i = 0; i < STAMP_W; i++) begin : g_stamp
+    localparam int TOP = 4 * (i / 4) + 3;
+
+    rx_parity4 u_within (.in(4'(time_padded[TOP:i])),                    .parity(parity_within[i]));
+    rx_parity4 u_total  (.in({2'b00, parity_above[i / 4], parity_within[i]}), .parity(stamp_next[i]));
+  end
+
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
       time_meta <= '0;
@@ -79,7 +103,7 @@ module rx_line
     end else begin
       time_meta <= book_time_gray;
       time_sync <= time_meta;
-      stamp     <= gray_to_binary(time_sync);
+      stamp     <= stamp_next;
     end
 
   // ==========================================================================
@@ -168,3 +192,42 @@ module rx_line
   );
 
 endmodule
+
+// ============================================================================
+// Four-input parity in one LUT
+// ============================================================================
+// An instance of the ECP5 LUT4 keeps synthesis from merging the parities into
+// a chain. Simulation defines LOB_BEHAVIOURAL and takes the expression.
+module rx_parity4 (
+  input  logic [3:0] in,
+  output logic       parity
+);
+
+`ifdef LOB_BEHAVIOURAL
+  assign parity = ^in;
+`else
+  LUT4 #(.INIT(16'h6996)) u_lut (
+    .A (in[0]),
+    .B (in[1]),
+    .C (in[2]),
+    .D (in[3]),
+    .Z (parity)
+  );
+`endif
+
+endmodule
+
+`ifndef LOB_BEHAVIOURAL
+// Port list of the ECP5 LUT, for the elaboration that precedes synth_ecp5
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (
+  input  wire A,
+  input  wire B,
+  input  wire C,
+  input  wire D,
+  output wire Z
+);
+endmodule
+`endif
