@@ -102,7 +102,13 @@ did not close grade 7 (runs/023 and runs/025).
 | Hold violations | | 0 | 0 | | 0 | 0 | 0 | 0 | |
 | Outcome | | met | met | stopped | met | met | met | not met | stopped |
 
-Later commits change the test tooling, the documents and the run records.
+Since release 1.1 the receive lines build their stamp conversion from
+parity LUT instances (0f7eb46), and other commits change only the test
+tooling, the documents and the run records. That source was placed and
+routed outside a release (runs/027-g7-g8-stamp-parity-0f7eb46.md): grade 7
+seeds 1, 3 and 4 and grade 8 seeds 1 and 2 meet every clock, seed 3's worst
+receive clock rises from 113.95 to 131.49 MHz, and grade 7 seed 2 did not
+finish router1. `make release` was not run on it.
 
 ### Release 1.0 (24 instruments)
 
@@ -162,9 +168,9 @@ names the run of each figure.
 
 | Item | State |
 |---|---|
-| Every seed of grade 7 | seed 3 misses a receive clock (113.95 MHz) on the stamp conversion, and seed 4 did not finish router1 in 80 minutes (known issues 1 and 3) |
-| Grade 7 margins of 5 % on the committed seed | seed 1 keeps 7.5 % on book_clk, 6.2 % on sram_clk and 8.2 % on tx_clk, but 3.4 % on the worst receive clock (known issue 1) |
-| Routing time | five of the sixteen runs of the release runs of 1c9dfcd and 5a7ef93 did not finish router1 (known issue 3) |
+| Every seed of grade 7 | in release 1.1 seed 3 misses a receive clock (113.95 MHz) on the stamp conversion and seed 4 did not finish router1 in 80 minutes; at 0f7eb46 seeds 1, 3 and 4 meet every clock and seed 2 did not finish router1 (runs/027, not a release run; known issues 1 and 3) |
+| Grade 7 margins of 5 % on the committed seed | seed 1 keeps 7.5 % on book_clk, 6.2 % on sram_clk and 8.2 % on tx_clk, but 3.4 % on the worst receive clock in release 1.1, and 3.7 % at 0f7eb46 on the MAC's ring overflow logic (known issue 1) |
+| Routing time | five of the sixteen runs of the release runs of 1c9dfcd and 5a7ef93, and one of six runs at 0f7eb46, did not finish router1 (known issue 3) |
 | Backlog of removals after a hole (design review row C7) | up to 55 cycles between queued commands in `ladder_engine_backlog` (known issue 5) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
@@ -183,7 +189,11 @@ names the run of each figure.
    four seeds), the response RAMs kept in a region beside the SRAM
    controller, the publish FIFO's and the fill response FIFO's fixed EBR
    sites and four kept copies of the packetizer's load (runs/024 and
-   runs/025), then the stamp's own register (65c68d9). Lowering grade 7's
+   runs/025), then the stamp's own register (65c68d9). After the release,
+   0f7eb46 builds the conversion from parity LUT instances three deep, and
+   in runs outside a release (runs/027) grade 7 seeds 1, 3 and 4 meet every
+   clock; the worst receive path is then the MAC's ring overflow logic
+   (7.72 ns on seed 1, 3.7 % of margin). Lowering grade 7's
    book clock would not help, because every miss since runs/024 is on a
    125 MHz clock, while book_clk keeps 2.5 % or more on every finished
    grade-7 run (85.43 MHz on seed 4 of 1c9dfcd). Another seed or a small change elsewhere can still move a
@@ -205,7 +215,9 @@ names the run of each figure.
    sites it took 1,474 to 3,452 s on eleven runs of 1c9dfcd and 5a7ef93, and
    five more did not converge: three were stopped by hand after 3,271 to
    3,539 s with 26,708 to 121,025 wires overused (runs/025), and two reached
-   the release's 80-minute limit with 10,121 and 47,154 (runs/026). The
+   the release's 80-minute limit with 10,121 and 47,154 (runs/026). At
+   0f7eb46 five of six runs took 1,839 to 2,434 s and grade 7 seed 2 was
+   stopped after 2,524 s with 160,073 overused (runs/027). The
    response region puts 184 read-data nets of the four response RAMs across
    the device in book_clk, which can add routing demand; the cause was not
    analysed further. The release runs of 1c9dfcd and 5a7ef93 used limits
