@@ -156,7 +156,7 @@ names the run of each figure.
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 174 pass, with hand-worked cases | `.ci/run` at 5a7ef93 |
 | Unit testbenches | 16 pass and 2 are listed misses (`ladder_engine_backlog`, `latency_monitor_hold`) | `.ci/run` at 5a7ef93 |
-| CI | `.ci/run` in a clean clone passed in 18 min 4 s with the release run beside it | `.ci/run` at 5a7ef93 |
+| CI | `.ci/run` in a clean clone passed in 16 min 46 s at 7438db8, with place and route beside it for its first 7 minutes, and in 18 min 4 s at 5a7ef93 with a release run beside it | `.ci/run` at 7438db8 and 5a7ef93 |
 | Planted faults | 16 of 16 live faults caught at 26 instruments, rows 9 and 16 among them, 1 listed as equivalent | `.ci/run` at 5a7ef93 |
 | Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on the six finished runs (least slack 4.21 ns on grade 8 and 4.31 ns on grade 7), and both SRAM crossings together within one book period (at most 5.28 and 5.21 ns) | release run at 5a7ef93 |
 | I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on the six finished runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at 5a7ef93 |
@@ -449,6 +449,6 @@ names the run of each figure.
     the latency budget, and which records share a datagram can differ from
     before.
 32. **CI time.** `.ci/run` in a clean clone took 14 min 20 s at 16ec9ea on
-    an otherwise idle machine, and 18 min 4 s at 5a7ef93 with the eight
-    place-and-route runs of a release beside it. The planted faults take
+    an otherwise idle machine, 18 min 4 s at 5a7ef93 with the eight
+    place-and-route runs of a release beside it, and 16 min 46 s at 7438db8. The planted faults take
     about 5 minutes and the sessions about 4.
