@@ -2407,7 +2407,11 @@ module ladder_engine_tb #(
     model_step_t prelude [$];
     model_step_t steps [$];
     int          race_step;
+    string       race_read;
+    int          race_tick;
     int          spacing;
+    int          release_step;
+    bit          two_ladders;
     expect_t     expects [$];
   } model_case_t;
 
@@ -2446,10 +2450,14 @@ module ladder_engine_tb #(
       if (words.size() == 0) continue;
 
       if (words[0] == "case") begin
-        current.name      = words[1];
-        current.side      = words[2] == "ask";
-        current.race_step = -1;
-        current.spacing   = 0;
+        current.name         = words[1];
+        current.side         = words[2] == "ask";
+        current.race_step    = -1;
+        current.race_read    = "";
+        current.race_tick    = -1;
+        current.spacing      = 0;
+        current.release_step = -1;
+        current.two_ladders  = 1'b0;
         current.prelude.delete();
         current.steps.delete();
         current.expects.delete();
@@ -2490,11 +2498,16 @@ module ladder_engine_tb #(
         current.steps.push_back(step);
       end else if (words[0] == "race") begin
         current.race_step = current.steps.size();
+        current.race_read = words[1];
+        current.race_tick = words[2].atoi();
         current.spacing   = words[3].atoi();
+      end else if (words[0] == "release" && ladders) begin
+        current.release_step = current.steps.size() - 1;
       end else if (words[0] == "expect") begin
         current.expects.push_back('{tick: words[1].atoi(), qty: words[2].atoi(), ladder: ladder});
       end else if (words[0] == "ladder" && ladders) begin
         ladder = words[1].atoi();
+        current.two_ladders = 1'b1;
         if (ladder < 0 || ladder > 1) begin
           $display("ERROR: %s line %0d: ladder %0d", path, number, ladder);
           return 1'b0;
@@ -2512,24 +2525,187 @@ module ladder_engine_tb #(
     return !open && found != 0;
   endfunction
 
+  // Race point probes
+  logic [1:0]              probe_react;
+  eng_cmd_t [1:0]          probe_cmd;
+  logic [1:0]              probe_landing;
+  logic [1:0][SLOT_W-1:0]  probe_land_ladder;
+  logic [1:0][TICK_W-1:0]  probe_land_tick;
+  logic [1:0]              probe_search;
+  logic [1:0][SLOT_W-1:0]  probe_search_ladder;
+
+  for (genvar e = 0; e < 2; e++) begin : g_race_probe
+    assign probe_react[e]         = g_eng[e].u_eng.rf_abort || g_eng[e].u_eng.rf_gone;
+    assign probe_cmd[e]           = g_eng[e].u_eng.cmd_r;
+    assign probe_landing[e]       = g_eng[e].u_eng.u_refill.land_valid;
+    assign probe_land_ladder[e]   = g_eng[e].u_eng.u_refill.land_ladder;
+    assign probe_land_tick[e]     = g_eng[e].u_eng.u_refill.land_tick;
+    assign probe_search[e]        = g_eng[e].u_eng.u_refill.active;
+    assign probe_search_ladder[e] = g_eng[e].u_eng.u_refill.ladder;
+  end
+
+  // The landing register holds ladder x's target while the search serves ladder y
+  function automatic bit race_point(input int e, input int x, input int y, input int tick);
+    return probe_landing[e] && int'(probe_land_ladder[e]) == x && int'(probe_land_tick[e]) == tick &&
+           probe_search[e] && int'(probe_search_ladder[e]) == y;
+  endfunction
+
+  function automatic string show_race_state(input int e);
+    return $sformatf("landing %s, search %s",
+                     probe_landing[e] ? $sformatf("slot %0d tick %0d", probe_land_ladder[e], probe_land_tick[e])
+                                      : "empty",
+                     probe_search[e] ? $sformatf("on slot %0d", probe_search_ladder[e]) : "idle");
+  endfunction
+
+  bit     race_armed = 1'b0;
+  longint race_seq;
+  int     race_engine;
+  int     race_x;
+  int     race_y;
+  int     race_tick;
+  bit     race_hit;
+  string  race_seen;
+
+  // The raced command must act on the landing target in its END cycle
+  always @(posedge clk)
+    if (!rst && race_armed && probe_react[race_engine] && probe_cmd[race_engine].seq_valid &&
+        longint'(probe_cmd[race_engine].seq) == race_seq) begin
+      race_hit   = race_point(race_engine, race_x, race_y, race_tick);
+      race_seen  = {"with ", show_race_state(race_engine)};
+      race_armed = 1'b0;
+    end
+
+  task automatic send_prelude(input model_case_t mc, input int slot);
+    if (mc.spacing > 8) fail($sformatf("spacing %0d reaches the second ladder's slots", mc.spacing));
+    fresh(slot);
+    fresh(slot + 10);
+    foreach (mc.prelude[i])
+      send(level_cmd(mc.prelude[i].op, slot + 10 * mc.prelude[i].ladder, mc.side, mc.prelude[i].tick,
+                     mc.prelude[i].qty), 0, mc.prelude[i].base);
+    settle("prelude");
+  endtask
+
+  task automatic check_expects(input model_case_t mc, input int slot);
+    foreach (mc.expects[i]) begin
+      side_record_t r;
+      int published;
+      r = book[mc.side].record(slot + 10 * mc.expects[i].ladder);
+      published = 0;
+      for (int k = 0; k < r.count; k++) if (r.level[k].tick == mc.expects[i].tick) published = r.level[k].qty;
+      checks++;
+      if (published != mc.expects[i].qty)
+        fail($sformatf("reference publishes tick %0d with %0d, the case file expects %0d", mc.expects[i].tick,
+                       published, mc.expects[i].qty));
+    end
+  endtask
+
+  // Two-ladder refill race. The refill read of the raced ladder's target is
+  // held, so its target waits in the landing register while the search takes
+  // the other ladder. The raced step is sent once that state is seen, and the
+  // response is released after the release step has ended, or after the step
+  // that follows the raced one.
+  task automatic run_held_race(input model_case_t mc);
+    int e           = mc.side;
+    int filler_slot = 20;
+    int filler_tick = e == 0 ? 100 : 3900;
+    int raced       = mc.steps[mc.race_step].ladder;
+    int release_at  = mc.release_step >= 0 ? mc.release_step : mc.race_step + 1;
+    int reached     = 0;
+    int runs        = 0;
+    begin_case(mc.name);
+    if (release_at < mc.race_step || release_at >= mc.steps.size()) begin
+      fail($sformatf("release after step %0d, the raced step is %0d of %0d", release_at, mc.race_step,
+                     mc.steps.size()));
+      end_case();
+      return;
+    end
+    fill_min = 20;
+    fill_max = 100;
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int repeat_count = 0; repeat_count <= mc.spacing; repeat_count++) begin
+        int x = repeat_count + 10 * raced;
+        int y = repeat_count + 10 * (1 - raced);
+        send_prelude(mc, repeat_count);
+        hold_key[e] = x * TICKS + mc.race_tick;
+        runs++;
+
+        foreach (mc.steps[i]) begin
+          eng_cmd_t c;
+
+          // raced step
+          if (i == mc.race_step) begin
+            bit ready = 1'b0;
+            for (int waited = 0; waited < 2000 && !ready; waited++) begin
+              @(posedge clk);
+              #1;
+              ready = holding(e) && race_point(e, x, y, mc.race_tick);
+            end
+            checks++;
+            if (!ready)
+              fail($sformatf("pass %0d, %0d fillers: the refill of slot %0d tick %0d never waited with the search on slot %0d (%s)",
+                             pass, repeat_count, x, mc.race_tick, y, show_race_state(e)));
+            for (int count = 0; count < repeat_count; count++)
+              send(level_cmd(OP_ADD, filler_slot, e, filler_tick + count, 1), pass == 0 ? 0 : 24);
+          end
+          c = level_cmd(mc.steps[i].op, repeat_count + 10 * mc.steps[i].ladder, e, mc.steps[i].tick,
+                        mc.steps[i].qty, mc.steps[i].begin_flag);
+          if (i == mc.race_step) begin
+            race_engine = e;
+            race_x      = x;
+            race_y      = y;
+            race_tick   = mc.race_tick;
+            race_seq    = c.seq;
+            race_hit    = 1'b0;
+            race_seen   = "without acting on a refill target";
+            race_armed  = 1'b1;
+          end
+          send(c, pass == 0 ? 0 : 24, mc.steps[i].base);
+
+          // held response
+          if (i == release_at) begin
+            bit gone = 1'b0;
+            drain("race steps");
+            checks++;
+            if (race_hit) reached++;
+            else fail($sformatf("pass %0d, %0d fillers: seq %0d on slot %0d ended with %s, not at the race point",
+                                pass, repeat_count, race_seq, x, race_seen));
+            race_armed = 1'b0;
+            release_held(e);
+            for (int waited = 0; waited < 200 && !gone; waited++) begin
+              @(posedge clk);
+              #1;
+              gone = m_queue[e].size() == 0 && !(probe_landing[e] && int'(probe_land_ladder[e]) == x);
+            end
+            checks++;
+            if (!gone) fail($sformatf("the target of slot %0d still waits 200 cycles after its response", x));
+          end
+        end
+        drain("race steps");
+        hold_key[e] = -1;
+        check_expects(mc, repeat_count);
+        settle("race steps");
+      end
+    $display("NOTE: %s: race point reached in %0d of %0d runs", mc.name, reached, runs);
+    end_case();
+  endtask
+
   task automatic run_model_case(input model_case_t mc);
     int e = mc.side;
     int filler_slot = 20;
     int filler_tick = e == 0 ? 100 : 3900;
+    if (mc.two_ladders && mc.race_read == "refill") begin
+      run_held_race(mc);
+      return;
+    end
     begin_case(mc.name);
-    if (mc.spacing > 8) fail($sformatf("spacing %0d reaches the second ladder's slots", mc.spacing));
     fill_min   = 20;
     fill_max   = 100;
     fill_early = 1'b1;
     for (int pass = 0; pass < 2; pass++)
       for (int repeat_count = 0; repeat_count <= mc.spacing; repeat_count++) begin
         int slot = repeat_count;
-        fresh(slot);
-        fresh(slot + 10);
-        foreach (mc.prelude[i])
-          send(level_cmd(mc.prelude[i].op, slot + 10 * mc.prelude[i].ladder, e, mc.prelude[i].tick,
-                         mc.prelude[i].qty), 0, mc.prelude[i].base);
-        settle("prelude");
+        send_prelude(mc, slot);
         foreach (mc.steps[i]) begin
           if (i == mc.race_step)
             for (int count = 0; count < repeat_count; count++)
@@ -2538,17 +2714,7 @@ module ladder_engine_tb #(
                          mc.steps[i].begin_flag), pass == 0 ? 0 : 24, mc.steps[i].base);
         end
         drain("steps");
-        foreach (mc.expects[i]) begin
-          side_record_t r;
-          int published;
-          r = book[e].record(slot + 10 * mc.expects[i].ladder);
-          published = 0;
-          for (int k = 0; k < r.count; k++) if (r.level[k].tick == mc.expects[i].tick) published = r.level[k].qty;
-          checks++;
-          if (published != mc.expects[i].qty)
-            fail($sformatf("reference publishes tick %0d with %0d, the case file expects %0d", mc.expects[i].tick,
-                           published, mc.expects[i].qty));
-        end
+        check_expects(mc, slot);
         settle("steps");
       end
     end_case();
@@ -2683,8 +2849,10 @@ module ladder_engine_tb #(
     int    seed;
     string path;
     string ladder_path;
+    string land_path;
     bit    cases_read;
     bit    ladder_read;
+    bit    land_read;
     string patterns [5] = '{"AB", "AAB", "AAAB", "AABB", "AAAAAAAB"};
 
     if (!$value$plusargs("seed=%d", seed)) seed = 7;
@@ -2702,6 +2870,9 @@ module ladder_engine_tb #(
     if (!$value$plusargs("ladder_cases=%s", ladder_path) && path.len() > 22)
       ladder_path = {path.substr(0, path.len() - 23), "engine_ladder_cases.txt"};
     ladder_read = cases_read && read_model_cases(ladder_path, 1'b1);
+    if (!$value$plusargs("land_cases=%s", land_path) && path.len() > 22)
+      land_path = {path.substr(0, path.len() - 23), "engine_land_cases.txt"};
+    land_read = ladder_read && read_model_cases(land_path, 1'b1);
 
     // power-up
     repeat (8) @(posedge clk);
@@ -2727,6 +2898,17 @@ module ladder_engine_tb #(
       case_ladders_line_rate(2, 0);
       case_ladders_line_rate(3, 0);
       case_ladders_line_rate(SLOTS, 0);
+      report_and_finish();
+    end
+
+    // Two-ladder races at the landing register alone
+    if ($test$plusargs("land_races")) begin
+      if (!land_read) begin
+        case_name = "engine_land_cases";
+        fail("the two-ladder race cases could not be read (+model_cases=<file>, +land_cases=<file>)");
+      end else
+        foreach (model_cases[i])
+          if (model_cases[i].two_ladders) run_model_case(model_cases[i]);
       report_and_finish();
     end
 
@@ -2770,9 +2952,9 @@ module ladder_engine_tb #(
     land_abort_sweep("ahead_full");
     case_ladder_ends();
 
-    if (!cases_read || !ladder_read) begin
+    if (!cases_read || !ladder_read || !land_read) begin
       case_name = "engine_model_cases";
-      fail("the Murphi counterexample cases could not be read (+model_cases=<file>, +ladder_cases=<file>)");
+      fail("the Murphi counterexample cases could not be read (+model_cases=<file>, +ladder_cases=<file>, +land_cases=<file>)");
       result_name.push_back(case_name);
       result_errors.push_back(1);
       result_line.push_back("engine_model_cases       not run");
