@@ -575,10 +575,16 @@ and the test or run that covers it.
        ``_g7`` entries, 6 cycles of hold and service on both grades; the
        engine unit testbench's ``line_rate_*_ladders``, ``pattern_*``,
        ``land_abort_*`` and ``random_sparse_ladders``; ``make model`` and
-       ``make variants``. ``engine_land_race_1`` runs in the unit testbench
-       and as a session but does not reach its race: with the model
-       variant's fault planted in the RTL both pass, and the three unit
-       cases named before it fail (at 7ccddda).
+       ``make variants``. The two-ladder model's race, a command of the
+       landing ladder that meets its landing target while the search holds
+       the other ladder, is reached in every run of ``engine_land_race_1``,
+       ``land_race_emptied`` and ``land_race_cleared`` in the engine unit
+       testbench, which hold the target's refill response. With the model
+       variant's fault planted in ``eng_refill`` (planted fault 18) each of
+       the three fails, and of the other unit cases only
+       ``random_sparse_ladders`` and ``land_abort_land_emptied`` catch it
+       ("Top-Level Testbench and Files", Section 8.5, at d32225d). The
+       session ``engine_land_race_1`` does not reach the race.
    * - C7
      - Line B lags and line A loses a datagram during a flood of removals of
        the best levels of sparse ladders of one engine, so the backlog

@@ -603,7 +603,80 @@ command address taken from the ``cmd`` input instead of ``cmd_r``, and a
 A preload made only in COMPARE is caught by the testbench's stuck-engine
 check instead, because the command then waits in ISSUE with no read.
 
-8.5 Publisher Record FIFO
+8.5 Ladder Engine Landing Register Races
+----------------------------------------
+
+A two-ladder case with a refill race line (``tests/cases/engine_ladder_cases.txt``
+and ``tests/cases/engine_land_cases.txt``) runs with the refill read of the
+raced ladder's target held in the testbench's SRAM responder. Ladder 0 is
+the slot of the repetition and ladder 1 the slot ten above it. The raced
+step is sent only when the held response is queued, the landing register
+holds ladder 0's target and the search holds ladder 1's. In the END cycle of
+the raced command the engine must react to a refill (``rf_abort`` or
+``rf_gone``) with the landing register and the search still in that state,
+as read from ``land_valid``, ``land_ladder``, ``land_tick``, ``active`` and
+``ladder`` of ``eng_refill``. A run in which either state is missing fails.
+The response is released once the step after the raced one has ended, or
+the step before a ``release`` line, and the removals that follow bring any
+target that survived into the published ten, where the reference judges
+it.
+
+The cases are listed below. Each runs in two passes with 0 to its spacing
+of filler messages ahead of the raced step.
+
+.. list-table:: Landing register race cases
+   :header-rows: 1
+
+   * - Case
+     - Raced step on ladder 0
+     - Response released after
+     - Runs
+   * - ``engine_land_race_1``
+     - level refresh of the landing target from 5 to 8
+     - the next removal of the best level
+     - 18
+   * - ``land_race_emptied``
+     - level refresh of the landing target to 0
+     - the next removal of the best level
+     - 10
+   * - ``land_race_cleared``
+     - refresh begin, followed by ten levels
+     - the tenth level
+     - 10
+
+The unit ``ladder_engine_land_races`` runs the three cases alone in about
+1 s after the power-up case, and ``ladder_engine`` runs them with the other
+model cases. The results are listed below, from ``python3
+tb/unit/run_units.py --only ladder_engine ladder_engine_land_races`` at
+d32225d, and with planted fault 18 (the command's ladder compared with the
+search's ladder register in ``eng_refill``) through ``--rtl-root``.
+
+.. list-table:: Landing register race results
+   :header-rows: 1
+
+   * - Case
+     - Race point reached
+     - Errors
+     - Errors with fault 18
+   * - ``engine_land_race_1``
+     - 18 of 18
+     - 0
+     - 27, 1400:8 published with a stale 1400:5 after it
+   * - ``land_race_emptied``
+     - 10 of 10
+     - 0
+     - 19, the emptied 1400 published with 5
+   * - ``land_race_cleared``
+     - 10 of 10
+     - 0
+     - 19, 1400 of the cleared book published with 5
+
+With the hold taken out of a copy of the testbench, every run of the three
+cases failed both race point checks. The top-level session
+``engine_land_race_1`` places its raced step with filler messages only,
+because the session generator has no control of single SRAM responses.
+
+8.6 Publisher Record FIFO
 -------------------------
 
 ``publisher_tb`` reads the write and read pointers of the publish FIFO
