@@ -591,12 +591,11 @@ of its own ladder. Its counterexample is kept in
 ``build/model/engine_land_race_1.log`` and is the case of the same name in
 ``tests/cases/engine_ladder_cases.txt``. The engine unit testbench runs
 it, and the session generator makes it a top-level session of the same
-name, with ladder 1 on the slot ten above ladder 0. Both pass on the source
-of 7ccddda, but neither reaches the race. With the dropped rule planted in
-a copy of ``eng_refill``, where the landing target is compared with the
-search's ladder, the case still passes in both, and so do the 44 other
-short sessions. Only the unit cases ``random_sparse_ladders``, ``land_abort_*``
-and ``ticks_0_and_4095`` fail.
+name, with ladder 1 on the slot ten above ladder 0. The engine unit
+testbench holds ladder 0's refill response and reaches the race in every
+run, and the case fails with the dropped rule planted in ``eng_refill``
+(planted fault 18, d32225d). The session places its step with fillers only
+and does not reach the race, so it passes with the rule dropped.
 
 .. list-table:: Two-ladder variant
    :header-rows: 1
