@@ -10,7 +10,8 @@ from .arbiter import MESSAGE
 from .figures import (FIFO_LIMIT, RecenterHolds, fifo_failures, fifo_high_water,
                       segment_rates)
 from .model import (ACCESS_EDGE_NS, BOOK_MHZ_GRADE8, SERVICE_CYCLES, Insert, Model)
-from .monitor import SERVICE_LIMIT_CYCLES, MonitorCheck, engine_times, is_monitor_register
+from .monitor import (LADDER_WINDOW_CYCLES, SERVICE_LIMIT_CYCLES, MonitorCheck, backlog_hold_limit,
+                      engine_waits, is_monitor_register)
 from .session import InputError, parse_session, parse_trace
 
 CHECK_MARGIN_NS = 1000.0
@@ -511,6 +512,8 @@ class Checker:
         self.recovery_over = 0
         self.slow_recovery = []
         self.backlogs = []
+        self.recovery_flags = []
+        self.waits = engine_waits(trace, self.period_ps)
         for segment in range(2):
             items = model.items[segment]
             decoded = model.decoded[segment]
@@ -520,6 +523,7 @@ class Checker:
             self.backlogs += self.drains(segment, entries, positions, classes)
             flags = {index: classes[number][0] for number, index in enumerate(positions)
                      if index is not None}
+            self.recovery_flags.append(flags)
             starts = {index: classes[number][1] for number, index in enumerate(positions)
                       if index is not None}
 
@@ -621,13 +625,10 @@ class Checker:
         period = self.period_ps
         chained = [{}, {}]
         for side in (0, 1):
-            previous_end = None
-            for kind, index, cmd in alignments[side].cmd_items:
-                start = cmd[6] - cmd[5] * period
-                if kind == "item":
-                    chained[side][index] = (previous_end is not None
-                                            and start <= previous_end + period / 2, start, cmd[6])
-                previous_end = cmd[6]
+            index_of = {cmd[6]: index for index, cmd in alignments[side].matched.items()}
+            for wait in self.waits[2 * segment + side]:
+                if wait.end in index_of:
+                    chained[side][index_of[wait.end]] = (wait.queued, wait.accept, wait.end)
 
         def command(number):
             index = positions[number]
@@ -647,8 +648,8 @@ class Checker:
             waited = sum(1 for kind, time in entries[number:last] if time is not None and time < first)
             budget = (classes[last - 1][1] + SERVICE_CYCLES * period - first) / 1e6
 
-            # the design's queue is busy while a command starts in the cycle
-            # that the previous one of its engine ended
+            # the design's queue is busy while each command was queued at its
+            # engine when the previous one ended
             releasing = [back for back in range(number) if entries[back][1] == first]
             begin = command(releasing[-1]) if releasing else []
             design = None
@@ -664,6 +665,54 @@ class Checker:
             backlogs.append((segment, first / 1e6, waited, design, budget))
             number = last
         return backlogs
+
+    # ------------------------------------------------------------------------
+    # Holds and service
+    # ------------------------------------------------------------------------
+
+    def check_holds(self):
+        """A command of the recovery histogram is behind a backlog, and its
+        hold is held to the bound for the ladders that its engine changed
+        shortly before. Every other command keeps the 18-cycle rule."""
+        result, period = self.result, self.period_ps
+        window = LADDER_WINDOW_CYCLES * period
+        self.hold_service = [0] * 4
+        self.backlog_count = 0
+        self.backlog_worst = [None] * 4
+        for engine, waits in enumerate(self.waits):
+            segment, side = divmod(engine, 2)
+            decoded = self.model.decoded[segment]
+            flags = self.recovery_flags[segment]
+            index_of = {cmd[6]: index for index, cmd in self.alignments[engine].matched.items()}
+            touched = []
+            for wait in waits:
+                index = index_of.get(wait.end)
+                wait.backlog = index is not None and flags.get(index, False)
+                if wait.backlog:
+                    ladders = {slot for end, slot in touched if end >= wait.accept - window}
+                    wait.ladders = max(len(ladders), 1)
+                    wait.limit = backlog_hold_limit(wait.ladders)
+                    self.backlog_count += 1
+                    worst = self.backlog_worst[engine]
+                    if worst is None or wait.hold > worst.hold:
+                        self.backlog_worst[engine] = wait
+                    if wait.hold > wait.limit:
+                        result.fail("engine %d: seq %d held %d book cycles behind a backlog of %d "
+                                    "ladders, above the bound of %d"
+                                    % (engine, wait.cmd[3], wait.hold, wait.ladders, wait.limit))
+                    if wait.service > SERVICE_LIMIT_CYCLES:
+                        result.fail("engine %d: seq %d served in %d book cycles behind a backlog, "
+                                    "above the limit of %d"
+                                    % (engine, wait.cmd[3], wait.service, SERVICE_LIMIT_CYCLES))
+                else:
+                    self.hold_service[engine] = max(self.hold_service[engine], wait.hold + wait.service)
+                command = decoded[index] if index is not None else None
+                if command is not None and command.slot is not None and command.side == side \
+                        and command.op in (F.OP_ADD, F.OP_REDUCE, F.OP_SET):
+                    touched.append((wait.end, command.slot))
+        if max(self.hold_service) > SERVICE_LIMIT_CYCLES:
+            result.fail("longest hold and service %d book cycles, above the limit of %d"
+                        % (max(self.hold_service), SERVICE_LIMIT_CYCLES))
 
     # ------------------------------------------------------------------------
     # Register responses
@@ -812,8 +861,8 @@ class Checker:
         self.check_pubs()
         self.check_final()
         self.latency()
+        self.check_holds()
         self.line_figures()
-        self.engine_time = engine_times(self.trace)
         self.monitor = MonitorCheck(self.session, self.trace, self.commit_of, self.book_mhz,
                                     self.model.timeline.resets["book"])
         self.monitor_reads = []
@@ -840,7 +889,11 @@ def summary(checker):
                      % (segment, len(arbiter.items), len(arbiter.counts["gaps"]),
                         len(arbiter.counts["resequences"]), len(arbiter.counts["skew_gaps"])))
     lines.append("max service cycles  %s" % " ".join(str(value) for value in checker.service_max))
-    lines.append("max hold+service    %s" % " ".join(str(value) for value in checker.engine_time))
+    lines.append("max hold+service    %s" % " ".join(str(value) for value in checker.hold_service))
+    worst = ["-" if wait is None else "%d/%d@%d" % (wait.hold, wait.limit, wait.ladders)
+             for wait in checker.backlog_worst]
+    lines.append("backlog hold        %d commands, hold/bound@ladders %s"
+                 % (checker.backlog_count, " ".join(worst)))
     lines.append("latency main        %d messages, max %.1f ns, %d above %d ns"
                  % (checker.latency_count[0], checker.latency_max[0], checker.over_limit,
                     LATENCY_LIMIT_NS))
@@ -908,9 +961,6 @@ def main(session_path, trace_path, report_path=None, slots=F.SLOTS_DEFAULT,
             with open(report_path, "w") as handle:
                 handle.write(text + "\n")
         return 2
-    if max(checker.engine_time) > SERVICE_LIMIT_CYCLES:
-        result.fail("longest hold and service %d book cycles, above the limit of %d"
-                    % (max(checker.engine_time), SERVICE_LIMIT_CYCLES))
     lines = summary(checker)
     lines.append("%d passed, %d failed" % (result.passed, result.failed))
     for line in lines:

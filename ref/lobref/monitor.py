@@ -17,22 +17,60 @@ FORWARD_SPREAD_PS = 100000.0
 MSG_WINDOW_PS = 400000000.0
 
 
-def engine_times(trace):
-    """Longest hold plus service of a command on each engine. A hold line
-    belongs to the first command of its engine that ends at or after it."""
-    longest = [0] * 4
-    pending = [[] for _ in range(4)]
+# The hold bound behind a backlog takes the SRAM round trip at the engine's
+# message port that still gives an SRAM-path command its 18 cycles.
+ROUND_TRIP_CYCLES = 12
+LADDER_WINDOW_CYCLES = 2000
+
+
+# ============================================================================
+# Engine time per command
+# ============================================================================
+
+def backlog_hold_limit(ladders, round_trip=ROUND_TRIP_CYCLES):
+    """Longest hold in book cycles of a command behind a backlog with the
+    given number of ladders waiting (specification Section 7.5)."""
+    landing = round_trip + 4
+    if ladders <= 1:
+        return landing + 21
+    return max(landing, 18) + max(landing + 1, 19) + landing + 1
+
+
+class Wait:
+    def __init__(self, cmd, hold, period):
+        self.cmd = cmd
+        self.end = cmd[6]
+        self.service = cmd[5]
+        self.hold = hold
+        self.accept = cmd[6] - cmd[5] * period
+        self.queued = False
+        self.backlog = False
+        self.ladders = 0
+        self.limit = None
+
+
+def engine_waits(trace, period):
+    """Each engine's commands in order with their holds. A hold line belongs
+    to the first command of its engine that ends at or after it, and a
+    command is queued when its wait began in the cycle after the previous
+    command of its engine ended."""
+    holds = [[] for _ in range(4)]
     for engine, cycles, time in sorted(trace.holds, key=lambda hold: hold[2]):
-        pending[engine].append((time, cycles))
+        holds[engine].append((time, cycles))
+    waits = [[] for _ in range(4)]
     position = [0] * 4
-    for engine, _, _, _, _, cycles, time in trace.cmds:
+    for cmd in trace.cmds:
+        engine = cmd[0]
         held = 0
-        queue = pending[engine]
-        while position[engine] < len(queue) and queue[position[engine]][0] <= time:
-            held += queue[position[engine]][1]
+        pending = holds[engine]
+        while position[engine] < len(pending) and pending[position[engine]][0] <= cmd[6]:
+            held += pending[position[engine]][1]
             position[engine] += 1
-        longest[engine] = max(longest[engine], cycles + held)
-    return longest
+        wait = Wait(cmd, held, period)
+        if waits[engine]:
+            wait.queued = wait.accept - held * period <= waits[engine][-1].end + 1.5 * period
+        waits[engine].append(wait)
+    return waits
 
 
 def is_monitor_register(address):

@@ -9,7 +9,7 @@ import pytest
 from lobref import formats as F
 from lobref.check import main as check_main
 from lobref.generate import Builder
-from lobref.monitor import LATENCY_LIMIT, MonitorCheck, edge_count, engine_times
+from lobref.monitor import LATENCY_LIMIT, MonitorCheck, edge_count, engine_waits
 from lobref.session import Session, Trace, parse_trace
 from lobref.sessions import mixed_traffic
 from synth import saved_case
@@ -52,7 +52,8 @@ def test_hold_joins_the_next_command():
     trace = Trace()
     trace.holds = [(0, 5, 1000), (1, 2, 1500)]
     trace.cmds = [(0, 1, 1, 7, 0, 6, 900), (0, 1, 1, 8, 0, 6, 2000), (1, 1, 1, 9, 0, 3, 1500)]
-    assert engine_times(trace) == [11, 5, 0, 0]
+    waits = engine_waits(trace, 1.0)
+    assert [[wait.hold + wait.service for wait in engine] for engine in waits] == [[6, 11], [5], [], []]
 
 
 def test_service_limit_passes_without_hold(case):

@@ -146,3 +146,45 @@ def test_stalled_recovery_fails(hole_session):
     checker, result = check_hole(hole_session, 80.0)
     assert checker.recovery_over > 0
     assert any("recovery messages above their limit" in text for text in result.messages)
+
+
+# ============================================================================
+# Hold behind a backlog
+# ============================================================================
+
+def test_hold_bound_by_ladders():
+    from lobref.monitor import backlog_hold_limit
+    # landing 16 cycles with the 12-cycle round trip: one ladder waits for
+    # its own search (2 + 18) and landing, more wait behind two refills
+    assert backlog_hold_limit(1) == 37
+    assert backlog_hold_limit(2) == 54
+    assert backlog_hold_limit(26) == 54
+    # a round trip of 9 leaves the searches longer than the landings
+    assert backlog_hold_limit(1, round_trip=9) == 34
+    assert backlog_hold_limit(3, round_trip=9) == 18 + 19 + 13 + 1
+
+
+def held_recovery_trace(text, cycles):
+    """Ideal trace with a hold on the bid engine before its first command of
+    the recovery histogram."""
+    trace, _ = ideal_trace(text)
+    checker = Checker(parse_session(text), parse_trace(trace), F.SLOTS_DEFAULT, 93.75)
+    checker.run()
+    index = min(index for index, flag in checker.recovery_flags[0].items() if flag)
+    end = checker.alignments[0].matched[index][6]
+    lines = trace.splitlines()
+    at = lines.index(next(line for line in lines if line.startswith("cmd 0 ") and line.endswith(" %d" % end)))
+    lines.insert(at, "hold 0 %d %d" % (cycles, end - 1000))
+    return "\n".join(lines) + "\n"
+
+
+@pytest.mark.parametrize("cycles, failed", [(37, 0), (38, 1)])
+def test_recovery_hold_against_its_bound(hole_session, cycles, failed):
+    trace = held_recovery_trace(hole_session, cycles)
+    checker = Checker(parse_session(hole_session), parse_trace(trace), F.SLOTS_DEFAULT, 93.75)
+    result = checker.run()
+    assert result.failed == failed
+    assert checker.backlog_worst[0].hold == cycles
+    assert checker.backlog_worst[0].ladders == 1
+    if failed:
+        assert "held 38 book cycles behind a backlog of 1 ladders, above the bound of 37" in result.messages[0]
