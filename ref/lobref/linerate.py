@@ -49,7 +49,7 @@ def monitor_reads(b):
 # Sparse book
 # ============================================================================
 
-def sparse_rounds(instrument, rounds=None, count=None):
+def sparse_rounds(instrument, rounds=None, count=None, levels=None):
     # Levels 40 ticks apart put the 13th level 480 ticks from the best, beyond
     # the 383 ticks that the window keeps below it. Each round refreshes the
     # side best first on ticks shifted by 7, so only its ten best levels are
@@ -59,7 +59,7 @@ def sparse_rounds(instrument, rounds=None, count=None):
     messages = []
     round_number = 0
     while (rounds is None or round_number < rounds) and (count is None or len(messages) < count):
-        ticks = range(4000 - 7 * round_number, 0, -spacing)
+        ticks = range(4000 - 7 * round_number, 0, -spacing)[:levels]
         messages += instrument.refresh(BID, [(tick, 1000 + tick % 97) for tick in ticks])
         for _ in range(len(ticks) - 13):
             tick = best(instrument, BID)

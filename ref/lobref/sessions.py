@@ -779,7 +779,7 @@ def short_backward_jump(b):
 # Sparse ladders of a whole engine
 # ============================================================================
 
-def sparse_engine(b, segment, slots, rounds=None, count=None):
+def sparse_engine(b, segment, slots, rounds=None, count=None, levels=None):
     """Sparse bid ladders on the given slots, their best levels removed in
     turn."""
     b.skew[segment] = 1200
@@ -793,7 +793,8 @@ def sparse_engine(b, segment, slots, rounds=None, count=None):
         b.flow(segment, messages, size=45, spacing=14000)
         b.wait(segment, SETTLE_NS)
 
-    lists = [sparse_rounds(instrument, rounds=rounds, count=count) for instrument in instruments]
+    lists = [sparse_rounds(instrument, rounds=rounds, count=count, levels=levels)
+             for instrument in instruments]
     turns = []
     for index in range(max(len(entries) for entries in lists)):
         turns += [entries[index] for entries in lists if index < len(entries)]
@@ -809,16 +810,66 @@ def sparse_ladders_of_engine(b):
     monitor_reads(b)
 
 
+# ============================================================================
+# Sparse-ladder removals through a hole
+# ============================================================================
+
+HOLE_SKEW_NS = 10000
+HOLE_FOLLOWING = 30
+HOLE_SPACING_NS = 400000
+
+
+def removal_run(messages, start, length):
+    return start + length <= len(messages) and \
+        all(message[0] == F.MT_REDUCE for message in messages[start:start + length])
+
+
+def hole_datagrams(messages, first, spacing, size=45):
+    """Datagrams to lose on line A, each a datagram of removals followed by
+    at least HOLE_FOLLOWING more, the first no earlier than datagram first
+    and each later one at least spacing datagrams after the one before."""
+    lost = []
+    number = first
+    while number * size < len(messages):
+        if removal_run(messages, number * size, size + HOLE_FOLLOWING):
+            lost.append(number)
+            number += spacing
+        else:
+            number += 1
+    return lost
+
+
+def hole_removals(b):
+    # Line B lags by HOLE_SKEW_NS and line A loses the first datagram of
+    # removals, so the removals queued behind it on line A reach the bid
+    # engine back to back once B's copy fills the hole.
+    slots = range(int(b.options.get("ladders", b.slots)))
+    levels = int(b.options["levels"]) if "levels" in b.options else None
+    turns = sparse_engine(b, 0, slots, rounds=1, levels=levels)
+    split = next(index for index, message in enumerate(turns) if message[0] == F.MT_REDUCE)
+    b.flow(0, turns[:split])
+    b.skew[0] = HOLE_SKEW_NS
+    b.flow(0, turns[split:], lose={0: (0,)})
+    monitor_reads(b)
+
+
 def sparse_ladders_long(b):
     # Both segments at line rate for the run's duration, cut where it ends.
+    # With the hole option line B is late by HOLE_SKEW_NS, and line A of each
+    # segment loses a datagram of removals about every 400 us.
     duration_ns = float(b.options.get("duration_us", 4000)) * 1000.0
     count = int(duration_ns * 45 / FULL_FRAME_NS)
     slots = range(int(b.options.get("ladders", b.slots)))
     flows = [sparse_engine(b, segment, slots, count=count // len(slots) + 1)[:count]
              for segment in (0, 1)]
     b.sync()
+    spacing = int(HOLE_SPACING_NS / FULL_FRAME_NS)
     for segment in (0, 1):
-        b.flow(segment, flows[segment])
+        lost = {}
+        if b.options.get("hole"):
+            b.skew[segment] = HOLE_SKEW_NS
+            lost = {number: (0,) for number in hole_datagrams(flows[segment], 8, spacing)}
+        b.flow(segment, flows[segment], lose=lost)
     monitor_reads(b)
 
 
@@ -868,6 +919,15 @@ SESSIONS = {
     "sparse_three_ladders_long": (sparse_ladders_long, {"ladders": 3, "duration_us": 4000}),
     "sparse_all_ladders_long": (sparse_ladders_long, {"full_ladders": "0/1", "duration_us": 4000}),
     "latency_readback_wrap": (latency_readback_wrap, {}),
+    "hole_one_ladder": (hole_removals, {"ladders": 1}),
+    "hole_two_ladders": (hole_removals, {"ladders": 2}),
+    "hole_three_ladders": (hole_removals, {"ladders": 3}),
+    "hole_all_ladders": (hole_removals, {"full_ladders": "0", "levels": 22}),
+    "hole_one_ladder_long": (sparse_ladders_long, {"ladders": 1, "hole": 1, "duration_us": 4000}),
+    "hole_two_ladders_long": (sparse_ladders_long, {"ladders": 2, "hole": 1, "duration_us": 4000}),
+    "hole_three_ladders_long": (sparse_ladders_long, {"ladders": 3, "hole": 1, "duration_us": 4000}),
+    "hole_all_ladders_long": (sparse_ladders_long, {"full_ladders": "0/1", "hole": 1,
+                                                        "duration_us": 4000}),
     "sram_parity_errors": (sram_parity_errors, {}),
 }
 SESSIONS.update(engine_sessions())
@@ -876,7 +936,9 @@ SESSIONS.update(linerate_sessions())
 SESSIONS["flood_sram_path_g7"] = SESSIONS["flood_sram_path"]
 for name in ("flood_sram_path_long", "mixed_long", "arbiter_no_resequence", "arbiter_no_latch",
              "arbiter_no_hold", "sparse_all_ladders", "sparse_two_ladders_long",
-             "sparse_three_ladders_long", "sparse_all_ladders_long"):
+             "sparse_three_ladders_long", "sparse_all_ladders_long", "hole_one_ladder",
+             "hole_two_ladders", "hole_three_ladders", "hole_all_ladders", "hole_one_ladder_long",
+             "hole_two_ladders_long", "hole_three_ladders_long", "hole_all_ladders_long"):
     SESSIONS[name + "_g7"] = SESSIONS[name]
 
 

@@ -32,13 +32,15 @@ def test_catalogue_matches_generators():
     full_length = ["arbiter_no_hold", "arbiter_no_latch", "arbiter_no_resequence",
                    "flood_sram_path_long", "mixed_long", "sparse_top_removal_long",
                    "sparse_two_ladders_long", "sparse_three_ladders_long",
-                   "sparse_all_ladders_long"]
+                   "sparse_all_ladders_long", "hole_one_ladder_long", "hole_two_ladders_long",
+                   "hole_three_ladders_long", "hole_all_ladders_long"]
     assert sorted(name for name, entry in entries.items() if entry["long"]) == sorted(
         full_length + [name + "_g7" for name in full_length] +
         ["flood_sram_path_g7", "monitor_readback_g7", "spare_edge_toggle_g7",
          "sparse_top_removal_g7", "walk_fill_linerate_g7", "sparse_two_ladders_g7",
          "sparse_three_ladders_g7", "sparse_far_change_g7", "sparse_port_share_g7",
-         "sparse_all_ladders_g7"])
+         "sparse_all_ladders_g7", "hole_one_ladder_g7", "hole_two_ladders_g7",
+         "hole_three_ladders_g7", "hole_all_ladders_g7"])
 
 
 def test_frames_and_spacing(two_group):
