@@ -571,7 +571,8 @@ repairs the side.
 
 An engine takes its commands one at a time in arrival order and finishes the
 work of one before starting the next, in at most 18 book cycles on both
-grades. Posted SRAM writes, spare refills, window fills and the side-record
+grades. A command queued behind the backlog of a hole can also wait for a
+refill, within the bound of Section 7.5. Posted SRAM writes, spare refills, window fills and the side-record
 commit complete in the background. The commit latches the side record in
 one cycle and is written into the record store while the next command is
 served. Background work uses only the RAM ports that the message path
@@ -817,7 +818,7 @@ book cycles of hold and service. The testbench fails a wait above 12
 cycles at the grade-7 spacing and any wait at the grade-8 spacing. The worst pattern
 over all traffic was not derived. Removals that come faster than one a
 message interval, as in the drain of a backlog after a hole (Section 12.2),
-can also make a command wait for a refill.
+can also make a command wait for a refill, within the bound of Section 7.5.
 
 A refill in flight is a reservation of the cache tail of its own ladder.
 The landing target and the search target are each corrected, retargeted or
@@ -842,6 +843,153 @@ of times a refill can be restarted is bounded, and the ten published
 entries are complete whenever the ladder holds ten levels. The engine holds
 its next command while a ladder is down to ten entries with a refill
 outstanding. The exact conditions are those of Section 16.
+
+7.5 Hold Behind a Backlog
+-------------------------
+
+When a hole is filled, the messages that waited behind it reach the engine
+back to back (Section 12.2). A removal of a cached level is served in 6
+cycles, faster than a refill completes, so a ladder whose best levels are
+removed in turn is soon left with its ten published entries and a refill
+outstanding. The engine then holds its next command until the first refill
+of that ladder installs. This section bounds that hold from the engine's
+own steps.
+
+The hold is counted from the END cycle E of the command that left the
+ladder at ten entries. That command clears ``cmd_ready`` from its APPLY
+cycle on. The install in cycle I clears the ladder's urgent flag, ready is
+formed in I + 1 and ``cmd_ready`` is high in I + 2, when the waiting
+command is accepted. The command therefore waits I - E + 1 cycles at the
+idle engine, which is the ``hold`` of the trace.
+
+While the engine holds, no command takes a RAM port, so the steps of a
+refill are fixed. They are listed below, with r the SRAM round trip at the
+engine's message port, from the cycle the request is presented to the cycle
+its response arrives. The figures were read from the RTL in ``rtl/eng/``
+and counted in ``ladder_engine_backlog`` at c9b8e5c, with a probe of the
+refill's state bound into the testbench for that run only.
+
+.. list-table:: Refill steps while the engine holds
+   :header-rows: 1
+
+   * - Step
+     - Book cycles
+   * - END of a command to the pick of its ladder, search free
+     - 2
+   * - Pick to the summary read
+     - 1
+   * - Summary read to the target, own group (next group)
+     - 6 (9)
+   * - Target to its window slot word
+     - 3, and 1 more for each fill write of the same ladder, at most 4
+   * - Slot word to the SRAM grant, landing register free
+     - 1
+   * - SRAM grant to install (L)
+     - r + 4
+   * - Install to the grant of the target waiting in the search
+     - 1
+   * - A target's grant to the pick of the next ladder
+     - 1
+
+A search thus takes at most 1 + 9 + 3 + 4 + 1 = 18 cycles from its pick to
+its SRAM grant. The fill writes are counted because the loader keeps at
+most four fills in flight and a refill's slot read waits out a fill write
+of its own ladder. The round trip r is 12 cycles at most, the round trip
+that still gives an SRAM-path command its 18 cycles of service ("SRAM
+Interface Timing Budget", Section 10, and the slowest SRAM of the engine's
+unit testbench). This gives L = 16.
+
+With one ladder waiting, every command up to E was on that ladder, so the
+search could not pick it before E. Its refill is picked 2 cycles after E,
+searched in 18 cycles and installs L cycles after its grant, so
+I - E = 20 + L. A refill of the ladder already in the landing register or
+in the search installs sooner.
+
+With two ladders or more, at most two refills of other ladders stand ahead
+of the waiting ladder's: the landing target (K) and the target of the
+search (M). The command that ends at E posts its write in that cycle and
+the next, when no refill read can take the port, so K was granted at E - 1
+at the latest and installs by E - 1 + L. M was picked when K moved into the
+landing register, by E, and is granted when both its search and K are
+done. The waiting ladder is urgent and not busy from E + 1, so it is the
+search's next pick, one cycle after M's grant. The sum is listed below.
+
+::
+
+    grant of M            E + max(L, 18)
+    grant of the ladder   grant of M + max(L + 1, 19)
+    install               grant of the ladder + L
+
+The bounds are listed below for the 12-cycle round trip and for the
+9 cycles of a read at coinciding clock edges.
+
+.. list-table:: Hold bound by ladders waiting
+   :header-rows: 1
+
+   * - Ladders waiting
+     - Hold (cycles)
+     - r = 12
+     - r = 9
+   * - 1
+     - L + 21
+     - 37
+     - 34
+   * - 2 or more
+     - max(L, 18) + max(L + 1, 19) + L + 1
+     - 54
+     - 51
+
+The held command's own service stays within the 18 cycles of Section 7.1.
+The unit testbench queues 36 removals of each of 1, 2, 3 and 26 sparse
+ladders back to back with SRAM reads of 9 to 12 cycles. Its longest holds
+are listed below (``python3 tb/unit/run_units.py --only
+ladder_engine_backlog`` at c9b8e5c).
+
+.. list-table:: Longest hold in the engine unit testbench
+   :header-rows: 1
+
+   * - Ladders
+     - Engine 0
+     - Engine 1
+     - Bound
+   * - 1
+     - 31
+     - 33
+     - 37
+   * - 2
+     - 33
+     - 32
+     - 54
+   * - 3
+     - 45
+     - 42
+     - 54
+   * - 26
+     - 45
+     - 43
+     - 54
+
+Once commands wait, a backlog of removals drains at the pace of the
+refills. The search starts the next ladder one cycle after a grant and
+needs 12 or 15 cycles to its next grant (own or next group, plus any fill
+writes), and the landing register takes L + 1 cycles a refill, so refills
+complete about every 17 cycles with r = 12. The unit testbench drained
+1, 2, 3 and 26 ladders at 16.4, 14.4, 14.1 and 16.1 cycles a removal,
+below the 18 cycles of the budget queue. A fill write on many refills in a
+row would bring a refill from the next group to 19 cycles, so no
+drain rate is claimed, and the recovery bound of Section 12.2 judges it.
+
+A command is behind a backlog when its message, or its gap marker, is in
+the recovery histogram of Section 12.2. Its hold may reach the bound for
+the ladders waiting, and its service must stay within 18 cycles. Every
+other command keeps hold and service within 18 cycles. The ladders waiting
+are those of the engine's side that its level commands changed in the
+2,000 book cycles before the command's accept, and at least one. A ladder
+changed earlier has no refill left. Each ladder has at most two refills
+outstanding, and a refill takes at most 27 cycles even with commands in
+between, because each command delays a search by at most one cycle per
+port (Section 7.4) and a refill read by at most the 6 cycles of a command.
+The 62 refills of 31 ladders therefore complete within 1,674 cycles.
 
 8 Book Update Rules
 ===================
@@ -1267,7 +1415,9 @@ messages of the main histogram, and a design that drains faster leaves
 messages with their normal latency in the recovery histogram. A message of
 the recovery histogram must reach its snapshot within 600 ns plus its wait
 in the budget queue, from its MAC time to the time the queue starts to
-serve it, so a design that stalls behind a backlog fails as well.
+serve it, so a design that stalls behind a backlog fails as well. Its
+command is behind a backlog, and it may wait at the engine for a refill
+within the hold bound of Section 7.5.
 
 With a book clock of f, the budget service time is s = 18 / f. A message
 takes 256 ns inside a datagram and 12,176 / 45 = 270.6 ns on average over
@@ -1367,7 +1517,9 @@ silent with its clock running, so the waiting head is held for the skew
 plus ``LINE_TIMEOUT``. Full datagrams would fill the waiting FIFO to its
 skew limit after 83.9 µs (Section 9.3), so this case needs slower traffic.
 When the hole is released the head is served first. The messages behind it
-arrived at least 256 ns apart and are served within 18 cycles each, so they
+arrived at least 256 ns apart and are served within 18 cycles each, or at
+the pace of the refills when they are removals of cached levels (14.1 to
+16.4 cycles a removal in the engine unit testbench, Section 7.5), so they
 wait less. The sum for both grades is listed below.
 
 .. list-table:: Longest latency with ``LINE_TIMEOUT`` at its reset value

@@ -248,8 +248,20 @@ The engine's time for a command is its ``cycles`` plus the cycles of every
 ``hold`` line of that engine after the previous command and at or before
 its end. The service count starts only at the accept, so a hold that keeps
 the published levels complete shows only in the ``hold`` lines. The checker
-reports the longest time of each engine (``max hold+service``) beside the
-longest ``cycles`` (``max service cycles``).
+reports the longest time of each engine over the commands that are not
+behind a backlog (``max hold+service``) beside the longest ``cycles``
+(``max service cycles``).
+
+A command is behind a backlog when its message or gap marker is in the
+recovery histogram (Section 7). Its hold is compared with the bound of the
+specification, Section 7.5, for the ladders waiting, which are the ladders
+of the engine's side that its level commands changed in the 2,000 book
+cycles before the accept. The accept is the command's end less its
+``cycles``. The ``backlog hold`` line of the report gives the number of
+such commands and, for each engine, the longest hold with its bound and
+its ladders (``41/54@3``). A command is queued when its wait began in the
+cycle after the previous command of its engine ended, that is when its
+accept less its hold lies within 1.5 book cycles of that end.
 
 5 Register Values
 =================
@@ -388,12 +400,13 @@ the generator's sessions address slots that the build does not have. At 31
 slots ``mixed_short``, ``sparse_all_ladders`` and ``engine_land_race_1``
 pass at 86ad6da. Counts 25 and 27 to 30 have not been simulated.
 
-Every run fails when the longest hold and service of one command exceeds
-the specification's 18 book cycles, when a message of the main histogram
-exceeds 600 ns (Section 7), when a recenter holds its own ladder for more
-than 5 µs or holds another ladder at all, when a command waits with no
-stated cause, or when a line FIFO reaches its full mark of 272 entries
-without a skew gap of the model (Section 7.2).
+Every run fails when the hold and service of a command that is not behind a
+backlog exceeds the specification's 18 book cycles, when a command behind a
+backlog is held beyond its bound or served in more than 18 cycles (Section
+4), when a message of the main histogram exceeds 600 ns (Section 7), when a
+recenter holds its own ladder for more than 5 µs or holds another ladder at
+all, when a command waits with no stated cause, or when a line FIFO reaches
+its full mark of 272 entries without a skew gap of the model (Section 7.2).
 
 7 Latency
 =========
@@ -427,8 +440,8 @@ described below.
        release
    * - ``drained in``
      - from the start of the releasing item's command to the end of the
-       last command in the run of commands that each started in the
-       cycle that the previous command of one engine ended
+       last command in the run of commands that were each queued at one
+       engine (Section 4)
    * - ``budget``
      - from the release to the time the budget queue has served its last
        recovery item

@@ -419,10 +419,13 @@ def line_figures(lines):
 
 
 def service_figure(lines):
+    text = None
     for line in lines:
         if line.startswith("max hold+service"):
-            return "hold+service " + "/".join(line.split()[2:])
-    return None
+            text = "hold+service " + "/".join(line.split()[2:])
+        elif line.startswith("backlog hold") and text:
+            text += ", backlog hold/bound@ladders " + " ".join(line.split()[5:])
+    return text
 
 
 def run_against_rtl(session, reference, build, args):
