@@ -598,18 +598,37 @@ and the test or run that covers it.
        fail. The source before the change (e061d02) gave 38, 56, 55 and 69
        cycles and averaged 16.4 to 23.5.
      - major
-     - Not fixed. Section 7.4 admits that such a command waits but gives
-       no bound, while Section 7.1 and the session check allow no hold
-       above 18 cycles. Either the specification bounds the hold behind a
-       backlog (the search in progress, the landing target ahead of it and
-       the ladder's own search and SRAM read, 55 cycles in this case) and
-       judges it by the recovery bound alone, or refills must keep pace
-       with removals served in 6 cycles, which needs more than one refill
-       read in flight.
-     - ``ladder_engine_backlog`` in the engine's unit testbench, a listed
-       miss, with the figures above from ``python3 tb/unit/run_units.py
-       --only ladder_engine_backlog`` at 2c2d814. No session drives
-       sparse-ladder removals through a hole.
+     - Fixed in the specification at 59e38e0, with no change to the RTL.
+       Section 7.5 derives the hold from the refill steps while the engine
+       holds. With one ladder its own search starts 2 cycles after the END
+       of the removal that left it at ten, so the hold is L + 21 cycles,
+       where L = r + 4 is the refill's grant to install and r the SRAM
+       round trip. With more ladders a landing target and a searched target
+       of other ladders can stand ahead, and the hold is max(L, 18) +
+       max(L + 1, 19) + L + 1. At the 12-cycle round trip that still gives
+       an SRAM-path command its 18 cycles the bounds are 37 and 54. The
+       worst case counted in the unit testbench (three ladders) runs as
+       follows. Ladder 16's removal ends at cycle E and leaves it at ten.
+       Ladder 15's target was granted at E - 6 and installs at E + 10.
+       Ladder 9, in the search, is granted at E + 11 and installs at
+       E + 27. Ladder 16 is picked at E + 12, has its slot word at E + 22,
+       is granted at E + 28 and installs at E + 44, so the next command waits 45 cycles.
+       A command whose message is in the recovery histogram (Section 12.2)
+       is held to the bound for the ladders that its engine changed in the
+       2,000 cycles before, and every other command keeps 18 cycles of
+       hold and service. The recovery bound of Section 12.2 still judges
+       every recovery message.
+     - ``hole_one_ladder``, ``hole_two_ladders``, ``hole_three_ladders``
+       and ``hole_all_ladders`` with their ``_g7``, ``_long`` and
+       ``_long_g7`` entries, all 16 passing at dd53b07 (runs/028). The
+       longest holds are 30 of 37 cycles with one ladder (11 and 12 on
+       grade 7), 31 of 54 with two and 44 of 54 with three (41 on grade 7),
+       and 42 of 54 with every ladder. Every recovery message is within its
+       bound, the longest at 10,266.1 ns on grade 8 and 10,225.4 ns on
+       grade 7 after the 10 µs skew. ``ladder_engine_backlog`` passes at
+       c9b8e5c with holds of 33, 33, 45 and 45 cycles for 1, 2, 3 and 26
+       ladders. Each check fails with its bound set one cycle below the
+       longest hold (runs/028).
    * - C8
      - The 26-instrument build is floorplanned. ``flow/floorplan.py`` fixes
        window group 6 and bitmap bank 3 of each engine to four more EBR

@@ -866,8 +866,9 @@ While the engine holds, no command takes a RAM port, so the steps of a
 refill are fixed. They are listed below, with r the SRAM round trip at the
 engine's message port, from the cycle the request is presented to the cycle
 its response arrives. The figures were read from the RTL in ``rtl/eng/``
-and counted in ``ladder_engine_backlog`` at c9b8e5c, with a probe of the
-refill's state bound into the testbench for that run only.
+and counted in ``ladder_engine_backlog`` on the RTL of 865b900, which later
+commits leave unchanged, with a probe of the refill's state bound into the
+testbench for that run only.
 
 .. list-table:: Refill steps while the engine holds
    :header-rows: 1
