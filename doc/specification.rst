@@ -856,7 +856,7 @@ of that ladder installs. This section bounds that hold from the engine's
 own steps.
 
 The hold is counted from the END cycle E of the command that left the
-ladder at ten entries. That command clears ``cmd_ready`` from its APPLY
+ladder at ten entries. That command keeps ``cmd_ready`` low from its END
 cycle on. The install in cycle I clears the ladder's urgent flag, ready is
 formed in I + 1 and ``cmd_ready`` is high in I + 2, when the waiting
 command is accepted. The command therefore waits I - E + 1 cycles at the
