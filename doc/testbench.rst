@@ -259,9 +259,11 @@ of the engine's side that its level commands changed in the 2,000 book
 cycles before the accept. The accept is the command's end less its
 ``cycles``. The ``backlog hold`` line of the report gives the number of
 such commands and, for each engine, the longest hold with its bound and
-its ladders (``41/54@3``). A command is queued when its wait began in the
-cycle after the previous command of its engine ended, that is when its
-accept less its hold lies within 1.5 book cycles of that end.
+its ladders (``41/54@3``). A command is queued when it was waiting as the
+previous command of its engine ended. It is then taken in that END cycle,
+or held from the cycle after it and taken one cycle after its hold, so its
+accept less its hold and that cycle lies within half a book cycle of the
+previous end.
 
 5 Register Values
 =================

@@ -51,9 +51,9 @@ class Wait:
 
 def engine_waits(trace, period):
     """Each engine's commands in order with their holds. A hold line belongs
-    to the first command of its engine that ends at or after it, and a
-    command is queued when its wait began in the cycle after the previous
-    command of its engine ended."""
+    to the first command of its engine that ends at or after it. A command
+    is queued when it was waiting as the previous command of its engine
+    ended: taken in that END cycle, or held from the cycle after it."""
     holds = [[] for _ in range(4)]
     for engine, cycles, time in sorted(trace.holds, key=lambda hold: hold[2]):
         holds[engine].append((time, cycles))
@@ -68,7 +68,8 @@ def engine_waits(trace, period):
             position[engine] += 1
         wait = Wait(cmd, held, period)
         if waits[engine]:
-            wait.queued = wait.accept - held * period <= waits[engine][-1].end + 1.5 * period
+            waiting_from = wait.accept - (held + 1 if held else 0) * period
+            wait.queued = waiting_from <= waits[engine][-1].end + 0.5 * period
         waits[engine].append(wait)
     return waits
 

@@ -32,13 +32,17 @@ on both segments. The RTL is unchanged.
 
 The sessions were run with `python3 tb/run_session.py --only hole_... -j 5`
 at dd53b07, all 16 entries in one run, and the unit case with `python3
-tb/unit/run_units.py --only ladder_engine_backlog` at c9b8e5c. The checker
-of dd53b07 is that of 59e38e0. All 16 sessions and the unit case pass.
+tb/unit/run_units.py --only ladder_engine_backlog` at c9b8e5c. All 16
+sessions and the unit case pass. The figures below come from the checker
+of the commit that adds this record, run again on the same traces with
+`python3 -m lobref check`. It counts a command as queued only when it was
+waiting as the previous command ended, which shortens some drains by about
+0.1 µs against the first run and changes no hold, latency or verdict.
 
 ```
 PASS  hole_three_ladders_long  sim 38.5 s, checker 2082 passed, 0 failed, hold+service 6/6/6/6, main max 232.0 ns, recovery 2250 max 9386.8 ns, ...
 backlog hold        4500 commands, hold/bound@ladders 42/54@3 0/37@1 44/54@3 0/37@1
-backlog             segment 0 at 362.59 us, 36 waiting, drained in 17.21 us, budget 24.19 us
+backlog             segment 0 at 362.59 us, 36 waiting, drained in 17.08 us, budget 24.19 us
 backlog             segment 0 at 813.15 us, 36 waiting, drained in 16.20 us, budget 24.19 us
 ```
 
@@ -59,14 +63,14 @@ over their backlogs.
 | hole_three_ladders_g7 | 7 | 1 | 41 (54) | 181 | 9,405.5 | 25.47 | 39.31 |
 | hole_all_ladders | 8 | 1 | 41 (54) | 125 | 9,379.7 | 10.23 | 24.19 |
 | hole_all_ladders_g7 | 7 | 1 | 41 (54) | 181 | 9,416.3 | 12.01 | 39.31 |
-| hole_one_ladder_long | 8 | 10 | 30 (37) | 1,250 | 9,512.7 | 7.35 to 8.28 | 24.19 |
-| hole_one_ladder_long_g7 | 7 | 10 | 12 (37) | 1,800 | 9,514.9 | 8.56 to 9.55 | 39.10 |
+| hole_one_ladder_long | 8 | 10 | 30 (37) | 1,250 | 9,512.7 | 7.35 to 8.20 | 24.19 |
+| hole_one_ladder_long_g7 | 7 | 10 | 12 (37) | 1,800 | 9,514.9 | 8.47 to 9.47 | 39.10 |
 | hole_two_ladders_long | 8 | 20 | 31 (54) | 2,500 | 9,384.5 | 11.44 to 16.25 | 24.19 |
 | hole_two_ladders_long_g7 | 7 | 20 | 31 (54) | 3,600 | 9,484.2 | 13.19 to 24.71 | 39.10 |
-| hole_three_ladders_long | 8 | 18 | 44 (54) | 2,250 | 9,386.8 | 16.14 to 17.45 | 24.19 |
-| hole_three_ladders_long_g7 | 7 | 18 | 41 (54) | 3,240 | 9,420.9 | 25.17 to 26.67 | 39.10 |
+| hole_three_ladders_long | 8 | 18 | 44 (54) | 2,250 | 9,386.8 | 16.14 to 17.31 | 24.19 |
+| hole_three_ladders_long_g7 | 7 | 18 | 41 (54) | 3,240 | 9,420.9 | 24.93 to 26.67 | 39.10 |
 | hole_all_ladders_long | 8 | 12 | 42 (54) | 1,500 | 9,385.5 | 9.11 to 10.64 | 24.19 |
-| hole_all_ladders_long_g7 | 7 | 12 | 42 (54) | 2,160 | 9,420.3 | 10.67 to 13.15 | 39.10 |
+| hole_all_ladders_long_g7 | 7 | 12 | 42 (54) | 2,160 | 9,420.3 | 10.67 to 13.07 | 39.10 |
 
 Every backlog held 36 waiting messages (39 in the short one-ladder
 sessions), and every recovery message met its bound. The longest recovery
