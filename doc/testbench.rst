@@ -331,8 +331,9 @@ of 5 µs on either side of the session time therefore holds every placement
 with 3.5 µs to spare. A placement outside it fails, because every read with
 a value is also checked against the model placed by the trace. The item
 boundary assumes that the engine keeps its limit of 18 cycles a command.
-Where it does not (``sparse_three_ladders``, up to 49 cycles with the
-hold), the boundary moves by the excess, which the spare covers.
+Where it does not, the boundary moves by the excess, which the spare
+covers. A command behind a backlog can take up to 54 cycles of hold and 18
+of service (specification Section 7.5), 0.86 µs on grade 7.
 
 5.2 Latency Monitor
 -------------------
