@@ -620,12 +620,19 @@ and the test or run that covers it.
        every recovery message.
      - ``hole_one_ladder``, ``hole_two_ladders``, ``hole_three_ladders``
        and ``hole_all_ladders`` with their ``_g7``, ``_long`` and
-       ``_long_g7`` entries, all 16 passing at dd53b07 (runs/028). The
-       longest holds are 30 of 37 cycles with one ladder (11 and 12 on
-       grade 7), 31 of 54 with two and 44 of 54 with three (41 on grade 7),
-       and 42 of 54 with every ladder. Every recovery message is within its
-       bound, the longest at 10,266.1 ns on grade 8 and 10,225.4 ns on
-       grade 7 after the 10 µs skew. ``ladder_engine_backlog`` passes at
+       ``_long_g7`` entries, all 16 passing at dd53b07 (runs/028), every
+       recovery message within its bound. With the short and 4 ms sessions
+       together, grade 8 and then grade 7 give the figures below. One
+       ladder holds a command 30 and 12 of 37 cycles, the longest recovery
+       latency is 10,266.1 and 10,225.4 ns after the 10 µs skew, and the
+       backlog drains 7.35 to 8.20 and 8.09 to 9.47 µs after the release.
+       Two ladders give 31 and 31 of 54 cycles, 9,384.5 and 9,484.2 ns, and
+       11.44 to 16.95 and 13.19 to 24.90 µs. Three ladders give 44 and 41
+       of 54 cycles, 9,386.8 and 9,420.9 ns, and 16.14 to 17.31 and 24.93
+       to 26.67 µs. Every ladder gives 42 and 42 of 54 cycles, 9,385.5 and
+       9,420.3 ns, and 9.11 to 10.64 and 10.67 to 13.07 µs. The budget
+       queue drains the same backlogs in 8.26 to 24.96 µs on grade 8 and
+       9.29 to 39.31 µs on grade 7. ``ladder_engine_backlog`` passes at
        c9b8e5c with holds of 33, 33, 45 and 45 cycles for 1, 2, 3 and 26
        ladders. Each check fails with its bound set one cycle below the
        longest hold (runs/028).
