@@ -598,26 +598,28 @@ and the test or run that covers it.
        fail. The source before the change (e061d02) gave 38, 56, 55 and 69
        cycles and averaged 16.4 to 23.5.
      - major
-     - Fixed in the specification at 59e38e0, with no change to the RTL.
-       Section 7.5 derives the hold from the refill steps while the engine
-       holds. With one ladder its own search starts 2 cycles after the END
-       of the removal that left it at ten, so the hold is L + 21 cycles,
-       where L = r + 4 is the refill's grant to install and r the SRAM
-       round trip. With more ladders a landing target and a searched target
-       of other ladders can stand ahead, and the hold is max(L, 18) +
-       max(L + 1, 19) + L + 1. At the 12-cycle round trip that still gives
-       an SRAM-path command its 18 cycles the bounds are 37 and 54. The
-       worst case counted in the unit testbench (three ladders) runs as
-       follows. Ladder 16's removal ends at cycle E and leaves it at ten.
-       Ladder 15's target was granted at E - 6 and installs at E + 10.
-       Ladder 9, in the search, is granted at E + 11 and installs at
-       E + 27. Ladder 16 is picked at E + 12, has its slot word at E + 22,
-       is granted at E + 28 and installs at E + 44, so the next command waits 45 cycles.
-       A command whose message is in the recovery histogram (Section 12.2)
-       is held to the bound for the ladders that its engine changed in the
-       2,000 cycles before, and every other command keeps 18 cycles of
-       hold and service. The recovery bound of Section 12.2 still judges
-       every recovery message.
+     - Fixed in the specification (59e38e0, Section 7.5), with no change
+       to the RTL. Section 7.5 derives the hold from the refill steps
+       while the engine holds. With one ladder its own search starts 2
+       cycles after the END of the removal that left it at ten, so the
+       hold is L + 21 cycles, where L = r + 4 is the refill's grant to
+       install and r the SRAM round trip. With more ladders a landing
+       target and a searched target of other ladders can stand ahead,
+       the search being taken by the first of them one cycle after the
+       END at the latest, and the hold is max(L, 19) + max(L + 1, 19) +
+       L + 1. At the 12-cycle round trip that still gives an SRAM-path
+       command its 18 cycles the bounds are 37 and 55. The worst case
+       counted in the unit testbench (three ladders) runs as follows.
+       Ladder 16's removal ends at cycle E and leaves it at ten. Ladder
+       15's target was granted at E - 6 and installs at E + 10. Ladder
+       9, in the search, is granted at E + 11 and installs at E + 27.
+       Ladder 16 is picked at E + 12, has its slot word at E + 22, is
+       granted at E + 28 and installs at E + 44, so the next command
+       waits 45 cycles. A command whose message is in the recovery
+       histogram (Section 12.2) is held to the bound for the ladders
+       that its engine changed in the 2,000 cycles before, and every
+       other command keeps 18 cycles of hold and service. The recovery
+       bound of Section 12.2 still judges every recovery message.
      - ``hole_one_ladder``, ``hole_two_ladders``, ``hole_three_ladders``
        and ``hole_all_ladders`` with their ``_g7``, ``_long`` and
        ``_long_g7`` entries, all 16 passing at dd53b07 (runs/028), every
@@ -626,10 +628,10 @@ and the test or run that covers it.
        ladder holds a command 30 and 12 of 37 cycles, the longest recovery
        latency is 10,266.1 and 10,225.4 ns after the 10 µs skew, and the
        backlog drains 7.35 to 8.20 and 8.09 to 9.47 µs after the release.
-       Two ladders give 31 and 31 of 54 cycles, 9,384.5 and 9,484.2 ns, and
+       Two ladders give 31 and 31 of 55 cycles, 9,384.5 and 9,484.2 ns, and
        11.44 to 16.95 and 13.19 to 24.90 µs. Three ladders give 44 and 41
-       of 54 cycles, 9,386.8 and 9,420.9 ns, and 16.14 to 17.31 and 24.93
-       to 26.67 µs. Every ladder gives 42 and 42 of 54 cycles, 9,385.5 and
+       of 55 cycles, 9,386.8 and 9,420.9 ns, and 16.14 to 17.31 and 24.93
+       to 26.67 µs. Every ladder gives 42 and 42 of 55 cycles, 9,385.5 and
        9,420.3 ns, and 9.11 to 10.64 and 10.67 to 13.07 µs. The budget
        queue drains the same backlogs in 8.26 to 24.96 µs on grade 8 and
        9.29 to 39.31 µs on grade 7. ``ladder_engine_backlog`` passes at

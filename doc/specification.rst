@@ -910,14 +910,16 @@ With two ladders or more, at most two refills of other ladders stand ahead
 of the waiting ladder's: the landing target (K) and the target of the
 search (M). The command that ends at E posts its write in that cycle and
 the next, when no refill read can take the port, so K was granted at E - 1
-at the latest and installs by E - 1 + L. M was picked when K moved into the
-landing register, by E, and is granted when both its search and K are
-done. The waiting ladder is urgent and not busy from E + 1, so it is the
+at the latest and installs by E - 1 + L. M was picked by E + 1, either when
+K moved into the landing register or in the cycle after the command ended,
+when that command aborted a search of its own ladder and the pool still
+held the ladder as busy. M is granted when both its search and K are done.
+The waiting ladder is urgent and in the pool from E + 2, so it is the
 search's next pick, one cycle after M's grant. The sum is listed below.
 
 ::
 
-    grant of M            E + max(L, 18)
+    grant of M            E + max(L, 19)
     grant of the ladder   grant of M + max(L + 1, 19)
     install               grant of the ladder + L
 
@@ -936,9 +938,9 @@ The bounds are listed below for the 12-cycle round trip and for the
      - 37
      - 34
    * - 2 or more
-     - max(L, 18) + max(L + 1, 19) + L + 1
-     - 54
-     - 51
+     - max(L, 19) + max(L + 1, 19) + L + 1
+     - 55
+     - 52
 
 The held command's own service stays within the 18 cycles of Section 7.1.
 The unit testbench queues 36 removals of each of 1, 2, 3 and 26 sparse
@@ -960,15 +962,15 @@ ladder_engine_backlog`` at c9b8e5c).
    * - 2
      - 33
      - 32
-     - 54
+     - 55
    * - 3
      - 45
      - 42
-     - 54
+     - 55
    * - 26
      - 45
      - 43
-     - 54
+     - 55
 
 Once commands wait, a backlog of removals drains at the pace of the
 refills. The search starts the next ladder one cycle after a grant and

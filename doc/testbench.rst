@@ -259,7 +259,7 @@ of the engine's side that its level commands changed in the 2,000 book
 cycles before the accept. The accept is the command's end less its
 ``cycles``. The ``backlog hold`` line of the report gives the number of
 such commands and, for each engine, the longest hold with its bound and
-its ladders (``41/54@3``). A command is queued when it was waiting as the
+its ladders (``41/55@3``). A command is queued when it was waiting as the
 previous command of its engine ended. It is then taken in that END cycle,
 or held from the cycle after it and taken one cycle after its hold, so its
 accept less its hold and that cycle lies within half a book cycle of the
@@ -332,8 +332,8 @@ with 3.5 µs to spare. A placement outside it fails, because every read with
 a value is also checked against the model placed by the trace. The item
 boundary assumes that the engine keeps its limit of 18 cycles a command.
 Where it does not, the boundary moves by the excess, which the spare
-covers. A command behind a backlog can take up to 54 cycles of hold and 18
-of service (specification Section 7.5), 0.86 µs on grade 7.
+covers. A command behind a backlog can take up to 55 cycles of hold and 18
+of service (specification Section 7.5), 0.88 µs on grade 7.
 
 5.2 Latency Monitor
 -------------------

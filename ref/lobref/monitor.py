@@ -33,7 +33,7 @@ def backlog_hold_limit(ladders, round_trip=ROUND_TRIP_CYCLES):
     landing = round_trip + 4
     if ladders <= 1:
         return landing + 21
-    return max(landing, 18) + max(landing + 1, 19) + landing + 1
+    return max(landing, 19) + max(landing + 1, 19) + landing + 1
 
 
 class Wait:

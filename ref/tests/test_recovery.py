@@ -157,11 +157,11 @@ def test_hold_bound_by_ladders():
     # landing 16 cycles with the 12-cycle round trip: one ladder waits for
     # its own search (2 + 18) and landing, more wait behind two refills
     assert backlog_hold_limit(1) == 37
-    assert backlog_hold_limit(2) == 54
-    assert backlog_hold_limit(26) == 54
+    assert backlog_hold_limit(2) == 55
+    assert backlog_hold_limit(26) == 55
     # a round trip of 9 leaves the searches longer than the landings
     assert backlog_hold_limit(1, round_trip=9) == 34
-    assert backlog_hold_limit(3, round_trip=9) == 18 + 19 + 13 + 1
+    assert backlog_hold_limit(3, round_trip=9) == 19 + 19 + 13 + 1
 
 
 def held_recovery_trace(text, cycles):

@@ -2083,7 +2083,7 @@ module ladder_engine_tb #(
   function automatic int backlog_hold_limit(input int ladders);
     int landing = 12 + 4;
     if (ladders <= 1) return landing + 21;
-    return (landing > 18 ? landing : 18) + (landing > 18 ? landing + 1 : 19) + landing + 1;
+    return (landing > 19 ? landing : 19) + (landing > 18 ? landing + 1 : 19) + landing + 1;
   endfunction
 
   // The best levels of several sparse ladders are removed in turn, one

@@ -16,9 +16,9 @@ removals through a hole.
 Specification Section 7.5 derives the hold from the refill steps while the
 engine holds (59e38e0). With L the refill's grant to install, 4 cycles more
 than the SRAM round trip, one ladder waits at most L + 21 cycles, and more
-ladders at most max(L, 18) + max(L + 1, 19) + L + 1. At the 12-cycle round
+ladders at most max(L, 19) + max(L + 1, 19) + L + 1. At the 12-cycle round
 trip that still gives an SRAM-path command its 18 cycles, the bounds are 37
-and 54 cycles. A command whose message is in the recovery histogram is
+and 55 cycles. A command whose message is in the recovery histogram is
 behind a backlog and is held to the bound for the ladders that its engine
 changed in the 2,000 cycles before it (2c2abf4). Every other command keeps
 18 cycles of hold and service. The unit case now checks the same bound
@@ -34,14 +34,18 @@ The sessions were run with `python3 tb/run_session.py --only hole_... -j 5`
 at dd53b07, all 16 entries in one run, and the unit case with `python3
 tb/unit/run_units.py --only ladder_engine_backlog` at c9b8e5c. All 16
 sessions and the unit case pass. The figures below come from the checker
-of the commit that adds this record, run again on the same traces with
-`python3 -m lobref check`. It counts a command as queued only when it was
-waiting as the previous command ended, which shortens some drains by about
-0.1 µs against the first run and changes no hold, latency or verdict.
+of the latest commit of this record, run again on the same traces with
+`python3 -m lobref check`. Since the run, a command counts as queued only
+when it was waiting as the previous command ended, which shortens some
+drains by about 0.1 µs (0cc1aa4). The bound for two ladders or more was 54
+in the run and is now 55, because a search freed by the command's own
+abort in its END cycle can pick another ladder one cycle later than the
+first derivation allowed. Neither change alters a hold, a latency or a
+verdict.
 
 ```
 PASS  hole_three_ladders_long  sim 38.5 s, checker 2082 passed, 0 failed, hold+service 6/6/6/6, main max 232.0 ns, recovery 2250 max 9386.8 ns, ...
-backlog hold        4500 commands, hold/bound@ladders 42/54@3 0/37@1 44/54@3 0/37@1
+backlog hold        4500 commands, hold/bound@ladders 42/55@3 0/37@1 44/55@3 0/37@1
 backlog             segment 0 at 362.59 us, 36 waiting, drained in 17.08 us, budget 24.19 us
 backlog             segment 0 at 813.15 us, 36 waiting, drained in 16.20 us, budget 24.19 us
 ```
@@ -57,20 +61,20 @@ over their backlogs.
 |---|---|---|---|---|---|---|---|
 | hole_one_ladder | 8 | 1 | 29 (37) | 42 | 10,266.1 | 7.39 | 8.26 |
 | hole_one_ladder_g7 | 7 | 1 | 11 (37) | 42 | 10,225.4 | 8.09 | 9.29 |
-| hole_two_ladders | 8 | 1 | 12 (54) | 129 | 9,373.0 | 16.95 | 24.96 |
-| hole_two_ladders_g7 | 7 | 1 | 11 (54) | 129 | 9,407.0 | 24.90 | 28.08 |
-| hole_three_ladders | 8 | 1 | 41 (54) | 125 | 9,375.5 | 16.74 | 24.19 |
-| hole_three_ladders_g7 | 7 | 1 | 41 (54) | 181 | 9,405.5 | 25.47 | 39.31 |
-| hole_all_ladders | 8 | 1 | 41 (54) | 125 | 9,379.7 | 10.23 | 24.19 |
-| hole_all_ladders_g7 | 7 | 1 | 41 (54) | 181 | 9,416.3 | 12.01 | 39.31 |
+| hole_two_ladders | 8 | 1 | 12 (55) | 129 | 9,373.0 | 16.95 | 24.96 |
+| hole_two_ladders_g7 | 7 | 1 | 11 (55) | 129 | 9,407.0 | 24.90 | 28.08 |
+| hole_three_ladders | 8 | 1 | 41 (55) | 125 | 9,375.5 | 16.74 | 24.19 |
+| hole_three_ladders_g7 | 7 | 1 | 41 (55) | 181 | 9,405.5 | 25.47 | 39.31 |
+| hole_all_ladders | 8 | 1 | 41 (55) | 125 | 9,379.7 | 10.23 | 24.19 |
+| hole_all_ladders_g7 | 7 | 1 | 41 (55) | 181 | 9,416.3 | 12.01 | 39.31 |
 | hole_one_ladder_long | 8 | 10 | 30 (37) | 1,250 | 9,512.7 | 7.35 to 8.20 | 24.19 |
 | hole_one_ladder_long_g7 | 7 | 10 | 12 (37) | 1,800 | 9,514.9 | 8.47 to 9.47 | 39.10 |
-| hole_two_ladders_long | 8 | 20 | 31 (54) | 2,500 | 9,384.5 | 11.44 to 16.25 | 24.19 |
-| hole_two_ladders_long_g7 | 7 | 20 | 31 (54) | 3,600 | 9,484.2 | 13.19 to 24.71 | 39.10 |
-| hole_three_ladders_long | 8 | 18 | 44 (54) | 2,250 | 9,386.8 | 16.14 to 17.31 | 24.19 |
-| hole_three_ladders_long_g7 | 7 | 18 | 41 (54) | 3,240 | 9,420.9 | 24.93 to 26.67 | 39.10 |
-| hole_all_ladders_long | 8 | 12 | 42 (54) | 1,500 | 9,385.5 | 9.11 to 10.64 | 24.19 |
-| hole_all_ladders_long_g7 | 7 | 12 | 42 (54) | 2,160 | 9,420.3 | 10.67 to 13.07 | 39.10 |
+| hole_two_ladders_long | 8 | 20 | 31 (55) | 2,500 | 9,384.5 | 11.44 to 16.25 | 24.19 |
+| hole_two_ladders_long_g7 | 7 | 20 | 31 (55) | 3,600 | 9,484.2 | 13.19 to 24.71 | 39.10 |
+| hole_three_ladders_long | 8 | 18 | 44 (55) | 2,250 | 9,386.8 | 16.14 to 17.31 | 24.19 |
+| hole_three_ladders_long_g7 | 7 | 18 | 41 (55) | 3,240 | 9,420.9 | 24.93 to 26.67 | 39.10 |
+| hole_all_ladders_long | 8 | 12 | 42 (55) | 1,500 | 9,385.5 | 9.11 to 10.64 | 24.19 |
+| hole_all_ladders_long_g7 | 7 | 12 | 42 (55) | 2,160 | 9,420.3 | 10.67 to 13.07 | 39.10 |
 
 Every backlog held 36 waiting messages (39 in the short one-ladder
 sessions), and every recovery message met its bound. The longest recovery
@@ -84,10 +88,10 @@ on the same traces and testbench.
 | Check | Before | After |
 |---|---|---|
 | hole_one_ladder, hold and service | 35 cycles, failed (limit 18) | hold 29, passed (bound 37) |
-| hole_three_ladders, hold and service | 47 cycles, failed (limit 18) | hold 41, passed (bound 54) |
-| hole_all_ladders, hold and service | 47 cycles, failed (limit 18) | hold 41, passed (bound 54) |
-| hole_two_ladders, hold and service | 18 cycles, passed | hold 12, passed (bound 54) |
-| ladder_engine_backlog, 1, 2, 3 and 26 ladders | taken 40, 40, 52 and 52 cycles after the previous command, listed miss | holds 33, 33, 45 and 45, passed (bounds 37, 54, 54, 54) |
+| hole_three_ladders, hold and service | 47 cycles, failed (limit 18) | hold 41, passed (bound 55) |
+| hole_all_ladders, hold and service | 47 cycles, failed (limit 18) | hold 41, passed (bound 55) |
+| hole_two_ladders, hold and service | 18 cycles, passed | hold 12, passed (bound 55) |
+| ladder_engine_backlog, 1, 2, 3 and 26 ladders | taken 40, 40, 52 and 52 cycles after the previous command, listed miss | holds 33, 33, 45 and 45, passed (bounds 37, 55, 55, 55) |
 
 The new checks were seen to fail on a bad input. With the unit
 testbench's bounds set one cycle below its longest holds (32 and 44), the
