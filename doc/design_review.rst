@@ -249,9 +249,10 @@ The longest latency of Section 12.3 was recomputed as 5,625 + 10,000 + 38 +
 469 = 16,132 cycles on grade 8 and 5,000 + 10,000 + 38 + 417 = 15,455 on
 grade 7, with ``LINE_TIMEOUT`` at its reset value and the supported skew of
 60 µs. The section serves the entries behind the head in 18 cycles each. Row
-C7 found single commands of a backlog taken up to 55 cycles apart, but its
-drains averaged at most 17.0 cycles a removal, so the entries behind the
-head still wait less than the head. At the largest ``LINE_TIMEOUT`` of 2\
+C7 bounds the hold of a single command behind a backlog at 55 cycles
+(specification Section 7.5), but the drains measured averaged at most 17.0
+cycles a removal, so the entries behind the head still wait less than the
+head. At the largest ``LINE_TIMEOUT`` of 2\
 :sup:`32` - 1 cycles a head waits for about 46 s on grade 8 and 52 s on
 grade 7, and its aged stamp reads the limit.
 

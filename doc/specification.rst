@@ -1801,7 +1801,9 @@ generator writes the same sessions as the 24-instrument build always had.
 
 CI runs the short sessions, which include stalls, errors, resets and
 drifting clocks. Every session fails when an engine takes more than 18 book
-cycles for a command, its hold included, when a main-histogram message
+cycles for a command, its hold included, or, for a command of the recovery
+histogram, holds it beyond the bound of Section 7.5 or serves it in more
+than 18 cycles, when a main-histogram message
 exceeds 600 ns, when a recovery message exceeds 600 ns beyond its wait in
 the budget queue (Section 12.2), when a recenter holds its own ladder for
 more than 5 µs or holds another ladder, and when a line FIFO reaches its
