@@ -337,6 +337,12 @@ module usb_bridge
     self_start <= 1'b0;
     timer      <= timer + 10'd1;
 
+    // D is taken one cycle after B_EXECUTE, because the FIFO chip may hold
+    // it until 7.15 ns after the first CLKOUT edge that sees OE# high. On a
+    // bridge register command that cycle is B_TURN, which writes nothing.
+    if (state == B_WAIT || state == B_SETTLE || state == B_TURN)
+      usb_d_oe <= 1'b1;
+
     case (state)
       B_START: begin
         count <= '0;
@@ -352,10 +358,8 @@ module usb_bridge
           state <= B_EXECUTE;
       end
 
-      // Bridge register or target access, with the data bus taken over
-      // while it runs
+      // Bridge register or target access
       B_EXECUTE: begin
-        usb_d_oe <= 1'b1;
         response <= {STATUS_DONE, 32'd0};
         state    <= B_TURN;
         target   <= domain - 4'd1;
@@ -374,7 +378,6 @@ module usb_bridge
                 state       <= B_SETTLE;
                 if (wdata[3]) begin
                   self_start <= 1'b1;
-                  usb_d_oe   <= 1'b0;
                   state      <= B_START;
                 end
               end

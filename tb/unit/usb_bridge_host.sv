@@ -7,6 +7,7 @@ module usb_bridge_host (
   output logic       rxf_n,
   output logic       txe_n,
   output logic [7:0] chip_data,
+  output logic       chip_drives,
   input  logic [7:0] bus,
   input  logic       device_drives,
   input  logic       rd_n,
@@ -18,8 +19,10 @@ module usb_bridge_host (
 
   localparam real HALF_PS = 1.0e6 / 120.0;
 
-  // Assumed FT232H figure: outputs change 7 ns after CLKOUT rises.
-  localparam real OUTPUT_DELAY_PS = 7000.0;
+  // Assumed FT232H figures: outputs change 7 ns after CLKOUT rises, and D
+  // is released at the latest 7.15 ns after the first edge with OE# high.
+  localparam real OUTPUT_DELAY_PS  = 7000.0;
+  localparam real RELEASE_DELAY_PS = 7150.0;
 
   // ==========================================================================
   // Clock
@@ -100,5 +103,20 @@ module usb_bridge_host (
     txe_n = next_txe_n;
     chip_data = to_device.size() > 0 ? to_device[0] : 8'h00;
   end
+
+  // ==========================================================================
+  // Data bus driver
+  // ==========================================================================
+  // The driver turns on as soon as OE# falls and off at the latest point the
+  // figures allow, so every turnaround is seen at its shortest.
+  initial chip_drives = 1'b0;
+
+  always @(negedge oe_n) chip_drives = 1'b1;
+
+  always @(posedge clkout)
+    if (oe_n === 1'b1 && chip_drives) begin
+      #(RELEASE_DELAY_PS);
+      if (oe_n === 1'b1) chip_drives = 1'b0;
+    end
 
 endmodule

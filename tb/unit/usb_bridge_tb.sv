@@ -105,6 +105,7 @@ module usb_bridge_tb;
   logic       usb_rxf_n;
   logic       usb_txe_n;
   logic [7:0] chip_data;
+  logic       chip_drives;
   logic [7:0] usb_bus;
   logic [7:0] usb_d_out;
   logic       usb_d_oe;
@@ -113,19 +114,70 @@ module usb_bridge_tb;
   logic       usb_oe_n;
   logic       usb_siwu_n;
 
-  assign usb_bus = usb_d_oe ? usb_d_out : (usb_oe_n == 1'b0 ? chip_data : 8'h00);
+  assign usb_bus = usb_d_oe ? usb_d_out : (chip_drives ? chip_data : 8'h00);
 
   usb_bridge_host host (
     .clkout        (usb_clk),
     .rxf_n         (usb_rxf_n),
     .txe_n         (usb_txe_n),
     .chip_data     (chip_data),
+    .chip_drives   (chip_drives),
     .bus           (usb_bus),
     .device_drives (usb_d_oe),
     .rd_n          (usb_rd_n),
     .wr_n          (usb_wr_n),
     .oe_n          (usb_oe_n)
   );
+
+  // ==========================================================================
+  // Bus turnaround
+  // ==========================================================================
+  // Each driver is taken as on from its earliest moment and off until its
+  // latest. The chip's release reaches the device over 0.6 ns of trace. The
+  // device's release takes grade 7's 5.63 ns of fabric routing and 6.1 ns of
+  // disable time, plus 0.6 ns each of clock and data trace. A gap is the
+  // time from one driver off to the other on, and every gap must be
+  // positive. Gaps are kept by the side that takes D.
+  localparam int  DEVICE = 0;
+  localparam int  CHIP   = 1;
+  localparam real RELEASE_PS [2] = '{12930.0, 600.0};
+
+  real on_at    [2] = '{0.0, 0.0};
+  real off_at   [2] = '{-1.0e9, -1.0e9};
+  bit  driving  [2] = '{1'b0, 1'b0};
+  bit  gap_open [2] = '{1'b0, 1'b0};
+  real gap_min  [2] = '{1.0e9, 1.0e9};
+  int  turns    [2] = '{0, 0};
+
+  task automatic note_gap(input int side, input real gap);
+    string handover = "the device hands it to the chip";
+    if (side == DEVICE) handover = "the chip hands it back";
+    turns[side]++;
+    gap_open[side] = 1'b0;
+    if (gap < gap_min[side]) gap_min[side] = gap;
+    if (gap <= 0.0) fail($sformatf("both sides drive D for %0.2f ns as %s", -gap / 1000.0, handover));
+  endtask
+
+  // A driver that turns on while the other is still on waits for that
+  // one's release to give the gap. The flags are kept here, not read from
+  // the pins, because both edges can fall in one time step.
+  task automatic driver_on(input int side);
+    driving[side] = 1'b1;
+    on_at[side]   = $realtime;
+    if (driving[1 - side]) gap_open[side] = 1'b1;
+    else                   note_gap(side, on_at[side] - off_at[1 - side]);
+  endtask
+
+  task automatic driver_off(input int side);
+    driving[side] = 1'b0;
+    off_at[side]  = $realtime + RELEASE_PS[side];
+    if (gap_open[1 - side]) note_gap(1 - side, on_at[1 - side] - off_at[side]);
+  endtask
+
+  always @(posedge usb_d_oe)    driver_on(DEVICE);
+  always @(negedge usb_d_oe)    driver_off(DEVICE);
+  always @(posedge chip_drives) driver_on(CHIP);
+  always @(negedge chip_drives) driver_off(CHIP);
 
   // ==========================================================================
   // Target clocks
@@ -1306,6 +1358,12 @@ module usb_bridge_tb;
     usb_cycles(100);
     no_stray_access("end of run");
     if (host.from_device.size() != 0) fail($sformatf("%0d response bytes left over", host.from_device.size()));
+    end_case();
+
+    begin_case("bus_turnaround");
+    $display("NOTE: D handed to the chip %0d times, shortest gap %0.2f ns", turns[CHIP], gap_min[CHIP] / 1000.0);
+    $display("NOTE: D handed back %0d times, shortest gap %0.2f ns", turns[DEVICE], gap_min[DEVICE] / 1000.0);
+    if (turns[CHIP] == 0 || turns[DEVICE] == 0) fail("a bus turnaround direction was never measured");
     end_case();
 
     errors += host.errors;
