@@ -561,6 +561,42 @@ shadow or ``COMMIT`` write that finds the decoder's write queue full is not
 performed and completes with status 4, and the host may send it again.
 Every response with a nonzero status increments ``BUS_ERRORS``.
 
+A command to a bridge register takes 25 ``usb_clk`` cycles (416.7 ns)
+while RXF# and TXE# stay low. Its pin sequence is listed below, in
+``usb_clk`` edges from the edge at which OE# falls. A target access waits
+for its crossing between edges 10 and 12, and a high RXF# or TXE# holds
+RD# or WR# until the flag falls.
+
+.. list-table:: Pin sequence of one command
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - 0
+     - OE# falls, and the FIFO chip drives D
+   * - 2
+     - RD# falls, and the chip gives a command byte at each of edges 3 to 9
+   * - 9
+     - RD# rises
+   * - 10
+     - OE# rises
+   * - 12
+     - the FPGA drives D
+   * - 13, 15, 17, 19, 21
+     - WR# falls for one cycle, and the chip takes a response byte at the
+       next edge
+   * - 23
+     - the FPGA releases D
+   * - 25
+     - OE# falls for the next command
+
+The FPGA drives D only from two edges after OE# rises until two edges
+before OE# falls. The FIFO chip must not drive D before OE# falls at its
+pin, and must release it within 16.37 ns of the first edge at which it
+samples OE# high (one period plus the shortest CLKOUT trace less the
+longest data trace). "RGMII and USB Bridge Timing Budgets", Section 5.5,
+gives the margins for the assumed release of 7.15 ns.
+
 5 Top-Level Ports
 =================
 

@@ -108,6 +108,9 @@ at the bridge's pins.
      - 0.0 ns or later
    * - D released by the bridge after OE# rises at its pin
      - 7.15 ns or earlier
+   * - D released by a bridge that releases only at a CLKOUT edge, after
+       the first edge that samples OE# high
+     - 7.15 ns or earlier
 
 The board figures are listed below. The trace delays are those of the
 SRAM budget.
@@ -435,9 +438,14 @@ a test design outside the repository, the bridge with BB pads and one
 active-low enable register per pin, ``nextpnr-ecp5 --pack-only`` packed
 those registers into the SIOLOGIC beside the data registers. They need an
 initial value of one, or the cell's tristate register starts at zero and
-drives the bus from configuration to the first clock edge. The enable
-rises one cycle after OE# rises and three cycles before the bridge first
-samples a written byte, and it falls two cycles before OE# falls again.
+drives the bus from configuration to the first clock edge.
+
+The enable rises two cycles after OE# rises and two cycles before the
+bridge first samples a written byte, and it falls two cycles before OE#
+falls again. With the enable time taken equal to tCO, like the disable
+time, the driven bus reaches the bridge with 33.33 - 0.6 - 5.63 - 5.4 -
+0.6 - 8.0 = 13.10 ns to spare before its setup time on grade 8 and
+12.40 ns on grade 7, counting the longest CLKOUT and data traces.
 
 5.5 Bus Turnaround
 ------------------
@@ -445,56 +453,119 @@ samples a written byte, and it falls two cycles before OE# falls again.
 D changes hands twice in every command. When the FPGA hands it to the
 bridge, ``usb_d_oe`` falls at a ``usb_clk`` edge and OE# falls two edges
 later. When the bridge hands it back, OE# rises at an edge and
-``usb_d_oe`` rises at the next one. The FPGA's drivers turn off within the
+``usb_d_oe`` rises two edges later. The FPGA's drivers turn off within the
 fabric routing of Section 5.2 plus a disable time, which is assumed equal
 to tCO, and turn on no earlier than the clock edge. The bridge's drivers
-turn on no earlier than OE# falls at its pin and turn off within 7.15 ns
-after OE# rises there, as listed in Section 2. Each gap is taken at the
-end of the data trace where it is smaller. The budget is listed below,
-counted from the edge at which the first of the two signals changes.
+turn on no earlier than OE# falls at its pin. They turn off within
+7.15 ns after OE# rises at its pin, or within 7.15 ns after the next
+CLKOUT edge if the bridge releases D only at a clock edge (Section 2, both
+assumed). OE# meets the bridge's setup time (Section 5.2), so that edge is
+the first one after OE# rises. Each gap is taken at the end of the data
+trace where it is smaller, and is counted from the edge at which the first
+of the two signals changes.
 
-.. list-table:: Bridge data bus turnaround
+The handover to the bridge is listed below. A bridge that drives D only
+from a clock edge leaves a longer gap.
+
+.. list-table:: Bridge data bus turnaround, FPGA to bridge
    :header-rows: 1
 
    * - Item
      - Grade 8 (ns)
      - Grade 7 (ns)
-   * - FPGA to bridge: OE# falls, two periods later
+   * - OE# falls, two periods later
      - 33.33
      - 33.33
-   * - FPGA to bridge: earliest OE# and bridge drive, OE# trace
+   * - earliest OE# and bridge drive, OE# trace
      - 0.3
      - 0.3
-   * - FPGA to bridge: FPGA drivers off, routing and disable time
+   * - FPGA drivers off, routing and disable time
      - -5.63 - 5.4
      - -5.63 - 6.1
-   * - FPGA to bridge: data trace to the bridge
+   * - data trace to the bridge
      - -0.6
      - -0.6
-   * - FPGA to bridge: gap without two drivers
+   * - Gap without two drivers
      - 22.0
      - 21.3
-   * - Bridge to FPGA: ``usb_d_oe`` rises, one period later
-     - 16.67
-     - 16.67
-   * - Bridge to FPGA: OE# at the bridge, tCO and trace
+
+The handback to the FPGA is listed below for both ways of release.
+
+.. list-table:: Bridge data bus turnaround, bridge to FPGA
+   :header-rows: 1
+
+   * - Item
+     - Release from OE#, grade 8 (ns)
+     - Release from OE#, grade 7 (ns)
+     - Release at the next edge, grade 8 (ns)
+     - Release at the next edge, grade 7 (ns)
+   * - ``usb_d_oe`` rises, two periods later
+     - 33.33
+     - 33.33
+     - 33.33
+     - 33.33
+   * - bridge sees OE# high, after OE#'s tCO and trace or at the next
+       CLKOUT edge less the shortest CLKOUT trace
      - -5.4 - 0.6
      - -6.1 - 0.6
-   * - Bridge to FPGA: bridge drivers off
+     - -16.67 + 0.3
+     - -16.67 + 0.3
+   * - bridge drivers off
      - -7.15
      - -7.15
-   * - Bridge to FPGA: data trace back to the FPGA
+     - -7.15
+     - -7.15
+   * - data trace back to the FPGA
      - -0.6
      - -0.6
-   * - Bridge to FPGA: gap without two drivers
-     - 2.92
-     - 2.22
+     - -0.6
+     - -0.6
+   * - Gap without two drivers
+     - 19.58
+     - 18.88
+     - 9.22
+     - 9.22
 
-Both handovers leave a gap on both grades, the second by 2.92 ns on grade 8
-and 2.22 ns on grade 7. That gap rests on the bridge turning its drivers
-off from OE# directly. If the bridge turns them off only at the next CLKOUT
-edge, the two drivers overlap for up to 7.15 + 0.6 = 7.75 ns on both grades,
-and ``usb_d_oe`` must then rise one cycle later.
+Both handovers leave a gap on both grades, whichever way the bridge
+releases D. The smallest is 9.22 ns, when the bridge hands D back and
+releases it only at a clock edge. That case does not depend on the
+FPGA's tCO, so both grades are equal. With ``usb_d_oe`` rising one edge
+after OE#, as up to 865b900, the handback left 2.92 ns (grade 8) and
+2.22 ns (grade 7) with a release from OE#, and the drivers overlapped for
+up to 7.45 ns with a release at the next edge (7.75 ns with no CLKOUT
+trace). The extra cycle replaces the idle cycle before the first
+response byte, so the command time is unchanged ("Depth-of-Book Appliance
+Interface Specification", Section 4).
+
+The unit testbench of the bridge measures every turnaround. Its FIFO chip
+drives D as soon as OE# falls and releases it 7.15 ns after the first
+edge that samples OE# high. The FPGA's drivers are taken as on from the
+clock edge and off 12.93 ns after ``usb_d_oe`` falls (grade 7's routing
+and disable time plus 0.6 ns each of CLKOUT and data trace), and the
+chip's release reaches the FPGA 0.6 ns later. Every other delay is zero,
+which can only shorten a gap. A gap that is not positive fails the run,
+and so does a direction that was never measured. A run measures about
+1,280 turnarounds in each direction, and its shortest gaps are listed
+below.
+
+.. list-table:: Turnaround gaps in the bridge unit testbench
+   :header-rows: 1
+
+   * - RTL
+     - FPGA to bridge (ns)
+     - Bridge to FPGA (ns)
+     - Result
+   * - 0f0847b
+     - 20.40
+     - 8.92
+     - pass
+   * - 865b900, ``usb_d_oe`` one edge after OE#
+     - 20.40
+     - -7.75
+     - fail, 1,264 overlaps
+
+Both rows come from ``python3 tb/unit/run_units.py --only usb_bridge``,
+with ``--rtl-root`` on an export of the RTL of 865b900 for the second.
 
 5.6 Packing Check
 -----------------
@@ -598,7 +669,8 @@ the mixed enables to be refused by nextpnr. The results are listed below.
 No figure of this document was measured on a board. The ECP5 figures could
 not be read from a copy of the datasheet, so every margin depends on their
 confirmation, and the bridge's driver enable and release times of Section
-5.5 are assumed. nextpnr places the receive and transmit clocks on primary
+5.5 are assumed. A bridge that holds D beyond 7.15 ns after the first
+CLKOUT edge that samples OE# high is not covered. nextpnr places the receive and transmit clocks on primary
 clock nets of its own choosing, and the datasheet figures hold for the
 vendor's clock routing, which was not compared. The pin paths of Section
 5.2 come from the fabric registers of runs/006 and were not measured again
