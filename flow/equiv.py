@@ -53,6 +53,27 @@ def prove(top, commit, files, build, limit):
     return f"proven, {proven.group(1)} equivalence points"
 
 
+# The stamp conversion of rx_line is built from LUT4 instances that
+# simulation never runs, so it is proven against the plain conversion at
+# the width that lob_pkg gives.
+def prove_stamp(build, limit):
+    folder = build / "equiv" / "rx_stamp"
+    folder.mkdir(parents=True, exist_ok=True)
+    log = folder / "equiv.log"
+    log.unlink(missing_ok=True)
+    try:
+        code = subprocess.run(["yosys", "-q", "-l", str(log), "-c", str(ROOT / "flow/equiv_stamp.tcl")],
+                              cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
+                              timeout=limit).returncode
+    except subprocess.TimeoutExpired:
+        return f"undecided after {limit} s"
+    text = log.read_text(errors="replace") if log.is_file() else ""
+    proven = PROVEN.search(text)
+    if code or not proven or "Equivalence successfully proven!" not in text:
+        return f"not proven (yosys exit {code}, see {log})"
+    return f"proven, {proven.group(1)} stamp bits"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
@@ -67,6 +88,13 @@ def main():
             verdict = f"not run, {error}"
         print(f"{top:10s} {commit}^ -> {commit}  {verdict}")
         failed += not verdict.startswith("proven")
+
+    try:
+        verdict = prove_stamp(ROOT / args.build, args.limit)
+    except OSError as error:
+        verdict = f"not run, {error}"
+    print(f"{'rx_stamp':10s} LUT4 parity -> gray to binary  {verdict}")
+    failed += not verdict.startswith("proven")
     print("equivalence: " + ("fail" if failed else "pass"))
     return 1 if failed else 0
 
