@@ -337,9 +337,10 @@ module usb_bridge
     self_start <= 1'b0;
     timer      <= timer + 10'd1;
 
-    // D is taken one cycle after B_EXECUTE, because the FIFO chip may hold
-    // it until 7.15 ns after the first CLKOUT edge that sees OE# high. On a
-    // bridge register command that cycle is B_TURN, which writes nothing.
+    // usb_d_oe rises at the end of the cycle after B_EXECUTE, two edges
+    // after OE# rises, because the FIFO chip may hold D until 7.15 ns after
+    // the first CLKOUT edge that sees OE# high. On a bridge register command
+    // that cycle is B_TURN, which writes nothing.
     if (state == B_WAIT || state == B_SETTLE || state == B_TURN)
       usb_d_oe <= 1'b1;
 
