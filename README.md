@@ -49,9 +49,12 @@ per segment unless `SLOTS=24` is given. `tb/run_session.py` takes
 18 to 31 slots and takes no table commit at 32, and below 24 the sessions
 address slots that do not exist. Counts 25 and 27 to 30 have not been
 simulated. Every session fails on a
-main-histogram latency above 600 ns, a recovery message above its bound, an
-engine hold and service above 18 book cycles, a recenter hold above 5 µs or
-on another ladder, and a line FIFO at its skew limit without a skew gap.
+main-histogram latency above 600 ns, a recovery message above its bound,
+an engine hold and service above 18 book cycles for a command outside a
+backlog, a hold above the bound of specification Section 7.5 (37 book
+cycles with one ladder waiting, 55 with more) or a service above 18 cycles
+for a command of the recovery histogram, a recenter hold above 5 µs or on
+another ladder, and a line FIFO at its skew limit without a skew gap.
 
 Runs outside CI:
 
@@ -66,7 +69,7 @@ Runs outside CI:
 | `make sim-long` | full line-rate sessions of 4 ms on both segments, on both grades' clocks |
 | `make coverage` | line coverage of the RTL over the short sessions and unit testbenches, gate at 90 % |
 | `make netlist-sim` | the synthesized netlist on `mixed_short` with the ECP5 cell models, port lines against the RTL run |
-| `make equiv` | equivalence proofs of the receive and publish timing rewrites against their source before the rewrite |
+| `make equiv` | equivalence proofs of the receive and publish timing rewrites against their source before the rewrite, and of the receive stamp's parity LUTs against plain gray to binary |
 | `make release` | both grades on four seeds, crossings and routed checks judged seed by seed, the equivalence proofs, the long sessions, coverage and the netlist test of each grade, from a clean checkout |
 | `make help` | the targets above in one list |
 
@@ -135,14 +138,17 @@ names the run of each figure.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 45 of 45 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss, `engine_land_race_1` included | `.ci/run` at 5a7ef93 |
+| Top-level testbench, short sessions | 49 of 49 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss, the four `hole_*` sessions and `engine_land_race_1` included | `make sim JOBS=4` at d6a8bfd |
+| Removals of sparse ladders through a hole (design review row C7) | `hole_one_ladder`, `hole_two_ladders`, `hole_three_ladders`, `hole_all_ladders` and their `_g7`, `_long` and `_long_g7` entries, 16 of 16 pass. Longest hold behind a backlog 30 of 37 cycles with one ladder and 44 of 55 with more on grade 8 (12 and 42 on grade 7). Every recovery message within its bound, the longest 10,266.1 ns after the 10 µs skew. Backlogs drained 7.35 to 17.31 µs (grade 8) and 8.09 to 26.67 µs (grade 7) after the release, against the budget queue's 8.26 to 24.96 and 9.29 to 39.31 µs (runs/028-backlog-after-hole.md) | `python3 tb/run_session.py --only hole_... -j 5` at dd53b07, traces checked again at d6a8bfd |
+| Engine hold behind a backlog (specification Section 7.5) | `ladder_engine_backlog`: holds of 33, 33, 45 and 45 cycles with 1, 2, 3 and 26 ladders against bounds of 37, 55, 55 and 55; fails with the bounds one cycle below | `python3 tb/unit/run_units.py --only ladder_engine_backlog` at d6a8bfd |
+| Two-ladder model race (design review row C6) | `engine_land_race_1`, `land_race_emptied` and `land_race_cleared` reach the race point in 18, 10 and 10 of 18, 10 and 10 runs with the landing target's refill response held; with planted fault 18 they fail with 27, 19 and 19 errors | `python3 tb/unit/run_units.py --only ladder_engine ladder_engine_land_races` at d32225d |
 | Line-rate removals across sparse ladders (design review rows C6 and C7) | `sparse_two_ladders`, `sparse_three_ladders` and `sparse_all_ladders` (every ladder of one engine): 6 cycles of hold and service, main maxima 232.0 ns on grade 8 and 260.0 ns on grade 7 (19/22, 49/51 and 57/65 cycles at e061d02); their 4 ms versions on both segments the same at 3.698 to 3.699 M/s a segment | `.ci/run` and the release run at 5a7ef93 |
 | Line-rate sparse-book flood, one ladder | `sparse_top_removal` and its 4 ms version: 6 cycles, 232.0 ns (grade 8) and 260.0 ns (grade 7) | release run at 5a7ef93 |
 | Grade 8 closed at 26 instruments | every clock met with a bitstream on seeds 1, 2 and 4, book_clk 100.08 to 106.22 MHz against 93.75 MHz; seed 3 reached the 80-minute limit in router1 (runs/026-release-5a7ef93.md) | release run at 5a7ef93 |
 | Grade 7 closed at 26 instruments | every clock met with a bitstream on seeds 1 and 2 at 83.33 MHz: book_clk 89.59 and 86.92 MHz, worst receive clock 129.25 and 135.28 MHz, sram_clk 132.75 and 137.61 MHz, tx_clk 135.30 and 129.43 MHz (runs/026-release-5a7ef93.md) | release run at 5a7ef93 |
 | One-sided SRAM-path flood | longest service 14 book cycles (limit 18), 315.9 ns on grade 8 and 355.2 ns on grade 7; the 4 ms version 15 cycles, 328.0 and 368.0 ns | `.ci/run` at b9c285b and the release run at 5a7ef93 |
 | SRAM contention (design review row C2) | round trip 8 book cycles alone and 9 at coinciding edges on both grades, room for 4 `sram_clk` cycles of contention in the 18-cycle service; the review's case takes 2 (was 18 to 19 cycles of service); largest found 4 in 20,000 mixes (SRAM timing document, Section 10) | `sram_ctrl` unit cases at 884b980 |
-| Full line-rate runs, 4 ms on both segments, both grades | 28 of 28 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7); recenter holds 64.0 and 72.0 ns | release run at 5a7ef93 |
+| Full line-rate runs, 4 ms on both segments, both grades | 40 of 40 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7) | `make sim-long JOBS=5` at 0cc1aa4 (28 of 28 with recenter holds of 64.0 and 72.0 ns in the release run at 5a7ef93) |
 | Recovery after a hole | `skew_60us_hole`: no main message above 600 ns, 762 recovery messages within their bounds | `.ci/run` at b9c285b |
 | Checker timing after a jump back | each message timed from its forwarded copy by line and restart epoch; `short_jump_lost_start` and `arbiter_no_hold` pass on the design's merits, a planted late commit fails | `make reftest` and sessions at 88713eb, release run at b9c285b |
 | Latency monitor range | 17-bit stamp, `LATENCY_MAX` holds at 32,767 book cycles; `latency_readback_wrap` reads back a maximum above 512 cycles against the trace | `.ci/run` at b9c285b |
@@ -151,13 +157,14 @@ names the run of each figure.
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
 | Line coverage | 98.3 % of the RTL's lines (3,284 of 3,340) at 26 instruments, gate at 90 %, the two listed-miss unit testbenches left out by name | release run at 5a7ef93 |
 | Netlist smoke test | the grade-8 and the grade-7 netlist at 26 instruments each pass `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at 5a7ef93 |
-| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points) | `make equiv` in the release run at 5a7ef93 |
+| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points), and the receive stamp's parity LUT conversion against plain gray to binary at `STAMP_W` (17 bits) | `make equiv` at fde8c29 |
+| Bridge bus turnaround | D driven two `usb_clk` edges after OE# rises and released two edges before OE# falls. With the FIFO chip releasing 7.15 ns after the next CLKOUT edge the shortest gaps are 20.40 ns (to the chip) and 8.92 ns (back) over about 1,280 turnarounds each way; the RTL of 865b900 fails at −7.75 ns. A bridge register command still takes 25 cycles (416.7 ns) | `python3 tb/unit/run_units.py --only usb_bridge` at 0f0847b |
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
-| Reference model unit tests | 174 pass, with hand-worked cases | `.ci/run` at 5a7ef93 |
-| Unit testbenches | 16 pass and 2 are listed misses (`ladder_engine_backlog`, `latency_monitor_hold`) | `.ci/run` at 5a7ef93 |
+| Reference model unit tests | 177 pass, with hand-worked cases | `pytest` in ref/ at d6a8bfd |
+| Unit testbenches | 18 pass and 1 is a listed miss (`latency_monitor_hold`); `ladder_engine_backlog` passes against the bound of specification Section 7.5 and `ladder_engine_land_races` is new | `make units` in `.ci/run` (see CI) |
 | CI | `.ci/run` in a clean clone passed in 16 min 46 s at 7438db8, with place and route beside it for its first 7 minutes, and in 18 min 4 s at 5a7ef93 with a release run beside it | `.ci/run` at 7438db8 and 5a7ef93 |
-| Planted faults | 16 of 16 live faults caught at 26 instruments, rows 9 and 16 among them, 1 listed as equivalent | `.ci/run` at 5a7ef93 |
+| Planted faults | 17 of 17 live faults caught at 26 instruments, rows 9, 16 and 18 among them, 1 listed as equivalent | `make mutants JOBS=3` at d32225d |
 | Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on the six finished runs (least slack 4.21 ns on grade 8 and 4.31 ns on grade 7), and both SRAM crossings together within one book period (at most 5.28 and 5.21 ns) | release run at 5a7ef93 |
 | I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on the six finished runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at 5a7ef93 |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, identical to release 1.0 and on all eight runs | `make pins-check`, release run at 5a7ef93 |
@@ -171,7 +178,6 @@ names the run of each figure.
 | Every seed of grade 7 | in release 1.1 seed 3 misses a receive clock (113.95 MHz) on the stamp conversion and seed 4 did not finish router1 in 80 minutes; at 0f7eb46 seeds 1, 3 and 4 meet every clock and seed 2 did not finish router1 (runs/027, not a release run; known issues 1 and 3) |
 | Grade 7 margins of 5 % on the committed seed | seed 1 keeps 7.5 % on book_clk, 6.2 % on sram_clk and 8.2 % on tx_clk, but 3.4 % on the worst receive clock in release 1.1, and 3.7 % at 0f7eb46 on the MAC's ring overflow logic (known issue 1) |
 | Routing time | five of the sixteen runs of the release runs of 1c9dfcd and 5a7ef93, and one of six runs at 0f7eb46, did not finish router1 (known issue 3) |
-| Backlog of removals after a hole (design review row C7) | up to 55 cycles between queued commands in `ladder_engine_backlog` (known issue 5) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
 ## Known issues
@@ -233,30 +239,39 @@ names the run of each figure.
    comb cells and 480 flip-flops (02cea14). The cache RAM and the working
    copy's load logic remain the engine's largest parts (doc/units.rst,
    Section 2.5.1).
-5. **A backlog of removals can wait for refills (design review row C7).**
-   The refill keeps pace with one removal of a cached level per message
-   interval over any number of sparse ladders of one engine
-   (specification Section 7.4). Removals drained faster than that, as when
-   a hole is filled, leave a ladder at its ten published entries, and the
-   engine then holds every command until its refill installs. The unit case
-   `ladder_engine_backlog` (a listed miss) takes a queued command up to 38,
-   42, 53 and 55 cycles after the one before with 1, 2, 3 and 24 ladders
-   (2c2d814), against the 18 cycles of Section 7.1. The drain averages 15.0
-   to 17.0 cycles a removal, within the budget queue's 18, so the recovery
-   bound was not shown to fail. No session drives sparse-ladder removals
-   through a hole. The fix needs more than one refill read in flight or a
-   bound in the specification. Mixed removal patterns on two ladders can
-   still make a command wait 1 cycle at grade 7's message interval, within
-   the 18 cycles, and the worst pattern over all traffic was not derived.
-   The two-ladder model case `engine_land_race_1` runs in the engine unit
-   testbench and as a top-level session (86ad6da), and both pass, but
-   neither reaches the case's race. With the model variant's fault planted
-   in the RTL (a command compared with the search's ladder instead of the
-   landing ladder) both still pass, and only the unit cases
-   `random_sparse_ladders`, `land_abort_*` and `ticks_0_and_4095` fail. By
-   reasoning, at line rate the raced message reaches the engine after the
-   landing target installs. Design review row C6 names this case among
-   those that cover the two-ladder rule.
+5. **The hold behind a backlog rests on a derived bound (design review
+   row C7).** When a hole is filled, removals of cached levels reach an
+   engine back to back, and the engine holds a command until a refill
+   installs. Specification Section 7.5 bounds that hold at 37 book cycles
+   with one ladder waiting and 55 with more, at the 12-cycle SRAM round
+   trip of the 18-cycle service (d6a8bfd). The checker holds every command
+   of the recovery histogram to that bound, and every other command to 18
+   cycles of hold and service. The sessions through a hole reached 44 of 55
+   cycles (runs/028), and `ladder_engine_backlog` reached 45. The step
+   figures were read from the RTL and counted in one probe run, and the
+   bound is not proved. The 4 cycles allowed for fill writes of the same
+   ladder were never met in a run, and the 2,000-cycle window that counts
+   the ladders waiting is reasoned. No drain rate is derived. The unit
+   testbench drained at 14.1 to 16.4 cycles a removal, below the budget's
+   18, and no 60 µs hole was run during a sparse removal flood. A table
+   commit behind a backlog keeps the 18-cycle rule and was not run. Mixed
+   removal patterns on two ladders can still make a command wait 1 cycle at
+   grade 7's message interval, within the 18 cycles, and the worst pattern
+   over all traffic was not derived. The two-ladder model's race, a command
+   of the landing ladder that meets its landing target while the search
+   holds the other ladder, is reached in every run of the engine unit cases
+   `engine_land_race_1`, `land_race_emptied` and `land_race_cleared`, which
+   hold the target's refill response (d32225d). Each fails with the model
+   variant's fault planted (planted fault 18, added by hand with an operator
+   outside the drawing script's list). The session `engine_land_race_1`
+   still does not reach the race and passed with the fault planted. Of the
+   older unit cases only `random_sparse_ladders` and
+   `land_abort_land_emptied` catch that fault; the other `land_abort_*`
+   cases and `ticks_0_and_4095` fail only on levels that those two leave
+   behind, because every case checks every slot at its end. The emptied and
+   cleared races follow from the RTL, because the model's install check
+   hides them. The ask side, a target landed from its slot, and a command of
+   the search's ladder that aborts the other ladder's target were not run.
 6. **SRAM contention is bounded by search, not proved (design review row
    C2).** The arbiter grants command reads first, then posted writes,
    refill reads and fills, on a turn that advances every cycle (884b980).
@@ -273,10 +288,14 @@ names the run of each figure.
    (specification Section 12.2), and each recovery message must commit
    within 600 ns of its start in that queue. The design serves mixed
    traffic in about 6 cycles an item, so in `skew_60us_hole` its queue is
-   empty 16.6 µs after the release while the budget's empties after
+   empty 18.25 µs after the release (by the drain rule of 0cc1aa4) while the budget's empties after
    146.5 µs, and the messages in between are in the recovery histogram
    with their normal latency. A gap marker's entry time is the model's gap
    decision, not a traced event.
+   The class also decides which commands may wait for a refill up to the
+   hold bound of specification Section 7.5, so a line-rate command up to
+   39 µs after a 10 µs hole is not held to 18 cycles (22 cycles in
+   `hole_all_ladders`, 13 µs after the release).
 8. **Recovery on grade 7.** By the budget a backlog drains 1,071 ns per
    waiting message over full datagrams on grade 7 at 83.33 MHz (661 ns on
    grade 8), so a 60 µs hole keeps the messages of the following 237 µs in
@@ -387,14 +406,25 @@ names the run of each figure.
     `fsm_encoding`. The equivalence proofs of the receive and publish
     rewrites of ce651cb run in `make equiv` and in the release (rx_mac,
     pub_fifo and pub_tx), with resets treated as synchronous.
+    `make equiv` also proves the receive stamp's parity LUT conversion
+    against the plain gray-to-binary conversion (fde8c29), through the ECP5
+    LUT4 model that Yosys ships, which was not compared with the vendor's
+    library. Parity gives the same result in any pin order, so an error in
+    that model's pin order could not show.
 23. **Interface budgets rest on assumed figures.** The ECP5 I/O figures in
     doc/io_timing.rst are not confirmed from the datasheet. RGMII receive
     needs the feed PHYs' internal RX delay, a board requirement in the pin
     and bank plan (0.58 ns setup and 0.98 ns hold with it, −1.12 ns both
-    without). The bridge's bus turnaround leaves 2.92 ns on grade 8 and
-    2.22 ns on grade 7 when the bridge hands the bus back, if the FIFO chip
-    releases it within 7.15 ns of OE# rising (assumed); if it releases only
-    at the next clock edge the drivers overlap by up to 7.75 ns. The USB
+    without). The bridge drives D two `usb_clk` edges after OE# rises
+    (0f0847b), so the handback leaves 19.58 ns on grade 8 and 18.88 ns on
+    grade 7 if the FIFO chip releases D within 7.15 ns of OE# rising, and
+    9.22 ns on both grades if it releases only 7.15 ns after the next CLKOUT
+    edge (assumed, I/O timing document Section 5.5). The handover to the
+    chip leaves 22.0 and 21.3 ns. A chip that holds D beyond 16.37 ns after
+    the first edge that samples OE# high is not covered. The bridge unit
+    testbench measures every turnaround (shortest 20.40 and 8.92 ns, with
+    the chip model's clock trace left out, so 0.3 ns stricter than the
+    budget). The top-level FIFO model releases D at once and checks none. The USB
     data output enable is a fabric register. `clk_25m` enters on pin C2,
     which has no dedicated route to the clock network, so it reaches its
     DCCA over general routing, and that route's jitter at both PLL
