@@ -25,7 +25,9 @@ ecppll -n pll_book_g7 -i 25 --clkin_name clk_in \
 
 # publish transmit clock and its 90 degree copy: VCO 500 MHz, CLKOP only
 # feeds back, so both outputs divide by 4 and keep a 50 % duty cycle
-ecppll -n pll_tx -i 25 --clkin_name clk_in \
+# The reference is sram_clk (125 MHz) over the primary network, because
+# clk_25m on pin C2 reaches only the upper left PLL on dedicated wires.
+ecppll -n pll_tx -i 125 --clkin_name clk_in \
     -o 250 --clkout0_name vco_tap \
     --clkout1 125 --clkout1_name tx_clk \
     --clkout2 125 --phase2 90 --clkout2_name tx_clk90 \

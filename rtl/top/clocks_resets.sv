@@ -54,18 +54,21 @@ module clocks_resets #(
   logic tx_unused;
 
   pll_behavioural #(
-    .MULTIPLY_0 (5.0),
-    .MULTIPLY_1 (5.0),
-    .MULTIPLY_2 (5.0),
+    .MULTIPLY_0 (1.0),
+    .MULTIPLY_1 (1.0),
+    .MULTIPLY_2 (1.0),
     .PHASE_2    (90.0)
   ) u_pll_tx (
-    .clk_in (clk_25m),
+    .clk_in (sram_clk),
     .clk_0  (tx_clk),
     .clk_1  (tx_unused),
     .clk_2  (tx_clk90),
     .locked (tx_locked)
   );
 `else
+  // clk_25m must reach nothing but PLL A. A register or clock buffer on it
+  // makes nextpnr take pin C2 over general routing instead of the dedicated
+  // input of the upper left PLL.
   logic vco_tap;
 
   if (GRADE == 7) begin : g_pll7
@@ -88,10 +91,12 @@ module clocks_resets #(
     );
   end
 
+  // PLL B takes sram_clk from the primary network, the only dedicated
+  // route to a second PLL from a reference on C2
   logic tx_vco_tap;
 
   pll_tx u_pll_tx (
-    .clk_in   (clk_25m),
+    .clk_in   (sram_clk),
     .vco_tap  (tx_vco_tap),
     .tx_clk   (tx_clk),
     .tx_clk90 (tx_clk90),
@@ -103,24 +108,25 @@ module clocks_resets #(
   // Power-up and pin reset
   // ==========================================================================
   logic pin_reset;
-  logic ref_reset;
-  logic [10:0] phy_count;
+  logic rst_monitor;
+  logic [13:0] phy_count;
 
   assign pin_reset = ~reset_n;
 
-  reset_sync u_ref_reset (
-    .clk     (clk_25m),
-    .rst_in  (pin_reset),
-    .rst_out (ref_reset)
+  // the monitors survive a book_clk soft reset, so the lines keep running
+  reset_sync u_monitor_reset (
+    .clk     (book_clk),
+    .rst_in  (pin_reset | ~book_locked),
+    .rst_out (rst_monitor)
   );
 
-  // PHY resets stay asserted for 2,048 reference cycles after the pin
-  always_ff @(posedge clk_25m or posedge ref_reset)
-    if (ref_reset)            phy_count <= '0;
-    else if (!phy_count[10])  phy_count <= phy_count + 1'b1;
+  // PHY resets stay asserted until 8,192 book cycles after the pin and lock
+  always_ff @(posedge book_clk or posedge rst_monitor)
+    if (rst_monitor)          phy_count <= '0;
+    else if (!phy_count[13])  phy_count <= phy_count + 1'b1;
 
-  assign feed_phy_reset_n = {4{phy_count[10]}};
-  assign pub_phy_reset_n  = phy_count[10];
+  assign feed_phy_reset_n = {4{phy_count[13]}};
+  assign pub_phy_reset_n  = phy_count[13];
 
   // ==========================================================================
   // Domain resets
@@ -132,7 +138,7 @@ module clocks_resets #(
 
   assign book_source = pin_reset | ~book_locked | soft_reset[0];
   assign sram_source = pin_reset | ~book_locked | soft_reset[1];
-  assign tx_source   = pin_reset | ~tx_locked   | soft_reset[2];
+  assign tx_source   = pin_reset | ~book_locked | ~tx_locked | soft_reset[2];
   assign usb_source  = pin_reset | soft_reset[3];
 
   reset_sync u_book_reset (.clk(book_clk), .rst_in(book_source), .rst_out(rst_book));
@@ -147,14 +153,6 @@ module clocks_resets #(
   // divided wave and declares the clock lost after 32 cycles without an edge,
   // which also asserts the line's reset without needing the lost clock.
   logic [3:0] rx_present;
-  logic       rst_monitor;
-
-  // the monitors survive a book_clk soft reset, so the lines keep running
-  reset_sync u_monitor_reset (
-    .clk     (book_clk),
-    .rst_in  (pin_reset | ~book_locked),
-    .rst_out (rst_monitor)
-  );
 
   for (genvar line = 0; line < 4; line++) begin : g_line
     logic [2:0] divider = 3'd0;

@@ -5,14 +5,14 @@
 // cause of this could be from wrong CPHASE/FPHASE parameters
 module pll_tx
 (
-    input clk_in, // 25 MHz, 0 deg
+    input clk_in, // 125 MHz, 0 deg
     output vco_tap, // 250 MHz, 0 deg
     output tx_clk, // 125 MHz, 0 deg
     output tx_clk90, // 125 MHz, 90 deg
     output locked
 );
 wire clkfb;
-(* FREQUENCY_PIN_CLKI="25" *)
+(* FREQUENCY_PIN_CLKI="125" *)
 (* FREQUENCY_PIN_CLKOP="250" *)
 (* FREQUENCY_PIN_CLKOS="125" *)
 (* FREQUENCY_PIN_CLKOS2="125" *)
@@ -40,7 +40,7 @@ EHXPLLL #(
         .CLKOS2_CPHASE(1),
         .CLKOS2_FPHASE(0),
         .FEEDBK_PATH("INT_OP"),
-        .CLKFB_DIV(10)
+        .CLKFB_DIV(2)
     ) pll_i (
         .RST(1'b0),
         .STDBY(1'b0),
