@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import json
 import re
 import sys
@@ -123,10 +124,29 @@ def check_io_cells(registers, io_cells, problems):
 # ============================================================================
 # Clock networks and hold within each clock
 # ============================================================================
+def reference_route(chain, index):
+    """Wires off the dedicated clock routes between the source of chain and
+    the reference input of the PLL that drives chain[index], through every
+    buffer and PLL on the way, each net taken toward the next cell."""
+    general, other, names = 0, set(), []
+    for position in range(index):
+        group = "pll_reference" if chain[position + 1]["driver_type"] == "EHXPLLL" else "buffer"
+        wires = chain[position]["wires"][group]
+        for kind, count in wires["kinds"].items():
+            if GENERAL_WIRE.match(kind):
+                general += count
+            elif not DEDICATED_WIRE.match(kind):
+                other.add(kind)
+        names += wires["general"]
+    return general, sorted(other), names
+
+
 def check_clocks(clocks, problems, notes):
     """A pin without a dedicated clock route reaches its clock buffer over
     general routing, so that first net is reported. From the first clock
-    buffer or PLL on, every route must stay on dedicated clock wires."""
+    buffer or PLL on, every route must stay on dedicated clock wires, and
+    so must the whole route from the pin to each PLL reference input."""
+    plls = {}
     for name, clock in sorted(clocks.items()):
         chain = clock["chain"]
         source = chain[0]
@@ -135,6 +155,24 @@ def check_clocks(clocks, problems, notes):
         for step in chain[1:]:
             if step["driver_type"] not in CLOCK_CELLS:
                 fail(problems, f"clock {name}: {step['net']} is driven by {step['driver_type']} {step['driver']}")
+
+        # PLL references
+        feeds_pll = set()
+        for index, step in enumerate(chain):
+            if step["driver_type"] != "EHXPLLL" or index == 0:
+                continue
+            feeds_pll.update(range(index))
+            if step["driver"] in plls:
+                continue
+            general, other, names = reference_route(chain, index)
+            plls[step["driver"]] = general
+            if general:
+                fail(problems, f"PLL {step['driver']}: reference {source['net']} reaches CLKI over "
+                               f"{general} general routing wires, {names[0]} to {names[-1]}")
+            if other:
+                fail(problems, f"PLL {step['driver']}: reference {source['net']} reaches CLKI on "
+                               f"{', '.join(other)}")
+
         for index, step in enumerate(chain):
             for group in ("buffer", "pll_reference", "clock_pins"):
                 off_network = [kind for kind in step["wires"][group]["kinds"]
@@ -142,6 +180,8 @@ def check_clocks(clocks, problems, notes):
                 if not off_network:
                     continue
                 if index == 0 and group == "buffer" and source["driver_type"] == "TRELLIS_IO":
+                    if index in feeds_pll:
+                        continue
                     general = step["wires"][group]["general"]
                     notes.add(f"{step['net']} reaches its clock buffer from the pin over {len(general)} "
                               f"general routing wires, {general[0]} to {general[-1]}" if general else
@@ -151,6 +191,7 @@ def check_clocks(clocks, problems, notes):
                               "clock_pins": "clock pins"}[group]
                     fail(problems, f"clock {name}: {step['net']} reaches {target} on "
                                    f"{', '.join(sorted(off_network))}")
+    return plls
 
 
 def check_hold(clocks, problems, skew_ps):
@@ -209,8 +250,13 @@ def main():
 
     if args.only in (None, "clocks"):
         notes = set()
-        check_clocks(clocks, problems, notes)
+        plls = check_clocks(clocks, problems, notes)
         print(f"clock nets traced to their source              {len(clocks):5d}")
+        # sites are printed only by hooks that record them
+        placed = facts.get("plls", {})
+        for pll, general in sorted(plls.items()):
+            site = placed.get(pll, {}).get("bel", "")
+            print(f"PLL reference route, general routing wires     {general:5d}  {pll} {site}".rstrip())
         for note in sorted(notes):
             print(f"NOTE {note}")
 

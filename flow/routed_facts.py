@@ -154,6 +154,16 @@ def chain(net):
     return steps
 
 
+# ============================================================================
+# PLL sites
+# ============================================================================
+pll_sites = sorted(str(bel) for bel in entries(ctx.getBels()) if ctx.getBelType(bel) == "EHXPLLL")
+plls = {}
+for name, cell in cells.items():
+    if cell.type == "EHXPLLL":
+        reference = port_net(name, "CLKI")
+        plls[name] = {"bel": bel_of(cell), "reference": reference.name if reference is not None else None}
+
 clocks = {}
 for clock_name in sorted(set(clock_of.values())):
     net = nets[clock_name]
@@ -361,6 +371,6 @@ for clock_name in clocks:
     clocks[clock_name]["data_only"] = shortest(clock_name, False)
 
 with open(os.environ.get("ROUTED_FACTS_OUT", "routed_facts.json"), "w") as handle:
-    json.dump({"io_cells": io_cells, "clocks": clocks,
+    json.dump({"io_cells": io_cells, "clocks": clocks, "pll_sites": pll_sites, "plls": plls,
                "figures_ps": {"clock_to_out": CLOCK_TO_OUT, "logic": LOGIC_DELAY, "hold": HOLD}},
               handle, indent=1)
