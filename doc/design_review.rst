@@ -277,6 +277,25 @@ The unit testbenches ``line_fifo_stamp``, ``decoder`` and ``usb_bridge``
 ``resets_each_domain`` was 6 cycles on every engine, so no command waited
 through its ``sram_clk`` reset of 1 µs.
 
+Row C12 comes from the review of the reference clock route ("Clock and Reset
+Plan", Sections 1.1, 1.2 and 2), in which PLL A alone takes ``clk_25m`` from
+pin C2, PLL B takes ``sram_clk``, and the PHY reset counter runs on
+``book_clk``. The following cases were worked through the RTL of
+``clocks_resets`` and no fault was shown in them. When PLL A loses lock
+after power-up, PLL B may still report lock while ``sram_clk`` drifts, and
+``rst_tx`` is asserted by the lock of PLL A as well as its own. Without an
+oscillator PLL A never locks, ``rst_monitor`` stays asserted and the PHYs
+stay in reset, as they did when the counter on ``clk_25m`` never ran. A
+``book_clk`` soft reset leaves ``rst_monitor`` and the PHYs alone, and an
+``sram_clk`` soft reset clears logic only, so ``sram_clk`` keeps running and
+PLL B keeps its lock. The counter is cleared and counts in ``book_clk``, so
+the PHY reset outputs leave the domain of their reset and no crossing is
+added. ``tx_clk`` and ``sram_clk`` now keep a fixed phase, but no path runs
+between them and every crossing stays asynchronous. PLL B runs its phase
+detector at 125 MHz and its VCO at 500 MHz, both within the ranges that
+``ecppll`` enforces, and its reference jitter was budgeted against its input
+limit with assumed figures.
+
 2 Findings
 ==========
 
@@ -706,3 +725,20 @@ and the test or run that covers it.
        20 µs. The third was held in the engine until the release and
        committed 15,023.8 ns after its MAC time, with its service count
        stopped at 255.
+   * - C12
+     - ``clk_25m`` clocks the 16 registers of the PHY reset counter, so
+       nextpnr puts it on a DCCA. Pin C2 has no dedicated route to a DCCA,
+       so the pin reaches it over seven general routing wires (``X1/Y12``
+       to ``X1/Y40``), and both PLLs take their reference from that net.
+       The jitter of that route has no figure and was never compared with
+       the input jitter limit of the PLLs, and it reaches every PLL output.
+       The routed check printed the route as a note and passed.
+     - major
+     - Partly fixed at cc54375. PLL A alone takes C2 and is placed at the
+       upper left site on dedicated wires, the counter runs on
+       ``book_clk`` and PLL B takes ``sram_clk``. The bitstream of that
+       commit holds no reference arc for PLL B on either grade, so the
+       cascade is not usable as built and needs another arrangement.
+     - ``make routed-check`` on the routed results of 865b900 (fails both
+       PLLs) and of cc54375 on both grades, seed 1 (fails PLL B, route not
+       found), runs/029-reference-clock.md

@@ -246,6 +246,13 @@ to -0.22 ns, so the duty cycle must be confirmed with the other ECP5
 figures. The skew figures then decide the margin, and they are the largest
 assumed items.
 
+PLL B takes its reference from ``sram_clk`` on the primary network, because
+the oscillator pin C2 reaches only PLL A on dedicated wires ("Clock and
+Reset Plan", Sections 1.1 and 1.2). Both transmit clocks therefore carry the
+period jitter of that reference as well as their own. TXC and TXD leave the
+same VCO and move together, so the jitter takes nothing from the margins
+above. Whether the PHY accepts that jitter on TXC was not checked.
+
 5 USB FIFO Bridge
 =================
 
@@ -595,7 +602,8 @@ the mixed enables to be refused by nextpnr. The results are listed below.
 6 Not Checked
 =============
 
-No figure of this document was measured on a board. The ECP5 figures could
+No figure of this document was measured on a board, and no figure here
+includes the jitter of a PLL output. The ECP5 figures could
 not be read from a copy of the datasheet, so every margin depends on their
 confirmation, and the bridge's driver enable and release times of Section
 5.5 are assumed. nextpnr places the receive and transmit clocks on primary

@@ -166,6 +166,11 @@ def check_clocks(clocks, problems, notes):
                 continue
             general, other, names = reference_route(chain, index)
             plls[step["driver"]] = general
+
+            # an untraced route would pass with no wire to judge
+            if "CLKI_PLL" not in chain[index - 1]["wires"]["pll_reference"]["kinds"]:
+                fail(problems, f"PLL {step['driver']}: no routed wire found from {chain[index - 1]['net']} "
+                               f"to CLKI")
             if general:
                 fail(problems, f"PLL {step['driver']}: reference {source['net']} reaches CLKI over "
                                f"{general} general routing wires, {names[0]} to {names[-1]}")
