@@ -11,8 +11,10 @@ trace.
 `make synth` and `make pnr GRADE=8 SEED=1` and `GRADE=7 SEED=1` were run
 on cc54375. The source of 865b900 was placed and routed the same way on
 grade 8 (`make synth pnr GRADE=8 SEED=1` in a copy made by `git archive`).
-`make pnr GRADE=7 SEED=3` on cc54375 had not finished routing at the
-deadline and is not reported.
+`make pnr GRADE=7 SEED=3` on cc54375 also finished (router1 1,978 s): every
+clock met (book_clk 94.66, worst receive 136.41, sram 145.03, tx 156.25,
+usb 78.64 MHz, no hold violation), and it shows the same missing arc and
+routed check failure as seed 1.
 
 ## Result
 
