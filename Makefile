@@ -14,7 +14,8 @@ RTL_FILES := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF       := constraints/lob_top.lpf
 
 .PHONY: all help test lint reftest units sim sim-long icarus coverage synth netlist netlist-sim pack pnr \
-        release model variants mutants ooc pins-check cdc crossings hold-check io-check routed-check equiv clean FORCE
+        release model variants mutants ooc pins-check cdc crossings hold-check io-check routed-check equiv \
+        sram-proof clean FORCE
 
 all: test
 
@@ -31,6 +32,7 @@ help:
 	@echo "make io-check             the I/O cell check on a legal case and two planted faults"
 	@echo "make equiv                equivalence proofs of the receive and publish timing rewrites"
 	@echo "make crossings            routed cross-domain delays against their bounds"
+	@echo "make sram-proof           proofs of the command read wait at the SRAM arbiter, and the swapped order"
 	@echo "make release              both grades on four seeds with every check, from a clean checkout"
 
 # ============================================================================
@@ -214,6 +216,12 @@ release:
 # ============================================================================
 equiv:
 	$(PYTHON) flow/equiv.py --build $(BUILD)
+
+# ============================================================================
+# SRAM arbiter proofs
+# ============================================================================
+sram-proof:
+	$(PYTHON) flow/sram_proof.py --build $(BUILD)
 
 # ============================================================================
 # Clock crossings

@@ -479,12 +479,18 @@ and the test or run that covers it.
        both grades, on grade 8 while the two crossings of the round trip
        add up to less than one book period. The largest contention found
        is 4 cycles, by a search of random mixes, not a proof. This case now
-       costs 2 cycles, a round trip of 10 and a service of 16.
+       costs 2 cycles, a round trip of 10 and a service of 16. A formal
+       check on the RTL at line rate ("SRAM Interface Timing Budget",
+       Section 10.4) reaches 3 cycles and finds none above 4 within 20
+       steps, but its induction did not close, so the bound is still
+       unproved.
      - the contention case of the SRAM controller's unit testbench, with
        and without the issue register: 48 clock offsets for a read alone,
        this case and a bound case, and 2,000 random mixes, failing on a
        service above 18 or a contention above 4. ``flood_sram_path`` and
-       ``flood_sram_path_g7`` serve in 14 cycles.
+       ``flood_sram_path_g7`` serve in 14 cycles. ``make sram-proof``, which
+       fails while its induction is undecided and the planted swap of
+       writes and command reads is not caught.
    * - C3
      - The bid ladder of slot 19 recenters from a best of 3000 to 2900, and
        the loader requests a fill of tick 2550, whose SRAM word fails

@@ -776,6 +776,10 @@ source of e061d02 with the grade 8 clocks, gave the review's case a round
 trip of up to 12 book cycles, service 18, and 19 with a synchronizer a
 cycle late. The random mixes were not run on that source.
 
+The search figure of d = 4 is not replaced by a proof. The formal check of
+Section 10.4 finds no wait above the room in the depth it reaches, but its
+induction did not close, so d <= 4 remains unproved.
+
 The flood sessions of the top-level testbench give the figures below, before
 and at 884b980. They were run by ``python3 tb/run_session.py --only
 flood_sram_path sparse_refill mixed_short -j 2`` and ``python3
@@ -810,3 +814,97 @@ the longest hold fell from 51 to 48 cycles, but the latency maximum rose
 from 1,389.8 ns to 2,385.9 ns, with 556 messages above 600 ns. With the
 response taken a cycle later, as before, the new arbiter gives the former
 figures, so the arbiter does not cause it.
+
+10.4 Formal Check of the Wait
+-----------------------------
+
+The wait of a command read is checked with SymbiYosys on the controller's
+RTL by ``make sram-proof`` (tests/formal/sram_contention.sby and
+flow/sram_proof.py). The harness drives ``sram_ctrl`` from four engine
+models and watches the command read of each segment. Its wait n is the
+number of ``sram_clk`` edges after the ``book_clk`` edge that accepts the
+read, up to the edge that puts its address on the pins, so the contention
+is d = n - n alone.
+
+Time runs in half ``sram_clk`` cycles. ``book_clk`` rises with an
+``sram_clk`` edge or between two, in the order that the two frequencies
+give (3 ``book_clk`` edges to 4 ``sram_clk`` cycles on grade 8, 2 to 3 on
+grade 7). The RTL has no delays, so every phase gives one of two orders,
+with coinciding edges or without, and each grade has a task for both. The
+crossings carry no routed delay, and the resets are simulated for 128 steps
+before each trace, after which no reset occurs.
+
+The engines' rules are assumptions of the harness. They are listed below.
+
+.. list-table:: Rules assumed of the engines
+   :header-rows: 1
+
+   * - Rule
+     - Source
+   * - A segment hands a command to one of its two engines only while the
+       other is ready, so it runs one command at a time.
+     - "Unit Interfaces of the Depth-of-Book Design", Section 2.3
+   * - Commands of a segment start at least 22 book cycles apart on grade 8
+       and 20 on grade 7, one message interval of 256 ns less 2 cycles of
+       arrival jitter.
+     - specification Sections 3 and 12.1
+   * - A command's read is presented two cycles after READ. A command ends 5
+       cycles after READ from the cache or window, 3 cycles after its
+       response on the SRAM path, and 2 or more cycles after READ without a
+       level. Its write, if any, is presented in the cycle after END.
+     - specification Sections 7.1 and 7.3
+   * - A refill read is presented only in a cycle in which the engine
+       presents nothing else, presented nothing in the cycle before, and
+       whose command is not 1 to 3 cycles past READ. One refill read is
+       awaited at a time, and a second only after a command of that engine
+       has ended.
+     - specification Section 7.4
+   * - A loader keeps at most four fills in flight and asks at most every
+       other cycle.
+     - specification Section 7.2
+
+Besides n, the harness asserts that no request is refused, and a set of
+invariants that tie the queue pointers, the entries and the credit
+counters to the requests in flight. The results below were run on the
+source of this change, one task at a time.
+
+.. list-table:: Formal check of the command read wait
+   :header-rows: 1
+
+   * - Task
+     - Check
+     - Result
+   * - ``alone_g8``, ``alone_g8_edges``
+     - read alone, cover n = 4
+     - reached, 30 s
+   * - ``alone_g7``, ``alone_g7_edges``
+     - read alone, cover n = 5
+     - reached
+   * - ``most_g8``
+     - line-rate traffic, cover n = 7 (d = 3)
+     - reached in step 36, 3.5 min
+   * - ``wait_g8``
+     - 4 <= n <= 8 (d <= 4), k-induction at depth 20 steps
+     - base case passed (20 steps), induction failed on the bound after
+       33 min, so undecided
+   * - the same with n = 8 as a cover, depth 50
+     - d = 4 at line rate
+     - not reached within 48 steps, stopped
+   * - ``wait_g8_edges``, ``wait_g7``, ``wait_g7_edges``
+     - as ``wait_g8``
+     - not run
+
+The induction step starts from any state that satisfies the invariants,
+and its counterexample reaches the bound from such a state, which the
+invariants do not yet exclude as unreachable. A proof needs stronger
+invariants or a deeper induction, and a depth of 20 steps already takes
+half an hour. ``make sram-proof`` therefore fails.
+
+The planted swap of the write and command read order is applied to a copy
+of the controller by flow/sram_proof.py, which requires ``wait_g8`` to
+fail on it with a counterexample from reset at the wait bound. A bounded
+check of the copy with n <= 8 found no violation within 31 steps, so the
+swap is not caught, and the target fails on that as well. At line rate a
+write is posted at least 6 book cycles before the next command's read of
+its segment, so the swap costs little unless writes of the other segment
+meet the read.

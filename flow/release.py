@@ -42,6 +42,7 @@ def pnr(grade, seed, slots, limit):
 
 def simulate(args):
     equiv_code = run(["make", "equiv"], ROOT / "build" / "release_equiv.log")
+    proof_code = run(["make", "sram-proof"], ROOT / "build" / "release_sram_proof.log")
     long_code = run([sys.executable, "tb/run_session.py", "--long", "--slots", str(args.slots),
                      "-j", str(args.jobs)], ROOT / "build" / "release_long_sessions.log")
     coverage_code = run(["make", "coverage", f"JOBS={args.jobs}"], ROOT / "build" / "release_coverage.log")
@@ -51,7 +52,7 @@ def simulate(args):
     for grade in args.grades:
         netlist_codes[grade] = run(["make", "netlist-sim", f"GRADE={grade}", f"SLOTS={args.slots}"],
                                    ROOT / "build" / f"release_netlist_sim_g{grade}.log")
-    return equiv_code, long_code, coverage_code, netlist_codes
+    return equiv_code, proof_code, long_code, coverage_code, netlist_codes
 
 
 def main():
@@ -146,9 +147,11 @@ def main():
                 print(f"grade {grade} seed {seed} {title}: {'pass' if code == 0 else 'fail'} ({log.name})")
                 failed += code != 0
 
-    equiv_code, long_code, coverage_code, netlist_codes = simulation_codes
+    equiv_code, proof_code, long_code, coverage_code, netlist_codes = simulation_codes
     print(f"equivalence proofs: {'pass' if equiv_code == 0 else 'fail'} (release_equiv.log)")
     failed += equiv_code != 0
+    print(f"SRAM arbiter proofs: {'pass' if proof_code == 0 else 'fail'} (release_sram_proof.log)")
+    failed += proof_code != 0
     print(f"long sessions: {'pass' if long_code == 0 else 'fail'} (release_long_sessions.log)")
     print(f"line coverage: {'pass' if coverage_code == 0 else 'fail'} (release_coverage.log)")
     for grade, code in netlist_codes.items():
