@@ -47,6 +47,15 @@ yosys setattr -set keep 1 lob_top/w:line_up_copy %ci1 {lob_top/t:$dff} %i
 yosys select -assert-count 4 lob_top/w:*word_load_copy %ci1 {lob_top/t:$dff} %i
 yosys setattr -set keep 1 lob_top/w:*word_load_copy %ci1 {lob_top/t:$dff} %i
 
+# The SRAM address pin register and the address bits of the controller's
+# stage_1 load the same value and neither has a reset, so opt_merge would fold
+# them into one flip-flop that could no longer go into its I/O cell. Both
+# sides take a keep.
+yosys select -assert-count 1 lob_top/w:u_sram.u_pins.address %ci1 {lob_top/t:$dff} %i
+yosys setattr -set keep 1 lob_top/w:u_sram.u_pins.address %ci1 {lob_top/t:$dff} %i
+yosys select -assert-min 1 lob_top/w:u_sram.stage_fields %ci1 {lob_top/t:$dff} %i
+yosys setattr -set keep 1 lob_top/w:u_sram.stage_fields %ci1 {lob_top/t:$dff} %i
+
 synth_ecp5 -nowidelut -top lob_top
 
 # Each engine's compare copy of the command tick must stay apart from cmd_r,

@@ -106,6 +106,21 @@ module sram_ctrl
     logic [35:0]      word;
   } access_t;
 
+  // The valid, write and fill bits of an access, the only fields that a
+  // pipeline register resets
+  typedef logic [2:0] access_class_t;
+
+  function automatic access_class_t class_of(input access_t access);
+    return {access.valid, access.write, access.fill};
+  endfunction
+
+  function automatic access_t with_class(input access_t access, input access_class_t class_bits);
+    access_t merged;
+    merged = access;
+    {merged.valid, merged.write, merged.fill} = class_bits;
+    return merged;
+  endfunction
+
   function automatic logic [35:0] with_parity(input logic [31:0] data);
     logic [35:0] word;
     for (int b = 0; b < 4; b++)
@@ -291,6 +306,10 @@ module sram_ctrl
   access_t                 stage_2;
   access_t                 stage_3;
   access_t                 stage_4;
+  access_class_t           pending_class;
+  access_t                 pending_fields;
+  access_class_t [4:1]     stage_class;
+  access_t       [4:1]     stage_fields;
   logic                    match_two;
   logic [35:0]             capture_word;
   logic [35:0]             read_word;
@@ -645,14 +664,24 @@ module sram_ctrl
 
   // Nothing is granted in the cycle after a turnaround, so pending is never
   // needed twice in a row.
+  //
+  // Only the class bits take the reset. The other fields are read only
+  // beside a set valid bit, and leaving them without reset keeps the reset
+  // off the LSR inputs of the tiles that the engines' LUT RAM write enables
+  // need beside the controller.
   always_ff @(posedge sram_clk or posedge sram_hold)
-    if (sram_hold) begin
-      pending <= '0;
-    end else begin
-      pending.valid <= turnaround;
-      if (turnaround)
-        pending <= granted;
-    end
+    if (sram_hold)
+      pending_class <= '0;
+    else if (turnaround)
+      pending_class <= class_of(granted);
+    else
+      pending_class[2] <= 1'b0;
+
+  always_ff @(posedge sram_clk)
+    if (turnaround)
+      pending_fields <= granted;
+
+  assign pending = with_class(pending_fields, pending_class);
 
   // ==========================================================================
   // Issue register
@@ -663,11 +692,18 @@ module sram_ctrl
   // the pins at the next edge and is compared with stage_1. Either way the
   // access compared is the one on the pins in the cycle before the grant's.
   if (ISSUE_REGISTER) begin : g_issue_register
-    access_t issue_late;
+    access_class_t issue_late_class;
+    access_t       issue_late_fields;
+    access_t       issue_late;
 
     always_ff @(posedge sram_clk or posedge sram_reset)
-      if (sram_reset) issue_late <= '0;
-      else            issue_late <= issue;
+      if (sram_reset) issue_late_class <= '0;
+      else            issue_late_class <= class_of(issue);
+
+    always_ff @(posedge sram_clk)
+      issue_late_fields <= issue;
+
+    assign issue_late = with_class(issue_late_fields, issue_late_class);
 
     assign issue_pins   = issue_late;
     assign next_on_pins = issue_late;
@@ -698,22 +734,29 @@ module sram_ctrl
   assign match_two = stage_3.valid && stage_3.write
                      && {stage_3.engine, stage_3.addr} == {stage_1.engine, stage_1.addr};
 
+  //
+  // As in pending, only the class bits take the reset.
   always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
-      stage_1     <= '0;
-      stage_2     <= '0;
-      stage_3     <= '0;
-      stage_4     <= '0;
-    end else begin
-      stage_1         <= issue_pins;
-      stage_2         <= stage_1;
-      stage_2.forward <= !stage_1.write && match_two;
-      stage_2.word    <= with_parity(stage_1.word[31:0]);
-      stage_3         <= stage_2;
-      if (stage_2.forward)
-        stage_3.word <= stage_4.word;
-      stage_4         <= stage_3;
-    end
+    if (sram_reset)
+      stage_class <= '0;
+    else
+      stage_class <= {class_of(stage_3), class_of(stage_2), class_of(stage_1), class_of(issue_pins)};
+
+  always_ff @(posedge sram_clk) begin
+    stage_fields[1]         <= issue_pins;
+    stage_fields[2]         <= stage_1;
+    stage_fields[2].forward <= !stage_1.write && match_two;
+    stage_fields[2].word    <= with_parity(stage_1.word[31:0]);
+    stage_fields[3]         <= stage_2;
+    if (stage_2.forward)
+      stage_fields[3].word <= stage_4.word;
+    stage_fields[4]         <= stage_3;
+  end
+
+  assign stage_1 = with_class(stage_fields[1], stage_class[1]);
+  assign stage_2 = with_class(stage_fields[2], stage_class[2]);
+  assign stage_3 = with_class(stage_fields[3], stage_class[3]);
+  assign stage_4 = with_class(stage_fields[4], stage_class[4]);
 
   sram_pins u_pins (
     .sram_clk         (sram_clk),
@@ -750,20 +793,16 @@ module sram_ctrl
   // a time, and the bytes are combined on the way into the block RAM. A
   // forwarded word carries the controller's own parity and is not checked.
   always_ff @(posedge sram_clk or posedge sram_reset)
-    if (sram_reset) begin
-      fill_response_write <= 1'b0;
-      fill_engine         <= '0;
-      fill_data           <= '0;
-      fill_tag            <= '0;
-      fill_byte_error     <= '0;
-    end else begin
-      fill_response_write <= stage_4.valid && stage_4.fill;
-      fill_engine         <= stage_4.engine;
-      fill_data           <= without_parity(read_word);
-      fill_tag            <= stage_4.tag;
-      for (int b = 0; b < 4; b++)
-        fill_byte_error[b] <= !stage_4.forward && ^capture_word[9*b +: 9];
-    end
+    if (sram_reset) fill_response_write <= 1'b0;
+    else            fill_response_write <= stage_4.valid && stage_4.fill;
+
+  always_ff @(posedge sram_clk) begin
+    fill_engine <= stage_4.engine;
+    fill_data   <= without_parity(read_word);
+    fill_tag    <= stage_4.tag;
+    for (int b = 0; b < 4; b++)
+      fill_byte_error[b] <= !stage_4.forward && ^capture_word[9*b +: 9];
+  end
 
   assign fill_response.engine       = fill_engine;
   assign fill_response.data         = fill_data;
@@ -783,16 +822,17 @@ module sram_ctrl
   always_ff @(posedge sram_clk or posedge sram_reset)
     if (sram_reset) begin
       check_valid <= 1'b0;
-      check_word  <= '0;
       check_bad   <= 1'b0;
-      check_bytes <= '0;
     end else begin
       check_valid <= stage_4.valid && !stage_4.write && !stage_4.forward;
-      check_word  <= capture_word;
       check_bad   <= check_valid;
-      for (int b = 0; b < 4; b++)
-        check_bytes[b] <= ^check_word[9*b +: 9];
     end
+
+  always_ff @(posedge sram_clk) begin
+    check_word <= capture_word;
+    for (int b = 0; b < 4; b++)
+      check_bytes[b] <= ^check_word[9*b +: 9];
+  end
 
   assign read_parity_bad = check_bad && check_bytes != 4'b0000;
 

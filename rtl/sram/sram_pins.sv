@@ -39,9 +39,9 @@ module sram_pins (
   // ==========================================================================
   // Address and control
   // ==========================================================================
-  // The address register has no reset. With one it would be identical to the
-  // address bits of stage_1 in sram_ctrl, and synthesis would merge the two
-  // and pull the I/O register out of its cell.
+  // The address register loads the same value as the address bits of stage_1
+  // in sram_ctrl, and neither has a reset. flow/synth.tcl keeps it apart, or
+  // synthesis would merge the two and pull the I/O register out of its cell.
   always_ff @(posedge sram_clk)
     address <= issue_address;
 
