@@ -62,6 +62,8 @@ module rx_mac #(
   logic        too_long;
   logic        in_payload;
   logic [10:0] stored;
+  logic        payload_open;
+  logic        count_load;
   logic        ring_overflow;
   logic        frame_end;
   logic        verdict_fcs;
@@ -134,7 +136,7 @@ module rx_mac #(
   // ==========================================================================
   // Frame body
   // ==========================================================================
-  assign write_enable = state == FRAME && line_dv && in_payload && stored != payload_length &&
+  assign write_enable = state == FRAME && line_dv && in_payload && payload_open &&
                         !ring_overflow && !ring_full;
 
   always_ff @(posedge rx_clk or posedge rst)
@@ -161,8 +163,23 @@ module rx_mac #(
       if (index >= 11'(MAX_FRAME)) too_long <= 1'b1;
       if (index == 11'd41) in_payload <= 1'b1;
       if (write_enable) stored <= stored + 11'd1;
-      if (in_payload && stored != payload_length && ring_full) ring_overflow <= 1'b1;
+      if (in_payload && payload_open && ring_full) ring_overflow <= 1'b1;
     end
+
+  // payload_open is stored != payload_length, registered from the next
+  // stored count and the next count field, so the write enable that drives
+  // both counters starts from flip-flops. payload_length is {count, 5'b10000},
+  // so one more byte matches only from a low part of 15, with no carry.
+  // count_load must follow the filter's count byte at index 45.
+  assign count_load = state == FRAME && line_dv && index == 11'd45;
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst)
+      payload_open <= 1'b1;
+    else
+      payload_open <= start ||
+                      !((count_load ? stored[10:5] == line_data[5:0] : stored[10:5] == payload_length[10:5]) &&
+                        (write_enable ? stored[4:0] == 5'd15 : stored[4:0] == 5'd16));
 
   rx_filter #(
     .SEGMENT (SEGMENT)
