@@ -75,6 +75,11 @@ module rx_mac #(
   logic        pass_datagram;
   logic [10:0] payload_length;
 
+  // A read and a write never meet at one address, because a read needs a
+  // committed byte and ring_full never lets a write find 2,048 bytes held.
+  // no_rw_check drops the read-first bypass that Yosys otherwise puts behind
+  // the EBR output.
+  (* no_rw_check *)
   logic [7:0]  ring [0:2047];
   logic [11:0] write_pointer;
   logic [11:0] commit_pointer;
@@ -315,6 +320,12 @@ module rx_mac #(
   always_ff @(posedge rx_clk)
     if (issue)
       ring_data <= ring[read_pointer[10:0]];
+
+`ifdef LOB_BEHAVIOURAL
+  always_ff @(posedge rx_clk)
+    if (!rst && issue && write_enable && read_pointer[10:0] == write_pointer[10:0])
+      $error("rx_mac: ring read and write at one address");
+`endif
 
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
