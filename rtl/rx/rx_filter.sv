@@ -19,6 +19,10 @@ module rx_filter #(
 
   logic        filter_fail;
   logic        datagram_fail;
+  logic [7:0]  filter_miss;
+  logic [1:0]  datagram_miss;
+  logic [7:0]  header_match;
+  logic [1:0]  datagram_match;
   logic [19:0] checksum;
   logic [16:0] checksum_fold;
   logic        checksum_ok;
@@ -34,49 +38,92 @@ module rx_filter #(
   assign payload_length = {count[5:0], 5'b10000};
 
   // ==========================================================================
-  // Field checks by byte index
+  // Field positions
   // ==========================================================================
+  // at_field[n] equals index == POSITION[n] in every cycle. It is registered
+  // from the next index, which start clears and byte_valid advances up to
+  // 2,047 in rx_mac, so each field check starts from one flip-flop instead
+  // of an 11-bit compare. at_checksum covers the IPv4 header, bytes 14 to 33.
+  localparam int FIELDS = 14;
+
+  localparam int ETHERTYPE_HIGH = 0;
+  localparam int ETHERTYPE_LOW  = 1;
+  localparam int IP_VERSION     = 2;
+  localparam int FRAGMENT_HIGH  = 3;
+  localparam int FRAGMENT_LOW   = 4;
+  localparam int PROTOCOL       = 5;
+  localparam int PORT_HIGH      = 6;
+  localparam int PORT_LOW       = 7;
+  localparam int LENGTH_HIGH    = 8;
+  localparam int LENGTH_LOW     = 9;
+  localparam int VERSION        = 10;
+  localparam int SEGMENT_ID     = 11;
+  localparam int COUNT_HIGH     = 12;
+  localparam int COUNT_LOW      = 13;
+
+  localparam logic [11*FIELDS-1:0] POSITION = {
+    11'd45, 11'd44, 11'd43, 11'd42, 11'd39, 11'd38, 11'd37,
+    11'd36, 11'd23, 11'd21, 11'd20, 11'd14, 11'd13, 11'd12
+  };
+
+  logic [FIELDS-1:0] at_field;
+  logic              at_checksum;
+
   always_ff @(posedge rx_clk or posedge rst)
     if (rst) begin
-      filter_fail   <= 1'b0;
-      datagram_fail <= 1'b0;
+      at_field    <= '0;
+      at_checksum <= 1'b0;
+    end else begin
+      for (int n = 0; n < FIELDS; n++)
+        at_field[n] <= !start && (byte_valid ? index == POSITION[11*n +: 11] - 11'd1
+                                             : index == POSITION[11*n +: 11]);
+      at_checksum <= !start && (byte_valid ? index >= 11'd13 && index <= 11'd32
+                                           : index >= 11'd14 && index <= 11'd33);
+    end
+
+  // ==========================================================================
+  // Field checks
+  // ==========================================================================
+  // Each checked byte keeps a miss flag of its own, and filter_fail and
+  // datagram_fail are their OR, so no flag gathers every compare in its
+  // enable.
+  assign header_match = {data == udp_port[7:0], data == udp_port[15:8], data == 8'd17, data == 8'h00,
+                         data[5:0] == 6'd0, data == 8'h45, data == 8'h00, data == 8'h08};
+  assign datagram_match = {data == 8'(SEGMENT), data == 8'd1};
+
+  assign filter_fail   = |filter_miss;
+  assign datagram_fail = |datagram_miss;
+
+  always_ff @(posedge rx_clk or posedge rst)
+    if (rst) begin
+      filter_miss   <= '0;
+      datagram_miss <= '0;
       checksum      <= '0;
       udp_length    <= '0;
       count         <= '0;
       udp_seen      <= 1'b0;
       payload_seen  <= 1'b0;
     end else if (start) begin
-      filter_fail   <= 1'b0;
-      datagram_fail <= 1'b0;
+      filter_miss   <= '0;
+      datagram_miss <= '0;
       checksum      <= '0;
       udp_length    <= '0;
       count         <= '0;
       udp_seen      <= 1'b0;
       payload_seen  <= 1'b0;
     end else if (byte_valid) begin
-      case (index)
-        11'd12: if (data != 8'h08) filter_fail <= 1'b1;
-        11'd13: if (data != 8'h00) filter_fail <= 1'b1;
-        11'd14: if (data != 8'h45) filter_fail <= 1'b1;
-        11'd20: if (data[5:0] != 6'd0) filter_fail <= 1'b1;
-        11'd21: if (data != 8'h00) filter_fail <= 1'b1;
-        11'd23: if (data != 8'd17) filter_fail <= 1'b1;
-        11'd36: if (data != udp_port[15:8]) filter_fail <= 1'b1;
-        11'd37: if (data != udp_port[7:0]) filter_fail <= 1'b1;
-        11'd38: udp_length[15:8] <= data;
-        11'd39: udp_length[7:0] <= data;
-        11'd42: if (data != 8'd1) datagram_fail <= 1'b1;
-        11'd43: if (data != 8'(SEGMENT)) datagram_fail <= 1'b1;
-        11'd44: count[15:8] <= data;
-        11'd45: begin
-          count[7:0] <= data;
-          udp_seen   <= 1'b1;
-        end
-        default: ;
-      endcase
+      filter_miss   <= filter_miss | (at_field[PORT_LOW:ETHERTYPE_HIGH] & ~header_match);
+      datagram_miss <= datagram_miss | (at_field[SEGMENT_ID:VERSION] & ~datagram_match);
 
-      // IPv4 header words
-      if (index >= 11'd14 && index <= 11'd33)
+      if (at_field[LENGTH_HIGH]) udp_length[15:8] <= data;
+      if (at_field[LENGTH_LOW])  udp_length[7:0]  <= data;
+      if (at_field[COUNT_HIGH])  count[15:8]      <= data;
+      if (at_field[COUNT_LOW]) begin
+        count[7:0] <= data;
+        udp_seen   <= 1'b1;
+      end
+
+      if (at_checksum)
         checksum <= checksum + (index[0] ? {12'd0, data} : {4'd0, data, 8'd0});
 
       if ({1'b0, index} == payload_end)
