@@ -17,6 +17,9 @@ ROOT = Path(__file__).resolve().parent.parent
 # reference.
 PROOFS = [
     ("rx_mac",   "ce651cb", ["rtl/lob_pkg.sv", "rtl/rx/rx_filter.sv", "rtl/rx/rx_mac.sv"]),
+    ("rx_mac",   "31d213b", ["rtl/lob_pkg.sv", "rtl/rx/rx_filter.sv", "rtl/rx/rx_mac.sv"]),
+    ("rx_mac",   "9567015", ["rtl/lob_pkg.sv", "rtl/rx/rx_filter.sv", "rtl/rx/rx_mac.sv"]),
+    ("rx_mac",   "c342775", ["rtl/lob_pkg.sv", "rtl/rx/rx_filter.sv", "rtl/rx/rx_mac.sv"]),
     ("pub_fifo", "ce651cb", ["rtl/lob_pkg.sv", "rtl/pub/pub_fifo.sv"]),
     ("pub_tx",   "ce651cb", ["rtl/lob_pkg.sv", "rtl/pub/pub_tx.sv"]),
 ]
