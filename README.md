@@ -70,6 +70,7 @@ Runs outside CI:
 | `make coverage` | line coverage of the RTL over the short sessions and unit testbenches, gate at 90 % |
 | `make netlist-sim` | the synthesized netlist on `mixed_short` with the ECP5 cell models, port lines against the RTL run |
 | `make equiv` | equivalence proofs of the receive and publish timing rewrites against their source before the rewrite, and of the receive stamp's parity LUTs against plain gray to binary |
+| `make sram-proof` | formal check of the SRAM command-read wait on both grades and clock orders, and of a planted swap of writes and command reads, which must fail; 30 minutes or more a task, fails while undecided (it fails today) |
 | `make release` | both grades on four seeds, crossings and routed checks judged seed by seed, the equivalence proofs, the long sessions, coverage and the netlist test of each grade, from a clean checkout |
 | `make help` | the targets above in one list |
 
@@ -106,12 +107,16 @@ did not close grade 7 (runs/023 and runs/025).
 | Outcome | | met | met | stopped | met | met | met | not met | stopped |
 
 Since release 1.1 the receive lines build their stamp conversion from
-parity LUT instances (0f7eb46), and other commits change only the test
-tooling, the documents and the run records. That source was placed and
-routed outside a release (runs/027-g7-g8-stamp-parity-0f7eb46.md): grade 7
-seeds 1, 3 and 4 and grade 8 seeds 1 and 2 meet every clock, seed 3's worst
-receive clock rises from 113.95 to 131.49 MHz, and grade 7 seed 2 did not
-finish router1. `make release` was not run on it.
+parity LUT instances (0f7eb46, runs/027), the SRAM controller's access
+pipeline resets only its class bits (3d8f0e3), the receive MAC and UDP
+filter decide their enables from registers (31d213b, 9567015, c342775),
+and the bridge hands the bus back one cycle later (0f0847b). Release 1.2
+has not been run. The three seeds that had not finished router1 (grade 7
+seeds 2 and 4, grade 8 seed 3) finished in 1,451 to 1,595 s at 3d8f0e3 and
+met every clock (runs/031-router1-lsr-inputs.md). The receive changes were
+routed without the reset change on grade 7 seeds 1 and 3 and grade 8
+seed 1, and met every clock (runs/030-g7-receive-margin.md). The two have
+not been routed together, and no release has been made of either.
 
 ### Release 1.0 (24 instruments)
 
@@ -166,7 +171,7 @@ names the run of each figure.
 | CI | `.ci/run` in a clean clone passed in 16 min 46 s at 7438db8, with place and route beside it for its first 7 minutes, and in 18 min 4 s at 5a7ef93 with a release run beside it | `.ci/run` at 7438db8 and 5a7ef93 |
 | Planted faults | 17 of 17 live faults caught at 26 instruments, rows 9, 16 and 18 among them, 1 listed as equivalent | `make mutants JOBS=3` at d32225d |
 | Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on the six finished runs (least slack 4.21 ns on grade 8 and 4.31 ns on grade 7), and both SRAM crossings together within one book period (at most 5.28 and 5.21 ns) | release run at 5a7ef93 |
-| I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on the six finished runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at 5a7ef93 |
+| I/O cells, clock networks, hold within one clock | pad registers match their I/O cells, every clock on its network, hold within each clock with 0.30 ns of assumed skew, on the six finished runs; least margin 26 ps (grade 8) and 71 ps (grade 7) | release run at 5a7ef93, with the routed check of that commit; the check of 4de51e7 and later fails the PLL reference route (known issue 33) |
 | Pin and bank plan | every port on its pin and I/O standard, one LPF for both grades, identical to release 1.0 and on all eight runs | `make pins-check`, release run at 5a7ef93 |
 | Engine alone at 26 ladders | 133.69, 132.93 and 139.90 MHz against 125 MHz (grade 8); 116.92, 107.54 and 117.08 MHz against 111 MHz (grade 7) | `make ooc UNIT=ladder_engine` at bbab2cc |
 | Packing | 63,192 of 83,640 comb cells, 36,338 flip-flops, 179 of 208 EBRs (plan 184), 8 multipliers, 121 I/O on grade 8 (63,263 and 36,394 on grade 7), against an estimate of 48,900 LUTs | release run at 5a7ef93 |
@@ -175,38 +180,40 @@ names the run of each figure.
 
 | Item | State |
 |---|---|
-| Every seed of grade 7 | in release 1.1 seed 3 misses a receive clock (113.95 MHz) on the stamp conversion and seed 4 did not finish router1 in 80 minutes; at 0f7eb46 seeds 1, 3 and 4 meet every clock and seed 2 did not finish router1 (runs/027, not a release run; known issues 1 and 3) |
-| Grade 7 margins of 5 % on the committed seed | seed 1 keeps 7.5 % on book_clk, 6.2 % on sram_clk and 8.2 % on tx_clk, but 3.4 % on the worst receive clock in release 1.1, and 3.7 % at 0f7eb46 on the MAC's ring overflow logic (known issue 1) |
-| Routing time | five of the sixteen runs of the release runs of 1c9dfcd and 5a7ef93, and one of six runs at 0f7eb46, did not finish router1 (known issue 3) |
+| Every seed of grade 7 | in release 1.1 seed 3 misses a receive clock (113.95 MHz) and seed 4 did not finish router1 in 80 minutes. Outside a release, seeds 2 and 4 meet every clock at 3d8f0e3 (runs/031, worst receive clock 127.65 and 128.82 MHz, 2.1 % and 3.1 %), and seeds 1 and 3 at c342775 (runs/030). Release 1.2 was not run (known issues 1 and 3) |
+| Grade 7 margins of 5 % on the committed seed | at c342775 seed 1 keeps 31.6 % on the worst receive clock (164.50 MHz, was 3.7 % at 0f7eb46), 9.9 % on sram_clk, 20.1 % on tx_clk, but 3.1 % on book_clk (85.92 MHz, an SRAM controller path into the fill queue's LUT RAM); not routed with 3d8f0e3 (runs/030, known issue 1) |
+| Routing time | the three seeds that stopped finish router1 in 1,451 to 1,595 s at 3d8f0e3 (runs/031); at c342775, without that change, two grade-7 runs took about 4,100 s; no release run since (known issue 3) |
+| SRAM contention proof (design review row C2) | `make sram-proof` does not decide: its induction did not close after 33 min and the planted swap is not caught (known issue 6) |
+| Reference clock on dedicated routes | both PLL references reach `clk_25m` over seven general routing wires, which the routed check now fails; a cascade of the second PLL from `sram_clk` left its reference unrouted (runs/029, known issue 33) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
 ## Known issues
 
-1. **Grade 7 closes at 26 instruments on two seeds of four.** In the
-   release run of 5a7ef93 (release 1.1, runs/026) seeds 1 and 2 meet every
-   clock. Seed 3 misses `feed_rxc[2]` at 113.95 MHz: synthesis built the
-   registered gray-to-binary conversion of the receive lines' stamp as a
-   chain of eight LUTs (8.78 ns), and the same chain is the worst receive
-   path of seed 1, which keeps 3.4 % on the receive clocks against the 5 %
-   target (7.5 % on book_clk). Seed 4 did not finish router1. The fixes on
-   the way were, in order: the timing fixes after the release run of
-   b9c285b (0e9ea7e, bfacad7, 6eeded6, routed at 010e74c in runs/024, which
-   left the SRAM capture into engine 0's far response RAM failing three of
-   four seeds), the response RAMs kept in a region beside the SRAM
-   controller, the publish FIFO's and the fill response FIFO's fixed EBR
-   sites and four kept copies of the packetizer's load (runs/024 and
-   runs/025), then the stamp's own register (65c68d9). After the release,
-   0f7eb46 builds the conversion from parity LUT instances three deep, and
-   in runs outside a release (runs/027) grade 7 seeds 1, 3 and 4 meet every
-   clock; the worst receive path is then the MAC's ring overflow logic
-   (7.72 ns on seed 1, 3.7 % of margin). Lowering grade 7's
-   book clock would not help, because every miss since runs/024 is on a
-   125 MHz clock, while book_clk keeps 2.5 % or more on every finished
-   grade-7 run (85.43 MHz on seed 4 of 1c9dfcd). Another seed or a small change elsewhere can still move a
-   clock below its target. Out of context at 26 ladders the engine reaches
-   116.92, 107.54 and 117.08 MHz on grade 7 against 111 MHz (`make ooc` at
-   bbab2cc), and the arbiter alone 123.79 and 111.72 MHz on its decision
-   into the `remaining` enable (runs/020-g7-book-line-status.md).
+1. **Grade 7 margins and seeds.** In the release run of 5a7ef93 (release
+   1.1, runs/026) seeds 1 and 2 meet every clock, seed 3 misses
+   `feed_rxc[2]` at 113.95 MHz on the stamp conversion, and seed 4 did not
+   finish router1. Since then the stamp conversion is built from parity
+   LUTs (0f7eb46, runs/027), and the receive MAC's payload length compare,
+   its ring read and the UDP filter's field checks take their enables from
+   registers (31d213b, 9567015, c342775). At c342775 grade 7 seed 1's worst
+   receive clock rises from 129.62 to 164.50 MHz (31.6 %), its receive
+   clocks are set by the ring EBR's output into `out_data` with no LUT
+   between, and every clock of seeds 1 and 3 and of grade 8 seed 1 is met
+   (runs/030). book_clk on seed 1 then keeps only 3.1 % (85.92 MHz), set by
+   `u_sram.g_engine[0].u_message.write_gray` into the fill queue's LUT RAM
+   write data (11.64 ns, 9.72 ns routing), sram_clk by `rd_take` into
+   `message_credit` (7.28 ns, 7 LUTs), tx_clk by the packetizer's position
+   into `word_load_copy` (6.66 ns) and usb_clk by `usb_rxf_n` into the
+   `usb_d[4]` output register (12.80 ns). The reset change of 3d8f0e3 was
+   routed only on seeds 2 and 4 (worst receive clock 127.65 and 128.82 MHz,
+   2.1 % and 3.1 %, before the receive changes; runs/031), and the two
+   changes were never routed together, so the 5 % margin on the committed
+   seed is not shown. Lowering grade 7's book clock to the next PLL step
+   would not help the 125 MHz clocks. Out of context at 26 ladders the
+   engine reaches 116.92, 107.54 and 117.08 MHz on grade 7 against 111 MHz
+   (`make ooc` at bbab2cc), and rx_mac 169.46, 167.06 and 169.38 MHz at
+   c342775. The ring's read and write never meeting at one address is
+   reasoned and checked in simulation (9567015), not proved.
 2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
    registers each access once between the grant and the pin registers,
    because the turnaround decision did not reach the I/O cells within one
@@ -215,21 +222,23 @@ names the run of each figure.
    trip is 8 book cycles alone and 9 at coinciding clock edges on both
    grades (SRAM timing document, Section 10). `flood_sram_path_g7` serves
    in 14 cycles (355.2 ns) at 884b980.
-3. **Routing time.** Router1 took 1,420 to 2,107 s on the eight runs of
-   the release of b9c285b (runs/023) and 1,189 to 1,451 s on five runs of
-   010e74c (runs/024). With the SRAM response region and the fixed FIFO
-   sites it took 1,474 to 3,452 s on eleven runs of 1c9dfcd and 5a7ef93, and
-   five more did not converge: three were stopped by hand after 3,271 to
-   3,539 s with 26,708 to 121,025 wires overused (runs/025), and two reached
-   the release's 80-minute limit with 10,121 and 47,154 (runs/026). At
-   0f7eb46 five of six runs took 1,839 to 2,434 s and grade 7 seed 2 was
-   stopped after 2,524 s with 160,073 overused (runs/027). The
-   response region puts 184 read-data nets of the four response RAMs across
-   the device in book_clk, which can add routing demand; the cause was not
-   analysed further. The release runs of 1c9dfcd and 5a7ef93 used limits
-   other than the 3-hour default (stopped by hand at 79 minutes, and
-   `--pnr-limit 4800`). Router2 diverged on seed 1 of both grades at
-   52a60fc (runs/015) and was not tried again.
+3. **Routing time.** Router1 stalled on some seeds after the SRAM response
+   region was added (five of sixteen release runs of 1c9dfcd and 5a7ef93,
+   one of six runs of 0f7eb46). The router's debug output of grade 7 seed 2
+   showed every slow arc ending on an LSR input near x 117, y 48, where
+   engine 3's cache write enables (`command_high`, `command_low`, 468 WRE
+   pins each) and the SRAM controller's reset (417 LSR pins) share tiles;
+   without the region the same nets led and the run still reached 80
+   minutes, and a moved region did not help (runs/031). With the reset
+   taken off the controller's pipeline fields (3d8f0e3) the three seeds
+   that had stopped finished router1 in 1,508, 1,451 and 1,595 s and met
+   every clock. Those runs used dump hooks instead of the flow's, so no
+   routed check, crossing check or bitstream was made, and the other five
+   seeds were not routed at 3d8f0e3. Other wide LSR nets (the receive
+   resets, the book reset copies, `u_sram.sram_hold`) were not examined.
+   Router1 took about 4,100 s on two grade-7 runs of c342775, which lacks
+   3d8f0e3, on a machine loaded beyond its cores. Router2 settles near
+   10,500 overused wires on this design and was not used.
 4. **The design is larger than its estimate.** Packing gives 63,061 (75 %) comb
    cells on grade 8 at b9c285b against an estimate of 48,900 LUTs. Out
    of context at 26 ladders an engine takes 6,126 LUT4 and 34 EBRs
@@ -278,10 +287,19 @@ names the run of each figure.
    By the SRAM timing document, Section 10, the 18-cycle service holds up
    to 4 `sram_clk` cycles of contention on both grades, and on grade 8 only
    while both SRAM crossings together stay within one book period, which
-   `make crossings` now checks. The largest contention found is 4 cycles in
-   20,000 random mixes built to the engines' rules (`sram_ctrl` unit case
-   at 884b980). Swapping the order of writes and command reads was not
-   caught by the case.
+   `make crossings` checks. The largest contention found is 4 cycles in
+   20,000 random mixes (`sram_ctrl` unit case at 884b980). The formal
+   check `make sram-proof` (9ab077f) drives the controller's RTL from four
+   engine models bound by the specification's rules. It reaches 3 cycles
+   at line rate on grade 8, but its k-induction of the 4-cycle bound did
+   not close at depth 20 after 33 minutes, and a copy with writes granted
+   ahead of command reads shows no violation within 31 steps, so the target
+   fails and the swap is not caught (SRAM timing document, Section 10.4).
+   Its grade-7 and coinciding-edge tasks were not run. The harness gives
+   the crossings no routed delay, has no reset after the start, allows two
+   refill reads of an engine in flight and does not cover the backlog
+   drain after a hole. Specification Section 13 still cites the search
+   figure.
 7. **The recovery class is set by a budget queue, not by the design.** A
    message is in the recovery histogram while a queue that serves one item
    every 18 book cycles is still draining the backlog after a hole
@@ -425,10 +443,9 @@ names the run of each figure.
     testbench measures every turnaround (shortest 20.40 and 8.92 ns, with
     the chip model's clock trace left out, so 0.3 ns stricter than the
     budget). The top-level FIFO model releases D at once and checks none. The USB
-    data output enable is a fabric register. `clk_25m` enters on pin C2,
-    which has no dedicated route to the clock network, so it reaches its
-    DCCA over general routing, and that route's jitter at both PLL
-    references is not budgeted. Pad registers are compared with their I/O
+    data output enable is a fabric register. `clk_25m` enters on pin C2 and
+    reaches its DCCA and both PLL references over general routing (known
+    issue 33). Pad registers are compared with their I/O
     cells after routing; the check knows TRELLIS_FF, IDDRX1F and ODDRX1F
     only.
 24. **Hold within one clock rests on an assumed skew.** nextpnr gives every
@@ -482,3 +499,18 @@ names the run of each figure.
     an otherwise idle machine, 18 min 4 s at 5a7ef93 with the eight
     place-and-route runs of a release beside it, and 16 min 46 s at 7438db8. The planted faults take
     about 5 minutes and the sessions about 4.
+33. **Reference clock route.** `clk_25m` reaches both PLL references over
+    seven general routing wires down the left edge, and their jitter is not
+    budgeted. `make routed-check` now follows each PLL's reference to CLKI
+    and fails a general routing wire or a route it cannot trace (4de51e7,
+    d3b9fba), so it fails every run of the current design, including
+    `make release`. A change that fed the upper-left PLL alone from C2 and
+    the second PLL from `sram_clk` (cc54375) gave the first PLL its
+    dedicated route, but in three place and route runs the configuration
+    held no reference arc for the second PLL, without an error from
+    nextpnr, so the change was not taken (runs/029). The cause was not
+    found. The routed-facts hook also records no wires on some global nets
+    (`$glbnet$sram_core_clk`, `$glbnet$book_clk`, `$glbnet$feed_rxc[0]`),
+    so clock-pin routes on such nets are unchecked. The ECP5 PLL input
+    jitter limit was not read from the datasheet.
+
