@@ -116,7 +116,14 @@ seeds 2 and 4, grade 8 seed 3) finished in 1,451 to 1,595 s at 3d8f0e3 and
 met every clock (runs/031-router1-lsr-inputs.md). The receive changes were
 routed without the reset change on grade 7 seeds 1 and 3 and grade 8
 seed 1, and met every clock (runs/030-g7-receive-margin.md). The two have
-not been routed together, and no release has been made of either.
+not been routed together outside that one measurement: `make pnr` at
+f5acbde, which holds both, met every clock on grade 7 seed 1 (book_clk
+85.83, worst receive clock 154.06, sram_clk 131.11, tx_clk 149.21, usb_clk
+77.15 MHz, router1 1,522 s) and grade 8 seed 1 (104.25, 177.87, 159.49,
+169.72 and 88.28 MHz, router1 1,477 s), with no hold violation. Grade 7
+seed 1 keeps 3.0 % on book_clk and 4.9 % on sram_clk against the 5 % target
+(known issue 1). These two runs have no run record, and their routed checks
+and crossings were not run.
 
 ### Release 1.0 (24 instruments)
 
@@ -207,8 +214,9 @@ names the run of each figure.
    `usb_d[4]` output register (12.80 ns). The reset change of 3d8f0e3 was
    routed only on seeds 2 and 4 (worst receive clock 127.65 and 128.82 MHz,
    2.1 % and 3.1 %, before the receive changes; runs/031), and the two
-   changes were never routed together, so the 5 % margin on the committed
-   seed is not shown. Lowering grade 7's book clock to the next PLL step
+   changes together were routed once (f5acbde, grade 7 seed 1: book_clk
+   85.83 MHz, 3.0 %, and sram_clk 131.11 MHz, 4.9 %), so the 5 % margin on
+   the committed seed is not met. Lowering grade 7's book clock to the next PLL step
    would not help the 125 MHz clocks. Out of context at 26 ladders the
    engine reaches 116.92, 107.54 and 117.08 MHz on grade 7 against 111 MHz
    (`make ooc` at bbab2cc), and rx_mac 169.46, 167.06 and 169.38 MHz at
@@ -497,7 +505,8 @@ names the run of each figure.
     before.
 32. **CI time.** `.ci/run` in a clean clone took 14 min 20 s at 16ec9ea on
     an otherwise idle machine, 18 min 4 s at 5a7ef93 with the eight
-    place-and-route runs of a release beside it, and 16 min 46 s at 7438db8. The planted faults take
+    place-and-route runs of a release beside it, and 16 min 46 s at 7438db8, and 14 min 33 s at f5acbde with two place and
+    route runs beside it. The planted faults take
     about 5 minutes and the sessions about 4.
 33. **Reference clock route.** `clk_25m` reaches both PLL references over
     seven general routing wires down the left edge, and their jitter is not
