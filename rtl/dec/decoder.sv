@@ -118,12 +118,19 @@ module decoder
     commit_enable     = 1'b0;
   end
 
-  // Last tick of the ladder. A length outside 1..4,096 is taken as 4,096 to
-  // keep every tick inside it.
+  // Last tick of the ladder, formed from commit_length one cycle after it.
+  // A length outside 1..4,096 is taken as 4,096 to keep every tick inside it.
   logic [11:0] last_tick;
+  logic        length_fresh;
 
-  initial
-    last_tick = 12'd4095;
+  initial begin
+    last_tick    = 12'd4095;
+    length_fresh = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    last_tick <= (commit_length == 13'd0 || commit_length > 13'd4096)
+               ? 12'd4095 : 12'(commit_length - 13'd1);
 
   // ==========================================================================
   // Stage 0: code match
@@ -683,10 +690,13 @@ module decoder
                    && !s5_valid && !s6_valid;
   assign swap       = !rst && commit_state == C_DRAIN && band_ready && pipe_empty;
 
+  // A length write reaches last_tick a cycle later, so the band of that
+  // cycle is not taken as ready.
   always_ff @(posedge clk) begin
+    length_fresh <= apply && apply_field == 3'd4;
     if (!s4_valid) begin
       band       <= back[BAND_W-1:0];
-      band_ready <= 1'b1;
+      band_ready <= !length_fresh;
     end
 
     if (apply)
@@ -700,8 +710,6 @@ module decoder
         end
         3'd4: begin
           commit_length <= apply_data[12:0];
-          last_tick     <= (apply_data[12:0] == 13'd0 || apply_data[12:0] > 13'd4096)
-                         ? 12'd4095 : 12'(apply_data[12:0] - 13'd1);
           band_ready    <= 1'b0;
         end
         3'd5: commit_reciprocal        <= apply_data[RECIPROCAL_W-1:0];

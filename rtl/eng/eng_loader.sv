@@ -157,7 +157,9 @@ module eng_loader
     if (state == A_IDLE && job_waiting)
       job_read <= job_read + 1'b1;
 
-    if (state == A_NEXT && last_group && !stale_now)
+    // A void of the ladder in this cycle is its job_set, whose set below
+    // wins, so job_stale alone gates the clear.
+    if (state == A_NEXT && last_group && !job_stale)
       open[job_next.ladder] <= 1'b0;
     if (job_cancel)
       open[cancel_ladder] <= 1'b0;

@@ -180,31 +180,47 @@ module pub_reader #(
   assign engine = {segment, side};
   assign take   = state == S_IDLE && pick_valid && fifo_space && !flush;
 
-  // A commit of this slot in this cycle or the three before it delays the
-  // first read, because its store is still writing words 1 to 3. The history
-  // is kept here for the reader's own slot, and S_SETTLE lets it fill after a
-  // take. A later commit writes each word after the reader has read it.
+  // A side is sampled only when no commit of this slot was made in the
+  // sample cycle or the three before it and its engine is not clearing its
+  // ladders in the sample cycle, because the store is still writing words 1
+  // to 3. The history is kept here for the reader's own slot, and S_SETTLE
+  // lets it fill after a take. A later commit writes each word after the
+  // reader has read it.
+  //
+  // The sample is decided from registers alone: S_ISSUE tests the three
+  // cycles before, and the first S_READ cycle tests the sample cycle itself
+  // from commit_history and clear_seen. A read that fails that test is
+  // dropped and the side is issued again. Its two words reach side_bits
+  // before any word of the next read, which starts at least one cycle later.
   logic [3:0]      commit_hit;
   logic [11:0]     commit_history;
+  logic [3:0]      clear_seen;
   logic [3:0]      engine_conflict;
+  logic [3:0]      engine_late;
+  logic            late_conflict;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       commit_hit[e]      = commit_valid[e] && commit_slot[e] == slot;
-      engine_conflict[e] = commit_hit[e] || (|commit_history[e*3 +: 3]) || clear_all[e];
+      engine_conflict[e] = |commit_history[e*3 +: 3];
+      engine_late[e]     = commit_history[e*3] || clear_seen[e];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       commit_history <= '0;
-    else
+      clear_seen     <= '0;
+    end else begin
       for (int e = 0; e < 4; e++)
         commit_history[e*3 +: 3] <= {commit_history[e*3 +: 2], commit_hit[e]};
+      clear_seen <= clear_all;
+    end
   end
 
-  assign conflict = engine_conflict[engine];
-  assign sample   = state == S_ISSUE && !conflict;
+  assign conflict      = engine_conflict[engine];
+  assign late_conflict = engine_late[engine];
+  assign sample        = state == S_ISSUE && !conflict;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -233,7 +249,9 @@ module pub_reader #(
         end
         S_READ: begin
           step <= step + 4'd1;
-          if (step == 4'd3)
+          if (step == 4'd1 && late_conflict)
+            state <= S_ISSUE;
+          else if (step == 4'd3)
             state <= S_LOAD;
         end
         S_LOAD: begin
