@@ -1132,12 +1132,10 @@ restart, which clears that line's last end. A line that goes down keeps its
 last end and its hold. Without the hold, a lagging line's old numbers would lie beyond
 the new E and be taken as a hole.
 
-A jump that neither line shows inside its own stream, for example a jump
-back of J numbers after both lines lost at least the first J numbers of the
-new numbering (k ≥ J on both lines, below), is caught by a backstop. When a head stays below E
-for longer than the line timeout while the other line is down, held, empty
-or also below E, the arbiter takes a restart from that head with the same
-gap marker and count.
+A jump that neither line shows inside its own stream is caught by a
+backstop. When a head stays below E for longer than the line timeout while
+the other line is down, held, empty or also below E, the arbiter takes a
+restart from that head with the same gap marker and count.
 
 The latch compares numbers within one line, so it is a design rule and not
 a limit of the testbench. Let E be the end of the old numbering, J the
