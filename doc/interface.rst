@@ -1162,11 +1162,12 @@ The rules of the publisher are listed below.
    * - A dirty flag set and its clear by the reader in the same cycle
      - The set wins, and the instrument is published again.
    * - The snapshot reader and a commit of the same side
-     - The reader never takes a half-written record. It samples a side only
-       when no commit of that slot was made in that cycle or the three
-       before and the engine is not clearing its ladders in that cycle, and
-       waits otherwise. A commit after the sample is not seen in that
-       record.
+     - The reader never takes a half-written record. It keeps the sample of
+       a side only when no commit of that slot was made in the sample cycle
+       or the three before and the engine is not clearing its ladders in the
+       sample cycle. Otherwise it drops the read in the next cycle and
+       samples the side again. A commit after the sample is not seen in
+       that record.
    * - A commit of an instrument whose record is in the publish FIFO
      - The record keeps the state it was read with. The commit sets the
        dirty flag again, so a later record carries the new state.
