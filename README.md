@@ -84,10 +84,10 @@ ecppll), constraints/lob_top.lpf and doc/pins.csv (flow/pinplan.py).
 The figures below name the commit and run that made them. Run records are
 in runs/.
 
-### Release run of 9af053d (26 instruments)
+### Release run of d2345c8 (26 instruments)
 
-`make release` from a clean clone of 9af053d with its default limits, all
-eight place and route runs side by side (runs/034-release-9af053d.md),
+`make release` from a clean clone of d2345c8 with its default limits, all
+eight place and route runs side by side (runs/035-release-d2345c8.md),
 met every clock, hold included, on all four seeds of both grades, with a
 bitstream on each run, every crossing within its bound, the LPF identical
 on all eight runs, and the equivalence proofs, the long sessions, line
@@ -96,22 +96,29 @@ routed checks pass their I/O cell, hold and output slew and drive parts on
 every run, but their clock network part fails on every run, because both
 PLL references reach CLKI over general routing (known issue 33), and the
 SRAM contention proof is undecided (known issue 6). The release script
-therefore ends with a failure, and release 1.2 is not marked. 9af053d holds
-since release 1.1 the changes listed under it, the reset pin repair of the
+therefore ends with a failure, and release 1.2 is not marked.
+
+The committed seed keeps 14.8 % or more on every clock of grade 8. On
+grade 7 it keeps 6.2 % on book_clk but only 4.0 % on sram_clk, so the 5 %
+target is not met on grade 7 seed 1 (known issue 1). d2345c8 holds since
+release 1.1 the changes listed under it, the reset pin repair of the
 bridge, PHY resets of 2,048 reference cycles, the slew and drive of every
-output, and a copy of the tx reset for the RGMII cells, which removed the
-tx_clk miss of grade 8 seed 1 in the release run of c229f36 (runs/033).
-Later commits change documents and run records only.
+output, a copy of the tx reset for the RGMII cells, and three book_clk
+paths taken off their registers' enables (the snapshot reader's commit
+test, the decoder's last tick and the loader's open bits), which raised
+grade 8 seed 1 from 98.43 MHz (4.99 %) in the release run of 9af053d
+(runs/034) to 107.60 MHz. Later commits change documents, tests and run
+records only.
 
 | Clock (MHz) | Target | G8 s1 | G8 s2 | G8 s3 | G8 s4 | G7 s1 | G7 s2 | G7 s3 | G7 s4 |
 |---|---|---|---|---|---|---|---|---|---|
-| book_clk | 93.75 / 83.33 | 98.43 | 101.84 | 101.09 | 102.83 | 88.93 | 87.17 | 87.10 | 83.71 |
-| feed_rxc[0..3], worst | 125 | 174.58 | 167.73 | 179.63 | 148.15 | 155.52 | 136.48 | 154.94 | 165.02 |
-| sram_core_clk | 125 | 152.21 | 154.01 | 152.42 | 157.01 | 139.10 | 141.66 | 135.57 | 135.14 |
-| tx_clk | 125 | 172.56 | 171.26 | 178.28 | 175.96 | 146.43 | 140.77 | 147.23 | 152.07 |
-| usb_clk | 60 | 82.00 | 81.69 | 82.16 | 89.72 | 74.61 | 73.13 | 71.58 | 69.05 |
+| book_clk | 93.75 / 83.33 | 107.60 | 107.50 | 105.66 | 103.01 | 88.49 | 89.65 | 93.70 | 88.64 |
+| feed_rxc[0..3], worst | 125 | 183.32 | 179.34 | 187.41 | 185.80 | 151.65 | 153.42 | 165.21 | 161.89 |
+| sram_core_clk | 125 | 143.49 | 155.88 | 154.20 | 151.03 | **130.01** | 138.45 | 143.00 | 133.74 |
+| tx_clk | 125 | 170.59 | 159.36 | 161.06 | 167.06 | 145.82 | 149.01 | 146.18 | 154.25 |
+| usb_clk | 60 | 88.89 | 80.48 | 83.79 | 82.20 | 68.05 | 70.96 | 72.59 | 74.39 |
 | Hold violations | | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Router1 time (s) | | 3,867 | 3,403 | 4,037 | 4,215 | 3,586 | 4,238 | 3,947 | 3,950 |
+| Router1 time (s) | | 3,664 | 3,735 | 3,088 | 3,125 | 3,813 | 3,672 | 4,097 | 3,043 |
 
 ### Release 1.1 (26 instruments)
 
@@ -190,20 +197,20 @@ names the run of each figure.
 | Two-ladder model race (design review row C6) | `engine_land_race_1`, `land_race_emptied` and `land_race_cleared` reach the race point in 18, 10 and 10 of 18, 10 and 10 runs with the landing target's refill response held; with planted fault 18 they fail with 27, 19 and 19 errors | `python3 tb/unit/run_units.py --only ladder_engine ladder_engine_land_races` at d32225d |
 | Line-rate removals across sparse ladders (design review rows C6 and C7) | `sparse_two_ladders`, `sparse_three_ladders` and `sparse_all_ladders` (every ladder of one engine): 6 cycles of hold and service, main maxima 232.0 ns on grade 8 and 260.0 ns on grade 7 (19/22, 49/51 and 57/65 cycles at e061d02); their 4 ms versions on both segments the same at 3.698 to 3.699 M/s a segment | `.ci/run` and the release run at 5a7ef93 |
 | Line-rate sparse-book flood, one ladder | `sparse_top_removal` and its 4 ms version: 6 cycles, 232.0 ns (grade 8) and 260.0 ns (grade 7) | release run at 5a7ef93 |
-| Grade 8 closed at 26 instruments | every clock met with a bitstream on all four seeds, book_clk 98.43 to 102.83 MHz against 93.75 MHz, the committed seed with 5.0 % (runs/034-release-9af053d.md) | release run at 9af053d |
-| Grade 7 closed at 26 instruments | every clock met with a bitstream on all four seeds at 83.33 MHz: book_clk 83.71 to 88.93 MHz, worst receive clock 136.48 to 165.02 MHz, sram_clk 135.14 to 141.66 MHz, tx_clk 140.77 to 152.07 MHz; the committed seed keeps 6.7 % or more on every clock (runs/034-release-9af053d.md) | release run at 9af053d |
+| Grade 8 closed at 26 instruments | every clock met with a bitstream on all four seeds, book_clk 103.01 to 107.60 MHz against 93.75 MHz; the committed seed keeps 14.8 % or more on every clock (runs/035-release-d2345c8.md) | release run at d2345c8 |
+| Grade 7 closed at 26 instruments | every clock met with a bitstream on all four seeds at 83.33 MHz: book_clk 88.49 to 93.70 MHz, worst receive clock 151.65 to 165.21 MHz, sram_clk 130.01 to 143.00 MHz, tx_clk 145.82 to 154.25 MHz; the committed seed keeps 6.2 % on book_clk and only 4.0 % on sram_clk (runs/035-release-d2345c8.md, known issue 1) | release run at d2345c8 |
 | One-sided SRAM-path flood | longest service 14 book cycles (limit 18), 315.9 ns on grade 8 and 355.2 ns on grade 7; the 4 ms version 15 cycles, 328.0 and 368.0 ns | `.ci/run` at b9c285b and the release run at 5a7ef93 |
 | SRAM contention (design review row C2) | round trip 8 book cycles alone and 9 at coinciding edges on both grades, room for 4 `sram_clk` cycles of contention in the 18-cycle service; the review's case takes 2 (was 18 to 19 cycles of service); largest found 4 in 20,000 mixes (SRAM timing document, Section 10) | `sram_ctrl` unit cases at 884b980 |
-| Full line-rate runs, 4 ms on both segments, both grades | 40 of 40 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7) | `make sim-long JOBS=5` at 0cc1aa4, 40 of 40 in the release run at 9af053d |
+| Full line-rate runs, 4 ms on both segments, both grades | 40 of 40 long sessions pass with no listed miss; 3.696 to 3.699 M/s sustained on each segment; main maxima 328.0 ns (grade 8) and 368.0 ns (grade 7) | `make sim-long JOBS=5` at 0cc1aa4, 40 of 40 in the release run at d2345c8 |
 | Recovery after a hole | `skew_60us_hole`: no main message above 600 ns, 762 recovery messages within their bounds | `.ci/run` at b9c285b |
 | Checker timing after a jump back | each message timed from its forwarded copy by line and restart epoch; `short_jump_lost_start` and `arbiter_no_hold` pass on the design's merits, a planted late commit fails | `make reftest` and sessions at 88713eb, release run at b9c285b |
 | Latency monitor range | 17-bit stamp, `LATENCY_MAX` holds at 32,767 book cycles; `latency_readback_wrap` reads back a maximum above 512 cycles against the trace | `.ci/run` at b9c285b |
 | Refused bridge writes | a write that finds the decoder's shadow queue full is not performed and completes with status 4; decoder and bridge unit cases, a planted status 0 fails | `make units` at 9fc9a5f |
 | SRAM parity errors at the top level | `sram_parity_errors`: a message read, a refill read and a window fill each meet a parity error, `PARITY_ERRORS` reads 3, the sides go stale and each refresh repairs its side | `.ci/run` at b9c285b |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
-| Line coverage | 98.4 % of the RTL's lines (3,294 of 3,347) at 26 instruments, gate at 90 %, the listed-miss unit testbench left out by name | release run at 9af053d |
-| Netlist smoke test | the grade-8 and the grade-7 netlist at 26 instruments each pass `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at 9af053d |
-| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points), and the receive stamp's parity LUT conversion against plain gray to binary at `STAMP_W` (17 bits) | `make equiv` at fde8c29 and in the release run at 9af053d |
+| Line coverage | 98.4 % of the RTL's lines (3,303 of 3,356) at 26 instruments, gate at 90 %, the listed-miss unit testbench left out by name | release run at d2345c8 |
+| Netlist smoke test | the grade-8 and the grade-7 netlist at 26 instruments each pass `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at d2345c8 |
+| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points), and the receive stamp's parity LUT conversion against plain gray to binary at `STAMP_W` (17 bits) | `make equiv` at fde8c29 and in the release run at d2345c8 |
 | Bridge bus turnaround | D driven two `usb_clk` edges after OE# rises and released two edges before OE# falls. With the FIFO chip releasing 7.15 ns after the next CLKOUT edge the shortest gaps are 20.40 ns (to the chip) and 8.92 ns (back) over about 1,280 turnarounds each way; the RTL of 865b900 fails at −7.75 ns. A bridge register command still takes 25 cycles (416.7 ns) | `python3 tb/unit/run_units.py --only usb_bridge` at 0f0847b |
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
@@ -211,55 +218,48 @@ names the run of each figure.
 | Unit testbenches | 20 pass and 1 is a listed miss (`latency_monitor_hold`); `ladder_engine_backlog` passes against the bound of specification Section 7.5 | `make units JOBS=3` at acffa6b |
 | CI | `.ci/run` in a clean clone passed in 56 min 42 s at 9af053d, with the synthesis and placement of a release run beside it, and in 16 min 46 s at 7438db8 with place and route beside it for its first 7 minutes | `.ci/run` at 9af053d and 7438db8 |
 | Planted faults | 17 of 17 live faults caught at 26 instruments, rows 9, 16 and 18 among them, 1 listed as equivalent | `make mutants JOBS=3` at d32225d |
-| Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on all eight runs (least slack 3.62 ns on grade 8 and 3.82 ns on grade 7), and both SRAM crossings together within one book period (at most 5.61 and 5.98 ns) | release run at 9af053d |
-| I/O cells, hold within one clock, output slew and drive | pad registers match their I/O cells, hold within each clock with 0.30 ns of assumed skew, and every output pad carries the LPF's slew (and drive at 3.3 V) on all eight runs; least hold margin 26 ps (grade 8) and 71 ps (grade 7). The clock network part fails on the PLL reference route (known issue 33) | release run at 9af053d |
-| Pin and bank plan | every port on the pin and I/O standard of release 1.0, one LPF for both grades, identical on all eight runs; since 3ce8df5 the LPF also states the slew and drive of every output | `make pins-check`, release run at 9af053d |
+| Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on all eight runs (least slack 4.04 ns on grade 8 and 3.40 ns on grade 7), and both SRAM crossings together within one book period (at most 5.35 and 5.99 ns) | release run at d2345c8 |
+| I/O cells, hold within one clock, output slew and drive | pad registers match their I/O cells, hold within each clock with 0.30 ns of assumed skew, and every output pad carries the LPF's slew (and drive at 3.3 V) on all eight runs; least hold margin 106 ps (grade 8) and 71 ps (grade 7). The clock network part fails on the PLL reference route (known issue 33) | release run at d2345c8 |
+| Pin and bank plan | every port on the pin and I/O standard of release 1.0, one LPF for both grades, identical on all eight runs; since 3ce8df5 the LPF also states the slew and drive of every output | `make pins-check`, release run at d2345c8 |
 | Engine alone at 26 ladders | 133.69, 132.93 and 139.90 MHz against 125 MHz (grade 8); 116.92, 107.54 and 117.08 MHz against 111 MHz (grade 7) | `make ooc UNIT=ladder_engine` at bbab2cc |
-| Packing | 63,313 of 83,640 comb cells, 36,350 flip-flops, 179 of 208 EBRs (plan 184), 8 multipliers, 121 I/O on grade 8 (63,373 and 36,406 on grade 7), against an estimate of 48,900 LUTs | release run at 9af053d |
+| Packing | 63,394 of 83,640 comb cells, 36,356 flip-flops, 179 of 208 EBRs (plan 184), 8 multipliers, 121 I/O on grade 8 (63,378 and 36,412 on grade 7), against an estimate of 48,900 LUTs | release run at d2345c8 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Release 1.2 | the release run of 9af053d meets every clock on all eight runs, but fails the PLL reference route and the undecided contention proof, so release 1.2 is not marked (runs/034, known issues 6 and 33) |
-| Margins on other seeds | grade 7 seed 4 keeps 0.5 % on book_clk (83.71 MHz) and grade 8 seed 1 5.0 % (release run at 9af053d, known issue 1) |
-| Routing time | router1 took 3,403 to 4,238 s a run with eight runs side by side at 9af053d, against 1,451 to 1,595 s for three runs of 3d8f0e3 (runs/031, runs/034, known issue 3) |
+| Release 1.2 | the release run of d2345c8 meets every clock on all eight runs, but fails the PLL reference route and the undecided contention proof, so release 1.2 is not marked (runs/035, known issues 6 and 33) |
+| 5 % margin on the committed seeds | not met on grade 7 seed 1, whose sram_clk keeps 4.0 % (130.01 MHz) on the path from `rd_take` of engine 1's message queue through its LUT RAM read into `message_credit`; grade 8 seed 1 keeps 14.8 % or more on every clock (release run at d2345c8, known issue 1) |
+| Routing time | router1 took 3,043 to 4,097 s a run with eight runs side by side at d2345c8, against 1,451 to 1,595 s for three runs of 3d8f0e3 (runs/031, runs/035, known issue 3) |
 | SRAM contention proof (design review row C2) | `make sram-proof` does not decide: its induction did not close after 33 min and the planted swap is not caught (known issue 6) |
 | Reference clock on dedicated routes | both PLL references reach `clk_25m` over seven general routing wires, which the routed check now fails; a cascade of the second PLL from `sram_clk` left its reference unrouted (runs/029, known issue 33) |
 | Latency after an `sram_clk` reset (design review row C11) | `latency_monitor_hold` reads 9,553 for 140,625 cycles (known issue 12) |
 
 ## Known issues
 
-1. **Grade 7 margins and seeds.** In the release run of 5a7ef93 (release
-   1.1, runs/026) seeds 1 and 2 meet every clock, seed 3 misses
-   `feed_rxc[2]` at 113.95 MHz on the stamp conversion, and seed 4 did not
-   finish router1. Since then the stamp conversion is built from parity
-   LUTs (0f7eb46, runs/027), and the receive MAC's payload length compare,
-   its ring read and the UDP filter's field checks take their enables from
-   registers (31d213b, 9567015, c342775). At c342775 grade 7 seed 1's worst
-   receive clock rises from 129.62 to 164.50 MHz (31.6 %), its receive
-   clocks are set by the ring EBR's output into `out_data` with no LUT
-   between, and every clock of seeds 1 and 3 and of grade 8 seed 1 is met
-   (runs/030). book_clk on seed 1 then keeps only 3.1 % (85.92 MHz), set by
-   `u_sram.g_engine[0].u_message.write_gray` into the fill queue's LUT RAM
-   write data (11.64 ns, 9.72 ns routing), sram_clk by `rd_take` into
-   `message_credit` (7.28 ns, 7 LUTs), tx_clk by the packetizer's position
-   into `word_load_copy` (6.66 ns) and usb_clk by `usb_rxf_n` into the
-   `usb_d[4]` output register (12.80 ns). The reset change of 3d8f0e3 was
-   routed only on seeds 2 and 4 (worst receive clock 127.65 and 128.82 MHz,
-   2.1 % and 3.1 %, before the receive changes; runs/031), and the two
-   changes together were routed once (f5acbde, grade 7 seed 1: book_clk
-   85.83 MHz, 3.0 %, and sram_clk 131.11 MHz, 4.9 %). In the release run
-   of 9af053d (runs/034) every seed of both grades meets every clock.
-   Grade 7 seed 1 then keeps 6.7 % on book_clk and more on every other
-   clock, and grade 8 seed 1 5.0 % on book_clk, but grade 7 seed 4 keeps
-   only 0.5 % on book_clk (83.71 MHz) and grade 7 seed 2 9.2 % on its
-   worst receive clock. The paths of those two runs were not read. Lowering grade 7's book clock to the next PLL step
-   would not help the 125 MHz clocks. Out of context at 26 ladders the
+1. **Margins on the committed seeds.** Every clock must keep at least 5 %
+   on the committed seed of each grade. In the release run of d2345c8
+   (runs/035) grade 8 seed 1 keeps 14.8 % or more on every clock, but
+   grade 7 seed 1 keeps only 4.0 % on sram_clk (130.01 MHz against
+   125 MHz), so the target is not met on grade 7. That path runs from
+   `rd_take` of engine 1's message queue in the SRAM controller through the
+   queue's LUT RAM read into `message_credit` (7.69 ns, 7 LUTs, 5.78 ns of
+   routing). The same path set sram_clk at c342775 (7.28 ns) and at f5acbde
+   (131.11 MHz, 4.9 %), and it has not been changed. Grade 7 seed 1 keeps
+   6.2 % on book_clk (an arbiter's `head_behind` into an `item` enable,
+   11.30 ns) and 13.4 % or more on its other clocks. Grade 8 seed 1's
+   book_clk is now set by an engine's `level_changed` into the loader's
+   `win_req` (9.29 ns). In the release run of 9af053d (runs/034) grade 8
+   seed 1 kept 4.99 % on book_clk (98.43 MHz) through the snapshot reader's
+   commit test, which d2345c8 took off the `step` enable, together with the
+   decoder's last tick and the loader's open bits. Every clock of the other
+   six runs keeps more than 5 %, the least being book_clk of grade 7 seed 4
+   (6.4 %, 0.5 % at 9af053d). Lowering grade 7's book clock to the next PLL
+   step would not help the 125 MHz clocks. Out of context at 26 ladders the
    engine reaches 116.92, 107.54 and 117.08 MHz on grade 7 against 111 MHz
    (`make ooc` at bbab2cc), and rx_mac 169.46, 167.06 and 169.38 MHz at
-   c342775. The ring's read and write never meeting at one address is
-   reasoned and checked in simulation (9567015), not proved.
+   c342775. The receive ring's read and write never meeting at one address
+   is reasoned and checked in simulation (9567015), not proved.
 2. **Grade 7's SRAM controller takes one more sram_clk cycle.** Grade 7
    registers each access once between the grant and the pin registers,
    because the turnaround decision did not reach the I/O cells within one
@@ -284,9 +284,9 @@ names the run of each figure.
    resets, the book reset copies, `u_sram.sram_hold`) were not examined.
    Router1 took about 4,100 s on two grade-7 runs of c342775, which lacks
    3d8f0e3, on a machine loaded beyond its cores. In the release runs of
-   c229f36 and 9af053d, eight runs side by side on 15 cores with tests
-   beside them, every run finished router1, in 4,528 to 5,287 s and 3,403
-   to 4,238 s (runs/033, runs/034). Whether the longer times come from the
+   c229f36, 9af053d and d2345c8, eight runs side by side on 15 cores,
+   every run finished router1, in 4,528 to 5,287 s, 3,403 to 4,238 s and
+   3,043 to 4,097 s (runs/033, runs/034, runs/035). Whether the longer times come from the
    shared machine alone was not measured. Router2 settles near
    10,500 overused wires on this design and was not used.
 4. **The design is larger than its estimate.** Packing gives 63,061 (75 %) comb
@@ -345,9 +345,10 @@ names the run of each figure.
    not close at depth 20 after 33 minutes, and a copy with writes granted
    ahead of command reads shows no violation within 31 steps, so the target
    fails and the swap is not caught (SRAM timing document, Section 10.4).
-   In the release run of 9af053d the `alone` tasks of both grades and
-   `most_g8` pass, the three other `wait` tasks reach their one-hour limit
-   or end undecided, and the swapped order ends undecided (runs/034). The harness gives
+   In the release run of d2345c8 the `alone` tasks of both grades and
+   `most_g8` pass, the four `wait` tasks end unknown after 2,476 to
+   2,953 s, and the swapped order ends unknown and is not caught
+   (runs/035). The harness gives
    the crossings no routed delay, has no reset after the start, allows two
    refill reads of an engine in flight and does not cover the backlog
    drain after a hole. Specification Section 13 still cites the search
@@ -582,9 +583,8 @@ names the run of each figure.
     (`$glbnet$sram_core_clk`, `$glbnet$book_clk`, `$glbnet$feed_rxc[0]`),
     so clock-pin routes on such nets are unchecked. The ECP5 PLL input
     jitter limit was not read from the datasheet. The release runs of
-    c229f36 and 9af053d fail the clock network part on both PLLs of every
-    run for this reason alone (runs/033, runs/034).
-
+    c229f36, 9af053d and d2345c8 fail the clock network part on both PLLs
+    of every run for this reason alone (runs/033, runs/034, runs/035).
 34. **Drive of the 2.5 V outputs.** The LPF states DRIVE on every output,
     but nextpnr 0.11.1 writes no drive for a 2.5 V pad ("Trellis
     limitation: DRIVE can only be set on 3V3 IO pins"). The 15 outputs at
