@@ -31,7 +31,7 @@ help:
 	@echo "make hold-check           nextpnr's hold report between clocks and within a fabric-routed clock"
 	@echo "make io-check             the I/O cell check on a legal case and two planted faults"
 	@echo "make pads-check           output slew and drive in the text configuration, and a planted fault"
-	@echo "make equiv                equivalence proofs of the receive and publish timing rewrites"
+	@echo "make equiv                equivalence proofs of the receive, publish and loader timing rewrites"
 	@echo "make crossings            routed cross-domain delays against their bounds"
 	@echo "make sram-proof           proofs of the command read wait at the SRAM arbiter, and the swapped order"
 	@echo "make release              both grades on four seeds with every check, from a clean checkout"
