@@ -210,7 +210,7 @@ names the run of each figure.
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
 | Line coverage | 98.4 % of the RTL's lines (3,303 of 3,356) at 26 instruments, gate at 90 %, the listed-miss unit testbench left out by name | release run at d2345c8 |
 | Netlist smoke test | the grade-8 and the grade-7 netlist at 26 instruments each pass `mixed_short`, 32 published datagrams and 52 register responses equal to the RTL run | release run at d2345c8 |
-| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points), and the receive stamp's parity LUT conversion against plain gray to binary at `STAMP_W` (17 bits) | `make equiv` at fde8c29 and in the release run at d2345c8 |
+| Equivalence proofs | rx_mac, pub_fifo and pub_tx proven against their source before ce651cb (16,752, 32,901 and 1,622 points), the loader's open-bit clear of d2345c8 inside a wrapper that ties its void ports as the engine does (1,649 points; a clear with no stale term fails), and the receive stamp's parity LUT conversion against plain gray to binary at `STAMP_W` (17 bits) | `make equiv` at bee194b; the release run at d2345c8 ran the proofs without the loader row |
 | Bridge bus turnaround | D driven two `usb_clk` edges after OE# rises and released two edges before OE# falls. With the FIFO chip releasing 7.15 ns after the next CLKOUT edge the shortest gaps are 20.40 ns (to the chip) and 8.92 ns (back) over about 1,280 turnarounds each way; the RTL of 865b900 fails at −7.75 ns. A bridge register command still takes 25 cycles (416.7 ns) | `python3 tb/unit/run_units.py --only usb_bridge` at 0f0847b |
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
