@@ -571,6 +571,18 @@ module decoder_tb #(
                      reg_full === 1'b1 ? 4 : 0, refusal_expected ? 4 : 0));
   endtask
 
+  // COMMIT applied in the cycle after a length write, with no item accepted
+  // in that cycle and stage 4 empty
+  bit     length_applied = 0;
+  longint length_commits = 0;
+
+  always @(posedge clk) begin
+    if (dut.apply && dut.apply_field == 3'd7 && dut.slot_in_range && length_applied && !dut.accept
+        && !dut.s4_valid)
+      length_commits++;
+    length_applied <= dut.apply && dut.apply_field == 3'd4;
+  end
+
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     @(posedge clk);
     #1;
@@ -1161,6 +1173,78 @@ module decoder_tb #(
     for (int i = 0; i < 20; i++) send.push_back(message(MT_ADD, 5555, 10_000 + 5 * i));
     quiesce("after reset");
     check_counters("after reset");
+
+    // ------------------------------------------------------------------------
+    // COMMIT in the cycle after a queued length write
+    // ------------------------------------------------------------------------
+    // Register strobes come at least two cycles apart, so a COMMIT can follow
+    // a length write at once only when the length was queued. The second entry
+    // is therefore queued behind the COMMIT of the first, length last, and its
+    // own COMMIT is strobed in the cycle after the queue applies the length.
+    begin
+      entry_t first;
+      entry_t second;
+      longint commits_before;
+      int     waited;
+      int     first_slot;
+      int     second_slot;
+      int     first_length  [2];
+      int     second_length [2];
+      int     first_tick    [2];
+      int     second_tick   [2];
+
+      first_slot    = SLOTS - 3;
+      second_slot   = SLOTS - 2;
+      first_length  = '{300, 2000};
+      second_length = '{1000, 40};
+      first_tick    = '{7, 250};
+      second_tick   = '{13, 3};
+      for (int round = 0; round < 2; round++) begin
+        first  = make_entry(32'h7400_0000 + 32'(2 * round), -250_000, first_tick[round],
+                            first_length[round], 1);
+        second = make_entry(32'h7400_0001 + 32'(2 * round), -250_000, second_tick[round],
+                            second_length[round], 1);
+        quiesce("length then commit");
+        load_shadow(first);
+        write_commit(first_slot);
+
+        // second entry queued
+        reg_write(SHADOW_CODE, second.code);
+        reg_write(SHADOW_TICK_SIZE, {16'd0, second.tick_size});
+        reg_write(SHADOW_RECIPROCAL, {3'd0, second.reciprocal});
+        reg_write(SHADOW_LENGTH, {19'd0, second.length});
+        shadow = second;
+        if (dut.queue_count != 9'd4)
+          fail($sformatf("round %0d: %0d writes queued behind the COMMIT of slot %0d, expected 4", round,
+                         dut.queue_count, first_slot));
+
+        // COMMIT strobed in the cycle after the length is applied. The loop
+        // stops in the C_APPLY cycle, because reg_write raises its strobe
+        // after the next edge.
+        commits_before = length_commits;
+        waited = 0;
+        do begin
+          @(posedge clk);
+          #1;
+          waited++;
+        end while (!(dut.commit_state[2] && dut.popped_field == 3'd4 && dut.queue_empty) && waited < 200);
+        if (waited == 200)
+          fail($sformatf("round %0d: the queued length write was never applied", round));
+        write_commit(second_slot);
+        wait_commits("length then commit");
+        if (length_commits == commits_before)
+          fail($sformatf("round %0d: the COMMIT of slot %0d did not follow the length write at once", round,
+                         second_slot));
+
+        // band edges of both entries
+        edge_prices(first_slot);
+        edge_prices(second_slot);
+        quiesce("length then commit");
+        check_counters($sformatf("length then commit, round %0d", round));
+        check_table(second_slot, "length then commit");
+      end
+      $display("NOTE: %0d COMMITs applied in the cycle after a length write", length_commits);
+    end
 
     // ------------------------------------------------------------------------
     // Summary
