@@ -205,6 +205,7 @@ names the run of each figure.
 | Recovery after a hole | `skew_60us_hole`: no main message above 600 ns, 762 recovery messages within their bounds | `.ci/run` at b9c285b |
 | Checker timing after a jump back | each message timed from its forwarded copy by line and restart epoch; `short_jump_lost_start` and `arbiter_no_hold` pass on the design's merits, a planted late commit fails | `make reftest` and sessions at 88713eb, release run at b9c285b |
 | Latency monitor range | 17-bit stamp, `LATENCY_MAX` holds at 32,767 book cycles; `latency_readback_wrap` reads back a maximum above 512 cycles against the trace | `.ci/run` at b9c285b |
+| Decoder band after a length write | `decoder` case `length_then_commit`: a `COMMIT` applied in the cycle after a queued length write is reached in 2 of 2 rounds (raising and lowering the length), and messages at both band edges follow the new length; with `band_ready` set regardless of `length_fresh` the case fails with 6 errors and the older cases pass | `python3 tb/unit/run_units.py --only decoder` at cbadf06 |
 | Refused bridge writes | a write that finds the decoder's shadow queue full is not performed and completes with status 4; decoder and bridge unit cases, a planted status 0 fails | `make units` at 9fc9a5f |
 | SRAM parity errors at the top level | `sram_parity_errors`: a message read, a refill read and a window fill each meet a parity error, `PARITY_ERRORS` reads 3, the sides go stale and each refresh repairs its side | `.ci/run` at b9c285b |
 | Four-state run of the full design (Icarus) | `mixed_short` passes with no unknown control output after reset | `.ci/run` at b9c285b |
