@@ -1063,6 +1063,108 @@ module publisher_tb #(
   endtask
 
   // ==========================================================================
+  // Reader sample cycle
+  // ==========================================================================
+  // Looked at 1 ps after a rising edge, an S_ISSUE cycle with no commit of
+  // the held slot in the three cycles before is the reader's sample cycle.
+  // An op staged then is shown from the falling edge, so it lands in that
+  // same cycle.
+  //
+  // The reader's state_t values are typed in, because Verilator 5.046 fails
+  // on enum constants reached through the hierarchy. A sample outside
+  // READER_ISSUE fails the run, so a changed order cannot pass unseen.
+  localparam logic [3:0] READER_IDLE  = 4'd0;
+  localparam logic [3:0] READER_ISSUE = 4'd2;
+  localparam logic [3:0] READER_READ  = 4'd3;
+
+  longint     reader_drops        = 0;
+  logic [3:0] reader_state_before = '0;
+
+  always @(negedge book_clk) begin
+    if (dut.u_reader.sample && dut.u_reader.state != READER_ISSUE)
+      fail($sformatf("reader samples in state %0d, not READER_ISSUE", dut.u_reader.state));
+    if (reader_state_before == READER_READ && dut.u_reader.state == READER_ISSUE)
+      reader_drops++;
+    reader_state_before = dut.u_reader.state;
+  end
+
+  function automatic bit in_sample_cycle(input int engine, input int slot);
+    return dut.u_reader.state == READER_ISSUE && int'(dut.u_reader.engine) == engine &&
+           int'(dut.u_reader.slot) == slot && !dut.u_reader.engine_conflict[engine];
+  endfunction
+
+  task automatic wait_reader_idle(input string what);
+    int idle = 0;
+    for (int cycle = 0; idle < 8; cycle++) begin
+      @(posedge book_clk);
+      idle = (dirty_pending == 0 && dut.u_reader.state == READER_IDLE) ? idle + 1 : 0;
+      if (cycle == 200_000) begin
+        fail($sformatf("%s: the reader never went idle (dirty_pending %0d)", what, dirty_pending));
+        return;
+      end
+    end
+  endtask
+
+  // The other side's engine makes the instrument dirty, and the op of the
+  // target side is staged in its sample cycle. landed is set only when the
+  // port shows the op while the reader is still in that sample cycle and
+  // the next edge takes the reader into S_READ.
+  task automatic land_in_sample_cycle(input int engine, input int slot, input bit clear,
+                                      output bit landed, output bit was_fresh);
+    int           other = engine ^ 1;
+    int           side  = side_index(engine, slot);
+    int           waited = 0;
+    side_record_t record;
+    landed    = 0;
+    was_fresh = 0;
+
+    @(posedge book_clk);
+    while (!engine_free(other) || !engine_free(engine)) @(posedge book_clk);
+    stage_commit_op(other, slot, random_record(0), -1, 1);
+
+    do begin
+      @(posedge book_clk);
+      #1;
+      waited++;
+    end while (!in_sample_cycle(engine, slot) && waited < 20_000);
+    if (waited >= 20_000) begin
+      fail($sformatf("engine %0d slot %0d: the reader never sampled the side", engine, slot));
+      return;
+    end
+    if (!engine_free(engine)) return;
+
+    was_fresh = !model_stale[side] && model_record[side].count != 0;
+    if (clear) begin
+      stage_clear[engine]    = 1;
+      stage_stale_on[engine] = 1;
+      stage_stale[engine]    = '1;
+      last_op[engine]        = book_cycle + 1;
+    end else begin
+      do record = random_record(0);
+      while (record.count == 0 || same_record(record, model_record[side]));
+      stage_commit_op(engine, slot, record, -1, 1);
+    end
+
+    @(negedge book_clk);
+    #1;
+    landed = in_sample_cycle(engine, slot) &&
+             (clear ? clear_all[engine] === 1'b1
+                    : commit_valid[engine] === 1'b1 && commit_slot[engine] == SLOT_W'(slot));
+    @(posedge book_clk);
+    #1;
+    if (dut.u_reader.state != READER_READ) landed = 0;
+  endtask
+
+  // The frame carrying the record is checked as it leaves the port.
+  task automatic check_latest_published(input int engine, input int slot);
+    int  side  = side_index(engine, slot);
+    real limit = $realtime + 100.0e6;
+    while (!versions[key(side, version_count[side] - 1)].published && $realtime < limit) @(posedge tx_clk);
+    if (!versions[key(side, version_count[side] - 1)].published)
+      fail($sformatf("engine %0d slot %0d: its latest version was not published", engine, slot));
+  endtask
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
   task automatic case_power_up;
@@ -1379,6 +1481,81 @@ module publisher_tb #(
     end_case();
   endtask
 
+  // A commit of the held slot lands exactly in the reader's sample cycle.
+  // Each commit advances the sequence number and changes the record, so a
+  // kept sample would show the old record at the new sequence point.
+  task automatic case_commit_in_sample_cycle;
+    int     slots [4]    = '{0, 6, 13, SLOTS - 1};
+    int     trials       = 0;
+    int     landings     = 0;
+    longint drops_before = reader_drops;
+    begin_case("commit_in_sample_cycle");
+    wait_reader_idle(case_name);
+
+    for (int round = 0; round < 4; round++)
+      for (int e = 0; e < engine_total; e++)
+        foreach (slots[i]) begin
+          bit landed;
+          bit was_fresh;
+          trials++;
+          land_in_sample_cycle(e, slots[i], 0, landed, was_fresh);
+          if (landed) landings++;
+          wait_reader_idle(case_name);
+          check_latest_published(e, slots[i]);
+        end
+
+    wait_quiet(case_name);
+    check_converged(case_name);
+    $display("NOTE: %0d of %0d commits landed in a sample cycle, %0d reads dropped", landings, trials,
+             reader_drops - drops_before);
+    if (landings == 0) fail("no commit landed in a sample cycle");
+    if (reader_drops == drops_before) fail("the reader never went from S_READ back to S_ISSUE");
+    end_case();
+  endtask
+
+  // clear_all lands exactly in the sample cycle of a side that is fresh and
+  // not empty. The engine raises stale in the same cycle, so a kept sample
+  // shows the old levels as stale, which no version held.
+  task automatic case_clear_in_sample_cycle;
+    int     slots [3]    = '{2, 11, SLOTS - 2};
+    int     trials       = 0;
+    int     landings     = 0;
+    int     fresh        = 0;
+    longint drops_before = reader_drops;
+    begin_case("clear_in_sample_cycle");
+    wait_reader_idle(case_name);
+
+    for (int round = 0; round < 2; round++)
+      for (int e = 0; e < engine_total; e++)
+        foreach (slots[i]) begin
+          side_record_t record;
+          bit           landed;
+          bit           was_fresh;
+          trials++;
+
+          // fresh side with levels, published before the clear
+          do record = random_record(0);
+          while (record.count == 0);
+          @(posedge book_clk);
+          while (!engine_free(e)) @(posedge book_clk);
+          stage_commit_op(e, slots[i], record, 0, 1);
+          wait_reader_idle(case_name);
+
+          land_in_sample_cycle(e, slots[i], 1, landed, was_fresh);
+          if (landed) landings++;
+          if (landed && was_fresh) fresh++;
+          wait_reader_idle(case_name);
+          check_latest_published(e, slots[i]);
+        end
+
+    wait_quiet(case_name);
+    check_converged(case_name);
+    $display("NOTE: %0d of %0d clears landed in a sample cycle, %0d of them on a fresh side, %0d reads dropped",
+             landings, trials, fresh, reader_drops - drops_before);
+    if (fresh == 0) fail("no clear landed in the sample cycle of a fresh side");
+    end_case();
+  endtask
+
   // ==========================================================================
   // Test sequence
   // ==========================================================================
@@ -1427,6 +1604,8 @@ module publisher_tb #(
     case_book_reset(0);
     case_book_reset(1);
     case_tx_reset_quiet();
+    case_commit_in_sample_cycle();
+    case_clear_in_sample_cycle();
 
     if (fifo_high < 16) fail($sformatf("the record FIFO filled only %0d of 16 slots", fifo_high));
     errors += sink.errors;
