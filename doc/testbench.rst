@@ -772,6 +772,75 @@ no power-up value can act before then. The first case reads ``SCRATCH`` and
 ignores driver changes at time 0, which are initial values and not
 handovers.
 
+8.8 Snapshot Reader Sample Cycle
+--------------------------------
+
+The reader keeps a side's sample only when no commit of its slot was made
+in the sample cycle or the three before, and the engine is not clearing its
+ladders in the sample cycle ("Depth-of-Book Appliance Interface
+Specification", Section 7.7). Two cases of ``publisher_tb`` place an
+engine's op in exactly that cycle. At 1 ps after a rising edge, the
+cycle is a sample cycle when ``state`` of ``pub_reader`` is ``S_ISSUE``
+and ``engine_conflict`` of its engine is low. An op staged then is driven
+from the falling edge, so it lands in the same cycle. Each trial first
+commits the other side of the instrument to make it dirty, then waits for
+the sample cycle of the target side.
+
+``commit_in_sample_cycle`` lands a commit of the held slot on every engine
+and slots 0, 6, 13 and 25, four times each. Every such commit advances the
+sequence number and changes the record, so a kept sample shows the old
+record at a new sequence point. ``clear_in_sample_cycle`` first commits the
+target side with levels and its stale flag cleared, waits for it to be
+published, and then lands ``clear_all`` on slots 2, 11 and 24 of every
+engine, twice each. The engine raises stale in the cycle of the clear, so a
+kept sample is wrong only when the side was fresh and held levels before
+it. A trial counts as landed when the port shows the op while the reader is
+still in the sample cycle and the next edge takes the reader into
+``S_READ``. The testbench also counts the reader's returns from ``S_READ``
+to ``S_ISSUE``. A case fails when no trial landed, the commit case also
+when the reader never returned, and either case when the side's latest
+version is not published after the trial.
+
+The results are listed below, from ``python3 tb/unit/run_units.py --only
+publisher`` at 333f5c2 with seed 5, and through ``--rtl-root`` with two
+faults planted in copies of ``pub_reader``. Fault A removes the whole late
+drop (``if (step == 4'd1 && late_conflict)`` made ``if (1'b0)``). Fault B
+removes only the clear term (``engine_late[e]`` made
+``commit_history[e*3]``).
+
+.. list-table:: Sample cycle results
+   :header-rows: 1
+
+   * - Case
+     - Landed
+     - Returns to S_ISSUE
+     - Errors
+     - Errors with fault A
+     - Errors with fault B
+   * - ``commit_in_sample_cycle``
+     - 64 of 64
+     - 64
+     - 0
+     - 65
+     - 0
+   * - ``clear_in_sample_cycle``
+     - 24 of 24, all fresh
+     - 24
+     - 0
+     - 24
+     - 24
+
+With fault A, 64 of the commit case's errors are records shown at a
+sequence point that never held them, and the 65th is the missing return to
+``S_ISSUE``. The same fault also failed ``random_traffic`` (1 error),
+``table_commits_against_reader`` (6) and ``clear_all_publishes_empty_stale``
+(1), while ``commit_racing_reader`` passed. With fault B every error is a
+side shown with its old levels and the stale flag set, and no other case
+of the testbench failed. Seeds 11 and 23 pass on the unchanged reader with
+the same counts. Two faults planted in copies of the testbench were also
+caught: staging the op one cycle late left no trial landed and failed both
+cases, and a wrong value for ``S_ISSUE`` failed the run from power-up.
+
 9 Line Coverage
 ===============
 
