@@ -205,6 +205,7 @@ names the run of each figure.
 | Recovery after a hole | `skew_60us_hole`: no main message above 600 ns, 762 recovery messages within their bounds | `.ci/run` at b9c285b |
 | Checker timing after a jump back | each message timed from its forwarded copy by line and restart epoch; `short_jump_lost_start` and `arbiter_no_hold` pass on the design's merits, a planted late commit fails | `make reftest` and sessions at 88713eb, release run at b9c285b |
 | Latency monitor range | 17-bit stamp, `LATENCY_MAX` holds at 32,767 book cycles; `latency_readback_wrap` reads back a maximum above 512 cycles against the trace | `.ci/run` at b9c285b |
+| Snapshot reader sample cycle | `publisher` cases `commit_in_sample_cycle` and `clear_in_sample_cycle`: a commit of the held slot lands in the sample cycle in 64 of 64 trials and `clear_all` on a fresh side in 24 of 24, each read dropped and the side sampled again; with the late drop removed they fail with 65 and 24 errors, and with only its clear term removed the clear case fails with 24 (testbench document, Section 8.8) | `python3 tb/unit/run_units.py --only publisher` at 333f5c2 |
 | Decoder band after a length write | `decoder` case `length_then_commit`: a `COMMIT` applied in the cycle after a queued length write is reached in 2 of 2 rounds (raising and lowering the length), and messages at both band edges follow the new length; with `band_ready` set regardless of `length_fresh` the case fails with 6 errors and the older cases pass | `python3 tb/unit/run_units.py --only decoder` at cbadf06 |
 | Refused bridge writes | a write that finds the decoder's shadow queue full is not performed and completes with status 4; decoder and bridge unit cases, a planted status 0 fails | `make units` at 9fc9a5f |
 | SRAM parity errors at the top level | `sram_parity_errors`: a message read, a refill read and a window fill each meet a parity error, `PARITY_ERRORS` reads 3, the sides go stale and each refresh repairs its side | `.ci/run` at b9c285b |
@@ -468,7 +469,12 @@ names the run of each figure.
     queue, so status 4 is tested in the decoder and bridge unit testbenches
     only. Planted fault 16 (the remainder window group built as four 2K x 9
     lanes) behaves like the intended design and is caught only by the
-    engine testbench's check of the RAM's shape.
+    engine testbench's check of the RAM's shape. `commit_racing_reader`
+    passes with the snapshot reader's late drop removed, which only the
+    sample cycle cases catch in full, and those land one instrument at a
+    time, without FIFO backpressure or table rewrites. The decoder case
+    `length_then_commit` and the reader's sample cycle cases read internal
+    signal names of their units.
 21. **Receive-side timing.** A message's stamp is the book time that the
     synchronizer held three `rx_clk` edges before its FIFO write, because
     it is converted from gray in a register of its own (65c68d9), so the
