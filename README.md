@@ -187,7 +187,7 @@ names the run of each figure.
 
 | Item | Figure | Run |
 |---|---|---|
-| Top-level testbench, short sessions | 50 of 50 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss, the four `hole_*` sessions, `engine_land_race_1` and `pin_self_reset` included | `make sim JOBS=3` at acffa6b, `.ci/run` at 9af053d |
+| Top-level testbench, short sessions | 50 of 50 pass at 26 instruments against the bit-exact reference model with every limit on, no listed miss, the four `hole_*` sessions, `engine_land_race_1` and `pin_self_reset` included | `make sim` at d2345c8, `.ci/run` at 36200e8 |
 | Reset pin during a bridge self reset | `pin_self_reset`: `reset_n` pulled low for 2 µs at six delays from 80 to 330 ns after the seventh byte of the `SOFT_RESET` write 0x0000000C, with the publish domain held; `SOFT_RESET` and `SCRATCH` read 0 and `DOMAIN_UP` 0xF7 after each, 588 checks. The RTL of 93b1b5e reads 0x00000004, 0x5EEDA067 and 0xF3 in every round (runs/032) | `make sim` at acffa6b |
 | Bridge pin reset and power-up values, unit level | `pin_during_self_reset` and the random power-up runs `usb_bridge_random_2` and `_4` pass; the bridge of 93b1b5e fails the case 24 times and reads `SOFT_RESET` 0x47 and 0x56 after power-up | `make units` at acffa6b |
 | PHY reset length | in every session the five PHY resets rise 2,050 to 2,051 `clk_25m` periods after each `reset_n` rise (2,048 counts and the synchronizer); 93b1b5e rises after 41,038 to 41,078 ns | `make sim` at acffa6b, `make icarus` at 0a4b773 |
@@ -217,8 +217,8 @@ names the run of each figure.
 | Engine protocol models | engine model 7,274,147 states; two-ladder refill model 1,111,643 states, 16 s; no error; ten variants without the review's fixes fail | `make model`, `make variants` at aa084d5 |
 | A/B arbiter model | 7,741,377 states, no error; three variants fail | `make model`, `make variants` on the source of 601ca4f |
 | Reference model unit tests | 179 pass, with hand-worked cases | `pytest` in ref/ at acffa6b |
-| Unit testbenches | 20 pass and 1 is a listed miss (`latency_monitor_hold`); `ladder_engine_backlog` passes against the bound of specification Section 7.5 | `make units JOBS=3` at acffa6b |
-| CI | `.ci/run` in a clean clone passed in 56 min 42 s at 9af053d, with the synthesis and placement of a release run beside it, and in 16 min 46 s at 7438db8 with place and route beside it for its first 7 minutes | `.ci/run` at 9af053d and 7438db8 |
+| Unit testbenches | 20 pass and 1 is a listed miss (`latency_monitor_hold`); `ladder_engine_backlog` passes against the bound of specification Section 7.5 | `.ci/run` at 36200e8 |
+| CI | `.ci/run` in a clean clone passed in 40 min 39 s at 36200e8 with nothing else running, 17 of 17 planted faults caught | `.ci/run` at 36200e8 |
 | Planted faults | 17 of 17 live faults caught at 26 instruments, rows 9, 16 and 18 among them, 1 listed as equivalent | `make mutants JOBS=3` at d32225d |
 | Clock crossings | every register fed from another clock is listed; every routed clock pair within one period of the faster clock on all eight runs (least slack 4.04 ns on grade 8 and 3.40 ns on grade 7), and both SRAM crossings together within one book period (at most 5.35 and 5.99 ns) | release run at d2345c8 |
 | I/O cells, hold within one clock, output slew and drive | pad registers match their I/O cells, hold within each clock with 0.30 ns of assumed skew, and every output pad carries the LPF's slew (and drive at 3.3 V) on all eight runs; least hold margin 106 ps (grade 8) and 71 ps (grade 7). The clock network part fails on the PLL reference route (known issue 33) | release run at d2345c8 |
@@ -573,9 +573,12 @@ names the run of each figure.
     an otherwise idle machine, 18 min 4 s at 5a7ef93 with the eight
     place-and-route runs of a release beside it, and 16 min 46 s at 7438db8, and 14 min 33 s at f5acbde with two place and
     route runs beside it. At 9af053d it took 56 min 42 s with a release
-    run's synthesis and eight placements beside it, on 15 cores, and it was
-    not timed on an idle machine since then. The planted faults take about
-    5 minutes and the sessions about 4 when the machine is not shared.
+    run's synthesis and eight placements beside it. At 36200e8, with
+    nothing else running on 15 cores, it took 40 min 39 s, of which the
+    grade 8 synthesis for the packing check took 34 min beside the unit
+    testbenches and sessions, against about 13 min for both grades' synthesis
+    side by side in the release run of d2345c8. The cause of that slowdown
+    was not found. The planted faults took about 5 minutes.
 33. **Reference clock route.** `clk_25m` reaches both PLL references over
     seven general routing wires down the left edge, and their jitter is not
     budgeted. `make routed-check` now follows each PLL's reference to CLKI
