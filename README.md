@@ -574,11 +574,12 @@ names the run of each figure.
     place-and-route runs of a release beside it, and 16 min 46 s at 7438db8, and 14 min 33 s at f5acbde with two place and
     route runs beside it. At 9af053d it took 56 min 42 s with a release
     run's synthesis and eight placements beside it. At 36200e8, with
-    nothing else running on 15 cores, it took 40 min 39 s, of which the
-    grade 8 synthesis for the packing check took 34 min beside the unit
-    testbenches and sessions, against about 13 min for both grades' synthesis
-    side by side in the release run of d2345c8. The cause of that slowdown
-    was not found. The planted faults took about 5 minutes.
+    nothing else running on 15 cores, it took 40 min 39 s: about 9 min for
+    the unit testbenches and sessions, 5 min for the four-state run, 20 min
+    for the grade 8 synthesis of the packing check and 5 min for the planted
+    faults. Both grades' synthesis side by side took at most 13 min in the
+    release run of d2345c8, and why the CI synthesis took longer was not
+    found.
 33. **Reference clock route.** `clk_25m` reaches both PLL references over
     seven general routing wires down the left edge, and their jitter is not
     budgeted. `make routed-check` now follows each PLL's reference to CLKI
