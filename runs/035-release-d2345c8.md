@@ -2,8 +2,9 @@
 
 `python3 flow/release.py --jobs 4 --slots 26` (the command behind `make
 release`, default 3-hour limit a run) was run from a clean clone of d2345c8
-with an empty build folder, all eight place and route runs side by side and
-nothing else on the machine after the first 10 minutes. It took 1 h 51 min
+with an empty build folder, all eight place and route runs side by side,
+with the short sessions in its first 10 minutes and unit testbench and
+equivalence runs on up to 4 cores at times. It took 1 h 51 min
 and ended with exit status 1, because the clock network part of the routed
 check fails the PLL reference route and the contention proof is undecided,
 both as at 9af053d (runs/034). Every run finished routing and wrote a
